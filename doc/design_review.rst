@@ -1,0 +1,239 @@
+=========================
+Minette-DUP design review
+=========================
+
+The plan was reviewed before any design work by engineers who had no part in
+it and who had only the requirements and the plan. Each finding came with a
+failing case. The fixed plan was then reviewed a second time. The fixes are
+part of the specification, and each row names the bench run or layout run that
+covers it. D14 is still open.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Group bank port overbooked. A template without duplicates opened two
+       groups, each a read and a write, and its close took a read and a
+       clearing write, so 6 to 7 accesses per template, 1.1 to 1.3 of the port
+       at 3 records per cycle. Without the clearing write, a later operation
+       that closed the stale set emitted the winner's marks again.
+     - high
+     - Group valid bits are in flip-flops. An operation on an empty set is a
+       write alone, a close clears the bit without a write, and a
+       presence-only key closes without a read. A template costs about three
+       accesses, 0.56 of the port.
+     - ``+test=workload`` (at least 3.0 records per cycle, group port busy
+       fraction), ``+test=directed`` (close then reuse of a set emits each
+       mark once)
+   * - D2
+     - A fragment beat a pair that shares its end. The fragment arrived before
+       the first mate with that end and was kept, and the mate's registration
+       could not demote it. A paired record spilled at the lane (mate 5 Mb
+       away) registered nothing, so a later fragment at its end won.
+     - high
+     - Every paired record with a mapped mate registers its end, whether it
+       stays on chip or is spilled. A registration or pair operation that
+       meets a kept fragment marks it duplicate at once and converts the
+       entry.
+     - ``+test=directed`` (fragment before, between and after a pair's two
+       records at one end, fragment at the end of a pair spilled for its
+       insert)
+   * - D3
+     - No rule for a live key of another end in a hashed group set. At 30x
+       coverage about 3% of operations met one, 9% at 100x. Refusing lost
+       registrations, evicting made two winners and waiting stalled the
+       stream.
+     - high
+     - Group sets are indexed by position, so live keys of one library never
+       share a set while W is at most 384. A second library at one position
+       and strand is refused. Its fragments and pairs spill, and its
+       registrations spill a NOTICE.
+     - ``+test=directed`` (two libraries at one position and strand)
+   * - D4
+     - The stream position ran ahead of work in flight. A fragment for key
+       10,000 was in flight when a record at 10,400 was accepted, the sweeper
+       closed the key and the fragment reopened it, so two fragments got
+       duplicate bit 0. A pending request judged staleness against the newest
+       position, so a mate one beat behind a coverage gap was evicted.
+     - high
+     - Requests and operations carry their sort position and are judged
+       against it. Banks apply them in record order. The sweepers and the end
+       of shard use the retired position.
+     - ``+test=directed`` (coverage gap right after a mate and right after a
+       duplicate), ``+test=random`` and ``+test=backpressure`` (every outcome
+       against the model under random ready)
+   * - D5
+     - The descriptor had no sort position, although staleness and closing
+       were defined on it. Using the highest 5' end instead closed a group
+       while a record with a large clip was still to come.
+     - high
+     - The 14 spare bits carry the signed sort offset, so the sort position is
+       exact and never decreases. A record whose offset exceeds W spills at
+       the lane.
+     - ``+test=directed`` (offsets of W and W+1, unsorted records)
+   * - D6
+     - At 8 and 4 banks the block could not reach 2.4 records per cycle. One
+       read-modify-write pipeline per group bank saturates near 1.9.
+     - high
+     - At the low end the two macros of a bank work as independent halves,
+       each with its own port.
+     - ``+test=workload`` at ``PENDING_BANKS`` = 8, run only if the sizing
+       moves
+   * - D7
+     - A bank conflict held the whole beat. Four requests over 16 banks take
+       1.349 cycles per beat, which is 2.97 records per cycle before any other
+       loss.
+     - high
+     - Each lane has its own reorder buffer behind a registered ``rec_ready``,
+       so a conflict delays only the losing lane, and each bank grants the
+       oldest record first.
+     - ``+test=workload`` (at least 3.0 records per cycle),
+       ``+test=directed`` (four records of one beat to one bank)
+   * - D8
+     - Records accepted in reset. With a plain two-flop synchronizer,
+       ``rec_ready`` stayed high for 3 or more edges after ``rst_n`` fell, and
+       up to 12 records were accepted and lost.
+     - medium
+     - The ports close at the third edge through a registered port enable,
+       and the internal reset starts at the fourth, so no port takes a
+       transfer while the logic behind it is in reset. Records taken at edges
+       1 and 2 are in flight and are lost with the rest, as the interface
+       states. The final form is D19.
+     - ``+test=reset`` (assertion in mid-traffic at every phase of a beat,
+       minimum length, access in the first cycle after release, random start
+       state)
+   * - D9
+     - Group operations reached a bank out of record order. Queue occupancy
+       decided which of two pairs with one key and different other ends stayed
+       on chip, and which of two equal scores won.
+     - medium
+     - Each group bank applies operations in record order, and ties go to the
+       lower record index.
+     - ``+test=directed`` (equal scores, two signatures at one key),
+       ``+test=backpressure``
+   * - D10
+     - The densest cut was undercounted. Immediate marks and lane spills also
+       cross east of the lanes, which gave 2,130 wires, 95% of the usable
+       tracks.
+     - medium
+     - Immediate marks ride on the group buses as MARK operations, and the
+       lane spills merge into one spill bus in the lane column. With the wider
+       return bus of D17 and the control lines, the cut has about 2,050 wires,
+       74% of the usable tracks of the derived outline.
+     - first placement (congestion map and track use at the cut, in runs/)
+   * - D11
+     - The channel was too small. Two banks' flip-flops, about 814 each, filled
+       59% of a 12 x 84 um channel before logic and hold buffers.
+     - medium
+     - Each bank owns the band area above and below its macro and half its
+       channel, and its registers follow the macro's pin halves. Channels are
+       15 um wide so that their rows get taps.
+     - first placement (utilization of each bank's region, in runs/)
+   * - D12
+     - Write buffer against one request per cycle. Back-to-back requests to
+       distinct sets, or repeated hits on one set, filled the buffer one entry
+       a cycle.
+     - medium
+     - A write to a buffered set merges into its entry, a run of more than
+       four distinct sets leaves a slot free, both rates are specified, and
+       drains go ahead of sweeper visits.
+     - ``+test=directed`` (16 back-to-back hits on one entry, 8 back-to-back
+       requests to distinct sets of one bank), ``+test=rtt``
+   * - D13
+     - Pair score overflow. Two 16-bit qualities sum to 17 bits and the entry
+       held 16, so 80,000 wrapped to 14,464 and lost to 30,000.
+     - medium
+     - The best score has 17 bits in the group entry and in the PAIR spill
+       word.
+     - ``+test=directed`` (qualities at the field's maximum)
+
+Review of the fixed plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D14
+     - A spilled pair and an on-chip pair with one signature are both left
+       unmarked. The spilled pair leaves as a PAIR word, or as two records
+       after a collision or an eviction. The on-chip winner closes with
+       duplicate bit 0, and the host cannot see the signature that the two
+       share.
+     - high
+     - Open. A fix needs a path that flags the pair's canonical key from every
+       spilled or evicted mate, evictions included, and the current return
+       path does not carry one. The specification states the limitation.
+     - ``+test=directed`` (spilled pair beside an on-chip pair with one
+       signature), planned
+   * - D15
+     - The anchor list was kept in opening order. A set closed on the spot and
+       reopened added a second entry, so the list could overflow, and a key
+       converted from PRESENCE to PAIR kept its old kind in the list, so the
+       sweeper closed it without reading the group and its two marks were
+       lost.
+     - high
+     - The list is addressed by set and rewritten at every opening and change
+       of kind. The sweeper walks it round robin and drops a close when an
+       operation on the set entered the bank after its list read.
+     - ``+test=directed`` (close then reuse of a set, conversion then sweep),
+       ``+test=random``
+   * - D16
+     - A record spilled for its sort offset still registered its end, which
+       lies more than W from the stream. Its key broke the 1,024-base lifetime
+       bound, so it could be refused by a live key of its own library, or open
+       behind groups that had already closed.
+     - medium
+     - No key is opened for an end outside W. A record spilled for its sort
+       offset makes no group operation.
+     - ``+test=directed`` (offsets of W+1 either way, with a fragment and a
+       pair at the same end)
+   * - D17
+     - An eviction did not fit its return slot. A lane request that found a
+       stale occupant had to return the whole entry for its PARKED word, but
+       the return bus carried only a hit's fields, and only sweeper visits had
+       a second slot reserved. A request's eviction is known only at the bank,
+       after its return slots are fixed.
+     - high
+     - The return bus is widened to the outcome code and all 126 data bits of
+       the entry (129 wires), so every outcome fits one slot. The evicted
+       occupant waits in the record's reorder buffer entry until retire.
+     - ``+test=directed`` (stale occupant evicted by a request inside a run of
+       back-to-back requests), ``+test=rtt``, first placement (cut)
+   * - D18
+     - The allocator's model of a bank's write buffer could not follow the
+       bank. Whether a request wrote depended on its outcome, which is known
+       only at the bank, so the model and the buffer disagreed, and the buffer
+       could overflow and break the 9-cycle round trip.
+     - high
+     - Every request and every sweeper visit writes its set, with unchanged
+       data where nothing changes, so the buffer depends only on set
+       addresses and granted slots.
+     - ``+test=directed`` (collisions, hits and parks mixed in runs on one
+       bank), ``+test=rtt``
+   * - D19
+     - Reset assertion changed the handshakes at any phase. The asynchronously
+       asserted synchronizer gated ``rec_ready``, ``mark_valid`` and
+       ``spill_valid`` through logic, so a fall of ``rst_n`` inside a cycle
+       could drop a ready or valid that the other side had already sampled,
+       and one side counted a transfer that the other did not.
+     - medium
+     - Both reset edges are synchronized by two flops without asynchronous
+       clear. The synchronized reset clears a registered port enable, and the
+       internal synchronous reset follows one edge later. The minimum low time
+       is 4 cycles.
+     - ``+test=reset``
