@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module dup_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clock)
+  );
+
+endmodule

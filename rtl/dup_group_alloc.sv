@@ -1,0 +1,626 @@
+// Group operation allocator
+
+module dup_group_alloc
+  import dup_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+
+  // lane reorder buffer heads
+  input  logic [3:0]            head_valid,
+  input  logic [3:0]            head_done,
+  input  logic [3:0][7:0]       head_seq,
+  input  group_op_t [3:0]       head_op0,
+  input  group_op_t [3:0]       head_op1,
+  input  logic [3:0]            head_spill_valid,
+  input  logic [3:0][191:0]     head_spill,
+  input  logic [3:0]            head_status_request,
+  input  logic [3:0]            head_end_of_shard,
+  input  logic [3:0]            head_collision,
+  output logic [3:0]            retire,
+
+  // retired position
+  output logic                  group_oldest_valid,
+  output logic [31:0]           group_oldest_pos,
+
+  // status and end of shard
+  output logic                  status_request,
+  output logic                  eos_start,
+  input  logic                  status_valid,
+  input  logic                  status_taken,
+  input  logic                  drain,
+  output logic                  group_drain_done,
+  output logic [3:0]            collisions,
+
+  // group bank queues
+  output logic [7:0]            bank_op_valid,
+  output group_op_t [7:0]       bank_op,
+  input  logic [7:0]            bank_op_ready,
+  input  logic [7:0]            bank_oldest_valid,
+  input  logic [7:0][31:0]      bank_oldest_pos,
+  input  logic [7:0]            bank_refused,
+  input  logic [7:0]            bank_idle,
+  output logic                  bank_close_all,
+
+  // immediate marks to the merger
+  output logic [3:0]            lane_mark_valid,
+  output logic [3:0][32:0]      lane_mark_word,
+  input  logic [2:0]            lane_mark_taken,
+  input  logic                  merger_empty,
+
+  // record spills to the spill unit
+  output logic                  record_spill_valid,
+  output logic [191:0]          record_spill,
+  input  logic                  record_spill_taken,
+  input  logic                  spill_empty
+);
+
+  localparam int BANKS = 8;
+  localparam int QUEUE_DEPTH = 6;
+  localparam int MARK_CREDITS = 16;
+  localparam int SPILL_CREDITS = 4;
+
+  function automatic logic is_bank_kind(input logic [2:0] kind);
+    return kind == OP_REG || kind == OP_FRAG || kind == OP_PAIR;
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [2:0] bank_of(input group_op_t operation);
+    return {operation.strand, operation.position[1:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // decode the heads
+  logic [3:0]           has_op0;
+  logic [3:0]           has_op1;
+  logic [3:0]           to_bank0;
+  logic [3:0]           to_bank1;
+  logic [3:0][2:0]      op_count;
+  logic [3:0][2:0]      mark_count;
+  logic [3:0]           special;
+  logic [3:0][7:0][2:0] bank_count;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      has_op0[i] = head_op0[i].kind != OP_NONE;
+      has_op1[i] = head_op1[i].kind != OP_NONE;
+      to_bank0[i] = is_bank_kind(head_op0[i].kind);
+      to_bank1[i] = is_bank_kind(head_op1[i].kind);
+      op_count[i] = {2'b00, has_op0[i]} + {2'b00, has_op1[i]};
+      mark_count[i] = {2'b00, head_op0[i].kind == OP_MARK} + {2'b00, head_op1[i].kind == OP_MARK};
+      special[i] = head_status_request[i] | head_end_of_shard[i];
+      for (int b = 0; b < BANKS; b++) begin
+        bank_count[i][b] = {2'b00, to_bank0[i] && bank_of(head_op0[i]) == 3'(b)}
+                         + {2'b00, to_bank1[i] && bank_of(head_op1[i]) == 3'(b)};
+      end
+    end
+  end
+
+  // find the oldest head
+  logic [3:0][3:0] older;
+  logic [3:0]      first;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        older[i][j] = 1'b0;
+        if (i != j) begin
+          older[i][j] = ((head_seq[i] - head_seq[j]) >= 8'd128)
+                      | ((head_seq[i] == head_seq[j]) && (i < j));
+        end
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      first[i] = head_valid[i];
+      for (int j = 0; j < 4; j++) begin
+        if (i != j && head_valid[j] && !older[i][j]) begin
+          first[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // heads that are next in record order: the rest of the oldest beat, then the
+  // lower lanes of the beat after it
+  logic [3:0]      eligible;
+  logic [3:0][3:0] earlier;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      eligible[i] = 1'b0;
+      for (int f = 0; f < 4; f++) begin
+        if (first[f]) begin
+          if (f <= i) begin
+            eligible[i] = head_valid[i] && head_seq[i] == head_seq[f];
+          end else begin
+            eligible[i] = head_valid[i] && head_seq[i] == head_seq[f] + 8'd1;
+          end
+        end
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        earlier[i][j] = 1'b0;
+        for (int f = 0; f < 4; f++) begin
+          logic [1:0] place_i;
+          logic [1:0] place_j;
+
+          place_i = 2'(i - f);
+          place_j = 2'(j - f);
+          if (first[f] && place_j < place_i) begin
+            earlier[i][j] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // credits
+  logic [7:0][2:0] bank_used;
+  logic [4:0]      mark_used;
+  logic [2:0]      spill_used;
+  logic            answer_wait;
+  logic            answer_block;
+
+  assign answer_block = status_valid | answer_wait;
+
+  // check each head against what the earlier heads of this cycle take
+  logic [3:0] fits;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] ops_before;
+      logic [4:0] marks_before;
+      logic [2:0] spills_before;
+      logic       special_before;
+      logic [3:0] bank_before;
+
+      ops_before = {1'b0, op_count[i]};
+      marks_before = {2'b00, mark_count[i]};
+      spills_before = {2'b00, head_spill_valid[i]};
+      special_before = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        if (earlier[i][j] && eligible[j]) begin
+          ops_before = ops_before + {1'b0, op_count[j]};
+          marks_before = marks_before + {2'b00, mark_count[j]};
+          spills_before = spills_before + {2'b00, head_spill_valid[j]};
+          special_before = special_before | special[j];
+        end
+      end
+
+      fits[i] = ops_before <= 4'd4;
+      fits[i] = fits[i] & (marks_before <= 5'(MARK_CREDITS) - mark_used);
+      fits[i] = fits[i] & (!head_spill_valid[i] || (spills_before == 3'd1 && spill_used < 3'(SPILL_CREDITS)));
+      fits[i] = fits[i] & !(special[i] && (special_before || answer_block));
+
+      for (int b = 0; b < BANKS; b++) begin
+        bank_before = {1'b0, bank_count[i][b]};
+        for (int j = 0; j < 4; j++) begin
+          if (earlier[i][j] && eligible[j]) begin
+            bank_before = bank_before + {1'b0, bank_count[j][b]};
+          end
+        end
+        fits[i] = fits[i] & (bank_before <= 4'(QUEUE_DEPTH) - {1'b0, bank_used[b]});
+      end
+    end
+  end
+
+  // retire in order, skipping heads of later beats
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      retire[i] = eligible[i] & head_done[i] & fits[i];
+      for (int j = 0; j < 4; j++) begin
+        if (earlier[i][j] && eligible[j] && !(head_done[j] && fits[j])) begin
+          retire[i] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // place retired operations on the buses in record order
+  logic [3:0]            bus_valid;
+  group_op_t [3:0]       bus_op;
+  logic                  bus_spill_valid;
+  logic [191:0]          bus_spill;
+
+  always_comb begin
+    bus_valid = '0;
+    bus_op = '0;
+    bus_spill_valid = 1'b0;
+    bus_spill = '0;
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] slot;
+
+      slot = 3'd0;
+      for (int j = 0; j < 4; j++) begin
+        if (earlier[i][j] && eligible[j]) begin
+          slot = slot + op_count[j];
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (retire[i] && has_op0[i] && slot == 3'(s)) begin
+          bus_valid[s] = 1'b1;
+          bus_op[s] = bus_op[s] | head_op0[i];
+        end
+        if (retire[i] && has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(s)) begin
+          bus_valid[s] = 1'b1;
+          bus_op[s] = bus_op[s] | head_op1[i];
+        end
+      end
+      if (retire[i] && head_spill_valid[i]) begin
+        bus_spill_valid = 1'b1;
+        bus_spill = bus_spill | head_spill[i];
+      end
+    end
+  end
+
+  // transport towards the group banks
+  logic [3:0]            t1_valid;
+  group_op_t [3:0]       t1_op;
+  logic                  t1_spill_valid;
+  logic [191:0]          t1_spill;
+  logic [3:0]            t2_valid;
+  group_op_t [3:0]       t2_op;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t1_valid <= '0;
+      t1_spill_valid <= 1'b0;
+      t2_valid <= '0;
+    end else begin
+      t1_valid <= bus_valid;
+      t1_spill_valid <= bus_spill_valid;
+      t2_valid <= t1_valid;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_transport
+    logic t1_clock;
+    logic t2_clock;
+
+    dup_clock_gate u_t1_gate (
+      .clock       (clk),
+      .enable      (bus_valid[s]),
+      .scan_en     (scan_en),
+      .gated_clock (t1_clock)
+    );
+
+    group_op_t t1_q;
+    group_op_t t2_q;
+
+    always_ff @(posedge t1_clock) begin
+      t1_q <= bus_op[s];
+    end
+
+    assign t1_op[s] = t1_q;
+
+    dup_clock_gate u_t2_gate (
+      .clock       (clk),
+      .enable      (t1_valid[s]),
+      .scan_en     (scan_en),
+      .gated_clock (t2_clock)
+    );
+
+    always_ff @(posedge t2_clock) begin
+      t2_q <= t1_q;
+    end
+
+    assign t2_op[s] = t2_q;
+  end
+
+  // record spills join the evictions in the lane column
+  logic t1_spill_clock;
+
+  dup_clock_gate u_t1_spill_gate (
+    .clock       (clk),
+    .enable      (bus_spill_valid),
+    .scan_en     (scan_en),
+    .gated_clock (t1_spill_clock)
+  );
+
+  always_ff @(posedge t1_spill_clock) begin
+    t1_spill <= bus_spill;
+  end
+
+  assign record_spill_valid = t1_spill_valid;
+  assign record_spill = t1_spill;
+
+  // immediate marks leave from the last stage
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      lane_mark_valid[s] = t2_valid[s] && t2_op[s].kind == OP_MARK;
+      lane_mark_word[s] = {1'b0, t2_op[s].index};
+    end
+  end
+
+  // rank bus operations that share a bank
+  logic [3:0]      t2_to_bank;
+  logic [3:0][2:0] t2_bank;
+  logic [3:0][1:0] t2_rank;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      t2_to_bank[s] = t2_valid[s] && is_bank_kind(t2_op[s].kind);
+      t2_bank[s] = bank_of(t2_op[s]);
+    end
+    for (int s = 0; s < 4; s++) begin
+      t2_rank[s] = 2'd0;
+      for (int r = 0; r < s; r++) begin
+        if (t2_to_bank[r] && t2_bank[r] == t2_bank[s]) begin
+          t2_rank[s] = t2_rank[s] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // per-bank operation queues
+  function automatic logic [2:0] wrap(input logic [3:0] place);
+    return (place >= 4'(QUEUE_DEPTH)) ? 3'(place - 4'(QUEUE_DEPTH)) : place[2:0];
+  endfunction
+
+  logic [7:0][2:0]  queue_head;
+  logic [7:0][2:0]  queue_count;
+  logic [7:0]       queue_pop;
+  logic [7:0][2:0]  queue_push;
+  logic [7:0][31:0] queue_head_pos;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_queue
+    group_op_t  entry [QUEUE_DEPTH];
+    logic [2:0] tail;
+
+    assign tail = wrap({1'b0, queue_head[b]} + {1'b0, queue_count[b]});
+    assign queue_pop[b] = bank_op_valid[b] & bank_op_ready[b];
+
+    always_comb begin
+      queue_push[b] = 3'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (t2_to_bank[s] && t2_bank[s] == 3'(b)) begin
+          queue_push[b] = queue_push[b] + 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_head[b] <= 3'd0;
+        queue_count[b] <= 3'd0;
+      end else begin
+        if (queue_pop[b]) begin
+          queue_head[b] <= wrap({1'b0, queue_head[b]} + 4'd1);
+        end
+        queue_count[b] <= queue_count[b] + queue_push[b] - {2'b00, queue_pop[b]};
+      end
+    end
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+      logic [3:0] write_from;
+      logic       entry_clock;
+      group_op_t  entry_data;
+
+      always_comb begin
+        entry_data = '0;
+        for (int s = 0; s < 4; s++) begin
+          write_from[s] = t2_to_bank[s] && t2_bank[s] == 3'(b) && wrap({1'b0, tail} + {2'b00, t2_rank[s]}) == 3'(e);
+          if (write_from[s]) begin
+            entry_data = entry_data | t2_op[s];
+          end
+        end
+      end
+
+      dup_clock_gate u_gate (
+        .clock       (clk),
+        .enable      (write_from != 4'd0),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      group_op_t entry_q;
+
+      always_ff @(posedge entry_clock) begin
+        entry_q <= entry_data;
+      end
+
+      assign entry[e] = entry_q;
+    end
+
+    assign bank_op_valid[b] = queue_count[b] != 3'd0;
+    assign bank_op[b] = entry[queue_head[b]];
+    assign queue_head_pos[b] = entry[queue_head[b]].sort_position;
+  end
+
+  // credits for queues, merger and spill unit
+  logic [4:0] marks_added;
+
+  always_comb begin
+    marks_added = 5'd0;
+    for (int s = 0; s < 4; s++) begin
+      if (bus_valid[s] && bus_op[s].kind == OP_MARK) begin
+        marks_added = marks_added + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_used <= '0;
+      mark_used <= 5'd0;
+      spill_used <= 3'd0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic [2:0] added;
+
+        added = 3'd0;
+        for (int s = 0; s < 4; s++) begin
+          if (bus_valid[s] && is_bank_kind(bus_op[s].kind) && bank_of(bus_op[s]) == 3'(b)) begin
+            added = added + 3'd1;
+          end
+        end
+        bank_used[b] <= bank_used[b] + added - {2'b00, queue_pop[b]};
+      end
+      mark_used <= mark_used + marks_added - {2'b00, lane_mark_taken};
+      spill_used <= spill_used + {2'b00, bus_spill_valid} - {2'b00, record_spill_taken};
+    end
+  end
+
+  // status requests and end of shard
+  logic retire_status;
+  logic retire_end;
+
+  assign retire_status = |(retire & head_status_request);
+  assign retire_end = |(retire & head_end_of_shard);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_request <= 1'b0;
+      eos_start <= 1'b0;
+      answer_wait <= 1'b0;
+    end else begin
+      status_request <= retire_status;
+      eos_start <= retire_end;
+      if (retire_status || retire_end) begin
+        answer_wait <= 1'b1;
+      end else if (status_taken) begin
+        answer_wait <= 1'b0;
+      end
+    end
+  end
+
+  // collisions of this cycle
+  logic [3:0] collision_sum;
+
+  always_comb begin
+    collision_sum = 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      collision_sum = collision_sum + {3'd0, retire[i] & head_collision[i]};
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      collision_sum = collision_sum + {3'd0, bank_refused[b]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      collisions <= 4'd0;
+    end else begin
+      collisions <= collision_sum;
+    end
+  end
+
+  // drain
+  logic ops_empty;
+
+  assign ops_empty = (t1_valid == '0) & (t2_valid == '0) & ~t1_spill_valid & (queue_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_close_all <= 1'b0;
+      group_drain_done <= 1'b0;
+    end else begin
+      bank_close_all <= drain & ops_empty;
+      group_drain_done <= drain & ops_empty & (&bank_idle) & merger_empty & spill_empty;
+    end
+  end
+
+  // Oldest operation in flight, as a lower bound over three cycles. Operations
+  // to the banks keep record order, so anything behind the bank side and the
+  // transport stages is younger, and heads that retire in the meantime are
+  // covered by the running minimum of the done heads.
+  typedef struct packed {
+    logic        valid;
+    logic [31:0] pos;
+  } bound_t;
+
+  function automatic bound_t lower(input bound_t a, input bound_t b);
+    if (!a.valid || (b.valid && b.pos < a.pos)) begin
+      return b;
+    end
+    return a;
+  endfunction
+
+  bound_t [7:0] bank_side;
+  bound_t       transport;
+  bound_t       heads;
+  bound_t [3:0] stage_a;
+  bound_t       stage_a_transport;
+  bound_t       stage_a_heads;
+  bound_t [1:0] stage_b;
+  bound_t       stage_b_transport;
+  bound_t       stage_b_heads;
+  bound_t       result;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_side[b].valid = bank_oldest_valid[b] | (queue_count[b] != 3'd0);
+      bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b] : queue_head_pos[b];
+    end
+
+    transport = '0;
+    for (int s = 3; s >= 0; s--) begin
+      if (t1_valid[s] && is_bank_kind(t1_op[s].kind)) begin
+        transport.valid = 1'b1;
+        transport.pos = t1_op[s].sort_position;
+      end
+    end
+    for (int s = 3; s >= 0; s--) begin
+      if (t2_to_bank[s]) begin
+        transport.valid = 1'b1;
+        transport.pos = t2_op[s].sort_position;
+      end
+    end
+
+    heads = '0;
+    for (int i = 0; i < 4; i++) begin
+      bound_t own;
+
+      own.valid = head_valid[i] & head_done[i] & (to_bank0[i] | to_bank1[i]);
+      own.pos = to_bank0[i] ? head_op0[i].sort_position : head_op1[i].sort_position;
+      heads = lower(heads, own);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_a <= '0;
+      stage_a_transport <= '0;
+      stage_a_heads <= '0;
+      stage_b <= '0;
+      stage_b_transport <= '0;
+      stage_b_heads <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        stage_a[k] <= lower(bank_side[2 * k], bank_side[2 * k + 1]);
+      end
+      stage_a_transport <= transport;
+      stage_a_heads <= heads;
+      for (int k = 0; k < 2; k++) begin
+        stage_b[k] <= lower(stage_a[2 * k], stage_a[2 * k + 1]);
+      end
+      stage_b_transport <= stage_a_transport;
+      stage_b_heads <= lower(stage_a_heads, heads);
+    end
+  end
+
+  always_comb begin
+    result = lower(stage_b_heads, heads);
+    if (stage_b_transport.valid) begin
+      result = stage_b_transport;
+    end
+    if (stage_b[0].valid || stage_b[1].valid) begin
+      result = lower(stage_b[0], stage_b[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_oldest_valid <= 1'b0;
+    end else begin
+      group_oldest_valid <= result.valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_oldest_pos <= result.pos;
+  end
+
+endmodule

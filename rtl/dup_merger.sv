@@ -1,0 +1,380 @@
+// Mark merger
+
+module dup_merger
+  import dup_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  port_enable,
+
+  // immediate marks
+  input  logic [3:0]            lane_mark_valid,
+  input  logic [3:0][32:0]      lane_mark_word,
+  output logic [2:0]            lane_mark_taken,
+
+  // group bank marks
+  input  logic [7:0]            bank_mark_valid,
+  input  logic [7:0]            bank_mark_pair,
+  input  logic [7:0][32:0]      bank_mark_word0,
+  input  logic [7:0][32:0]      bank_mark_word1,
+  output logic [7:0]            bank_mark_ready,
+
+  // status answer
+  input  logic                  status_valid,
+  input  logic                  status_end,
+  input  logic [7:0][31:0]      status_words,
+  output logic                  status_taken,
+  output logic                  answer_sent,
+
+  // mark port
+  output logic                  mark_valid,
+  input  logic                  mark_ready,
+  output logic [3:0]            mark_lanes,
+  output logic                  mark_status,
+  output logic [131:0]          mark_data,
+
+  // counters
+  output logic [2:0]            marks_sent,
+  output logic [2:0]            duplicates_sent,
+  output logic                  empty
+);
+
+  localparam int LANE_DEPTH = 16;
+  localparam int BANK_DEPTH = 8;
+
+  localparam logic [1:0] ANSWER_IDLE = 2'd0;
+  localparam logic [1:0] ANSWER_BEAT1 = 2'd1;
+  localparam logic [1:0] ANSWER_LAST = 2'd2;
+  localparam logic [1:0] ANSWER_DONE = 2'd3;
+
+  // output register
+  logic         out_valid;
+  logic         out_status;
+  logic [3:0]   out_lanes;
+  logic [131:0] out_data;
+  logic         transfer;
+  logic         out_free;
+
+  assign transfer = out_valid & port_enable & mark_ready;
+  assign out_free = ~out_valid | transfer;
+
+  // lane mark buffer, filled from the four transport slots
+  logic [3:0]        lane_head;
+  logic [4:0]        lane_count;
+  logic [32:0]       lane_buffer [LANE_DEPTH];
+  logic [3:0]        lane_tail;
+  logic [3:0][1:0]   lane_rank;
+  logic [2:0]        lane_written;
+
+  assign lane_tail = lane_head + lane_count[3:0];
+
+  always_comb begin
+    lane_written = 3'd0;
+    for (int s = 0; s < 4; s++) begin
+      lane_rank[s] = lane_written[1:0];
+      lane_written = lane_written + {2'b00, lane_mark_valid[s]};
+    end
+  end
+
+  for (genvar e = 0; e < LANE_DEPTH; e++) begin : g_lane
+    logic [3:0]  write_from;
+    logic [32:0] write_word;
+    logic        entry_clock;
+    logic [32:0] entry_q;
+
+    always_comb begin
+      write_word = '0;
+      for (int s = 0; s < 4; s++) begin
+        write_from[s] = lane_mark_valid[s] && lane_tail + {2'b00, lane_rank[s]} == 4'(e);
+        if (write_from[s]) begin
+          write_word = write_word | lane_mark_word[s];
+        end
+      end
+    end
+
+    dup_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (write_from != 4'd0),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= write_word;
+    end
+
+    assign lane_buffer[e] = entry_q;
+  end
+
+  // pick one bank among the even and one among the odd banks
+  logic [2:0]  bank_head;
+  logic [3:0]  bank_count;
+  logic [32:0] bank_buffer [BANK_DEPTH];
+  logic [1:0]  even_last;
+  logic [1:0]  odd_last;
+  logic [3:0]  even_request;
+  logic [3:0]  odd_request;
+  logic        even_grant;
+  logic        odd_grant;
+  logic [1:0]  even_pick;
+  logic [1:0]  odd_pick;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      even_request[k] = bank_mark_valid[2 * k];
+      odd_request[k] = bank_mark_valid[2 * k + 1];
+    end
+  end
+
+  always_comb begin
+    even_pick = even_last;
+    odd_pick = odd_last;
+    for (int k = 4; k >= 1; k--) begin
+      if (even_request[2'(even_last + 2'(k))]) begin
+        even_pick = 2'(even_last + 2'(k));
+      end
+      if (odd_request[2'(odd_last + 2'(k))]) begin
+        odd_pick = 2'(odd_last + 2'(k));
+      end
+    end
+  end
+
+  assign even_grant = (even_request != 4'd0) && (bank_count <= 4'(BANK_DEPTH - 2));
+  assign odd_grant = (odd_request != 4'd0) && (bank_count <= (even_grant ? 4'(BANK_DEPTH - 4) : 4'(BANK_DEPTH - 2)));
+
+  always_comb begin
+    bank_mark_ready = '0;
+    bank_mark_ready[{even_pick, 1'b0}] = even_grant;
+    bank_mark_ready[{odd_pick, 1'b1}] = odd_grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      even_last <= 2'd3;
+      odd_last <= 2'd3;
+    end else begin
+      if (even_grant) begin
+        even_last <= even_pick;
+      end
+      if (odd_grant) begin
+        odd_last <= odd_pick;
+      end
+    end
+  end
+
+  // pack the granted events into the bank mark buffer
+  logic [3:0]       bank_word_valid;
+  logic [3:0][32:0] bank_word;
+  logic [2:0]       bank_tail;
+  logic [2:0]       bank_written;
+
+  always_comb begin
+    logic [32:0] even_word0;
+    logic [32:0] even_word1;
+    logic        even_pair;
+    logic [32:0] odd_word0;
+    logic [32:0] odd_word1;
+    logic        odd_pair;
+
+    even_word0 = bank_mark_word0[{even_pick, 1'b0}];
+    even_word1 = bank_mark_word1[{even_pick, 1'b0}];
+    even_pair = bank_mark_pair[{even_pick, 1'b0}];
+    odd_word0 = bank_mark_word0[{odd_pick, 1'b1}];
+    odd_word1 = bank_mark_word1[{odd_pick, 1'b1}];
+    odd_pair = bank_mark_pair[{odd_pick, 1'b1}];
+
+    bank_word_valid = '0;
+    bank_word = '0;
+    bank_written = 3'd0;
+    if (even_grant) begin
+      bank_word_valid[0] = 1'b1;
+      bank_word[0] = even_word0;
+      bank_word_valid[1] = even_pair;
+      bank_word[1] = even_word1;
+      bank_written = even_pair ? 3'd2 : 3'd1;
+    end
+    if (odd_grant) begin
+      bank_word_valid[bank_written[1:0]] = 1'b1;
+      bank_word[bank_written[1:0]] = odd_word0;
+      bank_word_valid[bank_written[1:0] + 2'd1] = odd_pair;
+      bank_word[bank_written[1:0] + 2'd1] = odd_word1;
+      bank_written = bank_written + (odd_pair ? 3'd2 : 3'd1);
+    end
+  end
+
+  assign bank_tail = bank_head + bank_count[2:0];
+
+  for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_bank
+    logic [3:0]  write_from;
+    logic [32:0] write_word;
+    logic        entry_clock;
+    logic [32:0] entry_q;
+
+    always_comb begin
+      write_word = '0;
+      for (int k = 0; k < 4; k++) begin
+        write_from[k] = bank_word_valid[k] && bank_tail + 3'(k) == 3'(e);
+        if (write_from[k]) begin
+          write_word = write_word | bank_word[k];
+        end
+      end
+    end
+
+    dup_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (write_from != 4'd0),
+      .scan_en     (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= write_word;
+    end
+
+    assign bank_buffer[e] = entry_q;
+  end
+
+  // answer sequence
+  logic [1:0] answer_state;
+  logic       load_answer;
+  logic       load_marks;
+
+  assign load_answer = out_free & ((answer_state == ANSWER_IDLE & status_valid) | (answer_state == ANSWER_BEAT1));
+  assign load_marks = out_free & ~load_answer & (answer_state != ANSWER_BEAT1) & ((lane_count != 5'd0) | (bank_count != 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_state <= ANSWER_IDLE;
+      status_taken <= 1'b0;
+      answer_sent <= 1'b0;
+    end else begin
+      status_taken <= 1'b0;
+      answer_sent <= 1'b0;
+      case (answer_state)
+        ANSWER_IDLE: begin
+          if (load_answer) begin
+            answer_state <= ANSWER_BEAT1;
+          end
+        end
+        ANSWER_BEAT1: begin
+          if (load_answer) begin
+            answer_state <= ANSWER_LAST;
+          end
+        end
+        ANSWER_LAST: begin
+          if (transfer) begin
+            answer_state <= ANSWER_DONE;
+            status_taken <= 1'b1;
+            answer_sent <= status_end;
+          end
+        end
+        default: begin
+          if (!status_valid) begin
+            answer_state <= ANSWER_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // take up to four marks, immediate ones first
+  logic [2:0]       lane_take;
+  logic [2:0]       bank_take;
+  logic [3:0][32:0] lane_next;
+  logic [3:0][32:0] bank_next;
+  logic [131:0]     mark_beat;
+  logic [3:0]       mark_beat_lanes;
+
+  always_comb begin
+    lane_take = (lane_count >= 5'd4) ? 3'd4 : lane_count[2:0];
+    bank_take = 3'd4 - lane_take;
+    if (bank_count < {1'b0, bank_take}) begin
+      bank_take = bank_count[2:0];
+    end
+    for (int j = 0; j < 4; j++) begin
+      lane_next[j] = lane_buffer[lane_head + 4'(j)];
+      bank_next[j] = bank_buffer[bank_head + 3'(j)];
+    end
+    mark_beat = '0;
+    mark_beat_lanes = '0;
+    for (int j = 0; j < 4; j++) begin
+      if (3'(j) < lane_take) begin
+        mark_beat[33 * j +: 33] = lane_next[j];
+        mark_beat_lanes[j] = 1'b1;
+      end else if (3'(j) < lane_take + bank_take) begin
+        mark_beat[33 * j +: 33] = bank_next[2'(3'(j) - lane_take)];
+        mark_beat_lanes[j] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_head <= 4'd0;
+      lane_count <= 5'd0;
+      bank_head <= 3'd0;
+      bank_count <= 4'd0;
+    end else begin
+      if (load_marks) begin
+        lane_head <= lane_head + {1'b0, lane_take};
+        bank_head <= bank_head + bank_take;
+      end
+      lane_count <= lane_count + {2'b00, lane_written} - (load_marks ? {2'b00, lane_take} : 5'd0);
+      bank_count <= bank_count + {1'b0, bank_written} - (load_marks ? {1'b0, bank_take} : 4'd0);
+    end
+  end
+
+  assign lane_mark_taken = load_marks ? lane_take : 3'd0;
+
+  // load the output register
+  logic out_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= load_answer | load_marks;
+    end
+  end
+
+  dup_clock_gate u_out_gate (
+    .clock       (clk),
+    .enable      (load_answer | load_marks),
+    .scan_en     (scan_en),
+    .gated_clock (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_status <= load_answer;
+    if (load_answer) begin
+      out_lanes <= 4'b1111;
+      for (int j = 0; j < 4; j++) begin
+        out_data[33 * j +: 33] <= {status_end, status_words[{answer_state[0], 2'(j)}]};
+      end
+    end else begin
+      out_lanes <= mark_beat_lanes;
+      out_data <= mark_beat;
+    end
+  end
+
+  assign mark_valid = out_valid & port_enable;
+  assign mark_lanes = out_lanes;
+  assign mark_status = out_status;
+  assign mark_data = out_data;
+
+  // count what leaves the port
+  always_comb begin
+    marks_sent = 3'd0;
+    duplicates_sent = 3'd0;
+    if (transfer && !out_status) begin
+      for (int j = 0; j < 4; j++) begin
+        marks_sent = marks_sent + {2'b00, out_lanes[j]};
+        duplicates_sent = duplicates_sent + {2'b00, out_lanes[j] & out_data[33 * j + 32]};
+      end
+    end
+  end
+
+  assign empty = (lane_count == 5'd0) & (bank_count == 4'd0) & ~out_valid & (bank_mark_valid == '0) & (lane_mark_valid == '0);
+
+endmodule

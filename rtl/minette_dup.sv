@@ -1,0 +1,560 @@
+// Minette-DUP duplicate marker
+
+module minette_dup
+  import dup_pkg::*;
+#(
+  parameter int PENDING_BANKS = 16
+)
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]   scan_out,
+
+  input  logic          rec_valid,
+  output logic          rec_ready,
+  input  logic [3:0]    rec_lanes,
+  input  logic [767:0]  rec_data,
+
+  output logic          mark_valid,
+  input  logic          mark_ready,
+  output logic [3:0]    mark_lanes,
+  output logic          mark_status,
+  output logic [131:0]  mark_data,
+
+  output logic          spill_valid,
+  input  logic          spill_ready,
+  output logic [191:0]  spill_data
+);
+
+  localparam int GROUP_BANKS = PENDING_BANKS / 2;
+  localparam int HALF = PENDING_BANKS / 2;
+  localparam int REQUEST_WIDTH = 4 + 1 + 1 + 8 + 126 + 33;
+  localparam int RETURN_WIDTH = 129;
+
+  // The chains are stitched after placement
+  assign scan_out = '0;
+
+  // reset and init sweep
+  logic       rst;
+  logic       port_enable;
+  logic       port_enable_next;
+  logic       init;
+  logic [7:0] init_set;
+
+  dup_reset_sync u_reset (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .rst              (rst),
+    .port_enable      (port_enable),
+    .port_enable_next (port_enable_next),
+    .init             (init),
+    .init_set         (init_set)
+  );
+
+  // record port
+  logic       rec_accept;
+  logic [3:0] rec_end;
+  logic [7:0] beat_seq;
+
+  assign rec_accept = rec_valid && rec_ready;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      rec_end[i] = rec_data[192 * i +: 2] == KIND_END;
+    end
+  end
+
+  // configuration and stream order
+  logic [3:0]       in_present;
+  logic [3:0][1:0]  in_kind;
+  logic [3:0][7:0]  in_address;
+  logic [3:0][31:0] in_data;
+  logic [3:0]       order_valid;
+  logic [3:0][31:0] order_position;
+  logic [3:0]       unsorted;
+  logic [8:0]       window;
+  logic [15:0]      max_insert;
+  logic             marking_enable;
+  logic [31:0]      stream_position;
+
+  // status and end of shard
+  logic             status_request;
+  logic             eos_start;
+  logic             drain;
+  logic             pending_drain_done;
+  logic             group_drain_done;
+  logic             status_valid;
+  logic             status_end;
+  logic [7:0][31:0] status_words;
+  logic             status_taken;
+  logic             answer_sent;
+  logic [2:0]       marks_sent;
+  logic [2:0]       duplicates_sent;
+  logic             spill_sent;
+  logic [1:0]       spill_class;
+  logic [3:0]       collisions;
+
+  dup_config u_config (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .in_present         (in_present),
+    .in_kind            (in_kind),
+    .in_address         (in_address),
+    .in_data            (in_data),
+    .order_valid        (order_valid),
+    .order_position     (order_position),
+    .unsorted           (unsorted),
+    .window             (window),
+    .max_insert         (max_insert),
+    .marking_enable     (marking_enable),
+    .stream_position    (stream_position),
+    .status_request     (status_request),
+    .drain              (drain),
+    .pending_drain_done (pending_drain_done),
+    .group_drain_done   (group_drain_done),
+    .status_taken       (status_taken),
+    .answer_sent        (answer_sent),
+    .status_valid       (status_valid),
+    .status_end         (status_end),
+    .status_words       (status_words),
+    .marks_sent         (marks_sent),
+    .duplicates_sent    (duplicates_sent),
+    .spill_sent         (spill_sent),
+    .spill_class        (spill_class),
+    .collisions         (collisions)
+  );
+
+  // pending allocation
+  logic [3:0]        cand_valid;
+  logic [3:0][3:0]   cand_bank;
+  logic [3:0][7:0]   cand_set;
+  logic [3:0][7:0]   cand_seq;
+  logic [3:0][15:0]  waiting_banks;
+  logic [3:0]        grant;
+  logic [3:0]        evict_space;
+  logic [3:0]        evict_idle;
+  logic [3:0]        visit_valid;
+  logic [3:0]        visit_bank;
+  logic [7:0]        visit_set;
+  logic              visit_drain;
+  logic [32:0]       visit_threshold;
+  logic [3:0]        lane_oldest_valid;
+  logic [3:0][31:0]  lane_oldest_pos;
+  logic              group_oldest_valid;
+  logic [31:0]       group_oldest_pos;
+  logic [31:0]       retired_pos;
+  logic [3:0]        retire;
+
+  dup_pending_alloc #(
+    .PENDING_BANKS (PENDING_BANKS)
+  ) u_pending_alloc (
+    .clk                (clk),
+    .rst                (rst),
+    .port_enable        (port_enable),
+    .port_enable_next   (port_enable_next),
+    .rec_valid          (rec_valid),
+    .rec_lanes          (rec_lanes),
+    .rec_end            (rec_end),
+    .rec_ready          (rec_ready),
+    .beat_seq           (beat_seq),
+    .cand_valid         (cand_valid),
+    .cand_bank          (cand_bank),
+    .cand_set           (cand_set),
+    .cand_seq           (cand_seq),
+    .waiting_banks      (waiting_banks),
+    .grant              (grant),
+    .evict_space        (evict_space),
+    .evict_idle         (evict_idle),
+    .visit_valid        (visit_valid),
+    .visit_bank         (visit_bank),
+    .visit_set          (visit_set),
+    .visit_drain        (visit_drain),
+    .visit_threshold    (visit_threshold),
+    .lane_oldest_valid  (lane_oldest_valid),
+    .lane_oldest_pos    (lane_oldest_pos),
+    .group_oldest_valid (group_oldest_valid),
+    .group_oldest_pos   (group_oldest_pos),
+    .stream_position    (stream_position),
+    .window             (window),
+    .retired_pos        (retired_pos),
+    .retire             (retire),
+    .eos_start          (eos_start),
+    .answer_sent        (answer_sent),
+    .drain              (drain),
+    .pending_drain_done (pending_drain_done)
+  );
+
+  // lanes
+  logic [3:0]                      request_valid;
+  logic [3:0][REQUEST_WIDTH-1:0]   request_bus;
+  logic [3:0]                      lane_return_valid;
+  logic [3:0][RETURN_WIDTH-1:0]    lane_return_data;
+  logic [3:0]                      head_valid;
+  logic [3:0]                      head_done;
+  logic [3:0][7:0]                 head_seq;
+  group_op_t [3:0]                 head_op0;
+  group_op_t [3:0]                 head_op1;
+  logic [3:0]                      head_spill_valid;
+  logic [3:0][191:0]               head_spill;
+  logic [3:0]                      head_status_request;
+  logic [3:0]                      head_end_of_shard;
+  logic [3:0]                      head_collision;
+  logic [3:0]                      evict_valid;
+  logic [3:0][191:0]               evict_word;
+  logic [3:0]                      evict_ready;
+
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    logic [3:0]   bank;
+    logic         visit;
+    logic         visit_is_drain;
+    logic [7:0]   set;
+    logic [125:0] entry;
+    logic [32:0]  threshold;
+
+    dup_lane u_lane (
+      .clk                 (clk),
+      .rst                 (rst),
+      .scan_en             (scan_en),
+      .rec_load            (rec_accept && rec_lanes[i]),
+      .rec_descriptor      (rec_data[192 * i +: 192]),
+      .beat_seq            (beat_seq),
+      .window              (window),
+      .max_insert          (max_insert),
+      .marking_enable      (marking_enable),
+      .in_present          (in_present[i]),
+      .in_kind             (in_kind[i]),
+      .in_address          (in_address[i]),
+      .in_data             (in_data[i]),
+      .order_valid         (order_valid[i]),
+      .order_position      (order_position[i]),
+      .unsorted            (unsorted[i]),
+      .cand_valid          (cand_valid[i]),
+      .cand_bank           (cand_bank[i]),
+      .cand_set            (cand_set[i]),
+      .cand_seq            (cand_seq[i]),
+      .waiting_banks       (waiting_banks[i]),
+      .grant               (grant[i]),
+      .visit_valid         (visit_valid[i]),
+      .visit_bank          (visit_bank),
+      .visit_set           (visit_set),
+      .visit_drain         (visit_drain),
+      .visit_threshold     (visit_threshold),
+      .evict_space         (evict_space[i]),
+      .evict_idle          (evict_idle[i]),
+      .request_valid       (request_valid[i]),
+      .request_bank        (bank),
+      .request_visit       (visit),
+      .request_drain       (visit_is_drain),
+      .request_set         (set),
+      .request_entry       (entry),
+      .request_threshold   (threshold),
+      .return_valid        (lane_return_valid[i]),
+      .return_data         (lane_return_data[i]),
+      .head_valid          (head_valid[i]),
+      .head_done           (head_done[i]),
+      .head_seq            (head_seq[i]),
+      .head_op0            (head_op0[i]),
+      .head_op1            (head_op1[i]),
+      .head_spill_valid    (head_spill_valid[i]),
+      .head_spill          (head_spill[i]),
+      .head_status_request (head_status_request[i]),
+      .head_end_of_shard   (head_end_of_shard[i]),
+      .head_collision      (head_collision[i]),
+      .retire              (retire[i]),
+      .oldest_valid        (lane_oldest_valid[i]),
+      .oldest_pos          (lane_oldest_pos[i]),
+      .evict_valid         (evict_valid[i]),
+      .evict_word          (evict_word[i]),
+      .evict_ready         (evict_ready[i])
+    );
+
+    assign request_bus[i] = {bank, visit, visit_is_drain, set, entry, threshold};
+  end
+
+  // Relay each request bus towards both halves of the pending banks
+  logic [1:0][3:0]                    bank_request_valid;
+  logic [1:0][3:0][REQUEST_WIDTH-1:0] bank_request_bus;
+  logic [1:0][3:0]                    bank_return_valid;
+  logic [1:0][3:0][RETURN_WIDTH-1:0]  bank_return_data;
+  logic [1:0][3:0]                    relay_return_valid;
+  logic [1:0][3:0][RETURN_WIDTH-1:0]  relay_return_data;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar i = 0; i < 4; i++) begin : g_bus
+      logic                     in_half;
+      logic                     first_valid;
+      logic [REQUEST_WIDTH-1:0] first_bus;
+      logic                     return_first_valid;
+      logic [RETURN_WIDTH-1:0]  return_first_data;
+
+      assign in_half = (request_bus[i][REQUEST_WIDTH-1 -: 4] >= 4'(HALF)) == (h == 1);
+
+      dup_relay #(
+        .WIDTH (REQUEST_WIDTH)
+      ) u_request_first (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (request_valid[i] && in_half),
+        .in_data   (request_bus[i]),
+        .out_valid (first_valid),
+        .out_data  (first_bus)
+      );
+
+      dup_relay #(
+        .WIDTH (REQUEST_WIDTH)
+      ) u_request_second (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (first_valid),
+        .in_data   (first_bus),
+        .out_valid (bank_request_valid[h][i]),
+        .out_data  (bank_request_bus[h][i])
+      );
+
+      dup_relay #(
+        .WIDTH (RETURN_WIDTH)
+      ) u_return_first (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (bank_return_valid[h][i]),
+        .in_data   (bank_return_data[h][i]),
+        .out_valid (return_first_valid),
+        .out_data  (return_first_data)
+      );
+
+      dup_relay #(
+        .WIDTH (RETURN_WIDTH)
+      ) u_return_second (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (return_first_valid),
+        .in_data   (return_first_data),
+        .out_valid (relay_return_valid[h][i]),
+        .out_data  (relay_return_data[h][i])
+      );
+    end
+  end
+
+  // Merge the two halves into each lane's return register
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_return_valid[i] = relay_return_valid[0][i] | relay_return_valid[1][i];
+      lane_return_data[i] = (relay_return_valid[0][i] ? relay_return_data[0][i] : '0)
+                          | (relay_return_valid[1][i] ? relay_return_data[1][i] : '0);
+    end
+  end
+
+  // pending banks
+  logic [PENDING_BANKS-1:0][3:0]                   return_valid;
+  logic [PENDING_BANKS-1:0][3:0][RETURN_WIDTH-1:0] return_data;
+
+  for (genvar b = 0; b < PENDING_BANKS; b++) begin : g_pending_bank
+    localparam int H = b / HALF;
+
+    logic [3:0][3:0]   bank;
+    logic [3:0]        visit;
+    logic [3:0]        visit_is_drain;
+    logic [3:0][7:0]   set;
+    logic [3:0][125:0] entry;
+    logic [3:0][32:0]  threshold;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        {bank[i], visit[i], visit_is_drain[i], set[i], entry[i], threshold[i]} = bank_request_bus[H][i];
+      end
+    end
+
+    dup_pending_bank #(
+      .BANK (4'(b))
+    ) u_bank (
+      .clk               (clk),
+      .rst               (rst),
+      .scan_en           (scan_en),
+      .init              (init),
+      .init_set          (init_set),
+      .request_valid     (bank_request_valid[H]),
+      .request_bank      (bank),
+      .request_visit     (visit),
+      .request_drain     (visit_is_drain),
+      .request_set       (set),
+      .request_entry     (entry),
+      .request_threshold (threshold),
+      .return_valid      (return_valid[b]),
+      .return_data       (return_data[b])
+    );
+  end
+
+  // Collect the return buses of each half
+  always_comb begin
+    bank_return_valid = '0;
+    bank_return_data = '0;
+    for (int b = 0; b < PENDING_BANKS; b++) begin
+      for (int i = 0; i < 4; i++) begin
+        bank_return_valid[b / HALF][i] = bank_return_valid[b / HALF][i] | return_valid[b][i];
+        bank_return_data[b / HALF][i] = bank_return_data[b / HALF][i] | return_data[b][i];
+      end
+    end
+  end
+
+  // group operation allocation
+  logic [GROUP_BANKS-1:0]        bank_op_valid;
+  group_op_t [GROUP_BANKS-1:0]   bank_op;
+  logic [GROUP_BANKS-1:0]        bank_op_ready;
+  logic [GROUP_BANKS-1:0]        bank_oldest_valid;
+  logic [GROUP_BANKS-1:0][31:0]  bank_oldest_pos;
+  logic [GROUP_BANKS-1:0]        bank_refused;
+  logic [GROUP_BANKS-1:0]        bank_idle;
+  logic                          bank_close_all;
+  logic [3:0]                    lane_mark_valid;
+  logic [3:0][32:0]              lane_mark_word;
+  logic [2:0]                    lane_mark_taken;
+  logic                          merger_empty;
+  logic                          record_spill_valid;
+  logic [191:0]                  record_spill;
+  logic                          record_spill_taken;
+  logic                          spill_empty;
+
+  dup_group_alloc u_group_alloc (
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .head_valid          (head_valid),
+    .head_done           (head_done),
+    .head_seq            (head_seq),
+    .head_op0            (head_op0),
+    .head_op1            (head_op1),
+    .head_spill_valid    (head_spill_valid),
+    .head_spill          (head_spill),
+    .head_status_request (head_status_request),
+    .head_end_of_shard   (head_end_of_shard),
+    .head_collision      (head_collision),
+    .retire              (retire),
+    .group_oldest_valid  (group_oldest_valid),
+    .group_oldest_pos    (group_oldest_pos),
+    .status_request      (status_request),
+    .eos_start           (eos_start),
+    .status_valid        (status_valid),
+    .status_taken        (status_taken),
+    .drain               (drain),
+    .group_drain_done    (group_drain_done),
+    .collisions          (collisions),
+    .bank_op_valid       (bank_op_valid),
+    .bank_op             (bank_op),
+    .bank_op_ready       (bank_op_ready),
+    .bank_oldest_valid   (bank_oldest_valid),
+    .bank_oldest_pos     (bank_oldest_pos),
+    .bank_refused        (bank_refused),
+    .bank_idle           (bank_idle),
+    .bank_close_all      (bank_close_all),
+    .lane_mark_valid     (lane_mark_valid),
+    .lane_mark_word      (lane_mark_word),
+    .lane_mark_taken     (lane_mark_taken),
+    .merger_empty        (merger_empty),
+    .record_spill_valid  (record_spill_valid),
+    .record_spill        (record_spill),
+    .record_spill_taken  (record_spill_taken),
+    .spill_empty         (spill_empty)
+  );
+
+  // group banks
+  logic [GROUP_BANKS-1:0]         bank_mark_valid;
+  logic [GROUP_BANKS-1:0]         bank_mark_pair;
+  logic [GROUP_BANKS-1:0][32:0]   bank_mark_word0;
+  logic [GROUP_BANKS-1:0][32:0]   bank_mark_word1;
+  logic [GROUP_BANKS-1:0]         bank_mark_ready;
+  logic [GROUP_BANKS-1:0]         bank_spill_valid;
+  logic [GROUP_BANKS-1:0][191:0]  bank_spill_word;
+  logic [GROUP_BANKS-1:0]         bank_spill_ready;
+
+  for (genvar g = 0; g < GROUP_BANKS; g++) begin : g_group_bank
+    dup_group_bank #(
+      .BANK (3'(g))
+    ) u_bank (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .init         (init),
+      .init_set     (init_set),
+      .retired_pos  (retired_pos),
+      .window       (window),
+      .close_all    (bank_close_all),
+      .op_valid     (bank_op_valid[g]),
+      .op           (bank_op[g]),
+      .op_ready     (bank_op_ready[g]),
+      .oldest_valid (bank_oldest_valid[g]),
+      .oldest_pos   (bank_oldest_pos[g]),
+      .mark_valid   (bank_mark_valid[g]),
+      .mark_pair    (bank_mark_pair[g]),
+      .mark_word0   (bank_mark_word0[g]),
+      .mark_word1   (bank_mark_word1[g]),
+      .mark_ready   (bank_mark_ready[g]),
+      .spill_valid  (bank_spill_valid[g]),
+      .spill_word   (bank_spill_word[g]),
+      .spill_ready  (bank_spill_ready[g]),
+      .refused      (bank_refused[g]),
+      .idle         (bank_idle[g])
+    );
+  end
+
+  // marks and status beats
+  dup_merger u_merger (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .port_enable     (port_enable),
+    .lane_mark_valid (lane_mark_valid),
+    .lane_mark_word  (lane_mark_word),
+    .lane_mark_taken (lane_mark_taken),
+    .bank_mark_valid (bank_mark_valid),
+    .bank_mark_pair  (bank_mark_pair),
+    .bank_mark_word0 (bank_mark_word0),
+    .bank_mark_word1 (bank_mark_word1),
+    .bank_mark_ready (bank_mark_ready),
+    .status_valid    (status_valid),
+    .status_end      (status_end),
+    .status_words    (status_words),
+    .status_taken    (status_taken),
+    .answer_sent     (answer_sent),
+    .mark_valid      (mark_valid),
+    .mark_ready      (mark_ready),
+    .mark_lanes      (mark_lanes),
+    .mark_status     (mark_status),
+    .mark_data       (mark_data),
+    .marks_sent      (marks_sent),
+    .duplicates_sent (duplicates_sent),
+    .empty           (merger_empty)
+  );
+
+  // spill words
+  dup_spill u_spill (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .port_enable        (port_enable),
+    .record_spill_valid (record_spill_valid),
+    .record_spill       (record_spill),
+    .record_spill_taken (record_spill_taken),
+    .evict_valid        (evict_valid),
+    .evict_word         (evict_word),
+    .evict_ready        (evict_ready),
+    .bank_spill_valid   (bank_spill_valid),
+    .bank_spill_word    (bank_spill_word),
+    .bank_spill_ready   (bank_spill_ready),
+    .spill_valid        (spill_valid),
+    .spill_ready        (spill_ready),
+    .spill_data         (spill_data),
+    .spill_sent         (spill_sent),
+    .spill_class        (spill_class),
+    .empty              (spill_empty)
+  );
+
+endmodule

@@ -1,0 +1,40 @@
+include = "signoff/minette_dup.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# functional mode first: it is the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# kit macros with a corrected behavioural model: the kit's model ORs each write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the block reset is asynchronous at the port and synchronized on both edges by two flops"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,1235 @@
+// Minette-DUP top-level testbench
+
+module minette_dup_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // case table sizes
+  localparam int MAX_BEATS  = 8192;
+  localparam int MAX_MARKS  = 32768;
+  localparam int MAX_SPILLS = 8192;
+  localparam int MAX_STATUS = 512;
+
+  // reset, init and watchdog
+  localparam int RESET_CYCLES = 4;
+  localparam int INIT_CYCLES  = 256;
+  localparam int READY_SLACK  = 64;
+  localparam int QUIET_LIMIT  = 10000;
+  localparam int PRINT_LIMIT  = 100;
+
+  // pending round trip
+  localparam int PENDING_RTT = 9;
+  localparam int BANKS       = 16;
+
+  // spill kinds
+  localparam logic [3:0] SPILL_RECORD   = 4'd1;
+  localparam logic [3:0] SPILL_PARKED   = 4'd2;
+  localparam logic [3:0] SPILL_PAIR     = 4'd3;
+  localparam logic [3:0] SPILL_FRAGMENT = 4'd4;
+  localparam logic [3:0] SPILL_NOTICE   = 4'd5;
+
+  // spill reasons
+  localparam logic [3:0] REASON_WINDOW    = 4'd2;
+  localparam logic [3:0] REASON_COLLISION = 4'd4;
+  localparam logic [3:0] REASON_STALE     = 4'd5;
+  localparam logic [3:0] REASON_SWEEP     = 4'd6;
+  localparam logic [3:0] REASON_DRAIN     = 4'd7;
+  localparam logic [3:0] REASON_INDEX     = 4'd8;
+  localparam logic [3:0] REASON_REFUSED   = 4'd9;
+
+  // ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STALLS = 2;
+  localparam int READY_LOW    = 3;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+  logic         rec_valid = 1'b0;
+  logic         rec_ready;
+  logic [3:0]   rec_lanes = '0;
+  logic [767:0] rec_data = '0;
+  logic         mark_valid;
+  logic         mark_ready = 1'b0;
+  logic [3:0]   mark_lanes;
+  logic         mark_status;
+  logic [131:0] mark_data;
+  logic         spill_valid;
+  logic         spill_ready = 1'b0;
+  logic [191:0] spill_data;
+
+  minette_dup dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .rec_valid   (rec_valid),
+    .rec_ready   (rec_ready),
+    .rec_lanes   (rec_lanes),
+    .rec_data    (rec_data),
+    .mark_valid  (mark_valid),
+    .mark_ready  (mark_ready),
+    .mark_lanes  (mark_lanes),
+    .mark_status (mark_status),
+    .mark_data   (mark_data),
+    .spill_valid (spill_valid),
+    .spill_ready (spill_ready),
+    .spill_data  (spill_data)
+  );
+
+  // run settings
+  real   period_ns = 0.9;
+  string test_name = "smoke";
+  string case_name;
+  int    seed = 1;
+  int    ready_mode = READY_RANDOM;
+  int    ready_percent = 75;
+  longint max_cycles = 0;
+  bit    trace = 1'b0;
+
+  // case tables
+  logic [775:0] stim [0:MAX_BEATS-1];
+  logic [32:0]  mark_want [0:MAX_MARKS-1];
+  logic [191:0] spill_want [0:MAX_SPILLS-1];
+  logic [32:0]  status_want [0:MAX_STATUS-1];
+  logic [31:0]  counts [0:3];
+  int num_beats = 0;
+  int num_marks = 0;
+  int num_spills = 0;
+  int num_status = 0;
+
+  // expected multisets and outcome per record
+  int unsigned  want_mark [logic [32:0]];
+  int unsigned  want_spill [logic [191:0]];
+  logic [32:0]  want_mark_of [logic [31:0]];
+  logic [191:0] want_spill_of [logic [31:0]];
+  int marks_left = 0;
+  int spills_left = 0;
+
+  // records accepted and records that left
+  int unsigned  accepted_count [logic [31:0]];
+  int unsigned  left_count [logic [31:0]];
+  logic [191:0] left_word [logic [31:0]];
+  bit           left_as_spill [logic [31:0]];
+  longint       accept_cycle [logic [31:0]];
+  longint       spill_cycle [logic [31:0]];
+
+  // port counters since the last reset
+  longint records_total = 0;
+  longint marks_seen = 0;
+  longint duplicates_seen = 0;
+  longint spills_seen = 0;
+  longint spills_class [0:2] = '{0, 0, 0};
+  longint collisions_seen = 0;
+  int     beats_accepted = 0;
+
+  // status answers in request order
+  typedef struct {
+    bit     is_end;
+    longint records_floor;
+    longint marks_floor;
+    longint spills_floor;
+  } answer_t;
+  answer_t      answers [$];
+  longint       counter_base [0:7] = '{default: 0};
+  int           end_answers_seen = 0;
+  int           answers_seen = 0;
+  bit           status_half = 0;
+  logic [131:0] status_first = '0;
+  bit           eos_pending = 0;
+
+  // throughput
+  longint first_record_edge = 0;
+  longint last_record_edge = 0;
+  longint records_timed = 0;
+
+  // edge counting and the reset guard
+  longint cycle = 0;
+  int     low_run = 0;
+  int     high_run = 0;
+  bit     guard = 0;
+  bit     guard_seen = 0;
+  longint ready_edge = 0;
+  longint first_accept_edge = 0;
+
+  // record driver
+  int beat_next = 0;
+  int beat_stop = 0;
+  int idle_left = 0;
+  bit beat_loaded = 0;
+  bit skip_idle = 0;
+
+  // watchdog and checking
+  bit     checking = 0;
+  longint quiet = 0;
+  int     errors = 0;
+  int     unsigned rng = 32'h1234_5678;
+  int     stall_kind [0:1] = '{0, 0};
+  int     stall_left [0:1] = '{0, 0};
+
+  // port values seen at the last falling edge
+  logic         seen_rec_valid = '0;
+  logic         seen_rec_ready = '0;
+  logic [3:0]   seen_rec_lanes = '0;
+  logic [767:0] seen_rec_data = '0;
+  logic         seen_mark_valid = '0;
+  logic         seen_mark_ready = '0;
+  logic [3:0]   seen_mark_lanes = '0;
+  logic         seen_mark_status = '0;
+  logic [131:0] seen_mark_data = '0;
+  logic         seen_spill_valid = '0;
+  logic         seen_spill_ready = '0;
+  logic [191:0] seen_spill_data = '0;
+
+  // Reporting
+
+  function automatic void mismatch(string text);
+    errors++;
+    if (errors <= PRINT_LIMIT)
+      $error("%s: %s", case_name, text);
+    else if (errors == PRINT_LIMIT + 1)
+      $display("further mismatches are counted but not printed");
+  endfunction
+
+  function automatic string reason_name(logic [3:0] reason);
+    case (reason)
+      4'd1: return "UNSORTED";
+      4'd2: return "WINDOW";
+      4'd3: return "INSERT";
+      4'd4: return "COLLISION";
+      4'd5: return "STALE";
+      4'd6: return "SWEEP";
+      4'd7: return "DRAIN";
+      4'd8: return "INDEX";
+      4'd9: return "REFUSED";
+      4'd10: return "SIGNATURE";
+      default: return $sformatf("reason%0d", reason);
+    endcase
+  endfunction
+
+  function automatic string describe_mark(logic [32:0] word);
+    return $sformatf("mark index %0d dup %0d", word[31:0], word[32]);
+  endfunction
+
+  function automatic string describe_spill(logic [191:0] word);
+    string reason = reason_name(word[7:4]);
+    case (word[3:0])
+      SPILL_RECORD:
+        return $sformatf("RECORD %s index %0d position %0d strand %0d mate %0d hash %h",
+                         reason, word[135:104], word[55:24], word[22], word[87:56], word[183:136]);
+      SPILL_PARKED:
+        return $sformatf("PARKED %s index %0d bank %0d set %0d tag %h mate %0d",
+                         reason, word[87:56], word[11:8], word[19:12], word[55:20], word[135:104]);
+      SPILL_PAIR:
+        return $sformatf("PAIR %s indices %0d and %0d library %0d position %0d/%0d other %0d/%0d score %0d",
+                         reason, word[130:99], word[162:131], word[15:8], word[47:16], word[48],
+                         word[80:49], word[81], word[98:82]);
+      SPILL_FRAGMENT:
+        return $sformatf("FRAGMENT %s index %0d library %0d position %0d/%0d quality %0d",
+                         reason, word[96:65], word[15:8], word[47:16], word[48], word[64:49]);
+      SPILL_NOTICE:
+        return $sformatf("NOTICE %s index %0d library %0d position %0d/%0d",
+                         reason, word[80:49], word[15:8], word[47:16], word[48]);
+      default:
+        return $sformatf("unknown spill word %h", word);
+    endcase
+  endfunction
+
+  function automatic string expected_for(logic [31:0] index);
+    if (want_mark_of.exists(index))
+      return describe_mark(want_mark_of[index]);
+    if (want_spill_of.exists(index))
+      return describe_spill(want_spill_of[index]);
+    return "no outcome";
+  endfunction
+
+  function automatic string seen_for(logic [31:0] index);
+    if (!left_word.exists(index))
+      return "nothing";
+    if (left_as_spill[index])
+      return describe_spill(left_word[index]);
+    return describe_mark(left_word[index][32:0]);
+  endfunction
+
+  // Word formats
+
+  function automatic logic [191:0] record_descriptor(
+      input logic [31:0] index, input logic [31:0] position, input int offset,
+      input bit paired, input logic [31:0] mate_position, input bit strand,
+      input bit mate_strand, input logic [15:0] quality, input logic [47:0] name_hash);
+    logic [191:0] word = '0;
+    word[2]       = paired;
+    word[3]       = paired;
+    word[16]      = strand;
+    word[17]      = mate_strand;
+    word[49:18]   = position;
+    word[81:50]   = mate_position;
+    word[97:82]   = quality;
+    word[129:98]  = index;
+    word[177:130] = name_hash;
+    word[191:178] = 14'(offset);
+    return word;
+  endfunction
+
+  function automatic logic [191:0] record_spill(input logic [191:0] descriptor,
+                                                input logic [3:0] reason);
+    logic [191:0] word = '0;
+    word[3:0]     = SPILL_RECORD;
+    word[7:4]     = reason;
+    word[13:8]    = descriptor[7:2];
+    word[21:14]   = descriptor[15:8];
+    word[22]      = descriptor[16];
+    word[23]      = descriptor[17];
+    word[55:24]   = descriptor[49:18];
+    word[87:56]   = descriptor[81:50];
+    word[103:88]  = descriptor[97:82];
+    word[135:104] = descriptor[129:98];
+    word[183:136] = descriptor[177:130];
+    return word;
+  endfunction
+
+  function automatic logic [191:0] parked_spill(input logic [191:0] descriptor,
+                                                input logic [3:0] reason);
+    logic [191:0] word = '0;
+    word[3:0]     = SPILL_PARKED;
+    word[7:4]     = reason;
+    word[11:8]    = descriptor[141:138];
+    word[19:12]   = descriptor[137:130];
+    word[55:20]   = descriptor[177:142];
+    word[87:56]   = descriptor[129:98];
+    word[103:88]  = descriptor[97:82];
+    word[135:104] = descriptor[81:50];
+    word[136]     = descriptor[16];
+    word[137]     = descriptor[17];
+    word[145:138] = descriptor[15:8];
+    return word;
+  endfunction
+
+  // Expectations
+
+  function automatic void clear_expectations();
+    want_mark.delete();
+    want_spill.delete();
+    want_mark_of.delete();
+    want_spill_of.delete();
+    marks_left = 0;
+    spills_left = 0;
+  endfunction
+
+  function automatic logic [191:0] spill_key(logic [191:0] word);
+    if (word[3:0] == SPILL_PARKED)
+      word[7:4] = 4'd0;
+    return word;
+  endfunction
+
+  function automatic void expect_mark(logic [32:0] word);
+    want_mark[word] = want_mark.exists(word) ? want_mark[word] + 1 : 1;
+    want_mark_of[word[31:0]] = word;
+    marks_left++;
+  endfunction
+
+  function automatic void expect_spill(logic [191:0] word);
+    word = spill_key(word);
+    want_spill[word] = want_spill.exists(word) ? want_spill[word] + 1 : 1;
+    case (word[3:0])
+      SPILL_RECORD:   want_spill_of[word[135:104]] = word;
+      SPILL_PARKED:   want_spill_of[word[87:56]] = word;
+      SPILL_FRAGMENT: want_spill_of[word[96:65]] = word;
+      SPILL_PAIR: begin
+        want_spill_of[word[130:99]] = word;
+        want_spill_of[word[162:131]] = word;
+      end
+      default: ;
+    endcase
+    spills_left++;
+  endfunction
+
+  // Forget every record in flight and load the case's outcomes again.
+  // Status counters are cleared by reset only, so a rerun expects them on top of their current values.
+  function automatic void arm_case();
+    counter_base[0] = records_total;
+    counter_base[1] = marks_seen;
+    counter_base[2] = duplicates_seen;
+    counter_base[3] = spills_seen;
+    counter_base[4] = spills_class[0];
+    counter_base[5] = spills_class[1];
+    counter_base[6] = spills_class[2];
+    counter_base[7] = collisions_seen;
+    clear_expectations();
+    for (int i = 0; i < num_marks; i++)
+      expect_mark(mark_want[i]);
+    for (int i = 0; i < num_spills; i++)
+      expect_spill(spill_want[i]);
+    accepted_count.delete();
+    left_count.delete();
+    left_word.delete();
+    left_as_spill.delete();
+    accept_cycle.delete();
+    spill_cycle.delete();
+    answers.delete();
+    answers_seen = 0;
+    end_answers_seen = 0;
+    status_half = 1'b0;
+    eos_pending = 1'b0;
+    beats_accepted = 0;
+    ready_edge = -1;
+    first_accept_edge = -1;
+  endfunction
+
+  function automatic void clear_port_counters();
+    records_total = 0;
+    marks_seen = 0;
+    duplicates_seen = 0;
+    spills_seen = 0;
+    spills_class[0] = 0;
+    spills_class[1] = 0;
+    spills_class[2] = 0;
+    collisions_seen = 0;
+  endfunction
+
+  // Outcome checks
+
+  function automatic void record_left(logic [31:0] index, logic [191:0] word, bit as_spill);
+    if (!accepted_count.exists(index)) begin
+      mismatch($sformatf("record %0d left as %s but was never accepted", index,
+                         as_spill ? describe_spill(word) : describe_mark(word[32:0])));
+      return;
+    end
+    if (left_count.exists(index) && left_count[index] >= accepted_count[index]) begin
+      mismatch($sformatf("record %0d left twice: first as %s, again as %s", index,
+                         seen_for(index),
+                         as_spill ? describe_spill(word) : describe_mark(word[32:0])));
+      return;
+    end
+    left_count[index] = left_count.exists(index) ? left_count[index] + 1 : 1;
+    left_word[index] = word;
+    left_as_spill[index] = as_spill;
+  endfunction
+
+  function automatic void take_mark(logic [32:0] word);
+    marks_seen++;
+    duplicates_seen += word[32];
+    if (want_mark.exists(word) && want_mark[word] != 0) begin
+      want_mark[word]--;
+      marks_left--;
+    end else begin
+      mismatch($sformatf("record %0d: expected %s, seen %s", word[31:0],
+                         expected_for(word[31:0]), describe_mark(word)));
+    end
+    record_left(word[31:0], {159'b0, word}, 1'b0);
+  endfunction
+
+  function automatic void take_spill(logic [191:0] word);
+    logic [191:0] key;
+    spills_seen++;
+    case (word[3:0])
+      SPILL_RECORD: spills_class[0]++;
+      SPILL_PARKED: spills_class[1]++;
+      SPILL_PAIR:   spills_class[word[7:4] == REASON_INDEX ? 0 : 2]++;
+      default:      spills_class[2]++;
+    endcase
+    if ((word[3:0] == SPILL_RECORD && word[7:4] == REASON_COLLISION) || word[7:4] == REASON_REFUSED)
+      collisions_seen++;
+
+    // Compare PARKED words without their reason, which depends on when the sweeper passes
+    key = spill_key(word);
+    if (word[3:0] == SPILL_PARKED && (word[7:4] < REASON_STALE || word[7:4] > REASON_DRAIN))
+      mismatch($sformatf("PARKED word with reason %0d: %h", word[7:4], word));
+    if (want_spill.exists(key) && want_spill[key] != 0) begin
+      want_spill[key]--;
+      spills_left--;
+    end else begin
+      mismatch($sformatf("unexpected spill %s (%h); expected for that record: %s",
+                         describe_spill(word), word, expected_for(spill_index(word))));
+    end
+
+    case (word[3:0])
+      SPILL_RECORD: begin
+        record_left(word[135:104], word, 1'b1);
+        spill_cycle[word[135:104]] = cycle;
+      end
+      SPILL_PARKED:   record_left(word[87:56], word, 1'b1);
+      SPILL_FRAGMENT: record_left(word[96:65], word, 1'b1);
+      SPILL_PAIR: begin
+        record_left(word[130:99], word, 1'b1);
+        record_left(word[162:131], word, 1'b1);
+      end
+      SPILL_NOTICE: begin
+        if (!accepted_count.exists(word[80:49]))
+          mismatch($sformatf("notice for record %0d, which was never accepted", word[80:49]));
+      end
+      default: mismatch($sformatf("spill word of unknown kind %0d: %h", word[3:0], word));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] spill_index(logic [191:0] word);
+    case (word[3:0])
+      SPILL_RECORD:   return word[135:104];
+      SPILL_PARKED:   return word[87:56];
+      SPILL_PAIR:     return word[130:99];
+      SPILL_FRAGMENT: return word[96:65];
+      SPILL_NOTICE:   return word[80:49];
+      default:        return '1;
+    endcase
+  endfunction
+
+  function automatic void take_status(logic [131:0] first, logic [131:0] second);
+    logic [32:0] words [0:7];
+    longint value [0:7];
+    answer_t request;
+    for (int i = 0; i < 4; i++) begin
+      words[i] = first[33*i +: 33];
+      words[i+4] = second[33*i +: 33];
+    end
+    for (int i = 0; i < 8; i++)
+      value[i] = longint'(words[i][31:0]);
+    answers_seen++;
+
+    if (answers.size() == 0) begin
+      mismatch("status answer without a status request or end of shard");
+      return;
+    end
+    request = answers.pop_front();
+    for (int i = 0; i < 8; i++)
+      if (words[i][32] !== request.is_end)
+        mismatch($sformatf("status word %0d has end bit %0d, expected %0d", i, words[i][32],
+                           request.is_end));
+    if (((value[4] + value[5] + value[6]) & 64'hFFFF_FFFF) != value[3])
+      mismatch($sformatf("status spill classes %0d + %0d + %0d differ from spill words %0d",
+                         value[4], value[5], value[6], value[3]));
+    if (value[2] > value[1])
+      mismatch($sformatf("status duplicates %0d exceed marks %0d", value[2], value[1]));
+
+    // End of shard: exact words, and every earlier outcome has left
+    if (request.is_end) begin
+      for (int i = 0; i < 8; i++) begin
+        int slot = end_answers_seen * 8 + i;
+        logic [32:0] want;
+        if (slot >= num_status) begin
+          mismatch($sformatf("end-of-shard answer %0d was not expected", end_answers_seen));
+          break;
+        end
+        want = status_want[slot];
+        want[31:0] = want[31:0] + 32'(counter_base[i]);
+        if (words[i] !== want)
+          mismatch($sformatf("end-of-shard answer %0d word %0d: expected %h, seen %h",
+                             end_answers_seen, i, want, words[i]));
+      end
+      if (value[0] != (records_total & 64'hFFFF_FFFF) ||
+          value[1] != (marks_seen & 64'hFFFF_FFFF) ||
+          value[2] != (duplicates_seen & 64'hFFFF_FFFF) ||
+          value[3] != (spills_seen & 64'hFFFF_FFFF) ||
+          value[4] != (spills_class[0] & 64'hFFFF_FFFF) ||
+          value[5] != (spills_class[1] & 64'hFFFF_FFFF) ||
+          value[6] != (spills_class[2] & 64'hFFFF_FFFF) ||
+          value[7] != (collisions_seen & 64'hFFFF_FFFF))
+        mismatch($sformatf({"end-of-shard counters %0d %0d %0d %0d %0d %0d %0d %0d differ from the ports ",
+                            "(records %0d marks %0d duplicates %0d spills %0d lane %0d pending %0d group %0d collisions %0d)"},
+                           value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7],
+                           records_total, marks_seen, duplicates_seen, spills_seen, spills_class[0],
+                           spills_class[1], spills_class[2], collisions_seen));
+      end_answers_seen++;
+      eos_pending = 1'b0;
+      $display("  end-of-shard answer %0d at cycle %0d: records %0d marks %0d duplicates %0d spills %0d",
+               end_answers_seen, cycle, value[0], value[1], value[2], value[3]);
+    end else begin
+      if (value[0] < request.records_floor || value[0] > records_total)
+        mismatch($sformatf("status records_in %0d outside %0d..%0d", value[0],
+                           request.records_floor, records_total));
+      if (value[1] < request.marks_floor || value[1] > marks_seen)
+        mismatch($sformatf("status marks_out %0d outside %0d..%0d", value[1],
+                           request.marks_floor, marks_seen));
+      if (value[3] < request.spills_floor || value[3] > spills_seen)
+        mismatch($sformatf("status spill_words_out %0d outside %0d..%0d", value[3],
+                           request.spills_floor, spills_seen));
+      $display("  status answer at cycle %0d: records %0d marks %0d spills %0d", cycle, value[0],
+               value[1], value[3]);
+    end
+  endfunction
+
+  function automatic void take_mark_beat(logic [3:0] lanes, logic status, logic [131:0] data);
+    if (status) begin
+      if (!status_half) begin
+        status_first = data;
+        status_half = 1'b1;
+      end else begin
+        status_half = 1'b0;
+        take_status(status_first, data);
+      end
+      return;
+    end
+    if (status_half)
+      mismatch("mark beat between the two beats of a status answer");
+    for (int i = 0; i < 4; i++)
+      if (lanes[i])
+        take_mark(data[33*i +: 33]);
+  endfunction
+
+  function automatic void take_beat(logic [3:0] lanes, logic [767:0] data);
+    bit has_record = 1'b0;
+    answer_t request;
+    beats_accepted++;
+    if (first_accept_edge < 0)
+      first_accept_edge = cycle;
+
+    // count records first, since a snapshot covers the whole beat
+    for (int i = 0; i < 4; i++) begin
+      logic [191:0] word = data[192*i +: 192];
+      if (lanes[i] && word[1:0] == 2'd0) begin
+        logic [31:0] index = word[129:98];
+        accepted_count[index] = accepted_count.exists(index) ? accepted_count[index] + 1 : 1;
+        accept_cycle[index] = cycle;
+        records_total++;
+        records_timed++;
+        has_record = 1'b1;
+      end
+    end
+    if (has_record) begin
+      if (first_record_edge < 0)
+        first_record_edge = cycle;
+      last_record_edge = cycle;
+    end
+
+    // queue status answers in lane order
+    for (int i = 0; i < 4; i++) begin
+      logic [191:0] word = data[192*i +: 192];
+      if (lanes[i] && word[1]) begin
+        request.is_end = word[0];
+        request.records_floor = records_total;
+        request.marks_floor = marks_seen;
+        request.spills_floor = spills_seen;
+        answers.push_back(request);
+        if (word[0])
+          eos_pending = 1'b1;
+      end
+    end
+
+    if (beats_accepted % 256 == 0)
+      $display("  beat %0d of %0d at cycle %0d: marks %0d left %0d, spills %0d left %0d",
+               beats_accepted, num_beats, cycle, marks_seen, marks_left, spills_seen, spills_left);
+  endfunction
+
+  // Ready patterns
+
+  function automatic int unsigned random_below(int unsigned limit);
+    rng ^= rng << 13;
+    rng ^= rng >> 17;
+    rng ^= rng << 5;
+    return rng % limit;
+  endfunction
+
+  // Stalls mode switches between open, random and held-low stretches per port
+  function automatic logic next_ready(int port);
+    case (ready_mode)
+      READY_ALWAYS: return 1'b1;
+      READY_LOW:    return 1'b0;
+      READY_RANDOM: return random_below(100) < ready_percent;
+      default: begin
+        if (stall_left[port] == 0) begin
+          stall_kind[port] = random_below(10);
+          stall_left[port] = stall_kind[port] >= 7 ? 200 + random_below(400) : 50 + random_below(300);
+        end
+        stall_left[port]--;
+        if (stall_kind[port] < 3)
+          return 1'b1;
+        if (stall_kind[port] < 7)
+          return random_below(2) == 1;
+        return 1'b0;
+      end
+    endcase
+  endfunction
+
+  // Edge counting
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      low_run++;
+      high_run = 0;
+      if (low_run >= 3) begin
+        guard = 1'b1;
+        guard_seen = 1'b1;
+      end
+    end else begin
+      low_run = 0;
+      high_run++;
+      if (high_run > INIT_CYCLES)
+        guard = 1'b0;
+    end
+  end
+
+  // Monitor and driver, once a cycle at the falling edge
+
+  always @(negedge clk) begin
+    quiet++;
+
+    // take the transfers of the last rising edge
+    if (checking) begin
+      if (seen_spill_valid === 1'b1 && seen_spill_ready) begin
+        if (trace)
+          $display("  cycle %0d: spill %s", cycle, describe_spill(seen_spill_data));
+        take_spill(seen_spill_data);
+        quiet = 0;
+      end
+      if (seen_mark_valid === 1'b1 && seen_mark_ready) begin
+        if (trace)
+          $display("  cycle %0d: mark beat lanes %b status %b data %h", cycle, seen_mark_lanes,
+                   seen_mark_status, seen_mark_data);
+        take_mark_beat(seen_mark_lanes, seen_mark_status, seen_mark_data);
+        quiet = 0;
+      end
+      if (seen_rec_valid && seen_rec_ready === 1'b1) begin
+        if (trace)
+          $display("  cycle %0d: beat %0d accepted, lanes %b", cycle, beat_next, seen_rec_lanes);
+        take_beat(seen_rec_lanes, seen_rec_data);
+        quiet = 0;
+      end
+      if (seen_rec_ready === 1'b1 && ready_edge < 0)
+        ready_edge = cycle;
+    end
+
+    // check the outputs after the last rising edge
+    if (guard) begin
+      quiet = 0;
+      if (rec_ready !== 1'b0 || mark_valid !== 1'b0 || spill_valid !== 1'b0)
+        mismatch($sformatf("cycle %0d: rec_ready %b mark_valid %b spill_valid %b in reset or init sweep",
+                           cycle, rec_ready, mark_valid, spill_valid));
+    end else if (guard_seen) begin
+      if ($isunknown({rec_ready, mark_valid, spill_valid}))
+        mismatch($sformatf("cycle %0d: unknown control output rec_ready %b mark_valid %b spill_valid %b",
+                           cycle, rec_ready, mark_valid, spill_valid));
+      if (mark_valid === 1'b1) begin
+        if ($isunknown({mark_lanes, mark_status}))
+          mismatch($sformatf("cycle %0d: unknown mark_lanes %b or mark_status %b", cycle, mark_lanes,
+                             mark_status));
+        if (mark_status === 1'b1 && mark_lanes !== 4'b1111)
+          mismatch($sformatf("cycle %0d: status beat with mark_lanes %b", cycle, mark_lanes));
+        if (mark_status === 1'b0 && !(mark_lanes inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+          mismatch($sformatf("cycle %0d: mark_lanes %b not packed from word 0", cycle, mark_lanes));
+        for (int i = 0; i < 4; i++)
+          if (mark_lanes[i] && $isunknown(mark_data[33*i +: 33]))
+            mismatch($sformatf("cycle %0d: unknown mark word %0d", cycle, i));
+      end
+      if (spill_valid === 1'b1 && $isunknown(spill_data))
+        mismatch($sformatf("cycle %0d: unknown spill_data", cycle));
+
+      // valid and data hold until taken, unless reset has begun
+      if (rst_n && low_run == 0) begin
+        if (seen_mark_valid === 1'b1 && !seen_mark_ready) begin
+          bit changed;
+          changed = mark_valid !== 1'b1 || mark_lanes !== seen_mark_lanes ||
+                    mark_status !== seen_mark_status;
+          for (int i = 0; i < 4; i++)
+            if (seen_mark_lanes[i] && mark_data[33*i +: 33] !== seen_mark_data[33*i +: 33])
+              changed = 1'b1;
+          if (changed)
+            mismatch($sformatf("cycle %0d: mark beat changed while not taken (lanes %b to %b, valid %b, status %b to %b, data %h to %h)",
+                               cycle, seen_mark_lanes, mark_lanes, mark_valid, seen_mark_status, mark_status, seen_mark_data, mark_data));
+        end
+        if (seen_spill_valid === 1'b1 && !seen_spill_ready &&
+            (spill_valid !== 1'b1 || spill_data !== seen_spill_data))
+          mismatch($sformatf("cycle %0d: spill word changed while not taken", cycle));
+      end
+
+      if (checking && eos_pending && rec_ready !== 1'b0)
+        mismatch($sformatf("cycle %0d: rec_ready is 1 before the end-of-shard answer is sent", cycle));
+    end
+
+    // count stalls that the testbench makes itself as progress
+    if ((mark_valid === 1'b1 && !mark_ready) || (spill_valid === 1'b1 && !spill_ready))
+      quiet = 0;
+
+    // step the record driver
+    if (seen_rec_valid && seen_rec_ready === 1'b1) begin
+      beat_next++;
+      beat_loaded = 1'b0;
+    end
+    if (beat_next < beat_stop) begin
+      if (!beat_loaded) begin
+        idle_left = skip_idle ? 0 : int'(stim[beat_next][775:772]);
+        skip_idle = 1'b0;
+        beat_loaded = 1'b1;
+      end
+      if (idle_left > 0) begin
+        idle_left--;
+        rec_valid = 1'b0;
+        rec_lanes = '0;
+        rec_data = '0;
+      end else begin
+        rec_valid = 1'b1;
+        rec_lanes = stim[beat_next][771:768];
+        rec_data = stim[beat_next][767:0];
+      end
+    end else begin
+      rec_valid = 1'b0;
+      rec_lanes = '0;
+      rec_data = '0;
+    end
+    mark_ready = next_ready(0);
+    spill_ready = next_ready(1);
+
+    // keep what the next rising edge will see
+    seen_rec_valid   = rec_valid;
+    seen_rec_ready   = rec_ready;
+    seen_rec_lanes   = rec_lanes;
+    seen_rec_data    = rec_data;
+    seen_mark_valid  = mark_valid;
+    seen_mark_ready  = mark_ready;
+    seen_mark_lanes  = mark_lanes;
+    seen_mark_status = mark_status;
+    seen_mark_data   = mark_data;
+    seen_spill_valid = spill_valid;
+    seen_spill_ready = spill_ready;
+    seen_spill_data  = spill_data;
+
+    // watchdog
+    if (quiet > QUIET_LIMIT)
+      abort($sformatf("watchdog: no transfer for %0d cycles at cycle %0d", QUIET_LIMIT, cycle));
+    if (cycle > max_cycles)
+      abort($sformatf("watchdog: cycle limit %0d reached", max_cycles));
+  end
+
+  // End of run
+
+  function automatic void report_missing();
+    int shown = 0;
+    foreach (want_mark[word])
+      if (want_mark[word] != 0) begin
+        shown++;
+        if (shown <= 20)
+          mismatch($sformatf("record %0d: expected %s, not seen; seen instead: %s", word[31:0],
+                             describe_mark(word), seen_for(word[31:0])));
+        else
+          errors++;
+      end
+    foreach (want_spill[word])
+      if (want_spill[word] != 0) begin
+        shown++;
+        if (shown <= 40)
+          mismatch($sformatf("record %0d: expected %s, not seen; seen instead: %s", spill_index(word),
+                             describe_spill(word), seen_for(spill_index(word))));
+        else
+          errors++;
+      end
+    foreach (accepted_count[index]) begin
+      int unsigned gone = left_count.exists(index) ? left_count[index] : 0;
+      if (gone != accepted_count[index]) begin
+        shown++;
+        if (shown <= 60)
+          mismatch($sformatf("record %0d accepted %0d times, left %0d times", index,
+                             accepted_count[index], gone));
+        else
+          errors++;
+      end
+    end
+    if (shown > 60)
+      $display("%0d missing outcomes in all", shown);
+  endfunction
+
+  function automatic void check_case_end();
+    report_missing();
+    if (end_answers_seen * 8 != num_status)
+      mismatch($sformatf("%0d end-of-shard answers seen, %0d expected", end_answers_seen, num_status / 8));
+    if (answers.size() != 0)
+      mismatch($sformatf("%0d status requests without an answer", answers.size()));
+    if (status_half)
+      mismatch("status answer cut off after its first beat");
+  endfunction
+
+  function automatic void abort(string reason);
+    $display("  marks left %0d, spills left %0d, beats accepted %0d of %0d", marks_left, spills_left,
+             beats_accepted, beat_stop);
+    report_missing();
+    errors++;
+    $error("%s: %s", case_name, reason);
+    $display("BENCH FAIL %s", reason);
+    $finish;
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches in %s", errors, test_name);
+    $finish;
+  endfunction
+
+  // Test steps
+
+  task automatic tick();
+    @(posedge clk);
+    #(period_ns / 4.0);
+  endtask
+
+  // Tables are preset to all ones, which no case line holds, to detect a missing or short file
+  task automatic load_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    counts = '{default: '1};
+    $readmemh({folder, "count.hex"}, counts);
+    if (counts[3] === '1 || $isunknown(counts[3]))
+      abort({"case files missing or incomplete in ", folder});
+    num_beats = int'(counts[0]);
+    num_marks = int'(counts[1]);
+    num_spills = int'(counts[2]);
+    num_status = int'(counts[3]);
+    if (num_beats > MAX_BEATS || num_marks > MAX_MARKS || num_spills > MAX_SPILLS || num_status > MAX_STATUS)
+      abort($sformatf("case %s exceeds the tables: %0d beats, %0d marks, %0d spills, %0d status words",
+                      name, num_beats, num_marks, num_spills, num_status));
+    if (num_status % 8 != 0)
+      abort($sformatf("case %s has %0d status words, not whole answers", name, num_status));
+
+    if (num_beats > 0) begin
+      stim[0] = '1;
+      stim[num_beats - 1] = '1;
+      $readmemh({folder, "stim.hex"}, stim, 0, num_beats - 1);
+      if (stim[0] === '1 || stim[num_beats - 1] === '1)
+        abort({"stim.hex missing or short in ", folder});
+    end
+    if (num_marks > 0) begin
+      mark_want[0] = '1;
+      mark_want[num_marks - 1] = '1;
+      $readmemh({folder, "marks.hex"}, mark_want, 0, num_marks - 1);
+      if (mark_want[0] === '1 || mark_want[num_marks - 1] === '1)
+        abort({"marks.hex missing or short in ", folder});
+    end
+    if (num_spills > 0) begin
+      spill_want[0] = '1;
+      spill_want[num_spills - 1] = '1;
+      $readmemh({folder, "spills.hex"}, spill_want, 0, num_spills - 1);
+      if (spill_want[0] === '1 || spill_want[num_spills - 1] === '1)
+        abort({"spills.hex missing or short in ", folder});
+    end
+    if (num_status > 0) begin
+      status_want[0] = '1;
+      status_want[num_status - 1] = '1;
+      $readmemh({folder, "status.hex"}, status_want, 0, num_status - 1);
+      if (status_want[0] === '1 || status_want[num_status - 1] === '1)
+        abort({"status.hex missing or short in ", folder});
+    end
+    $display("case %s: %0d beats, %0d marks, %0d spill words, %0d end-of-shard answers", name,
+             num_beats, num_marks, num_spills, num_status / 8);
+  endtask
+
+  // Offer beats from the first one, with no idle cycles before it
+  task automatic start_beats(int stop);
+    beat_next = 0;
+    beat_loaded = 1'b0;
+    skip_idle = 1'b1;
+    beat_stop = stop;
+  endtask
+
+  task automatic wait_port_ready();
+    int waited = 0;
+    while (ready_edge < 0) begin
+      tick();
+      waited++;
+      if (waited > INIT_CYCLES + READY_SLACK + 8)
+        abort($sformatf("rec_ready did not rise within %0d cycles after reset", waited));
+    end
+    $display("  rec_ready rose at cycle %0d, %0d cycles after reset ended", ready_edge, waited);
+  endtask
+
+  // Release from a reset that the caller began, then rearm the case
+  task automatic end_reset(int length);
+    #(length * period_ns);
+    if (!guard)
+      mismatch("reset guard not reached after the reset");
+    rst_n = 1'b1;
+    clear_port_counters();
+    arm_case();
+    checking = 1'b1;
+    start_beats(num_beats);
+  endtask
+
+  task automatic begin_reset(real phase);
+    @(posedge clk);
+    #(phase * period_ns);
+    rst_n = 1'b0;
+    checking = 1'b0;
+    beat_stop = 0;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    checking = 1'b0;
+    beat_stop = 0;
+    repeat (RESET_CYCLES + 2) @(posedge clk);
+    #(0.3 * period_ns);
+    end_reset(0);
+  endtask
+
+  task automatic wait_case_done();
+    int waited = 0;
+    while (beats_accepted < num_beats)
+      tick();
+    while (end_answers_seen * 8 < num_status)
+      tick();
+    while ((marks_left > 0 || spills_left > 0) && waited < 4000) begin
+      tick();
+      waited++;
+    end
+    repeat (64) tick();
+  endtask
+
+  // Case runs: workload, backpressure and the model's cases
+
+  task automatic run_case();
+    load_case(case_name);
+    if (max_cycles == 0)
+      max_cycles = 40000 + 60 * num_beats * (ready_mode == READY_STALLS ? 4 : 1);
+    power_on_reset();
+    wait_port_ready();
+    wait_case_done();
+    check_case_end();
+    if (test_name == "workload" && records_timed > 0)
+      $display("FIGURE records_per_cycle %0.3f",
+               real'(records_timed) / real'(last_record_edge - first_record_edge + 1));
+  endtask
+
+  // Pending round trip to every bank
+
+  int beats_built = 0;
+
+  task automatic send_record(int lane, logic [191:0] descriptor);
+    stim[beats_built] = '0;
+    stim[beats_built][771:768] = 4'(1 << lane);
+    stim[beats_built][192*lane +: 192] = descriptor;
+    beats_built++;
+    num_beats = beats_built;
+    beat_stop = beats_built;
+    while (beats_accepted < beats_built)
+      tick();
+  endtask
+
+  task automatic wait_spill_of(logic [31:0] index);
+    int waited = 0;
+    while (!spill_cycle.exists(index)) begin
+      tick();
+      waited++;
+      if (waited > 500)
+        abort($sformatf("no spill word for record %0d after %0d cycles", index, waited));
+    end
+  endtask
+
+  task automatic run_rtt();
+    longint lane_latency [0:3];
+    longint lane_latency_end [0:3];
+    int rtt [0:BANKS-1];
+    int rtt_min = 1 << 30;
+    int rtt_max = 0;
+    logic [191:0] descriptor;
+    logic [191:0] mate;
+
+    num_beats = 0;
+    num_marks = 0;
+    num_spills = 0;
+    num_status = 8;
+    beats_built = 0;
+    if (max_cycles == 0)
+      max_cycles = 30000;
+    power_on_reset();
+    beat_stop = 0;
+    wait_port_ready();
+
+    // lane spills in an idle block
+    for (int lane = 0; lane < 4; lane++) begin
+      descriptor = record_descriptor(1 + lane, 1300, -400, 1'b0, 0, 1'b0, 1'b0, 16'd5, 48'h0);
+      expect_spill(record_spill(descriptor, REASON_WINDOW));
+      send_record(lane, descriptor);
+      wait_spill_of(1 + lane);
+      lane_latency[lane] = spill_cycle[1 + lane] - accept_cycle[1 + lane];
+      $display("  lane %0d: window spill %0d cycles after acceptance", lane, lane_latency[lane]);
+      repeat (30) tick();
+    end
+
+    // park a mate in each bank, then collide with it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int lane = bank % 4;
+      logic [7:0] set = 8'((37 * bank + 11) % 256);
+      mate = record_descriptor(100 + bank, 1000 + 8 * bank, 0, 1'b1, 1300, 1'b0, 1'b1,
+                               16'(20 + bank), {36'(12'h100 + bank), 4'(bank), set});
+      expect_spill(parked_spill(mate, REASON_DRAIN));
+      send_record(lane, mate);
+      repeat (40) tick();
+
+      descriptor = record_descriptor(200 + bank, 1001 + 8 * bank, 0, 1'b1, 1300, 1'b0, 1'b1,
+                                     16'(40 + bank), {36'(12'h200 + bank), 4'(bank), set});
+      expect_spill(record_spill(descriptor, REASON_COLLISION));
+      send_record(lane, descriptor);
+      wait_spill_of(200 + bank);
+      rtt[bank] = int'(spill_cycle[200 + bank] - accept_cycle[200 + bank] - lane_latency[lane]) + 1;
+      $display("  bank %0d: collision spill %0d cycles after acceptance, round trip %0d",
+               bank, spill_cycle[200 + bank] - accept_cycle[200 + bank], rtt[bank]);
+      if (rtt[bank] < rtt_min)
+        rtt_min = rtt[bank];
+      if (rtt[bank] > rtt_max)
+        rtt_max = rtt[bank];
+      repeat (30) tick();
+    end
+
+    // lane spills again, to see that the reference held
+    for (int lane = 0; lane < 4; lane++) begin
+      descriptor = record_descriptor(5 + lane, 1600, -400, 1'b0, 0, 1'b0, 1'b0, 16'd6, 48'h0);
+      expect_spill(record_spill(descriptor, REASON_WINDOW));
+      send_record(lane, descriptor);
+      wait_spill_of(5 + lane);
+      lane_latency_end[lane] = spill_cycle[5 + lane] - accept_cycle[5 + lane];
+      if (lane_latency_end[lane] != lane_latency[lane])
+        mismatch($sformatf("lane %0d window spill took %0d cycles, earlier %0d", lane,
+                           lane_latency_end[lane], lane_latency[lane]));
+      repeat (30) tick();
+    end
+
+    // drain: every mate leaves, then the answer
+    status_want[0] = {1'b1, 32'd40};
+    status_want[1] = {1'b1, 32'd0};
+    status_want[2] = {1'b1, 32'd0};
+    status_want[3] = {1'b1, 32'd40};
+    status_want[4] = {1'b1, 32'd24};
+    status_want[5] = {1'b1, 32'd16};
+    status_want[6] = {1'b1, 32'd0};
+    status_want[7] = {1'b1, 32'd16};
+    stim[beats_built] = '0;
+    stim[beats_built][771:768] = 4'b0001;
+    stim[beats_built][1:0] = 2'd3;
+    beats_built++;
+    num_beats = beats_built;
+    beat_stop = beats_built;
+    wait_case_done();
+    check_case_end();
+
+    for (int bank = 0; bank < BANKS; bank++)
+      if (rtt[bank] != PENDING_RTT)
+        mismatch($sformatf("bank %0d: pending round trip %0d cycles, specified %0d", bank, rtt[bank],
+                           PENDING_RTT));
+    $display("FIGURE pending_rtt_max_cycles %0d", rtt_max);
+    $display("FIGURE pending_rtt_min_cycles %0d", rtt_min);
+  endtask
+
+  // Resets in mid-traffic, in the drain and in the init sweep
+
+  task automatic wait_beats(int count);
+    int waited = 0;
+    while (beats_accepted < count) begin
+      tick();
+      waited++;
+      if (waited > 4000)
+        abort($sformatf("beat %0d not accepted before the reset point", count));
+    end
+  endtask
+
+  task automatic check_first_access(int trial);
+    if (first_accept_edge != ready_edge)
+      mismatch($sformatf("reset %0d: first beat accepted at cycle %0d, rec_ready rose at cycle %0d",
+                         trial, first_accept_edge, ready_edge));
+  endtask
+
+  task automatic run_reset();
+    real phases [4] = '{0.1, 0.35, 0.6, 0.85};
+    int trigger;
+    string outputs;
+    load_case(case_name);
+    trigger = num_beats > 2 ? 2 : 1;
+    if (max_cycles == 0)
+      max_cycles = 40000 + 14 * (2000 + 80 * num_beats);
+    power_on_reset();
+    wait_port_ready();
+    wait_case_done();
+    check_case_end();
+
+    // reset at each cycle of the pending round trip after a beat
+    for (int trial = 0; trial < 10; trial++) begin
+      real phase = phases[trial % 4];
+      arm_case();
+      ready_mode = trial % 2 == 1 ? READY_LOW : READY_RANDOM;
+      start_beats(num_beats);
+      wait_beats(trigger);
+      repeat (trial) tick();
+      outputs = ready_mode == READY_LOW ? "held" : "random";
+      $display("reset %0d: %0d cycles after beat %0d is taken, %0.2f of a cycle after the edge, outputs %s",
+               trial, trial, trigger, phase, outputs);
+      begin_reset(phase);
+      ready_mode = READY_RANDOM;
+      end_reset(RESET_CYCLES);
+      wait_port_ready();
+      wait_case_done();
+      check_case_end();
+      check_first_access(trial);
+    end
+
+    // reset in the end-of-shard drain
+    arm_case();
+    start_beats(num_beats);
+    while (!eos_pending)
+      tick();
+    repeat (20) tick();
+    if (!eos_pending)
+      mismatch("reset 10: the end-of-shard answer came before the reset point in the drain");
+    $display("reset 10: 20 cycles into the end-of-shard drain");
+    begin_reset(0.5);
+    end_reset(RESET_CYCLES);
+    wait_port_ready();
+    wait_case_done();
+    check_case_end();
+    check_first_access(10);
+
+    // reset in the init sweep
+    $display("reset 11: in the init sweep");
+    begin_reset(0.2);
+    end_reset(RESET_CYCLES);
+    repeat (100) tick();
+    begin_reset(0.7);
+    end_reset(RESET_CYCLES);
+    wait_port_ready();
+    wait_case_done();
+    check_case_end();
+    check_first_access(11);
+  endtask
+
+  // Main
+
+  initial begin
+    string ready_name;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("ready_percent=%d", ready_percent));
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 0;
+    rng = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng == 0)
+      rng = 1;
+
+    case_name = test_name == "reset" ? "smoke" : test_name;
+    void'($value$plusargs("case=%s", case_name));
+    ready_mode = test_name == "workload" || test_name == "rtt" ? READY_ALWAYS :
+                 test_name == "backpressure" ? READY_STALLS : READY_RANDOM;
+    if ($value$plusargs("ready=%s", ready_name))
+      ready_mode = ready_name == "always" ? READY_ALWAYS :
+                   ready_name == "stalls" ? READY_STALLS :
+                   ready_name == "low" ? READY_LOW : READY_RANDOM;
+
+    first_record_edge = -1;
+    clear_port_counters();
+    $display("test %s, case %s, seed %0d, clock %0.3f ns", test_name, case_name, seed, period_ns);
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+    join_none
+
+    case (test_name)
+      "rtt":   run_rtt();
+      "reset": run_reset();
+      default: run_case();
+    endcase
+    finish_run();
+  end
+
+endmodule
