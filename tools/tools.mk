@@ -1,0 +1,17 @@
+# Minette-DUP tool commands
+
+# synthesis: the script takes the output folder, the thread count and the
+# sources in compile order
+SYNTHESIZE = gatesyn tools/synthesis.tcl
+
+# layout: one Tcl stage a run
+PLACE_ROUTE = laypnr -no_init -no_splash -exit
+
+# simulation: file list, then options
+SIMULATE = poppy sim
+
+# equivalence: a job file
+EQUIVALENCE = eqcheck --config
+
+# files whose change redoes the stages that use these tools
+TOOL_FILES = tools/tools.mk tools/synthesis.tcl
