@@ -38,3 +38,39 @@ reason = "the block reset is asynchronous at the port and synchronized on both e
 
 [power]
 workload = "test=workload"
+
+# scan ports, timed in shift mode against the tester's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# scan data arcs stay timed in func mode whatever scan_en holds
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# functional ports keep their func budgets in shift mode
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "mark_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "spill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[timing]
+max_delay_ns = 0.3

@@ -1,0 +1,140 @@
+# Minette-DUP placement
+
+source flow/libraries.tcl
+read_db $flow_dir/pdn.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# taps and end caps
+# A tap every 25 um keeps every cell within the kit's reach of one, in the
+# 12 um channels too.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1.0 -halo_width_y 1.0
+global_connect
+
+# signal layers
+set_routing_layers -signal M2-M7
+
+# global placement
+global_placement -timing_driven -density 0.60
+
+# scan chains by location
+source flow/stitch.tcl
+
+# port buffers and electrical repair
+# Lift the case analysis on scan_en while repairing, since repair leaves
+# a constant net alone and scan_en would keep its 76,000 loads on one wire.
+estimate_parasitics -placement
+buffer_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# detailed placement
+detailed_placement
+check_placement
+
+# save the placed design
+write_db $flow_dir/place.odb
+write_def $flow_dir/placed.def
+
+# report timing at the slow corner
+# Both corners are loaded. Setup is set by the slow one, and clocks are
+# still ideal.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $report_dir/place_wns.txt
+report_tns -max -digits 1 > $report_dir/place_tns.txt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/place_setup_paths.txt
+report_worst_slack -min -digits 1 > $report_dir/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
+report_design_area > $report_dir/place_area.txt
+
+# count threshold flavours
+set counts [dict create LVT 0 SLVT 0 other 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  switch -glob -- [$master getName] {
+    *_ASAP7_75t_SL {dict incr counts SLVT}
+    *_ASAP7_75t_L {dict incr counts LVT}
+    default {dict incr counts other}
+  }
+}
+set total [expr {[dict get $counts LVT] + [dict get $counts SLVT] + [dict get $counts other]}]
+set slvt_share [expr {100.0 * [dict get $counts SLVT] / $total}]
+puts [format "place: %d cells, SLVT %.1f%%" $total $slvt_share]
+
+# estimate congestion
+global_route -verbose -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
+
+# count the wires across the cut east of the lane column
+# The lane column is the widest gap in the macro row. The cut runs through
+# the middle of the first macro east of it, where M2 and M4 are open only
+# in the bands above and below the macros.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set macros [lsort -integer -index 0 $macros]
+set widest 0
+foreach left [lrange $macros 0 end-1] right [lrange $macros 1 end] {
+  set gap [expr {[lindex $right 0] - [lindex $left 1]}]
+  if {$gap > $widest} {
+    set widest $gap
+    lassign $right cut_x0 cut_x1 macro_y0 macro_y1
+  }
+}
+set cut_x [expr {($cut_x0 + $cut_x1) / 2}]
+set core [$block getCoreArea]
+set crossing [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set seen {}
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    set box [$guide getBox]
+    if {[$layer getDirection] eq "HORIZONTAL" && [$box xMin] <= $cut_x && [$box xMax] > $cut_x} {
+      set name [$layer getName]
+      if {$name ni $seen} {
+        lappend seen $name
+        dict incr crossing $name
+      }
+    }
+  }
+}
+set report [open $report_dir/place_cut.txt w]
+puts $report [format "cut at x = %.2f um, through the first macro east of the lane column" [expr {double($cut_x) / $dbu}]]
+puts $report [format "%-6s %8s %8s %8s" layer wires tracks use]
+set all_wires 0
+set all_tracks 0
+foreach name {M2 M4 M6} {
+  set tracks 0
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $name]]
+  foreach y [$grid getGridY] {
+    if {$y < [$core yMin] || $y > [$core yMax]} {
+      continue
+    }
+    if {$name ne "M6" && $y >= $macro_y0 && $y <= $macro_y1} {
+      continue
+    }
+    incr tracks
+  }
+  set wires [expr {[dict exists $crossing $name] ? [dict get $crossing $name] : 0}]
+  incr all_wires $wires
+  incr all_tracks $tracks
+  puts $report [format "%-6s %8d %8d %7.1f%%" $name $wires $tracks [expr {100.0 * $wires / $tracks}]]
+}
+puts $report [format "%-6s %8d %8d %7.1f%%" all $all_wires $all_tracks [expr {100.0 * $all_wires / $all_tracks}]]
+close $report
+puts [read [open $report_dir/place_cut.txt]]
