@@ -57,19 +57,67 @@ module dup_group_alloc
 );
 
   localparam int BANKS = 8;
+  // Six entries per bank, because an entry stays reserved through both transport
+  // stages. Four entries held a full-rate stream to about 3.1 records a cycle.
   localparam int QUEUE_DEPTH = 6;
   localparam int MARK_CREDITS = 16;
-  localparam int SPILL_CREDITS = 4;
+  localparam int SPILL_CREDITS = 2;
 
   function automatic logic is_bank_kind(input logic [2:0] kind);
     return kind == OP_REG || kind == OP_FRAG || kind == OP_PAIR;
   endfunction
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [2:0] bank_of(input group_op_t operation);
-    return {operation.strand, operation.position[1:0]};
+  function automatic logic [2:0] bank_of(input logic strand, input logic [1:0] position_low);
+    return {strand, position_low};
   endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Operations travel east with the sort position as an 18-bit difference from
+  // the key position, which holds MAX_INSERT + W, and wait in the queues without
+  // the bank bits of the position.
+  typedef struct packed {
+    logic [15:0] index_delta;
+    logic        other_strand;
+    logic [15:0] other_delta;
+    logic [16:0] score;
+    logic [31:0] index;
+    logic [17:0] sort_delta;
+    logic        strand;
+    logic [31:0] position;
+    logic [7:0]  library_id;
+    logic [2:0]  kind;
+  } carried_t;
+
+  typedef struct packed {
+    logic [15:0] index_delta;
+    logic        other_strand;
+    logic [15:0] other_delta;
+    logic [16:0] score;
+    logic [31:0] index;
+    logic [17:0] sort_delta;
+    logic [29:0] position_high;
+    logic [7:0]  library_id;
+    logic [2:0]  kind;
+  } queued_t;
+
+  function automatic carried_t carry(input group_op_t operation);
+    carried_t result;
+
+    result.kind = operation.kind;
+    result.library_id = operation.library_id;
+    result.position = operation.position;
+    result.strand = operation.strand;
+    result.sort_delta = 18'(operation.sort_position - operation.position);
+    result.index = operation.index;
+    result.score = operation.score;
+    result.other_delta = operation.other_delta;
+    result.other_strand = operation.other_strand;
+    result.index_delta = operation.index_delta;
+    return result;
+  endfunction
+
+  function automatic logic [31:0] sort_of(input logic [31:0] position, input logic [17:0] sort_delta);
+    return position + {{14{sort_delta[17]}}, sort_delta};
+  endfunction
 
   // decode the heads
   logic [3:0]           has_op0;
@@ -91,8 +139,8 @@ module dup_group_alloc
       mark_count[i] = {2'b00, head_op0[i].kind == OP_MARK} + {2'b00, head_op1[i].kind == OP_MARK};
       special[i] = head_status_request[i] | head_end_of_shard[i];
       for (int b = 0; b < BANKS; b++) begin
-        bank_count[i][b] = {2'b00, to_bank0[i] && bank_of(head_op0[i]) == 3'(b)}
-                         + {2'b00, to_bank1[i] && bank_of(head_op1[i]) == 3'(b)};
+        bank_count[i][b] = {2'b00, to_bank0[i] && bank_of(head_op0[i].strand, head_op0[i].position[1:0]) == 3'(b)}
+                         + {2'b00, to_bank1[i] && bank_of(head_op1[i].strand, head_op1[i].position[1:0]) == 3'(b)};
       end
     end
   end
@@ -159,7 +207,7 @@ module dup_group_alloc
   // credits
   logic [7:0][2:0] bank_used;
   logic [4:0]      mark_used;
-  logic [2:0]      spill_used;
+  logic [1:0]      spill_used;
   logic            answer_wait;
   logic            answer_block;
 
@@ -191,7 +239,7 @@ module dup_group_alloc
 
       fits[i] = ops_before <= 4'd4;
       fits[i] = fits[i] & (marks_before <= 5'(MARK_CREDITS) - mark_used);
-      fits[i] = fits[i] & (!head_spill_valid[i] || (spills_before == 3'd1 && spill_used < 3'(SPILL_CREDITS)));
+      fits[i] = fits[i] & (!head_spill_valid[i] || (spills_before == 3'd1 && spill_used < 2'(SPILL_CREDITS)));
       fits[i] = fits[i] & !(special[i] && (special_before || answer_block));
 
       for (int b = 0; b < BANKS; b++) begin
@@ -220,7 +268,7 @@ module dup_group_alloc
 
   // place retired operations on the buses in record order
   logic [3:0]            bus_valid;
-  group_op_t [3:0]       bus_op;
+  carried_t [3:0]        bus_op;
   logic                  bus_spill_valid;
   logic [191:0]          bus_spill;
 
@@ -241,11 +289,11 @@ module dup_group_alloc
       for (int s = 0; s < 4; s++) begin
         if (retire[i] && has_op0[i] && slot == 3'(s)) begin
           bus_valid[s] = 1'b1;
-          bus_op[s] = bus_op[s] | head_op0[i];
+          bus_op[s] = bus_op[s] | carry(head_op0[i]);
         end
         if (retire[i] && has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(s)) begin
           bus_valid[s] = 1'b1;
-          bus_op[s] = bus_op[s] | head_op1[i];
+          bus_op[s] = bus_op[s] | carry(head_op1[i]);
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
@@ -257,11 +305,11 @@ module dup_group_alloc
 
   // transport towards the group banks
   logic [3:0]            t1_valid;
-  group_op_t [3:0]       t1_op;
+  carried_t [3:0]        t1_op;
   logic                  t1_spill_valid;
   logic [191:0]          t1_spill;
   logic [3:0]            t2_valid;
-  group_op_t [3:0]       t2_op;
+  carried_t [3:0]        t2_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -286,8 +334,8 @@ module dup_group_alloc
       .gated_clock (t1_clock)
     );
 
-    group_op_t t1_q;
-    group_op_t t2_q;
+    carried_t t1_q;
+    carried_t t2_q;
 
     always_ff @(posedge t1_clock) begin
       t1_q <= bus_op[s];
@@ -342,7 +390,7 @@ module dup_group_alloc
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       t2_to_bank[s] = t2_valid[s] && is_bank_kind(t2_op[s].kind);
-      t2_bank[s] = bank_of(t2_op[s]);
+      t2_bank[s] = bank_of(t2_op[s].strand, t2_op[s].position[1:0]);
     end
     for (int s = 0; s < 4; s++) begin
       t2_rank[s] = 2'd0;
@@ -366,7 +414,8 @@ module dup_group_alloc
   logic [7:0][31:0] queue_head_pos;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
-    group_op_t  entry [QUEUE_DEPTH];
+    queued_t    entry [QUEUE_DEPTH];
+    queued_t    head;
     logic [2:0] tail;
 
     assign tail = wrap({1'b0, queue_head[b]} + {1'b0, queue_count[b]});
@@ -396,14 +445,16 @@ module dup_group_alloc
     for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
       logic [3:0] write_from;
       logic       entry_clock;
-      group_op_t  entry_data;
+      queued_t    entry_data;
 
       always_comb begin
         entry_data = '0;
         for (int s = 0; s < 4; s++) begin
           write_from[s] = t2_to_bank[s] && t2_bank[s] == 3'(b) && wrap({1'b0, tail} + {2'b00, t2_rank[s]}) == 3'(e);
           if (write_from[s]) begin
-            entry_data = entry_data | t2_op[s];
+            entry_data = entry_data | {t2_op[s].index_delta, t2_op[s].other_strand, t2_op[s].other_delta,
+                                       t2_op[s].score, t2_op[s].index, t2_op[s].sort_delta,
+                                       t2_op[s].position[31:2], t2_op[s].library_id, t2_op[s].kind};
           end
         end
       end
@@ -415,7 +466,7 @@ module dup_group_alloc
         .gated_clock (entry_clock)
       );
 
-      group_op_t entry_q;
+      queued_t entry_q;
 
       always_ff @(posedge entry_clock) begin
         entry_q <= entry_data;
@@ -425,8 +476,30 @@ module dup_group_alloc
     end
 
     assign bank_op_valid[b] = queue_count[b] != 3'd0;
-    assign bank_op[b] = entry[queue_head[b]];
-    assign queue_head_pos[b] = entry[queue_head[b]].sort_position;
+    // rebuild the full operation for the bank
+    always_comb begin
+      head = entry[0];
+      for (int e = 1; e < QUEUE_DEPTH; e++) begin
+        if (queue_head[b] == 3'(e)) begin
+          head = entry[e];
+        end
+      end
+    end
+
+    assign queue_head_pos[b] = sort_of({head.position_high, 2'(b)}, head.sort_delta);
+
+    always_comb begin
+      bank_op[b].kind = head.kind;
+      bank_op[b].library_id = head.library_id;
+      bank_op[b].position = {head.position_high, 2'(b)};
+      bank_op[b].strand = 1'(b >> 2);
+      bank_op[b].sort_position = queue_head_pos[b];
+      bank_op[b].index = head.index;
+      bank_op[b].score = head.score;
+      bank_op[b].other_delta = head.other_delta;
+      bank_op[b].other_strand = head.other_strand;
+      bank_op[b].index_delta = head.index_delta;
+    end
   end
 
   // credits for queues, merger and spill unit
@@ -445,21 +518,21 @@ module dup_group_alloc
     if (rst) begin
       bank_used <= '0;
       mark_used <= 5'd0;
-      spill_used <= 3'd0;
+      spill_used <= 2'd0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         logic [2:0] added;
 
         added = 3'd0;
         for (int s = 0; s < 4; s++) begin
-          if (bus_valid[s] && is_bank_kind(bus_op[s].kind) && bank_of(bus_op[s]) == 3'(b)) begin
+          if (bus_valid[s] && is_bank_kind(bus_op[s].kind) && bank_of(bus_op[s].strand, bus_op[s].position[1:0]) == 3'(b)) begin
             added = added + 3'd1;
           end
         end
         bank_used[b] <= bank_used[b] + added - {2'b00, queue_pop[b]};
       end
       mark_used <= mark_used + marks_added - {2'b00, lane_mark_taken};
-      spill_used <= spill_used + {2'b00, bus_spill_valid} - {2'b00, record_spill_taken};
+      spill_used <= spill_used + {1'b0, bus_spill_valid} - {1'b0, record_spill_taken};
     end
   end
 
@@ -559,13 +632,13 @@ module dup_group_alloc
     for (int s = 3; s >= 0; s--) begin
       if (t1_valid[s] && is_bank_kind(t1_op[s].kind)) begin
         transport.valid = 1'b1;
-        transport.pos = t1_op[s].sort_position;
+        transport.pos = sort_of(t1_op[s].position, t1_op[s].sort_delta);
       end
     end
     for (int s = 3; s >= 0; s--) begin
       if (t2_to_bank[s]) begin
         transport.valid = 1'b1;
-        transport.pos = t2_op[s].sort_position;
+        transport.pos = sort_of(t2_op[s].position, t2_op[s].sort_delta);
       end
     end
 

@@ -58,13 +58,16 @@ module dup_group_bank
   // decide stage
   logic                 d_valid;
   logic                 d_close;
+  logic                 d_occupied;
   logic [7:0]           d_set;
   logic [1:0]           d_kind;
   group_op_t            d_op;
   logic [32:0]          d_threshold;
   logic [31:0]          d_other_position;
   logic [31:0]          d_index_high;
+  logic                 set_valid;
   logic                 d_real;
+  logic                 d_sweep;
 
   // write buffer
   logic [1:0]           buffer_head;
@@ -144,6 +147,7 @@ module dup_group_bank
   logic                 decide_clock;
 
   assign d_real = d_valid & ~d_close;
+  assign d_sweep = d_valid & d_close;
   assign op_set = op.position[9:2];
 
   // drop a sweeper candidate overtaken by an operation on its set
@@ -156,7 +160,8 @@ module dup_group_bank
                   & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
                   & ({1'b0, spill_count} + {2'b00, d_real} <= 3'(SPILL_DEPTH - 1));
 
-  // operations go first, so a busy bank leaves closes to the operations themselves
+  // Operations go ahead of sweeper closes. An operation that finds its set
+  // stale closes it on the spot, so a busy bank loses no close.
   assign op_ready = issue_ok;
   assign issue_op = op_ready & op_valid;
   assign issue_cand = issue_ok & cand_live & ~op_valid;
@@ -164,8 +169,16 @@ module dup_group_bank
   assign issue_set = op_valid ? op_set : cand_set;
 
   // read the entry when the set may be occupied at decide
-  assign op_occupied = valid_bits[op_set] | (d_real & (d_set == op_set));
+  assign set_valid = valid_bits[issue_set];
+  assign op_occupied = set_valid | (d_real & (d_set == op_set));
   assign issue_read = issue_op ? op_occupied : issue_cand;
+
+  // Decide occupancy a cycle early, from the valid bits as the stage ahead and
+  // the sweeper leave them, to keep the valid-bit multiplexer off the SRAM path.
+  logic issue_occupied;
+
+  assign issue_occupied = (d_real & (d_set == issue_set))
+                        | (set_valid & ~(d_sweep & (d_set == issue_set)) & ~(presence_close & (read_set == issue_set)));
 
   // drain the write buffer when the port is free
   assign drain_write = ~init & ~issue_read & (buffer_count != 3'd0);
@@ -220,10 +233,12 @@ module dup_group_bank
     d_set <= issue_set;
     d_kind <= cand_kind;
     d_op <= op;
-    d_threshold <= {1'b0, op.sort_position} - {24'd0, window};
-    d_other_position <= op.position - {16'd0, op.other_delta};
-    d_index_high <= op.index + {16'd0, op.index_delta};
+    d_occupied <= issue_occupied;
   end
+
+  assign d_threshold = {1'b0, d_op.sort_position} - {24'd0, window};
+  assign d_other_position = d_op.position - {16'd0, d_op.other_delta};
+  assign d_index_high = d_op.index + {16'd0, d_op.index_delta};
 
   // forward the newest buffered copy
   /* verilator lint_off UNUSEDSIGNAL */
@@ -259,7 +274,7 @@ module dup_group_bank
   logic [1:0]  closing_kind;
   logic        closing;
 
-  assign occupied = valid_bits[d_set];
+  assign occupied = d_occupied;
   assign anchor = {stored.anchor_high, d_set, BANK[1:0]};
   assign stale = occupied & ($signed({2'b00, anchor}) < $signed({d_threshold[32], d_threshold}));
   assign live = occupied & ~stale;
@@ -269,7 +284,7 @@ module dup_group_bank
   assign new_better = (d_op.score > stored.score)
                     | ((d_op.score == stored.score) & (d_op.index < stored.winner_index));
   assign held = live ? stored.kind : 2'd0;
-  assign closing = (d_close & occupied) | (d_real & stale);
+  assign closing = (d_sweep & occupied) | (d_real & stale);
   assign closing_kind = d_close ? d_kind : stored.kind;
 
   // apply the operation
@@ -605,6 +620,7 @@ module dup_group_bank
   assign listed = list_read_data;
   assign listed_anchor = {listed.anchor_high, read_set, BANK[1:0]};
   assign listed_stale = close_all | ($signed({2'b00, listed_anchor}) < $signed({sweep_threshold[32], sweep_threshold}));
+
   logic listed_close;
 
   assign listed_close = read_valid & valid_bits[read_set] & listed_stale & ~read_kill & ~(d_real & (d_set == read_set));
@@ -674,9 +690,22 @@ module dup_group_bank
   end
 
   assign mark_valid = mark_count != 2'd0;
-  assign mark_pair = mark_queue[mark_head].pair;
-  assign mark_word0 = mark_queue[mark_head].word0;
-  assign mark_word1 = mark_queue[mark_head].word1;
+
+  mark_event_t mark_out;
+
+  always_comb begin
+    mark_out = mark_queue[0];
+    if (mark_head == 2'd1) begin
+      mark_out = mark_queue[1];
+    end
+    if (mark_head == 2'd2) begin
+      mark_out = mark_queue[2];
+    end
+  end
+
+  assign mark_pair = mark_out.pair;
+  assign mark_word0 = mark_out.word0;
+  assign mark_word1 = mark_out.word1;
 
   // spill queue
   assign spill_pop = spill_valid & spill_ready;

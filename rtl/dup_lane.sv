@@ -2,81 +2,85 @@
 
 module dup_lane
   import dup_pkg::*;
+#(
+  parameter int LANE = 0
+)
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      scan_en,
 
   // record port
-  input  logic                  rec_load,
-  input  descriptor_t           rec_descriptor,
-  input  logic [7:0]            beat_seq,
+  input  logic                      rec_load,
+  input  descriptor_t               rec_descriptor,
+  input  logic [7:0]                beat_seq,
 
   // settings in force
-  input  logic [8:0]            window,
-  input  logic [15:0]           max_insert,
-  input  logic                  marking_enable,
+  input  logic [8:0]                window,
+  input  logic [15:0]               max_insert,
+  input  logic                      marking_enable,
 
   // stream order across the beat
-  output logic                  in_present,
-  output logic [1:0]            in_kind,
-  output logic [7:0]            in_address,
-  output logic [31:0]           in_data,
-  output logic                  order_valid,
-  output logic [31:0]           order_position,
-  input  logic                  unsorted,
+  output logic                      in_present,
+  output logic [1:0]                in_kind,
+  output logic [7:0]                in_address,
+  output logic [31:0]               in_data,
+  output logic                      order_valid,
+  output logic [31:0]               order_position,
+  input  logic                      unsorted,
 
   // allocation
-  output logic                  cand_valid,
-  output logic [3:0]            cand_bank,
-  output logic [7:0]            cand_set,
-  output logic [7:0]            cand_seq,
-  output logic [15:0]           waiting_banks,
-  input  logic                  grant,
+  output logic                      cand_valid,
+  output logic [BANK_BITS-1:0]      cand_bank,
+  output logic [SET_BITS-1:0]       cand_set,
+  output logic [7:0]                cand_seq,
+  input  logic [3:0][7:0]           peer_seq,
+  output logic [3:0][7:0]           waiting_banks,
+  input  logic                      grant,
 
   // sweeper visits
-  input  logic                  visit_valid,
-  input  logic [3:0]            visit_bank,
-  input  logic [7:0]            visit_set,
-  input  logic                  visit_drain,
-  input  logic [32:0]           visit_threshold,
-  output logic                  evict_space,
-  output logic                  evict_idle,
+  input  logic                      visit_valid,
+  input  logic [BANK_BITS-1:0]      visit_bank,
+  input  logic [SET_BITS-1:0]       visit_set,
+  input  logic                      visit_drain,
+  input  logic [31:0]               visit_threshold,
+  output logic                      evict_space,
+  output logic                      evict_idle,
 
   // request bus
-  output logic                  request_valid,
-  output logic [3:0]            request_bank,
-  output logic                  request_visit,
-  output logic                  request_drain,
-  output logic [7:0]            request_set,
-  output logic [125:0]          request_entry,
-  output logic [32:0]           request_threshold,
+  output logic                      request_valid,
+  output logic [BANK_BITS-1:0]      request_bank,
+  output logic                      request_visit,
+  output logic                      request_drain,
+  output logic [SET_BITS-1:0]       request_set,
+  output logic [125:0]              request_entry,
+  output logic [31:0]               request_threshold,
 
   // return bus
-  input  logic                  return_valid,
-  input  logic [128:0]          return_data,
+  input  logic                      return_valid,
+  input  logic [128:0]              return_data,
 
   // reorder buffer head
-  output logic                  head_valid,
-  output logic                  head_done,
-  output logic [7:0]            head_seq,
-  output group_op_t             head_op0,
-  output group_op_t             head_op1,
-  output logic                  head_spill_valid,
-  output logic [191:0]          head_spill,
-  output logic                  head_status_request,
-  output logic                  head_end_of_shard,
-  output logic                  head_collision,
-  input  logic                  retire,
+  output logic                      head_valid,
+  output logic                      head_done,
+  output logic [7:0]                head_seq,
+  output group_op_t                 head_op0,
+  output group_op_t                 head_op1,
+  output logic                      head_spill_valid,
+  output logic [191:0]              head_spill,
+  output logic                      head_status_request,
+  output logic                      head_end_of_shard,
+  output logic                      head_collision,
+  input  logic                      retire,
 
   // oldest record with work in flight
-  output logic                  oldest_valid,
-  output logic [31:0]           oldest_pos,
+  output logic                      oldest_valid,
+  output logic [31:0]               oldest_pos,
 
   // eviction stream
-  output logic                  evict_valid,
-  output logic [191:0]          evict_word,
-  input  logic                  evict_ready
+  output logic                      evict_valid,
+  output logic [191:0]              evict_word,
+  input  logic                      evict_ready
 );
 
   localparam logic [2:0] CATEGORY_NONE    = 3'd0;
@@ -88,29 +92,46 @@ module dup_lane
   localparam logic [2:0] CATEGORY_STATUS  = 3'd6;
   localparam logic [2:0] CATEGORY_END     = 3'd7;
 
-  localparam int FLIGHT_DEPTH = 8;
-  localparam int EVICT_DEPTH = 4;
+  localparam int DEPTH = ROB_DEPTH;
+  localparam int FLIGHT_STAGES = 5;
+  localparam int EVICT_DEPTH = 2;
 
+  // Fields that every record keeps
   typedef struct packed {
+    logic [7:0]         seq;
+    logic [2:0]         category;
     logic [7:0]         library_id;
-    logic               mate_strand;
     logic               strand;
-    logic [31:0]        mate_position;
     logic [31:0]        position;
-    logic [15:0]        quality;
     logic [31:0]        index;
-    logic [47:0]        name_hash;
     logic signed [13:0] sort_offset;
-  } body_t;
+    logic [11:0]        hash_low;
+  } common_t;
+
+  // Detail part of an entry. A record that needs no pending request keeps its remaining
+  // descriptor fields here. A request keeps its tag and quality here until issue, and
+  // its mate fields in the top bits. The return overwrites bits 106:0, and all bits on
+  // a PARK_EVICT, which needs no mate fields.
+  typedef struct packed {
+    logic               first;
+    logic               mate_strand;
+    logic signed [16:0] mate_delta;
+    logic [14:0]        zero;
+    logic               unsorted;
+    logic [5:0]         flags;
+    logic               lane_mate_strand;
+    logic [31:0]        mate_position;
+    logic [15:0]        quality;
+    logic [35:0]        tag;
+  } detail_t;
 
   typedef struct packed {
-    logic [7:0] seq;
-    logic [2:0] category;
-    logic       unsorted;
-    logic [5:0] flags;
-    body_t      body;
-  } record_t;
+    common_t     common;
+    logic [2:0]  outcome;
+    detail_t     detail;
+  } entry_t;
 
+  // occupant as the bank returns it
   typedef struct packed {
     logic [7:0]  library_id;
     logic        mate_strand;
@@ -121,27 +142,17 @@ module dup_lane
     logic [35:0] tag;
   } parked_t;
 
-  typedef struct packed {
-    logic [3:0]  bank;
-    logic [7:0]  set;
-    parked_t     entry;
-    logic [31:0] position;
-    logic [13:0] sort_offset;
-  } request_t;
-
+  // where a return goes: an entry index, or the bank and set of a visit
   typedef struct packed {
     logic        visit;
-    logic        cancelled;
     logic        drain;
-    logic [3:0]  bank;
-    logic [7:0]  set;
-  } flight_t;
+    logic [11:0] place;
+  } note_t;
 
   typedef struct packed {
-    logic         drain;
-    logic [3:0]   bank;
-    logic [7:0]   set;
-    parked_t      entry;
+    logic        drain;
+    logic [11:0] place;
+    parked_t     entry;
   } eviction_t;
 
   typedef struct packed {
@@ -158,20 +169,12 @@ module dup_lane
     return position + {{18{offset[13]}}, offset};
   endfunction
 
-  function automatic request_t request_of(input body_t record);
-    request_t request;
-
-    request.bank = record.name_hash[11:8];
-    request.set = record.name_hash[7:0];
-    request.entry = {record.library_id, record.mate_strand, record.strand, record.mate_position,
-                     record.quality, record.index, record.name_hash[47:12]};
-    request.position = record.position;
-    request.sort_offset = record.sort_offset;
-    return request;
-  endfunction
-
   function automatic logic carries_position(input logic [2:0] category);
     return category == CATEGORY_REQUEST || category == CATEGORY_INSERT || category == CATEGORY_FRAG;
+  endfunction
+
+  function automatic logic [3:0] wrap(input logic [4:0] sum);
+    return sum >= 5'(DEPTH) ? 4'(sum - 5'(DEPTH)) : sum[3:0];
   endfunction
 
   // input register
@@ -212,14 +215,14 @@ module dup_lane
   logic [32:0]        insert_size;
   logic               insert_miss;
   logic [2:0]         in_category;
-  record_t            in_record;
-  logic               possible_request;
+  entry_t             in_entry;
   logic               input_request;
 
   assign marked_at_once = !marking_enable || in_descriptor.unmapped || in_descriptor.secondary
                         || in_descriptor.qc_fail;
   assign paired_mapped = in_descriptor.paired && in_descriptor.mate_mapped;
   assign order_valid = in_valid && in_descriptor.kind == KIND_RECORD && !marked_at_once;
+  assign order_position = sort_position_of(in_descriptor.position, in_descriptor.sort_offset);
   assign offset = {in_descriptor.sort_offset[13], in_descriptor.sort_offset};
   assign window_miss = offset > $signed({6'd0, window}) || offset < -$signed({6'd0, window});
   assign insert_gap = $signed({1'b0, in_descriptor.mate_position}) - $signed({1'b0, in_descriptor.position});
@@ -245,113 +248,102 @@ module dup_lane
     endcase
   end
 
+  // Fill every detail field, whatever the category, to keep muxes off this path
   always_comb begin
-    in_record.seq = beat_seq;
-    in_record.category = in_category;
-    in_record.unsorted = unsorted;
-    in_record.flags = in_descriptor[7:2];
-    in_record.body.library_id = in_descriptor.library_id;
-    in_record.body.mate_strand = in_descriptor.mate_strand;
-    in_record.body.strand = in_descriptor.strand;
-    in_record.body.mate_position = in_descriptor.mate_position;
-    in_record.body.position = in_descriptor.position;
-    in_record.body.quality = in_descriptor.quality;
-    in_record.body.index = in_descriptor.index;
-    in_record.body.name_hash = in_descriptor.name_hash;
-    in_record.body.sort_offset = in_descriptor.sort_offset;
+    in_entry.common.seq = beat_seq;
+    in_entry.common.category = in_category;
+    in_entry.common.library_id = in_descriptor.library_id;
+    in_entry.common.strand = in_descriptor.strand;
+    in_entry.common.position = in_descriptor.position;
+    in_entry.common.index = in_descriptor.index;
+    in_entry.common.sort_offset = in_descriptor.sort_offset;
+    in_entry.common.hash_low = in_descriptor.name_hash[11:0];
+    in_entry.outcome = OUT_NONE;
+    in_entry.detail.first = in_descriptor.first;
+    in_entry.detail.mate_strand = in_descriptor.mate_strand;
+    in_entry.detail.mate_delta = insert_gap[16:0];
+    in_entry.detail.zero = '0;
+    in_entry.detail.unsorted = unsorted;
+    in_entry.detail.flags = in_descriptor[7:2];
+    in_entry.detail.lane_mate_strand = in_descriptor.mate_strand;
+    in_entry.detail.mate_position = in_descriptor.mate_position;
+    in_entry.detail.quality = in_descriptor.quality;
+    in_entry.detail.tag = in_descriptor.name_hash[47:12];
   end
 
-  assign order_position = sort_position_of(in_record.body.position, in_record.body.sort_offset);
-  assign possible_request = order_valid && paired_mapped;
   assign input_request = in_valid && in_category == CATEGORY_REQUEST;
 
-  // reorder buffer storage
-  record_t      record_store [ROB_DEPTH];
-  logic [128:0] result_store [ROB_DEPTH];
-  logic [ROB_DEPTH-1:0] done;
-  logic [ROB_DEPTH-1:0] waiting;
-  logic [ROB_DEPTH-1:0] relevant;
-  logic [3:0]   alloc_ptr;
-  logic [3:0]   move_ptr;
-  logic [4:0]   storage_count;
-  logic         storage_empty;
+  // reorder buffer state
+  entry_t           store [DEPTH];
+  logic [DEPTH-1:0] done;
+  logic [DEPTH-1:0] waiting;
+  logic [DEPTH-1:0] relevant;
+  logic [3:0]       alloc_ptr;
+  logic [3:0]       move_ptr;
+  logic [4:0]       storage_count;
+  logic             storage_empty;
 
   assign storage_empty = storage_count == 5'd0;
 
   // candidate register: the oldest request not yet issued
-  logic         cand_held;
-  logic [3:0]   cand_index;
-  request_t     cand_request;
-  logic [7:0]   cand_held_seq;
-  request_t     in_request;
+  logic       cand_held;
+  logic [3:0] cand_index;
 
-  // Offer the input record as soon as it may need a request. One that turns out to be
-  // spilled is still issued, as an access that changes nothing, so that the allocator's
-  // buffer model stays exact.
-  assign in_request = request_of(in_record.body);
-  assign cand_valid = cand_held || possible_request;
-  assign cand_bank = cand_held ? cand_request.bank : in_request.bank;
-  assign cand_set = cand_held ? cand_request.set : in_request.set;
-  assign cand_seq = cand_held ? cand_held_seq : beat_seq;
+  assign cand_valid = cand_held;
 
-  // Collect the banks of every waiting request, counting a possible one in the input register
+  // Collect, for the candidate of each lane, the banks of the waiting requests here that
+  // are older than it
   always_comb begin
-    waiting_banks = possible_request ? 16'(1) << in_request.bank : 16'd0;
-    for (int k = 0; k < ROB_DEPTH; k++) begin
-      if (waiting[k]) begin
-        waiting_banks[record_store[k].body.name_hash[11:8]] = 1'b1;
+    waiting_banks = '0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        logic [7:0] age;
+
+        age = store[k].common.seq - peer_seq[j];
+        if (j != LANE && waiting[k] && (age[7] || (age == 8'd0 && LANE < j))) begin
+          waiting_banks[j][store[k].common.hash_low[10:8]] = 1'b1;
+        end
       end
     end
   end
 
   // Find the next waiting request behind the candidate
-  logic       next_found;
-  logic [3:0] next_index;
-  body_t      next_body;
-  logic [7:0] next_seq;
+  logic        next_found;
+  logic [3:0]  next_index;
+  logic [7:0]  next_seq;
+  logic [11:0] next_hash;
 
   always_comb begin
     next_found = 1'b0;
     next_index = 4'd0;
-    for (int n = 1; n < ROB_DEPTH; n++) begin
+    for (int n = 1; n < DEPTH; n++) begin
       logic [3:0] k;
 
-      k = cand_index + 4'(n);
+      k = wrap(5'(cand_index) + 5'(n));
       if (!next_found && waiting[k]) begin
         next_found = 1'b1;
         next_index = k;
       end
     end
-    next_body = record_store[next_index].body;
-    next_seq = record_store[next_index].seq;
+    next_seq = store[next_index].common.seq;
+    next_hash = store[next_index].common.hash_low;
   end
 
-  // Issue a granted request or a sweeper visit
-  logic issue_from_cand;
-  logic issue_from_input;
-  logic issue_load;
+  // Load the candidate from the entry behind it, or from the input register
   logic cand_load;
   logic cand_from_storage;
-  logic issue_cancelled;
+  logic cand_clock;
 
-  assign issue_from_cand = grant && cand_held;
-  assign issue_from_input = grant && !cand_held;
-  assign issue_load = grant || visit_valid;
-  assign cand_from_storage = issue_from_cand && next_found;
-  assign cand_load = cand_from_storage || (input_request && !issue_from_input && (!cand_held || grant));
-  assign issue_cancelled = issue_from_input && !input_request;
+  assign cand_from_storage = grant && next_found;
+  assign cand_load = grant || (!cand_held && input_request);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cand_held <= 1'b0;
-    end else if (issue_from_cand) begin
+    end else if (cand_load) begin
       cand_held <= next_found || input_request;
-    end else if (input_request && !issue_from_input) begin
-      cand_held <= 1'b1;
     end
   end
-
-  logic cand_clock;
 
   dup_clock_gate u_cand_gate (
     .clock       (clk),
@@ -363,17 +355,49 @@ module dup_lane
   always_ff @(posedge cand_clock) begin
     if (cand_from_storage) begin
       cand_index <= next_index;
-      cand_request <= request_of(next_body);
-      cand_held_seq <= next_seq;
+      cand_bank <= next_hash[10:8];
+      cand_set <= {next_hash[11], next_hash[7:0]};
+      cand_seq <= next_seq;
     end else begin
       cand_index <= alloc_ptr;
-      cand_request <= in_request;
-      cand_held_seq <= beat_seq;
+      cand_bank <= in_descriptor.name_hash[10:8];
+      cand_set <= {in_descriptor.name_hash[11], in_descriptor.name_hash[7:0]};
+      cand_seq <= beat_seq;
     end
   end
 
+  // Build the request of the candidate's entry
+  // Only the fields of a request are read here
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t             cand_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]        cand_sort_position;
+  logic signed [16:0] cand_mate_delta;
+  logic signed [32:0] cand_limit;
+  parked_t            cand_request;
+
+  assign cand_entry = store[cand_index];
+  assign cand_sort_position = sort_position_of(cand_entry.common.position, cand_entry.common.sort_offset);
+  assign cand_mate_delta = cand_entry.detail.mate_delta;
+  assign cand_limit = $signed({1'b0, cand_sort_position}) - $signed({24'd0, window});
+
+  always_comb begin
+    cand_request.library_id = cand_entry.common.library_id;
+    cand_request.mate_strand = cand_entry.detail.mate_strand;
+    cand_request.strand = cand_entry.common.strand;
+    cand_request.mate_position = cand_entry.common.position + {{15{cand_mate_delta[16]}}, cand_mate_delta};
+    cand_request.quality = cand_entry.detail.quality;
+    cand_request.index = cand_entry.common.index;
+    cand_request.tag = cand_entry.detail.tag;
+  end
+
   // issue register
+  logic issue_load;
   logic issue_clock;
+  logic entry_clock;
+  logic [3:0] issued_index;
+
+  assign issue_load = grant || visit_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -390,22 +414,13 @@ module dup_lane
     .gated_clock (issue_clock)
   );
 
-  request_t issued;
-
-  assign issued = cand_held ? cand_request : in_request;
-
   always_ff @(posedge issue_clock) begin
     if (grant) begin
-      request_bank <= issued.bank;
-      request_visit <= issue_cancelled;
+      request_bank <= cand_bank;
+      request_visit <= 1'b0;
       request_drain <= 1'b0;
-      request_set <= issued.set;
-      request_entry <= issued.entry;
-      if (issue_cancelled) begin
-        request_threshold <= {1'b1, 32'd0};
-      end else begin
-        request_threshold <= {1'b0, sort_position_of(issued.position, issued.sort_offset)} - 33'(window);
-      end
+      request_set <= cand_set;
+      request_threshold <= cand_limit < 0 ? 32'd0 : cand_limit[31:0];
     end else begin
       request_bank <= visit_bank;
       request_visit <= 1'b1;
@@ -415,62 +430,56 @@ module dup_lane
     end
   end
 
-  // Note every issue, so that its return finds its entry
-  flight_t    flight [FLIGHT_DEPTH];
-  logic [2:0] flight_head;
-  logic [2:0] flight_tail;
-  logic [3:0] flight_count;
-  flight_t    flight_in;
-  flight_t    flight_out;
-  logic       flight_pop;
+  dup_clock_gate u_entry_gate (
+    .clock       (clk),
+    .enable      (grant),
+    .scan_en     (scan_en),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    request_entry <= cand_request;
+    issued_index <= cand_index;
+  end
+
+  // Carry each issue's note alongside the round trip, so that its return finds its entry
+  note_t                       issue_note;
+  logic [FLIGHT_STAGES:0]      flight_valid;
+  note_t [FLIGHT_STAGES:0]     flight_note;
 
   always_comb begin
-    flight_in.visit = !grant || issue_cancelled;
-    flight_in.cancelled = issue_cancelled;
-    flight_in.drain = visit_drain;
-    flight_in.bank = visit_bank;
-    flight_in.set = grant ? {4'd0, issue_from_cand ? cand_index : alloc_ptr} : visit_set;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flight_head <= 3'd0;
-      flight_tail <= 3'd0;
-      flight_count <= 4'd0;
+    issue_note.visit = request_visit;
+    issue_note.drain = request_drain;
+    if (request_visit) begin
+      issue_note.place = {request_set[8], request_bank, request_set[7:0]};
     end else begin
-      flight_head <= flight_head + 3'(flight_pop);
-      flight_tail <= flight_tail + 3'(issue_load);
-      flight_count <= flight_count + 4'(issue_load) - 4'(flight_pop);
+      issue_note.place = {8'd0, issued_index};
     end
   end
 
-  for (genvar k = 0; k < FLIGHT_DEPTH; k++) begin : g_flight
-    logic flight_clock;
+  assign flight_valid[0] = request_valid;
+  assign flight_note[0] = issue_note;
 
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (issue_load && flight_tail == 3'(k)),
-      .scan_en     (scan_en),
-      .gated_clock (flight_clock)
+  for (genvar k = 0; k < FLIGHT_STAGES; k++) begin : g_flight
+    dup_relay #(
+      .WIDTH ($bits(note_t))
+    ) u_stage (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (flight_valid[k]),
+      .in_data   (flight_note[k]),
+      .out_valid (flight_valid[k + 1]),
+      .out_data  (flight_note[k + 1])
     );
-
-    flight_t flight_q;
-
-    always_ff @(posedge flight_clock) begin
-      flight_q <= flight_in;
-    end
-
-    assign flight[k] = flight_q;
   end
-
-  assign flight_out = flight[flight_head];
 
   // return register
   logic         returned;
   logic         return_clock;
   logic [2:0]   returned_outcome;
-  parked_t      returned_entry;
-  flight_t      returned_flight;
+  logic [125:0] returned_detail;
+  note_t        returned_note;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -488,46 +497,40 @@ module dup_lane
   );
 
   always_ff @(posedge return_clock) begin
-    {returned_outcome, returned_entry} <= return_data;
-    returned_flight <= flight_out;
+    {returned_outcome, returned_detail} <= return_data;
   end
 
-  assign flight_pop = return_valid;
+  assign returned_note = flight_note[FLIGHT_STAGES];
 
   // Complete the entry of a returned request
   logic       complete;
   logic [3:0] complete_index;
+  logic       complete_full;
   logic       evict_push;
   logic       visit_kept;
 
-  assign complete = returned && !returned_flight.visit;
-  assign complete_index = returned_flight.set[3:0];
-  assign evict_push = returned && returned_flight.visit && !returned_flight.cancelled
-                    && returned_outcome == OUT_VISIT_EVICT;
-  assign visit_kept = returned && returned_flight.visit && !returned_flight.cancelled
-                    && returned_outcome == OUT_VISIT_KEEP;
+  assign complete = returned && !returned_note.visit;
+  assign complete_index = returned_note.place[3:0];
+  assign complete_full = returned_outcome == OUT_PARK_EVICT;
+  assign evict_push = returned && returned_note.visit && returned_outcome == OUT_VISIT_EVICT;
+  assign visit_kept = returned && returned_note.visit && returned_outcome == OUT_VISIT_KEEP;
 
   // Choose what enters the head slot: the oldest stored record, or the input record
   // when nothing is stored
-  logic       slot_valid;
-  logic       slot_free;
-  logic       head_complete;
-  logic       source_done;
-  logic       slot_load;
-  logic       move;
-  logic       bypass;
-  record_t    source_record;
-  logic [128:0] source_result;
+  logic   slot_valid;
+  logic   slot_free;
+  logic   source_done;
+  logic   slot_load;
+  logic   move;
+  logic   bypass;
+  entry_t source;
 
   assign slot_free = !slot_valid || retire;
-  assign head_complete = done[move_ptr] || (complete && complete_index == move_ptr);
-  assign source_done = storage_empty ? in_valid && in_category != CATEGORY_REQUEST : head_complete;
+  assign source_done = storage_empty ? in_valid && in_category != CATEGORY_REQUEST : done[move_ptr];
   assign slot_load = slot_free && source_done;
   assign move = slot_load && !storage_empty;
   assign bypass = slot_load && storage_empty;
-  assign source_record = storage_empty ? in_record : record_store[move_ptr];
-  assign source_result = (complete && complete_index == move_ptr)
-                       ? {returned_outcome, returned_entry} : result_store[move_ptr];
+  assign source = storage_empty ? in_entry : store[move_ptr];
 
   // storage control
   logic allocate;
@@ -538,15 +541,15 @@ module dup_lane
   logic [7:0] stored_seq;
   logic [3:0] after_move_ptr;
 
-  assign after_move_ptr = move_ptr + 4'd1;
+  assign after_move_ptr = wrap(5'(move_ptr) + 5'd1);
 
   always_ff @(posedge clk) begin
-    if (allocate && alloc_ptr == move_ptr + 4'(move)) begin
+    if (allocate && alloc_ptr == (move ? after_move_ptr : move_ptr)) begin
       stored_seq <= beat_seq;
     end else if (move) begin
-      stored_seq <= record_store[after_move_ptr].seq;
+      stored_seq <= store[after_move_ptr].common.seq;
     end else begin
-      stored_seq <= record_store[move_ptr].seq;
+      stored_seq <= store[move_ptr].common.seq;
     end
   end
 
@@ -559,13 +562,17 @@ module dup_lane
       waiting <= '0;
       relevant <= '0;
     end else begin
-      alloc_ptr <= alloc_ptr + 4'(allocate);
-      move_ptr <= move_ptr + 4'(move);
+      if (allocate) begin
+        alloc_ptr <= wrap(5'(alloc_ptr) + 5'd1);
+      end
+      if (move) begin
+        move_ptr <= after_move_ptr;
+      end
       storage_count <= storage_count + 5'(allocate) - 5'(move);
       if (complete) begin
         done[complete_index] <= 1'b1;
       end
-      if (issue_from_cand) begin
+      if (grant) begin
         waiting[cand_index] <= 1'b0;
       end
       if (move) begin
@@ -573,141 +580,164 @@ module dup_lane
       end
       if (allocate) begin
         done[alloc_ptr] <= in_category != CATEGORY_REQUEST;
-        waiting[alloc_ptr] <= input_request && !issue_from_input;
+        waiting[alloc_ptr] <= input_request;
         relevant[alloc_ptr] <= carries_position(in_category);
       end
     end
   end
 
   // Write records and results into their entries
-  for (genvar k = 0; k < ROB_DEPTH; k++) begin : g_entry
-    logic record_clock;
-    logic result_clock;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic       write_new;
+    logic       write_result;
+    logic       common_clock;
+    logic       low_clock;
+    logic       high_clock;
+    common_t    common_q;
+    logic [109:0] low_q;
+    logic [18:0]  high_q;
 
-    dup_clock_gate u_record_gate (
+    assign write_new = allocate && alloc_ptr == 4'(k);
+    assign write_result = complete && complete_index == 4'(k);
+
+    dup_clock_gate u_common_gate (
       .clock       (clk),
-      .enable      (in_valid && alloc_ptr == 4'(k)),
+      .enable      (write_new),
       .scan_en     (scan_en),
-      .gated_clock (record_clock)
+      .gated_clock (common_clock)
     );
 
-    record_t record_q;
-
-    always_ff @(posedge record_clock) begin
-      record_q <= in_record;
-    end
-
-    assign record_store[k] = record_q;
-
-    dup_clock_gate u_result_gate (
+    dup_clock_gate u_low_gate (
       .clock       (clk),
-      .enable      (complete && complete_index == 4'(k)),
+      .enable      (write_new || write_result),
       .scan_en     (scan_en),
-      .gated_clock (result_clock)
+      .gated_clock (low_clock)
     );
 
-    logic [128:0] result_q;
+    dup_clock_gate u_high_gate (
+      .clock       (clk),
+      .enable      (write_new || (write_result && complete_full)),
+      .scan_en     (scan_en),
+      .gated_clock (high_clock)
+    );
 
-    always_ff @(posedge result_clock) begin
-      result_q <= {returned_outcome, returned_entry};
+    always_ff @(posedge common_clock) begin
+      common_q <= in_entry.common;
     end
 
-    assign result_store[k] = result_q;
+    always_ff @(posedge low_clock) begin
+      if (write_new) begin
+        low_q <= {in_entry.outcome, in_entry.detail[106:0]};
+      end else begin
+        low_q <= {returned_outcome, returned_detail[106:0]};
+      end
+    end
+
+    always_ff @(posedge high_clock) begin
+      if (write_new) begin
+        high_q <= in_entry.detail[125:107];
+      end else begin
+        high_q <= returned_detail[125:107];
+      end
+    end
+
+    assign store[k] = {common_q, low_q[109:107], high_q, low_q[106:0]};
   end
 
   // Pair the record with the parked mate
+  common_t        own;
+  // Bits 106:92 are padding
+  /* verilator lint_off UNUSEDSIGNAL */
+  detail_t        detail;
+  /* verilator lint_on UNUSEDSIGNAL */
   parked_t        mate;
-  logic [2:0]     outcome;
   logic [31:0]    source_position;
+  logic [31:0]    own_mate_position;
   logic           own_canonical;
   logic [31:0]    canonical_position;
   logic           canonical_strand;
   logic [31:0]    other_position;
   logic           other_strand;
+  logic [15:0]    other_delta;
+  logic [31:0]    mate_index;
   logic           own_low;
   logic [31:0]    index_low;
   logic [31:0]    index_high;
   logic [31:0]    index_span;
   logic           index_far;
   logic [16:0]    score;
+  logic [2:0]     outcome;
 
-  body_t          source_body;
-
-  assign source_body = source_record.body;
-  assign outcome = source_result[128:126];
-  assign mate = source_result[125:0];
-  assign source_position = sort_position_of(source_body.position, source_body.sort_offset);
-  assign own_canonical = {source_body.position, source_body.strand}
-                      >= {source_body.mate_position, source_body.mate_strand};
-  assign canonical_position = own_canonical ? source_body.position : source_body.mate_position;
-  assign canonical_strand = own_canonical ? source_body.strand : source_body.mate_strand;
-  assign other_position = own_canonical ? source_body.mate_position : source_body.position;
-  assign other_strand = own_canonical ? source_body.mate_strand : source_body.strand;
-  assign own_low = source_body.index <= mate.index;
-  assign index_low = own_low ? source_body.index : mate.index;
-  assign index_high = own_low ? mate.index : source_body.index;
+  assign own = source.common;
+  assign detail = source.detail;
+  assign mate = source.detail;
+  assign outcome = source.outcome;
+  assign source_position = sort_position_of(own.position, own.sort_offset);
+  assign own_mate_position = own.position + {{15{detail.mate_delta[16]}}, detail.mate_delta};
+  assign own_canonical = detail.mate_delta[16] || (detail.mate_delta == 17'd0 && own.strand >= detail.mate_strand);
+  assign canonical_position = own_canonical ? own.position : own_mate_position;
+  assign canonical_strand = own_canonical ? own.strand : detail.mate_strand;
+  assign other_position = own_canonical ? own_mate_position : own.position;
+  assign other_strand = own_canonical ? detail.mate_strand : own.strand;
+  assign other_delta = own_canonical ? 16'(-detail.mate_delta) : detail.mate_delta[15:0];
+  assign mate_index = source.detail[31:0];
+  assign score = source.detail[48:32];
+  assign own_low = own.index <= mate_index;
+  assign index_low = own_low ? own.index : mate_index;
+  assign index_high = own_low ? mate_index : own.index;
   assign index_span = index_high - index_low;
   assign index_far = index_span[31:16] != 16'd0;
-  assign score = {1'b0, source_body.quality} + {1'b0, mate.quality};
 
-  // Form the head's operations and spill word
-  group_op_t      own_op;
+  // Form the head's operations and spill word. The pair part shares the spill word's
+  // register, because a record that forms a pair operation spills nothing.
   pair_part_t     pair;
-  group_op_t      pair_op;
+  pair_part_t     frag_part;
   // Bits 191:184 are zero in every word that a lane forms, so the slot leaves them out.
   /* verilator lint_off UNUSEDSIGNAL */
   spill_record_t  record_word;
   spill_parked_t  parked_word;
   spill_pair_t    pair_word;
   /* verilator lint_on UNUSEDSIGNAL */
-  group_op_t      next_op0;
-  logic           next_pair;
+  logic [2:0]     next_kind;
+  logic           next_second;
   logic           next_spill_valid;
-  logic [183:0]   next_spill;
+  logic [183:0]   next_extra;
 
   always_comb begin
-    own_op = '0;
-    own_op.library_id = source_body.library_id;
-    own_op.position = source_body.position;
-    own_op.strand = source_body.strand;
-    own_op.sort_position = source_position;
-    own_op.index = source_body.index;
-
     pair.position = canonical_position;
     pair.strand = canonical_strand;
     pair.index = index_low;
     pair.score = score;
-    pair.other_delta = canonical_position[15:0] - other_position[15:0];
+    pair.other_delta = other_delta;
     pair.other_strand = other_strand;
     pair.index_delta = index_span[15:0];
 
-    pair_op = own_op;
-    pair_op.kind = OP_PAIR;
-    pair_op.position = pair.position;
-    pair_op.strand = pair.strand;
-    pair_op.index = pair.index;
-    pair_op.score = pair.score;
-    pair_op.other_delta = pair.other_delta;
-    pair_op.other_strand = pair.other_strand;
-    pair_op.index_delta = pair.index_delta;
+    frag_part = '0;
+    frag_part.score = {1'b0, detail.quality};
 
     record_word = '0;
     record_word.kind = SPILL_RECORD;
-    record_word.flags = source_record.flags;
-    record_word.library_id = source_body.library_id;
-    record_word.strand = source_body.strand;
-    record_word.mate_strand = source_body.mate_strand;
-    record_word.position = source_body.position;
-    record_word.mate_position = source_body.mate_position;
-    record_word.quality = source_body.quality;
-    record_word.index = source_body.index;
-    record_word.name_hash = source_body.name_hash;
+    record_word.library_id = own.library_id;
+    record_word.strand = own.strand;
+    record_word.position = own.position;
+    record_word.quality = detail.quality;
+    record_word.index = own.index;
+    record_word.name_hash = {detail.tag, own.hash_low};
+    if (own.category == CATEGORY_REQUEST) begin
+      record_word.flags = {3'b000, detail.first, 2'b11};
+      record_word.mate_strand = detail.mate_strand;
+      record_word.mate_position = own_mate_position;
+    end else begin
+      record_word.flags = detail.flags;
+      record_word.mate_strand = detail.lane_mate_strand;
+      record_word.mate_position = detail.mate_position;
+    end
 
     parked_word = '0;
     parked_word.kind = SPILL_PARKED;
     parked_word.reason = REASON_STALE;
-    parked_word.bank = source_body.name_hash[11:8];
-    parked_word.set = source_body.name_hash[7:0];
+    parked_word.bank = own.hash_low[11:8];
+    parked_word.set = own.hash_low[7:0];
     parked_word.tag = mate.tag;
     parked_word.index = mate.index;
     parked_word.quality = mate.quality;
@@ -719,7 +749,7 @@ module dup_lane
     pair_word = '0;
     pair_word.kind = SPILL_PAIR;
     pair_word.reason = REASON_INDEX;
-    pair_word.library_id = source_body.library_id;
+    pair_word.library_id = own.library_id;
     pair_word.position = canonical_position;
     pair_word.strand = canonical_strand;
     pair_word.other_position = other_position;
@@ -728,47 +758,46 @@ module dup_lane
     pair_word.index_low = index_low;
     pair_word.index_high = index_high;
 
-    next_op0 = own_op;
-    next_pair = 1'b0;
+    next_kind = OP_NONE;
+    next_second = 1'b0;
     next_spill_valid = 1'b0;
-    next_spill = record_word[183:0];
-    case (source_record.category)
+    next_extra = record_word[183:0];
+    case (own.category)
       CATEGORY_MARK: begin
-        next_op0.kind = OP_MARK;
+        next_kind = OP_MARK;
       end
       CATEGORY_FRAG: begin
-        next_op0.kind = OP_FRAG;
-        next_op0.score = {1'b0, source_body.quality};
+        next_kind = OP_FRAG;
+        next_extra = 184'(frag_part);
       end
       CATEGORY_SPILL: begin
-        next_op0.kind = OP_NONE;
         next_spill_valid = 1'b1;
-        next_spill[7:4] = source_record.unsorted ? REASON_UNSORTED : REASON_WINDOW;
+        next_extra[7:4] = detail.unsorted ? REASON_UNSORTED : REASON_WINDOW;
       end
       CATEGORY_INSERT: begin
-        next_op0.kind = OP_REG;
+        next_kind = OP_REG;
         next_spill_valid = 1'b1;
-        next_spill[7:4] = REASON_INSERT;
+        next_extra[7:4] = REASON_INSERT;
       end
       CATEGORY_REQUEST: begin
-        next_op0.kind = OP_REG;
+        next_kind = OP_REG;
         case (outcome)
           OUT_PARK_EVICT: begin
             next_spill_valid = 1'b1;
-            next_spill = parked_word[183:0];
+            next_extra = parked_word[183:0];
           end
           OUT_COLLISION: begin
             next_spill_valid = 1'b1;
-            next_spill[7:4] = REASON_COLLISION;
+            next_extra[7:4] = REASON_COLLISION;
           end
           OUT_HIT: begin
             if (index_far) begin
               next_spill_valid = 1'b1;
-              next_spill = pair_word[183:0];
-            end else if (own_canonical) begin
-              next_op0 = pair_op;
+              next_extra = pair_word[183:0];
             end else begin
-              next_pair = 1'b1;
+              next_kind = own_canonical ? OP_PAIR : OP_REG;
+              next_second = !own_canonical;
+              next_extra = 184'(pair);
             end
           end
           default: begin
@@ -776,7 +805,6 @@ module dup_lane
         endcase
       end
       default: begin
-        next_op0.kind = OP_NONE;
       end
     endcase
   end
@@ -784,13 +812,20 @@ module dup_lane
   // head slot
   logic         slot_clock;
   logic [7:0]   slot_seq;
-  group_op_t    slot_op0;
-  logic         slot_pair;
-  pair_part_t   slot_pair_part;
+  logic [2:0]   slot_kind;
+  logic         slot_second;
   logic         slot_spill_valid;
-  logic [183:0] slot_spill;
-  logic [2:0]   slot_category;
+  logic         slot_status;
+  logic         slot_end;
   logic         slot_collision;
+  logic         slot_relevant;
+  logic [7:0]   slot_library;
+  logic [31:0]  slot_position;
+  logic         slot_strand;
+  logic [31:0]  slot_sort_position;
+  logic [31:0]  slot_index;
+  logic [183:0] slot_extra;
+  pair_part_t   slot_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -808,37 +843,62 @@ module dup_lane
   );
 
   always_ff @(posedge slot_clock) begin
-    slot_seq <= source_record.seq;
-    slot_op0 <= next_op0;
-    slot_pair <= next_pair;
-    slot_pair_part <= pair;
+    slot_seq <= own.seq;
+    slot_kind <= next_kind;
+    slot_second <= next_second;
     slot_spill_valid <= next_spill_valid;
-    slot_spill <= next_spill;
-    slot_category <= source_record.category;
-    slot_collision <= source_record.category == CATEGORY_REQUEST && outcome == OUT_COLLISION;
+    slot_status <= own.category == CATEGORY_STATUS;
+    slot_end <= own.category == CATEGORY_END;
+    slot_collision <= own.category == CATEGORY_REQUEST && outcome == OUT_COLLISION;
+    slot_relevant <= carries_position(own.category);
+    slot_library <= own.library_id;
+    slot_position <= own.position;
+    slot_strand <= own.strand;
+    slot_sort_position <= source_position;
+    slot_index <= own.index;
+    slot_extra <= next_extra;
   end
 
+  assign slot_pair = slot_extra[$bits(pair_part_t)-1:0];
+
   // head outputs
+  logic slot_pair_first;
+  logic slot_scored;
+
+  assign slot_pair_first = slot_kind == OP_PAIR;
+  assign slot_scored = slot_kind == OP_PAIR || slot_kind == OP_FRAG;
+
   always_comb begin
-    head_op1 = slot_op0;
-    head_op1.kind = slot_pair ? OP_PAIR : OP_NONE;
-    head_op1.position = slot_pair_part.position;
-    head_op1.strand = slot_pair_part.strand;
-    head_op1.index = slot_pair_part.index;
-    head_op1.score = slot_pair_part.score;
-    head_op1.other_delta = slot_pair_part.other_delta;
-    head_op1.other_strand = slot_pair_part.other_strand;
-    head_op1.index_delta = slot_pair_part.index_delta;
+    head_op0.kind = slot_kind;
+    head_op0.library_id = slot_library;
+    head_op0.position = slot_position;
+    head_op0.strand = slot_strand;
+    head_op0.sort_position = slot_sort_position;
+    head_op0.index = slot_pair_first ? slot_pair.index : slot_index;
+    head_op0.score = slot_scored ? slot_pair.score : 17'd0;
+    head_op0.other_delta = slot_pair_first ? slot_pair.other_delta : 16'd0;
+    head_op0.other_strand = slot_pair_first && slot_pair.other_strand;
+    head_op0.index_delta = slot_pair_first ? slot_pair.index_delta : 16'd0;
+
+    head_op1.kind = slot_second ? OP_PAIR : OP_NONE;
+    head_op1.library_id = slot_library;
+    head_op1.position = slot_pair.position;
+    head_op1.strand = slot_pair.strand;
+    head_op1.sort_position = slot_sort_position;
+    head_op1.index = slot_pair.index;
+    head_op1.score = slot_pair.score;
+    head_op1.other_delta = slot_pair.other_delta;
+    head_op1.other_strand = slot_pair.other_strand;
+    head_op1.index_delta = slot_pair.index_delta;
   end
 
   assign head_valid = slot_valid || !storage_empty;
   assign head_done = slot_valid;
   assign head_seq = slot_valid ? slot_seq : stored_seq;
-  assign head_op0 = slot_op0;
   assign head_spill_valid = slot_spill_valid;
-  assign head_spill = {8'd0, slot_spill};
-  assign head_status_request = slot_category == CATEGORY_STATUS;
-  assign head_end_of_shard = slot_category == CATEGORY_END;
+  assign head_spill = {8'd0, slot_extra};
+  assign head_status_request = slot_status;
+  assign head_end_of_shard = slot_end;
   assign head_collision = slot_collision;
 
   // Report the sort position of the oldest record that still carries one
@@ -847,16 +907,16 @@ module dup_lane
   logic [31:0] stored_position;
   logic [13:0] stored_offset;
 
-  assign stored_position = record_store[stored_index].body.position;
-  assign stored_offset = record_store[stored_index].body.sort_offset;
+  assign stored_position = store[stored_index].common.position;
+  assign stored_offset = store[stored_index].common.sort_offset;
 
   always_comb begin
     stored_found = 1'b0;
     stored_index = 4'd0;
-    for (int n = 0; n < ROB_DEPTH; n++) begin
+    for (int n = 0; n < DEPTH; n++) begin
       logic [3:0] k;
 
-      k = move_ptr + 4'(n);
+      k = wrap(5'(move_ptr) + 5'(n));
       if (!stored_found && relevant[k]) begin
         stored_found = 1'b1;
         stored_index = k;
@@ -868,9 +928,9 @@ module dup_lane
     if (rst) begin
       oldest_valid <= 1'b0;
       oldest_pos <= 32'd0;
-    end else if (slot_valid && carries_position(slot_category)) begin
+    end else if (slot_valid && slot_relevant) begin
       oldest_valid <= 1'b1;
-      oldest_pos <= slot_op0.sort_position;
+      oldest_pos <= slot_sort_position;
     end else begin
       oldest_valid <= stored_found;
       oldest_pos <= sort_position_of(stored_position, stored_offset);
@@ -879,46 +939,45 @@ module dup_lane
 
   // eviction queue and its credits
   eviction_t  evicted [EVICT_DEPTH];
-  logic [1:0] evict_head;
-  logic [1:0] evict_tail;
-  logic [2:0] evict_count;
-  logic [2:0] credit_count;
+  logic       evict_head;
+  logic       evict_tail;
+  logic [1:0] evict_count;
+  logic [1:0] credit_count;
   logic       evict_pop;
   eviction_t  evict_out;
 
-  assign evict_valid = evict_count != 3'd0;
+  assign evict_valid = evict_count != 2'd0;
   assign evict_pop = evict_valid && evict_ready;
-  assign evict_space = credit_count < 3'(EVICT_DEPTH);
-  assign evict_idle = credit_count == 3'd0;
+  assign evict_space = credit_count < 2'(EVICT_DEPTH);
+  assign evict_idle = credit_count == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      evict_head <= 2'd0;
-      evict_tail <= 2'd0;
-      evict_count <= 3'd0;
-      credit_count <= 3'd0;
+      evict_head <= 1'b0;
+      evict_tail <= 1'b0;
+      evict_count <= 2'd0;
+      credit_count <= 2'd0;
     end else begin
-      evict_head <= evict_head + 2'(evict_pop);
-      evict_tail <= evict_tail + 2'(evict_push);
-      evict_count <= evict_count + 3'(evict_push) - 3'(evict_pop);
-      credit_count <= credit_count + 3'(visit_valid) - 3'(visit_kept) - 3'(evict_pop);
+      evict_head <= evict_head ^ evict_pop;
+      evict_tail <= evict_tail ^ evict_push;
+      evict_count <= evict_count + 2'(evict_push) - 2'(evict_pop);
+      credit_count <= credit_count + 2'(visit_valid) - 2'(visit_kept) - 2'(evict_pop);
     end
   end
 
   for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_evicted
-    logic evict_clock;
+    logic      evict_clock;
+    eviction_t evicted_q;
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (evict_push && evict_tail == 2'(k)),
+      .enable      (evict_push && evict_tail == 1'(k)),
       .scan_en     (scan_en),
       .gated_clock (evict_clock)
     );
 
-    eviction_t evicted_q;
-
     always_ff @(posedge evict_clock) begin
-      evicted_q <= {returned_flight.drain, returned_flight.bank, returned_flight.set, returned_entry};
+      evicted_q <= {returned_note.drain, returned_note.place, returned_detail};
     end
 
     assign evicted[k] = evicted_q;
@@ -933,8 +992,8 @@ module dup_lane
     word = '0;
     word.kind = SPILL_PARKED;
     word.reason = evict_out.drain ? REASON_DRAIN : REASON_SWEEP;
-    word.bank = evict_out.bank;
-    word.set = evict_out.set;
+    word.bank = evict_out.place[11:8];
+    word.set = evict_out.place[7:0];
     word.tag = entry.tag;
     word.index = entry.index;
     word.quality = entry.quality;
@@ -945,13 +1004,13 @@ module dup_lane
     evict_word = word;
   end
 
-  // Returns arrive in issue order, exactly as noted
+  // Returns arrive exactly as noted
   logic return_is_visit;
 
   assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(return_valid && flight_count == 4'd0));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(returned && returned_flight.visit != return_is_visit));
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(in_valid && storage_count == 5'(ROB_DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) flight_valid[FLIGHT_STAGES] == returned);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(returned && returned_note.visit != return_is_visit));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && storage_count == 5'(DEPTH)));
 
 endmodule

@@ -3,53 +3,52 @@
 module dup_pending_alloc
   import dup_pkg::*;
 #(
-  parameter int PENDING_BANKS = 16
+  parameter int PENDING_BANKS = 8
 )
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  port_enable,
-  input  logic                  port_enable_next,
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic                              port_enable,
+  input  logic                              port_enable_next,
 
   // record port
-  input  logic                  rec_valid,
-  input  logic [3:0]            rec_lanes,
-  input  logic [3:0]            rec_end,
-  output logic                  rec_ready,
-  output logic [7:0]            beat_seq,
+  input  logic                              rec_valid,
+  input  logic [3:0]                        rec_lanes,
+  input  logic [3:0]                        rec_end,
+  output logic                              rec_ready,
+  output logic [7:0]                        beat_seq,
 
   // lane candidates
-  input  logic [3:0]            cand_valid,
-  input  logic [3:0][3:0]       cand_bank,
-  input  logic [3:0][7:0]       cand_set,
-  input  logic [3:0][7:0]       cand_seq,
-  input  logic [3:0][15:0]      waiting_banks,
-  output logic [3:0]            grant,
+  input  logic [3:0]                        cand_valid,
+  input  logic [3:0][BANK_BITS-1:0]         cand_bank,
+  input  logic [3:0][SET_BITS-1:0]          cand_set,
+  input  logic [3:0][3:0][PENDING_BANKS-1:0] waiting_banks,
+  output logic [3:0]                        grant,
 
   // sweeper visits
-  input  logic [3:0]            evict_space,
-  input  logic [3:0]            evict_idle,
-  output logic [3:0]            visit_valid,
-  output logic [3:0]            visit_bank,
-  output logic [7:0]            visit_set,
-  output logic                  visit_drain,
-  output logic [32:0]           visit_threshold,
+  input  logic [3:0]                        evict_space,
+  input  logic [3:0]                        evict_idle,
+  output logic [3:0]                        visit_valid,
+  output logic [BANK_BITS-1:0]              visit_bank,
+  output logic [SET_BITS-1:0]               visit_set,
+  output logic                              visit_drain,
+  output logic [31:0]                       visit_threshold,
 
   // retired position
-  input  logic [3:0]            lane_oldest_valid,
-  input  logic [3:0][31:0]      lane_oldest_pos,
-  input  logic                  group_oldest_valid,
-  input  logic [31:0]           group_oldest_pos,
-  input  logic [31:0]           stream_position,
-  input  logic [8:0]            window,
-  output logic [31:0]           retired_pos,
+  input  logic [3:0]                        lane_oldest_valid,
+  input  logic [3:0][31:0]                  lane_oldest_pos,
+  input  logic                              group_oldest_valid,
+  input  logic [31:0]                       group_oldest_pos,
+  input  logic [31:0]                       stream_position,
+  input  logic [8:0]                        window,
+  output logic [31:0]                       retired_pos,
 
   // retire and end of shard
-  input  logic [3:0]            retire,
-  input  logic                  eos_start,
-  input  logic                  answer_sent,
-  output logic                  drain,
-  output logic                  pending_drain_done
+  input  logic [3:0]                        retire,
+  input  logic                              eos_start,
+  input  logic                              answer_sent,
+  output logic                              drain,
+  output logic                              pending_drain_done
 );
 
   localparam int BANKS = PENDING_BANKS;
@@ -93,65 +92,96 @@ module dup_pending_alloc
     end
   end
 
-  // write buffer model state, as the bank will hold it three edges later
-  logic [BANKS-1:0][3:0][7:0] model_set;
-  logic [BANKS-1:0][2:0]      model_count;
-  logic [BANKS-1:0]           previous_valid;
-  logic [BANKS-1:0][7:0]      previous_set;
+  // Model each bank's write buffer as the bank will hold it two edges later.
+  // The oldest write sits in slot 0.
+  logic [BANKS-1:0][3:0][SET_BITS-1:0] model_set;
+  logic [BANKS-1:0][2:0]               model_count;
+  logic [BANKS-1:0]                    previous_valid;
+  logic [BANKS-1:0][SET_BITS-1:0]      previous_set;
 
-  // Add the write of last cycle's grant, with no drain
-  logic [BANKS-1:0]           previous_new;
-  logic [BANKS-1:0][2:0]      planned_count;
+  // Prepare the next model with and without a drain
+  logic [BANKS-1:0][3:0][SET_BITS-1:0] kept_set;
+  logic [BANKS-1:0][2:0]               kept_count;
+  logic [BANKS-1:0][3:0][SET_BITS-1:0] drained_set;
+  logic [BANKS-1:0][2:0]               drained_count;
+  logic [BANKS-1:0][2:0]               planned_count;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      previous_new[b] = previous_valid[b];
+      logic [3:0][SET_BITS-1:0] sets;
+      logic [2:0]               count;
+      logic                     present;
+
+      sets = model_set[b];
+      count = model_count[b];
+      present = 1'b0;
       for (int k = 0; k < BUFFER_SIZE; k++) begin
-        if (3'(k) < model_count[b] && model_set[b][k] == previous_set[b]) begin
-          previous_new[b] = 1'b0;
+        if (3'(k) < count && sets[k] == previous_set[b]) begin
+          present = 1'b1;
         end
       end
-      planned_count[b] = model_count[b] + 3'(previous_new[b]);
+      if (previous_valid[b] && !present) begin
+        sets[count[1:0]] = previous_set[b];
+        count = count + 3'd1;
+      end
+      kept_set[b] = sets;
+      kept_count[b] = count;
+      planned_count[b] = count;
+
+      sets = model_set[b];
+      count = model_count[b];
+      if (count != 3'd0) begin
+        sets = {{SET_BITS{1'b0}}, sets[3:1]};
+        count = count - 3'd1;
+      end
+      present = 1'b0;
+      for (int k = 0; k < BUFFER_SIZE; k++) begin
+        if (3'(k) < count && sets[k] == previous_set[b]) begin
+          present = 1'b1;
+        end
+      end
+      if (previous_valid[b] && !present) begin
+        sets[count[1:0]] = previous_set[b];
+        count = count + 3'd1;
+      end
+      drained_set[b] = sets;
+      drained_count[b] = count;
     end
   end
 
-  // Accept a candidate whose write finds room or its own set
+  // Accept a candidate whose write will find room or its own set. A read in the other
+  // macro lets the oldest write drain in the same cycle.
   logic [3:0] buffer_accepts;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [3:0][7:0] sets;
-      logic [2:0]      count;
-      logic            found;
+      logic [3:0][SET_BITS-1:0] sets;
+      logic [2:0]               count;
+      logic                     drains;
+      logic                     found;
 
-      sets = model_set[cand_bank[i]];
-      count = model_count[cand_bank[i]];
-      found = previous_valid[cand_bank[i]] && previous_set[cand_bank[i]] == cand_set[i];
+      drains = model_count[cand_bank[i]] != 3'd0
+            && model_set[cand_bank[i]][0][SET_BITS-1] != cand_set[i][SET_BITS-1];
+      sets = drains ? drained_set[cand_bank[i]] : kept_set[cand_bank[i]];
+      count = drains ? drained_count[cand_bank[i]] : kept_count[cand_bank[i]];
+      found = 1'b0;
       for (int k = 0; k < BUFFER_SIZE; k++) begin
         if (3'(k) < count && sets[k] == cand_set[i]) begin
           found = 1'b1;
         end
       end
-      buffer_accepts[i] = found || planned_count[cand_bank[i]] < 3'(BUFFER_SIZE);
+      buffer_accepts[i] = found || count < 3'(BUFFER_SIZE);
     end
   end
 
-  // Grant a candidate unless an older lane still waits on the same bank
-  logic [3:0][3:0] older;
-  logic [3:0]      blocked;
+  // Grant a candidate unless another lane holds an older request to the same bank
+  logic [3:0] blocked;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        older[i][j] = i != j
-                   && ((cand_seq[i] - cand_seq[j]) >= 8'd128
-                       || (cand_seq[i] == cand_seq[j] && i < j));
-      end
-    end
     for (int j = 0; j < 4; j++) begin
       blocked[j] = 1'b0;
       for (int i = 0; i < 4; i++) begin
-        if (cand_valid[i] && older[i][j] && waiting_banks[i][cand_bank[j]]) begin
+        if (waiting_banks[i][j][cand_bank[j]]) begin
           blocked[j] = 1'b1;
         end
       end
@@ -183,23 +213,23 @@ module dup_pending_alloc
 
   // Offer a sweeper visit one cycle ahead: an idle bank with an empty buffer, next in turn,
   // on the next lane in turn with a free bus and an eviction credit
-  logic [BANKS-1:0]      bank_targeted;
-  logic [BANKS-1:0]      bank_drained;
-  logic [BANKS-1:0]      bank_free;
-  logic [BANKS-1:0][7:0] sweep_set;
-  logic [3:0]            sweep_turn;
-  logic [3:0]            lane_free;
-  logic                  bank_found;
-  logic [3:0]            bank_pick;
-  logic [1:0]            lane_pick;
-  logic [1:0]            lane_turn;
-  logic                  offer_valid;
-  logic                  offer_drain;
-  logic [3:0]            offer_bank;
-  logic [7:0]            offer_set;
-  logic [1:0]            offer_lane;
-  logic                  visit_fire;
-  logic                  drain_begins;
+  logic [BANKS-1:0]                bank_targeted;
+  logic [BANKS-1:0]                bank_drained;
+  logic [BANKS-1:0]                bank_free;
+  logic [BANKS-1:0][SET_BITS-1:0]  sweep_set;
+  logic [BANK_BITS-1:0]            sweep_turn;
+  logic [3:0]                      lane_free;
+  logic                            bank_found;
+  logic [BANK_BITS-1:0]            bank_pick;
+  logic [1:0]                      lane_pick;
+  logic [1:0]                      lane_turn;
+  logic                            offer_valid;
+  logic                            offer_drain;
+  logic [BANK_BITS-1:0]            offer_bank;
+  logic [SET_BITS-1:0]             offer_set;
+  logic [1:0]                      offer_lane;
+  logic                            visit_fire;
+  logic                            drain_begins;
 
   assign lane_free = ~cand_valid & evict_space;
   assign drain_begins = drain && !drain_started;
@@ -208,19 +238,19 @@ module dup_pending_alloc
     for (int b = 0; b < BANKS; b++) begin
       bank_targeted[b] = 1'b0;
       for (int i = 0; i < 4; i++) begin
-        if (cand_valid[i] && cand_bank[i] == 4'(b)) begin
+        if (cand_valid[i] && cand_bank[i] == BANK_BITS'(b)) begin
           bank_targeted[b] = 1'b1;
         end
       end
       bank_free[b] = planned_count[b] == 3'd0 && !bank_targeted[b] && !(drain && bank_drained[b])
-                  && !(offer_valid && offer_bank == 4'(b));
+                  && !(offer_valid && offer_bank == BANK_BITS'(b));
     end
     bank_found = 1'b0;
-    bank_pick = 4'd0;
+    bank_pick = '0;
     for (int n = 0; n < BANKS; n++) begin
-      logic [3:0] b;
+      logic [BANK_BITS-1:0] b;
 
-      b = sweep_turn + 4'(n);
+      b = sweep_turn + BANK_BITS'(n);
       if (!bank_found && bank_free[b]) begin
         bank_found = 1'b1;
         bank_pick = b;
@@ -266,7 +296,7 @@ module dup_pending_alloc
   // Step the sweeper: restart every set at the start of a drain
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_turn <= 4'd0;
+      sweep_turn <= '0;
       lane_turn <= 2'd0;
       sweep_set <= '0;
       bank_drained <= '0;
@@ -277,10 +307,10 @@ module dup_pending_alloc
         sweep_set <= '0;
         bank_drained <= '0;
       end else if (visit_fire) begin
-        sweep_turn <= offer_bank + 4'd1;
+        sweep_turn <= offer_bank + BANK_BITS'(1);
         lane_turn <= offer_lane + 2'd1;
-        sweep_set[offer_bank] <= offer_set + 8'd1;
-        if (drain && offer_set == 8'd255) begin
+        sweep_set[offer_bank] <= offer_set + SET_BITS'(1);
+        if (drain && offer_set == '1) begin
           bank_drained[offer_bank] <= 1'b1;
         end
       end
@@ -299,61 +329,22 @@ module dup_pending_alloc
   end
 
   // Step the buffer model by one edge
-  logic [BANKS-1:0]      grant_now;
-  logic [BANKS-1:0][7:0] grant_set;
+  logic [BANKS-1:0]                grant_now;
+  logic [BANKS-1:0][SET_BITS-1:0]  grant_set;
+  logic [BANKS-1:0]                drain_now;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      grant_now[b] = visit_fire && offer_bank == 4'(b);
+      grant_now[b] = visit_fire && offer_bank == BANK_BITS'(b);
       grant_set[b] = offer_set;
       for (int i = 0; i < 4; i++) begin
-        if (grant[i] && cand_bank[i] == 4'(b)) begin
+        if (grant[i] && cand_bank[i] == BANK_BITS'(b)) begin
           grant_now[b] = 1'b1;
           grant_set[b] = cand_set[i];
         end
       end
-    end
-  end
-
-  // Prepare the model with and without this cycle's drain, then pick by the grant
-  logic [BANKS-1:0][3:0][7:0] kept_set;
-  logic [BANKS-1:0][2:0]      kept_count;
-  logic [BANKS-1:0][3:0][7:0] drained_set;
-  logic [BANKS-1:0][2:0]      drained_count;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [3:0][7:0] sets;
-      logic [2:0]      count;
-      logic            present;
-
-      sets = model_set[b];
-      count = model_count[b];
-      if (previous_new[b]) begin
-        sets[count[1:0]] = previous_set[b];
-        count = count + 3'd1;
-      end
-      kept_set[b] = sets;
-      kept_count[b] = count;
-
-      sets = model_set[b];
-      count = model_count[b];
-      if (count != 3'd0) begin
-        sets = {8'd0, sets[3:1]};
-        count = count - 3'd1;
-      end
-      present = 1'b0;
-      for (int k = 0; k < BUFFER_SIZE; k++) begin
-        if (3'(k) < count && sets[k] == previous_set[b]) begin
-          present = 1'b1;
-        end
-      end
-      if (previous_valid[b] && !present) begin
-        sets[count[1:0]] = previous_set[b];
-        count = count + 3'd1;
-      end
-      drained_set[b] = sets;
-      drained_count[b] = count;
+      drain_now[b] = model_count[b] != 3'd0
+                  && !(grant_now[b] && grant_set[b][SET_BITS-1] == model_set[b][0][SET_BITS-1]);
     end
   end
 
@@ -363,7 +354,7 @@ module dup_pending_alloc
       previous_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        model_count[b] <= grant_now[b] ? kept_count[b] : drained_count[b];
+        model_count[b] <= drain_now[b] ? drained_count[b] : kept_count[b];
         previous_valid[b] <= grant_now[b];
       end
     end
@@ -371,7 +362,7 @@ module dup_pending_alloc
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      model_set[b] <= grant_now[b] ? kept_set[b] : drained_set[b];
+      model_set[b] <= drain_now[b] ? drained_set[b] : kept_set[b];
       previous_set[b] <= grant_set[b];
     end
   end
@@ -414,12 +405,15 @@ module dup_pending_alloc
     end
   end
 
-  // Hold the sweeper's staleness limit in a register
+  // Hold the sweeper's staleness limit in a register. Positions are never negative,
+  // so a limit below zero is held as zero.
   always_ff @(posedge clk) begin
     if (rst || answer_sent) begin
-      visit_threshold <= -33'(window);
+      visit_threshold <= 32'd0;
+    end else if (retired_pos < 32'(window)) begin
+      visit_threshold <= 32'd0;
     end else begin
-      visit_threshold <= {1'b0, retired_pos} - 33'(window);
+      visit_threshold <= retired_pos - 32'(window);
     end
   end
 

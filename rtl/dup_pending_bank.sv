@@ -3,29 +3,29 @@
 module dup_pending_bank
   import dup_pkg::*;
 #(
-  parameter logic [3:0] BANK = 4'd0
+  parameter logic [BANK_BITS-1:0] BANK = '0
 )
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
 
   // init sweep
-  input  logic                  init,
-  input  logic [7:0]            init_set,
+  input  logic                          init,
+  input  logic [7:0]                    init_set,
 
-  // request buses after the relays
-  input  logic [3:0]            request_valid,
-  input  logic [3:0][3:0]       request_bank,
-  input  logic [3:0]            request_visit,
-  input  logic [3:0]            request_drain,
-  input  logic [3:0][7:0]       request_set,
-  input  logic [3:0][125:0]     request_entry,
-  input  logic [3:0][32:0]      request_threshold,
+  // request buses after the relay
+  input  logic [3:0]                    request_valid,
+  input  logic [3:0][BANK_BITS-1:0]     request_bank,
+  input  logic [3:0]                    request_visit,
+  input  logic [3:0]                    request_drain,
+  input  logic [3:0][SET_BITS-1:0]      request_set,
+  input  logic [3:0][125:0]             request_entry,
+  input  logic [3:0][31:0]              request_threshold,
 
   // return buses, one per lane
-  output logic [3:0]            return_valid,
-  output logic [3:0][128:0]     return_data
+  output logic [3:0]                    return_valid,
+  output logic [3:0][128:0]             return_data
 );
 
   typedef struct packed {
@@ -40,20 +40,20 @@ module dup_pending_bank
   } stored_t;
 
   // Pick the one bus that addresses this bank
-  logic [3:0]   select;
-  logic         selected;
-  logic [1:0]   select_lane;
-  logic         select_visit;
-  logic         select_drain;
-  logic [7:0]   select_set;
-  logic [125:0] select_entry;
-  logic [32:0]  select_threshold;
+  logic [3:0]          select;
+  logic                selected;
+  logic [1:0]          select_lane;
+  logic                select_visit;
+  logic                select_drain;
+  logic [SET_BITS-1:0] select_set;
+  logic [125:0]        select_entry;
+  logic [31:0]         select_threshold;
 
   always_comb begin
     select_lane = 2'd0;
     select_visit = 1'b0;
     select_drain = 1'b0;
-    select_set = 8'd0;
+    select_set = '0;
     select_entry = '0;
     select_threshold = '0;
     for (int i = 0; i < 4; i++) begin
@@ -71,63 +71,64 @@ module dup_pending_bank
   end
 
   // write buffer state
-  logic [1:0]   buffer_head;
-  logic [2:0]   buffer_count;
-  logic [3:0]   buffer_used;
-  logic [7:0]   buffer_set [BUFFER_SIZE];
-  logic [126:0] buffer_data [BUFFER_SIZE];
-  logic         buffer_drain;
+  logic [1:0]          buffer_head;
+  logic [2:0]          buffer_count;
+  logic [3:0]          buffer_used;
+  logic [SET_BITS-1:0] buffer_set [BUFFER_SIZE];
+  logic [126:0]        buffer_data [BUFFER_SIZE];
+  logic [SET_BITS-1:0] head_set;
+  logic                buffer_drain;
 
-  // Drain the oldest buffered write in every cycle without a read
-  assign buffer_drain = !init && !selected && buffer_count != 3'd0;
+  assign head_set = buffer_set[buffer_head];
 
-  // Drive the macro
-  logic         macro_enable;
-  logic         macro_write;
-  logic [7:0]   macro_address;
-  logic [127:0] macro_write_data;
-  // The spare bit is written 0 and never read
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] macro_read_data;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Drain the oldest write unless this cycle reads the macro that it goes to
+  assign buffer_drain = !init && buffer_count != 3'd0
+                     && !(selected && select_set[8] == head_set[8]);
 
-  always_comb begin
-    macro_enable = 1'b0;
-    macro_write = 1'b0;
-    macro_address = select_set;
-    macro_write_data = {1'b0, buffer_data[buffer_head]};
-    if (init) begin
-      macro_enable = 1'b1;
-      macro_write = 1'b1;
-      macro_address = init_set;
-      macro_write_data = '0;
-    end else if (selected) begin
-      macro_enable = 1'b1;
-    end else if (buffer_drain) begin
-      macro_enable = 1'b1;
-      macro_write = 1'b1;
-      macro_address = buffer_set[buffer_head];
+  // Drive the two macros: a read in one and a drain into the other share a cycle
+  logic [1:0][127:0] macro_read_data;
+
+  for (genvar h = 0; h < 2; h++) begin : g_macro
+    logic       read_here;
+    logic       drain_here;
+    logic       enable;
+    logic       write;
+    logic [7:0] address;
+
+    assign read_here = selected && select_set[8] == 1'(h);
+    assign drain_here = buffer_drain && head_set[8] == 1'(h);
+    assign enable = init || read_here || drain_here;
+    assign write = init || drain_here;
+
+    always_comb begin
+      if (init) begin
+        address = init_set;
+      end else if (read_here) begin
+        address = select_set[7:0];
+      end else begin
+        address = head_set[7:0];
+      end
     end
+
+    dup_sram_256x128 u_macro (
+      .clk          (clk),
+      .enable       (enable),
+      .write_enable (write),
+      .address      (address),
+      .write_data   (init ? 128'd0 : {1'b0, buffer_data[buffer_head]}),
+      .read_data    (macro_read_data[h])
+    );
   end
 
-  dup_sram_256x128 u_macro (
-    .clk          (clk),
-    .enable       (macro_enable),
-    .write_enable (macro_write),
-    .address      (macro_address),
-    .write_data   (macro_write_data),
-    .read_data    (macro_read_data)
-  );
-
   // request register
-  logic         request_taken;
-  logic         request_clock;
-  logic [1:0]   taken_lane;
-  logic         taken_visit;
-  logic         taken_drain;
-  logic [7:0]   taken_set;
-  logic [125:0] taken_entry;
-  logic [32:0]  taken_threshold;
+  logic                request_taken;
+  logic                request_clock;
+  logic [1:0]          taken_lane;
+  logic                taken_visit;
+  logic                taken_drain;
+  logic [SET_BITS-1:0] taken_set;
+  stored_t             taken;
+  logic [31:0]         taken_threshold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -149,16 +150,22 @@ module dup_pending_bank
     taken_visit <= select_visit;
     taken_drain <= select_drain;
     taken_set <= select_set;
-    taken_entry <= select_entry;
+    taken <= {select_entry, 1'b1};
     taken_threshold <= select_threshold;
   end
 
-  // Forward the newest buffered copy of the set over the macro data
+  // Forward the buffered copy of the set over the macro data
   logic [3:0] buffer_hit;
   stored_t    occupant;
+  // The spare bit is written 0 and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign read_word = macro_read_data[taken_set[8]];
 
   always_comb begin
-    occupant = macro_read_data[126:0];
+    occupant = read_word[126:0];
     for (int k = 0; k < BUFFER_SIZE; k++) begin
       buffer_hit[k] = buffer_used[k] && buffer_set[k] == taken_set;
       if (buffer_hit[k]) begin
@@ -168,34 +175,50 @@ module dup_pending_bank
   end
 
   // Compare tag and staleness
-  logic           stale;
-  logic           same_tag;
-  logic [2:0]     outcome;
-  logic [126:0]   new_entry;
+  logic         stale;
+  logic         same_tag;
+  logic [2:0]   outcome;
+  logic [126:0] new_entry;
 
-  assign stale = occupant.valid && $signed({1'b0, occupant.mate_position}) < $signed(taken_threshold);
-  assign same_tag = occupant.tag == taken_entry[35:0];
+  assign stale = occupant.valid && occupant.mate_position < taken_threshold;
+  assign same_tag = occupant.tag == taken.tag;
 
   always_comb begin
-    new_entry = '0;
+    new_entry = occupant;
     if (taken_visit) begin
       if (occupant.valid && (taken_drain || stale)) begin
         outcome = OUT_VISIT_EVICT;
+        new_entry = '0;
       end else begin
         outcome = OUT_VISIT_KEEP;
-        new_entry = occupant;
       end
     end else if (!occupant.valid) begin
       outcome = OUT_PARK;
-      new_entry = {taken_entry, 1'b1};
+      new_entry = taken;
     end else if (stale) begin
       outcome = OUT_PARK_EVICT;
-      new_entry = {taken_entry, 1'b1};
+      new_entry = taken;
     end else if (same_tag) begin
       outcome = OUT_HIT;
+      new_entry = '0;
     end else begin
       outcome = OUT_COLLISION;
-      new_entry = occupant;
+    end
+  end
+
+  // Return the occupant, or on a hit its index and the pair score, or on a collision
+  // the newcomer's tag and quality
+  logic [16:0]  score;
+  logic [125:0] payload;
+
+  assign score = {1'b0, occupant.quality} + {1'b0, taken.quality};
+
+  always_comb begin
+    payload = occupant[126:1];
+    if (outcome == OUT_HIT) begin
+      payload[51:0] = {3'd0, score, occupant.index};
+    end else if (outcome == OUT_COLLISION) begin
+      payload[51:0] = {taken.quality, taken.tag};
     end
   end
 
@@ -204,7 +227,7 @@ module dup_pending_bank
   logic         result_clock;
   logic [1:0]   result_lane;
   logic [2:0]   result_outcome;
-  logic [125:0] result_entry;
+  logic [125:0] result_payload;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,14 +247,14 @@ module dup_pending_bank
   always_ff @(posedge result_clock) begin
     result_lane <= taken_lane;
     result_outcome <= outcome;
-    result_entry <= occupant[126:1];
+    result_payload <= payload;
   end
 
   // Drive the return bus of the requesting lane
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       return_valid[i] = result_valid && result_lane == 2'(i);
-      return_data[i] = return_valid[i] ? {result_outcome, result_entry} : '0;
+      return_data[i] = return_valid[i] ? {result_outcome, result_payload} : '0;
     end
   end
 
@@ -269,7 +292,9 @@ module dup_pending_bank
   end
 
   for (genvar k = 0; k < BUFFER_SIZE; k++) begin : g_buffer
-    logic entry_clock;
+    logic                entry_clock;
+    logic [SET_BITS-1:0] set_q;
+    logic [126:0]        data_q;
 
     dup_clock_gate u_gate (
       .clock       (clk),
@@ -277,9 +302,6 @@ module dup_pending_bank
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
-
-    logic [7:0]   set_q;
-    logic [126:0] data_q;
 
     always_ff @(posedge entry_clock) begin
       set_q <= taken_set;

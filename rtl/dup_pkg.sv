@@ -18,7 +18,7 @@ package dup_pkg;
   localparam logic [15:0] MAX_INSERT_RESET   = 16'd1000;
 
   localparam int LANES       = 4;
-  localparam int ROB_DEPTH   = 16;
+  localparam int ROB_DEPTH   = 12;
   localparam int SEQ_BITS    = 8;
   localparam int BUFFER_SIZE = 4;
 
@@ -192,5 +192,9 @@ package dup_pkg;
     logic [3:0]  reason;
     logic [3:0]  kind;
   } spill_notice_t;
+
+  // pending bank select: name_hash[10:8] picks the bank, name_hash[11] its macro
+  localparam int BANK_BITS = 3;
+  localparam int SET_BITS  = 9;
 
 endpackage

@@ -34,7 +34,7 @@ module dup_spill
   output logic                  empty
 );
 
-  localparam int RECORD_DEPTH = 4;
+  localparam int RECORD_DEPTH = 2;
   localparam int EAST_DEPTH = 4;
   localparam int WEST_SOURCES = 5;
   localparam int EAST_SOURCES = 9;
@@ -82,12 +82,12 @@ module dup_spill
   assign out_free = ~out_valid | transfer;
 
   // record spill queue, sized to the allocator's credits
-  logic [1:0]   record_head;
-  logic [2:0]   record_count;
-  logic [1:0]   record_tail;
+  logic         record_head;
+  logic [1:0]   record_count;
+  logic         record_tail;
   logic [191:0] record_queue [RECORD_DEPTH];
 
-  assign record_tail = record_head + record_count[1:0];
+  assign record_tail = record_head ^ record_count[0];
 
   for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_record
     logic         entry_clock;
@@ -95,7 +95,7 @@ module dup_spill
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (record_spill_valid && record_tail == 2'(e)),
+      .enable      (record_spill_valid && record_tail == 1'(e)),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
@@ -117,7 +117,7 @@ module dup_spill
   logic [191:0]                   west_pick;
 
   always_comb begin
-    west_request[0] = record_count != 3'd0;
+    west_request[0] = record_count != 2'd0;
     west_source[0] = record_queue[record_head];
     for (int i = 0; i < 4; i++) begin
       west_request[1 + i] = evict_valid[i];
@@ -140,13 +140,13 @@ module dup_spill
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_head <= 2'd0;
-      record_count <= 3'd0;
+      record_head <= 1'b0;
+      record_count <= 2'd0;
       west_last <= 4'd0;
       west_credit <= 3'(EAST_DEPTH);
     end else begin
-      record_head <= record_head + {1'b0, west_grant[0]};
-      record_count <= record_count + {2'b00, record_spill_valid} - {2'b00, west_grant[0]};
+      record_head <= record_head ^ west_grant[0];
+      record_count <= record_count + {1'b0, record_spill_valid} - {1'b0, west_grant[0]};
       if (west_grant != '0) begin
         west_last <= encode(16'(west_grant));
       end
@@ -309,7 +309,7 @@ module dup_spill
     end
   end
 
-  assign empty = (record_count == 3'd0) & ~west_valid & ~relay_valid & (east_count == 3'd0) & ~out_valid
+  assign empty = (record_count == 2'd0) & ~west_valid & ~relay_valid & (east_count == 3'd0) & ~out_valid
                & ~record_spill_valid & (evict_valid == '0) & (bank_spill_valid == '0);
 
 endmodule

@@ -3,7 +3,7 @@
 module minette_dup
   import dup_pkg::*;
 #(
-  parameter int PENDING_BANKS = 16
+  parameter int PENDING_BANKS = 8
 )
 (
   input  logic          clk,
@@ -30,9 +30,9 @@ module minette_dup
   output logic [191:0]  spill_data
 );
 
-  localparam int GROUP_BANKS = PENDING_BANKS / 2;
+  localparam int GROUP_BANKS = 8;
   localparam int HALF = PENDING_BANKS / 2;
-  localparam int REQUEST_WIDTH = 4 + 1 + 1 + 8 + 126 + 33;
+  localparam int REQUEST_WIDTH = BANK_BITS + 1 + 1 + SET_BITS + 126 + 32;
   localparam int RETURN_WIDTH = 129;
 
   // The chains are stitched after placement
@@ -131,18 +131,18 @@ module minette_dup
 
   // pending allocation
   logic [3:0]        cand_valid;
-  logic [3:0][3:0]   cand_bank;
-  logic [3:0][7:0]   cand_set;
-  logic [3:0][7:0]   cand_seq;
-  logic [3:0][15:0]  waiting_banks;
+  logic [3:0][BANK_BITS-1:0]     cand_bank;
+  logic [3:0][SET_BITS-1:0]      cand_set;
+  logic [3:0][7:0]               cand_seq;
+  logic [3:0][3:0][PENDING_BANKS-1:0] waiting_banks;
   logic [3:0]        grant;
   logic [3:0]        evict_space;
   logic [3:0]        evict_idle;
   logic [3:0]        visit_valid;
-  logic [3:0]        visit_bank;
-  logic [7:0]        visit_set;
+  logic [BANK_BITS-1:0] visit_bank;
+  logic [SET_BITS-1:0]  visit_set;
   logic              visit_drain;
-  logic [32:0]       visit_threshold;
+  logic [31:0]       visit_threshold;
   logic [3:0]        lane_oldest_valid;
   logic [3:0][31:0]  lane_oldest_pos;
   logic              group_oldest_valid;
@@ -165,7 +165,6 @@ module minette_dup
     .cand_valid         (cand_valid),
     .cand_bank          (cand_bank),
     .cand_set           (cand_set),
-    .cand_seq           (cand_seq),
     .waiting_banks      (waiting_banks),
     .grant              (grant),
     .evict_space        (evict_space),
@@ -209,14 +208,16 @@ module minette_dup
   logic [3:0]                      evict_ready;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    logic [3:0]   bank;
-    logic         visit;
-    logic         visit_is_drain;
-    logic [7:0]   set;
-    logic [125:0] entry;
-    logic [32:0]  threshold;
+    logic [BANK_BITS-1:0] bank;
+    logic                 visit;
+    logic                 visit_is_drain;
+    logic [SET_BITS-1:0]  set;
+    logic [125:0]         entry;
+    logic [31:0]          threshold;
 
-    dup_lane u_lane (
+    dup_lane #(
+      .LANE (i)
+    ) u_lane (
       .clk                 (clk),
       .rst                 (rst),
       .scan_en             (scan_en),
@@ -237,6 +238,7 @@ module minette_dup
       .cand_bank           (cand_bank[i]),
       .cand_set            (cand_set[i]),
       .cand_seq            (cand_seq[i]),
+      .peer_seq            (cand_seq),
       .waiting_banks       (waiting_banks[i]),
       .grant               (grant[i]),
       .visit_valid         (visit_valid[i]),
@@ -276,7 +278,7 @@ module minette_dup
     assign request_bus[i] = {bank, visit, visit_is_drain, set, entry, threshold};
   end
 
-  // Relay each request bus towards both halves of the pending banks
+  // Relay each request bus towards both halves of the pending banks, one stage each way
   logic [1:0][3:0]                    bank_request_valid;
   logic [1:0][3:0][REQUEST_WIDTH-1:0] bank_request_bus;
   logic [1:0][3:0]                    bank_return_valid;
@@ -286,58 +288,30 @@ module minette_dup
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar i = 0; i < 4; i++) begin : g_bus
-      logic                     in_half;
-      logic                     first_valid;
-      logic [REQUEST_WIDTH-1:0] first_bus;
-      logic                     return_first_valid;
-      logic [RETURN_WIDTH-1:0]  return_first_data;
+      logic in_half;
 
-      assign in_half = (request_bus[i][REQUEST_WIDTH-1 -: 4] >= 4'(HALF)) == (h == 1);
+      assign in_half = (request_bus[i][REQUEST_WIDTH-1 -: BANK_BITS] >= BANK_BITS'(HALF)) == (h == 1);
 
       dup_relay #(
         .WIDTH (REQUEST_WIDTH)
-      ) u_request_first (
+      ) u_request (
         .clk       (clk),
         .rst       (rst),
         .scan_en   (scan_en),
         .in_valid  (request_valid[i] && in_half),
         .in_data   (request_bus[i]),
-        .out_valid (first_valid),
-        .out_data  (first_bus)
-      );
-
-      dup_relay #(
-        .WIDTH (REQUEST_WIDTH)
-      ) u_request_second (
-        .clk       (clk),
-        .rst       (rst),
-        .scan_en   (scan_en),
-        .in_valid  (first_valid),
-        .in_data   (first_bus),
         .out_valid (bank_request_valid[h][i]),
         .out_data  (bank_request_bus[h][i])
       );
 
       dup_relay #(
         .WIDTH (RETURN_WIDTH)
-      ) u_return_first (
+      ) u_return (
         .clk       (clk),
         .rst       (rst),
         .scan_en   (scan_en),
         .in_valid  (bank_return_valid[h][i]),
         .in_data   (bank_return_data[h][i]),
-        .out_valid (return_first_valid),
-        .out_data  (return_first_data)
-      );
-
-      dup_relay #(
-        .WIDTH (RETURN_WIDTH)
-      ) u_return_second (
-        .clk       (clk),
-        .rst       (rst),
-        .scan_en   (scan_en),
-        .in_valid  (return_first_valid),
-        .in_data   (return_first_data),
         .out_valid (relay_return_valid[h][i]),
         .out_data  (relay_return_data[h][i])
       );
@@ -360,12 +334,12 @@ module minette_dup
   for (genvar b = 0; b < PENDING_BANKS; b++) begin : g_pending_bank
     localparam int H = b / HALF;
 
-    logic [3:0][3:0]   bank;
-    logic [3:0]        visit;
-    logic [3:0]        visit_is_drain;
-    logic [3:0][7:0]   set;
-    logic [3:0][125:0] entry;
-    logic [3:0][32:0]  threshold;
+    logic [3:0][BANK_BITS-1:0] bank;
+    logic [3:0]                visit;
+    logic [3:0]                visit_is_drain;
+    logic [3:0][SET_BITS-1:0]  set;
+    logic [3:0][125:0]         entry;
+    logic [3:0][31:0]          threshold;
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
@@ -374,7 +348,7 @@ module minette_dup
     end
 
     dup_pending_bank #(
-      .BANK (4'(b))
+      .BANK (BANK_BITS'(b))
     ) u_bank (
       .clk               (clk),
       .rst               (rst),
