@@ -50,3 +50,8 @@ early: $(FLOW_DIR)/placed.def
 # Full sign-off from the built layout
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# Draw the small layout picture of the README from the placed design
+doc/layout.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl

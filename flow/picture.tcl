@@ -21,4 +21,6 @@ foreach net [$block getNets] {
   }
 }
 
-save_image -width 4000 $::env(PICTURE_PNG)
+# draw at the requested width
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 4000}]
+save_image -width $width $::env(PICTURE_PNG)
