@@ -15,9 +15,10 @@ all: place
 
 # Run the checks that every landing must pass
 test: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
 
 ci: test place check-floorplan
+	python3 scripts/flow_gate.py $(FLOW_DIR)/reports
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 # Check the reference model against its hand-worked cases

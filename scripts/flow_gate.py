@@ -1,0 +1,70 @@
+#!/usr/bin/env python3
+"""Flow gate for CI"""
+
+# Fails on negative slack or a layout fault of the flow's last stage unless
+# signoff/pending lists the matching item.
+
+import pathlib
+import re
+import sys
+
+reports = pathlib.Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/reports")
+pending_file = pathlib.Path("signoff/pending")
+
+
+def pending_keys():
+    keys = set()
+    for line in pending_file.read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def read_figure(name, pattern):
+    path = reports / name
+    if not path.is_file():
+        print(f"flow_gate: FAIL: {path} is missing")
+        sys.exit(1)
+    match = re.search(pattern, path.read_text())
+    if not match:
+        print(f"flow_gate: FAIL: no figure in {path}")
+        sys.exit(1)
+    return float(match.group(1))
+
+
+keys = pending_keys()
+failures = 0
+
+# check each figure against its pending row
+checks = [
+    ("setup slack", read_figure("place_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("hold slack", read_figure("place_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
+]
+for label, value, key in checks:
+    if value >= 0:
+        print(f"flow_gate: pass: {label} {value} ps")
+    elif key in keys:
+        print(f"flow_gate: open: {label} {value} ps, listed as {key}")
+    else:
+        print(f"flow_gate: FAIL: {label} {value} ps, not listed in {pending_file}")
+        failures += 1
+
+# check the global route of the placement stage
+log = reports.parent / "logs" / "place.log"
+if not log.is_file():
+    print(f"flow_gate: FAIL: {log} is missing")
+    sys.exit(1)
+overflow = re.findall(r"GRT-0096\] Final congestion report:.*?Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s*(\d+) /\s*(\d+)",
+                      log.read_text(), re.S)
+if not overflow:
+    print(f"flow_gate: FAIL: no global route congestion report in {log}")
+    sys.exit(1)
+total = int(overflow[-1][2])
+if total == 0:
+    print("flow_gate: pass: global route overflow 0")
+else:
+    print(f"flow_gate: FAIL: global route overflow {total}")
+    failures += 1
+
+print("flow_gate: all checks passed" if failures == 0 else f"flow_gate: {failures} failed")
+sys.exit(1 if failures else 0)
