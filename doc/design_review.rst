@@ -4,9 +4,11 @@ Minette-DUP design review
 
 The plan was reviewed before any design work by engineers who had no part in
 it and who had only the requirements and the plan. Each finding came with a
-failing case. The fixed plan was then reviewed a second time. The fixes are
-part of the specification, and each row names the bench run or layout run that
-covers it. D14 is still open.
+failing case. The fixed plan was then reviewed a second time, and findings
+on the design as built after trial synthesis follow in the last table. The
+fixes are part of the specification, and each row names the bench run or
+layout run that covers it. D14 is still open. Figures in the last column come from the bench check or
+the placement of commit 7d3fb80.
 
 Review of the plan
 ------------------
@@ -31,9 +33,9 @@ Review of the plan
        write alone, a close clears the bit without a write, and a
        presence-only key closes without a read. A template costs about three
        accesses, 0.56 of the port.
-     - ``+test=workload`` (at least 3.0 records per cycle, group port busy
-       fraction), ``+test=directed`` (close then reuse of a set emits each
-       mark once)
+     - ``+test=workload`` (3.135 records per cycle, the busy fraction of the
+       ports not reported yet), ``+test=directed_group`` (close then reuse of
+       a set emits each mark once)
    * - D2
      - A fragment beat a pair that shares its end. The fragment arrived before
        the first mate with that end and was kept, and the mate's registration
@@ -44,9 +46,9 @@ Review of the plan
        stays on chip or is spilled. A registration or pair operation that
        meets a kept fragment marks it duplicate at once and converts the
        entry.
-     - ``+test=directed`` (fragment before, between and after a pair's two
-       records at one end, fragment at the end of a pair spilled for its
-       insert)
+     - ``+test=directed_group`` (fragment before, between and after a pair's
+       two records at one end, fragments at the ends of records spilled for
+       insert and for collision)
    * - D3
      - No rule for a live key of another end in a hashed group set. At 30x
        coverage about 3% of operations met one, 9% at 100x. Refusing lost
@@ -57,7 +59,7 @@ Review of the plan
        share a set while W is at most 384. A second library at one position
        and strand is refused. Its fragments and pairs spill, and its
        registrations spill a NOTICE.
-     - ``+test=directed`` (two libraries at one position and strand)
+     - ``+test=directed_group`` (two libraries at one position and strand)
    * - D4
      - The stream position ran ahead of work in flight. A fragment for key
        10,000 was in flight when a record at 10,400 was accepted, the sweeper
@@ -68,9 +70,10 @@ Review of the plan
      - Requests and operations carry their sort position and are judged
        against it. Banks apply them in record order. The sweepers and the end
        of shard use the retired position.
-     - ``+test=directed`` (coverage gap right after a mate and right after a
-       duplicate), ``+test=random`` and ``+test=backpressure`` (every outcome
-       against the model under random ready)
+     - ``+test=directed_pending`` (coverage gap right after a mate),
+       ``+test=directed_group`` (coverage gap right after a duplicate),
+       ``+test=random`` and ``+test=backpressure`` (every outcome against the
+       model under random ready)
    * - D5
      - The descriptor had no sort position, although staleness and closing
        were defined on it. Using the highest 5' end instead closed a group
@@ -79,15 +82,17 @@ Review of the plan
      - The 14 spare bits carry the signed sort offset, so the sort position is
        exact and never decreases. A record whose offset exceeds W spills at
        the lane.
-     - ``+test=directed`` (offsets of W and W+1, unsorted records)
+     - ``+test=directed_pending`` and ``+test=directed_group`` (offsets of
+       W and W+1), ``+test=directed_pending`` (unsorted records)
    * - D6
      - At 8 and 4 banks the block could not reach 2.4 records per cycle. One
        read-modify-write pipeline per group bank saturates near 1.9.
      - high
      - At the low end the two macros of a bank work as independent halves,
-       each with its own port.
-     - ``+test=workload`` at ``PENDING_BANKS`` = 8, run only if the sizing
-       moves
+       each with its own port. The design has moved to this size, because
+       synthesis of commit 8012189 at 16 banks gave 249,375 cells.
+     - ``+test=workload`` at ``PENDING_BANKS`` = 8 (3.135 records per
+       cycle)
    * - D7
      - A bank conflict held the whole beat. Four requests over 16 banks take
        1.349 cycles per beat, which is 2.97 records per cycle before any other
@@ -96,8 +101,8 @@ Review of the plan
      - Each lane has its own reorder buffer behind a registered ``rec_ready``,
        so a conflict delays only the losing lane, and each bank grants the
        oldest record first.
-     - ``+test=workload`` (at least 3.0 records per cycle),
-       ``+test=directed`` (four records of one beat to one bank)
+     - ``+test=workload`` (3.135 records per cycle),
+       ``+test=directed_pending`` (four records of one beat to one bank)
    * - D8
      - Records accepted in reset. With a plain two-flop synchronizer,
        ``rec_ready`` stayed high for 3 or more edges after ``rst_n`` fell, and
@@ -118,7 +123,7 @@ Review of the plan
      - medium
      - Each group bank applies operations in record order, and ties go to the
        lower record index.
-     - ``+test=directed`` (equal scores, two signatures at one key),
+     - ``+test=directed_group`` (equal scores, two signatures at one key),
        ``+test=backpressure``
    * - D10
      - The densest cut was undercounted. Immediate marks and lane spills also
@@ -127,34 +132,36 @@ Review of the plan
      - medium
      - Immediate marks ride on the group buses as MARK operations, and the
        lane spills merge into one spill bus in the lane column. With the wider
-       return bus of D17 and the control lines, the cut has about 2,050 wires,
-       74% of the usable tracks of the derived outline.
-     - first placement (congestion map and track use at the cut, in runs/)
+       return bus of D17 the buses at the cut have 1,986 wires.
+     - placement (2,489 nets across the cut, 42% of the horizontal tracks,
+       global route without overflow but 121% at its worst spot)
    * - D11
      - The channel was too small. Two banks' flip-flops, about 814 each, filled
        59% of a 12 x 84 um channel before logic and hold buffers.
      - medium
-     - Each bank owns the band area above and below its macro and half its
-       channel, and its registers follow the macro's pin halves. Channels are
-       15 um wide so that their rows get taps.
-     - first placement (utilization of each bank's region, in runs/)
+     - Each bank owns the band area above and below its macros and its
+       channel, and its registers follow the macros' pin halves. Since the
+       move to 8 banks, a channel of 12 um lies between the two macros of one
+       bank and carries that bank alone. Tap coverage of its 10 um rows is not
+       checked yet.
+     - placement (utilization of each bank's region, not reported yet)
    * - D12
      - Write buffer against one request per cycle. Back-to-back requests to
        distinct sets, or repeated hits on one set, filled the buffer one entry
        a cycle.
      - medium
      - A write to a buffered set merges into its entry, a run of more than
-       four distinct sets leaves a slot free, both rates are specified, and
-       drains go ahead of sweeper visits.
-     - ``+test=directed`` (16 back-to-back hits on one entry, 8 back-to-back
-       requests to distinct sets of one bank), ``+test=rtt``
+       four distinct sets of one macro leaves a slot free, the rates are
+       specified, and drains go ahead of sweeper visits.
+     - ``+test=directed_pending`` (16 back-to-back hits on one entry, 8
+       back-to-back requests to distinct sets of one bank), ``+test=rtt``
    * - D13
      - Pair score overflow. Two 16-bit qualities sum to 17 bits and the entry
        held 16, so 80,000 wrapped to 14,464 and lost to 30,000.
      - medium
      - The best score has 17 bits in the group entry and in the PAIR spill
        word.
-     - ``+test=directed`` (qualities at the field's maximum)
+     - ``+test=directed_group`` (qualities at the field's maximum)
 
 Review of the fixed plan
 ------------------------
@@ -178,8 +185,8 @@ Review of the fixed plan
      - Open. A fix needs a path that flags the pair's canonical key from every
        spilled or evicted mate, evictions included, and the current return
        path does not carry one. The specification states the limitation.
-     - ``+test=directed`` (spilled pair beside an on-chip pair with one
-       signature), planned
+     - None yet. The reference model shares the limitation, so a bench test
+       can only show it once the rule is changed in both.
    * - D15
      - The anchor list was kept in opening order. A set closed on the spot and
        reopened added a second entry, so the list could overflow, and a key
@@ -190,8 +197,8 @@ Review of the fixed plan
      - The list is addressed by set and rewritten at every opening and change
        of kind. The sweeper walks it round robin and drops a close when an
        operation on the set entered the bank after its list read.
-     - ``+test=directed`` (close then reuse of a set, conversion then sweep),
-       ``+test=random``
+     - ``+test=directed_group`` (close on the spot and reuse of a set,
+       sweeper close of a pair then reuse), ``+test=random``
    * - D16
      - A record spilled for its sort offset still registered its end, which
        lies more than W from the stream. Its key broke the 1,024-base lifetime
@@ -200,8 +207,8 @@ Review of the fixed plan
      - medium
      - No key is opened for an end outside W. A record spilled for its sort
        offset makes no group operation.
-     - ``+test=directed`` (offsets of W+1 either way, with a fragment and a
-       pair at the same end)
+     - ``+test=directed_pending`` and ``+test=directed_group`` (offsets of
+       W and W+1)
    * - D17
      - An eviction did not fit its return slot. A lane request that found a
        stale occupant had to return the whole entry for its PARKED word, but
@@ -209,11 +216,11 @@ Review of the fixed plan
        a second slot reserved. A request's eviction is known only at the bank,
        after its return slots are fixed.
      - high
-     - The return bus is widened to the outcome code and all 126 data bits of
-       the entry (129 wires), so every outcome fits one slot. The evicted
-       occupant waits in the record's reorder buffer entry until retire.
-     - ``+test=directed`` (stale occupant evicted by a request inside a run of
-       back-to-back requests), ``+test=rtt``, first placement (cut)
+     - The return bus is widened to the outcome code and 126 data bits (130
+       wires with valid), so every outcome fits one slot. The evicted occupant
+       waits in the record's reorder buffer entry until retire.
+     - ``+test=directed_pending`` (stale mate evicted by a request),
+       ``+test=rtt``, placement (cut)
    * - D18
      - The allocator's model of a bank's write buffer could not follow the
        bank. Whether a request wrote depended on its outcome, which is known
@@ -223,8 +230,9 @@ Review of the fixed plan
      - Every request and every sweeper visit writes its set, with unchanged
        data where nothing changes, so the buffer depends only on set
        addresses and granted slots.
-     - ``+test=directed`` (collisions, hits and parks mixed in runs on one
-       bank), ``+test=rtt``
+     - ``+test=directed_pending`` (collisions, hits and parks in runs on one
+       bank), ``+test=rtt``, the bank's assertion that its buffer never
+       overflows
    * - D19
      - Reset assertion changed the handshakes at any phase. The asynchronously
        asserted synchronizer gated ``rec_ready``, ``mark_valid`` and
@@ -237,3 +245,30 @@ Review of the fixed plan
        internal synchronous reset follows one edge later. The minimum low time
        is 4 cycles.
      - ``+test=reset``
+
+
+Review of the design after trial synthesis
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D20
+     - A younger request overtook an older one to the same bank. Each bank
+       granted the oldest of the lanes' candidates only. When lane 1 still
+       offered its first request, to bank 0, its second request, to bank 1,
+       waited behind it, and a younger request of lane 0 to the same set of
+       bank 1 was granted first. It parked, and the older record was spilled
+       as a collision, where record order parks the older one.
+     - high
+     - A candidate is held while another lane has an older request to the
+       same bank that is not issued yet, so each bank sees its requests in
+       record order.
+     - ``+test=directed_pending`` (a beat of four records to one bank, then
+       their mates), ``+test=random``

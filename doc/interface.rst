@@ -46,7 +46,7 @@ Ports
      - 32
      - west
      - scan chain outputs, 0 in the RTL and connected once the chains are
-       stitched
+       stitched. The specification gives the chains' order and inversion.
    * - ``rec_valid``
      - in
      - 1
@@ -191,7 +191,8 @@ Descriptor
      -
    * - name hash
      - 177:130
-     - bits 11:8 select the pending bank, 7:0 the set, 47:12 are the tag
+     - bits 10:8 select the pending bank, bit 11 its macro, bits 7:0 the
+       set, and bits 47:12 are the tag
    * - sort offset
      - 191:178
      - signed two's complement
@@ -383,7 +384,10 @@ RECORD (kind 1, reasons 1 to 4) carries one record as it arrived.
    * - name hash
      - 183:136
 
-PARKED (kind 2, reasons 5 to 7) carries one parked mate.
+PARKED (kind 2, reasons 5 to 7) carries one parked mate. Its reason depends
+on when the pending sweeper reaches the set, so it is not predicted. Whether a
+stale mate leaves with reason STALE, SWEEP or DRAIN is free, and the testbench
+compares PARKED words with bits 7:4 masked.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +395,7 @@ PARKED (kind 2, reasons 5 to 7) carries one parked mate.
 
    * - Field
      - Bits
-   * - bank (``name_hash[11:8]``)
+   * - bank and macro (``name_hash[11:8]``)
      - 11:8
    * - set (``name_hash[7:0]``)
      - 19:12
@@ -485,10 +489,9 @@ The rules that decide which are given in the specification, section Function.
 Configuration writes, status requests and ends of shard produce no mark.
 
 The order of marks on the mark port, of spill words on the spill port, and
-between the two ports is free. The testbench compares them as sets. The reason
-field of a PARKED word (5, 6 or 7) depends on when the sweeper reaches the set,
-so the testbench compares PARKED words with bits 7:4 masked. All other bits of
-the words are predicted by the reference model.
+between the two ports is free. The testbench compares them as sets. Apart from
+the reason field of PARKED words, every bit of the words is predicted by the
+reference model.
 
 End of shard
 ~~~~~~~~~~~~
@@ -498,8 +501,9 @@ lanes of that beat are a protocol error, and their outcome is not specified.
 From the transfer of that beat, ``rec_ready`` stays 0 until the second beat of
 the end-of-shard answer has been transferred. Before the answer, all records
 of the shard leave the ports, all groups are closed and all parked mates are
-evicted with reason DRAIN. After it, the stream position is 0 and the next
-shard can start.
+evicted with reason DRAIN. The drain visits each of the 4,096 pending sets
+once, so it takes about 4,100 cycles. After the answer, the stream position is
+0 and the next shard can start.
 
 
 Reset
@@ -519,93 +523,84 @@ running. Count as edge 1 the first rising edge of ``clk`` that samples
 
    * - Edge
      - Ports
-   * - 1 and 2
-     - ``rec_ready``, ``mark_valid`` and ``spill_valid`` behave as before the
-       reset, and transfers at these edges are valid.
-   * - 3 until the init sweep ends
+   * - 1 to 3
+     - ``rec_ready``, ``mark_valid`` and ``spill_valid`` keep their values
+       from before the reset, and transfers at these edges are valid. A beat
+       accepted at them is lost with the rest of the block's state.
+   * - after edge 3, until the init sweep ends
      - ``rec_ready``, ``mark_valid`` and ``spill_valid`` are 0.
-   * - after the init sweep
-     - ``rec_ready`` rises. ``mark_valid`` and ``spill_valid`` stay 0 until
-       the block has output to send.
 
-The internal reset is asserted from edge 4, so no port accepts or offers a
-transfer while the logic behind it is in reset. After ``rst_n`` rises, the
-init sweep writes all macro entries in 256 cycles. Counting the first edge
-that samples ``rst_n`` high as edge 1, ``rec_ready`` rises after edge N, where
-N is (filled from the RTL). A beat offered with ``rec_valid`` = 1 is accepted
-at edge N + 1, which is the first cycle after the reset ends.
+The internal reset is asserted after edge 4, so no port accepts or offers a
+transfer while the logic behind it is in reset.
+
+After ``rst_n`` rises, count as edge 1 the first rising edge that samples it
+high. The internal reset ends after edge 4, and the init sweep writes one
+address of every macro at each of edges 5 to 260. Edge 261 loads
+``rec_ready`` with 1, so a beat offered with ``rec_valid`` = 1 is accepted at
+edge 262, which is the first cycle after the reset ends. ``mark_valid`` and
+``spill_valid`` stay 0 until the block has output to send.
 
 
 Latency in an idle block
 ------------------------
 
-The figures below are counted from the edge that transfers the beat to the
+The figures count edges from the edge that transfers the beat (edge 0) to the
 edge that transfers the output word, with ``mark_ready`` and ``spill_ready``
-held at 1 and no other traffic. The round trip to a pending bank shows at the
-ports as a fixed difference. A COLLISION spill leaves 8 cycles after a WINDOW
-spill of the same lane would, because a record without a request completes one
-edge after its input register is loaded and a record with one completes 9
-edges after. The testbench takes the round trip as that difference plus one,
-and it must be 9 cycles for each bank.
+held at 1 and no other traffic. A record without a pending request is complete
+at edge 1, a record with one at edge 9, and either retires one edge later. The
+figures were read from simulation of commit 7d3fb80.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 12 28 20
+   :widths: 46 10 22 22
 
    * - Outcome
      - Port
-     - Counted from
-     - Cycles
+     - Record without a request
+     - Record with a request
    * - Mark at classification (marking disabled, unmapped, secondary or
        supplementary, QC fail)
      - mark
-     - the record's beat
-     - (filled from the RTL)
+     - 6
+     -
    * - RECORD spill at classification (UNSORTED, WINDOW, INSERT)
      - spill
-     - the record's beat
-     - (filled from the RTL)
-   * - RECORD spill, COLLISION
+     - 8
+     -
+   * - RECORD spill (COLLISION), PARKED spill (STALE), PAIR spill (INDEX)
      - spill
-     - the record's beat
-     - (filled from the RTL)
-   * - PARKED spill, STALE
+     -
+     - 16
+   * - Mark decided by the record's group operation: a losing fragment or
+       pair, a fragment at a pair end, a fragment demoted by a registration
+       or pair, and the marks of a group that the operation closes on the
+       spot
+     - mark
+     - 9
+     - 17
+   * - FRAGMENT spill (REFUSED), NOTICE, PAIR spill (REFUSED, SIGNATURE)
      - spill
-     - the beat of the request
-     - (filled from the RTL)
-   * - PAIR spill, INDEX
-     - spill
-     - the second mate's beat
-     - (filled from the RTL)
-   * - Duplicate mark decided at once (losing fragment or pair, fragment at a
-       key with a pair end)
+     - 8
+     - 16
+   * - First status beat of the answer to a status request
      - mark
-     - the beat of the deciding record
-     - (filled from the RTL)
-   * - FRAGMENT, PAIR or NOTICE spill, REFUSED, and PAIR spill, SIGNATURE
-     - spill
-     - the record's beat
-     - (filled from the RTL)
-   * - Marks of a group closed on the spot
+     - 5
+     -
+   * - First status beat of an end-of-shard answer in an empty shard
      - mark
-     - the beat of the closing record
-     - (filled from the RTL)
-   * - Marks of a group closed by the sweeper
-     - mark
-     - the beat whose retire moves R past anchor + W
-     - at most (filled from the RTL)
-   * - PARKED spill, SWEEP
-     - spill
-     - the beat whose retire moves R past mate position + W
-     - at most (filled from the RTL)
-   * - First status beat of a status answer
-     - mark
-     - the request's beat
-     - (filled from the RTL)
-   * - First status beat of an end-of-shard answer, empty shard
-     - mark
-     - the end of shard's beat
-     - (filled from the RTL)
+     - 4,112
+     -
+
+The second status beat follows the first in the next cycle. The marks of a
+group closed by the group sweeper, and PARKED words with reason SWEEP, have no
+fixed latency, because the sweepers work in cycles that requests and
+operations leave free.
+
+The round trip to a pending bank shows at the ports as a fixed difference. A
+COLLISION spill leaves 8 cycles after a WINDOW spill of the same lane would,
+because a record with a request completes 8 edges after a record without one.
+The testbench takes the round trip as that difference plus one, which is
+16 − 8 + 1 = 9, and it must be 9 for every bank and both of its macros.
 
 When several records of one beat go to one pending bank, each later lane adds
 one cycle, because the bank takes one request per cycle.
@@ -629,24 +624,29 @@ resource, or states that the order is free.
        the mates came in two beats.
    * - Four records of one beat to one pending bank
      - The bank takes them one per cycle in lane order, so they complete at
-       edges 9, 10, 11 and 12. Each outcome is as if the records came one per
-       beat.
-   * - Two records to one pending set, the older one waiting behind a
-       blocked request in its lane
-     - The younger one waits until the older one has been granted, so the set
-       sees them in record order.
+       edges 9, 10, 11 and 12. The fourth completes at edge 13 when the four
+       go to distinct sets of one macro and a sweeper visit to the bank came
+       just before. Each outcome is as if the records came one per beat.
+   * - Two records in different lanes to one pending bank, the older one
+       waiting behind another request of its own lane
+     - The younger one is not granted until the older one has been, so the
+       bank sees them in record order.
    * - Back-to-back requests to one pending set (hits, parks, collisions)
      - Each request sees the result of the one before it. The bank takes one
        per cycle for as long as they come.
    * - Back-to-back requests to distinct sets of one bank
-     - Four pass back to back, then one per two cycles. Outcomes do not
-       change, only the delay.
+     - Four to one macro pass back to back, or three when a sweeper visit to
+       the bank came just before, then one per two cycles. Requests that
+       alternate between the two macros of the bank pass at one per cycle.
+       Outcomes do not change, only the delay.
    * - Pending sweeper visit against a mate in flight to the same set
      - Visits and requests pass through the same grants and pipeline, so the
        bank applies them in grant order. A mate in flight always finds its
        parked partner, because the sweeper evicts only mates that are stale
        against R and R is at or below the sort position of each mate in
-       flight.
+       flight. Whether a stale mate leaves by a request, by the sweeper or by
+       the drain is free, which is why the reason of a PARKED word is not
+       predicted.
    * - Two pairs with one canonical key
      - The bank applies them in record order of their second mates. With the
        same signature the better pair stays and the other's two records are
@@ -665,10 +665,13 @@ resource, or states that the order is free.
        words.
    * - A close on the spot against the group sweeper
      - The group closes once and its marks leave once. Which of the two closes
-       it is free.
+       it is free. A stale group whose sweeper close is held up can wait for
+       the sweeper's next pass, the drain or an operation on its set, so its
+       marks may leave late, but they do not change.
    * - End of shard against traffic
      - Records of earlier beats and of lower lanes of its beat are resolved
-       before the answer. ``rec_ready`` is 0 until the answer has been sent.
+       before the answer. ``rec_ready`` is 0 until the answer has been sent,
+       which is about 4,100 cycles after the last of those records retires.
    * - Configuration write in mid-stream
      - It applies from the next beat, as given in `Configuration
        registers`_. Writes of WINDOW and MAX_INSERT with records in the block

@@ -5,22 +5,25 @@ Minette-DUP specification
 Minette-DUP marks duplicate reads in one genomic-region shard of a
 coordinate-sorted record stream. It accepts up to four 192-bit record
 descriptors per cycle from the sort engine, pairs the two mates of each
-template in 16 pending-mate banks, and keeps the best-scoring pair or fragment
-of each duplicate group in 8 group banks. Each record that the block resolves
-on chip gets one mark, which is its record index and a duplicate bit. A record
-that it cannot resolve leaves once, inside a spill word, and the host decides
-it. The chip carries four instances, one per shard.
+template in eight pending-mate banks, and keeps the best-scoring pair or
+fragment of each duplicate group in the group banks. Each record that the
+block resolves on chip gets one mark, which is its record index and a
+duplicate bit. A record that it cannot resolve leaves once, inside a spill
+word, and the host decides it. The chip carries four instances, one per
+shard.
 
 The block is built in ASAP7 for 1.11 GHz and implemented flat as a single
-level. It holds 32 SRAM macros and about 115,000 cells in a 5:1 strip between
-the sort engine to the north and the write-back DMA to the south. The ports,
-the formats seen at them, the configuration registers and the reset timing are
-given in the Minette-DUP interface specification, which this document calls
-the interface.
+level. It holds 32 SRAM macros in a 5:1 strip between the sort engine to the
+north and the write-back DMA to the south. The ports, the formats seen at
+them, the configuration registers, the reset timing and the latency of each
+outcome are given in the Minette-DUP interface specification, which this
+document calls the interface.
 
-The top module is ``minette_dup``. Its parameter ``PENDING_BANKS`` sets the
-size, with 16 pending banks and 8 group banks as planned, or 8 and 4 at the low
-end (see `Low-end sizing`_).
+The top module is ``minette_dup`` with ``PENDING_BANKS`` = 8. Each pending
+bank owns two 256x128 macros. The group side has eight pipelines, which are
+counted as four group banks of two halves. `Bank count`_ gives the reasons.
+Figures that come from a run name the commit and the run that made them.
+Items that are not closed yet are listed in `Open items`_.
 
 
 Targets
@@ -46,6 +49,8 @@ Targets
    * - Outline
      - 5:1 strip, long east to west, 58% starting utilization, fixed at RTL
        freeze
+   * - Size
+     - about 80,000 cells, as first estimated, and 32 macros
    * - Routing layers
      - M1 to M7 for signals, M8 and M9 for power
    * - Threshold voltage
@@ -55,7 +60,8 @@ Targets
    * - Pending round trip
      - 9 cycles for every bank when there are no conflicts
    * - Sustained rate
-     - 3.0 records per cycle at 16 and 8 banks, 2.4 at 8 and 4
+     - 3.0 records per cycle on the workload run. At this bank count the
+       requirement is 2.4.
 
 
 Function
@@ -73,18 +79,18 @@ sweeping mates`_). Three rules make that so:
 
 * Each pending request and group operation carries the sort position of its
   record and is judged against it.
-* Each pending set sees its requests, and each group bank its operations, in
-  record order, which is beat order and then lane order, lane 0 first.
-* Both sweepers judge against the retired position R, which is a lower bound of
-  the sort positions still in flight.
+* Each pending bank sees its requests, and each group pipeline its
+  operations, in record order, which is beat order and then lane order, lane 0 first.
+* Both sweepers judge against the retired position R, which is a lower bound
+  of the sort positions still in flight.
 
 The sort position of a record is s = position + sort offset. The position is
 the unclipped 5' end, and the 14-bit sort offset is signed, so s is the
 alignment start on which the sort engine orders the stream. The stream
 position is the largest s of any earlier record that passed the order check
 (step 3 below). It is 0 after reset and after each end-of-shard answer.
-Position arithmetic in the design is exact and uses 34-bit signed values where
-a sum or difference can leave the 32-bit range.
+Position arithmetic is exact and uses 33 or 34-bit signed values where a sum
+or difference can leave the 32-bit range.
 
 Two templates whose name hashes are equal are treated as one template. The
 reference model does the same.
@@ -94,7 +100,7 @@ Classification
 
 Each lane classifies its record (kind 0 only) with the first step that
 applies. W, MAX_INSERT and the marking enable are the values in force for the
-record's beat.
+record's beat, which you set with configuration writes on the record stream.
 
 .. list-table::
    :header-rows: 1
@@ -134,8 +140,9 @@ longer holds.
 Pending mates
 ~~~~~~~~~~~~~
 
-A pending request goes to bank ``name_hash[11:8]``, set ``name_hash[7:0]``,
-and compares the tag ``name_hash[47:12]``. The occupant of the set is stale
+A pending request goes to bank ``name_hash[10:8]``, to the macro of that bank
+that ``name_hash[11]`` selects, and to set ``name_hash[7:0]`` of that macro.
+It compares the tag ``name_hash[47:12]``. The occupant of the set is stale
 when its mate position + W < s, where s is the request's sort position.
 
 .. list-table::
@@ -182,9 +189,9 @@ Group keys
 ~~~~~~~~~~
 
 Group state is kept per end key, which is library, position and strand. The
-group bank is {strand, position[1:0]} with the strand as the high bit, and the
-set is position[9:2]. Position bits 31:10 are the anchor bits kept in the
-entry.
+group pipeline is {strand, position[1:0]} with the strand as the high bit,
+and the set is position[9:2]. Position bits 31:10 are the anchor bits kept in
+the entry.
 
 Because sets are indexed by position, two keys of one library and strand meet
 in a set only when their positions differ by a multiple of 1,024. An operation
@@ -202,8 +209,8 @@ Group operations
 ~~~~~~~~~~~~~~~~
 
 A record's operations are made when its reorder buffer entry is complete, and
-each group bank applies them in record order, with a registration ahead of the
-pair operation of the same record.
+each group pipeline applies them in record order, with a registration ahead of
+the pair operation of the same record.
 
 .. list-table::
    :header-rows: 1
@@ -295,34 +302,50 @@ Closing groups and sweeping mates
 A group closes once R has passed its anchor by W (anchor + W < R). Closing a
 PAIR emits marks with duplicate bit 0 for i_lo and i_lo + index delta, closing
 a FRAG emits one for the fragment, and a PRESENCE key closes without output.
-The valid bit is cleared and the entry is not written. Each group bank's
-sweeper walks its anchor list round robin in cycles when the list port is
-free. An operation that finds a stale occupant closes it on the spot in the
-same way.
+The valid bit is cleared and the entry is not written. An operation that finds
+a stale occupant closes it on the spot in the same way.
 
-The pending sweeper visits all sets of all pending banks and evicts an
-occupant whose mate position + W < R, as a PARKED spill word with reason SWEEP.
-A mate still in flight is never evicted this way. Its sort position is at most
-its position + W, because larger offsets spill at step 4, and R is at most its
-sort position, so the occupant that waits for it is not stale against R.
+Each group pipeline has its own sweeper. It takes the sets in blocks of eight,
+reads the anchor list only for sets whose valid bit is 1, and stops at the
+block that R − W has reached, so closes follow the stream. A PRESENCE key is
+closed from the list read alone. A FRAG or PAIR close waits in a one-entry
+close register for a free cycle of the pipeline, and operations go first. A
+stale set whose close finds that register busy is read again while the sweeper
+stays in its block. Otherwise it waits for the next pass, for the drain, or for
+an operation on the set, which closes it on the spot. Its marks are then
+delayed but not changed. A close decided from a list read is dropped if an
+operation on the same set is in the pipeline at the list read or enters it
+before the close, so a group closes once, whichever path reaches it first.
 
-R is the registered minimum of the sort positions of the records in the lane
-reorder buffers and of the group operations that are in transport or queued
-and not yet applied. When nothing is in flight it is the stream position. Any
-lower bound is correct, because a lower R only delays closes and evictions, so
-a value one cycle old is used. Whether a stale mate leaves by the sweeper
-(SWEEP), by a request (STALE) or by the drain (DRAIN) depends on timing, and
-the interface states that the reason of a PARKED word is not predicted.
+The pending sweeper visits the sets of all pending banks and evicts an
+occupant whose mate position + W < R, as a PARKED spill word with reason
+SWEEP. A mate still in flight is never evicted this way. Its sort position is
+at most its position + W, because larger offsets spill at step 4, and R is at
+most its sort position, so the occupant that waits for it is not stale against
+R.
+
+R is the registered minimum of the stream position, the sort positions of the
+records in the lane reorder buffers that make a request or a group operation,
+and those of the group operations in transport, queued or in a group
+pipeline. Any lower bound is correct, because a lower R only delays closes and
+evictions, so R is taken as the lowest value seen over the last three cycles.
+Whether a stale mate leaves by the sweeper
+(SWEEP), by a request (STALE) or by the drain (DRAIN) depends on when the
+sweeper passes. The interface therefore states that the reason of a PARKED
+word is not predicted.
 
 End of shard
 ~~~~~~~~~~~~
 
-An end-of-shard descriptor starts the drain when it retires. The drain waits
+You end a shard with an end-of-shard descriptor, which starts the drain when
+it retires. The drain waits
 until all earlier records have retired and all group operations have been
-applied. Then the group banks close all valid sets, the pending sweeper
-evicts all valid occupants with reason DRAIN, and the merger sends the
-end-of-shard answer once all marks and spill words of the shard have left the
-ports. The stream position then returns to 0 and ``rec_ready`` can rise again.
+applied. Then the group pipelines close all valid sets, the pending sweeper
+visits all 4,096 pending sets and evicts each valid occupant with reason
+DRAIN, and the merger sends the end-of-shard answer once all marks and spill
+words of the shard have left the ports. The visits take one cycle each, so the
+drain takes about 4,100 cycles. The stream position then returns to 0 and
+``rec_ready`` can rise again.
 
 Spilled pairs beside an on-chip pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -334,7 +357,8 @@ eviction. The on-chip winner closes with duplicate bit 0, and the host, which
 receives only its marks, cannot see the signature that it shares with the
 spilled pair. A fix needs a path that flags the pair's canonical key from every
 spilled or evicted mate, evictions included, and the return path does not carry
-one today. This case is open in the design review.
+one. The reference model follows the same rule. This case is open in the
+design review.
 
 
 Configuration, status and spill words
@@ -347,8 +371,8 @@ with a reason code. RECORD carries one record as it arrived, PARKED one parked
 mate, PAIR both records of a pair, FRAGMENT one fragment, and NOTICE the
 pair-end notice described in `Group operations`_. WINDOW is capped at 384
 because the group set lifetime argument needs 1,024 − W > W, and the cap leaves
-256 bases of margin. ``dup_config`` holds the registers and counters and takes
-the status snapshot.
+256 bases of margin. ``dup_config`` holds the registers and counters, checks
+the stream order across the lanes of a beat, and takes the status snapshot.
 
 
 Units
@@ -366,35 +390,41 @@ reset synchronizer sit behind wrappers.
      - Function
    * - ``dup_lane``
      - 4
-     - input register, decode and classification, reorder buffer, issue
-       register, lane return and outcome registers, eviction FIFO, operation
-       and spill word formation
+     - input register, classification, reorder buffer, candidate and issue
+       registers, lane return register, head slot, eviction queue,
+       operation and spill word formation
+   * - ``dup_relay``
+     - 16, and 5 per lane
+     - one register stage of a bus: the request and return relays of each
+       lane towards the west and the east banks, and the lane's record of
+       its requests in flight
    * - ``dup_pending_alloc``
      - 1
-     - grants on the 4-to-16 crossbar, write buffer models, pending sweeper,
-       retired position
+     - ``rec_ready``, grants on the 4-to-8 crossbar, write buffer models,
+       pending sweeper, retired position
    * - ``dup_pending_bank``
-     - 16
-     - bus select, SRAM access, tag and stale compare, forwarding, write
+     - 8
+     - bus select, two macros, tag and stale compare, forwarding, write
        buffer, result register
    * - ``dup_group_alloc``
      - 1
-     - in-order retire, transport of operations on the 4-to-8 crossbar,
-       per-bank queues in record order, MARK operations to the merger,
-       lane spills to ``dup_spill``
+     - in-order retire, transport of operations to the group side,
+       per-pipeline queues, MARK operations to the merger, record spill
+       words to ``dup_spill``, end of shard and status requests
    * - ``dup_group_bank``
      - 8
-     - end-key read-modify-write, 256 valid flip-flops, anchor list, group
-       sweeper and closes
+     - end-key read-modify-write, 256 valid flip-flops, write buffer, anchor
+       list, group sweeper and closes
    * - ``dup_merger``
      - 1
      - up to four marks per beat, status beats
    * - ``dup_spill``
      - 1
-     - merge of lane spills and evictions, group spills, spill port
+     - merge of record spill words and evictions, group spill words, spill
+       port
    * - ``dup_config``
      - 1
-     - configuration registers, counters, status snapshot
+     - configuration registers, stream position, counters, status snapshot
    * - ``dup_sram_256x128``, ``dup_sram_256x32``
      -
      - wrappers of ``fakeram_256x128`` and ``fakeram7_256x32``
@@ -403,7 +433,7 @@ reset synchronizer sit behind wrappers.
      - wrapper of ``ICGx1_ASAP7_75t_L``, with SE tied to ``scan_en``
    * - ``dup_reset_sync``
      - 1
-     - two-stage reset synchronizer and port enable
+     - two-stage reset synchronizer, port enable and init sweep
 
 The package ``dup_pkg`` holds the widths, the codes and the packed formats of
 descriptors, entries, operations and spill words.
@@ -412,40 +442,66 @@ descriptors, entries, operations and spill words.
 Lanes and reorder buffer
 ------------------------
 
-Each lane holds its descriptors in a 16-entry reorder buffer (ROB). Each
-descriptor of a beat, whatever its kind, takes an entry in its lane when
-the beat is accepted. Records that need no pending request are complete one
-edge later. The others are issued to the pending crossbar in order, oldest
-first, at most one per lane per cycle, and complete 9 edges after the input
-register was loaded when they meet no conflict. A conflict delays only the
-losing lane, not the beat.
+Each lane holds at most 12 records between acceptance and retire. A record
+enters the lane's input register when the beat is accepted (edge 0). At edge 1
+it is written into the reorder buffer (ROB), or, if it needs no pending
+request and the ROB is empty and the head slot free, straight into the head
+slot. A record without a request is complete at once. A record with a request
+completes when its return arrives. The oldest complete record moves into the
+head slot, which holds its operations and spill word ready for retire.
 
-``rec_ready`` is a register. It is 1 when each lane will have a free entry
-after this cycle's accept and retire, the block is out of reset, the init
-sweep has finished and no end-of-shard drain is in progress.
+An ROB entry has 239 bits. The bank returns only what the lane does not hold
+already, so the return fits into the space that the request fields leave.
 
-Each cycle, each pending bank grants the oldest record among the four lanes'
-oldest unissued requests. Age is an 8-bit beat sequence number, compared modulo
-256, and then the lane. The sequence advances on each accepted beat that
-carries a descriptor, so the span in flight is at most 64 beats. A grant also
-needs the bank's modelled write buffer to accept the request.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
 
-A request is also held while an older record with a request to the same bank
-and set is still unissued in another lane. Without this check a younger
-request at the head of one lane could pass an older one that waits behind a
-blocked request in its lane, and which of two mates parks, or which of two
-templates collides, would depend on the arrival timing of the beats. The check
-compares the 12 hash bits of each lane's head with the older unissued entries
-of the other lanes, and it costs throughput only when two records in flight
-share a set.
+   * - Part
+     - Bits
+     - Content
+   * - common
+     - 110
+     - beat sequence 8, category 3, library 8, strand 1, position 32, record
+       index 32, sort offset 14, ``name_hash[11:0]``
+   * - outcome
+     - 3
+     - pending outcome code
+   * - detail
+     - 126
+     - until the return: tag, quality, mate position as a 17-bit signed
+       difference from the position, mate strand, flags. After the return:
+       for HIT the occupant's index and the summed 17-bit score, for
+       COLLISION the newcomer's own tag and quality, for PARK_EVICT all 126
+       data bits of the occupant.
 
-``dup_group_alloc`` retires at most one descriptor per lane per cycle, in
-record order. It takes the smallest (beat sequence, lane) among the lanes whose
-ROB is not empty, and stops at the first head that is not complete or whose
-operations or spill word cannot be accepted in that cycle. Retire is the only
-point where a record's operations enter the group path, which keeps them in
-record order. Only one status or end-of-shard answer is outstanding at a time,
-so retire also waits at such a descriptor while an answer is being sent.
+The lane's candidate register holds its oldest request that is not issued
+yet. It is loaded at edge 1 from the input register, or after a grant from the
+next waiting entry of the ROB. Each cycle every lane offers its candidate to
+``dup_pending_alloc``. A candidate is granted unless another lane holds an
+older request to the same bank that is not issued yet, or the bank's write
+buffer, as the allocator models it, cannot take its write. Age is the 8-bit
+beat sequence, compared modulo 256, and then the lane. Each bank is therefore
+granted at most one request per cycle, in record order. A conflict delays
+only the lanes that lose it, not the beat.
+
+``rec_ready`` is a register. It is 1 when no lane would hold 12 records after
+this cycle's accept and retire, the ports are enabled, and no end of shard is
+in progress.
+
+``dup_group_alloc`` retires complete heads in record order. In one cycle it
+takes the rest of the oldest beat and then the lanes below the oldest head in
+the beat after it. It stops at the first head that is not complete or that
+does not fit. One cycle takes at most four operations, one record spill word,
+and one status request or end of shard, and only as many operations for a
+group pipeline as its queue has room for. While a status or end-of-shard
+answer is outstanding, retire waits at the next such descriptor. In an idle
+block a head retires one edge after it is complete.
+
+Each lane also has an eviction queue of two entries for the PARKED words that
+sweeper visits return on its bus. A visit is issued on a lane only when that
+queue has a free credit. An occupant evicted by a lane request (PARK_EVICT)
+stays in the record's ROB entry and leaves when the record retires.
 
 
 Pending path
@@ -457,10 +513,10 @@ Round trip
 The crossbar is four request buses and four return buses along the strip. The
 allocator grants at most one request per bank per cycle and the latency is
 fixed, so each bank knows which return bus it drives in which cycle and the
-return buses need no arbitration. The relays have a west copy for banks 0 to 7
-and an east copy for banks 8 to 15, so all banks see the same schedule. The
-cycle count starts at the edge that transfers the beat into the lane input
-register.
+return buses need no arbitration. Each bus has one relay stage in each
+direction, with a west copy for banks 0 to 3 and an east copy for banks 4 to
+7, so every bank and both macros of a bank see the same schedule. Edge 0 is
+the edge that transfers the beat into the lane input register.
 
 .. list-table::
    :header-rows: 1
@@ -474,34 +530,34 @@ register.
      - input register
    * - 1
      - lane
-     - issue register, after decode, classification and allocation
+     - ROB entry and candidate register, after classification
    * - 2
-     - strip
-     - first request relay
+     - lane
+     - issue register, after allocation, which uses registers only
    * - 3
      - strip
-     - second request relay
+     - request relay, west or east copy
    * - 4
      - bank
-     - bank request register. The SRAM address, enable and write enable are
-       driven from the second relay through the bank's bus select, so the
-       macro samples the address at this edge.
+     - bank request register. The macro address, enable and write enable are
+       driven from the relay through the bank's bus select, so the macro
+       samples the address at this edge.
    * - 5
      - bank
-     - result register and write buffer, after the SRAM read, forwarding, and
-       tag and stale compare
+     - result register and write buffer, after the read, forwarding, and tag
+       and stale compare
    * - 6
      - strip
-     - first return relay
+     - return relay
    * - 7
-     - strip
-     - second return relay
-   * - 8
      - lane
      - lane return register
+   * - 8
+     - lane
+     - ROB entry completed with the returned data
    * - 9
      - lane
-     - outcome register, where the ROB entry completes
+     - head slot, which completes the round trip
 
 A bank serves one request per cycle from any of the four request buses and
 drives the return bus of the lane whose request it served. A sweeper visit
@@ -511,38 +567,43 @@ against the mates in flight by the same allocator and pipeline.
 Pending bank and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The macro is single-port, so a read-modify-write costs a read slot and a write
-slot. Read data is used in the cycle in which it appears, because it is
-undefined in the cycle after a cycle without enable. Writes wait in the write
-buffer. A read sees the newest value, because a buffer entry for the same set
-overrides the macro data, and that includes the entry that the request just
-ahead loaded at the same edge. The set compares against the buffer can be made
-a cycle early, from the second relay, which leaves only a select in the read
-cycle. Back-to-back hits on one entry therefore run at one per cycle.
+Each bank has two single-port macros, and ``name_hash[11]`` selects the one
+that a request reads. A read-modify-write costs a read slot in that macro and
+a later write slot. Read data is used in the cycle in which it appears, because
+it is undefined in the cycle after a cycle without enable. Writes wait in the
+bank's write buffer. A read sees the newest value, because a buffer entry for
+the same set overrides the macro data, and that includes the entry that the
+request just ahead loaded at the same edge. Back-to-back hits on one entry
+therefore run at one per cycle.
 
 Write buffer
 ~~~~~~~~~~~~
 
-Each bank has a write buffer of four entries. A write to a set that is already
-buffered overwrites that entry. The oldest entry drains to the macro in each
-cycle in which the bank has no read, and drains go ahead of sweeper visits.
-The allocator keeps an exact model of each bank's buffer and withholds a grant
-when the request would find the buffer full with no entry of its set, so the
-fixed latency always holds. That gives two sustained rates for one bank:
+Each bank has one write buffer of four entries for its two macros. A write to a
+set that is already buffered overwrites that entry. The oldest entry drains in
+any cycle in which the bank reads nothing, or reads only the other macro. Only
+the oldest entry drains, so a write behind it waits even when its own macro is
+free. The allocator keeps an exact model of each bank's buffer and withholds a
+grant when the request would find the buffer full with no entry of its set, so
+the fixed latency always holds. That gives these sustained rates for one bank:
 
 * one per cycle for requests to one set, for as long as they come,
-* four back to back for requests to distinct sets, then one per two cycles.
+* one per cycle for requests to distinct sets that alternate between the two
+  macros, because each read lets the other macro's oldest write drain,
+* four back to back for requests to distinct sets of one macro, then one per
+  two cycles. The four need an empty buffer. A sweeper visit just before the
+  run holds one entry, and only three then pass back to back.
 
 Pending sweeper
 ~~~~~~~~~~~~~~~
 
-The sweeper in ``dup_pending_alloc`` visits the sets of each bank in
-round-robin order. A bank is visited in a cycle when it gets no lane request,
-its modelled write buffer is empty, a request bus is free, and the eviction
-FIFO of that bus's lane has a free credit. An evicted entry returns on that
-lane's return bus and goes through the lane's four-entry eviction FIFO to
-``dup_spill``. An occupant evicted by a lane request (PARK_EVICT) is held in
-the record's ROB entry and leaves when the record retires.
+The sweeper in ``dup_pending_alloc`` keeps a set counter for each bank over the
+512 sets of its two macros, and takes the banks in turn. It offers a visit one
+cycle ahead and issues it when a lane has no candidate and a free eviction
+credit, and the bank has no candidate and an empty modelled write buffer.
+Drains therefore go ahead of visits. A visit carries R − W as its staleness
+limit and returns the occupant when it evicts. In the drain the counters start
+again at set 0, and every valid occupant is evicted.
 
 Pending entry
 ~~~~~~~~~~~~~
@@ -585,28 +646,28 @@ Pending entry
 Buses
 ~~~~~
 
-A request carries its sort position as an 18-bit signed difference from its
-mate position. The difference is at most MAX_INSERT + W, which is below 2^17.
-A visit carries R in the mate position field. The return bus carries the
-outcome code, which is 0 when idle, and the 126 data bits of the occupant
-entry. The valid bit is implied by the code and the spare bit is 0, so an
-eviction fits one return slot. W reaches the banks as a static broadcast.
+A request carries its staleness limit, s − W, as a 32-bit value prepared in
+the lane, so the bank's read cycle holds a compare and no adder. A limit below
+0 is sent as 0, because positions are never negative. A visit carries R − W
+in the same field. The return carries the outcome code and 126 data bits, so
+every outcome, an eviction included, fits one slot. W reaches the banks only
+through these limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 30 12 58
 
    * - Bus
      - Wires
      - Fields
-   * - Request (per lane and half)
-     - 158
-     - code (none, request, visit, drain visit) 2, bank 4, set 8, tag 36,
-       record index 32, quality 16, mate position 32, strand 1, mate strand 1,
-       library 8, sort position difference 18
-   * - Return (per lane and half)
-     - 129
-     - outcome code 3, entry data 126
+   * - Request (per lane and copy)
+     - 173
+     - valid 1, bank 3, visit 1, drain visit 1, macro and set 9, entry 126
+       (tag, record index, quality, mate position, strand, mate strand,
+       library), staleness limit 32
+   * - Return (per lane and copy)
+     - 130
+     - valid 1, outcome code 3, data 126
 
 
 Group path
@@ -615,13 +676,16 @@ Group path
 Transport and queues
 ~~~~~~~~~~~~~~~~~~~~
 
-``dup_group_alloc`` sends the operations of retired records east on four
-operation buses with valid and ready and skid buffers. The path has no fixed
-latency. Each group bank has a queue that is filled in record order. MARK
-operations ride on the same buses to the merger. On the buses the sort
-position travels as an 18-bit signed difference from the key position. The
-difference is at most W for an operation at the record's end and at most
-MAX_INSERT + W for a pair operation at the mate's end.
+``dup_group_alloc`` places the operations of the heads that retire on four
+transport slots in record order and moves them through a fixed two-stage
+pipeline. After the second stage a MARK goes to the merger and every other
+operation enters the queue of its group pipeline. Each queue has six entries.
+An entry is reserved at retire and freed when the pipeline takes the
+operation, so the transport never stalls. Record spill words leave the first
+stage for ``dup_spill``. In transport the sort position travels as an 18-bit
+signed difference from the key position. It is at most W for an operation at
+the record's end and at most MAX_INSERT + W for a pair operation at the mate's
+end, which is below 2^17.
 
 .. list-table::
    :header-rows: 1
@@ -638,13 +702,13 @@ MAX_INSERT + W for a pair operation at the mate's end.
      -
    * - position
      - 32
-     - key position, which also selects bank and set
+     - key position, which also selects pipeline and set
    * - strand
      - 1
      -
    * - sort position
      - 32
-     - 18-bit difference on the buses
+     - 18-bit difference in transport
    * - index
      - 32
      - record index, or i_lo for PAIR
@@ -661,14 +725,21 @@ MAX_INSERT + W for a pair operation at the mate's end.
      - 16
      - PAIR
 
-Group bank
-~~~~~~~~~~
+Group pipelines
+~~~~~~~~~~~~~~~
 
-Each group bank owns a 256x128 macro of entries, a 256x32 anchor list and 256
-valid flip-flops. Because the valid bits are in flip-flops, an operation on an
-empty set is a write alone, and a close clears the bit without a write. A bank
-applies its queue in order. It may stall for a read-after-write on one set but
-never reorders.
+The group side has eight pipelines (``dup_group_bank``), one per value of
+{strand, position[1:0]}. For the bank count of the requirements they form
+four group banks, {strand, position[0]}, each of two independent halves that
+position bit 1 selects. Each pipeline owns a 256x128 macro of entries, a 256x32 anchor list,
+256 valid flip-flops, a write buffer of four entries, a mark queue of three
+events and a spill queue of two words.
+
+A pipeline takes one operation per cycle from its queue and applies the queue
+in order. It reads the macro only when the set may be occupied, so an
+operation on an empty set is a write alone, and a close clears the valid bit
+without a write. Writes wait in the write buffer, merge on equal sets and drain
+in cycles without a read. Reads are forwarded from the buffer.
 
 .. list-table::
    :header-rows: 1
@@ -685,7 +756,7 @@ never reorders.
      -
    * - anchor
      - 31:10
-     - position bits 31:10, since bits 9:0 are bank and set
+     - position bits 31:10, since bits 9:0 are pipeline and set
    * - other delta
      - 47:32
      -
@@ -721,7 +792,7 @@ reading the group macro.
      - Note
    * - valid
      - 0
-     - copy of the valid bit when written
+     - 1 when written
    * - kind
      - 2:1
      -
@@ -732,22 +803,17 @@ reading the group macro.
      - 31:25
      - written 0
 
-The sweeper reads one list entry per free cycle and closes the set when its
-valid flip-flop is 1 and anchor + W < R. It reads the group macro only for FRAG
-and PAIR. A close decided from a list read is dropped if an operation on the
-same set entered the bank pipeline after that read, so a group closes once
-whichever path reaches it first. In the drain all valid sets are closed.
-
 
 Merger and spill
 ----------------
 
-``dup_merger`` collects marks from the MARK operations and the group banks and
-sends up to four per beat, packed from word 0. It also sends the two status
-beats of an answer. ``dup_spill`` merges the lane spills and the four eviction
-FIFOs into one stream in the lane column, carries it east, and arbitrates it
-with the spill words of the group banks. The order of marks and of spill words
-is free. Both units hold their valid outputs low while the port enable is 0.
+``dup_merger`` collects marks from the MARK operations and the group pipelines
+and sends up to four per beat, packed from word 0. It also sends the two
+status beats of an answer, one right after the other. ``dup_spill`` merges the
+record spill words and the four eviction queues into one stream in the lane
+column, carries it east, and arbitrates it with the spill words of the group
+pipelines. The order of marks and of spill words is free. Both units hold
+their valid outputs low while the port enable is 0.
 
 
 Memories
@@ -764,11 +830,11 @@ Memories
    * - ``fakeram_256x128``
      - 16.72 x 84.0
      - 16
-     - pending banks
+     - pending banks, two per bank
    * - ``fakeram_256x128``
      - 16.72 x 84.0
      - 8
-     - group banks
+     - group pipelines
    * - ``fakeram7_256x32``
      - 8.36 x 42.0
      - 8
@@ -803,9 +869,9 @@ enable, which gates ``rec_ready``, ``mark_valid`` and ``spill_valid``, and one
 edge later asserts the internal synchronous reset. The ports are therefore
 closed before any logic behind them is in reset. Only control state is reset,
 which is the valid bits, pointers, counters and state machines. Data registers
-are not. The clock gates are enabled while the internal reset is asserted, so
-the gated register groups see it. After release the init sweep runs, and then
-the port enable is set.
+are not. Every register that the reset clears is clocked directly, and the
+gated register groups hold data only, so no clock gate has to open for the
+reset. After release the init sweep runs, and then the port enable is set.
 
 The minimum low time of ``rst_n`` is 4 clock cycles. Two edges move the low
 level through the synchronizer, the third clears the port enable and the
@@ -813,34 +879,41 @@ fourth sets the internal reset, which then lasts as many edges as ``rst_n``
 was seen low. The edge at the fall of ``rst_n`` may miss it, since the first
 synchronizer stage can resolve either way, so 4 cycles guarantee at least
 three edges of internal reset. One is enough to clear the control registers
-and pipeline valid bits, and the handshakes are already closed by then.
-The port timing of reset is given in the interface.
+and pipeline valid bits, and the handshakes are already closed by then. The
+edge counts at the ports are given in the interface.
 
 
 Clocking, clock gating and scan
 -------------------------------
 
-There is one clock, ``clk``, with no asynchronous domains. The clock enters at
-the west edge and runs east on a buffered trunk in the north band, close to
-the macros' clock pins at their top edge. The trunk has a tap in each channel
-and in the lane column. Each tap feeds the local tree of its banks, and the
-macros' clock pins hang on that register tree rather than on a tree of their
-own, so the SRAM read path and the registers that capture it share a branch.
-The taps are balanced to one insertion delay. The registers on port paths
+There is one clock, ``clk``, with no asynchronous domains. The clock will
+enter at the west edge and run east on a buffered trunk, with a tap in each
+channel and in the lane column. The macros' clock pins hang on the register
+tree of their bank rather than on a tree of their own, so the SRAM read path
+and the registers that capture it share a branch. The registers on port paths
 (the lane input registers, ``rec_ready``, and the mark and spill output
 registers) are balanced to the mean arrival of the tree, so that the port
-budgets hold as the constraints state them.
+budgets hold as the constraints state them. The flow stops after placement
+for now, so the tree is not built yet.
 
 Each register group with a common enable sits behind ``dup_clock_gate``: the
-lane registers, the relay stages, the bank request and result registers, the
-write buffers and the group bank pipelines. The gate is the kit's
-``ICGx1_ASAP7_75t_L`` with its SE pin on ``scan_en``.
+lane registers and ROB entries, the relay stages, the bank request and result
+registers, the write buffers, the transport stages and queue entries, and the
+group pipeline registers. The gate is the kit's ``ICGx1_ASAP7_75t_L`` with its
+SE pin on ``scan_en``. Synthesis of commit 7d3fb80 gives 448 of them.
 
-All flip-flops except the two synchronizer flops are on 32 scan chains, which
-are stitched by location after the first global placement and begin and end on
-the west edge. In the RTL ``scan_out`` is tied to 0. In ``func`` mode
-``scan_en`` is held at 0 by case analysis. In ``shift`` mode it is free, so
-shift and capture are both timed at 10 ns.
+All flip-flops except the two synchronizer flops are on 32 scan chains. The
+flow swaps each flip-flop for the scan cell of the same size after the
+floorplan and stitches the chains by location after global placement. The
+scan cells are sorted by height and cut into 32 slices of equal count. Each
+chain runs east through the upper half of its slice and back west through the
+lower half, so both ends lie near the scan pins on the west edge. The scan
+cell has only an inverting output, so each link inverts the shifted data, and
+a chain of an odd number of cells delivers its bits inverted at
+``scan_out``. Placement of commit 7d3fb80 stitches 51,852 scan cells into
+chains of 1,620 or 1,621 cells. In the RTL ``scan_out`` is tied to 0. In
+``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift`` mode it
+is free, so shift and capture are both timed at 10 ns.
 
 
 Floorplan
@@ -849,55 +922,70 @@ Floorplan
 Strip and macro row
 ~~~~~~~~~~~~~~~~~~~
 
-The core is a 5:1 strip, about 746 x 149 um as derived in `Core area`_. The 32
-macros stand in one row along the middle of the strip, upright (R0 or MY) so
-that their M4 pins are reached horizontally. A band of rows about 32 um high
-runs along the north and the south edge. From west to east the strip holds:
+The floorplan script sizes the core from the cell area after the scan swap
+and the macro area at 58% utilization, five times as long as it is high, and
+adds a margin of 8 rows on each side for pins and the end of the power mesh.
+The 32 macros stand in one row along the middle of the strip, upright (R0 or
+MY) so that their M4 pins are reached horizontally. For commit 7d3fb80 the
+outline is as follows. It will change when the cell count falls, and it is
+fixed only at RTL freeze.
 
-#. the clock, reset and scan pins and the reset synchronizer, in the bands at
-   the west end,
-#. pending banks 0 to 7,
-#. the lane column, which has no macros and spans the full height at the
-   east boundary of the west third, right below the record pins,
-#. pending banks 8 to 15,
-#. group banks 0 to 7 with their anchor lists,
-#. the merger and spill unit in the south band at the east end, above the mark
-   and spill pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-With the lanes between the two halves of the pending banks, the farthest
-pending bank is about 200 um from the lanes on either side, where a lane column
-at the west end of the strip would put it about 400 um away. The group banks
-sit beside the merger because marks and spill words leave in the east. This
-follows the grouping of units by how much they communicate, as in *Mapping
-large-scale systems on to high density FPGAs*, Chapter 3.
+   * - Item
+     - Placement of commit 7d3fb80
+   * - Die
+     - 790.83 x 161.73 um
+   * - Core
+     - 786.51 x 157.41 um
+   * - Lane column
+     - x 209.9 to 345.7 um
+
+From west to east the strip holds:
+
+#. a zone 16 um wide for the clock, reset and scan pins, with a fenced region
+   at mid-height that keeps the reset synchronizer beside ``rst_n``,
+#. pending banks 0 to 3,
+#. the lane column, which has no macros, spans the full height and lies right
+   below the record pins,
+#. pending banks 4 to 7,
+#. the eight group pipelines with their anchor lists.
+
+With the lanes between the two halves of the pending banks, the channel of the
+farthest pending bank is about 170 um beyond the edge of the lane column on
+either side. The group pipelines sit to the east because marks and spill words
+leave there. This follows the grouping of units by how much they communicate,
+as in *Mapping large-scale systems on to high density FPGAs* (Nanyang
+Technological University, 2020), Chapter 3. Apart from the reset synchronizer,
+no unit is fenced. The merger, the spill unit and the allocators are placed by
+timing-driven global placement.
 
 Channels
 ~~~~~~~~
 
-Pending banks 2k and 2k+1 form a mirrored pair. Bank 2k is MY with its pins
-facing east, bank 2k+1 is R0 with its pins facing west, and the two face a
-shared channel 15 um wide. The channel is 15 um rather than 12 um because tap
-insertion leaves rows narrower than 14 um beside a macro without taps. Group
-banks 2k and 2k+1 stand on either side of a column that holds both their anchor
-lists, one above the other. The upper list (bank 2k, R0) faces the channel of
-bank 2k, and the lower list (bank 2k+1, MY) faces the channel of bank 2k+1, so
-a group pair has two channels. Macros of neighbouring pairs stand back to back
-with a gap of about 1 um that is closed to placement.
+The two macros of a pending bank form a mirrored pair. The west macro is MY
+and the east one R0, so that both pin sides face a shared channel 12 um wide,
+and each channel carries the pipeline of one bank. Neighbouring pairs stand
+back to back, 2 um apart, which is the two 1 um keep-outs around the macros.
+The group side repeats one pattern for each four pipelines: group macro 0
+facing a column of the lists of pipelines 0 and 1, group macros 1 and 2 facing
+each other, and a column of the lists of pipelines 2 and 3 facing group macro
+3. Every list is then within 30 um of its pipeline's pins, and the group side
+has six channels.
 
-Each bank owns its half of its channel and the band area directly above and
-below its macro. The bank's read data leaves the lower part of the macro and
-its address and write data enter the upper part, so the request and write
-buffer registers go in the upper channel and the north band, and the result
-register and compare logic in the lower channel and the south band.
+Each bank uses its channel and the band area directly above and below its
+macros. The read data leaves the lower part of each macro and the address and
+write data enter the upper part, so the request and write buffer registers
+belong near the top of the channel and the result register and compare logic
+near the bottom. Placement is free to put them there, since no region is
+fenced.
 
-Lane column
-~~~~~~~~~~~
-
-The lane column holds the four lanes, the two allocators' lane-side logic, the
-retire logic and the spill merge. Its logic is the densest in the block, about
-11,000 um2 of cells, and takes the bands over the two nearest pending pairs on
-each side where the column itself is full. The request relays run in the north
-half of the strip and the return relays in the south half.
+Tap cells are placed every 25 um. Between the keep-outs, the channel rows are
+10 um wide, and the placer may leave rows narrower than 14 um beside a macro
+without a tap. Whether every channel row holds a tap is not checked yet (see
+`Open items`_).
 
 Pins
 ~~~~
@@ -911,15 +999,17 @@ Pins
      - Placement
    * - ``rec_*`` (774)
      - north
-     - within the west third, spread over about 100 um above the lane column
-       and ending at the west third's boundary, on M5 and M7, lane 0 to the
-       west
+     - from the west edge of the lane column to the end of the west third
+       (x 209.9 to 263.6 um for commit 7d3fb80), on M5 and M7
    * - ``mark_*`` (139), ``spill_*`` (194)
      - south
-     - east third, mark pins west of the spill pins, on M5 and M7
-   * - ``clk``, ``rst_n``, ``scan_*`` (67)
+     - east third, on M5 and M7
+   * - ``clk``, ``rst_n``, ``scan_en``
      - west
-     - near the middle of the edge, on M4 and M6
+     - within 5 um of mid-height, on M4
+   * - ``scan_in``, ``scan_out`` (64)
+     - west
+     - along the core height, on M4
    * - supply
      - top
      - the M9 stripes of the power mesh
@@ -927,11 +1017,12 @@ Pins
 Power grid
 ~~~~~~~~~~
 
-The cells take followpin rails on M1 and M2. Over each macro, M5 straps connect
-its M4 supply pins. A mesh on M8 and M9 is fed at the block's M9 pins, and via
-stacks at a fixed pitch connect it to the rails and straps in the bands and
-channels. There are no supply stripes on M4 or M6, so those layers stay free
-for the buses. Signals stay on M1 to M7.
+The cells take followpin rails on M1 and M2. Stripes on M5 run across the core
+at a 10.8 um pitch, and a mesh on M8 and M9 at a 21.6 um pitch is fed at the
+block's M9 pins. Over each macro, M5 straps at a 4 um pitch connect its M4
+supply stripes and join the mesh. M4, M6 and M7 carry no supply stripes, so
+they stay free for the buses apart from the pads of the via stacks. Signals
+stay on M1 to M7.
 
 
 Timing
@@ -941,73 +1032,110 @@ The block is implemented flat as one level, so its sign-off timing is already
 its flat timing and needs no separate run across a hierarchy. It has two
 modes, ``func`` at 900 ps and ``shift`` at 10 ns, both on the clock ``clk``.
 All outputs come from registers, and there is no path from an input port to an
-output port.
+output port. The record ports have 360 ps outside the block and the mark,
+spill and scan ports 450 ps in ``func`` mode. In ``shift`` mode the scan ports
+have 2 ns.
 
-The constraints hold two exceptions. ``rst_n`` is asynchronous to ``clk``, so
-its path into the first synchronizer flop is not timed, because the
-synchronizer resolves it. ``scan_en`` is held at 0 by case analysis in
-``func`` mode, because that mode has no shift. There is no other exception.
+The constraints hold two exceptions. ``scan_en`` is held at 0 by case
+analysis in ``func`` mode, because that mode has no shift. ``rst_n`` is
+asynchronous to ``clk`` and enters only the first synchronizer flop, so its
+hold check is dropped, and its path is bounded to 300 ps so that the
+synchronizer stays beside the pin. Chip integration must allow for those
+300 ps.
 
 
 Sizes and margins
 -----------------
 
-Cell estimate
-~~~~~~~~~~~~~
+Bank count
+~~~~~~~~~~
 
-Flip-flops dominate the block, so the estimate starts from the registers that
-the formats above fix.
+The plan had 16 pending banks of one macro and 8 group banks. Synthesis of
+commit 8012189, which was built that way, gave 249,375 cells and 76,025
+registers (with the synthesis script of commit 7d3fb80). That is far above
+the 110,000 cells that the sign-off run handles in one level on ASAP7, so the
+design moved to the low end that the requirements allow: 8 pending banks of two
+macros and the group side counted as 4 banks of two halves. The macro count
+stays at 32, and because the two macros of a bank work as independent halves,
+each macro port sees the same load as at 16 banks. The PARKED spill word keeps
+``name_hash[11:8]`` in its bank field, which names the bank and its macro.
+
+Registers
+~~~~~~~~~
+
+The registers follow from the formats above. The table derives them for each
+unit and compares them with synthesis of commit 7d3fb80.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 26 52 22
 
    * - Unit
-     - Flip-flops
+     - Derivation
+     - Registers (synthesis)
    * - Lanes
-     - 4 x (16 ROB entries of about 300 bits, input 193, issue 158, return 129,
-       eviction FIFO 516) = about 23,400
+     - 4 x (ROB 12 x 239, head slot about 300, input 193, candidate and
+       issue about 200, return 130, eviction queue 2 x 139, notes in
+       flight 5 x 16, pointers and flags about 90) = about 16,600
+     - 16,592
    * - Relays
-     - 2 halves x 2 stages x 4 x (158 + 129) = 4,592
+     - 2 copies x 4 lanes x (173 + 130) = 2,424
+     - 2,424
    * - Pending banks
-     - 16 x (request 158, result 129, write buffer 4 x 137) = about 13,700
-   * - Group banks
-     - 8 x (256 valid bits and about 980 of pipeline and outputs) = about 9,900
-   * - Group transport and queues
-     - 2 x 4 x 145 + 8 queues x 4 x 145 + spill staging = about 6,300
-   * - Allocators, merger, spill, configuration
-     - about 3,600
+     - 8 x (request 172, result 132, write buffer 4 x 136, control 10)
+       = 6,864
+     - 6,864
+   * - Pending allocator
+     - buffer models, sweeper, retired position
+     - 687
+   * - Group allocator
+     - queues 8 x 6 x 141, transport 2 x 4 x 145, spill stage 193, credits
+       and the bounds of the oldest position about 480 = about 8,600
+     - 8,572
+   * - Group pipelines
+     - 8 x (256 valid bits, write buffer 4 x 136, decide stage about 170,
+       marks 3 x 67, spills 2 x 192, sweeper and list write about 100)
+       = about 13,400
+     - 13,410
+   * - Merger, spill unit, configuration, reset
+     -
+     - 3,305
    * - Total
-     - about 61,000
+     -
+     - 51,854
 
-A ROB entry holds the descriptor fields that a spill word or an operation
-needs (about 190 bits) and the occupant returned by the bank (126 bits), less
-the fields that the two share. The logic adds roughly 0.9 cells per flip-flop,
-mostly the ROB read multiplexers, the banks' bus selects, forwarding and
-compares, and the group banks' merge logic. That gives about 115,000 cells at
-16 and 8 banks, with about 28,000 um2 of cell area (scan flip-flops at
-0.36 um2, logic at about 0.1 um2 a cell).
+The pending side (lanes, relays, pending banks, allocator, configuration and
+reset) holds 27,167 of them and the group side 24,687.
 
-This is above the 80,000 cells first planned, mainly because of the 16-entry
-ROBs and the full-entry return path, and it is close to the 110,000 synthesized
-cells that the sign-off run handles in one level on ASAP7. If the trial
-synthesis gives more, ``PENDING_BANKS`` goes to 8, which removes about 13,000
-flip-flops and a similar number of logic cells. The trial synthesis gives
-(see runs/) cells and (see runs/) um2 of cell area at ``PENDING_BANKS`` = 16.
+Cells
+~~~~~
+
+Synthesis of commit 7d3fb80 gives 199,108 cells, 3.8 cells per register, and
+30,770 um2 of cell area (35,292 um2 after the scan swap). That is far above
+the 80,000 cells first estimated, and above the roughly 110,000 cells that the
+sign-off run handles in one level on ASAP7, so a full sign-off run does not
+fit on the build machine at this size (see `Open items`_). The main causes:
+
+* the ROB reads, where the candidate, the head slot and the search for the
+  oldest sort position each select among 12 entries of up to 239 bits,
+* the group queues, where each entry can be written from any of the four
+  transport slots,
+* the flip-flops themselves. Every ASAP7 flip-flop in use has only an
+  inverting output, and 15,019 of the 32,003 inverters in the netlist sit
+  directly on a flip-flop output.
 
 Core area
 ~~~~~~~~~
 
 At 58% utilization the core area is (cell area + macro area) / 0.58 =
-(28,000 + 36,516) / 0.58, about 111,200 um2. A 5:1 strip of that area is about
-746 x 149 um, which leaves bands of about 32.5 um beside the 84 um macro row.
+(35,292 + 36,516) / 0.58, about 123,800 um2. A 5:1 strip of that area is
+786.51 x 157.41 um, which leaves bands of about 36.7 um beside the 84 um
+macro row.
 
-The macro row needs 8 pending pairs of 48.4 um (two macros and a 15 um
-channel), 4 group pairs of 71.8 um (two macros, a list column and two
-channels), and about 10 um of gaps, which is 685 um. That leaves about 60 um
-for the lane column, which is why the lane logic extends into the nearest
-bands. The trial synthesis sets the outline at RTL freeze, and the die size is
-(see runs/).
+The macro row needs the 16 um west zone, 8 pending pairs of 45.44 um (two
+macros and a 12 um channel), a group side of 239.2 um (eight group macros,
+four list columns and six channels), and 16 gaps of 2 um, which is 650.7 um.
+That leaves 135.8 um for the lane column.
 
 Densest cut
 ~~~~~~~~~~~
@@ -1025,13 +1153,13 @@ pending buses, the group transport and the merged spill stream all cross.
      - Wires
    * - Pending request, east copy
      - 4
-     - 158
-     - 632
+     - 173
+     - 692
    * - Pending return, east copy
      - 4
-     - 129
-     - 516
-   * - Group operation transport (with ready)
+     - 130
+     - 520
+   * - Group operation transport (with valid)
      - 4
      - 145
      - 580
@@ -1039,24 +1167,18 @@ pending buses, the group transport and the merged spill stream all cross.
      - 1
      - 194
      - 194
-   * - Retired position, oldest group position, W, drain and counter strobes,
-       scan chain returns
+   * - Total of the buses
      -
      -
-     - about 130
-   * - Total
-     -
-     -
-     - about 2,050
+     - 1,986
 
-Without the control lines the buses make about 1,920 wires. The horizontal
-tracks at that cut are 1,312 of M6 over the 84 um macro row, and in the two
-bands together about 1,360 of M4 and 1,020 of M6, which is about 3,690. After
-the usual global-route adjustment of 0.75 about 2,770 are usable, so the cut is
-about 74% full. The requests and two of the group buses run in the north half,
-the returns, the other two group buses and the spill stream in the south half,
-which puts each half near 70% to 80%. This is the tightest physical budget, and
-the first placement must show the congestion map of this cut.
+Placement of commit 7d3fb80 counts the global-route guides across a cut
+through the first macro east of the lane column: 2,489 nets, against 5,894
+horizontal tracks on M2 and M4 in the bands and M6 over the full height, or
+42%. The global route of that placement has no overflow. It does rate 8.2% of
+the die above what detailed routing can fill, with the worst spot at 121%
+over the first pending macro east of the lane column, so this cut is still
+the tightest physical budget.
 
 SRAM read cycle
 ~~~~~~~~~~~~~~~
@@ -1075,112 +1197,104 @@ SRAM read cycle
      - −240
    * - Wire from the macro's read pins to the channel registers, and setup
      - −40
-   * - Left for forwarding select, tag and stale compare, outcome and write
-       data select
+   * - Left for the macro select, forwarding select, tag and stale compare,
+       outcome and write data select
      - 593
 
-The stale compare is made as mate position < s − W, with s − W prepared in
-the cycle before, so the read cycle holds one 33-bit compare and no adder. The
-address cycle before it has 818 ps (900 − 27 − 55 of derated setup), less the
-relay's clock-to-output, for the bus select and up to about 100 um of wire from
-the second relay to the farthest bank of its half.
+The stale compare is made as mate position < s − W, with s − W carried on the
+request, so the read cycle holds one 32-bit compare and no adder. The address
+cycle before it has 818 ps (900 − 27 − 55 of derated setup), less the relay's
+clock-to-output, for the bus select and the wire from the relay to the bank.
 
 Relays
 ~~~~~~
 
-The farthest pending bank is about 200 um from the lanes, which the two relay
-stages each way cover at about 70 to 100 um per cycle. One relay would do for
-setup. The second keeps the schedule at 9 cycles and leaves margin for hold
-and for the skew between trunk taps.
+The channel of the farthest pending bank is about 170 um beyond the edge of
+the lane column, which is 135.8 um wide. The issue register, the relay and the
+bank request register split that distance into two cycles out, and the result
+register, the relay and the lane return register into two cycles back. One
+relay stage each way is enough, and the two cycles that this frees went to the
+candidate register, so that allocation works from registers only, and to
+writing the return into the ROB entry before the head slot takes it. The round
+trip stays at 9 cycles. The bench check of commit 7d3fb80 measures it at 9 for
+every bank and macro.
 
 Input rate
 ~~~~~~~~~~
 
 With one request per lane and the whole beat held on a conflict, four requests
-over 16 banks take 1.349 cycles per beat, which is 2.97 records per cycle
-before any other loss. The 16-entry ROBs remove the hold, and the only loss
-left is head-of-line blocking in each lane. A queue model of the grants, with
-every record making a request to a uniformly chosen bank, gives about 3.6
-records per cycle. The workload run measures the real figure.
+over 16 banks would take 1.349 cycles per beat, which is 2.97 records per
+cycle before any other loss, and over 8 banks 1.648 cycles, which is 2.43. The
+per-lane ROBs remove the hold, and the grant rule holds a request only behind
+an older request to the same bank. The bench
+check of commit 7d3fb80 measures 3.135 records per cycle on the workload run.
 
 Pending bank port
 ~~~~~~~~~~~~~~~~~
 
-At 3 records per cycle over 16 banks, a bank sees about 0.19 requests per
-cycle, each a read and a buffered write, so its port is about 38% busy before
-sweeper visits. Long runs to distinct sets of one bank fall to the second rate
-of `Write buffer`_.
+At 3 records per cycle over 16 macros, a macro sees about 0.19 reads per cycle,
+each followed by a buffered write, so its port is about 38% busy before
+sweeper visits. Long runs to distinct sets of one macro fall to the slower
+rate of `Write buffer`_.
 
 Group bank port
 ~~~~~~~~~~~~~~~
 
-A template without duplicates costs three accesses of the group banks'
-256x128 ports. Its registration and its pair operation each write an empty
-set, and its pair group is read once when it closes. A presence-only key closes
-without a read. At 3 records per cycle, 1.5 templates per cycle spread over 8
-banks, which is 0.19 templates per bank per cycle and 0.56 of each port. When
-an operation must first close a stale occupant, or the first mate holds the
+A template without duplicates costs three accesses of the group macros. Its
+registration and its pair operation each write an empty set, and its pair
+group is read once when it closes. A presence-only key closes without a read.
+At 3 records per cycle, 1.5 templates per cycle spread over 8 pipelines, which
+is 0.19 templates per pipeline per cycle and 0.56 of each port. When an
+operation must first close a stale occupant, or the first mate holds the
 canonical end so that the pair operation reads a PRESENCE entry, a template
 costs four or five accesses. Four for each template would give 0.75. A
 duplicate costs two or three accesses, because its reads find the existing
 key and a losing write is skipped. A stream of fragments alone costs two
 accesses per record, or 0.75 of each port. The anchor list port takes about
 two writes per template, 0.38 of it, and the sweeper uses the rest. This is the
-tightest throughput budget, and the workload run reports the group ports' busy
-fraction.
+tightest throughput budget. The testbench does not report the busy fraction
+of the ports yet.
 
 IR drop
 ~~~~~~~
 
 The macros draw 24 x 2.5 mW + 8 x 1 mW = 68 mW. For the logic, the slow
 library's clock-pin energy of a scan flip-flop is about 0.8 fJ per cycle, or
-about 0.9 uW at 1.11 GHz, which is about 55 mW for 61,000 flip-flops with no
-gating. The clock tree and the data logic are taken at about as much again, so
-the planning figure for the logic is 100 mW. This is an estimate, and the
-workload run's activity gives the figure that the static analysis uses. The
-total of about 170 mW is about 270 mA at 0.63 V, and 3% of 0.63 V allows
-19 mV of drop on each rail.
+about 0.9 uW at 1.11 GHz, which is about 47 mW for the 51,854 flip-flops with
+no gating. The clock tree and the data logic are taken at about as much again,
+so the planning figure for the logic is 95 mW. The total of about 163 mW is
+about 260 mA at 0.63 V, and 3% of 0.63 V allows 18.9 mV of drop on each rail.
 
-In the logic areas the cells draw about 2.2 uA/um2, about 0.6 uA per um of
+Outside the macros the cells draw about 1.7 uA/um2, or about 0.5 uA per um of
 rail. The M1 and M2 rails in parallel have about 28 ohm per um, so with via
-stacks every 20 um the drop along a rail stays under 1 mV. The rest of the
-allowance covers the via stacks and the M8 and M9 mesh. Each 256x128 macro
-draws about 4 mA through its M4 supply pins and M5 straps. The block is one
-level, so its 3% is measured from its M9 pins. The chip grid that feeds those
-pins is outside this budget and its drop adds to it.
+stacks to the M5 stripes every 10.8 um the drop along a rail stays under
+0.2 mV. The rest of the allowance covers the via stacks and the M8 and M9
+mesh. Each 256x128 macro draws about 4 mA through its M4 supply pins and M5
+straps. The block is one level, so its 3% is measured from its M9 pins. The
+chip grid that feeds those pins is outside this budget and its drop adds to
+it. These figures are estimates. No static IR analysis has run yet, and the
+workload run's activity will replace the planning figure for the logic.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
-All cells are LVT. SLVT cells are used only where a path needs them, on at most
-25% of cells.
-
-Low-end sizing
-~~~~~~~~~~~~~~
-
-At ``PENDING_BANKS`` = 8 each bank has two 256x128 macros, placed side by side
-in the same row, so the count stays at 32 and the row keeps its length.
-Stacking them two deep does not fit, because two macros are 168 um high. A set
-bit selects the half. For a pending bank it is ``name_hash[11]`` and the bank
-is then ``name_hash[10:8]``. For a group bank it is position bit 1 and the bank
-is then {strand, position[0]}. The PARKED word keeps ``name_hash[11:8]`` in its
-bank field at both sizes. The two halves work independently, so a read in one
-and a buffered write in the other share a cycle, and each port sees the same
-load as at 16 and 8 banks. The round trip stays at 9 cycles, the rate must
-reach 2.4 records per cycle, and the cell count falls by roughly a quarter.
+All flip-flops are LVT. Synthesis uses SLVT logic cells only where a path
+needs them. Placement of commit 7d3fb80 has 17.7% SLVT cells, within the 25%
+limit.
 
 
 Protocol models
 ---------------
 
-Two small Murphi models check the protocol before the RTL, at the smallest
-size at which requests collide. The message model covers the lanes, a pending
-bank, a group bank and both sweepers, and checks ownership of a set, outcomes
-that leave once, order against the retired position, closes on the spot
-against the sweeper, refusal and deadlock. The pipeline model follows the
-pending bank's read-modify-write cycle by cycle with its write buffer, merging
-and forwarding. ``make model`` runs them outside CI. The model runs give
-(see runs/), and each counterexample becomes a directed test.
+Two small Murphi models check the protocol at the smallest size at which
+requests collide. The message model covers the lanes, a pending bank, a group
+bank and both sweepers, and checks ownership of a set, outcomes that leave
+once, order against the retired position, closes on the spot against the
+sweeper, refusal and deadlock. The pipeline model follows the pending bank's
+read-modify-write cycle by cycle with its write buffer, merging and
+forwarding. ``make model`` runs them outside CI, and each counterexample
+becomes a directed test. The models are not part of commit 7d3fb80, so no
+result of them is recorded yet.
 
 
 Verification
@@ -1188,38 +1302,82 @@ Verification
 
 The testbench is written from this document and the interface, and compares
 the outcome of each record with the reference model. Marks and spill words are
-compared as sets.
+compared as sets, and PARKED words without their reason field. Each run
+checks that no port offers or accepts a transfer in reset or in the init
+sweep.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 26 46 28
 
    * - Run
      - Checks
-     - Figures printed
+     - Figures (bench check of commit 7d3fb80)
    * - ``+test=workload``
-     - sustained stream at full rate, outcomes, group port busy fraction,
-       activity for power
-     - ``FIGURE records_per_cycle``
+     - sustained paired-end stream at full rate, outcomes, activity for power
+     - ``FIGURE records_per_cycle`` 3.135
    * - ``+test=rtt``
-     - round trip to each pending bank in an idle block
-     - ``FIGURE pending_rtt_max_cycles``, ``FIGURE pending_rtt_min_cycles``
+     - round trip to every bank and macro in an idle block
+     - ``FIGURE pending_rtt_max_cycles`` 9, ``FIGURE pending_rtt_min_cycles``
+       9
    * - ``+test=reset``
-     - reset alone and in mid-traffic at every phase of a beat, at the
-       minimum length, from a random start state, and an access in the first
-       cycle after release
+     - reset in mid-traffic at every cycle of the round trip, in the drain and
+       in the init sweep, at the minimum length, from a random start state,
+       and an access in the first cycle after release
      -
    * - ``+test=backpressure``
      - random ``mark_ready`` and ``spill_ready``, outcomes unchanged
      -
-   * - ``+test=directed``
-     - the cases of the design review and of the interface's meeting points
+   * - ``+test=directed_pending``
+     - the pending cases of the design review and of the interface's meeting
+       points
+     -
+   * - ``+test=directed_group``
+     - the group cases of the design review and of the interface's meeting
+       points
      -
    * - ``+test=random``
-     - random streams against the model
+     - random streams against the model, once with long stalls on the output
+       ports
+     -
+   * - ``+test=smoke``
+     - a short stream with a status request and an end of shard
      -
 
-Each run that measures latency also prints the two round-trip figures. The
-round trip must be 9 cycles for each bank. The report from the routed
-database gives each bank's distance from the lanes and its worst slack out and
-back (see runs/).
+The round trip must be 9 cycles for every bank. The report from the routed
+database that gives each bank's distance from the lanes and its worst slack
+out and back does not exist yet, because the flow stops after placement.
+
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - State
+   * - Size
+     - 199,108 cells at synthesis of commit 7d3fb80, against about 80,000
+       planned and the roughly 110,000 that the sign-off run handles on the build
+       machine. The causes are given in `Cells`_. Until the count falls
+       below that limit, a full sign-off run cannot be made.
+   * - Timing
+     - Placement of commit 7d3fb80, with ideal clocks, gives a worst setup
+       slack of −621.5 ps at the slow corner and a worst hold slack of
+       −13.4 ps. The worst paths run from the ROB into the head slot and
+       through the minimum that forms the retired position.
+   * - Taps in the channels
+     - Not checked. The channel rows are narrower than 14 um.
+   * - Routing east of the lanes
+     - Global route rates the worst spot at 121% of what detailed routing
+       can fill (see `Densest cut`_).
+   * - Later stages
+     - Clock tree, routing, static IR drop and the report of bank distances
+       and slacks are not run yet, because the flow stops after placement.
+   * - Spilled pair beside an on-chip pair
+     - Open, as `Spilled pairs beside an on-chip pair`_ states.
+   * - Group port load
+     - The workload run does not report the busy fraction of the group
+       ports yet.
