@@ -1286,15 +1286,277 @@ limit.
 Protocol models
 ---------------
 
-Two small Murphi models check the protocol at the smallest size at which
-requests collide. The message model covers the lanes, a pending bank, a group
-bank and both sweepers, and checks ownership of a set, outcomes that leave
-once, order against the retired position, closes on the spot against the
-sweeper, refusal and deadlock. The pipeline model follows the pending bank's
-read-modify-write cycle by cycle with its write buffer, merging and
-forwarding. ``make model`` runs them outside CI, and each counterexample
-becomes a directed test. The models are not part of commit 7d3fb80, so no
-result of them is recorded yet.
+Two Murphi models check the rules by which requests meet on one set: the
+messages between the lanes, the pending banks, the group bank and the two
+sweepers, and the pending bank's read-modify-write pipeline, cycle by cycle.
+``make model`` runs both outside CI. It generates each verifier with rumur
+(Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it
+with four threads and a limit of five minutes. A counterexample, a deadlock
+or a time-out fails the target.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model runs one shard of three records through two lanes, two
+pending banks of one set each and one group bank of two sets, followed by the
+end of shard. Each record is chosen freely when it is accepted: paired,
+fragment or unchecked (unmapped, secondary, supplementary or QC fail), its
+sort position, its 5' end, its mate position, its bank, one of two tags and,
+for fragments, one of two libraries. Every step is a separate event, so the
+model covers every order in which the units can act:
+
+* acceptance and decode at a lane,
+* a grant, which places the request or sweeper visit in the bank's queue,
+* the bank access, which returns the outcome to the lane,
+* retirement in record order, which queues the group operations,
+* the group bank's read and, as a later event, its write,
+* the group sweeper's list read and, as a later event, its close,
+* the drain of both sides at the end of shard and the answer.
+
+Requests reach the banks in grant order, because the latency of the pending
+path is fixed. Alongside the design, the model runs a sequential reference
+that applies each record completely, in record order, as it is accepted, with
+stale occupants closed or evicted only on the spot and everything closed at
+the end of shard.
+
+.. list-table:: Message model checks
+   :header-rows: 1
+
+   * - Check
+     - Form
+   * - Ownership: a record that has not left is answered for by exactly one
+       place (lane, parked entry, queued operation, group winner), and a
+       record that has left by none
+     - invariant
+   * - A record leaves once
+     - assertion at every mark and spill
+   * - The outcome of every record (kept, duplicate or spilled) equals the
+       reference, and so does the number of notices
+     - invariant, and at the answer
+   * - Each pending bank receives requests in record order
+     - assertion
+   * - A sweeper never evicts a mate that a request in flight would hit, and
+       never closes a group that an operation in flight would join
+     - assertion at every eviction and close
+   * - The retired position never passes the stream position
+     - invariant
+   * - Results return to a lane in issue order, and no request reaches a bank
+       during the drain
+     - assertion
+   * - Every state reaches the end of shard answer
+     - deadlock check; every rule except the final one makes progress, so a
+       state without an enabled rule is the only way to stop short
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model is one pending bank at full depth: the issue register, the
+two request relays, the bank request register, the single-port macro and the
+four-entry write buffer, with five sets so that a fifth set can meet a full
+buffer. One rule is one clock cycle. In each cycle a lane request may join the
+head of the allocator queue, a sweeper visit may be offered, and the access
+that completes writes one of two values. Every access writes its set, so the
+written value stands for a rewrite of the value read as well as for new data.
+
+The allocator keeps its own copy of the grants in flight and of the buffer's
+set addresses. A grant in cycle *G* loads its write on edge *G* + 4. Before it
+grants, the allocator plays its copy forward over the writes already in
+flight and over the reads already known on edges *G* to *G* + 3. It counts no
+drain on edge *G* + 4, because the read on that edge belongs to the next
+grant. The grant is withheld unless every write in flight fits on the way and
+its own write then finds its set buffered or a free entry. A sweeper visit is
+granted only in a cycle without a lane request and while the allocator's copy
+of the buffer is empty.
+
+.. list-table:: Pipeline model checks
+   :header-rows: 1
+
+   * - Check
+     - Form
+   * - Every read, after forwarding from the buffer, returns the newest value
+       of its set (the value of the last access to complete, which is the last
+       one granted, because accesses complete in grant order)
+     - assertion
+   * - The buffer never overflows
+     - assertion
+   * - The allocator's copy equals the buffer, entry for entry
+     - invariant
+   * - A run of lane requests on one set is never held back, and a request is
+       never held back while the buffer and the writes in flight hold fewer
+       than four sets
+     - assertion
+   * - A lane request waits at most two cycles
+     - invariant
+
+The pipeline has no stall, so the fixed latency holds exactly when every
+write finds room and every read finds the port free. Both are checked.
+
+Results
+~~~~~~~
+
+.. list-table:: Model runs (four threads)
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - messages
+     - 2 lanes, 3 records, 2 pending banks of 1 set, 1 group bank of 2 sets,
+       W = 1, positions 0 to 2
+     - 7,888,341
+     - 90 s
+     - no error
+   * - pipeline
+     - 1 bank, 4-entry buffer, 5 sets
+     - 1,718,611
+     - 120 s
+     - no error
+
+Rules that the models fixed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the rules failed in four places. The models now check
+the rules below. A constant at the top of each model restores the first
+version, and the checker then prints the trace given here.
+
+**A bank grants the oldest waiting record for it in any lane.** When each
+bank granted only the oldest among the lanes' next requests, a request behind
+a lane's blocked head could be overtaken. Trace: R0 (lane 1, bank 0), R1
+(lane 1, bank 1, tag A), R2 (lane 0, bank 1, tag B). Lane 0 offers R2 while
+lane 1 still offers R0, so bank 1 grants R2 before R1. R2 parks and R1 is
+spilled as a collision, where the specification parks R1 and spills R2. At
+full size this needs no back-pressure: four records of one beat to one bank
+hold lane 3 for three cycles, while lane 0 sends a later record to a second
+bank. A lane must therefore offer, for every bank, the sequence number of its
+oldest request that waits for that bank, and a bank grants a lane's next
+request only when no other lane offers an older one for the same bank.
+
+**The retired position is never ahead of the stream position.** Unchecked
+records carry a sort position that is never compared with the stream. When
+such a record was the only one in flight, the retired position took its value.
+Trace: fragment F (sort 0, 5' end 0), unchecked record U (sort 2). F retires
+and opens its group. With U alone in flight the retired position is 2, so the
+sweeper closes F (0 + W < 2) and marks it kept. Paired record P (sort 0, 5'
+end 0) then registers at F's end, which makes F a duplicate in the reference.
+The same trace with a parked mate evicts the mate before its partner arrives.
+The retired position is the minimum of the stream position and the sort
+positions of the records and group operations in flight.
+
+**A sweeper close is dropped if an operation on its set is in the bank
+pipeline at the list read, or enters it before the close.** Dropping the close
+only for operations that enter after the list read left a window. Trace:
+fragment F1 (5' end 0) opens set 0. Fragment F2 (5' end 2, sort 2, the same set
+as F1) reads the set and finds F1 stale. The sweeper then reads the list, sees
+F1 stale and closes it, marking F1. F2 writes, closes F1 on the spot from its
+earlier read, and marks F1 again.
+
+**A grant is checked against every write in flight, not only its own.** A
+grant's read takes away the drain on that edge, which an earlier write may
+need. Sweeper visits are granted on an empty buffer without a check, so their
+writes can be in flight when a lane request arrives. Trace: on an idle bank,
+visits to sets 3, 0, 2, 1 and 4 are granted in cycles 1 to 5, because their
+writes load only from edge 5 on. A lane request to set 1 arrives in cycle 6.
+Set 1 will be buffered, so a check of its own write grants it. Its read on
+edge 9 removes the drain on that edge, and the visit's write to set 4 meets a
+full buffer. An idle bank walks its sets in this way in every sweep, so sparse
+traffic can meet it. Giving visits the same check as lane requests also
+closes it.
+
+Decisions
+~~~~~~~~~
+
+These points were open in the rules and are fixed by the models:
+
+* A write whose set is the entry that drains on the same edge takes a new
+  entry. Merging into the draining entry loses the write.
+* A lane request can wait two cycles, not one, when a completing write takes
+  a new entry for the set that has just drained. The stated rate of one
+  request in two cycles applies to runs of distinct sets.
+* The reason of a parked-mate spill word (STALE, SWEEP or DRAIN) depends on
+  when the sweeper passes, so the testbench must compare these words without
+  their reason bits. The record in the word, and the count in
+  ``spills_pending``, do not depend on it.
+* A group operation reads the valid bit and the entry in one cycle and writes
+  them in a later one. A close by the sweeper in between is what the drop
+  rule above prevents.
+
+Directed tests
+~~~~~~~~~~~~~~
+
+Each counterexample becomes a testbench case. Positions are in bases, W is
+the reset value of 384, and every record not named otherwise is a paired
+record with a mapped mate on the forward strand in library 0, with a sort
+offset of 0.
+
+.. list-table:: Directed tests from the models
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected outcome
+   * - bank order
+     - Beat 0: four records, all bank 0, distinct sets and tags, position
+       10,000, mate 10,500. Beat 1: lane 3 only, X, bank 1, set 0x00, tag 1,
+       position 10,001, mate 10,200. Beat 2: lane 0 only, Y, bank 1, set 0x00,
+       tag 2, position 10,002, mate 10,300. No idle cycles. End of shard.
+     - X parks and leaves at the end of shard as a parked-mate spill. Y is
+       spilled as a collision.
+   * - retired position
+     - Beat 0: A, bank 2, set 0x10, tag 1, position 20,000, mate 20,100, and
+       in lane 1 fragment F (not paired), position 20,100. Then hold
+       ``mark_ready`` low. Beat 1: status request. Beat 2: status request whose
+       ignored position bits hold 30,000. Beat 3: unmapped record U, position
+       30,000. Wait 600 cycles. Raise ``mark_ready``, and after both answers
+       send B, same name hash as A, position 20,100, mate 20,000. End of shard.
+     - A and B are marked as a pair, both with duplicate bit 0. F is marked
+       duplicate. No parked-mate spill for A.
+   * - close on the spot
+     - For k = 0 to 255: fragment at position 100,000 + 2,048k, then fragment
+       at 101,024 + 2,048k (same group bank and set), each in its own beat,
+       with k mod 16 idle cycles before the second.
+     - Every fragment gets exactly one mark with duplicate bit 0.
+   * - writes in flight
+     - After the init sweep, leave the block idle for 300 cycles, so that the
+       sweepers walk every bank. Then send one record to each set of bank 0 in
+       turn, one per beat, with idle gaps stepping through 0 to 15 cycles.
+       End of shard.
+     - Outcomes match the reference model, and the bank's write buffer never
+       overflows (an assertion in the pending bank, because the testbench
+       cannot see the sweeper's position).
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model runs at the smallest size at which every kind of request
+meets another. It leaves out the following:
+
+* Four lanes, 16 pending banks and 8 group banks. Two lanes and two banks are
+  enough for the order trace above, which also has a four-lane form.
+* Reverse strands. A record's own end lies at most W behind its sort
+  position, and ends ahead of it occur only as mate ends.
+* Scores. Every quality is equal, so every comparison falls to the tie rule.
+  The score arithmetic is checked by the reference model and the testbench.
+* Pairs of a second library. Fragments take either library, which covers the
+  refusal of fragments, registrations and pairs.
+* With two group sets at W = 1, keys two bases apart share a set, so the model
+  also meets refusals of another position. The full design cannot meet these,
+  because 1,024 > 2W, and they take the same path as other refusals.
+* Spills at the lane (unsorted, window, insert, index), configuration writes,
+  status requests, a second shard and the reset of the stream position.
+* The eviction FIFOs and their credits, the return buses, and back-pressure on
+  the mark and spill ports. Evicted mates leave at once.
+* The register delay of the retired position. A delayed value is never
+  larger than the current one, so it can only hold a sweeper back.
+* Normal sweeper visits to a mate that is not yet stale, which change nothing.
+* More than one operation in the group bank pipeline at a time, so the group
+  bank's own forwarding is not checked.
+
+The pipeline model leaves out the data of the entry (two values stand for it),
+the outcome logic, the return path after the result register, the order of the
+sweeper's visits (any set may be visited in any cycle), reset and the init
+sweep, and the independent halves of the stacked macros at 8 banks.
 
 
 Verification
