@@ -49,7 +49,8 @@
    "+test=directed_group",
    "+test=random",
    "+test=random +seed=2 +ready=stalls",
-   "+test=smoke"
+   "+test=smoke",
+   "+test=directed_retire +hold_status=400"
   ],
   "timescale": "1ns/1ps"
  },

@@ -26,14 +26,28 @@ class Stimulus:
         self.next_index = 1
         self.next_slot = 0
         self.last_sort = 0
+        self.placed = {}
 
     # Beats
     def put(self, word):
+        if self.placed:
+            self.flush()
         self.words.append(word)
         if len(self.words) == 4:
             self.flush()
 
+    # Put a word in a chosen lane, starting a new beat unless the lane is above those taken
+    def place(self, lane, word):
+        if self.words or any(taken >= lane for taken in self.placed):
+            self.flush()
+        self.placed[lane] = word
+
     def flush(self):
+        if self.placed:
+            lanes = sum(1 << lane for lane in self.placed)
+            self.beats.append((self.idle, lanes, [self.placed.get(lane, 0) for lane in range(4)]))
+            self.placed = {}
+            self.idle = 0
         if self.words:
             lanes = (1 << len(self.words)) - 1
             self.beats.append((self.idle, lanes, self.words + [0] * (4 - len(self.words))))
@@ -63,7 +77,7 @@ class Stimulus:
 
     # Descriptors
     def record(self, position, strand=0, sort=None, *, index=None, unsorted=False,
-               immediate=False, **fields):
+               immediate=False, lane=None, **fields):
         if sort is None:
             sort = self.default_sort(position, strand)
         if index is None:
@@ -72,7 +86,11 @@ class Stimulus:
             if sort < self.last_sort:
                 raise ValueError(f"record {index} at sort position {sort} is out of order")
             self.last_sort = sort
-        self.put(record_word(position, sort - position, strand=strand, index=index, **fields))
+        word = record_word(position, sort - position, strand=strand, index=index, **fields)
+        if lane is None:
+            self.put(word)
+        else:
+            self.place(lane, word)
         return index
 
     def fragment(self, position, strand=0, sort=None, quality=1000, **fields):
@@ -90,8 +108,11 @@ class Stimulus:
     def config(self, address, data):
         self.put(config_word(address, data))
 
-    def status(self):
-        self.put(status_word())
+    def status(self, lane=None):
+        if lane is None:
+            self.put(status_word())
+        else:
+            self.place(lane, status_word())
 
     def end(self):
         self.put(end_word())
@@ -427,6 +448,110 @@ def directed_group():
     return stimulus.beats
 
 
+# Directed cases of retire order and the retired position
+#
+# Run with status answers held at the mark port, so that a second status request waits at
+# retire and the records behind it stay in the lanes. Lane pointers start from reset, so
+# lane 0 is first used by the first hold and lane 2 first by the full reorder buffer. Beats
+# sent during a hold pile up in the lanes and lose their idle gaps, so parts that depend on
+# those gaps come before the last hold.
+def directed_retire():
+    stimulus = Stimulus()
+    window = 384
+    far = 2_000_000_000
+
+    # Hold lane 0 behind a waiting status request: ten immediate records far ahead, then a
+    # fragment at an open key. R must stay at that fragment, so the group stays open.
+    base = 300_001
+    stimulus.fragment(base, 0, quality=700, lane=1)
+    stimulus.wait(8)
+    stimulus.status(lane=1)
+    stimulus.wait(2)
+    stimulus.status(lane=0)
+    for number in range(10):
+        stimulus.flush()
+        stimulus.immediate(far + number, "unmapped", lane=0)
+    stimulus.flush()
+    stimulus.fragment(base, 0, quality=800, lane=0)
+    stimulus.fragment(base + window + 100, 0, lane=1)
+    stimulus.wait(40)
+
+    # Fill lane 2 behind a request that waits for its bank: nine older requests to the
+    # same macro of pending bank 0 go first, four back to back and then one per two cycles
+    base = 310_000
+    hashes = [name_hash(0, 10 + number, 0x2000 + number) for number in range(10)]
+    for number in range(9):
+        stimulus.mate(base + 10 * number, 0, base + 300 + 10 * number, 1, hashes[number],
+                      lane=(0, 1, 3)[number % 3])
+        if number % 3 == 2:
+            stimulus.flush()
+    stimulus.mate(base + 90, 0, base + 390, 1, hashes[9], lane=2)
+    for number in range(11):
+        stimulus.flush()
+        stimulus.fragment(base + 100 + 4 * number, 0, lane=2)
+    stimulus.flush()
+    for number in range(10):
+        stimulus.mate(base + 300 + 10 * number, 1, base + 10 * number, 0, hashes[number])
+    stimulus.wait(20)
+
+    # Send eight distinct sets of one macro of pending bank 0 back to back from every lane
+    base = 320_000
+    hashes = [name_hash(0, 40 + number, 0x2100 + number) for number in range(8)]
+    for number in range(8):
+        stimulus.mate(base + 10 * number, 0, base + 300 + 10 * number, 1, hashes[number])
+    for number in range(8):
+        stimulus.mate(base + 300 + 10 * number, 1, base + 10 * number, 0, hashes[number])
+    stimulus.wait(20)
+
+    # Close a pair of group bank 3 from the macro: canonical end forward at a position of
+    # 3 modulo 4, index delta 37
+    base = 330_003
+    hash_ = stimulus.fresh_hash()
+    low = stimulus.mate(base - 200, 1, base, 0, hash_, quality=900)
+    stimulus.mate(base, 0, base - 200, 1, hash_, quality=950, index=low + 37)
+    stimulus.next_index = low + 38
+    stimulus.wait(20)
+
+    # Leave a pair with two operations in the head slot of each lane in turn, then retire
+    # fragments from the other lanes in several lane patterns. The fragment indices have
+    # bit 9 clear.
+    base = 350_000
+    stimulus.next_index = (stimulus.next_index + 1023) // 1024 * 1024
+    for lane in range(4):
+        others = [other for other in range(4) if other != lane]
+        hash_ = stimulus.fresh_hash()
+        stimulus.mate(base + 300, 1, base, 0, hash_, sort=base - 10, lane=lane)
+        stimulus.wait(4)
+        stimulus.mate(base, 0, base + 300, 1, hash_, lane=lane)
+        stimulus.wait(30)
+        position = base + 1
+        for pattern in (others, others[1:], others[:2], others[::2], others, others):
+            for other in pattern:
+                stimulus.fragment(position, 0, lane=other)
+                position += 1
+            stimulus.flush()
+        stimulus.wait(10)
+        base += 1000
+
+    # Hold lane 2 with an immediate record in its head slot, then the fragment at an open
+    # key, then another immediate record far ahead
+    base = 360_001
+    stimulus.fragment(base, 0, quality=700, lane=1)
+    stimulus.wait(8)
+    stimulus.status(lane=1)
+    stimulus.wait(2)
+    stimulus.status(lane=0)
+    stimulus.immediate(far + 100, "unmapped", lane=2)
+    stimulus.flush()
+    stimulus.fragment(base, 0, quality=800, lane=2)
+    stimulus.flush()
+    stimulus.immediate(far + 101, "unmapped", lane=2)
+    stimulus.fragment(base + window + 100, 0, lane=3)
+    stimulus.wait(40)
+    stimulus.end()
+    return stimulus.beats
+
+
 # Sustained paired-end workload
 #
 # 30x coverage of 150-base reads over one shard, about one record every 5 bases. Insert size
@@ -703,6 +828,7 @@ def murphi_case(trace):
 CASES = {
     "directed_pending": directed_pending,
     "directed_group": directed_group,
+    "directed_retire": directed_retire,
     "workload": workload,
     "random": random_stream,
     "backpressure": backpressure,

@@ -89,6 +89,7 @@ module minette_dup_tb;
   int    seed = 1;
   int    ready_mode = READY_RANDOM;
   int    ready_percent = 75;
+  int    hold_status = 0;
   longint max_cycles = 0;
   bit    trace = 1'b0;
 
@@ -171,6 +172,8 @@ module minette_dup_tb;
   int     unsigned rng = 32'h1234_5678;
   int     stall_kind [0:1] = '{0, 0};
   int     stall_left [0:1] = '{0, 0};
+  int     hold_left = 0;
+  bit     hold_armed = 0;
 
   // port values seen at the last falling edge
   logic         seen_rec_valid = '0;
@@ -375,6 +378,8 @@ module minette_dup_tb;
     answers_seen = 0;
     end_answers_seen = 0;
     status_half = 1'b0;
+    hold_armed = 1'b0;
+    hold_left = 0;
     eos_pending = 1'b0;
     beats_accepted = 0;
     ready_edge = -1;
@@ -559,6 +564,7 @@ module minette_dup_tb;
         status_half = 1'b1;
       end else begin
         status_half = 1'b0;
+        hold_armed = 1'b0;
         take_status(status_first, data);
       end
       return;
@@ -770,7 +776,20 @@ module minette_dup_tb;
       rec_lanes = '0;
       rec_data = '0;
     end
-    mark_ready = next_ready(0);
+    // Hold the first beat of each status answer, so that a later status request waits at
+    // retire with the records behind it still in the lanes
+    if (checking && hold_status > 0 && !hold_armed && !status_half && mark_valid === 1'b1 &&
+        mark_status === 1'b1) begin
+      hold_armed = 1'b1;
+      hold_left = hold_status;
+      $display("  cycle %0d: holding a status answer for %0d cycles", cycle, hold_status);
+    end
+    if (hold_left > 0) begin
+      hold_left--;
+      mark_ready = 1'b0;
+    end else begin
+      mark_ready = next_ready(0);
+    end
     spill_ready = next_ready(1);
 
     // keep what the next rising edge will see
@@ -1200,6 +1219,7 @@ module minette_dup_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready_percent=%d", ready_percent));
+    void'($value$plusargs("hold_status=%d", hold_status));
     trace = $test$plusargs("trace");
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 0;
