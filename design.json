@@ -50,7 +50,8 @@
    "+test=random",
    "+test=random +seed=2 +ready=stalls",
    "+test=smoke",
-   "+test=directed_retire +hold_status=400"
+   "+test=directed_retire +hold_status=400",
+   "+test=models +idle_start=300 +hold_marks=600"
   ],
   "timescale": "1ns/1ps"
  },

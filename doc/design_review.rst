@@ -271,4 +271,36 @@ Review of the design after trial synthesis
        same bank that is not issued yet, so each bank sees its requests in
        record order.
      - ``+test=directed_pending`` (a beat of four records to one bank, then
-       their mates), ``+test=random``
+       their mates), ``+test=random``, ``+test=models`` (bank order)
+   * - D21
+     - The retired position ran ahead of the stream. An unmapped record's
+       sort position is never compared with the stream, and when it was the
+       only record in flight the retired position took its value. The
+       sweeper then closed a kept fragment that a later pair still had to
+       demote, or evicted a parked mate before its partner came.
+     - high
+     - The retired position is the minimum of the stream position and the
+       sort positions in flight.
+     - message model, ``+test=models`` (retired position)
+   * - D22
+     - A sweeper close raced an operation already in the group bank's
+       pipeline. The operation had read a stale occupant before the list
+       read, so both it and the sweeper closed the occupant, and its marks
+       left twice.
+     - high
+     - A close is dropped when an operation on its set is in the pipeline at
+       the list read or enters it before the close.
+     - message model; ``+test=models`` (close on the spot) runs the model's
+       trace but does not reach the race in this RTL, because the sweeper
+       learns of the stale occupant after the operation has closed it, so
+       the race stays covered by the model alone
+   * - D23
+     - A pending grant was checked only against its own write. Sweeper visits
+       granted on an idle bank had writes in flight, a lane request's read
+       then took away the drain, and the buffer overflowed.
+     - high
+     - Every grant is checked against all writes in flight, visits included.
+     - pipeline model, the bank's overflow assertion in every run;
+       ``+test=directed_retire`` fails when visits are left out of the
+       allocator's buffer model, while ``+test=models`` (writes in flight)
+       never fills the buffer

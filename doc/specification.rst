@@ -1605,6 +1605,14 @@ sweep.
    * - ``+test=smoke``
      - a short stream with a status request and an end of shard
      -
+   * - ``+test=directed_retire +hold_status=400``
+     - status answers held at the mark port, so that records wait in the
+       lanes behind a status request and the retired position, the reorder
+       buffer and the group transport are exercised while they wait
+     -
+   * - ``+test=models +idle_start=300 +hold_marks=600``
+     - the directed tests from the protocol models
+     -
 
 The round trip must be 9 cycles for every bank. The report from the routed
 database that gives each bank's distance from the lanes and its worst slack

@@ -803,25 +803,56 @@ def backpressure():
     return stimulus.beats
 
 
-# Counterexamples of the protocol models, each a list of beats of descriptor fields
-# (dictionaries for record_word, or "status" and "end")
-MURPHI_TRACES = {}
-
-
-def murphi_case(trace):
+# Counterexamples of the protocol models, one shard each
+#
+# Run with +idle_start=300, which keeps the port idle after the init sweep so that the
+# pending sweeper walks every bank, and with +hold_marks=600, which holds mark_ready low from
+# the first status request.
+def models():
     stimulus = Stimulus()
-    item = None
-    for beat in trace:
-        for item in beat:
-            if item == "status":
-                stimulus.status()
-            elif item == "end":
-                stimulus.put(end_word())
-            else:
-                stimulus.put(record_word(**item))
+
+    # Visit writes in flight: one request to each set of pending bank 0, gaps of 0 to 15 cycles
+    base = 1_000_000
+    for number in range(512):
+        stimulus.wait(number % 16)
+        position = base + 8 * number
+        hash_ = name_hash(number // 256 * 8, number % 256, 0x400 + number)
+        stimulus.mate(position, 0, position + 300, 0, hash_)
+    stimulus.end()
+
+    # Bank order: X waits in lane 3 behind the last of four requests to bank 0, while lane 0
+    # offers the younger Y to the same set of bank 1
+    base = 10_000
+    for lane in range(4):
+        stimulus.mate(base, 0, base + 500, 0, name_hash(0, 0x20 + lane, 0x10 + lane))
+    stimulus.mate(base + 1, 0, base + 200, 0, name_hash(1, 0x00, 1), lane=3)
+    stimulus.mate(base + 2, 0, base + 300, 0, name_hash(1, 0x00, 2), lane=0)
+    stimulus.end()
+
+    # Retired position: unmapped U waits at retire behind the second status request, whose
+    # ignored position bits hold 30,000, while the first answer is held at the mark port
+    base = 20_000
+    parked = name_hash(2, 0x10, 1)
+    stimulus.mate(base, 0, base + 100, 0, parked, lane=0)
+    stimulus.fragment(base + 100, 0, lane=1)
+    stimulus.status()
+    stimulus.flush()
+    stimulus.put(status_word() | 30_000 << 18)
+    stimulus.flush()
+    stimulus.immediate(30_000, "unmapped")
+    stimulus.wait(700)
+    stimulus.mate(base + 100, 0, base, 0, parked)
+    stimulus.end()
+
+    # Close on the spot against the group sweeper: each fragment finds the last one stale in
+    # set 168 of group pipeline 0
+    base = 100_000
+    for number in range(256):
+        stimulus.fragment(base + 2048 * number, 0)
+        stimulus.wait(number % 16)
+        stimulus.fragment(base + 1024 + 2048 * number, 0)
         stimulus.flush()
-    if item != "end":
-        stimulus.end()
+    stimulus.end()
     return stimulus.beats
 
 
@@ -832,6 +863,7 @@ CASES = {
     "workload": workload,
     "random": random_stream,
     "backpressure": backpressure,
+    "models": models,
 }
 
 
@@ -901,12 +933,8 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     arguments = parser.parse_args()
 
-    cases = dict(CASES)
-    for name, trace in MURPHI_TRACES.items():
-        cases["murphi_" + name] = lambda trace=trace: murphi_case(trace)
-
-    for name in arguments.names or cases:
-        model = write_case(arguments.out, name, cases[name]())
+    for name in arguments.names or CASES:
+        model = write_case(arguments.out, name, CASES[name]())
         if arguments.events:
             for event, count in sorted(model.events.items()):
                 print(f"    {event}: {count}")

@@ -90,6 +90,8 @@ module minette_dup_tb;
   int    ready_mode = READY_RANDOM;
   int    ready_percent = 75;
   int    hold_status = 0;
+  int    hold_marks = 0;
+  int    idle_start = 0;
   longint max_cycles = 0;
   bit    trace = 1'b0;
 
@@ -174,6 +176,9 @@ module minette_dup_tb;
   int     stall_left [0:1] = '{0, 0};
   int     hold_left = 0;
   bit     hold_armed = 0;
+  int     marks_hold_left = 0;
+  bit     marks_held = 0;
+  int     start_idle_left = 0;
 
   // port values seen at the last falling edge
   logic         seen_rec_valid = '0;
@@ -380,6 +385,8 @@ module minette_dup_tb;
     status_half = 1'b0;
     hold_armed = 1'b0;
     hold_left = 0;
+    marks_hold_left = 0;
+    marks_held = 1'b0;
     eos_pending = 1'b0;
     beats_accepted = 0;
     ready_edge = -1;
@@ -612,6 +619,12 @@ module minette_dup_tb;
         answers.push_back(request);
         if (word[0])
           eos_pending = 1'b1;
+        // hold the mark port once, from the first status request
+        if (!word[0] && hold_marks > 0 && !marks_held) begin
+          marks_held = 1'b1;
+          marks_hold_left = hold_marks;
+          $display("  cycle %0d: holding mark_ready low for %0d cycles", cycle, hold_marks);
+        end
       end
     end
 
@@ -761,7 +774,14 @@ module minette_dup_tb;
         skip_idle = 1'b0;
         beat_loaded = 1'b1;
       end
-      if (idle_left > 0) begin
+      // Count the idle stretch before the first beat from the end of the init sweep
+      if (start_idle_left > 0) begin
+        if (seen_rec_ready === 1'b1)
+          start_idle_left--;
+        rec_valid = 1'b0;
+        rec_lanes = '0;
+        rec_data = '0;
+      end else if (idle_left > 0) begin
         idle_left--;
         rec_valid = 1'b0;
         rec_lanes = '0;
@@ -784,7 +804,10 @@ module minette_dup_tb;
       hold_left = hold_status;
       $display("  cycle %0d: holding a status answer for %0d cycles", cycle, hold_status);
     end
-    if (hold_left > 0) begin
+    if (marks_hold_left > 0) begin
+      marks_hold_left--;
+      mark_ready = 1'b0;
+    end else if (hold_left > 0) begin
       hold_left--;
       mark_ready = 1'b0;
     end else begin
@@ -940,7 +963,10 @@ module minette_dup_tb;
     beat_next = 0;
     beat_loaded = 1'b0;
     skip_idle = 1'b1;
+    start_idle_left = idle_start;
     beat_stop = stop;
+    if (idle_start > 0)
+      $display("  port kept idle for %0d cycles after the init sweep", idle_start);
   endtask
 
   task automatic wait_port_ready();
@@ -1220,6 +1246,8 @@ module minette_dup_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("hold_status=%d", hold_status));
+    void'($value$plusargs("hold_marks=%d", hold_marks));
+    void'($value$plusargs("idle_start=%d", idle_start));
     trace = $test$plusargs("trace");
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 0;
