@@ -34,7 +34,17 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# setup repair in functional mode
+estimate_parasitics -placement
+repair_timing -setup -max_passes 10
+
 # detailed placement
+# Legalizing after timing repair can carry a cell far from its net. The long
+# wires that result are repaired, and setup once more on the legal rows.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -max_passes 2
 detailed_placement
 check_placement
 

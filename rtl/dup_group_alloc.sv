@@ -18,6 +18,10 @@ module dup_group_alloc
   input  logic [3:0]            head_status_request,
   input  logic [3:0]            head_end_of_shard,
   input  logic [3:0]            head_collision,
+  input  logic [3:0][7:0]       head_bank0,
+  input  logic [3:0][7:0]       head_bank1,
+  input  logic [3:0][17:0]      head_sort_delta0,
+  input  logic [3:0][17:0]      head_sort_delta1,
   output logic [3:0]            retire,
 
   // retired position
@@ -99,14 +103,17 @@ module dup_group_alloc
     logic [2:0]  kind;
   } queued_t;
 
-  function automatic carried_t carry(input group_op_t operation);
+  // The lane hands over each operation's sort delta with it, to keep a subtraction
+  // out of the bus multiplexer
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic carried_t carry(input group_op_t operation, input logic [17:0] sort_delta);
     carried_t result;
 
     result.kind = operation.kind;
     result.library_id = operation.library_id;
     result.position = operation.position;
     result.strand = operation.strand;
-    result.sort_delta = 18'(operation.sort_position - operation.position);
+    result.sort_delta = sort_delta;
     result.index = operation.index;
     result.score = operation.score;
     result.other_delta = operation.other_delta;
@@ -114,6 +121,7 @@ module dup_group_alloc
     result.index_delta = operation.index_delta;
     return result;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [31:0] sort_of(input logic [31:0] position, input logic [17:0] sort_delta);
     return position + {{14{sort_delta[17]}}, sort_delta};
@@ -139,8 +147,7 @@ module dup_group_alloc
       mark_count[i] = {2'b00, head_op0[i].kind == OP_MARK} + {2'b00, head_op1[i].kind == OP_MARK};
       special[i] = head_status_request[i] | head_end_of_shard[i];
       for (int b = 0; b < BANKS; b++) begin
-        bank_count[i][b] = {2'b00, to_bank0[i] && bank_of(head_op0[i].strand, head_op0[i].position[1:0]) == 3'(b)}
-                         + {2'b00, to_bank1[i] && bank_of(head_op1[i].strand, head_op1[i].position[1:0]) == 3'(b)};
+        bank_count[i][b] = {2'b00, head_bank0[i][b]} + {2'b00, head_bank1[i][b]};
       end
     end
   end
@@ -204,106 +211,158 @@ module dup_group_alloc
     end
   end
 
-  // credits
-  logic [7:0][2:0] bank_used;
-  logic [4:0]      mark_used;
+  // Credits, held as the room left. What the heads retired in the last cycle is
+  // taken off here rather than at that edge, to keep the adders off the retire path.
+  // Marks that the merger took come back one cycle late, because mark_ready is a
+  // late input at the far end of the strip.
+  logic [7:0][2:0] bank_room;
+  logic [4:0]      mark_room;
   logic [1:0]      spill_used;
+  logic            spill_taken;
+  logic [1:0]      spills_held;
+  logic [7:0][2:0] bank_taken;
+  logic [4:0]      marks_taken;
+  logic [2:0]      marks_returned;
+  logic [7:0][2:0] bank_left;
+  logic [4:0]      marks_left;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_left[b] = bank_room[b] - bank_taken[b];
+    end
+    marks_left = mark_room - marks_taken;
+    spills_held = spill_used + {1'b0, spill_taken};
+  end
   logic            answer_wait;
   logic            answer_block;
 
   assign answer_block = status_valid | answer_wait;
 
-  // check each head against what the earlier heads of this cycle take
-  logic [3:0] fits;
+  // Decide the retire of every head once for each lane that may hold the oldest
+  // head, and pick the answer of the actual one at the end, so that finding the
+  // oldest head runs beside the credit sums rather than ahead of them.
+  logic [3:0][3:0] retire_from;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int f = 0; f < 4; f++) begin
       logic [3:0] ops_before;
       logic [4:0] marks_before;
       logic [2:0] spills_before;
       logic       special_before;
-      logic [3:0] bank_before;
+      logic [7:0][3:0] bank_before;
+      logic       blocked;
 
-      ops_before = {1'b0, op_count[i]};
-      marks_before = {2'b00, mark_count[i]};
-      spills_before = {2'b00, head_spill_valid[i]};
+      ops_before = 4'd0;
+      marks_before = 5'd0;
+      spills_before = 3'd0;
       special_before = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        if (earlier[i][j] && eligible[j]) begin
-          ops_before = ops_before + {1'b0, op_count[j]};
-          marks_before = marks_before + {2'b00, mark_count[j]};
-          spills_before = spills_before + {2'b00, head_spill_valid[j]};
-          special_before = special_before | special[j];
-        end
-      end
+      bank_before = '0;
+      blocked = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0]      i;
+        logic            in_order;
+        logic            fits;
+        logic [3:0]      ops_here;
+        logic [4:0]      marks_here;
+        logic [2:0]      spills_here;
+        logic [7:0][3:0] bank_here;
 
-      fits[i] = ops_before <= 4'd4;
-      fits[i] = fits[i] & (marks_before <= 5'(MARK_CREDITS) - mark_used);
-      fits[i] = fits[i] & (!head_spill_valid[i] || (spills_before == 3'd1 && spill_used < 2'(SPILL_CREDITS)));
-      fits[i] = fits[i] & !(special[i] && (special_before || answer_block));
+        i = 2'(f + k);
+        in_order = head_valid[i] && head_seq[i] == (k + f < 4 ? head_seq[f] : head_seq[f] + 8'd1);
+        ops_here = ops_before + {1'b0, op_count[i]};
+        marks_here = marks_before + {2'b00, mark_count[i]};
+        spills_here = spills_before + {2'b00, head_spill_valid[i]};
 
-      for (int b = 0; b < BANKS; b++) begin
-        bank_before = {1'b0, bank_count[i][b]};
-        for (int j = 0; j < 4; j++) begin
-          if (earlier[i][j] && eligible[j]) begin
-            bank_before = bank_before + {1'b0, bank_count[j][b]};
-          end
+        fits = ops_here <= 4'd4;
+        fits = fits & (marks_here <= marks_left);
+        fits = fits & (!head_spill_valid[i] || (spills_here == 3'd1 && spills_held < 2'(SPILL_CREDITS)));
+        fits = fits & !(special[i] && (special_before || answer_block));
+        for (int b = 0; b < BANKS; b++) begin
+          bank_here[b] = bank_before[b] + {1'b0, bank_count[i][b]};
+          fits = fits & (bank_here[b] <= {1'b0, bank_left[b]});
         end
-        fits[i] = fits[i] & (bank_before <= 4'(QUEUE_DEPTH) - {1'b0, bank_used[b]});
+
+        retire_from[f][i] = in_order && head_done[i] && fits && !blocked;
+        if (in_order) begin
+          blocked = blocked | !(head_done[i] && fits);
+          ops_before = ops_here;
+          marks_before = marks_here;
+          spills_before = spills_here;
+          bank_before = bank_here;
+          special_before = special_before | special[i];
+        end
       end
     end
   end
 
-  // retire in order, skipping heads of later beats
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      retire[i] = eligible[i] & head_done[i] & fits[i];
-      for (int j = 0; j < 4; j++) begin
-        if (earlier[i][j] && eligible[j] && !(head_done[j] && fits[j])) begin
-          retire[i] = 1'b0;
-        end
+    retire = '0;
+    for (int f = 0; f < 4; f++) begin
+      if (first[f]) begin
+        retire = retire | retire_from[f];
       end
     end
   end
 
-  // place retired operations on the buses in record order
+  // Place the operations of the eligible heads on the buses in record order. The
+  // slots of eligible heads never overlap, so the data is chosen without the retire
+  // decision, which only marks the slots valid.
   logic [3:0]            bus_valid;
+  logic [3:0]            bus_filled;
   carried_t [3:0]        bus_op;
   logic                  bus_spill_valid;
+  logic                  bus_spill_filled;
   logic [191:0]          bus_spill;
 
   always_comb begin
     bus_valid = '0;
+    bus_filled = '0;
     bus_op = '0;
     bus_spill_valid = 1'b0;
+    bus_spill_filled = 1'b0;
     bus_spill = '0;
     for (int i = 0; i < 4; i++) begin
       logic [2:0] slot;
+      logic       spill_first;
 
       slot = 3'd0;
+      spill_first = eligible[i] && head_spill_valid[i];
       for (int j = 0; j < 4; j++) begin
         if (earlier[i][j] && eligible[j]) begin
           slot = slot + op_count[j];
+          if (head_spill_valid[j]) begin
+            spill_first = 1'b0;
+          end
         end
       end
       for (int s = 0; s < 4; s++) begin
-        if (retire[i] && has_op0[i] && slot == 3'(s)) begin
-          bus_valid[s] = 1'b1;
-          bus_op[s] = bus_op[s] | carry(head_op0[i]);
+        if (has_op0[i] && slot == 3'(s)) begin
+          bus_valid[s] = bus_valid[s] | retire[i];
+          if (eligible[i]) begin
+            bus_filled[s] = 1'b1;
+            bus_op[s] = bus_op[s] | carry(head_op0[i], head_sort_delta0[i]);
+          end
         end
-        if (retire[i] && has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(s)) begin
-          bus_valid[s] = 1'b1;
-          bus_op[s] = bus_op[s] | carry(head_op1[i]);
+        if (has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(s)) begin
+          bus_valid[s] = bus_valid[s] | retire[i];
+          if (eligible[i]) begin
+            bus_filled[s] = 1'b1;
+            bus_op[s] = bus_op[s] | carry(head_op1[i], head_sort_delta1[i]);
+          end
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
         bus_spill_valid = 1'b1;
+      end
+      if (spill_first) begin
+        bus_spill_filled = 1'b1;
         bus_spill = bus_spill | head_spill[i];
       end
     end
   end
 
-  // transport towards the group banks
+  // Transport towards the group banks. A stage takes the data of every filled slot,
+  // whether it retires or not, because its valid bit alone says what is used.
   logic [3:0]            t1_valid;
   carried_t [3:0]        t1_op;
   logic                  t1_spill_valid;
@@ -329,7 +388,7 @@ module dup_group_alloc
 
     dup_clock_gate u_t1_gate (
       .clock       (clk),
-      .enable      (bus_valid[s]),
+      .enable      (bus_filled[s]),
       .scan_en     (scan_en),
       .gated_clock (t1_clock)
     );
@@ -362,7 +421,7 @@ module dup_group_alloc
 
   dup_clock_gate u_t1_spill_gate (
     .clock       (clk),
-    .enable      (bus_spill_valid),
+    .enable      (bus_spill_filled),
     .scan_en     (scan_en),
     .gated_clock (t1_spill_clock)
   );
@@ -414,7 +473,7 @@ module dup_group_alloc
   logic [7:0][31:0] queue_head_pos;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
-    queued_t    entry [QUEUE_DEPTH];
+    queued_t    entry_next [QUEUE_DEPTH];
     queued_t    head;
     logic [2:0] tail;
 
@@ -430,15 +489,23 @@ module dup_group_alloc
       end
     end
 
+    // Hold the bank's valid as a flag of its own, so that no compare of the count
+    // comes ahead of the bank's SRAM select
+    logic [2:0] count_next;
+
+    assign count_next = queue_count[b] + queue_push[b] - {2'b00, queue_pop[b]};
+
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_head[b] <= 3'd0;
         queue_count[b] <= 3'd0;
+        bank_op_valid[b] <= 1'b0;
       end else begin
         if (queue_pop[b]) begin
           queue_head[b] <= wrap({1'b0, queue_head[b]} + 4'd1);
         end
-        queue_count[b] <= queue_count[b] + queue_push[b] - {2'b00, queue_pop[b]};
+        queue_count[b] <= count_next;
+        bank_op_valid[b] <= count_next != 3'd0;
       end
     end
 
@@ -446,6 +513,7 @@ module dup_group_alloc
       logic [3:0] write_from;
       logic       entry_clock;
       queued_t    entry_data;
+      queued_t    entry_q;
 
       always_comb begin
         entry_data = '0;
@@ -466,26 +534,43 @@ module dup_group_alloc
         .gated_clock (entry_clock)
       );
 
-      queued_t entry_q;
-
       always_ff @(posedge entry_clock) begin
         entry_q <= entry_data;
       end
 
-      assign entry[e] = entry_q;
+      assign entry_next[e] = write_from != 4'd0 ? entry_data : entry_q;
     end
 
-    assign bank_op_valid[b] = queue_count[b] != 3'd0;
-    // rebuild the full operation for the bank
+
+    // Keep a copy of the head entry as it will stand after this edge, so that the
+    // bank reads its operation straight from registers
+    logic [2:0] head_next;
+    logic       front_clock;
+    queued_t    front_next;
+
+    assign head_next = queue_pop[b] ? wrap({1'b0, queue_head[b]} + 4'd1) : queue_head[b];
+
     always_comb begin
-      head = entry[0];
+      front_next = entry_next[0];
       for (int e = 1; e < QUEUE_DEPTH; e++) begin
-        if (queue_head[b] == 3'(e)) begin
-          head = entry[e];
+        if (head_next == 3'(e)) begin
+          front_next = entry_next[e];
         end
       end
     end
 
+    dup_clock_gate u_front_gate (
+      .clock       (clk),
+      .enable      (queue_pop[b] || queue_push[b] != 3'd0),
+      .scan_en     (scan_en),
+      .gated_clock (front_clock)
+    );
+
+    always_ff @(posedge front_clock) begin
+      head <= front_next;
+    end
+
+    // rebuild the full operation for the bank
     assign queue_head_pos[b] = sort_of({head.position_high, 2'(b)}, head.sort_delta);
 
     always_comb begin
@@ -502,37 +587,42 @@ module dup_group_alloc
     end
   end
 
-  // credits for queues, merger and spill unit
-  logic [4:0] marks_added;
+  // Count the credits that the retiring heads take, from their decoded counts
+  logic [4:0]      marks_added;
+  logic [7:0][2:0] bank_added;
 
   always_comb begin
     marks_added = 5'd0;
-    for (int s = 0; s < 4; s++) begin
-      if (bus_valid[s] && bus_op[s].kind == OP_MARK) begin
-        marks_added = marks_added + 5'd1;
+    bank_added = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (retire[i]) begin
+        marks_added = marks_added + {2'b00, mark_count[i]};
+        for (int b = 0; b < BANKS; b++) begin
+          bank_added[b] = bank_added[b] + bank_count[i][b];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_used <= '0;
-      mark_used <= 5'd0;
+      bank_room <= {BANKS{3'(QUEUE_DEPTH)}};
+      mark_room <= 5'(MARK_CREDITS);
+      bank_taken <= '0;
+      marks_taken <= 5'd0;
+      marks_returned <= 3'd0;
       spill_used <= 2'd0;
+      spill_taken <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        logic [2:0] added;
-
-        added = 3'd0;
-        for (int s = 0; s < 4; s++) begin
-          if (bus_valid[s] && is_bank_kind(bus_op[s].kind) && bank_of(bus_op[s].strand, bus_op[s].position[1:0]) == 3'(b)) begin
-            added = added + 3'd1;
-          end
-        end
-        bank_used[b] <= bank_used[b] + added - {2'b00, queue_pop[b]};
+        bank_room[b] <= bank_left[b] + {2'b00, queue_pop[b]};
       end
-      mark_used <= mark_used + marks_added - {2'b00, lane_mark_taken};
-      spill_used <= spill_used + {1'b0, bus_spill_valid} - {1'b0, record_spill_taken};
+      mark_room <= marks_left + {2'b00, marks_returned};
+      bank_taken <= bank_added;
+      marks_taken <= marks_added;
+      marks_returned <= lane_mark_taken;
+      spill_used <= spills_held - {1'b0, record_spill_taken};
+      spill_taken <= bus_spill_valid;
     end
   end
 
@@ -559,17 +649,21 @@ module dup_group_alloc
     end
   end
 
-  // collisions of this cycle
+  // Count the collisions of this cycle, the refusals apart from the late retires
   logic [3:0] collision_sum;
+  logic [3:0] refusal_sum;
+  logic [2:0] retired_collisions;
 
   always_comb begin
-    collision_sum = 4'd0;
-    for (int i = 0; i < 4; i++) begin
-      collision_sum = collision_sum + {3'd0, retire[i] & head_collision[i]};
-    end
+    refusal_sum = 4'd0;
     for (int b = 0; b < BANKS; b++) begin
-      collision_sum = collision_sum + {3'd0, bank_refused[b]};
+      refusal_sum = refusal_sum + {3'd0, bank_refused[b]};
     end
+    retired_collisions = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      retired_collisions = retired_collisions + {2'd0, retire[i] & head_collision[i]};
+    end
+    collision_sum = refusal_sum + {1'b0, retired_collisions};
   end
 
   always_ff @(posedge clk) begin
@@ -613,6 +707,8 @@ module dup_group_alloc
 
   bound_t [7:0] bank_side;
   bound_t       transport;
+  logic [31:0]  transport_position;
+  logic [17:0]  transport_delta;
   bound_t       heads;
   bound_t [3:0] stage_a;
   bound_t       stage_a_transport;
@@ -628,19 +724,25 @@ module dup_group_alloc
       bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b] : queue_head_pos[b];
     end
 
-    transport = '0;
+    // Pick the oldest operation in transport first and add its delta once
+    transport_position = '0;
+    transport_delta = '0;
+    transport.valid = 1'b0;
     for (int s = 3; s >= 0; s--) begin
       if (t1_valid[s] && is_bank_kind(t1_op[s].kind)) begin
         transport.valid = 1'b1;
-        transport.pos = sort_of(t1_op[s].position, t1_op[s].sort_delta);
+        transport_position = t1_op[s].position;
+        transport_delta = t1_op[s].sort_delta;
       end
     end
     for (int s = 3; s >= 0; s--) begin
       if (t2_to_bank[s]) begin
         transport.valid = 1'b1;
-        transport.pos = sort_of(t2_op[s].position, t2_op[s].sort_delta);
+        transport_position = t2_op[s].position;
+        transport_delta = t2_op[s].sort_delta;
       end
     end
+    transport.pos = sort_of(transport_position, transport_delta);
 
     heads = '0;
     for (int i = 0; i < 4; i++) begin

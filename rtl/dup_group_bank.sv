@@ -46,11 +46,22 @@ module dup_group_bank
   localparam int MARK_DEPTH = 3;
   localparam int SPILL_DEPTH = 2;
 
+  // The second mark of a pair is rebuilt from the first and the index delta as the
+  // event leaves, to keep its adder off the SRAM read path.
   typedef struct packed {
     logic        pair;
     logic [32:0] word0;
-    logic [32:0] word1;
+    logic [15:0] index_delta;
   } mark_event_t;
+
+  // Judge an anchor against a threshold that may be negative. The low bits of the
+  // anchor are known before the SRAM read, so only the stored high bits are late.
+  function automatic logic anchor_before(input logic [21:0] high, input logic [9:0] low, input logic [32:0] threshold);
+    logic low_before;
+
+    low_before = low < threshold[9:0];
+    return !threshold[32] && (high < threshold[31:10] || (high == threshold[31:10] && low_before));
+  endfunction
 
   // valid bits
   logic [255:0]         valid_bits;
@@ -155,22 +166,33 @@ module dup_group_bank
   assign cand_live = cand_valid & ~cand_hit;
 
   // leave room for the result of the stage ahead
-  assign issue_ok = ~init
-                  & ({1'b0, buffer_count} + {3'b000, d_real} <= 4'(BUFFER_SIZE - 1))
-                  & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
-                  & ({1'b0, spill_count} + {2'b00, d_real} <= 3'(SPILL_DEPTH - 1));
+  logic room_ok;
+
+  assign room_ok = ({1'b0, buffer_count} + {3'b000, d_real} <= 4'(BUFFER_SIZE - 1))
+                 & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
+                 & ({1'b0, spill_count} + {2'b00, d_real} <= 3'(SPILL_DEPTH - 1));
+  assign issue_ok = ~init & room_ok;
 
   // Operations go ahead of sweeper closes. An operation that finds its set
-  // stale closes it on the spot, so a busy bank loses no close.
-  assign op_ready = issue_ok;
+  // stale closes it on the spot, so a busy bank loses no close. op_ready leaves
+  // init out, because no record is accepted before the sweep ends and the queue
+  // stays empty until then.
+  assign op_ready = room_ok;
   assign issue_op = op_ready & op_valid;
   assign issue_cand = issue_ok & cand_live & ~op_valid;
   assign issue = issue_cand | issue_op;
   assign issue_set = op_valid ? op_set : cand_set;
 
   // read the entry when the set may be occupied at decide
-  assign set_valid = valid_bits[issue_set];
-  assign op_occupied = set_valid | (d_real & (d_set == op_set));
+  // Look up both sets and choose late, so that the queue's valid stays off the
+  // valid-bit multiplexer
+  logic op_set_valid;
+  logic cand_set_valid;
+
+  assign op_set_valid = valid_bits[op_set];
+  assign cand_set_valid = valid_bits[cand_set];
+  assign set_valid = op_valid ? op_set_valid : cand_set_valid;
+  assign op_occupied = op_set_valid | (d_real & (d_set == op_set));
   assign issue_read = issue_op ? op_occupied : issue_cand;
 
   // Decide occupancy a cycle early, from the valid bits as the stage ahead and
@@ -247,7 +269,6 @@ module dup_group_bank
 
   always_comb begin
     for (int e = 0; e < BUFFER_SIZE; e++) begin
-      buffer_used[e] = {1'b0, 2'(e) - buffer_head} < buffer_count;
       buffer_hit[e] = buffer_used[e] & (buffer_set[e] == d_set);
     end
   end
@@ -263,7 +284,6 @@ module dup_group_bank
 
   // judge the occupant
   logic        occupied;
-  logic [31:0] anchor;
   logic        stale;
   logic        live;
   logic        same_key;
@@ -275,8 +295,7 @@ module dup_group_bank
   logic        closing;
 
   assign occupied = d_occupied;
-  assign anchor = {stored.anchor_high, d_set, BANK[1:0]};
-  assign stale = occupied & ($signed({2'b00, anchor}) < $signed({d_threshold[32], d_threshold}));
+  assign stale = occupied & anchor_before(stored.anchor_high, {d_set, BANK[1:0]}, d_threshold);
   assign live = occupied & ~stale;
   assign same_key = (stored.library_id == d_op.library_id) & (stored.anchor_high == d_op.position[31:10]);
   assign refuse = d_real & live & ~same_key;
@@ -415,10 +434,10 @@ module dup_group_bank
   always_comb begin
     emit_event.pair = emit_pair;
     emit_event.word0 = {emit_duplicate, d_op.index};
-    emit_event.word1 = {emit_duplicate, d_index_high};
+    emit_event.index_delta = d_op.index_delta;
     if (emit_stored) begin
       emit_event.word0 = {emit_duplicate, stored.winner_index};
-      emit_event.word1 = {emit_duplicate, stored.winner_index + {16'd0, stored.index_delta}};
+      emit_event.index_delta = stored.index_delta;
     end
   end
 
@@ -467,13 +486,23 @@ module dup_group_bank
     end
   end
 
+  // Keep the occupied entries as flags, so that the forwarding compare needs no
+  // pointer arithmetic
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_head <= 2'd0;
       buffer_count <= 3'd0;
+      buffer_used <= '0;
     end else begin
       buffer_head <= buffer_head + {1'b0, buffer_pop};
       buffer_count <= buffer_count - {2'b00, buffer_pop} + {2'b00, entry_write & ~buffer_merge};
+      for (int e = 0; e < BUFFER_SIZE; e++) begin
+        if (entry_write && !buffer_merge && buffer_tail == 2'(e)) begin
+          buffer_used[e] <= 1'b1;
+        end else if (buffer_pop && buffer_head == 2'(e)) begin
+          buffer_used[e] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -614,12 +643,10 @@ module dup_group_bank
   /* verilator lint_off UNUSEDSIGNAL */
   list_entry_t listed;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0] listed_anchor;
   logic        listed_stale;
 
   assign listed = list_read_data;
-  assign listed_anchor = {listed.anchor_high, read_set, BANK[1:0]};
-  assign listed_stale = close_all | ($signed({2'b00, listed_anchor}) < $signed({sweep_threshold[32], sweep_threshold}));
+  assign listed_stale = close_all | anchor_before(listed.anchor_high, {read_set, BANK[1:0]}, sweep_threshold);
 
   logic listed_close;
 
@@ -705,7 +732,7 @@ module dup_group_bank
 
   assign mark_pair = mark_out.pair;
   assign mark_word0 = mark_out.word0;
-  assign mark_word1 = mark_out.word1;
+  assign mark_word1 = {mark_out.word0[32], mark_out.word0[31:0] + {16'd0, mark_out.index_delta}};
 
   // spill queue
   assign spill_pop = spill_valid & spill_ready;

@@ -71,6 +71,10 @@ module dup_lane
   output logic                      head_status_request,
   output logic                      head_end_of_shard,
   output logic                      head_collision,
+  output logic [7:0]                head_bank0,
+  output logic [7:0]                head_bank1,
+  output logic [17:0]               head_sort_delta0,
+  output logic [17:0]               head_sort_delta1,
   input  logic                      retire,
 
   // oldest record with work in flight
@@ -109,14 +113,16 @@ module dup_lane
   } common_t;
 
   // Detail part of an entry. A record that needs no pending request keeps its remaining
-  // descriptor fields here. A request keeps its tag and quality here until issue, and
-  // its mate fields in the top bits. The return overwrites bits 106:0, and all bits on
-  // a PARK_EVICT, which needs no mate fields.
+  // descriptor fields here. A request keeps its tag, quality and staleness limit here
+  // until issue, and its mate fields in the top bits. The return overwrites bits 106:0,
+  // and all bits on a PARK_EVICT, which needs no mate fields. A HIT returns its pair
+  // indices already ordered, in the layout of hit_t.
   typedef struct packed {
     logic               first;
     logic               mate_strand;
     logic signed [16:0] mate_delta;
-    logic [14:0]        zero;
+    logic [3:0]         zero;
+    logic signed [10:0] limit_offset;
     logic               unsorted;
     logic [5:0]         flags;
     logic               lane_mate_strand;
@@ -124,6 +130,15 @@ module dup_lane
     logic [15:0]        quality;
     logic [35:0]        tag;
   } detail_t;
+
+  typedef struct packed {
+    logic [8:0]  zero;
+    logic        index_far;
+    logic [15:0] index_delta;
+    logic [31:0] index_high;
+    logic [16:0] score;
+    logic [31:0] index_low;
+  } hit_t;
 
   typedef struct packed {
     common_t     common;
@@ -175,6 +190,31 @@ module dup_lane
 
   function automatic logic [3:0] wrap(input logic [4:0] sum);
     return sum >= 5'(DEPTH) ? 4'(sum - 5'(DEPTH)) : sum[3:0];
+  endfunction
+
+  // Find the first set bit at or after a start, wrapping once, as a one-hot select
+  function automatic logic [DEPTH-1:0] first_from(input logic [DEPTH-1:0] bits, input logic [DEPTH-1:0] upper);
+    logic [DEPTH-1:0] pool;
+    logic [DEPTH-1:0] below;
+
+    pool = (bits & upper) != '0 ? bits & upper : bits;
+    below[0] = 1'b0;
+    for (int k = 1; k < DEPTH; k++) begin
+      below[k] = below[k - 1] | pool[k - 1];
+    end
+    return pool & ~below;
+  endfunction
+
+  function automatic logic [3:0] index_of(input logic [DEPTH-1:0] one_hot);
+    logic [3:0] index;
+
+    index = 4'd0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (one_hot[k]) begin
+        index = index | 4'(k);
+      end
+    end
+    return index;
   endfunction
 
   // input register
@@ -229,6 +269,12 @@ module dup_lane
   assign insert_size = insert_gap < 0 ? 33'(-insert_gap) : 33'(insert_gap);
   assign insert_miss = insert_size > {17'd0, max_insert};
 
+  // The staleness limit of a request is its sort position less W. Only requests read
+  // it, and their offset lies within W, so 11 bits hold it.
+  logic signed [10:0] limit_offset;
+
+  assign limit_offset = 11'(offset - $signed({6'd0, window}));
+
   always_comb begin
     case (in_descriptor.kind)
       KIND_RECORD: begin
@@ -263,6 +309,7 @@ module dup_lane
     in_entry.detail.mate_strand = in_descriptor.mate_strand;
     in_entry.detail.mate_delta = insert_gap[16:0];
     in_entry.detail.zero = '0;
+    in_entry.detail.limit_offset = limit_offset;
     in_entry.detail.unsorted = unsorted;
     in_entry.detail.flags = in_descriptor[7:2];
     in_entry.detail.lane_mate_strand = in_descriptor.mate_strand;
@@ -280,6 +327,9 @@ module dup_lane
   logic [DEPTH-1:0] relevant;
   logic [3:0]       alloc_ptr;
   logic [3:0]       move_ptr;
+  // one-hot copy of move_ptr, and the entries from it up
+  logic [DEPTH-1:0] move_at;
+  logic [DEPTH-1:0] from_head;
   logic [4:0]       storage_count;
   logic             storage_empty;
 
@@ -287,7 +337,8 @@ module dup_lane
 
   // candidate register: the oldest request not yet issued
   logic       cand_held;
-  logic [3:0] cand_index;
+  logic [3:0]       cand_index;
+  logic [DEPTH-1:0] cand_at;
 
   assign cand_valid = cand_held;
 
@@ -308,25 +359,31 @@ module dup_lane
   end
 
   // Find the next waiting request behind the candidate
-  logic        next_found;
-  logic [3:0]  next_index;
-  logic [7:0]  next_seq;
-  logic [11:0] next_hash;
+  logic             next_found;
+  logic [3:0]       next_index;
+  logic [DEPTH-1:0] next_pick;
+  logic [7:0]       next_seq;
+  logic [11:0]      next_hash;
 
   always_comb begin
-    next_found = 1'b0;
-    next_index = 4'd0;
-    for (int n = 1; n < DEPTH; n++) begin
-      logic [3:0] k;
+    logic [DEPTH-1:0] behind;
+    logic [DEPTH-1:0] others;
 
-      k = wrap(5'(cand_index) + 5'(n));
-      if (!next_found && waiting[k]) begin
-        next_found = 1'b1;
-        next_index = k;
+    for (int k = 0; k < DEPTH; k++) begin
+      behind[k] = 4'(k) > cand_index;
+      others[k] = 4'(k) != cand_index;
+    end
+    next_pick = first_from(waiting & others, behind);
+    next_found = next_pick != '0;
+    next_index = index_of(next_pick);
+    next_seq = '0;
+    next_hash = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (next_pick[k]) begin
+        next_seq = next_seq | store[k].common.seq;
+        next_hash = next_hash | store[k].common.hash_low;
       end
     end
-    next_seq = store[next_index].common.seq;
-    next_hash = store[next_index].common.hash_low;
   end
 
   // Load the candidate from the entry behind it, or from the input register
@@ -355,11 +412,13 @@ module dup_lane
   always_ff @(posedge cand_clock) begin
     if (cand_from_storage) begin
       cand_index <= next_index;
+      cand_at <= next_pick;
       cand_bank <= next_hash[10:8];
       cand_set <= {next_hash[11], next_hash[7:0]};
       cand_seq <= next_seq;
     end else begin
       cand_index <= alloc_ptr;
+      cand_at <= DEPTH'(1) << alloc_ptr;
       cand_bank <= in_descriptor.name_hash[10:8];
       cand_set <= {in_descriptor.name_hash[11], in_descriptor.name_hash[7:0]};
       cand_seq <= beat_seq;
@@ -371,21 +430,26 @@ module dup_lane
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t             cand_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]        cand_sort_position;
-  logic signed [16:0] cand_mate_delta;
   logic signed [32:0] cand_limit;
   parked_t            cand_request;
 
-  assign cand_entry = store[cand_index];
-  assign cand_sort_position = sort_position_of(cand_entry.common.position, cand_entry.common.sort_offset);
-  assign cand_mate_delta = cand_entry.detail.mate_delta;
-  assign cand_limit = $signed({1'b0, cand_sort_position}) - $signed({24'd0, window});
+  // Read the candidate's entry through a one-hot copy of cand_index
+  always_comb begin
+    cand_entry = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (cand_at[k]) begin
+        cand_entry = cand_entry | store[k];
+      end
+    end
+  end
+
+  assign cand_limit = $signed({1'b0, cand_entry.common.position}) + 33'(cand_entry.detail.limit_offset);
 
   always_comb begin
     cand_request.library_id = cand_entry.common.library_id;
     cand_request.mate_strand = cand_entry.detail.mate_strand;
     cand_request.strand = cand_entry.common.strand;
-    cand_request.mate_position = cand_entry.common.position + {{15{cand_mate_delta[16]}}, cand_mate_delta};
+    cand_request.mate_position = cand_entry.detail.mate_position;
     cand_request.quality = cand_entry.detail.quality;
     cand_request.index = cand_entry.common.index;
     cand_request.tag = cand_entry.detail.tag;
@@ -414,8 +478,10 @@ module dup_lane
     .gated_clock (issue_clock)
   );
 
+  // A visit goes only to a lane without a candidate, so the held candidate chooses the
+  // data and the late grant only opens the gate
   always_ff @(posedge issue_clock) begin
-    if (grant) begin
+    if (cand_held) begin
       request_bank <= cand_bank;
       request_visit <= 1'b0;
       request_drain <= 1'b0;
@@ -474,6 +540,25 @@ module dup_lane
     );
   end
 
+  // Fetch the record index of the entry whose return arrives at the next edge, so that
+  // a HIT can order its pair indices before it is written back
+  logic        returning_clock;
+  logic        returning_load;
+  logic [31:0] returning_index;
+
+  assign returning_load = flight_valid[FLIGHT_STAGES - 1] && !flight_note[FLIGHT_STAGES - 1].visit;
+
+  dup_clock_gate u_returning_gate (
+    .clock       (clk),
+    .enable      (returning_load),
+    .scan_en     (scan_en),
+    .gated_clock (returning_clock)
+  );
+
+  always_ff @(posedge returning_clock) begin
+    returning_index <= store[flight_note[FLIGHT_STAGES - 1].place[3:0]].common.index;
+  end
+
   // return register
   logic         returned;
   logic         return_clock;
@@ -502,6 +587,30 @@ module dup_lane
 
   assign returned_note = flight_note[FLIGHT_STAGES];
 
+  // Order the pair indices of a HIT
+  logic [32:0]  forward_span;
+  logic [31:0]  backward_span;
+  logic         returned_low;
+  hit_t         hit;
+  logic [125:0] result_detail;
+
+  assign forward_span = {1'b0, returned_detail[31:0]} - {1'b0, returning_index};
+  assign backward_span = returning_index - returned_detail[31:0];
+  assign returned_low = !forward_span[32];
+
+  always_comb begin
+    hit.zero = '0;
+    hit.index_low = returned_low ? returning_index : returned_detail[31:0];
+    hit.index_high = returned_low ? returned_detail[31:0] : returning_index;
+    hit.score = returned_detail[48:32];
+    hit.index_delta = returned_low ? forward_span[15:0] : backward_span[15:0];
+    hit.index_far = returned_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
+    result_detail = returned_detail;
+    if (returned_outcome == OUT_HIT) begin
+      result_detail[106:0] = hit;
+    end
+  end
+
   // Complete the entry of a returned request
   logic       complete;
   logic [3:0] complete_index;
@@ -516,47 +625,52 @@ module dup_lane
   assign visit_kept = returned && returned_note.visit && returned_outcome == OUT_VISIT_KEEP;
 
   // Choose what enters the head slot: the oldest stored record, or the input record
-  // when nothing is stored
+  // when nothing is stored. The input record passes only into an empty slot, so that
+  // the retire decision stays off the reorder buffer's write path.
   logic   slot_valid;
   logic   slot_free;
-  logic   source_done;
   logic   slot_load;
   logic   move;
   logic   bypass;
   entry_t source;
 
   assign slot_free = !slot_valid || retire;
-  assign source_done = storage_empty ? in_valid && in_category != CATEGORY_REQUEST : done[move_ptr];
-  assign slot_load = slot_free && source_done;
-  assign move = slot_load && !storage_empty;
-  assign bypass = slot_load && storage_empty;
-  assign source = storage_empty ? in_entry : store[move_ptr];
+  assign move = slot_free && !storage_empty && (done & move_at) != '0;
+  assign bypass = !slot_valid && storage_empty && in_valid && in_category != CATEGORY_REQUEST;
+  assign slot_load = move || bypass;
+
+  // Read the oldest stored record through a one-hot copy of move_ptr
+  always_comb begin
+    source = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (move_at[k]) begin
+        source = source | store[k];
+      end
+    end
+    if (storage_empty) begin
+      source = in_entry;
+    end
+  end
 
   // storage control
   logic allocate;
 
   assign allocate = in_valid && !bypass;
 
-  // Keep the beat of the oldest stored record in a register, for the retire order
-  logic [7:0] stored_seq;
+  // Find the beat of the oldest stored record, for the retire order. It is read only
+  // while the lane holds a record, when no input record passes to the slot.
   logic [3:0] after_move_ptr;
+  logic [7:0] seq_in_place;
 
   assign after_move_ptr = wrap(5'(move_ptr) + 5'd1);
-
-  always_ff @(posedge clk) begin
-    if (allocate && alloc_ptr == (move ? after_move_ptr : move_ptr)) begin
-      stored_seq <= beat_seq;
-    end else if (move) begin
-      stored_seq <= store[after_move_ptr].common.seq;
-    end else begin
-      stored_seq <= store[move_ptr].common.seq;
-    end
-  end
+  assign seq_in_place = in_valid && alloc_ptr == move_ptr ? beat_seq : store[move_ptr].common.seq;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
+      move_at <= DEPTH'(1);
+      from_head <= '1;
       storage_count <= 5'd0;
       done <= '0;
       waiting <= '0;
@@ -567,8 +681,10 @@ module dup_lane
       end
       if (move) begin
         move_ptr <= after_move_ptr;
+        move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
+        from_head <= move_at[DEPTH-1] ? '1 : from_head & ~move_at;
       end
-      storage_count <= storage_count + 5'(allocate) - 5'(move);
+      storage_count <= storage_count_next;
       if (complete) begin
         done[complete_index] <= 1'b1;
       end
@@ -597,7 +713,9 @@ module dup_lane
     logic [109:0] low_q;
     logic [18:0]  high_q;
 
-    assign write_new = allocate && alloc_ptr == 4'(k);
+    // The entry at alloc_ptr is always free, so the input record is written there
+    // even when it passes to the slot
+    assign write_new = in_valid && alloc_ptr == 4'(k);
     assign write_result = complete && complete_index == 4'(k);
 
     dup_clock_gate u_common_gate (
@@ -629,7 +747,7 @@ module dup_lane
       if (write_new) begin
         low_q <= {in_entry.outcome, in_entry.detail[106:0]};
       end else begin
-        low_q <= {returned_outcome, returned_detail[106:0]};
+        low_q <= {returned_outcome, result_detail[106:0]};
       end
     end
 
@@ -637,7 +755,7 @@ module dup_lane
       if (write_new) begin
         high_q <= in_entry.detail[125:107];
       end else begin
-        high_q <= returned_detail[125:107];
+        high_q <= result_detail[125:107];
       end
     end
 
@@ -646,7 +764,7 @@ module dup_lane
 
   // Pair the record with the parked mate
   common_t        own;
-  // Bits 106:92 are padding
+  // The padding and the staleness limit are not read here
   /* verilator lint_off UNUSEDSIGNAL */
   detail_t        detail;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -659,11 +777,12 @@ module dup_lane
   logic [31:0]    other_position;
   logic           other_strand;
   logic [15:0]    other_delta;
-  logic [31:0]    mate_index;
-  logic           own_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  hit_t           ordered;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0]    index_low;
   logic [31:0]    index_high;
-  logic [31:0]    index_span;
+  logic [15:0]    index_delta;
   logic           index_far;
   logic [16:0]    score;
   logic [2:0]     outcome;
@@ -680,13 +799,12 @@ module dup_lane
   assign other_position = own_canonical ? own_mate_position : own.position;
   assign other_strand = own_canonical ? detail.mate_strand : own.strand;
   assign other_delta = own_canonical ? 16'(-detail.mate_delta) : detail.mate_delta[15:0];
-  assign mate_index = source.detail[31:0];
-  assign score = source.detail[48:32];
-  assign own_low = own.index <= mate_index;
-  assign index_low = own_low ? own.index : mate_index;
-  assign index_high = own_low ? mate_index : own.index;
-  assign index_span = index_high - index_low;
-  assign index_far = index_span[31:16] != 16'd0;
+  assign ordered = source.detail[106:0];
+  assign score = ordered.score;
+  assign index_low = ordered.index_low;
+  assign index_high = ordered.index_high;
+  assign index_delta = ordered.index_delta;
+  assign index_far = ordered.index_far;
 
   // Form the head's operations and spill word. The pair part shares the spill word's
   // register, because a record that forms a pair operation spills nothing.
@@ -710,7 +828,7 @@ module dup_lane
     pair.score = score;
     pair.other_delta = other_delta;
     pair.other_strand = other_strand;
-    pair.index_delta = index_span[15:0];
+    pair.index_delta = index_delta;
 
     frag_part = '0;
     frag_part.score = {1'b0, detail.quality};
@@ -809,11 +927,31 @@ module dup_lane
     endcase
   end
 
+  // Decode the group banks of the head's operations before they reach the retire
+  // decision
+  logic [7:0] next_bank0;
+  logic [7:0] next_bank1;
+
+  always_comb begin
+    next_bank0 = '0;
+    next_bank1 = '0;
+    if (next_kind == OP_REG || next_kind == OP_FRAG || next_kind == OP_PAIR) begin
+      next_bank0[{own.strand, own.position[1:0]}] = 1'b1;
+    end
+    if (next_second) begin
+      next_bank1[{canonical_strand, canonical_position[1:0]}] = 1'b1;
+    end
+  end
+
   // head slot
   logic         slot_clock;
   logic [7:0]   slot_seq;
   logic [2:0]   slot_kind;
   logic         slot_second;
+  logic [7:0]   slot_bank0;
+  logic [7:0]   slot_bank1;
+  logic [13:0]  slot_sort_offset;
+  logic [17:0]  slot_sort_delta1;
   logic         slot_spill_valid;
   logic         slot_status;
   logic         slot_end;
@@ -831,7 +969,7 @@ module dup_lane
     if (rst) begin
       slot_valid <= 1'b0;
     end else if (slot_free) begin
-      slot_valid <= source_done;
+      slot_valid <= slot_load;
     end
   end
 
@@ -846,6 +984,10 @@ module dup_lane
     slot_seq <= own.seq;
     slot_kind <= next_kind;
     slot_second <= next_second;
+    slot_bank0 <= next_bank0;
+    slot_bank1 <= next_bank1;
+    slot_sort_offset <= own.sort_offset;
+    slot_sort_delta1 <= 18'(own.sort_offset) - 18'(detail.mate_delta);
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
@@ -892,34 +1034,70 @@ module dup_lane
     head_op1.index_delta = slot_pair.index_delta;
   end
 
-  assign head_valid = slot_valid || !storage_empty;
+  // Register the head's presence and beat as they will stand after this edge, to
+  // keep their multiplexers off the start of the retire decision. A lane that
+  // holds nothing takes the input record as its head, whether it passes to the
+  // slot or not, so the classification stays off these registers too.
+  logic [4:0] storage_count_next;
+  logic       lane_empty;
+  logic       held_valid_next;
+  logic [7:0] held_seq_next;
+
+  assign storage_count_next = storage_count + 5'(allocate) - 5'(move);
+  assign lane_empty = !slot_valid && storage_empty;
+  assign held_valid_next = (slot_valid && !retire) || move || storage_count + 5'(in_valid) - 5'(move) != 5'd0;
+
+  always_comb begin
+    if (slot_valid && !retire) begin
+      held_seq_next = slot_seq;
+    end else if (move) begin
+      held_seq_next = own.seq;
+    end else begin
+      held_seq_next = seq_in_place;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= lane_empty ? in_valid : held_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_seq <= lane_empty ? beat_seq : held_seq_next;
+  end
+
   assign head_done = slot_valid;
-  assign head_seq = slot_valid ? slot_seq : stored_seq;
   assign head_spill_valid = slot_spill_valid;
   assign head_spill = {8'd0, slot_extra};
   assign head_status_request = slot_status;
   assign head_end_of_shard = slot_end;
   assign head_collision = slot_collision;
+  assign head_bank0 = slot_bank0;
+  assign head_bank1 = slot_bank1;
+
+  // The first operation sits at the record's own end, so its sort delta is the sort
+  // offset. The second is the pair at the mate's end.
+  assign head_sort_delta0 = {{4{slot_sort_offset[13]}}, slot_sort_offset};
+  assign head_sort_delta1 = slot_sort_delta1;
 
   // Report the sort position of the oldest record that still carries one
-  logic        stored_found;
-  logic [3:0]  stored_index;
-  logic [31:0] stored_position;
-  logic [13:0] stored_offset;
-
-  assign stored_position = store[stored_index].common.position;
-  assign stored_offset = store[stored_index].common.sort_offset;
+  logic             stored_found;
+  logic [DEPTH-1:0] stored_pick;
+  logic [31:0]      stored_position;
+  logic [13:0]      stored_offset;
 
   always_comb begin
-    stored_found = 1'b0;
-    stored_index = 4'd0;
-    for (int n = 0; n < DEPTH; n++) begin
-      logic [3:0] k;
-
-      k = wrap(5'(move_ptr) + 5'(n));
-      if (!stored_found && relevant[k]) begin
-        stored_found = 1'b1;
-        stored_index = k;
+    stored_pick = first_from(relevant, from_head);
+    stored_found = stored_pick != '0;
+    stored_position = '0;
+    stored_offset = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (stored_pick[k]) begin
+        stored_position = stored_position | store[k].common.position;
+        stored_offset = stored_offset | store[k].common.sort_offset;
       end
     end
   end

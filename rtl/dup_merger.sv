@@ -6,7 +6,7 @@ module dup_merger
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
-  input  logic                  port_enable,
+  input  logic                  port_enable_next,
 
   // immediate marks
   input  logic [3:0]            lane_mark_valid,
@@ -56,7 +56,7 @@ module dup_merger
   logic         transfer;
   logic         out_free;
 
-  assign transfer = out_valid & port_enable & mark_ready;
+  assign transfer = mark_valid & mark_ready;
   assign out_free = ~out_valid | transfer;
 
   // lane mark buffer, filled from the four transport slots
@@ -237,10 +237,12 @@ module dup_merger
 
   // answer sequence
   logic [1:0] answer_state;
+  logic       answer_next;
   logic       load_answer;
   logic       load_marks;
 
-  assign load_answer = out_free & ((answer_state == ANSWER_IDLE & status_valid) | (answer_state == ANSWER_BEAT1));
+  assign answer_next = (answer_state == ANSWER_IDLE & status_valid) | (answer_state == ANSWER_BEAT1);
+  assign load_answer = out_free & answer_next;
   assign load_marks = out_free & ~load_answer & (answer_state != ANSWER_BEAT1) & ((lane_count != 5'd0) | (bank_count != 4'd0));
 
   always_ff @(posedge clk) begin
@@ -327,16 +329,25 @@ module dup_merger
 
   assign lane_mark_taken = load_marks ? lane_take : 3'd0;
 
-  // load the output register
-  logic out_clock;
+  // Offer the beat from a register of its own that already holds the port enable,
+  // because the enable comes from the far end of the strip
+  logic out_valid_next;
+
+  assign out_valid_next = out_free ? load_answer | load_marks : out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= load_answer | load_marks;
+      mark_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      mark_valid <= out_valid_next & port_enable_next;
     end
   end
+
+  // Load the output register. The data is chosen without mark_ready, which only
+  // opens the gate, to keep the port's late input off the data path.
+  logic out_clock;
 
   dup_clock_gate u_out_gate (
     .clock       (clk),
@@ -346,8 +357,8 @@ module dup_merger
   );
 
   always_ff @(posedge out_clock) begin
-    out_status <= load_answer;
-    if (load_answer) begin
+    out_status <= answer_next;
+    if (answer_next) begin
       out_lanes <= 4'b1111;
       for (int j = 0; j < 4; j++) begin
         out_data[33 * j +: 33] <= {status_end, status_words[{answer_state[0], 2'(j)}]};
@@ -358,7 +369,6 @@ module dup_merger
     end
   end
 
-  assign mark_valid = out_valid & port_enable;
   assign mark_lanes = out_lanes;
   assign mark_status = out_status;
   assign mark_data = out_data;

@@ -61,9 +61,10 @@ module dup_pending_alloc
 
   assign accept = rec_valid && rec_ready;
 
+  // Compare the count before the late record lanes pick the outcome
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      full_after[i] = lane_count[i] + 5'(accept && rec_lanes[i]) == 5'(ROB_DEPTH);
+      full_after[i] = (accept && rec_lanes[i]) ? lane_count[i] == 5'(ROB_DEPTH - 1) : lane_count[i] == 5'(ROB_DEPTH);
     end
   end
 
@@ -150,27 +151,35 @@ module dup_pending_alloc
   end
 
   // Accept a candidate whose write will find room or its own set. A read in the other
-  // macro lets the oldest write drain in the same cycle.
+  // macro lets the oldest write drain in the same cycle. The set is looked up in the
+  // model and the previous grant directly, not in the next model built from them.
   logic [3:0] buffer_accepts;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic [3:0][SET_BITS-1:0] sets;
       logic [2:0]               count;
+      logic [2:0]               count_next;
       logic                     drains;
+      logic                     in_head;
+      logic                     in_rest;
+      logic                     in_previous;
       logic                     found;
 
-      drains = model_count[cand_bank[i]] != 3'd0
-            && model_set[cand_bank[i]][0][SET_BITS-1] != cand_set[i][SET_BITS-1];
-      sets = drains ? drained_set[cand_bank[i]] : kept_set[cand_bank[i]];
-      count = drains ? drained_count[cand_bank[i]] : kept_count[cand_bank[i]];
-      found = 1'b0;
-      for (int k = 0; k < BUFFER_SIZE; k++) begin
+      sets = model_set[cand_bank[i]];
+      count = model_count[cand_bank[i]];
+      drains = count != 3'd0 && sets[0][SET_BITS-1] != cand_set[i][SET_BITS-1];
+      in_head = count != 3'd0 && sets[0] == cand_set[i];
+      in_rest = 1'b0;
+      for (int k = 1; k < BUFFER_SIZE; k++) begin
         if (3'(k) < count && sets[k] == cand_set[i]) begin
-          found = 1'b1;
+          in_rest = 1'b1;
         end
       end
-      buffer_accepts[i] = found || count < 3'(BUFFER_SIZE);
+      in_previous = previous_valid[cand_bank[i]] && previous_set[cand_bank[i]] == cand_set[i];
+      found = in_rest || in_previous || (in_head && !drains);
+      count_next = drains ? drained_count[cand_bank[i]] : kept_count[cand_bank[i]];
+      buffer_accepts[i] = found || count_next < 3'(BUFFER_SIZE);
     end
   end
 
@@ -373,15 +382,50 @@ module dup_pending_alloc
   logic [31:0] bound_last;
   logic [31:0] bound_before;
 
+  // Take the minimum by comparing every pair at once and choosing the one that wins
+  // all its compares. An invalid source counts as the stream position, which never
+  // lowers the result.
+  function automatic logic [31:0] lesser(input logic [31:0] a, input logic [31:0] b);
+    return b < a ? b : a;
+  endfunction
+
+  logic [5:0][31:0] bound_source;
+  logic [5:0]       bound_wins;
+  logic [31:0]      bound_older;
+  logic [5:0]       below_older;
+  logic [31:0]      bound_result;
+
   always_comb begin
-    bound_now = stream_previous;
     for (int i = 0; i < 4; i++) begin
-      if (lane_oldest_valid[i] && lane_oldest_pos[i] < bound_now) begin
-        bound_now = lane_oldest_pos[i];
+      bound_source[i] = lane_oldest_valid[i] ? lane_oldest_pos[i] : stream_previous;
+    end
+    bound_source[4] = group_oldest_valid ? group_oldest_pos : stream_previous;
+    bound_source[5] = stream_previous;
+    bound_wins = '1;
+    for (int i = 0; i < 6; i++) begin
+      for (int j = i + 1; j < 6; j++) begin
+        if (bound_source[j] < bound_source[i]) begin
+          bound_wins[i] = 1'b0;
+        end else begin
+          bound_wins[j] = 1'b0;
+        end
       end
     end
-    if (group_oldest_valid && group_oldest_pos < bound_now) begin
-      bound_now = group_oldest_pos;
+    bound_now = '0;
+    for (int i = 0; i < 6; i++) begin
+      if (bound_wins[i]) begin
+        bound_now = bound_now | bound_source[i];
+      end
+    end
+
+    // Compare each source with the older bounds too, beside the pairs above
+    bound_older = lesser(bound_last, bound_before);
+    bound_result = bound_older;
+    for (int i = 0; i < 6; i++) begin
+      below_older[i] = bound_source[i] < bound_older;
+      if (bound_wins[i] && below_older[i]) begin
+        bound_result = bound_source[i];
+      end
     end
   end
 
@@ -396,12 +440,7 @@ module dup_pending_alloc
       stream_previous <= stream_position;
       bound_last <= bound_now;
       bound_before <= bound_last;
-      retired_pos <= bound_now;
-      if (bound_last < bound_now && bound_last <= bound_before) begin
-        retired_pos <= bound_last;
-      end else if (bound_before < bound_now && bound_before < bound_last) begin
-        retired_pos <= bound_before;
-      end
+      retired_pos <= bound_result;
     end
   end
 

@@ -78,6 +78,9 @@ module dup_pending_bank
   logic [126:0]        buffer_data [BUFFER_SIZE];
   logic [SET_BITS-1:0] head_set;
   logic                buffer_drain;
+  logic [3:0]          buffer_hit;
+  logic [3:0]          merge;
+  logic [3:0]          buffer_load;
 
   assign head_set = buffer_set[buffer_head];
 
@@ -129,6 +132,19 @@ module dup_pending_bank
   logic [SET_BITS-1:0] taken_set;
   stored_t             taken;
   logic [31:0]         taken_threshold;
+  logic [3:0]          hit_next;
+
+  // Compare the new request's set with the write buffer as it will stand after this
+  // edge, so that the forwarding select is a register in the SRAM read cycle
+  always_comb begin
+    for (int k = 0; k < BUFFER_SIZE; k++) begin
+      if (buffer_load[k]) begin
+        hit_next[k] = taken_set == select_set;
+      end else begin
+        hit_next[k] = buffer_used[k] && !(buffer_drain && buffer_head == 2'(k)) && buffer_set[k] == select_set;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,10 +168,10 @@ module dup_pending_bank
     taken_set <= select_set;
     taken <= {select_entry, 1'b1};
     taken_threshold <= select_threshold;
+    buffer_hit <= hit_next;
   end
 
   // Forward the buffered copy of the set over the macro data
-  logic [3:0] buffer_hit;
   stored_t    occupant;
   // The spare bit is written 0 and never read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -167,7 +183,6 @@ module dup_pending_bank
   always_comb begin
     occupant = read_word[126:0];
     for (int k = 0; k < BUFFER_SIZE; k++) begin
-      buffer_hit[k] = buffer_used[k] && buffer_set[k] == taken_set;
       if (buffer_hit[k]) begin
         occupant = buffer_data[k];
       end
@@ -259,9 +274,7 @@ module dup_pending_bank
   end
 
   // Merge a write into its buffered set, unless that entry drains at this edge
-  logic [3:0] merge;
   logic [1:0] append_slot;
-  logic [3:0] buffer_load;
 
   always_comb begin
     for (int k = 0; k < BUFFER_SIZE; k++) begin

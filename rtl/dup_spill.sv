@@ -6,7 +6,7 @@ module dup_spill
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  scan_en,
-  input  logic                  port_enable,
+  input  logic                  port_enable_next,
 
   // record spills
   input  logic                  record_spill_valid,
@@ -78,7 +78,7 @@ module dup_spill
   logic         transfer;
   logic         out_free;
 
-  assign transfer = out_valid & port_enable & spill_ready;
+  assign transfer = spill_valid & spill_ready;
   assign out_free = ~out_valid | transfer;
 
   // record spill queue, sized to the allocator's credits
@@ -107,11 +107,13 @@ module dup_spill
     assign record_queue[e] = entry_q;
   end
 
-  // merge record spills and evictions in the lane column
+  // Merge record spills and evictions in the lane column. The data follows the
+  // choice without the credit, which only gates the load.
   logic [2:0]                     west_credit;
   logic                           credit_return;
   logic [WEST_SOURCES-1:0]        west_request;
   logic [WEST_SOURCES-1:0][191:0] west_source;
+  logic [WEST_SOURCES-1:0]        west_choice;
   logic [WEST_SOURCES-1:0]        west_grant;
   logic [3:0]                     west_last;
   logic [191:0]                   west_pick;
@@ -123,13 +125,11 @@ module dup_spill
       west_request[1 + i] = evict_valid[i];
       west_source[1 + i] = evict_word[i];
     end
-    west_grant = WEST_SOURCES'(round_robin(16'(west_request), west_last));
-    if (west_credit == 3'd0) begin
-      west_grant = '0;
-    end
+    west_choice = WEST_SOURCES'(round_robin(16'(west_request), west_last));
+    west_grant = west_credit != 3'd0 ? west_choice : '0;
     west_pick = '0;
     for (int k = 0; k < WEST_SOURCES; k++) begin
-      if (west_grant[k]) begin
+      if (west_choice[k]) begin
         west_pick = west_pick | west_source[k];
       end
     end
@@ -220,9 +220,11 @@ module dup_spill
     assign east_queue[e] = entry_q;
   end
 
-  // arbitrate the merged stream with the group banks
+  // Arbitrate the merged stream with the group banks. The data follows the choice
+  // without spill_ready, which only gates the load.
   logic [EAST_SOURCES-1:0]        east_request;
   logic [EAST_SOURCES-1:0][191:0] east_source;
+  logic [EAST_SOURCES-1:0]        east_choice;
   logic [EAST_SOURCES-1:0]        east_grant;
   logic [3:0]                     east_last;
   logic [191:0]                   east_pick;
@@ -235,13 +237,11 @@ module dup_spill
       east_request[1 + b] = bank_spill_valid[b];
       east_source[1 + b] = bank_spill_word[b];
     end
-    east_grant = EAST_SOURCES'(round_robin(16'(east_request), east_last));
-    if (!out_free) begin
-      east_grant = '0;
-    end
+    east_choice = EAST_SOURCES'(round_robin(16'(east_request), east_last));
+    east_grant = out_free ? east_choice : '0;
     east_pick = '0;
     for (int k = 0; k < EAST_SOURCES; k++) begin
-      if (east_grant[k]) begin
+      if (east_choice[k]) begin
         east_pick = east_pick | east_source[k];
       end
     end
@@ -266,16 +266,24 @@ module dup_spill
     end
   end
 
-  // load the output register
-  logic out_clock;
+  // Offer the word from a register of its own that already holds the port enable,
+  // because the enable comes from the far end of the strip
+  logic out_valid_next;
+
+  assign out_valid_next = out_free ? load : out_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= load;
+      spill_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      spill_valid <= out_valid_next & port_enable_next;
     end
   end
+
+  // load the output register
+  logic out_clock;
 
   dup_clock_gate u_out_gate (
     .clock       (clk),
@@ -288,7 +296,6 @@ module dup_spill
     out_data <= east_pick;
   end
 
-  assign spill_valid = out_valid & port_enable;
   assign spill_data = out_data;
 
   // classify what leaves the port

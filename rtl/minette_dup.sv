@@ -203,6 +203,10 @@ module minette_dup
   logic [3:0]                      head_status_request;
   logic [3:0]                      head_end_of_shard;
   logic [3:0]                      head_collision;
+  logic [3:0][7:0]                 head_bank0;
+  logic [3:0][7:0]                 head_bank1;
+  logic [3:0][17:0]                head_sort_delta0;
+  logic [3:0][17:0]                head_sort_delta1;
   logic [3:0]                      evict_valid;
   logic [3:0][191:0]               evict_word;
   logic [3:0]                      evict_ready;
@@ -267,6 +271,10 @@ module minette_dup
       .head_status_request (head_status_request[i]),
       .head_end_of_shard   (head_end_of_shard[i]),
       .head_collision      (head_collision[i]),
+      .head_bank0          (head_bank0[i]),
+      .head_bank1          (head_bank1[i]),
+      .head_sort_delta0    (head_sort_delta0[i]),
+      .head_sort_delta1    (head_sort_delta1[i]),
       .retire              (retire[i]),
       .oldest_valid        (lane_oldest_valid[i]),
       .oldest_pos          (lane_oldest_pos[i]),
@@ -411,6 +419,10 @@ module minette_dup
     .head_status_request (head_status_request),
     .head_end_of_shard   (head_end_of_shard),
     .head_collision      (head_collision),
+    .head_bank0          (head_bank0),
+    .head_bank1          (head_bank1),
+    .head_sort_delta0    (head_sort_delta0),
+    .head_sort_delta1    (head_sort_delta1),
     .retire              (retire),
     .group_oldest_valid  (group_oldest_valid),
     .group_oldest_pos    (group_oldest_pos),
@@ -481,31 +493,31 @@ module minette_dup
 
   // marks and status beats
   dup_merger u_merger (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (scan_en),
-    .port_enable     (port_enable),
-    .lane_mark_valid (lane_mark_valid),
-    .lane_mark_word  (lane_mark_word),
-    .lane_mark_taken (lane_mark_taken),
-    .bank_mark_valid (bank_mark_valid),
-    .bank_mark_pair  (bank_mark_pair),
-    .bank_mark_word0 (bank_mark_word0),
-    .bank_mark_word1 (bank_mark_word1),
-    .bank_mark_ready (bank_mark_ready),
-    .status_valid    (status_valid),
-    .status_end      (status_end),
-    .status_words    (status_words),
-    .status_taken    (status_taken),
-    .answer_sent     (answer_sent),
-    .mark_valid      (mark_valid),
-    .mark_ready      (mark_ready),
-    .mark_lanes      (mark_lanes),
-    .mark_status     (mark_status),
-    .mark_data       (mark_data),
-    .marks_sent      (marks_sent),
-    .duplicates_sent (duplicates_sent),
-    .empty           (merger_empty)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .port_enable_next (port_enable_next),
+    .lane_mark_valid  (lane_mark_valid),
+    .lane_mark_word   (lane_mark_word),
+    .lane_mark_taken  (lane_mark_taken),
+    .bank_mark_valid  (bank_mark_valid),
+    .bank_mark_pair   (bank_mark_pair),
+    .bank_mark_word0  (bank_mark_word0),
+    .bank_mark_word1  (bank_mark_word1),
+    .bank_mark_ready  (bank_mark_ready),
+    .status_valid     (status_valid),
+    .status_end       (status_end),
+    .status_words     (status_words),
+    .status_taken     (status_taken),
+    .answer_sent      (answer_sent),
+    .mark_valid       (mark_valid),
+    .mark_ready       (mark_ready),
+    .mark_lanes       (mark_lanes),
+    .mark_status      (mark_status),
+    .mark_data        (mark_data),
+    .marks_sent       (marks_sent),
+    .duplicates_sent  (duplicates_sent),
+    .empty            (merger_empty)
   );
 
   // spill words
@@ -513,7 +525,7 @@ module minette_dup
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
-    .port_enable        (port_enable),
+    .port_enable_next   (port_enable_next),
     .record_spill_valid (record_spill_valid),
     .record_spill       (record_spill),
     .record_spill_taken (record_spill_taken),
