@@ -7,15 +7,18 @@ OPENROAD ?= openroad
 RTL_FILES = rtl/dup_pkg.sv $(filter-out rtl/dup_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 STAGE_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -v)
 
-export FLOW_DIR FLOW_THREADS
+export FLOW_DIR FLOW_THREADS CTS_ARGS
 
-.PHONY: synth scan floorplan pdn place picture check-floorplan flow-clean FORCE
+.PHONY: synth scan floorplan pdn place cts route detail picture check-floorplan check-clock flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
+route: $(FLOW_DIR)/route.odb
+detail: $(FLOW_DIR)/detail.odb
 picture: $(FLOW_DIR)/placed.png
 
 $(FLOW_LOGS):
@@ -36,6 +39,9 @@ $(eval $(call inputs_stamp,scan,$(FLOW_DIR)/synth.v flow/scan.tcl $(LIBRARY_FILE
 $(eval $(call inputs_stamp,floorplan,$(FLOW_DIR)/scan.odb flow/floorplan.tcl $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,place,$(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(LIBRARY_FILES)))
+$(eval $(call inputs_stamp,cts,$(FLOW_DIR)/place.odb flow/cts.tcl constraints/func.sdc $(LIBRARY_FILES)))
+$(eval $(call inputs_stamp,route,$(FLOW_DIR)/cts.odb flow/route.tcl constraints/func.sdc $(LIBRARY_FILES)))
+$(eval $(call inputs_stamp,detail,$(FLOW_DIR)/route.odb flow/detail.tcl constraints/func.sdc $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,picture,$(FLOW_DIR)/placed.def flow/picture.tcl))
 
 # Run one layout stage with its log; show the log's end if it fails.
@@ -59,6 +65,17 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.inputs
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/placed.def &: $(FLOW_DIR)/place.inputs
 	$(call run_stage,place,$(PLACE_ROUTE) flow/place.tcl)
 
+$(FLOW_DIR)/tree.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/cts.inputs
+	$(call run_stage,cts,$(PLACE_ROUTE) flow/cts.tcl)
+
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.inputs
+	$(call run_stage,route,$(PLACE_ROUTE) flow/route.tcl)
+
+# Detailed routing stops at once unless the global route has no overflow
+# and setup is within 5% of the period.
+$(FLOW_DIR)/detail.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/minette_dup.gds &: $(FLOW_DIR)/detail.inputs
+	$(call run_stage,detail,$(PLACE_ROUTE) flow/detail.tcl)
+
 # The router draws no pictures, so the open tool draws from the DEF.
 PICTURE = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(FLOW_DIR)/placed.png \
   $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
@@ -69,6 +86,10 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/picture.inputs
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(FLOW_DIR)/placed.def
 	env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Measure the clock tree against its limits.
+check-clock: $(FLOW_DIR)/cts.odb
+	$(PLACE_ROUTE) scripts/report_clock.tcl
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
