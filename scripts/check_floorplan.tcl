@@ -309,7 +309,7 @@ proc next_links {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
