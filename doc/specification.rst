@@ -1629,23 +1629,26 @@ Open items
    * - Item
      - State
    * - Size
-     - 199,108 cells at synthesis of commit 7d3fb80, against about 80,000
+     - 207,904 cells at synthesis of commit 4648d77 (199,108 at 7d3fb80,
+       before the timing work), against about 80,000
        planned and the roughly 110,000 that the sign-off run handles on the build
        machine. The causes are given in `Cells`_. Until the count falls
        below that limit, a full sign-off run cannot be made.
    * - Timing
-     - Placement of commit 7d3fb80, with ideal clocks, gives a worst setup
-       slack of −621.5 ps at the slow corner and a worst hold slack of
-       −13.4 ps. The worst paths run from the ROB into the head slot and
-       through the minimum that forms the retired position.
+     - Placement of commit 4648d77, with ideal clocks, gives a worst setup
+       slack of −69.4 ps at the slow corner (−621.5 ps at 7d3fb80) and a
+       worst hold slack of −0.1 ps. The worst paths form the retire loop
+       between the lanes and the allocators.
    * - Taps in the channels
      - Not checked. The channel rows are narrower than 14 um.
    * - Routing east of the lanes
      - Global route rates the worst spot at 121% of what detailed routing
        can fill (see `Densest cut`_).
    * - Later stages
-     - Clock tree, routing, static IR drop and the report of bank distances
-       and slacks are not run yet, because the flow stops after placement.
+     - A first clock tree misses its skew (77 ps) and port-register balance
+       (43 ps), and global route after it leaves 26,613 tracks of overflow
+       west of the lane column. Detailed routing, static IR drop and the
+       report of bank distances and slacks are not run yet.
    * - Spilled pair beside an on-chip pair
      - Open, as `Spilled pairs beside an on-chip pair`_ states.
    * - Group port load

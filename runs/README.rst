@@ -54,3 +54,25 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - 38,509 (61%)
      - 03_first_placement.rst
+   * - retimed RTL, repair in placement
+     - 4648d77
+     - placement
+     - 207,904
+     - -69.4
+     - -18,163
+     - -0.1
+     - 0
+     - \-
+     - 39,839 (61%)
+     - 04_placement_timing.rst
+   * - first clock tree and global route
+     - near 4648d77
+     - global route
+     - about 206,000
+     - -301
+     - -1,290,000
+     - -62.1
+     - 26,613
+     - \-
+     - \-
+     - 05_clock_tree_global_route.rst
