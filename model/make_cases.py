@@ -549,6 +549,36 @@ def directed_retire():
     stimulus.fragment(base + window + 100, 0, lane=3)
     stimulus.wait(40)
     stimulus.end()
+
+    # Hold lane 3 with an immediate record in its head slot while its reorder buffer wraps.
+    # The fragment at the open key sits in entry 7 and ten fragments far ahead fill entries
+    # 8 to 5, so R must stay at the fragment and not take entry 4. This needs a shard of its
+    # own, because records held behind the earlier status answers would keep R low.
+    base = 365_000
+    hashes = [stimulus.fresh_hash() for number in range(7)]
+
+    # Advance the allocation pointer of lane 3 from 0 to 7
+    for number in range(7):
+        stimulus.mate(base + 10 * number, 0, base + 300 + 10 * number, 1, hashes[number], lane=3)
+    stimulus.wait(20)
+    for number in range(7):
+        stimulus.mate(base + 300 + 10 * number, 1, base + 10 * number, 0, hashes[number], lane=2)
+    stimulus.wait(20)
+
+    base = 370_001
+    stimulus.fragment(base, 0, quality=700, lane=1)
+    stimulus.wait(8)
+    stimulus.status(lane=1)
+    stimulus.wait(2)
+    stimulus.status(lane=0)
+    stimulus.immediate(far + 200, "unmapped", lane=3)
+    stimulus.flush()
+    stimulus.fragment(base, 0, quality=800, lane=3)
+    for number in range(10):
+        stimulus.flush()
+        stimulus.fragment(base + window + 100 + number, 0, lane=3)
+    stimulus.wait(40)
+    stimulus.end()
     return stimulus.beats
 
 
