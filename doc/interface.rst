@@ -535,9 +535,10 @@ transfer while the logic behind it is in reset.
 
 After ``rst_n`` rises, count as edge 1 the first rising edge that samples it
 high. The internal reset ends after edge 4, and the init sweep writes one
-address of every macro at each of edges 5 to 260. Edge 261 loads
-``rec_ready`` with 1, so a beat offered with ``rec_valid`` = 1 is accepted at
-edge 262, which is the first cycle after the reset ends. ``mark_valid`` and
+address of every macro at each of edges 6 to 261 (edge 5 writes address 0 a
+second time, because each bank takes the sweep through a register of its own).
+Edge 262 loads ``rec_ready`` with 1, so a beat offered with ``rec_valid`` = 1
+is accepted at edge 263, which is the first cycle after the reset ends. ``mark_valid`` and
 ``spill_valid`` stay 0 until the block has output to send.
 
 

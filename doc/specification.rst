@@ -851,7 +851,10 @@ behavioural models OR each write into the old word, so the project's
 simulations use a corrected model of the macros.
 
 After reset, an init sweep writes zero to all entries of the 32 macros, one
-address per cycle for 256 cycles, while the ports stay closed.
+address per cycle for 256 cycles, while the ports stay closed. The sweep's
+counter sits in the reset unit at the west end, and every bank takes it through
+its own register, so the banks sweep one cycle behind the counter and the
+ports open one cycle after the banks finish.
 
 
 Reset

@@ -11,6 +11,8 @@ module dup_group_alloc
   input  logic [3:0]            head_valid,
   input  logic [3:0]            head_done,
   input  logic [3:0][7:0]       head_seq,
+  input  logic [3:0][7:0]       head_seq_keep,
+  input  logic [3:0][7:0]       head_seq_go,
   input  group_op_t [3:0]       head_op0,
   input  group_op_t [3:0]       head_op1,
   input  logic [3:0]            head_spill_valid,
@@ -176,6 +178,49 @@ module dup_group_alloc
     end
   end
 
+  // Register how the head beats of every two lanes relate: the same beat, or the
+  // first lane one beat later. Each lane offers its next beat for both retire
+  // outcomes, so the compares run ahead of the retire decision, which then only
+  // selects among them.
+  logic [3:0][3:0] beat_same;
+  logic [3:0][3:0] beat_after;
+  logic [3:0][3:0] beat_same_next;
+  logic [3:0][3:0] beat_after_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        logic [1:0][1:0] same_choice;
+        logic [1:0][1:0] after_choice;
+
+        same_choice[0][0] = head_seq_keep[i] == head_seq_keep[j];
+        same_choice[0][1] = head_seq_keep[i] == head_seq_go[j];
+        same_choice[1][0] = head_seq_go[i] == head_seq_keep[j];
+        same_choice[1][1] = head_seq_go[i] == head_seq_go[j];
+        after_choice[0][0] = head_seq_keep[i] == head_seq_keep[j] + 8'd1;
+        after_choice[0][1] = head_seq_keep[i] == head_seq_go[j] + 8'd1;
+        after_choice[1][0] = head_seq_go[i] == head_seq_keep[j] + 8'd1;
+        after_choice[1][1] = head_seq_go[i] == head_seq_go[j] + 8'd1;
+        beat_same_next[i][j] = same_choice[retire[i]][retire[j]];
+        beat_after_next[i][j] = after_choice[retire[i]][retire[j]];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_same <= beat_same_next;
+    beat_after <= beat_after_next;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_beat_check
+    for (genvar j = 0; j < 4; j++) begin : g_pair
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(head_valid[i] && head_valid[j]) || (beat_same[i][j] == (head_seq[i] == head_seq[j])));
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(head_valid[i] && head_valid[j]) || (beat_after[i][j] == (head_seq[i] == head_seq[j] + 8'd1)));
+    end
+  end
+
   // heads that are next in record order: the rest of the oldest beat, then the
   // lower lanes of the beat after it
   logic [3:0]      eligible;
@@ -186,10 +231,12 @@ module dup_group_alloc
       eligible[i] = 1'b0;
       for (int f = 0; f < 4; f++) begin
         if (first[f]) begin
-          if (f <= i) begin
-            eligible[i] = head_valid[i] && head_seq[i] == head_seq[f];
+          if (f == i) begin
+            eligible[i] = head_valid[i];
+          end else if (f < i) begin
+            eligible[i] = head_valid[i] && beat_same[i][f];
           end else begin
-            eligible[i] = head_valid[i] && head_seq[i] == head_seq[f] + 8'd1;
+            eligible[i] = head_valid[i] && beat_after[i][f];
           end
         end
       end
@@ -268,7 +315,13 @@ module dup_group_alloc
         logic [7:0][3:0] bank_here;
 
         i = 2'(f + k);
-        in_order = head_valid[i] && head_seq[i] == (k + f < 4 ? head_seq[f] : head_seq[f] + 8'd1);
+        if (k == 0) begin
+          in_order = head_valid[i];
+        end else if (k + f < 4) begin
+          in_order = head_valid[i] && beat_same[i][f];
+        end else begin
+          in_order = head_valid[i] && beat_after[i][f];
+        end
         ops_here = ops_before + {1'b0, op_count[i]};
         marks_here = marks_before + {2'b00, mark_count[i]};
         spills_here = spills_before + {2'b00, head_spill_valid[i]};
@@ -441,24 +494,48 @@ module dup_group_alloc
     end
   end
 
-  // rank bus operations that share a bank
+  // Rank bus operations that share a bank one stage early, in the first
+  // transport stage, so that the queue writes start from registers
+  logic [3:0]      t1_to_bank;
+  logic [3:0][2:0] t1_bank;
+  logic [3:0][1:0] t1_rank;
   logic [3:0]      t2_to_bank;
   logic [3:0][2:0] t2_bank;
   logic [3:0][1:0] t2_rank;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      t2_to_bank[s] = t2_valid[s] && is_bank_kind(t2_op[s].kind);
-      t2_bank[s] = bank_of(t2_op[s].strand, t2_op[s].position[1:0]);
+      t1_to_bank[s] = t1_valid[s] && is_bank_kind(t1_op[s].kind);
+      t1_bank[s] = bank_of(t1_op[s].strand, t1_op[s].position[1:0]);
     end
     for (int s = 0; s < 4; s++) begin
-      t2_rank[s] = 2'd0;
+      t1_rank[s] = 2'd0;
       for (int r = 0; r < s; r++) begin
-        if (t2_to_bank[r] && t2_bank[r] == t2_bank[s]) begin
-          t2_rank[s] = t2_rank[s] + 2'd1;
+        if (t1_to_bank[r] && t1_bank[r] == t1_bank[s]) begin
+          t1_rank[s] = t1_rank[s] + 2'd1;
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t2_to_bank <= '0;
+    end else begin
+      t2_to_bank <= t1_to_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t2_bank <= t1_bank;
+    t2_rank <= t1_rank;
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_rank_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      t2_to_bank[s] == (t2_valid[s] && is_bank_kind(t2_op[s].kind)));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !t2_to_bank[s] || t2_bank[s] == bank_of(t2_op[s].strand, t2_op[s].position[1:0]));
   end
 
   // per-bank operation queues

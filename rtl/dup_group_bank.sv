@@ -43,6 +43,22 @@ module dup_group_bank
   output logic                  idle
 );
 
+  // Take the init sweep through registers beside the bank, because the reset
+  // unit sits at the west end of the strip. The ports open one cycle later to
+  // match.
+  logic       init_held;
+  logic [7:0] init_set_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_held <= 1'b1;
+      init_set_held <= 8'd0;
+    end else begin
+      init_held <= init;
+      init_set_held <= init_set;
+    end
+  end
+
   localparam int MARK_DEPTH = 3;
   localparam int SPILL_DEPTH = 2;
 
@@ -171,7 +187,7 @@ module dup_group_bank
   assign room_ok = ({1'b0, buffer_count} + {3'b000, d_real} <= 4'(BUFFER_SIZE - 1))
                  & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
                  & ({1'b0, spill_count} + {2'b00, d_real} <= 3'(SPILL_DEPTH - 1));
-  assign issue_ok = ~init & room_ok;
+  assign issue_ok = ~init_held & room_ok;
 
   // Operations go ahead of sweeper closes. An operation that finds its set
   // stale closes it on the spot, so a busy bank loses no close. op_ready leaves
@@ -203,7 +219,7 @@ module dup_group_bank
                         | (set_valid & ~(d_sweep & (d_set == issue_set)) & ~(presence_close & (read_set == issue_set)));
 
   // drain the write buffer when the port is free
-  assign drain_write = ~init & ~issue_read & (buffer_count != 3'd0);
+  assign drain_write = ~init_held & ~issue_read & (buffer_count != 3'd0);
 
   // group macro port
   always_comb begin
@@ -211,10 +227,10 @@ module dup_group_bank
     group_write = 1'b0;
     group_address = issue_set;
     group_write_data = buffer_entry[buffer_head];
-    if (init) begin
+    if (init_held) begin
       group_enable = 1'b1;
       group_write = 1'b1;
-      group_address = init_set;
+      group_address = init_set_held;
       group_write_data = '0;
     end else if (issue_read) begin
       group_enable = 1'b1;
@@ -258,7 +274,20 @@ module dup_group_bank
     d_occupied <= issue_occupied;
   end
 
-  assign d_threshold = {1'b0, d_op.sort_position} - {24'd0, window};
+  // Keep a copy of the window beside the bank, because the configuration
+  // register sits at the far end of the strip. WINDOW is written only while no
+  // record is in the block, so the copy's one-cycle lag is never seen.
+  logic [8:0] window_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_held <= WINDOW_RESET;
+    end else begin
+      window_held <= window;
+    end
+  end
+
+  assign d_threshold = {1'b0, d_op.sort_position} - {24'd0, window_held};
   assign d_other_position = d_op.position - {16'd0, d_op.other_delta};
   assign d_index_high = d_op.index + {16'd0, d_op.index_delta};
 
@@ -556,10 +585,10 @@ module dup_group_bank
     list_write = 1'b0;
     list_address = {sweep_block, sweep_first};
     list_write_word = list_write_data;
-    if (init) begin
+    if (init_held) begin
       list_enable = 1'b1;
       list_write = 1'b1;
-      list_address = init_set;
+      list_address = init_set_held;
       list_write_word = '0;
     end else if (list_write_valid) begin
       list_enable = 1'b1;
@@ -599,7 +628,7 @@ module dup_group_bank
   end
 
   assign cand_clear = issue_cand | (cand_valid & cand_hit);
-  assign sweep_read = ~init & ~list_write_valid & (sweep_window != 8'd0);
+  assign sweep_read = ~init_held & ~list_write_valid & (sweep_window != 8'd0);
   assign frontier = sweep_threshold[9:5];
   assign sweep_taken = sweep_read ? 8'(1) << sweep_first : 8'd0;
   assign sweep_left = sweep_window & ~sweep_taken;
@@ -622,7 +651,7 @@ module dup_group_bank
   end
 
   always_ff @(posedge clk) begin
-    sweep_threshold <= {1'b0, retired_pos} - {24'd0, window};
+    sweep_threshold <= {1'b0, retired_pos} - {24'd0, window_held};
   end
 
   // list read in flight

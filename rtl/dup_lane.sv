@@ -64,6 +64,8 @@ module dup_lane
   output logic                      head_valid,
   output logic                      head_done,
   output logic [7:0]                head_seq,
+  output logic [7:0]                head_seq_keep,
+  output logic [7:0]                head_seq_go,
   output group_op_t                 head_op0,
   output group_op_t                 head_op1,
   output logic                      head_spill_valid,
@@ -329,9 +331,12 @@ module dup_lane
   logic [3:0]       move_ptr;
   // one-hot copy of move_ptr, and the entries from it up
   logic [DEPTH-1:0] move_at;
+  // second copy of move_at that selects only the sort fields
+  logic [DEPTH-1:0] move_at_sort;
   logic [DEPTH-1:0] from_head;
   logic [4:0]       storage_count;
   logic             storage_empty;
+  logic [4:0]       storage_count_next;
 
   assign storage_empty = storage_count == 5'd0;
 
@@ -670,6 +675,7 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
+      move_at_sort <= DEPTH'(1);
       from_head <= '1;
       storage_count <= 5'd0;
       done <= '0;
@@ -682,6 +688,7 @@ module dup_lane
       if (move) begin
         move_ptr <= after_move_ptr;
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
+        move_at_sort <= {move_at_sort[DEPTH-2:0], move_at_sort[DEPTH-1]};
         from_head <= move_at[DEPTH-1] ? '1 : from_head & ~move_at;
       end
       storage_count <= storage_count_next;
@@ -791,7 +798,30 @@ module dup_lane
   assign detail = source.detail;
   assign mate = source.detail;
   assign outcome = source.outcome;
-  assign source_position = sort_position_of(own.position, own.sort_offset);
+  // Read the sort fields of the oldest stored record through their own select
+  // lines. The main select drives the whole entry, and its buffer tree would
+  // otherwise sit ahead of the sort position's adder.
+  logic [31:0] sort_source_position;
+  logic [13:0] sort_source_offset;
+
+  always_comb begin
+    sort_source_position = '0;
+    sort_source_offset = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (move_at_sort[k]) begin
+        sort_source_position = sort_source_position | store[k].common.position;
+        sort_source_offset = sort_source_offset | store[k].common.sort_offset;
+      end
+    end
+    if (storage_empty) begin
+      sort_source_position = in_entry.common.position;
+      sort_source_offset = in_entry.common.sort_offset;
+    end
+  end
+
+  assign source_position = sort_position_of(sort_source_position, sort_source_offset);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_sort == move_at);
   assign own_mate_position = own.position + {{15{detail.mate_delta[16]}}, detail.mate_delta};
   assign own_canonical = detail.mate_delta[16] || (detail.mate_delta == 17'd0 && own.strand >= detail.mate_strand);
   assign canonical_position = own_canonical ? own.position : own_mate_position;
@@ -1037,36 +1067,45 @@ module dup_lane
   // Register the head's presence and beat as they will stand after this edge, to
   // keep their multiplexers off the start of the retire decision. A lane that
   // holds nothing takes the input record as its head, whether it passes to the
-  // slot or not, so the classification stays off these registers too.
-  logic [4:0] storage_count_next;
+  // slot or not, so the classification stays off these registers too. Each next
+  // state is formed for both retire outcomes and chosen by retire at the end,
+  // and the beats of both are offered to the allocator.
   logic       lane_empty;
-  logic       held_valid_next;
-  logic [7:0] held_seq_next;
+  logic       move_ready;
+  logic       move_keep;
+  logic [7:0] seq_after_move;
+  logic [4:0] count_keep;
+  logic [4:0] count_go;
+  logic       valid_keep;
+  logic       valid_go;
 
-  assign storage_count_next = storage_count + 5'(allocate) - 5'(move);
   assign lane_empty = !slot_valid && storage_empty;
-  assign held_valid_next = (slot_valid && !retire) || move || storage_count + 5'(in_valid) - 5'(move) != 5'd0;
+  assign move_ready = !storage_empty && (done & move_at) != '0;
+  assign move_keep = !slot_valid && move_ready;
 
-  always_comb begin
-    if (slot_valid && !retire) begin
-      held_seq_next = slot_seq;
-    end else if (move) begin
-      held_seq_next = own.seq;
-    end else begin
-      held_seq_next = seq_in_place;
-    end
-  end
+  assign count_keep = storage_count + 5'(allocate) - 5'(move_keep);
+  assign count_go = storage_count + 5'(allocate) - 5'(move_ready);
+  assign storage_count_next = retire ? count_go : count_keep;
+
+  assign valid_keep = slot_valid || move_keep || storage_count + 5'(in_valid) - 5'(move_keep) != 5'd0;
+  assign valid_go = move_ready || storage_count + 5'(in_valid) - 5'(move_ready) != 5'd0;
+
+  assign seq_after_move = move_ready ? own.seq : seq_in_place;
+  assign head_seq_go = lane_empty ? beat_seq : seq_after_move;
+  assign head_seq_keep = lane_empty ? beat_seq : (slot_valid ? slot_seq : seq_after_move);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
+    end else if (lane_empty) begin
+      head_valid <= in_valid;
     end else begin
-      head_valid <= lane_empty ? in_valid : held_valid_next;
+      head_valid <= retire ? valid_go : valid_keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_seq <= lane_empty ? beat_seq : held_seq_next;
+    head_seq <= retire ? head_seq_go : head_seq_keep;
   end
 
   assign head_done = slot_valid;

@@ -380,7 +380,7 @@ module dup_pending_alloc
   logic [31:0] stream_previous;
   logic [31:0] bound_now;
   logic [31:0] bound_last;
-  logic [31:0] bound_before;
+  logic [31:0] bound_older;
 
   // Take the minimum by comparing every pair at once and choosing the one that wins
   // all its compares. An invalid source counts as the stream position, which never
@@ -391,7 +391,6 @@ module dup_pending_alloc
 
   logic [5:0][31:0] bound_source;
   logic [5:0]       bound_wins;
-  logic [31:0]      bound_older;
   logic [5:0]       below_older;
   logic [31:0]      bound_result;
 
@@ -418,8 +417,9 @@ module dup_pending_alloc
       end
     end
 
-    // Compare each source with the older bounds too, beside the pairs above
-    bound_older = lesser(bound_last, bound_before);
+    // Compare each source with the older bounds too, beside the pairs above. The
+    // lesser of the two older bounds is registered, to keep its compare off this
+    // path.
     bound_result = bound_older;
     for (int i = 0; i < 6; i++) begin
       below_older[i] = bound_source[i] < bound_older;
@@ -434,12 +434,12 @@ module dup_pending_alloc
     if (rst || answer_sent) begin
       stream_previous <= 32'd0;
       bound_last <= 32'd0;
-      bound_before <= 32'd0;
+      bound_older <= 32'd0;
       retired_pos <= 32'd0;
     end else begin
       stream_previous <= stream_position;
       bound_last <= bound_now;
-      bound_before <= bound_last;
+      bound_older <= lesser(bound_now, bound_last);
       retired_pos <= bound_result;
     end
   end

@@ -28,6 +28,22 @@ module dup_pending_bank
   output logic [3:0][128:0]             return_data
 );
 
+  // Take the init sweep through registers beside the bank, because the reset
+  // unit sits at the west end of the strip. The ports open one cycle later to
+  // match.
+  logic       init_held;
+  logic [7:0] init_set_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_held <= 1'b1;
+      init_set_held <= 8'd0;
+    end else begin
+      init_held <= init;
+      init_set_held <= init_set;
+    end
+  end
+
   typedef struct packed {
     logic [7:0]  library_id;
     logic        mate_strand;
@@ -85,7 +101,7 @@ module dup_pending_bank
   assign head_set = buffer_set[buffer_head];
 
   // Drain the oldest write unless this cycle reads the macro that it goes to
-  assign buffer_drain = !init && buffer_count != 3'd0
+  assign buffer_drain = !init_held && buffer_count != 3'd0
                      && !(selected && select_set[8] == head_set[8]);
 
   // Drive the two macros: a read in one and a drain into the other share a cycle
@@ -100,12 +116,12 @@ module dup_pending_bank
 
     assign read_here = selected && select_set[8] == 1'(h);
     assign drain_here = buffer_drain && head_set[8] == 1'(h);
-    assign enable = init || read_here || drain_here;
-    assign write = init || drain_here;
+    assign enable = init_held || read_here || drain_here;
+    assign write = init_held || drain_here;
 
     always_comb begin
-      if (init) begin
-        address = init_set;
+      if (init_held) begin
+        address = init_set_held;
       end else if (read_here) begin
         address = select_set[7:0];
       end else begin
@@ -118,7 +134,7 @@ module dup_pending_bank
       .enable       (enable),
       .write_enable (write),
       .address      (address),
-      .write_data   (init ? 128'd0 : {1'b0, buffer_data[buffer_head]}),
+      .write_data   (init_held ? 128'd0 : {1'b0, buffer_data[buffer_head]}),
       .read_data    (macro_read_data[h])
     );
   end

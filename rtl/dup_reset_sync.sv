@@ -38,8 +38,19 @@ module dup_reset_sync (
     end
   end
 
-  // Open the ports after the sweep
-  assign port_enable_next = sync_second & ~reset_request & ~rst & ~init;
+  // Open the ports after the sweep. The banks run it one cycle behind, through
+  // their own registers, so wait one cycle more.
+  logic init_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_late <= 1'b1;
+    end else begin
+      init_late <= init;
+    end
+  end
+
+  assign port_enable_next = sync_second & ~reset_request & ~rst & ~init & ~init_late;
 
   always_ff @(posedge clk) begin
     port_enable <= port_enable_next;

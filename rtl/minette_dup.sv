@@ -196,6 +196,8 @@ module minette_dup
   logic [3:0]                      head_valid;
   logic [3:0]                      head_done;
   logic [3:0][7:0]                 head_seq;
+  logic [3:0][7:0]                 head_seq_keep;
+  logic [3:0][7:0]                 head_seq_go;
   group_op_t [3:0]                 head_op0;
   group_op_t [3:0]                 head_op1;
   logic [3:0]                      head_spill_valid;
@@ -264,6 +266,8 @@ module minette_dup
       .head_valid          (head_valid[i]),
       .head_done           (head_done[i]),
       .head_seq            (head_seq[i]),
+      .head_seq_keep       (head_seq_keep[i]),
+      .head_seq_go         (head_seq_go[i]),
       .head_op0            (head_op0[i]),
       .head_op1            (head_op1[i]),
       .head_spill_valid    (head_spill_valid[i]),
@@ -412,6 +416,8 @@ module minette_dup
     .head_valid          (head_valid),
     .head_done           (head_done),
     .head_seq            (head_seq),
+    .head_seq_keep       (head_seq_keep),
+    .head_seq_go         (head_seq_go),
     .head_op0            (head_op0),
     .head_op1            (head_op1),
     .head_spill_valid    (head_spill_valid),
