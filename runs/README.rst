@@ -76,3 +76,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 05_clock_tree_global_route.rst
+   * - retire loop, bank init registers
+     - ffaca13
+     - placement
+     - 210,102
+     - -0.1
+     - -0.1
+     - -13.5
+     - 0
+     - \-
+     - 40,299 (61%)
+     - 06_retire_loop.rst
