@@ -52,6 +52,32 @@ early: $(FLOW_DIR)/placed.def
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
+# hand-off views
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/minette_dup,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: handoff report-banks
+
+$(eval $(call inputs_stamp,handoff,$(FLOW_DIR)/detail.odb flow/handoff.tcl constraints/func.sdc $(TOOL_FILES)))
+
+# Write each corner's views in a session of its own.
+$(HANDOFF_VIEWS) &: $(FLOW_DIR)/handoff.inputs
+	$(call run_stage,handoff_slow,env CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl)
+	$(call run_stage,handoff_fast,env CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl)
+
+$(HANDOFF_DIR)/minette_dup.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Report each bank's distance from the lanes and its slack out and back.
+report-banks: $(FLOW_DIR)/detail.odb | $(FLOW_LOGS)
+	@echo "flow: banks (log in $(FLOW_LOGS)/banks.log)"
+	@$(PLACE_ROUTE) scripts/report_banks.tcl > $(FLOW_LOGS)/banks.log 2>&1; status=$$?; \
+	  sed -n '/^report_banks/,$$p' $(FLOW_LOGS)/banks.log; exit $$status
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/minette_dup.gds report-banks
+	cp $(FLOW_DIR)/reports/banks.txt $(HANDOFF_DIR)/banks.txt
+
 # Draw the small layout picture of the README from the placed design
 doc/layout.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
