@@ -80,5 +80,6 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/minette_dup.gds report-banks
 
 # Draw the small layout picture of the README from the placed design
 doc/layout.png: $(FLOW_DIR)/placed.def flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(FLOW_DIR)/layout_full.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
+	convert $(FLOW_DIR)/layout_full.png -resize 1200x $@

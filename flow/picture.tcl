@@ -21,6 +21,6 @@ foreach net [$block getNets] {
   }
 }
 
-# draw at the requested width
-set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 4000}]
-save_image -width $width $::env(PICTURE_PNG)
+# Draw at a quarter micron a pixel. Cells narrower than a pixel are left
+# out of the picture, so a coarser drawing shows the macros alone.
+save_image -resolution 0.25 $::env(PICTURE_PNG)
