@@ -7,8 +7,9 @@ SYNTHESIZE = gatesyn tools/synthesis.tcl
 # layout: one Tcl stage a run
 PLACE_ROUTE = laypnr -no_init -no_splash -exit
 
-# simulation: file list, then options
+# simulation: file list, then options; netlists without specify blocks
 SIMULATE = poppy sim
+SIMULATE_NETLIST = poppy sim -nospecify --threads 4
 
 # equivalence: a job file
 EQUIVALENCE = eqcheck --config
