@@ -357,15 +357,24 @@ module dup_merger
   );
 
   always_ff @(posedge out_clock) begin
-    out_status <= answer_next;
     if (answer_next) begin
-      out_lanes <= 4'b1111;
       for (int j = 0; j < 4; j++) begin
         out_data[33 * j +: 33] <= {status_end, status_words[{answer_state[0], 2'(j)}]};
       end
     end else begin
-      out_lanes <= mark_beat_lanes;
       out_data <= mark_beat;
+    end
+  end
+
+  // Clear the beat's control bits in reset, so that mark_lanes and mark_status
+  // are known once the reset has acted, and not only after the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_status <= 1'b0;
+      out_lanes <= 4'b0000;
+    end else if (load_answer | load_marks) begin
+      out_status <= answer_next;
+      out_lanes <= answer_next ? 4'b1111 : mark_beat_lanes;
     end
   end
 
