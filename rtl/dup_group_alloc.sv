@@ -125,8 +125,19 @@ module dup_group_alloc
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Add the signed delta to the low bits alone and step the high bits by the
+  // carry less the sign, so that no carry runs the whole width
   function automatic logic [31:0] sort_of(input logic [31:0] position, input logic [17:0] sort_delta);
-    return position + {{14{sort_delta[17]}}, sort_delta};
+    logic [18:0] low;
+    logic [13:0] high;
+
+    low = {1'b0, position[17:0]} + {1'b0, sort_delta};
+    case ({low[18], sort_delta[17]})
+      2'b10: high = position[31:18] + 14'd1;
+      2'b01: high = position[31:18] - 14'd1;
+      default: high = position[31:18];
+    endcase
+    return {high, low[17:0]};
   endfunction
 
   // decode the heads
@@ -554,7 +565,18 @@ module dup_group_alloc
     queued_t    head;
     logic [2:0] tail;
 
-    assign tail = wrap({1'b0, queue_head[b]} + {1'b0, queue_count[b]});
+    // The tail is a register of its own, so that the entry writes do not wait
+    // on the sum of head and count
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tail <= 3'd0;
+      end else begin
+        tail <= wrap({1'b0, tail} + {1'b0, queue_push[b]});
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      tail == wrap({1'b0, queue_head[b]} + {1'b0, queue_count[b]}));
     assign queue_pop[b] = bank_op_valid[b] & bank_op_ready[b];
 
     always_comb begin

@@ -103,6 +103,8 @@ module dup_group_bank
   group_entry_t         buffer_entry [BUFFER_SIZE];
   logic [BUFFER_SIZE-1:0] buffer_used;
   logic [BUFFER_SIZE-1:0] buffer_hit;
+  logic                   buffer_merge;
+  logic                   buffer_pop;
   logic [BUFFER_SIZE-1:0] buffer_load;
   logic [BUFFER_SIZE-1:0] buffer_clock;
   logic [1:0]           buffer_tail;
@@ -296,10 +298,28 @@ module dup_group_bank
   group_entry_t stored;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Find the forwarding hits of the next operation a cycle early, against the
+  // buffer as this edge leaves it, so that the set compares stay off the
+  // decide stage. Only a cycle after an issue reads them.
+  logic [BUFFER_SIZE-1:0] buffer_hit_next;
+
   always_comb begin
     for (int e = 0; e < BUFFER_SIZE; e++) begin
-      buffer_hit[e] = buffer_used[e] & (buffer_set[e] == d_set);
+      if (buffer_load[e]) begin
+        buffer_hit_next[e] = d_set == issue_set;
+      end else begin
+        buffer_hit_next[e] = buffer_used[e] & ~(buffer_pop & (buffer_head == 2'(e))) & (buffer_set[e] == issue_set);
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_hit <= buffer_hit_next;
+  end
+
+  for (genvar e = 0; e < BUFFER_SIZE; e++) begin : g_hit_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !d_valid || buffer_hit[e] == (buffer_used[e] & (buffer_set[e] == d_set)));
   end
 
   always_comb begin
@@ -502,8 +522,6 @@ module dup_group_bank
   end
 
   // write buffer, merged on equal set
-  logic buffer_merge;
-  logic buffer_pop;
 
   assign buffer_merge = |buffer_hit;
   assign buffer_pop = drain_write & ~(entry_write & buffer_hit[buffer_head]);

@@ -182,8 +182,20 @@ module dup_lane
     logic [15:0] index_delta;
   } pair_part_t;
 
+  // Add the signed offset to the low bits alone, and step the high bits by the
+  // carry less the sign. The high bits' three outcomes are formed beside the
+  // low sum and selected at the end, so no carry runs the whole width.
   function automatic logic [31:0] sort_position_of(input logic [31:0] position, input logic [13:0] offset);
-    return position + {{18{offset[13]}}, offset};
+    logic [14:0] low;
+    logic [17:0] high;
+
+    low = {1'b0, position[13:0]} + {1'b0, offset};
+    case ({low[14], offset[13]})
+      2'b10: high = position[31:14] + 18'd1;
+      2'b01: high = position[31:14] - 18'd1;
+      default: high = position[31:14];
+    endcase
+    return {high, low[13:0]};
   endfunction
 
   function automatic logic carries_position(input logic [2:0] category);

@@ -311,6 +311,18 @@ module dup_merger
     end
   end
 
+  // Form both next counts ahead of mark_ready, which arrives late from the
+  // far port and only selects between them
+  logic [4:0] lane_count_kept;
+  logic [4:0] lane_count_taken;
+  logic [3:0] bank_count_kept;
+  logic [3:0] bank_count_taken;
+
+  assign lane_count_kept = lane_count + {2'b00, lane_written};
+  assign lane_count_taken = lane_count + {2'b00, lane_written} - {2'b00, lane_take};
+  assign bank_count_kept = bank_count + {1'b0, bank_written};
+  assign bank_count_taken = bank_count + {1'b0, bank_written} - {1'b0, bank_take};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_head <= 4'd0;
@@ -322,8 +334,8 @@ module dup_merger
         lane_head <= lane_head + {1'b0, lane_take};
         bank_head <= bank_head + bank_take;
       end
-      lane_count <= lane_count + {2'b00, lane_written} - (load_marks ? {2'b00, lane_take} : 5'd0);
-      bank_count <= bank_count + {1'b0, bank_written} - (load_marks ? {1'b0, bank_take} : 4'd0);
+      lane_count <= load_marks ? lane_count_taken : lane_count_kept;
+      bank_count <= load_marks ? bank_count_taken : bank_count_kept;
     end
   end
 

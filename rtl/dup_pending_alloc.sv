@@ -298,9 +298,13 @@ module dup_pending_alloc
   always_ff @(posedge clk) begin
     offer_drain <= drain;
     offer_bank <= bank_pick;
-    offer_set <= sweep_set[bank_pick];
     offer_lane <= lane_pick;
   end
+
+  // Read the offered set after the edge, to keep the set multiplexer off the
+  // bank pick. A valid offer never names the bank that the step below changes,
+  // because the pick skips the bank of the offer in hand.
+  assign offer_set = sweep_set[offer_bank];
 
   // Step the sweeper: restart every set at the start of a drain
   always_ff @(posedge clk) begin
