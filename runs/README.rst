@@ -87,3 +87,25 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - 40,299 (61%)
      - 06_retire_loop.rst
+   * - merger reset fix (same paths as ffaca13)
+     - 6a0983a
+     - placement
+     - 208,993
+     - -66.6
+     - -30,695
+     - -13.3
+     - 0
+     - \-
+     - \-
+     - 07_placement_margin.rst
+   * - split adders, late selects
+     - cd3cdf3
+     - placement
+     - 209,893
+     - -15.3
+     - -98.7
+     - -13.6
+     - 0
+     - \-
+     - \-
+     - 07_placement_margin.rst
