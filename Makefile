@@ -15,7 +15,7 @@ all: place
 
 # Run the checks that every landing must pass
 test: model-test
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/test
 
 ci: test place check-floorplan
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports

@@ -25,6 +25,11 @@ counted as four group banks of two halves. `Bank count`_ gives the reasons.
 Figures that come from a run name the commit and the run that made them.
 Items that are not closed yet are listed in `Open items`_.
 
+The RTL is frozen at commit cd3cdf3, and with it the outline: a die of
+800.17 x 163.35 um around a core of 795.85 x 159.03 um (`Strip and macro
+row`_). Every later change to ``rtl/`` names its reason, which is a report, a
+review finding or a failing test.
+
 
 Targets
 -------
@@ -925,26 +930,27 @@ Floorplan
 Strip and macro row
 ~~~~~~~~~~~~~~~~~~~
 
-The floorplan script sizes the core from the cell area after the scan swap
-and the macro area at 58% utilization, five times as long as it is high, and
-adds a margin of 8 rows on each side for pins and the end of the power mesh.
-The 32 macros stand in one row along the middle of the strip, upright (R0 or
-MY) so that their M4 pins are reached horizontally. For commit 7d3fb80 the
-outline is as follows. It will change when the cell count falls, and it is
-fixed only at RTL freeze.
+The outline was sized at RTL freeze from the cell area of commit cd3cdf3
+after the scan swap and the macro area, at 58% utilization, five times as
+long as it is high, with a margin of 8 rows on each side for pins and the end
+of the power mesh. It is now fixed, and the floorplan script builds it as 589
+rows of 14,738 sites. The 32 macros stand in one row along the middle of the
+strip, upright (R0 or MY) so that their M4 pins are reached horizontally.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Placement of commit 7d3fb80
+     - Fixed at RTL freeze (commit cd3cdf3)
    * - Die
-     - 790.83 x 161.73 um
+     - 800.17 x 163.35 um
    * - Core
-     - 786.51 x 157.41 um
+     - 795.85 x 159.03 um
+   * - Starting utilization
+     - 58.0% (36,897 um2 of cells and 36,516 um2 of macros)
    * - Lane column
-     - x 209.9 to 345.7 um
+     - x 209.9 to 355.1 um
 
 From west to east the strip holds:
 
@@ -1113,11 +1119,14 @@ reset) holds 27,167 of them and the group side 24,687.
 Cells
 ~~~~~
 
-Synthesis of commit 7d3fb80 gives 199,108 cells, 3.8 cells per register, and
-30,770 um2 of cell area (35,292 um2 after the scan swap). That is far above
-the 80,000 cells first estimated, and above the roughly 110,000 cells that the
-sign-off run handles in one level on ASAP7, so a full sign-off run does not
-fit on the build machine at this size (see `Open items`_). The main causes:
+Synthesis of commit cd3cdf3, the RTL freeze, gives 209,893 cells and 53,493
+registers (4.0 cells per register). The cell area is 36,897 um2 after the scan
+swap. That is far above the 80,000 cells first estimated, and above the
+roughly 110,000 cells that a whole sign-off run is known to handle in one
+level on the build machine (see `Open items`_). The gate-level simulation of
+the sign-off run was tried on its own at this size and passed, on the
+synthesized and the placed netlist, in 28 minutes with two runs side by side
+and under 3 GB each. The main causes of the count:
 
 * the ROB reads, where the candidate, the head slot and the search for the
   oldest sort position each select among 12 entries of up to 239 bits,
@@ -1131,14 +1140,14 @@ Core area
 ~~~~~~~~~
 
 At 58% utilization the core area is (cell area + macro area) / 0.58 =
-(35,292 + 36,516) / 0.58, about 123,800 um2. A 5:1 strip of that area is
-786.51 x 157.41 um, which leaves bands of about 36.7 um beside the 84 um
+(36,897 + 36,516) / 0.58, about 126,600 um2. A 5:1 strip of that area is
+795.85 x 159.03 um, which leaves bands of about 37.5 um beside the 84 um
 macro row.
 
 The macro row needs the 16 um west zone, 8 pending pairs of 45.44 um (two
 macros and a 12 um channel), a group side of 239.2 um (eight group macros,
 four list columns and six channels), and 16 gaps of 2 um, which is 650.7 um.
-That leaves 135.8 um for the lane column.
+That leaves 145.1 um for the lane column.
 
 Densest cut
 ~~~~~~~~~~~
@@ -1632,16 +1641,13 @@ Open items
    * - Item
      - State
    * - Size
-     - 207,904 cells at synthesis of commit 4648d77 (199,108 at 7d3fb80,
-       before the timing work), against about 80,000
-       planned and the roughly 110,000 that the sign-off run handles on the build
-       machine. The causes are given in `Cells`_. Until the count falls
-       below that limit, a full sign-off run cannot be made.
+     - 209,893 cells at synthesis of commit cd3cdf3, against about 80,000
+       planned and the roughly 110,000 that a whole sign-off run is known to
+       handle on the build machine. The causes are given in `Cells`_.
    * - Timing
-     - Placement of commit 4648d77, with ideal clocks, gives a worst setup
-       slack of −69.4 ps at the slow corner (−621.5 ps at 7d3fb80) and a
-       worst hold slack of −0.1 ps. The worst paths form the retire loop
-       between the lanes and the allocators.
+     - Placement of commit cd3cdf3, with ideal clocks, gives a worst setup
+       slack of −15.3 ps at the slow corner (−69.4 ps at 4648d77) and a
+       worst hold slack of −13.6 ps before hold repair.
    * - Taps in the channels
      - Not checked. The channel rows are narrower than 14 um.
    * - Routing east of the lanes

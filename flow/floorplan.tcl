@@ -59,17 +59,16 @@ set group_rams [by_key $group_rams]
 set list_rams [by_key $list_rams]
 
 # size the core
-# The strip is five times as long as it is high and starts at 58%
-# utilization with the macros counted. Height snaps to whole rows, width to
-# whole sites.
-set utilization 0.58
+# The outline was fixed at RTL freeze from the cells of that commit at 58%
+# utilization with the macros counted, as 589 rows of 14,738 sites. The
+# utilization that this netlist gives on it is reported.
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / 5.0) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set core_height [expr {589 * $row_height}]
+set core_width [expr {14738 * $site_width}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
 
 # make the die
 # A margin of 8 rows around the core carries the pins and the end of the
