@@ -109,3 +109,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 07_placement_margin.rst
+   * - sign-off checks alone on the placement
+     - cd3cdf3
+     - placement
+     - 209,893
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 08_signoff_parts_on_placement.rst
