@@ -300,9 +300,12 @@ while {[llength $pending]} {
 
 # hang the macros on the register tree
 # Each macro's clock pin gets a BUFx8 of its own beside the pin, fed from
-# the same net as the nearest free-running leaf buffer of the macro's bank.
-# The macro then shares that branch with the registers that capture its
-# read, and its 25 fF pin does not slow their edge.
+# the net one level above the nearest free-running leaf buffer of the
+# macro's bank. The macro then shares that branch with the registers that
+# capture its read, and its 25 fF pin does not slow their edge. Taken
+# level with the leaf, the macro came 20 to 35 ps after the registers that
+# drive it, and its 50 ps of input hold then cost about 19,000 hold
+# buffers. One level up it comes about one buffer earlier.
 proc bank_of {name} {
   set bank ""
   regexp {^(g_[a-z]+_bank\[\d+\])} [string map {\\ ""} $name] -> bank
@@ -349,8 +352,13 @@ foreach iterm $macro_clock_pins {
       set best_distance $distance
     }
   }
+  set source [[$best findITerm A] getNet]
+  set parent [$source getFirstOutput]
+  if {$parent ne "NULL" && [string match clkbuf* [[$parent getInst] getName]]} {
+    set source [[[$parent getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer "clock_macro_[$inst getId]"]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   set net [odb::dbNet_create $block "[$buffer getName]_out"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -360,12 +368,8 @@ foreach iterm $macro_clock_pins {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins hung beside [llength $leaves] free-running leaf buffers"
 
-# legalize and report the tree
+# legalize the tree
 detailed_placement
-report_cts -out_file $report_dir/cts_tree.txt
-
-# save the tree
-write_db $flow_dir/tree.odb
 
 # time with the built tree
 # Source the constraints again so that the port budgets count from the mean
@@ -373,9 +377,210 @@ write_db $flow_dir/tree.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
+
+# Return the slow corner's clock latency of every register and macro, by
+# instance, midway between the early and the late arrival.
+proc clock_latencies {} {
+  set latencies [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      dict set latencies [[sta::sta_to_db_pin $pin] getInst] [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $latencies
+}
+
+# Return the tap that a clock net hangs from, through buffers and gates.
+proc tap_above {net} {
+  while {$net ne "NULL"} {
+    if {[regexp {^clock_tap_(\d+)_out$} [$net getName] -> tap]} {
+      return $tap
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return ""
+}
+
+# balance the taps
+# The trees below the taps differ in depth, by up to 80 ps between the lane
+# column and the smallest channels. Each early tap gets pad buffers ahead of
+# its tap buffer until the middle of its registers' latency range meets
+# that of the latest tap. The first round pads by whole steps only, so that
+# no tap passes the latest one, and measures the step for the later rounds.
+set tap_of [dict create]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set tap [tap_above [$iterm getNet]]
+  if {$tap ne ""} {
+    dict set tap_of $inst $tap
+  }
+}
+set pad_cell BUFx4_ASAP7_75t_L
+set trim_cell BUFx4_ASAP7_75t_SL
+set pad_step 24.0
+set trim_step 6.0
+set latest ""
+set pads [lrepeat [llength $taps] 0]
+set trims [lrepeat [llength $taps] 0]
+for {set round 0} {$round < 4} {incr round} {
+  set latencies [clock_latencies]
+  set ranges [dict create]
+  dict for {inst tap} $tap_of {
+    if {[dict exists $latencies $inst]} {
+      dict lappend ranges $tap [dict get $latencies $inst]
+    }
+  }
+  set middles [lrepeat [llength $taps] ""]
+  dict for {tap values} $ranges {
+    lset middles $tap [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  set known [lsearch -all -inline -not -exact $middles ""]
+  if {$round == 1 && [llength $padded]} {
+    set gain 0.0
+    foreach tap $padded {
+      set gain [expr {$gain + ([lindex $middles $tap] - [lindex $previous $tap]) / [lindex $added $tap]}]
+    }
+    set pad_step [expr {max(5.0, $gain / [llength $padded])}]
+  }
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}$known]
+  }
+  puts [format "cts: round %d, tap middles %s ps, pad step %.1f ps" $round \
+    [join [lmap middle $middles {expr {$middle eq "" ? "-" : [format %.0f $middle]}}] " "] $pad_step]
+  if {$round == 3} {
+    break
+  }
+
+  # Pad by whole steps in the first round and to the nearest step in the
+  # second. In the third, a tap that passed the latest one has pads turned
+  # to the faster SLVT buffer of the same size, a few ps each.
+  set padded {}
+  set added [lrepeat [llength $taps] 0]
+  foreach tap_inst $taps middle $middles {
+    set tap [lsearch -exact $taps $tap_inst]
+    if {$middle eq ""} {
+      continue
+    }
+    if {$round == 2} {
+      set count [expr {min([lindex $pads $tap] - [lindex $trims $tap], round(($middle - $latest) / $trim_step))}]
+      for {set step 0} {$step < $count} {incr step} {
+        set pad [$block findInst "clock_pad_${tap}_[expr {[lindex $trims $tap] + $step}]"]
+        $pad swapMaster [[ord::get_db] findMaster $trim_cell]
+      }
+      if {$count > 0} {
+        lset trims $tap [expr {[lindex $trims $tap] + $count}]
+        lappend padded $tap
+      }
+      continue
+    }
+    set count [expr {int(floor(($latest - $middle) / $pad_step + ($round ? 0.5 : 0.0)))}]
+    if {$count < 1} {
+      continue
+    }
+    lassign [$tap_inst getLocation] x y
+    set input [$tap_inst findITerm A]
+    set net [$input getNet]
+    for {set step 0} {$step < $count} {incr step} {
+      set name "clock_pad_${tap}_[expr {[lindex $pads $tap] + $step}]"
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
+      $pad setLocation $x [expr {$y - ($step + 1) * round(0.27 * [$block getDbUnitsPerMicron])}]
+      $pad setPlacementStatus PLACED
+      [$pad findITerm A] connect $net
+      set net [clock_net_from $pad]
+    }
+    $input disconnect
+    $input connect $net
+    lset pads $tap [expr {[lindex $pads $tap] + $count}]
+    lset added $tap $count
+    lappend padded $tap
+  }
+  if {![llength $padded] && $round >= 2} {
+    break
+  }
+  set previous $middles
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: pad buffers by tap: $pads, turned to SLVT: $trims"
+
+# balance the leaves
+# Branches behind the copied clock gates spread by up to 45 ps within one
+# tap. Every leaf net whose earliest register comes more than 36 ps before
+# the latest register of the design gets pad buffers in front of its
+# driver, as many as fit without passing that latest register.
+set latencies [clock_latencies]
+set leaves [dict create]
+dict for {inst latency} $latencies {
+  if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend leaves [$net getName] $latency
+}
+set latest_register [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+set floor [expr {$latest_register - 36.0}]
+set leaf_pads 0
+dict for {name values} $leaves {
+  set early [tcl::mathfunc::min {*}$values]
+  set late [tcl::mathfunc::max {*}$values]
+  set count [expr {min(int(ceil(($floor - $early) / $pad_step)), int(floor(($latest_register - $late) / $pad_step)))}]
+  if {$count < 1} {
+    continue
+  }
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set input [$driver_inst findITerm [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]]
+  set net [$input getNet]
+  lassign [$driver_inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] "clock_leaf_pad_${leaf_pads}"]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [clock_net_from $pad]
+    incr leaf_pads
+  }
+  $input disconnect
+  $input connect $net
+}
+detailed_placement
+estimate_parasitics -placement
+set values {}
+dict for {inst latency} [clock_latencies] {
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend values $latency
+  }
+}
+puts [format "cts: %d leaf pad buffers, registers from %.0f ps (floor %.0f) to %.0f ps before, %.0f to %.0f ps after" \
+  $leaf_pads [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]] $floor $latest_register \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+report_cts -out_file $report_dir/cts_tree.txt
+
+# save the tree
+write_db $flow_dir/tree.odb
 report_worst_slack -max -digits 1 > $report_dir/tree_wns.txt
 report_worst_slack -min -digits 1 > $report_dir/tree_hold.txt
 report_tns -max -digits 1 > $report_dir/tree_tns.txt
+
+# stitch the scan chains again by clock leaf
+set clock_latency [clock_latencies]
+source flow/stitch.tcl
+detailed_placement
+estimate_parasitics -placement
 
 # repair slew and load
 # The copied clock gates share their enable nets, which now run across
@@ -386,9 +591,12 @@ repair_design
 repair_timing -setup -max_passes 5
 
 # repair hold at both corners
-# Keep 10 ps of hold in hand for the routed wires. The macros' inputs need
-# about 50 ps of hold of their own, which the repair sees in their Liberty.
-repair_timing -hold -hold_margin 10
+# Keep only 2 ps in hand. A margin of 10 ps tripled the endpoints to pad,
+# mostly direct scan links, and the 37,000 buffers that followed overflowed
+# the global route. The routed wires add data delay on short links. The
+# macros' inputs need about 50 ps of hold of their own, which the repair
+# sees in their Liberty.
+repair_timing -hold -hold_margin 2
 detailed_placement
 check_placement
 

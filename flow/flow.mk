@@ -9,7 +9,7 @@ STAGE_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -v)
 
 export FLOW_DIR FLOW_THREADS CTS_ARGS
 
-.PHONY: synth scan floorplan pdn place cts route detail picture check-floorplan check-clock flow-clean FORCE
+.PHONY: synth scan floorplan pdn place cts route detail eco picture check-floorplan check-chains check-clock flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -19,6 +19,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 detail: $(FLOW_DIR)/detail.odb
+eco: $(FLOW_DIR)/eco.odb
 picture: $(FLOW_DIR)/placed.png
 
 $(FLOW_LOGS):
@@ -39,9 +40,10 @@ $(eval $(call inputs_stamp,scan,$(FLOW_DIR)/synth.v flow/scan.tcl $(LIBRARY_FILE
 $(eval $(call inputs_stamp,floorplan,$(FLOW_DIR)/scan.odb flow/floorplan.tcl $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,pdn,$(FLOW_DIR)/floorplan.odb flow/pdn.tcl $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,place,$(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.tcl constraints/func.sdc $(LIBRARY_FILES)))
-$(eval $(call inputs_stamp,cts,$(FLOW_DIR)/place.odb flow/cts.tcl constraints/func.sdc $(LIBRARY_FILES)))
+$(eval $(call inputs_stamp,cts,$(FLOW_DIR)/place.odb flow/cts.tcl flow/stitch.tcl constraints/func.sdc $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,route,$(FLOW_DIR)/cts.odb flow/route.tcl constraints/func.sdc $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,detail,$(FLOW_DIR)/route.odb flow/detail.tcl constraints/func.sdc $(LIBRARY_FILES)))
+$(eval $(call inputs_stamp,eco,$(FLOW_DIR)/detail.odb flow/eco.tcl constraints/func.sdc $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,picture,$(FLOW_DIR)/placed.def flow/picture.tcl))
 
 # Run one layout stage with its log; show the log's end if it fails.
@@ -73,8 +75,13 @@ $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.inputs
 
 # Detailed routing stops at once unless the global route has no overflow
 # and setup is within 5% of the period.
-$(FLOW_DIR)/detail.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/minette_dup.gds &: $(FLOW_DIR)/detail.inputs
+$(FLOW_DIR)/detail.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_DIR)/detail.inputs
 	$(call run_stage,detail,$(PLACE_ROUTE) flow/detail.tcl)
+
+# The ECO repairs the last setup and hold misses on the routed database and
+# routes only the nets that it changed.
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.gds &: $(FLOW_DIR)/eco.inputs
+	$(call run_stage,eco,$(PLACE_ROUTE) flow/eco.tcl)
 
 # The router draws no pictures, so the open tool draws from the DEF.
 PICTURE = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(FLOW_DIR)/placed.png \
@@ -85,7 +92,13 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/picture.inputs
 
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(FLOW_DIR)/placed.def
-	env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	env QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/placed.def CHECK_NETLIST=$(FLOW_DIR)/synth.v \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Hold the chains that the tree stage stitched again to the same targets.
+check-chains: $(FLOW_DIR)/cts.def
+	env QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/cts.def CHECK_NETLIST=$(FLOW_DIR)/synth.v CHECK_STITCHED=1 \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Measure the clock tree against its limits.
 check-clock: $(FLOW_DIR)/cts.odb

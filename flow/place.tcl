@@ -20,14 +20,91 @@ global_connect
 set_routing_layers -signal M2-M7
 
 # global placement
-global_placement -timing_driven -density 0.60
+# Routability-driven placement at a density of 0.85 keeps the lanes in the
+# lane column. At 0.60 a third of the lanes' registers spread west over the
+# pending banks, and their wires crossed bank 3's macros on M4 and M6 four
+# thousand times, which overflowed the global route there.
+global_placement -timing_driven -routability_driven -density 0.85
 
 # scan chains by location
 source flow/stitch.tcl
 
+# build the scan enable tree
+# Left to repair, scan_en became a chain of repeaters some 40 deep. Its
+# loads are gathered instead in tiles of 10 um, each with a BUFx4 at its
+# centre, those in tiles of 50 um under a BUFx8, and those in tiles of
+# 200 um under a BUFx12f, which the port drives.
+# Collect the loads through the buffers and inverter pairs that placement
+# put on the net, and remove those cells.
+set enable_net [$block findNet scan_en]
+set sinks {}
+set nets [list [list $enable_net 0]]
+set removed 0
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net inverted
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      incr removed
+      if {$output ne "NULL"} {
+        lappend nets [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      }
+      continue
+    }
+    if {$inverted} {
+      error "place: [$inst getName] takes scan_en inverted"
+    }
+    lassign [$inst getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$net ne $enable_net} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "place: scan enable has [llength $sinks] loads, $removed buffers removed"
+set enable_level 0
+foreach {tile cell} {10 BUFx4_ASAP7_75t_L 50 BUFx8_ASAP7_75t_L 200 BUFx12f_ASAP7_75t_L} {
+  set groups [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    dict lappend groups [list [expr {$x / ($tile * $dbu)}] [expr {$y / ($tile * $dbu)}]] $sink
+  }
+  set drivers {}
+  dict for {key members} $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    set name "scan_enable_${enable_level}_[llength $drivers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_out"]
+    [$buffer findITerm Y] connect $net
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend drivers [list [$buffer findITerm A] $x $y]
+  }
+  puts "place: scan enable level $enable_level, [llength $drivers] ${cell}s over [llength $sinks] loads"
+  set sinks $drivers
+  incr enable_level
+}
+foreach sink $sinks {
+  [lindex $sink 0] connect $enable_net
+}
+global_connect
+
 # port buffers and electrical repair
 # Lift the case analysis on scan_en while repairing, since repair leaves
-# a constant net alone and scan_en would keep its 76,000 loads on one wire.
+# a constant net alone and the long wires of its tree need repeaters.
 estimate_parasitics -placement
 buffer_ports
 unset_case_analysis [get_ports scan_en]

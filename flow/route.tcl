@@ -14,7 +14,13 @@ file mkdir $report_dir
 # M1 is left to the cells' own pins, so signals stay on M1 to M7. M8 and M9
 # carry only the power mesh.
 set_routing_layers -signal M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Hold back a quarter of M2 and M3 for the ways into the cells' pins, and a
+# tenth above, where the tracks are free of pins. The flat quarter left
+# the crossbar's cuts beside the lane column over capacity, on edges that
+# still had free tracks.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 
 # route globally
 # Overflow is accepted here so that the database and the congestion report
@@ -31,7 +37,7 @@ report_worst_slack -max -digits 1 > $report_dir/route_wns_before_repair.txt
 global_route -start_incremental
 repair_design
 repair_timing -setup -max_passes 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 2
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 

@@ -120,3 +120,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 08_signoff_parts_on_placement.rst
+   * - clock tree by taps, global route
+     - cd3cdf3
+     - global route
+     - 210,102
+     - -226.8
+     - -452,477
+     - 1.1
+     - 520
+     - \-
+     - 44,619 (64%)
+     - 09_clock_tree_by_taps.rst
