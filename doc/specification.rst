@@ -912,14 +912,18 @@ SE pin on ``scan_en``. Synthesis of commit 7d3fb80 gives 448 of them.
 
 All flip-flops except the two synchronizer flops are on 32 scan chains. The
 flow swaps each flip-flop for the scan cell of the same size after the
-floorplan and stitches the chains by location after global placement. The
-scan cells are sorted by height and cut into 32 slices of equal count. Each
-chain runs east through the upper half of its slice and back west through the
-lower half, so both ends lie near the scan pins on the west edge. The scan
-cell has only an inverting output, so each link inverts the shifted data, and
-a chain of an odd number of cells delivers its bits inverted at
-``scan_out``. Placement of commit 7d3fb80 stitches 51,852 scan cells into
-chains of 1,620 or 1,621 cells. In the RTL ``scan_out`` is tied to 0. In
+floorplan and stitches the chains by location after global placement, so
+that placement sees their wires. After the clock tree the chains are
+stitched again by clock leaf. The cells of one leaf stay together in one
+chain, leaves within 20 um of each other follow one another with the latest
+leaf first, and both ends of every chain stay on the west edge. The chain
+that starts at the k-th ``scan_in`` pin from the bottom ends at the k-th
+``scan_out`` pin from the bottom, so the pairing of input and output indices
+follows the pins' heights, and the layout netlist gives it. The scan cell has
+only an inverting output, so each link inverts the shifted data, and a chain
+of an odd number of cells delivers its bits inverted at ``scan_out``. The
+tree stage of commit cd3cdf3 stitches 53,491 scan cells into chains of 1,671
+or 1,672 cells. In the RTL ``scan_out`` is tied to 0. In
 ``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift`` mode it
 is free, so shift and capture are both timed at 10 ns.
 

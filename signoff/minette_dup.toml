@@ -2,10 +2,13 @@ include = "signoff/minette_dup.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 # functional mode first: it is the main mode
 [[mode]]
