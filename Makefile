@@ -9,7 +9,7 @@ SIM_DIR = build/sim
 SIM_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/icg_cell.sv \
   $(RTL_FILES) tb/minette_dup_tb.sv
 
-.PHONY: all test ci bench cases model-test model early signoff signoff-only
+.PHONY: all test ci ci-layout bench cases model-test model early signoff signoff-only
 
 all: place
 
@@ -17,8 +17,15 @@ all: place
 test: model-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/test
 
-ci: test place check-floorplan
+# Run the checks and the layout side by side, then gate the layout against
+# signoff/pending, prove its netlist equal to the RTL and judge its
+# constraints early.
+ci:
+	$(MAKE) -j 2 test ci-layout
+
+ci-layout: detail check-floorplan check-chains
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports
+	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 # Check the reference model against its hand-worked cases
@@ -58,6 +65,85 @@ signoff: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 	$(MAKE) -k check-floorplan check-chains check-clock reset-xcheck scan-shift equiv report-banks \
 	  LAYOUT_DATABASE=$(FLOW_DIR)/detail.odb || status=1; \
 	exit $$status
+
+# verification checks
+VERIFY_DIR = build/verify
+LAYOUT_DATABASE ?= $(FLOW_DIR)/detail.odb
+LAYOUT_NETLIST = $(VERIFY_DIR)/layout/netlist.v
+KIT_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+CELL_MODELS = $(VERIFY_DIR)/cells/cells_L.v $(VERIFY_DIR)/cells/cells_SL.v
+MACRO_MODELS = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/icg_cell.sv
+
+include tools/equivalence.mk
+
+.PHONY: equiv scan-shift reset-xcheck
+
+# Prove the last netlist of the flow equal to the RTL
+equiv: $(EQUIVALENCE_DIR)/layout/passed
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-shift: $(LAYOUT_NETLIST) $(CELL_MODELS)
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(LAYOUT_NETLIST) tb/scan_shift_tb.sv > $(VERIFY_DIR)/scan_shift.f
+	$(call verify_run,scan_shift,$(SIMULATE_NETLIST) -f $(VERIFY_DIR)/scan_shift.f --top scan_shift_tb \
+	  +scan_cells=$$(grep -c '^ *SDFH' $(LAYOUT_NETLIST)) +scan_pairs=$(LAYOUT_NETLIST:.v=.pairs),SCAN SHIFT PASS)
+
+# Check that no control output is unknown after reset, in the RTL and the synthesized netlist
+reset-xcheck: $(FLOW_DIR)/synth.v $(CELL_MODELS)
+	@printf '%s\n' $(MACRO_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv > $(VERIFY_DIR)/reset_rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(FLOW_DIR)/synth.v tb/reset_xcheck_tb.sv > $(VERIFY_DIR)/reset_netlist.f
+	$(call verify_run,reset_rtl,$(SIMULATE) -f $(VERIFY_DIR)/reset_rtl.f --top reset_xcheck_tb,RESET CHECK PASS)
+	$(call verify_run,reset_netlist,$(SIMULATE_NETLIST) -f $(VERIFY_DIR)/reset_netlist.f --top reset_xcheck_tb,RESET CHECK PASS)
+
+# Run one check with its log, and pass only on its pass line.
+define verify_run
+	@echo "verify: $(1) (log in $(VERIFY_DIR)/$(1).log)"
+	@$(2) > $(VERIFY_DIR)/$(1).log 2>&1 && grep -qx '$(3)' $(VERIFY_DIR)/$(1).log \
+	  || { tail -n 20 $(VERIFY_DIR)/$(1).log; exit 1; }
+	@tail -n 2 $(VERIFY_DIR)/$(1).log
+endef
+
+# netlist of the layout, with the scan pins paired by height
+$(LAYOUT_NETLIST): $(LAYOUT_DATABASE) scripts/scan_shift.tcl
+	@mkdir -p $(@D)
+	SCAN_DATABASE=$< SCAN_NETLIST=$@ $(PLACE_ROUTE) scripts/scan_shift.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 20 $(@D)/netlist.log; exit 1; }
+
+# Kit cell models under the LVT and SLVT names
+# The kit models RVT names only. The LVT copy leaves the clock gates under
+# their RVT names, since tb/models holds the clock gate cell.
+$(VERIFY_DIR)/cells/cells_L.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed '/^module ICG/! s/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
+
+$(VERIFY_DIR)/cells/cells_SL.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $^ > $@
+
+# hand-off views
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/minette_dup,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: handoff report-banks
+
+$(eval $(call inputs_stamp,handoff,$(FLOW_DIR)/detail.odb flow/handoff.tcl constraints/func.sdc $(TOOL_FILES)))
+
+# Write each corner's views in a session of its own.
+$(HANDOFF_VIEWS) &: $(FLOW_DIR)/handoff.inputs
+	$(call run_stage,handoff_slow,env CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl)
+	$(call run_stage,handoff_fast,env CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl)
+
+$(HANDOFF_DIR)/minette_dup.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Report each bank's distance from the lanes and its slack out and back.
+report-banks: $(FLOW_DIR)/detail.odb | $(FLOW_LOGS)
+	@echo "flow: banks (log in $(FLOW_LOGS)/banks.log)"
+	@$(PLACE_ROUTE) scripts/report_banks.tcl > $(FLOW_LOGS)/banks.log 2>&1; status=$$?; \
+	  sed -n '/^report_banks/,$$p' $(FLOW_LOGS)/banks.log; exit $$status
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/minette_dup.gds report-banks
+	cp $(FLOW_DIR)/reports/banks.txt $(HANDOFF_DIR)/banks.txt
 
 # Draw the small layout picture of the README from the placed design
 doc/layout.png: $(FLOW_DIR)/placed.def flow/picture.tcl

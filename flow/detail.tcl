@@ -9,27 +9,31 @@ set report_dir $flow_dir/reports
 file mkdir $report_dir
 
 # hold detailed routing to a closed global route
-# Detailed routing runs only on a global route without overflow and with
-# setup no worse than 5% of the period, since any later change to the
-# netlist would throw it away. DETAIL_FIRST_PASS=1 lets a first pass through
-# to the GDS and sign-off anyway. Its run record must say so, and CI never
-# sets it.
-set first_pass [expr {[info exists ::env(DETAIL_FIRST_PASS)] && $::env(DETAIL_FIRST_PASS) eq "1"}]
+# Detailed routing runs on a global route without overflow and with setup no
+# worse than 5% of the period, since any later change to the netlist would
+# throw it away. A miss that signoff/pending lists (minette_dup:routing for
+# overflow, minette_dup:slack for setup) lets the route through, so that the
+# flow still reaches the GDS and sign-off while the miss stays open.
+set listed {}
+foreach line [split [read [open signoff/pending]] \n] {
+  if {[regexp {^(\S+)} $line -> key] && ![string match "#*" $key]} {
+    lappend listed $key
+  }
+}
 set overflow [lindex [read [open $report_dir/route_overflow.txt]] 1]
 estimate_parasitics -global_routing
 set setup_slack [worst_slack -max]
-set refusals {}
 if {$overflow != 0} {
-  lappend refusals "the global route has $overflow gcells over capacity"
+  if {"minette_dup:routing" ni $listed} {
+    error "detail: the global route has $overflow gcells over capacity"
+  }
+  puts "detail: routed although the global route has $overflow gcells over capacity (listed)"
 }
 if {$setup_slack < -45.0} {
-  lappend refusals [format "setup slack %.1f ps at global route is worse than -45 ps" $setup_slack]
-}
-foreach refusal $refusals {
-  if {!$first_pass} {
-    error "detail: $refusal"
+  if {"minette_dup:slack" ni $listed} {
+    error [format "detail: setup slack %.1f ps at global route is worse than -45 ps" $setup_slack]
   }
-  puts "detail: first pass, routed although $refusal"
+  puts [format "detail: routed although setup slack is %.1f ps at global route (listed)" $setup_slack]
 }
 puts [format "detail: global route overflow %s, setup slack %.1f ps" $overflow $setup_slack]
 
@@ -47,10 +51,40 @@ puts "detail: $violations router violations"
 check_antennas -report_file $report_dir/detail_antennas.txt
 
 # fill the rows
+# Gaps beside SLVT cells take SLVT fill, since the placer keeps each
+# threshold's implant whole.
+write_db $flow_dir/detail_unfilled.odb
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL
+  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
+
+# count unrouted nets and open supply pins
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr unrouted
+  }
+}
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+set report [open $report_dir/detail_checks.txt w]
+puts $report "unrouted $unrouted"
+puts $report "open_supply $open_supply"
+close $report
+puts "detail: $unrouted unrouted nets, $open_supply open supply pins"
 
 # save the routed design
 write_db $flow_dir/detail.odb

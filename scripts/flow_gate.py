@@ -37,16 +37,29 @@ failures = 0
 
 # check each figure against its pending row
 checks = [
-    ("setup slack", read_figure("place_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
-    ("hold slack", read_figure("place_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("placed setup slack", read_figure("place_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("placed hold slack", read_figure("place_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("routed setup slack", read_figure("detail_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("routed hold slack", read_figure("detail_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("global route overflow", -read_figure("route_overflow.txt", r"overflow\s+([0-9]+)"), "minette_dup:routing"),
+    ("router DRC violations", -read_figure("detail_violations.txt", r"violations\s+([0-9]+)"), "minette_dup:routing"),
 ]
 for label, value, key in checks:
     if value >= 0:
-        print(f"flow_gate: pass: {label} {value} ps")
+        print(f"flow_gate: pass: {label} {abs(value)}")
     elif key in keys:
-        print(f"flow_gate: open: {label} {value} ps, listed as {key}")
+        print(f"flow_gate: open: {label} {value}, listed as {key}")
     else:
-        print(f"flow_gate: FAIL: {label} {value} ps, not listed in {pending_file}")
+        print(f"flow_gate: FAIL: {label} {value}, not listed in {pending_file}")
+        failures += 1
+
+# unrouted nets and open supply pins never pass
+for label, pattern in [("unrouted nets", r"unrouted\s+([0-9]+)"), ("open supply pins", r"open_supply\s+([0-9]+)")]:
+    count = read_figure("detail_checks.txt", pattern)
+    if count == 0:
+        print(f"flow_gate: pass: {label} 0")
+    else:
+        print(f"flow_gate: FAIL: {label} {count:.0f}")
         failures += 1
 
 # check the global route of the placement stage
