@@ -1,6 +1,8 @@
 # Minette-DUP equivalence jobs
 
 EQUIVALENCE_DIR = $(VERIFY_DIR)/equiv
+# wall-clock budget of one job, in seconds
+EQUIVALENCE_BUDGET ?= 1800
 EQUIVALENCE_LIBRARIES = $(addprefix $(realpath $(FLOW_HOME))/platforms/asap7/lib/NLDM/, \
   asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
@@ -42,7 +44,7 @@ $(EQUIVALENCE_DIR)/$(1)/passed: $(EQUIVALENCE_DIR)/$(1)/in/reference.v $(EQUIVAL
 	@rm -f $$@
 	rm -rf $(EQUIVALENCE_DIR)/$(1)/in/synth_stages
 	cp -r $(FLOW_DIR)/synth_stages $(EQUIVALENCE_DIR)/$(1)/in/synth_stages
-	@sed "s#@LIBERTY@#$$(patsubst %,'%'$$(comma),$$(EQUIVALENCE_LIBRARIES))#; s#,]#]#" tools/equivalence.yaml \
+	@sed "s#@LIBERTY@#$$(patsubst %,'%'$$(comma),$$(EQUIVALENCE_LIBRARIES))#; s#,]#]#; s#@BUDGET@#$$(EQUIVALENCE_BUDGET)#" tools/equivalence.yaml \
 	  > $(EQUIVALENCE_DIR)/$(1)/job.yaml
 	@echo "equivalence: $(1) (log in $(EQUIVALENCE_DIR)/$(1)/run.log)"
 	cd $$$$(realpath $(EQUIVALENCE_DIR)/$(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
