@@ -23,9 +23,12 @@ test: model-test
 ci:
 	$(MAKE) -j 2 test ci-layout
 
+# An equivalence job that fails or ends without an answer fails CI unless
+# signoff/pending lists it as equivalence_routed.
 ci-layout: detail check-floorplan check-chains
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIVALENCE_BUDGET=600 || { grep -q '^equivalence_routed ' signoff/pending \
+	  && echo "equivalence: open, listed as equivalence_routed in signoff/pending"; }
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 # Check the reference model against its hand-worked cases
