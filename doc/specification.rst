@@ -1657,11 +1657,13 @@ Open items
    * - Routing east of the lanes
      - Global route rates the worst spot at 121% of what detailed routing
        can fill (see `Densest cut`_).
-   * - Later stages
-     - A first clock tree misses its skew (77 ps) and port-register balance
-       (43 ps), and global route after it leaves 26,613 tracks of overflow
-       west of the lane column. Detailed routing, static IR drop and the
-       report of bank distances and slacks are not run yet.
+   * - Layout
+     - The clock tree meets skew and port-register balance but its
+       insertion is 794.7 ps at the slow corner. A first pass of commit
+       cd3cdf3 routed with 0 router violations, from a global route that
+       left 520 tracks over capacity, at a setup slack of -241.6 ps. The
+       routed netlist is not yet proved equal to the RTL, and the whole
+       sign-off run on it is recorded with its open items in the runs.
    * - Spilled pair beside an on-chip pair
      - Open, as `Spilled pairs beside an on-chip pair`_ states.
    * - Group port load

@@ -131,3 +131,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - 44,619 (64%)
      - 09_clock_tree_by_taps.rst
+   * - first pass to GDS, whole sign-off (not finished)
+     - cd3cdf3
+     - GDS
+     - 210,102
+     - -241.6
+     - -506,154
+     - 0.7
+     - 520
+     - 0
+     - 44,619 (64%)
+     - 10_first_pass_to_gds.rst
