@@ -510,9 +510,11 @@ puts "cts: pad buffers by tap: $pads, turned to SLVT: $trims"
 
 # balance the leaves
 # Branches behind the copied clock gates spread by up to 45 ps within one
-# tap. Every leaf net whose earliest register comes more than 36 ps before
+# tap. Every leaf net whose earliest register comes more than 33 ps before
 # the latest register of the design gets pad buffers in front of its
-# driver, as many as fit without passing that latest register.
+# driver, as many as fit without passing that latest register. At 36 ps
+# the registers still spread over 45.3 ps at the fast corner, 0.3 ps over
+# the skew limit.
 set latencies [clock_latencies]
 set leaves [dict create]
 dict for {inst latency} $latencies {
@@ -523,7 +525,7 @@ dict for {inst latency} $latencies {
   dict lappend leaves [$net getName] $latency
 }
 set latest_register [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
-set floor [expr {$latest_register - 36.0}]
+set floor [expr {$latest_register - 33.0}]
 set leaf_pads 0
 dict for {name values} $leaves {
   set early [tcl::mathfunc::min {*}$values]
@@ -562,6 +564,46 @@ dict for {inst latency} [clock_latencies] {
 puts [format "cts: %d leaf pad buffers, registers from %.0f ps (floor %.0f) to %.0f ps before, %.0f to %.0f ps after" \
   $leaf_pads [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]] $floor $latest_register \
   [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+# bring early macros to the registers
+# A macro hangs one level above its bank's leaf, so where that branch is
+# short its clock comes early: up to 45.3 ps before the registers' mean at
+# the slow corner, against a limit of 45 ps. A macro more than 30 ps early
+# gets pad buffers in front of its own clock buffer, enough to bring it
+# within about 15 ps of the mean. A later macro clock asks more hold of
+# the registers that write it, which the hold repair below pays.
+set latencies [clock_latencies]
+set register_values {}
+dict for {inst latency} $latencies {
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    lappend register_values $latency
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}]
+set macro_pads 0
+dict for {inst latency} $latencies {
+  if {![[$inst getMaster] isBlock] || $latency >= $register_mean - 30.0} {
+    continue
+  }
+  set count [expr {max(1, round(($register_mean - 15.0 - $latency) / $pad_step))}]
+  set driver_inst [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set input [$driver_inst findITerm A]
+  set net [$input getNet]
+  lassign [$driver_inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] "clock_macro_pad_${macro_pads}"]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $net
+    set net [clock_net_from $pad]
+    incr macro_pads
+  }
+  $input disconnect
+  $input connect $net
+  puts [format "cts: macro %s at %.1f ps, %.1f ps before the mean, gets %d pad buffers" \
+    [$inst getName] $latency [expr {$register_mean - $latency}] $count]
+}
+detailed_placement
+estimate_parasitics -placement
 report_cts -out_file $report_dir/cts_tree.txt
 
 # save the tree
