@@ -1658,23 +1658,26 @@ Open items
      - Placement of commit cd3cdf3, with ideal clocks, gives a worst setup
        slack of −15.3 ps at the slow corner at density 0.60 (−69.4 ps at
        4648d77). After the detailed route and the ECO, on extracted wires,
-       setup misses by 126.3 ps (TNS −194,967 ps) in the CI run of commit
-       f4d2b0e, and sign-off reads −126.2 ps at SS with hold met at every
-       corner. Pending banks 5 to 7 placed beside the lane column and the
-       routed clock skew are the causes found so far.
+       setup misses by 106.7 ps (TNS −162,492 ps) in the CI run of commit
+       7af4214. Sign-off read −126.19 ps at SS with hold met at every
+       corner on the CI layout of commit 92ea79b, whose ECO ended at
+       −126.3 ps. Pending banks 5 to 7 placed beside the lane column and
+       the routed clock skew are the causes found so far.
    * - Taps in the channels
      - Not checked. The channel rows are narrower than 14 um.
    * - Routing east of the lanes
      - Global route rates the worst spot at 121% of what detailed routing
        can fill (see `Densest cut`_).
    * - Layout
-     - The tree stage meets insertion (664.3 ps), skew (41.2 ps) and
-       port-register balance (18.9 ps) at the slow corner, but the routed
-       tree spreads further. The layout routes with 0 router violations
-       from a global route that leaves 286 gcells over capacity. The ECO's
-       netlist is proved equal to the RTL, and sign-off's DRC deck passes
-       on the CI layout of commit f4d2b0e. The whole sign-off runs are
-       recorded with their open items in the runs.
+     - The tree stage of commit 7af4214 meets insertion (684.7 ps), skew
+       (40.9 ps slow, 43.8 ps fast), port-register balance and macro
+       balance at both corners, but the routed tree spreads further. The
+       layout routes with 0 router violations from a global route that
+       leaves 413 gcells over capacity. The ECO's netlist is proved equal
+       to the RTL, and sign-off's DRC deck passes on the CI layout of
+       commit 92ea79b. No whole sign-off run has ended: at this cell count
+       one needs about ten hours on the build machine. The runs record
+       what each reported.
    * - Spilled pair beside an on-chip pair
      - Open, as `Spilled pairs beside an on-chip pair`_ states.
    * - Group port load

@@ -230,3 +230,36 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - 16_whole_signoff_ci_layout.rst
+   * - whole sign-off on the CI layout of 92ea79b (not finished)
+     - 92ea79b layout, checkout bba2155
+     - sign-off
+     - \-
+     - -126.2
+     - \-
+     - 0.5
+     - \-
+     - 0 (deck passes)
+     - \-
+     - 17_signoff_length_and_clock_balance.rst
+   * - route reserve again (r30, r32, r33)
+     - 92ea79b on cd3cdf3
+     - global route, detailed route (r32)
+     - \-
+     - -133.3 to -205.0 (global route)
+     - -151,484 to -248,335
+     - \-
+     - 2 to 772
+     - 28 (r32)
+     - \-
+     - 17_signoff_length_and_clock_balance.rst
+   * - clock balance: leaf floor 33 ps, early macros padded (CI run)
+     - 7af4214 on cd3cdf3
+     - GDS after the ECO
+     - 209,893 (synthesis)
+     - -106.7
+     - -162,492
+     - 1.3
+     - 413
+     - 0
+     - \-
+     - 17_signoff_length_and_clock_balance.rst
