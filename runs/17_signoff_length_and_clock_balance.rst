@@ -66,14 +66,14 @@ minutes each (19:18 to 21:54), and the first constraint audit (shift
 mode, SS) started only at 22:09. Sign-off sizes these jobs from the
 database (431 MB here) and lets a second one start only when the
 estimate of both fits the machine's 47 GB, which at this size it never
-does. By 23:41 this run's audit had worked through 797 of the 1,172
-ports once, about 7 s a port, and each port is visited twice, so one
-audit takes about 4.5 hours here. In runs/16 the same audit ran from 15:25 and had worked through
+does. This run's audit had worked through 797 of the 1,172 ports once by
+23:41 and all of them by 00:02, about 5.7 s a port, and each port is
+visited twice, so one audit takes about 3.7 hours here. In runs/16 the same audit ran from 15:25 and had worked through
 1,172 ports once and 867 a second time at 18:24, when the session ended;
 the functional-mode audit, the IR drop and the routing checks were still
 waiting for it. At this cell count (209,893, against about 80,000 planned)
 a whole run therefore needs about 2.5 hours to its last timing run and
-about 4.5 hours for each of the two audits, more than ten hours in all,
+about 3.7 hours for each of the two audits, about ten hours in all,
 longer than a working session. The cell_count row of signoff/pending says
 so; a whole run needs either the planned size or a machine that holds
 two such jobs at once.
