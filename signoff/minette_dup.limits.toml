@@ -59,10 +59,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# sustained throughput of the workload run, records per cycle
+# sustained throughput of the workload run, records per cycle, at the
+# accepted bank count of 8 pending and 4 group banks
 [[goal]]
 figure = "bench_records_per_cycle"
-min = 3.0
+min = 2.4
 
 # pending-mate round trip, at most 9 cycles and equal for every bank
 [[goal]]
