@@ -453,7 +453,7 @@ descriptors, entries, operations and spill words.
 Lanes and reorder buffer
 ------------------------
 
-Each lane holds at most 12 records between acceptance and retire. A record
+Each lane holds at most 8 records between acceptance and retire. A record
 enters the lane's input register when the beat is accepted (edge 0). At edge 1
 it is written into the reorder buffer (ROB), or, if it needs no pending
 request and the ROB is empty and the head slot free, straight into the head
@@ -496,7 +496,7 @@ beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
 only the lanes that lose it, not the beat.
 
-``rec_ready`` is a register. It is 1 when no lane would hold 12 records after
+``rec_ready`` is a register. It is 1 when no lane would hold 8 records after
 this cycle's accept and retire, the ports are enabled, and no end of shard is
 in progress.
 

@@ -18,7 +18,7 @@ package dup_pkg;
   localparam logic [15:0] MAX_INSERT_RESET   = 16'd1000;
 
   localparam int LANES       = 4;
-  localparam int ROB_DEPTH   = 12;
+  localparam int ROB_DEPTH   = 8;
   localparam int SEQ_BITS    = 8;
   localparam int BUFFER_SIZE = 4;
 
