@@ -49,12 +49,12 @@ while {[llength $nets]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set output [[$inst findITerm Y] getNet]
       odb::dbInst_destroy $inst
       incr removed
       if {$output ne "NULL"} {
-        lappend nets [list $output [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+        lappend nets [list $output [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]]
       }
       continue
     }

@@ -53,7 +53,7 @@ proc repeater_driving {net} {
     return ""
   }
   set inst [$driver getInst]
-  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
     return $inst
   }
   return ""
