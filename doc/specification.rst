@@ -496,6 +496,14 @@ beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
 only the lanes that lose it, not the beat.
 
+Each lane reports to ``dup_pending_alloc`` a lower bound of the sort positions
+of the records that it holds and that make a request or a group operation.
+These positions rise in record order, so the bound is the sort position of the
+oldest such record. It is taken when that record enters the head slot, or when
+the first such record enters a lane that holds none, and it is kept in
+between. The bound can therefore lag behind the records that it covers, which
+only delays closes and evictions.
+
 ``rec_ready`` is a register. It is 1 when no lane would hold 8 records after
 this cycle's accept and retire, the ports are enabled, and no end of shard is
 in progress.

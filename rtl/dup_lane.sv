@@ -341,11 +341,12 @@ module dup_lane
   logic [DEPTH-1:0] relevant;
   logic [3:0]       alloc_ptr;
   logic [3:0]       move_ptr;
-  // one-hot copy of move_ptr, and the entries from it up
+  // one-hot copy of move_ptr
   logic [DEPTH-1:0] move_at;
-  // second copy of move_at that selects only the sort fields
-  logic [DEPTH-1:0] move_at_sort;
-  logic [DEPTH-1:0] from_head;
+  // copies of move_at and of storage_empty that select only the adders' fields
+  logic [DEPTH-1:0] move_at_math;
+  logic             source_empty;
+  logic             math_empty;
   logic [4:0]       storage_count;
   logic             storage_empty;
   logic [4:0]       storage_count_next;
@@ -664,10 +665,47 @@ module dup_lane
         source = source | store[k];
       end
     end
-    if (storage_empty) begin
+    if (source_empty) begin
       source = in_entry;
     end
   end
+
+  // Read the fields that feed the adders through their own select lines. The main
+  // select drives the whole entry, and its buffer tree would otherwise sit ahead
+  // of the adders.
+  logic [31:0]        math_position;
+  logic signed [16:0] math_delta;
+  logic [13:0]        math_offset;
+  logic               math_strand;
+  logic               math_mate_strand;
+
+  always_comb begin
+    math_position = '0;
+    math_delta = '0;
+    math_offset = '0;
+    math_strand = 1'b0;
+    math_mate_strand = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (move_at_math[k]) begin
+        math_position = math_position | store[k].common.position;
+        math_delta = math_delta | store[k].detail.mate_delta;
+        math_offset = math_offset | store[k].common.sort_offset;
+        math_strand = math_strand | store[k].common.strand;
+        math_mate_strand = math_mate_strand | store[k].detail.mate_strand;
+      end
+    end
+    if (math_empty) begin
+      math_position = in_entry.common.position;
+      math_delta = in_entry.detail.mate_delta;
+      math_offset = in_entry.common.sort_offset;
+      math_strand = in_entry.common.strand;
+      math_mate_strand = in_entry.detail.mate_strand;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_math == move_at);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) source_empty == storage_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) math_empty == storage_empty);
 
   // storage control
   logic allocate;
@@ -687,8 +725,9 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
-      move_at_sort <= DEPTH'(1);
-      from_head <= '1;
+      move_at_math <= DEPTH'(1);
+      source_empty <= 1'b1;
+      math_empty <= 1'b1;
       storage_count <= 5'd0;
       done <= '0;
       waiting <= '0;
@@ -700,10 +739,11 @@ module dup_lane
       if (move) begin
         move_ptr <= after_move_ptr;
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
-        move_at_sort <= {move_at_sort[DEPTH-2:0], move_at_sort[DEPTH-1]};
-        from_head <= move_at[DEPTH-1] ? '1 : from_head & ~move_at;
+        move_at_math <= {move_at_math[DEPTH-2:0], move_at_math[DEPTH-1]};
       end
       storage_count <= storage_count_next;
+      source_empty <= storage_count_next == 5'd0;
+      math_empty <= storage_count_next == 5'd0;
       if (complete) begin
         done[complete_index] <= 1'b1;
       end
@@ -788,7 +828,6 @@ module dup_lane
   detail_t        detail;
   /* verilator lint_on UNUSEDSIGNAL */
   parked_t        mate;
-  logic [31:0]    source_position;
   logic [31:0]    own_mate_position;
   logic           own_canonical;
   logic [31:0]    canonical_position;
@@ -810,37 +849,13 @@ module dup_lane
   assign detail = source.detail;
   assign mate = source.detail;
   assign outcome = source.outcome;
-  // Read the sort fields of the oldest stored record through their own select
-  // lines. The main select drives the whole entry, and its buffer tree would
-  // otherwise sit ahead of the sort position's adder.
-  logic [31:0] sort_source_position;
-  logic [13:0] sort_source_offset;
-
-  always_comb begin
-    sort_source_position = '0;
-    sort_source_offset = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (move_at_sort[k]) begin
-        sort_source_position = sort_source_position | store[k].common.position;
-        sort_source_offset = sort_source_offset | store[k].common.sort_offset;
-      end
-    end
-    if (storage_empty) begin
-      sort_source_position = in_entry.common.position;
-      sort_source_offset = in_entry.common.sort_offset;
-    end
-  end
-
-  assign source_position = sort_position_of(sort_source_position, sort_source_offset);
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_sort == move_at);
-  assign own_mate_position = own.position + {{15{detail.mate_delta[16]}}, detail.mate_delta};
-  assign own_canonical = detail.mate_delta[16] || (detail.mate_delta == 17'd0 && own.strand >= detail.mate_strand);
-  assign canonical_position = own_canonical ? own.position : own_mate_position;
-  assign canonical_strand = own_canonical ? own.strand : detail.mate_strand;
-  assign other_position = own_canonical ? own_mate_position : own.position;
-  assign other_strand = own_canonical ? detail.mate_strand : own.strand;
-  assign other_delta = own_canonical ? 16'(-detail.mate_delta) : detail.mate_delta[15:0];
+  assign own_mate_position = math_position + {{15{math_delta[16]}}, math_delta};
+  assign own_canonical = math_delta[16] || (math_delta == 17'd0 && math_strand >= math_mate_strand);
+  assign canonical_position = own_canonical ? math_position : own_mate_position;
+  assign canonical_strand = own_canonical ? math_strand : math_mate_strand;
+  assign other_position = own_canonical ? own_mate_position : math_position;
+  assign other_strand = own_canonical ? math_mate_strand : math_strand;
+  assign other_delta = own_canonical ? 16'(-math_delta) : math_delta[15:0];
   assign ordered = source.detail[106:0];
   assign score = ordered.score;
   assign index_low = ordered.index_low;
@@ -1003,6 +1018,7 @@ module dup_lane
   logic [31:0]  slot_position;
   logic         slot_strand;
   logic [31:0]  slot_sort_position;
+  logic         slot_holds_position;
   logic [31:0]  slot_index;
   logic [183:0] slot_extra;
   pair_part_t   slot_pair;
@@ -1029,7 +1045,7 @@ module dup_lane
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
     slot_sort_offset <= own.sort_offset;
-    slot_sort_delta1 <= 18'(own.sort_offset) - 18'(detail.mate_delta);
+    slot_sort_delta1 <= 18'(math_offset) - 18'(math_delta);
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
@@ -1038,12 +1054,13 @@ module dup_lane
     slot_library <= own.library_id;
     slot_position <= own.position;
     slot_strand <= own.strand;
-    slot_sort_position <= source_position;
     slot_index <= own.index;
     slot_extra <= next_extra;
   end
 
   assign slot_pair = slot_extra[$bits(pair_part_t)-1:0];
+  assign slot_sort_position = sort_position_of(slot_position, slot_sort_offset);
+  assign slot_holds_position = slot_valid && slot_relevant;
 
   // head outputs
   logic slot_pair_first;
@@ -1134,35 +1151,25 @@ module dup_lane
   assign head_sort_delta0 = {{4{slot_sort_offset[13]}}, slot_sort_offset};
   assign head_sort_delta1 = slot_sort_delta1;
 
-  // Report the sort position of the oldest record that still carries one
-  logic             stored_found;
-  logic [DEPTH-1:0] stored_pick;
-  logic [31:0]      stored_position;
-  logic [13:0]      stored_offset;
+  // Report a lower bound of the sort positions that the lane holds. They rise in
+  // record order, so the oldest such record bounds them all. Its position is taken
+  // when it reaches the slot, or when it enters a lane that holds none, and kept
+  // in between.
+  logic lane_holds_position;
 
-  always_comb begin
-    stored_pick = first_from(relevant, from_head);
-    stored_found = stored_pick != '0;
-    stored_position = '0;
-    stored_offset = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (stored_pick[k]) begin
-        stored_position = stored_position | store[k].common.position;
-        stored_offset = stored_offset | store[k].common.sort_offset;
-      end
-    end
-  end
+  assign lane_holds_position = relevant != '0 || slot_holds_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest_valid <= 1'b0;
       oldest_pos <= 32'd0;
-    end else if (slot_valid && slot_relevant) begin
-      oldest_valid <= 1'b1;
-      oldest_pos <= slot_sort_position;
     end else begin
-      oldest_valid <= stored_found;
-      oldest_pos <= sort_position_of(stored_position, stored_offset);
+      oldest_valid <= lane_holds_position;
+      if (slot_holds_position) begin
+        oldest_pos <= slot_sort_position;
+      end else if (!lane_holds_position && in_valid) begin
+        oldest_pos <= order_position;
+      end
     end
   end
 
