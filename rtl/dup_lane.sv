@@ -343,8 +343,7 @@ module dup_lane
   logic [3:0]       move_ptr;
   // one-hot copy of move_ptr
   logic [DEPTH-1:0] move_at;
-  // copies of move_at and of storage_empty that select only the adders' fields
-  logic [DEPTH-1:0] move_at_math;
+  // copies of storage_empty, one of which selects only the adders' fields
   logic             source_empty;
   logic             math_empty;
   logic [4:0]       storage_count;
@@ -658,52 +657,36 @@ module dup_lane
   assign slot_load = move || bypass;
 
   // Read the oldest stored record through a one-hot copy of move_ptr
+  entry_t stored_source;
+
   always_comb begin
-    source = '0;
+    stored_source = '0;
     for (int k = 0; k < DEPTH; k++) begin
       if (move_at[k]) begin
-        source = source | store[k];
+        stored_source = stored_source | store[k];
       end
-    end
-    if (source_empty) begin
-      source = in_entry;
     end
   end
 
-  // Read the fields that feed the adders through their own select lines. The main
-  // select drives the whole entry, and its buffer tree would otherwise sit ahead
-  // of the adders.
+  assign source = source_empty ? in_entry : stored_source;
+
+  // Take the sort fields from the input record through their own select, so that
+  // the main select's buffer tree stays off the sort adder. The pair fields come
+  // from storage alone, because a record that passes to the slot has no pair.
   logic [31:0]        math_position;
-  logic signed [16:0] math_delta;
   logic [13:0]        math_offset;
-  logic               math_strand;
-  logic               math_mate_strand;
+  logic [31:0]        pair_position;
+  logic signed [16:0] pair_delta;
+  logic               pair_strand;
+  logic               pair_mate_strand;
 
-  always_comb begin
-    math_position = '0;
-    math_delta = '0;
-    math_offset = '0;
-    math_strand = 1'b0;
-    math_mate_strand = 1'b0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (move_at_math[k]) begin
-        math_position = math_position | store[k].common.position;
-        math_delta = math_delta | store[k].detail.mate_delta;
-        math_offset = math_offset | store[k].common.sort_offset;
-        math_strand = math_strand | store[k].common.strand;
-        math_mate_strand = math_mate_strand | store[k].detail.mate_strand;
-      end
-    end
-    if (math_empty) begin
-      math_position = in_entry.common.position;
-      math_delta = in_entry.detail.mate_delta;
-      math_offset = in_entry.common.sort_offset;
-      math_strand = in_entry.common.strand;
-      math_mate_strand = in_entry.detail.mate_strand;
-    end
-  end
+  assign math_position = math_empty ? in_entry.common.position : stored_source.common.position;
+  assign math_offset = math_empty ? in_entry.common.sort_offset : stored_source.common.sort_offset;
+  assign pair_position = stored_source.common.position;
+  assign pair_delta = stored_source.detail.mate_delta;
+  assign pair_strand = stored_source.common.strand;
+  assign pair_mate_strand = stored_source.detail.mate_strand;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_math == move_at);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) source_empty == storage_empty);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) math_empty == storage_empty);
 
@@ -725,7 +708,6 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
-      move_at_math <= DEPTH'(1);
       source_empty <= 1'b1;
       math_empty <= 1'b1;
       storage_count <= 5'd0;
@@ -739,7 +721,6 @@ module dup_lane
       if (move) begin
         move_ptr <= after_move_ptr;
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
-        move_at_math <= {move_at_math[DEPTH-2:0], move_at_math[DEPTH-1]};
       end
       storage_count <= storage_count_next;
       source_empty <= storage_count_next == 5'd0;
@@ -849,13 +830,13 @@ module dup_lane
   assign detail = source.detail;
   assign mate = source.detail;
   assign outcome = source.outcome;
-  assign own_mate_position = math_position + {{15{math_delta[16]}}, math_delta};
-  assign own_canonical = math_delta[16] || (math_delta == 17'd0 && math_strand >= math_mate_strand);
-  assign canonical_position = own_canonical ? math_position : own_mate_position;
-  assign canonical_strand = own_canonical ? math_strand : math_mate_strand;
-  assign other_position = own_canonical ? own_mate_position : math_position;
-  assign other_strand = own_canonical ? math_mate_strand : math_strand;
-  assign other_delta = own_canonical ? 16'(-math_delta) : math_delta[15:0];
+  assign own_mate_position = pair_position + {{15{pair_delta[16]}}, pair_delta};
+  assign own_canonical = pair_delta[16] || (pair_delta == 17'd0 && pair_strand >= pair_mate_strand);
+  assign canonical_position = own_canonical ? pair_position : own_mate_position;
+  assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
+  assign other_position = own_canonical ? own_mate_position : pair_position;
+  assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
+  assign other_delta = own_canonical ? 16'(-pair_delta) : pair_delta[15:0];
   assign ordered = source.detail[106:0];
   assign score = ordered.score;
   assign index_low = ordered.index_low;
@@ -864,9 +845,10 @@ module dup_lane
   assign index_far = ordered.index_far;
 
   // Form the head's operations and spill word. The pair part shares the spill word's
-  // register, because a record that forms a pair operation spills nothing.
+  // register, because a record that forms a pair operation spills nothing. A
+  // fragment keeps the record word too and takes its score from the quality field,
+  // so that the late order check chooses no layout.
   pair_part_t     pair;
-  pair_part_t     frag_part;
   // Bits 191:184 are zero in every word that a lane forms, so the slot leaves them out.
   /* verilator lint_off UNUSEDSIGNAL */
   spill_record_t  record_word;
@@ -887,9 +869,6 @@ module dup_lane
     pair.other_strand = other_strand;
     pair.index_delta = index_delta;
 
-    frag_part = '0;
-    frag_part.score = {1'b0, detail.quality};
-
     record_word = '0;
     record_word.kind = SPILL_RECORD;
     record_word.library_id = own.library_id;
@@ -898,7 +877,7 @@ module dup_lane
     record_word.quality = detail.quality;
     record_word.index = own.index;
     record_word.name_hash = {detail.tag, own.hash_low};
-    if (own.category == CATEGORY_REQUEST) begin
+    if (outcome != OUT_NONE) begin
       record_word.flags = {3'b000, detail.first, 2'b11};
       record_word.mate_strand = detail.mate_strand;
       record_word.mate_position = own_mate_position;
@@ -936,48 +915,56 @@ module dup_lane
     next_kind = OP_NONE;
     next_second = 1'b0;
     next_spill_valid = 1'b0;
-    next_extra = record_word[183:0];
     case (own.category)
       CATEGORY_MARK: begin
         next_kind = OP_MARK;
       end
       CATEGORY_FRAG: begin
         next_kind = OP_FRAG;
-        next_extra = 184'(frag_part);
       end
       CATEGORY_SPILL: begin
         next_spill_valid = 1'b1;
-        next_extra[7:4] = detail.unsorted ? REASON_UNSORTED : REASON_WINDOW;
       end
       CATEGORY_INSERT: begin
         next_kind = OP_REG;
         next_spill_valid = 1'b1;
-        next_extra[7:4] = REASON_INSERT;
       end
       CATEGORY_REQUEST: begin
         next_kind = OP_REG;
         case (outcome)
-          OUT_PARK_EVICT: begin
+          OUT_PARK_EVICT, OUT_COLLISION: begin
             next_spill_valid = 1'b1;
-            next_extra = parked_word[183:0];
-          end
-          OUT_COLLISION: begin
-            next_spill_valid = 1'b1;
-            next_extra[7:4] = REASON_COLLISION;
           end
           OUT_HIT: begin
             if (index_far) begin
               next_spill_valid = 1'b1;
-              next_extra = pair_word[183:0];
             end else begin
               next_kind = own_canonical ? OP_PAIR : OP_REG;
               next_second = !own_canonical;
-              next_extra = 184'(pair);
             end
           end
           default: begin
           end
         endcase
+      end
+      default: begin
+      end
+    endcase
+
+    // Choose the layout by the outcome alone, which is none for every record that
+    // made no request, to keep the late order check off these multiplexers
+    next_extra = record_word[183:0];
+    case (own.category)
+      CATEGORY_SPILL: next_extra[7:4] = detail.unsorted ? REASON_UNSORTED : REASON_WINDOW;
+      CATEGORY_INSERT: next_extra[7:4] = REASON_INSERT;
+      default: next_extra[7:4] = REASON_COLLISION;
+    endcase
+    case (outcome)
+      OUT_PARK_EVICT: begin
+        next_extra = parked_word[183:0];
+      end
+      OUT_HIT: begin
+        next_extra = index_far ? pair_word[183:0] : 184'(pair);
       end
       default: begin
       end
@@ -1045,7 +1032,8 @@ module dup_lane
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
     slot_sort_offset <= own.sort_offset;
-    slot_sort_delta1 <= 18'(math_offset) - 18'(math_delta);
+    slot_sort_delta1 <= 18'(stored_source.common.sort_offset) - 18'(pair_delta);
+    slot_sort_position <= sort_position_of(math_position, math_offset);
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
@@ -1059,15 +1047,14 @@ module dup_lane
   end
 
   assign slot_pair = slot_extra[$bits(pair_part_t)-1:0];
-  assign slot_sort_position = sort_position_of(slot_position, slot_sort_offset);
   assign slot_holds_position = slot_valid && slot_relevant;
 
   // head outputs
   logic slot_pair_first;
-  logic slot_scored;
+  spill_record_t slot_record;
 
   assign slot_pair_first = slot_kind == OP_PAIR;
-  assign slot_scored = slot_kind == OP_PAIR || slot_kind == OP_FRAG;
+  assign slot_record = {8'd0, slot_extra};
 
   always_comb begin
     head_op0.kind = slot_kind;
@@ -1076,7 +1063,10 @@ module dup_lane
     head_op0.strand = slot_strand;
     head_op0.sort_position = slot_sort_position;
     head_op0.index = slot_pair_first ? slot_pair.index : slot_index;
-    head_op0.score = slot_scored ? slot_pair.score : 17'd0;
+    head_op0.score = slot_pair_first ? slot_pair.score : 17'd0;
+    if (slot_kind == OP_FRAG) begin
+      head_op0.score = {1'b0, slot_record.quality};
+    end
     head_op0.other_delta = slot_pair_first ? slot_pair.other_delta : 16'd0;
     head_op0.other_strand = slot_pair_first && slot_pair.other_strand;
     head_op0.index_delta = slot_pair_first ? slot_pair.index_delta : 16'd0;
