@@ -461,8 +461,11 @@ slot. A record without a request is complete at once. A record with a request
 completes when its return arrives. The oldest complete record moves into the
 head slot, which holds its operations and spill word ready for retire.
 
-An ROB entry has 239 bits. The bank returns only what the lane does not hold
-already, so the return fits into the space that the request fields leave.
+An ROB entry has 239 bits. The input register writes all of it except the
+evicted bits. A return writes the outcome code, tag and quality, and a
+PARK_EVICT return writes the whole detail part with the occupant. The bank
+returns only what the lane does not hold already, so every result fits the
+space that the request fields leave.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +480,40 @@ already, so the return fits into the space that the request fields leave.
        index 32, sort offset 14, ``name_hash[11:0]``
    * - outcome
      - 3
-     - pending outcome code
-   * - detail
-     - 126
-     - until the return: tag, quality, mate position as a 17-bit signed
-       difference from the position, mate strand, flags. After the return:
-       for HIT the occupant's index and the summed 17-bit score, for
-       COLLISION the newcomer's own tag and quality, for PARK_EVICT all 126
-       data bits of the occupant.
+     - pending outcome code, written at edge 1 as none
+   * - tag and quality
+     - 52
+     - ``name_hash[47:12]`` and quality. After a HIT the occupant's index and
+       the summed 17-bit score. A COLLISION returns the same tag and quality.
+   * - mate
+     - 32
+     - the mate position, or for a near mate (paired, mate mapped and within
+       MAX_INSERT) the mate position less the position in 17 bits and the
+       staleness limit less the position in 11 bits
+   * - flags
+     - 6
+     - near, unsorted, paired, mate mapped, first, mate strand
+   * - evicted
+     - 36
+     - written only by a PARK_EVICT return, which fills the detail part (tag
+       and quality, mate, flags and evicted, 126 bits) with the occupant
+
+Every request has a near mate, so its mate position and staleness limit are
+formed at issue from the position. A record that passes straight to the head
+slot takes the mate position from the input register. The pair indices of a
+HIT are ordered when the record moves into the head slot, where its own index
+is read with the entry. The slot then holds the PAIR word, and the pair
+operation's other delta and index delta are formed after the slot, because the
+group allocator takes the operation's data late in the cycle.
+
+A PARK_EVICT occupant stays in its record's entry. Sending it to the eviction
+queue instead would take 36 bits off each entry, but every request in flight
+would then need an eviction credit, because the outcome is not known at
+issue. A credit is held for six cycles, from the grant to the return. A trial
+on commit 20637c1 that gated issue in that way measured 2.508 records per cycle
+on the workload run with four credits per lane and 2.625 with five, against
+2.642 without. Five queue entries of 139 bits hold more flip-flops than the
+8 x 36 bits that they would save.
 
 The lane's candidate register holds its oldest request that is not issued
 yet. It is loaded at edge 1 from the input register, or after a grant from the

@@ -114,32 +114,35 @@ module dup_lane
     logic [11:0]        hash_low;
   } common_t;
 
-  // Detail part of an entry. A record that needs no pending request keeps its remaining
-  // descriptor fields here. A request keeps its tag, quality and staleness limit here
-  // until issue, and its mate fields in the top bits. The return overwrites bits 106:0,
-  // and all bits on a PARK_EVICT, which needs no mate fields. A HIT returns its pair
-  // indices already ordered, in the layout of hit_t.
+  // Detail part of an entry, as the input register writes it. A record whose mate
+  // is near (paired, mate mapped and within MAX_INSERT) keeps the mate as a
+  // difference from its own position, in the layout of near_t. The return of a
+  // request rewrites tag and quality, with hit_t on a HIT, and the whole part on a
+  // PARK_EVICT, which leaves the occupant in the layout of parked_t. The evicted
+  // bits are written by that return alone.
   typedef struct packed {
+    logic [35:0]        evicted;
+    logic               near;
+    logic               unsorted;
+    logic               paired;
+    logic               mate_mapped;
     logic               first;
     logic               mate_strand;
-    logic signed [16:0] mate_delta;
-    logic [3:0]         zero;
-    logic signed [10:0] limit_offset;
-    logic               unsorted;
-    logic [5:0]         flags;
-    logic               lane_mate_strand;
-    logic [31:0]        mate_position;
+    logic [31:0]        mate;
     logic [15:0]        quality;
     logic [35:0]        tag;
   } detail_t;
 
   typedef struct packed {
-    logic [8:0]  zero;
-    logic        index_far;
-    logic [15:0] index_delta;
-    logic [31:0] index_high;
+    logic signed [10:0] limit_offset;
+    logic [3:0]         zero;
+    logic signed [16:0] delta;
+  } near_t;
+
+  typedef struct packed {
+    logic [2:0]  zero;
     logic [16:0] score;
-    logic [31:0] index_low;
+    logic [31:0] index;
   } hit_t;
 
   typedef struct packed {
@@ -171,16 +174,6 @@ module dup_lane
     logic [11:0] place;
     parked_t     entry;
   } eviction_t;
-
-  typedef struct packed {
-    logic [31:0] position;
-    logic        strand;
-    logic [31:0] index;
-    logic [16:0] score;
-    logic [15:0] other_delta;
-    logic        other_strand;
-    logic [15:0] index_delta;
-  } pair_part_t;
 
   // Add the signed offset to the low bits alone, and step the high bits by the
   // carry less the sign. The high bits' three outcomes are formed beside the
@@ -269,7 +262,10 @@ module dup_lane
   logic [32:0]        insert_size;
   logic               insert_miss;
   logic [2:0]         in_category;
+  logic               near_mate;
+  near_t              in_near;
   entry_t             in_entry;
+  entry_t             in_view;
   logic               input_request;
 
   assign marked_at_once = !marking_enable || in_descriptor.unmapped || in_descriptor.secondary
@@ -288,6 +284,11 @@ module dup_lane
   logic signed [10:0] limit_offset;
 
   assign limit_offset = 11'(offset - $signed({6'd0, window}));
+
+  assign near_mate = paired_mapped && !insert_miss;
+  assign in_near.limit_offset = limit_offset;
+  assign in_near.zero = '0;
+  assign in_near.delta = insert_gap[16:0];
 
   always_comb begin
     case (in_descriptor.kind)
@@ -308,7 +309,9 @@ module dup_lane
     endcase
   end
 
-  // Fill every detail field, whatever the category, to keep muxes off this path
+  // Fill every detail field, whatever the category, to keep muxes off this path. The
+  // slot takes the record straight from here in the layout of a far mate, which
+  // keeps the adder of the near mate off this path.
   always_comb begin
     in_entry.common.seq = beat_seq;
     in_entry.common.category = in_category;
@@ -319,17 +322,20 @@ module dup_lane
     in_entry.common.sort_offset = in_descriptor.sort_offset;
     in_entry.common.hash_low = in_descriptor.name_hash[11:0];
     in_entry.outcome = OUT_NONE;
+    in_entry.detail.evicted = '0;
+    in_entry.detail.near = near_mate;
+    in_entry.detail.unsorted = unsorted;
+    in_entry.detail.paired = in_descriptor.paired;
+    in_entry.detail.mate_mapped = in_descriptor.mate_mapped;
     in_entry.detail.first = in_descriptor.first;
     in_entry.detail.mate_strand = in_descriptor.mate_strand;
-    in_entry.detail.mate_delta = insert_gap[16:0];
-    in_entry.detail.zero = '0;
-    in_entry.detail.limit_offset = limit_offset;
-    in_entry.detail.unsorted = unsorted;
-    in_entry.detail.flags = in_descriptor[7:2];
-    in_entry.detail.lane_mate_strand = in_descriptor.mate_strand;
-    in_entry.detail.mate_position = in_descriptor.mate_position;
+    in_entry.detail.mate = near_mate ? in_near : in_descriptor.mate_position;
     in_entry.detail.quality = in_descriptor.quality;
     in_entry.detail.tag = in_descriptor.name_hash[47:12];
+
+    in_view = in_entry;
+    in_view.detail.near = 1'b0;
+    in_view.detail.mate = in_descriptor.mate_position;
   end
 
   assign input_request = in_valid && in_category == CATEGORY_REQUEST;
@@ -447,6 +453,7 @@ module dup_lane
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t             cand_entry;
   /* verilator lint_on UNUSEDSIGNAL */
+  near_t              cand_near;
   logic signed [32:0] cand_limit;
   parked_t            cand_request;
 
@@ -460,13 +467,16 @@ module dup_lane
     end
   end
 
-  assign cand_limit = $signed({1'b0, cand_entry.common.position}) + 33'(cand_entry.detail.limit_offset);
+  // Rebuild the mate position beside the staleness limit, since a request's mate
+  // is always near
+  assign cand_near = cand_entry.detail.mate;
+  assign cand_limit = $signed({1'b0, cand_entry.common.position}) + 33'(cand_near.limit_offset);
 
   always_comb begin
     cand_request.library_id = cand_entry.common.library_id;
     cand_request.mate_strand = cand_entry.detail.mate_strand;
     cand_request.strand = cand_entry.common.strand;
-    cand_request.mate_position = cand_entry.detail.mate_position;
+    cand_request.mate_position = cand_entry.common.position + 32'(cand_near.delta);
     cand_request.quality = cand_entry.detail.quality;
     cand_request.index = cand_entry.common.index;
     cand_request.tag = cand_entry.detail.tag;
@@ -557,25 +567,6 @@ module dup_lane
     );
   end
 
-  // Fetch the record index of the entry whose return arrives at the next edge, so that
-  // a HIT can order its pair indices before it is written back
-  logic        returning_clock;
-  logic        returning_load;
-  logic [31:0] returning_index;
-
-  assign returning_load = flight_valid[FLIGHT_STAGES - 1] && !flight_note[FLIGHT_STAGES - 1].visit;
-
-  dup_clock_gate u_returning_gate (
-    .clock       (clk),
-    .enable      (returning_load),
-    .scan_en     (scan_en),
-    .gated_clock (returning_clock)
-  );
-
-  always_ff @(posedge returning_clock) begin
-    returning_index <= store[flight_note[FLIGHT_STAGES - 1].place[3:0]].common.index;
-  end
-
   // return register
   logic         returned;
   logic         return_clock;
@@ -603,30 +594,6 @@ module dup_lane
   end
 
   assign returned_note = flight_note[FLIGHT_STAGES];
-
-  // Order the pair indices of a HIT
-  logic [32:0]  forward_span;
-  logic [31:0]  backward_span;
-  logic         returned_low;
-  hit_t         hit;
-  logic [125:0] result_detail;
-
-  assign forward_span = {1'b0, returned_detail[31:0]} - {1'b0, returning_index};
-  assign backward_span = returning_index - returned_detail[31:0];
-  assign returned_low = !forward_span[32];
-
-  always_comb begin
-    hit.zero = '0;
-    hit.index_low = returned_low ? returning_index : returned_detail[31:0];
-    hit.index_high = returned_low ? returned_detail[31:0] : returning_index;
-    hit.score = returned_detail[48:32];
-    hit.index_delta = returned_low ? forward_span[15:0] : backward_span[15:0];
-    hit.index_far = returned_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
-    result_detail = returned_detail;
-    if (returned_outcome == OUT_HIT) begin
-      result_detail[106:0] = hit;
-    end
-  end
 
   // Complete the entry of a returned request
   logic       complete;
@@ -668,13 +635,14 @@ module dup_lane
     end
   end
 
-  assign source = source_empty ? in_entry : stored_source;
+  assign source = source_empty ? in_view : stored_source;
 
   // Take the sort fields from the input record through their own select, so that
   // the main select's buffer tree stays off the sort adder. The pair fields come
-  // from storage alone, because a record that passes to the slot has no pair.
+  // from storage alone, because a record that passes to the slot made no request.
   logic [31:0]        math_position;
   logic [13:0]        math_offset;
+  near_t              pair_near;
   logic [31:0]        pair_position;
   logic signed [16:0] pair_delta;
   logic               pair_strand;
@@ -683,7 +651,8 @@ module dup_lane
   assign math_position = math_empty ? in_entry.common.position : stored_source.common.position;
   assign math_offset = math_empty ? in_entry.common.sort_offset : stored_source.common.sort_offset;
   assign pair_position = stored_source.common.position;
-  assign pair_delta = stored_source.detail.mate_delta;
+  assign pair_near = stored_source.detail.mate;
+  assign pair_delta = pair_near.delta;
   assign pair_strand = stored_source.common.strand;
   assign pair_mate_strand = stored_source.detail.mate_strand;
 
@@ -742,16 +711,20 @@ module dup_lane
     end
   end
 
-  // Write records and results into their entries
+  // Write records and results into their entries. Every return writes the outcome,
+  // tag and quality, a PARK_EVICT the rest too, and only that return writes the
+  // evicted bits, which need no multiplexer.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic       write_new;
-    logic       write_result;
-    logic       common_clock;
-    logic       low_clock;
-    logic       high_clock;
-    common_t    common_q;
-    logic [109:0] low_q;
-    logic [18:0]  high_q;
+    logic         write_new;
+    logic         write_result;
+    logic         common_clock;
+    logic         low_clock;
+    logic         mid_clock;
+    logic         high_clock;
+    common_t      common_q;
+    logic [54:0]  low_q;
+    logic [37:0]  mid_q;
+    logic [35:0]  high_q;
 
     // The entry at alloc_ptr is always free, so the input record is written there
     // even when it passes to the slot
@@ -772,9 +745,16 @@ module dup_lane
       .gated_clock (low_clock)
     );
 
-    dup_clock_gate u_high_gate (
+    dup_clock_gate u_mid_gate (
       .clock       (clk),
       .enable      (write_new || (write_result && complete_full)),
+      .scan_en     (scan_en),
+      .gated_clock (mid_clock)
+    );
+
+    dup_clock_gate u_high_gate (
+      .clock       (clk),
+      .enable      (write_result && complete_full),
       .scan_en     (scan_en),
       .gated_clock (high_clock)
     );
@@ -785,70 +765,71 @@ module dup_lane
 
     always_ff @(posedge low_clock) begin
       if (write_new) begin
-        low_q <= {in_entry.outcome, in_entry.detail[106:0]};
+        low_q <= {in_entry.outcome, in_entry.detail[51:0]};
       end else begin
-        low_q <= {returned_outcome, result_detail[106:0]};
+        low_q <= {returned_outcome, returned_detail[51:0]};
+      end
+    end
+
+    always_ff @(posedge mid_clock) begin
+      if (write_new) begin
+        mid_q <= in_entry.detail[89:52];
+      end else begin
+        mid_q <= returned_detail[89:52];
       end
     end
 
     always_ff @(posedge high_clock) begin
-      if (write_new) begin
-        high_q <= in_entry.detail[125:107];
-      end else begin
-        high_q <= result_detail[125:107];
-      end
+      high_q <= returned_detail[125:90];
     end
 
-    assign store[k] = {common_q, low_q[109:107], high_q, low_q[106:0]};
+    assign store[k] = {common_q, low_q[54:52], high_q, mid_q, low_q[51:0]};
   end
 
   // Pair the record with the parked mate
   common_t        own;
-  // The padding and the staleness limit are not read here
-  /* verilator lint_off UNUSEDSIGNAL */
   detail_t        detail;
-  /* verilator lint_on UNUSEDSIGNAL */
   parked_t        mate;
+  hit_t           hit;
   logic [31:0]    own_mate_position;
   logic           own_canonical;
   logic [31:0]    canonical_position;
   logic           canonical_strand;
   logic [31:0]    other_position;
   logic           other_strand;
-  logic [15:0]    other_delta;
-  /* verilator lint_off UNUSEDSIGNAL */
-  hit_t           ordered;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:0]    forward_span;
+  logic [31:0]    backward_span;
+  logic           own_low;
   logic [31:0]    index_low;
   logic [31:0]    index_high;
-  logic [15:0]    index_delta;
   logic           index_far;
-  logic [16:0]    score;
   logic [2:0]     outcome;
 
   assign own = source.common;
   assign detail = source.detail;
-  assign mate = source.detail;
   assign outcome = source.outcome;
+  assign mate = stored_source.detail;
+  assign hit = stored_source.detail[51:0];
+
   assign own_mate_position = pair_position + {{15{pair_delta[16]}}, pair_delta};
   assign own_canonical = pair_delta[16] || (pair_delta == 17'd0 && pair_strand >= pair_mate_strand);
   assign canonical_position = own_canonical ? pair_position : own_mate_position;
   assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
   assign other_position = own_canonical ? own_mate_position : pair_position;
   assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
-  assign other_delta = own_canonical ? 16'(-pair_delta) : pair_delta[15:0];
-  assign ordered = source.detail[106:0];
-  assign score = ordered.score;
-  assign index_low = ordered.index_low;
-  assign index_high = ordered.index_high;
-  assign index_delta = ordered.index_delta;
-  assign index_far = ordered.index_far;
 
-  // Form the head's operations and spill word. The pair part shares the spill word's
-  // register, because a record that forms a pair operation spills nothing. A
-  // fragment keeps the record word too and takes its score from the quality field,
-  // so that the late order check chooses no layout.
-  pair_part_t     pair;
+  // Order the pair indices of a HIT
+  assign forward_span = {1'b0, hit.index} - {1'b0, stored_source.common.index};
+  assign backward_span = stored_source.common.index - hit.index;
+  assign own_low = !forward_span[32];
+  assign index_low = own_low ? stored_source.common.index : hit.index;
+  assign index_high = own_low ? hit.index : stored_source.common.index;
+  assign index_far = own_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
+
+  // Form the head's operations and spill word. A HIT keeps the PAIR word, from which
+  // the slot's outputs derive the pair operation, because a record that forms one
+  // spills nothing. A fragment keeps the record word and takes its score from the
+  // quality field, so that the late order check chooses no layout.
   // Bits 191:184 are zero in every word that a lane forms, so the slot leaves them out.
   /* verilator lint_off UNUSEDSIGNAL */
   spill_record_t  record_word;
@@ -861,14 +842,6 @@ module dup_lane
   logic [183:0]   next_extra;
 
   always_comb begin
-    pair.position = canonical_position;
-    pair.strand = canonical_strand;
-    pair.index = index_low;
-    pair.score = score;
-    pair.other_delta = other_delta;
-    pair.other_strand = other_strand;
-    pair.index_delta = index_delta;
-
     record_word = '0;
     record_word.kind = SPILL_RECORD;
     record_word.library_id = own.library_id;
@@ -877,15 +850,9 @@ module dup_lane
     record_word.quality = detail.quality;
     record_word.index = own.index;
     record_word.name_hash = {detail.tag, own.hash_low};
-    if (outcome != OUT_NONE) begin
-      record_word.flags = {3'b000, detail.first, 2'b11};
-      record_word.mate_strand = detail.mate_strand;
-      record_word.mate_position = own_mate_position;
-    end else begin
-      record_word.flags = detail.flags;
-      record_word.mate_strand = detail.lane_mate_strand;
-      record_word.mate_position = detail.mate_position;
-    end
+    record_word.flags = {3'b000, detail.first, detail.mate_mapped, detail.paired};
+    record_word.mate_strand = detail.mate_strand;
+    record_word.mate_position = detail.near ? own_mate_position : detail.mate;
 
     parked_word = '0;
     parked_word.kind = SPILL_PARKED;
@@ -908,7 +875,7 @@ module dup_lane
     pair_word.strand = canonical_strand;
     pair_word.other_position = other_position;
     pair_word.other_strand = other_strand;
-    pair_word.score = score;
+    pair_word.score = hit.score;
     pair_word.index_low = index_low;
     pair_word.index_high = index_high;
 
@@ -964,7 +931,7 @@ module dup_lane
         next_extra = parked_word[183:0];
       end
       OUT_HIT: begin
-        next_extra = index_far ? pair_word[183:0] : 184'(pair);
+        next_extra = pair_word[183:0];
       end
       default: begin
       end
@@ -1008,7 +975,6 @@ module dup_lane
   logic         slot_holds_position;
   logic [31:0]  slot_index;
   logic [183:0] slot_extra;
-  pair_part_t   slot_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1046,15 +1012,22 @@ module dup_lane
     slot_extra <= next_extra;
   end
 
-  assign slot_pair = slot_extra[$bits(pair_part_t)-1:0];
   assign slot_holds_position = slot_valid && slot_relevant;
 
-  // head outputs
-  logic slot_pair_first;
+  // Derive the pair operation from the PAIR word. The two differences are formed
+  // here, after the slot, because the group allocator takes the operation's data
+  // late in the cycle.
+  logic          slot_pair_first;
   spill_record_t slot_record;
+  spill_pair_t   slot_pair;
+  logic [15:0]   slot_other_delta;
+  logic [15:0]   slot_index_delta;
 
   assign slot_pair_first = slot_kind == OP_PAIR;
   assign slot_record = {8'd0, slot_extra};
+  assign slot_pair = {8'd0, slot_extra};
+  assign slot_other_delta = 16'(slot_pair.position - slot_pair.other_position);
+  assign slot_index_delta = 16'(slot_pair.index_high - slot_pair.index_low);
 
   always_comb begin
     head_op0.kind = slot_kind;
@@ -1062,25 +1035,25 @@ module dup_lane
     head_op0.position = slot_position;
     head_op0.strand = slot_strand;
     head_op0.sort_position = slot_sort_position;
-    head_op0.index = slot_pair_first ? slot_pair.index : slot_index;
+    head_op0.index = slot_pair_first ? slot_pair.index_low : slot_index;
     head_op0.score = slot_pair_first ? slot_pair.score : 17'd0;
     if (slot_kind == OP_FRAG) begin
       head_op0.score = {1'b0, slot_record.quality};
     end
-    head_op0.other_delta = slot_pair_first ? slot_pair.other_delta : 16'd0;
+    head_op0.other_delta = slot_pair_first ? slot_other_delta : 16'd0;
     head_op0.other_strand = slot_pair_first && slot_pair.other_strand;
-    head_op0.index_delta = slot_pair_first ? slot_pair.index_delta : 16'd0;
+    head_op0.index_delta = slot_pair_first ? slot_index_delta : 16'd0;
 
     head_op1.kind = slot_second ? OP_PAIR : OP_NONE;
     head_op1.library_id = slot_library;
     head_op1.position = slot_pair.position;
     head_op1.strand = slot_pair.strand;
     head_op1.sort_position = slot_sort_position;
-    head_op1.index = slot_pair.index;
+    head_op1.index = slot_pair.index_low;
     head_op1.score = slot_pair.score;
-    head_op1.other_delta = slot_pair.other_delta;
+    head_op1.other_delta = slot_other_delta;
     head_op1.other_strand = slot_pair.other_strand;
-    head_op1.index_delta = slot_pair.index_delta;
+    head_op1.index_delta = slot_index_delta;
   end
 
   // Register the head's presence and beat as they will stand after this edge, to
