@@ -349,9 +349,9 @@ module dup_lane
   logic [3:0]       move_ptr;
   // one-hot copy of move_ptr
   logic [DEPTH-1:0] move_at;
-  // copies of storage_empty, one of which selects only the adders' fields
-  logic             source_empty;
-  logic             math_empty;
+  // copies of !storage_empty, one of which selects only the sort fields
+  logic             source_stored;
+  logic             math_stored;
   logic [4:0]       storage_count;
   logic             storage_empty;
   logic [4:0]       storage_count_next;
@@ -635,7 +635,7 @@ module dup_lane
     end
   end
 
-  assign source = source_empty ? in_view : stored_source;
+  assign source = source_stored ? stored_source : in_view;
 
   // Take the sort fields from the input record through their own select, so that
   // the main select's buffer tree stays off the sort adder. The pair fields come
@@ -648,16 +648,16 @@ module dup_lane
   logic               pair_strand;
   logic               pair_mate_strand;
 
-  assign math_position = math_empty ? in_entry.common.position : stored_source.common.position;
-  assign math_offset = math_empty ? in_entry.common.sort_offset : stored_source.common.sort_offset;
+  assign math_position = math_stored ? stored_source.common.position : in_entry.common.position;
+  assign math_offset = math_stored ? stored_source.common.sort_offset : in_entry.common.sort_offset;
   assign pair_position = stored_source.common.position;
   assign pair_near = stored_source.detail.mate;
   assign pair_delta = pair_near.delta;
   assign pair_strand = stored_source.common.strand;
   assign pair_mate_strand = stored_source.detail.mate_strand;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) source_empty == storage_empty);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) math_empty == storage_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) source_stored != storage_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) math_stored != storage_empty);
 
   // storage control
   logic allocate;
@@ -677,8 +677,8 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
-      source_empty <= 1'b1;
-      math_empty <= 1'b1;
+      source_stored <= 1'b0;
+      math_stored <= 1'b0;
       storage_count <= 5'd0;
       done <= '0;
       waiting <= '0;
@@ -692,8 +692,8 @@ module dup_lane
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
       end
       storage_count <= storage_count_next;
-      source_empty <= storage_count_next == 5'd0;
-      math_empty <= storage_count_next == 5'd0;
+      source_stored <= storage_count_next != 5'd0;
+      math_stored <= storage_count_next != 5'd0;
       if (complete) begin
         done[complete_index] <= 1'b1;
       end
