@@ -99,7 +99,6 @@ module dup_lane
   localparam logic [2:0] CATEGORY_END     = 3'd7;
 
   localparam int DEPTH = ROB_DEPTH;
-  localparam int FLIGHT_STAGES = 5;
   localparam int EVICT_DEPTH = 2;
 
   // Fields that every record keeps
@@ -162,12 +161,11 @@ module dup_lane
     logic [35:0] tag;
   } parked_t;
 
-  // where a return goes: an entry index, or the bank and set of a visit
+  // bank and set of a visit, as the PARKED word names them
   typedef struct packed {
-    logic        visit;
     logic        drain;
     logic [11:0] place;
-  } note_t;
+  } visit_note_t;
 
   typedef struct packed {
     logic        drain;
@@ -486,7 +484,6 @@ module dup_lane
   logic issue_load;
   logic issue_clock;
   logic entry_clock;
-  logic [3:0] issued_index;
 
   assign issue_load = grant || visit_valid;
 
@@ -532,39 +529,6 @@ module dup_lane
 
   always_ff @(posedge entry_clock) begin
     request_entry <= cand_request;
-    issued_index <= cand_index;
-  end
-
-  // Carry each issue's note alongside the round trip, so that its return finds its entry
-  note_t                       issue_note;
-  logic [FLIGHT_STAGES:0]      flight_valid;
-  note_t [FLIGHT_STAGES:0]     flight_note;
-
-  always_comb begin
-    issue_note.visit = request_visit;
-    issue_note.drain = request_drain;
-    if (request_visit) begin
-      issue_note.place = {request_set[8], request_bank, request_set[7:0]};
-    end else begin
-      issue_note.place = {8'd0, issued_index};
-    end
-  end
-
-  assign flight_valid[0] = request_valid;
-  assign flight_note[0] = issue_note;
-
-  for (genvar k = 0; k < FLIGHT_STAGES; k++) begin : g_flight
-    dup_relay #(
-      .WIDTH ($bits(note_t))
-    ) u_stage (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (flight_valid[k]),
-      .in_data   (flight_note[k]),
-      .out_valid (flight_valid[k + 1]),
-      .out_data  (flight_note[k + 1])
-    );
   end
 
   // return register
@@ -572,7 +536,6 @@ module dup_lane
   logic         return_clock;
   logic [2:0]   returned_outcome;
   logic [125:0] returned_detail;
-  note_t        returned_note;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -593,20 +556,66 @@ module dup_lane
     {returned_outcome, returned_detail} <= return_data;
   end
 
-  assign returned_note = flight_note[FLIGHT_STAGES];
 
-  // Complete the entry of a returned request
-  logic       complete;
-  logic [3:0] complete_index;
-  logic       complete_full;
-  logic       evict_push;
-  logic       visit_kept;
+  // Complete the oldest issued request. Requests issue in record order and return
+  // after a fixed latency, so the return belongs to it.
+  logic             return_is_visit;
+  logic             complete;
+  logic [DEPTH-1:0] complete_at;
+  logic             complete_full;
+  logic             evict_push;
+  logic             visit_kept;
 
-  assign complete = returned && !returned_note.visit;
-  assign complete_index = returned_note.place[3:0];
+  always_comb begin
+    logic [DEPTH-1:0] from_oldest;
+
+    for (int k = 0; k < DEPTH; k++) begin
+      from_oldest[k] = 4'(k) >= move_ptr;
+    end
+    complete_at = first_from(~done & ~waiting, from_oldest);
+  end
+
+  assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
+  assign complete = returned && !return_is_visit;
   assign complete_full = returned_outcome == OUT_PARK_EVICT;
-  assign evict_push = returned && returned_note.visit && returned_outcome == OUT_VISIT_EVICT;
-  assign visit_kept = returned && returned_note.visit && returned_outcome == OUT_VISIT_KEEP;
+  assign evict_push = returned && returned_outcome == OUT_VISIT_EVICT;
+  assign visit_kept = returned && returned_outcome == OUT_VISIT_KEEP;
+
+  // Note the bank and set of each visit in flight. The credits allow two.
+  visit_note_t visit_notes [EVICT_DEPTH];
+  visit_note_t returned_visit;
+  logic        visit_note_head;
+  logic        visit_note_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_note_head <= 1'b0;
+      visit_note_tail <= 1'b0;
+    end else begin
+      visit_note_head <= visit_note_head ^ (returned && return_is_visit);
+      visit_note_tail <= visit_note_tail ^ visit_valid;
+    end
+  end
+
+  for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_visit_note
+    logic        note_clock;
+    visit_note_t note_q;
+
+    dup_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (visit_valid && visit_note_tail == 1'(k)),
+      .scan_en     (scan_en),
+      .gated_clock (note_clock)
+    );
+
+    always_ff @(posedge note_clock) begin
+      note_q <= {visit_drain, visit_set[8], visit_bank, visit_set[7:0]};
+    end
+
+    assign visit_notes[k] = note_q;
+  end
+
+  assign returned_visit = visit_notes[visit_note_head];
 
   // Choose what enters the head slot: the oldest stored record, or the input record
   // when nothing is stored. The input record passes only into an empty slot, so that
@@ -680,7 +689,7 @@ module dup_lane
       source_stored <= 1'b0;
       math_stored <= 1'b0;
       storage_count <= 5'd0;
-      done <= '0;
+      done <= '1;
       waiting <= '0;
       relevant <= '0;
     end else begin
@@ -695,7 +704,7 @@ module dup_lane
       source_stored <= storage_count_next != 5'd0;
       math_stored <= storage_count_next != 5'd0;
       if (complete) begin
-        done[complete_index] <= 1'b1;
+        done <= done | complete_at;
       end
       if (grant) begin
         waiting[cand_index] <= 1'b0;
@@ -729,7 +738,7 @@ module dup_lane
     // The entry at alloc_ptr is always free, so the input record is written there
     // even when it passes to the slot
     assign write_new = in_valid && alloc_ptr == 4'(k);
-    assign write_result = complete && complete_index == 4'(k);
+    assign write_result = complete && complete_at[k];
 
     dup_clock_gate u_common_gate (
       .clock       (clk),
@@ -1176,7 +1185,7 @@ module dup_lane
     );
 
     always_ff @(posedge evict_clock) begin
-      evicted_q <= {returned_note.drain, returned_note.place, returned_detail};
+      evicted_q <= {returned_visit, returned_detail};
     end
 
     assign evicted[k] = evicted_q;
@@ -1203,13 +1212,8 @@ module dup_lane
     evict_word = word;
   end
 
-  // Returns arrive exactly as noted
-  logic return_is_visit;
-
-  assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) flight_valid[FLIGHT_STAGES] == returned);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(returned && returned_note.visit != return_is_visit));
+  // Every request return finds its entry
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(complete && complete_at == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && storage_count == 5'(DEPTH)));
 
 endmodule
