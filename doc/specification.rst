@@ -454,15 +454,20 @@ Lanes and reorder buffer
 ------------------------
 
 Each lane holds at most 8 records between acceptance and retire. A record
-enters the lane's input register when the beat is accepted (edge 0). At edge 1
-it is written into the reorder buffer (ROB), or, if it needs no pending
-request and the ROB is empty and the head slot free, straight into the head
-slot. A record without a request is complete at once. A record with a request
-completes when its return arrives. The oldest complete record moves into the
-head slot, which holds its operations and spill word ready for retire.
+enters the lane's input register when the beat is accepted (edge 0), except
+its index, tag and quality, which nothing reads before edge 1 and which go
+straight into its reorder buffer (ROB) entry. At edge 1 the rest is written
+into the entry, and if the record needs no pending request and the ROB is
+empty and the head slot free, it also moves into the head slot, which frees
+the entry at once. A record without a request is complete at once. A record
+with a request completes when its return arrives. The oldest complete record
+moves into the head slot, which holds its operations and spill word ready for
+retire. Because requests issue in record order and return after a fixed
+latency, a return completes the oldest issued request of the lane. The bank
+and set of each sweeper visit in flight wait in a note of two entries.
 
-An ROB entry has 239 bits. The input register writes all of it except the
-evicted bits. A return writes the outcome code, tag and quality, and a
+An ROB entry has 239 bits. The accepted beat and the input register write all
+of it except the evicted bits. A return writes the outcome code, tag and quality, and a
 PARK_EVICT return writes the whole detail part with the occupant. The bank
 returns only what the lane does not hold already, so every result fits the
 space that the request fields leave.

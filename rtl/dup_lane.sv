@@ -108,10 +108,29 @@ module dup_lane
     logic [7:0]         library_id;
     logic               strand;
     logic [31:0]        position;
-    logic [31:0]        index;
     logic signed [13:0] sort_offset;
     logic [11:0]        hash_low;
   } common_t;
+
+  // Descriptor fields that the input register holds. Index, tag and quality are
+  // written into the entry as the beat is accepted, because nothing reads them
+  // before edge 1.
+  typedef struct packed {
+    logic signed [13:0] sort_offset;
+    logic [11:0]        hash_low;
+    logic [31:0]        mate_position;
+    logic [31:0]        position;
+    logic               mate_strand;
+    logic               strand;
+    logic [7:0]         library_id;
+    logic               qc_fail;
+    logic               unmapped;
+    logic               secondary;
+    logic               first;
+    logic               mate_mapped;
+    logic               paired;
+    logic [1:0]         kind;
+  } input_t;
 
   // Detail part of an entry, as the input register writes it. A record whose mate
   // is near (paired, mate mapped and within MAX_INSERT) keeps the mate as a
@@ -146,6 +165,7 @@ module dup_lane
 
   typedef struct packed {
     common_t     common;
+    logic [31:0] index;
     logic [2:0]  outcome;
     detail_t     detail;
   } entry_t;
@@ -189,6 +209,40 @@ module dup_lane
     return {high, low[13:0]};
   endfunction
 
+  // Add a near mate's difference in the same way
+  function automatic logic [31:0] mate_position_of(input logic [31:0] position, input logic [16:0] delta);
+    logic [17:0] low;
+    logic [14:0] high;
+
+    low = {1'b0, position[16:0]} + {1'b0, delta};
+    case ({low[17], delta[16]})
+      2'b10: high = position[31:17] + 15'd1;
+      2'b01: high = position[31:17] - 15'd1;
+      default: high = position[31:17];
+    endcase
+    return {high, low[16:0]};
+  endfunction
+
+  // Add a staleness limit offset in the same way, and hold a limit below zero at
+  // zero, since positions are never negative
+  function automatic logic [31:0] limit_of(input logic [31:0] position, input logic [10:0] offset);
+    logic [11:0] low;
+    logic [20:0] high;
+    logic        below;
+
+    low = {1'b0, position[10:0]} + {1'b0, offset};
+    below = 1'b0;
+    case ({low[11], offset[10]})
+      2'b10: high = position[31:11] + 21'd1;
+      2'b01: begin
+        high = position[31:11] - 21'd1;
+        below = position[31:11] == 21'd0;
+      end
+      default: high = position[31:11];
+    endcase
+    return below ? 32'd0 : {high, low[10:0]};
+  endfunction
+
   function automatic logic carries_position(input logic [2:0] category);
     return category == CATEGORY_REQUEST || category == CATEGORY_INSERT || category == CATEGORY_FRAG;
   endfunction
@@ -225,7 +279,7 @@ module dup_lane
   // input register
   logic        in_valid;
   logic        in_clock;
-  descriptor_t in_descriptor;
+  input_t      in_descriptor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -243,7 +297,20 @@ module dup_lane
   );
 
   always_ff @(posedge in_clock) begin
-    in_descriptor <= rec_descriptor;
+    in_descriptor.sort_offset <= rec_descriptor.sort_offset;
+    in_descriptor.hash_low <= rec_descriptor.name_hash[11:0];
+    in_descriptor.mate_position <= rec_descriptor.mate_position;
+    in_descriptor.position <= rec_descriptor.position;
+    in_descriptor.mate_strand <= rec_descriptor.mate_strand;
+    in_descriptor.strand <= rec_descriptor.strand;
+    in_descriptor.library_id <= rec_descriptor.library_id;
+    in_descriptor.qc_fail <= rec_descriptor.qc_fail;
+    in_descriptor.unmapped <= rec_descriptor.unmapped;
+    in_descriptor.secondary <= rec_descriptor.secondary;
+    in_descriptor.first <= rec_descriptor.first;
+    in_descriptor.mate_mapped <= rec_descriptor.mate_mapped;
+    in_descriptor.paired <= rec_descriptor.paired;
+    in_descriptor.kind <= rec_descriptor.kind;
   end
 
   assign in_present = in_valid;
@@ -316,9 +383,10 @@ module dup_lane
     in_entry.common.library_id = in_descriptor.library_id;
     in_entry.common.strand = in_descriptor.strand;
     in_entry.common.position = in_descriptor.position;
-    in_entry.common.index = in_descriptor.index;
+    // written as the beat is accepted
+    in_entry.index = '0;
     in_entry.common.sort_offset = in_descriptor.sort_offset;
-    in_entry.common.hash_low = in_descriptor.name_hash[11:0];
+    in_entry.common.hash_low = in_descriptor.hash_low;
     in_entry.outcome = OUT_NONE;
     in_entry.detail.evicted = '0;
     in_entry.detail.near = near_mate;
@@ -328,8 +396,8 @@ module dup_lane
     in_entry.detail.first = in_descriptor.first;
     in_entry.detail.mate_strand = in_descriptor.mate_strand;
     in_entry.detail.mate = near_mate ? in_near : in_descriptor.mate_position;
-    in_entry.detail.quality = in_descriptor.quality;
-    in_entry.detail.tag = in_descriptor.name_hash[47:12];
+    in_entry.detail.quality = '0;
+    in_entry.detail.tag = '0;
 
     in_view = in_entry;
     in_view.detail.near = 1'b0;
@@ -347,7 +415,8 @@ module dup_lane
   logic [3:0]       move_ptr;
   // one-hot copy of move_ptr
   logic [DEPTH-1:0] move_at;
-  // copies of !storage_empty, one of which selects only the sort fields
+  // copies of move_at and !storage_empty that select only the adders' fields
+  logic [DEPTH-1:0] move_at_math;
   logic             source_stored;
   logic             math_stored;
   logic [4:0]       storage_count;
@@ -440,8 +509,8 @@ module dup_lane
     end else begin
       cand_index <= alloc_ptr;
       cand_at <= DEPTH'(1) << alloc_ptr;
-      cand_bank <= in_descriptor.name_hash[10:8];
-      cand_set <= {in_descriptor.name_hash[11], in_descriptor.name_hash[7:0]};
+      cand_bank <= in_descriptor.hash_low[10:8];
+      cand_set <= {in_descriptor.hash_low[11], in_descriptor.hash_low[7:0]};
       cand_seq <= beat_seq;
     end
   end
@@ -452,7 +521,7 @@ module dup_lane
   entry_t             cand_entry;
   /* verilator lint_on UNUSEDSIGNAL */
   near_t              cand_near;
-  logic signed [32:0] cand_limit;
+  logic [31:0]        cand_limit;
   parked_t            cand_request;
 
   // Read the candidate's entry through a one-hot copy of cand_index
@@ -468,15 +537,15 @@ module dup_lane
   // Rebuild the mate position beside the staleness limit, since a request's mate
   // is always near
   assign cand_near = cand_entry.detail.mate;
-  assign cand_limit = $signed({1'b0, cand_entry.common.position}) + 33'(cand_near.limit_offset);
+  assign cand_limit = limit_of(cand_entry.common.position, cand_near.limit_offset);
 
   always_comb begin
     cand_request.library_id = cand_entry.common.library_id;
     cand_request.mate_strand = cand_entry.detail.mate_strand;
     cand_request.strand = cand_entry.common.strand;
-    cand_request.mate_position = cand_entry.common.position + 32'(cand_near.delta);
+    cand_request.mate_position = mate_position_of(cand_entry.common.position, cand_near.delta);
     cand_request.quality = cand_entry.detail.quality;
-    cand_request.index = cand_entry.common.index;
+    cand_request.index = cand_entry.index;
     cand_request.tag = cand_entry.detail.tag;
   end
 
@@ -510,7 +579,7 @@ module dup_lane
       request_visit <= 1'b0;
       request_drain <= 1'b0;
       request_set <= cand_set;
-      request_threshold <= cand_limit < 0 ? 32'd0 : cand_limit[31:0];
+      request_threshold <= cand_limit;
     end else begin
       request_bank <= visit_bank;
       request_visit <= 1'b1;
@@ -632,7 +701,9 @@ module dup_lane
   assign bypass = !slot_valid && storage_empty && in_valid && in_category != CATEGORY_REQUEST;
   assign slot_load = move || bypass;
 
-  // Read the oldest stored record through a one-hot copy of move_ptr
+  // Read the oldest stored record through a one-hot copy of move_ptr. The fields
+  // that feed the adders have their own copy, so that the buffer tree of the
+  // main select stays off the adders.
   entry_t stored_source;
 
   always_comb begin
@@ -642,9 +713,26 @@ module dup_lane
         stored_source = stored_source | store[k];
       end
     end
+    stored_source.common.position = '0;
+    stored_source.common.sort_offset = '0;
+    stored_source.detail.mate = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (move_at_math[k]) begin
+        stored_source.common.position = stored_source.common.position | store[k].common.position;
+        stored_source.common.sort_offset = stored_source.common.sort_offset | store[k].common.sort_offset;
+        stored_source.detail.mate = stored_source.detail.mate | store[k].detail.mate;
+      end
+    end
   end
 
-  assign source = source_stored ? stored_source : in_view;
+  // A record that passes to the slot has its index, tag and quality in its entry
+  // already
+  always_comb begin
+    source = source_stored ? stored_source : in_view;
+    source.index = stored_source.index;
+    source.detail.quality = stored_source.detail.quality;
+    source.detail.tag = stored_source.detail.tag;
+  end
 
   // Take the sort fields from the input record through their own select, so that
   // the main select's buffer tree stays off the sort adder. The pair fields come
@@ -665,6 +753,7 @@ module dup_lane
   assign pair_strand = stored_source.common.strand;
   assign pair_mate_strand = stored_source.detail.mate_strand;
 
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_math == move_at);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) source_stored != storage_empty);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) math_stored != storage_empty);
 
@@ -679,6 +768,13 @@ module dup_lane
   logic [7:0] seq_in_place;
 
   assign after_move_ptr = wrap(5'(move_ptr) + 5'd1);
+
+  // Every input record takes the entry at alloc_ptr. One that passes to the slot
+  // leaves it at once, so both pointers step. A beat accepted meanwhile writes its
+  // index, tag and quality into the entry after it.
+  logic [3:0] early_ptr;
+
+  assign early_ptr = in_valid ? wrap(5'(alloc_ptr) + 5'd1) : alloc_ptr;
   assign seq_in_place = in_valid && alloc_ptr == move_ptr ? beat_seq : store[move_ptr].common.seq;
 
   always_ff @(posedge clk) begin
@@ -686,6 +782,7 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
+      move_at_math <= DEPTH'(1);
       source_stored <= 1'b0;
       math_stored <= 1'b0;
       storage_count <= 5'd0;
@@ -693,12 +790,13 @@ module dup_lane
       waiting <= '0;
       relevant <= '0;
     end else begin
-      if (allocate) begin
-        alloc_ptr <= wrap(5'(alloc_ptr) + 5'd1);
+      if (in_valid) begin
+        alloc_ptr <= early_ptr;
       end
-      if (move) begin
+      if (move || bypass) begin
         move_ptr <= after_move_ptr;
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
+        move_at_math <= {move_at_math[DEPTH-2:0], move_at_math[DEPTH-1]};
       end
       storage_count <= storage_count_next;
       source_stored <= storage_count_next != 5'd0;
@@ -712,10 +810,10 @@ module dup_lane
       if (move) begin
         relevant[move_ptr] <= 1'b0;
       end
-      if (allocate) begin
+      if (in_valid) begin
         done[alloc_ptr] <= in_category != CATEGORY_REQUEST;
         waiting[alloc_ptr] <= input_request;
-        relevant[alloc_ptr] <= carries_position(in_category);
+        relevant[alloc_ptr] <= allocate && carries_position(in_category);
       end
     end
   end
@@ -724,19 +822,25 @@ module dup_lane
   // tag and quality, a PARK_EVICT the rest too, and only that return writes the
   // evicted bits, which need no multiplexer.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic         write_early;
     logic         write_new;
     logic         write_result;
     logic         common_clock;
+    logic         index_clock;
     logic         low_clock;
+    logic         outcome_clock;
     logic         mid_clock;
     logic         high_clock;
     common_t      common_q;
-    logic [54:0]  low_q;
+    logic [31:0]  index_q;
+    logic [2:0]   outcome_q;
+    logic [51:0]  low_q;
     logic [37:0]  mid_q;
     logic [35:0]  high_q;
 
     // The entry at alloc_ptr is always free, so the input record is written there
     // even when it passes to the slot
+    assign write_early = rec_load && early_ptr == 4'(k);
     assign write_new = in_valid && alloc_ptr == 4'(k);
     assign write_result = complete && complete_at[k];
 
@@ -747,11 +851,25 @@ module dup_lane
       .gated_clock (common_clock)
     );
 
+    dup_clock_gate u_index_gate (
+      .clock       (clk),
+      .enable      (write_early),
+      .scan_en     (scan_en),
+      .gated_clock (index_clock)
+    );
+
     dup_clock_gate u_low_gate (
+      .clock       (clk),
+      .enable      (write_early || write_result),
+      .scan_en     (scan_en),
+      .gated_clock (low_clock)
+    );
+
+    dup_clock_gate u_outcome_gate (
       .clock       (clk),
       .enable      (write_new || write_result),
       .scan_en     (scan_en),
-      .gated_clock (low_clock)
+      .gated_clock (outcome_clock)
     );
 
     dup_clock_gate u_mid_gate (
@@ -772,11 +890,23 @@ module dup_lane
       common_q <= in_entry.common;
     end
 
+    always_ff @(posedge index_clock) begin
+      index_q <= rec_descriptor.index;
+    end
+
     always_ff @(posedge low_clock) begin
-      if (write_new) begin
-        low_q <= {in_entry.outcome, in_entry.detail[51:0]};
+      if (write_early) begin
+        low_q <= {rec_descriptor.quality, rec_descriptor.name_hash[47:12]};
       end else begin
-        low_q <= {returned_outcome, returned_detail[51:0]};
+        low_q <= returned_detail[51:0];
+      end
+    end
+
+    always_ff @(posedge outcome_clock) begin
+      if (write_new) begin
+        outcome_q <= OUT_NONE;
+      end else begin
+        outcome_q <= returned_outcome;
       end
     end
 
@@ -792,7 +922,7 @@ module dup_lane
       high_q <= returned_detail[125:90];
     end
 
-    assign store[k] = {common_q, low_q[54:52], high_q, mid_q, low_q[51:0]};
+    assign store[k] = {common_q, index_q, outcome_q, high_q, mid_q, low_q};
   end
 
   // Pair the record with the parked mate
@@ -820,7 +950,7 @@ module dup_lane
   assign mate = stored_source.detail;
   assign hit = stored_source.detail[51:0];
 
-  assign own_mate_position = pair_position + {{15{pair_delta[16]}}, pair_delta};
+  assign own_mate_position = mate_position_of(pair_position, pair_delta);
   assign own_canonical = pair_delta[16] || (pair_delta == 17'd0 && pair_strand >= pair_mate_strand);
   assign canonical_position = own_canonical ? pair_position : own_mate_position;
   assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
@@ -828,11 +958,11 @@ module dup_lane
   assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
 
   // Order the pair indices of a HIT
-  assign forward_span = {1'b0, hit.index} - {1'b0, stored_source.common.index};
-  assign backward_span = stored_source.common.index - hit.index;
+  assign forward_span = {1'b0, hit.index} - {1'b0, stored_source.index};
+  assign backward_span = stored_source.index - hit.index;
   assign own_low = !forward_span[32];
-  assign index_low = own_low ? stored_source.common.index : hit.index;
-  assign index_high = own_low ? hit.index : stored_source.common.index;
+  assign index_low = own_low ? stored_source.index : hit.index;
+  assign index_high = own_low ? hit.index : stored_source.index;
   assign index_far = own_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
 
   // Form the head's operations and spill word. A HIT keeps the PAIR word, from which
@@ -857,7 +987,7 @@ module dup_lane
     record_word.strand = own.strand;
     record_word.position = own.position;
     record_word.quality = detail.quality;
-    record_word.index = own.index;
+    record_word.index = source.index;
     record_word.name_hash = {detail.tag, own.hash_low};
     record_word.flags = {3'b000, detail.first, detail.mate_mapped, detail.paired};
     record_word.mate_strand = detail.mate_strand;
@@ -1017,7 +1147,7 @@ module dup_lane
     slot_library <= own.library_id;
     slot_position <= own.position;
     slot_strand <= own.strand;
-    slot_index <= own.index;
+    slot_index <= source.index;
     slot_extra <= next_extra;
   end
 
