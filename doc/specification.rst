@@ -467,10 +467,10 @@ latency, a return completes the oldest issued request of the lane. The bank
 and set of each sweeper visit in flight wait in a note of two entries.
 
 An ROB entry has 239 bits. The accepted beat and the input register write all
-of it except the evicted bits. A return writes the outcome code, tag and quality, and a
-PARK_EVICT return writes the whole detail part with the occupant. The bank
-returns only what the lane does not hold already, so every result fits the
-space that the request fields leave.
+of it except the evicted bits. A return writes the outcome code, tag and
+quality, and a PARK_EVICT return writes the whole detail part with the
+occupant. The bank returns only what the lane does not hold already, so every
+result fits the space that the request fields leave.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +514,7 @@ group allocator takes the operation's data late in the cycle.
 A PARK_EVICT occupant stays in its record's entry. Sending it to the eviction
 queue instead would take 36 bits off each entry, but every request in flight
 would then need an eviction credit, because the outcome is not known at
-issue. A credit is held for six cycles, from the grant to the return. A trial
+issue. A credit is held for about six cycles, from the grant to the return. A trial
 on commit 20637c1 that gated issue in that way measured 2.508 records per cycle
 on the workload run with four credits per lane and 2.625 with five, against
 2.642 without. Five queue entries of 139 bits hold more flip-flops than the
@@ -1135,10 +1135,10 @@ unit and compares them with synthesis of commit 7d3fb80.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 12 x 239, head slot about 300, input 193, candidate and
-       issue about 200, return 130, eviction queue 2 x 139, notes in
-       flight 5 x 16, pointers and flags about 90) = about 16,600
-     - 16,592
+     - 4 x (ROB 8 x 239, head slot 364, input 109, issue 173, return 130,
+       eviction queue 2 x 139, visit notes 2 x 13, candidate 33, pointers,
+       flags and lower bound 96) = 12,484, by synthesis of commit c56cd55
+     - 12,484
    * - Relays
      - 2 copies x 4 lanes x (173 + 130) = 2,424
      - 2,424
