@@ -132,7 +132,7 @@ module dup_lane
     logic [1:0]         kind;
   } input_t;
 
-  // Detail part of an entry, as the input register writes it. A record whose mate
+  // Detail part of an entry, as the record writes it. A record whose mate
   // is near (paired, mate mapped and within MAX_INSERT) keeps the mate as a
   // difference from its own position, in the layout of near_t. The return of a
   // request rewrites tag and quality, with hit_t on a HIT, and the whole part on a
