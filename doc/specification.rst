@@ -454,15 +454,23 @@ Lanes and reorder buffer
 ------------------------
 
 Each lane holds at most 8 records between acceptance and retire. A record
-enters the lane's input register when the beat is accepted (edge 0). At edge 1
-it is written into the reorder buffer (ROB), or, if it needs no pending
-request and the ROB is empty and the head slot free, straight into the head
-slot. A record without a request is complete at once. A record with a request
-completes when its return arrives. The oldest complete record moves into the
-head slot, which holds its operations and spill word ready for retire.
+enters the lane's input register when the beat is accepted (edge 0), except
+its index, tag and quality, which nothing reads before edge 1 and which go
+straight into its reorder buffer (ROB) entry. At edge 1 the rest is written
+into the entry, and if the record needs no pending request and the ROB is
+empty and the head slot free, it also moves into the head slot, which frees
+the entry at once. A record without a request is complete at once. A record
+with a request completes when its return arrives. The oldest complete record
+moves into the head slot, which holds its operations and spill word ready for
+retire. Because requests issue in record order and return after a fixed
+latency, a return completes the oldest issued request of the lane. The bank
+and set of each sweeper visit in flight wait in a note of two entries.
 
-An ROB entry has 239 bits. The bank returns only what the lane does not hold
-already, so the return fits into the space that the request fields leave.
+An ROB entry has 239 bits. The accepted beat and the input register write all
+of it except the evicted bits. A return writes the outcome code, tag and
+quality, and a PARK_EVICT return writes the whole detail part with the
+occupant. The bank returns only what the lane does not hold already, so every
+result fits the space that the request fields leave.
 
 .. list-table::
    :header-rows: 1
@@ -477,14 +485,40 @@ already, so the return fits into the space that the request fields leave.
        index 32, sort offset 14, ``name_hash[11:0]``
    * - outcome
      - 3
-     - pending outcome code
-   * - detail
-     - 126
-     - until the return: tag, quality, mate position as a 17-bit signed
-       difference from the position, mate strand, flags. After the return:
-       for HIT the occupant's index and the summed 17-bit score, for
-       COLLISION the newcomer's own tag and quality, for PARK_EVICT all 126
-       data bits of the occupant.
+     - pending outcome code, written at edge 1 as none
+   * - tag and quality
+     - 52
+     - ``name_hash[47:12]`` and quality. After a HIT the occupant's index and
+       the summed 17-bit score. A COLLISION returns the same tag and quality.
+   * - mate
+     - 32
+     - the mate position, or for a near mate (paired, mate mapped and within
+       MAX_INSERT) the mate position less the position in 17 bits and the
+       staleness limit less the position in 11 bits
+   * - flags
+     - 6
+     - near, unsorted, paired, mate mapped, first, mate strand
+   * - evicted
+     - 36
+     - written only by a PARK_EVICT return, which fills the detail part (tag
+       and quality, mate, flags and evicted, 126 bits) with the occupant
+
+Every request has a near mate, so its mate position and staleness limit are
+formed at issue from the position. A record that passes straight to the head
+slot takes the mate position from the input register. The pair indices of a
+HIT are ordered when the record moves into the head slot, where its own index
+is read with the entry. The slot then holds the PAIR word, and the pair
+operation's other delta and index delta are formed after the slot, because the
+group allocator takes the operation's data late in the cycle.
+
+A PARK_EVICT occupant stays in its record's entry. Sending it to the eviction
+queue instead would take 36 bits off each entry, but every request in flight
+would then need an eviction credit, because the outcome is not known at
+issue. A credit is held for about six cycles, from the grant to the return. A trial
+on commit 20637c1 that gated issue in that way measured 2.508 records per cycle
+on the workload run with four credits per lane and 2.625 with five, against
+2.642 without. Five queue entries of 139 bits hold more flip-flops than the
+8 x 36 bits that they would save.
 
 The lane's candidate register holds its oldest request that is not issued
 yet. It is loaded at edge 1 from the input register, or after a grant from the
@@ -495,6 +529,14 @@ buffer, as the allocator models it, cannot take its write. Age is the 8-bit
 beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
 only the lanes that lose it, not the beat.
+
+Each lane reports to ``dup_pending_alloc`` a lower bound of the sort positions
+of the records that it holds and that make a request or a group operation.
+These positions rise in record order, so the bound is the sort position of the
+oldest such record. It is taken when that record enters the head slot, or when
+the first such record enters a lane that holds none, and it is kept in
+between. The bound can therefore lag behind the records that it covers, which
+only delays closes and evictions.
 
 ``rec_ready`` is a register. It is 1 when no lane would hold 8 records after
 this cycle's accept and retire, the ports are enabled, and no end of shard is
@@ -1093,10 +1135,10 @@ unit and compares them with synthesis of commit 7d3fb80.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 12 x 239, head slot about 300, input 193, candidate and
-       issue about 200, return 130, eviction queue 2 x 139, notes in
-       flight 5 x 16, pointers and flags about 90) = about 16,600
-     - 16,592
+     - 4 x (ROB 8 x 239, head slot 364, input 109, issue 173, return 130,
+       eviction queue 2 x 139, visit notes 2 x 13, candidate 33, pointers,
+       flags and lower bound 96) = 12,484, by synthesis of commit c56cd55
+     - 12,484
    * - Relays
      - 2 copies x 4 lanes x (173 + 130) = 2,424
      - 2,424

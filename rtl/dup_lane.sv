@@ -99,7 +99,6 @@ module dup_lane
   localparam logic [2:0] CATEGORY_END     = 3'd7;
 
   localparam int DEPTH = ROB_DEPTH;
-  localparam int FLIGHT_STAGES = 5;
   localparam int EVICT_DEPTH = 2;
 
   // Fields that every record keeps
@@ -109,41 +108,64 @@ module dup_lane
     logic [7:0]         library_id;
     logic               strand;
     logic [31:0]        position;
-    logic [31:0]        index;
     logic signed [13:0] sort_offset;
     logic [11:0]        hash_low;
   } common_t;
 
-  // Detail part of an entry. A record that needs no pending request keeps its remaining
-  // descriptor fields here. A request keeps its tag, quality and staleness limit here
-  // until issue, and its mate fields in the top bits. The return overwrites bits 106:0,
-  // and all bits on a PARK_EVICT, which needs no mate fields. A HIT returns its pair
-  // indices already ordered, in the layout of hit_t.
+  // Descriptor fields that the input register holds. Index, tag and quality are
+  // written into the entry as the beat is accepted, because nothing reads them
+  // before edge 1.
   typedef struct packed {
+    logic signed [13:0] sort_offset;
+    logic [11:0]        hash_low;
+    logic [31:0]        mate_position;
+    logic [31:0]        position;
+    logic               mate_strand;
+    logic               strand;
+    logic [7:0]         library_id;
+    logic               qc_fail;
+    logic               unmapped;
+    logic               secondary;
+    logic               first;
+    logic               mate_mapped;
+    logic               paired;
+    logic [1:0]         kind;
+  } input_t;
+
+  // Detail part of an entry, as the record writes it. A record whose mate
+  // is near (paired, mate mapped and within MAX_INSERT) keeps the mate as a
+  // difference from its own position, in the layout of near_t. The return of a
+  // request rewrites tag and quality, with hit_t on a HIT, and the whole part on a
+  // PARK_EVICT, which leaves the occupant in the layout of parked_t. The evicted
+  // bits are written by that return alone.
+  typedef struct packed {
+    logic [35:0]        evicted;
+    logic               near;
+    logic               unsorted;
+    logic               paired;
+    logic               mate_mapped;
     logic               first;
     logic               mate_strand;
-    logic signed [16:0] mate_delta;
-    logic [3:0]         zero;
-    logic signed [10:0] limit_offset;
-    logic               unsorted;
-    logic [5:0]         flags;
-    logic               lane_mate_strand;
-    logic [31:0]        mate_position;
+    logic [31:0]        mate;
     logic [15:0]        quality;
     logic [35:0]        tag;
   } detail_t;
 
   typedef struct packed {
-    logic [8:0]  zero;
-    logic        index_far;
-    logic [15:0] index_delta;
-    logic [31:0] index_high;
+    logic signed [10:0] limit_offset;
+    logic [3:0]         zero;
+    logic signed [16:0] delta;
+  } near_t;
+
+  typedef struct packed {
+    logic [2:0]  zero;
     logic [16:0] score;
-    logic [31:0] index_low;
+    logic [31:0] index;
   } hit_t;
 
   typedef struct packed {
     common_t     common;
+    logic [31:0] index;
     logic [2:0]  outcome;
     detail_t     detail;
   } entry_t;
@@ -159,28 +181,17 @@ module dup_lane
     logic [35:0] tag;
   } parked_t;
 
-  // where a return goes: an entry index, or the bank and set of a visit
+  // bank and set of a visit, as the PARKED word names them
   typedef struct packed {
-    logic        visit;
     logic        drain;
     logic [11:0] place;
-  } note_t;
+  } visit_note_t;
 
   typedef struct packed {
     logic        drain;
     logic [11:0] place;
     parked_t     entry;
   } eviction_t;
-
-  typedef struct packed {
-    logic [31:0] position;
-    logic        strand;
-    logic [31:0] index;
-    logic [16:0] score;
-    logic [15:0] other_delta;
-    logic        other_strand;
-    logic [15:0] index_delta;
-  } pair_part_t;
 
   // Add the signed offset to the low bits alone, and step the high bits by the
   // carry less the sign. The high bits' three outcomes are formed beside the
@@ -196,6 +207,40 @@ module dup_lane
       default: high = position[31:14];
     endcase
     return {high, low[13:0]};
+  endfunction
+
+  // Add a near mate's difference in the same way
+  function automatic logic [31:0] mate_position_of(input logic [31:0] position, input logic [16:0] delta);
+    logic [17:0] low;
+    logic [14:0] high;
+
+    low = {1'b0, position[16:0]} + {1'b0, delta};
+    case ({low[17], delta[16]})
+      2'b10: high = position[31:17] + 15'd1;
+      2'b01: high = position[31:17] - 15'd1;
+      default: high = position[31:17];
+    endcase
+    return {high, low[16:0]};
+  endfunction
+
+  // Add a staleness limit offset in the same way, and hold a limit below zero at
+  // zero, since positions are never negative
+  function automatic logic [31:0] limit_of(input logic [31:0] position, input logic [10:0] offset);
+    logic [11:0] low;
+    logic [20:0] high;
+    logic        below;
+
+    low = {1'b0, position[10:0]} + {1'b0, offset};
+    below = 1'b0;
+    case ({low[11], offset[10]})
+      2'b10: high = position[31:11] + 21'd1;
+      2'b01: begin
+        high = position[31:11] - 21'd1;
+        below = position[31:11] == 21'd0;
+      end
+      default: high = position[31:11];
+    endcase
+    return below ? 32'd0 : {high, low[10:0]};
   endfunction
 
   function automatic logic carries_position(input logic [2:0] category);
@@ -234,7 +279,7 @@ module dup_lane
   // input register
   logic        in_valid;
   logic        in_clock;
-  descriptor_t in_descriptor;
+  input_t      in_descriptor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -252,7 +297,20 @@ module dup_lane
   );
 
   always_ff @(posedge in_clock) begin
-    in_descriptor <= rec_descriptor;
+    in_descriptor.sort_offset <= rec_descriptor.sort_offset;
+    in_descriptor.hash_low <= rec_descriptor.name_hash[11:0];
+    in_descriptor.mate_position <= rec_descriptor.mate_position;
+    in_descriptor.position <= rec_descriptor.position;
+    in_descriptor.mate_strand <= rec_descriptor.mate_strand;
+    in_descriptor.strand <= rec_descriptor.strand;
+    in_descriptor.library_id <= rec_descriptor.library_id;
+    in_descriptor.qc_fail <= rec_descriptor.qc_fail;
+    in_descriptor.unmapped <= rec_descriptor.unmapped;
+    in_descriptor.secondary <= rec_descriptor.secondary;
+    in_descriptor.first <= rec_descriptor.first;
+    in_descriptor.mate_mapped <= rec_descriptor.mate_mapped;
+    in_descriptor.paired <= rec_descriptor.paired;
+    in_descriptor.kind <= rec_descriptor.kind;
   end
 
   assign in_present = in_valid;
@@ -269,7 +327,10 @@ module dup_lane
   logic [32:0]        insert_size;
   logic               insert_miss;
   logic [2:0]         in_category;
+  logic               near_mate;
+  near_t              in_near;
   entry_t             in_entry;
+  entry_t             in_view;
   logic               input_request;
 
   assign marked_at_once = !marking_enable || in_descriptor.unmapped || in_descriptor.secondary
@@ -288,6 +349,11 @@ module dup_lane
   logic signed [10:0] limit_offset;
 
   assign limit_offset = 11'(offset - $signed({6'd0, window}));
+
+  assign near_mate = paired_mapped && !insert_miss;
+  assign in_near.limit_offset = limit_offset;
+  assign in_near.zero = '0;
+  assign in_near.delta = insert_gap[16:0];
 
   always_comb begin
     case (in_descriptor.kind)
@@ -308,28 +374,34 @@ module dup_lane
     endcase
   end
 
-  // Fill every detail field, whatever the category, to keep muxes off this path
+  // Fill every detail field, whatever the category, to keep muxes off this path. The
+  // slot takes the record straight from here in the layout of a far mate, which
+  // keeps the adder of the near mate off this path.
   always_comb begin
     in_entry.common.seq = beat_seq;
     in_entry.common.category = in_category;
     in_entry.common.library_id = in_descriptor.library_id;
     in_entry.common.strand = in_descriptor.strand;
     in_entry.common.position = in_descriptor.position;
-    in_entry.common.index = in_descriptor.index;
+    // written as the beat is accepted
+    in_entry.index = '0;
     in_entry.common.sort_offset = in_descriptor.sort_offset;
-    in_entry.common.hash_low = in_descriptor.name_hash[11:0];
+    in_entry.common.hash_low = in_descriptor.hash_low;
     in_entry.outcome = OUT_NONE;
+    in_entry.detail.evicted = '0;
+    in_entry.detail.near = near_mate;
+    in_entry.detail.unsorted = unsorted;
+    in_entry.detail.paired = in_descriptor.paired;
+    in_entry.detail.mate_mapped = in_descriptor.mate_mapped;
     in_entry.detail.first = in_descriptor.first;
     in_entry.detail.mate_strand = in_descriptor.mate_strand;
-    in_entry.detail.mate_delta = insert_gap[16:0];
-    in_entry.detail.zero = '0;
-    in_entry.detail.limit_offset = limit_offset;
-    in_entry.detail.unsorted = unsorted;
-    in_entry.detail.flags = in_descriptor[7:2];
-    in_entry.detail.lane_mate_strand = in_descriptor.mate_strand;
-    in_entry.detail.mate_position = in_descriptor.mate_position;
-    in_entry.detail.quality = in_descriptor.quality;
-    in_entry.detail.tag = in_descriptor.name_hash[47:12];
+    in_entry.detail.mate = near_mate ? in_near : in_descriptor.mate_position;
+    in_entry.detail.quality = '0;
+    in_entry.detail.tag = '0;
+
+    in_view = in_entry;
+    in_view.detail.near = 1'b0;
+    in_view.detail.mate = in_descriptor.mate_position;
   end
 
   assign input_request = in_valid && in_category == CATEGORY_REQUEST;
@@ -341,11 +413,12 @@ module dup_lane
   logic [DEPTH-1:0] relevant;
   logic [3:0]       alloc_ptr;
   logic [3:0]       move_ptr;
-  // one-hot copy of move_ptr, and the entries from it up
+  // one-hot copy of move_ptr
   logic [DEPTH-1:0] move_at;
-  // second copy of move_at that selects only the sort fields
-  logic [DEPTH-1:0] move_at_sort;
-  logic [DEPTH-1:0] from_head;
+  // copies of move_at and !storage_empty that select only the adders' fields
+  logic [DEPTH-1:0] move_at_math;
+  logic             source_stored;
+  logic             math_stored;
   logic [4:0]       storage_count;
   logic             storage_empty;
   logic [4:0]       storage_count_next;
@@ -436,8 +509,8 @@ module dup_lane
     end else begin
       cand_index <= alloc_ptr;
       cand_at <= DEPTH'(1) << alloc_ptr;
-      cand_bank <= in_descriptor.name_hash[10:8];
-      cand_set <= {in_descriptor.name_hash[11], in_descriptor.name_hash[7:0]};
+      cand_bank <= in_descriptor.hash_low[10:8];
+      cand_set <= {in_descriptor.hash_low[11], in_descriptor.hash_low[7:0]};
       cand_seq <= beat_seq;
     end
   end
@@ -447,7 +520,8 @@ module dup_lane
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t             cand_entry;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [32:0] cand_limit;
+  near_t              cand_near;
+  logic [31:0]        cand_limit;
   parked_t            cand_request;
 
   // Read the candidate's entry through a one-hot copy of cand_index
@@ -460,15 +534,18 @@ module dup_lane
     end
   end
 
-  assign cand_limit = $signed({1'b0, cand_entry.common.position}) + 33'(cand_entry.detail.limit_offset);
+  // Rebuild the mate position beside the staleness limit, since a request's mate
+  // is always near
+  assign cand_near = cand_entry.detail.mate;
+  assign cand_limit = limit_of(cand_entry.common.position, cand_near.limit_offset);
 
   always_comb begin
     cand_request.library_id = cand_entry.common.library_id;
     cand_request.mate_strand = cand_entry.detail.mate_strand;
     cand_request.strand = cand_entry.common.strand;
-    cand_request.mate_position = cand_entry.detail.mate_position;
+    cand_request.mate_position = mate_position_of(cand_entry.common.position, cand_near.delta);
     cand_request.quality = cand_entry.detail.quality;
-    cand_request.index = cand_entry.common.index;
+    cand_request.index = cand_entry.index;
     cand_request.tag = cand_entry.detail.tag;
   end
 
@@ -476,7 +553,6 @@ module dup_lane
   logic issue_load;
   logic issue_clock;
   logic entry_clock;
-  logic [3:0] issued_index;
 
   assign issue_load = grant || visit_valid;
 
@@ -503,7 +579,7 @@ module dup_lane
       request_visit <= 1'b0;
       request_drain <= 1'b0;
       request_set <= cand_set;
-      request_threshold <= cand_limit < 0 ? 32'd0 : cand_limit[31:0];
+      request_threshold <= cand_limit;
     end else begin
       request_bank <= visit_bank;
       request_visit <= 1'b1;
@@ -522,58 +598,6 @@ module dup_lane
 
   always_ff @(posedge entry_clock) begin
     request_entry <= cand_request;
-    issued_index <= cand_index;
-  end
-
-  // Carry each issue's note alongside the round trip, so that its return finds its entry
-  note_t                       issue_note;
-  logic [FLIGHT_STAGES:0]      flight_valid;
-  note_t [FLIGHT_STAGES:0]     flight_note;
-
-  always_comb begin
-    issue_note.visit = request_visit;
-    issue_note.drain = request_drain;
-    if (request_visit) begin
-      issue_note.place = {request_set[8], request_bank, request_set[7:0]};
-    end else begin
-      issue_note.place = {8'd0, issued_index};
-    end
-  end
-
-  assign flight_valid[0] = request_valid;
-  assign flight_note[0] = issue_note;
-
-  for (genvar k = 0; k < FLIGHT_STAGES; k++) begin : g_flight
-    dup_relay #(
-      .WIDTH ($bits(note_t))
-    ) u_stage (
-      .clk       (clk),
-      .rst       (rst),
-      .scan_en   (scan_en),
-      .in_valid  (flight_valid[k]),
-      .in_data   (flight_note[k]),
-      .out_valid (flight_valid[k + 1]),
-      .out_data  (flight_note[k + 1])
-    );
-  end
-
-  // Fetch the record index of the entry whose return arrives at the next edge, so that
-  // a HIT can order its pair indices before it is written back
-  logic        returning_clock;
-  logic        returning_load;
-  logic [31:0] returning_index;
-
-  assign returning_load = flight_valid[FLIGHT_STAGES - 1] && !flight_note[FLIGHT_STAGES - 1].visit;
-
-  dup_clock_gate u_returning_gate (
-    .clock       (clk),
-    .enable      (returning_load),
-    .scan_en     (scan_en),
-    .gated_clock (returning_clock)
-  );
-
-  always_ff @(posedge returning_clock) begin
-    returning_index <= store[flight_note[FLIGHT_STAGES - 1].place[3:0]].common.index;
   end
 
   // return register
@@ -581,7 +605,6 @@ module dup_lane
   logic         return_clock;
   logic [2:0]   returned_outcome;
   logic [125:0] returned_detail;
-  note_t        returned_note;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -602,44 +625,66 @@ module dup_lane
     {returned_outcome, returned_detail} <= return_data;
   end
 
-  assign returned_note = flight_note[FLIGHT_STAGES];
 
-  // Order the pair indices of a HIT
-  logic [32:0]  forward_span;
-  logic [31:0]  backward_span;
-  logic         returned_low;
-  hit_t         hit;
-  logic [125:0] result_detail;
-
-  assign forward_span = {1'b0, returned_detail[31:0]} - {1'b0, returning_index};
-  assign backward_span = returning_index - returned_detail[31:0];
-  assign returned_low = !forward_span[32];
+  // Complete the oldest issued request. Requests issue in record order and return
+  // after a fixed latency, so the return belongs to it.
+  logic             return_is_visit;
+  logic             complete;
+  logic [DEPTH-1:0] complete_at;
+  logic             complete_full;
+  logic             evict_push;
+  logic             visit_kept;
 
   always_comb begin
-    hit.zero = '0;
-    hit.index_low = returned_low ? returning_index : returned_detail[31:0];
-    hit.index_high = returned_low ? returned_detail[31:0] : returning_index;
-    hit.score = returned_detail[48:32];
-    hit.index_delta = returned_low ? forward_span[15:0] : backward_span[15:0];
-    hit.index_far = returned_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
-    result_detail = returned_detail;
-    if (returned_outcome == OUT_HIT) begin
-      result_detail[106:0] = hit;
+    logic [DEPTH-1:0] from_oldest;
+
+    for (int k = 0; k < DEPTH; k++) begin
+      from_oldest[k] = 4'(k) >= move_ptr;
+    end
+    complete_at = first_from(~done & ~waiting, from_oldest);
+  end
+
+  assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
+  assign complete = returned && !return_is_visit;
+  assign complete_full = returned_outcome == OUT_PARK_EVICT;
+  assign evict_push = returned && returned_outcome == OUT_VISIT_EVICT;
+  assign visit_kept = returned && returned_outcome == OUT_VISIT_KEEP;
+
+  // Note the bank and set of each visit in flight. The credits allow two.
+  visit_note_t visit_notes [EVICT_DEPTH];
+  visit_note_t returned_visit;
+  logic        visit_note_head;
+  logic        visit_note_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      visit_note_head <= 1'b0;
+      visit_note_tail <= 1'b0;
+    end else begin
+      visit_note_head <= visit_note_head ^ (returned && return_is_visit);
+      visit_note_tail <= visit_note_tail ^ visit_valid;
     end
   end
 
-  // Complete the entry of a returned request
-  logic       complete;
-  logic [3:0] complete_index;
-  logic       complete_full;
-  logic       evict_push;
-  logic       visit_kept;
+  for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_visit_note
+    logic        note_clock;
+    visit_note_t note_q;
 
-  assign complete = returned && !returned_note.visit;
-  assign complete_index = returned_note.place[3:0];
-  assign complete_full = returned_outcome == OUT_PARK_EVICT;
-  assign evict_push = returned && returned_note.visit && returned_outcome == OUT_VISIT_EVICT;
-  assign visit_kept = returned && returned_note.visit && returned_outcome == OUT_VISIT_KEEP;
+    dup_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (visit_valid && visit_note_tail == 1'(k)),
+      .scan_en     (scan_en),
+      .gated_clock (note_clock)
+    );
+
+    always_ff @(posedge note_clock) begin
+      note_q <= {visit_drain, visit_set[8], visit_bank, visit_set[7:0]};
+    end
+
+    assign visit_notes[k] = note_q;
+  end
+
+  assign returned_visit = visit_notes[visit_note_head];
 
   // Choose what enters the head slot: the oldest stored record, or the input record
   // when nothing is stored. The input record passes only into an empty slot, so that
@@ -656,18 +701,61 @@ module dup_lane
   assign bypass = !slot_valid && storage_empty && in_valid && in_category != CATEGORY_REQUEST;
   assign slot_load = move || bypass;
 
-  // Read the oldest stored record through a one-hot copy of move_ptr
+  // Read the oldest stored record through a one-hot copy of move_ptr. The fields
+  // that feed the adders have their own copy, so that the buffer tree of the
+  // main select stays off the adders.
+  entry_t stored_source;
+
   always_comb begin
-    source = '0;
+    stored_source = '0;
     for (int k = 0; k < DEPTH; k++) begin
       if (move_at[k]) begin
-        source = source | store[k];
+        stored_source = stored_source | store[k];
       end
     end
-    if (storage_empty) begin
-      source = in_entry;
+    stored_source.common.position = '0;
+    stored_source.common.sort_offset = '0;
+    stored_source.detail.mate = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (move_at_math[k]) begin
+        stored_source.common.position = stored_source.common.position | store[k].common.position;
+        stored_source.common.sort_offset = stored_source.common.sort_offset | store[k].common.sort_offset;
+        stored_source.detail.mate = stored_source.detail.mate | store[k].detail.mate;
+      end
     end
   end
+
+  // A record that passes to the slot has its index, tag and quality in its entry
+  // already
+  always_comb begin
+    source = source_stored ? stored_source : in_view;
+    source.index = stored_source.index;
+    source.detail.quality = stored_source.detail.quality;
+    source.detail.tag = stored_source.detail.tag;
+  end
+
+  // Take the sort fields from the input record through their own select, so that
+  // the main select's buffer tree stays off the sort adder. The pair fields come
+  // from storage alone, because a record that passes to the slot made no request.
+  logic [31:0]        math_position;
+  logic [13:0]        math_offset;
+  near_t              pair_near;
+  logic [31:0]        pair_position;
+  logic signed [16:0] pair_delta;
+  logic               pair_strand;
+  logic               pair_mate_strand;
+
+  assign math_position = math_stored ? stored_source.common.position : in_entry.common.position;
+  assign math_offset = math_stored ? stored_source.common.sort_offset : in_entry.common.sort_offset;
+  assign pair_position = stored_source.common.position;
+  assign pair_near = stored_source.detail.mate;
+  assign pair_delta = pair_near.delta;
+  assign pair_strand = stored_source.common.strand;
+  assign pair_mate_strand = stored_source.detail.mate_strand;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_math == move_at);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) source_stored != storage_empty);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) math_stored != storage_empty);
 
   // storage control
   logic allocate;
@@ -680,6 +768,13 @@ module dup_lane
   logic [7:0] seq_in_place;
 
   assign after_move_ptr = wrap(5'(move_ptr) + 5'd1);
+
+  // Every input record takes the entry at alloc_ptr. One that passes to the slot
+  // leaves it at once, so both pointers step. A beat accepted meanwhile writes its
+  // index, tag and quality into the entry after it.
+  logic [3:0] early_ptr;
+
+  assign early_ptr = in_valid ? wrap(5'(alloc_ptr) + 5'd1) : alloc_ptr;
   assign seq_in_place = in_valid && alloc_ptr == move_ptr ? beat_seq : store[move_ptr].common.seq;
 
   always_ff @(posedge clk) begin
@@ -687,25 +782,27 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
-      move_at_sort <= DEPTH'(1);
-      from_head <= '1;
+      move_at_math <= DEPTH'(1);
+      source_stored <= 1'b0;
+      math_stored <= 1'b0;
       storage_count <= 5'd0;
-      done <= '0;
+      done <= '1;
       waiting <= '0;
       relevant <= '0;
     end else begin
-      if (allocate) begin
-        alloc_ptr <= wrap(5'(alloc_ptr) + 5'd1);
+      if (in_valid) begin
+        alloc_ptr <= early_ptr;
       end
-      if (move) begin
+      if (move || bypass) begin
         move_ptr <= after_move_ptr;
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
-        move_at_sort <= {move_at_sort[DEPTH-2:0], move_at_sort[DEPTH-1]};
-        from_head <= move_at[DEPTH-1] ? '1 : from_head & ~move_at;
+        move_at_math <= {move_at_math[DEPTH-2:0], move_at_math[DEPTH-1]};
       end
       storage_count <= storage_count_next;
+      source_stored <= storage_count_next != 5'd0;
+      math_stored <= storage_count_next != 5'd0;
       if (complete) begin
-        done[complete_index] <= 1'b1;
+        done <= done | complete_at;
       end
       if (grant) begin
         waiting[cand_index] <= 1'b0;
@@ -713,29 +810,39 @@ module dup_lane
       if (move) begin
         relevant[move_ptr] <= 1'b0;
       end
-      if (allocate) begin
+      if (in_valid) begin
         done[alloc_ptr] <= in_category != CATEGORY_REQUEST;
         waiting[alloc_ptr] <= input_request;
-        relevant[alloc_ptr] <= carries_position(in_category);
+        relevant[alloc_ptr] <= allocate && carries_position(in_category);
       end
     end
   end
 
-  // Write records and results into their entries
+  // Write records and results into their entries. Every return writes the outcome,
+  // tag and quality, a PARK_EVICT the rest too, and only that return writes the
+  // evicted bits, which need no multiplexer.
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic       write_new;
-    logic       write_result;
-    logic       common_clock;
-    logic       low_clock;
-    logic       high_clock;
-    common_t    common_q;
-    logic [109:0] low_q;
-    logic [18:0]  high_q;
+    logic         write_early;
+    logic         write_new;
+    logic         write_result;
+    logic         common_clock;
+    logic         index_clock;
+    logic         low_clock;
+    logic         outcome_clock;
+    logic         mid_clock;
+    logic         high_clock;
+    common_t      common_q;
+    logic [31:0]  index_q;
+    logic [2:0]   outcome_q;
+    logic [51:0]  low_q;
+    logic [37:0]  mid_q;
+    logic [35:0]  high_q;
 
     // The entry at alloc_ptr is always free, so the input record is written there
     // even when it passes to the slot
+    assign write_early = rec_load && early_ptr == 4'(k);
     assign write_new = in_valid && alloc_ptr == 4'(k);
-    assign write_result = complete && complete_index == 4'(k);
+    assign write_result = complete && complete_at[k];
 
     dup_clock_gate u_common_gate (
       .clock       (clk),
@@ -744,16 +851,37 @@ module dup_lane
       .gated_clock (common_clock)
     );
 
+    dup_clock_gate u_index_gate (
+      .clock       (clk),
+      .enable      (write_early),
+      .scan_en     (scan_en),
+      .gated_clock (index_clock)
+    );
+
     dup_clock_gate u_low_gate (
       .clock       (clk),
-      .enable      (write_new || write_result),
+      .enable      (write_early || write_result),
       .scan_en     (scan_en),
       .gated_clock (low_clock)
     );
 
-    dup_clock_gate u_high_gate (
+    dup_clock_gate u_outcome_gate (
+      .clock       (clk),
+      .enable      (write_new || write_result),
+      .scan_en     (scan_en),
+      .gated_clock (outcome_clock)
+    );
+
+    dup_clock_gate u_mid_gate (
       .clock       (clk),
       .enable      (write_new || (write_result && complete_full)),
+      .scan_en     (scan_en),
+      .gated_clock (mid_clock)
+    );
+
+    dup_clock_gate u_high_gate (
+      .clock       (clk),
+      .enable      (write_result && complete_full),
       .scan_en     (scan_en),
       .gated_clock (high_clock)
     );
@@ -762,96 +890,85 @@ module dup_lane
       common_q <= in_entry.common;
     end
 
+    always_ff @(posedge index_clock) begin
+      index_q <= rec_descriptor.index;
+    end
+
     always_ff @(posedge low_clock) begin
-      if (write_new) begin
-        low_q <= {in_entry.outcome, in_entry.detail[106:0]};
+      if (write_early) begin
+        low_q <= {rec_descriptor.quality, rec_descriptor.name_hash[47:12]};
       end else begin
-        low_q <= {returned_outcome, result_detail[106:0]};
+        low_q <= returned_detail[51:0];
+      end
+    end
+
+    always_ff @(posedge outcome_clock) begin
+      if (write_new) begin
+        outcome_q <= OUT_NONE;
+      end else begin
+        outcome_q <= returned_outcome;
+      end
+    end
+
+    always_ff @(posedge mid_clock) begin
+      if (write_new) begin
+        mid_q <= in_entry.detail[89:52];
+      end else begin
+        mid_q <= returned_detail[89:52];
       end
     end
 
     always_ff @(posedge high_clock) begin
-      if (write_new) begin
-        high_q <= in_entry.detail[125:107];
-      end else begin
-        high_q <= result_detail[125:107];
-      end
+      high_q <= returned_detail[125:90];
     end
 
-    assign store[k] = {common_q, low_q[109:107], high_q, low_q[106:0]};
+    assign store[k] = {common_q, index_q, outcome_q, high_q, mid_q, low_q};
   end
 
   // Pair the record with the parked mate
   common_t        own;
-  // The padding and the staleness limit are not read here
-  /* verilator lint_off UNUSEDSIGNAL */
   detail_t        detail;
-  /* verilator lint_on UNUSEDSIGNAL */
   parked_t        mate;
-  logic [31:0]    source_position;
+  hit_t           hit;
   logic [31:0]    own_mate_position;
   logic           own_canonical;
   logic [31:0]    canonical_position;
   logic           canonical_strand;
   logic [31:0]    other_position;
   logic           other_strand;
-  logic [15:0]    other_delta;
-  /* verilator lint_off UNUSEDSIGNAL */
-  hit_t           ordered;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:0]    forward_span;
+  logic [31:0]    backward_span;
+  logic           own_low;
   logic [31:0]    index_low;
   logic [31:0]    index_high;
-  logic [15:0]    index_delta;
   logic           index_far;
-  logic [16:0]    score;
   logic [2:0]     outcome;
 
   assign own = source.common;
   assign detail = source.detail;
-  assign mate = source.detail;
   assign outcome = source.outcome;
-  // Read the sort fields of the oldest stored record through their own select
-  // lines. The main select drives the whole entry, and its buffer tree would
-  // otherwise sit ahead of the sort position's adder.
-  logic [31:0] sort_source_position;
-  logic [13:0] sort_source_offset;
+  assign mate = stored_source.detail;
+  assign hit = stored_source.detail[51:0];
 
-  always_comb begin
-    sort_source_position = '0;
-    sort_source_offset = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (move_at_sort[k]) begin
-        sort_source_position = sort_source_position | store[k].common.position;
-        sort_source_offset = sort_source_offset | store[k].common.sort_offset;
-      end
-    end
-    if (storage_empty) begin
-      sort_source_position = in_entry.common.position;
-      sort_source_offset = in_entry.common.sort_offset;
-    end
-  end
+  assign own_mate_position = mate_position_of(pair_position, pair_delta);
+  assign own_canonical = pair_delta[16] || (pair_delta == 17'd0 && pair_strand >= pair_mate_strand);
+  assign canonical_position = own_canonical ? pair_position : own_mate_position;
+  assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
+  assign other_position = own_canonical ? own_mate_position : pair_position;
+  assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
 
-  assign source_position = sort_position_of(sort_source_position, sort_source_offset);
+  // Order the pair indices of a HIT
+  assign forward_span = {1'b0, hit.index} - {1'b0, stored_source.index};
+  assign backward_span = stored_source.index - hit.index;
+  assign own_low = !forward_span[32];
+  assign index_low = own_low ? stored_source.index : hit.index;
+  assign index_high = own_low ? hit.index : stored_source.index;
+  assign index_far = own_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_sort == move_at);
-  assign own_mate_position = own.position + {{15{detail.mate_delta[16]}}, detail.mate_delta};
-  assign own_canonical = detail.mate_delta[16] || (detail.mate_delta == 17'd0 && own.strand >= detail.mate_strand);
-  assign canonical_position = own_canonical ? own.position : own_mate_position;
-  assign canonical_strand = own_canonical ? own.strand : detail.mate_strand;
-  assign other_position = own_canonical ? own_mate_position : own.position;
-  assign other_strand = own_canonical ? detail.mate_strand : own.strand;
-  assign other_delta = own_canonical ? 16'(-detail.mate_delta) : detail.mate_delta[15:0];
-  assign ordered = source.detail[106:0];
-  assign score = ordered.score;
-  assign index_low = ordered.index_low;
-  assign index_high = ordered.index_high;
-  assign index_delta = ordered.index_delta;
-  assign index_far = ordered.index_far;
-
-  // Form the head's operations and spill word. The pair part shares the spill word's
-  // register, because a record that forms a pair operation spills nothing.
-  pair_part_t     pair;
-  pair_part_t     frag_part;
+  // Form the head's operations and spill word. A HIT keeps the PAIR word, from which
+  // the slot's outputs derive the pair operation, because a record that forms one
+  // spills nothing. A fragment keeps the record word and takes its score from the
+  // quality field, so that the late order check chooses no layout.
   // Bits 191:184 are zero in every word that a lane forms, so the slot leaves them out.
   /* verilator lint_off UNUSEDSIGNAL */
   spill_record_t  record_word;
@@ -864,34 +981,17 @@ module dup_lane
   logic [183:0]   next_extra;
 
   always_comb begin
-    pair.position = canonical_position;
-    pair.strand = canonical_strand;
-    pair.index = index_low;
-    pair.score = score;
-    pair.other_delta = other_delta;
-    pair.other_strand = other_strand;
-    pair.index_delta = index_delta;
-
-    frag_part = '0;
-    frag_part.score = {1'b0, detail.quality};
-
     record_word = '0;
     record_word.kind = SPILL_RECORD;
     record_word.library_id = own.library_id;
     record_word.strand = own.strand;
     record_word.position = own.position;
     record_word.quality = detail.quality;
-    record_word.index = own.index;
+    record_word.index = source.index;
     record_word.name_hash = {detail.tag, own.hash_low};
-    if (own.category == CATEGORY_REQUEST) begin
-      record_word.flags = {3'b000, detail.first, 2'b11};
-      record_word.mate_strand = detail.mate_strand;
-      record_word.mate_position = own_mate_position;
-    end else begin
-      record_word.flags = detail.flags;
-      record_word.mate_strand = detail.lane_mate_strand;
-      record_word.mate_position = detail.mate_position;
-    end
+    record_word.flags = {3'b000, detail.first, detail.mate_mapped, detail.paired};
+    record_word.mate_strand = detail.mate_strand;
+    record_word.mate_position = detail.near ? own_mate_position : detail.mate;
 
     parked_word = '0;
     parked_word.kind = SPILL_PARKED;
@@ -914,55 +1014,63 @@ module dup_lane
     pair_word.strand = canonical_strand;
     pair_word.other_position = other_position;
     pair_word.other_strand = other_strand;
-    pair_word.score = score;
+    pair_word.score = hit.score;
     pair_word.index_low = index_low;
     pair_word.index_high = index_high;
 
     next_kind = OP_NONE;
     next_second = 1'b0;
     next_spill_valid = 1'b0;
-    next_extra = record_word[183:0];
     case (own.category)
       CATEGORY_MARK: begin
         next_kind = OP_MARK;
       end
       CATEGORY_FRAG: begin
         next_kind = OP_FRAG;
-        next_extra = 184'(frag_part);
       end
       CATEGORY_SPILL: begin
         next_spill_valid = 1'b1;
-        next_extra[7:4] = detail.unsorted ? REASON_UNSORTED : REASON_WINDOW;
       end
       CATEGORY_INSERT: begin
         next_kind = OP_REG;
         next_spill_valid = 1'b1;
-        next_extra[7:4] = REASON_INSERT;
       end
       CATEGORY_REQUEST: begin
         next_kind = OP_REG;
         case (outcome)
-          OUT_PARK_EVICT: begin
+          OUT_PARK_EVICT, OUT_COLLISION: begin
             next_spill_valid = 1'b1;
-            next_extra = parked_word[183:0];
-          end
-          OUT_COLLISION: begin
-            next_spill_valid = 1'b1;
-            next_extra[7:4] = REASON_COLLISION;
           end
           OUT_HIT: begin
             if (index_far) begin
               next_spill_valid = 1'b1;
-              next_extra = pair_word[183:0];
             end else begin
               next_kind = own_canonical ? OP_PAIR : OP_REG;
               next_second = !own_canonical;
-              next_extra = 184'(pair);
             end
           end
           default: begin
           end
         endcase
+      end
+      default: begin
+      end
+    endcase
+
+    // Choose the layout by the outcome alone, which is none for every record that
+    // made no request, to keep the late order check off these multiplexers
+    next_extra = record_word[183:0];
+    case (own.category)
+      CATEGORY_SPILL: next_extra[7:4] = detail.unsorted ? REASON_UNSORTED : REASON_WINDOW;
+      CATEGORY_INSERT: next_extra[7:4] = REASON_INSERT;
+      default: next_extra[7:4] = REASON_COLLISION;
+    endcase
+    case (outcome)
+      OUT_PARK_EVICT: begin
+        next_extra = parked_word[183:0];
+      end
+      OUT_HIT: begin
+        next_extra = pair_word[183:0];
       end
       default: begin
       end
@@ -1003,9 +1111,9 @@ module dup_lane
   logic [31:0]  slot_position;
   logic         slot_strand;
   logic [31:0]  slot_sort_position;
+  logic         slot_holds_position;
   logic [31:0]  slot_index;
   logic [183:0] slot_extra;
-  pair_part_t   slot_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1029,7 +1137,8 @@ module dup_lane
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
     slot_sort_offset <= own.sort_offset;
-    slot_sort_delta1 <= 18'(own.sort_offset) - 18'(detail.mate_delta);
+    slot_sort_delta1 <= 18'(stored_source.common.sort_offset) - 18'(pair_delta);
+    slot_sort_position <= sort_position_of(math_position, math_offset);
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
@@ -1038,19 +1147,26 @@ module dup_lane
     slot_library <= own.library_id;
     slot_position <= own.position;
     slot_strand <= own.strand;
-    slot_sort_position <= source_position;
-    slot_index <= own.index;
+    slot_index <= source.index;
     slot_extra <= next_extra;
   end
 
-  assign slot_pair = slot_extra[$bits(pair_part_t)-1:0];
+  assign slot_holds_position = slot_valid && slot_relevant;
 
-  // head outputs
-  logic slot_pair_first;
-  logic slot_scored;
+  // Derive the pair operation from the PAIR word. The two differences are formed
+  // here, after the slot, because the group allocator takes the operation's data
+  // late in the cycle.
+  logic          slot_pair_first;
+  spill_record_t slot_record;
+  spill_pair_t   slot_pair;
+  logic [15:0]   slot_other_delta;
+  logic [15:0]   slot_index_delta;
 
   assign slot_pair_first = slot_kind == OP_PAIR;
-  assign slot_scored = slot_kind == OP_PAIR || slot_kind == OP_FRAG;
+  assign slot_record = {8'd0, slot_extra};
+  assign slot_pair = {8'd0, slot_extra};
+  assign slot_other_delta = 16'(slot_pair.position - slot_pair.other_position);
+  assign slot_index_delta = 16'(slot_pair.index_high - slot_pair.index_low);
 
   always_comb begin
     head_op0.kind = slot_kind;
@@ -1058,22 +1174,25 @@ module dup_lane
     head_op0.position = slot_position;
     head_op0.strand = slot_strand;
     head_op0.sort_position = slot_sort_position;
-    head_op0.index = slot_pair_first ? slot_pair.index : slot_index;
-    head_op0.score = slot_scored ? slot_pair.score : 17'd0;
-    head_op0.other_delta = slot_pair_first ? slot_pair.other_delta : 16'd0;
+    head_op0.index = slot_pair_first ? slot_pair.index_low : slot_index;
+    head_op0.score = slot_pair_first ? slot_pair.score : 17'd0;
+    if (slot_kind == OP_FRAG) begin
+      head_op0.score = {1'b0, slot_record.quality};
+    end
+    head_op0.other_delta = slot_pair_first ? slot_other_delta : 16'd0;
     head_op0.other_strand = slot_pair_first && slot_pair.other_strand;
-    head_op0.index_delta = slot_pair_first ? slot_pair.index_delta : 16'd0;
+    head_op0.index_delta = slot_pair_first ? slot_index_delta : 16'd0;
 
     head_op1.kind = slot_second ? OP_PAIR : OP_NONE;
     head_op1.library_id = slot_library;
     head_op1.position = slot_pair.position;
     head_op1.strand = slot_pair.strand;
     head_op1.sort_position = slot_sort_position;
-    head_op1.index = slot_pair.index;
+    head_op1.index = slot_pair.index_low;
     head_op1.score = slot_pair.score;
-    head_op1.other_delta = slot_pair.other_delta;
+    head_op1.other_delta = slot_other_delta;
     head_op1.other_strand = slot_pair.other_strand;
-    head_op1.index_delta = slot_pair.index_delta;
+    head_op1.index_delta = slot_index_delta;
   end
 
   // Register the head's presence and beat as they will stand after this edge, to
@@ -1134,35 +1253,25 @@ module dup_lane
   assign head_sort_delta0 = {{4{slot_sort_offset[13]}}, slot_sort_offset};
   assign head_sort_delta1 = slot_sort_delta1;
 
-  // Report the sort position of the oldest record that still carries one
-  logic             stored_found;
-  logic [DEPTH-1:0] stored_pick;
-  logic [31:0]      stored_position;
-  logic [13:0]      stored_offset;
+  // Report a lower bound of the sort positions that the lane holds. They rise in
+  // record order, so the oldest such record bounds them all. Its position is taken
+  // when it reaches the slot, or when it enters a lane that holds none, and kept
+  // in between.
+  logic lane_holds_position;
 
-  always_comb begin
-    stored_pick = first_from(relevant, from_head);
-    stored_found = stored_pick != '0;
-    stored_position = '0;
-    stored_offset = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (stored_pick[k]) begin
-        stored_position = stored_position | store[k].common.position;
-        stored_offset = stored_offset | store[k].common.sort_offset;
-      end
-    end
-  end
+  assign lane_holds_position = relevant != '0 || slot_holds_position;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest_valid <= 1'b0;
       oldest_pos <= 32'd0;
-    end else if (slot_valid && slot_relevant) begin
-      oldest_valid <= 1'b1;
-      oldest_pos <= slot_sort_position;
     end else begin
-      oldest_valid <= stored_found;
-      oldest_pos <= sort_position_of(stored_position, stored_offset);
+      oldest_valid <= lane_holds_position;
+      if (slot_holds_position) begin
+        oldest_pos <= slot_sort_position;
+      end else if (!lane_holds_position && in_valid) begin
+        oldest_pos <= order_position;
+      end
     end
   end
 
@@ -1206,7 +1315,7 @@ module dup_lane
     );
 
     always_ff @(posedge evict_clock) begin
-      evicted_q <= {returned_note.drain, returned_note.place, returned_detail};
+      evicted_q <= {returned_visit, returned_detail};
     end
 
     assign evicted[k] = evicted_q;
@@ -1233,13 +1342,8 @@ module dup_lane
     evict_word = word;
   end
 
-  // Returns arrive exactly as noted
-  logic return_is_visit;
-
-  assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
-
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) flight_valid[FLIGHT_STAGES] == returned);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(returned && returned_note.visit != return_is_visit));
+  // Every request return finds its entry
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(complete && complete_at == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && storage_count == 5'(DEPTH)));
 
 endmodule
