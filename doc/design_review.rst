@@ -7,7 +7,7 @@ it and who had only the requirements and the plan. Each finding came with a
 failing case. The fixed plan was then reviewed a second time, and findings
 on the design as built after trial synthesis follow in the last table. The
 fixes are part of the specification, and each row names the bench run or
-layout run that covers it. D14 is still open. Figures in the last column come from the bench check or
+layout run that covers it. Figures in the last column come from the bench check or
 the placement of commit 7d3fb80.
 
 Review of the plan
@@ -182,15 +182,15 @@ Review of the fixed plan
        duplicate bit 0, and the host cannot see the signature that the two
        share.
      - high
-     - Open. A fix needs a flag on the pair's canonical key from every
-       spilled or evicted mate. The return path carries the whole evicted
-       entry, but the entry holds the mate's position and not the evicted
-       record's own, with one spare bit where 17 are needed, and a sweeper
-       eviction can fall due with the close of the winner's group. A fix
-       needs a narrower tag, more memory or a longer key lifetime, and its
-       own review. The specification states the limitation.
-     - None yet. The reference model shares the limitation, so a bench test
-       can only show it once the rule is changed in both.
+     - Each group entry counts unpaired mates. A registration counts one
+       when the record's own end is its pair's canonical end and the record
+       parks, collides or leaves in an INDEX word, and the pair operation
+       that completes a counted mate takes it off. A PAIR group that closes
+       with a count above zero leaves as a PAIR word, reason UNPAIRED, so
+       the host decides. Not counted: pairs whose canonical end is held by a
+       record without a group operation (UNSORTED, WINDOW).
+     - +test=directed_group (the case at position 190,000), +test=random,
+       and the reference model's self-test
    * - D15
      - The anchor list was kept in opening order. A set closed on the spot and
        reopened added a second entry, so the list could overflow, and a key

@@ -300,7 +300,8 @@ is 1 in an end-of-shard answer and 0 in the answer to a status request. Bits
    * - 1
      - 2
      - spills_group
-     - FRAGMENT, NOTICE and PAIR words (REFUSED, SIGNATURE) transferred
+     - FRAGMENT, NOTICE and PAIR words (REFUSED, SIGNATURE, UNPAIRED)
+       transferred
    * - 1
      - 3
      - collisions
@@ -356,6 +357,9 @@ that the tables below do not name are 0.
    * - 10
      - SIGNATURE
      - the key holds a pair with another signature
+   * - 11
+     - UNPAIRED
+     - the winning pair of a key at whose canonical end a mate left unpaired
 
 RECORD (kind 1, reasons 1 to 4) carries one record as it arrived.
 
@@ -414,8 +418,13 @@ compares PARKED words with bits 7:4 masked.
    * - library
      - 145:138
 
-PAIR (kind 3, reasons 8 to 10) carries both records of a pair. The canonical
+PAIR (kind 3, reasons 8 to 11) carries both records of a pair. The canonical
 end is the larger of the two ends, compared by position and then by strand.
+With reason UNPAIRED the word carries the winner of a key in place of its two
+marks. A mate whose own end is the canonical end of its pair left the block
+without its pair being completed on chip, so another pair with the same
+signature may have left as spill words, and you decide between them. The
+score field then holds the winner's score.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +602,8 @@ figures were read from simulation of commit 7d3fb80.
      -
 
 The second status beat follows the first in the next cycle. The marks of a
-group closed by the group sweeper, and PARKED words with reason SWEEP, have no
+group closed by the group sweeper, PAIR words with reason UNPAIRED, and PARKED
+words with reason SWEEP, have no
 fixed latency, because the sweepers work in cycles that requests and
 operations leave free.
 
@@ -653,6 +663,18 @@ resource, or states that the order is free.
        same signature the better pair stays and the other's two records are
        marked duplicate. With another signature the later pair leaves as a
        PAIR word, reason SIGNATURE.
+   * - A pair that leaves as spill words beside an on-chip pair with one
+       signature
+     - A mate whose own end is its pair's canonical end counts itself at that
+       key when it parks, collides or leaves in a PAIR word with reason INDEX,
+       and the pair operation that completes it takes it off again. A key
+       that still counts a mate when it closes sends its winner as a PAIR
+       word, reason UNPAIRED, instead of two marks, in whichever order the
+       pairs came. The count is kept per key, not per signature, so a lone
+       mate of another signature has the same effect. It stops at 16,383,
+       and a key that reaches it keeps it. A mate whose record made no group
+       operation (UNSORTED, WINDOW, or a mark at classification) is not
+       counted.
    * - Equal scores
      - The lower index wins: the fragment's index, or the lower index of the
        pair.

@@ -305,8 +305,10 @@ Closing groups and sweeping mates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A group closes once R has passed its anchor by W (anchor + W < R). Closing a
-PAIR emits marks with duplicate bit 0 for i_lo and i_lo + index delta, closing
-a FRAG emits one for the fragment, and a PRESENCE key closes without output.
+PAIR emits marks with duplicate bit 0 for i_lo and i_lo + index delta, or one
+PAIR word with reason UNPAIRED when its count of unpaired mates is above zero
+(see `Spilled pairs beside an on-chip pair`_). Closing a FRAG emits one mark
+for the fragment, and a PRESENCE key closes without output.
 The valid bit is cleared and the entry is not written. An operation that finds
 a stale occupant closes it on the spot in the same way.
 
@@ -355,21 +357,49 @@ drain takes about 4,100 cycles. The stream position then returns to 0 and
 Spilled pairs beside an on-chip pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pair that leaves as spill words and an on-chip pair with the same signature
-are both left unmarked. The spilled pair may be a PAIR word (INDEX, REFUSED or
-SIGNATURE), or two records that left separately after a collision or an
-eviction. The on-chip winner closes with duplicate bit 0, and the host, which
-receives only its marks, cannot see the signature that it shares with the
-spilled pair. A fix needs a flag on the pair's canonical key from every
-spilled or evicted mate. An evicted mate cannot give it, because its pending
-entry holds its mate's position but not its own, and the one spare bit of the
-entry leaves no room for the 17 bits that the key would need (an offset to
-the mate and the end that is canonical). A sweeper eviction and the close of
-the on-chip winner's group also fall due together when the mate's
-end is the canonical key. Closing the case therefore needs a narrower tag,
-more memory or a longer group key lifetime, each a change to the
-architecture. The reference model follows the same rule. This case is open
-in the design review.
+A pair can leave as spill words (a PAIR word with reason INDEX, or two records
+that left apart after a collision or an eviction) while an on-chip pair with
+the same signature wins its key. The host receives only the on-chip winner's
+marks, so it could not tell that the two are duplicates. Each key therefore
+counts its unpaired mates, and a key that still counts one when it closes
+sends its winner to the host instead of marking it.
+
+The count is held in the group entry. A registration at the record's own end
+counts one when that end is the canonical end of the record's pair, which the
+lane knows from the descriptor, and when the record parks (PARK or
+PARK_EVICT), collides, or leaves in a PAIR word with reason INDEX. A pair
+operation takes one off when its parked mate's end is the canonical end,
+because that mate counted itself when it parked. A pair whose records both
+stay on chip therefore leaves the count as it found it, and a pair of which
+a mate left unpaired leaves one behind, since the mate that holds the
+canonical end either counted itself and was never completed, or left after a
+collision or in an INDEX word and counted itself then. Registrations after
+INSERT spills and at the non-canonical end never count, because such a pair
+cannot share a signature with an on-chip pair, or because its other mate
+counts for it.
+
+A PAIR group that closes with a count above zero leaves as one PAIR word,
+reason UNPAIRED, with its winner's indices and score, and no marks. FRAG and
+PRESENCE groups close as before, because a counted registration has already
+turned a kept fragment into a duplicate. The count is kept per key and not
+per signature, so a lone mate of another signature at the key also sends the
+winner to the host. The count has 14 bits and stays at 16,383 once it gets
+there.
+
+Order and lifetime need no new rule. The counting registration of a record
+reaches its pipeline before the pair operation of its mate, since both follow
+record order. Both carry a sort position within W of the key, so the key
+cannot close between them (see `Group keys`_). A refused registration leaves
+the count alone, and the pair operation of its mate is refused at the same
+key, because the other library's key holds the set for as long as this key
+lives. The count therefore never goes below zero, which the group pipelines
+assert.
+
+Records that make no group operation are not counted: UNSORTED and WINDOW
+spills, and records marked at classification. A pair of which such a record
+holds the canonical end can still leave beside an on-chip pair of the same
+signature unnoticed. The RECORD word's reason tells you that the record was
+not taken into account on chip.
 
 
 Configuration, status and spill words
@@ -735,6 +765,9 @@ end, which is below 2^17.
    * - index delta
      - 16
      - PAIR
+   * - count
+     - 1
+     - REG that counts an unpaired mate, or PAIR that takes one off
 
 Group pipelines
 ~~~~~~~~~~~~~~~
@@ -783,9 +816,9 @@ in cycles without a read. Reads are forwarded from the buffer.
    * - index delta
      - 113:98
      - PAIR
-   * - spare
+   * - unpaired mates
      - 127:114
-     - written 0
+     - count of unpaired mates at the key
 
 Anchor list
 ~~~~~~~~~~~
@@ -1679,7 +1712,9 @@ Open items
        one needs about ten hours on the build machine. The runs record
        what each reported.
    * - Spilled pair beside an on-chip pair
-     - Open, as `Spilled pairs beside an on-chip pair`_ states.
+     - A pair of which a record without a group operation (UNSORTED, WINDOW,
+       or marked at classification) holds the canonical end is not counted,
+       as `Spilled pairs beside an on-chip pair`_ states.
    * - Group port load
      - The workload run does not report the busy fraction of the group
        ports yet.

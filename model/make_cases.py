@@ -388,6 +388,21 @@ def directed_group():
     stimulus.fragment(base + 20_000, 0)
     stimulus.wait(10)
 
+    # A pair spilled after collisions beside an on-chip pair of the same signature. The
+    # spilled pair's second mate counts an unpaired mate at the canonical end, so the on-chip
+    # winner leaves as a spill word for the host (review D14).
+    base = 190_000
+    on_chip = stimulus.fresh_hash()
+    occupant = name_hash(4, 241, 0x401)
+    spilled = name_hash(4, 241, 0x402)
+    stimulus.mate(base, 0, base + 300, 1, on_chip, quality=3000)
+    stimulus.mate(base, 0, base + 400, 1, occupant)
+    stimulus.mate(base, 0, base + 300, 1, spilled, quality=5000)
+    stimulus.mate(base + 300, 1, base, 0, on_chip, quality=3000)
+    stimulus.mate(base + 300, 1, base, 0, spilled, quality=5000)
+    stimulus.mate(base + 400, 1, base, 0, occupant)
+    stimulus.wait(10)
+
     # Equal scores, with the higher index arriving first
     base = 200_000
     low = stimulus.index(jump=10)

@@ -9,6 +9,7 @@ PENDING_BANKS = 16
 GROUP_BANKS = 8
 SETS = 256
 INDEX_DELTA_MAX = 65535
+UNPAIRED_MAX = (1 << 14) - 1
 
 KIND_RECORD = 0
 KIND_CONFIG = 1
@@ -35,6 +36,7 @@ DRAIN = 7
 INDEX = 8
 REFUSED = 9
 SIGNATURE = 10
+UNPAIRED = 11
 
 OP_REG = 2
 OP_FRAG = 3
@@ -174,8 +176,9 @@ PendingEntry = collections.namedtuple(
 
 class Operation:
     def __init__(self, kind, library, position, strand, index, score=0, other_delta=0,
-                 other_strand=0, index_delta=0):
+                 other_strand=0, index_delta=0, count=0):
         self.kind = kind
+        self.count = count
         self.library = library
         self.position = position
         self.strand = strand
@@ -191,6 +194,8 @@ class Group:
         self.kind = kind
         self.library = operation.library
         self.position = operation.position
+        self.strand = operation.strand
+        self.unpaired = 0
         self.take(operation)
 
     def take(self, operation):
@@ -320,6 +325,11 @@ class Model:
     # Pending bank request, judged against the record's own sort position
     def request(self, record, own_end):
         sort_position = record.sort_position
+        # A registration at the pair's canonical end stands for a mate that is not paired yet
+        own = (record.position, record.strand)
+        mate = (record.mate_position, record.mate_strand)
+        claim = Operation(OP_REG, record.library, record.position, record.strand, record.index,
+                          count=1 if own >= mate else 0)
         bank = record.name_hash >> 8 & 0xF
         row = record.name_hash & 0xFF
         tag = record.name_hash >> 12
@@ -335,22 +345,22 @@ class Model:
             self.pending[bank][row] = PendingEntry(
                 tag, record.index, record.quality, record.mate_position, record.strand,
                 record.mate_strand, record.library)
-            self.operate(own_end, sort_position)
+            self.operate(claim, sort_position)
             return
 
         if occupant.tag != tag:
             self.events["pending collision"] += 1
             self.counters["collisions"] += 1
             self.spill(record_spill(record, COLLISION), "lane")
-            self.operate(own_end, sort_position)
+            self.operate(claim, sort_position)
             return
 
         self.events["hit"] += 1
         self.pending[bank][row] = None
-        self.pair(record, occupant, own_end)
+        self.pair(record, occupant, own_end, claim)
 
     # Pair formation after a hit
-    def pair(self, record, occupant, own_end):
+    def pair(self, record, occupant, own_end, claim):
         sort_position = record.sort_position
         own = (record.position, record.strand)
         mate = (record.mate_position, record.mate_strand)
@@ -361,12 +371,12 @@ class Model:
         pair = Operation(OP_PAIR, record.library, canonical[0], canonical[1], index_low,
                          score=record.quality + occupant.quality,
                          other_delta=canonical[0] - other[0], other_strand=other[1],
-                         index_delta=index_high - index_low)
+                         index_delta=index_high - index_low, count=1 if mate == canonical else 0)
 
         if pair.index_delta > INDEX_DELTA_MAX:
             self.events["pair index"] += 1
             self.spill(pair_spill(pair, INDEX), "lane")
-            self.operate(own_end, sort_position)
+            self.operate(claim, sort_position)
             return
 
         if own != canonical:
@@ -395,6 +405,20 @@ class Model:
             self.fragment(bank, row, group, operation)
         else:
             self.pair_group(bank, row, group, operation)
+        self.count(self.groups[bank][row], operation)
+
+    # A claim adds one unpaired mate and a pair operation that completes a claimed mate
+    # takes one off; the count holds at its maximum once it gets there
+    def count(self, group, operation):
+        if group is None or not operation.count or group.unpaired == UNPAIRED_MAX:
+            return
+        if operation.kind == OP_REG:
+            group.unpaired += 1
+        elif group.unpaired:
+            group.unpaired -= 1
+        else:
+            raise ValueError(f"pair operation at {operation.position} completes a mate "
+                             "that was never counted")
 
     def refuse(self, operation):
         self.events["refused"] += 1
@@ -454,7 +478,10 @@ class Model:
             self.mark(operation.index + operation.index_delta, 1)
 
     def close(self, group):
-        if group.kind == GROUP_PAIR:
+        if group.kind == GROUP_PAIR and group.unpaired:
+            self.events["winner spilled"] += 1
+            self.spill(pair_spill(group, UNPAIRED), "group")
+        elif group.kind == GROUP_PAIR:
             self.mark(group.index, 0)
             self.mark(group.index + group.index_delta, 0)
         elif group.kind == GROUP_FRAG:

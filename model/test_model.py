@@ -9,7 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from minette_model import (Model, Record, record_word, config_word, status_word, end_word,
                            name_hash, ADDR_WINDOW, ADDR_MAX_INSERT, ADDR_CONTROL)
 
-UNSORTED, WINDOW, INSERT, COLLISION, STALE, SWEEP, DRAIN, INDEX, REFUSED, SIGNATURE = range(1, 11)
+(UNSORTED, WINDOW, INSERT, COLLISION, STALE, SWEEP, DRAIN, INDEX, REFUSED, SIGNATURE,
+ UNPAIRED) = range(1, 12)
 PAIRED = 3
 TESTS = []
 
@@ -184,11 +185,13 @@ def pair_forms_and_closes():
                      fragment(8600, 8600, 104),
                      fragment(8700, 8600, 105, strand=1)),
                 beat(end_word()))
-    # Index 106 registers at the open pair without changing it and is never completed. Index
-    # 103 is the lower end of its pair, so it registers 8600 before the pair opens 8700.
-    expect(model, marks=[(100, 0), (101, 0), (102, 0), (103, 0), (104, 1), (105, 1)],
-           spills=[spill_parked(SWEEP, 9, 202, 0xABE, 106, 8010, strand=1)],
-           status=answer(7, 6, 2, 1, 0, 1, 0, 0))
+    # Index 106 registers at the open pair, at its own canonical end, and is never completed,
+    # so the pair's winner leaves as a spill word at the close. Index 103 is the lower end of
+    # its pair, so it registers 8600 before the pair opens 8700.
+    expect(model, marks=[(102, 0), (103, 0), (104, 1), (105, 1)],
+           spills=[spill_parked(SWEEP, 9, 202, 0xABE, 106, 8010, strand=1),
+                   spill_pair(UNPAIRED, 8300, 1, 8000, 0, 3000, 100, 101)],
+           status=answer(7, 4, 2, 2, 0, 1, 1, 0))
 
 
 @test
@@ -378,6 +381,62 @@ def status_request_and_second_shard():
     expect(model, marks=[(1, 0), (2, 0), (3, 0)],
            status=answer(1, 1, 0, 0, 0, 0, 0, 0) + answer(3, 3, 0, 0, 0, 0, 0, 0),
            requests=[(2, 2)])
+
+
+@test
+def spilled_pair_beside_an_on_chip_pair():
+    on_chip = name_hash(5, 30, 0x501)
+    spilled = name_hash(5, 31, 0x502)
+    other = name_hash(5, 31, 0x503)
+    model = run(beat(mate(20000, 0, 20000, 20300, 1, 400, on_chip, quality=3000),
+                     mate(20000, 0, 20000, 20400, 1, 401, other),
+                     mate(20000, 0, 20000, 20300, 1, 402, spilled, quality=5000)),
+                beat(mate(20300, 1, 20151, 20000, 0, 403, on_chip, quality=3000),
+                     mate(20300, 1, 20152, 20000, 0, 404, spilled, quality=5000)),
+                beat(end_word()))
+    # 402 and 404 collide with 401 and leave as records. 404 holds the canonical end
+    # (20300, 1), so its registration counts an unpaired mate there, and the on-chip pair
+    # 400 and 403, which has the same signature, leaves as a spill word for the host.
+    expect(model,
+           spills=[spill_record(COLLISION, PAIRED, 20000, 20300, 402, quality=5000,
+                                hash_=spilled, mate_strand=1),
+                   spill_record(COLLISION, PAIRED, 20300, 20000, 404, quality=5000,
+                                hash_=spilled, strand=1),
+                   spill_pair(UNPAIRED, 20300, 1, 20000, 0, 6000, 400, 403),
+                   spill_parked(DRAIN, 5, 31, 0x503, 401, 20400, mate_strand=1)],
+           status=answer(5, 0, 0, 4, 2, 1, 1, 2))
+
+
+@test
+def completed_mates_leave_the_winner_marked():
+    first = name_hash(6, 40, 0x601)
+    second = name_hash(6, 41, 0x602)
+    model = run(beat(mate(30300, 1, 30151, 30000, 0, 500, first, quality=10),
+                     mate(30300, 1, 30152, 30000, 0, 501, second, quality=20)),
+                beat(mate(30000, 0, 30160, 30300, 1, 502, first, quality=10),
+                     mate(30000, 0, 30161, 30300, 1, 503, second, quality=20)),
+                beat(end_word()))
+    # The first mates hold the canonical end and count themselves there; each pair operation
+    # takes its mate off again, so the winner is marked and the loser is a duplicate.
+    expect(model, marks=[(501, 0), (503, 0), (500, 1), (502, 1)],
+           status=answer(4, 4, 2, 0, 0, 0, 0, 0))
+
+
+@test
+def index_span_counts_an_unpaired_mate():
+    first = name_hash(7, 50, 0x701)
+    second = name_hash(7, 51, 0x702)
+    model = run(beat(mate(40000, 0, 40000, 40300, 1, 600, first, quality=100),
+                     mate(40000, 0, 40000, 40300, 1, 601, second, quality=100)),
+                beat(mate(40300, 1, 40151, 40000, 0, 602, first, quality=100),
+                     mate(40300, 1, 40152, 40000, 0, 700_000, second, quality=100)),
+                beat(end_word()))
+    # The second pair spans more than 65,535 indices and leaves as a PAIR word. Its second
+    # mate registers the canonical end as unpaired, so the on-chip pair is spilled too.
+    expect(model,
+           spills=[spill_pair(INDEX, 40300, 1, 40000, 0, 200, 601, 700_000),
+                   spill_pair(UNPAIRED, 40300, 1, 40000, 0, 200, 600, 602)],
+           status=answer(4, 0, 0, 2, 1, 0, 1, 0))
 
 
 def main():
