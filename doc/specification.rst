@@ -504,8 +504,8 @@ in progress.
 takes the rest of the oldest beat and then the lanes below the oldest head in
 the beat after it. It stops at the first head that is not complete or that
 does not fit. One cycle takes at most four operations, one record spill word,
-and one status request or end of shard, and only as many operations for a
-group pipeline as its queue has room for. While a status or end-of-shard
+and one status request or end of shard. It gives a group pipeline at most two
+operations, and no more than its queue has room for. While a status or end-of-shard
 answer is outstanding, retire waits at the next such descriptor. In an idle
 block a head retires one edge after it is complete.
 
@@ -690,13 +690,33 @@ Transport and queues
 ``dup_group_alloc`` places the operations of the heads that retire on four
 transport slots in record order and moves them through a fixed two-stage
 pipeline. After the second stage a MARK goes to the merger and every other
-operation enters the queue of its group pipeline. Each queue has six entries.
-An entry is reserved at retire and freed when the pipeline takes the
-operation, so the transport never stalls. Record spill words leave the first
-stage for ``dup_spill``. In transport the sort position travels as an 18-bit
-signed difference from the key position. It is at most W for an operation at
-the record's end and at most MAX_INSERT + W for a pair operation at the mate's
-end, which is below 2^17.
+operation enters the queue of its group pipeline. Record spill words leave the
+first stage for ``dup_spill``. In transport the sort position travels as an
+18-bit signed difference from the key position. It is at most W for an
+operation at the record's end and at most MAX_INSERT + W for a pair operation
+at the mate's end, which is below 2^17.
+
+Each queue has four entries of 140 bits. An entry holds the operation without
+its strand and position bits 1:0, which the pipeline implies, and keeps the
+kind in two bits (REG 2, FRAG 3, PAIR 0). An entry is reserved at retire and
+freed when the pipeline takes the operation, so the transport never stalls.
+The n-th operation of a pipeline goes to entry n mod 4, and entry e belongs to
+half e mod 2. Because retire gives a pipeline at most two operations per cycle,
+those two fall into different halves, and each half is written from at most
+one slot per cycle. Each half therefore has one write bus, a 4-to-1 select of
+the slots whose one-hot control the first stage registers, and its entries
+load from that bus with no multiplexer of their own. The pipeline reads the
+entry that its read count names. A copy of that entry's set is held in a
+register, so that the pipeline's SRAM address and valid-bit select start from
+a flip-flop.
+
+An operation that retires in cycle t reaches its queue in cycle t + 3, and an
+entry that the pipeline frees in that cycle can be reserved again in cycle
+t + 4. Four entries therefore carry one operation per cycle into a pipeline.
+Trials on commit ba086c4 measured the workload run at 2.642 records per cycle
+with six entries, 2.567 with four, 2.327 with three, and 2.414 with six entries
+and one operation per pipeline and cycle. The limit of two operations costs
+0.003 at four entries.
 
 .. list-table::
    :header-rows: 1

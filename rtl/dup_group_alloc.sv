@@ -63,9 +63,12 @@ module dup_group_alloc
 );
 
   localparam int BANKS = 8;
-  // Six entries per bank, because an entry stays reserved through both transport
-  // stages. Four entries held a full-rate stream to about 3.1 records a cycle.
-  localparam int QUEUE_DEPTH = 6;
+  // An entry stays reserved from retire through both transport stages until the
+  // bank takes it, so four entries carry one operation per cycle. At most two
+  // operations per bank and cycle keep the writes of one cycle in different
+  // halves of the queue.
+  localparam int QUEUE_DEPTH = 4;
+  localparam int BANK_LIMIT = 2;
   localparam int MARK_CREDITS = 16;
   localparam int SPILL_CREDITS = 2;
 
@@ -99,10 +102,11 @@ module dup_group_alloc
     logic [15:0] other_delta;
     logic [16:0] score;
     logic [31:0] index;
-    logic [17:0] sort_delta;
+    logic [1:0]  sort_step;
+    logic [17:0] sort_low;
     logic [29:0] position_high;
     logic [7:0]  library_id;
-    logic [2:0]  kind;
+    logic [1:0]  kind;
   } queued_t;
 
   // The lane hands over each operation's sort delta with it, to keep a subtraction
@@ -140,6 +144,27 @@ module dup_group_alloc
     return {high, low[17:0]};
   endfunction
 
+  // The queues keep the sum of the low bits and the step of the high bits, so
+  // that reading a head takes only the step
+  function automatic logic [19:0] sort_split(input logic [17:0] position_low, input logic [17:0] sort_delta);
+    logic [18:0] low;
+
+    low = {1'b0, position_low} + {1'b0, sort_delta};
+    return {low[18], sort_delta[17], low[17:0]};
+  endfunction
+
+  function automatic logic [31:0] sort_join(input logic [13:0] position_high, input logic [1:0] step,
+                                            input logic [17:0] low);
+    logic [13:0] high;
+
+    case (step)
+      2'b10: high = position_high + 14'd1;
+      2'b01: high = position_high - 14'd1;
+      default: high = position_high;
+    endcase
+    return {high, low};
+  endfunction
+
   // decode the heads
   logic [3:0]           has_op0;
   logic [3:0]           has_op1;
@@ -148,7 +173,7 @@ module dup_group_alloc
   logic [3:0][2:0]      op_count;
   logic [3:0][2:0]      mark_count;
   logic [3:0]           special;
-  logic [3:0][7:0][2:0] bank_count;
+  logic [3:0][7:0][1:0] bank_count;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -160,7 +185,7 @@ module dup_group_alloc
       mark_count[i] = {2'b00, head_op0[i].kind == OP_MARK} + {2'b00, head_op1[i].kind == OP_MARK};
       special[i] = head_status_request[i] | head_end_of_shard[i];
       for (int b = 0; b < BANKS; b++) begin
-        bank_count[i][b] = {2'b00, head_bank0[i][b]} + {2'b00, head_bank1[i][b]};
+        bank_count[i][b] = {head_bank0[i][b] & head_bank1[i][b], head_bank0[i][b] | head_bank1[i][b]};
       end
     end
   end
@@ -232,38 +257,41 @@ module dup_group_alloc
     end
   end
 
-  // heads that are next in record order: the rest of the oldest beat, then the
-  // lower lanes of the beat after it
-  logic [3:0]      eligible;
-  logic [3:0][3:0] earlier;
+  // Find the heads that are next in record order (the rest of the oldest beat,
+  // then the lower lanes of the beat after it) and the first slot of each, once
+  // for every lane that may hold the oldest head. These come from registers
+  // alone, and the oldest head only picks among them.
+  logic [3:0][3:0]      eligible_from;
+  logic [3:0][3:0][3:0] op0_at;
+  logic [3:0][3:0][3:0] op1_at;
+  logic [3:0][3:0]      spill_first_from;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      eligible[i] = 1'b0;
-      for (int f = 0; f < 4; f++) begin
-        if (first[f]) begin
-          if (f == i) begin
-            eligible[i] = head_valid[i];
-          end else if (f < i) begin
-            eligible[i] = head_valid[i] && beat_same[i][f];
-          end else begin
-            eligible[i] = head_valid[i] && beat_after[i][f];
-          end
-        end
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        earlier[i][j] = 1'b0;
-        for (int f = 0; f < 4; f++) begin
-          logic [1:0] place_i;
-          logic [1:0] place_j;
+    for (int f = 0; f < 4; f++) begin
+      logic [2:0] slot;
+      logic       spill_before;
 
-          place_i = 2'(i - f);
-          place_j = 2'(j - f);
-          if (first[f] && place_j < place_i) begin
-            earlier[i][j] = 1'b1;
-          end
+      slot = 3'd0;
+      spill_before = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] i;
+
+        i = 2'(f + k);
+        if (k == 0) begin
+          eligible_from[f][i] = head_valid[i];
+        end else if (k + f < 4) begin
+          eligible_from[f][i] = head_valid[i] && beat_same[i][f];
+        end else begin
+          eligible_from[f][i] = head_valid[i] && beat_after[i][f];
+        end
+        for (int t = 0; t < 4; t++) begin
+          op0_at[f][i][t] = eligible_from[f][i] && has_op0[i] && slot == 3'(t);
+          op1_at[f][i][t] = eligible_from[f][i] && has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(t);
+        end
+        spill_first_from[f][i] = eligible_from[f][i] && head_spill_valid[i] && !spill_before;
+        if (eligible_from[f][i]) begin
+          slot = slot + op_count[i];
+          spill_before = spill_before | head_spill_valid[i];
         end
       end
     end
@@ -273,20 +301,28 @@ module dup_group_alloc
   // taken off here rather than at that edge, to keep the adders off the retire path.
   // Marks that the merger took come back one cycle late, because mark_ready is a
   // late input at the far end of the strip.
-  logic [7:0][2:0] bank_room;
+  logic [7:0][QUEUE_DEPTH-1:0] bank_room;
   logic [4:0]      mark_room;
   logic [1:0]      spill_used;
   logic            spill_taken;
   logic [1:0]      spills_held;
-  logic [7:0][2:0] bank_taken;
+  logic [7:0][1:0] bank_taken;
   logic [4:0]      marks_taken;
   logic [2:0]      marks_returned;
-  logic [7:0][2:0] bank_left;
+  logic [7:0][QUEUE_DEPTH-1:0] bank_left;
   logic [4:0]      marks_left;
 
+  // Hold the bank credits as thermometer codes, so that taking off the last
+  // cycle's retire is a select rather than a subtraction. Bit k of bank_room says
+  // that at least k + 1 entries are free, and bit k of bank_taken that the heads
+  // took at least k + 1 in the last cycle.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_left[b] = bank_room[b] - bank_taken[b];
+      case (bank_taken[b])
+        2'b01: bank_left[b] = bank_room[b] >> 1;
+        2'b11: bank_left[b] = bank_room[b] >> 2;
+        default: bank_left[b] = bank_room[b];
+      endcase
     end
     marks_left = mark_room - marks_taken;
     spills_held = spill_used + {1'b0, spill_taken};
@@ -298,8 +334,13 @@ module dup_group_alloc
 
   // Decide the retire of every head once for each lane that may hold the oldest
   // head, and pick the answer of the actual one at the end, so that finding the
-  // oldest head runs beside the credit sums rather than ahead of them.
-  logic [3:0][3:0] retire_from;
+  // oldest head runs beside the credit sums rather than ahead of them. The credits
+  // that the retiring heads take are summed the same way, to keep them off the
+  // retire outputs.
+  logic [3:0][3:0]      retire_from;
+  logic [3:0][4:0]      marks_from;
+  logic [3:0][7:0][1:0] bank_from;
+  logic [3:0][2:0]      collisions_from;
 
   always_comb begin
     for (int f = 0; f < 4; f++) begin
@@ -307,9 +348,14 @@ module dup_group_alloc
       logic [4:0] marks_before;
       logic [2:0] spills_before;
       logic       special_before;
-      logic [7:0][3:0] bank_before;
+      logic [7:0][1:0] bank_before;
+      logic [2:0] collisions_before;
       logic       blocked;
 
+      marks_from[f] = 5'd0;
+      bank_from[f] = '0;
+      collisions_from[f] = 3'd0;
+      collisions_before = 3'd0;
       ops_before = 4'd0;
       marks_before = 5'd0;
       spills_before = 3'd0;
@@ -323,16 +369,10 @@ module dup_group_alloc
         logic [3:0]      ops_here;
         logic [4:0]      marks_here;
         logic [2:0]      spills_here;
-        logic [7:0][3:0] bank_here;
+        logic [7:0][2:0] bank_here;
 
         i = 2'(f + k);
-        if (k == 0) begin
-          in_order = head_valid[i];
-        end else if (k + f < 4) begin
-          in_order = head_valid[i] && beat_same[i][f];
-        end else begin
-          in_order = head_valid[i] && beat_after[i][f];
-        end
+        in_order = eligible_from[f][i];
         ops_here = ops_before + {1'b0, op_count[i]};
         marks_here = marks_before + {2'b00, mark_count[i]};
         spills_here = spills_before + {2'b00, head_spill_valid[i]};
@@ -342,17 +382,29 @@ module dup_group_alloc
         fits = fits & (!head_spill_valid[i] || (spills_here == 3'd1 && spills_held < 2'(SPILL_CREDITS)));
         fits = fits & !(special[i] && (special_before || answer_block));
         for (int b = 0; b < BANKS; b++) begin
-          bank_here[b] = bank_before[b] + {1'b0, bank_count[i][b]};
-          fits = fits & (bank_here[b] <= {1'b0, bank_left[b]});
+          bank_here[b][0] = bank_before[b][0] | bank_count[i][b][0];
+          bank_here[b][1] = bank_before[b][1] | bank_count[i][b][1] | (bank_before[b][0] & bank_count[i][b][0]);
+          bank_here[b][2] = (bank_before[b][1] & bank_count[i][b][0]) | (bank_before[b][0] & bank_count[i][b][1]);
+          fits = fits & ((bank_here[b] & ~{1'b0, bank_left[b][1:0]}) == 3'b000);
         end
 
         retire_from[f][i] = in_order && head_done[i] && fits && !blocked;
+        if (retire_from[f][i]) begin
+          marks_from[f] = marks_here;
+          for (int b = 0; b < BANKS; b++) begin
+            bank_from[f][b] = bank_here[b][1:0];
+          end
+          collisions_from[f] = collisions_before + {2'd0, head_collision[i]};
+        end
         if (in_order) begin
+          collisions_before = collisions_before + {2'd0, head_collision[i]};
           blocked = blocked | !(head_done[i] && fits);
           ops_before = ops_here;
           marks_before = marks_here;
           spills_before = spills_here;
-          bank_before = bank_here;
+          for (int b = 0; b < BANKS; b++) begin
+            bank_before[b] = bank_here[b][1:0];
+          end
           special_before = special_before | special[i];
         end
       end
@@ -386,33 +438,30 @@ module dup_group_alloc
     bus_spill_filled = 1'b0;
     bus_spill = '0;
     for (int i = 0; i < 4; i++) begin
-      logic [2:0] slot;
+      logic [3:0] op0_here;
+      logic [3:0] op1_here;
       logic       spill_first;
 
-      slot = 3'd0;
-      spill_first = eligible[i] && head_spill_valid[i];
-      for (int j = 0; j < 4; j++) begin
-        if (earlier[i][j] && eligible[j]) begin
-          slot = slot + op_count[j];
-          if (head_spill_valid[j]) begin
-            spill_first = 1'b0;
-          end
+      op0_here = '0;
+      op1_here = '0;
+      spill_first = 1'b0;
+      for (int f = 0; f < 4; f++) begin
+        if (first[f]) begin
+          op0_here = op0_here | op0_at[f][i];
+          op1_here = op1_here | op1_at[f][i];
+          spill_first = spill_first | spill_first_from[f][i];
         end
       end
-      for (int s = 0; s < 4; s++) begin
-        if (has_op0[i] && slot == 3'(s)) begin
-          bus_valid[s] = bus_valid[s] | retire[i];
-          if (eligible[i]) begin
-            bus_filled[s] = 1'b1;
-            bus_op[s] = bus_op[s] | carry(head_op0[i], head_sort_delta0[i]);
-          end
+      for (int t = 0; t < 4; t++) begin
+        if (op0_here[t]) begin
+          bus_valid[t] = bus_valid[t] | retire[i];
+          bus_filled[t] = 1'b1;
+          bus_op[t] = bus_op[t] | carry(head_op0[i], head_sort_delta0[i]);
         end
-        if (has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(s)) begin
-          bus_valid[s] = bus_valid[s] | retire[i];
-          if (eligible[i]) begin
-            bus_filled[s] = 1'b1;
-            bus_op[s] = bus_op[s] | carry(head_op1[i], head_sort_delta1[i]);
-          end
+        if (op1_here[t]) begin
+          bus_valid[t] = bus_valid[t] | retire[i];
+          bus_filled[t] = 1'b1;
+          bus_op[t] = bus_op[t] | carry(head_op1[i], head_sort_delta1[i]);
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
@@ -430,7 +479,7 @@ module dup_group_alloc
   logic [3:0]            t1_valid;
   carried_t [3:0]        t1_op;
   logic                  t1_spill_valid;
-  logic [191:0]          t1_spill;
+  logic [191:0]          t1_spill_inverted;
   logic [3:0]            t2_valid;
   carried_t [3:0]        t2_op;
 
@@ -480,7 +529,9 @@ module dup_group_alloc
     assign t2_op[s] = t2_q;
   end
 
-  // record spills join the evictions in the lane column
+  // Record spills join the evictions in the lane column. The stage holds the word
+  // inverted, because the flip-flops have only an inverting output, so passing
+  // it on takes no inverters.
   logic t1_spill_clock;
 
   dup_clock_gate u_t1_spill_gate (
@@ -491,11 +542,11 @@ module dup_group_alloc
   );
 
   always_ff @(posedge t1_spill_clock) begin
-    t1_spill <= bus_spill;
+    t1_spill_inverted <= ~bus_spill;
   end
 
   assign record_spill_valid = t1_spill_valid;
-  assign record_spill = t1_spill;
+  assign record_spill = ~t1_spill_inverted;
 
   // immediate marks leave from the last stage
   always_comb begin
@@ -505,14 +556,17 @@ module dup_group_alloc
     end
   end
 
-  // Rank bus operations that share a bank one stage early, in the first
-  // transport stage, so that the queue writes start from registers
+  // Choose each operation's queue half one stage early. The n-th operation of a
+  // bank goes to entry n mod 4, so the two operations that a bank can receive in
+  // one cycle land in different halves. t1_parity counts the operations that
+  // have passed the first stage, which is the write count they meet at the queue.
   logic [3:0]      t1_to_bank;
   logic [3:0][2:0] t1_bank;
-  logic [3:0][1:0] t1_rank;
+  logic [3:0]      t1_rank;
+  logic [7:0]      t1_parity;
+  logic [7:0]      t1_parity_flip;
   logic [3:0]      t2_to_bank;
-  logic [3:0][2:0] t2_bank;
-  logic [3:0][1:0] t2_rank;
+  logic [3:0][7:0][1:0] t2_write;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -520,11 +574,17 @@ module dup_group_alloc
       t1_bank[s] = bank_of(t1_op[s].strand, t1_op[s].position[1:0]);
     end
     for (int s = 0; s < 4; s++) begin
-      t1_rank[s] = 2'd0;
+      t1_rank[s] = 1'b0;
       for (int r = 0; r < s; r++) begin
         if (t1_to_bank[r] && t1_bank[r] == t1_bank[s]) begin
-          t1_rank[s] = t1_rank[s] + 2'd1;
+          t1_rank[s] = 1'b1;
         end
+      end
+    end
+    t1_parity_flip = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (t1_to_bank[s]) begin
+        t1_parity_flip[t1_bank[s]] = ~t1_parity_flip[t1_bank[s]];
       end
     end
   end
@@ -532,150 +592,185 @@ module dup_group_alloc
   always_ff @(posedge clk) begin
     if (rst) begin
       t2_to_bank <= '0;
+      t1_parity <= '0;
     end else begin
       t2_to_bank <= t1_to_bank;
+      t1_parity <= t1_parity ^ t1_parity_flip;
     end
   end
 
   always_ff @(posedge clk) begin
-    t2_bank <= t1_bank;
-    t2_rank <= t1_rank;
+    if (rst) begin
+      t2_write <= '0;
+    end else begin
+      t2_write <= '0;
+      for (int s = 0; s < 4; s++) begin
+        if (t1_to_bank[s]) begin
+          t2_write[s][t1_bank[s]][t1_parity[t1_bank[s]] ^ t1_rank[s]] <= 1'b1;
+        end
+      end
+    end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_rank_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       t2_to_bank[s] == (t2_valid[s] && is_bank_kind(t2_op[s].kind)));
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !t2_to_bank[s] || t2_bank[s] == bank_of(t2_op[s].strand, t2_op[s].position[1:0]));
+      t2_to_bank[s] ? $onehot(t2_write[s]) && t2_write[s][bank_of(t2_op[s].strand, t2_op[s].position[1:0])] != 2'b00
+                    : t2_write[s] == '0);
+  end
+
+  // sort position of each slot, as the queues keep it
+  logic [3:0][19:0] t2_sort;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      t2_sort[s] = sort_split(t2_op[s].position[17:0], t2_op[s].sort_delta);
+    end
   end
 
   // per-bank operation queues
-  function automatic logic [2:0] wrap(input logic [3:0] place);
-    return (place >= 4'(QUEUE_DEPTH)) ? 3'(place - 4'(QUEUE_DEPTH)) : place[2:0];
-  endfunction
-
-  logic [7:0][2:0]  queue_head;
   logic [7:0][2:0]  queue_count;
   logic [7:0]       queue_pop;
-  logic [7:0][2:0]  queue_push;
+  logic [7:0][1:0]  queue_push;
   logic [7:0][31:0] queue_head_pos;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_queue
-    queued_t    entry_next [QUEUE_DEPTH];
-    queued_t    head;
-    logic [2:0] tail;
+    logic [1:0]      write_count;
+    logic [1:0]      read_count;
+    logic [1:0]      half_push;
+    queued_t [1:0]   half_data;
+    queued_t [3:0]   entry_q;
+    queued_t [3:0]   entry_inverted;
+    logic [3:0]      entry_load;
+    logic [7:0]      head_set;
+    queued_t         head;
 
-    // The tail is a register of its own, so that the entry writes do not wait
-    // on the sum of head and count
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        tail <= 3'd0;
-      end else begin
-        tail <= wrap({1'b0, tail} + {1'b0, queue_push[b]});
+    // pick the one slot that writes each half
+    always_comb begin
+      half_push = '0;
+      half_data = '0;
+      for (int h = 0; h < 2; h++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (t2_write[s][b][h]) begin
+            half_push[h] = 1'b1;
+            half_data[h] = half_data[h]
+                         | {t2_op[s].index_delta, t2_op[s].other_strand, t2_op[s].other_delta,
+                            t2_op[s].score, t2_op[s].index, t2_sort[s],
+                            t2_op[s].position[31:2], t2_op[s].library_id, t2_op[s].kind[1:0]};
+          end
+        end
       end
     end
 
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      tail == wrap({1'b0, queue_head[b]} + {1'b0, queue_count[b]}));
+      !half_push[~write_count[0]] || half_push[write_count[0]]);
+
+    assign queue_push[b] = {1'b0, half_push[0]} + {1'b0, half_push[1]};
     assign queue_pop[b] = bank_op_valid[b] & bank_op_ready[b];
 
-    always_comb begin
-      queue_push[b] = 3'd0;
-      for (int s = 0; s < 4; s++) begin
-        if (t2_to_bank[s] && t2_bank[s] == 3'(b)) begin
-          queue_push[b] = queue_push[b] + 3'd1;
-        end
-      end
-    end
+    // Load each entry from the bus of its half. The entries are held inverted, so
+    // that the read select, which synthesis builds from non-inverting cells, takes
+    // the inverting flip-flop outputs without inverters.
+    for (genvar e = 0; e < 4; e++) begin : g_entry
+      logic entry_clock;
 
-    // Hold the bank's valid as a flag of its own, so that no compare of the count
-    // comes ahead of the bank's SRAM select
-    logic [2:0] count_next;
-
-    assign count_next = queue_count[b] + queue_push[b] - {2'b00, queue_pop[b]};
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        queue_head[b] <= 3'd0;
-        queue_count[b] <= 3'd0;
-        bank_op_valid[b] <= 1'b0;
-      end else begin
-        if (queue_pop[b]) begin
-          queue_head[b] <= wrap({1'b0, queue_head[b]} + 4'd1);
-        end
-        queue_count[b] <= count_next;
-        bank_op_valid[b] <= count_next != 3'd0;
-      end
-    end
-
-    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-      logic [3:0] write_from;
-      logic       entry_clock;
-      queued_t    entry_data;
-      queued_t    entry_q;
-
-      always_comb begin
-        entry_data = '0;
-        for (int s = 0; s < 4; s++) begin
-          write_from[s] = t2_to_bank[s] && t2_bank[s] == 3'(b) && wrap({1'b0, tail} + {2'b00, t2_rank[s]}) == 3'(e);
-          if (write_from[s]) begin
-            entry_data = entry_data | {t2_op[s].index_delta, t2_op[s].other_strand, t2_op[s].other_delta,
-                                       t2_op[s].score, t2_op[s].index, t2_op[s].sort_delta,
-                                       t2_op[s].position[31:2], t2_op[s].library_id, t2_op[s].kind};
-          end
-        end
-      end
+      assign entry_load[e] = half_push[e % 2] && (write_count[0] == 1'(e % 2) ? write_count == 2'(e)
+                                                                             : write_count + 2'd1 == 2'(e));
 
       dup_clock_gate u_gate (
         .clock       (clk),
-        .enable      (write_from != 4'd0),
+        .enable      (entry_load[e]),
         .scan_en     (scan_en),
         .gated_clock (entry_clock)
       );
 
       always_ff @(posedge entry_clock) begin
-        entry_q <= entry_data;
+        entry_inverted[e] <= ~half_data[e % 2];
       end
 
-      assign entry_next[e] = write_from != 4'd0 ? entry_data : entry_q;
+      assign entry_q[e] = ~entry_inverted[e];
     end
 
+    // Hold the bank's valid as a flag of its own, so that no compare of the count
+    // comes ahead of the bank's SRAM select
+    logic [2:0] count_next;
+    logic [1:0] read_next;
 
-    // Keep a copy of the head entry as it will stand after this edge, so that the
-    // bank reads its operation straight from registers
-    logic [2:0] head_next;
-    logic       front_clock;
-    queued_t    front_next;
+    assign count_next = queue_count[b] + {1'b0, queue_push[b]} - {2'b00, queue_pop[b]};
+    assign read_next = read_count + {1'b0, queue_pop[b]};
 
-    assign head_next = queue_pop[b] ? wrap({1'b0, queue_head[b]} + 4'd1) : queue_head[b];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_count <= 2'd0;
+        read_count <= 2'd0;
+        queue_count[b] <= 3'd0;
+        bank_op_valid[b] <= 1'b0;
+      end else begin
+        write_count <= write_count + queue_push[b];
+        read_count <= read_next;
+        queue_count[b] <= count_next;
+        bank_op_valid[b] <= count_next != 3'd0;
+      end
+    end
+
+    // Keep a copy of the head's set, so that the bank's SRAM address and valid-bit
+    // select start from a register
+    logic       set_clock;
+    logic [7:0] set_next;
 
     always_comb begin
-      front_next = entry_next[0];
-      for (int e = 1; e < QUEUE_DEPTH; e++) begin
-        if (head_next == 3'(e)) begin
-          front_next = entry_next[e];
+      set_next = entry_q[read_next].position_high[7:0];
+      if (entry_load[read_next]) begin
+        set_next = half_data[read_next[0]].position_high[7:0];
+      end
+    end
+
+    dup_clock_gate u_set_gate (
+      .clock       (clk),
+      .enable      (queue_pop[b] || queue_push[b] != 2'd0),
+      .scan_en     (scan_en),
+      .gated_clock (set_clock)
+    );
+
+    always_ff @(posedge set_clock) begin
+      head_set <= set_next;
+    end
+
+    // Read the head through a one-hot copy of the read count, which keeps a
+    // decoder off the sort position and the bank's operation
+    logic [3:0] read_select;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_select <= 4'b0001;
+      end else if (queue_pop[b]) begin
+        read_select <= {read_select[2:0], read_select[3]};
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !bank_op_valid[b] || read_select == 4'b0001 << read_count);
+
+    always_comb begin
+      head = '0;
+      for (int e = 0; e < 4; e++) begin
+        if (read_select[e]) begin
+          head = head | entry_q[e];
         end
       end
     end
 
-    dup_clock_gate u_front_gate (
-      .clock       (clk),
-      .enable      (queue_pop[b] || queue_push[b] != 3'd0),
-      .scan_en     (scan_en),
-      .gated_clock (front_clock)
-    );
-
-    always_ff @(posedge front_clock) begin
-      head <= front_next;
-    end
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !bank_op_valid[b] || head_set == head.position_high[7:0]);
 
     // rebuild the full operation for the bank
-    assign queue_head_pos[b] = sort_of({head.position_high, 2'(b)}, head.sort_delta);
+    assign queue_head_pos[b] = sort_join(head.position_high[29:16], head.sort_step, head.sort_low);
 
     always_comb begin
-      bank_op[b].kind = head.kind;
+      bank_op[b].kind = head.kind == 2'd0 ? OP_PAIR : {1'b0, head.kind};
       bank_op[b].library_id = head.library_id;
-      bank_op[b].position = {head.position_high, 2'(b)};
+      bank_op[b].position = {head.position_high[29:8], head_set, 2'(b)};
       bank_op[b].strand = 1'(b >> 2);
       bank_op[b].sort_position = queue_head_pos[b];
       bank_op[b].index = head.index;
@@ -686,26 +781,31 @@ module dup_group_alloc
     end
   end
 
-  // Count the credits that the retiring heads take, from their decoded counts
+  // credits that the retiring heads take
   logic [4:0]      marks_added;
-  logic [7:0][2:0] bank_added;
+  logic [7:0][1:0] bank_added;
 
   always_comb begin
     marks_added = 5'd0;
     bank_added = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (retire[i]) begin
-        marks_added = marks_added + {2'b00, mark_count[i]};
-        for (int b = 0; b < BANKS; b++) begin
-          bank_added[b] = bank_added[b] + bank_count[i][b];
-        end
+    for (int f = 0; f < 4; f++) begin
+      if (first[f]) begin
+        marks_added = marks_added | marks_from[f];
+        bank_added = bank_added | bank_from[f];
       end
     end
   end
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (bank_added[b] & ~bank_left[b][1:0]) == 2'b00 && bank_added[b] != 2'b10);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !queue_pop[b] || !bank_left[b][QUEUE_DEPTH-1]);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      bank_room <= {BANKS{3'(QUEUE_DEPTH)}};
+      bank_room <= '1;
       mark_room <= 5'(MARK_CREDITS);
       bank_taken <= '0;
       marks_taken <= 5'd0;
@@ -714,7 +814,7 @@ module dup_group_alloc
       spill_taken <= 1'b0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        bank_room[b] <= bank_left[b] + {2'b00, queue_pop[b]};
+        bank_room[b] <= queue_pop[b] ? {bank_left[b][QUEUE_DEPTH-2:0], 1'b1} : bank_left[b];
       end
       mark_room <= marks_left + {2'b00, marks_returned};
       bank_taken <= bank_added;
@@ -759,8 +859,10 @@ module dup_group_alloc
       refusal_sum = refusal_sum + {3'd0, bank_refused[b]};
     end
     retired_collisions = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      retired_collisions = retired_collisions + {2'd0, retire[i] & head_collision[i]};
+    for (int f = 0; f < 4; f++) begin
+      if (first[f]) begin
+        retired_collisions = retired_collisions | collisions_from[f];
+      end
     end
     collision_sum = refusal_sum + {1'b0, retired_collisions};
   end
@@ -791,7 +893,9 @@ module dup_group_alloc
   // Oldest operation in flight, as a lower bound over three cycles. Operations
   // to the banks keep record order, so anything behind the bank side and the
   // transport stages is younger, and heads that retire in the meantime are
-  // covered by the running minimum of the done heads.
+  // covered by the running minimum of the done heads. Each bank's side is
+  // registered before any compare, because the queue head reaches it through the
+  // read select and the sort adder.
   typedef struct packed {
     logic        valid;
     logic [31:0] pos;
@@ -804,12 +908,37 @@ module dup_group_alloc
     return a;
   endfunction
 
+  // Take the lowest of four with all six compares side by side, so that only
+  // one compare lies on the path. Ties go to the lower index.
+  function automatic bound_t lowest(input bound_t [3:0] candidate);
+    logic [3:0] wins;
+    bound_t     result;
+
+    wins = 4'b1111;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (candidate[j].valid && (!candidate[i].valid || candidate[j].pos < candidate[i].pos)) begin
+          wins[i] = 1'b0;
+        end else begin
+          wins[j] = 1'b0;
+        end
+      end
+    end
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (wins[i]) begin
+        result = result | candidate[i];
+      end
+    end
+    return result;
+  endfunction
+
   bound_t [7:0] bank_side;
   bound_t       transport;
   logic [31:0]  transport_position;
   logic [17:0]  transport_delta;
   bound_t       heads;
-  bound_t [3:0] stage_a;
+  bound_t [7:0] stage_a;
   bound_t       stage_a_transport;
   bound_t       stage_a_heads;
   bound_t [1:0] stage_b;
@@ -862,13 +991,11 @@ module dup_group_alloc
       stage_b_transport <= '0;
       stage_b_heads <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        stage_a[k] <= lower(bank_side[2 * k], bank_side[2 * k + 1]);
-      end
+      stage_a <= bank_side;
       stage_a_transport <= transport;
       stage_a_heads <= heads;
       for (int k = 0; k < 2; k++) begin
-        stage_b[k] <= lower(stage_a[2 * k], stage_a[2 * k + 1]);
+        stage_b[k] <= lowest(stage_a[4 * k +: 4]);
       end
       stage_b_transport <= stage_a_transport;
       stage_b_heads <= lower(stage_a_heads, heads);
