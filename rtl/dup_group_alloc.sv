@@ -190,6 +190,13 @@ module dup_group_alloc
     end
   end
 
+  // A head's second operation is the pair after its registration, so it never
+  // comes alone and never takes the first slot
+  for (genvar i = 0; i < 4; i++) begin : g_second_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(head_valid[i] && has_op1[i]) || has_op0[i]);
+  end
+
   // find the oldest head
   logic [3:0][3:0] older;
   logic [3:0]      first;
@@ -286,7 +293,7 @@ module dup_group_alloc
         end
         for (int t = 0; t < 4; t++) begin
           op0_at[f][i][t] = eligible_from[f][i] && has_op0[i] && slot == 3'(t);
-          op1_at[f][i][t] = eligible_from[f][i] && has_op1[i] && slot + {2'b00, has_op0[i]} == 3'(t);
+          op1_at[f][i][t] = eligible_from[f][i] && has_op1[i] && slot + 3'd1 == 3'(t);
         end
         spill_first_from[f][i] = eligible_from[f][i] && head_spill_valid[i] && !spill_before;
         if (eligible_from[f][i]) begin
@@ -475,11 +482,13 @@ module dup_group_alloc
   end
 
   // Transport towards the group banks. A stage takes the data of every filled slot,
-  // whether it retires or not, because its valid bit alone says what is used.
+  // whether it retires or not, because its valid bit alone says what is used. The
+  // first stage holds its data inverted, because the flip-flops have only an
+  // inverting output, so the move into the second stage needs no inverters.
   logic [3:0]            t1_valid;
   carried_t [3:0]        t1_op;
   logic                  t1_spill_valid;
-  logic [191:0]          t1_spill_inverted;
+  logic [191:0]          t1_spill;
   logic [3:0]            t2_valid;
   carried_t [3:0]        t2_op;
 
@@ -506,14 +515,14 @@ module dup_group_alloc
       .gated_clock (t1_clock)
     );
 
-    carried_t t1_q;
+    carried_t t1_inverted;
     carried_t t2_q;
 
     always_ff @(posedge t1_clock) begin
-      t1_q <= bus_op[s];
+      t1_inverted <= ~bus_op[s];
     end
 
-    assign t1_op[s] = t1_q;
+    assign t1_op[s] = ~t1_inverted;
 
     dup_clock_gate u_t2_gate (
       .clock       (clk),
@@ -523,15 +532,13 @@ module dup_group_alloc
     );
 
     always_ff @(posedge t2_clock) begin
-      t2_q <= t1_q;
+      t2_q <= ~t1_inverted;
     end
 
     assign t2_op[s] = t2_q;
   end
 
-  // Record spills join the evictions in the lane column. The stage holds the word
-  // inverted, because the flip-flops have only an inverting output, so passing
-  // it on takes no inverters.
+  // record spills join the evictions in the lane column
   logic t1_spill_clock;
 
   dup_clock_gate u_t1_spill_gate (
@@ -542,11 +549,11 @@ module dup_group_alloc
   );
 
   always_ff @(posedge t1_spill_clock) begin
-    t1_spill_inverted <= ~bus_spill;
+    t1_spill <= bus_spill;
   end
 
   assign record_spill_valid = t1_spill_valid;
-  assign record_spill = ~t1_spill_inverted;
+  assign record_spill = t1_spill;
 
   // immediate marks leave from the last stage
   always_comb begin
