@@ -696,12 +696,10 @@ first stage for ``dup_spill``. In transport the sort position travels as an
 operation at the record's end and at most MAX_INSERT + W for a pair operation
 at the mate's end, which is below 2^17.
 
-Each queue has four entries of 140 bits. An entry holds the operation without
-its strand and position bits 1:0, which the pipeline implies, and keeps the
-kind in two bits (REG 2, FRAG 3, PAIR 0). An entry is reserved at retire and
-freed when the pipeline takes the operation, so the transport never stalls.
-The n-th operation of a pipeline goes to entry n mod 4, and entry e belongs to
-half e mod 2. Because retire gives a pipeline at most two operations per cycle,
+Each queue has four entries. An entry is reserved at retire and freed when
+the pipeline takes the operation, so the transport never stalls. The n-th
+operation of a pipeline goes to entry n mod 4, and entry e belongs to half
+e mod 2. Because retire gives a pipeline at most two operations per cycle,
 those two fall into different halves, and each half is written from at most
 one slot per cycle. Each half therefore has one write bus, a 4-to-1 select of
 the slots whose one-hot control the first stage registers, and its entries
@@ -710,13 +708,21 @@ entry that its read count names. A copy of that entry's set is held in a
 register, so that the pipeline's SRAM address and valid-bit select start from
 a flip-flop.
 
+An entry has 142 bits. It holds the operation without its strand and position
+bits 1:0, which the pipeline implies, and keeps the kind in two bits (REG 2,
+FRAG 3, PAIR 0). The sort position is kept as its bits 17:0 and a step of -1,
+0 or +1 from position bits 31:18 to sort bits 31:18, which the second stage
+forms from the 18-bit difference. Reading the head therefore takes a 14-bit
+increment and no adder.
+
 An operation that retires in cycle t reaches its queue in cycle t + 3, and an
 entry that the pipeline frees in that cycle can be reserved again in cycle
 t + 4. Four entries therefore carry one operation per cycle into a pipeline.
 Trials on commit ba086c4 measured the workload run at 2.642 records per cycle
 with six entries, 2.567 with four, 2.327 with three, and 2.414 with six entries
-and one operation per pipeline and cycle. The limit of two operations costs
-0.003 at four entries.
+and one operation per pipeline and cycle. The workload run of commit 75e508f,
+with four entries and at most two operations per pipeline and cycle, measures
+2.564.
 
 .. list-table::
    :header-rows: 1
@@ -1103,7 +1109,8 @@ Registers
 ~~~~~~~~~
 
 The registers follow from the formats above. The table derives them for each
-unit and compares them with synthesis of commit 7d3fb80.
+unit and compares them with synthesis of commit 7d3fb80. The group allocator
+row is from synthesis of commit 75e508f.
 
 .. list-table::
    :header-rows: 1
@@ -1128,9 +1135,10 @@ unit and compares them with synthesis of commit 7d3fb80.
      - buffer models, sweeper, retired position
      - 687
    * - Group allocator
-     - queues 8 x 6 x 141, transport 2 x 4 x 145, spill stage 193, credits
-       and the bounds of the oldest position about 480 = about 8,600
-     - 8,572
+     - queues 8 x 4 x 142, transport 2 x 4 x 145, spill stage 193, write
+       selects 64, set copies 64, read and write counts about 100, credits
+       about 70, bounds of the oldest position 495 = about 6,700
+     - 6,709
    * - Group pipelines
      - 8 x (256 valid bits, write buffer 4 x 136, decide stage about 170,
        marks 3 x 67, spills 2 x 192, sweeper and list write about 100)

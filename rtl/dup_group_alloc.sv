@@ -598,10 +598,8 @@ module dup_group_alloc
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      t2_to_bank <= '0;
       t1_parity <= '0;
     end else begin
-      t2_to_bank <= t1_to_bank;
       t1_parity <= t1_parity ^ t1_parity_flip;
     end
   end
@@ -619,12 +617,17 @@ module dup_group_alloc
     end
   end
 
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      t2_to_bank[s] = t2_write[s] != '0;
+    end
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_rank_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       t2_to_bank[s] == (t2_valid[s] && is_bank_kind(t2_op[s].kind)));
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      t2_to_bank[s] ? $onehot(t2_write[s]) && t2_write[s][bank_of(t2_op[s].strand, t2_op[s].position[1:0])] != 2'b00
-                    : t2_write[s] == '0);
+      !t2_to_bank[s] || ($onehot(t2_write[s]) && t2_write[s][bank_of(t2_op[s].strand, t2_op[s].position[1:0])] != 2'b00));
   end
 
   // sort position of each slot, as the queues keep it
