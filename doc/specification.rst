@@ -724,6 +724,13 @@ and one operation per pipeline and cycle. The workload run of commit 75e508f,
 with four entries and at most two operations per pipeline and cycle, measures
 2.564.
 
+The unit's share of the retired position R is the lowest sort position among
+the queue heads and the operations in the pipelines' decide stages, since each
+queue is in record order. That side is registered twice before it is used,
+and an operation reaches its queue three cycles after it retires, so the
+operations in transport are covered by the lowest sort position of the done
+heads over the last five cycles.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 10 60

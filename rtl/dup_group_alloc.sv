@@ -129,21 +129,6 @@ module dup_group_alloc
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Add the signed delta to the low bits alone and step the high bits by the
-  // carry less the sign, so that no carry runs the whole width
-  function automatic logic [31:0] sort_of(input logic [31:0] position, input logic [17:0] sort_delta);
-    logic [18:0] low;
-    logic [13:0] high;
-
-    low = {1'b0, position[17:0]} + {1'b0, sort_delta};
-    case ({low[18], sort_delta[17]})
-      2'b10: high = position[31:18] + 14'd1;
-      2'b01: high = position[31:18] - 14'd1;
-      default: high = position[31:18];
-    endcase
-    return {high, low[17:0]};
-  endfunction
-
   // The queues keep the sum of the low bits and the step of the high bits, so
   // that reading a head takes only the step
   function automatic logic [19:0] sort_split(input logic [17:0] position_low, input logic [17:0] sort_delta);
@@ -900,12 +885,13 @@ module dup_group_alloc
     end
   end
 
-  // Oldest operation in flight, as a lower bound over three cycles. Operations
-  // to the banks keep record order, so anything behind the bank side and the
-  // transport stages is younger, and heads that retire in the meantime are
-  // covered by the running minimum of the done heads. Each bank's side is
+  // Oldest operation in flight, as a lower bound. Operations to the banks keep
+  // record order, so anything behind the bank side is younger. The bank side is
+  // seen two cycles late, and an operation reaches its queue three cycles after
+  // it retires, so the running minimum of the done heads over the last five
+  // cycles covers everything in transport and at the heads. Each bank's side is
   // registered before any compare, because the queue head reaches it through the
-  // read select and the sort adder.
+  // read select and the sort step.
   typedef struct packed {
     logic        valid;
     logic [31:0] pos;
@@ -944,16 +930,10 @@ module dup_group_alloc
   endfunction
 
   bound_t [7:0] bank_side;
-  bound_t       transport;
-  logic [31:0]  transport_position;
-  logic [17:0]  transport_delta;
   bound_t       heads;
   bound_t [7:0] stage_a;
-  bound_t       stage_a_transport;
-  bound_t       stage_a_heads;
   bound_t [1:0] stage_b;
-  bound_t       stage_b_transport;
-  bound_t       stage_b_heads;
+  bound_t [3:0] heads_seen;
   bound_t       result;
 
   always_comb begin
@@ -961,26 +941,6 @@ module dup_group_alloc
       bank_side[b].valid = bank_oldest_valid[b] | (queue_count[b] != 3'd0);
       bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b] : queue_head_pos[b];
     end
-
-    // Pick the oldest operation in transport first and add its delta once
-    transport_position = '0;
-    transport_delta = '0;
-    transport.valid = 1'b0;
-    for (int s = 3; s >= 0; s--) begin
-      if (t1_valid[s] && is_bank_kind(t1_op[s].kind)) begin
-        transport.valid = 1'b1;
-        transport_position = t1_op[s].position;
-        transport_delta = t1_op[s].sort_delta;
-      end
-    end
-    for (int s = 3; s >= 0; s--) begin
-      if (t2_to_bank[s]) begin
-        transport.valid = 1'b1;
-        transport_position = t2_op[s].position;
-        transport_delta = t2_op[s].sort_delta;
-      end
-    end
-    transport.pos = sort_of(transport_position, transport_delta);
 
     heads = '0;
     for (int i = 0; i < 4; i++) begin
@@ -995,28 +955,22 @@ module dup_group_alloc
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_a <= '0;
-      stage_a_transport <= '0;
-      stage_a_heads <= '0;
       stage_b <= '0;
-      stage_b_transport <= '0;
-      stage_b_heads <= '0;
+      heads_seen <= '0;
     end else begin
       stage_a <= bank_side;
-      stage_a_transport <= transport;
-      stage_a_heads <= heads;
       for (int k = 0; k < 2; k++) begin
         stage_b[k] <= lowest(stage_a[4 * k +: 4]);
       end
-      stage_b_transport <= stage_a_transport;
-      stage_b_heads <= lower(stage_a_heads, heads);
+      heads_seen[0] <= heads;
+      for (int k = 1; k < 4; k++) begin
+        heads_seen[k] <= lower(heads_seen[k - 1], heads);
+      end
     end
   end
 
   always_comb begin
-    result = lower(stage_b_heads, heads);
-    if (stage_b_transport.valid) begin
-      result = stage_b_transport;
-    end
+    result = lower(heads_seen[3], heads);
     if (stage_b[0].valid || stage_b[1].valid) begin
       result = lower(stage_b[0], stage_b[1]);
     end
