@@ -84,6 +84,7 @@ module dup_group_alloc
   // the key position, which holds MAX_INSERT + W, and wait in the queues without
   // the bank bits of the position.
   typedef struct packed {
+    logic        count;
     logic [15:0] index_delta;
     logic        other_strand;
     logic [15:0] other_delta;
@@ -97,6 +98,7 @@ module dup_group_alloc
   } carried_t;
 
   typedef struct packed {
+    logic        count;
     logic [15:0] index_delta;
     logic        other_strand;
     logic [15:0] other_delta;
@@ -125,6 +127,7 @@ module dup_group_alloc
     result.other_delta = operation.other_delta;
     result.other_strand = operation.other_strand;
     result.index_delta = operation.index_delta;
+    result.count = operation.count;
     return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -650,7 +653,7 @@ module dup_group_alloc
           if (t2_write[s][b][h]) begin
             half_push[h] = 1'b1;
             half_data[h] = half_data[h]
-                         | {t2_op[s].index_delta, t2_op[s].other_strand, t2_op[s].other_delta,
+                         | {t2_op[s].count, t2_op[s].index_delta, t2_op[s].other_strand, t2_op[s].other_delta,
                             t2_op[s].score, t2_op[s].index, t2_sort[s],
                             t2_op[s].position[31:2], t2_op[s].library_id, t2_op[s].kind[1:0]};
           end
@@ -773,6 +776,7 @@ module dup_group_alloc
       bank_op[b].other_delta = head.other_delta;
       bank_op[b].other_strand = head.other_strand;
       bank_op[b].index_delta = head.index_delta;
+      bank_op[b].count = head.count;
     end
   end
 

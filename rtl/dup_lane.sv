@@ -105,6 +105,7 @@ module dup_lane
   typedef struct packed {
     logic [7:0]         seq;
     logic [2:0]         category;
+    logic               canonical;
     logic [7:0]         library_id;
     logic               strand;
     logic [31:0]        position;
@@ -351,6 +352,12 @@ module dup_lane
   assign limit_offset = 11'(offset - $signed({6'd0, window}));
 
   assign near_mate = paired_mapped && !insert_miss;
+
+  // Mark a record whose own end is its pair's canonical end: the higher of the two
+  // ends by position, then by strand
+  logic in_canonical;
+
+  assign in_canonical = insert_gap < 0 || (insert_gap == 0 && in_descriptor.strand >= in_descriptor.mate_strand);
   assign in_near.limit_offset = limit_offset;
   assign in_near.zero = '0;
   assign in_near.delta = insert_gap[16:0];
@@ -380,6 +387,7 @@ module dup_lane
   always_comb begin
     in_entry.common.seq = beat_seq;
     in_entry.common.category = in_category;
+    in_entry.common.canonical = in_canonical;
     in_entry.common.library_id = in_descriptor.library_id;
     in_entry.common.strand = in_descriptor.strand;
     in_entry.common.position = in_descriptor.position;
@@ -977,6 +985,10 @@ module dup_lane
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]     next_kind;
   logic           next_second;
+  logic           next_count;
+  logic           ends_equal;
+
+  assign ends_equal = pair_delta == 17'd0 && pair_strand == pair_mate_strand;
   logic           next_spill_valid;
   logic [183:0]   next_extra;
 
@@ -1020,6 +1032,7 @@ module dup_lane
 
     next_kind = OP_NONE;
     next_second = 1'b0;
+    next_count = 1'b0;
     next_spill_valid = 1'b0;
     case (own.category)
       CATEGORY_MARK: begin
@@ -1038,15 +1051,21 @@ module dup_lane
       CATEGORY_REQUEST: begin
         next_kind = OP_REG;
         case (outcome)
+          OUT_PARK: begin
+            next_count = own.canonical;
+          end
           OUT_PARK_EVICT, OUT_COLLISION: begin
             next_spill_valid = 1'b1;
+            next_count = own.canonical;
           end
           OUT_HIT: begin
             if (index_far) begin
               next_spill_valid = 1'b1;
+              next_count = own.canonical;
             end else begin
               next_kind = own_canonical ? OP_PAIR : OP_REG;
               next_second = !own_canonical;
+              next_count = own_canonical && ends_equal;
             end
           end
           default: begin
@@ -1098,6 +1117,7 @@ module dup_lane
   logic [7:0]   slot_seq;
   logic [2:0]   slot_kind;
   logic         slot_second;
+  logic         slot_count;
   logic [7:0]   slot_bank0;
   logic [7:0]   slot_bank1;
   logic [13:0]  slot_sort_offset;
@@ -1134,6 +1154,7 @@ module dup_lane
     slot_seq <= own.seq;
     slot_kind <= next_kind;
     slot_second <= next_second;
+    slot_count <= next_count;
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
     slot_sort_offset <= own.sort_offset;
@@ -1182,6 +1203,7 @@ module dup_lane
     head_op0.other_delta = slot_pair_first ? slot_other_delta : 16'd0;
     head_op0.other_strand = slot_pair_first && slot_pair.other_strand;
     head_op0.index_delta = slot_pair_first ? slot_index_delta : 16'd0;
+    head_op0.count = slot_count;
 
     head_op1.kind = slot_second ? OP_PAIR : OP_NONE;
     head_op1.library_id = slot_library;
@@ -1193,6 +1215,7 @@ module dup_lane
     head_op1.other_delta = slot_other_delta;
     head_op1.other_strand = slot_pair.other_strand;
     head_op1.index_delta = slot_index_delta;
+    head_op1.count = 1'b1;
   end
 
   // Register the head's presence and beat as they will stand after this edge, to

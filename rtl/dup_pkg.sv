@@ -71,7 +71,9 @@ package dup_pkg;
   localparam logic [2:0] OP_FRAG = 3'd3;
   localparam logic [2:0] OP_PAIR = 3'd4;
 
+  // count: a REG that counts an unpaired mate at its key, or a PAIR that takes one off
   typedef struct packed {
+    logic        count;
     logic [15:0] index_delta;
     logic        other_strand;
     logic [15:0] other_delta;
@@ -91,7 +93,7 @@ package dup_pkg;
 
   // group entry as stored in the 256x128 macro
   typedef struct packed {
-    logic [13:0] spare;
+    logic [13:0] unpaired;
     logic [15:0] index_delta;
     logic [31:0] winner_index;
     logic [16:0] score;
@@ -127,6 +129,7 @@ package dup_pkg;
   localparam logic [3:0] REASON_INDEX     = 4'd8;
   localparam logic [3:0] REASON_REFUSED   = 4'd9;
   localparam logic [3:0] REASON_SIGNATURE = 4'd10;
+  localparam logic [3:0] REASON_UNPAIRED  = 4'd11;
 
   typedef struct packed {
     logic [7:0]  zero;
