@@ -387,30 +387,35 @@ module dup_pending_alloc
   logic [31:0] bound_older;
 
   // Take the minimum by comparing every pair at once and choosing the one that wins
-  // all its compares. An invalid source counts as the stream position, which never
-  // lowers the result.
+  // all its compares. An invalid source wins none and loses none, and the stream
+  // position, which is always present, keeps the result from rising above it.
+  // Each older bound then takes one more compare.
   function automatic logic [31:0] lesser(input logic [31:0] a, input logic [31:0] b);
     return b < a ? b : a;
   endfunction
 
   logic [5:0][31:0] bound_source;
+  logic [5:0]       bound_present;
   logic [5:0]       bound_wins;
-  logic [5:0]       below_older;
-  logic [31:0]      bound_result;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      bound_source[i] = lane_oldest_valid[i] ? lane_oldest_pos[i] : stream_previous;
+      bound_source[i] = lane_oldest_pos[i];
+      bound_present[i] = lane_oldest_valid[i];
     end
-    bound_source[4] = group_oldest_valid ? group_oldest_pos : stream_previous;
+    bound_source[4] = group_oldest_pos;
+    bound_present[4] = group_oldest_valid;
     bound_source[5] = stream_previous;
-    bound_wins = '1;
+    bound_present[5] = 1'b1;
+    bound_wins = bound_present;
     for (int i = 0; i < 6; i++) begin
       for (int j = i + 1; j < 6; j++) begin
-        if (bound_source[j] < bound_source[i]) begin
-          bound_wins[i] = 1'b0;
-        end else begin
-          bound_wins[j] = 1'b0;
+        if (bound_present[i] && bound_present[j]) begin
+          if (bound_source[j] < bound_source[i]) begin
+            bound_wins[i] = 1'b0;
+          end else begin
+            bound_wins[j] = 1'b0;
+          end
         end
       end
     end
@@ -418,17 +423,6 @@ module dup_pending_alloc
     for (int i = 0; i < 6; i++) begin
       if (bound_wins[i]) begin
         bound_now = bound_now | bound_source[i];
-      end
-    end
-
-    // Compare each source with the older bounds too, beside the pairs above. The
-    // lesser of the two older bounds is registered, to keep its compare off this
-    // path.
-    bound_result = bound_older;
-    for (int i = 0; i < 6; i++) begin
-      below_older[i] = bound_source[i] < bound_older;
-      if (bound_wins[i] && below_older[i]) begin
-        bound_result = bound_source[i];
       end
     end
   end
@@ -444,19 +438,21 @@ module dup_pending_alloc
       stream_previous <= stream_position;
       bound_last <= bound_now;
       bound_older <= lesser(bound_now, bound_last);
-      retired_pos <= bound_result;
+      retired_pos <= lesser(bound_now, bound_older);
     end
   end
 
   // Hold the sweeper's staleness limit in a register. Positions are never negative,
-  // so a limit below zero is held as zero.
+  // so a limit below zero, which borrows, is held as zero.
+  logic [32:0] limit;
+
+  assign limit = {1'b0, retired_pos} - 33'(window);
+
   always_ff @(posedge clk) begin
-    if (rst || answer_sent) begin
-      visit_threshold <= 32'd0;
-    end else if (retired_pos < 32'(window)) begin
+    if (rst || answer_sent || limit[32]) begin
       visit_threshold <= 32'd0;
     end else begin
-      visit_threshold <= retired_pos - 32'(window);
+      visit_threshold <= limit[31:0];
     end
   end
 
