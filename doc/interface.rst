@@ -625,9 +625,10 @@ resource, or states that the order is free.
        the mates came in two beats.
    * - Four records of one beat to one pending bank
      - The bank takes them one per cycle in lane order, so they complete at
-       edges 9, 10, 11 and 12. The fourth completes at edge 13 when the four
-       go to distinct sets of one macro and a sweeper visit to the bank came
-       just before. Each outcome is as if the records came one per beat.
+       edges 9, 10, 11 and 12. When the four go to distinct sets of one macro
+       the fourth completes at edge 13, and when a sweeper visit to that macro
+       of the bank came just before, the third and fourth complete at edges
+       12 and 14. Each outcome is as if the records came one per beat.
    * - Two records in different lanes to one pending bank, the older one
        waiting behind another request of its own lane
      - The younger one is not granted until the older one has been, so the
@@ -636,9 +637,10 @@ resource, or states that the order is free.
      - Each request sees the result of the one before it. The bank takes one
        per cycle for as long as they come.
    * - Back-to-back requests to distinct sets of one bank
-     - Four to one macro pass back to back, or three when a sweeper visit to
-       the bank came just before, then one per two cycles. Requests that
-       alternate between the two macros of the bank pass at one per cycle.
+     - Three to one macro pass back to back, or two when a sweeper visit to
+       that macro of the bank came just before, then one per two cycles.
+       Requests that alternate between the two macros of the bank pass at one
+       per cycle.
        Outcomes do not change, only the delay.
    * - Pending sweeper visit against a mate in flight to the same set
      - Visits and requests pass through the same grants and pipeline, so the

@@ -176,8 +176,8 @@ when its mate position + W < s, where s is the request's sort position.
      - the occupant unchanged
      - RECORD spill, reason COLLISION, and a registration at the record's end
 
-Each request and each sweeper visit writes its set, with unchanged data where
-nothing changes. The write buffer then depends only on set addresses and
+Each request and each sweeper visit writes its set, also where the occupant
+stays as it was. The write buffer then depends only on set addresses and
 granted slots, which the allocator knows (see `Write buffer`_).
 
 A completed pair has two ends, e1 (position and strand of the second mate) and
@@ -570,8 +570,9 @@ the edge that transfers the beat into the lane input register.
      - lane
      - head slot, which completes the round trip
 
-A bank serves one request per cycle from any of the four request buses and
-drives the return bus of the lane whose request it served. A sweeper visit
+A bank serves one request per cycle from any of the four request buses, and
+its result register is steered onto the return bus of the lane whose request
+it served. A sweeper visit
 uses a request bus that no lane uses in that cycle, so visits are ordered
 against the mates in flight by the same allocator and pipeline.
 
@@ -584,26 +585,56 @@ a later write slot. Read data is used in the cycle in which it appears, because
 it is undefined in the cycle after a cycle without enable. Writes wait in the
 bank's write buffer. A read sees the newest value, because a buffer entry for
 the same set overrides the macro data, and that includes the entry that the
-request just ahead loaded at the same edge. Back-to-back hits on one entry
-therefore run at one per cycle.
+request just ahead loaded at the same edge. An entry that holds a newcomer
+gives its fields, an entry that clears the set gives zeros, and an entry that
+only marks the set passes the macro data through. Back-to-back hits on one
+entry therefore run at one per cycle.
 
 Write buffer
 ~~~~~~~~~~~~
 
-Each bank has one write buffer of four entries for its two macros. A write to a
-set that is already buffered overwrites that entry. The oldest entry drains in
-any cycle in which the bank reads nothing, or reads only the other macro. Only
-the oldest entry drains, so a write behind it waits even when its own macro is
-free. The allocator keeps an exact model of each bank's buffer and withholds a
-grant when the request would find the buffer full with no entry of its set, so
-the fixed latency always holds. That gives these sustained rates for one bank:
+Each bank has one write buffer of two entries for its two macros. Each entry
+holds a set and one of three kinds of write, which the outcome picks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Kind
+     - Outcomes
+     - Drain
+   * - newcomer
+     - PARK, PARK_EVICT
+     - writes the fields held in the entry, with the valid bit set
+   * - clear
+     - HIT, VISIT_EVICT
+     - writes zeros
+   * - mark
+     - COLLISION, VISIT_KEEP, when the set is not buffered
+     - leaves without an access, because the macro holds the set
+
+Only a newcomer's fields are stored, and they come from the bank request
+register. A write to a set that is already buffered merges into that entry,
+and a COLLISION or VISIT_KEEP leaves the entry as it is. A write whose set is
+the entry that drains on the same edge takes a new entry instead. The oldest
+entry whose macro the bank does not read in a cycle drains in that cycle, so
+a read in one macro lets a younger write to the other macro drain.
+
+The allocator keeps an exact model of each bank's buffer, entry for entry and
+with the same age order. A grant's write loads one edge after its read. The
+allocator grants a request when the writes already in flight fit the buffer
+after the edge of its read, with the drain that the read leaves. Its own write
+then relies on a drain on its load edge, and the check of the next grant to
+the bank, lane request or visit, keeps that drain free. So the fixed latency
+always holds. That gives these sustained rates for one bank:
 
 * one per cycle for requests to one set, for as long as they come,
 * one per cycle for requests to distinct sets that alternate between the two
   macros, because each read lets the other macro's oldest write drain,
-* four back to back for requests to distinct sets of one macro, then one per
-  two cycles. The four need an empty buffer. A sweeper visit just before the
-  run holds one entry, and only three then pass back to back.
+* three back to back for requests to distinct sets of one macro, then one per
+  two cycles. The three need an empty buffer. A sweeper visit to the same
+  macro just before the run holds one entry, and only two then pass back to
+  back.
 
 Pending sweeper
 ~~~~~~~~~~~~~~~
@@ -611,7 +642,8 @@ Pending sweeper
 The sweeper in ``dup_pending_alloc`` keeps a set counter for each bank over the
 512 sets of its two macros, and takes the banks in turn. It offers a visit one
 cycle ahead and issues it when a lane has no candidate and a free eviction
-credit, and the bank has no candidate and an empty modelled write buffer.
+credit, and the bank has no candidate and its modelled write buffer is empty
+with no write in flight.
 Drains therefore go ahead of visits. A visit carries R − W as its staleness
 limit and returns the occupant when it evicts. In the drain the counters start
 again at set 0, and every valid occupant is evicted.
@@ -662,7 +694,8 @@ the lane, so the bank's read cycle holds a compare and no adder. A limit below
 0 is sent as 0, because positions are never negative. A visit carries R − W
 in the same field. The return carries the outcome code and 126 data bits, so
 every outcome, an eviction included, fits one slot. W reaches the banks only
-through these limits.
+through these limits. The high bank bit picks the west or east copy of a
+request, so the copies carry the other two bank bits only.
 
 .. list-table::
    :header-rows: 1
@@ -672,8 +705,8 @@ through these limits.
      - Wires
      - Fields
    * - Request (per lane and copy)
-     - 173
-     - valid 1, bank 3, visit 1, drain visit 1, macro and set 9, entry 126
+     - 172
+     - valid 1, bank 2, visit 1, drain visit 1, macro and set 9, entry 126
        (tag, record index, quality, mate position, strand, mate strand,
        library), staleness limit 32
    * - Return (per lane and copy)
@@ -1175,8 +1208,8 @@ pending buses, the group transport and the merged spill stream all cross.
      - Wires
    * - Pending request, east copy
      - 4
-     - 173
-     - 692
+     - 172
+     - 688
    * - Pending return, east copy
      - 4
      - 130
@@ -1192,7 +1225,7 @@ pending buses, the group transport and the merged spill stream all cross.
    * - Total of the buses
      -
      -
-     - 1,986
+     - 1,982
 
 Placement of commit 7d3fb80 counts the global-route guides across a cut
 through the first macro east of the lane column: 2,489 nets, against 5,894
@@ -1373,22 +1406,24 @@ Pipeline model
 ~~~~~~~~~~~~~~
 
 The pipeline model is one pending bank at full depth: the issue register, the
-two request relays, the bank request register, the single-port macro and the
-four-entry write buffer, with five sets so that a fifth set can meet a full
-buffer. One rule is one clock cycle. In each cycle a lane request may join the
-head of the allocator queue, a sweeper visit may be offered, and the access
-that completes writes one of two values. Every access writes its set, so the
-written value stands for a rewrite of the value read as well as for new data.
+request relay, the bank request register, the two single-port macros and the
+two-entry write buffer. It has three sets, two in one macro and one in the
+other, so that a third set can meet a full buffer and a read in one macro can
+let a younger write to the other drain. One rule is one clock cycle. In each
+cycle a lane request may join the head of the allocator queue, a sweeper visit
+may be offered, and the access that completes either parks one of two values,
+clears its set or leaves the occupant unchanged. Every access writes its set,
+so these three stand for every outcome.
 
 The allocator keeps its own copy of the grants in flight and of the buffer's
-set addresses. A grant in cycle *G* loads its write on edge *G* + 4. Before it
-grants, the allocator plays its copy forward over the writes already in
-flight and over the reads already known on edges *G* to *G* + 3. It counts no
-drain on edge *G* + 4, because the read on that edge belongs to the next
-grant. The grant is withheld unless every write in flight fits on the way and
-its own write then finds its set buffered or a free entry. A sweeper visit is
-granted only in a cycle without a lane request and while the allocator's copy
-of the buffer is empty.
+entries, their sets and their age order. A grant in cycle *G* reads on edge
+*G* + 3 and loads its write on edge *G* + 4. Before it grants, the allocator
+plays its copy forward over the writes already in flight and over the reads
+on edges *G* + 1 to *G* + 3, its own included. The grant is withheld unless
+every write in flight fits on the way. Its own write is checked by the next
+grant, whose read falls on edge *G* + 4. A sweeper visit is granted only in a
+cycle without a lane request, when the copy is empty and no write is in
+flight.
 
 .. list-table:: Pipeline model checks
    :header-rows: 1
@@ -1405,7 +1440,7 @@ of the buffer is empty.
      - invariant
    * - A run of lane requests on one set is never held back, and a request is
        never held back while the buffer and the writes in flight hold fewer
-       than four sets
+       than two sets
      - assertion
    * - A lane request waits at most two cycles
      - invariant
@@ -1431,9 +1466,9 @@ Results
      - 90 s
      - no error
    * - pipeline
-     - 1 bank, 4-entry buffer, 5 sets
-     - 1,718,611
-     - 120 s
+     - 1 bank, 2-entry buffer, 2 macros, 3 sets
+     - 649,316
+     - 49 s
      - no error
 
 Rules that the models fixed
@@ -1476,15 +1511,17 @@ earlier read, and marks F1 again.
 
 **A grant is checked against every write in flight, not only its own.** A
 grant's read takes away the drain on that edge, which an earlier write may
-need. Sweeper visits are granted on an empty buffer without a check, so their
-writes can be in flight when a lane request arrives. Trace: on an idle bank,
-visits to sets 3, 0, 2, 1 and 4 are granted in cycles 1 to 5, because their
-writes load only from edge 5 on. A lane request to set 1 arrives in cycle 6.
-Set 1 will be buffered, so a check of its own write grants it. Its read on
-edge 9 removes the drain on that edge, and the visit's write to set 4 meets a
-full buffer. An idle bank walks its sets in this way in every sweep, so sparse
-traffic can meet it. Giving visits the same check as lane requests also
-closes it.
+need. Sweeper visits were granted on an empty buffer without a check, so their
+writes can be in flight when a lane request arrives. Trace, with sets 0 and 1
+in macro 0 and set 2 in macro 1: on an idle bank, visits to sets 0, 1, 0 and 2
+are granted in cycles 1 to 4, because their writes load only from edge 5 on. A
+lane request to set 0 arrives in cycle 4. Set 0 will be buffered, so a check of
+its own write grants it in cycle 5. On edge 7 the read of the visit to set 2
+drains set 0, and the second write to set 0 takes a new entry. The lane
+request's read on edge 8 then leaves neither entry free to drain, and the
+visit's write to set 2 meets a full buffer. An idle bank walks its sets in
+this way in every sweep, so sparse traffic can meet it. The check of the
+writes in flight, and visits only to a bank with none, close it.
 
 Decisions
 ~~~~~~~~~
@@ -1496,6 +1533,14 @@ These points were open in the rules and are fixed by the models:
 * A lane request can wait two cycles, not one, when a completing write takes
   a new entry for the set that has just drained. The stated rate of one
   request in two cycles applies to runs of distinct sets.
+* A grant need not find room for its own write. Its write loads on the edge
+  of the next grant's read, and that grant's check of the writes in flight
+  keeps a drain free for it. This gives the two-entry buffer the burst of
+  three that a check of the own write alone would give only with three
+  entries.
+* An entry of a COLLISION or VISIT_KEEP that does not merge only marks its
+  set, because the macro already holds the occupant. Such an entry drains
+  without an access, and a read of its set passes the macro data through.
 * The reason of a parked-mate spill word (STALE, SWEEP or DRAIN) depends on
   when the sweeper passes, so the testbench must compare these words without
   their reason bits. The record in the word, and the count in
@@ -1578,7 +1623,8 @@ meets another. It leaves out the following:
 The pipeline model leaves out the data of the entry (two values stand for it),
 the outcome logic, the return path after the result register, the order of the
 sweeper's visits (any set may be visited in any cycle), reset and the init
-sweep, and the independent halves of the stacked macros at 8 banks.
+sweep. It has a second set in one macro only. With two sets in each macro the
+check ran past five minutes.
 
 
 Verification

@@ -3,11 +3,13 @@
 module dup_pending_alloc
   import dup_pkg::*;
 #(
-  parameter int PENDING_BANKS = 8
+  parameter int PENDING_BANKS = 8,
+  parameter int BUFFER_ENTRIES = 2
 )
 (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
   input  logic                              port_enable,
   input  logic                              port_enable_next,
 
@@ -93,93 +95,83 @@ module dup_pending_alloc
     end
   end
 
-  // Model each bank's write buffer as the bank will hold it two edges later.
-  // The oldest write sits in slot 0.
-  logic [BANKS-1:0][3:0][SET_BITS-1:0] model_set;
-  logic [BANKS-1:0][2:0]               model_count;
-  logic [BANKS-1:0]                    previous_valid;
-  logic [BANKS-1:0][SET_BITS-1:0]      previous_set;
+  // Model each bank's write buffer entry for entry, as the bank will hold it
+  // two edges later. The write of the previous grant loads on the edge after.
+  logic [BANKS-1:0][BUFFER_ENTRIES-1:0]                     model_used;
+  logic [BANKS-1:0][BUFFER_ENTRIES-1:0][BUFFER_ENTRIES-1:0] model_older;
+  logic [BANKS-1:0][BUFFER_ENTRIES-1:0][BUFFER_ENTRIES-1:0] older;
+  logic [SET_BITS-1:0]                                      model_set [BANKS][BUFFER_ENTRIES];
+  logic [BANKS-1:0]                                         previous_valid;
+  logic [BANKS-1:0][SET_BITS-1:0]                           previous_set;
+  logic [BANKS-1:0]                                         planned_empty;
 
-  // Prepare the next model with and without a drain
-  logic [BANKS-1:0][3:0][SET_BITS-1:0] kept_set;
-  logic [BANKS-1:0][2:0]               kept_count;
-  logic [BANKS-1:0][3:0][SET_BITS-1:0] drained_set;
-  logic [BANKS-1:0][2:0]               drained_count;
-  logic [BANKS-1:0][2:0]               planned_count;
+  // Play the next edge for a read in macro 0, a read in macro 1 and no read: the
+  // oldest entry of the other macro, or the oldest of all, drains, and the
+  // previous write then merges or takes the first free entry. A read finds room
+  // when that write fits.
+  logic [BANKS-1:0][2:0][BUFFER_ENTRIES-1:0] drain_at;
+  logic [BANKS-1:0][2:0][BUFFER_ENTRIES-1:0] append_at;
+  logic [BANKS-1:0][1:0]                     room;
 
+  // Keep one age bit for each pair of entries, as the bank does
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [3:0][SET_BITS-1:0] sets;
-      logic [2:0]               count;
-      logic                     present;
-
-      sets = model_set[b];
-      count = model_count[b];
-      present = 1'b0;
-      for (int k = 0; k < BUFFER_SIZE; k++) begin
-        if (3'(k) < count && sets[k] == previous_set[b]) begin
-          present = 1'b1;
+      for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+        for (int j = 0; j < BUFFER_ENTRIES; j++) begin
+          older[b][k][j] = k < j ? model_older[b][k][j] : k > j && !model_older[b][j][k];
         end
       end
-      if (previous_valid[b] && !present) begin
-        sets[count[1:0]] = previous_set[b];
-        count = count + 3'd1;
-      end
-      kept_set[b] = sets;
-      kept_count[b] = count;
-      planned_count[b] = count;
-
-      sets = model_set[b];
-      count = model_count[b];
-      if (count != 3'd0) begin
-        sets = {{SET_BITS{1'b0}}, sets[3:1]};
-        count = count - 3'd1;
-      end
-      present = 1'b0;
-      for (int k = 0; k < BUFFER_SIZE; k++) begin
-        if (3'(k) < count && sets[k] == previous_set[b]) begin
-          present = 1'b1;
-        end
-      end
-      if (previous_valid[b] && !present) begin
-        sets[count[1:0]] = previous_set[b];
-        count = count + 3'd1;
-      end
-      drained_set[b] = sets;
-      drained_count[b] = count;
     end
   end
 
-  // Accept a candidate whose write will find room or its own set. A read in the other
-  // macro lets the oldest write drain in the same cycle. The set is looked up in the
-  // model and the previous grant directly, not in the next model built from them.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [BUFFER_ENTRIES-1:0] same;
+
+      for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+        same[k] = model_used[b][k] && model_set[b][k] == previous_set[b];
+      end
+      for (int r = 0; r < 3; r++) begin
+        logic [BUFFER_ENTRIES-1:0] eligible;
+        logic [BUFFER_ENTRIES-1:0] free;
+        logic                      appends;
+
+        for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+          eligible[k] = model_used[b][k] && (r == 2 || model_set[b][k][SET_BITS-1] != 1'(r));
+        end
+        for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+          drain_at[b][r][k] = eligible[k];
+          for (int j = 0; j < BUFFER_ENTRIES; j++) begin
+            if (eligible[j] && older[b][j][k]) begin
+              drain_at[b][r][k] = 1'b0;
+            end
+          end
+        end
+        free = ~model_used[b] | drain_at[b][r];
+        appends = previous_valid[b] && (same & ~drain_at[b][r]) == '0;
+        append_at[b][r] = '0;
+        for (int k = BUFFER_ENTRIES - 1; k >= 0; k--) begin
+          if (free[k]) begin
+            append_at[b][r] = '0;
+            append_at[b][r][k] = appends;
+          end
+        end
+        if (r < 2) begin
+          room[b][r] = !appends || free != '0;
+        end
+      end
+      planned_empty[b] = model_used[b] == '0 && !previous_valid[b];
+    end
+  end
+
+  // Accept a candidate when the writes in flight fit the buffer after the edge
+  // of its read. Its own write loads one edge later and relies on the next grant
+  // to leave a drain on that edge, which the same check makes it do.
   logic [3:0] buffer_accepts;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      logic [3:0][SET_BITS-1:0] sets;
-      logic [2:0]               count;
-      logic [2:0]               count_next;
-      logic                     drains;
-      logic                     in_head;
-      logic                     in_rest;
-      logic                     in_previous;
-      logic                     found;
-
-      sets = model_set[cand_bank[i]];
-      count = model_count[cand_bank[i]];
-      drains = count != 3'd0 && sets[0][SET_BITS-1] != cand_set[i][SET_BITS-1];
-      in_head = count != 3'd0 && sets[0] == cand_set[i];
-      in_rest = 1'b0;
-      for (int k = 1; k < BUFFER_SIZE; k++) begin
-        if (3'(k) < count && sets[k] == cand_set[i]) begin
-          in_rest = 1'b1;
-        end
-      end
-      in_previous = previous_valid[cand_bank[i]] && previous_set[cand_bank[i]] == cand_set[i];
-      found = in_rest || in_previous || (in_head && !drains);
-      count_next = drains ? drained_count[cand_bank[i]] : kept_count[cand_bank[i]];
-      buffer_accepts[i] = found || count_next < 3'(BUFFER_SIZE);
+      buffer_accepts[i] = room[cand_bank[i]][cand_set[i][SET_BITS-1]];
     end
   end
 
@@ -251,7 +243,7 @@ module dup_pending_alloc
           bank_targeted[b] = 1'b1;
         end
       end
-      bank_free[b] = planned_count[b] == 3'd0 && !bank_targeted[b] && !(drain && bank_drained[b])
+      bank_free[b] = planned_empty[b] && !bank_targeted[b] && !(drain && bank_drained[b])
                   && !(offer_valid && offer_bank == BANK_BITS'(b));
     end
     bank_found = 1'b0;
@@ -275,7 +267,7 @@ module dup_pending_alloc
 
   // Issue the offer if its bank and lane are still free
   assign visit_fire = offer_valid && offer_drain == drain && !drain_begins
-                   && lane_free[offer_lane] && !bank_targeted[offer_bank] && planned_count[offer_bank] == 3'd0;
+                   && lane_free[offer_lane] && !bank_targeted[offer_bank] && planned_empty[offer_bank];
 
   always_comb begin
     visit_valid = 4'd0;
@@ -344,7 +336,6 @@ module dup_pending_alloc
   // Step the buffer model by one edge
   logic [BANKS-1:0]                grant_now;
   logic [BANKS-1:0][SET_BITS-1:0]  grant_set;
-  logic [BANKS-1:0]                drain_now;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -356,27 +347,79 @@ module dup_pending_alloc
           grant_set[b] = cand_set[i];
         end
       end
-      drain_now[b] = model_count[b] != 3'd0
-                  && !(grant_now[b] && grant_set[b][SET_BITS-1] == model_set[b][0][SET_BITS-1]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      model_count <= '0;
-      previous_valid <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        model_count[b] <= drain_now[b] ? drained_count[b] : kept_count[b];
-        previous_valid[b] <= grant_now[b];
+  // Choose the played edge of this cycle's read, or the one without a read. Each
+  // next state is prepared from registers, so that the grant only selects it.
+  logic [BANKS-1:0][2:0] edge_kind;
+  logic [BANKS-1:0][BUFFER_ENTRIES-1:0] append_now;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      edge_kind[b][0] = grant_now[b] && !grant_set[b][SET_BITS-1];
+      edge_kind[b][1] = grant_now[b] && grant_set[b][SET_BITS-1];
+      edge_kind[b][2] = !grant_now[b];
+      append_now[b] = '0;
+      for (int r = 0; r < 3; r++) begin
+        if (edge_kind[b][r]) begin
+          append_now[b] = append_now[b] | append_at[b][r];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      previous_valid <= '0;
+      model_used <= '0;
+    end else begin
+      previous_valid <= grant_now;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int r = 0; r < 3; r++) begin
+          if (edge_kind[b][r]) begin
+            model_used[b] <= (model_used[b] & ~drain_at[b][r]) | append_at[b][r];
+          end
+        end
+      end
+    end
+  end
+
+  // An appended entry is younger than every other
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      model_set[b] <= drain_now[b] ? drained_set[b] : kept_set[b];
       previous_set[b] <= grant_set[b];
+      for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+        for (int j = k + 1; j < BUFFER_ENTRIES; j++) begin
+          if (append_now[b][j]) begin
+            model_older[b][k][j] <= 1'b1;
+          end else if (append_now[b][k]) begin
+            model_older[b][k][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Hold the model's sets inverted, so that they load straight from the inverting
+  // output of the previous grant's register
+  for (genvar b = 0; b < BANKS; b++) begin : g_model
+    for (genvar k = 0; k < BUFFER_ENTRIES; k++) begin : g_entry
+      logic                set_clock;
+      logic [SET_BITS-1:0] set_inverted;
+
+      dup_clock_gate u_gate (
+        .clock       (clk),
+        .enable      (append_now[b][k]),
+        .scan_en     (scan_en),
+        .gated_clock (set_clock)
+      );
+
+      always_ff @(posedge set_clock) begin
+        set_inverted <= ~previous_set[b];
+      end
+
+      assign model_set[b][k] = ~set_inverted;
     end
   end
 

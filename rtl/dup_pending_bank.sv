@@ -3,7 +3,8 @@
 module dup_pending_bank
   import dup_pkg::*;
 #(
-  parameter logic [BANK_BITS-1:0] BANK = '0
+  parameter logic [BANK_BITS-1:0] BANK = '0,
+  parameter int BUFFER_ENTRIES = 2
 )
 (
   input  logic                          clk,
@@ -16,16 +17,17 @@ module dup_pending_bank
 
   // request buses after the relay
   input  logic [3:0]                    request_valid,
-  input  logic [3:0][BANK_BITS-1:0]     request_bank,
+  input  logic [3:0][BANK_BITS-2:0]     request_bank,
   input  logic [3:0]                    request_visit,
   input  logic [3:0]                    request_drain,
   input  logic [3:0][SET_BITS-1:0]      request_set,
   input  logic [3:0][125:0]             request_entry,
   input  logic [3:0][31:0]              request_threshold,
 
-  // return buses, one per lane
-  output logic [3:0]                    return_valid,
-  output logic [3:0][128:0]             return_data
+  // result, inverted, for the return buses
+  output logic                          result_valid,
+  output logic [1:0]                    result_lane,
+  output logic [128:0]                  result_inverted
 );
 
   // Take the init sweep through registers beside the bank, because the reset
@@ -52,7 +54,11 @@ module dup_pending_bank
     logic [15:0] quality;
     logic [31:0] index;
     logic [35:0] tag;
-    logic        valid;
+  } fields_t;
+
+  typedef struct packed {
+    fields_t fields;
+    logic    valid;
   } stored_t;
 
   // Pick the one bus that addresses this bank
@@ -73,7 +79,7 @@ module dup_pending_bank
     select_entry = '0;
     select_threshold = '0;
     for (int i = 0; i < 4; i++) begin
-      select[i] = request_valid[i] && request_bank[i] == BANK;
+      select[i] = request_valid[i] && request_bank[i] == BANK[BANK_BITS-2:0];
       if (select[i]) begin
         select_lane = select_lane | 2'(i);
         select_visit = select_visit | request_visit[i];
@@ -87,24 +93,67 @@ module dup_pending_bank
   end
 
   // write buffer state
-  logic [1:0]          buffer_head;
-  logic [2:0]          buffer_count;
-  logic [3:0]          buffer_used;
-  logic [SET_BITS-1:0] buffer_set [BUFFER_SIZE];
-  logic [126:0]        buffer_data [BUFFER_SIZE];
-  logic [SET_BITS-1:0] head_set;
-  logic                buffer_drain;
-  logic [3:0]          buffer_hit;
-  logic [3:0]          merge;
-  logic [3:0]          buffer_load;
+  logic [BUFFER_ENTRIES-1:0]                     buffer_used;
+  logic [BUFFER_ENTRIES-1:0][BUFFER_ENTRIES-1:0] buffer_older;
+  logic [BUFFER_ENTRIES-1:0][BUFFER_ENTRIES-1:0] older;
+  logic [SET_BITS-1:0]                           buffer_set [BUFFER_ENTRIES];
+  logic [BUFFER_ENTRIES-1:0]                     buffer_write;
+  logic [BUFFER_ENTRIES-1:0]                     buffer_valid;
+  fields_t                                       buffer_fields [BUFFER_ENTRIES];
+  logic [BUFFER_ENTRIES-1:0]                     buffer_hit;
+  logic [BUFFER_ENTRIES-1:0]                     merge;
+  logic [BUFFER_ENTRIES-1:0]                     buffer_load;
 
-  assign head_set = buffer_set[buffer_head];
+  // Drain the oldest write whose macro this cycle does not read
+  logic [BUFFER_ENTRIES-1:0] port_free;
+  logic [BUFFER_ENTRIES-1:0] drain_at;
 
-  // Drain the oldest write unless this cycle reads the macro that it goes to
-  assign buffer_drain = !init_held && buffer_count != 3'd0
-                     && !(selected && select_set[8] == head_set[8]);
+  // Keep one age bit for each pair of entries: [k][j] for k < j is set when k
+  // was loaded before j
+  always_comb begin
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      for (int j = 0; j < BUFFER_ENTRIES; j++) begin
+        older[k][j] = k < j ? buffer_older[k][j] : k > j && !buffer_older[j][k];
+      end
+    end
+  end
 
-  // Drive the two macros: a read in one and a drain into the other share a cycle
+  always_comb begin
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      port_free[k] = buffer_used[k] && !(selected && select_set[8] == buffer_set[k][8]);
+    end
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      drain_at[k] = !init_held && port_free[k];
+      for (int j = 0; j < BUFFER_ENTRIES; j++) begin
+        if (port_free[j] && older[j][k]) begin
+          drain_at[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Write the draining entry's data, or zeros when it clears the set
+  logic [SET_BITS-1:0] drain_set;
+  logic                drain_write;
+  logic [127:0]        drain_data;
+
+  always_comb begin
+    drain_set = '0;
+    drain_write = 1'b0;
+    drain_data = '0;
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      if (drain_at[k]) begin
+        drain_set = drain_set | buffer_set[k];
+        drain_write = drain_write | buffer_write[k];
+        if (buffer_valid[k]) begin
+          drain_data = drain_data | {1'b0, buffer_fields[k], 1'b1};
+        end
+      end
+    end
+  end
+
+  // Drive the two macros: a read in one and a drain into the other share a cycle.
+  // An entry that keeps the macro's data drains without an access.
   logic [1:0][127:0] macro_read_data;
 
   for (genvar h = 0; h < 2; h++) begin : g_macro
@@ -115,7 +164,7 @@ module dup_pending_bank
     logic [7:0] address;
 
     assign read_here = selected && select_set[8] == 1'(h);
-    assign drain_here = buffer_drain && head_set[8] == 1'(h);
+    assign drain_here = drain_write && drain_set[8] == 1'(h);
     assign enable = init_held || read_here || drain_here;
     assign write = init_held || drain_here;
 
@@ -125,7 +174,7 @@ module dup_pending_bank
       end else if (read_here) begin
         address = select_set[7:0];
       end else begin
-        address = head_set[7:0];
+        address = drain_set[7:0];
       end
     end
 
@@ -134,30 +183,30 @@ module dup_pending_bank
       .enable       (enable),
       .write_enable (write),
       .address      (address),
-      .write_data   (init_held ? 128'd0 : {1'b0, buffer_data[buffer_head]}),
+      .write_data   (drain_data),
       .read_data    (macro_read_data[h])
     );
   end
 
   // request register
-  logic                request_taken;
-  logic                request_clock;
-  logic [1:0]          taken_lane;
-  logic                taken_visit;
-  logic                taken_drain;
-  logic [SET_BITS-1:0] taken_set;
-  stored_t             taken;
-  logic [31:0]         taken_threshold;
-  logic [3:0]          hit_next;
+  logic                      request_taken;
+  logic                      request_clock;
+  logic [1:0]                taken_lane;
+  logic                      taken_visit;
+  logic                      taken_drain;
+  logic [SET_BITS-1:0]       taken_set;
+  fields_t                   taken;
+  logic [31:0]               taken_threshold;
+  logic [BUFFER_ENTRIES-1:0] hit_next;
 
   // Compare the new request's set with the write buffer as it will stand after this
   // edge, so that the forwarding select is a register in the SRAM read cycle
   always_comb begin
-    for (int k = 0; k < BUFFER_SIZE; k++) begin
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
       if (buffer_load[k]) begin
         hit_next[k] = taken_set == select_set;
       end else begin
-        hit_next[k] = buffer_used[k] && !(buffer_drain && buffer_head == 2'(k)) && buffer_set[k] == select_set;
+        hit_next[k] = buffer_used[k] && !drain_at[k] && buffer_set[k] == select_set;
       end
     end
   end
@@ -182,56 +231,69 @@ module dup_pending_bank
     taken_visit <= select_visit;
     taken_drain <= select_drain;
     taken_set <= select_set;
-    taken <= {select_entry, 1'b1};
+    taken <= select_entry;
     taken_threshold <= select_threshold;
     buffer_hit <= hit_next;
   end
 
-  // Forward the buffered copy of the set over the macro data
-  stored_t    occupant;
+  // Forward the buffered copy of the set over the macro data. An entry that
+  // clears the set reads as zeros, and one that keeps the macro's data passes
+  // the macro through.
+  logic [BUFFER_ENTRIES-1:0] forward;
+  logic                      from_macro;
+  stored_t                   occupant;
   // The spare bit is written 0 and never read
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [127:0] read_word;
+  logic [127:0]              read_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign read_word = macro_read_data[taken_set[8]];
 
   always_comb begin
-    occupant = read_word[126:0];
-    for (int k = 0; k < BUFFER_SIZE; k++) begin
-      if (buffer_hit[k]) begin
-        occupant = buffer_data[k];
+    from_macro = 1'b1;
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      forward[k] = buffer_hit[k] && buffer_write[k] && buffer_valid[k];
+      if (buffer_hit[k] && buffer_write[k]) begin
+        from_macro = 1'b0;
+      end
+    end
+    occupant = from_macro ? read_word[126:0] : '0;
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      if (forward[k]) begin
+        occupant = occupant | {buffer_fields[k], 1'b1};
       end
     end
   end
 
   // Compare tag and staleness
-  logic         stale;
-  logic         same_tag;
-  logic [2:0]   outcome;
-  logic [126:0] new_entry;
+  logic       stale;
+  logic       same_tag;
+  logic       park;
+  logic       clear;
+  logic [2:0] outcome;
 
-  assign stale = occupant.valid && occupant.mate_position < taken_threshold;
-  assign same_tag = occupant.tag == taken.tag;
+  assign stale = occupant.valid && occupant.fields.mate_position < taken_threshold;
+  assign same_tag = occupant.fields.tag == taken.tag;
 
   always_comb begin
-    new_entry = occupant;
+    park = 1'b0;
+    clear = 1'b0;
     if (taken_visit) begin
       if (occupant.valid && (taken_drain || stale)) begin
         outcome = OUT_VISIT_EVICT;
-        new_entry = '0;
+        clear = 1'b1;
       end else begin
         outcome = OUT_VISIT_KEEP;
       end
     end else if (!occupant.valid) begin
       outcome = OUT_PARK;
-      new_entry = taken;
+      park = 1'b1;
     end else if (stale) begin
       outcome = OUT_PARK_EVICT;
-      new_entry = taken;
+      park = 1'b1;
     end else if (same_tag) begin
       outcome = OUT_HIT;
-      new_entry = '0;
+      clear = 1'b1;
     end else begin
       outcome = OUT_COLLISION;
     end
@@ -242,23 +304,20 @@ module dup_pending_bank
   logic [16:0]  score;
   logic [125:0] payload;
 
-  assign score = {1'b0, occupant.quality} + {1'b0, taken.quality};
+  assign score = {1'b0, occupant.fields.quality} + {1'b0, taken.quality};
 
   always_comb begin
-    payload = occupant[126:1];
+    payload = occupant.fields;
     if (outcome == OUT_HIT) begin
-      payload[51:0] = {3'd0, score, occupant.index};
+      payload[51:0] = {3'd0, score, occupant.fields.index};
     end else if (outcome == OUT_COLLISION) begin
       payload[51:0] = {taken.quality, taken.tag};
     end
   end
 
-  // result register
-  logic         result_valid;
-  logic         result_clock;
-  logic [1:0]   result_lane;
-  logic [2:0]   result_outcome;
-  logic [125:0] result_payload;
+  // Register the result inverted, since the flip-flops have only an inverting
+  // output and the return buses take it without an inverter
+  logic result_clock;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,71 +336,100 @@ module dup_pending_bank
 
   always_ff @(posedge result_clock) begin
     result_lane <= taken_lane;
-    result_outcome <= outcome;
-    result_payload <= payload;
+    result_inverted <= ~{outcome, payload};
   end
 
-  // Drive the return bus of the requesting lane
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      return_valid[i] = result_valid && result_lane == 2'(i);
-      return_data[i] = return_valid[i] ? {result_outcome, result_payload} : '0;
-    end
-  end
-
-  // Merge a write into its buffered set, unless that entry drains at this edge
-  logic [1:0] append_slot;
+  // Merge a write into its buffered set, unless that entry drains at this edge.
+  // Otherwise append it in the first entry that is free after the edge.
+  logic [BUFFER_ENTRIES-1:0] append_at;
+  logic                      appended;
 
   always_comb begin
-    for (int k = 0; k < BUFFER_SIZE; k++) begin
-      merge[k] = request_taken && buffer_hit[k] && !(buffer_drain && buffer_head == 2'(k));
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      merge[k] = request_taken && buffer_hit[k] && !drain_at[k];
     end
-    append_slot = buffer_head + buffer_count[1:0];
-    for (int k = 0; k < BUFFER_SIZE; k++) begin
-      buffer_load[k] = merge[k] || (request_taken && merge == 4'd0 && append_slot == 2'(k));
+    appended = request_taken && merge == '0;
+    append_at = '0;
+    for (int k = BUFFER_ENTRIES - 1; k >= 0; k--) begin
+      if (!buffer_used[k] || drain_at[k]) begin
+        append_at = '0;
+        append_at[k] = appended;
+      end
     end
+    buffer_load = merge | append_at;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      buffer_head <= 2'd0;
-      buffer_count <= 3'd0;
-      buffer_used <= 4'd0;
+      buffer_used <= '0;
     end else begin
-      buffer_head <= buffer_head + 2'(buffer_drain);
-      buffer_count <= buffer_count - 3'(buffer_drain) + 3'(request_taken && merge == 4'd0);
-      for (int k = 0; k < BUFFER_SIZE; k++) begin
+      for (int k = 0; k < BUFFER_ENTRIES; k++) begin
         if (buffer_load[k]) begin
           buffer_used[k] <= 1'b1;
-        end else if (buffer_drain && buffer_head == 2'(k)) begin
+        end else if (drain_at[k]) begin
           buffer_used[k] <= 1'b0;
         end
       end
     end
   end
 
-  for (genvar k = 0; k < BUFFER_SIZE; k++) begin : g_buffer
-    logic                entry_clock;
-    logic [SET_BITS-1:0] set_q;
-    logic [126:0]        data_q;
+  // Order the entries by age. An appended entry is younger than every other.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BUFFER_ENTRIES; k++) begin
+      for (int j = k + 1; j < BUFFER_ENTRIES; j++) begin
+        if (append_at[j]) begin
+          buffer_older[k][j] <= 1'b1;
+        end else if (append_at[k]) begin
+          buffer_older[k][j] <= 1'b0;
+        end
+      end
+    end
+  end
 
-    dup_clock_gate u_gate (
+  // Load each write as its kind and, for a newcomer, its fields. A write that
+  // leaves the occupant as it was keeps a merged entry unchanged, and in a new
+  // entry only marks that the macro holds the set.
+  for (genvar k = 0; k < BUFFER_ENTRIES; k++) begin : g_buffer
+    logic                kind_clock;
+    logic                fields_clock;
+    logic [SET_BITS-1:0] set_q;
+    logic                write_q;
+    logic                valid_q;
+    fields_t             fields_inverted;
+
+    dup_clock_gate u_kind_gate (
       .clock       (clk),
       .enable      (buffer_load[k]),
       .scan_en     (scan_en),
-      .gated_clock (entry_clock)
+      .gated_clock (kind_clock)
     );
 
-    always_ff @(posedge entry_clock) begin
+    always_ff @(posedge kind_clock) begin
       set_q <= taken_set;
-      data_q <= new_entry;
+      write_q <= park || clear || (merge[k] && write_q);
+      valid_q <= park || (merge[k] && !clear && valid_q);
+    end
+
+    dup_clock_gate u_fields_gate (
+      .clock       (clk),
+      .enable      (buffer_load[k] && park),
+      .scan_en     (scan_en),
+      .gated_clock (fields_clock)
+    );
+
+    // Hold the fields inverted, so that they load straight from the request
+    // register's inverting output
+    always_ff @(posedge fields_clock) begin
+      fields_inverted <= ~taken;
     end
 
     assign buffer_set[k] = set_q;
-    assign buffer_data[k] = data_q;
+    assign buffer_write[k] = write_q;
+    assign buffer_valid[k] = valid_q;
+    assign buffer_fields[k] = ~fields_inverted;
   end
 
   // The allocator keeps the buffer from overflowing
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(buffer_count == 3'd4 && request_taken && merge == 4'd0 && !buffer_drain));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(appended && append_at == '0));
 
 endmodule

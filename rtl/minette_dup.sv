@@ -34,6 +34,7 @@ module minette_dup
   localparam int HALF = PENDING_BANKS / 2;
   localparam int REQUEST_WIDTH = BANK_BITS + 1 + 1 + SET_BITS + 126 + 32;
   localparam int RETURN_WIDTH = 129;
+  localparam int PENDING_BUFFER_ENTRIES = 2;
 
   // The chains are stitched after placement
   assign scan_out = '0;
@@ -151,10 +152,12 @@ module minette_dup
   logic [3:0]        retire;
 
   dup_pending_alloc #(
-    .PENDING_BANKS (PENDING_BANKS)
+    .PENDING_BANKS  (PENDING_BANKS),
+    .BUFFER_ENTRIES (PENDING_BUFFER_ENTRIES)
   ) u_pending_alloc (
     .clk                (clk),
     .rst                (rst),
+    .scan_en            (scan_en),
     .port_enable        (port_enable),
     .port_enable_next   (port_enable_next),
     .rec_valid          (rec_valid),
@@ -290,30 +293,35 @@ module minette_dup
     assign request_bus[i] = {bank, visit, visit_is_drain, set, entry, threshold};
   end
 
-  // Relay each request bus towards both halves of the pending banks, one stage each way
-  logic [1:0][3:0]                    bank_request_valid;
-  logic [1:0][3:0][REQUEST_WIDTH-1:0] bank_request_bus;
-  logic [1:0][3:0]                    bank_return_valid;
-  logic [1:0][3:0][RETURN_WIDTH-1:0]  bank_return_data;
-  logic [1:0][3:0]                    relay_return_valid;
-  logic [1:0][3:0][RETURN_WIDTH-1:0]  relay_return_data;
+  // Relay each request bus towards both halves of the pending banks, one stage
+  // each way. The bank's high bit only picks the half. The request relays hold
+  // their data inverted, because the flip-flops have only an inverting output:
+  // the relay then needs no inverter on either side.
+  localparam int HALF_REQUEST_WIDTH = REQUEST_WIDTH - 1;
+
+  logic [1:0][3:0]                         bank_request_valid;
+  logic [1:0][3:0][HALF_REQUEST_WIDTH-1:0] bank_request_inverted;
+  logic [1:0][3:0]                         bank_return_valid;
+  logic [1:0][3:0][RETURN_WIDTH-1:0]       bank_return_data;
+  logic [1:0][3:0]                         relay_return_valid;
+  logic [1:0][3:0][RETURN_WIDTH-1:0]       relay_return_data;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     for (genvar i = 0; i < 4; i++) begin : g_bus
       logic in_half;
 
-      assign in_half = (request_bus[i][REQUEST_WIDTH-1 -: BANK_BITS] >= BANK_BITS'(HALF)) == (h == 1);
+      assign in_half = request_bus[i][REQUEST_WIDTH-1] == 1'(h);
 
       dup_relay #(
-        .WIDTH (REQUEST_WIDTH)
+        .WIDTH (HALF_REQUEST_WIDTH)
       ) u_request (
         .clk       (clk),
         .rst       (rst),
         .scan_en   (scan_en),
         .in_valid  (request_valid[i] && in_half),
-        .in_data   (request_bus[i]),
+        .in_data   (~request_bus[i][HALF_REQUEST_WIDTH-1:0]),
         .out_valid (bank_request_valid[h][i]),
-        .out_data  (bank_request_bus[h][i])
+        .out_data  (bank_request_inverted[h][i])
       );
 
       dup_relay #(
@@ -334,19 +342,19 @@ module minette_dup
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       lane_return_valid[i] = relay_return_valid[0][i] | relay_return_valid[1][i];
-      lane_return_data[i] = (relay_return_valid[0][i] ? relay_return_data[0][i] : '0)
-                          | (relay_return_valid[1][i] ? relay_return_data[1][i] : '0);
+      lane_return_data[i] = relay_return_valid[1][i] ? relay_return_data[1][i] : relay_return_data[0][i];
     end
   end
 
   // pending banks
-  logic [PENDING_BANKS-1:0][3:0]                   return_valid;
-  logic [PENDING_BANKS-1:0][3:0][RETURN_WIDTH-1:0] return_data;
+  logic [PENDING_BANKS-1:0]                   result_valid;
+  logic [PENDING_BANKS-1:0][1:0]              result_lane;
+  logic [PENDING_BANKS-1:0][RETURN_WIDTH-1:0] result_inverted;
 
   for (genvar b = 0; b < PENDING_BANKS; b++) begin : g_pending_bank
     localparam int H = b / HALF;
 
-    logic [3:0][BANK_BITS-1:0] bank;
+    logic [3:0][BANK_BITS-2:0] bank;
     logic [3:0]                visit;
     logic [3:0]                visit_is_drain;
     logic [3:0][SET_BITS-1:0]  set;
@@ -355,12 +363,13 @@ module minette_dup
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
-        {bank[i], visit[i], visit_is_drain[i], set[i], entry[i], threshold[i]} = bank_request_bus[H][i];
+        {bank[i], visit[i], visit_is_drain[i], set[i], entry[i], threshold[i]} = ~bank_request_inverted[H][i];
       end
     end
 
     dup_pending_bank #(
-      .BANK (BANK_BITS'(b))
+      .BANK           (BANK_BITS'(b)),
+      .BUFFER_ENTRIES (PENDING_BUFFER_ENTRIES)
     ) u_bank (
       .clk               (clk),
       .rst               (rst),
@@ -374,19 +383,23 @@ module minette_dup
       .request_set       (set),
       .request_entry     (entry),
       .request_threshold (threshold),
-      .return_valid      (return_valid[b]),
-      .return_data       (return_data[b])
+      .result_valid      (result_valid[b]),
+      .result_lane       (result_lane[b]),
+      .result_inverted   (result_inverted[b])
     );
   end
 
-  // Collect the return buses of each half
+  // Steer each bank's result to the return bus of the lane that it served. At
+  // most one bank of a half serves a lane in one cycle.
   always_comb begin
     bank_return_valid = '0;
     bank_return_data = '0;
     for (int b = 0; b < PENDING_BANKS; b++) begin
       for (int i = 0; i < 4; i++) begin
-        bank_return_valid[b / HALF][i] = bank_return_valid[b / HALF][i] | return_valid[b][i];
-        bank_return_data[b / HALF][i] = bank_return_data[b / HALF][i] | return_data[b][i];
+        if (result_valid[b] && result_lane[b] == 2'(i)) begin
+          bank_return_valid[b / HALF][i] = 1'b1;
+          bank_return_data[b / HALF][i] = bank_return_data[b / HALF][i] | ~result_inverted[b];
+        end
       end
     end
   end

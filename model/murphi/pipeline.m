@@ -1,41 +1,58 @@
 -- Minette-DUP pending bank pipeline
 
 const
-  DEPTH: 4;
-  SET_COUNT: 5;
+  DEPTH: 2;
+  SET_COUNT: 3;
   MAX_WAIT: 2;
 
-  -- Set to false to check only the granted write, as the design was first
-  -- written. A grant can then take away the drain that an earlier write
-  -- needs, and the buffer overflows.
+  -- Set to false to grant as the design was first written: only the granted
+  -- write is checked, on its own load edge and without a drain there, and a
+  -- visit only against the buffer as it stands. A grant can then take away the
+  -- drain that an earlier write needs, and the buffer overflows.
   CHECK_WRITES_IN_FLIGHT: true;
 
 type
-  SetIndex: scalarset(SET_COUNT);
+  Macro: 0..1;
   Value: scalarset(2);
   Count: 0..DEPTH;
   Slot: 0..DEPTH - 1;
-  Stage: 0..3;
+  Stage: 0..2;
 
-  -- Every access writes its set. The value it writes is chosen when it
-  -- completes, which covers a rewrite of the value read as well as a new one.
+  -- Sets 0 and 1 sit in macro 0 and set 2 in macro 1, which is the least that
+  -- lets a third set meet a full buffer in either order of the macros.
+  SetIndex: 0..SET_COUNT - 1;
+
+  -- What a set holds: a parked value, or nothing after a hit or an eviction
+  Content: record
+    empty: boolean;
+    value: Value;
+  end;
+
+  -- Every access writes its set. What it writes is chosen when it completes:
+  -- a newcomer, an erase, or the occupant unchanged.
+  Action: enum { PARK, ERASE, KEEP };
+
   Request: record
     valid: boolean;
     set: SetIndex;
   end;
 
+  -- A KEEP entry holds no data: the macro holds the newest value of its set.
   Entry: record
     set: SetIndex;
-    value: Value;
+    keep: boolean;
+    content: Content;
   end;
 
   Buffer: record
-    count: Count;
+    used: array [Slot] of boolean;
+    older: array [Slot] of array [Slot] of boolean;
     entry: array [Slot] of Entry;
   end;
 
   Model: record
-    count: Count;
+    used: array [Slot] of boolean;
+    older: array [Slot] of array [Slot] of boolean;
     set: array [Slot] of SetIndex;
   end;
 
@@ -47,89 +64,189 @@ var
 
   -- pipeline registers, loaded on consecutive edges after the grant
   issue: Request;
-  relay2: Request;
-  relay3: Request;
+  relay: Request;
   bank: Request;
-  read_data: Value;
+  read_data: Content;
 
   -- bank storage
   buffer: Buffer;
-  memory: array [SetIndex] of Value;
+  memory: array [SetIndex] of Content;
 
   -- allocator copy of the grants in flight (issue first) and of the buffer
   granted: array [Stage] of Request;
   model: Model;
 
-  -- newest value of every set, written as each access completes. Accesses
-  -- complete in grant order, four edges after their grant.
-  reference: array [SetIndex] of Value;
+  -- newest content of every set, written as each access completes. Accesses
+  -- complete in grant order, three edges after their grant.
+  reference: array [SetIndex] of Content;
+
+
+function SameSet(a: SetIndex; b: SetIndex): boolean;
+begin
+  return a = b;
+end;
+
+function MacroOf(s: SetIndex): Macro;
+begin
+  if s = SET_COUNT - 1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+function SameContent(a: Content; b: Content): boolean;
+begin
+  return a.empty = b.empty & (a.empty | a.value = b.value);
+end;
 
 
 -- Allocator model of the buffer
 
-function Find(m: Model; s: SetIndex): boolean;
+-- The oldest used entry that the read leaves free, or none
+function ModelDrain(m: Model; read: Request): 0..DEPTH;
+var
+  found: boolean;
 begin
-  for i: Slot do
-    if i < m.count & m.set[i] = s then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-procedure ModelEdge(var m: Model; read: boolean; load: Request;
-                    var fits: boolean);
-begin
-  -- drain the oldest entry on an edge without a read
-  if !read & m.count > 0 then
-    for i: Slot do
-      if i + 1 < m.count then
-        m.set[i] := m.set[i + 1];
+  for k: Slot do
+    if m.used[k] & !(read.valid & MacroOf(read.set) = MacroOf(m.set[k])) then
+      found := true;
+      for j: Slot do
+        if j != k & m.used[j] & !(read.valid & MacroOf(read.set) = MacroOf(m.set[j]))
+           & m.older[j][k] then
+          found := false;
+        end;
+      end;
+      if found then
+        return k;
       end;
     end;
-    m.count := m.count - 1;
-    undefine m.set[m.count];
+  end;
+  return DEPTH;
+end;
+
+procedure ModelEdge(var m: Model; drains: boolean; read: Request; load: Request;
+                    var fits: boolean);
+var
+  drained: 0..DEPTH;
+  present: boolean;
+  placed: boolean;
+begin
+  drained := ModelDrain(m, read);
+  if drains & drained < DEPTH then
+    m.used[drained] := false;
+    undefine m.set[drained];
   end;
 
-  -- merge or append the completing write
-  if load.valid & !Find(m, load.set) then
-    if m.count < DEPTH then
-      m.set[m.count] := load.set;
-      m.count := m.count + 1;
-    else
-      fits := false;
+  -- merge, or append in the first free entry
+  if load.valid then
+    present := false;
+    for k: Slot do
+      if m.used[k] & SameSet(m.set[k], load.set) then
+        present := true;
+      end;
+    end;
+    if !present then
+      placed := false;
+      for k: Slot do
+        if !placed & !m.used[k] then
+          placed := true;
+          m.used[k] := true;
+          m.set[k] := load.set;
+          for j: Slot do
+            if j != k then
+              m.older[j][k] := true;
+              m.older[k][j] := false;
+            end;
+          end;
+        end;
+      end;
+      if !placed then
+        fits := false;
+      end;
     end;
   end;
 end;
 
--- A grant in this cycle loads its write four edges later. Play the model
--- forward over the writes already in flight and the reads already known.
--- No drain is counted on the loading edge, because the read on that edge
--- belongs to the next grant.
-function Room(s: SetIndex): boolean;
+function Idle(): Request;
+var
+  r: Request;
+begin
+  r.valid := false;
+  undefine r.set;
+  return r;
+end;
+
+-- A grant in this cycle reads three edges later and loads its write on the
+-- edge after. Play the model forward over the writes in flight and the reads
+-- already known, up to the grant's own read. The grant's write relies on the
+-- next grant to leave a drain on its load edge, which the same check makes
+-- that grant do. The first version checked only the grant's own write, on its
+-- load edge and without a drain there.
+function Room(r: Request): boolean;
+var
+  m: Model;
+  fits: boolean;
+  own: boolean;
+begin
+  m := model;
+  fits := true;
+  ModelEdge(m, true, granted[1], granted[2], fits);
+  ModelEdge(m, true, granted[0], granted[1], fits);
+  ModelEdge(m, true, r, granted[0], fits);
+  if CHECK_WRITES_IN_FLIGHT then
+    return fits;
+  end;
+  own := true;
+  ModelEdge(m, false, r, r, own);
+  return own;
+end;
+
+-- The model holds nothing now or after the writes in flight. The first
+-- version looked only at the model as it stood.
+function Empty(): boolean;
 var
   m: Model;
   fits: boolean;
 begin
+  if CHECK_WRITES_IN_FLIGHT & granted[0].valid then
+    return false;
+  end;
   m := model;
+  if !CHECK_WRITES_IN_FLIGHT then
+    for k: Slot do
+      if m.used[k] then
+        return false;
+      end;
+    end;
+    return true;
+  end;
   fits := true;
-  ModelEdge(m, granted[2].valid, granted[3], fits);
-  ModelEdge(m, granted[1].valid, granted[2], fits);
-  ModelEdge(m, granted[0].valid, granted[1], fits);
-  ModelEdge(m, true, granted[0], fits);
-  return (fits | !CHECK_WRITES_IN_FLIGHT) & (m.count < DEPTH | Find(m, s));
+  ModelEdge(m, true, granted[1], granted[2], fits);
+  ModelEdge(m, true, granted[0], granted[1], fits);
+  for k: Slot do
+    if m.used[k] then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- Sets held by the buffer or by writes in flight
-function Busy(): 0..DEPTH + 4;
+function Busy(): 0..DEPTH + 3;
 var
-  n: 0..DEPTH + 4;
+  n: 0..DEPTH + 3;
 begin
-  n := model.count;
-  for k: Stage do
-    if granted[k].valid & !Find(model, granted[k].set)
-       & !(exists j: Stage do j < k & granted[j].valid
-           & granted[j].set = granted[k].set end) then
+  n := 0;
+  for k: Slot do
+    if model.used[k] then
+      n := n + 1;
+    end;
+  end;
+  for s: Stage do
+    if granted[s].valid
+       & !(exists k: Slot do model.used[k] & SameSet(model.set[k], granted[s].set) end)
+       & !(exists j: Stage do j < s & granted[j].valid
+           & SameSet(granted[j].set, granted[s].set) end) then
       n := n + 1;
     end;
   end;
@@ -139,92 +256,138 @@ end;
 
 -- Bank write buffer
 
-function Forward(s: SetIndex; from_memory: Value): Value;
+function Forward(s: SetIndex; from_memory: Content): Content;
 begin
-  for i: Slot do
-    if i < buffer.count & buffer.entry[i].set = s then
-      return buffer.entry[i].value;
+  for k: Slot do
+    if buffer.used[k] & SameSet(buffer.entry[k].set, s) & !buffer.entry[k].keep then
+      return buffer.entry[k].content;
     end;
   end;
   return from_memory;
 end;
 
-procedure BufferDrain();
+-- Drain the oldest entry whose macro the read leaves free. A KEEP entry
+-- leaves without a write.
+procedure BufferDrain(read: Request);
+var
+  found: boolean;
+  k: Slot;
 begin
-  memory[buffer.entry[0].set] := buffer.entry[0].value;
+  found := false;
   for i: Slot do
-    if i + 1 < buffer.count then
-      buffer.entry[i] := buffer.entry[i + 1];
+    if !found & buffer.used[i] & !(read.valid & MacroOf(read.set) = MacroOf(buffer.entry[i].set)) then
+      found := true;
+      for j: Slot do
+        if j != i & buffer.used[j] & !(read.valid & MacroOf(read.set) = MacroOf(buffer.entry[j].set))
+           & buffer.older[j][i] then
+          found := false;
+        end;
+      end;
+      if found then
+        k := i;
+      end;
     end;
   end;
-  buffer.count := buffer.count - 1;
-  undefine buffer.entry[buffer.count];
+  if found then
+    if !buffer.entry[k].keep then
+      memory[buffer.entry[k].set] := buffer.entry[k].content;
+    end;
+    buffer.used[k] := false;
+    undefine buffer.entry[k];
+  end;
 end;
 
--- A write to the set that drains on the same edge takes a new entry, so
--- the drain must come first.
-procedure BufferLoad(s: SetIndex; v: Value);
+-- A write to the set that drains on the same edge takes a new entry, so the
+-- drain must come first. An unchanged occupant leaves a merged entry as it is
+-- and appends an entry that only marks the set.
+procedure BufferLoad(s: SetIndex; action: Action; v: Value);
+var
+  placed: boolean;
 begin
-  for i: Slot do
-    if i < buffer.count & buffer.entry[i].set = s then
-      buffer.entry[i].value := v;
+  for k: Slot do
+    if buffer.used[k] & SameSet(buffer.entry[k].set, s) then
+      if action = PARK then
+        buffer.entry[k].keep := false;
+        buffer.entry[k].content.empty := false;
+        buffer.entry[k].content.value := v;
+      elsif action = ERASE then
+        buffer.entry[k].keep := false;
+        buffer.entry[k].content.empty := true;
+        undefine buffer.entry[k].content.value;
+      end;
       return;
     end;
   end;
-  assert buffer.count < DEPTH "write buffer overflows";
-  buffer.entry[buffer.count].set := s;
-  buffer.entry[buffer.count].value := v;
-  buffer.count := buffer.count + 1;
-end;
-
-
-procedure Idle(var r: Request);
-begin
-  r.valid := false;
-  undefine r.set;
+  placed := false;
+  for k: Slot do
+    if !placed & !buffer.used[k] then
+      placed := true;
+      buffer.used[k] := true;
+      buffer.entry[k].set := s;
+      buffer.entry[k].keep := action = KEEP;
+      if action = PARK then
+        buffer.entry[k].content.empty := false;
+        buffer.entry[k].content.value := v;
+      elsif action = ERASE then
+        buffer.entry[k].content.empty := true;
+        undefine buffer.entry[k].content.value;
+      else
+        undefine buffer.entry[k].content;
+      end;
+      for j: Slot do
+        if j != k then
+          buffer.older[j][k] := true;
+          buffer.older[k][j] := false;
+        end;
+      end;
+    end;
+  end;
+  assert placed "write buffer overflows";
 end;
 
 
 startstate "reset"
 var
-  first: Value;
+  first: Content;
 begin
-  Idle(lane);
+  lane := Idle();
   wait := 0;
-  Idle(run);
-  Idle(issue);
-  Idle(relay2);
-  Idle(relay3);
-  Idle(bank);
+  run := Idle();
+  issue := Idle();
+  relay := Idle();
+  bank := Idle();
   undefine read_data;
-  buffer.count := 0;
-  undefine buffer.entry;
-
-  -- init sweep leaves one value in every set
-  for v: Value do
-    first := v;
+  for k: Slot do
+    buffer.used[k] := false;
+    model.used[k] := false;
   end;
+  undefine buffer.entry;
+  undefine buffer.older;
+  undefine model.set;
+  undefine model.older;
+
+  -- init sweep leaves every set empty
+  first.empty := true;
+  undefine first.value;
   for s: SetIndex do
     memory[s] := first;
     reference[s] := first;
   end;
 
-  for k: Stage do
-    Idle(granted[k]);
+  for s: Stage do
+    granted[s] := Idle();
   end;
-  model.count := 0;
-  undefine model.set;
 end;
 
 
 -- One clock cycle, ending with the rising edge. The inputs of the cycle are
--- the value that the completing access writes, a sweeper visit offered to
--- the allocator, and a lane request that reaches the allocator queue.
+-- what the completing access writes, a sweeper visit offered to the
+-- allocator, and a lane request that reaches the allocator queue.
 
-procedure Cycle(value: Value; visit: Request; arrive: Request);
+procedure Cycle(action: Action; v: Value; visit: Request; arrive: Request);
 var
-  result: Value;
-  read: boolean;
+  result: Content;
+  written: Content;
   grant: Request;
   taken: boolean;
   fits: boolean;
@@ -232,65 +395,70 @@ begin
   -- check the read of the access in the bank register
   if bank.valid then
     result := Forward(bank.set, read_data);
-    assert result = reference[bank.set]
+    assert SameContent(result, reference[bank.set])
       "read misses the newest value of its set";
-    reference[bank.set] := value;
+    if action = PARK then
+      written.empty := false;
+      written.value := v;
+    elsif action = ERASE then
+      written.empty := true;
+      undefine written.value;
+    else
+      written := result;
+    end;
+    reference[bank.set] := written;
   end;
 
   -- allocate the bank, lane first
-  taken := lane.valid & Room(lane.set);
+  taken := lane.valid & Room(lane);
   if taken then
     grant := lane;
-  elsif visit.valid & !lane.valid & model.count = 0 then
+  elsif visit.valid & !lane.valid & Empty() then
     grant := visit;
   else
-    Idle(grant);
+    grant := Idle();
   end;
 
   -- check the stated rates
-  if lane.valid & run.valid & run.set = lane.set then
+  if lane.valid & run.valid & SameSet(run.set, lane.set) then
     assert taken "run on one set is held back";
   end;
   if lane.valid & Busy() < DEPTH then
     assert taken "request is held back with room in the buffer";
   end;
 
-  -- rising edge: the port reads if an address is due, else drains
-  read := relay3.valid;
-  if !read & buffer.count > 0 then
-    BufferDrain();
-  end;
+  -- rising edge: the port reads if an address is due, and the oldest entry
+  -- that the read leaves free drains
+  BufferDrain(relay);
   if bank.valid then
-    BufferLoad(bank.set, value);
+    BufferLoad(bank.set, action, v);
   end;
-  if read then
-    read_data := memory[relay3.set];
+  if relay.valid then
+    read_data := memory[relay.set];
   else
     undefine read_data;
   end;
 
   -- rising edge: allocator model
   fits := true;
-  ModelEdge(model, granted[2].valid, granted[3], fits);
+  ModelEdge(model, true, granted[1], granted[2], fits);
   assert fits "write in flight overflows the allocator model";
-  granted[3] := granted[2];
   granted[2] := granted[1];
   granted[1] := granted[0];
   granted[0] := grant;
 
   -- rising edge: pipeline registers
-  bank := relay3;
-  relay3 := relay2;
-  relay2 := issue;
+  bank := relay;
+  relay := issue;
   issue := grant;
 
   -- rising edge: lane queue
   if taken then
     run := lane;
-    Idle(lane);
+    lane := Idle();
     wait := 0;
   else
-    Idle(run);
+    run := Idle();
     if lane.valid then
       wait := wait + 1;
     end;
@@ -301,46 +469,38 @@ begin
   end;
 end;
 
-function Access(set: SetIndex): Request;
+function Access(s: SetIndex): Request;
 var
-  r: Request;
+  q: Request;
 begin
-  r.valid := true;
-  r.set := set;
-  return r;
-end;
-
-function None(): Request;
-var
-  r: Request;
-begin
-  Idle(r);
-  return r;
+  q.valid := true;
+  q.set := s;
+  return q;
 end;
 
 -- A new lane request can follow one that leaves in the same cycle.
 function Free(): boolean;
 begin
-  return !lane.valid | Room(lane.set);
+  return !lane.valid | Room(lane);
 end;
 
--- The value matters only when an access completes.
+-- The written value matters only when an access parks a newcomer.
 function Unused(): Value;
 var
   v: Value;
 begin
-  for s: SetIndex do
-    v := memory[s];
+  for w: Value do
+    v := w;
   end;
   return v;
 end;
 
-ruleset value: Value do
+ruleset action: Action; v: Value do
   rule "clock"
-    bank.valid
+    bank.valid & (action = PARK | v = Unused())
   ==>
   begin
-    Cycle(value, None(), None());
+    Cycle(action, v, Idle(), Idle());
   end;
 end;
 
@@ -348,60 +508,60 @@ rule "clock, bank idle"
   !bank.valid
 ==>
 begin
-  Cycle(Unused(), None(), None());
+  Cycle(KEEP, Unused(), Idle(), Idle());
 end;
 
-ruleset value: Value; visit: SetIndex do
+ruleset action: Action; v: Value; set: SetIndex do
   rule "clock with visit"
-    bank.valid & !lane.valid
+    bank.valid & (action = PARK | v = Unused()) & !lane.valid
   ==>
   begin
-    Cycle(value, Access(visit), None());
+    Cycle(action, v, Access(set), Idle());
   end;
 end;
 
-ruleset visit: SetIndex do
+ruleset set: SetIndex do
   rule "clock with visit, bank idle"
     !bank.valid & !lane.valid
   ==>
   begin
-    Cycle(Unused(), Access(visit), None());
+    Cycle(KEEP, Unused(), Access(set), Idle());
   end;
 end;
 
-ruleset value: Value; arrive: SetIndex do
+ruleset action: Action; v: Value; set: SetIndex do
   rule "clock with lane request"
-    bank.valid & Free()
+    bank.valid & (action = PARK | v = Unused()) & Free()
   ==>
   begin
-    Cycle(value, None(), Access(arrive));
+    Cycle(action, v, Idle(), Access(set));
   end;
 end;
 
-ruleset arrive: SetIndex do
+ruleset set: SetIndex do
   rule "clock with lane request, bank idle"
     !bank.valid & Free()
   ==>
   begin
-    Cycle(Unused(), None(), Access(arrive));
+    Cycle(KEEP, Unused(), Idle(), Access(set));
   end;
 end;
 
-ruleset value: Value; visit: SetIndex; arrive: SetIndex do
+ruleset action: Action; v: Value; visited: SetIndex; arrived: SetIndex do
   rule "clock with visit and lane request"
-    bank.valid & !lane.valid
+    bank.valid & (action = PARK | v = Unused()) & !lane.valid
   ==>
   begin
-    Cycle(value, Access(visit), Access(arrive));
+    Cycle(action, v, Access(visited), Access(arrived));
   end;
 end;
 
-ruleset visit: SetIndex; arrive: SetIndex do
+ruleset visited: SetIndex; arrived: SetIndex do
   rule "clock with visit and lane request, bank idle"
     !bank.valid & !lane.valid
   ==>
   begin
-    Cycle(Unused(), Access(visit), Access(arrive));
+    Cycle(KEEP, Unused(), Access(visited), Access(arrived));
   end;
 end;
 
@@ -410,14 +570,21 @@ invariant "lane request is granted within two cycles"
   wait <= MAX_WAIT;
 
 invariant "allocator model equals the write buffer"
-  model.count = buffer.count
-  & forall i: Slot do
-      i >= buffer.count | model.set[i] = buffer.entry[i].set
+  forall k: Slot do
+    model.used[k] = buffer.used[k]
+    & (!buffer.used[k] | SameSet(model.set[k], buffer.entry[k].set))
+  end
+  & forall k: Slot do
+      forall j: Slot do
+        j = k | !buffer.used[k] | !buffer.used[j]
+        | model.older[k][j] = buffer.older[k][j]
+      end
     end;
 
 invariant "buffered writes hold distinct sets"
-  forall i: Slot do
+  forall k: Slot do
     forall j: Slot do
-      i >= j | j >= buffer.count | buffer.entry[i].set != buffer.entry[j].set
+      j <= k | !buffer.used[k] | !buffer.used[j]
+      | !SameSet(buffer.entry[k].set, buffer.entry[j].set)
     end
   end;
