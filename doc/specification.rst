@@ -1131,15 +1131,16 @@ unit and compares them with synthesis of commit 7d3fb80.
        flight 5 x 16, pointers and flags about 90) = about 16,600
      - 16,592
    * - Relays
-     - 2 copies x 4 lanes x (173 + 130) = 2,424
-     - 2,424
+     - 2 copies x 4 lanes x (172 + 130) = 2,416
+     - 2,416
    * - Pending banks
-     - 8 x (request 172, result 132, write buffer 4 x 136, control 10)
-       = 6,864
-     - 6,864
+     - 8 x (request 174, result 132, write buffer 2 x 137, control 12)
+       = 4,736
+     - 4,736
    * - Pending allocator
-     - buffer models, sweeper, retired position
-     - 687
+     - buffer models 8 x 31, sweeper and visit limit 127, retired position
+       128, record port 31 = 534
+     - 534
    * - Group allocator
      - queues 8 x 6 x 141, transport 2 x 4 x 145, spill stage 193, credits
        and the bounds of the oldest position about 480 = about 8,600
@@ -1156,8 +1157,11 @@ unit and compares them with synthesis of commit 7d3fb80.
      -
      - 51,854
 
-The pending side (lanes, relays, pending banks, allocator, configuration and
-reset) holds 27,167 of them and the group side 24,687.
+The rows of the relays, the pending banks and the pending allocator come from
+synthesis of commit 2543d16, which has the write buffer of two entries. The
+other rows and the total are those of commit 7d3fb80. At that commit the
+pending side (lanes, relays, pending banks, allocator, configuration and
+reset) held 27,167 registers and the group side 24,687.
 
 Cells
 ~~~~~
