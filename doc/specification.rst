@@ -312,15 +312,19 @@ a stale occupant closes it on the spot in the same way.
 
 Each group pipeline has its own sweeper. It takes the sets in blocks of eight,
 reads the anchor list only for sets whose valid bit is 1, and stops at the
-block that R − W has reached, so closes follow the stream. A PRESENCE key is
-closed from the list read alone. A FRAG or PAIR close waits in a one-entry
-close register for a free cycle of the pipeline, and operations go first. A
+block that R − W has reached, so closes follow the stream. It moves to the
+next block one cycle after the last read of a block. Every close waits in a
+one-entry close register for a free cycle of the pipeline, and operations go
+first. A PRESENCE close passes through the pipeline like the others, so the
+valid bits have a single write port, but it does not read the group macro. A
 stale set whose close finds that register busy is read again while the sweeper
 stays in its block. Otherwise it waits for the next pass, for the drain, or for
 an operation on the set, which closes it on the spot. Its marks are then
 delayed but not changed. A close decided from a list read is dropped if an
 operation on the same set is in the pipeline at the list read or enters it
-before the close, so a group closes once, whichever path reaches it first.
+before the close, so a group closes once, whichever path reaches it first. It
+is also dropped if a close of the same set is in the pipeline or issues in the
+same cycle, so the set of a waiting close is always occupied.
 
 The pending sweeper visits the sets of all pending banks and evicts an
 occupant whose mate position + W < R, as a PARKED spill word with reason
@@ -424,15 +428,15 @@ reset synchronizer sit behind wrappers.
        words to ``dup_spill``, end of shard and status requests
    * - ``dup_group_bank``
      - 8
-     - end-key read-modify-write, 256 valid flip-flops, write buffer, anchor
-       list, group sweeper and closes
+     - end-key read-modify-write, 256 valid flip-flops, result buffer,
+       anchor list, group sweeper and closes
    * - ``dup_merger``
      - 1
      - up to four marks per beat, status beats
    * - ``dup_spill``
      - 1
-     - merge of record spill words and evictions, group spill words, spill
-       port
+     - merge of record spill words and evictions, group spill words formed
+       from the pipelines' requests, spill port
    * - ``dup_config``
      - 1
      - configuration registers, stream position, counters, status snapshot
@@ -742,15 +746,34 @@ Group pipelines
 The group side has eight pipelines (``dup_group_bank``), one per value of
 {strand, position[1:0]}. For the bank count of the requirements they form
 four group banks, {strand, position[0]}, each of two independent halves that
-position bit 1 selects. Each pipeline owns a 256x128 macro of entries, a 256x32 anchor list,
-256 valid flip-flops, a write buffer of four entries, a mark queue of three
-events and a spill queue of two words.
+position bit 1 selects. Each pipeline owns a 256x128 macro of entries, a
+256x32 anchor list, 256 valid flip-flops, a result buffer of two entries and a
+mark queue of two events.
 
 A pipeline takes one operation per cycle from its queue and applies the queue
-in order. It reads the macro only when the set may be occupied, so an
-operation on an empty set is a write alone, and a close clears the valid bit
-without a write. Writes wait in the write buffer, merge on equal sets and drain
-in cycles without a read. Reads are forwarded from the buffer.
+in order. An operation issues in one cycle and is decided in the next, from
+the macro's read data. It reads the macro only when the set may be occupied,
+so an operation on an empty set is a write alone, and a close clears the valid
+bit without a write. The valid bits are written only by the decide stage, and
+each group of 16 has its own clock gate.
+
+The decide stage leaves at most one result, which is an entry write or a
+refused or unmatched operation. Both carry the fields of the operation and the
+set, so they share the result buffer. A write merges into the buffered write of
+its set, if there is one, and every other result takes a new entry. The buffer
+is served in order. A write at its head drains to the macro in a cycle without
+a read, and a spill at its head is offered to ``dup_spill`` as a spill request,
+which holds the set, the reason and the entry fields. The spill unit forms the
+spill word. Reads are forwarded from the buffered writes. A spill at the head
+holds back the write behind it until the spill port takes it, which only
+delays that write.
+
+An operation or a close issues only when the buffer has room for the result
+of the stage ahead and for its own. With two entries operations issue back to
+back. With one, no operation could issue while another is being decided,
+which halves the issue rate. The mark queue has the same rule and size. A
+pair's event holds its first mark and the index delta, and the merger forms
+the second mark.
 
 .. list-table::
    :header-rows: 1
@@ -822,9 +845,37 @@ Merger and spill
 and sends up to four per beat, packed from word 0. It also sends the two
 status beats of an answer, one right after the other. ``dup_spill`` merges the
 record spill words and the four eviction queues into one stream in the lane
-column, carries it east, and arbitrates it with the spill words of the group
+column, carries it east, and arbitrates it with the spill requests of the group
 pipelines. The order of marks and of spill words is free. Both units hold
 their valid outputs low while the port enable is 0.
+
+Marks wait in two rings, one of 16 places for the marks of MARK operations and
+one of 8 for the pipelines' marks. Place p of a ring sits in column p[1:0] of
+four columns. The words of one cycle and the words of one beat fall on
+consecutive places, so each column takes and gives at most one word per cycle,
+and a beat is formed by rotating the four column outputs. The lane ring is
+sized to the 16 credits of ``dup_group_alloc``. Marks of MARK operations have
+duplicate bit 0, so the lane ring keeps the index alone. The merger takes one
+event from an even and one from an odd pipeline per cycle. It picks each
+pipeline a cycle ahead in round-robin order and grants the pick if the
+pipeline still offers an event and the ring has room for two words of each
+event granted. It forms the second mark of a pair as the first plus the index
+delta, two adders for eight pipelines. Both pipelines are granted while the
+ring holds at most four words, so a ring of eight places takes two pair events
+in a cycle while a beat's worth of words still waits. With four places both
+could be granted only into an empty ring.
+
+The spill unit keeps the record spill words in two entries, one for each
+credit of ``dup_group_alloc``. The merged stream has a single credit, so one
+word at a time is on its way east, through a register at the lane column and
+a relay. The relay holds its word until the east end takes it, and the credit
+returns a cycle later. The stream then carries one word every four cycles,
+which is well above the spill rate of the workload run (164 words of all
+kinds in about 6,000 cycles). At the east end the unit picks a pipeline with a
+spill request a cycle ahead, in round-robin order, forms its word there and
+alternates with the relay word when both wait. Bits 191:184 are 0 in every spill word and are not
+stored. A word that is only moved is kept inverted in every second register
+on its way, because the flip-flops have only an inverting output.
 
 
 Memories
@@ -913,7 +964,7 @@ for now, so the tree is not built yet.
 Each register group with a common enable sits behind ``dup_clock_gate``: the
 lane registers and ROB entries, the relay stages, the bank request and result
 registers, the write buffers, the transport stages and queue entries, and the
-group pipeline registers. The gate is the kit's ``ICGx1_ASAP7_75t_L`` with its
+group pipeline registers, with the valid bits in groups of 16. The gate is the kit's ``ICGx1_ASAP7_75t_L`` with its
 SE pin on ``scan_en``. Synthesis of commit 7d3fb80 gives 448 of them.
 
 All flip-flops except the two synchronizer flops are on 32 scan chains. The
