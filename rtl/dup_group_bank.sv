@@ -21,7 +21,9 @@ module dup_group_bank
 
   // operation queue head
   input  logic                  op_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  group_op_t             op,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  op_ready,
   output logic                  oldest_valid,
   output logic [31:0]           oldest_pos,
@@ -30,12 +32,14 @@ module dup_group_bank
   output logic                  mark_valid,
   output logic                  mark_pair,
   output logic [32:0]           mark_word0,
-  output logic [32:0]           mark_word1,
+  output logic [15:0]           mark_delta,
   input  logic                  mark_ready,
 
-  // spill words
+  // spill requests, formed into words by the spill unit
   output logic                  spill_valid,
-  output logic [191:0]          spill_word,
+  output logic [3:0]            spill_reason,
+  output logic [7:0]            spill_set,
+  output group_entry_t          spill_entry,
   input  logic                  spill_ready,
 
   // status
@@ -59,16 +63,64 @@ module dup_group_bank
     end
   end
 
-  localparam int MARK_DEPTH = 3;
-  localparam int SPILL_DEPTH = 2;
+  localparam int RESULT_DEPTH = 2;
+  localparam int MARK_DEPTH = 2;
 
-  // The second mark of a pair is rebuilt from the first and the index delta as the
-  // event leaves, to keep its adder off the SRAM read path.
+  // The second mark of a pair is rebuilt from the first and the index delta by
+  // the merger, which keeps the adder off the SRAM read path and shares it.
   typedef struct packed {
     logic        pair;
     logic [32:0] word0;
     logic [15:0] index_delta;
   } mark_event_t;
+
+  // Operation as the decide stage keeps it. Strand and position bits 1:0 are
+  // the pipeline's own and bits 9:2 are the set, so only the anchor bits stay.
+  typedef struct packed {
+    logic [15:0] index_delta;
+    logic        other_strand;
+    logic [15:0] other_delta;
+    logic [16:0] score;
+    logic [31:0] index;
+    logic [31:0] sort_position;
+    logic [21:0] anchor_high;
+    logic [7:0]  library_id;
+    logic        pair;
+    logic        frag;
+  } decide_op_t;
+
+  // A result is an entry write or a refused operation. Both carry the fields
+  // of the operation, and the kind of a spill is its entry kind.
+  typedef struct packed {
+    logic        spill;
+    logic        signature;
+    logic [7:0]  set;
+    logic [15:0] index_delta;
+    logic [31:0] winner_index;
+    logic [16:0] score;
+    logic        other_strand;
+    logic [15:0] other_delta;
+    logic [21:0] anchor_high;
+    logic [7:0]  library_id;
+    logic [1:0]  kind;
+  } result_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic group_entry_t entry_of(input result_t result);
+    group_entry_t entry;
+
+    entry = '0;
+    entry.kind = result.kind;
+    entry.library_id = result.library_id;
+    entry.anchor_high = result.anchor_high;
+    entry.other_delta = result.other_delta;
+    entry.other_strand = result.other_strand;
+    entry.score = result.score;
+    entry.winner_index = result.winner_index;
+    entry.index_delta = result.index_delta;
+    return entry;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Judge an anchor against a threshold that may be negative. The low bits of the
   // anchor are known before the SRAM read, so only the stored high bits are late.
@@ -88,45 +140,42 @@ module dup_group_bank
   logic                 d_occupied;
   logic [7:0]           d_set;
   logic [1:0]           d_kind;
-  group_op_t            d_op;
+  decide_op_t           d_op;
+  decide_op_t           op_kept;
   logic [32:0]          d_threshold;
-  logic [31:0]          d_other_position;
-  logic [31:0]          d_index_high;
-  logic                 set_valid;
   logic                 d_real;
   logic                 d_sweep;
 
-  // write buffer
-  logic [1:0]           buffer_head;
-  logic [2:0]           buffer_count;
-  logic [7:0]           buffer_set [BUFFER_SIZE];
-  group_entry_t         buffer_entry [BUFFER_SIZE];
-  logic [BUFFER_SIZE-1:0] buffer_used;
-  logic [BUFFER_SIZE-1:0] buffer_hit;
-  logic                   buffer_merge;
-  logic                   buffer_pop;
-  logic [BUFFER_SIZE-1:0] buffer_load;
-  logic [BUFFER_SIZE-1:0] buffer_clock;
-  logic [1:0]           buffer_tail;
+  // result buffer
+  logic [1:0]              result_count;
+  result_t                 result_data [RESULT_DEPTH];
+  logic [RESULT_DEPTH-1:0] result_used;
+  logic [RESULT_DEPTH-1:0] result_spill;
+  logic [RESULT_DEPTH-1:0] result_hit;
+  logic [RESULT_DEPTH-1:0] result_load;
+  logic [RESULT_DEPTH-1:0] result_clock;
+  logic [RESULT_DEPTH-1:0] free_pick;
+  logic [RESULT_DEPTH-1:0] head_pick;
+  logic                    result_head;
+  result_t                 result_out;
+  logic                    result_new;
+  logic                    result_pop;
+  logic                    write_pop;
+  logic                    spill_pop;
+  logic                    write_waiting;
 
-  // output queues
-  logic [1:0]           mark_head;
+  // mark queue
+  logic                 mark_head;
   logic [1:0]           mark_count;
   mark_event_t          mark_queue [MARK_DEPTH];
   logic [MARK_DEPTH-1:0] mark_load;
   logic [MARK_DEPTH-1:0] mark_clock;
-  logic [1:0]           mark_tail;
+  logic                 mark_tail;
   logic                 mark_pop;
-  logic                 spill_head;
-  logic [1:0]           spill_count;
-  logic [191:0]         spill_queue [SPILL_DEPTH];
-  logic [SPILL_DEPTH-1:0] spill_load;
-  logic [SPILL_DEPTH-1:0] spill_clock;
-  logic                 spill_tail;
-  logic                 spill_pop;
 
   // sweeper
   logic [4:0]           sweep_block;
+  logic                 sweep_done;
   logic [7:0]           sweep_visited;
   logic [7:0]           sweep_window;
   logic [2:0]           sweep_first;
@@ -141,14 +190,14 @@ module dup_group_bank
   logic                 cand_hit;
   logic                 cand_live;
   logic                 cand_load;
-  logic                 presence_close;
   logic                 cand_clear;
   logic                 cand_clock;
 
   // list write
   logic                 list_write_valid;
   logic [7:0]           list_write_set;
-  list_entry_t          list_write_data;
+  logic [21:0]          list_write_anchor;
+  logic [1:0]           list_write_kind;
   logic                 list_clock;
 
   // macro ports
@@ -160,7 +209,7 @@ module dup_group_bank
   logic                 list_enable;
   logic                 list_write;
   logic [7:0]           list_address;
-  logic [31:0]          list_write_word;
+  list_entry_t          list_write_word;
   logic [31:0]          list_read_data;
 
   // issue
@@ -186,9 +235,8 @@ module dup_group_bank
   // leave room for the result of the stage ahead
   logic room_ok;
 
-  assign room_ok = ({1'b0, buffer_count} + {3'b000, d_real} <= 4'(BUFFER_SIZE - 1))
-                 & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
-                 & ({1'b0, spill_count} + {2'b00, d_real} <= 3'(SPILL_DEPTH - 1));
+  assign room_ok = ({1'b0, result_count} + {2'b00, d_real} <= 3'(RESULT_DEPTH - 1))
+                 & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1));
   assign issue_ok = ~init_held & room_ok;
 
   // Operations go ahead of sweeper closes. An operation that finds its set
@@ -201,34 +249,33 @@ module dup_group_bank
   assign issue = issue_cand | issue_op;
   assign issue_set = op_valid ? op_set : cand_set;
 
-  // read the entry when the set may be occupied at decide
-  // Look up both sets and choose late, so that the queue's valid stays off the
-  // valid-bit multiplexer
+  // Read the entry when the set may be occupied at decide. A presence close
+  // needs nothing from the entry, so it leaves the port to buffered writes.
   logic op_set_valid;
-  logic cand_set_valid;
 
   assign op_set_valid = valid_bits[op_set];
-  assign cand_set_valid = valid_bits[cand_set];
-  assign set_valid = op_valid ? op_set_valid : cand_set_valid;
   assign op_occupied = op_set_valid | (d_real & (d_set == op_set));
-  assign issue_read = issue_op ? op_occupied : issue_cand;
+  assign issue_read = issue_op ? op_occupied : issue_cand & (cand_kind != GROUP_PRESENCE);
 
-  // Decide occupancy a cycle early, from the valid bits as the stage ahead and
-  // the sweeper leave them, to keep the valid-bit multiplexer off the SRAM path.
+  // Decide occupancy a cycle early, from the valid bits as the stage ahead
+  // leaves them, to keep the valid-bit multiplexer off the SRAM path.
+  // A candidate's set is occupied by construction, because every path that
+  // could clear it first drops the candidate or refuses its load.
   logic issue_occupied;
 
-  assign issue_occupied = (d_real & (d_set == issue_set))
-                        | (set_valid & ~(d_sweep & (d_set == issue_set)) & ~(presence_close & (read_set == issue_set)));
+  assign issue_occupied = ~op_valid
+                        | (d_real & (d_set == op_set))
+                        | (op_set_valid & ~(d_sweep & (d_set == op_set)));
 
   // drain the write buffer when the port is free
-  assign drain_write = ~init_held & ~issue_read & (buffer_count != 3'd0);
+  assign drain_write = ~init_held & ~issue_read & write_waiting;
 
   // group macro port
   always_comb begin
     group_enable = 1'b0;
     group_write = 1'b0;
     group_address = issue_set;
-    group_write_data = buffer_entry[buffer_head];
+    group_write_data = entry_of(result_out);
     if (init_held) begin
       group_enable = 1'b1;
       group_write = 1'b1;
@@ -239,7 +286,7 @@ module dup_group_bank
     end else if (drain_write) begin
       group_enable = 1'b1;
       group_write = 1'b1;
-      group_address = buffer_set[buffer_head];
+      group_address = result_out.set;
     end
   end
 
@@ -268,13 +315,29 @@ module dup_group_bank
     end
   end
 
+  always_comb begin
+    op_kept.index_delta = op.index_delta;
+    op_kept.other_strand = op.other_strand;
+    op_kept.other_delta = op.other_delta;
+    op_kept.score = op.score;
+    op_kept.index = op.index;
+    op_kept.sort_position = op.sort_position;
+    op_kept.anchor_high = op.position[31:10];
+    op_kept.library_id = op.library_id;
+    op_kept.pair = op.kind == OP_PAIR;
+    op_kept.frag = op.kind == OP_FRAG;
+  end
+
   always_ff @(posedge decide_clock) begin
     d_close <= issue_cand;
     d_set <= issue_set;
     d_kind <= cand_kind;
-    d_op <= op;
+    d_op <= op_kept;
     d_occupied <= issue_occupied;
   end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !d_valid || d_occupied == valid_bits[d_set]);
 
   // Keep a copy of the window beside the bank, because the configuration
   // register sits at the far end of the strip. WINDOW is written only while no
@@ -290,43 +353,43 @@ module dup_group_bank
   end
 
   assign d_threshold = {1'b0, d_op.sort_position} - {24'd0, window_held};
-  assign d_other_position = d_op.position - {16'd0, d_op.other_delta};
-  assign d_index_high = d_op.index + {16'd0, d_op.index_delta};
 
-  // forward the newest buffered copy
+  // forward the buffered copy
   /* verilator lint_off UNUSEDSIGNAL */
   group_entry_t stored;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Find the forwarding hits of the next operation a cycle early, against the
   // buffer as this edge leaves it, so that the set compares stay off the
-  // decide stage. Only a cycle after an issue reads them.
-  logic [BUFFER_SIZE-1:0] buffer_hit_next;
+  // decide stage. Only a cycle after an issue reads them. Spill results never
+  // hit, and each set has at most one write result.
+  logic [RESULT_DEPTH-1:0] result_hit_next;
+  logic                    entry_write;
 
   always_comb begin
-    for (int e = 0; e < BUFFER_SIZE; e++) begin
-      if (buffer_load[e]) begin
-        buffer_hit_next[e] = d_set == issue_set;
+    for (int e = 0; e < RESULT_DEPTH; e++) begin
+      if (result_load[e]) begin
+        result_hit_next[e] = entry_write & (d_set == issue_set);
       end else begin
-        buffer_hit_next[e] = buffer_used[e] & ~(buffer_pop & (buffer_head == 2'(e))) & (buffer_set[e] == issue_set);
+        result_hit_next[e] = result_used[e] & ~result_spill[e] & ~(write_pop & head_pick[e]) & (result_data[e].set == issue_set);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    buffer_hit <= buffer_hit_next;
+    result_hit <= result_hit_next;
   end
 
-  for (genvar e = 0; e < BUFFER_SIZE; e++) begin : g_hit_check
+  for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_hit_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !d_valid || buffer_hit[e] == (buffer_used[e] & (buffer_set[e] == d_set)));
+      !d_valid || result_hit[e] == (result_used[e] & ~result_spill[e] & (result_data[e].set == d_set)));
   end
 
   always_comb begin
     stored = group_read_data;
-    for (int e = 0; e < BUFFER_SIZE; e++) begin
-      if (buffer_hit[e]) begin
-        stored = buffer_entry[e];
+    for (int e = 0; e < RESULT_DEPTH; e++) begin
+      if (result_hit[e]) begin
+        stored = entry_of(result_data[e]);
       end
     end
   end
@@ -346,7 +409,7 @@ module dup_group_bank
   assign occupied = d_occupied;
   assign stale = occupied & anchor_before(stored.anchor_high, {d_set, BANK[1:0]}, d_threshold);
   assign live = occupied & ~stale;
-  assign same_key = (stored.library_id == d_op.library_id) & (stored.anchor_high == d_op.position[31:10]);
+  assign same_key = (stored.library_id == d_op.library_id) & (stored.anchor_high == d_op.anchor_high);
   assign refuse = d_real & live & ~same_key;
   assign same_signature = (stored.other_delta == d_op.other_delta) & (stored.other_strand == d_op.other_strand);
   assign new_better = (d_op.score > stored.score)
@@ -356,22 +419,20 @@ module dup_group_bank
   assign closing_kind = d_close ? d_kind : stored.kind;
 
   // apply the operation
-  logic         entry_write;
-  logic [1:0]   entry_kind;
-  logic         list_change;
   logic         emit_mark;
   logic         emit_pair;
   logic         emit_stored;
   logic         emit_duplicate;
   logic         emit_spill;
-  logic [191:0] emit_word;
+  logic [1:0]   entry_kind;
+  logic         list_change;
   logic         is_reg;
   logic         is_frag;
   logic         is_pair;
 
-  assign is_reg = d_op.kind == OP_REG;
-  assign is_frag = d_op.kind == OP_FRAG;
-  assign is_pair = d_op.kind == OP_PAIR;
+  assign is_reg = ~d_op.frag & ~d_op.pair;
+  assign is_frag = d_op.frag;
+  assign is_pair = d_op.pair;
 
   always_comb begin
     entry_write = 1'b0;
@@ -433,50 +494,6 @@ module dup_group_bank
 
   assign list_change = entry_write & (held != entry_kind);
 
-  // format a refused or unmatched operation
-  spill_fragment_t fragment_word;
-  spill_notice_t   notice_word;
-  spill_pair_t     pair_word;
-
-  always_comb begin
-    fragment_word = '0;
-    fragment_word.kind = SPILL_FRAGMENT;
-    fragment_word.reason = REASON_REFUSED;
-    fragment_word.library_id = d_op.library_id;
-    fragment_word.position = d_op.position;
-    fragment_word.strand = d_op.strand;
-    fragment_word.quality = d_op.score[15:0];
-    fragment_word.index = d_op.index;
-
-    notice_word = '0;
-    notice_word.kind = SPILL_NOTICE;
-    notice_word.reason = REASON_REFUSED;
-    notice_word.library_id = d_op.library_id;
-    notice_word.position = d_op.position;
-    notice_word.strand = d_op.strand;
-    notice_word.index = d_op.index;
-
-    pair_word = '0;
-    pair_word.kind = SPILL_PAIR;
-    pair_word.reason = refuse ? REASON_REFUSED : REASON_SIGNATURE;
-    pair_word.library_id = d_op.library_id;
-    pair_word.position = d_op.position;
-    pair_word.strand = d_op.strand;
-    pair_word.other_position = d_other_position;
-    pair_word.other_strand = d_op.other_strand;
-    pair_word.score = d_op.score;
-    pair_word.index_low = d_op.index;
-    pair_word.index_high = d_index_high;
-
-    emit_word = pair_word;
-    if (is_reg) begin
-      emit_word = notice_word;
-    end
-    if (is_frag) begin
-      emit_word = fragment_word;
-    end
-  end
-
   // build the mark event
   mark_event_t emit_event;
 
@@ -490,88 +507,121 @@ module dup_group_bank
     end
   end
 
-  // new entry for the write buffer
-  group_entry_t new_entry;
+  // Build the result. A refused pair spills with reason REFUSED and an unmatched
+  // one with reason SIGNATURE.
+  result_t new_result;
 
   always_comb begin
-    new_entry = '0;
-    new_entry.kind = entry_kind;
-    new_entry.library_id = d_op.library_id;
-    new_entry.anchor_high = d_op.position[31:10];
-    new_entry.other_delta = d_op.other_delta;
-    new_entry.other_strand = d_op.other_strand;
-    new_entry.score = d_op.score;
-    new_entry.winner_index = d_op.index;
-    new_entry.index_delta = d_op.index_delta;
+    new_result.spill = emit_spill;
+    new_result.signature = ~refuse;
+    new_result.set = d_set;
+    new_result.kind = entry_kind;
+    new_result.library_id = d_op.library_id;
+    new_result.anchor_high = d_op.anchor_high;
+    new_result.other_delta = d_op.other_delta;
+    new_result.other_strand = d_op.other_strand;
+    new_result.score = d_op.score;
+    new_result.winner_index = d_op.index;
+    new_result.index_delta = d_op.index_delta;
   end
 
-  // update valid bits
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_bits <= '0;
-    end else begin
-      if (d_real) begin
-        valid_bits[d_set] <= 1'b1;
-      end else if (closing) begin
-        valid_bits[d_set] <= 1'b0;
-      end
-      if (presence_close) begin
-        valid_bits[read_set] <= 1'b0;
-      end
-    end
-  end
+  // Update the valid bits from the decide stage alone. Every close passes
+  // through it, so the bits have a single write port. Each group of 16 bits
+  // has a clock gate, so that a bit needs only a select of its own, and reset
+  // opens every gate and selects every bit.
+  logic        valid_write;
+  logic [15:0] bit_select;
+  logic        bit_value;
 
-  // write buffer, merged on equal set
+  assign valid_write = d_real | closing;
+  assign bit_select = rst ? 16'hffff : 16'(1) << d_set[3:0];
+  assign bit_value = ~rst & d_real;
 
-  assign buffer_merge = |buffer_hit;
-  assign buffer_pop = drain_write & ~(entry_write & buffer_hit[buffer_head]);
-  assign buffer_tail = buffer_head + buffer_count[1:0];
+  for (genvar g = 0; g < 16; g++) begin : g_valid
+    logic        group_clock;
+    logic [15:0] bits_q;
 
-  always_comb begin
-    for (int e = 0; e < BUFFER_SIZE; e++) begin
-      buffer_load[e] = entry_write & (buffer_merge ? buffer_hit[e] : (buffer_tail == 2'(e)));
-    end
-  end
+    dup_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (rst || (valid_write && d_set[7:4] == 4'(g))),
+      .scan_en     (scan_en),
+      .gated_clock (group_clock)
+    );
 
-  // Keep the occupied entries as flags, so that the forwarding compare needs no
-  // pointer arithmetic
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      buffer_head <= 2'd0;
-      buffer_count <= 3'd0;
-      buffer_used <= '0;
-    end else begin
-      buffer_head <= buffer_head + {1'b0, buffer_pop};
-      buffer_count <= buffer_count - {2'b00, buffer_pop} + {2'b00, entry_write & ~buffer_merge};
-      for (int e = 0; e < BUFFER_SIZE; e++) begin
-        if (entry_write && !buffer_merge && buffer_tail == 2'(e)) begin
-          buffer_used[e] <= 1'b1;
-        end else if (buffer_pop && buffer_head == 2'(e)) begin
-          buffer_used[e] <= 1'b0;
+    always_ff @(posedge group_clock) begin
+      for (int b = 0; b < 16; b++) begin
+        if (bit_select[b]) begin
+          bits_q[b] <= bit_value;
         end
       end
     end
+
+    assign valid_bits[16 * g +: 16] = bits_q;
   end
 
-  for (genvar e = 0; e < BUFFER_SIZE; e++) begin : g_buffer
+  // Keep writes and spills in one buffer, served in order. A write merges
+  // into the result of its set. The head result drains to the macro if it is a
+  // write and is offered to the spill unit if it is a spill. A spill at the head
+  // waits for the spill port, and the write behind it waits too.
+  assign result_new = (entry_write & (result_hit == '0)) | emit_spill;
+  assign head_pick = RESULT_DEPTH'(1) << result_head;
+  assign free_pick = result_used[result_head] ? ~head_pick : head_pick;
+  assign result_out = result_data[result_head];
+  assign write_waiting = result_used[result_head] & ~result_spill[result_head];
+  assign write_pop = drain_write & ~(entry_write & ((result_hit & head_pick) != '0));
+  assign spill_pop = spill_valid & spill_ready;
+  assign result_pop = write_pop | spill_pop;
+  assign result_load = ({RESULT_DEPTH{entry_write}} & result_hit) | ({RESULT_DEPTH{result_new}} & free_pick);
+
+  // Offer a spill from a register of its own, formed from the next state, so
+  // that the spill unit's arbiter starts from a flip-flop.
+  logic [RESULT_DEPTH-1:0] used_next;
+  logic [RESULT_DEPTH-1:0] spill_next;
+  logic                    head_next;
+
+  assign used_next = (result_used & ~({RESULT_DEPTH{result_pop}} & head_pick)) | ({RESULT_DEPTH{result_new}} & free_pick);
+  assign spill_next = (result_spill & ~result_load) | ({RESULT_DEPTH{emit_spill}} & result_load);
+  assign head_next = result_head ^ result_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_head <= 1'b0;
+      result_count <= 2'd0;
+      result_used <= '0;
+      spill_valid <= 1'b0;
+    end else begin
+      result_head <= head_next;
+      result_count <= result_count - {1'b0, result_pop} + {1'b0, result_new};
+      result_used <= used_next;
+      spill_valid <= used_next[head_next] & spill_next[head_next];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    spill_valid == (result_used[result_head] & result_spill[result_head]));
+
+  for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_result
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (buffer_load[e]),
+      .enable      (result_load[e]),
       .scan_en     (scan_en),
-      .gated_clock (buffer_clock[e])
+      .gated_clock (result_clock[e])
     );
 
-    logic [7:0]   set_q;
-    group_entry_t entry_q;
+    result_t data_q;
 
-    always_ff @(posedge buffer_clock[e]) begin
-      set_q <= d_set;
-      entry_q <= new_entry;
+    always_ff @(posedge result_clock[e]) begin
+      data_q <= new_result;
     end
 
-    assign buffer_set[e] = set_q;
-    assign buffer_entry[e] = entry_q;
+    assign result_data[e] = data_q;
+    assign result_spill[e] = data_q.spill;
   end
+
+  // offer a spill at the head
+  assign spill_reason = result_out.signature ? REASON_SIGNATURE : REASON_REFUSED;
+  assign spill_set = result_out.set;
+  assign spill_entry = entry_of(result_out);
 
   // list write register
   dup_clock_gate u_list_gate (
@@ -591,10 +641,8 @@ module dup_group_bank
 
   always_ff @(posedge list_clock) begin
     list_write_set <= d_set;
-    list_write_data.spare <= '0;
-    list_write_data.anchor_high <= d_op.position[31:10];
-    list_write_data.kind <= entry_kind;
-    list_write_data.valid <= 1'b1;
+    list_write_anchor <= d_op.anchor_high;
+    list_write_kind <= entry_kind;
   end
 
   // anchor list port
@@ -602,7 +650,10 @@ module dup_group_bank
     list_enable = 1'b0;
     list_write = 1'b0;
     list_address = {sweep_block, sweep_first};
-    list_write_word = list_write_data;
+    list_write_word = '0;
+    list_write_word.valid = 1'b1;
+    list_write_word.kind = list_write_kind;
+    list_write_word.anchor_high = list_write_anchor;
     if (init_held) begin
       list_enable = 1'b1;
       list_write = 1'b1;
@@ -632,6 +683,7 @@ module dup_group_bank
   logic [7:0] sweep_taken;
   logic [7:0] sweep_left;
   logic [7:0] sweep_return;
+  logic [7:0] sweep_set;
   logic       cand_refused;
 
   assign sweep_window = valid_bits[{sweep_block, 3'b000} +: 8] & ~sweep_visited;
@@ -645,6 +697,7 @@ module dup_group_bank
     end
   end
 
+  assign sweep_set = {sweep_block, sweep_first};
   assign cand_clear = issue_cand | (cand_valid & cand_hit);
   assign sweep_read = ~init_held & ~list_write_valid & (sweep_window != 8'd0);
   assign frontier = sweep_threshold[9:5];
@@ -654,17 +707,24 @@ module dup_group_bank
   // revisit a stale set whose close found the candidate register busy
   assign sweep_return = (cand_refused && read_set[7:3] == sweep_block) ? 8'(1) << read_set[2:0] : 8'd0;
 
+  // Move to the next block a cycle after the last read of a block, which keeps
+  // the block number's decoder out of its own update. A read in that cycle
+  // still goes to the old block.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_block <= 5'd0;
-      sweep_visited <= 8'd0;
-    end else if (sweep_left == 8'd0) begin
-      if (close_all || sweep_block != frontier) begin
-        sweep_block <= sweep_block + 5'd1;
-      end
+      sweep_done <= 1'b0;
       sweep_visited <= 8'd0;
     end else begin
-      sweep_visited <= (sweep_visited | sweep_taken) & ~sweep_return;
+      sweep_done <= (sweep_left == 8'd0) & ~sweep_done;
+      if (sweep_done) begin
+        if (close_all || sweep_block != frontier) begin
+          sweep_block <= sweep_block + 5'd1;
+        end
+        sweep_visited <= 8'd0;
+      end else begin
+        sweep_visited <= (sweep_visited | sweep_taken) & ~sweep_return;
+      end
     end
   end
 
@@ -681,9 +741,12 @@ module dup_group_bank
     end
   end
 
+  // A set is valid when the sweeper reads its list entry. Kill the read if
+  // this cycle sets or clears its valid bit, so that the valid bit itself need
+  // not be looked up again when the entry returns.
   always_ff @(posedge clk) begin
-    read_set <= {sweep_block, sweep_first};
-    read_kill <= d_real & (d_set == {sweep_block, sweep_first});
+    read_set <= sweep_set;
+    read_kill <= (d_real | (d_sweep & d_occupied)) & (d_set == sweep_set);
   end
 
   // judge the listed set against the retired position
@@ -695,15 +758,20 @@ module dup_group_bank
   assign listed = list_read_data;
   assign listed_stale = close_all | anchor_before(listed.anchor_high, {read_set, BANK[1:0]}, sweep_threshold);
 
+  // Drop a close that an operation or a close already in the pipeline will
+  // reach first, so that a group closes once.
   logic listed_close;
 
-  assign listed_close = read_valid & valid_bits[read_set] & listed_stale & ~read_kill & ~(d_real & (d_set == read_set));
+  assign listed_close = read_valid & listed_stale & ~read_kill
+                      & ~(d_real & (d_set == read_set))
+                      & ~(d_sweep & d_occupied & (d_set == read_set))
+                      & ~(issue_cand & (cand_set == read_set));
 
-  // A presence key has nothing to emit, so its valid bit is cleared here
-  // without a pass through the pipeline.
-  assign presence_close = listed_close & (listed.kind == GROUP_PRESENCE);
-  assign cand_load = listed_close & ~presence_close & (~cand_valid | cand_clear);
-  assign cand_refused = listed_close & ~presence_close & ~cand_load;
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(read_valid && !read_kill) || valid_bits[read_set]);
+
+  assign cand_load = listed_close & (~cand_valid | cand_clear);
+  assign cand_refused = listed_close & ~cand_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -726,26 +794,21 @@ module dup_group_bank
   end
 
   // mark queue
-  logic [2:0] mark_sum;
-
   assign mark_pop = mark_valid & mark_ready;
-  assign mark_sum = {1'b0, mark_head} + {1'b0, mark_count};
-  assign mark_tail = (mark_sum >= 3'(MARK_DEPTH)) ? 2'(mark_sum - 3'(MARK_DEPTH)) : mark_sum[1:0];
+  assign mark_tail = mark_head ^ mark_count[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mark_head <= 2'd0;
+      mark_head <= 1'b0;
       mark_count <= 2'd0;
     end else begin
-      if (mark_pop) begin
-        mark_head <= (mark_head == 2'(MARK_DEPTH - 1)) ? 2'd0 : mark_head + 2'd1;
-      end
+      mark_head <= mark_head ^ mark_pop;
       mark_count <= mark_count - {1'b0, mark_pop} + {1'b0, emit_mark};
     end
   end
 
   for (genvar e = 0; e < MARK_DEPTH; e++) begin : g_mark
-    assign mark_load[e] = emit_mark & (mark_tail == 2'(e));
+    assign mark_load[e] = emit_mark & (mark_tail == 1'(e));
 
     dup_clock_gate u_gate (
       .clock       (clk),
@@ -767,55 +830,10 @@ module dup_group_bank
 
   mark_event_t mark_out;
 
-  always_comb begin
-    mark_out = mark_queue[0];
-    if (mark_head == 2'd1) begin
-      mark_out = mark_queue[1];
-    end
-    if (mark_head == 2'd2) begin
-      mark_out = mark_queue[2];
-    end
-  end
-
+  assign mark_out = mark_queue[mark_head];
   assign mark_pair = mark_out.pair;
   assign mark_word0 = mark_out.word0;
-  assign mark_word1 = {mark_out.word0[32], mark_out.word0[31:0] + {16'd0, mark_out.index_delta}};
-
-  // spill queue
-  assign spill_pop = spill_valid & spill_ready;
-  assign spill_tail = spill_head ^ spill_count[0];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      spill_head <= 1'b0;
-      spill_count <= 2'd0;
-    end else begin
-      spill_head <= spill_head ^ spill_pop;
-      spill_count <= spill_count - {1'b0, spill_pop} + {1'b0, emit_spill};
-    end
-  end
-
-  for (genvar e = 0; e < SPILL_DEPTH; e++) begin : g_spill
-    assign spill_load[e] = emit_spill & (spill_tail == 1'(e));
-
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (spill_load[e]),
-      .scan_en     (scan_en),
-      .gated_clock (spill_clock[e])
-    );
-
-    logic [191:0] word_q;
-
-    always_ff @(posedge spill_clock[e]) begin
-      word_q <= emit_word;
-    end
-
-    assign spill_queue[e] = word_q;
-  end
-
-  assign spill_valid = spill_count != 2'd0;
-  assign spill_word = spill_queue[spill_head];
+  assign mark_delta = mark_out.index_delta;
 
   // status
   always_ff @(posedge clk) begin
@@ -826,8 +844,18 @@ module dup_group_bank
     end
   end
 
-  assign oldest_valid = d_real;
+  // Give the allocator's oldest-position search a copy of d_real of its own,
+  // because d_real fans out widely inside the bank.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_valid <= 1'b0;
+    end else begin
+      oldest_valid <= issue_op;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_valid == d_real);
   assign oldest_pos = d_op.sort_position;
-  assign idle = ~d_valid & ~read_valid & ~cand_valid & (mark_count == 2'd0) & (spill_count == 2'd0) & (valid_bits == '0);
+  assign idle = ~d_valid & ~read_valid & ~cand_valid & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
 
 endmodule

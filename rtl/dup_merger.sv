@@ -17,7 +17,7 @@ module dup_merger
   input  logic [7:0]            bank_mark_valid,
   input  logic [7:0]            bank_mark_pair,
   input  logic [7:0][32:0]      bank_mark_word0,
-  input  logic [7:0][32:0]      bank_mark_word1,
+  input  logic [7:0][15:0]      bank_mark_delta,
   output logic [7:0]            bank_mark_ready,
 
   // status answer
@@ -40,7 +40,6 @@ module dup_merger
   output logic                  empty
 );
 
-  localparam int LANE_DEPTH = 16;
   localparam int BANK_DEPTH = 8;
 
   localparam logic [1:0] ANSWER_IDLE = 2'd0;
@@ -59,13 +58,20 @@ module dup_merger
   assign transfer = mark_valid & mark_ready;
   assign out_free = ~out_valid | transfer;
 
-  // lane mark buffer, filled from the four transport slots
-  logic [3:0]        lane_head;
-  logic [4:0]        lane_count;
-  logic [32:0]       lane_buffer [LANE_DEPTH];
-  logic [3:0]        lane_tail;
-  logic [3:0][1:0]   lane_rank;
-  logic [2:0]        lane_written;
+  // Both mark buffers are rings of four columns, and ring place p sits in
+  // column p[1:0]. Four consecutive places then lie in four columns, so a
+  // column takes at most one word per cycle and gives at most one per beat.
+
+  // lane mark buffer of 16 places, filled from the four transport slots
+  // Marks decided at classification have duplicate bit 0, so only the index
+  // is kept.
+  logic [3:0]           lane_head;
+  logic [4:0]           lane_count;
+  logic [3:0]           lane_tail;
+  logic [3:0][1:0]      lane_rank;
+  logic [2:0]           lane_written;
+  logic [3:0][31:0]     lane_column;
+  logic [3:0][1:0]      lane_read_row;
 
   assign lane_tail = lane_head + lane_count[3:0];
 
@@ -77,40 +83,52 @@ module dup_merger
     end
   end
 
-  for (genvar e = 0; e < LANE_DEPTH; e++) begin : g_lane
-    logic [3:0]  write_from;
-    logic [32:0] write_word;
-    logic        entry_clock;
-    logic [32:0] entry_q;
+  for (genvar c = 0; c < 4; c++) begin : g_lane
+    logic [3:0]       write_from;
+    logic [31:0]      write_word;
+    logic [1:0]       write_row;
+    logic [3:0][31:0] entry_q;
 
+    // pick the slot that lands in this column
     always_comb begin
       write_word = '0;
       for (int s = 0; s < 4; s++) begin
-        write_from[s] = lane_mark_valid[s] && lane_tail + {2'b00, lane_rank[s]} == 4'(e);
+        write_from[s] = lane_mark_valid[s] && lane_tail[1:0] + lane_rank[s] == 2'(c);
         if (write_from[s]) begin
-          write_word = write_word | lane_mark_word[s];
+          write_word = write_word | lane_mark_word[s][31:0];
         end
       end
     end
 
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (write_from != 4'd0),
-      .scan_en     (scan_en),
-      .gated_clock (entry_clock)
-    );
+    assign write_row = 2'((lane_tail + {2'b00, 2'(c) - lane_tail[1:0]}) >> 2);
 
-    always_ff @(posedge entry_clock) begin
-      entry_q <= write_word;
+    for (genvar r = 0; r < 4; r++) begin : g_row
+      logic        entry_clock;
+      logic [31:0] word_q;
+
+      dup_clock_gate u_gate (
+        .clock       (clk),
+        .enable      (write_from != 4'd0 && write_row == 2'(r)),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        word_q <= write_word;
+      end
+
+      assign entry_q[r] = word_q;
     end
 
-    assign lane_buffer[e] = entry_q;
+    assign lane_column[c] = entry_q[lane_read_row[c]];
   end
 
-  // pick one bank among the even and one among the odd banks
+  // Pick one bank among the even and one among the odd banks a cycle ahead,
+  // in round-robin order, so that the grant and the data select start from
+  // registers. A picked bank is granted in the next cycle if it still offers
+  // a mark and the buffer has room.
   logic [2:0]  bank_head;
   logic [3:0]  bank_count;
-  logic [32:0] bank_buffer [BANK_DEPTH];
   logic [1:0]  even_last;
   logic [1:0]  odd_last;
   logic [3:0]  even_request;
@@ -119,6 +137,10 @@ module dup_merger
   logic        odd_grant;
   logic [1:0]  even_pick;
   logic [1:0]  odd_pick;
+  logic        even_picked;
+  logic        odd_picked;
+  logic [1:0]  even_next;
+  logic [1:0]  odd_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -127,21 +149,23 @@ module dup_merger
     end
   end
 
+  assign even_grant = even_picked && even_request[even_pick] && (bank_count <= 4'(BANK_DEPTH - 2));
+  assign odd_grant = odd_picked && odd_request[odd_pick] && (bank_count <= (even_grant ? 4'(BANK_DEPTH - 4) : 4'(BANK_DEPTH - 2)));
+  assign even_last = even_grant ? even_pick : even_pick - 2'd1;
+  assign odd_last = odd_grant ? odd_pick : odd_pick - 2'd1;
+
   always_comb begin
-    even_pick = even_last;
-    odd_pick = odd_last;
+    even_next = even_pick;
+    odd_next = odd_pick;
     for (int k = 4; k >= 1; k--) begin
       if (even_request[2'(even_last + 2'(k))]) begin
-        even_pick = 2'(even_last + 2'(k));
+        even_next = 2'(even_last + 2'(k));
       end
       if (odd_request[2'(odd_last + 2'(k))]) begin
-        odd_pick = 2'(odd_last + 2'(k));
+        odd_next = 2'(odd_last + 2'(k));
       end
     end
   end
-
-  assign even_grant = (even_request != 4'd0) && (bank_count <= 4'(BANK_DEPTH - 2));
-  assign odd_grant = (odd_request != 4'd0) && (bank_count <= (even_grant ? 4'(BANK_DEPTH - 4) : 4'(BANK_DEPTH - 2)));
 
   always_comb begin
     bank_mark_ready = '0;
@@ -151,88 +175,80 @@ module dup_merger
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      even_last <= 2'd3;
-      odd_last <= 2'd3;
+      even_pick <= 2'd0;
+      odd_pick <= 2'd0;
+      even_picked <= 1'b0;
+      odd_picked <= 1'b0;
     end else begin
-      if (even_grant) begin
-        even_last <= even_pick;
-      end
-      if (odd_grant) begin
-        odd_last <= odd_pick;
-      end
+      even_pick <= even_next;
+      odd_pick <= odd_next;
+      even_picked <= even_request != 4'd0;
+      odd_picked <= odd_request != 4'd0;
     end
   end
 
-  // pack the granted events into the bank mark buffer
-  logic [3:0]       bank_word_valid;
-  logic [3:0][32:0] bank_word;
-  logic [2:0]       bank_tail;
+  // Pack the granted events into the bank mark buffer, the even event's words
+  // first. The second word of a pair is its first plus the index delta.
+  logic [32:0]      even_word0;
+  logic [32:0]      even_word1;
+  logic [32:0]      odd_word0;
+  logic [32:0]      odd_word1;
+  logic [1:0]       even_words;
+  logic [1:0]       odd_words;
   logic [2:0]       bank_written;
+  logic [2:0]       bank_tail;
+  logic [3:0][32:0] bank_column;
+  logic [3:0]       bank_read_row;
 
-  always_comb begin
-    logic [32:0] even_word0;
-    logic [32:0] even_word1;
-    logic        even_pair;
-    logic [32:0] odd_word0;
-    logic [32:0] odd_word1;
-    logic        odd_pair;
-
-    even_word0 = bank_mark_word0[{even_pick, 1'b0}];
-    even_word1 = bank_mark_word1[{even_pick, 1'b0}];
-    even_pair = bank_mark_pair[{even_pick, 1'b0}];
-    odd_word0 = bank_mark_word0[{odd_pick, 1'b1}];
-    odd_word1 = bank_mark_word1[{odd_pick, 1'b1}];
-    odd_pair = bank_mark_pair[{odd_pick, 1'b1}];
-
-    bank_word_valid = '0;
-    bank_word = '0;
-    bank_written = 3'd0;
-    if (even_grant) begin
-      bank_word_valid[0] = 1'b1;
-      bank_word[0] = even_word0;
-      bank_word_valid[1] = even_pair;
-      bank_word[1] = even_word1;
-      bank_written = even_pair ? 3'd2 : 3'd1;
-    end
-    if (odd_grant) begin
-      bank_word_valid[bank_written[1:0]] = 1'b1;
-      bank_word[bank_written[1:0]] = odd_word0;
-      bank_word_valid[bank_written[1:0] + 2'd1] = odd_pair;
-      bank_word[bank_written[1:0] + 2'd1] = odd_word1;
-      bank_written = bank_written + (odd_pair ? 3'd2 : 3'd1);
-    end
-  end
-
+  assign even_word0 = bank_mark_word0[{even_pick, 1'b0}];
+  assign even_word1 = {even_word0[32], even_word0[31:0] + {16'd0, bank_mark_delta[{even_pick, 1'b0}]}};
+  assign odd_word0 = bank_mark_word0[{odd_pick, 1'b1}];
+  assign odd_word1 = {odd_word0[32], odd_word0[31:0] + {16'd0, bank_mark_delta[{odd_pick, 1'b1}]}};
+  assign even_words = even_grant ? (bank_mark_pair[{even_pick, 1'b0}] ? 2'd2 : 2'd1) : 2'd0;
+  assign odd_words = odd_grant ? (bank_mark_pair[{odd_pick, 1'b1}] ? 2'd2 : 2'd1) : 2'd0;
+  assign bank_written = {1'b0, even_words} + {1'b0, odd_words};
   assign bank_tail = bank_head + bank_count[2:0];
 
-  for (genvar e = 0; e < BANK_DEPTH; e++) begin : g_bank
-    logic [3:0]  write_from;
-    logic [32:0] write_word;
-    logic        entry_clock;
-    logic [32:0] entry_q;
+  // Word k of the packed events lands in column tail + k.
+  for (genvar c = 0; c < 4; c++) begin : g_bank
+    logic [1:0]       word;
+    logic [1:0]       odd_word;
+    logic [3:0]       write_from;
+    logic [32:0]      write_word;
+    logic             write_row;
+    logic [1:0][32:0] entry_q;
 
-    always_comb begin
-      write_word = '0;
-      for (int k = 0; k < 4; k++) begin
-        write_from[k] = bank_word_valid[k] && bank_tail + 3'(k) == 3'(e);
-        if (write_from[k]) begin
-          write_word = write_word | bank_word[k];
-        end
+    assign word = 2'(c) - bank_tail[1:0];
+    assign odd_word = word - even_words;
+    assign write_from[0] = (word == 2'd0) && (even_words != 2'd0);
+    assign write_from[1] = (word == 2'd1) && (even_words == 2'd2);
+    assign write_from[2] = ({1'b0, word} >= {1'b0, even_words}) && (odd_word == 2'd0) && (odd_words != 2'd0);
+    assign write_from[3] = ({1'b0, word} >= {1'b0, even_words}) && (odd_word == 2'd1) && (odd_words == 2'd2);
+    assign write_word = ({33{write_from[0]}} & even_word0)
+                      | ({33{write_from[1]}} & even_word1)
+                      | ({33{write_from[2]}} & odd_word0)
+                      | ({33{write_from[3]}} & odd_word1);
+    assign write_row = 1'((bank_tail + {1'b0, word}) >> 2);
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      logic        entry_clock;
+      logic [32:0] word_q;
+
+      dup_clock_gate u_gate (
+        .clock       (clk),
+        .enable      (write_from != 4'd0 && write_row == 1'(r)),
+        .scan_en     (scan_en),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock) begin
+        word_q <= write_word;
       end
+
+      assign entry_q[r] = word_q;
     end
 
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (write_from != 4'd0),
-      .scan_en     (scan_en),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry_q <= write_word;
-    end
-
-    assign bank_buffer[e] = entry_q;
+    assign bank_column[c] = entry_q[bank_read_row[c]];
   end
 
   // answer sequence
@@ -280,13 +296,14 @@ module dup_merger
     end
   end
 
-  // take up to four marks, immediate ones first
-  logic [2:0]       lane_take;
-  logic [2:0]       bank_take;
-  logic [3:0][32:0] lane_next;
-  logic [3:0][32:0] bank_next;
-  logic [131:0]     mark_beat;
-  logic [3:0]       mark_beat_lanes;
+  // Take up to four marks, immediate ones first. Word j of the beat comes
+  // from the lane column of place lane_head + j, or from the bank column of
+  // place bank_head + j - lane_take.
+  logic [2:0]   lane_take;
+  logic [2:0]   bank_take;
+  logic [1:0]   bank_offset;
+  logic [131:0] mark_beat;
+  logic [3:0]   mark_beat_lanes;
 
   always_comb begin
     lane_take = (lane_count >= 5'd4) ? 3'd4 : lane_count[2:0];
@@ -294,18 +311,15 @@ module dup_merger
     if (bank_count < {1'b0, bank_take}) begin
       bank_take = bank_count[2:0];
     end
-    for (int j = 0; j < 4; j++) begin
-      lane_next[j] = lane_buffer[lane_head + 4'(j)];
-      bank_next[j] = bank_buffer[bank_head + 3'(j)];
-    end
+    bank_offset = bank_head[1:0] - lane_take[1:0];
     mark_beat = '0;
     mark_beat_lanes = '0;
     for (int j = 0; j < 4; j++) begin
       if (3'(j) < lane_take) begin
-        mark_beat[33 * j +: 33] = lane_next[j];
+        mark_beat[33 * j +: 33] = {1'b0, lane_column[lane_head[1:0] + 2'(j)]};
         mark_beat_lanes[j] = 1'b1;
       end else if (3'(j) < lane_take + bank_take) begin
-        mark_beat[33 * j +: 33] = bank_next[2'(3'(j) - lane_take)];
+        mark_beat[33 * j +: 33] = bank_column[bank_offset + 2'(j)];
         mark_beat_lanes[j] = 1'b1;
       end
     end
@@ -323,19 +337,31 @@ module dup_merger
   assign bank_count_kept = bank_count + {1'b0, bank_written};
   assign bank_count_taken = bank_count + {1'b0, bank_written} - {1'b0, bank_take};
 
+  // Keep the row that each column reads in registers of its own, formed from
+  // the next heads, because the heads fan out to every read multiplexer.
+  logic [3:0] lane_head_next;
+  logic [2:0] bank_head_next;
+
+  assign lane_head_next = load_marks ? lane_head + {1'b0, lane_take} : lane_head;
+  assign bank_head_next = load_marks ? bank_head + bank_take : bank_head;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_head <= 4'd0;
       lane_count <= 5'd0;
       bank_head <= 3'd0;
       bank_count <= 4'd0;
+      lane_read_row <= '0;
+      bank_read_row <= '0;
     end else begin
-      if (load_marks) begin
-        lane_head <= lane_head + {1'b0, lane_take};
-        bank_head <= bank_head + bank_take;
-      end
+      lane_head <= lane_head_next;
+      bank_head <= bank_head_next;
       lane_count <= load_marks ? lane_count_taken : lane_count_kept;
       bank_count <= load_marks ? bank_count_taken : bank_count_kept;
+      for (int c = 0; c < 4; c++) begin
+        lane_read_row[c] <= 2'((lane_head_next + {2'b00, 2'(c) - lane_head_next[1:0]}) >> 2);
+        bank_read_row[c] <= 1'((bank_head_next + {1'b0, 2'(c) - bank_head_next[1:0]}) >> 2);
+      end
     end
   end
 

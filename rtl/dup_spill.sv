@@ -10,7 +10,9 @@ module dup_spill
 
   // record spills
   input  logic                  record_spill_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [191:0]          record_spill,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                  record_spill_taken,
 
   // lane eviction streams
@@ -18,9 +20,11 @@ module dup_spill
   input  logic [3:0][191:0]     evict_word,
   output logic [3:0]            evict_ready,
 
-  // group bank spills
+  // group bank spill requests
   input  logic [7:0]            bank_spill_valid,
-  input  logic [7:0][191:0]     bank_spill_word,
+  input  logic [7:0][3:0]       bank_spill_reason,
+  input  logic [7:0][7:0]       bank_spill_set,
+  input  group_entry_t [7:0]    bank_spill_entry,
   output logic [7:0]            bank_spill_ready,
 
   // spill port
@@ -35,9 +39,10 @@ module dup_spill
 );
 
   localparam int RECORD_DEPTH = 2;
-  localparam int EAST_DEPTH = 4;
-  localparam int WEST_SOURCES = 5;
-  localparam int EAST_SOURCES = 9;
+  localparam int WEST_SOURCES = 6;
+
+  // Bits 191:184 are 0 in every spill word, so they are not stored.
+  localparam int WORD_BITS = 184;
 
   function automatic logic [15:0] round_robin(input logic [15:0] request, input logic [3:0] last);
     logic [15:0] grant;
@@ -72,61 +77,122 @@ module dup_spill
     return index;
   endfunction
 
+  // Form the spill word of a refused or unmatched group operation. The key
+  // position is the anchor, the set and the pipeline's own low bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [WORD_BITS-1:0] group_word(input logic [2:0] bank, input logic [3:0] reason,
+                                              input logic [7:0] set, input group_entry_t entry);
+    spill_fragment_t fragment_word;
+    spill_notice_t   notice_word;
+    spill_pair_t     pair_word;
+    logic [31:0]     position;
+
+    position = {entry.anchor_high, set, bank[1:0]};
+
+    fragment_word = '0;
+    fragment_word.kind = SPILL_FRAGMENT;
+    fragment_word.reason = REASON_REFUSED;
+    fragment_word.library_id = entry.library_id;
+    fragment_word.position = position;
+    fragment_word.strand = bank[2];
+    fragment_word.quality = entry.score[15:0];
+    fragment_word.index = entry.winner_index;
+
+    notice_word = '0;
+    notice_word.kind = SPILL_NOTICE;
+    notice_word.reason = REASON_REFUSED;
+    notice_word.library_id = entry.library_id;
+    notice_word.position = position;
+    notice_word.strand = bank[2];
+    notice_word.index = entry.winner_index;
+
+    pair_word = '0;
+    pair_word.kind = SPILL_PAIR;
+    pair_word.reason = reason;
+    pair_word.library_id = entry.library_id;
+    pair_word.position = position;
+    pair_word.strand = bank[2];
+    pair_word.other_position = position - {16'd0, entry.other_delta};
+    pair_word.other_strand = entry.other_strand;
+    pair_word.score = entry.score;
+    pair_word.index_low = entry.winner_index;
+    pair_word.index_high = entry.winner_index + {16'd0, entry.index_delta};
+
+    if (entry.kind == GROUP_PRESENCE) begin
+      return WORD_BITS'(notice_word);
+    end
+    if (entry.kind == GROUP_FRAG) begin
+      return WORD_BITS'(fragment_word);
+    end
+    return WORD_BITS'(pair_word);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   // output register
-  logic         out_valid;
-  logic [191:0] out_data;
-  logic         transfer;
-  logic         out_free;
+  logic                 out_valid;
+  logic [WORD_BITS-1:0] out_data;
+  logic [WORD_BITS-1:0] out_data_n;
+  logic                 transfer;
+  logic                 out_free;
 
   assign transfer = spill_valid & spill_ready;
   assign out_free = ~out_valid | transfer;
 
-  // record spill queue, sized to the allocator's credits
-  logic         record_head;
-  logic [1:0]   record_count;
-  logic         record_tail;
-  logic [191:0] record_queue [RECORD_DEPTH];
+  // Words that are only moved are kept inverted in every second register on
+  // their way, because the flip-flops have only an inverting output. This
+  // saves an inverter on each bit.
 
-  assign record_tail = record_head ^ record_count[0];
+  // Keep the record spill words in two entries, one for each of the
+  // allocator's credits. Each entry is a source of the merge of its own, and
+  // a new word takes the first free entry.
+  logic [RECORD_DEPTH-1:0] record_used;
+  logic [RECORD_DEPTH-1:0] record_load;
+  logic [WORD_BITS-1:0]    record_queue [RECORD_DEPTH];
+
+  assign record_load[0] = record_spill_valid & ~record_used[0];
+  assign record_load[1] = record_spill_valid & record_used[0];
 
   for (genvar e = 0; e < RECORD_DEPTH; e++) begin : g_record
-    logic         entry_clock;
-    logic [191:0] entry_q;
+    logic                 entry_clock;
+    logic [WORD_BITS-1:0] entry_n;
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (record_spill_valid && record_tail == 1'(e)),
+      .enable      (record_load[e]),
       .scan_en     (scan_en),
       .gated_clock (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_q <= record_spill;
+      entry_n <= ~record_spill[WORD_BITS-1:0];
     end
 
-    assign record_queue[e] = entry_q;
+    assign record_queue[e] = ~entry_n;
   end
 
-  // Merge record spills and evictions in the lane column. The data follows the
-  // choice without the credit, which only gates the load.
-  logic [2:0]                     west_credit;
-  logic                           credit_return;
-  logic [WEST_SOURCES-1:0]        west_request;
-  logic [WEST_SOURCES-1:0][191:0] west_source;
-  logic [WEST_SOURCES-1:0]        west_choice;
-  logic [WEST_SOURCES-1:0]        west_grant;
-  logic [3:0]                     west_last;
-  logic [191:0]                   west_pick;
+  // Merge record spills and evictions in the lane column. One word at a time
+  // is on its way east, so the west end holds a single credit. The data follows
+  // the choice without the credit, which only gates the load.
+  logic                                   west_credit;
+  logic                                   credit_return;
+  logic [WEST_SOURCES-1:0]                west_request;
+  logic [WEST_SOURCES-1:0][WORD_BITS-1:0] west_source;
+  logic [WEST_SOURCES-1:0]                west_choice;
+  logic [WEST_SOURCES-1:0]                west_grant;
+  logic [3:0]                             west_last;
+  logic [WORD_BITS-1:0]                   west_pick;
 
   always_comb begin
-    west_request[0] = record_count != 2'd0;
-    west_source[0] = record_queue[record_head];
+    for (int e = 0; e < RECORD_DEPTH; e++) begin
+      west_request[e] = record_used[e];
+      west_source[e] = record_queue[e];
+    end
     for (int i = 0; i < 4; i++) begin
-      west_request[1 + i] = evict_valid[i];
-      west_source[1 + i] = evict_word[i];
+      west_request[2 + i] = evict_valid[i];
+      west_source[2 + i] = evict_word[i][WORD_BITS-1:0];
     end
     west_choice = WEST_SOURCES'(round_robin(16'(west_request), west_last));
-    west_grant = west_credit != 3'd0 ? west_choice : '0;
+    west_grant = west_credit ? west_choice : '0;
     west_pick = '0;
     for (int k = 0; k < WEST_SOURCES; k++) begin
       if (west_choice[k]) begin
@@ -135,32 +201,34 @@ module dup_spill
     end
   end
 
-  assign record_spill_taken = west_grant[0];
-  assign evict_ready = west_grant[4:1];
+  assign record_spill_taken = west_grant[1:0] != 2'b00;
+  assign evict_ready = west_grant[5:2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      record_head <= 1'b0;
-      record_count <= 2'd0;
+      record_used <= '0;
       west_last <= 4'd0;
-      west_credit <= 3'(EAST_DEPTH);
+      west_credit <= 1'b1;
     end else begin
-      record_head <= record_head ^ west_grant[0];
-      record_count <= record_count + {1'b0, record_spill_valid} - {1'b0, west_grant[0]};
+      record_used <= (record_used & ~west_grant[1:0]) | record_load;
       if (west_grant != '0) begin
         west_last <= encode(16'(west_grant));
       end
-      west_credit <= west_credit - {2'b00, west_grant != '0} + {2'b00, credit_return};
+      west_credit <= (west_credit & (west_grant == '0)) | credit_return;
     end
   end
 
-  // carry the merged stream east in two stages
-  logic         west_valid;
-  logic [191:0] west_word;
-  logic         relay_valid;
-  logic [191:0] relay_word;
-  logic         west_clock;
-  logic         relay_clock;
+  // Carry the merged word east in two stages. The second stage holds it until
+  // the east end takes it, and the single credit keeps the next word back
+  // until then.
+  logic                 west_valid;
+  logic [WORD_BITS-1:0] west_word;
+  logic                 relay_valid;
+  logic [WORD_BITS-1:0] relay_word;
+  logic [WORD_BITS-1:0] relay_word_n;
+  logic                 relay_taken;
+  logic                 west_clock;
+  logic                 relay_clock;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,7 +236,7 @@ module dup_spill
       relay_valid <= 1'b0;
     end else begin
       west_valid <= west_grant != '0;
-      relay_valid <= west_valid;
+      relay_valid <= west_valid | (relay_valid & ~relay_taken);
     end
   end
 
@@ -191,78 +259,94 @@ module dup_spill
   );
 
   always_ff @(posedge relay_clock) begin
-    relay_word <= west_word;
+    relay_word_n <= ~west_word;
   end
 
-  // east queue of the merged stream
-  logic [1:0]   east_head;
-  logic [2:0]   east_count;
-  logic [1:0]   east_tail;
-  logic [191:0] east_queue [EAST_DEPTH];
+  assign relay_word = ~relay_word_n;
 
-  assign east_tail = east_head + east_count[1:0];
-
-  for (genvar e = 0; e < EAST_DEPTH; e++) begin : g_east
-    logic         entry_clock;
-    logic [191:0] entry_q;
-
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (relay_valid && east_tail == 2'(e)),
-      .scan_en     (scan_en),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry_q <= relay_word;
-    end
-
-    assign east_queue[e] = entry_q;
-  end
-
-  // Arbitrate the merged stream with the group banks. The data follows the choice
-  // without spill_ready, which only gates the load.
-  logic [EAST_SOURCES-1:0]        east_request;
-  logic [EAST_SOURCES-1:0][191:0] east_source;
-  logic [EAST_SOURCES-1:0]        east_choice;
-  logic [EAST_SOURCES-1:0]        east_grant;
-  logic [3:0]                     east_last;
-  logic [191:0]                   east_pick;
-  logic                           load;
+  // Choose a group bank a cycle ahead, in round-robin order, so that the
+  // formation below starts from a register. A chosen bank keeps its request
+  // until it is granted. The bank offered to the output register is left out
+  // of the next choice, whether spill_ready lets it in or not, to keep the
+  // port's late input out of the choice.
+  logic [7:0] bank_choice;
+  logic [7:0] bank_grant;
+  logic [7:0] bank_offered;
+  logic [7:0] bank_waiting;
+  logic [7:0] bank_next;
+  logic [2:0] bank_last;
+  logic [2:0] bank_from;
+  logic       take_bank;
 
   always_comb begin
-    east_request[0] = east_count != 3'd0;
-    east_source[0] = east_queue[east_head];
+    bank_offered = take_bank ? bank_choice : '0;
+    bank_from = bank_last;
     for (int b = 0; b < 8; b++) begin
-      east_request[1 + b] = bank_spill_valid[b];
-      east_source[1 + b] = bank_spill_word[b];
-    end
-    east_choice = EAST_SOURCES'(round_robin(16'(east_request), east_last));
-    east_grant = out_free ? east_choice : '0;
-    east_pick = '0;
-    for (int k = 0; k < EAST_SOURCES; k++) begin
-      if (east_choice[k]) begin
-        east_pick = east_pick | east_source[k];
+      if (bank_offered[b]) begin
+        bank_from = 3'(b);
       end
     end
+    bank_waiting = bank_spill_valid & ~bank_offered;
+    bank_next = 8'(round_robin(16'(bank_waiting), {1'b0, bank_from}));
   end
-
-  assign load = east_grant != '0;
-  assign bank_spill_ready = east_grant[8:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      east_head <= 2'd0;
-      east_count <= 3'd0;
-      east_last <= 4'd0;
+      bank_choice <= '0;
+      bank_last <= 3'd7;
+    end else begin
+      bank_choice <= bank_next;
+      bank_last <= bank_from;
+    end
+  end
+
+  // Form the chosen bank's word.
+  logic [2:0]   bank_pick;
+  logic [3:0]   bank_reason;
+  logic [7:0]   bank_set;
+  group_entry_t bank_entry;
+  logic [WORD_BITS-1:0] bank_word;
+
+  always_comb begin
+    bank_pick = 3'd0;
+    bank_reason = '0;
+    bank_set = '0;
+    bank_entry = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (bank_choice[b]) begin
+        bank_pick = bank_pick | 3'(b);
+        bank_reason = bank_reason | bank_spill_reason[b];
+        bank_set = bank_set | bank_spill_set[b];
+        bank_entry = bank_entry | bank_spill_entry[b];
+      end
+    end
+    bank_word = group_word(bank_pick, bank_reason, bank_set, bank_entry);
+  end
+
+  // Alternate between the merged word and the chosen bank when both wait. The
+  // data follows the choice without spill_ready, which only gates the load.
+  logic                 bank_turn;
+  logic                 take_relay;
+  logic                 load;
+  logic [WORD_BITS-1:0] east_pick;
+
+  assign take_relay = relay_valid & ((bank_choice == '0) | ~bank_turn);
+  assign take_bank = (bank_choice != '0) & ~take_relay;
+  assign load = out_free & (take_relay | take_bank);
+  assign relay_taken = out_free & take_relay;
+  assign bank_grant = (out_free & take_bank) ? bank_choice : '0;
+  assign bank_spill_ready = bank_grant;
+  assign east_pick = take_relay ? relay_word : bank_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_turn <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      east_head <= east_head + {1'b0, east_grant[0]};
-      east_count <= east_count + {2'b00, relay_valid} - {2'b00, east_grant[0]};
       if (load) begin
-        east_last <= encode(16'(east_grant));
+        bank_turn <= take_relay;
       end
-      credit_return <= east_grant[0];
+      credit_return <= relay_taken;
     end
   end
 
@@ -293,10 +377,12 @@ module dup_spill
   );
 
   always_ff @(posedge out_clock) begin
-    out_data <= east_pick;
+    out_data_n <= ~east_pick;
   end
 
-  assign spill_data = out_data;
+  assign out_data = ~out_data_n;
+
+  assign spill_data = {{(192 - WORD_BITS){1'b0}}, out_data};
 
   // classify what leaves the port
   logic [3:0] out_kind;
@@ -316,7 +402,7 @@ module dup_spill
     end
   end
 
-  assign empty = (record_count == 2'd0) & ~west_valid & ~relay_valid & (east_count == 3'd0) & ~out_valid
+  assign empty = (record_used == '0) & ~west_valid & ~relay_valid & ~out_valid
                & ~record_spill_valid & (evict_valid == '0) & (bank_spill_valid == '0);
 
 endmodule

@@ -461,10 +461,12 @@ module minette_dup
   logic [GROUP_BANKS-1:0]         bank_mark_valid;
   logic [GROUP_BANKS-1:0]         bank_mark_pair;
   logic [GROUP_BANKS-1:0][32:0]   bank_mark_word0;
-  logic [GROUP_BANKS-1:0][32:0]   bank_mark_word1;
+  logic [GROUP_BANKS-1:0][15:0]   bank_mark_delta;
   logic [GROUP_BANKS-1:0]         bank_mark_ready;
   logic [GROUP_BANKS-1:0]         bank_spill_valid;
-  logic [GROUP_BANKS-1:0][191:0]  bank_spill_word;
+  logic [GROUP_BANKS-1:0][3:0]    bank_spill_reason;
+  logic [GROUP_BANKS-1:0][7:0]    bank_spill_set;
+  group_entry_t [GROUP_BANKS-1:0] bank_spill_entry;
   logic [GROUP_BANKS-1:0]         bank_spill_ready;
 
   for (genvar g = 0; g < GROUP_BANKS; g++) begin : g_group_bank
@@ -487,10 +489,12 @@ module minette_dup
       .mark_valid   (bank_mark_valid[g]),
       .mark_pair    (bank_mark_pair[g]),
       .mark_word0   (bank_mark_word0[g]),
-      .mark_word1   (bank_mark_word1[g]),
+      .mark_delta   (bank_mark_delta[g]),
       .mark_ready   (bank_mark_ready[g]),
       .spill_valid  (bank_spill_valid[g]),
-      .spill_word   (bank_spill_word[g]),
+      .spill_reason (bank_spill_reason[g]),
+      .spill_set    (bank_spill_set[g]),
+      .spill_entry  (bank_spill_entry[g]),
       .spill_ready  (bank_spill_ready[g]),
       .refused      (bank_refused[g]),
       .idle         (bank_idle[g])
@@ -509,7 +513,7 @@ module minette_dup
     .bank_mark_valid  (bank_mark_valid),
     .bank_mark_pair   (bank_mark_pair),
     .bank_mark_word0  (bank_mark_word0),
-    .bank_mark_word1  (bank_mark_word1),
+    .bank_mark_delta  (bank_mark_delta),
     .bank_mark_ready  (bank_mark_ready),
     .status_valid     (status_valid),
     .status_end       (status_end),
@@ -539,7 +543,9 @@ module minette_dup
     .evict_word         (evict_word),
     .evict_ready        (evict_ready),
     .bank_spill_valid   (bank_spill_valid),
-    .bank_spill_word    (bank_spill_word),
+    .bank_spill_reason  (bank_spill_reason),
+    .bank_spill_set     (bank_spill_set),
+    .bank_spill_entry   (bank_spill_entry),
     .bank_spill_ready   (bank_spill_ready),
     .spill_valid        (spill_valid),
     .spill_ready        (spill_ready),
