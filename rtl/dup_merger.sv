@@ -337,13 +337,23 @@ module dup_merger
   assign bank_count_kept = bank_count + {1'b0, bank_written};
   assign bank_count_taken = bank_count + {1'b0, bank_written} - {1'b0, bank_take};
 
-  // Keep the row that each column reads in registers of its own, formed from
-  // the next heads, because the heads fan out to every read multiplexer.
-  logic [3:0] lane_head_next;
-  logic [2:0] bank_head_next;
+  // Keep the row that each column reads in registers of its own, because the
+  // heads fan out to every read multiplexer. The rows are formed from the
+  // heads after a beat ahead of mark_ready, which only enables the load.
+  logic [3:0]      lane_head_taken;
+  logic [2:0]      bank_head_taken;
+  logic [3:0][1:0] lane_rows_taken;
+  logic [3:0]      bank_rows_taken;
 
-  assign lane_head_next = load_marks ? lane_head + {1'b0, lane_take} : lane_head;
-  assign bank_head_next = load_marks ? bank_head + bank_take : bank_head;
+  assign lane_head_taken = lane_head + {1'b0, lane_take};
+  assign bank_head_taken = bank_head + bank_take;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      lane_rows_taken[c] = 2'((lane_head_taken + {2'b00, 2'(c) - lane_head_taken[1:0]}) >> 2);
+      bank_rows_taken[c] = 1'((bank_head_taken + {1'b0, 2'(c) - bank_head_taken[1:0]}) >> 2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -354,14 +364,14 @@ module dup_merger
       lane_read_row <= '0;
       bank_read_row <= '0;
     end else begin
-      lane_head <= lane_head_next;
-      bank_head <= bank_head_next;
+      if (load_marks) begin
+        lane_head <= lane_head_taken;
+        bank_head <= bank_head_taken;
+        lane_read_row <= lane_rows_taken;
+        bank_read_row <= bank_rows_taken;
+      end
       lane_count <= load_marks ? lane_count_taken : lane_count_kept;
       bank_count <= load_marks ? bank_count_taken : bank_count_kept;
-      for (int c = 0; c < 4; c++) begin
-        lane_read_row[c] <= 2'((lane_head_next + {2'b00, 2'(c) - lane_head_next[1:0]}) >> 2);
-        bank_read_row[c] <= 1'((bank_head_next + {1'b0, 2'(c) - bank_head_next[1:0]}) >> 2);
-      end
     end
   end
 
