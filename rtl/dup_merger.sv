@@ -187,8 +187,19 @@ module dup_merger
     end
   end
 
+  // Add the index delta to the first mark of a pair. The high half takes the
+  // carry by a select, which keeps the adder short.
+  function automatic logic [32:0] second_word(input logic [32:0] first, input logic [15:0] delta);
+    logic [16:0] low;
+    logic [15:0] high;
+
+    low = {1'b0, first[15:0]} + {1'b0, delta};
+    high = low[16] ? first[31:16] + 16'd1 : first[31:16];
+    return {first[32], high, low[15:0]};
+  endfunction
+
   // Pack the granted events into the bank mark buffer, the even event's words
-  // first. The second word of a pair is its first plus the index delta.
+  // first.
   logic [32:0]      even_word0;
   logic [32:0]      even_word1;
   logic [32:0]      odd_word0;
@@ -201,9 +212,9 @@ module dup_merger
   logic [3:0]       bank_read_row;
 
   assign even_word0 = bank_mark_word0[{even_pick, 1'b0}];
-  assign even_word1 = {even_word0[32], even_word0[31:0] + {16'd0, bank_mark_delta[{even_pick, 1'b0}]}};
+  assign even_word1 = second_word(even_word0, bank_mark_delta[{even_pick, 1'b0}]);
   assign odd_word0 = bank_mark_word0[{odd_pick, 1'b1}];
-  assign odd_word1 = {odd_word0[32], odd_word0[31:0] + {16'd0, bank_mark_delta[{odd_pick, 1'b1}]}};
+  assign odd_word1 = second_word(odd_word0, bank_mark_delta[{odd_pick, 1'b1}]);
   assign even_words = even_grant ? (bank_mark_pair[{even_pick, 1'b0}] ? 2'd2 : 2'd1) : 2'd0;
   assign odd_words = odd_grant ? (bank_mark_pair[{odd_pick, 1'b1}] ? 2'd2 : 2'd1) : 2'd0;
   assign bank_written = {1'b0, even_words} + {1'b0, odd_words};

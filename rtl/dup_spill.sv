@@ -77,6 +77,22 @@ module dup_spill
     return index;
   endfunction
 
+  // Add a 16-bit delta, or subtract it as its complement plus one. The high
+  // half takes the carry or the borrow by a select, which keeps the adder short.
+  function automatic logic [31:0] add_delta(input logic [31:0] value, input logic [15:0] delta,
+                                            input logic carry_in, input logic subtract);
+    logic [16:0] low;
+    logic [15:0] high;
+
+    low = {1'b0, value[15:0]} + {1'b0, delta} + {16'd0, carry_in};
+    if (subtract) begin
+      high = low[16] ? value[31:16] : value[31:16] - 16'd1;
+    end else begin
+      high = low[16] ? value[31:16] + 16'd1 : value[31:16];
+    end
+    return {high, low[15:0]};
+  endfunction
+
   // Form the spill word of a refused or unmatched group operation. The key
   // position is the anchor, the set and the pipeline's own low bits.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -112,11 +128,11 @@ module dup_spill
     pair_word.library_id = entry.library_id;
     pair_word.position = position;
     pair_word.strand = bank[2];
-    pair_word.other_position = position - {16'd0, entry.other_delta};
+    pair_word.other_position = add_delta(position, ~entry.other_delta, 1'b1, 1'b1);
     pair_word.other_strand = entry.other_strand;
     pair_word.score = entry.score;
     pair_word.index_low = entry.winner_index;
-    pair_word.index_high = entry.winner_index + {16'd0, entry.index_delta};
+    pair_word.index_high = add_delta(entry.winner_index, entry.index_delta, 1'b0, 1'b0);
 
     if (entry.kind == GROUP_PRESENCE) begin
       return WORD_BITS'(notice_word);
