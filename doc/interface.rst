@@ -549,7 +549,10 @@ The figures count edges from the edge that transfers the beat (edge 0) to the
 edge that transfers the output word, with ``mark_ready`` and ``spill_ready``
 held at 1 and no other traffic. A record without a pending request is complete
 at edge 1, a record with one at edge 9, and either retires one edge later. The
-figures were read from simulation of commit 7d3fb80.
+figures were read from simulation of commit 7d3fb80, except the spill words
+and the marks decided by group operations. Their figures without a request
+were read from simulation of commit 8536e99, and those with a request add the
+8 edges by which a request completes later.
 
 .. list-table::
    :header-rows: 1
@@ -566,23 +569,23 @@ figures were read from simulation of commit 7d3fb80.
      -
    * - RECORD spill at classification (UNSORTED, WINDOW, INSERT)
      - spill
-     - 8
+     - 7
      -
    * - RECORD spill (COLLISION), PARKED spill (STALE), PAIR spill (INDEX)
      - spill
      -
-     - 16
+     - 15
    * - Mark decided by the record's group operation: a losing fragment or
        pair, a fragment at a pair end, a fragment demoted by a registration
        or pair, and the marks of a group that the operation closes on the
        spot
      - mark
-     - 9
-     - 17
+     - 10
+     - 18
    * - FRAGMENT spill (REFUSED), NOTICE, PAIR spill (REFUSED, SIGNATURE)
      - spill
-     - 8
-     - 16
+     - 9
+     - 17
    * - First status beat of the answer to a status request
      - mark
      - 5
@@ -601,7 +604,7 @@ The round trip to a pending bank shows at the ports as a fixed difference. A
 COLLISION spill leaves 8 cycles after a WINDOW spill of the same lane would,
 because a record with a request completes 8 edges after a record without one.
 The testbench takes the round trip as that difference plus one, which is
-16 − 8 + 1 = 9, and it must be 9 for every bank and both of its macros.
+15 − 7 + 1 = 9, and it must be 9 for every bank and both of its macros.
 
 When several records of one beat go to one pending bank, each later lane adds
 one cycle, because the bank takes one request per cycle.

@@ -1134,7 +1134,9 @@ Registers
 ~~~~~~~~~
 
 The registers follow from the formats above. The table derives them for each
-unit and compares them with synthesis of commit 7d3fb80.
+unit and compares them with synthesis of commit 7d3fb80. The rows of the group
+pipelines and of the merger and spill unit give synthesis of commit 8536e99
+with every module kept, and the total stays that of commit 7d3fb80.
 
 .. list-table::
    :header-rows: 1
@@ -1163,13 +1165,15 @@ unit and compares them with synthesis of commit 7d3fb80.
        and the bounds of the oldest position about 480 = about 8,600
      - 8,572
    * - Group pipelines
-     - 8 x (256 valid bits, write buffer 4 x 136, decide stage about 170,
-       marks 3 x 67, spills 2 x 192, sweeper and list write about 100)
-       = about 13,400
-     - 13,410
+     - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
+       2 x 50, sweeper, list write and control about 144) = about 7,150
+     - 7,154
    * - Merger, spill unit, configuration, reset
-     -
-     - 3,305
+     - Merger: lane ring 16 x 32, bank ring 8 x 33, beat 137, picks,
+       pointers and read rows about 40. Spill unit: record entries 2 x 184,
+       lane column and relay registers 2 x 184, output 184, control about 24.
+       Configuration and reset 601
+     - 953 + 944 + 601 = 2,498
    * - Total
      -
      - 51,854
