@@ -672,7 +672,8 @@ resource, or states that the order is free.
        signature
      - A mate whose own end is its pair's canonical end counts itself at that
        key when it parks, collides or leaves in a PAIR word with reason INDEX,
-       and the pair operation that completes it takes it off again. A key
+       and the pair operation that completes it takes it off again, unless
+       that pair leaves as a PAIR word with reason SIGNATURE. A key
        that still counts a mate when it closes sends its winner as a PAIR
        word, reason UNPAIRED, instead of two marks, in whichever order the
        pairs came. The count is kept per key, not per signature, so a lone

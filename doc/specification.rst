@@ -373,7 +373,9 @@ counts one when that end is the canonical end of the record's pair, which the
 lane knows from the descriptor, and when the record parks (PARK or
 PARK_EVICT), collides, or leaves in a PAIR word with reason INDEX. A pair
 operation takes one off when its parked mate's end is the canonical end,
-because that mate counted itself when it parked. A pair whose records both
+because that mate counted itself when it parked. A pair that leaves as a
+PAIR word with reason SIGNATURE takes nothing off, so the winner of another
+signature that holds the key then goes to the host as well. A pair whose records both
 stay on chip therefore leaves the count as it found it, and a pair of which
 a mate left unpaired leaves one behind, since the mate that holds the
 canonical end either counted itself and was never completed, or left after a

@@ -401,14 +401,15 @@ class Model:
 
         if operation.kind == OP_REG:
             self.register(bank, row, group, operation)
+            self.count(self.groups[bank][row], operation)
         elif operation.kind == OP_FRAG:
             self.fragment(bank, row, group, operation)
-        else:
-            self.pair_group(bank, row, group, operation)
-        self.count(self.groups[bank][row], operation)
+        elif self.pair_group(bank, row, group, operation):
+            self.count(self.groups[bank][row], operation)
 
     # A claim adds one unpaired mate and a pair operation that completes a claimed mate
-    # takes one off; the count holds at its maximum once it gets there
+    # takes one off, unless the pair leaves as a SIGNATURE word; the count holds at its
+    # maximum once it gets there
     def count(self, group, operation):
         if group is None or not operation.count or group.unpaired == UNPAIRED_MAX:
             return
@@ -467,6 +468,7 @@ class Model:
                                                           operation.other_strand):
             self.events["signature"] += 1
             self.spill(pair_spill(operation, SIGNATURE), "group")
+            return False
         elif (operation.score, -operation.index) > (group.score, -group.index):
             self.events["pair replaced"] += 1
             self.mark(group.index, 1)
@@ -476,6 +478,7 @@ class Model:
             self.events["pair lost"] += 1
             self.mark(operation.index, 1)
             self.mark(operation.index + operation.index_delta, 1)
+        return True
 
     def close(self, group):
         if group.kind == GROUP_PAIR and group.unpaired:

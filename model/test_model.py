@@ -439,6 +439,24 @@ def index_span_counts_an_unpaired_mate():
            status=answer(4, 0, 0, 2, 1, 0, 1, 0))
 
 
+@test
+def signature_spill_leaves_its_mate_counted():
+    held = name_hash(8, 60, 0x801)
+    other = name_hash(8, 61, 0x802)
+    model = run(beat(mate(50000, 0, 50000, 50300, 1, 800, held, quality=100),
+                     mate(50300, 1, 50151, 50010, 0, 801, other, quality=100)),
+                beat(mate(50300, 1, 50160, 50000, 0, 802, held, quality=100),
+                     mate(50010, 0, 50161, 50300, 1, 803, other, quality=100)),
+                beat(end_word()))
+    # 801 holds the canonical end of its pair and counts itself there when it parks. Its
+    # pair has another signature than the pair that holds the key, so it leaves as a
+    # SIGNATURE word and takes nothing off, and the kept winner goes to the host.
+    expect(model,
+           spills=[spill_pair(SIGNATURE, 50300, 1, 50010, 0, 200, 801, 803),
+                   spill_pair(UNPAIRED, 50300, 1, 50000, 0, 200, 800, 802)],
+           status=answer(4, 0, 0, 2, 0, 0, 2, 0))
+
+
 def main():
     passed = failed = 0
     for function in TESTS:
