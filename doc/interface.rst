@@ -422,7 +422,7 @@ PAIR (kind 3, reasons 8 to 11) carries both records of a pair. The canonical
 end is the larger of the two ends, compared by position and then by strand.
 With reason UNPAIRED the word carries the winner of a key in place of its two
 marks. A mate whose own end is the canonical end of its pair left the block
-without its pair being completed on chip, so another pair with the same
+without its pair reaching a group pipeline, so another pair with the same
 signature may have left as spill words, and you decide between them. The
 score field then holds the winner's score.
 
@@ -634,21 +634,26 @@ resource, or states that the order is free.
      - Outcome
    * - Two mates of one template in one beat
      - The lower lane is granted first and parks. The higher lane is granted
-       one cycle later and hits through forwarding. The pair is the same as if
+       after it, one cycle later unless buffered writes to other sets of that
+       macro hold it back as the next rows give, and hits through forwarding. The pair is the same as if
        the mates came in two beats.
    * - Four records of one beat to one pending bank
      - The bank takes them one per cycle in lane order, so they complete at
-       edges 9, 10, 11 and 12. When the four go to distinct sets of one macro
-       the fourth completes at edge 13, and when a sweeper visit to that macro
-       of the bank came just before, the third and fourth complete at edges
-       12 and 14. Each outcome is as if the records came one per beat.
+       edges 9, 10, 11 and 12. When the first three go to distinct sets of one
+       macro the fourth completes at edge 13, whatever its set, and when a
+       sweeper visit to that macro of the bank came just before, the third and
+       fourth complete at edges 12 and 14 (or 12 and 13 when the fourth goes
+       to the third's set). Each outcome is as if the records came one per beat.
    * - Two records in different lanes to one pending bank, the older one
        waiting behind another request of its own lane
      - The younger one is not granted until the older one has been, so the
        bank sees them in record order.
    * - Back-to-back requests to one pending set (hits, parks, collisions)
-     - Each request sees the result of the one before it. The bank takes one
-       per cycle for as long as they come.
+     - Each request sees the result of the one before it. Once the run's
+       first write is buffered, the bank takes one per cycle for as long as
+       they come. Writes to other sets of the same macro that are still
+       buffered when the run starts hold its second request back as the rate
+       for distinct sets gives.
    * - Back-to-back requests to distinct sets of one bank
      - Three to one macro pass back to back, or two when a sweeper visit to
        that macro of the bank came just before, then one per two cycles.
@@ -678,7 +683,10 @@ resource, or states that the order is free.
        word, reason UNPAIRED, instead of two marks, in whichever order the
        pairs came. The count is kept per key, not per signature, so a lone
        mate of another signature has the same effect. It stops at 16,383,
-       and a key that reaches it keeps it. A mate whose record made no group
+       and a key that reaches it keeps it. A take-off that finds the count
+       at zero leaves it there, which happens only where two templates share
+       a name hash. An end counts as canonical when it is not smaller than
+       the other end, so a pair with equal ends counts and takes off one. A mate whose record made no group
        operation (UNSORTED, WINDOW, or a mark at classification) is not
        counted.
    * - Equal scores

@@ -335,10 +335,13 @@ at most its position + W, because larger offsets spill at step 4, and R is at
 most its sort position, so the occupant that waits for it is not stale against
 R.
 
-R is the registered minimum of the stream position, the sort positions of the
-records in the lane reorder buffers that make a request or a group operation,
-and those of the group operations in transport, queued or in a group
-pipeline. Any lower bound is correct, because a lower R only delays closes and
+R is the registered minimum of the stream position, the lanes' bounds of the
+records that they hold (see `Lanes and reorder buffer`_), and the bounds of
+the group operations in transport, queued or in a group pipeline. Only
+records that make a pending request or a REG, FRAG or PAIR operation count.
+Records marked at classification and RECORD spills do not, because their sort
+positions are not checked for order. A lane that holds no such record is left
+out of the minimum. Any lower bound is correct, because a lower R only delays closes and
 evictions, so R is taken as the lowest value seen over the last three cycles.
 Whether a stale mate leaves by the sweeper
 (SWEEP), by a request (STALE) or by the drain (DRAIN) depends on when the
@@ -368,9 +371,12 @@ marks, so it could not tell that the two are duplicates. Each key therefore
 counts its unpaired mates, and a key that still counts one when it closes
 sends its winner to the host instead of marking it.
 
-The count is held in the group entry. A registration at the record's own end
-counts one when that end is the canonical end of the record's pair, which the
-lane knows from the descriptor, and when the record parks (PARK or
+The count is held in the group entry. An end is canonical when it is not
+smaller than the other end of its pair, by position and then by strand, so
+with equal ends both are. A registration at the record's own end counts one
+when that end is the canonical end of the record's pair, which the lane
+decides from the descriptor at classification and keeps in the reorder buffer
+entry, because a PARK_EVICT return overwrites the mate fields, and when the record parks (PARK or
 PARK_EVICT), collides, or leaves in a PAIR word with reason INDEX. A pair
 operation takes one off when its parked mate's end is the canonical end,
 because that mate counted itself when it parked. A pair that leaves as a
@@ -398,8 +404,9 @@ record order. Both carry a sort position within W of the key, so the key
 cannot close between them (see `Group keys`_). A refused registration leaves
 the count alone, and the pair operation of its mate is refused at the same
 key, because the other library's key holds the set for as long as this key
-lives. The count therefore never goes below zero, which the group pipelines
-assert.
+lives. Only where two templates share a name hash, which the block treats as
+one template, can a pair operation take off a mate that was counted at another
+key or not at all. The count then stays at zero rather than going below it.
 
 Records that make no group operation are not counted: UNSORTED and WINDOW
 spills, and records marked at classification. A pair of which such a record
@@ -567,12 +574,16 @@ granted at most one request per cycle, in record order. A conflict delays
 only the lanes that lose it, not the beat.
 
 Each lane reports to ``dup_pending_alloc`` a lower bound of the sort positions
-of the records that it holds and that make a request or a group operation.
-These positions rise in record order, so the bound is the sort position of the
+of the records that it holds and that make a pending request or a REG, FRAG or
+PAIR operation. Records marked at classification and RECORD spills are not
+covered, since their sort positions are not checked for order. The covered
+positions rise in record order, so the bound is the sort position of the
 oldest such record. It is taken when that record enters the head slot, or when
 the first such record enters a lane that holds none, and it is kept in
 between. The bound can therefore lag behind the records that it covers, which
-only delays closes and evictions.
+only delays closes and evictions. The bound has a valid bit, which reset
+clears and which is 0 while the lane holds no covered record, so that an idle
+lane does not hold R back.
 
 ``rec_ready`` is a register. It is 1 when no lane would hold 8 records after
 this cycle's accept and retire, the ports are enabled, and no end of shard is
@@ -1382,7 +1393,7 @@ pending buses, the group transport and the merged spill stream all cross.
      - 4
      - 130
      - 520
-   * - Group operation transport (with valid)
+   * - Group operation transport (kind NONE marks an empty slot)
      - 4
      - 145
      - 580

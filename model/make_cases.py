@@ -403,6 +403,15 @@ def directed_group():
     stimulus.mate(base + 400, 1, base, 0, occupant)
     stimulus.wait(10)
 
+    # Two templates with one name hash pair up, and the pair takes off a mate at its
+    # canonical end that was never counted there; the count stays at zero
+    base = 195_000
+    shared = stimulus.fresh_hash()
+    stimulus.mate(base, 0, base - 200, 0, shared, quality=700)
+    stimulus.mate(base + 100, 0, base + 900, 0, shared, quality=800)
+    stimulus.fragment(base + 900, 0, base + 120, quality=9000)
+    stimulus.wait(10)
+
     # Equal scores, with the higher index arriving first
     base = 200_000
     low = stimulus.index(jump=10)

@@ -409,7 +409,8 @@ class Model:
 
     # A claim adds one unpaired mate and a pair operation that completes a claimed mate
     # takes one off, unless the pair leaves as a SIGNATURE word; the count holds at its
-    # maximum once it gets there
+    # maximum once it gets there and stays at zero where a pair of two templates with
+    # one name hash takes off what was never counted
     def count(self, group, operation):
         if group is None or not operation.count or group.unpaired == UNPAIRED_MAX:
             return
@@ -417,9 +418,6 @@ class Model:
             group.unpaired += 1
         elif group.unpaired:
             group.unpaired -= 1
-        else:
-            raise ValueError(f"pair operation at {operation.position} completes a mate "
-                             "that was never counted")
 
     def refuse(self, operation):
         self.events["refused"] += 1

@@ -457,6 +457,18 @@ def signature_spill_leaves_its_mate_counted():
            status=answer(4, 0, 0, 2, 0, 0, 2, 0))
 
 
+@test
+def shared_name_hash_takes_nothing_below_zero():
+    shared = name_hash(9, 70, 0x901)
+    model = run(beat(mate(60000, 0, 60000, 59800, 0, 900, shared, quality=10),
+                     mate(60100, 0, 60100, 60900, 0, 901, shared, quality=20)),
+                beat(end_word()))
+    # 900 counts itself at 60000, its own canonical end. 901 has the same name hash, so
+    # the two pair up with 901's ends: a registration at 60100 and the pair at 60900,
+    # where the take-off finds nothing counted and the count stays at zero.
+    expect(model, marks=[(900, 0), (901, 0)], status=answer(2, 2, 0, 0, 0, 0, 0, 0))
+
+
 def main():
     passed = failed = 0
     for function in TESTS:
