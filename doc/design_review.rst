@@ -308,3 +308,95 @@ Review of the design after trial synthesis
        ``+test=directed_retire`` fails when visits are left out of the
        allocator's buffer model, while ``+test=models`` (writes in flight)
        never fills the buffer
+
+Review of the reduced design
+----------------------------
+
+The design was cut to size (reorder buffer of 8 entries, queues of 4 entries
+with two write buses, a two-entry pending write buffer, new bounds of the
+retired position) and gained the count of unpaired mates. A reviewer who had
+no part in the change worked cases through the requirements and the changed
+specification and interface, and wrote a small cycle model of the pending
+grant rule for the purpose. That model is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D24
+     - Two templates with one name hash pair up. A (10,000, mate 9,800) counts
+       itself at 10,000, and B (10,100, mate 10,900) hits A and takes one off
+       at 10,900, where nothing was counted, so the count went below zero.
+     - high
+     - A take-off that finds the count at zero leaves it there.
+     - reference model self-test, ``+test=directed_group`` (the case at
+       position 195,000)
+   * - D25
+     - A PARK_EVICT return overwrites the record's mate fields, so a count
+       decided from the entry after the return read the evicted occupant's
+       mate position and counted every such record.
+     - high
+     - The lane decides whether its own end is canonical at classification
+       and keeps that bit in the common part of the entry.
+     - ``+test=random`` (77 stale evictions by request)
+   * - D26
+     - The lane's bound of R could take the sort position of a record marked
+       at classification, which is not checked for order, and so pass a
+       record in flight.
+     - high as written
+     - The specification names the records that the bound covers. The lanes
+       already took only those.
+     - ``+test=directed_retire``, ``+test=random``
+   * - D27
+     - An idle lane kept its last bound and froze R, and the bound had no
+       reset value.
+     - medium as written
+     - The bound has a valid bit that reset clears and that is 0 while the
+       lane holds no covered record. The specification says so.
+     - ``+test=reset``, ``+test=random``
+   * - D28
+     - Three rows of the interface gave completion edges that the two-entry
+       pending write buffer does not meet: after writes to three distinct
+       sets of one macro, a repeat of the third set completes at edge 13, not
+       12.
+     - medium
+     - The rows give the edges that the rule produces. The bank still takes
+       one request per cycle for a run on one set once its first write is
+       buffered.
+     - Not covered: the bench checks outcomes and the round trip, not these
+       edges
+   * - D29
+     - Equal ends made "the canonical end" ambiguous for the count.
+     - medium
+     - An end is canonical when it is not smaller than the other, so with
+       equal ends the parked mate counts and the pair takes it off.
+     - reference model self-test (equal ends in ``+test=random``)
+   * - D30
+     - The register table's total and the throughput figures came from
+       different commits, and no cell estimate was given for the reduced
+       design.
+     - medium
+     - `Sizes and margins` of the specification gives one commit's figures.
+     - synthesis and bench of that commit
+   * - D31
+     - The count rule is not in the message model.
+     - medium
+     - Open. The specification's protocol-model section lists it.
+     - none yet
+   * - D32
+     - The transport slot was given as 145 bits with a valid bit, one bit
+       short of its fields.
+     - low
+     - Kind NONE marks an empty slot.
+     - none needed
+   * - D33
+     - The UNPAIRED reason said the mate left without its pair being
+       completed on chip, which leaves out INDEX pairs.
+     - low
+     - The interface says "without its pair reaching a group pipeline".
+     - none needed
