@@ -375,7 +375,7 @@ grant rule for the purpose. That model is not part of the project.
      - medium
      - An end is canonical when it is not smaller than the other, so with
        equal ends the parked mate counts and the pair takes it off.
-     - reference model self-test (equal ends in ``+test=random``)
+     - ``+test=directed_group`` (the case at position 197,000)
    * - D30
      - The register table's total and the throughput figures came from
        different commits, and no cell estimate was given for the reduced

@@ -412,6 +412,13 @@ def directed_group():
     stimulus.fragment(base + 900, 0, base + 120, quality=9000)
     stimulus.wait(10)
 
+    # A pair whose two ends are equal counts its parked mate and takes it off again
+    base = 197_000
+    hash_ = stimulus.fresh_hash()
+    stimulus.mate(base, 0, base, 0, hash_, sort=base, quality=400)
+    stimulus.mate(base, 0, base, 0, hash_, sort=base + 3, quality=500)
+    stimulus.wait(10)
+
     # Equal scores, with the higher index arriving first
     base = 200_000
     low = stimulus.index(jump=10)
