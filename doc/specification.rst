@@ -890,8 +890,8 @@ The group side has eight pipelines (``dup_group_bank``), one per value of
 {strand, position[1:0]}. For the bank count of the requirements they form
 four group banks, {strand, position[0]}, each of two independent halves that
 position bit 1 selects. Each pipeline owns a 256x128 macro of entries, a
-256x32 anchor list, 256 valid flip-flops, a result buffer of two entries and a
-mark queue of two events.
+256x32 anchor list, 256 valid flip-flops, a result buffer of two entries, a
+lone pair register and a mark queue of two events.
 
 A pipeline takes one operation per cycle from its queue and applies the queue
 in order. An operation issues in one cycle and is decided in the next, from
@@ -900,23 +900,25 @@ so an operation on an empty set is a write alone, and a close clears the valid
 bit without a write. The valid bits are written only by the decide stage, and
 each group of 16 has its own clock gate.
 
-The decide stage leaves at most one result, which is an entry write or a
-refused or unmatched operation. Both carry the fields of the operation and the
-set, so they share the result buffer. A write merges into the buffered write of
-its set, if there is one, and every other result takes a new entry. The buffer
-is served in order. A write at its head drains to the macro in a cycle without
-a read, and a spill at its head is offered to ``dup_spill`` as a spill request,
+The decide stage leaves at most one result in the buffer. It is an entry
+write, a refused or unmatched operation, or a PAIR group that the sweeper
+closes with unpaired mates. All of them carry the entry fields and the set, so
+they share the result buffer. A write merges into the buffered write of its
+set, if there is one, and every other result takes a new entry. The buffer is
+served in order. A write at its head drains to the macro in a cycle without a
+read, and a spill at its head is offered to ``dup_spill`` as a spill request,
 which holds the set, the reason and the entry fields. The spill unit forms the
 spill word. Reads are forwarded from the buffered writes. A spill at the head
 holds back the write behind it until the spill port takes it, which only
 delays that write.
 
 An operation or a close issues only when the buffer has room for the result
-of the stage ahead and for its own. With two entries operations issue back to
-back. With one, no operation could issue while another is being decided,
-which halves the issue rate. The mark queue has the same rule and size. A
-pair's event holds its first mark and the index delta, and the merger forms
-the second mark.
+of the stage ahead and for its own. The stage ahead is counted whether it
+holds an operation or a sweeper close, because both can leave a result. With
+two entries operations issue back to back. With one, no operation could issue
+while another is being decided, which halves the issue rate. The mark queue
+has the same rule and size. A pair's event holds its first mark and the index
+delta, and the merger forms the second mark.
 
 .. list-table::
    :header-rows: 1
@@ -952,6 +954,38 @@ the second mark.
    * - unpaired mates
      - 127:114
      - count of unpaired mates at the key
+
+Unpaired mates
+^^^^^^^^^^^^^^
+
+The count of unpaired mates is kept in the entry and changes as
+`Spilled pairs beside an on-chip pair`_ describes. Every change of the count
+is written to the macro, also when nothing else in the entry changes. Such a
+write keeps the occupant's fields, as for a counting registration at a PAIR
+key or a counting pair operation that loses to the held pair of its
+signature. A group that opens starts from zero, and a write for any other
+reason carries the stored count. The pipeline asserts that no pair operation
+takes one off a count of zero.
+
+A PAIR group with a count above zero that closes on the spot leaves two
+results in one decide cycle, its PAIR word with reason UNPAIRED and the
+operation's own write. The write takes the result buffer entry, and the spill
+request of the closed group goes to the lone pair register. That register
+holds the set and the winner's fields, 120 bits, and is offered to the spill
+unit ahead of the result buffer. Nothing issues while it is full, so only
+what issued in the cycle that filled it can reach the decide stage while it
+is full. An operation on an occupied set is then held in the decide stage
+until the register empties, since it may close a second such group. Its set
+is read again in every cycle of the hold, because the read data is valid only
+in the cycle after a read, and its forwarding hits are found again for the
+held set. The hold depends on registers alone, so no read data reaches
+``op_ready`` or the issue decision. An operation that closes nothing is held
+as well for the same reason. A sweeper close needs no hold, because its
+result goes to the result buffer.
+
+A PAIR group that the sweeper closes with a count above zero, at any time or
+at the drain, leaves its spill request in the result buffer instead of a mark
+event.
 
 Anchor list
 ~~~~~~~~~~~
@@ -991,6 +1025,13 @@ record spill words and the four eviction queues into one stream in the lane
 column, carries it east, and arbitrates it with the spill requests of the group
 pipelines. The order of marks and of spill words is free. Both units hold
 their valid outputs low while the port enable is 0.
+
+A pipeline's spill request carries the entry kind and the reason. The spill
+unit forms a NOTICE from a PRESENCE entry, a FRAGMENT from a FRAG entry and a
+PAIR word from a PAIR entry, with the reason of the request (REFUSED,
+SIGNATURE or UNPAIRED). The key position is the entry's anchor, the set and
+the pipeline's own low bits, the other end is the key position less the other
+delta, and the higher index is the winner index plus the index delta.
 
 Marks wait in two rings, one of 16 places for the marks of MARK operations and
 one of 8 for the pipelines' marks. Place p of a ring sits in column p[1:0] of

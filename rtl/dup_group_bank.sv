@@ -85,16 +85,20 @@ module dup_group_bank
     logic [31:0] sort_position;
     logic [21:0] anchor_high;
     logic [7:0]  library_id;
+    logic        count;
     logic        pair;
     logic        frag;
   } decide_op_t;
 
-  // A result is an entry write or a refused operation. Both carry the fields
-  // of the operation, and the kind of a spill is its entry kind.
+  // A result is an entry write, a refused or unmatched operation, or a pair
+  // closed by the sweeper with unpaired mates. The kind of a spill is its
+  // entry kind.
   typedef struct packed {
     logic        spill;
     logic        signature;
+    logic        unpaired_close;
     logic [7:0]  set;
+    logic [13:0] unpaired;
     logic [15:0] index_delta;
     logic [31:0] winner_index;
     logic [16:0] score;
@@ -118,9 +122,24 @@ module dup_group_bank
     entry.score = result.score;
     entry.winner_index = result.winner_index;
     entry.index_delta = result.index_delta;
+    entry.unpaired = result.unpaired;
     return entry;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // A pair that closes on the spot with unpaired mates waits for the spill
+  // port in a register of its own, because the operation's own write takes
+  // the result buffer entry in the same cycle.
+  typedef struct packed {
+    logic [7:0]  set;
+    logic [15:0] index_delta;
+    logic [31:0] winner_index;
+    logic [16:0] score;
+    logic        other_strand;
+    logic [15:0] other_delta;
+    logic [21:0] anchor_high;
+    logic [7:0]  library_id;
+  } lone_pair_t;
 
   // Judge an anchor against a threshold that may be negative. The low bits of the
   // anchor are known before the SRAM read, so only the stored high bits are late.
@@ -145,6 +164,15 @@ module dup_group_bank
   logic [32:0]          d_threshold;
   logic                 d_real;
   logic                 d_sweep;
+  logic                 d_hold;
+  logic                 d_apply;
+
+  // lone pair register
+  logic                 lone_full;
+  logic                 lone_load;
+  logic                 lone_pop;
+  logic                 lone_clock;
+  lone_pair_t           lone_pair;
 
   // result buffer
   logic [1:0]              result_count;
@@ -220,6 +248,7 @@ module dup_group_bank
   logic                 issue_op;
   logic                 issue;
   logic                 issue_read;
+  logic                 group_read;
   logic [7:0]           issue_set;
   logic                 drain_write;
   logic                 decide_clock;
@@ -228,15 +257,24 @@ module dup_group_bank
   assign d_sweep = d_valid & d_close;
   assign op_set = op.position[9:2];
 
+  // Hold an operation on an occupied set while the lone pair register is full,
+  // since it may close a second such pair on the spot. The hold rests on
+  // registers alone, and the set is read again in every cycle of the hold
+  // because read data is valid only in the cycle after a read.
+  assign d_hold = d_real & d_occupied & lone_full;
+  assign d_apply = d_real & ~d_hold;
+
   // drop a sweeper candidate overtaken by an operation on its set
   assign cand_hit = d_real & (d_set == cand_set);
   assign cand_live = cand_valid & ~cand_hit;
 
-  // leave room for the result of the stage ahead
+  // Leave room for the result of the stage ahead, which a sweeper close can
+  // leave too, and issue nothing while the lone pair register is full.
   logic room_ok;
 
-  assign room_ok = ({1'b0, result_count} + {2'b00, d_real} <= 3'(RESULT_DEPTH - 1))
-                 & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1));
+  assign room_ok = ({1'b0, result_count} + {2'b00, d_valid} <= 3'(RESULT_DEPTH - 1))
+                 & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
+                 & ~lone_full;
   assign issue_ok = ~init_held & room_ok;
 
   // Operations go ahead of sweeper closes. An operation that finds its set
@@ -247,7 +285,7 @@ module dup_group_bank
   assign issue_op = op_ready & op_valid;
   assign issue_cand = issue_ok & cand_live & ~op_valid;
   assign issue = issue_cand | issue_op;
-  assign issue_set = op_valid ? op_set : cand_set;
+  assign issue_set = d_hold ? d_set : op_valid ? op_set : cand_set;
 
   // Read the entry when the set may be occupied at decide. A presence close
   // needs nothing from the entry, so it leaves the port to buffered writes.
@@ -256,6 +294,7 @@ module dup_group_bank
   assign op_set_valid = valid_bits[op_set];
   assign op_occupied = op_set_valid | (d_real & (d_set == op_set));
   assign issue_read = issue_op ? op_occupied : issue_cand & (cand_kind != GROUP_PRESENCE);
+  assign group_read = issue_read | d_hold;
 
   // Decide occupancy a cycle early, from the valid bits as the stage ahead
   // leaves them, to keep the valid-bit multiplexer off the SRAM path.
@@ -268,7 +307,7 @@ module dup_group_bank
                         | (op_set_valid & ~(d_sweep & (d_set == op_set)));
 
   // drain the write buffer when the port is free
-  assign drain_write = ~init_held & ~issue_read & write_waiting;
+  assign drain_write = ~init_held & ~group_read & write_waiting;
 
   // group macro port
   always_comb begin
@@ -281,7 +320,7 @@ module dup_group_bank
       group_write = 1'b1;
       group_address = init_set_held;
       group_write_data = '0;
-    end else if (issue_read) begin
+    end else if (group_read) begin
       group_enable = 1'b1;
     end else if (drain_write) begin
       group_enable = 1'b1;
@@ -311,7 +350,7 @@ module dup_group_bank
     if (rst) begin
       d_valid <= 1'b0;
     end else begin
-      d_valid <= issue;
+      d_valid <= issue | d_hold;
     end
   end
 
@@ -324,6 +363,7 @@ module dup_group_bank
     op_kept.sort_position = op.sort_position;
     op_kept.anchor_high = op.position[31:10];
     op_kept.library_id = op.library_id;
+    op_kept.count = op.count;
     op_kept.pair = op.kind == OP_PAIR;
     op_kept.frag = op.kind == OP_FRAG;
   end
@@ -402,6 +442,8 @@ module dup_group_bank
   logic        refuse;
   logic        same_signature;
   logic        new_better;
+  logic        lone;
+  logic        count_full;
   logic [1:0]  held;
   logic [1:0]  closing_kind;
   logic        closing;
@@ -410,12 +452,14 @@ module dup_group_bank
   assign stale = occupied & anchor_before(stored.anchor_high, {d_set, BANK[1:0]}, d_threshold);
   assign live = occupied & ~stale;
   assign same_key = (stored.library_id == d_op.library_id) & (stored.anchor_high == d_op.anchor_high);
-  assign refuse = d_real & live & ~same_key;
+  assign refuse = d_apply & live & ~same_key;
   assign same_signature = (stored.other_delta == d_op.other_delta) & (stored.other_strand == d_op.other_strand);
   assign new_better = (d_op.score > stored.score)
                     | ((d_op.score == stored.score) & (d_op.index < stored.winner_index));
+  assign lone = stored.unpaired != 14'd0;
+  assign count_full = &stored.unpaired;
   assign held = live ? stored.kind : 2'd0;
-  assign closing = (d_sweep & occupied) | (d_real & stale);
+  assign closing = (d_sweep & occupied) | (d_apply & stale);
   assign closing_kind = d_close ? d_kind : stored.kind;
 
   // apply the operation
@@ -424,6 +468,9 @@ module dup_group_bank
   logic         emit_stored;
   logic         emit_duplicate;
   logic         emit_spill;
+  logic         own_key;
+  logic         keep_stored;
+  logic         counted;
   logic [1:0]   entry_kind;
   logic         list_change;
   logic         is_reg;
@@ -434,14 +481,25 @@ module dup_group_bank
   assign is_frag = d_op.frag;
   assign is_pair = d_op.pair;
 
+  // Keep the occupant's fields in the result of a sweeper close, and in the
+  // write of a registration or a losing pair at a PAIR of its own key, which
+  // changes only the count. An operation never finds its own key stale, so
+  // the select leaves out the threshold compare.
+  assign own_key = d_occupied & same_key;
+  assign keep_stored = d_close
+                     | (own_key & (stored.kind == GROUP_PAIR) & ~is_frag & (is_reg | (same_signature & ~new_better)));
+  assign counted = d_op.count & ~(own_key & count_full);
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(d_real && own_key && stale));
+
   always_comb begin
     entry_write = 1'b0;
     entry_kind = GROUP_PRESENCE;
     emit_mark = 1'b0;
     emit_pair = 1'b0;
-    emit_stored = 1'b0;
     emit_duplicate = 1'b1;
     emit_spill = 1'b0;
+    lone_load = 1'b0;
     if (is_frag) begin
       entry_kind = GROUP_FRAG;
     end
@@ -449,50 +507,83 @@ module dup_group_bank
       entry_kind = GROUP_PAIR;
     end
 
+    // A PAIR with unpaired mates leaves as a spill word instead of its marks
     if (closing && (closing_kind == GROUP_FRAG || closing_kind == GROUP_PAIR)) begin
-      emit_mark = 1'b1;
+      emit_mark = closing_kind == GROUP_FRAG || !lone;
       emit_pair = closing_kind == GROUP_PAIR;
-      emit_stored = 1'b1;
       emit_duplicate = 1'b0;
+      emit_spill = d_close && closing_kind == GROUP_PAIR && lone;
+      lone_load = !d_close && closing_kind == GROUP_PAIR && lone;
     end
 
     if (refuse) begin
       emit_spill = 1'b1;
-    end else if (d_real && is_reg) begin
-      entry_write = held == 2'd0 || held == GROUP_FRAG;
+    end else if (d_apply && is_reg) begin
+      entry_write = held == 2'd0 || held == GROUP_FRAG || counted;
       if (held == GROUP_FRAG) begin
         emit_mark = 1'b1;
-        emit_stored = 1'b1;
       end
-    end else if (d_real && is_frag) begin
+    end else if (d_apply && is_frag) begin
       if (held == 2'd0) begin
         entry_write = 1'b1;
       end else if (held == GROUP_FRAG) begin
         entry_write = new_better;
         emit_mark = 1'b1;
-        emit_stored = new_better;
       end else begin
         emit_mark = 1'b1;
       end
-    end else if (d_real && is_pair) begin
+    end else if (d_apply && is_pair) begin
       if (held != GROUP_PAIR) begin
         entry_write = 1'b1;
         if (held == GROUP_FRAG) begin
           emit_mark = 1'b1;
-          emit_stored = 1'b1;
         end
       end else if (same_signature) begin
-        entry_write = new_better;
+        entry_write = new_better | counted;
         emit_mark = 1'b1;
         emit_pair = 1'b1;
-        emit_stored = new_better;
       end else begin
         emit_spill = 1'b1;
       end
     end
+
+    if (keep_stored) begin
+      entry_kind = GROUP_PAIR;
+    end
   end
 
   assign list_change = entry_write & (held != entry_kind);
+
+  // Mark the entry's winner unless the operation itself loses. The select is
+  // needed only with a mark, which keeps it short.
+  logic own_mark;
+
+  assign own_mark = (is_frag & ((stored.kind != GROUP_FRAG) | ~new_better))
+                  | (is_pair & (stored.kind == GROUP_PAIR) & ~new_better);
+  assign emit_stored = d_close | stale | ~own_mark;
+
+  // Count unpaired mates. An open starts from zero, and the count stays at
+  // its maximum once it gets there.
+  logic [13:0] count_up;
+  logic [13:0] count_down;
+  logic [13:0] count_next;
+
+  assign count_up = stored.unpaired + 14'd1;
+  assign count_down = stored.unpaired - 14'd1;
+
+  always_comb begin
+    count_next = stored.unpaired;
+    if (!own_key) begin
+      count_next = {13'd0, d_op.count & is_reg};
+    end else if (counted && is_reg) begin
+      count_next = count_up;
+    end else if (counted && is_pair) begin
+      count_next = count_down;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(entry_write && is_pair && d_op.count && !(live && lone)));
 
   // build the mark event
   mark_event_t emit_event;
@@ -508,22 +599,56 @@ module dup_group_bank
   end
 
   // Build the result. A refused pair spills with reason REFUSED and an unmatched
-  // one with reason SIGNATURE.
+  // one with reason SIGNATURE. A sweeper close takes the key from the entry,
+  // and any other result that keeps the occupant has the same key.
   result_t new_result;
 
   always_comb begin
     new_result.spill = emit_spill;
     new_result.signature = ~refuse;
+    new_result.unpaired_close = d_close;
     new_result.set = d_set;
+    new_result.unpaired = count_next;
     new_result.kind = entry_kind;
-    new_result.library_id = d_op.library_id;
-    new_result.anchor_high = d_op.anchor_high;
-    new_result.other_delta = d_op.other_delta;
-    new_result.other_strand = d_op.other_strand;
-    new_result.score = d_op.score;
-    new_result.winner_index = d_op.index;
-    new_result.index_delta = d_op.index_delta;
+    new_result.library_id = d_close ? stored.library_id : d_op.library_id;
+    new_result.anchor_high = d_close ? stored.anchor_high : d_op.anchor_high;
+    new_result.other_delta = keep_stored ? stored.other_delta : d_op.other_delta;
+    new_result.other_strand = keep_stored ? stored.other_strand : d_op.other_strand;
+    new_result.score = keep_stored ? stored.score : d_op.score;
+    new_result.winner_index = keep_stored ? stored.winner_index : d_op.index;
+    new_result.index_delta = keep_stored ? stored.index_delta : d_op.index_delta;
   end
+
+  // load the lone pair register
+  dup_clock_gate u_lone_gate (
+    .clock       (clk),
+    .enable      (lone_load),
+    .scan_en     (scan_en),
+    .gated_clock (lone_clock)
+  );
+
+  always_ff @(posedge lone_clock) begin
+    lone_pair.set <= d_set;
+    lone_pair.library_id <= stored.library_id;
+    lone_pair.anchor_high <= stored.anchor_high;
+    lone_pair.other_delta <= stored.other_delta;
+    lone_pair.other_strand <= stored.other_strand;
+    lone_pair.score <= stored.score;
+    lone_pair.winner_index <= stored.winner_index;
+    lone_pair.index_delta <= stored.index_delta;
+  end
+
+  assign lone_pop = lone_full & spill_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lone_full <= 1'b0;
+    end else begin
+      lone_full <= lone_load | (lone_full & ~lone_pop);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_load && lone_full));
 
   // Update the valid bits from the decide stage alone. Every close passes
   // through it, so the bits have a single write port. Each group of 16 bits
@@ -533,6 +658,8 @@ module dup_group_bank
   logic [15:0] bit_select;
   logic        bit_value;
 
+  // A held operation writes 1 into the valid bit of its occupied set, which
+  // keeps the hold off the valid-bit path.
   assign valid_write = d_real | closing;
   assign bit_select = rst ? 16'hffff : 16'(1) << d_set[3:0];
   assign bit_value = ~rst & d_real;
@@ -562,26 +689,31 @@ module dup_group_bank
   // Keep writes and spills in one buffer, served in order. A write merges
   // into the result of its set. The head result drains to the macro if it is a
   // write and is offered to the spill unit if it is a spill. A spill at the head
-  // waits for the spill port, and the write behind it waits too.
+  // waits for the spill port, and the write behind it waits too. A full lone
+  // pair register goes to the spill port first.
   assign result_new = (entry_write & (result_hit == '0)) | emit_spill;
   assign head_pick = RESULT_DEPTH'(1) << result_head;
   assign free_pick = result_used[result_head] ? ~head_pick : head_pick;
   assign result_out = result_data[result_head];
   assign write_waiting = result_used[result_head] & ~result_spill[result_head];
   assign write_pop = drain_write & ~(entry_write & ((result_hit & head_pick) != '0));
-  assign spill_pop = spill_valid & spill_ready;
+  assign spill_pop = spill_valid & spill_ready & ~lone_full;
   assign result_pop = write_pop | spill_pop;
   assign result_load = ({RESULT_DEPTH{entry_write}} & result_hit) | ({RESULT_DEPTH{result_new}} & free_pick);
 
   // Offer a spill from a register of its own, formed from the next state, so
-  // that the spill unit's arbiter starts from a flip-flop.
+  // that the spill unit's arbiter starts from a flip-flop. A lone pair is
+  // offered from the cycle after its load, which keeps the read data off this
+  // register.
   logic [RESULT_DEPTH-1:0] used_next;
   logic [RESULT_DEPTH-1:0] spill_next;
   logic                    head_next;
+  logic                    lone_next;
 
   assign used_next = (result_used & ~({RESULT_DEPTH{result_pop}} & head_pick)) | ({RESULT_DEPTH{result_new}} & free_pick);
   assign spill_next = (result_spill & ~result_load) | ({RESULT_DEPTH{emit_spill}} & result_load);
   assign head_next = result_head ^ result_pop;
+  assign lone_next = lone_full & ~lone_pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -593,12 +725,12 @@ module dup_group_bank
       result_head <= head_next;
       result_count <= result_count - {1'b0, result_pop} + {1'b0, result_new};
       result_used <= used_next;
-      spill_valid <= used_next[head_next] & spill_next[head_next];
+      spill_valid <= lone_next | (used_next[head_next] & spill_next[head_next]);
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    spill_valid == (result_used[result_head] & result_spill[result_head]));
+    spill_valid == ((lone_full & $past(lone_full & ~lone_pop)) | (result_used[result_head] & result_spill[result_head])));
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_result
     dup_clock_gate u_gate (
@@ -618,10 +750,30 @@ module dup_group_bank
     assign result_spill[e] = data_q.spill;
   end
 
-  // offer a spill at the head
-  assign spill_reason = result_out.signature ? REASON_SIGNATURE : REASON_REFUSED;
-  assign spill_set = result_out.set;
-  assign spill_entry = entry_of(result_out);
+  // offer the lone pair or the spill at the head
+  group_entry_t lone_entry;
+
+  always_comb begin
+    lone_entry = '0;
+    lone_entry.kind = GROUP_PAIR;
+    lone_entry.library_id = lone_pair.library_id;
+    lone_entry.anchor_high = lone_pair.anchor_high;
+    lone_entry.other_delta = lone_pair.other_delta;
+    lone_entry.other_strand = lone_pair.other_strand;
+    lone_entry.score = lone_pair.score;
+    lone_entry.winner_index = lone_pair.winner_index;
+    lone_entry.index_delta = lone_pair.index_delta;
+  end
+
+  always_comb begin
+    spill_reason = result_out.signature ? REASON_SIGNATURE : REASON_REFUSED;
+    if (lone_full || result_out.unpaired_close) begin
+      spill_reason = REASON_UNPAIRED;
+    end
+  end
+
+  assign spill_set = lone_full ? lone_pair.set : result_out.set;
+  assign spill_entry = lone_full ? lone_entry : entry_of(result_out);
 
   // list write register
   dup_clock_gate u_list_gate (
@@ -850,12 +1002,12 @@ module dup_group_bank
     if (rst) begin
       oldest_valid <= 1'b0;
     end else begin
-      oldest_valid <= issue_op;
+      oldest_valid <= issue_op | d_hold;
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_valid == d_real);
   assign oldest_pos = d_op.sort_position;
-  assign idle = ~d_valid & ~read_valid & ~cand_valid & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
+  assign idle = ~d_valid & ~read_valid & ~cand_valid & ~lone_full & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
 
 endmodule
