@@ -403,6 +403,31 @@ def directed_group():
     stimulus.mate(base + 400, 1, base, 0, occupant)
     stimulus.wait(10)
 
+    # Two such winners in one pipeline, closed on the spot by fragments of one beat. The gap
+    # empties the pipeline's buffers, and odd positions keep the earlier parts of the case
+    # out of the pipeline, so that no sweeper close comes between the fragments. They issue
+    # in consecutive cycles, and the second close meets the first one's spill word still
+    # waiting for the spill port.
+    base = 195_003
+    lows = (base, base + 4)
+    keys = (base + 300, base + 304)
+    on_chip = [stimulus.fresh_hash() for _ in range(2)]
+    occupant = [name_hash(5 + number, 242, 0x501 + 0x100 * number) for number in range(2)]
+    spilled = [name_hash(5 + number, 242, 0x502 + 0x100 * number) for number in range(2)]
+    for number in range(2):
+        stimulus.mate(lows[number], 0, keys[number], 1, on_chip[number], quality=3000)
+        stimulus.mate(lows[number], 0, keys[number] + 100, 1, occupant[number])
+        stimulus.mate(lows[number], 0, keys[number], 1, spilled[number], quality=5000)
+    for number in range(2):
+        stimulus.mate(keys[number], 1, lows[number], 0, on_chip[number], quality=3000)
+        stimulus.mate(keys[number], 1, lows[number], 0, spilled[number], quality=5000)
+    for number in range(2):
+        stimulus.mate(keys[number] + 100, 1, lows[number], 0, occupant[number])
+    stimulus.wait(60)
+    stimulus.fragment(keys[0] + 1024, 1)
+    stimulus.fragment(keys[1] + 1024, 1)
+    stimulus.wait(10)
+
     # Equal scores, with the higher index arriving first
     base = 200_000
     low = stimulus.index(jump=10)
