@@ -987,6 +987,14 @@ A PAIR group that the sweeper closes with a count above zero, at any time or
 at the drain, leaves its spill request in the result buffer instead of a mark
 event.
 
+The count fields, the lone pair register and the count bit of the decide stage
+add 152 registers to each pipeline. Synthesis of commit fd25512 with every
+module kept gives the eight pipelines 36,557 cells and 8,370 registers, against
+30,418 and 7,154 on commit 2d03f64. On commit fd25512 the workload run
+measures 2.471 records per cycle, and its lone pair registers are never full.
+The directed group case of commit 2d7a54c fills one twice and holds an
+operation for three cycles in between.
+
 Anchor list
 ~~~~~~~~~~~
 
@@ -1054,9 +1062,9 @@ credit of ``dup_group_alloc``. The merged stream has a single credit, so one
 word at a time is on its way east, through a register at the lane column and
 a relay. The relay holds its word until the east end takes it, and the credit
 returns a cycle later. The stream then carries one word every four cycles,
-which is well above the spill rate of the workload run (164 words of all
-kinds in about 6,000 cycles). At the east end the unit picks a pipeline with a
-spill request a cycle ahead, in round-robin order, forms its word there and
+which is well above the spill rate of the workload run (167 words of all
+kinds in about 6,000 cycles on commit fd25512). At the east end the unit
+picks a pipeline with a spill request a cycle ahead, in round-robin order, forms its word there and
 alternates with the relay word when both wait. Bits 191:184 are 0 in every spill word and are not
 stored. A word that is only moved is kept inverted in every second register
 on its way, because the flip-flops have only an inverting output.
