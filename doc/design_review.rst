@@ -335,7 +335,7 @@ grant rule for the purpose. That model is not part of the project.
      - high
      - A take-off that finds the count at zero leaves it there.
      - reference model self-test, ``+test=directed_group`` (the case at
-       position 195,000)
+       position 198,000)
    * - D25
      - A PARK_EVICT return overwrites the record's mate fields, so a count
        decided from the entry after the return read the evicted occupant's
@@ -375,7 +375,7 @@ grant rule for the purpose. That model is not part of the project.
      - medium
      - An end is canonical when it is not smaller than the other, so with
        equal ends the parked mate counts and the pair takes it off.
-     - ``+test=directed_group`` (the case at position 197,000)
+     - ``+test=directed_group`` (the case at position 199,000)
    * - D30
      - The register table's total and the throughput figures came from
        different commits, and no cell estimate was given for the reduced
