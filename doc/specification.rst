@@ -496,7 +496,10 @@ straight into its reorder buffer (ROB) entry. At edge 1 the rest is written
 into the entry, and if the record needs no pending request and the ROB is
 empty and the head slot free, it also moves into the head slot, which frees
 the entry at once. A record without a request is complete at once. A record
-with a request completes when its return arrives. The oldest complete record
+with a request completes when its return arrives. The return is written into
+the entry straight from the return relay at edge 7, and the entry counts as
+complete from edge 8, so the record can reach the head slot at edge 9 and no
+earlier. The oldest complete record
 moves into the head slot, which holds its operations and spill word ready for
 retire. Because requests issue in record order and return after a fixed
 latency, a return completes the oldest issued request of the lane. The bank
@@ -588,7 +591,8 @@ answer is outstanding, retire waits at the next such descriptor. In an idle
 block a head retires one edge after it is complete.
 
 Each lane also has an eviction queue of two entries for the PARKED words that
-sweeper visits return on its bus. A visit is issued on a lane only when that
+sweeper visits return on its bus. Such a word is also written at edge 7 and
+counted at edge 8. A visit is issued on a lane only when that
 queue has a free credit. An occupant evicted by a lane request (PARK_EVICT)
 stays in the record's ROB entry and leaves when the record retires.
 
@@ -640,10 +644,10 @@ the edge that transfers the beat into the lane input register.
      - return relay
    * - 7
      - lane
-     - lane return register
+     - ROB entry, written from the return relay
    * - 8
      - lane
-     - ROB entry completed with the returned data
+     - complete flag of the ROB entry
    * - 9
      - lane
      - head slot, which completes the round trip

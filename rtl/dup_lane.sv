@@ -608,11 +608,45 @@ module dup_lane
     request_entry <= cand_request;
   end
 
-  // return register
-  logic         returned;
-  logic         return_clock;
-  logic [2:0]   returned_outcome;
-  logic [125:0] returned_detail;
+  // Write each return into its entry straight from the return bus (edge 7), and
+  // mark the entry complete one edge later (edge 8), so that the round trip stays
+  // at 9 cycles. Requests issue in record order and return after a fixed latency,
+  // so a return belongs to the oldest issued request that has not returned yet.
+  logic [2:0]       arriving_outcome;
+  logic             arriving_visit;
+  logic             arriving;
+  logic             arriving_full;
+  logic             evict_arriving;
+  logic [DEPTH-1:0] arriving_at;
+  logic             returned;
+  logic             return_clock;
+  logic [2:0]       returned_outcome;
+  logic [DEPTH-1:0] complete_at;
+  logic             return_is_visit;
+  logic             complete;
+  logic             evict_push;
+  logic             visit_kept;
+
+  assign arriving_outcome = return_data[128:126];
+  assign arriving_visit = arriving_outcome == OUT_VISIT_KEEP || arriving_outcome == OUT_VISIT_EVICT;
+  assign arriving = return_valid && !arriving_visit;
+  assign arriving_full = arriving_outcome == OUT_PARK_EVICT;
+  assign evict_arriving = return_valid && arriving_outcome == OUT_VISIT_EVICT;
+
+  // Skip the entry that the return before completes at this edge
+  always_comb begin
+    logic [DEPTH-1:0] from_oldest;
+    logic [DEPTH-1:0] in_flight;
+
+    for (int k = 0; k < DEPTH; k++) begin
+      from_oldest[k] = 4'(k) >= move_ptr;
+    end
+    in_flight = ~done & ~waiting;
+    if (complete) begin
+      in_flight = in_flight & ~complete_at;
+    end
+    arriving_at = first_from(in_flight, from_oldest);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -630,31 +664,12 @@ module dup_lane
   );
 
   always_ff @(posedge return_clock) begin
-    {returned_outcome, returned_detail} <= return_data;
-  end
-
-
-  // Complete the oldest issued request. Requests issue in record order and return
-  // after a fixed latency, so the return belongs to it.
-  logic             return_is_visit;
-  logic             complete;
-  logic [DEPTH-1:0] complete_at;
-  logic             complete_full;
-  logic             evict_push;
-  logic             visit_kept;
-
-  always_comb begin
-    logic [DEPTH-1:0] from_oldest;
-
-    for (int k = 0; k < DEPTH; k++) begin
-      from_oldest[k] = 4'(k) >= move_ptr;
-    end
-    complete_at = first_from(~done & ~waiting, from_oldest);
+    returned_outcome <= arriving_outcome;
+    complete_at <= arriving_at;
   end
 
   assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
   assign complete = returned && !return_is_visit;
-  assign complete_full = returned_outcome == OUT_PARK_EVICT;
   assign evict_push = returned && returned_outcome == OUT_VISIT_EVICT;
   assign visit_kept = returned && returned_outcome == OUT_VISIT_KEEP;
 
@@ -669,7 +684,7 @@ module dup_lane
       visit_note_head <= 1'b0;
       visit_note_tail <= 1'b0;
     end else begin
-      visit_note_head <= visit_note_head ^ (returned && return_is_visit);
+      visit_note_head <= visit_note_head ^ (return_valid && arriving_visit);
       visit_note_tail <= visit_note_tail ^ visit_valid;
     end
   end
@@ -850,7 +865,7 @@ module dup_lane
     // even when it passes to the slot
     assign write_early = rec_load && early_ptr == 4'(k);
     assign write_new = in_valid && alloc_ptr == 4'(k);
-    assign write_result = complete && complete_at[k];
+    assign write_result = arriving && arriving_at[k];
 
     dup_clock_gate u_common_gate (
       .clock       (clk),
@@ -882,14 +897,14 @@ module dup_lane
 
     dup_clock_gate u_mid_gate (
       .clock       (clk),
-      .enable      (write_new || (write_result && complete_full)),
+      .enable      (write_new || (write_result && arriving_full)),
       .scan_en     (scan_en),
       .gated_clock (mid_clock)
     );
 
     dup_clock_gate u_high_gate (
       .clock       (clk),
-      .enable      (write_result && complete_full),
+      .enable      (write_result && arriving_full),
       .scan_en     (scan_en),
       .gated_clock (high_clock)
     );
@@ -906,7 +921,7 @@ module dup_lane
       if (write_early) begin
         low_q <= {rec_descriptor.quality, rec_descriptor.name_hash[47:12]};
       end else begin
-        low_q <= returned_detail[51:0];
+        low_q <= return_data[51:0];
       end
     end
 
@@ -914,7 +929,7 @@ module dup_lane
       if (write_new) begin
         outcome_q <= OUT_NONE;
       end else begin
-        outcome_q <= returned_outcome;
+        outcome_q <= arriving_outcome;
       end
     end
 
@@ -922,12 +937,12 @@ module dup_lane
       if (write_new) begin
         mid_q <= in_entry.detail[89:52];
       end else begin
-        mid_q <= returned_detail[89:52];
+        mid_q <= return_data[89:52];
       end
     end
 
     always_ff @(posedge high_clock) begin
-      high_q <= returned_detail[125:90];
+      high_q <= return_data[125:90];
     end
 
     assign store[k] = {common_q, index_q, outcome_q, high_q, mid_q, low_q};
@@ -1320,7 +1335,7 @@ module dup_lane
       credit_count <= 2'd0;
     end else begin
       evict_head <= evict_head ^ evict_pop;
-      evict_tail <= evict_tail ^ evict_push;
+      evict_tail <= evict_tail ^ evict_arriving;
       evict_count <= evict_count + 2'(evict_push) - 2'(evict_pop);
       credit_count <= credit_count + 2'(visit_valid) - 2'(visit_kept) - 2'(evict_pop);
     end
@@ -1332,13 +1347,13 @@ module dup_lane
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (evict_push && evict_tail == 1'(k)),
+      .enable      (evict_arriving && evict_tail == 1'(k)),
       .scan_en     (scan_en),
       .gated_clock (evict_clock)
     );
 
     always_ff @(posedge evict_clock) begin
-      evicted_q <= {returned_visit, returned_detail};
+      evicted_q <= {returned_visit, return_data[125:0]};
     end
 
     assign evicted[k] = evicted_q;
@@ -1366,7 +1381,7 @@ module dup_lane
   end
 
   // Every request return finds its entry
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(complete && complete_at == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arriving && arriving_at == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && storage_count == 5'(DEPTH)));
 
 endmodule
