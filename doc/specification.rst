@@ -569,6 +569,13 @@ beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
 only the lanes that lose it, not the beat.
 
+A grant loads the issue register with the bank, set, staleness limit and mate
+position of the candidate, which the lane forms with adders, and with a
+one-hot pointer to its entry. The tag, index, quality, strands and library go
+onto the request bus straight from that entry through the pointer. The entry
+does not change between the grant and the return, so the request relay takes
+them at edge 3 as a copy would have given them.
+
 Each lane reports to ``dup_pending_alloc`` a lower bound of the sort positions
 of the records that it holds and that make a request or a group operation.
 These positions rise in record order, so the bound is the sort position of the

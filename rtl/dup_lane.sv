@@ -523,39 +523,28 @@ module dup_lane
     end
   end
 
-  // Build the request of the candidate's entry
-  // Only the fields of a request are read here
-  /* verilator lint_off UNUSEDSIGNAL */
-  entry_t             cand_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  near_t              cand_near;
-  logic [31:0]        cand_limit;
-  parked_t            cand_request;
+  // Read the candidate's position and near mate through a one-hot copy of
+  // cand_index, for the two adders of the request
+  logic [31:0] cand_position;
+  near_t       cand_near;
+  logic [31:0] cand_limit;
+  logic [31:0] cand_mate_position;
 
-  // Read the candidate's entry through a one-hot copy of cand_index
   always_comb begin
-    cand_entry = '0;
+    cand_position = '0;
+    cand_near = '0;
     for (int k = 0; k < DEPTH; k++) begin
       if (cand_at[k]) begin
-        cand_entry = cand_entry | store[k];
+        cand_position = cand_position | store[k].common.position;
+        cand_near = cand_near | store[k].detail.mate;
       end
     end
   end
 
   // Rebuild the mate position beside the staleness limit, since a request's mate
   // is always near
-  assign cand_near = cand_entry.detail.mate;
-  assign cand_limit = limit_of(cand_entry.common.position, cand_near.limit_offset);
-
-  always_comb begin
-    cand_request.library_id = cand_entry.common.library_id;
-    cand_request.mate_strand = cand_entry.detail.mate_strand;
-    cand_request.strand = cand_entry.common.strand;
-    cand_request.mate_position = mate_position_of(cand_entry.common.position, cand_near.delta);
-    cand_request.quality = cand_entry.detail.quality;
-    cand_request.index = cand_entry.index;
-    cand_request.tag = cand_entry.detail.tag;
-  end
+  assign cand_limit = limit_of(cand_position, cand_near.limit_offset);
+  assign cand_mate_position = mate_position_of(cand_position, cand_near.delta);
 
   // issue register
   logic issue_load;
@@ -604,9 +593,48 @@ module dup_lane
     .gated_clock (entry_clock)
   );
 
-  always_ff @(posedge entry_clock) begin
-    request_entry <= cand_request;
+  // Drive the rest of the request from the issued entry through a registered
+  // one-hot select rather than copying it. The entry stays as it is until its
+  // return, long after the relay has taken the request.
+  logic [DEPTH-1:0] issue_at;
+  logic [31:0]      request_mate_position;
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t           issue_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  parked_t          issue_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_at <= '0;
+    end else if (grant) begin
+      issue_at <= cand_at;
+    end
   end
+
+  always_ff @(posedge entry_clock) begin
+    request_mate_position <= cand_mate_position;
+  end
+
+  always_comb begin
+    issue_entry = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (issue_at[k]) begin
+        issue_entry = issue_entry | store[k];
+      end
+    end
+  end
+
+  always_comb begin
+    issue_request.library_id = issue_entry.common.library_id;
+    issue_request.mate_strand = issue_entry.detail.mate_strand;
+    issue_request.strand = issue_entry.common.strand;
+    issue_request.mate_position = request_mate_position;
+    issue_request.quality = issue_entry.detail.quality;
+    issue_request.index = issue_entry.index;
+    issue_request.tag = issue_entry.detail.tag;
+  end
+
+  assign request_entry = issue_request;
 
   // Write each return into its entry straight from the return bus (edge 7), and
   // mark the entry complete one edge later (edge 8), so that the round trip stays
