@@ -567,7 +567,11 @@ older request to the same bank that is not issued yet, or the bank's write
 buffer, as the allocator models it, cannot take its write. Age is the 8-bit
 beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
-only the lanes that lose it, not the beat.
+only the lanes that lose it, not the beat. A lane compares its waiting
+requests with the other candidates on the low 6 bits of the sequence alone.
+That is exact, because only non-empty beats advance the sequence, so the
+records held between acceptance and retire, at most 8 a lane, come from at
+most 32 consecutive beats.
 
 A grant loads the issue register with the bank, set, staleness limit and mate
 position of the candidate, which the lane forms with adders, and with a

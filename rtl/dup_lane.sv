@@ -265,18 +265,6 @@ module dup_lane
     return pool & ~below;
   endfunction
 
-  function automatic logic [3:0] index_of(input logic [DEPTH-1:0] one_hot);
-    logic [3:0] index;
-
-    index = 4'd0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (one_hot[k]) begin
-        index = index | 4'(k);
-      end
-    end
-    return index;
-  endfunction
-
   // input register
   logic        in_valid;
   logic        in_clock;
@@ -325,7 +313,6 @@ module dup_lane
   logic signed [14:0] offset;
   logic               window_miss;
   logic signed [32:0] insert_gap;
-  logic [32:0]        insert_size;
   logic               insert_miss;
   logic [2:0]         in_category;
   logic               near_mate;
@@ -342,8 +329,9 @@ module dup_lane
   assign offset = {in_descriptor.sort_offset[13], in_descriptor.sort_offset};
   assign window_miss = offset > $signed({6'd0, window}) || offset < -$signed({6'd0, window});
   assign insert_gap = $signed({1'b0, in_descriptor.mate_position}) - $signed({1'b0, in_descriptor.position});
-  assign insert_size = insert_gap < 0 ? 33'(-insert_gap) : 33'(insert_gap);
-  assign insert_miss = insert_size > {17'd0, max_insert};
+  // Compare the gap with both limits at once, which keeps an absolute value off the
+  // path to the near mate select
+  assign insert_miss = insert_gap > $signed({17'd0, max_insert}) || insert_gap < -$signed({17'd0, max_insert});
 
   // The staleness limit of a request is its sort position less W. Only requests read
   // it, and their offset lies within W, so 11 bits hold it.
@@ -435,21 +423,29 @@ module dup_lane
 
   // candidate register: the oldest request not yet issued
   logic       cand_held;
-  logic [3:0]       cand_index;
   logic [DEPTH-1:0] cand_at;
 
   assign cand_valid = cand_held;
 
   // Collect, for the candidate of each lane, the banks of the waiting requests here that
-  // are older than it
+  // are older than it. The records held from acceptance to retire, at most 8 a lane,
+  // come from beats that span at most 31 sequence numbers, so the low 6 bits order
+  // them exactly. A candidate of a higher lane is also behind a request of its own beat.
   always_comb begin
     waiting_banks = '0;
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < DEPTH; k++) begin
-        logic [7:0] age;
+        logic [5:0] age;
+        logic       older;
 
-        age = store[k].common.seq - peer_seq[j];
-        if (j != LANE && waiting[k] && (age[7] || (age == 8'd0 && LANE < j))) begin
+        if (j < LANE) begin
+          age = 6'(store[k].common.seq - peer_seq[j]);
+          older = age[5];
+        end else begin
+          age = 6'(peer_seq[j] - store[k].common.seq);
+          older = !age[5];
+        end
+        if (j != LANE && waiting[k] && older) begin
           waiting_banks[j][store[k].common.hash_low[10:8]] = 1'b1;
         end
       end
@@ -458,22 +454,19 @@ module dup_lane
 
   // Find the next waiting request behind the candidate
   logic             next_found;
-  logic [3:0]       next_index;
   logic [DEPTH-1:0] next_pick;
   logic [7:0]       next_seq;
   logic [11:0]      next_hash;
 
   always_comb begin
     logic [DEPTH-1:0] behind;
-    logic [DEPTH-1:0] others;
 
-    for (int k = 0; k < DEPTH; k++) begin
-      behind[k] = 4'(k) > cand_index;
-      others[k] = 4'(k) != cand_index;
+    behind[0] = 1'b0;
+    for (int k = 1; k < DEPTH; k++) begin
+      behind[k] = behind[k - 1] | cand_at[k - 1];
     end
-    next_pick = first_from(waiting & others, behind);
+    next_pick = first_from(waiting & ~cand_at, behind);
     next_found = next_pick != '0;
-    next_index = index_of(next_pick);
     next_seq = '0;
     next_hash = '0;
     for (int k = 0; k < DEPTH; k++) begin
@@ -509,13 +502,11 @@ module dup_lane
 
   always_ff @(posedge cand_clock) begin
     if (cand_from_storage) begin
-      cand_index <= next_index;
       cand_at <= next_pick;
       cand_bank <= next_hash[10:8];
       cand_set <= {next_hash[11], next_hash[7:0]};
       cand_seq <= next_seq;
     end else begin
-      cand_index <= alloc_ptr;
       cand_at <= DEPTH'(1) << alloc_ptr;
       cand_bank <= in_descriptor.hash_low[10:8];
       cand_set <= {in_descriptor.hash_low[11], in_descriptor.hash_low[7:0]};
@@ -524,7 +515,7 @@ module dup_lane
   end
 
   // Read the candidate's position and near mate through a one-hot copy of
-  // cand_index, for the two adders of the request
+  // cand_at, for the two adders of the request
   logic [31:0] cand_position;
   near_t       cand_near;
   logic [31:0] cand_limit;
@@ -542,9 +533,12 @@ module dup_lane
   end
 
   // Rebuild the mate position beside the staleness limit, since a request's mate
-  // is always near
-  assign cand_limit = limit_of(cand_position, cand_near.limit_offset);
-  assign cand_mate_position = mate_position_of(cand_position, cand_near.delta);
+  // is always near. These adders have a cycle to themselves, so plain sums serve.
+  logic signed [32:0] cand_limit_sum;
+
+  assign cand_limit_sum = $signed({1'b0, cand_position}) + $signed({{22{cand_near.limit_offset[10]}}, cand_near.limit_offset});
+  assign cand_limit = cand_limit_sum[32] ? 32'd0 : cand_limit_sum[31:0];
+  assign cand_mate_position = cand_position + {{15{cand_near.delta[16]}}, cand_near.delta};
 
   // issue register
   logic issue_load;
@@ -856,7 +850,7 @@ module dup_lane
         done <= done | complete_at;
       end
       if (grant) begin
-        waiting[cand_index] <= 1'b0;
+        waiting <= waiting & ~cand_at;
       end
       if (move) begin
         relevant[move_ptr] <= 1'b0;
@@ -988,7 +982,6 @@ module dup_lane
   logic [31:0]    other_position;
   logic           other_strand;
   logic [32:0]    forward_span;
-  logic [31:0]    backward_span;
   logic           own_low;
   logic [31:0]    index_low;
   logic [31:0]    index_high;
@@ -1002,19 +995,20 @@ module dup_lane
   assign hit = stored_source.detail[51:0];
 
   assign own_mate_position = mate_position_of(pair_position, pair_delta);
-  assign own_canonical = pair_delta[16] || (pair_delta == 17'd0 && pair_strand >= pair_mate_strand);
+  assign own_canonical = stored_source.common.canonical;
   assign canonical_position = own_canonical ? pair_position : own_mate_position;
   assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
   assign other_position = own_canonical ? own_mate_position : pair_position;
   assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
 
-  // Order the pair indices of a HIT
+  // Order the pair indices of a HIT. A negative span of -65,536 or beyond has
+  // bits 32:16 other than all ones, or all ones over a zero low half.
   assign forward_span = {1'b0, hit.index} - {1'b0, stored_source.index};
-  assign backward_span = stored_source.index - hit.index;
   assign own_low = !forward_span[32];
   assign index_low = own_low ? stored_source.index : hit.index;
   assign index_high = own_low ? hit.index : stored_source.index;
-  assign index_far = own_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
+  assign index_far = own_low ? forward_span[31:16] != 16'd0
+                             : forward_span[32:16] != '1 || forward_span[15:0] == 16'd0;
 
   // Form the head's operations and spill word. A HIT keeps the PAIR word, from which
   // the slot's outputs derive the pair operation, because a record that forms one
