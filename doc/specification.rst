@@ -505,7 +505,7 @@ retire. Because requests issue in record order and return after a fixed
 latency, a return completes the oldest issued request of the lane. The bank
 and set of each sweeper visit in flight wait in a note of two entries.
 
-An ROB entry has 239 bits. The accepted beat and the input register write all
+An ROB entry has 240 bits. The accepted beat and the input register write all
 of it except the evicted bits. A return writes the outcome code, tag and
 quality, and a PARK_EVICT return writes the whole detail part with the
 occupant. The bank returns only what the lane does not hold already, so every
@@ -519,9 +519,9 @@ result fits the space that the request fields leave.
      - Bits
      - Content
    * - common
-     - 110
-     - beat sequence 8, category 3, library 8, strand 1, position 32, record
-       index 32, sort offset 14, ``name_hash[11:0]``
+     - 111
+     - beat sequence 8, category 3, canonical end 1, library 8, strand 1,
+       position 32, record index 32, sort offset 14, ``name_hash[11:0]``
    * - outcome
      - 3
      - pending outcome code, written at edge 1 as none

@@ -1014,7 +1014,8 @@ module dup_lane
   // the slot's outputs derive the pair operation, because a record that forms one
   // spills nothing. A fragment keeps the record word and takes its score from the
   // quality field, so that the late order check chooses no layout.
-  // Bits 191:184 are zero in every word that a lane forms, so the slot leaves them out.
+  // Bits 191:184 and bits 3:2 of the kind are zero in every word that a lane forms,
+  // so the slot leaves them out.
   /* verilator lint_off UNUSEDSIGNAL */
   spill_record_t  record_word;
   spill_parked_t  parked_word;
@@ -1171,6 +1172,8 @@ module dup_lane
   logic         slot_holds_position;
   logic [31:0]  slot_index;
   logic [183:0] slot_extra;
+  logic [183:4] slot_extra_high;
+  logic [1:0]   slot_extra_kind;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1206,7 +1209,8 @@ module dup_lane
     slot_position <= own.position;
     slot_strand <= own.strand;
     slot_index <= source.index;
-    slot_extra <= next_extra;
+    slot_extra_high <= next_extra[183:4];
+    slot_extra_kind <= next_extra[1:0];
   end
 
   assign slot_holds_position = slot_valid && slot_relevant;
@@ -1221,6 +1225,7 @@ module dup_lane
   logic [15:0]   slot_index_delta;
 
   assign slot_pair_first = slot_kind == OP_PAIR;
+  assign slot_extra = {slot_extra_high, 2'b00, slot_extra_kind};
   assign slot_record = {8'd0, slot_extra};
   assign slot_pair = {8'd0, slot_extra};
   assign slot_other_delta = 16'(slot_pair.position - slot_pair.other_position);
