@@ -502,8 +502,7 @@ complete from edge 8, so the record can reach the head slot at edge 9 and no
 earlier. The oldest complete record
 moves into the head slot, which holds its operations and spill word ready for
 retire. Because requests issue in record order and return after a fixed
-latency, a return completes the oldest issued request of the lane. The bank
-and set of each sweeper visit in flight wait in a note of two entries.
+latency, a return completes the oldest issued request of the lane.
 
 An ROB entry has 240 bits. The accepted beat and the input register write all
 of it except the evicted bits. A return writes the outcome code, tag and
@@ -601,11 +600,15 @@ operations, and no more than its queue has room for. While a status or end-of-sh
 answer is outstanding, retire waits at the next such descriptor. In an idle
 block a head retires one edge after it is complete.
 
-Each lane also has an eviction queue of two entries for the PARKED words that
-sweeper visits return on its bus. Such a word is also written at edge 7 and
-counted at edge 8. A visit is issued on a lane only when that
-queue has a free credit. An occupant evicted by a lane request (PARK_EVICT)
-stays in the record's ROB entry and leaves when the record retires.
+Each lane also has two eviction slots for the sweeper visits on its bus. A
+visit is issued on a lane only when a slot is free. It takes the slot as it
+issues, and the slot notes its bank and set. A VISIT_KEEP return frees the
+slot at edge 8. A VISIT_EVICT return writes the occupant into the slot at
+edge 7, and from edge 8 the slot offers its PARKED word, which frees the slot
+when it leaves. Returns follow issue order, so a return belongs to the older
+visit in flight, and the older of two words leaves first. An occupant evicted
+by a lane request (PARK_EVICT) stays in the record's ROB entry and leaves when
+the record retires.
 
 
 Pending path

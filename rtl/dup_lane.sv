@@ -194,54 +194,13 @@ module dup_lane
     parked_t     entry;
   } eviction_t;
 
-  // Add the signed offset to the low bits alone, and step the high bits by the
-  // carry less the sign. The high bits' three outcomes are formed beside the
-  // low sum and selected at the end, so no carry runs the whole width.
+  // Add a signed offset or a near mate's difference to a position
   function automatic logic [31:0] sort_position_of(input logic [31:0] position, input logic [13:0] offset);
-    logic [14:0] low;
-    logic [17:0] high;
-
-    low = {1'b0, position[13:0]} + {1'b0, offset};
-    case ({low[14], offset[13]})
-      2'b10: high = position[31:14] + 18'd1;
-      2'b01: high = position[31:14] - 18'd1;
-      default: high = position[31:14];
-    endcase
-    return {high, low[13:0]};
+    return position + {{18{offset[13]}}, offset};
   endfunction
 
-  // Add a near mate's difference in the same way
   function automatic logic [31:0] mate_position_of(input logic [31:0] position, input logic [16:0] delta);
-    logic [17:0] low;
-    logic [14:0] high;
-
-    low = {1'b0, position[16:0]} + {1'b0, delta};
-    case ({low[17], delta[16]})
-      2'b10: high = position[31:17] + 15'd1;
-      2'b01: high = position[31:17] - 15'd1;
-      default: high = position[31:17];
-    endcase
-    return {high, low[16:0]};
-  endfunction
-
-  // Add a staleness limit offset in the same way, and hold a limit below zero at
-  // zero, since positions are never negative
-  function automatic logic [31:0] limit_of(input logic [31:0] position, input logic [10:0] offset);
-    logic [11:0] low;
-    logic [20:0] high;
-    logic        below;
-
-    low = {1'b0, position[10:0]} + {1'b0, offset};
-    below = 1'b0;
-    case ({low[11], offset[10]})
-      2'b10: high = position[31:11] + 21'd1;
-      2'b01: begin
-        high = position[31:11] - 21'd1;
-        below = position[31:11] == 21'd0;
-      end
-      default: high = position[31:11];
-    endcase
-    return below ? 32'd0 : {high, low[10:0]};
+    return position + {{15{delta[16]}}, delta};
   endfunction
 
   function automatic logic carries_position(input logic [2:0] category);
@@ -533,7 +492,7 @@ module dup_lane
   end
 
   // Rebuild the mate position beside the staleness limit, since a request's mate
-  // is always near. These adders have a cycle to themselves, so plain sums serve.
+  // is always near. A limit below zero is sent as zero.
   logic signed [32:0] cand_limit_sum;
 
   assign cand_limit_sum = $signed({1'b0, cand_position}) + $signed({{22{cand_near.limit_offset[10]}}, cand_near.limit_offset});
@@ -644,6 +603,7 @@ module dup_lane
   logic             return_clock;
   logic [2:0]       returned_outcome;
   logic [DEPTH-1:0] complete_at;
+  logic             returned_slot;
   logic             return_is_visit;
   logic             complete;
   logic             evict_push;
@@ -654,6 +614,18 @@ module dup_lane
   assign arriving = return_valid && !arriving_visit;
   assign arriving_full = arriving_outcome == OUT_PARK_EVICT;
   assign evict_arriving = return_valid && arriving_outcome == OUT_VISIT_EVICT;
+
+  // eviction slots
+  eviction_t              evicted [EVICT_DEPTH];
+  logic [EVICT_DEPTH-1:0] evict_busy;
+  logic [EVICT_DEPTH-1:0] evict_flying;
+  logic [EVICT_DEPTH-1:0] evict_held;
+  logic                   evict_older;
+  logic                   evict_free_pick;
+  logic                   evict_arrive_pick;
+  logic                   evict_out_pick;
+  logic                   evict_pop;
+  eviction_t              evict_out;
 
   // Skip the entry that the return before completes at this edge
   always_comb begin
@@ -688,48 +660,13 @@ module dup_lane
   always_ff @(posedge return_clock) begin
     returned_outcome <= arriving_outcome;
     complete_at <= arriving_at;
+    returned_slot <= evict_arrive_pick;
   end
 
   assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
   assign complete = returned && !return_is_visit;
   assign evict_push = returned && returned_outcome == OUT_VISIT_EVICT;
   assign visit_kept = returned && returned_outcome == OUT_VISIT_KEEP;
-
-  // Note the bank and set of each visit in flight. The credits allow two.
-  visit_note_t visit_notes [EVICT_DEPTH];
-  visit_note_t returned_visit;
-  logic        visit_note_head;
-  logic        visit_note_tail;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      visit_note_head <= 1'b0;
-      visit_note_tail <= 1'b0;
-    end else begin
-      visit_note_head <= visit_note_head ^ (return_valid && arriving_visit);
-      visit_note_tail <= visit_note_tail ^ visit_valid;
-    end
-  end
-
-  for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_visit_note
-    logic        note_clock;
-    visit_note_t note_q;
-
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (visit_valid && visit_note_tail == 1'(k)),
-      .scan_en     (scan_en),
-      .gated_clock (note_clock)
-    );
-
-    always_ff @(posedge note_clock) begin
-      note_q <= {visit_drain, visit_set[8], visit_bank, visit_set[7:0]};
-    end
-
-    assign visit_notes[k] = note_q;
-  end
-
-  assign returned_visit = visit_notes[visit_note_head];
 
   // Choose what enters the head slot: the oldest stored record, or the input record
   // when nothing is stored. The input record passes only into an empty slot, so that
@@ -1340,57 +1277,82 @@ module dup_lane
     end
   end
 
-  // eviction queue and its credits
-  eviction_t  evicted [EVICT_DEPTH];
-  logic       evict_head;
-  logic       evict_tail;
-  logic [1:0] evict_count;
-  logic [1:0] credit_count;
-  logic       evict_pop;
-  eviction_t  evict_out;
-
-  assign evict_valid = evict_count != 2'd0;
+  // Eviction slots and their credits. A visit takes a free slot as it issues,
+  // which notes its bank and set, and holds it until a VISIT_KEEP return or until
+  // its PARKED word leaves. A return belongs to the older visit in flight, and
+  // the older word leaves first.
+  assign evict_free_pick = evict_busy[0];
+  assign evict_arrive_pick = evict_flying[evict_older] ? evict_older : !evict_older;
+  assign evict_out_pick = evict_held[evict_older] ? evict_older : !evict_older;
+  assign evict_valid = evict_held != '0;
   assign evict_pop = evict_valid && evict_ready;
-  assign evict_space = credit_count < 2'(EVICT_DEPTH);
-  assign evict_idle = credit_count == 2'd0;
+  assign evict_space = evict_busy != '1;
+  assign evict_idle = evict_busy == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      evict_head <= 1'b0;
-      evict_tail <= 1'b0;
-      evict_count <= 2'd0;
-      credit_count <= 2'd0;
+      evict_busy <= '0;
+      evict_flying <= '0;
+      evict_held <= '0;
+      evict_older <= 1'b0;
     end else begin
-      evict_head <= evict_head ^ evict_pop;
-      evict_tail <= evict_tail ^ evict_arriving;
-      evict_count <= evict_count + 2'(evict_push) - 2'(evict_pop);
-      credit_count <= credit_count + 2'(visit_valid) - 2'(visit_kept) - 2'(evict_pop);
+      if (visit_valid) begin
+        evict_busy[evict_free_pick] <= 1'b1;
+        evict_flying[evict_free_pick] <= 1'b1;
+        evict_older <= !evict_free_pick;
+      end
+      if (return_valid && arriving_visit) begin
+        evict_flying[evict_arrive_pick] <= 1'b0;
+      end
+      if (evict_push) begin
+        evict_held[returned_slot] <= 1'b1;
+      end
+      if (visit_kept) begin
+        evict_busy[returned_slot] <= 1'b0;
+      end
+      if (evict_pop) begin
+        evict_held[evict_out_pick] <= 1'b0;
+        evict_busy[evict_out_pick] <= 1'b0;
+      end
     end
   end
 
   for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_evicted
-    logic      evict_clock;
-    eviction_t evicted_q;
+    logic        note_clock;
+    logic        evict_clock;
+    visit_note_t note_q;
+    parked_t     entry_q;
+
+    dup_clock_gate u_note_gate (
+      .clock       (clk),
+      .enable      (visit_valid && evict_free_pick == 1'(k)),
+      .scan_en     (scan_en),
+      .gated_clock (note_clock)
+    );
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (evict_arriving && evict_tail == 1'(k)),
+      .enable      (evict_arriving && evict_arrive_pick == 1'(k)),
       .scan_en     (scan_en),
       .gated_clock (evict_clock)
     );
 
-    always_ff @(posedge evict_clock) begin
-      evicted_q <= {returned_visit, return_data[125:0]};
+    always_ff @(posedge note_clock) begin
+      note_q <= {visit_drain, visit_set[8], visit_bank, visit_set[7:0]};
     end
 
-    assign evicted[k] = evicted_q;
+    always_ff @(posedge evict_clock) begin
+      entry_q <= return_data[125:0];
+    end
+
+    assign evicted[k] = {note_q, entry_q};
   end
 
   always_comb begin
     parked_t        entry;
     spill_parked_t  word;
 
-    evict_out = evicted[evict_head];
+    evict_out = evicted[evict_out_pick];
     entry = evict_out.entry;
     word = '0;
     word.kind = SPILL_PARKED;
@@ -1406,6 +1368,9 @@ module dup_lane
     word.library_id = entry.library_id;
     evict_word = word;
   end
+
+  // A visit always finds a free eviction slot
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(visit_valid && evict_busy == '1));
 
   // Every request return finds its entry
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arriving && arriving_at == '0));
