@@ -1305,10 +1305,12 @@ unit and compares them with synthesis.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 8 x 239, head slot 364, input 109, issue 173, return 130,
-       eviction queue 2 x 139, visit notes 2 x 13, candidate 33, pointers,
-       flags and lower bound 96) = 12,484, by synthesis of commit c56cd55
-     - 12,484
+     - 4 x (ROB 8 x 240, head slot 354, input 109, issue 87, return 13,
+       eviction slots 2 x 139, candidate 29, pointers, flags and lower
+       bound 104) = 11,576. Synthesis of commit 88b5ba2 keeps 11,564, because
+       nothing reads the count bit of the head slot or the top two bits of the
+       candidate's beat yet.
+     - 11,564
    * - Relays
      - 2 copies x 4 lanes x (172 + 130) = 2,416
      - 2,416
