@@ -473,8 +473,8 @@ module dup_lane
     end
   end
 
-  // Read the candidate's position and near mate through a one-hot copy of
-  // cand_at, for the two adders of the request
+  // Read the candidate's position and near mate through cand_at, for the two
+  // adders of the request
   logic [31:0] cand_position;
   near_t       cand_near;
   logic [31:0] cand_limit;
