@@ -503,13 +503,15 @@ straight into its reorder buffer (ROB) entry. At edge 1 the rest is written
 into the entry, and if the record needs no pending request and the ROB is
 empty and the head slot free, it also moves into the head slot, which frees
 the entry at once. A record without a request is complete at once. A record
-with a request completes when its return arrives. The oldest complete record
+with a request completes when its return arrives. The return is written into
+the entry straight from the return relay at edge 7, and the entry counts as
+complete from edge 8, so the record can reach the head slot at edge 9 and no
+earlier. The oldest complete record
 moves into the head slot, which holds its operations and spill word ready for
 retire. Because requests issue in record order and return after a fixed
-latency, a return completes the oldest issued request of the lane. The bank
-and set of each sweeper visit in flight wait in a note of two entries.
+latency, a return completes the oldest issued request of the lane.
 
-An ROB entry has 239 bits. The accepted beat and the input register write all
+An ROB entry has 240 bits. The accepted beat and the input register write all
 of it except the evicted bits. A return writes the outcome code, tag and
 quality, and a PARK_EVICT return writes the whole detail part with the
 occupant. The bank returns only what the lane does not hold already, so every
@@ -523,9 +525,9 @@ result fits the space that the request fields leave.
      - Bits
      - Content
    * - common
-     - 110
-     - beat sequence 8, category 3, library 8, strand 1, position 32, record
-       index 32, sort offset 14, ``name_hash[11:0]``
+     - 111
+     - beat sequence 8, category 3, canonical end 1, library 8, strand 1,
+       position 32, record index 32, sort offset 14, ``name_hash[11:0]``
    * - outcome
      - 3
      - pending outcome code, written at edge 1 as none
@@ -571,7 +573,18 @@ older request to the same bank that is not issued yet, or the bank's write
 buffer, as the allocator models it, cannot take its write. Age is the 8-bit
 beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
-only the lanes that lose it, not the beat.
+only the lanes that lose it, not the beat. A lane compares its waiting
+requests with the other candidates on the low 6 bits of the sequence alone.
+That is exact, because only non-empty beats advance the sequence, so the
+records held between acceptance and retire, at most 8 a lane, come from at
+most 32 consecutive beats.
+
+A grant loads the issue register with the bank, set, staleness limit and mate
+position of the candidate, which the lane forms with adders, and with a
+one-hot pointer to its entry. The tag, index, quality, strands and library go
+onto the request bus straight from that entry through the pointer. The entry
+does not change between the grant and the return, so the request relay takes
+them at edge 3 as a copy would have given them.
 
 Each lane reports to ``dup_pending_alloc`` a lower bound of the sort positions
 of the records that it holds and that make a pending request or a REG, FRAG or
@@ -598,10 +611,15 @@ operations, and no more than its queue has room for. While a status or end-of-sh
 answer is outstanding, retire waits at the next such descriptor. In an idle
 block a head retires one edge after it is complete.
 
-Each lane also has an eviction queue of two entries for the PARKED words that
-sweeper visits return on its bus. A visit is issued on a lane only when that
-queue has a free credit. An occupant evicted by a lane request (PARK_EVICT)
-stays in the record's ROB entry and leaves when the record retires.
+Each lane also has two eviction slots for the sweeper visits on its bus. A
+visit is issued on a lane only when a slot is free. It takes the slot as it
+issues, and the slot notes its bank and set. A VISIT_KEEP return frees the
+slot at edge 8. A VISIT_EVICT return writes the occupant into the slot at
+edge 7, and from edge 8 the slot offers its PARKED word, which frees the slot
+when it leaves. Returns follow issue order, so a return belongs to the older
+visit in flight, and the older of two words leaves first. An occupant evicted
+by a lane request (PARK_EVICT) stays in the record's ROB entry and leaves when
+the record retires.
 
 
 Pending path
@@ -651,10 +669,10 @@ the edge that transfers the beat into the lane input register.
      - return relay
    * - 7
      - lane
-     - lane return register
+     - ROB entry, written from the return relay
    * - 8
      - lane
-     - ROB entry completed with the returned data
+     - complete flag of the ROB entry
    * - 9
      - lane
      - head slot, which completes the round trip
@@ -1347,10 +1365,12 @@ unit and compares them with synthesis.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 8 x 239, head slot 364, input 109, issue 173, return 130,
-       eviction queue 2 x 139, visit notes 2 x 13, candidate 33, pointers,
-       flags and lower bound 96) = 12,484, by synthesis of commit c56cd55
-     - 12,484
+     - 4 x (ROB 8 x 240, head slot 354, input 109, issue 87, return 13,
+       eviction slots 2 x 139, candidate 29, pointers, flags and lower
+       bound 104) = 11,576. Synthesis of commit 88b5ba2 keeps 11,564, because
+       nothing reads the count bit of the head slot or the top two bits of the
+       candidate's beat yet.
+     - 11,564
    * - Relays
      - 2 copies x 4 lanes x (172 + 130) = 2,416
      - 2,416

@@ -194,54 +194,13 @@ module dup_lane
     parked_t     entry;
   } eviction_t;
 
-  // Add the signed offset to the low bits alone, and step the high bits by the
-  // carry less the sign. The high bits' three outcomes are formed beside the
-  // low sum and selected at the end, so no carry runs the whole width.
+  // Add a signed offset or a near mate's difference to a position
   function automatic logic [31:0] sort_position_of(input logic [31:0] position, input logic [13:0] offset);
-    logic [14:0] low;
-    logic [17:0] high;
-
-    low = {1'b0, position[13:0]} + {1'b0, offset};
-    case ({low[14], offset[13]})
-      2'b10: high = position[31:14] + 18'd1;
-      2'b01: high = position[31:14] - 18'd1;
-      default: high = position[31:14];
-    endcase
-    return {high, low[13:0]};
+    return position + {{18{offset[13]}}, offset};
   endfunction
 
-  // Add a near mate's difference in the same way
   function automatic logic [31:0] mate_position_of(input logic [31:0] position, input logic [16:0] delta);
-    logic [17:0] low;
-    logic [14:0] high;
-
-    low = {1'b0, position[16:0]} + {1'b0, delta};
-    case ({low[17], delta[16]})
-      2'b10: high = position[31:17] + 15'd1;
-      2'b01: high = position[31:17] - 15'd1;
-      default: high = position[31:17];
-    endcase
-    return {high, low[16:0]};
-  endfunction
-
-  // Add a staleness limit offset in the same way, and hold a limit below zero at
-  // zero, since positions are never negative
-  function automatic logic [31:0] limit_of(input logic [31:0] position, input logic [10:0] offset);
-    logic [11:0] low;
-    logic [20:0] high;
-    logic        below;
-
-    low = {1'b0, position[10:0]} + {1'b0, offset};
-    below = 1'b0;
-    case ({low[11], offset[10]})
-      2'b10: high = position[31:11] + 21'd1;
-      2'b01: begin
-        high = position[31:11] - 21'd1;
-        below = position[31:11] == 21'd0;
-      end
-      default: high = position[31:11];
-    endcase
-    return below ? 32'd0 : {high, low[10:0]};
+    return position + {{15{delta[16]}}, delta};
   endfunction
 
   function automatic logic carries_position(input logic [2:0] category);
@@ -263,18 +222,6 @@ module dup_lane
       below[k] = below[k - 1] | pool[k - 1];
     end
     return pool & ~below;
-  endfunction
-
-  function automatic logic [3:0] index_of(input logic [DEPTH-1:0] one_hot);
-    logic [3:0] index;
-
-    index = 4'd0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (one_hot[k]) begin
-        index = index | 4'(k);
-      end
-    end
-    return index;
   endfunction
 
   // input register
@@ -325,7 +272,6 @@ module dup_lane
   logic signed [14:0] offset;
   logic               window_miss;
   logic signed [32:0] insert_gap;
-  logic [32:0]        insert_size;
   logic               insert_miss;
   logic [2:0]         in_category;
   logic               near_mate;
@@ -342,8 +288,9 @@ module dup_lane
   assign offset = {in_descriptor.sort_offset[13], in_descriptor.sort_offset};
   assign window_miss = offset > $signed({6'd0, window}) || offset < -$signed({6'd0, window});
   assign insert_gap = $signed({1'b0, in_descriptor.mate_position}) - $signed({1'b0, in_descriptor.position});
-  assign insert_size = insert_gap < 0 ? 33'(-insert_gap) : 33'(insert_gap);
-  assign insert_miss = insert_size > {17'd0, max_insert};
+  // Compare the gap with both limits at once, which keeps an absolute value off the
+  // path to the near mate select
+  assign insert_miss = insert_gap > $signed({17'd0, max_insert}) || insert_gap < -$signed({17'd0, max_insert});
 
   // The staleness limit of a request is its sort position less W. Only requests read
   // it, and their offset lies within W, so 11 bits hold it.
@@ -435,21 +382,29 @@ module dup_lane
 
   // candidate register: the oldest request not yet issued
   logic       cand_held;
-  logic [3:0]       cand_index;
   logic [DEPTH-1:0] cand_at;
 
   assign cand_valid = cand_held;
 
   // Collect, for the candidate of each lane, the banks of the waiting requests here that
-  // are older than it
+  // are older than it. The records held from acceptance to retire, at most 8 a lane,
+  // come from beats that span at most 31 sequence numbers, so the low 6 bits order
+  // them exactly. A candidate of a higher lane is also behind a request of its own beat.
   always_comb begin
     waiting_banks = '0;
     for (int j = 0; j < 4; j++) begin
       for (int k = 0; k < DEPTH; k++) begin
-        logic [7:0] age;
+        logic [5:0] age;
+        logic       older;
 
-        age = store[k].common.seq - peer_seq[j];
-        if (j != LANE && waiting[k] && (age[7] || (age == 8'd0 && LANE < j))) begin
+        if (j < LANE) begin
+          age = 6'(store[k].common.seq - peer_seq[j]);
+          older = age[5];
+        end else begin
+          age = 6'(peer_seq[j] - store[k].common.seq);
+          older = !age[5];
+        end
+        if (j != LANE && waiting[k] && older) begin
           waiting_banks[j][store[k].common.hash_low[10:8]] = 1'b1;
         end
       end
@@ -458,22 +413,19 @@ module dup_lane
 
   // Find the next waiting request behind the candidate
   logic             next_found;
-  logic [3:0]       next_index;
   logic [DEPTH-1:0] next_pick;
   logic [7:0]       next_seq;
   logic [11:0]      next_hash;
 
   always_comb begin
     logic [DEPTH-1:0] behind;
-    logic [DEPTH-1:0] others;
 
-    for (int k = 0; k < DEPTH; k++) begin
-      behind[k] = 4'(k) > cand_index;
-      others[k] = 4'(k) != cand_index;
+    behind[0] = 1'b0;
+    for (int k = 1; k < DEPTH; k++) begin
+      behind[k] = behind[k - 1] | cand_at[k - 1];
     end
-    next_pick = first_from(waiting & others, behind);
+    next_pick = first_from(waiting & ~cand_at, behind);
     next_found = next_pick != '0;
-    next_index = index_of(next_pick);
     next_seq = '0;
     next_hash = '0;
     for (int k = 0; k < DEPTH; k++) begin
@@ -509,13 +461,11 @@ module dup_lane
 
   always_ff @(posedge cand_clock) begin
     if (cand_from_storage) begin
-      cand_index <= next_index;
       cand_at <= next_pick;
       cand_bank <= next_hash[10:8];
       cand_set <= {next_hash[11], next_hash[7:0]};
       cand_seq <= next_seq;
     end else begin
-      cand_index <= alloc_ptr;
       cand_at <= DEPTH'(1) << alloc_ptr;
       cand_bank <= in_descriptor.hash_low[10:8];
       cand_set <= {in_descriptor.hash_low[11], in_descriptor.hash_low[7:0]};
@@ -523,39 +473,31 @@ module dup_lane
     end
   end
 
-  // Build the request of the candidate's entry
-  // Only the fields of a request are read here
-  /* verilator lint_off UNUSEDSIGNAL */
-  entry_t             cand_entry;
-  /* verilator lint_on UNUSEDSIGNAL */
-  near_t              cand_near;
-  logic [31:0]        cand_limit;
-  parked_t            cand_request;
+  // Read the candidate's position and near mate through cand_at, for the two
+  // adders of the request
+  logic [31:0] cand_position;
+  near_t       cand_near;
+  logic [31:0] cand_limit;
+  logic [31:0] cand_mate_position;
 
-  // Read the candidate's entry through a one-hot copy of cand_index
   always_comb begin
-    cand_entry = '0;
+    cand_position = '0;
+    cand_near = '0;
     for (int k = 0; k < DEPTH; k++) begin
       if (cand_at[k]) begin
-        cand_entry = cand_entry | store[k];
+        cand_position = cand_position | store[k].common.position;
+        cand_near = cand_near | store[k].detail.mate;
       end
     end
   end
 
   // Rebuild the mate position beside the staleness limit, since a request's mate
-  // is always near
-  assign cand_near = cand_entry.detail.mate;
-  assign cand_limit = limit_of(cand_entry.common.position, cand_near.limit_offset);
+  // is always near. A limit below zero is sent as zero.
+  logic signed [32:0] cand_limit_sum;
 
-  always_comb begin
-    cand_request.library_id = cand_entry.common.library_id;
-    cand_request.mate_strand = cand_entry.detail.mate_strand;
-    cand_request.strand = cand_entry.common.strand;
-    cand_request.mate_position = mate_position_of(cand_entry.common.position, cand_near.delta);
-    cand_request.quality = cand_entry.detail.quality;
-    cand_request.index = cand_entry.index;
-    cand_request.tag = cand_entry.detail.tag;
-  end
+  assign cand_limit_sum = $signed({1'b0, cand_position}) + $signed({{22{cand_near.limit_offset[10]}}, cand_near.limit_offset});
+  assign cand_limit = cand_limit_sum[32] ? 32'd0 : cand_limit_sum[31:0];
+  assign cand_mate_position = cand_position + {{15{cand_near.delta[16]}}, cand_near.delta};
 
   // issue register
   logic issue_load;
@@ -604,15 +546,101 @@ module dup_lane
     .gated_clock (entry_clock)
   );
 
-  always_ff @(posedge entry_clock) begin
-    request_entry <= cand_request;
+  // Drive the rest of the request from the issued entry through a registered
+  // one-hot select rather than copying it. The entry stays as it is until its
+  // return, long after the relay has taken the request.
+  logic [DEPTH-1:0] issue_at;
+  logic [31:0]      request_mate_position;
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t           issue_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  parked_t          issue_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_at <= '0;
+    end else if (grant) begin
+      issue_at <= cand_at;
+    end
   end
 
-  // return register
-  logic         returned;
-  logic         return_clock;
-  logic [2:0]   returned_outcome;
-  logic [125:0] returned_detail;
+  always_ff @(posedge entry_clock) begin
+    request_mate_position <= cand_mate_position;
+  end
+
+  always_comb begin
+    issue_entry = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (issue_at[k]) begin
+        issue_entry = issue_entry | store[k];
+      end
+    end
+  end
+
+  always_comb begin
+    issue_request.library_id = issue_entry.common.library_id;
+    issue_request.mate_strand = issue_entry.detail.mate_strand;
+    issue_request.strand = issue_entry.common.strand;
+    issue_request.mate_position = request_mate_position;
+    issue_request.quality = issue_entry.detail.quality;
+    issue_request.index = issue_entry.index;
+    issue_request.tag = issue_entry.detail.tag;
+  end
+
+  assign request_entry = issue_request;
+
+  // Write each return into its entry straight from the return bus (edge 7), and
+  // mark the entry complete one edge later (edge 8), so that the round trip stays
+  // at 9 cycles. Requests issue in record order and return after a fixed latency,
+  // so a return belongs to the oldest issued request that has not returned yet.
+  logic [2:0]       arriving_outcome;
+  logic             arriving_visit;
+  logic             arriving;
+  logic             arriving_full;
+  logic             evict_arriving;
+  logic [DEPTH-1:0] arriving_at;
+  logic             returned;
+  logic             return_clock;
+  logic [2:0]       returned_outcome;
+  logic [DEPTH-1:0] complete_at;
+  logic             returned_slot;
+  logic             return_is_visit;
+  logic             complete;
+  logic             evict_push;
+  logic             visit_kept;
+
+  assign arriving_outcome = return_data[128:126];
+  assign arriving_visit = arriving_outcome == OUT_VISIT_KEEP || arriving_outcome == OUT_VISIT_EVICT;
+  assign arriving = return_valid && !arriving_visit;
+  assign arriving_full = arriving_outcome == OUT_PARK_EVICT;
+  assign evict_arriving = return_valid && arriving_outcome == OUT_VISIT_EVICT;
+
+  // eviction slots
+  eviction_t              evicted [EVICT_DEPTH];
+  logic [EVICT_DEPTH-1:0] evict_busy;
+  logic [EVICT_DEPTH-1:0] evict_flying;
+  logic [EVICT_DEPTH-1:0] evict_held;
+  logic                   evict_older;
+  logic                   evict_free_pick;
+  logic                   evict_arrive_pick;
+  logic                   evict_out_pick;
+  logic                   evict_pop;
+  eviction_t              evict_out;
+
+  // Skip the entry that the return before completes at this edge
+  always_comb begin
+    logic [DEPTH-1:0] from_oldest;
+    logic [DEPTH-1:0] in_flight;
+
+    for (int k = 0; k < DEPTH; k++) begin
+      from_oldest[k] = 4'(k) >= move_ptr;
+    end
+    in_flight = ~done & ~waiting;
+    if (complete) begin
+      in_flight = in_flight & ~complete_at;
+    end
+    arriving_at = first_from(in_flight, from_oldest);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -630,69 +658,15 @@ module dup_lane
   );
 
   always_ff @(posedge return_clock) begin
-    {returned_outcome, returned_detail} <= return_data;
-  end
-
-
-  // Complete the oldest issued request. Requests issue in record order and return
-  // after a fixed latency, so the return belongs to it.
-  logic             return_is_visit;
-  logic             complete;
-  logic [DEPTH-1:0] complete_at;
-  logic             complete_full;
-  logic             evict_push;
-  logic             visit_kept;
-
-  always_comb begin
-    logic [DEPTH-1:0] from_oldest;
-
-    for (int k = 0; k < DEPTH; k++) begin
-      from_oldest[k] = 4'(k) >= move_ptr;
-    end
-    complete_at = first_from(~done & ~waiting, from_oldest);
+    returned_outcome <= arriving_outcome;
+    complete_at <= arriving_at;
+    returned_slot <= evict_arrive_pick;
   end
 
   assign return_is_visit = returned_outcome == OUT_VISIT_KEEP || returned_outcome == OUT_VISIT_EVICT;
   assign complete = returned && !return_is_visit;
-  assign complete_full = returned_outcome == OUT_PARK_EVICT;
   assign evict_push = returned && returned_outcome == OUT_VISIT_EVICT;
   assign visit_kept = returned && returned_outcome == OUT_VISIT_KEEP;
-
-  // Note the bank and set of each visit in flight. The credits allow two.
-  visit_note_t visit_notes [EVICT_DEPTH];
-  visit_note_t returned_visit;
-  logic        visit_note_head;
-  logic        visit_note_tail;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      visit_note_head <= 1'b0;
-      visit_note_tail <= 1'b0;
-    end else begin
-      visit_note_head <= visit_note_head ^ (returned && return_is_visit);
-      visit_note_tail <= visit_note_tail ^ visit_valid;
-    end
-  end
-
-  for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_visit_note
-    logic        note_clock;
-    visit_note_t note_q;
-
-    dup_clock_gate u_gate (
-      .clock       (clk),
-      .enable      (visit_valid && visit_note_tail == 1'(k)),
-      .scan_en     (scan_en),
-      .gated_clock (note_clock)
-    );
-
-    always_ff @(posedge note_clock) begin
-      note_q <= {visit_drain, visit_set[8], visit_bank, visit_set[7:0]};
-    end
-
-    assign visit_notes[k] = note_q;
-  end
-
-  assign returned_visit = visit_notes[visit_note_head];
 
   // Choose what enters the head slot: the oldest stored record, or the input record
   // when nothing is stored. The input record passes only into an empty slot, so that
@@ -813,7 +787,7 @@ module dup_lane
         done <= done | complete_at;
       end
       if (grant) begin
-        waiting[cand_index] <= 1'b0;
+        waiting <= waiting & ~cand_at;
       end
       if (move) begin
         relevant[move_ptr] <= 1'b0;
@@ -850,7 +824,7 @@ module dup_lane
     // even when it passes to the slot
     assign write_early = rec_load && early_ptr == 4'(k);
     assign write_new = in_valid && alloc_ptr == 4'(k);
-    assign write_result = complete && complete_at[k];
+    assign write_result = arriving && arriving_at[k];
 
     dup_clock_gate u_common_gate (
       .clock       (clk),
@@ -882,14 +856,14 @@ module dup_lane
 
     dup_clock_gate u_mid_gate (
       .clock       (clk),
-      .enable      (write_new || (write_result && complete_full)),
+      .enable      (write_new || (write_result && arriving_full)),
       .scan_en     (scan_en),
       .gated_clock (mid_clock)
     );
 
     dup_clock_gate u_high_gate (
       .clock       (clk),
-      .enable      (write_result && complete_full),
+      .enable      (write_result && arriving_full),
       .scan_en     (scan_en),
       .gated_clock (high_clock)
     );
@@ -906,7 +880,7 @@ module dup_lane
       if (write_early) begin
         low_q <= {rec_descriptor.quality, rec_descriptor.name_hash[47:12]};
       end else begin
-        low_q <= returned_detail[51:0];
+        low_q <= return_data[51:0];
       end
     end
 
@@ -914,7 +888,7 @@ module dup_lane
       if (write_new) begin
         outcome_q <= OUT_NONE;
       end else begin
-        outcome_q <= returned_outcome;
+        outcome_q <= arriving_outcome;
       end
     end
 
@@ -922,12 +896,12 @@ module dup_lane
       if (write_new) begin
         mid_q <= in_entry.detail[89:52];
       end else begin
-        mid_q <= returned_detail[89:52];
+        mid_q <= return_data[89:52];
       end
     end
 
     always_ff @(posedge high_clock) begin
-      high_q <= returned_detail[125:90];
+      high_q <= return_data[125:90];
     end
 
     assign store[k] = {common_q, index_q, outcome_q, high_q, mid_q, low_q};
@@ -945,7 +919,6 @@ module dup_lane
   logic [31:0]    other_position;
   logic           other_strand;
   logic [32:0]    forward_span;
-  logic [31:0]    backward_span;
   logic           own_low;
   logic [31:0]    index_low;
   logic [31:0]    index_high;
@@ -959,25 +932,27 @@ module dup_lane
   assign hit = stored_source.detail[51:0];
 
   assign own_mate_position = mate_position_of(pair_position, pair_delta);
-  assign own_canonical = pair_delta[16] || (pair_delta == 17'd0 && pair_strand >= pair_mate_strand);
+  assign own_canonical = stored_source.common.canonical;
   assign canonical_position = own_canonical ? pair_position : own_mate_position;
   assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
   assign other_position = own_canonical ? own_mate_position : pair_position;
   assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
 
-  // Order the pair indices of a HIT
+  // Order the pair indices of a HIT. A negative span of -65,536 or beyond has
+  // bits 32:16 other than all ones, or all ones over a zero low half.
   assign forward_span = {1'b0, hit.index} - {1'b0, stored_source.index};
-  assign backward_span = stored_source.index - hit.index;
   assign own_low = !forward_span[32];
   assign index_low = own_low ? stored_source.index : hit.index;
   assign index_high = own_low ? hit.index : stored_source.index;
-  assign index_far = own_low ? forward_span[31:16] != 16'd0 : backward_span[31:16] != 16'd0;
+  assign index_far = own_low ? forward_span[31:16] != 16'd0
+                             : forward_span[32:16] != '1 || forward_span[15:0] == 16'd0;
 
   // Form the head's operations and spill word. A HIT keeps the PAIR word, from which
   // the slot's outputs derive the pair operation, because a record that forms one
   // spills nothing. A fragment keeps the record word and takes its score from the
   // quality field, so that the late order check chooses no layout.
-  // Bits 191:184 are zero in every word that a lane forms, so the slot leaves them out.
+  // Bits 191:184 and bits 3:2 of the kind are zero in every word that a lane forms,
+  // so the slot leaves them out.
   /* verilator lint_off UNUSEDSIGNAL */
   spill_record_t  record_word;
   spill_parked_t  parked_word;
@@ -1134,6 +1109,8 @@ module dup_lane
   logic         slot_holds_position;
   logic [31:0]  slot_index;
   logic [183:0] slot_extra;
+  logic [183:4] slot_extra_high;
+  logic [1:0]   slot_extra_kind;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1169,7 +1146,8 @@ module dup_lane
     slot_position <= own.position;
     slot_strand <= own.strand;
     slot_index <= source.index;
-    slot_extra <= next_extra;
+    slot_extra_high <= next_extra[183:4];
+    slot_extra_kind <= next_extra[1:0];
   end
 
   assign slot_holds_position = slot_valid && slot_relevant;
@@ -1184,6 +1162,7 @@ module dup_lane
   logic [15:0]   slot_index_delta;
 
   assign slot_pair_first = slot_kind == OP_PAIR;
+  assign slot_extra = {slot_extra_high, 2'b00, slot_extra_kind};
   assign slot_record = {8'd0, slot_extra};
   assign slot_pair = {8'd0, slot_extra};
   assign slot_other_delta = 16'(slot_pair.position - slot_pair.other_position);
@@ -1298,57 +1277,82 @@ module dup_lane
     end
   end
 
-  // eviction queue and its credits
-  eviction_t  evicted [EVICT_DEPTH];
-  logic       evict_head;
-  logic       evict_tail;
-  logic [1:0] evict_count;
-  logic [1:0] credit_count;
-  logic       evict_pop;
-  eviction_t  evict_out;
-
-  assign evict_valid = evict_count != 2'd0;
+  // Eviction slots and their credits. A visit takes a free slot as it issues,
+  // which notes its bank and set, and holds it until a VISIT_KEEP return or until
+  // its PARKED word leaves. A return belongs to the older visit in flight, and
+  // the older word leaves first.
+  assign evict_free_pick = evict_busy[0];
+  assign evict_arrive_pick = evict_flying[evict_older] ? evict_older : !evict_older;
+  assign evict_out_pick = evict_held[evict_older] ? evict_older : !evict_older;
+  assign evict_valid = evict_held != '0;
   assign evict_pop = evict_valid && evict_ready;
-  assign evict_space = credit_count < 2'(EVICT_DEPTH);
-  assign evict_idle = credit_count == 2'd0;
+  assign evict_space = evict_busy != '1;
+  assign evict_idle = evict_busy == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      evict_head <= 1'b0;
-      evict_tail <= 1'b0;
-      evict_count <= 2'd0;
-      credit_count <= 2'd0;
+      evict_busy <= '0;
+      evict_flying <= '0;
+      evict_held <= '0;
+      evict_older <= 1'b0;
     end else begin
-      evict_head <= evict_head ^ evict_pop;
-      evict_tail <= evict_tail ^ evict_push;
-      evict_count <= evict_count + 2'(evict_push) - 2'(evict_pop);
-      credit_count <= credit_count + 2'(visit_valid) - 2'(visit_kept) - 2'(evict_pop);
+      if (visit_valid) begin
+        evict_busy[evict_free_pick] <= 1'b1;
+        evict_flying[evict_free_pick] <= 1'b1;
+        evict_older <= !evict_free_pick;
+      end
+      if (return_valid && arriving_visit) begin
+        evict_flying[evict_arrive_pick] <= 1'b0;
+      end
+      if (evict_push) begin
+        evict_held[returned_slot] <= 1'b1;
+      end
+      if (visit_kept) begin
+        evict_busy[returned_slot] <= 1'b0;
+      end
+      if (evict_pop) begin
+        evict_held[evict_out_pick] <= 1'b0;
+        evict_busy[evict_out_pick] <= 1'b0;
+      end
     end
   end
 
   for (genvar k = 0; k < EVICT_DEPTH; k++) begin : g_evicted
-    logic      evict_clock;
-    eviction_t evicted_q;
+    logic        note_clock;
+    logic        evict_clock;
+    visit_note_t note_q;
+    parked_t     entry_q;
+
+    dup_clock_gate u_note_gate (
+      .clock       (clk),
+      .enable      (visit_valid && evict_free_pick == 1'(k)),
+      .scan_en     (scan_en),
+      .gated_clock (note_clock)
+    );
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (evict_push && evict_tail == 1'(k)),
+      .enable      (evict_arriving && evict_arrive_pick == 1'(k)),
       .scan_en     (scan_en),
       .gated_clock (evict_clock)
     );
 
-    always_ff @(posedge evict_clock) begin
-      evicted_q <= {returned_visit, returned_detail};
+    always_ff @(posedge note_clock) begin
+      note_q <= {visit_drain, visit_set[8], visit_bank, visit_set[7:0]};
     end
 
-    assign evicted[k] = evicted_q;
+    always_ff @(posedge evict_clock) begin
+      entry_q <= return_data[125:0];
+    end
+
+    assign evicted[k] = {note_q, entry_q};
   end
 
   always_comb begin
     parked_t        entry;
     spill_parked_t  word;
 
-    evict_out = evicted[evict_head];
+    evict_out = evicted[evict_out_pick];
     entry = evict_out.entry;
     word = '0;
     word.kind = SPILL_PARKED;
@@ -1365,8 +1369,11 @@ module dup_lane
     evict_word = word;
   end
 
+  // A visit always finds a free eviction slot
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(visit_valid && evict_busy == '1));
+
   // Every request return finds its entry
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(complete && complete_at == '0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(arriving && arriving_at == '0));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(allocate && storage_count == 5'(DEPTH)));
 
 endmodule
