@@ -561,7 +561,11 @@ at edge 1, a record with one at edge 9, and either retires one edge later. The
 figures were read from simulation of commit 7d3fb80, except the spill words
 and the marks decided by group operations. Their figures without a request
 were read from simulation of commit 8536e99, and those with a request add the
-8 edges by which a request completes later.
+8 edges by which a request completes later. The group operations and their
+marks then took two transport stages. With one stage, the marks at
+classification and every outcome decided by a group operation leave one edge
+earlier, and the table gives those figures. They follow from the shorter
+transport and were not read from simulation again.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +578,7 @@ were read from simulation of commit 8536e99, and those with a request add the
    * - Mark at classification (marking disabled, unmapped, secondary or
        supplementary, QC fail)
      - mark
-     - 6
+     - 5
      -
    * - RECORD spill at classification (UNSORTED, WINDOW, INSERT)
      - spill
@@ -589,12 +593,12 @@ were read from simulation of commit 8536e99, and those with a request add the
        or pair, and the marks of a group that the operation closes on the
        spot
      - mark
-     - 10
-     - 18
-   * - FRAGMENT spill (REFUSED), NOTICE, PAIR spill (REFUSED, SIGNATURE)
-     - spill
      - 9
      - 17
+   * - FRAGMENT spill (REFUSED), NOTICE, PAIR spill (REFUSED, SIGNATURE)
+     - spill
+     - 8
+     - 16
    * - First status beat of the answer to a status request
      - mark
      - 5

@@ -799,48 +799,65 @@ Transport and queues
 ~~~~~~~~~~~~~~~~~~~~
 
 ``dup_group_alloc`` places the operations of the heads that retire on four
-transport slots in record order and moves them through a fixed two-stage
-pipeline. After the second stage a MARK goes to the merger and every other
-operation enters the queue of its group pipeline. Record spill words leave the
-first stage for ``dup_spill``. In transport the sort position travels as an
-18-bit signed difference from the key position. It is at most W for an
-operation at the record's end and at most MAX_INSERT + W for a pair operation
-at the mate's end, which is below 2^17.
+transport slots in record order and moves them through one transport stage.
+After that stage a MARK goes to the merger and every other operation enters
+the queue of its group pipeline. Record spill words leave the same stage for
+``dup_spill``. A slot carries the operation in the form of a queue entry, with
+one valid bit and the write select of its queue half, so the queue stores it
+without any further logic.
+
+The transport stage sits between the lane column and the group side. From the
+east edge of the lane column to the far end of the group side is about 440 um
+(`Strip and macro row`_), so each of the two cycles, from the heads to the
+stage and from the stage to a queue entry, covers about half of that distance
+beside one slot select. That is less than the relay cycle of the pending path,
+which carries a bus select, about 300 um of wire and the macro's address
+setup.
 
 Each queue has four entries. An entry is reserved at retire and freed when
 the pipeline takes the operation, so the transport never stalls. The n-th
 operation of a pipeline goes to entry n mod 4, and entry e belongs to half
 e mod 2. Because retire gives a pipeline at most two operations per cycle,
 those two fall into different halves, and each half is written from at most
-one slot per cycle. Each half therefore has one write bus, a 4-to-1 select of
-the slots whose one-hot control the first stage registers, and its entries
-load from that bus with no multiplexer of their own. The pipeline reads the
-entry that its read count names. A copy of that entry's set is held in a
-register, so that the pipeline's SRAM address and valid-bit select start from
-a flip-flop.
+one slot per cycle. The half of an operation follows from the parity of its
+queue's write count, the operations of its queue in the transport stage and
+the earlier slots of its own cycle, which are all known on the bus. The
+transport stage registers the result as a one-hot select for each half. Each
+half therefore has one write bus, a 4-to-1 select of the slots, and its
+entries load from that bus with no multiplexer of their own. The pipeline
+reads the entry that its read count names. A copy of that entry's set is held
+in a register, so that the pipeline's SRAM address and valid-bit select start
+from a flip-flop.
 
-An entry has 142 bits. It holds the operation without its strand and position
-bits 1:0, which the pipeline implies, and keeps the kind in two bits (REG 2,
-FRAG 3, PAIR 0). The sort position is kept as its bits 17:0 and a step of -1,
-0 or +1 from position bits 31:18 to sort bits 31:18, which the second stage
-forms from the 18-bit difference. Reading the head therefore takes a 14-bit
-increment and no adder.
+An entry has 143 bits. It holds the operation without its strand and position
+bits 1:0, which the pipeline implies, and keeps the kind in two bits (MARK 1 in
+transport, REG 2, FRAG 3, PAIR 0). The sort position is kept as its bits 17:0
+and a step of -1, 0 or +1 from position bits 31:18 to sort bits 31:18. The
+sort position lies within MAX_INSERT + W of the key position, which is below
+2^17, so the two high parts differ by at most one. They differ exactly when
+bit 18 of the two differs, and the step is then +1 if position bit 17 is 1 and
+-1 if it is 0. Forming the step therefore takes no adder, and reading the head
+takes a 14-bit increment.
 
-An operation that retires in cycle t reaches its queue in cycle t + 3, and an
+An operation that retires in cycle t reaches its queue in cycle t + 2, and an
 entry that the pipeline frees in that cycle can be reserved again in cycle
-t + 4. Four entries therefore carry one operation per cycle into a pipeline.
-Trials on commit ba086c4 measured the workload run at 2.642 records per cycle
-with six entries, 2.567 with four, 2.327 with three, and 2.414 with six entries
-and one operation per pipeline and cycle. The workload run of commit 75e508f,
-with four entries and at most two operations per pipeline and cycle, measures
-2.564.
+t + 3. Four entries therefore carry one operation per cycle into a pipeline
+with one cycle to spare. Trials on commit ba086c4, which had two transport
+stages, measured the workload run at 2.642 records per cycle with six
+entries, 2.567 with four, 2.327 with three, and 2.414 with six entries and one
+operation per pipeline and cycle. With one transport stage the workload run
+measures 2.519, against 2.463 with two stages on commit 2d03f64.
 
 The unit's share of the retired position R is the lowest sort position among
 the queue heads and the operations in the pipelines' decide stages, since each
 queue is in record order. That side is registered twice before it is used,
-and an operation reaches its queue three cycles after it retires, so the
+and an operation reaches its queue two cycles after it retires, so the
 operations in transport are covered by the lowest sort position of the done
-heads over the last five cycles.
+heads over the last four cycles. The sort positions of the records that make
+group operations rise in record order, because each of them passed the order
+check. The lowest position among the done heads is therefore that of the
+oldest done head, which the retire logic's age compares select without a
+magnitude compare.
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +880,7 @@ heads over the last five cycles.
      -
    * - sort position
      - 32
-     - 18-bit difference in transport
+     - bits 17:0 and a step in transport and in the queue
    * - index
      - 32
      - record index, or i_lo for PAIR
@@ -1303,10 +1320,11 @@ unit and compares them with synthesis.
        128, record port 31 = 534
      - 534
    * - Group allocator
-     - queues 8 x 4 x 142, transport 2 x 4 x 145, spill stage 193, write
+     - queues 8 x 4 x 143, transport 4 x 144, spill stage 193, write
        selects 64, set copies 64, read and write counts about 100, credits
-       about 70, bounds of the oldest position 495 = about 6,700
-     - 6,709
+       about 70, bounds of the oldest position 462 = about 6,100, by
+       synthesis of commit 2d03f64 with one transport stage
+     - 6,072
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
        2 x 50, sweeper, list write and control about 144) = about 7,150
@@ -1382,10 +1400,10 @@ pending buses, the group transport and the merged spill stream all cross.
      - 4
      - 130
      - 520
-   * - Group operation transport (with valid)
+   * - Group operation transport (with valid and write selects)
      - 4
-     - 145
-     - 580
+     - 160
+     - 640
    * - Merged spill stream (with valid and ready)
      - 1
      - 194
@@ -1393,7 +1411,7 @@ pending buses, the group transport and the merged spill stream all cross.
    * - Total of the buses
      -
      -
-     - 1,982
+     - 2,042
 
 Placement of commit 7d3fb80 counts the global-route guides across a cut
 through the first macro east of the lane column: 2,489 nets, against 5,894

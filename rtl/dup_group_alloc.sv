@@ -22,8 +22,12 @@ module dup_group_alloc
   input  logic [3:0]            head_collision,
   input  logic [3:0][7:0]       head_bank0,
   input  logic [3:0][7:0]       head_bank1,
+  // The step of the sort position comes from the sort position itself, so the
+  // lanes' sort deltas are not read.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][17:0]      head_sort_delta0,
   input  logic [3:0][17:0]      head_sort_delta1,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]            retire,
 
   // retired position
@@ -80,23 +84,10 @@ module dup_group_alloc
     return {strand, position_low};
   endfunction
 
-  // Operations travel east with the sort position as an 18-bit difference from
-  // the key position, which holds MAX_INSERT + W, and wait in the queues without
-  // the bank bits of the position.
-  typedef struct packed {
-    logic        count;
-    logic [15:0] index_delta;
-    logic        other_strand;
-    logic [15:0] other_delta;
-    logic [16:0] score;
-    logic [31:0] index;
-    logic [17:0] sort_delta;
-    logic        strand;
-    logic [31:0] position;
-    logic [7:0]  library_id;
-    logic [2:0]  kind;
-  } carried_t;
-
+  // Operations travel east as the queues keep them: without the pipeline bits
+  // of the position, with the kind in two bits (MARK 1, REG 2, FRAG 3, PAIR 0),
+  // and with the sort position as its bits 17:0 and a step from position bits
+  // 31:18 to sort bits 31:18.
   typedef struct packed {
     logic        count;
     logic [15:0] index_delta;
@@ -111,17 +102,20 @@ module dup_group_alloc
     logic [1:0]  kind;
   } queued_t;
 
-  // The lane hands over each operation's sort delta with it, to keep a subtraction
-  // out of the bus multiplexer
+  // The sort position lies within 2^17 of the key position, so the high parts
+  // differ by at most one, and position bit 17 tells the direction when bit 18
+  // differs. The step then needs no adder.
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic carried_t carry(input group_op_t operation, input logic [17:0] sort_delta);
-    carried_t result;
+  function automatic queued_t carry(input group_op_t operation);
+    queued_t result;
+    logic    crossed;
 
-    result.kind = operation.kind;
+    crossed = operation.sort_position[18] ^ operation.position[18];
+    result.kind = operation.kind[1:0];
     result.library_id = operation.library_id;
-    result.position = operation.position;
-    result.strand = operation.strand;
-    result.sort_delta = sort_delta;
+    result.position_high = operation.position[31:2];
+    result.sort_low = operation.sort_position[17:0];
+    result.sort_step = {crossed & operation.position[17], crossed & ~operation.position[17]};
     result.index = operation.index;
     result.score = operation.score;
     result.other_delta = operation.other_delta;
@@ -131,15 +125,6 @@ module dup_group_alloc
     return result;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
-
-  // The queues keep the sum of the low bits and the step of the high bits, so
-  // that reading a head takes only the step
-  function automatic logic [19:0] sort_split(input logic [17:0] position_low, input logic [17:0] sort_delta);
-    logic [18:0] low;
-
-    low = {1'b0, position_low} + {1'b0, sort_delta};
-    return {low[18], sort_delta[17], low[17:0]};
-  endfunction
 
   function automatic logic [31:0] sort_join(input logic [13:0] position_high, input logic [1:0] step,
                                             input logic [17:0] low);
@@ -420,7 +405,8 @@ module dup_group_alloc
   // decision, which only marks the slots valid.
   logic [3:0]            bus_valid;
   logic [3:0]            bus_filled;
-  carried_t [3:0]        bus_op;
+  queued_t [3:0]         bus_op;
+  logic [3:0][7:0]       bus_bank;
   logic                  bus_spill_valid;
   logic                  bus_spill_filled;
   logic [191:0]          bus_spill;
@@ -429,6 +415,7 @@ module dup_group_alloc
     bus_valid = '0;
     bus_filled = '0;
     bus_op = '0;
+    bus_bank = '0;
     bus_spill_valid = 1'b0;
     bus_spill_filled = 1'b0;
     bus_spill = '0;
@@ -451,12 +438,14 @@ module dup_group_alloc
         if (op0_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
-          bus_op[t] = bus_op[t] | carry(head_op0[i], head_sort_delta0[i]);
+          bus_op[t] = bus_op[t] | carry(head_op0[i]);
+          bus_bank[t] = bus_bank[t] | head_bank0[i];
         end
         if (op1_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
-          bus_op[t] = bus_op[t] | carry(head_op1[i], head_sort_delta1[i]);
+          bus_op[t] = bus_op[t] | carry(head_op1[i]);
+          bus_bank[t] = bus_bank[t] | head_bank1[i];
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
@@ -469,32 +458,66 @@ module dup_group_alloc
     end
   end
 
-  // Transport towards the group banks. A stage takes the data of every filled slot,
-  // whether it retires or not, because its valid bit alone says what is used. The
-  // first stage holds its data inverted, because the flip-flops have only an
-  // inverting output, so the move into the second stage needs no inverters.
+  // Choose each operation's queue entry on the bus. The n-th operation of a bank
+  // goes to entry n mod 4, so the two operations that a bank can receive in one
+  // cycle land in different halves. The parity of a bank's write count, with the
+  // operations in transport added, is the parity that the bus meets at the
+  // queue, and both come from registers.
+  logic [3:0][7:0][1:0] bus_route;
+  logic [3:0][7:0][1:0] t1_write;
+  logic [7:0]           write_parity;
+  logic [7:0]           transport_parity;
+
+  always_comb begin
+    transport_parity = '0;
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        transport_parity[b] = transport_parity[b] ^ (t1_write[s][b] != 2'b00);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic rank;
+
+        rank = 1'b0;
+        for (int r = 0; r < s; r++) begin
+          rank = rank | bus_bank[r][b];
+        end
+        bus_route[s][b][0] = bus_bank[s][b] & ~(write_parity[b] ^ transport_parity[b] ^ rank);
+        bus_route[s][b][1] = bus_bank[s][b] & (write_parity[b] ^ transport_parity[b] ^ rank);
+      end
+    end
+  end
+
+  // Transport towards the group banks. The stage takes the data of every filled
+  // slot, whether it retires or not, because its valid bit alone says what is
+  // used. The flip-flops have only an inverting output, so the queues take the
+  // slot data and the write selects through that output, which saves an
+  // inverter on each bit.
   logic [3:0]            t1_valid;
-  carried_t [3:0]        t1_op;
+  queued_t [3:0]         t1_op;
+  logic [3:0][7:0][1:0]  t1_write_inverted;
   logic                  t1_spill_valid;
   logic [191:0]          t1_spill;
-  logic [3:0]            t2_valid;
-  carried_t [3:0]        t2_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       t1_valid <= '0;
       t1_spill_valid <= 1'b0;
-      t2_valid <= '0;
+      t1_write_inverted <= '1;
     end else begin
       t1_valid <= bus_valid;
       t1_spill_valid <= bus_spill_valid;
-      t2_valid <= t1_valid;
+      for (int s = 0; s < 4; s++) begin
+        t1_write_inverted[s] <= ~(bus_valid[s] ? bus_route[s] : '0);
+      end
     end
   end
 
+  assign t1_write = ~t1_write_inverted;
+
   for (genvar s = 0; s < 4; s++) begin : g_transport
     logic t1_clock;
-    logic t2_clock;
 
     dup_clock_gate u_t1_gate (
       .clock       (clk),
@@ -503,27 +526,18 @@ module dup_group_alloc
       .gated_clock (t1_clock)
     );
 
-    carried_t t1_inverted;
-    carried_t t2_q;
-
     always_ff @(posedge t1_clock) begin
-      t1_inverted <= ~bus_op[s];
+      t1_op[s] <= bus_op[s];
     end
+  end
 
-    assign t1_op[s] = ~t1_inverted;
-
-    dup_clock_gate u_t2_gate (
-      .clock       (clk),
-      .enable      (t1_valid[s]),
-      .scan_en     (scan_en),
-      .gated_clock (t2_clock)
-    );
-
-    always_ff @(posedge t2_clock) begin
-      t2_q <= ~t1_inverted;
-    end
-
-    assign t2_op[s] = t2_q;
+  for (genvar s = 0; s < 4; s++) begin : g_bus_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !bus_valid[s] || $onehot0(bus_bank[s]));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (t1_write[s] != '0) == (t1_valid[s] && t1_op[s].kind != 2'd1));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0(t1_write[s]));
   end
 
   // record spills join the evictions in the lane column
@@ -543,87 +557,11 @@ module dup_group_alloc
   assign record_spill_valid = t1_spill_valid;
   assign record_spill = t1_spill;
 
-  // immediate marks leave from the last stage
+  // immediate marks leave from the transport stage
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      lane_mark_valid[s] = t2_valid[s] && t2_op[s].kind == OP_MARK;
-      lane_mark_word[s] = {1'b0, t2_op[s].index};
-    end
-  end
-
-  // Choose each operation's queue half one stage early. The n-th operation of a
-  // bank goes to entry n mod 4, so the two operations that a bank can receive in
-  // one cycle land in different halves. t1_parity counts the operations that
-  // have passed the first stage, which is the write count they meet at the queue.
-  logic [3:0]      t1_to_bank;
-  logic [3:0][2:0] t1_bank;
-  logic [3:0]      t1_rank;
-  logic [7:0]      t1_parity;
-  logic [7:0]      t1_parity_flip;
-  logic [3:0]      t2_to_bank;
-  logic [3:0][7:0][1:0] t2_write;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      t1_to_bank[s] = t1_valid[s] && is_bank_kind(t1_op[s].kind);
-      t1_bank[s] = bank_of(t1_op[s].strand, t1_op[s].position[1:0]);
-    end
-    for (int s = 0; s < 4; s++) begin
-      t1_rank[s] = 1'b0;
-      for (int r = 0; r < s; r++) begin
-        if (t1_to_bank[r] && t1_bank[r] == t1_bank[s]) begin
-          t1_rank[s] = 1'b1;
-        end
-      end
-    end
-    t1_parity_flip = '0;
-    for (int s = 0; s < 4; s++) begin
-      if (t1_to_bank[s]) begin
-        t1_parity_flip[t1_bank[s]] = ~t1_parity_flip[t1_bank[s]];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      t1_parity <= '0;
-    end else begin
-      t1_parity <= t1_parity ^ t1_parity_flip;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      t2_write <= '0;
-    end else begin
-      t2_write <= '0;
-      for (int s = 0; s < 4; s++) begin
-        if (t1_to_bank[s]) begin
-          t2_write[s][t1_bank[s]][t1_parity[t1_bank[s]] ^ t1_rank[s]] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      t2_to_bank[s] = t2_write[s] != '0;
-    end
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_rank_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      t2_to_bank[s] == (t2_valid[s] && is_bank_kind(t2_op[s].kind)));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !t2_to_bank[s] || ($onehot(t2_write[s]) && t2_write[s][bank_of(t2_op[s].strand, t2_op[s].position[1:0])] != 2'b00));
-  end
-
-  // sort position of each slot, as the queues keep it
-  logic [3:0][19:0] t2_sort;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      t2_sort[s] = sort_split(t2_op[s].position[17:0], t2_op[s].sort_delta);
+      lane_mark_valid[s] = t1_valid[s] && t1_op[s].kind == 2'd1;
+      lane_mark_word[s] = {1'b0, t1_op[s].index};
     end
   end
 
@@ -637,25 +575,25 @@ module dup_group_alloc
     logic [1:0]      write_count;
     logic [1:0]      read_count;
     logic [1:0]      half_push;
-    queued_t [1:0]   half_data;
     queued_t [3:0]   entry_q;
     queued_t [3:0]   entry_inverted;
     logic [3:0]      entry_load;
     logic [7:0]      head_set;
     queued_t         head;
 
-    // pick the one slot that writes each half
+    // Pick the one slot that writes each half. The select takes the inverted
+    // slot data, which the flip-flops give directly, so the entries hold their
+    // operations inverted.
+    queued_t [1:0] half_inverted;
+
     always_comb begin
       half_push = '0;
-      half_data = '0;
+      half_inverted = '0;
       for (int h = 0; h < 2; h++) begin
         for (int s = 0; s < 4; s++) begin
-          if (t2_write[s][b][h]) begin
+          if (t1_write[s][b][h]) begin
             half_push[h] = 1'b1;
-            half_data[h] = half_data[h]
-                         | {t2_op[s].count, t2_op[s].index_delta, t2_op[s].other_strand, t2_op[s].other_delta,
-                            t2_op[s].score, t2_op[s].index, t2_sort[s],
-                            t2_op[s].position[31:2], t2_op[s].library_id, t2_op[s].kind[1:0]};
+            half_inverted[h] = half_inverted[h] | ~t1_op[s];
           end
         end
       end
@@ -665,11 +603,12 @@ module dup_group_alloc
       !half_push[~write_count[0]] || half_push[write_count[0]]);
 
     assign queue_push[b] = {1'b0, half_push[0]} + {1'b0, half_push[1]};
+    assign write_parity[b] = write_count[0];
     assign queue_pop[b] = bank_op_valid[b] & bank_op_ready[b];
 
-    // Load each entry from the bus of its half. The entries are held inverted, so
-    // that the read select, which synthesis builds from non-inverting cells, takes
-    // the inverting flip-flop outputs without inverters.
+    // Load each entry from the bus of its half. The read select, which synthesis
+    // builds from non-inverting cells, then takes the operation from the inverting
+    // flip-flop outputs without inverters.
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic entry_clock;
 
@@ -684,7 +623,7 @@ module dup_group_alloc
       );
 
       always_ff @(posedge entry_clock) begin
-        entry_inverted[e] <= ~half_data[e % 2];
+        entry_inverted[e] <= half_inverted[e % 2];
       end
 
       assign entry_q[e] = ~entry_inverted[e];
@@ -720,7 +659,7 @@ module dup_group_alloc
     always_comb begin
       set_next = entry_q[read_next].position_high[7:0];
       if (entry_load[read_next]) begin
-        set_next = half_data[read_next[0]].position_high[7:0];
+        set_next = ~half_inverted[read_next[0]].position_high[7:0];
       end
     end
 
@@ -877,7 +816,7 @@ module dup_group_alloc
   // drain
   logic ops_empty;
 
-  assign ops_empty = (t1_valid == '0) & (t2_valid == '0) & ~t1_spill_valid & (queue_count == '0);
+  assign ops_empty = (t1_valid == '0) & ~t1_spill_valid & (queue_count == '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -890,12 +829,14 @@ module dup_group_alloc
   end
 
   // Oldest operation in flight, as a lower bound. Operations to the banks keep
-  // record order, so anything behind the bank side is younger. The bank side is
-  // seen two cycles late, and an operation reaches its queue three cycles after
-  // it retires, so the running minimum of the done heads over the last five
-  // cycles covers everything in transport and at the heads. Each bank's side is
-  // registered before any compare, because the queue head reaches it through the
-  // read select and the sort step.
+  // record order, and their sort positions rise in record order, so anything
+  // behind the bank side is younger and the oldest done head holds the lowest
+  // position among the heads. The bank side is seen two cycles late, and an
+  // operation reaches its queue two cycles after it retires, so the running
+  // minimum of the done heads over the last four cycles covers everything in
+  // transport and at the heads. Each bank's side is registered before any
+  // compare, because the queue head reaches it through the read select and the
+  // sort step.
   typedef struct packed {
     logic        valid;
     logic [31:0] pos;
@@ -937,10 +878,15 @@ module dup_group_alloc
   bound_t       heads;
   bound_t [7:0] stage_a;
   bound_t [1:0] stage_b;
-  bound_t [3:0] heads_seen;
+  bound_t [2:0] heads_seen;
   bound_t       result;
+  logic [3:0]   head_candidate;
 
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_candidate[i] = head_valid[i] & head_done[i] & (to_bank0[i] | to_bank1[i]);
+    end
+
     for (int b = 0; b < BANKS; b++) begin
       bank_side[b].valid = bank_oldest_valid[b] | (queue_count[b] != 3'd0);
       bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b] : queue_head_pos[b];
@@ -948,12 +894,25 @@ module dup_group_alloc
 
     heads = '0;
     for (int i = 0; i < 4; i++) begin
-      bound_t own;
+      logic oldest;
 
-      own.valid = head_valid[i] & head_done[i] & (to_bank0[i] | to_bank1[i]);
-      own.pos = to_bank0[i] ? head_op0[i].sort_position : head_op1[i].sort_position;
-      heads = lower(heads, own);
+      oldest = head_candidate[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && head_candidate[j] && !older[i][j]) begin
+          oldest = 1'b0;
+        end
+      end
+      if (oldest) begin
+        heads.valid = 1'b1;
+        heads.pos = heads.pos | (to_bank0[i] ? head_op0[i].sort_position : head_op1[i].sort_position);
+      end
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_bound_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(heads.valid && head_candidate[i])
+      || heads.pos <= (to_bank0[i] ? head_op0[i].sort_position : head_op1[i].sort_position));
   end
 
   always_ff @(posedge clk) begin
@@ -967,14 +926,14 @@ module dup_group_alloc
         stage_b[k] <= lowest(stage_a[4 * k +: 4]);
       end
       heads_seen[0] <= heads;
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k < 3; k++) begin
         heads_seen[k] <= lower(heads_seen[k - 1], heads);
       end
     end
   end
 
   always_comb begin
-    result = lower(heads_seen[3], heads);
+    result = lower(heads_seen[2], heads);
     if (stage_b[0].valid || stage_b[1].valid) begin
       result = lower(stage_b[0], stage_b[1]);
     end
