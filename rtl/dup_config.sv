@@ -187,8 +187,11 @@ module dup_config
     end
   end
 
-  // Hold the counts while the answer is sent
-  logic snapshot_clock;
+  // Hold the counts while the answer is sent. The copy is held inverted, so
+  // that it loads from the inverting outputs of the counters and drives the
+  // answer from its own, with no inverters on either side.
+  logic                 snapshot_clock;
+  logic [7:0][31:0]     words_inverted;
 
   dup_clock_gate u_snapshot_gate (
     .clock       (clk),
@@ -198,14 +201,16 @@ module dup_config
   );
 
   always_ff @(posedge snapshot_clock) begin
-    status_words[0] <= records_in;
-    status_words[1] <= marks_out;
-    status_words[2] <= duplicates_out;
-    status_words[3] <= spill_words_out;
-    status_words[4] <= spills_lane;
-    status_words[5] <= spills_pending;
-    status_words[6] <= spills_group;
-    status_words[7] <= collisions_out;
+    words_inverted[0] <= ~records_in;
+    words_inverted[1] <= ~marks_out;
+    words_inverted[2] <= ~duplicates_out;
+    words_inverted[3] <= ~spill_words_out;
+    words_inverted[4] <= ~spills_lane;
+    words_inverted[5] <= ~spills_pending;
+    words_inverted[6] <= ~spills_group;
+    words_inverted[7] <= ~collisions_out;
   end
+
+  assign status_words = ~words_inverted;
 
 endmodule
