@@ -802,9 +802,9 @@ Transport and queues
 transport slots in record order and moves them through one transport stage.
 After that stage a MARK goes to the merger and every other operation enters
 the queue of its group pipeline. Record spill words leave the same stage for
-``dup_spill``. A slot carries the operation in the form of a queue entry, with
-one valid bit and the write select of its queue half, so the queue stores it
-without any further logic.
+``dup_spill``. A slot carries the operation in the form of a queue entry,
+with one valid bit and its pipeline as a one-hot code of eight bits, so the
+queue stores it without any further logic on the data.
 
 The transport stage sits between the lane column and the group side. From the
 east edge of the lane column to the far end of the group side is about 440 um
@@ -819,12 +819,12 @@ the pipeline takes the operation, so the transport never stalls. The n-th
 operation of a pipeline goes to entry n mod 4, and entry e belongs to half
 e mod 2. Because retire gives a pipeline at most two operations per cycle,
 those two fall into different halves, and each half is written from at most
-one slot per cycle. The half of an operation follows from the parity of its
-queue's write count, the operations of its queue in the transport stage and
-the earlier slots of its own cycle, which are all known on the bus. The
-transport stage registers the result as a one-hot select for each half. Each
-half therefore has one write bus, a 4-to-1 select of the slots, and its
-entries load from that bus with no multiplexer of their own. The pipeline
+one slot per cycle. The first operation of a pipeline in the transport stage
+goes to the half that the parity of the queue's write count names, and a
+second one to the other half. The half is formed after the transport stage
+from registers alone, so the retire decision only gates the slot's valid bit
+and pipeline code. Each half has one write bus, a 4-to-1 select of the slots,
+and its entries load from that bus with no multiplexer of their own. The pipeline
 reads the entry that its read count names. A copy of that entry's set is held
 in a register, so that the pipeline's SRAM address and valid-bit select start
 from a flip-flop.
@@ -851,13 +851,14 @@ measures 2.519, against 2.463 with two stages on commit 2d03f64.
 The unit's share of the retired position R is the lowest sort position among
 the queue heads and the operations in the pipelines' decide stages, since each
 queue is in record order. That side is registered twice before it is used,
-and an operation reaches its queue two cycles after it retires, so the
-operations in transport are covered by the lowest sort position of the done
-heads over the last four cycles. The sort positions of the records that make
-group operations rise in record order, because each of them passed the order
-check. The lowest position among the done heads is therefore that of the
-oldest done head, which the retire logic's age compares select without a
-magnitude compare.
+and an operation reaches its queue two cycles after it retires. The sort
+positions of the records that make group operations rise in record order,
+because each of them passed the order check. The lowest position among the
+done heads is therefore that of the oldest done head, which the retire logic's
+age compares select without a magnitude compare. The unit keeps that position
+for each of the last three cycles in which operations retired, and the oldest
+of those, compared with the done heads of the current cycle, covers the
+operations in transport.
 
 .. list-table::
    :header-rows: 1
@@ -1320,11 +1321,10 @@ unit and compares them with synthesis.
        128, record port 31 = 534
      - 534
    * - Group allocator
-     - queues 8 x 4 x 143, transport 4 x 144, spill stage 193, write
-       selects 64, set copies 64, read and write counts about 100, credits
-       about 70, bounds of the oldest position 462 = about 6,100, by
-       synthesis of commit 2d03f64 with one transport stage
-     - 6,072
+     - queues 8 x 4 x 143, transport 4 x 152, spill stage 193, set copies
+       64, read and write counts about 100, credits about 70, bounds of the
+       oldest position 461 = about 6,070
+     - 6,039
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
        2 x 50, sweeper, list write and control about 144) = about 7,150
@@ -1400,10 +1400,10 @@ pending buses, the group transport and the merged spill stream all cross.
      - 4
      - 130
      - 520
-   * - Group operation transport (with valid and write selects)
+   * - Group operation transport (with valid and pipeline code)
      - 4
-     - 160
-     - 640
+     - 152
+     - 608
    * - Merged spill stream (with valid and ready)
      - 1
      - 194
@@ -1411,7 +1411,7 @@ pending buses, the group transport and the merged spill stream all cross.
    * - Total of the buses
      -
      -
-     - 2,042
+     - 2,010
 
 Placement of commit 7d3fb80 counts the global-route guides across a cut
 through the first macro east of the lane column: 2,489 nets, against 5,894

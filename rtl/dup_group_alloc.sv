@@ -458,45 +458,14 @@ module dup_group_alloc
     end
   end
 
-  // Choose each operation's queue entry on the bus. The n-th operation of a bank
-  // goes to entry n mod 4, so the two operations that a bank can receive in one
-  // cycle land in different halves. The parity of a bank's write count, with the
-  // operations in transport added, is the parity that the bus meets at the
-  // queue, and both come from registers.
-  logic [3:0][7:0][1:0] bus_route;
-  logic [3:0][7:0][1:0] t1_write;
-  logic [7:0]           write_parity;
-  logic [7:0]           transport_parity;
-
-  always_comb begin
-    transport_parity = '0;
-    for (int s = 0; s < 4; s++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        transport_parity[b] = transport_parity[b] ^ (t1_write[s][b] != 2'b00);
-      end
-    end
-    for (int s = 0; s < 4; s++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        logic rank;
-
-        rank = 1'b0;
-        for (int r = 0; r < s; r++) begin
-          rank = rank | bus_bank[r][b];
-        end
-        bus_route[s][b][0] = bus_bank[s][b] & ~(write_parity[b] ^ transport_parity[b] ^ rank);
-        bus_route[s][b][1] = bus_bank[s][b] & (write_parity[b] ^ transport_parity[b] ^ rank);
-      end
-    end
-  end
-
   // Transport towards the group banks. The stage takes the data of every filled
   // slot, whether it retires or not, because its valid bit alone says what is
   // used. The flip-flops have only an inverting output, so the queues take the
-  // slot data and the write selects through that output, which saves an
-  // inverter on each bit.
+  // slot data through that output, which saves an inverter on each bit.
   logic [3:0]            t1_valid;
   queued_t [3:0]         t1_op;
-  logic [3:0][7:0][1:0]  t1_write_inverted;
+  logic [3:0][7:0]       t1_bank_inverted;
+  logic [3:0][7:0]       t1_bank;
   logic                  t1_spill_valid;
   logic [191:0]          t1_spill;
 
@@ -504,17 +473,17 @@ module dup_group_alloc
     if (rst) begin
       t1_valid <= '0;
       t1_spill_valid <= 1'b0;
-      t1_write_inverted <= '1;
+      t1_bank_inverted <= '1;
     end else begin
       t1_valid <= bus_valid;
       t1_spill_valid <= bus_spill_valid;
       for (int s = 0; s < 4; s++) begin
-        t1_write_inverted[s] <= ~(bus_valid[s] ? bus_route[s] : '0);
+        t1_bank_inverted[s] <= ~(bus_valid[s] ? bus_bank[s] : 8'd0);
       end
     end
   end
 
-  assign t1_write = ~t1_write_inverted;
+  assign t1_bank = ~t1_bank_inverted;
 
   for (genvar s = 0; s < 4; s++) begin : g_transport
     logic t1_clock;
@@ -535,9 +504,29 @@ module dup_group_alloc
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !bus_valid[s] || $onehot0(bus_bank[s]));
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (t1_write[s] != '0) == (t1_valid[s] && t1_op[s].kind != 2'd1));
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      $onehot0(t1_write[s]));
+      (t1_bank[s] != '0) == (t1_valid[s] && t1_op[s].kind != 2'd1));
+  end
+
+  // Choose each operation's queue half. The n-th operation of a bank goes to
+  // entry n mod 4, so the two operations that a bank can receive in one cycle
+  // land in different halves. The first of them meets the parity of the bank's
+  // write count, and the second the other half.
+  logic [7:0]           write_parity;
+  logic [3:0][7:0][1:0] t1_write;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic half;
+
+        half = write_parity[b];
+        for (int r = 0; r < s; r++) begin
+          half = half ^ t1_bank[r][b];
+        end
+        t1_write[s][b][0] = t1_bank[s][b] & ~half;
+        t1_write[s][b][1] = t1_bank[s][b] & half;
+      end
+    end
   end
 
   // record spills join the evictions in the lane column
@@ -832,11 +821,11 @@ module dup_group_alloc
   // record order, and their sort positions rise in record order, so anything
   // behind the bank side is younger and the oldest done head holds the lowest
   // position among the heads. The bank side is seen two cycles late, and an
-  // operation reaches its queue two cycles after it retires, so the running
-  // minimum of the done heads over the last four cycles covers everything in
-  // transport and at the heads. Each bank's side is registered before any
-  // compare, because the queue head reaches it through the read select and the
-  // sort step.
+  // operation reaches its queue two cycles after it retires, so the heads of
+  // this cycle and of the last three cycles in which operations retired cover
+  // everything in transport. Of the last three, the oldest is the lowest.
+  // Each bank's side is registered before any compare, because the queue head
+  // reaches it through the read select and the sort step.
   typedef struct packed {
     logic        valid;
     logic [31:0] pos;
@@ -878,7 +867,9 @@ module dup_group_alloc
   bound_t       heads;
   bound_t [7:0] stage_a;
   bound_t [1:0] stage_b;
-  bound_t [2:0] heads_seen;
+  bound_t       heads_retired;
+  bound_t [1:0] heads_seen;
+  bound_t       retired;
   bound_t       result;
   logic [3:0]   head_candidate;
 
@@ -925,15 +916,29 @@ module dup_group_alloc
       for (int k = 0; k < 2; k++) begin
         stage_b[k] <= lowest(stage_a[4 * k +: 4]);
       end
-      heads_seen[0] <= heads;
-      for (int k = 1; k < 3; k++) begin
-        heads_seen[k] <= lower(heads_seen[k - 1], heads);
-      end
+      heads_seen <= {heads_seen[0], heads_retired};
     end
   end
 
+  // Take whether operations retired from the transport stage a cycle later,
+  // which keeps the retire decision off these registers
+  logic [31:0] heads_last;
+
+  always_ff @(posedge clk) begin
+    heads_last <= heads.pos;
+  end
+
+  assign heads_retired.valid = t1_bank != '0;
+  assign heads_retired.pos = heads_last;
+
   always_comb begin
-    result = lower(heads_seen[2], heads);
+    retired = heads_retired;
+    for (int k = 0; k < 2; k++) begin
+      if (heads_seen[k].valid) begin
+        retired = heads_seen[k];
+      end
+    end
+    result = lower(retired, heads);
     if (stage_b[0].valid || stage_b[1].valid) begin
       result = lower(stage_b[0], stage_b[1]);
     end
