@@ -591,7 +591,24 @@ module dup_group_alloc
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !half_push[~write_count[0]] || half_push[write_count[0]]);
 
-    assign queue_push[b] = {1'b0, half_push[0]} + {1'b0, half_push[1]};
+    // Count the pushes from the pipeline codes alone, so that the counts and the
+    // entry enables do not wait for the half select
+    logic one_push;
+    logic two_pushes;
+
+    always_comb begin
+      one_push = 1'b0;
+      two_pushes = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        two_pushes = two_pushes | (one_push & t1_bank[s][b]);
+        one_push = one_push | t1_bank[s][b];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      {1'b0, half_push[0]} + {1'b0, half_push[1]} == {two_pushes, one_push & ~two_pushes});
+
+    assign queue_push[b] = {two_pushes, one_push & ~two_pushes};
     assign write_parity[b] = write_count[0];
     assign queue_pop[b] = bank_op_valid[b] & bank_op_ready[b];
 
@@ -601,8 +618,7 @@ module dup_group_alloc
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic entry_clock;
 
-      assign entry_load[e] = half_push[e % 2] && (write_count[0] == 1'(e % 2) ? write_count == 2'(e)
-                                                                             : write_count + 2'd1 == 2'(e));
+      assign entry_load[e] = (one_push && write_count == 2'(e)) || (two_pushes && write_count + 2'd1 == 2'(e));
 
       dup_clock_gate u_gate (
         .clock       (clk),
