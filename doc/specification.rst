@@ -858,7 +858,10 @@ done heads is therefore that of the oldest done head, which the retire logic's
 age compares select without a magnitude compare. The unit keeps that position
 for each of the last three cycles in which operations retired, and the oldest
 of those, compared with the done heads of the current cycle, covers the
-operations in transport.
+operations in transport. The unit keeps and compares these positions without
+their bits 3:0 and reports its share rounded down to a multiple of 16. That
+lowers R by at most 15, which only delays closes and evictions, and saves four
+bits in each register and compare of the bound.
 
 .. list-table::
    :header-rows: 1
@@ -1323,8 +1326,8 @@ unit and compares them with synthesis.
    * - Group allocator
      - queues 8 x 4 x 143, transport 4 x 152, spill stage 193, set copies
        64, read and write counts about 100, credits about 70, bounds of the
-       oldest position 461 = about 6,070
-     - 6,039
+       oldest position 404 = about 6,010
+     - 5,983
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
        2 x 50, sweeper, list write and control about 144) = about 7,150

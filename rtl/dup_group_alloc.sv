@@ -844,7 +844,7 @@ module dup_group_alloc
   // reaches it through the read select and the sort step.
   typedef struct packed {
     logic        valid;
-    logic [31:0] pos;
+    logic [27:0] pos;
   } bound_t;
 
   function automatic bound_t lower(input bound_t a, input bound_t b);
@@ -884,6 +884,7 @@ module dup_group_alloc
   bound_t [7:0] stage_a;
   bound_t [1:0] stage_b;
   bound_t       heads_retired;
+  logic [27:0]  group_oldest_high;
   bound_t [1:0] heads_seen;
   bound_t       retired;
   bound_t       result;
@@ -896,7 +897,7 @@ module dup_group_alloc
 
     for (int b = 0; b < BANKS; b++) begin
       bank_side[b].valid = bank_oldest_valid[b] | (queue_count[b] != 3'd0);
-      bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b] : queue_head_pos[b];
+      bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b][31:4] : queue_head_pos[b][31:4];
     end
 
     heads = '0;
@@ -911,7 +912,7 @@ module dup_group_alloc
       end
       if (oldest) begin
         heads.valid = 1'b1;
-        heads.pos = heads.pos | (to_bank0[i] ? head_op0[i].sort_position : head_op1[i].sort_position);
+        heads.pos = heads.pos | (to_bank0[i] ? head_op0[i].sort_position[31:4] : head_op1[i].sort_position[31:4]);
       end
     end
   end
@@ -919,7 +920,7 @@ module dup_group_alloc
   for (genvar i = 0; i < 4; i++) begin : g_bound_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(heads.valid && head_candidate[i])
-      || heads.pos <= (to_bank0[i] ? head_op0[i].sort_position : head_op1[i].sort_position));
+      || heads.pos <= (to_bank0[i] ? head_op0[i].sort_position[31:4] : head_op1[i].sort_position[31:4]));
   end
 
   always_ff @(posedge clk) begin
@@ -938,7 +939,7 @@ module dup_group_alloc
 
   // Take whether operations retired from the transport stage a cycle later,
   // which keeps the retire decision off these registers
-  logic [31:0] heads_last;
+  logic [27:0] heads_last;
 
   always_ff @(posedge clk) begin
     heads_last <= heads.pos;
@@ -969,7 +970,9 @@ module dup_group_alloc
   end
 
   always_ff @(posedge clk) begin
-    group_oldest_pos <= result.pos;
+    group_oldest_high <= result.pos;
   end
+
+  assign group_oldest_pos = {group_oldest_high, 4'd0};
 
 endmodule
