@@ -562,10 +562,13 @@ figures were read from simulation of commit 7d3fb80, except the spill words
 and the marks decided by group operations. Their figures without a request
 were read from simulation of commit 8536e99, and those with a request add the
 8 edges by which a request completes later. The group operations and their
-marks then took two transport stages. With one stage, the marks at
-classification and every outcome decided by a group operation leave one edge
-earlier, and the table gives those figures. They follow from the shorter
-transport and were not read from simulation again.
+marks then took two transport stages. With one stage, from commit c351536
+on, the marks at classification and every outcome decided by a group
+operation leave one edge earlier, and the table gives those figures.
+Simulation of commit b6ff805 gives 5 edges for a mark at classification and 9
+for the mark of a losing fragment without a request. The other figures of
+those rows follow from the shorter transport and were not read from
+simulation again.
 
 .. list-table::
    :header-rows: 1
