@@ -806,13 +806,13 @@ the queue of its group pipeline. Record spill words leave the same stage for
 with one valid bit and its pipeline as a one-hot code of eight bits, so the
 queue stores it without any further logic on the data.
 
-The transport stage sits between the lane column and the group side. From the
-east edge of the lane column to the far end of the group side is about 440 um
-(`Strip and macro row`_), so each of the two cycles, from the heads to the
-stage and from the stage to a queue entry, covers about half of that distance
-beside one slot select. That is less than the relay cycle of the pending path,
-which carries a bus select, about 300 um of wire and the macro's address
-setup.
+The transport stage should sit at the east edge of the lane column, because
+the retire cycle before it is the tightest cycle of the unit. The cycle after
+it then holds a queue's slot select and the wire to the queue, which is up to
+about 440 um from the east edge of the lane column to the far end of the group
+side (`Strip and macro row`_). About 670 ps of the 873 ps are left for that
+wire after the clock-to-output, the select and the setup. No placement has
+checked this yet.
 
 Each queue has four entries. An entry is reserved at retire and freed when
 the pipeline takes the operation, so the transport never stalls. The n-th
