@@ -464,7 +464,6 @@ module dup_group_alloc
   // slot data through that output, which saves an inverter on each bit.
   logic [3:0]            t1_valid;
   queued_t [3:0]         t1_op;
-  logic [3:0][7:0]       t1_bank_inverted;
   logic [3:0][7:0]       t1_bank;
   logic                  t1_spill_valid;
   logic [191:0]          t1_spill;
@@ -473,17 +472,15 @@ module dup_group_alloc
     if (rst) begin
       t1_valid <= '0;
       t1_spill_valid <= 1'b0;
-      t1_bank_inverted <= '1;
+      t1_bank <= '0;
     end else begin
       t1_valid <= bus_valid;
       t1_spill_valid <= bus_spill_valid;
       for (int s = 0; s < 4; s++) begin
-        t1_bank_inverted[s] <= ~(bus_valid[s] ? bus_bank[s] : 8'd0);
+        t1_bank[s] <= bus_valid[s] ? bus_bank[s] : 8'd0;
       end
     end
   end
-
-  assign t1_bank = ~t1_bank_inverted;
 
   for (genvar s = 0; s < 4; s++) begin : g_transport
     logic t1_clock;
