@@ -561,14 +561,7 @@ at edge 1, a record with one at edge 9, and either retires one edge later. The
 figures were read from simulation of commit 7d3fb80, except the spill words
 and the marks decided by group operations. Their figures without a request
 were read from simulation of commit 8536e99, and those with a request add the
-8 edges by which a request completes later. The group operations and their
-marks then took two transport stages. With one stage, from commit c351536
-on, the marks at classification and every outcome decided by a group
-operation leave one edge earlier, and the table gives those figures.
-Simulation of commit b6ff805 gives 5 edges for a mark at classification and 9
-for the mark of a losing fragment without a request. The other figures of
-those rows follow from the shorter transport and were not read from
-simulation again.
+8 edges by which a request completes later.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +574,7 @@ simulation again.
    * - Mark at classification (marking disabled, unmapped, secondary or
        supplementary, QC fail)
      - mark
-     - 5
+     - 6
      -
    * - RECORD spill at classification (UNSORTED, WINDOW, INSERT)
      - spill
@@ -596,12 +589,12 @@ simulation again.
        or pair, and the marks of a group that the operation closes on the
        spot
      - mark
-     - 9
-     - 17
+     - 10
+     - 18
    * - FRAGMENT spill (REFUSED), NOTICE, PAIR spill (REFUSED, SIGNATURE)
      - spill
-     - 8
-     - 16
+     - 9
+     - 17
    * - First status beat of the answer to a status request
      - mark
      - 5

@@ -799,35 +799,36 @@ Transport and queues
 ~~~~~~~~~~~~~~~~~~~~
 
 ``dup_group_alloc`` places the operations of the heads that retire on four
-transport slots in record order and moves them through one transport stage.
-After that stage a MARK goes to the merger and every other operation enters
-the queue of its group pipeline. Record spill words leave the same stage for
-``dup_spill``. A slot carries the operation in the form of a queue entry,
-with one valid bit and its pipeline as a one-hot code of eight bits, so the
-queue stores it without any further logic on the data.
+transport slots in record order and moves them through a fixed two-stage
+pipeline. After the second stage a MARK goes to the merger and every other
+operation enters the queue of its group pipeline. Record spill words leave the
+first stage for ``dup_spill``. A slot carries the operation in the form of a
+queue entry, with one valid bit and its pipeline as a one-hot code of eight
+bits, so the queue stores it without any further logic on the data.
 
-The transport stage should sit at the east edge of the lane column, because
-the retire cycle before it is the tightest cycle of the unit. The cycle after
-it then holds a queue's slot select and the wire to the queue, which is up to
-about 440 um from the east edge of the lane column to the far end of the group
-side (`Strip and macro row`_). About 670 ps of the 873 ps are left for that
-wire after the clock-to-output, the select and the setup. No placement has
-checked this yet.
+The first stage sits at the east edge of the lane column, after the retire
+cycle, which is the tightest cycle of the unit. The second stage sits at the
+group side, up to about 440 um further east (`Strip and macro row`_), so the
+cycle between them is wire alone. The cycle after it holds the queues' write
+selects, which synthesis of commit 2d03f64 puts within 28 ps of the clock
+without any wire. A single stage would put that distance into one of these two
+cycles, so the transport keeps two.
 
 Each queue has four entries. An entry is reserved at retire and freed when
 the pipeline takes the operation, so the transport never stalls. The n-th
 operation of a pipeline goes to entry n mod 4, and entry e belongs to half
 e mod 2. Because retire gives a pipeline at most two operations per cycle,
 those two fall into different halves, and each half is written from at most
-one slot per cycle. The first operation of a pipeline in the transport stage
-goes to the half that the parity of the queue's write count names, and a
-second one to the other half. The half is formed after the transport stage
-from registers alone, so the retire decision only gates the slot's valid bit
-and pipeline code. Each half has one write bus, a 4-to-1 select of the slots,
-and its entries load from that bus with no multiplexer of their own. The pipeline
-reads the entry that its read count names. A copy of that entry's set is held
-in a register, so that the pipeline's SRAM address and valid-bit select start
-from a flip-flop.
+one slot per cycle. Between the stages, the first operation of a pipeline
+takes the half that the parity of the operations which passed the first stage
+names, and a second one the other half. The second stage registers the result
+as a one-hot select, so each half has one write bus, a 4-to-1 select of the
+slots whose control comes from a flip-flop, and its entries load from that bus
+with no multiplexer of their own. The pipeline reads the entry that its read
+count names, through a one-hot copy of the count that is held inverted so
+that its flip-flop outputs drive the select. A copy of that entry's set is
+held in a register, so that the pipeline's SRAM address and valid-bit select
+start from a flip-flop.
 
 An entry has 143 bits. It holds the operation without its strand and position
 bits 1:0, which the pipeline implies, and keeps the kind in two bits (MARK 1 in
@@ -839,25 +840,23 @@ bit 18 of the two differs, and the step is then +1 if position bit 17 is 1 and
 -1 if it is 0. Forming the step therefore takes no adder, and reading the head
 takes a 14-bit increment.
 
-An operation that retires in cycle t reaches its queue in cycle t + 2, and an
+An operation that retires in cycle t reaches its queue in cycle t + 3, and an
 entry that the pipeline frees in that cycle can be reserved again in cycle
-t + 3. Four entries therefore carry one operation per cycle into a pipeline
-with one cycle to spare. Trials on commit ba086c4, which had two transport
-stages, measured the workload run at 2.642 records per cycle with six
-entries, 2.567 with four, 2.327 with three, and 2.414 with six entries and one
-operation per pipeline and cycle. The workload run of commit b6ff805, which
-has one transport stage, measures 2.522 records per cycle, against 2.463 on
-commit 2d03f64 with two stages.
+t + 4. Four entries therefore carry one operation per cycle into a pipeline.
+Trials on commit ba086c4 measured the workload run at 2.642 records per cycle
+with six entries, 2.567 with four, 2.327 with three, and 2.414 with six entries
+and one operation per pipeline and cycle. A trial with one transport stage
+(commit b6ff805) measured 2.522 at four entries, against 2.463 with two.
 
 The unit's share of the retired position R is the lowest sort position among
 the queue heads and the operations in the pipelines' decide stages, since each
 queue is in record order. That side is registered twice before it is used,
-and an operation reaches its queue two cycles after it retires. The sort
+and an operation reaches its queue three cycles after it retires. The sort
 positions of the records that make group operations rise in record order,
 because each of them passed the order check. The lowest position among the
 done heads is therefore that of the oldest done head, which the retire logic's
 age compares select without a magnitude compare. The unit keeps that position
-for each of the last three cycles in which operations retired, and the oldest
+for each of the last four cycles in which operations retired, and the oldest
 of those, compared with the done heads of the current cycle, covers the
 operations in transport. The unit keeps and compares these positions without
 their bits 3:0 and reports its share rounded down to a multiple of 16. That
@@ -1325,10 +1324,10 @@ unit and compares them with synthesis.
        128, record port 31 = 534
      - 534
    * - Group allocator
-     - queues 8 x 4 x 143, transport 4 x 152, spill stage 193, set copies
-       64, read and write counts about 100, credits about 70, bounds of the
-       oldest position 404 = about 6,010
-     - 5,983
+     - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 193,
+       write selects 64, set copies 64, read and write counts about 100,
+       credits about 70, bounds of the oldest position 433 = about 6,700
+     - 6,656
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
        2 x 50, sweeper, list write and control about 144) = about 7,150
@@ -1345,7 +1344,7 @@ unit and compares them with synthesis.
 
 The rows of the relays, the pending banks and the pending allocator come from
 synthesis of commit 2543d16, which has the write buffer of two entries. The
-row of the group allocator comes from synthesis of commit b6ff805. The
+row of the group allocator comes from synthesis with every module kept. The
 other rows and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.

@@ -458,32 +458,40 @@ module dup_group_alloc
     end
   end
 
-  // Transport towards the group banks. The stage takes the data of every filled
+  // Transport towards the group banks. A stage takes the data of every filled
   // slot, whether it retires or not, because its valid bit alone says what is
-  // used. The flip-flops have only an inverting output, so the queues take the
-  // slot data through that output, which saves an inverter on each bit.
+  // used. The first stage holds its data inverted, because the flip-flops have
+  // only an inverting output, so the move into the second stage and the queues'
+  // write selects take the flip-flop outputs without inverters.
   logic [3:0]            t1_valid;
   queued_t [3:0]         t1_op;
   logic [3:0][7:0]       t1_bank;
   logic                  t1_spill_valid;
   logic [191:0]          t1_spill;
+  logic [3:0]            t2_valid;
+  queued_t [3:0]         t2_op;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       t1_valid <= '0;
       t1_spill_valid <= 1'b0;
       t1_bank <= '0;
+      t2_valid <= '0;
     end else begin
       t1_valid <= bus_valid;
       t1_spill_valid <= bus_spill_valid;
       for (int s = 0; s < 4; s++) begin
         t1_bank[s] <= bus_valid[s] ? bus_bank[s] : 8'd0;
       end
+      t2_valid <= t1_valid;
     end
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_transport
-    logic t1_clock;
+    logic    t1_clock;
+    logic    t2_clock;
+    queued_t t1_inverted;
+    queued_t t2_q;
 
     dup_clock_gate u_t1_gate (
       .clock       (clk),
@@ -493,8 +501,23 @@ module dup_group_alloc
     );
 
     always_ff @(posedge t1_clock) begin
-      t1_op[s] <= bus_op[s];
+      t1_inverted <= ~bus_op[s];
     end
+
+    assign t1_op[s] = ~t1_inverted;
+
+    dup_clock_gate u_t2_gate (
+      .clock       (clk),
+      .enable      (t1_valid[s]),
+      .scan_en     (scan_en),
+      .gated_clock (t2_clock)
+    );
+
+    always_ff @(posedge t2_clock) begin
+      t2_q <= ~t1_inverted;
+    end
+
+    assign t2_op[s] = t2_q;
   end
 
   for (genvar s = 0; s < 4; s++) begin : g_bus_check
@@ -504,19 +527,24 @@ module dup_group_alloc
       (t1_bank[s] != '0) == (t1_valid[s] && t1_op[s].kind != 2'd1));
   end
 
-  // Choose each operation's queue half. The n-th operation of a bank goes to
-  // entry n mod 4, so the two operations that a bank can receive in one cycle
-  // land in different halves. The first of them meets the parity of the bank's
-  // write count, and the second the other half.
-  logic [7:0]           write_parity;
+  // Choose each operation's queue half one stage early. The n-th operation of a
+  // bank goes to entry n mod 4, so the two operations that a bank can receive in
+  // one cycle land in different halves. t1_parity counts the operations that
+  // have passed the first stage, which is the write count they meet at the
+  // queue, and the second stage registers the result as a one-hot select.
+  logic [7:0]           t1_parity;
+  logic [7:0]           t1_parity_flip;
   logic [3:0][7:0][1:0] t1_write;
+  logic [3:0][7:0][1:0] t2_write;
 
   always_comb begin
+    t1_parity_flip = '0;
     for (int s = 0; s < 4; s++) begin
+      t1_parity_flip = t1_parity_flip ^ t1_bank[s];
       for (int b = 0; b < BANKS; b++) begin
         logic half;
 
-        half = write_parity[b];
+        half = t1_parity[b];
         for (int r = 0; r < s; r++) begin
           half = half ^ t1_bank[r][b];
         end
@@ -524,6 +552,23 @@ module dup_group_alloc
         t1_write[s][b][1] = t1_bank[s][b] & half;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t1_parity <= '0;
+      t2_write <= '0;
+    end else begin
+      t1_parity <= t1_parity ^ t1_parity_flip;
+      t2_write <= t1_write;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_write_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (t2_write[s] != '0) == (t2_valid[s] && t2_op[s].kind != 2'd1));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0(t2_write[s]));
   end
 
   // record spills join the evictions in the lane column
@@ -543,11 +588,11 @@ module dup_group_alloc
   assign record_spill_valid = t1_spill_valid;
   assign record_spill = t1_spill;
 
-  // immediate marks leave from the transport stage
+  // immediate marks leave from the last stage
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      lane_mark_valid[s] = t1_valid[s] && t1_op[s].kind == 2'd1;
-      lane_mark_word[s] = {1'b0, t1_op[s].index};
+      lane_mark_valid[s] = t2_valid[s] && t2_op[s].kind == 2'd1;
+      lane_mark_word[s] = {1'b0, t2_op[s].index};
     end
   end
 
@@ -577,9 +622,9 @@ module dup_group_alloc
       half_inverted = '0;
       for (int h = 0; h < 2; h++) begin
         for (int s = 0; s < 4; s++) begin
-          if (t1_write[s][b][h]) begin
+          if (t2_write[s][b][h]) begin
             half_push[h] = 1'b1;
-            half_inverted[h] = half_inverted[h] | ~t1_op[s];
+            half_inverted[h] = half_inverted[h] | ~t2_op[s];
           end
         end
       end
@@ -588,25 +633,7 @@ module dup_group_alloc
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !half_push[~write_count[0]] || half_push[write_count[0]]);
 
-    // Count the pushes from the pipeline codes alone, so that the counts and the
-    // entry enables do not wait for the half select
-    logic one_push;
-    logic two_pushes;
-
-    always_comb begin
-      one_push = 1'b0;
-      two_pushes = 1'b0;
-      for (int s = 0; s < 4; s++) begin
-        two_pushes = two_pushes | (one_push & t1_bank[s][b]);
-        one_push = one_push | t1_bank[s][b];
-      end
-    end
-
-    assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      {1'b0, half_push[0]} + {1'b0, half_push[1]} == {two_pushes, one_push & ~two_pushes});
-
-    assign queue_push[b] = {two_pushes, one_push & ~two_pushes};
-    assign write_parity[b] = write_count[0];
+    assign queue_push[b] = {1'b0, half_push[0]} + {1'b0, half_push[1]};
     assign queue_pop[b] = bank_op_valid[b] & bank_op_ready[b];
 
     // Load each entry from the bus of its half. The read select, which synthesis
@@ -615,7 +642,8 @@ module dup_group_alloc
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic entry_clock;
 
-      assign entry_load[e] = (one_push && write_count == 2'(e)) || (two_pushes && write_count + 2'd1 == 2'(e));
+      assign entry_load[e] = half_push[e % 2] && (write_count[0] == 1'(e % 2) ? write_count == 2'(e)
+                                                                             : write_count + 2'd1 == 2'(e));
 
       dup_clock_gate u_gate (
         .clock       (clk),
@@ -677,16 +705,20 @@ module dup_group_alloc
     end
 
     // Read the head through a one-hot copy of the read count, which keeps a
-    // decoder off the sort position and the bank's operation
+    // decoder off the sort position and the bank's operation. The copy is held
+    // inverted, so that its flip-flop outputs drive the select directly.
     logic [3:0] read_select;
+    logic [3:0] read_select_inverted;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        read_select <= 4'b0001;
+        read_select_inverted <= 4'b1110;
       end else if (queue_pop[b]) begin
-        read_select <= {read_select[2:0], read_select[3]};
+        read_select_inverted <= {read_select_inverted[2:0], read_select_inverted[3]};
       end
     end
+
+    assign read_select = ~read_select_inverted;
 
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !bank_op_valid[b] || read_select == 4'b0001 << read_count);
@@ -834,9 +866,9 @@ module dup_group_alloc
   // record order, and their sort positions rise in record order, so anything
   // behind the bank side is younger and the oldest done head holds the lowest
   // position among the heads. The bank side is seen two cycles late, and an
-  // operation reaches its queue two cycles after it retires, so the heads of
-  // this cycle and of the last three cycles in which operations retired cover
-  // everything in transport. Of the last three, the oldest is the lowest.
+  // operation reaches its queue three cycles after it retires, so the heads of
+  // this cycle and of the last four cycles in which operations retired cover
+  // everything in transport. Of the last four, the oldest is the lowest.
   // Each bank's side is registered before any compare, because the queue head
   // reaches it through the read select and the sort step.
   typedef struct packed {
@@ -882,7 +914,7 @@ module dup_group_alloc
   bound_t [1:0] stage_b;
   bound_t       heads_retired;
   logic [27:0]  group_oldest_high;
-  bound_t [1:0] heads_seen;
+  bound_t [2:0] heads_seen;
   bound_t       retired;
   bound_t       result;
   logic [3:0]   head_candidate;
@@ -930,7 +962,7 @@ module dup_group_alloc
       for (int k = 0; k < 2; k++) begin
         stage_b[k] <= lowest(stage_a[4 * k +: 4]);
       end
-      heads_seen <= {heads_seen[0], heads_retired};
+      heads_seen <= {heads_seen[1:0], heads_retired};
     end
   end
 
@@ -947,7 +979,7 @@ module dup_group_alloc
 
   always_comb begin
     retired = heads_retired;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 3; k++) begin
       if (heads_seen[k].valid) begin
         retired = heads_seen[k];
       end
