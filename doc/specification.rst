@@ -845,8 +845,9 @@ entry that the pipeline frees in that cycle can be reserved again in cycle
 t + 4. Four entries therefore carry one operation per cycle into a pipeline.
 Trials on commit ba086c4 measured the workload run at 2.642 records per cycle
 with six entries, 2.567 with four, 2.327 with three, and 2.414 with six entries
-and one operation per pipeline and cycle. A trial with one transport stage
-(commit b6ff805) measured 2.522 at four entries, against 2.463 with two.
+and one operation per pipeline and cycle. The workload run of commit a3fe838
+measures 2.463. A trial with one transport stage (commit b6ff805) measured
+2.522 at four entries.
 
 The unit's share of the retired position R is the lowest sort position among
 the queue heads and the operations in the pipelines' decide stages, since each
@@ -1344,7 +1345,7 @@ unit and compares them with synthesis.
 
 The rows of the relays, the pending banks and the pending allocator come from
 synthesis of commit 2543d16, which has the write buffer of two entries. The
-row of the group allocator comes from synthesis with every module kept. The
+row of the group allocator comes from synthesis of commit a3fe838. The
 other rows and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.
