@@ -806,12 +806,13 @@ first stage for ``dup_spill``. A slot carries the operation in the form of a
 queue entry, with one valid bit and its pipeline as a one-hot code of eight
 bits, so the queue stores it without any further logic on the data.
 
-The first stage sits at the east edge of the lane column, after the retire
-cycle, which is the tightest cycle of the unit. The second stage sits at the
-group side, up to about 440 um further east (`Strip and macro row`_), so the
-cycle between them is wire alone. The cycle after it holds the queues' write
-selects, which synthesis of commit 2d03f64 puts within 28 ps of the clock
-without any wire. A single stage would put that distance into one of these two
+The first stage belongs at the east edge of the lane column, after the retire
+cycle, which is the tightest cycle of the unit. The second stage belongs at
+the group side, up to about 440 um further east (`Strip and macro row`_), so
+the cycle between them holds the wire and only the few gates of the half
+choice. The cycle after the second stage holds the queues' write selects,
+which synthesis of commit 2d03f64 puts within 28 ps of the clock without any
+wire. A single stage would put that distance into one of these two full
 cycles, so the transport keeps two.
 
 Each queue has four entries. An entry is reserved at retire and freed when
