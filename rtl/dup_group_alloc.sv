@@ -966,8 +966,8 @@ module dup_group_alloc
     end
   end
 
-  // Take whether operations retired from the transport stage a cycle later,
-  // which keeps the retire decision off these registers
+  // Take whether operations retired from the first transport stage a cycle
+  // later, which keeps the retire decision off these registers
   logic [27:0] heads_last;
 
   always_ff @(posedge clk) begin
