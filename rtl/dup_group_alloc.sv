@@ -22,12 +22,6 @@ module dup_group_alloc
   input  logic [3:0]            head_collision,
   input  logic [3:0][7:0]       head_bank0,
   input  logic [3:0][7:0]       head_bank1,
-  // The step of the sort position comes from the sort position itself, so the
-  // lanes' sort deltas are not read.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0][17:0]      head_sort_delta0,
-  input  logic [3:0][17:0]      head_sort_delta1,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]            retire,
 
   // retired position

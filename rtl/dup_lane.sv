@@ -75,8 +75,6 @@ module dup_lane
   output logic                      head_collision,
   output logic [7:0]                head_bank0,
   output logic [7:0]                head_bank1,
-  output logic [17:0]               head_sort_delta0,
-  output logic [17:0]               head_sort_delta1,
   input  logic                      retire,
 
   // oldest record with work in flight
@@ -1095,8 +1093,6 @@ module dup_lane
   logic         slot_count;
   logic [7:0]   slot_bank0;
   logic [7:0]   slot_bank1;
-  logic [13:0]  slot_sort_offset;
-  logic [17:0]  slot_sort_delta1;
   logic         slot_spill_valid;
   logic         slot_status;
   logic         slot_end;
@@ -1134,8 +1130,6 @@ module dup_lane
     slot_count <= next_count;
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
-    slot_sort_offset <= own.sort_offset;
-    slot_sort_delta1 <= 18'(stored_source.common.sort_offset) - 18'(pair_delta);
     slot_sort_position <= sort_position_of(math_position, math_offset);
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
@@ -1249,11 +1243,6 @@ module dup_lane
   assign head_collision = slot_collision;
   assign head_bank0 = slot_bank0;
   assign head_bank1 = slot_bank1;
-
-  // The first operation sits at the record's own end, so its sort delta is the sort
-  // offset. The second is the pair at the mate's end.
-  assign head_sort_delta0 = {{4{slot_sort_offset[13]}}, slot_sort_offset};
-  assign head_sort_delta1 = slot_sort_delta1;
 
   // Report a lower bound of the sort positions that the lane holds. They rise in
   // record order, so the oldest such record bounds them all. Its position is taken

@@ -210,8 +210,6 @@ module minette_dup
   logic [3:0]                      head_collision;
   logic [3:0][7:0]                 head_bank0;
   logic [3:0][7:0]                 head_bank1;
-  logic [3:0][17:0]                head_sort_delta0;
-  logic [3:0][17:0]                head_sort_delta1;
   logic [3:0]                      evict_valid;
   logic [3:0][191:0]               evict_word;
   logic [3:0]                      evict_ready;
@@ -280,8 +278,6 @@ module minette_dup
       .head_collision      (head_collision[i]),
       .head_bank0          (head_bank0[i]),
       .head_bank1          (head_bank1[i]),
-      .head_sort_delta0    (head_sort_delta0[i]),
-      .head_sort_delta1    (head_sort_delta1[i]),
       .retire              (retire[i]),
       .oldest_valid        (lane_oldest_valid[i]),
       .oldest_pos          (lane_oldest_pos[i]),
@@ -440,8 +436,6 @@ module minette_dup
     .head_collision      (head_collision),
     .head_bank0          (head_bank0),
     .head_bank1          (head_bank1),
-    .head_sort_delta0    (head_sort_delta0),
-    .head_sort_delta1    (head_sort_delta1),
     .retire              (retire),
     .group_oldest_valid  (group_oldest_valid),
     .group_oldest_pos    (group_oldest_pos),
