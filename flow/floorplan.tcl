@@ -59,13 +59,14 @@ set group_rams [by_key $group_rams]
 set list_rams [by_key $list_rams]
 
 # size the core
-# The outline was fixed at RTL freeze from the cells of that commit at 58%
-# utilization with the macros counted, as 589 rows of 14,738 sites. The
-# utilization that this netlist gives on it is reported.
+# Until the RTL is frozen again, the outline follows the netlist: 58%
+# starting utilization with the macros counted, five times as long as it is
+# high, in whole rows and sites.
 set row_height 0.270
 set site_width 0.054
-set core_height [expr {589 * $row_height}]
-set core_width [expr {14738 * $site_width}]
+set core_rows [expr {round(sqrt(($cell_area + $macro_area) / 0.58 / 5.0) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {round(5.0 * $core_height / $site_width) * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
@@ -189,7 +190,9 @@ puts "floorplan: [llength [$members getInsts]] cells of $prefix in the west regi
 
 # pins
 # Records enter on the north edge from the lane column's west end to the
-# end of the west third, on M5 and M7 to fit 774 pins there. Marks and
+# end of the west third, on M5 and M7 to fit 774 pins there. Where that span
+# is under 54 um, it starts further west, over the last pending banks of the
+# west half, because 774 pins routed on 54 um before. Marks and
 # spill words leave on the south edge in the east third. Clock, reset and
 # scan enter on the west edge, with the clock in the middle, where its trunk
 # starts.
@@ -207,8 +210,8 @@ proc port_names {patterns} {
 }
 
 set third [expr {($core_x1 + $margin) / 3.0}]
-set record_x0 $lane_x0
 set record_x1 [expr {min($third, $lane_x1)}]
+set record_x0 [expr {min($lane_x0, $record_x1 - 54.0)}]
 set_io_pin_constraint -pin_names [port_names {rec_*}] -region top:$record_x0-$record_x1
 set_io_pin_constraint -pin_names [port_names {mark_* spill_*}] -region bottom:[expr {2.0 * $third}]-$core_x1
 set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en}] \

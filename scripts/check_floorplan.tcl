@@ -82,12 +82,16 @@ verdict [expr {abs($start_utilization - 58.0) <= 1.0}] \
   [format "starting utilization %.1f%% of a %.1f x %.1f um core" $start_utilization \
     [microns [expr {$core_x1 - $core_x0}]] [microns [expr {$core_y1 - $core_y0}]]]
 
-# check the outline fixed at RTL freeze
+# check the outline's shape
+# Until the RTL is frozen again, the outline follows the netlist: a core five
+# times as long as it is high, within one row, and a margin of 8 rows around it.
 set core_size [list [microns [expr {$core_x1 - $core_x0}]] [microns [expr {$core_y1 - $core_y0}]]]
 set die_size [list [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
-verdict [expr {abs([lindex $core_size 0] - 795.852) < 0.001 && abs([lindex $core_size 1] - 159.03) < 0.001
-               && abs([lindex $die_size 0] - 800.172) < 0.001 && abs([lindex $die_size 1] - 163.35) < 0.001}] \
-  [format "outline: die %.3f x %.3f um, core %.3f x %.3f um (frozen: die 800.172 x 163.350, core 795.852 x 159.030)" \
+set margin [expr {8 * 0.270}]
+verdict [expr {abs([lindex $core_size 0] - 5.0 * [lindex $core_size 1]) <= 5.0 * 0.270
+               && abs([lindex $die_size 0] - [lindex $core_size 0] - 2.0 * $margin) < 0.001
+               && abs([lindex $die_size 1] - [lindex $core_size 1] - 2.0 * $margin) < 0.001}] \
+  [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, 5:1 with a margin of 8 rows" \
     {*}$die_size {*}$core_size]
 
 # collect macros and cells
