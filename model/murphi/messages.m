@@ -2,7 +2,7 @@
 
 const
   LANE_COUNT: 2;
-  RECORD_COUNT: 3;
+  RECORD_COUNT: 4;
   BANK_COUNT: 2;
   GROUP_SET_COUNT: 2;
   WINDOW: 1;
@@ -45,10 +45,13 @@ type
     bank: Bank;
     tag: Tag;
     library: Library;
+    long_span: boolean;
   end;
 
+  -- INDEX is a hit whose index span is above 65,535, so the pair leaves
+  -- as a spill word.
   Progress: enum { WAITING, ISSUED, IMMEDIATE, FRAGMENT_READY,
-                   PARK, PARK_EVICT, HIT, COLLISION };
+                   PARK, PARK_EVICT, HIT, INDEX, COLLISION };
 
   RobEntry: record
     id: RecordId;
@@ -86,6 +89,10 @@ type
     id: RecordId;
     second: RecordId;
     other: Position;
+    count: boolean;
+    -- The counting rule once more, apart from count, so that the count
+    -- checks do not take the flag on trust.
+    unpaired_mate: boolean;
   end;
 
   GroupKind: enum { PRESENCE, FRAGMENT_GROUP, PAIR_GROUP };
@@ -97,6 +104,7 @@ type
     other: Position;
     winner: RecordId;
     second: RecordId;
+    unpaired: RecordCount;
   end;
 
   Stage: record
@@ -112,7 +120,29 @@ type
     dropped: boolean;
   end;
 
-  Outcome: enum { NONE, KEPT, DUPLICATE, SPILLED };
+  -- UNPAIRED_MATE is a record that left apart from its mate (collision,
+  -- eviction or index span), WINNER_SENT a winner that left in a PAIR word
+  -- with reason UNPAIRED, and SPILLED any other spill.
+  Outcome: enum { NONE, KEPT, DUPLICATE, SPILLED, UNPAIRED_MATE,
+                  WINNER_SENT };
+
+  -- What the records of one name hash have done, for the count checks.
+  -- A template whose mates pair on chip can no longer leave unpaired, so
+  -- only its phase is kept.
+  Phase: enum { NO_RECORD, ONE_RECORD, TWO_RECORDS, PAIRED_ON_CHIP };
+
+  Template: record
+    phase: Phase;
+    position: Position;
+    mate: Position;
+    left_unpaired: boolean;
+    beside_kept: boolean;
+  end;
+
+  Claim: record
+    counted: boolean;
+    key: Position;
+  end;
 
   Decode: record
     busy: boolean;
@@ -157,6 +187,11 @@ var
   reference_group: array [GroupSet] of GroupEntry;
   reference_outcome: array [RecordId] of Outcome;
   reference_notices: RecordCount;
+
+  -- count checks
+  template: array [Bank] of array [Tag] of Template;
+  shared_hash: boolean;
+  claim: array [RecordId] of Claim;
 
 
 -- Helpers
@@ -231,15 +266,86 @@ begin
   end;
 end;
 
+-- Count check bookkeeping, which a shared name hash turns off
+procedure ForgetTemplates();
+begin
+  for b: Bank do
+    for t: Tag do
+      template[b][t].phase := NO_RECORD;
+      undefine template[b][t].position;
+      undefine template[b][t].mate;
+      template[b][t].left_unpaired := false;
+      template[b][t].beside_kept := false;
+    end;
+  end;
+  for r: RecordId do
+    claim[r].counted := false;
+    undefine claim[r].key;
+  end;
+end;
+
+procedure LeftUnpaired(b: Bank; t: Tag);
+begin
+  if !shared_hash then
+    template[b][t].left_unpaired := true;
+  end;
+end;
+
+-- Note the templates whose signature a kept winner shares
+procedure MarkBesideKept(anchor: Position; other: Position);
+begin
+  for b: Bank do
+    for t: Tag do
+      alias h: template[b][t] do
+        if (h.phase = ONE_RECORD | h.phase = TWO_RECORDS)
+           & Larger(h.position, h.mate) = anchor
+           & Smaller(h.position, h.mate) = other then
+          h.beside_kept := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
 procedure Close(reference: boolean; entry: GroupEntry);
 begin
   switch entry.kind
   case PAIR_GROUP:
-    Emit(reference, entry.winner, KEPT);
-    Emit(reference, entry.second, KEPT);
+    if entry.unpaired > 0 then
+      if !reference & !shared_hash then
+        cover "a winner goes to the host beside a template that left unpaired"
+          exists b: Bank do
+            exists t: Tag do
+              template[b][t].left_unpaired
+              & Larger(template[b][t].position, template[b][t].mate)
+                = entry.anchor
+              & Smaller(template[b][t].position, template[b][t].mate)
+                = entry.other
+            end
+          end;
+      end;
+      Emit(reference, entry.winner, WINNER_SENT);
+      Emit(reference, entry.second, WINNER_SENT);
+    else
+      Emit(reference, entry.winner, KEPT);
+      Emit(reference, entry.second, KEPT);
+      if !reference & !shared_hash then
+        MarkBesideKept(entry.anchor, entry.other);
+      end;
+    end;
   case FRAGMENT_GROUP:
     Emit(reference, entry.winner, KEPT);
   case PRESENCE:
+  end;
+
+  -- forget the claims of the closed key
+  if !reference then
+    for r: RecordId do
+      if claim[r].counted & claim[r].key = entry.anchor then
+        claim[r].counted := false;
+        undefine claim[r].key;
+      end;
+    end;
   end;
 end;
 
@@ -248,9 +354,17 @@ end;
 
 procedure ApplyOperation(reference: boolean; var valid: boolean;
                          var entry: GroupEntry; op: Operation);
+var
+  taken: boolean;
 begin
+  taken := true;
+
   -- close a stale occupant on the spot
   if valid & entry.anchor + WINDOW < op.sort then
+    if !reference then
+      cover "an operation sends a winner to the host"
+        entry.kind = PAIR_GROUP & entry.unpaired > 0;
+    end;
     Close(reference, entry);
     valid := false;
     undefine entry;
@@ -258,6 +372,7 @@ begin
 
   -- refuse another key
   if valid & (entry.library != op.library | entry.anchor != op.position) then
+    taken := false;
     switch op.kind
     case REGISTER:
       Notice(reference);
@@ -273,6 +388,7 @@ begin
     valid := true;
     entry.library := op.library;
     entry.anchor := op.position;
+    entry.unpaired := 0;
     switch op.kind
     case REGISTER:
       entry.kind := PRESENCE;
@@ -304,15 +420,25 @@ begin
       end;
     case PAIR_OP:
       if entry.kind = PAIR_GROUP & entry.other != op.other then
+        taken := false;
+        if !reference then
+          cover "a pair leaves for its signature" true;
+        end;
         Emit(reference, op.id, SPILLED);
         Emit(reference, op.second, SPILLED);
       elsif entry.kind = PAIR_GROUP & op.id > entry.winner then
+        if !reference then
+          cover "a pair loses to the winner" true;
+        end;
         Emit(reference, op.id, DUPLICATE);
         Emit(reference, op.second, DUPLICATE);
       else
         if entry.kind = FRAGMENT_GROUP then
           Emit(reference, entry.winner, DUPLICATE);
         elsif entry.kind = PAIR_GROUP then
+          if !reference then
+            cover "a pair replaces the winner" true;
+          end;
           Emit(reference, entry.winner, DUPLICATE);
           Emit(reference, entry.second, DUPLICATE);
         end;
@@ -321,6 +447,32 @@ begin
         entry.second := op.second;
         entry.other := op.other;
       end;
+    end;
+  end;
+
+  -- count an unpaired mate or take one off
+  if taken & op.count then
+    if op.kind = REGISTER then
+      entry.unpaired := entry.unpaired + 1;
+    elsif entry.unpaired > 0 then
+      entry.unpaired := entry.unpaired - 1;
+    else
+      assert shared_hash "a pair takes off a mate that no key counted";
+      if !reference then
+        cover "a pair takes off a mate at a count of zero" true;
+      end;
+    end;
+  end;
+
+  -- follow the mates that the key must count
+  if taken & !reference & !shared_hash then
+    if op.kind = REGISTER & op.unpaired_mate then
+      claim[op.id].counted := true;
+      claim[op.id].key := op.position;
+    elsif op.kind = PAIR_OP & claim[op.id].counted
+          & claim[op.id].key = op.position then
+      claim[op.id].counted := false;
+      undefine claim[op.id].key;
     end;
   end;
 end;
@@ -363,11 +515,24 @@ begin
     op.kind := REGISTER;
   end;
 
+  -- count a mate that leaves or waits unpaired at its canonical end
+  op.count := false;
+  op.unpaired_mate := false;
+  if d.class = PAIRED & progress != HIT then
+    op.count := d.position >= d.mate;
+    op.unpaired_mate := d.position >= d.mate
+                        & (progress = PARK | progress = PARK_EVICT
+                           | progress = COLLISION | progress = INDEX);
+  end;
+
   switch progress
   case PARK_EVICT:
-    Emit(reference, occupant, SPILLED);
+    Emit(reference, occupant, UNPAIRED_MATE);
   case COLLISION:
-    Emit(reference, id, SPILLED);
+    Emit(reference, id, UNPAIRED_MATE);
+  case INDEX:
+    Emit(reference, occupant, UNPAIRED_MATE);
+    Emit(reference, id, UNPAIRED_MATE);
   end;
 
   -- pair at the canonical end, which absorbs the registration there
@@ -380,6 +545,7 @@ begin
     op.other := Smaller(d.position, d.mate);
     op.id := occupant;
     op.second := id;
+    op.count := d.mate >= d.position;
   end;
   Operate(reference, op);
 end;
@@ -416,6 +582,9 @@ begin
     entry.id := id;
     entry.mate := d.mate;
   case HIT:
+    if d.long_span then
+      progress := INDEX;
+    end;
     occupant := entry.id;
     entry.valid := false;
     undefine entry.tag;
@@ -532,7 +701,8 @@ begin
           if e.id = id & e.progress != PARK & e.progress != PARK_EVICT then
             n := n + 1;
           end;
-          if (e.progress = PARK_EVICT | e.progress = HIT) & e.occupant = id then
+          if (e.progress = PARK_EVICT | e.progress = HIT | e.progress = INDEX)
+             & e.occupant = id then
             n := n + 1;
           end;
         end;
@@ -562,6 +732,30 @@ begin
     if group_valid[g] & group[g].kind != PRESENCE then
       if group[g].winner = id then n := n + 1; end;
       if group[g].kind = PAIR_GROUP & group[g].second = id then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+
+-- Mates that a key must count
+
+function PairedOnChip(r: RecordId): boolean;
+begin
+  return exists g: GroupSet do
+           group_valid[g] & group[g].kind = PAIR_GROUP
+           & (group[g].winner = r | group[g].second = r)
+         end;
+end;
+
+function ClaimsAt(key: Position): RecordCount;
+var
+  n: RecordCount;
+begin
+  n := 0;
+  for r: RecordId do
+    if claim[r].counted & claim[r].key = key then
+      n := n + 1;
     end;
   end;
   return n;
@@ -616,6 +810,8 @@ begin
   end;
   notices := 0;
   reference_notices := 0;
+  shared_hash := false;
+  ForgetTemplates();
 end;
 
 
@@ -631,6 +827,23 @@ begin
   descriptor[id] := d;
   if d.class != UNCHECKED then
     stream := d.sort;
+  end;
+
+  -- note the template, and whether a name hash is shared
+  if d.class = PAIRED & !shared_hash then
+    alias h: template[d.bank][d.tag] do
+      if h.phase = NO_RECORD then
+        h.phase := ONE_RECORD;
+        h.position := d.position;
+        h.mate := d.mate;
+      elsif h.phase = ONE_RECORD & h.position = d.mate
+            & h.mate = d.position then
+        h.phase := TWO_RECORDS;
+      else
+        shared_hash := true;
+        ForgetTemplates();
+      end;
+    end;
   end;
 
   -- classify at the lane
@@ -667,11 +880,28 @@ begin
   undefine decode.sort;
 end;
 
+function CompletesPair(b: Bank; tag: Tag; sort: Position): boolean;
+begin
+  return reference_parked[b].valid & reference_parked[b].tag = tag
+         & reference_parked[b].mate + WINDOW >= sort;
+end;
+
+-- The last record comes at the highest position once the others have
+-- retired, as a fragment or as the mate of a parked record. It lets a key
+-- close before the end of shard with a count above zero, and a second
+-- pair meet a key, at a fraction of the states of a free fourth record.
 ruleset l: Lane; class: Class; sort: Position do
   rule "accept record"
     !decode.busy & accepted < RECORD_COUNT
     & (forall m: Lane do rob[m].count < ROB_DEPTH end)
     & (class = UNCHECKED | sort >= stream)
+    & (accepted + 1 < RECORD_COUNT
+       | sort = POSITION_MAX & retire_next = accepted
+         & (class = FRAGMENT
+            | class = PAIRED
+              & exists b: Bank do
+                  exists t: Tag do CompletesPair(b, t, sort) end
+                end))
   ==>
   begin
     decode.busy := true;
@@ -690,10 +920,17 @@ begin
 end;
 
 -- The fields are chosen in a second step only to keep the number of rules
--- small. No other rule fires in between.
-ruleset position: Position; mate: Position; b: Bank; tag: Tag do
+-- small. No other rule fires in between. A long index span is chosen only
+-- for a record that completes a pair, because it changes nothing for the
+-- others.
+ruleset position: Position; mate: Position; b: Bank; tag: Tag;
+        long_span: boolean do
   rule "decode paired record"
     decode.busy & decode.class = PAIRED & Clipped(position)
+    & (long_span -> CompletesPair(b, tag, decode.sort))
+    & (accepted + 1 < RECORD_COUNT
+       | position = POSITION_MAX & CompletesPair(b, tag, decode.sort)
+         & !long_span)
   ==>
   var
     d: Descriptor;
@@ -705,6 +942,7 @@ ruleset position: Position; mate: Position; b: Bank; tag: Tag do
     d.bank := b;
     d.tag := tag;
     d.library := 0;
+    d.long_span := long_span;
     Accept(decode.lane, d);
   end;
 end;
@@ -712,6 +950,7 @@ end;
 ruleset position: Position; library: Library do
   rule "decode fragment"
     decode.busy & decode.class = FRAGMENT & Clipped(position)
+    & (accepted + 1 < RECORD_COUNT | position = POSITION_MAX & library = 0)
   ==>
   var
     d: Descriptor;
@@ -751,7 +990,7 @@ begin
   end;
   for b: Bank do
     if reference_parked[b].valid then
-      Emit(true, reference_parked[b].id, SPILLED);
+      Emit(true, reference_parked[b].id, UNPAIRED_MATE);
       reference_parked[b].valid := false;
       undefine reference_parked[b].tag;
       undefine reference_parked[b].id;
@@ -863,7 +1102,8 @@ begin
       if entry.valid & (m.drain | entry.mate + WINDOW < RetiredNow()) then
         assert m.drain | !PendingNeeded(m.bank, entry)
           "sweeper evicts a mate that a request in flight still needs";
-        Emit(false, entry.id, SPILLED);
+        Emit(false, entry.id, UNPAIRED_MATE);
+        LeftUnpaired(m.bank, entry.tag);
         entry.valid := false;
         undefine entry.tag;
         undefine entry.id;
@@ -880,9 +1120,29 @@ begin
       if rob[m.lane].entry[slot].id != m.id then
         error "result returns out of issue order";
       end;
+      -- note how the template leaves
+      switch Judge(entry, descriptor[m.id])
+      case PARK_EVICT:
+        LeftUnpaired(m.bank, entry.tag);
+      case COLLISION:
+        LeftUnpaired(m.bank, descriptor[m.id].tag);
+      case HIT:
+        if descriptor[m.id].long_span then
+          LeftUnpaired(m.bank, entry.tag);
+        elsif !shared_hash then
+          alias h: template[m.bank][entry.tag] do
+            h.phase := PAIRED_ON_CHIP;
+            undefine h.position;
+            undefine h.mate;
+            h.left_unpaired := false;
+            h.beside_kept := false;
+          end;
+        end;
+      end;
+
       Request(entry, m.id, descriptor[m.id], progress, occupant);
       rob[m.lane].entry[slot].progress := progress;
-      if progress = PARK_EVICT | progress = HIT then
+      if progress = PARK_EVICT | progress = HIT | progress = INDEX then
         rob[m.lane].entry[slot].occupant := occupant;
       end;
     end;
@@ -995,6 +1255,8 @@ begin
     if !sweeper.dropped & group_valid[g] then
       assert !GroupNeeded(group[g])
         "sweeper closes a group that an operation in flight still needs";
+      cover "the sweeper sends a winner to the host"
+        group[g].kind = PAIR_GROUP & group[g].unpaired > 0;
       Close(false, group[g]);
       group_valid[g] := false;
       undefine group[g];
@@ -1022,6 +1284,8 @@ rule "drain closes groups"
 begin
   for g: GroupSet do
     if group_valid[g] then
+      cover "the drain sends a winner to the host"
+        group[g].kind = PAIR_GROUP & group[g].unpaired > 0;
       Close(false, group[g]);
       group_valid[g] := false;
       undefine group[g];
@@ -1071,4 +1335,31 @@ invariant "answer only after every record has left"
        outcome[r] != NONE & outcome[r] = reference_outcome[r]
      end)
     & notices = reference_notices;
+
+-- Count of unpaired mates
+
+invariant "no winner is kept beside an unpaired template of its signature"
+  shared_hash
+  | forall b: Bank do
+      forall t: Tag do
+        !(template[b][t].left_unpaired & template[b][t].beside_kept
+          & (template[b][t].phase = TWO_RECORDS
+             | template[b][t].position >= template[b][t].mate))
+      end
+    end;
+
+invariant "a key counts its canonical mates that are not paired on chip"
+  shared_hash
+  | forall g: GroupSet do
+      !group_valid[g] | group[g].unpaired = ClaimsAt(group[g].anchor)
+    end;
+
+invariant "a counted mate is in flight or has left unpaired"
+  shared_hash
+  | forall r: RecordId do
+      !claim[r].counted
+      | !PairedOnChip(r)
+        & (outcome[r] = NONE | outcome[r] = UNPAIRED_MATE
+           | outcome[r] = SPILLED)
+    end;
 
