@@ -1531,13 +1531,20 @@ or a time-out fails the target.
 Message model
 ~~~~~~~~~~~~~
 
-The message model runs one shard of three records through two lanes, two
+The message model runs one shard of four records through two lanes, two
 pending banks of one set each and one group bank of two sets, followed by the
-end of shard. Each record is chosen freely when it is accepted: paired,
-fragment or unchecked (unmapped, secondary, supplementary or QC fail), its
-sort position, its 5' end, its mate position, its bank, one of two tags and,
-for fragments, one of two libraries. Every step is a separate event, so the
-model covers every order in which the units can act:
+end of shard. Each of the first three records is chosen freely when it is
+accepted: paired, fragment or unchecked (unmapped, secondary, supplementary or
+QC fail), its sort position, its 5' end, its mate position, its bank, one of
+two tags and, for fragments, one of two libraries. A paired record that
+completes a pair also chooses whether the index span is above 65,535, in
+which case the pair leaves as a PAIR word with reason INDEX. The fourth record
+is accepted at position 2 once the first three have retired, either as a
+fragment or as a paired record that completes a pair. It moves the stream past
+key 0, so that the sweeper or an operation can close a PAIR group whose count
+of unpaired mates is above zero before the end of shard, and it lets a second
+pair meet a key. Neither is possible with three records. Every step is a
+separate event, so the model covers every order in which the units can act:
 
 * acceptance and decode at a lane,
 * a grant, which places the request or sweeper visit in the bank's queue,
@@ -1553,6 +1560,26 @@ that applies each record completely, in record order, as it is accepted, with
 stale occupants closed or evicted only on the spot and everything closed at
 the end of shard.
 
+The group entries of the design and of the reference both hold the count of
+unpaired mates and follow `Spilled pairs beside an on-chip pair`_. Every
+record is on the forward strand, so the canonical end is the larger position,
+and equal positions make both ends canonical. The outcome of a record in the
+model separates a record that left apart from its mate (a RECORD word with
+reason COLLISION, a PARKED word or a PAIR word with reason INDEX) from a
+winner sent in an UNPAIRED word and from the other spill words, so the
+comparison with the reference covers the count as well.
+
+For the count checks the model follows each name hash (bank and tag). Two
+paired records of one name hash whose 5' end and mate position are swapped are
+the two mates of one template. A template leaves unpaired when one of its
+records leaves apart from its mate in one of those three words. Any other
+paired record with that name hash makes the hash shared, and the three count
+invariants below then no longer hold (see `Decisions`_). The model stops them
+for the rest of that shard and goes on with every other check. Apart from the
+count flag of the operations, the model keeps its own record of the mates that
+each key must count, so that the count is checked against the rule and not
+against the flag.
+
 .. list-table:: Message model checks
    :header-rows: 1
 
@@ -1564,7 +1591,8 @@ the end of shard.
      - invariant
    * - A record leaves once
      - assertion at every mark and spill
-   * - The outcome of every record (kept, duplicate or spilled) equals the
+   * - The outcome of every record (kept, duplicate, sent as an UNPAIRED
+       winner, spilled apart from its mate, or other spill) equals the
        reference, and so does the number of notices
      - invariant, and at the answer
    * - Each pending bank receives requests in record order
@@ -1580,6 +1608,24 @@ the end of shard.
    * - Every state reaches the end of shard answer
      - deadlock check; every rule except the final one makes progress, so a
        state without an enabled rule is the only way to stop short
+   * - No PAIR group closes with marks while a template of its key and
+       signature leaves unpaired. Templates with both mates in the shard and
+       a lone mate at its canonical end are checked
+     - invariant, while no name hash is shared
+   * - The count of a key equals the number of mates that registered there at
+       their canonical end after parking, colliding or an INDEX spill, and
+       whose pair has not since been taken on chip
+     - invariant, while no name hash is shared
+   * - Every mate so counted is parked, in flight or gone in a spill word, so
+       no count exceeds the counted mates in flight or left unpaired
+     - invariant, while no name hash is shared
+   * - A pair takes off a mate at a count of zero only where a name hash is
+       shared, and the count then stays at zero
+     - assertion
+   * - The sweeper, an operation on the spot and the drain each send a winner
+       in an UNPAIRED word. A pair takes off at a count of zero, leaves for
+       its signature, loses, and replaces a winner
+     - cover; a cover that is never reached fails the run
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1630,7 +1676,7 @@ write finds room and every read finds the port free. Both are checked.
 Results
 ~~~~~~~
 
-.. list-table:: Model runs (four threads)
+.. list-table:: Model runs of commit 84b01e5 (four threads)
    :header-rows: 1
 
    * - Model
@@ -1639,16 +1685,29 @@ Results
      - Time
      - Result
    * - messages
-     - 2 lanes, 3 records, 2 pending banks of 1 set, 1 group bank of 2 sets,
-       W = 1, positions 0 to 2
-     - 7,888,341
-     - 90 s
-     - no error
+     - 2 lanes, 4 records (the fourth at position 2 after the others
+       retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
+       positions 0 to 2
+     - 12,281,004
+     - 181 s
+     - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 49 s
+     - 51 s
      - no error
+
+Other jobs shared the machine during this run (load average 11 to 16 on 15
+cores), so the times are on the high side. Before the count and the fourth
+record were added, the message model had 7,888,341 states.
+
+The count checks were tried against five changes to the rule: registrations
+that never count, a take-off by every pair, no count after an INDEX spill, a
+take-off by a pair spilled for its signature, and marks from a closing group
+whatever its count. With the assertion on take-offs at zero left out, because
+it catches the first two by itself, each change failed a count invariant
+within 71 s. With shared name hashes included, the first and the third count
+invariant fail with the traces given in `Decisions`_.
 
 Rules that the models fixed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1712,6 +1771,25 @@ These points were open in the rules and are fixed by the models:
 * A lane request can wait two cycles, not one, when a completing write takes
   a new entry for the set that has just drained. The stated rate of one
   request in two cycles applies to runs of distinct sets.
+* A long index span is a choice of the record that completes the pair, made
+  when it is accepted, because the reference decides the record then.
+* The count invariants are checked only while no name hash is shared, because
+  a shared hash breaks them. A pair of a shared name hash can take off a count
+  that another template's mate added at the same key, and that mate can then
+  leave unpaired beside a winner of its signature that leaves with marks.
+  Trace: R0 (5' end 1, mate 1, hash A) parks and counts at key 1. R1 (5' end
+  0, mate 2, hash B) parks. R2 (5' end 1, mate 1, hash B) hits R1, and the
+  pair goes to key 1 with other delta 0, the signature of R0's template. It
+  takes one off, because R2's mate position is the canonical end. At the end
+  of shard key 1 closes with a count of zero and marks R1 and R2 kept, while
+  R0 leaves as a PARKED word. A key can also keep a count for a mate that
+  paired on chip at another key, and then sends its winner to the host
+  although no mate of its signature left unpaired. Trace: R0 (5' end 0, mate
+  0, hash A) parks and counts at key 0. R1 (5' end 1, mate 0, hash A) hits R0,
+  and the pair goes to key 1 and takes nothing off, because R1's mate position
+  is not the canonical end. Key 0 keeps a count of one. Both follow from
+  treating two templates with one name hash as one template, and the outcomes
+  equal the reference model's.
 * A grant need not find room for its own write. Its write loads on the edge
   of the next grant's read, and that grant's check of the writes in flight
   keeps a drain free for it. This gives the two-entry buffer the burst of
@@ -1734,7 +1812,9 @@ Directed tests
 Each counterexample becomes a testbench case. Positions are in bases, W is
 the reset value of 384, and every record not named otherwise is a paired
 record with a mapped mate on the forward strand in library 0, with a sort
-offset of 0.
+offset of 0. The count checks found no counterexample. The two traces of
+shared name hashes under `Decisions`_ give the outcomes of the reference
+model, so they have no case here.
 
 .. list-table:: Directed tests from the models
    :header-rows: 1
@@ -1781,7 +1861,8 @@ meets another. It leaves out the following:
 * Four lanes, 16 pending banks and 8 group banks. Two lanes and two banks are
   enough for the order trace above, which also has a four-lane form.
 * Reverse strands. A record's own end lies at most W behind its sort
-  position, and ends ahead of it occur only as mate ends.
+  position, and ends ahead of it occur only as mate ends. The strand
+  therefore never decides which end of a pair is canonical.
 * Scores. Every quality is equal, so every comparison falls to the tie rule.
   The score arithmetic is checked by the reference model and the testbench.
 * Pairs of a second library. Fragments take either library, which covers the
@@ -1789,8 +1870,17 @@ meets another. It leaves out the following:
 * With two group sets at W = 1, keys two bases apart share a set, so the model
   also meets refusals of another position. The full design cannot meet these,
   because 1,024 > 2W, and they take the same path as other refusals.
-* Spills at the lane (unsorted, window, insert, index), configuration writes,
-  status requests, a second shard and the reset of the stream position.
+* Spills at the lane (unsorted, window, insert), configuration writes, status
+  requests, a second shard and the reset of the stream position. None of
+  these spills makes a counting registration, so the count has no path
+  through them.
+* A free fourth record. One accepted at any time, or one that could be any
+  paired record at position 2, ran past five minutes. Two pairs therefore
+  meet only at key 2, where the fourth record's pair goes, and a group closes
+  early with a count above zero only at key 0.
+* The count's limit of 16,383. At most three records count.
+* Shared name hashes in the count invariants (see `Decisions`_). The
+  comparison with the reference still covers them.
 * The eviction FIFOs and their credits, the return buses, and back-pressure on
   the mark and spill ports. Evicted mates leave at once.
 * The register delay of the retired position. A delayed value is never
