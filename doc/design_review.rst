@@ -384,10 +384,13 @@ grant rule for the purpose. That model is not part of the project.
      - `Sizes and margins` of the specification gives one commit's figures.
      - synthesis and bench of that commit
    * - D31
-     - The count rule is not in the message model.
+     - The count rule was not in the message model.
      - medium
-     - Open. The specification's protocol-model section lists it.
-     - none yet
+     - The message model counts unpaired mates, sends a counted winner to the
+       host at every kind of close, and checks the count against the mates
+       that it tracks itself.
+     - ``make model`` (messages: 12,281,004 states, no error, every cover
+       reached)
    * - D32
      - The transport slot was given as 145 bits with a valid bit, one bit
        short of its fields.

@@ -407,6 +407,10 @@ key, because the other library's key holds the set for as long as this key
 lives. Only where two templates share a name hash, which the block treats as
 one template, can a pair operation take off a mate that was counted at another
 key or not at all. The count then stays at zero rather than going below it.
+Such a pair can also take off the mate of a third template, so that a
+winner is marked although that template leaves unpaired, or leave a count
+behind, so that a winner goes to the host without need. Both follow from
+treating equal name hashes as one template, as the reference model does.
 
 Records that make no group operation are not counted: UNSORTED and WINDOW
 spills, and records marked at classification. A pair of which such a record
