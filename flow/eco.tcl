@@ -21,11 +21,17 @@ puts "eco: before, [read [open $report_dir/eco_wns_before.txt]] [read [open $rep
 # The router's own repair sizes and buffers on extracted wires, routes the
 # nets that it changed, extracts again and keeps only the rounds that gain.
 # Its detailed routes write their markers to eco_drc.rpt.
+# The scan enable's nets are repaired for slew too, with its case analysis
+# lifted. Sign-off judges their slew as if scan_en switched: on one layout
+# it read 305 ps at a clock gate's SE pin, where timing under the case
+# analysis took the net as constant and read 150 ps, the wire's share alone.
 set eco_drc $report_dir/eco_drc.rpt
 file delete -force $eco_drc
+unset_case_analysis [get_ports scan_en]
 if {![run_hook eco_repair]} {
   error "eco: the tool set gives no repair of a routed design"
 }
+set_case_analysis 0 [get_ports scan_en]
 
 # count the router's markers
 set violations 0
@@ -49,7 +55,12 @@ write_def $flow_dir/eco.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $flow_dir/eco.v
 
 # report timing on extracted wires
+# Slew and load are reported with the scan enable free, as sign-off judges
+# them.
 time_extracted $flow_dir/eco.spef
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 1 > $report_dir/eco_wns.txt
 report_tns -max -digits 1 > $report_dir/eco_tns.txt
 report_worst_slack -min -digits 1 > $report_dir/eco_hold.txt
