@@ -511,7 +511,7 @@ moves into the head slot, which holds its operations and spill word ready for
 retire. Because requests issue in record order and return after a fixed
 latency, a return completes the oldest issued request of the lane.
 
-An ROB entry has 240 bits. The accepted beat and the input register write all
+An ROB entry has 236 bits. The accepted beat and the input register write all
 of it except the evicted bits. A return writes the outcome code, tag and
 quality, and a PARK_EVICT return writes the whole detail part with the
 occupant. The bank returns only what the lane does not hold already, so every
@@ -525,9 +525,9 @@ result fits the space that the request fields leave.
      - Bits
      - Content
    * - common
-     - 111
+     - 107
      - beat sequence 8, category 3, canonical end 1, library 8, strand 1,
-       position 32, record index 32, sort offset 14, ``name_hash[11:0]``
+       position 32, record index 32, sort offset 10, ``name_hash[11:0]``
    * - outcome
      - 3
      - pending outcome code, written at edge 1 as none
@@ -547,6 +547,10 @@ result fits the space that the request fields leave.
      - 36
      - written only by a PARK_EVICT return, which fills the detail part (tag
        and quality, mate, flags and evicted, 126 bits) with the occupant
+
+The sort offset keeps its low 10 bits. Only records with a REG, FRAG or PAIR
+operation read it, and they passed step 4, so the offset lies within W, which
+is at most 384.
 
 Every request has a near mate, so its mate position and staleness limit are
 formed at issue from the position. A record that passes straight to the head

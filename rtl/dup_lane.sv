@@ -99,7 +99,9 @@ module dup_lane
   localparam int DEPTH = ROB_DEPTH;
   localparam int EVICT_DEPTH = 2;
 
-  // Fields that every record keeps
+  // Fields that every record keeps. Only records with a group operation read the
+  // sort offset, and they passed the window check, so |offset| <= W <= 384 fits
+  // 10 bits.
   typedef struct packed {
     logic [7:0]         seq;
     logic [2:0]         category;
@@ -107,7 +109,7 @@ module dup_lane
     logic [7:0]         library_id;
     logic               strand;
     logic [31:0]        position;
-    logic signed [13:0] sort_offset;
+    logic signed [9:0]  sort_offset;
     logic [11:0]        hash_low;
   } common_t;
 
@@ -338,7 +340,7 @@ module dup_lane
     in_entry.common.position = in_descriptor.position;
     // written as the beat is accepted
     in_entry.index = '0;
-    in_entry.common.sort_offset = in_descriptor.sort_offset;
+    in_entry.common.sort_offset = in_descriptor.sort_offset[9:0];
     in_entry.common.hash_low = in_descriptor.hash_low;
     in_entry.outcome = OUT_NONE;
     in_entry.detail.evicted = '0;
@@ -718,7 +720,7 @@ module dup_lane
   // the main select's buffer tree stays off the sort adder. The pair fields come
   // from storage alone, because a record that passes to the slot made no request.
   logic [31:0]        math_position;
-  logic [13:0]        math_offset;
+  logic [9:0]         math_offset;
   near_t              pair_near;
   logic [31:0]        pair_position;
   logic signed [16:0] pair_delta;
@@ -1130,7 +1132,7 @@ module dup_lane
     slot_count <= next_count;
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
-    slot_sort_position <= sort_position_of(math_position, math_offset);
+    slot_sort_position <= sort_position_of(math_position, {{4{math_offset[9]}}, math_offset});
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
