@@ -558,7 +558,10 @@ slot takes the mate position from the input register. The pair indices of a
 HIT are ordered when the record moves into the head slot, where its own index
 is read with the entry. The slot then holds the PAIR word, and the pair
 operation's other delta and index delta are formed after the slot, because the
-group allocator takes the operation's data late in the cycle.
+group allocator takes the operation's data late in the cycle. The slot holds
+the sort offset, and the sort position of the operations and of the lane's
+lower bound is also formed after the slot, which keeps the adder off the
+read of the entry.
 
 A PARK_EVICT occupant stays in its record's entry. Sending it to the eviction
 queue instead would take 36 bits off each entry, but every request in flight

@@ -719,7 +719,6 @@ module dup_lane
   // Take the sort fields from the input record through their own select, so that
   // the main select's buffer tree stays off the sort adder. The pair fields come
   // from storage alone, because a record that passes to the slot made no request.
-  logic [31:0]        math_position;
   logic [9:0]         math_offset;
   near_t              pair_near;
   logic [31:0]        pair_position;
@@ -727,7 +726,6 @@ module dup_lane
   logic               pair_strand;
   logic               pair_mate_strand;
 
-  assign math_position = math_stored ? stored_source.common.position : in_entry.common.position;
   assign math_offset = math_stored ? stored_source.common.sort_offset : in_entry.common.sort_offset;
   assign pair_position = stored_source.common.position;
   assign pair_near = stored_source.detail.mate;
@@ -1103,6 +1101,7 @@ module dup_lane
   logic [7:0]   slot_library;
   logic [31:0]  slot_position;
   logic         slot_strand;
+  logic [9:0]   slot_offset;
   logic [31:0]  slot_sort_position;
   logic         slot_holds_position;
   logic [31:0]  slot_index;
@@ -1132,7 +1131,7 @@ module dup_lane
     slot_count <= next_count;
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
-    slot_sort_position <= sort_position_of(math_position, {{4{math_offset[9]}}, math_offset});
+    slot_offset <= math_offset;
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
@@ -1147,6 +1146,10 @@ module dup_lane
   end
 
   assign slot_holds_position = slot_valid && slot_relevant;
+
+  // Form the sort position after the slot, where the group allocator takes it
+  // late in the cycle
+  assign slot_sort_position = sort_position_of(slot_position, {{4{slot_offset[9]}}, slot_offset});
 
   // Derive the pair operation from the PAIR word. The two differences are formed
   // here, after the slot, because the group allocator takes the operation's data
