@@ -570,7 +570,10 @@ issue. A credit is held for about six cycles, from the grant to the return. A tr
 on commit 20637c1 that gated issue in that way measured 2.508 records per cycle
 on the workload run with four credits per lane and 2.625 with five, against
 2.642 without. Five queue entries of 139 bits hold more flip-flops than the
-8 x 36 bits that they would save.
+8 x 36 bits that they would save. Holding issue only while both eviction slots
+are full is not enough, because the requests already in flight can all return
+PARK_EVICT. On commit c6d4523 the workload run has up to five requests in
+flight in a lane.
 
 The lane's candidate register holds its oldest request that is not issued
 yet. It is loaded at edge 1 from the input register, or after a grant from the
@@ -1395,12 +1398,12 @@ unit and compares them with synthesis.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 8 x 240, head slot 354, input 109, issue 87, return 13,
+     - 4 x (ROB 8 x 236, head slot 300, input 109, issue 87, return 13,
        eviction slots 2 x 139, candidate 29, pointers, flags and lower
-       bound 104) = 11,576. Synthesis of commit 88b5ba2 keeps 11,564, because
-       nothing reads the count bit of the head slot or the top two bits of the
-       candidate's beat yet.
-     - 11,564
+       bound 104) = 11,232. Synthesis of commit c6d4523 keeps 11,220, because
+       nothing reads the top two bits of the candidate's beat or the strand
+       of the head's first operation.
+     - 11,220
    * - Relays
      - 2 copies x 4 lanes x (172 + 130) = 2,416
      - 2,416
