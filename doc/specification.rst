@@ -515,7 +515,7 @@ moves into the head slot, which holds its operations and spill word ready for
 retire. Because requests issue in record order and return after a fixed
 latency, a return completes the oldest issued request of the lane.
 
-An ROB entry has 240 bits. The accepted beat and the input register write all
+An ROB entry has 236 bits. The accepted beat and the input register write all
 of it except the evicted bits. A return writes the outcome code, tag and
 quality, and a PARK_EVICT return writes the whole detail part with the
 occupant. The bank returns only what the lane does not hold already, so every
@@ -529,9 +529,9 @@ result fits the space that the request fields leave.
      - Bits
      - Content
    * - common
-     - 111
+     - 107
      - beat sequence 8, category 3, canonical end 1, library 8, strand 1,
-       position 32, record index 32, sort offset 14, ``name_hash[11:0]``
+       position 32, record index 32, sort offset 10, ``name_hash[11:0]``
    * - outcome
      - 3
      - pending outcome code, written at edge 1 as none
@@ -552,13 +552,20 @@ result fits the space that the request fields leave.
      - written only by a PARK_EVICT return, which fills the detail part (tag
        and quality, mate, flags and evicted, 126 bits) with the occupant
 
+The sort offset keeps its low 10 bits. Only records with a REG, FRAG or PAIR
+operation read it, and they passed step 4, so the offset lies within W, which
+is at most 384.
+
 Every request has a near mate, so its mate position and staleness limit are
 formed at issue from the position. A record that passes straight to the head
 slot takes the mate position from the input register. The pair indices of a
 HIT are ordered when the record moves into the head slot, where its own index
 is read with the entry. The slot then holds the PAIR word, and the pair
 operation's other delta and index delta are formed after the slot, because the
-group allocator takes the operation's data late in the cycle.
+group allocator takes the operation's data late in the cycle. The slot holds
+the sort offset, and the sort position of the operations and of the lane's
+lower bound is also formed after the slot, which keeps the adder off the
+read of the entry.
 
 A PARK_EVICT occupant stays in its record's entry. Sending it to the eviction
 queue instead would take 36 bits off each entry, but every request in flight
@@ -567,7 +574,10 @@ issue. A credit is held for about six cycles, from the grant to the return. A tr
 on commit 20637c1 that gated issue in that way measured 2.508 records per cycle
 on the workload run with four credits per lane and 2.625 with five, against
 2.642 without. Five queue entries of 139 bits hold more flip-flops than the
-8 x 36 bits that they would save.
+8 x 36 bits that they would save. Holding issue only while both eviction slots
+are full is not enough, because the requests already in flight can all return
+PARK_EVICT. On commit c6d4523 the workload run has up to five requests in
+flight in a lane.
 
 The lane's candidate register holds its oldest request that is not issued
 yet. It is loaded at edge 1 from the input register, or after a grant from the
@@ -1392,12 +1402,12 @@ unit and compares them with synthesis.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 8 x 240, head slot 354, input 109, issue 87, return 13,
+     - 4 x (ROB 8 x 236, head slot 300, input 109, issue 87, return 13,
        eviction slots 2 x 139, candidate 29, pointers, flags and lower
-       bound 104) = 11,576. Synthesis of commit 88b5ba2 keeps 11,564, because
-       nothing reads the count bit of the head slot or the top two bits of the
-       candidate's beat yet.
-     - 11,564
+       bound 104) = 11,232. Synthesis of commit c6d4523 keeps 11,220, because
+       nothing reads the top two bits of the candidate's beat or the strand
+       of the head's first operation.
+     - 11,220
    * - Relays
      - 2 copies x 4 lanes x (172 + 130) = 2,416
      - 2,416

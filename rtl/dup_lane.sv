@@ -99,7 +99,9 @@ module dup_lane
   localparam int DEPTH = ROB_DEPTH;
   localparam int EVICT_DEPTH = 2;
 
-  // Fields that every record keeps
+  // Fields that every record keeps. Only records with a group operation read the
+  // sort offset, and they passed the window check, so |offset| <= W <= 384 fits
+  // 10 bits.
   typedef struct packed {
     logic [7:0]         seq;
     logic [2:0]         category;
@@ -107,7 +109,7 @@ module dup_lane
     logic [7:0]         library_id;
     logic               strand;
     logic [31:0]        position;
-    logic signed [13:0] sort_offset;
+    logic signed [9:0]  sort_offset;
     logic [11:0]        hash_low;
   } common_t;
 
@@ -338,7 +340,7 @@ module dup_lane
     in_entry.common.position = in_descriptor.position;
     // written as the beat is accepted
     in_entry.index = '0;
-    in_entry.common.sort_offset = in_descriptor.sort_offset;
+    in_entry.common.sort_offset = in_descriptor.sort_offset[9:0];
     in_entry.common.hash_low = in_descriptor.hash_low;
     in_entry.outcome = OUT_NONE;
     in_entry.detail.evicted = '0;
@@ -717,15 +719,13 @@ module dup_lane
   // Take the sort fields from the input record through their own select, so that
   // the main select's buffer tree stays off the sort adder. The pair fields come
   // from storage alone, because a record that passes to the slot made no request.
-  logic [31:0]        math_position;
-  logic [13:0]        math_offset;
+  logic [9:0]         math_offset;
   near_t              pair_near;
   logic [31:0]        pair_position;
   logic signed [16:0] pair_delta;
   logic               pair_strand;
   logic               pair_mate_strand;
 
-  assign math_position = math_stored ? stored_source.common.position : in_entry.common.position;
   assign math_offset = math_stored ? stored_source.common.sort_offset : in_entry.common.sort_offset;
   assign pair_position = stored_source.common.position;
   assign pair_near = stored_source.detail.mate;
@@ -1101,6 +1101,7 @@ module dup_lane
   logic [7:0]   slot_library;
   logic [31:0]  slot_position;
   logic         slot_strand;
+  logic [9:0]   slot_offset;
   logic [31:0]  slot_sort_position;
   logic         slot_holds_position;
   logic [31:0]  slot_index;
@@ -1130,7 +1131,7 @@ module dup_lane
     slot_count <= next_count;
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
-    slot_sort_position <= sort_position_of(math_position, math_offset);
+    slot_offset <= math_offset;
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
@@ -1145,6 +1146,10 @@ module dup_lane
   end
 
   assign slot_holds_position = slot_valid && slot_relevant;
+
+  // Form the sort position after the slot, where the group allocator takes it
+  // late in the cycle
+  assign slot_sort_position = sort_position_of(slot_position, {{4{slot_offset[9]}}, slot_offset});
 
   // Derive the pair operation from the PAIR word. The two differences are formed
   // here, after the slot, because the group allocator takes the operation's data
