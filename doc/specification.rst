@@ -448,10 +448,9 @@ reset synchronizer sit behind wrappers.
        registers, lane return register, head slot, eviction queue,
        operation and spill word formation
    * - ``dup_relay``
-     - 16, and 5 per lane
-     - one register stage of a bus: the request and return relays of each
-       lane towards the west and the east banks, and the lane's record of
-       its requests in flight
+     - 8
+     - one register stage of a bus: the request relay and the return relay
+       of each lane, which serve the banks of both halves
    * - ``dup_pending_alloc``
      - 1
      - ``rec_ready``, grants on the 4-to-8 crossbar, write buffer models,
@@ -631,10 +630,10 @@ Round trip
 The crossbar is four request buses and four return buses along the strip. The
 allocator grants at most one request per bank per cycle and the latency is
 fixed, so each bank knows which return bus it drives in which cycle and the
-return buses need no arbitration. Each bus has one relay stage in each
-direction, with a west copy for banks 0 to 3 and an east copy for banks 4 to
-7, so every bank and both macros of a bank see the same schedule. Edge 0 is
-the edge that transfers the beat into the lane input register.
+return buses need no arbitration. Each lane has one request relay and one
+return relay, which serve all eight banks, so every bank and both macros of a
+bank see the same schedule. Edge 0 is the edge that transfers the beat into
+the lane input register.
 
 .. list-table::
    :header-rows: 1
@@ -654,7 +653,7 @@ the edge that transfers the beat into the lane input register.
      - issue register, after allocation, which uses registers only
    * - 3
      - strip
-     - request relay, west or east copy
+     - request relay of the lane
    * - 4
      - bank
      - bank request register. The macro address, enable and write enable are
@@ -666,7 +665,7 @@ the edge that transfers the beat into the lane input register.
        and stale compare
    * - 6
      - strip
-     - return relay
+     - return relay of the lane, after the steering of both halves
    * - 7
      - lane
      - ROB entry, written from the return relay
@@ -679,7 +678,9 @@ the edge that transfers the beat into the lane input register.
 
 A bank serves one request per cycle from any of the four request buses, and
 its result register is steered onto the return bus of the lane whose request
-it served. A sweeper visit
+it served. The results of banks 0 to 3 and of banks 4 to 7 are gathered apart
+and joined at the return relay, so that only one return bus per lane and half
+crosses the strip. A sweeper visit
 uses a request bus that no lane uses in that cycle, so visits are ordered
 against the mates in flight by the same allocator and pipeline.
 
@@ -801,8 +802,7 @@ the lane, so the bank's read cycle holds a compare and no adder. A limit below
 0 is sent as 0, because positions are never negative. A visit carries R − W
 in the same field. The return carries the outcome code and 126 data bits, so
 every outcome, an eviction included, fits one slot. W reaches the banks only
-through these limits. The high bank bit picks the west or east copy of a
-request, so the copies carry the other two bank bits only.
+through these limits.
 
 .. list-table::
    :header-rows: 1
@@ -811,12 +811,12 @@ request, so the copies carry the other two bank bits only.
    * - Bus
      - Wires
      - Fields
-   * - Request (per lane and copy)
-     - 172
-     - valid 1, bank 2, visit 1, drain visit 1, macro and set 9, entry 126
+   * - Request (per lane)
+     - 173
+     - valid 1, bank 3, visit 1, drain visit 1, macro and set 9, entry 126
        (tag, record index, quality, mate position, strand, mate strand,
        library), staleness limit 32
-   * - Return (per lane and copy)
+   * - Return (per lane)
      - 130
      - valid 1, outcome code 3, data 126
 
@@ -1395,8 +1395,8 @@ unit and compares them with synthesis.
        candidate's beat yet.
      - 11,564
    * - Relays
-     - 2 copies x 4 lanes x (172 + 130) = 2,416
-     - 2,416
+     - 4 lanes x (173 + 130) = 1,212
+     - 1,212
    * - Pending banks
      - 8 x (request 174, result 132, write buffer 2 x 137, control 12)
        = 4,736
@@ -1424,9 +1424,10 @@ unit and compares them with synthesis.
      -
      - 51,854
 
-The rows of the relays, the pending banks and the pending allocator come from
-synthesis of commit 2543d16, which has the write buffer of two entries. The
-row of the group allocator comes from synthesis of commit a3fe838. The
+The row of the relays has one request relay and one return relay per lane.
+The rows of the pending banks and the pending allocator come from synthesis
+of commit 2543d16, which has the write buffer of two entries. The row of the
+group allocator comes from synthesis of commit a3fe838. The
 other rows and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.
@@ -1467,8 +1468,8 @@ That leaves 145.1 um for the lane column.
 Densest cut
 ~~~~~~~~~~~
 
-The densest cut is just east of the lane column, where the east copies of the
-pending buses, the group transport and the merged spill stream all cross.
+The densest cut is just east of the lane column, where the pending buses of
+the east half, the group transport and the merged spill stream all cross.
 
 .. list-table::
    :header-rows: 1
@@ -1478,11 +1479,11 @@ pending buses, the group transport and the merged spill stream all cross.
      - Count
      - Wires each
      - Wires
-   * - Pending request, east copy
+   * - Pending request
      - 4
-     - 172
-     - 688
-   * - Pending return, east copy
+     - 173
+     - 692
+   * - Pending return, gathered from the east half
      - 4
      - 130
      - 520
@@ -1497,7 +1498,7 @@ pending buses, the group transport and the merged spill stream all cross.
    * - Total of the buses
      -
      -
-     - 2,010
+     - 2,014
 
 Placement of commit 7d3fb80 counts the global-route guides across a cut
 through the first macro east of the lane column: 2,489 nets, against 5,894
@@ -1537,14 +1538,21 @@ Relays
 ~~~~~~
 
 The channel of the farthest pending bank is about 170 um beyond the edge of
-the lane column, which is 135.8 um wide. The issue register, the relay and the
-bank request register split that distance into two cycles out, and the result
-register, the relay and the lane return register into two cycles back. One
-relay stage each way is enough, and the two cycles that this frees went to the
-candidate register, so that allocation works from registers only, and to
+the lane column, which is 135.8 um wide. Each lane has one request relay and
+one return relay for both halves, so placement puts them near the lane column,
+between the issue register and the banks on either side. The wire to and from
+the farthest bank, up to about 240 um, then falls into two cycles that hold
+little logic. On the way out it is the address cycle, which has 818 ps less
+the relay's clock-to-output for the wire and the bus select. On the way back
+it is the cycle after the read, which has the same time for the wire and the
+steering of the result onto the lane's return relay. The read cycle itself
+stays inside the bank's channel.
+
+One relay stage each way is enough, and the two cycles that this frees went to
+the candidate register, so that allocation works from registers only, and to
 writing the return into the ROB entry before the head slot takes it. The round
-trip stays at 9 cycles. The bench check of commit 7d3fb80 measures it at 9 for
-every bank and macro.
+trip stays at 9 cycles, and the bench measures it at 9 for every bank and
+macro.
 
 Input rate
 ~~~~~~~~~~

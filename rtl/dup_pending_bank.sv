@@ -17,7 +17,7 @@ module dup_pending_bank
 
   // request buses after the relay
   input  logic [3:0]                    request_valid,
-  input  logic [3:0][BANK_BITS-2:0]     request_bank,
+  input  logic [3:0][BANK_BITS-1:0]     request_bank,
   input  logic [3:0]                    request_visit,
   input  logic [3:0]                    request_drain,
   input  logic [3:0][SET_BITS-1:0]      request_set,
@@ -79,7 +79,7 @@ module dup_pending_bank
     select_entry = '0;
     select_threshold = '0;
     for (int i = 0; i < 4; i++) begin
-      select[i] = request_valid[i] && request_bank[i] == BANK[BANK_BITS-2:0];
+      select[i] = request_valid[i] && request_bank[i] == BANK;
       if (select[i]) begin
         select_lane = select_lane | 2'(i);
         select_visit = select_visit | request_visit[i];

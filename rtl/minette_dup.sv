@@ -289,80 +289,63 @@ module minette_dup
     assign request_bus[i] = {bank, visit, visit_is_drain, set, entry, threshold};
   end
 
-  // Relay each request bus towards both halves of the pending banks, one stage
-  // each way. The bank's high bit only picks the half. The request relays hold
-  // their data inverted, because the flip-flops have only an inverting output:
-  // the relay then needs no inverter on either side.
-  localparam int HALF_REQUEST_WIDTH = REQUEST_WIDTH - 1;
+  // Relay each lane's request and return, one stage each way, between the lane
+  // column and both halves of the pending banks. The relays hold their data
+  // inverted, because the flip-flops have only an inverting output: a relay
+  // then needs no inverter on either side.
+  logic [3:0]                        relay_request_valid;
+  logic [3:0][REQUEST_WIDTH-1:0]     relay_request_inverted;
+  logic [1:0][3:0]                   half_return_valid;
+  logic [1:0][3:0][RETURN_WIDTH-1:0] half_return_data;
 
-  logic [1:0][3:0]                         bank_request_valid;
-  logic [1:0][3:0][HALF_REQUEST_WIDTH-1:0] bank_request_inverted;
-  logic [1:0][3:0]                         bank_return_valid;
-  logic [1:0][3:0][RETURN_WIDTH-1:0]       bank_return_data;
-  logic [1:0][3:0]                         relay_return_valid;
-  logic [1:0][3:0][RETURN_WIDTH-1:0]       relay_return_data;
+  for (genvar i = 0; i < 4; i++) begin : g_relay
+    logic [RETURN_WIDTH-1:0] return_inverted;
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    for (genvar i = 0; i < 4; i++) begin : g_bus
-      logic in_half;
+    dup_relay #(
+      .WIDTH (REQUEST_WIDTH)
+    ) u_request (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (request_valid[i]),
+      .in_data   (~request_bus[i]),
+      .out_valid (relay_request_valid[i]),
+      .out_data  (relay_request_inverted[i])
+    );
 
-      assign in_half = request_bus[i][REQUEST_WIDTH-1] == 1'(h);
+    dup_relay #(
+      .WIDTH (RETURN_WIDTH)
+    ) u_return (
+      .clk       (clk),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (half_return_valid[0][i] | half_return_valid[1][i]),
+      .in_data   (~(half_return_data[0][i] | half_return_data[1][i])),
+      .out_valid (lane_return_valid[i]),
+      .out_data  (return_inverted)
+    );
 
-      dup_relay #(
-        .WIDTH (HALF_REQUEST_WIDTH)
-      ) u_request (
-        .clk       (clk),
-        .rst       (rst),
-        .scan_en   (scan_en),
-        .in_valid  (request_valid[i] && in_half),
-        .in_data   (~request_bus[i][HALF_REQUEST_WIDTH-1:0]),
-        .out_valid (bank_request_valid[h][i]),
-        .out_data  (bank_request_inverted[h][i])
-      );
-
-      dup_relay #(
-        .WIDTH (RETURN_WIDTH)
-      ) u_return (
-        .clk       (clk),
-        .rst       (rst),
-        .scan_en   (scan_en),
-        .in_valid  (bank_return_valid[h][i]),
-        .in_data   (bank_return_data[h][i]),
-        .out_valid (relay_return_valid[h][i]),
-        .out_data  (relay_return_data[h][i])
-      );
-    end
-  end
-
-  // Merge the two halves into each lane's return register
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      lane_return_valid[i] = relay_return_valid[0][i] | relay_return_valid[1][i];
-      lane_return_data[i] = relay_return_valid[1][i] ? relay_return_data[1][i] : relay_return_data[0][i];
-    end
+    assign lane_return_data[i] = ~return_inverted;
   end
 
   // pending banks
+  logic [3:0][BANK_BITS-1:0]                  relay_bank;
+  logic [3:0]                                 relay_visit;
+  logic [3:0]                                 relay_drain;
+  logic [3:0][SET_BITS-1:0]                   relay_set;
+  logic [3:0][125:0]                          relay_entry;
+  logic [3:0][31:0]                           relay_threshold;
   logic [PENDING_BANKS-1:0]                   result_valid;
   logic [PENDING_BANKS-1:0][1:0]              result_lane;
   logic [PENDING_BANKS-1:0][RETURN_WIDTH-1:0] result_inverted;
 
-  for (genvar b = 0; b < PENDING_BANKS; b++) begin : g_pending_bank
-    localparam int H = b / HALF;
-
-    logic [3:0][BANK_BITS-2:0] bank;
-    logic [3:0]                visit;
-    logic [3:0]                visit_is_drain;
-    logic [3:0][SET_BITS-1:0]  set;
-    logic [3:0][125:0]         entry;
-    logic [3:0][31:0]          threshold;
-
-    always_comb begin
-      for (int i = 0; i < 4; i++) begin
-        {bank[i], visit[i], visit_is_drain[i], set[i], entry[i], threshold[i]} = ~bank_request_inverted[H][i];
-      end
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      {relay_bank[i], relay_visit[i], relay_drain[i], relay_set[i], relay_entry[i], relay_threshold[i]} = ~relay_request_inverted[i];
     end
+  end
 
+  for (genvar b = 0; b < PENDING_BANKS; b++) begin : g_pending_bank
     dup_pending_bank #(
       .BANK           (BANK_BITS'(b)),
       .BUFFER_ENTRIES (PENDING_BUFFER_ENTRIES)
@@ -372,29 +355,31 @@ module minette_dup
       .scan_en           (scan_en),
       .init              (init),
       .init_set          (init_set),
-      .request_valid     (bank_request_valid[H]),
-      .request_bank      (bank),
-      .request_visit     (visit),
-      .request_drain     (visit_is_drain),
-      .request_set       (set),
-      .request_entry     (entry),
-      .request_threshold (threshold),
+      .request_valid     (relay_request_valid),
+      .request_bank      (relay_bank),
+      .request_visit     (relay_visit),
+      .request_drain     (relay_drain),
+      .request_set       (relay_set),
+      .request_entry     (relay_entry),
+      .request_threshold (relay_threshold),
       .result_valid      (result_valid[b]),
       .result_lane       (result_lane[b]),
       .result_inverted   (result_inverted[b])
     );
   end
 
-  // Steer each bank's result to the return bus of the lane that it served. At
-  // most one bank of a half serves a lane in one cycle.
+  // Steer each bank's result to the return relay of the lane that it served.
+  // At most one bank serves a lane in one cycle. Each half is gathered apart
+  // and joined only at the relay, so that one return bus per lane, not every
+  // bank's result, crosses the lane column.
   always_comb begin
-    bank_return_valid = '0;
-    bank_return_data = '0;
+    half_return_valid = '0;
+    half_return_data = '0;
     for (int b = 0; b < PENDING_BANKS; b++) begin
       for (int i = 0; i < 4; i++) begin
         if (result_valid[b] && result_lane[b] == 2'(i)) begin
-          bank_return_valid[b / HALF][i] = 1'b1;
-          bank_return_data[b / HALF][i] = bank_return_data[b / HALF][i] | ~result_inverted[b];
+          half_return_valid[b / HALF][i] = 1'b1;
+          half_return_data[b / HALF][i] = half_return_data[b / HALF][i] | ~result_inverted[b];
         end
       end
     end

@@ -122,29 +122,27 @@ set lane_x [mean_x $lane_issue]
 set lane_pins [data_pins [get_cells {g_lane\[*\].u_lane.*}]]
 set failures {}
 
-# time the lane side of each relay half
-set halves [lsort -integer -unique [lmap cell [get_cells {g_half\[*\].g_bus\[*\].u_*}] {
-  regexp -inline -- {[0-9]+} [get_full_name $cell]
-}]]
-if {![llength $halves]} {
+# time the lane side of the relays
+# Each lane has one request relay and one return relay, which serve the banks
+# of both halves.
+set request_cells [get_cells {g_relay\[*\].u_request.*}]
+set return_cells [get_cells {g_relay\[*\].u_return.*}]
+if {![llength $request_cells] || ![llength $return_cells]} {
   puts "report_banks: FAIL: no relays in $database"
   exit 1
 }
-set relays [dict create]
+set request_registers [storage $request_cells]
+set return_pins [data_pins $return_cells]
+set to_relay [worst_slack $lane_issue [data_pins $request_cells]]
+set to_lane [worst_slack [storage $return_cells] $lane_pins]
 set relay_rows {}
-foreach half $halves {
-  set request_cells [get_cells "g_half\\\[$half\\\].g_bus\\\[*\\\].u_request.*"]
-  set return_cells [get_cells "g_half\\\[$half\\\].g_bus\\\[*\\\].u_return.*"]
-  set to_relay [worst_slack $lane_issue [data_pins $request_cells]]
-  set to_lane [worst_slack [storage $return_cells] $lane_pins]
-  dict set relays $half [list [storage $request_cells] [data_pins $return_cells] $to_relay $to_lane]
-  lappend relay_rows [format "%-12s %9.1f %15s %15s" "g_half\[$half\]" [mean_x $request_cells] $to_relay $to_lane]
-  if {$to_relay eq "none" || $to_lane eq "none"} {
-    lappend failures "relay half $half has no path from or to the lanes"
-  }
+lappend relay_rows [format "%-12s %9.1f %15s %15s" request [mean_x $request_cells] $to_relay -]
+lappend relay_rows [format "%-12s %9.1f %15s %15s" return [mean_x $return_cells] - $to_lane]
+if {$to_relay eq "none" || $to_lane eq "none"} {
+  lappend failures "the relays have no path from or to the lanes"
 }
 
-# time each pending bank through the relay half that serves it
+# time each pending bank through the relays
 set pending_rows {}
 foreach index $pending_banks {
   set bank "g_pending_bank\[$index\]"
@@ -152,25 +150,15 @@ foreach index $pending_banks {
   set bank_x [mean_x [get_cells "g_pending_bank\\\[$index\\\].u_bank.*" -filter "ref_name =~ fakeram*"]]
   set distance [expr {abs($bank_x - $lane_x)}]
   set bank_pins [data_pins [get_cells "g_pending_bank\\\[$index\\\].u_bank.*"]]
-  set serving none
-  foreach half $halves {
-    lassign [dict get $relays $half] request_cells return_pins to_relay to_lane
-    set to_bank [worst_slack $request_cells $bank_pins]
-    if {$to_bank ne "none"} {
-      set serving $half
-      set from_bank [worst_slack $bank_cells $return_pins]
-      break
-    }
-  }
-  if {$serving eq "none"} {
+  set to_bank [worst_slack $request_registers $bank_pins]
+  set from_bank [worst_slack $bank_cells $return_pins]
+  if {$to_bank eq "none"} {
     lappend failures "$bank has no path from a relay"
-    lappend pending_rows [format "%-18s %5s %9.1f %11.1f %8s %8s" $bank - $bank_x $distance none none]
-    continue
   }
   if {$from_bank eq "none"} {
-    lappend failures "$bank has no path back to its relay"
+    lappend failures "$bank has no path back to a relay"
   }
-  lappend pending_rows [format "%-18s %5s %9.1f %11.1f %8s %8s" $bank $serving $bank_x $distance \
+  lappend pending_rows [format "%-18s %9.1f %11.1f %8s %8s" $bank $bank_x $distance \
     [least $to_relay $to_bank] [least $from_bank $to_lane]]
 }
 
@@ -201,7 +189,7 @@ puts $report ""
 puts $report [format "%-12s %9s %15s %15s" relay x_um lane_to_relay relay_to_lane]
 puts $report [join $relay_rows \n]
 puts $report ""
-puts $report [format "%-18s %5s %9s %11s %8s %8s" bank half x_um distance_um out back]
+puts $report [format "%-18s %9s %11s %8s %8s" bank x_um distance_um out back]
 puts $report [join $pending_rows \n]
 if {[llength $group_rows]} {
   puts $report ""
