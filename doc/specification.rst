@@ -676,9 +676,11 @@ the lane input register.
      - lane
      - head slot, which completes the round trip
 
-A bank serves one request per cycle from any of the four request buses, and
-its result register is steered onto the return bus of the lane whose request
-it served. The results of banks 0 to 3 and of banks 4 to 7 are gathered apart
+A bank serves one request per cycle from any of the four request buses. The
+request relay holds the bank number decoded, so a bank takes the bus whose
+bit for it is set, and its result register holds the lane as one bit per
+lane. The result register is steered onto the return bus of the lane whose
+request it served. The results of banks 0 to 3 and of banks 4 to 7 are gathered apart
 and joined at the return relay, so that only one return bus per lane and half
 crosses the strip. A sweeper visit
 uses a request bus that no lane uses in that cycle, so visits are ordered
@@ -812,8 +814,8 @@ through these limits.
      - Wires
      - Fields
    * - Request (per lane)
-     - 173
-     - valid 1, bank 3, visit 1, drain visit 1, macro and set 9, entry 126
+     - 178
+     - valid 1, bank one-hot 8 (four bits to each half), visit 1, drain visit 1, macro and set 9, entry 126
        (tag, record index, quality, mate position, strand, mate strand,
        library), staleness limit 32
    * - Return (per lane)
@@ -1395,12 +1397,12 @@ unit and compares them with synthesis.
        candidate's beat yet.
      - 11,564
    * - Relays
-     - 4 lanes x (173 + 130) = 1,212
-     - 1,212
+     - 4 lanes x (178 + 130) = 1,232
+     - 1,232
    * - Pending banks
-     - 8 x (request 174, result 132, write buffer 2 x 137, control 12)
-       = 4,736
-     - 4,736
+     - 8 x (request 176, result 134, write buffer 2 x 137, control 12)
+       = 4,768
+     - 4,768
    * - Pending allocator
      - buffer models 8 x 31, sweeper and visit limit 127, retired position
        128, record port 31 = 534
@@ -1424,10 +1426,11 @@ unit and compares them with synthesis.
      -
      - 51,854
 
-The row of the relays has one request relay and one return relay per lane.
-The rows of the pending banks and the pending allocator come from synthesis
-of commit 2543d16, which has the write buffer of two entries. The row of the
-group allocator comes from synthesis of commit a3fe838. The
+The rows of the relays and the pending banks have one request relay and one
+return relay per lane, with the bank decoded in the request relay and the lane
+held as one bit per lane in the bank. The row of the pending allocator comes
+from synthesis of commit 2543d16, which has the write buffer of two entries.
+The row of the group allocator comes from synthesis of commit a3fe838. The
 other rows and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.
@@ -1479,10 +1482,10 @@ the east half, the group transport and the merged spill stream all cross.
      - Count
      - Wires each
      - Wires
-   * - Pending request
+   * - Pending request, with the bank bits of the east half
      - 4
-     - 173
-     - 692
+     - 174
+     - 696
    * - Pending return, gathered from the east half
      - 4
      - 130
@@ -1498,7 +1501,7 @@ the east half, the group transport and the merged spill stream all cross.
    * - Total of the buses
      -
      -
-     - 2,014
+     - 2,018
 
 Placement of commit 7d3fb80 counts the global-route guides across a cut
 through the first macro east of the lane column: 2,489 nets, against 5,894

@@ -3,7 +3,6 @@
 module dup_pending_bank
   import dup_pkg::*;
 #(
-  parameter logic [BANK_BITS-1:0] BANK = '0,
   parameter int BUFFER_ENTRIES = 2
 )
 (
@@ -17,7 +16,6 @@ module dup_pending_bank
 
   // request buses after the relay
   input  logic [3:0]                    request_valid,
-  input  logic [3:0][BANK_BITS-1:0]     request_bank,
   input  logic [3:0]                    request_visit,
   input  logic [3:0]                    request_drain,
   input  logic [3:0][SET_BITS-1:0]      request_set,
@@ -26,7 +24,7 @@ module dup_pending_bank
 
   // result, inverted, for the return buses
   output logic                          result_valid,
-  output logic [1:0]                    result_lane,
+  output logic [3:0]                    result_lane,
   output logic [128:0]                  result_inverted
 );
 
@@ -64,24 +62,22 @@ module dup_pending_bank
   // Pick the one bus that addresses this bank
   logic [3:0]          select;
   logic                selected;
-  logic [1:0]          select_lane;
   logic                select_visit;
   logic                select_drain;
   logic [SET_BITS-1:0] select_set;
   logic [125:0]        select_entry;
   logic [31:0]         select_threshold;
 
+  assign select = request_valid;
+
   always_comb begin
-    select_lane = 2'd0;
     select_visit = 1'b0;
     select_drain = 1'b0;
     select_set = '0;
     select_entry = '0;
     select_threshold = '0;
     for (int i = 0; i < 4; i++) begin
-      select[i] = request_valid[i] && request_bank[i] == BANK;
       if (select[i]) begin
-        select_lane = select_lane | 2'(i);
         select_visit = select_visit | request_visit[i];
         select_drain = select_drain | request_drain[i];
         select_set = select_set | request_set[i];
@@ -191,7 +187,7 @@ module dup_pending_bank
   // request register
   logic                      request_taken;
   logic                      request_clock;
-  logic [1:0]                taken_lane;
+  logic [3:0]                taken_lane;
   logic                      taken_visit;
   logic                      taken_drain;
   logic [SET_BITS-1:0]       taken_set;
@@ -227,7 +223,7 @@ module dup_pending_bank
   );
 
   always_ff @(posedge request_clock) begin
-    taken_lane <= select_lane;
+    taken_lane <= select;
     taken_visit <= select_visit;
     taken_drain <= select_drain;
     taken_set <= select_set;

@@ -293,22 +293,32 @@ module minette_dup
   // column and both halves of the pending banks. The relays hold their data
   // inverted, because the flip-flops have only an inverting output: a relay
   // then needs no inverter on either side.
+  localparam int RELAY_WIDTH = PENDING_BANKS + REQUEST_WIDTH - BANK_BITS;
+
   logic [3:0]                        relay_request_valid;
-  logic [3:0][REQUEST_WIDTH-1:0]     relay_request_inverted;
+  logic [3:0][RELAY_WIDTH-1:0]       relay_request_inverted;
   logic [1:0][3:0]                   half_return_valid;
   logic [1:0][3:0][RETURN_WIDTH-1:0] half_return_data;
 
   for (genvar i = 0; i < 4; i++) begin : g_relay
-    logic [RETURN_WIDTH-1:0] return_inverted;
+    logic [PENDING_BANKS-1:0] target;
+    logic [RETURN_WIDTH-1:0]  return_inverted;
+
+    // Decode the bank ahead of the relay, so that each bank finds its
+    // request by one bit
+    always_comb begin
+      target = '0;
+      target[request_bus[i][REQUEST_WIDTH-1 -: BANK_BITS]] = 1'b1;
+    end
 
     dup_relay #(
-      .WIDTH (REQUEST_WIDTH)
+      .WIDTH (RELAY_WIDTH)
     ) u_request (
       .clk       (clk),
       .rst       (rst),
       .scan_en   (scan_en),
       .in_valid  (request_valid[i]),
-      .in_data   (~request_bus[i]),
+      .in_data   (~{target, request_bus[i][REQUEST_WIDTH-BANK_BITS-1:0]}),
       .out_valid (relay_request_valid[i]),
       .out_data  (relay_request_inverted[i])
     );
@@ -329,25 +339,32 @@ module minette_dup
   end
 
   // pending banks
-  logic [3:0][BANK_BITS-1:0]                  relay_bank;
+  logic [3:0][PENDING_BANKS-1:0]              relay_target;
   logic [3:0]                                 relay_visit;
   logic [3:0]                                 relay_drain;
   logic [3:0][SET_BITS-1:0]                   relay_set;
   logic [3:0][125:0]                          relay_entry;
   logic [3:0][31:0]                           relay_threshold;
   logic [PENDING_BANKS-1:0]                   result_valid;
-  logic [PENDING_BANKS-1:0][1:0]              result_lane;
+  logic [PENDING_BANKS-1:0][3:0]              result_lane;
   logic [PENDING_BANKS-1:0][RETURN_WIDTH-1:0] result_inverted;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      {relay_bank[i], relay_visit[i], relay_drain[i], relay_set[i], relay_entry[i], relay_threshold[i]} = ~relay_request_inverted[i];
+      {relay_target[i], relay_visit[i], relay_drain[i], relay_set[i], relay_entry[i], relay_threshold[i]} = ~relay_request_inverted[i];
     end
   end
 
   for (genvar b = 0; b < PENDING_BANKS; b++) begin : g_pending_bank
+    logic [3:0] addressed;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        addressed[i] = relay_request_valid[i] && relay_target[i][b];
+      end
+    end
+
     dup_pending_bank #(
-      .BANK           (BANK_BITS'(b)),
       .BUFFER_ENTRIES (PENDING_BUFFER_ENTRIES)
     ) u_bank (
       .clk               (clk),
@@ -355,8 +372,7 @@ module minette_dup
       .scan_en           (scan_en),
       .init              (init),
       .init_set          (init_set),
-      .request_valid     (relay_request_valid),
-      .request_bank      (relay_bank),
+      .request_valid     (addressed),
       .request_visit     (relay_visit),
       .request_drain     (relay_drain),
       .request_set       (relay_set),
@@ -377,7 +393,7 @@ module minette_dup
     half_return_data = '0;
     for (int b = 0; b < PENDING_BANKS; b++) begin
       for (int i = 0; i < 4; i++) begin
-        if (result_valid[b] && result_lane[b] == 2'(i)) begin
+        if (result_valid[b] && result_lane[b][i]) begin
           half_return_valid[b / HALF][i] = 1'b1;
           half_return_data[b / HALF][i] = half_return_data[b / HALF][i] | ~result_inverted[b];
         end
