@@ -1426,9 +1426,10 @@ unit and compares them with synthesis.
      -
      - 51,854
 
-The rows of the relays and the pending banks have one request relay and one
-return relay per lane, with the bank decoded in the request relay and the lane
-held as one bit per lane in the bank. The row of the pending allocator comes
+The rows of the relays and the pending banks come from synthesis of commit
+d9b5e19, which has one request relay and one return relay per lane, with the
+bank decoded in the request relay and the lane held as one bit per lane in the
+bank. The row of the pending allocator comes
 from synthesis of commit 2543d16, which has the write buffer of two entries.
 The row of the group allocator comes from synthesis of commit a3fe838. The
 other rows and the total are those of commit 7d3fb80. At that commit the
@@ -1529,11 +1530,12 @@ SRAM read cycle
    * - Wire from the macro's read pins to the channel registers, and setup
      - −40
    * - Left for the macro select, forwarding select, tag and stale compare,
-       outcome and write data select
+       outcome, the 17-bit score sum of a HIT and the write data select
      - 593
 
 The stale compare is made as mate position < s − W, with s − W carried on the
-request, so the read cycle holds one 32-bit compare and no adder. The address
+request, so the read cycle holds one 32-bit compare and no adder besides the
+score sum. The address
 cycle before it has 818 ps (900 − 27 − 55 of derated setup), less the relay's
 clock-to-output, for the bus select and the wire from the relay to the bank.
 
@@ -1542,20 +1544,22 @@ Relays
 
 The channel of the farthest pending bank is about 170 um beyond the edge of
 the lane column, which is 135.8 um wide. Each lane has one request relay and
-one return relay for both halves, so placement puts them near the lane column,
-between the issue register and the banks on either side. The wire to and from
+one return relay for both halves, so placement will put them near the lane
+column, between the issue register and the banks on either side. The wire to and from
 the farthest bank, up to about 240 um, then falls into two cycles that hold
 little logic. On the way out it is the address cycle, which has 818 ps less
 the relay's clock-to-output for the wire and the bus select. On the way back
 it is the cycle after the read, which has the same time for the wire and the
 steering of the result onto the lane's return relay. The read cycle itself
-stays inside the bank's channel.
+stays inside the bank's channel. No layout has been run with one relay per
+lane yet, so the bank report of the next routed run must confirm the slack
+out and back for the farthest bank.
 
 One relay stage each way is enough, and the two cycles that this frees went to
 the candidate register, so that allocation works from registers only, and to
 writing the return into the ROB entry before the head slot takes it. The round
-trip stays at 9 cycles, and the bench measures it at 9 for every bank and
-macro.
+trip stays at 9 cycles, and the bench of commit d9b5e19 measures it at 9 for
+every bank and macro.
 
 Input rate
 ~~~~~~~~~~
