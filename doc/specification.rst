@@ -680,11 +680,11 @@ A bank serves one request per cycle from any of the four request buses. The
 request relay holds the bank number decoded, so a bank takes the bus whose
 bit for it is set, and its result register holds the lane as one bit per
 lane. The result register is steered onto the return bus of the lane whose
-request it served. The results of banks 0 to 3 and of banks 4 to 7 are gathered apart
-and joined at the return relay, so that only one return bus per lane and half
-crosses the strip. A sweeper visit
-uses a request bus that no lane uses in that cycle, so visits are ordered
-against the mates in flight by the same allocator and pipeline.
+request it served. The results of banks 0 to 3 and of banks 4 to 7 are
+gathered apart and joined at the return relay, so that only one return bus per
+lane and half crosses the strip. A sweeper visit uses a request bus that no
+lane uses in that cycle, so visits are ordered against the mates in flight by
+the same allocator and pipeline.
 
 Pending bank and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -815,7 +815,8 @@ through these limits.
      - Fields
    * - Request (per lane)
      - 178
-     - valid 1, bank one-hot 8 (four bits to each half), visit 1, drain visit 1, macro and set 9, entry 126
+     - valid 1, bank one-hot 8 (four bits to each half), visit 1, drain
+       visit 1, macro and set 9, entry 126
        (tag, record index, quality, mate position, strand, mate strand,
        library), staleness limit 32
    * - Return (per lane)
@@ -1429,10 +1430,9 @@ unit and compares them with synthesis.
 The rows of the relays and the pending banks come from synthesis of commit
 d9b5e19, which has one request relay and one return relay per lane, with the
 bank decoded in the request relay and the lane held as one bit per lane in the
-bank. The row of the pending allocator comes
-from synthesis of commit 2543d16, which has the write buffer of two entries.
-The row of the group allocator comes from synthesis of commit a3fe838. The
-other rows and the total are those of commit 7d3fb80. At that commit the
+bank. The row of the pending allocator comes from synthesis of commit 2543d16,
+which has the write buffer of two entries. The row of the group allocator
+comes from synthesis of commit a3fe838. The other rows and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.
 
@@ -1545,9 +1545,9 @@ Relays
 The channel of the farthest pending bank is about 170 um beyond the edge of
 the lane column, which is 135.8 um wide. Each lane has one request relay and
 one return relay for both halves, so placement will put them near the lane
-column, between the issue register and the banks on either side. The wire to and from
-the farthest bank, up to about 240 um, then falls into two cycles that hold
-little logic. On the way out it is the address cycle, which has 818 ps less
+column, between the issue register and the banks on either side. The wire to
+and from the farthest bank, up to about 240 um, then falls into two cycles
+that hold little logic. On the way out it is the address cycle, which has 818 ps less
 the relay's clock-to-output for the wire and the bus select. On the way back
 it is the cycle after the read, which has the same time for the wire and the
 steering of the result onto the lane's return relay. The read cycle itself
