@@ -158,24 +158,31 @@ module dup_group_alloc
   end
 
   // A head's second operation is the pair after its registration, so it never
-  // comes alone and never takes the first slot
+  // comes alone, never takes the first slot, and shares the record's library
+  // and sort position with the first
   for (genvar i = 0; i < 4; i++) begin : g_second_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(head_valid[i] && has_op1[i]) || has_op0[i]);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(head_valid[i] && has_op1[i])
+      || (head_op1[i].library_id == head_op0[i].library_id
+          && head_op1[i].sort_position == head_op0[i].sort_position));
   end
 
-  // find the oldest head
+  // Find the oldest head. The heads lie within 33 beats of each other, so one
+  // subtraction orders each two lanes, and ties go to the lower lane.
   logic [3:0][3:0] older;
   logic [3:0]      first;
 
   always_comb begin
+    older = '0;
     for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        older[i][j] = 1'b0;
-        if (i != j) begin
-          older[i][j] = ((head_seq[i] - head_seq[j]) >= 8'd128)
-                      | ((head_seq[i] == head_seq[j]) && (i < j));
-        end
+      for (int j = i + 1; j < 4; j++) begin
+        logic [7:0] distance;
+
+        distance = head_seq[i] - head_seq[j];
+        older[i][j] = distance[7] | (distance == 8'd0);
+        older[j][i] = !older[i][j];
       end
     end
     for (int i = 0; i < 4; i++) begin
@@ -188,46 +195,68 @@ module dup_group_alloc
     end
   end
 
-  // Register how the head beats of every two lanes relate: the same beat, or the
-  // first lane one beat later. Each lane offers its next beat for both retire
+  // Register how the head beats of two lanes relate: a higher lane in the same
+  // beat as a lower one, or a lower lane one beat after a higher one. Only these
+  // pairs decide the retire order. Each lane offers its next beat for both retire
   // outcomes, so the compares run ahead of the retire decision, which then only
-  // selects among them.
+  // selects among them. The heads lie within 33 beats of each other, so the low
+  // six bits of the sequence tell both relations.
   logic [3:0][3:0] beat_same;
   logic [3:0][3:0] beat_after;
-  logic [3:0][3:0] beat_same_next;
-  logic [3:0][3:0] beat_after_next;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        logic [1:0][1:0] same_choice;
-        logic [1:0][1:0] after_choice;
+  for (genvar i = 0; i < 4; i++) begin : g_span_check
+    for (genvar j = 0; j < 4; j++) begin : g_pair
+      logic [7:0] span;
 
-        same_choice[0][0] = head_seq_keep[i] == head_seq_keep[j];
-        same_choice[0][1] = head_seq_keep[i] == head_seq_go[j];
-        same_choice[1][0] = head_seq_go[i] == head_seq_keep[j];
-        same_choice[1][1] = head_seq_go[i] == head_seq_go[j];
-        after_choice[0][0] = head_seq_keep[i] == head_seq_keep[j] + 8'd1;
-        after_choice[0][1] = head_seq_keep[i] == head_seq_go[j] + 8'd1;
-        after_choice[1][0] = head_seq_go[i] == head_seq_keep[j] + 8'd1;
-        after_choice[1][1] = head_seq_go[i] == head_seq_go[j] + 8'd1;
-        beat_same_next[i][j] = same_choice[retire[i]][retire[j]];
-        beat_after_next[i][j] = after_choice[retire[i]][retire[j]];
-      end
+      assign span = head_seq[i] - head_seq[j];
+
+      assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(head_valid[i] && head_valid[j]) || span <= 8'd33 || span >= 8'd223);
     end
   end
 
-  always_ff @(posedge clk) begin
-    beat_same <= beat_same_next;
-    beat_after <= beat_after_next;
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_beat_check
+  for (genvar i = 0; i < 4; i++) begin : g_beat
     for (genvar j = 0; j < 4; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        !(head_valid[i] && head_valid[j]) || (beat_same[i][j] == (head_seq[i] == head_seq[j])));
-      assert property (@(posedge clk) disable iff (rst !== 1'b0)
-        !(head_valid[i] && head_valid[j]) || (beat_after[i][j] == (head_seq[i] == head_seq[j] + 8'd1)));
+      if (i > j) begin : g_same
+        logic [1:0][1:0] choice;
+        logic            same_q;
+
+        assign choice[0][0] = head_seq_keep[i][5:0] == head_seq_keep[j][5:0];
+        assign choice[0][1] = head_seq_keep[i][5:0] == head_seq_go[j][5:0];
+        assign choice[1][0] = head_seq_go[i][5:0] == head_seq_keep[j][5:0];
+        assign choice[1][1] = head_seq_go[i][5:0] == head_seq_go[j][5:0];
+
+        always_ff @(posedge clk) begin
+          same_q <= choice[retire[i]][retire[j]];
+        end
+
+        assign beat_same[i][j] = same_q;
+        assign beat_after[i][j] = 1'b0;
+
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
+          !(head_valid[i] && head_valid[j]) || (same_q == (head_seq[i] == head_seq[j])));
+      end else if (i < j) begin : g_after
+        logic [1:0][1:0] choice;
+        logic            after_q;
+
+        assign choice[0][0] = head_seq_keep[i][5:0] == head_seq_keep[j][5:0] + 6'd1;
+        assign choice[0][1] = head_seq_keep[i][5:0] == head_seq_go[j][5:0] + 6'd1;
+        assign choice[1][0] = head_seq_go[i][5:0] == head_seq_keep[j][5:0] + 6'd1;
+        assign choice[1][1] = head_seq_go[i][5:0] == head_seq_go[j][5:0] + 6'd1;
+
+        always_ff @(posedge clk) begin
+          after_q <= choice[retire[i]][retire[j]];
+        end
+
+        assign beat_same[i][j] = 1'b0;
+        assign beat_after[i][j] = after_q;
+
+        assert property (@(posedge clk) disable iff (rst !== 1'b0)
+          !(head_valid[i] && head_valid[j]) || (after_q == (head_seq[i] == head_seq[j] + 8'd1)));
+      end else begin : g_self
+        assign beat_same[i][j] = 1'b0;
+        assign beat_after[i][j] = 1'b0;
+      end
     end
   end
 
@@ -396,7 +425,8 @@ module dup_group_alloc
 
   // Place the operations of the eligible heads on the buses in record order. The
   // slots of eligible heads never overlap, so the data is chosen without the retire
-  // decision, which only marks the slots valid.
+  // decision, which only marks the slots valid. The library and the low sort bits
+  // are common to both operations of a head and take one select per lane.
   logic [3:0]            bus_valid;
   logic [3:0]            bus_filled;
   queued_t [3:0]         bus_op;
@@ -417,6 +447,8 @@ module dup_group_alloc
       logic [3:0] op0_here;
       logic [3:0] op1_here;
       logic       spill_first;
+      queued_t    first_carried;
+      queued_t    second_carried;
 
       op0_here = '0;
       op1_here = '0;
@@ -428,18 +460,28 @@ module dup_group_alloc
           spill_first = spill_first | spill_first_from[f][i];
         end
       end
+      first_carried = carry(head_op0[i]);
+      second_carried = carry(head_op1[i]);
+      first_carried.library_id = '0;
+      first_carried.sort_low = '0;
+      second_carried.library_id = '0;
+      second_carried.sort_low = '0;
       for (int t = 0; t < 4; t++) begin
         if (op0_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
-          bus_op[t] = bus_op[t] | carry(head_op0[i]);
+          bus_op[t] = bus_op[t] | first_carried;
           bus_bank[t] = bus_bank[t] | head_bank0[i];
         end
         if (op1_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
-          bus_op[t] = bus_op[t] | carry(head_op1[i]);
+          bus_op[t] = bus_op[t] | second_carried;
           bus_bank[t] = bus_bank[t] | head_bank1[i];
+        end
+        if (op0_here[t] || op1_here[t]) begin
+          bus_op[t].library_id = bus_op[t].library_id | head_op0[i].library_id;
+          bus_op[t].sort_low = bus_op[t].sort_low | head_op0[i].sort_position[17:0];
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
@@ -575,8 +617,21 @@ module dup_group_alloc
     .gated_clock (t1_spill_clock)
   );
 
+  // The lanes spill only RECORD and PAIR words, whose kinds fit bits 1:0 and
+  // which leave bits 191:184 at 0, so those bits are not registered.
+  logic [183:4] t1_spill_high;
+  logic [1:0]   t1_spill_kind;
+
   always_ff @(posedge t1_spill_clock) begin
-    t1_spill <= bus_spill;
+    t1_spill_high <= bus_spill[183:4];
+    t1_spill_kind <= bus_spill[1:0];
+  end
+
+  assign t1_spill = {8'd0, t1_spill_high, 2'b00, t1_spill_kind};
+
+  for (genvar i = 0; i < 4; i++) begin : g_spill_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(head_valid[i] && head_spill_valid[i]) || (head_spill[i][191:184] == 8'd0 && head_spill[i][3:2] == 2'b00));
   end
 
   assign record_spill_valid = t1_spill_valid;
@@ -877,29 +932,9 @@ module dup_group_alloc
     return a;
   endfunction
 
-  // Take the lowest of four with all six compares side by side, so that only
-  // one compare lies on the path. Ties go to the lower index.
+  // Take the lowest of four in two rounds of pairs. Ties go to the lower index.
   function automatic bound_t lowest(input bound_t [3:0] candidate);
-    logic [3:0] wins;
-    bound_t     result;
-
-    wins = 4'b1111;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        if (candidate[j].valid && (!candidate[i].valid || candidate[j].pos < candidate[i].pos)) begin
-          wins[i] = 1'b0;
-        end else begin
-          wins[j] = 1'b0;
-        end
-      end
-    end
-    result = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (wins[i]) begin
-        result = result | candidate[i];
-      end
-    end
-    return result;
+    return lower(lower(candidate[0], candidate[1]), lower(candidate[2], candidate[3]));
   endfunction
 
   bound_t [7:0] bank_side;
