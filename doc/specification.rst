@@ -611,6 +611,14 @@ operations, and no more than its queue has room for. While a status or end-of-sh
 answer is outstanding, retire waits at the next such descriptor. In an idle
 block a head retires one edge after it is complete.
 
+The four heads lie within 33 beats of each other, because the lanes hold at
+most 32 records and a lane without one offers the beat in its input register.
+One 8-bit subtraction therefore orders two heads, and the registered relations
+between the beats of two heads (the same beat, or one beat later) are
+compared on the low six bits of the sequence. Only the pairs that the retire
+order uses are kept: a higher lane in the beat of a lower one, and a lower lane
+one beat after a higher one.
+
 Each lane also has two eviction slots for the sweeper visits on its bus. A
 visit is issued on a lane only when a slot is free. It takes the slot as it
 issues, and the slot notes its bank and set. A VISIT_KEEP return frees the
@@ -831,9 +839,12 @@ Transport and queues
 transport slots in record order and moves them through a fixed two-stage
 pipeline. After the second stage a MARK goes to the merger and every other
 operation enters the queue of its group pipeline. Record spill words leave the
-first stage for ``dup_spill``. A slot carries the operation in the form of a
+first stage for ``dup_spill``. The lanes spill only RECORD and PAIR words, so
+the stage keeps bits 183:4 and 1:0 of the word and drives the others as 0. A slot carries the operation in the form of a
 queue entry, with one valid bit and its pipeline as a one-hot code of eight
-bits, so the queue stores it without any further logic on the data.
+bits, so the queue stores it without any further logic on the data. The two
+operations of a head belong to one record and carry its library and sort
+position, so those fields are selected once for each lane.
 
 The first stage belongs at the east edge of the lane column, after the retire
 cycle, which is the tightest cycle of the unit. The second stage belongs at

@@ -429,7 +429,7 @@ module dup_group_alloc
   // are common to both operations of a head and take one select per lane.
   logic [3:0]            bus_valid;
   logic [3:0]            bus_filled;
-  queued_t [3:0]         bus_op;
+  queued_t [3:0]         bus_inverted;
   logic [3:0][7:0]       bus_bank;
   logic                  bus_spill_valid;
   logic                  bus_spill_filled;
@@ -438,7 +438,7 @@ module dup_group_alloc
   always_comb begin
     bus_valid = '0;
     bus_filled = '0;
-    bus_op = '0;
+    bus_inverted = '0;
     bus_bank = '0;
     bus_spill_valid = 1'b0;
     bus_spill_filled = 1'b0;
@@ -462,26 +462,26 @@ module dup_group_alloc
       end
       first_carried = carry(head_op0[i]);
       second_carried = carry(head_op1[i]);
-      first_carried.library_id = '0;
-      first_carried.sort_low = '0;
-      second_carried.library_id = '0;
-      second_carried.sort_low = '0;
+      first_carried.library_id = '1;
+      first_carried.sort_low = '1;
+      second_carried.library_id = '1;
+      second_carried.sort_low = '1;
       for (int t = 0; t < 4; t++) begin
         if (op0_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
-          bus_op[t] = bus_op[t] | first_carried;
+          bus_inverted[t] = bus_inverted[t] | ~first_carried;
           bus_bank[t] = bus_bank[t] | head_bank0[i];
         end
         if (op1_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
-          bus_op[t] = bus_op[t] | second_carried;
+          bus_inverted[t] = bus_inverted[t] | ~second_carried;
           bus_bank[t] = bus_bank[t] | head_bank1[i];
         end
         if (op0_here[t] || op1_here[t]) begin
-          bus_op[t].library_id = bus_op[t].library_id | head_op0[i].library_id;
-          bus_op[t].sort_low = bus_op[t].sort_low | head_op0[i].sort_position[17:0];
+          bus_inverted[t].library_id = bus_inverted[t].library_id | ~head_op0[i].library_id;
+          bus_inverted[t].sort_low = bus_inverted[t].sort_low | ~head_op0[i].sort_position[17:0];
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
@@ -498,7 +498,9 @@ module dup_group_alloc
   // slot, whether it retires or not, because its valid bit alone says what is
   // used. The first stage holds its data inverted, because the flip-flops have
   // only an inverting output, so the move into the second stage and the queues'
-  // write selects take the flip-flop outputs without inverters.
+  // write selects take the flip-flop outputs without inverters. The buses are
+  // formed inverted for the same reason, from the inverting outputs of the
+  // lanes' head registers.
   logic [3:0]            t1_valid;
   queued_t [3:0]         t1_op;
   logic [3:0][7:0]       t1_bank;
@@ -537,7 +539,7 @@ module dup_group_alloc
     );
 
     always_ff @(posedge t1_clock) begin
-      t1_inverted <= ~bus_op[s];
+      t1_inverted <= bus_inverted[s];
     end
 
     assign t1_op[s] = ~t1_inverted;
@@ -914,7 +916,7 @@ module dup_group_alloc
   // Oldest operation in flight, as a lower bound. Operations to the banks keep
   // record order, and their sort positions rise in record order, so anything
   // behind the bank side is younger and the oldest done head holds the lowest
-  // position among the heads. The bank side is seen two cycles late, and an
+  // position among the heads, which both of its operations carry. The bank side is seen two cycles late, and an
   // operation reaches its queue three cycles after it retires, so the heads of
   // this cycle and of the last four cycles in which operations retired cover
   // everything in transport. Of the last four, the oldest is the lowest.
@@ -970,7 +972,7 @@ module dup_group_alloc
       end
       if (oldest) begin
         heads.valid = 1'b1;
-        heads.pos = heads.pos | (to_bank0[i] ? head_op0[i].sort_position[31:4] : head_op1[i].sort_position[31:4]);
+        heads.pos = heads.pos | head_op0[i].sort_position[31:4];
       end
     end
   end
@@ -978,7 +980,7 @@ module dup_group_alloc
   for (genvar i = 0; i < 4; i++) begin : g_bound_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(heads.valid && head_candidate[i])
-      || heads.pos <= (to_bank0[i] ? head_op0[i].sort_position[31:4] : head_op1[i].sort_position[31:4]));
+      || heads.pos <= head_op0[i].sort_position[31:4]);
   end
 
   always_ff @(posedge clk) begin
