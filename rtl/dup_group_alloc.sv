@@ -471,13 +471,13 @@ module dup_group_alloc
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
           bus_inverted[t] = bus_inverted[t] | ~first_carried;
-          bus_bank[t] = bus_bank[t] | head_bank0[i];
+          bus_bank[t] = bus_bank[t] | (retire[i] ? head_bank0[i] : 8'd0);
         end
         if (op1_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
           bus_filled[t] = 1'b1;
           bus_inverted[t] = bus_inverted[t] | ~second_carried;
-          bus_bank[t] = bus_bank[t] | head_bank1[i];
+          bus_bank[t] = bus_bank[t] | (retire[i] ? head_bank1[i] : 8'd0);
         end
         if (op0_here[t] || op1_here[t]) begin
           bus_inverted[t].library_id = bus_inverted[t].library_id | ~head_op0[i].library_id;
@@ -519,7 +519,7 @@ module dup_group_alloc
       t1_valid <= bus_valid;
       t1_spill_valid <= bus_spill_valid;
       for (int s = 0; s < 4; s++) begin
-        t1_bank[s] <= bus_valid[s] ? bus_bank[s] : 8'd0;
+        t1_bank[s] <= bus_bank[s];
       end
       t2_valid <= t1_valid;
     end
@@ -871,10 +871,12 @@ module dup_group_alloc
     end
   end
 
-  // Count the collisions of this cycle, the refusals apart from the late retires
-  logic [3:0] collision_sum;
+  // Count the collisions of the last cycle. The two parts are registered apart
+  // and added after the registers, which keeps the adder off the retire path.
   logic [3:0] refusal_sum;
   logic [2:0] retired_collisions;
+  logic [3:0] refusals_counted;
+  logic [2:0] retires_counted;
 
   always_comb begin
     refusal_sum = 4'd0;
@@ -887,16 +889,19 @@ module dup_group_alloc
         retired_collisions = retired_collisions | collisions_from[f];
       end
     end
-    collision_sum = refusal_sum + {1'b0, retired_collisions};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      collisions <= 4'd0;
+      refusals_counted <= 4'd0;
+      retires_counted <= 3'd0;
     end else begin
-      collisions <= collision_sum;
+      refusals_counted <= refusal_sum;
+      retires_counted <= retired_collisions;
     end
   end
+
+  assign collisions = refusals_counted + {1'b0, retires_counted};
 
   // drain
   logic ops_empty;
@@ -934,9 +939,29 @@ module dup_group_alloc
     return a;
   endfunction
 
-  // Take the lowest of four in two rounds of pairs. Ties go to the lower index.
+  // Take the lowest of four with all six compares side by side, so that only
+  // one compare lies on the path. Ties go to the lower index.
   function automatic bound_t lowest(input bound_t [3:0] candidate);
-    return lower(lower(candidate[0], candidate[1]), lower(candidate[2], candidate[3]));
+    logic [3:0] wins;
+    bound_t     result;
+
+    wins = 4'b1111;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = i + 1; j < 4; j++) begin
+        if (candidate[j].valid && (!candidate[i].valid || candidate[j].pos < candidate[i].pos)) begin
+          wins[i] = 1'b0;
+        end else begin
+          wins[j] = 1'b0;
+        end
+      end
+    end
+    result = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (wins[i]) begin
+        result = result | candidate[i];
+      end
+    end
+    return result;
   endfunction
 
   bound_t [7:0] bank_side;
