@@ -1417,10 +1417,10 @@ unit and compares them with synthesis.
        128, record port 31 = 534
      - 534
    * - Group allocator
-     - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 193,
+     - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 183,
        write selects 64, set copies 64, read and write counts about 100,
-       credits about 70, bounds of the oldest position 433 = about 6,700
-     - 6,656
+       credits and counts about 80, bounds of the oldest position 433 = about 6,700
+     - 6,697
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
        2 x 50, sweeper, list write and control about 144) = about 7,150
@@ -1437,7 +1437,7 @@ unit and compares them with synthesis.
 
 The rows of the relays, the pending banks and the pending allocator come from
 synthesis of commit 2543d16, which has the write buffer of two entries. The
-row of the group allocator comes from synthesis of commit a3fe838. The
+row of the group allocator comes from synthesis of commit 6d7453b. The
 other rows and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.
