@@ -921,10 +921,11 @@ module dup_group_alloc
   // Oldest operation in flight, as a lower bound. Operations to the banks keep
   // record order, and their sort positions rise in record order, so anything
   // behind the bank side is younger and the oldest done head holds the lowest
-  // position among the heads, which both of its operations carry. The bank side is seen two cycles late, and an
-  // operation reaches its queue three cycles after it retires, so the heads of
-  // this cycle and of the last four cycles in which operations retired cover
-  // everything in transport. Of the last four, the oldest is the lowest.
+  // position among the heads, which both of its operations carry. The bank
+  // side is seen two cycles late, and an operation reaches its queue three
+  // cycles after it retires, so the heads of this cycle and of the last four
+  // cycles in which operations retired cover everything in transport. Of the
+  // last four, the oldest is the lowest.
   // Each bank's side is registered before any compare, because the queue head
   // reaches it through the read select and the sort step.
   typedef struct packed {
