@@ -25,10 +25,10 @@ counted as four group banks of two halves. `Bank count`_ gives the reasons.
 Figures that come from a run name the commit and the run that made them.
 Items that are not closed yet are listed in `Open items`_.
 
-The RTL is frozen at commit cd3cdf3, and with it the outline: a die of
-800.17 x 163.35 um around a core of 795.85 x 159.03 um (`Strip and macro
-row`_). Every later change to ``rtl/`` names its reason, which is a report, a
-review finding or a failing test.
+The RTL freeze of commit cd3cdf3 is lifted while the block is cut towards
+its planned size, because a whole sign-off run does not end within a working
+session at 209,893 cells. Until the RTL is frozen again, the outline follows
+the netlist (`Strip and macro row`_).
 
 
 Targets
@@ -55,7 +55,8 @@ Targets
      - 5:1 strip, long east to west, 58% starting utilization, fixed at RTL
        freeze
    * - Size
-     - about 80,000 cells, as first estimated, and 32 macros
+     - about 80,000 cells, as first estimated, and at most 110,000, which a
+       whole sign-off run fits on the build machine, with all 32 macros
    * - Routing layers
      - M1 to M7 for signals, M8 and M9 for power
    * - Threshold voltage
@@ -449,8 +450,8 @@ reset synchronizer sit behind wrappers.
    * - ``dup_lane``
      - 4
      - input register, classification, reorder buffer, candidate and issue
-       registers, lane return register, head slot, eviction queue,
-       operation and spill word formation
+       registers, head slot, eviction slots, operation and spill word
+       formation
    * - ``dup_relay``
      - 8
      - one register stage of a bus: the request relay and the return relay
