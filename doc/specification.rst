@@ -942,8 +942,8 @@ The group side has eight pipelines (``dup_group_bank``), one per value of
 {strand, position[1:0]}. For the bank count of the requirements they form
 four group banks, {strand, position[0]}, each of two independent halves that
 position bit 1 selects. Each pipeline owns a 256x128 macro of entries, a
-256x32 anchor list, 256 valid flip-flops, a result buffer of two entries, a
-lone pair register and a mark queue of two events.
+256x32 anchor list, 256 valid flip-flops, a result buffer of two entries and
+a mark queue of two events.
 
 A pipeline takes one operation per cycle from its queue and applies the queue
 in order. An operation issues in one cycle and is decided in the next, from
@@ -1020,32 +1020,40 @@ reason carries the stored count. The pipeline asserts that no pair operation
 takes one off a count of zero.
 
 A PAIR group with a count above zero that closes on the spot leaves two
-results in one decide cycle, its PAIR word with reason UNPAIRED and the
-operation's own write. The write takes the result buffer entry, and the spill
-request of the closed group goes to the lone pair register. That register
-holds the set and the winner's fields, 120 bits, and is offered to the spill
-unit ahead of the result buffer. Nothing issues while it is full, so only
-what issued in the cycle that filled it can reach the decide stage while it
-is full. An operation on an occupied set is then held in the decide stage
-until the register empties, since it may close a second such group. Its set
-is read again in every cycle of the hold, because the read data is valid only
-in the cycle after a read, and its forwarding hits are found again for the
-held set. The hold depends on registers alone, so no read data reaches
-``op_ready`` or the issue decision. An operation that closes nothing is held
-as well for the same reason. A sweeper close needs no hold, because its
-result goes to the result buffer.
+results, its PAIR word with reason UNPAIRED and the operation's own write. No
+register holds the closed group. The write takes a result buffer entry of its
+own, also where a buffered write of the set exists, and it may not drain
+until the closed group has been read again from the macro. A buffered write
+of the set that held the closed group is ahead of it in the buffer and drains
+first, so the macro then holds the closed group. The pipeline keeps the set
+and the buffer entry of the waiting write, 9 bits. Once the buffer has a free
+entry it reads the set again, without forwarding, and in the next cycle the
+decide stage forms the spill request from the read data, as for a sweeper
+close, and puts it into the free entry.
+
+Nothing issues from the close on the spot until the spill request is in the
+buffer. An operation or close that issued in the cycle of the close on the
+spot is held in the decide stage meanwhile. It is also held while the buffer
+is full, which only the two results can cause, and until its read data and
+forwarding hits are current again. Its set is read again in a cycle of the
+hold if it is occupied and the buffer has a free entry. With the buffer full
+the port is left to the write at its head, so the hold cannot block the
+drain that ends it. The hold depends on registers alone, so no read data
+reaches ``op_ready`` or the issue decision.
 
 A PAIR group that the sweeper closes with a count above zero, at any time or
 at the drain, leaves its spill request in the result buffer instead of a mark
 event.
 
-The count fields, the lone pair register and the count bit of the decide stage
-add 152 registers to each pipeline. Synthesis of commit fd25512 with every
-module kept gives the eight pipelines 36,557 cells and 8,370 registers, against
-30,418 and 7,154 on commit 2d03f64. On commit fd25512 the workload run
-measures 2.471 records per cycle, and its lone pair registers are never full.
-The directed group case of commit 2d7a54c fills one twice and holds an
-operation for three cycles in between.
+The count fields, the count bit of the decide stage and the control of the
+read again add 41 registers to each pipeline. Synthesis of commit fd25512
+with every module kept gave the eight pipelines 36,557 cells and 8,370
+registers with a register of 120 bits for the closed group, against 30,418 and
+7,154 on commit 2d03f64. The figures for the read again are in the table of
+`Registers`_. The workload run has one close on the spot with unpaired mates
+and holds an operation for four cycles. The directed group case has two such
+closes, one of them with a full buffer. No run of the testbench closes a group
+whose entry is still in the result buffer.
 
 Anchor list
 ~~~~~~~~~~~

@@ -91,8 +91,7 @@ module dup_group_bank
   } decide_op_t;
 
   // A result is an entry write, a refused or unmatched operation, or a pair
-  // closed by the sweeper with unpaired mates. The kind of a spill is its
-  // entry kind.
+  // closed with unpaired mates. The kind of a spill is its entry kind.
   typedef struct packed {
     logic        spill;
     logic        signature;
@@ -127,20 +126,6 @@ module dup_group_bank
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // A pair that closes on the spot with unpaired mates waits for the spill
-  // port in a register of its own, because the operation's own write takes
-  // the result buffer entry in the same cycle.
-  typedef struct packed {
-    logic [7:0]  set;
-    logic [15:0] index_delta;
-    logic [31:0] winner_index;
-    logic [16:0] score;
-    logic        other_strand;
-    logic [15:0] other_delta;
-    logic [21:0] anchor_high;
-    logic [7:0]  library_id;
-  } lone_pair_t;
-
   // Judge an anchor against a threshold that may be negative. The low bits of the
   // anchor are known before the SRAM read, so only the stored high bits are late.
   function automatic logic anchor_before(input logic [21:0] high, input logic [9:0] low, input logic [32:0] threshold);
@@ -167,12 +152,16 @@ module dup_group_bank
   logic                 d_hold;
   logic                 d_apply;
 
-  // lone pair register
-  logic                 lone_full;
-  logic                 lone_load;
-  logic                 lone_pop;
-  logic                 lone_clock;
-  lone_pair_t           lone_pair;
+  logic                 d_fresh;
+  logic                 hold_read;
+
+  // pair closed on the spot with unpaired mates
+  logic                 lone_close;
+  logic                 lone_pending;
+  logic                 lone_read;
+  logic                 lone_capture;
+  logic [7:0]           lone_set;
+  logic                 lone_slot;
 
   // result buffer
   logic [1:0]              result_count;
@@ -191,6 +180,7 @@ module dup_group_bank
   logic                    write_pop;
   logic                    spill_pop;
   logic                    write_waiting;
+  logic                    result_full;
 
   // mark queue
   logic                 mark_head;
@@ -257,24 +247,28 @@ module dup_group_bank
   assign d_sweep = d_valid & d_close;
   assign op_set = op.position[9:2];
 
-  // Hold an operation on an occupied set while the lone pair register is full,
-  // since it may close a second such pair on the spot. The hold rests on
-  // registers alone, and the set is read again in every cycle of the hold
-  // because read data is valid only in the cycle after a read.
-  assign d_hold = d_real & d_occupied & lone_full;
+  // Hold the stage while a closed pair is read again and captured, while the
+  // buffer is full, and until its read data and forwarding hits are current
+  // again. The hold rests on registers alone. An occupied set is read again in
+  // a cycle of the hold with room in the buffer, because read data is valid
+  // only in the cycle after a read. With the buffer full the port is left to
+  // the write at its head.
+  assign result_full = result_count == 2'(RESULT_DEPTH);
+  assign d_hold = d_valid & (lone_pending | lone_capture | result_full | ~d_fresh);
   assign d_apply = d_real & ~d_hold;
+  assign hold_read = d_hold & d_occupied & ~lone_read & ~result_full;
 
   // drop a sweeper candidate overtaken by an operation on its set
   assign cand_hit = d_real & (d_set == cand_set);
   assign cand_live = cand_valid & ~cand_hit;
 
   // Leave room for the result of the stage ahead, which a sweeper close can
-  // leave too, and issue nothing while the lone pair register is full.
+  // leave too, and issue nothing while a closed pair is read again.
   logic room_ok;
 
   assign room_ok = ({1'b0, result_count} + {2'b00, d_valid} <= 3'(RESULT_DEPTH - 1))
                  & ({1'b0, mark_count} + {2'b00, d_valid} <= 3'(MARK_DEPTH - 1))
-                 & ~lone_full;
+                 & ~lone_pending & ~lone_capture;
   assign issue_ok = ~init_held & room_ok;
 
   // Operations go ahead of sweeper closes. An operation that finds its set
@@ -294,7 +288,7 @@ module dup_group_bank
   assign op_set_valid = valid_bits[op_set];
   assign op_occupied = op_set_valid | (d_real & (d_set == op_set));
   assign issue_read = issue_op ? op_occupied : issue_cand & (cand_kind != GROUP_PRESENCE);
-  assign group_read = issue_read | d_hold;
+  assign group_read = issue_read | hold_read | lone_read;
 
   // Decide occupancy a cycle early, from the valid bits as the stage ahead
   // leaves them, to keep the valid-bit multiplexer off the SRAM path.
@@ -306,8 +300,9 @@ module dup_group_bank
                         | (d_real & (d_set == op_set))
                         | (op_set_valid & ~(d_sweep & (d_set == op_set)));
 
-  // drain the write buffer when the port is free
-  assign drain_write = ~init_held & ~group_read & write_waiting;
+  // Drain the write buffer when the port is free. The write of an operation
+  // that closed a pair on the spot waits until the pair is read again.
+  assign drain_write = ~init_held & ~group_read & write_waiting & ~(lone_pending & (result_head == lone_slot));
 
   // group macro port
   always_comb begin
@@ -320,6 +315,9 @@ module dup_group_bank
       group_write = 1'b1;
       group_address = init_set_held;
       group_write_data = '0;
+    end else if (lone_read) begin
+      group_enable = 1'b1;
+      group_address = lone_set;
     end else if (group_read) begin
       group_enable = 1'b1;
     end else if (drain_write) begin
@@ -351,6 +349,17 @@ module dup_group_bank
       d_valid <= 1'b0;
     end else begin
       d_valid <= issue | d_hold;
+    end
+  end
+
+  // Read data and forwarding hits are current after an issue, and after a
+  // cycle of the hold that read the set or needs no read, but not after the
+  // cycle that read a closed pair again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_fresh <= 1'b0;
+    end else begin
+      d_fresh <= issue | (d_hold & ~lone_read & (~d_occupied | ~result_full));
     end
   end
 
@@ -408,7 +417,9 @@ module dup_group_bank
 
   always_comb begin
     for (int e = 0; e < RESULT_DEPTH; e++) begin
-      if (result_load[e]) begin
+      if (lone_read) begin
+        result_hit_next[e] = 1'b0;
+      end else if (result_load[e]) begin
         result_hit_next[e] = entry_write & (d_set == issue_set);
       end else begin
         result_hit_next[e] = result_used[e] & ~result_spill[e] & ~(write_pop & head_pick[e]) & (result_data[e].set == issue_set);
@@ -422,7 +433,7 @@ module dup_group_bank
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_hit_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !d_valid || result_hit[e] == (result_used[e] & ~result_spill[e] & (result_data[e].set == d_set)));
+      !d_valid || !d_fresh || result_hit[e] == (result_used[e] & ~result_spill[e] & (result_data[e].set == d_set)));
   end
 
   always_comb begin
@@ -459,8 +470,14 @@ module dup_group_bank
   assign lone = stored.unpaired != 14'd0;
   assign count_full = &stored.unpaired;
   assign held = live ? stored.kind : 2'd0;
-  assign closing = (d_sweep & occupied) | (d_apply & stale);
+  assign closing = (d_sweep & ~d_hold & occupied) | (d_apply & stale);
   assign closing_kind = d_close ? d_kind : stored.kind;
+
+  // A pair with unpaired mates that closes on the spot leaves a spill beside
+  // the operation's own write. The write takes a buffer entry of its own and
+  // waits until the pair has been read again from the macro. A buffered write
+  // that holds the pair drains first, because it is ahead in the buffer.
+  assign lone_close = d_apply & stale & (stored.kind == GROUP_PAIR) & lone;
 
   // apply the operation
   logic         emit_mark;
@@ -473,6 +490,7 @@ module dup_group_bank
   logic         counted;
   logic [1:0]   entry_kind;
   logic         list_change;
+  logic         as_close;
   logic         is_reg;
   logic         is_frag;
   logic         is_pair;
@@ -486,7 +504,8 @@ module dup_group_bank
   // changes only the count. An operation never finds its own key stale, so
   // the select leaves out the threshold compare.
   assign own_key = d_occupied & same_key;
-  assign keep_stored = d_close
+  assign as_close = d_close | lone_capture;
+  assign keep_stored = as_close
                      | (own_key & (stored.kind == GROUP_PAIR) & ~is_frag & (is_reg | (same_signature & ~new_better)));
   assign counted = d_op.count & ~(own_key & count_full) & (is_reg | (own_key & lone));
 
@@ -498,8 +517,7 @@ module dup_group_bank
     emit_mark = 1'b0;
     emit_pair = 1'b0;
     emit_duplicate = 1'b1;
-    emit_spill = 1'b0;
-    lone_load = 1'b0;
+    emit_spill = lone_capture;
     if (is_frag) begin
       entry_kind = GROUP_FRAG;
     end
@@ -513,7 +531,6 @@ module dup_group_bank
       emit_pair = closing_kind == GROUP_PAIR;
       emit_duplicate = 1'b0;
       emit_spill = d_close && closing_kind == GROUP_PAIR && lone;
-      lone_load = !d_close && closing_kind == GROUP_PAIR && lone;
     end
 
     if (refuse) begin
@@ -604,12 +621,12 @@ module dup_group_bank
   always_comb begin
     new_result.spill = emit_spill;
     new_result.signature = ~refuse;
-    new_result.unpaired_close = d_close;
-    new_result.set = d_set;
+    new_result.unpaired_close = as_close;
+    new_result.set = lone_capture ? lone_set : d_set;
     new_result.unpaired = count_next;
     new_result.kind = entry_kind;
-    new_result.library_id = d_close ? stored.library_id : d_op.library_id;
-    new_result.anchor_high = d_close ? stored.anchor_high : d_op.anchor_high;
+    new_result.library_id = as_close ? stored.library_id : d_op.library_id;
+    new_result.anchor_high = as_close ? stored.anchor_high : d_op.anchor_high;
     new_result.other_delta = keep_stored ? stored.other_delta : d_op.other_delta;
     new_result.other_strand = keep_stored ? stored.other_strand : d_op.other_strand;
     new_result.score = keep_stored ? stored.score : d_op.score;
@@ -617,36 +634,30 @@ module dup_group_bank
     new_result.index_delta = keep_stored ? stored.index_delta : d_op.index_delta;
   end
 
-  // load the lone pair register
-  dup_clock_gate u_lone_gate (
-    .clock       (clk),
-    .enable      (lone_load),
-    .scan_en     (scan_en),
-    .gated_clock (lone_clock)
-  );
-
-  always_ff @(posedge lone_clock) begin
-    lone_pair.set <= d_set;
-    lone_pair.library_id <= stored.library_id;
-    lone_pair.anchor_high <= stored.anchor_high;
-    lone_pair.other_delta <= stored.other_delta;
-    lone_pair.other_strand <= stored.other_strand;
-    lone_pair.score <= stored.score;
-    lone_pair.winner_index <= stored.winner_index;
-    lone_pair.index_delta <= stored.index_delta;
-  end
-
-  assign lone_pop = lone_full & spill_ready;
+  // Read a pair closed on the spot again once the buffer has room for it, and
+  // capture it in the next cycle. Nothing issues meanwhile and the decide
+  // stage holds, so the result path is free for the capture.
+  assign lone_read = lone_pending & ~init_held & (result_count <= 2'(RESULT_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lone_full <= 1'b0;
+      lone_pending <= 1'b0;
+      lone_capture <= 1'b0;
     end else begin
-      lone_full <= lone_load | (lone_full & ~lone_pop);
+      lone_pending <= lone_close | (lone_pending & ~lone_read);
+      lone_capture <= lone_read;
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_load && lone_full));
+  always_ff @(posedge clk) begin
+    if (lone_close) begin
+      lone_set <= d_set;
+      lone_slot <= free_pick[1];
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_close && (lone_pending || lone_capture)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_close && !result_new));
 
   // Update the valid bits from the decide stage alone. Every close passes
   // through it, so the bits have a single write port. Each group of 16 bits
@@ -656,9 +667,7 @@ module dup_group_bank
   logic [15:0] bit_select;
   logic        bit_value;
 
-  // A held operation writes 1 into the valid bit of its occupied set, which
-  // keeps the hold off the valid-bit path.
-  assign valid_write = d_real | closing;
+  assign valid_write = d_apply | closing;
   assign bit_select = rst ? 16'hffff : 16'(1) << d_set[3:0];
   assign bit_value = ~rst & d_real;
 
@@ -687,31 +696,29 @@ module dup_group_bank
   // Keep writes and spills in one buffer, served in order. A write merges
   // into the result of its set. The head result drains to the macro if it is a
   // write and is offered to the spill unit if it is a spill. A spill at the head
-  // waits for the spill port, and the write behind it waits too. A full lone
-  // pair register goes to the spill port first.
-  assign result_new = (entry_write & (result_hit == '0)) | emit_spill;
+  // waits for the spill port, and the write behind it waits too.
+  logic merge;
+
+  assign merge = entry_write & ~lone_close;
+  assign result_new = (entry_write & ((result_hit == '0) | lone_close)) | emit_spill;
   assign head_pick = RESULT_DEPTH'(1) << result_head;
   assign free_pick = result_used[result_head] ? ~head_pick : head_pick;
   assign result_out = result_data[result_head];
   assign write_waiting = result_used[result_head] & ~result_spill[result_head];
-  assign write_pop = drain_write & ~(entry_write & ((result_hit & head_pick) != '0));
-  assign spill_pop = spill_valid & spill_ready & ~lone_full;
+  assign write_pop = drain_write & ~(merge & ((result_hit & head_pick) != '0));
+  assign spill_pop = spill_valid & spill_ready;
   assign result_pop = write_pop | spill_pop;
-  assign result_load = ({RESULT_DEPTH{entry_write}} & result_hit) | ({RESULT_DEPTH{result_new}} & free_pick);
+  assign result_load = ({RESULT_DEPTH{merge}} & result_hit) | ({RESULT_DEPTH{result_new}} & free_pick);
 
   // Offer a spill from a register of its own, formed from the next state, so
-  // that the spill unit's arbiter starts from a flip-flop. A lone pair is
-  // offered from the cycle after its load, which keeps the read data off this
-  // register.
+  // that the spill unit's arbiter starts from a flip-flop.
   logic [RESULT_DEPTH-1:0] used_next;
   logic [RESULT_DEPTH-1:0] spill_next;
   logic                    head_next;
-  logic                    lone_next;
 
   assign used_next = (result_used & ~({RESULT_DEPTH{result_pop}} & head_pick)) | ({RESULT_DEPTH{result_new}} & free_pick);
   assign spill_next = (result_spill & ~result_load) | ({RESULT_DEPTH{emit_spill}} & result_load);
   assign head_next = result_head ^ result_pop;
-  assign lone_next = lone_full & ~lone_pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -723,12 +730,14 @@ module dup_group_bank
       result_head <= head_next;
       result_count <= result_count - {1'b0, result_pop} + {1'b0, result_new};
       result_used <= used_next;
-      spill_valid <= lone_next | (used_next[head_next] & spill_next[head_next]);
+      spill_valid <= used_next[head_next] & spill_next[head_next];
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    spill_valid == ((lone_full & $past(lone_full & ~lone_pop)) | (result_used[result_head] & result_spill[result_head])));
+    spill_valid == (result_used[result_head] & result_spill[result_head]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    result_count == 2'(result_used[0]) + 2'(result_used[1]));
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_result
     dup_clock_gate u_gate (
@@ -748,30 +757,16 @@ module dup_group_bank
     assign result_spill[e] = data_q.spill;
   end
 
-  // offer the lone pair or the spill at the head
-  group_entry_t lone_entry;
-
-  always_comb begin
-    lone_entry = '0;
-    lone_entry.kind = GROUP_PAIR;
-    lone_entry.library_id = lone_pair.library_id;
-    lone_entry.anchor_high = lone_pair.anchor_high;
-    lone_entry.other_delta = lone_pair.other_delta;
-    lone_entry.other_strand = lone_pair.other_strand;
-    lone_entry.score = lone_pair.score;
-    lone_entry.winner_index = lone_pair.winner_index;
-    lone_entry.index_delta = lone_pair.index_delta;
-  end
-
+  // offer the spill at the head
   always_comb begin
     spill_reason = result_out.signature ? REASON_SIGNATURE : REASON_REFUSED;
-    if (lone_full || result_out.unpaired_close) begin
+    if (result_out.unpaired_close) begin
       spill_reason = REASON_UNPAIRED;
     end
   end
 
-  assign spill_set = lone_full ? lone_pair.set : result_out.set;
-  assign spill_entry = lone_full ? lone_entry : entry_of(result_out);
+  assign spill_set = result_out.set;
+  assign spill_entry = entry_of(result_out);
 
   // list write register
   dup_clock_gate u_list_gate (
@@ -1000,12 +995,12 @@ module dup_group_bank
     if (rst) begin
       oldest_valid <= 1'b0;
     end else begin
-      oldest_valid <= issue_op | d_hold;
+      oldest_valid <= issue_op | (d_hold & ~d_close);
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_valid == d_real);
   assign oldest_pos = d_op.sort_position;
-  assign idle = ~d_valid & ~read_valid & ~cand_valid & ~lone_full & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
+  assign idle = ~d_valid & ~read_valid & ~cand_valid & ~lone_pending & ~lone_capture & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
 
 endmodule
