@@ -960,7 +960,11 @@ set, if there is one, and every other result takes a new entry. The buffer is
 served in order. A write at its head drains to the macro in a cycle without a
 read, and a spill at its head is offered to ``dup_spill`` as a spill request,
 which holds the set, the reason and the entry fields. The spill unit forms the
-spill word. Reads are forwarded from the buffered writes. A spill at the head
+spill word. Reads are forwarded from the buffered writes. A stage that is
+decided finds at most one result in the buffer, because of the room rule below
+and the hold described in `Unpaired mates`_. A hit is therefore always on the
+head entry, and the forwarding takes the head through the select that already
+feeds the macro's write port. A spill at the head
 holds back the write behind it until the spill port takes it, which only
 delays that write.
 

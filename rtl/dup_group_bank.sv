@@ -436,14 +436,13 @@ module dup_group_bank
       !d_valid || !d_fresh || result_hit[e] == (result_used[e] & ~result_spill[e] & (result_data[e].set == d_set)));
   end
 
-  always_comb begin
-    stored = group_read_data;
-    for (int e = 0; e < RESULT_DEPTH; e++) begin
-      if (result_hit[e]) begin
-        stored = entry_of(result_data[e]);
-      end
-    end
-  end
+  // Forward from the head of the buffer. A stage that is decided finds at most
+  // one result in the buffer, because of the room rule and the hold, so a hit
+  // is always on the head, whose fields the macro port already selects.
+  assign stored = (result_hit != '0) ? entry_of(result_out) : group_read_data;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(d_valid && !d_hold) || (result_count <= 2'd1 && (result_hit & ~head_pick) == '0));
 
   // judge the occupant
   logic        occupied;
