@@ -953,20 +953,21 @@ bit without a write. The valid bits are written only by the decide stage, and
 each group of 16 has its own clock gate.
 
 The decide stage leaves at most one result in the buffer. It is an entry
-write, a refused or unmatched operation, or a PAIR group that the sweeper
-closes with unpaired mates. All of them carry the entry fields and the set, so
-they share the result buffer. A write merges into the buffered write of its
-set, if there is one, and every other result takes a new entry. The buffer is
-served in order. A write at its head drains to the macro in a cycle without a
-read, and a spill at its head is offered to ``dup_spill`` as a spill request,
-which holds the set, the reason and the entry fields. The spill unit forms the
-spill word. Reads are forwarded from the buffered writes. A stage that is
-decided finds at most one result in the buffer, because of the room rule below
-and the hold described in `Unpaired mates`_. A hit is therefore always on the
-head entry, and the forwarding takes the head through the select that already
-feeds the macro's write port. A spill at the head
-holds back the write behind it until the spill port takes it, which only
-delays that write.
+write, a refused or unmatched operation, or a PAIR group with unpaired mates
+that closes (see `Unpaired mates`_). All of them carry the entry fields and
+the set, so they share the result buffer. A write merges into the buffered
+write of its set, if there is one, and every other result takes a new entry.
+The buffer is served in order. A write at its head drains to the macro in a
+cycle without a read, and a spill at its head is offered to ``dup_spill`` as
+a spill request, which holds the set, the reason and the entry fields. The
+spill unit forms the spill word. A spill at the head holds back the write
+behind it until the spill port takes it, which only delays that write.
+
+Reads are forwarded from the buffered writes. A stage that is decided finds at
+most one result in the buffer, because of the room rule below and the hold
+described in `Unpaired mates`_. A hit is therefore always on the head entry,
+and the forwarding takes the head through the select that already feeds the
+macro's write port.
 
 An operation or a close issues only when the buffer has room for the result
 of the stage ahead and for its own. The stage ahead is counted whether it
