@@ -1030,11 +1030,11 @@ register holds the closed group. The write takes a result buffer entry of its
 own, also where a buffered write of the set exists, and it may not drain
 until the closed group has been read again from the macro. A buffered write
 of the set that held the closed group is ahead of it in the buffer and drains
-first, so the macro then holds the closed group. The pipeline keeps the set
-and the buffer entry of the waiting write, 9 bits. Once the buffer has a free
-entry it reads the set again, without forwarding, and in the next cycle the
-decide stage forms the spill request from the read data, as for a sweeper
-close, and puts it into the free entry.
+first, so the macro then holds the closed group. Nothing else enters the
+buffer meanwhile, so once the waiting write is alone it is the head, and its
+set is the one to read again. The pipeline then reads that set without
+forwarding, and in the next cycle the decide stage forms the spill request
+from the read data, as for a sweeper close, and puts it into the free entry.
 
 Nothing issues from the close on the spot until the spill request is in the
 buffer. An operation or close that issued in the cycle of the close on the
@@ -1051,7 +1051,7 @@ at the drain, leaves its spill request in the result buffer instead of a mark
 event.
 
 The count fields, the count bit of the decide stage and the control of the
-read again add 41 registers to each pipeline. Synthesis of commit fd25512
+read again add 32 registers to each pipeline. Synthesis of commit fd25512
 with every module kept gave the eight pipelines 36,557 cells and 8,370
 registers with a register of 120 bits for the closed group, against 30,418 and
 7,154 on commit 2d03f64. The figures for the read again are in the table of

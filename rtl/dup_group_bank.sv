@@ -160,8 +160,6 @@ module dup_group_bank
   logic                 lone_pending;
   logic                 lone_read;
   logic                 lone_capture;
-  logic [7:0]           lone_set;
-  logic                 lone_slot;
 
   // result buffer
   logic [1:0]              result_count;
@@ -301,8 +299,9 @@ module dup_group_bank
                         | (op_set_valid & ~(d_sweep & (d_set == op_set)));
 
   // Drain the write buffer when the port is free. The write of an operation
-  // that closed a pair on the spot waits until the pair is read again.
-  assign drain_write = ~init_held & ~group_read & write_waiting & ~(lone_pending & (result_head == lone_slot));
+  // that closed a pair on the spot waits until the pair is read again. Nothing
+  // enters the buffer meanwhile, so that write is the head once it is alone.
+  assign drain_write = ~init_held & ~group_read & write_waiting & ~(lone_pending & (result_count == 2'd1));
 
   // group macro port
   always_comb begin
@@ -317,7 +316,7 @@ module dup_group_bank
       group_write_data = '0;
     end else if (lone_read) begin
       group_enable = 1'b1;
-      group_address = lone_set;
+      group_address = result_out.set;
     end else if (group_read) begin
       group_enable = 1'b1;
     end else if (drain_write) begin
@@ -621,7 +620,7 @@ module dup_group_bank
     new_result.spill = emit_spill;
     new_result.signature = ~refuse;
     new_result.unpaired_close = as_close;
-    new_result.set = lone_capture ? lone_set : d_set;
+    new_result.set = lone_capture ? result_out.set : d_set;
     new_result.unpaired = count_next;
     new_result.kind = entry_kind;
     new_result.library_id = as_close ? stored.library_id : d_op.library_id;
@@ -648,15 +647,11 @@ module dup_group_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lone_close) begin
-      lone_set <= d_set;
-      lone_slot <= free_pick[1];
-    end
-  end
-
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_close && (lone_pending || lone_capture)));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_close && !result_new));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(lone_pending && result_count == 2'd0));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !lone_capture || (result_count == 2'd1 && !result_spill[result_head]));
 
   // Update the valid bits from the decide stage alone. Every close passes
   // through it, so the bits have a single write port. Each group of 16 bits
