@@ -1054,11 +1054,13 @@ The count fields, the count bit of the decide stage and the control of the
 read again add 32 registers to each pipeline. Synthesis of commit fd25512
 with every module kept gave the eight pipelines 36,557 cells and 8,370
 registers with a register of 120 bits for the closed group, against 30,418 and
-7,154 on commit 2d03f64. The figures for the read again are in the table of
-`Registers`_. The workload run has one close on the spot with unpaired mates
-and holds an operation for four cycles. The directed group case has two such
-closes, one of them with a full buffer. No run of the testbench closes a group
-whose entry is still in the result buffer.
+7,154 on commit 2d03f64. Synthesis of commit 0b0cde1, which reads the closed
+group again and forwards from the head of the buffer, gives them 31,643 cells
+and 7,426 registers with every module kept, and the block 118,398 cells flat.
+The workload run has one close on the spot with unpaired mates and holds an
+operation for four cycles. The directed group case has two such closes, one
+of them with a full buffer. No run of the testbench closes a group whose
+entry is still in the result buffer.
 
 Anchor list
 ~~~~~~~~~~~
@@ -1424,9 +1426,10 @@ unit and compares them with synthesis.
        credits about 70, bounds of the oldest position 433 = about 6,700
      - 6,656
    * - Group pipelines
-     - 8 x (256 valid bits, result buffer 2 x 124, decide stage 146, marks
-       2 x 50, sweeper, list write and control about 144) = about 7,150
-     - 7,154
+     - 8 x (256 valid bits, result buffer 2 x 139, decide stage 161, marks
+       2 x 50, read again 2, sweeper, list write and control about 131)
+       = about 7,420
+     - 7,426
    * - Merger, spill unit, configuration, reset
      - Merger: lane ring 16 x 32, bank ring 8 x 33, beat 137, picks,
        pointers and read rows about 40. Spill unit: record entries 2 x 184,
@@ -1439,8 +1442,9 @@ unit and compares them with synthesis.
 
 The rows of the relays, the pending banks and the pending allocator come from
 synthesis of commit 2543d16, which has the write buffer of two entries. The
-row of the group allocator comes from synthesis of commit a3fe838. The
-other rows and the total are those of commit 7d3fb80. At that commit the
+row of the group allocator comes from synthesis of commit a3fe838, and the
+row of the group pipelines from synthesis of commit 0b0cde1. The other rows
+and the total are those of commit 7d3fb80. At that commit the
 pending side (lanes, relays, pending banks, allocator, configuration and
 reset) held 27,167 registers and the group side 24,687.
 
