@@ -507,7 +507,7 @@ module dup_group_bank
                      | (own_key & (stored.kind == GROUP_PAIR) & ~is_frag & (is_reg | (same_signature & ~new_better)));
   assign counted = d_op.count & ~(own_key & count_full) & (is_reg | (own_key & lone));
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(d_real && own_key && stale));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(d_apply && own_key && stale));
 
   always_comb begin
     entry_write = 1'b0;
