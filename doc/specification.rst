@@ -1279,26 +1279,32 @@ Floorplan
 Strip and macro row
 ~~~~~~~~~~~~~~~~~~~
 
-The outline was sized at RTL freeze from the cell area of commit cd3cdf3
-after the scan swap and the macro area, at 58% utilization, five times as
-long as it is high, with a margin of 8 rows on each side for pins and the end
-of the power mesh. It is now fixed, and the floorplan script builds it as 589
-rows of 14,738 sites. The 32 macros stand in one row along the middle of the
-strip, upright (R0 or MY) so that their M4 pins are reached horizontally.
+Until the RTL is frozen again, the floorplan script sizes the outline from
+the netlist: the cell area after the scan swap and the macro area at 58%
+starting utilization, five times as long as it is high, in whole rows and
+sites, with a margin of 8 rows on each side for pins and the end of the
+power mesh. The floorplan check holds the outline to that shape and
+utilization. The 32 macros stand in one row along the middle of the strip,
+upright (R0 or MY) so that their M4 pins are reached horizontally.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Item
-     - Fixed at RTL freeze (commit cd3cdf3)
+     - Commit 05fbf40
+     - Commit cd3cdf3 (frozen then)
    * - Die
+     - 714.42 x 146.34 um
      - 800.17 x 163.35 um
    * - Core
+     - 710.10 x 142.02 um
      - 795.85 x 159.03 um
    * - Starting utilization
-     - 58.0% (36,897 um2 of cells and 36,516 um2 of macros)
+     - 58.1% (22,053 um2 of cells and 36,516 um2 of macros)
+     - 58.0% (36,897 um2 of cells)
    * - Lane column
+     - x 209.9 to 269.3 um
      - x 209.9 to 355.1 um
 
 From west to east the strip holds:
@@ -1357,8 +1363,9 @@ Pins
      - Placement
    * - ``rec_*`` (774)
      - north
-     - from the west edge of the lane column to the end of the west third
-       (x 209.9 to 263.6 um for commit 7d3fb80), on M5 and M7
+     - up to the end of the west third, from the west edge of the lane
+       column or from 54 um before the end if that lies further west
+       (x 184.1 to 238.1 um for commit 05fbf40), on M5 and M7
    * - ``mark_*`` (139), ``spill_*`` (194)
      - south
      - east third, on M5 and M7
@@ -1422,7 +1429,8 @@ Registers
 ~~~~~~~~~
 
 The registers follow from the formats above. The table derives them for each
-unit and compares them with synthesis.
+unit and compares them with synthesis of commit 05fbf40 with every module
+kept.
 
 .. list-table::
    :header-rows: 1
@@ -1467,44 +1475,97 @@ unit and compares them with synthesis.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - 51,854
+     - 34,375
 
-The other rows and the total are those of commit 7d3fb80. At that commit the
-pending side (lanes, relays, pending banks, allocator, configuration and
-reset) held 27,167 registers and the group side 24,687.
+The flat synthesis of the same commit keeps the same 34,375 registers.
+Commit cd3cdf3 had 53,493.
 
 Cells
 ~~~~~
 
-Synthesis of commit cd3cdf3, the RTL freeze, gives 209,893 cells and 53,493
-registers (4.0 cells per register). The cell area is 36,897 um2 after the scan
-swap. That is far above the 80,000 cells first estimated, and above the
-roughly 110,000 cells that a whole sign-off run is known to handle in one
-level on the build machine (see `Open items`_). The gate-level simulation of
-the sign-off run was tried on its own at this size and passed, on the
-synthesized and the placed netlist, in 28 minutes with two runs side by side
-and under 3 GB each. The main causes of the count:
+The requirements give about 110,000 synthesized cells as what a whole
+sign-off run fits in one level on ASAP7, and the plan about 80,000. Commit
+cd3cdf3 had 209,893, and a whole sign-off run then took about ten hours on
+the build machine. The budget below was set for each unit at the start of
+the cut, from synthesis with every module kept and the logic regrouped
+across module borders, so that the units add up to 110,000. The figures of
+commit 05fbf40 come from the same synthesis.
 
-* the ROB reads, where the candidate, the head slot and the search for the
-  oldest sort position each select among 12 entries of up to 239 bits,
-* the group queues, where each entry can be written from any of the four
-  transport slots,
-* the flip-flops themselves. Every ASAP7 flip-flop in use has only an
-  inverting output, and 15,019 of the 32,003 inverters in the netlist sit
-  directly on a flip-flop output.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Budget
+     - cd3cdf3
+     - 05fbf40
+   * - Lanes (4)
+     - 26,000
+     - 50,989
+     - 28,784
+   * - Group allocator
+     - 14,000
+     - 45,334
+     - 19,273
+   * - Group pipelines (8)
+     - 28,000
+     - 50,655
+     - 29,160
+   * - Merger and spill unit
+     - 7,000
+     - 11,967
+     - 7,151
+   * - Pending banks, relays and allocator
+     - 22,000
+     - 31,151
+     - 22,049
+   * - Configuration, reset, logic left at the top
+     - 13,000
+     - 19,550
+     - 11,186
+   * - Total
+     - 110,000
+     - 209,646
+     - 117,603
+
+The project's flat synthesis gives 117,476 cells and 34,375 registers for
+commit 05fbf40, 7,476 cells above the limit. The cell area is 22,053 um2
+after the scan swap. The lanes and the group allocator are the furthest over
+their budgets. What remains in them:
+
+* each lane's reorder buffer of 8 entries of 236 bits, with its head read
+  (about 1,150 cells a lane) and its entry write selects (about 880). Fewer
+  entries lose throughput (7 give 2.248 records per cycle), and the width
+  is set by a PARK_EVICT record, which holds its own 114 bits and the
+  126-bit occupant,
+* the group queues, 8 x 4 entries of 143 bits with two write buses each
+  (one write bus gives 2.414 records per cycle), and their head reads,
+* the bound of the oldest position on the group side (about 2,000 cells).
+
+Every ASAP7 flip-flop in use has only an inverting output, so a register
+that only moves data costs an inverter too. Stages that only move data are
+held inverted in alternate registers where that saved cells.
 
 Core area
 ~~~~~~~~~
 
 At 58% utilization the core area is (cell area + macro area) / 0.58 =
-(36,897 + 36,516) / 0.58, about 126,600 um2. A 5:1 strip of that area is
-795.85 x 159.03 um, which leaves bands of about 37.5 um beside the 84 um
-macro row.
+(22,053 + 36,516) / 0.58, about 101,000 um2 for commit 05fbf40. A 5:1 strip
+of that area in whole rows and sites is 710.10 x 142.02 um, which leaves
+bands of about 29 um beside the 84 um macro row.
 
 The macro row needs the 16 um west zone, 8 pending pairs of 45.44 um (two
 macros and a 12 um channel), a group side of 239.2 um (eight group macros,
 four list columns and six channels), and 16 gaps of 2 um, which is 650.7 um.
-That leaves 145.1 um for the lane column.
+That leaves 59.4 um for the lane column, against 145.1 um at commit cd3cdf3.
+The lane column holds no macros and spans the full height, so its area
+(8,400 um2) holds the lanes' cells (about 5,400 um2, their share of the
+cell count) at about 64%, and the
+relays, allocators and configuration spread into the bands beside it, which
+placement does without a fence. The record pins need about 54 um of the
+north edge, so they start further west, over the last pending banks of the
+west half (see `Pins`_). The arrangement therefore fits without a change,
+and the layouts of runs/18 route on it.
 
 Densest cut
 ~~~~~~~~~~~
