@@ -504,6 +504,183 @@ def directed_group():
     return stimulus.beats
 
 
+# Count rule in every lane and every group pipeline
+#
+# Each unit sits 2,000 bases above the last, around a key K of group pipeline p, with the
+# canonical strand p // 4 and K modulo 4 equal to p modulo 4. An on-chip pair T opens K, and
+# one more record at K decides its close: a counted mate sends T to the host as a PAIR word
+# with reason UNPAIRED, and anything else leaves T's two marks. Indices, libraries, scores
+# and positions are chosen to set many bits of the words, and the first shard crosses
+# 393,216, where sort positions first differ in bit 17.
+class CountUnits:
+    def __init__(self, stimulus, seed):
+        self.stimulus = stimulus
+        self.rng = random.Random(seed)
+        self.units = 0
+        self.row = 192
+        self.tags = 0x7000
+        self.regions = set()
+
+    # Pending sets outside those of fresh_hash, for templates that must meet
+    def set_pair(self):
+        bank = self.row % 16
+        row = 192 + self.row // 16 % 64
+        self.row += 1
+        self.tags += 2
+        return name_hash(bank, row, self.tags), name_hash(bank, row, self.tags + 1)
+
+    # Give each unit its own 64k block of indices with a varied high half
+    def indices(self):
+        while True:
+            region = self.rng.randrange(1, 0xFFFE)
+            if not any(abs(region - other) < 3 for other in self.regions):
+                break
+        self.regions.add(region)
+        self.stimulus.next_index = region << 16 | self.rng.randrange(0x10, 0x100)
+        return region
+
+    # Open a counted pair in every pipeline within a few bases, so that the drain closes
+    # them all. Explicit sort positions keep the records in order across the strands.
+    def drain(self, base, ones):
+        stimulus = self.stimulus
+        base -= base % 4
+        keys = [base + 16 * pipeline + pipeline % 4 for pipeline in range(8)]
+        hashes = [stimulus.fresh_hash() for _ in range(8)]
+        self.indices()
+        lows = []
+        for pipeline, key in enumerate(keys):
+            lows.append(stimulus.mate(key - 300, 1 - pipeline // 4, key, pipeline // 4,
+                                      hashes[pipeline], sort=base - 100,
+                                      quality=65535 if ones else 7, library=0xC3))
+        stimulus.next_index += 0xE000 if ones else 0x100
+        for pipeline, key in enumerate(keys):
+            stimulus.mate(key, pipeline // 4, key - 300, 1 - pipeline // 4, hashes[pipeline],
+                          sort=base, quality=65534 if ones else 9, library=0xC3)
+        for pipeline, key in enumerate(keys):
+            stimulus.mate(key, pipeline // 4, key - 300, 1 - pipeline // 4, stimulus.fresh_hash(),
+                          sort=base + 10, library=0xC3, lane=(pipeline + 3) % 4)
+        stimulus.flush()
+
+    def key(self, base, pipeline):
+        key = base - base % 4 + pipeline % 4
+        return key, pipeline // 4
+
+    def sort(self, position, strand):
+        return self.stimulus.default_sort(position, strand)
+
+    # Open K with the on-chip pair T, the other end 300 bases lower
+    def on_chip(self, key, strand, library, ones):
+        stimulus = self.stimulus
+        other = key - 300
+        hash_ = stimulus.fresh_hash()
+        low = stimulus.index()
+        delta = 0xF0F0 if ones else 0x0F0F
+        quality = (65535, 65000) if ones else (1, 2)
+        stimulus.mate(other, 1 - strand, key, strand, hash_, sort=self.sort(key, strand) - 60,
+                      quality=quality[0], library=library, index=low)
+        stimulus.mate(key, strand, other, 1 - strand, hash_, sort=self.sort(key, strand) - 50,
+                      quality=quality[1], library=library, index=low + delta)
+        return other
+
+    # One unit: kind names the record that decides T's close, in lane `lane`
+    def unit(self, base, pipeline, kind, lane, close, ones=True):
+        stimulus = self.stimulus
+        key, strand = self.key(base, pipeline)
+        library = (0xA5, 0x5A, 0xFF, 0x00)[self.units % 4] if ones else 0
+        self.units += 1
+        self.indices()
+        sort = self.sort(key, strand)
+
+        # Park an occupant of another template first where the unit needs one
+        if kind in ("collision", "evict"):
+            occupant, newcomer = self.set_pair()
+            if kind == "collision":
+                stimulus.mate(key - 310, 0, key + 50, 1, occupant, sort=sort - 120)
+            else:
+                stimulus.mate(key - 700, 0, key - 650, 1, occupant, sort=sort - 700)
+            stimulus.flush()
+        # An equal-ends pair holds K alone, because T's signature would spill it
+        if kind != "equal":
+            self.on_chip(key, strand, library, ones)
+            stimulus.flush()
+        mate = (key - 300, 1 - strand)
+
+        # Decide T's close
+        if kind == "park":
+            stimulus.mate(key, strand, *mate, stimulus.fresh_hash(), sort=sort, library=library,
+                          lane=lane)
+        elif kind in ("collision", "evict"):
+            stimulus.mate(key, strand, *mate, newcomer, sort=sort, library=library, lane=lane)
+        elif kind == "index":
+            hash_ = stimulus.fresh_hash()
+            first = stimulus.mate(*mate, key, strand, hash_, sort=sort - 30, library=library)
+            stimulus.flush()
+            stimulus.mate(key, strand, *mate, hash_, sort=sort, library=library, lane=lane,
+                          index=first + 70_000)
+        elif kind == "equal":
+            hash_ = stimulus.fresh_hash()
+            stimulus.mate(key, strand, key, strand, hash_, sort=sort, quality=3, library=library)
+            stimulus.flush()
+            stimulus.mate(key, strand, key, strand, hash_, sort=sort + 2, quality=4,
+                          library=library, lane=lane)
+        elif kind == "takeoff":
+            # The canonical mate parks first and counts, the other mate completes it from
+            # the lower end and takes it off
+            hash_ = stimulus.fresh_hash()
+            stimulus.mate(key, strand, *mate, hash_, sort=sort + 1, quality=5, library=library)
+            stimulus.flush()
+            stimulus.mate(*mate, key, strand, hash_, sort=sort + 3, quality=6, library=library,
+                          lane=lane)
+        elif kind == "insert":
+            stimulus.mate(key, strand, key - 3000, 1 - strand, stimulus.fresh_hash(),
+                          sort=sort, library=library, lane=lane)
+        elif kind == "noncanonical":
+            stimulus.mate(key, strand, key + 200, 1 - strand, stimulus.fresh_hash(), sort=sort,
+                          library=library, lane=lane)
+        stimulus.flush()
+
+        # Close on the spot with a fragment in K's set, or leave K to the sweeper or drain
+        if close == "spot":
+            stimulus.wait(12)
+            stimulus.fragment(key + 1024, strand, library=library, lane=lane)
+        stimulus.wait(10)
+        return base + 2000
+
+
+def directed_count():
+    stimulus = Stimulus()
+    units = CountUnits(stimulus, 5)
+    kinds = ("park", "collision", "index", "evict", "equal", "takeoff", "insert",
+             "noncanonical")
+
+    # Shard 1: every kind with its deciding record in every lane, then counted closes on
+    # the spot and by the sweeper in every pipeline
+    base = 393_216 - 24_000
+    for lane in range(4):
+        for number, kind in enumerate(kinds):
+            pipeline = (2 * lane + number) % 8
+            base = units.unit(base, pipeline, kind, lane, ("spot", "sweep")[number % 2])
+    for pipeline in range(8):
+        for ones in (True, False):
+            base = units.unit(base, pipeline, "park", pipeline % 4, "spot", ones)
+        base = units.unit(base, pipeline, "collision", (pipeline + 1) % 4, "sweep")
+
+    # Leave one counted pair in every pipeline for the drain
+    units.drain(base + 1000, True)
+    stimulus.end()
+
+    # Shard 2: high positions, counted closes of every kind
+    stimulus.wait(6)
+    base = 0x5FFF_C000
+    for pipeline in range(8):
+        for number, kind in enumerate(("park", "collision", "index", "equal")):
+            base = units.unit(base, pipeline, kind, (pipeline + number) % 4,
+                              ("spot", "sweep")[(pipeline + number) % 2], number % 2 == 0)
+    units.drain(base + 1000, False)
+    stimulus.end()
+    return stimulus.beats
+
+
 # Directed cases of retire order and the retired position
 #
 # Run with status answers held at the mark port, so that a second status request waits at
@@ -752,7 +929,7 @@ def random_stream():
 
     records = []
     recent = []
-    cursor = 300_000
+    cursor = 392_000
     tag = 1
     for _ in range(420):
         cursor += rng.randint(0, 12)
@@ -944,7 +1121,7 @@ def models():
 
 CASES = {
     "directed_pending": directed_pending,
-    "directed_group": directed_group,
+    "directed_group": lambda: directed_group() + directed_count(),
     "directed_retire": directed_retire,
     "workload": workload,
     "random": random_stream,
