@@ -536,7 +536,7 @@ class CountUnits:
             if not any(abs(region - other) < 3 for other in self.regions):
                 break
         self.regions.add(region)
-        self.stimulus.next_index = region << 16 | self.rng.randrange(0x10, 0x100)
+        self.stimulus.next_index = region << 16 | self.rng.randrange(0x10, 0x10000)
         return region
 
     # Open a counted pair in every pipeline within a few bases, so that the drain closes
@@ -545,19 +545,20 @@ class CountUnits:
         stimulus = self.stimulus
         base -= base % 4
         keys = [base + 16 * pipeline + pipeline % 4 for pipeline in range(8)]
+        spans = [(300, 341, 170, 405)[pipeline % 4] for pipeline in range(8)]
         hashes = [stimulus.fresh_hash() for _ in range(8)]
         self.indices()
         lows = []
         for pipeline, key in enumerate(keys):
-            lows.append(stimulus.mate(key - 300, 1 - pipeline // 4, key, pipeline // 4,
+            lows.append(stimulus.mate(key - spans[pipeline], 1 - pipeline // 4, key, pipeline // 4,
                                       hashes[pipeline], sort=base - 100,
                                       quality=65535 if ones else 7, library=0xC3))
         stimulus.next_index += 0xE000 if ones else 0x100
         for pipeline, key in enumerate(keys):
-            stimulus.mate(key, pipeline // 4, key - 300, 1 - pipeline // 4, hashes[pipeline],
+            stimulus.mate(key, pipeline // 4, key - spans[pipeline], 1 - pipeline // 4, hashes[pipeline],
                           sort=base, quality=65534 if ones else 9, library=0xC3)
         for pipeline, key in enumerate(keys):
-            stimulus.mate(key, pipeline // 4, key - 300, 1 - pipeline // 4, stimulus.fresh_hash(),
+            stimulus.mate(key, pipeline // 4, key - spans[pipeline], 1 - pipeline // 4, stimulus.fresh_hash(),
                           sort=base + 10, library=0xC3, lane=(pipeline + 3) % 4)
         stimulus.flush()
 
@@ -568,10 +569,10 @@ class CountUnits:
     def sort(self, position, strand):
         return self.stimulus.default_sort(position, strand)
 
-    # Open K with the on-chip pair T, the other end 300 bases lower
-    def on_chip(self, key, strand, library, ones):
+    # Open K with the on-chip pair T, the other end `span` bases lower
+    def on_chip(self, key, strand, span, library, ones):
         stimulus = self.stimulus
-        other = key - 300
+        other = key - span
         hash_ = stimulus.fresh_hash()
         low = stimulus.index()
         delta = 0xF0F0 if ones else 0x0F0F
@@ -599,11 +600,17 @@ class CountUnits:
             else:
                 stimulus.mate(key - 700, 0, key - 650, 1, occupant, sort=sort - 700)
             stimulus.flush()
+        # Vary the span between the ends, which sets the other delta of the words. A forward
+        # key keeps the other end within W of its sort position.
+        span = (300, 341, 170, 405)[self.units % 4]
+        if kind == "takeoff" and strand == 0:
+            span = min(span, 341)
+
         # An equal-ends pair holds K alone, because T's signature would spill it
         if kind != "equal":
-            self.on_chip(key, strand, library, ones)
+            self.on_chip(key, strand, span, library, ones)
             stimulus.flush()
-        mate = (key - 300, 1 - strand)
+        mate = (key - span, 1 - strand)
 
         # Decide T's close
         if kind == "park":

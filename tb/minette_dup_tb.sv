@@ -465,11 +465,15 @@ module minette_dup_tb;
         record_left(word[135:104], word, 1'b1);
         spill_cycle[word[135:104]] = cycle;
       end
-      SPILL_PARKED:   record_left(word[87:56], word, 1'b1);
+      SPILL_PARKED: begin
+        record_left(word[87:56], word, 1'b1);
+        spill_cycle[word[87:56]] = cycle;
+      end
       SPILL_FRAGMENT: record_left(word[96:65], word, 1'b1);
       SPILL_PAIR: begin
         record_left(word[130:99], word, 1'b1);
         record_left(word[162:131], word, 1'b1);
+        spill_cycle[word[162:131]] = cycle;
       end
       SPILL_NOTICE: begin
         if (!accepted_count.exists(word[80:49]))
@@ -1041,6 +1045,16 @@ module minette_dup_tb;
 
   int beats_built = 0;
 
+  // Queue one beat for the driver without waiting for it
+  task automatic queue_beat(logic [3:0] lanes, logic [767:0] data);
+    stim[beats_built] = '0;
+    stim[beats_built][771:768] = lanes;
+    stim[beats_built][767:0] = data;
+    beats_built++;
+    num_beats = beats_built;
+    beat_stop = beats_built;
+  endtask
+
   task automatic send_record(int lane, logic [191:0] descriptor);
     stim[beats_built] = '0;
     stim[beats_built][771:768] = 4'(1 << lane);
@@ -1059,6 +1073,285 @@ module minette_dup_tb;
       waited++;
       if (waited > 500)
         abort($sformatf("no spill word for record %0d after %0d cycles", index, waited));
+    end
+  endtask
+
+  // Requests that meet at one pending bank. Several spill words in a row leave the
+  // spill port at their own pace, so each measurement lets one record spill (a collision)
+  // and parks the others in sets of their own.
+  int           meet_collisions = 0;
+  int           meet_parked = 0;
+  int           meet_marks = 0;
+  int           meet_set = 0;
+  logic [31:0]  meet_index = 32'd1000;
+  logic [31:0]  meet_position = 32'd1130;
+
+  // Take a set of a bank that no other part of the run uses: measured records count up
+  // from set 0, guard records down from set 255 in macro 1
+  int meet_up [8] = '{default: 0};
+  int meet_down [8] = '{default: 255};
+
+  function automatic bit rtt_set(int set);
+    return set inside {11, 48, 85, 122, 159, 196, 233, 14, 51, 88, 125, 162, 199, 236, 17, 54};
+  endfunction
+
+  function automatic int meet_next_set(int bank);
+    while (rtt_set(meet_up[bank]))
+      meet_up[bank]++;
+    meet_up[bank]++;
+    return meet_up[bank] - 1;
+  endfunction
+
+  function automatic int meet_guard_set(int bank);
+    while (rtt_set(meet_down[bank]))
+      meet_down[bank]--;
+    meet_down[bank]--;
+    if (meet_down[bank] < meet_up[bank])
+      mismatch($sformatf("bank %0d: the meet sets run out", bank));
+    return meet_down[bank] + 1;
+  endfunction
+
+  function automatic logic [191:0] meet_record(int bank, int macro, int set, int tag);
+    logic [191:0] word;
+    word = record_descriptor(meet_index, meet_position + meet_index % 8, -int'(meet_index % 8),
+                             1'b1, meet_position + meet_index % 8 + 600, 1'b0,
+                             1'b1, 16'(meet_index * 16'h9E37),
+                             {36'(tag), 1'(macro), 3'(bank), 8'(set)});
+    meet_index++;
+    return word;
+  endfunction
+
+  // A first mate that a later record completes. Each takes its own position 8 above the
+  // others, so that its pair has a key of its own.
+  function automatic logic [191:0] meet_pair_first(int bank, int macro, int set, int tag);
+    logic [191:0] word;
+    word = meet_record(bank, macro, set, tag);
+    word[49:18] = meet_position + 8;
+    word[81:50] = meet_position + 8 + 600;
+    word[191:178] = -14'sd8;
+    meet_position++;
+    return word;
+  endfunction
+
+  // Keep every lane busy with requests to the other banks for two beats before a measured
+  // run, so that no sweeper visit reaches the measured bank just before it. The guards are
+  // built before the measured records, which must not sort below them.
+  logic [767:0] guard_data [2];
+
+  function automatic void build_guards(int bank);
+    for (int beat = 0; beat < 2; beat++) begin
+      guard_data[beat] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        int other;
+        logic [191:0] word;
+        other = (bank + 1 + lane) % 8;
+        word = meet_record(other, 1, meet_guard_set(other), 12'h700 + lane);
+        expect_spill(parked_spill(word, REASON_DRAIN));
+        meet_parked++;
+        guard_data[beat][192*lane +: 192] = word;
+      end
+    end
+  endfunction
+
+  task automatic queue_guards(int bank);
+    for (int beat = 0; beat < 2; beat++)
+      queue_beat(4'b1111, guard_data[beat]);
+  endtask
+
+  // Offer `count` records in back-to-back beats of four, with record `measured` colliding
+  // and the rest parking, and compare its completion edge with the interface. macro_of
+  // gives each record's macro as a bit mask.
+  task automatic meet_measure(string name, int bank, int count, logic [7:0] macro_of,
+                              int measured, int want, longint lane_latency [0:3]);
+    logic [191:0] words [8];
+    logic [191:0] occupant;
+    int           sets [8];
+    int           edge_seen;
+    longint       start;
+    logic [31:0]  index;
+
+    for (int slot = 0; slot < count; slot++)
+      sets[slot] = meet_next_set(bank);
+
+    // park the occupant that the measured record collides with
+    occupant = meet_record(bank, macro_of[measured], sets[measured], 12'h300);
+    expect_spill(parked_spill(occupant, REASON_DRAIN));
+    meet_parked++;
+    send_record(measured % 4, occupant);
+    repeat (40) tick();
+
+    build_guards(bank);
+    for (int slot = 0; slot < count; slot++) begin
+      words[slot] = meet_record(bank, macro_of[slot], sets[slot], 12'h400 + slot);
+      if (slot == measured) begin
+        expect_spill(record_spill(words[slot], REASON_COLLISION));
+        meet_collisions++;
+      end else begin
+        expect_spill(parked_spill(words[slot], REASON_DRAIN));
+        meet_parked++;
+      end
+    end
+    queue_guards(bank);
+    for (int beat = 0; beat < count / 4; beat++) begin
+      logic [767:0] data = '0;
+      for (int lane = 0; lane < 4; lane++)
+        data[192*lane +: 192] = words[4 * beat + lane];
+      queue_beat(4'b1111, data);
+    end
+    while (beats_accepted < beats_built)
+      tick();
+    start = accept_cycle[words[0][129:98]];
+    if (count > 4 && accept_cycle[words[4][129:98]] != start + 1)
+      mismatch($sformatf("meet %s, bank %0d: second beat taken %0d cycles after the first", name,
+                         bank, accept_cycle[words[4][129:98]] - start));
+    index = words[measured][129:98];
+    wait_spill_of(index);
+    edge_seen = int'(spill_cycle[index] - start - lane_latency[measured % 4]) + 1;
+    $display("  bank %0d, %s: record %0d completes at edge %0d", bank, name, measured, edge_seen);
+    if (edge_seen != want)
+      mismatch($sformatf("meet %s, bank %0d: record %0d completes at edge %0d, specified %0d",
+                         name, bank, measured, edge_seen, want));
+    repeat (20) tick();
+  endtask
+
+  // Back-to-back requests to one set: mates park and are completed in turn, and the last
+  // record collides with the mate parked just before it
+  task automatic meet_one_set(int bank, int macro, int count, longint lane_latency [0:3]);
+    logic [191:0] words [8];
+    logic [191:0] first;
+    logic [31:0]  position;
+    int           set = meet_next_set(bank);
+    int           edge_seen;
+    longint       start;
+    logic [31:0]  index;
+
+    build_guards(bank);
+    for (int slot = 0; slot < count; slot++) begin
+      if (slot % 2 == 0 || slot == count - 1) begin
+        if (slot >= count - 2)
+          words[slot] = meet_record(bank, macro, set, 12'h500 + slot);
+        else
+          words[slot] = meet_pair_first(bank, macro, set, 12'h500 + slot);
+      end else begin
+        first = words[slot - 1];
+        position = first[49:18] + 300;
+        words[slot] = record_descriptor(meet_index, position, int'(meet_position) - int'(position),
+                                        1'b1, first[49:18], 1'b1, 1'b0, 16'd77, first[177:130]);
+        meet_index++;
+            expect_mark({1'b0, first[129:98]});
+        expect_mark({1'b0, words[slot][129:98]});
+        meet_marks += 2;
+      end
+    end
+    expect_spill(parked_spill(words[count - 2], REASON_DRAIN));
+    meet_parked++;
+    expect_spill(record_spill(words[count - 1], REASON_COLLISION));
+    meet_collisions++;
+
+    queue_guards(bank);
+    for (int beat = 0; beat < count / 4; beat++) begin
+      logic [767:0] data = '0;
+      for (int lane = 0; lane < 4; lane++)
+        data[192*lane +: 192] = words[4 * beat + lane];
+      queue_beat(4'b1111, data);
+    end
+    while (beats_accepted < beats_built)
+      tick();
+    start = accept_cycle[words[0][129:98]];
+    index = words[count - 1][129:98];
+    wait_spill_of(index);
+    edge_seen = int'(spill_cycle[index] - start - lane_latency[(count - 1) % 4]) + 1;
+    $display("  bank %0d, %0d to one set: record %0d completes at edge %0d", bank, count, count - 1,
+             edge_seen);
+    if (edge_seen != count + 8)
+      mismatch($sformatf("meet one set, bank %0d: record %0d completes at edge %0d, specified %0d",
+                         bank, count - 1, edge_seen, count + 8));
+    repeat (20) tick();
+  endtask
+
+  // A run to one set, then distinct sets of the same macro in the next beat. The run's
+  // second record and the second of the distinct sets collide, the rest park or complete.
+  task automatic meet_run_then_sets(int bank, int macro, longint lane_latency [0:3]);
+    logic [191:0] words [8];
+    logic [191:0] occupant;
+    logic [31:0]  position;
+    int           set = meet_next_set(bank);
+    int           sets [4];
+    int           edges [2];
+    int           measured [2] = '{1, 5};
+    longint       start;
+    logic [31:0]  index;
+
+    for (int k = 0; k < 4; k++)
+      sets[k] = meet_next_set(bank);
+    occupant = meet_record(bank, macro, sets[1], 12'h600);
+    expect_spill(parked_spill(occupant, REASON_DRAIN));
+    meet_parked++;
+    send_record(1, occupant);
+    repeat (40) tick();
+
+    build_guards(bank);
+    words[0] = meet_pair_first(bank, macro, set, 12'h610);
+    words[1] = meet_record(bank, macro, set, 12'h611);
+    position = words[0][49:18] + 300;
+    words[2] = record_descriptor(meet_index, position, int'(meet_position) - int'(position), 1'b1,
+                                 words[0][49:18], 1'b1, 1'b0, 16'd91, words[0][177:130]);
+    meet_index++;
+    words[3] = meet_record(bank, macro, set, 12'h613);
+    for (int k = 0; k < 4; k++)
+      words[4 + k] = meet_record(bank, macro, sets[k], 12'h620 + k);
+    expect_mark({1'b0, words[0][129:98]});
+    expect_mark({1'b0, words[2][129:98]});
+    meet_marks += 2;
+    expect_spill(record_spill(words[1], REASON_COLLISION));
+    expect_spill(record_spill(words[5], REASON_COLLISION));
+    meet_collisions += 2;
+    foreach (words[slot])
+      if (slot == 3 || slot == 4 || slot >= 6) begin
+        expect_spill(parked_spill(words[slot], REASON_DRAIN));
+        meet_parked++;
+      end
+
+    queue_guards(bank);
+    for (int beat = 0; beat < 2; beat++) begin
+      logic [767:0] data = '0;
+      for (int lane = 0; lane < 4; lane++)
+        data[192*lane +: 192] = words[4 * beat + lane];
+      queue_beat(4'b1111, data);
+    end
+    while (beats_accepted < beats_built)
+      tick();
+    start = accept_cycle[words[0][129:98]];
+    if (accept_cycle[words[4][129:98]] != start + 1)
+      mismatch($sformatf("meet run then sets, bank %0d: second beat taken %0d cycles after the first",
+                         bank, accept_cycle[words[4][129:98]] - start));
+    for (int k = 0; k < 2; k++) begin
+      index = words[measured[k]][129:98];
+      wait_spill_of(index);
+      edges[k] = int'(spill_cycle[index] - start - lane_latency[measured[k] % 4]) + 1;
+    end
+    $display("  bank %0d, run to one set then distinct sets of macro %0d: records 1 and 5 complete at edges %0d and %0d",
+             bank, macro, edges[0], edges[1]);
+    if (edges[0] != 10 || edges[1] != 14)
+      mismatch($sformatf("meet run then sets, bank %0d macro %0d: records 1 and 5 complete at edges %0d and %0d, specified 10 and 14",
+                         bank, macro, edges[0], edges[1]));
+    repeat (20) tick();
+  endtask
+
+  task automatic run_meets(longint lane_latency [0:3]);
+    for (int bank = 0; bank < 8; bank++) begin
+      meet_measure("four of one beat, macros alternating", bank, 4, 8'b1010, 3, 12, lane_latency);
+      meet_measure("four of one beat, three to one macro", bank, 4, 8'b1000, 2, 11, lane_latency);
+      meet_measure("four of one beat, three to one macro", bank, 4, 8'b0000, 3, 13, lane_latency);
+      meet_measure("two beats to one macro", bank, 8, 8'h00, 4, 15, lane_latency);
+      meet_measure("two beats to one macro", bank, 8, 8'hFF, 7, 21, lane_latency);
+      meet_measure("two beats, macros alternating", bank, 8, 8'hAA, 7, 16, lane_latency);
+      meet_measure("two beats, macros alternating", bank, 8, 8'h55, 5, 14, lane_latency);
+      for (int macro = 0; macro < 2; macro++) begin
+        meet_one_set(bank, macro, 4, lane_latency);
+        meet_one_set(bank, macro, 8, lane_latency);
+        meet_run_then_sets(bank, macro, lane_latency);
+      end
     end
   endtask
 
@@ -1097,13 +1390,13 @@ module minette_dup_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       int lane = bank % 4;
       logic [7:0] set = 8'((37 * bank + 11) % 256);
-      mate = record_descriptor(100 + bank, 1000 + 8 * bank, 0, 1'b1, 1300, 1'b0, 1'b1,
+      mate = record_descriptor(100 + bank, 1000 + 8 * bank, 0, 1'b1, 1900, 1'b0, 1'b1,
                                16'(20 + bank), {36'(12'h100 + bank), 4'(bank), set});
       expect_spill(parked_spill(mate, REASON_DRAIN));
       send_record(lane, mate);
       repeat (40) tick();
 
-      descriptor = record_descriptor(200 + bank, 1001 + 8 * bank, 0, 1'b1, 1300, 1'b0, 1'b1,
+      descriptor = record_descriptor(200 + bank, 1001 + 8 * bank, 0, 1'b1, 1900, 1'b0, 1'b1,
                                      16'(40 + bank), {36'(12'h200 + bank), 4'(bank), set});
       expect_spill(record_spill(descriptor, REASON_COLLISION));
       send_record(lane, descriptor);
@@ -1118,9 +1411,13 @@ module minette_dup_tb;
       repeat (30) tick();
     end
 
+    // requests that meet at each bank
+    run_meets(lane_latency);
+
     // lane spills again, to see that the reference held
     for (int lane = 0; lane < 4; lane++) begin
-      descriptor = record_descriptor(5 + lane, 1600, -400, 1'b0, 0, 1'b0, 1'b0, 16'd6, 48'h0);
+      descriptor = record_descriptor(5 + lane, meet_position + 400, -400, 1'b0, 0, 1'b0, 1'b0,
+                                     16'd6, 48'h0);
       expect_spill(record_spill(descriptor, REASON_WINDOW));
       send_record(lane, descriptor);
       wait_spill_of(5 + lane);
@@ -1132,14 +1429,14 @@ module minette_dup_tb;
     end
 
     // drain: every mate leaves, then the answer
-    status_want[0] = {1'b1, 32'd40};
-    status_want[1] = {1'b1, 32'd0};
+    status_want[0] = {1'b1, 32'(records_total)};
+    status_want[1] = {1'b1, 32'(meet_marks)};
     status_want[2] = {1'b1, 32'd0};
-    status_want[3] = {1'b1, 32'd40};
-    status_want[4] = {1'b1, 32'd24};
-    status_want[5] = {1'b1, 32'd16};
+    status_want[3] = {1'b1, 32'(40 + meet_collisions + meet_parked)};
+    status_want[4] = {1'b1, 32'(24 + meet_collisions)};
+    status_want[5] = {1'b1, 32'(16 + meet_parked)};
     status_want[6] = {1'b1, 32'd0};
-    status_want[7] = {1'b1, 32'd16};
+    status_want[7] = {1'b1, 32'(16 + meet_collisions)};
     stim[beats_built] = '0;
     stim[beats_built][771:768] = 4'b0001;
     stim[beats_built][1:0] = 2'd3;
