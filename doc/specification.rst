@@ -1821,6 +1821,65 @@ offset of 0.
        overflows (an assertion in the pending bank, because the testbench
        cannot see the sweeper's position).
 
+The testbench also has directed tests of its own, which the table below
+lists. The count units take the same defaults, and each sits 2,000 bases
+above the last around a key K of one group pipeline. An on-chip pair T opens K
+with its other end 170 to 405 bases lower, and one more record at K decides
+whether T closes with two marks or as a PAIR word with reason UNPAIRED. The
+meeting groups send back-to-back beats of four records to one pending bank. Of
+each group one record collides with a mate parked before it, and its
+RECORD word gives its completion edge, which is its spill latency less the
+lane's WINDOW spill latency, plus one. The other records park or complete,
+because spill words that follow each other closely leave at the spill port's
+own pace. Two guard beats to the other banks come just before each group, so
+that every lane holds a request and no sweeper visit reaches the measured
+bank.
+
+.. list-table:: Directed tests of the testbench
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected outcome
+   * - count rule in every lane (``directed_group``)
+     - For each lane, eight units in which that lane carries the deciding
+       record: a lone mate at K that parks, one that collides, one whose pair
+       leaves with reason INDEX, one that evicts a stale occupant, a pair with
+       equal ends at K alone, a pair whose canonical mate parks first and is
+       completed from the other end, an INSERT spill at K, and a mate at K
+       whose other end is higher. The first, third, fifth and seventh units
+       are closed on the spot by a fragment at K + 1,024, the others by the
+       sweeper.
+     - The first four send T as an UNPAIRED word. The equal-ends pair and T
+       beside the other four close with marks, and the completed pair of the
+       sixth unit loses to T.
+   * - counted closes in every group pipeline (``directed_group``)
+     - For each of the eight pipelines, two lone parked mates at K closed on
+       the spot, one with fields that set most bits (library 0xA5, 0x5A or
+       0xFF, qualities 65,535 and 65,000, index delta 0xF0F0) and one with few
+       (library 0, qualities 1 and 2, index delta 0x0F0F), and a collision at
+       K closed by the sweeper. Then one counted pair in every pipeline within
+       115 bases, closed by the drain. A second shard repeats parks,
+       collisions, INDEX pairs and equal ends in every pipeline from position
+       0x5FFFC000 and ends with the same drain. The low halves of the indices
+       are random.
+     - 80 UNPAIRED words, each with its winner's indices and score. The first
+       shard crosses position 393,216, where sort positions first differ in
+       bit 17.
+   * - requests that meet (``rtt``)
+     - In each of the eight pending banks: four records of one beat with the
+       macros alternating (the fourth measured), four with the first three in
+       one macro (the third and then the fourth measured), two beats to one macro (the fifth and
+       eighth measured), two beats with the macros alternating (the sixth and
+       eighth measured), in each macro a run of four and a run of eight to one
+       set, in which mates park and are completed in turn and the last record
+       collides, and in each macro a run of four to one set followed by a beat
+       to four distinct sets, with the second and the sixth record measured.
+     - Completion edges 12, 11, 13, 15, 21, 14, 16, 12, 16, and 10 and 14.
+       The interface states these for an empty buffer and no sweeper visit
+       just before, except the last pair, which follows from the rules in
+       `Write buffer`_.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1870,12 +1929,14 @@ sweep.
 
    * - Run
      - Checks
-     - Figures (bench check of commit 7d3fb80)
+     - Figures (bench check of commit b0cd51e)
    * - ``+test=workload``
      - sustained paired-end stream at full rate, outcomes, activity for power
-     - ``FIGURE records_per_cycle`` 3.135
+     - ``FIGURE records_per_cycle`` 2.471
    * - ``+test=rtt``
-     - round trip to every bank and macro in an idle block
+     - round trip to every bank and macro in an idle block, and the
+       completion edges of requests that meet at each bank (see `Directed
+       tests`_)
      - ``FIGURE pending_rtt_max_cycles`` 9, ``FIGURE pending_rtt_min_cycles``
        9
    * - ``+test=reset``
@@ -1892,11 +1953,12 @@ sweep.
      -
    * - ``+test=directed_group``
      - the group cases of the design review and of the interface's meeting
-       points
+       points, and the count rule in every lane and every group pipeline
+       (see `Directed tests`_)
      -
    * - ``+test=random``
      - random streams against the model, once with long stalls on the output
-       ports
+       ports. The stream crosses position 393,216.
      -
    * - ``+test=smoke``
      - a short stream with a status request and an end of shard
