@@ -539,6 +539,61 @@ class CountUnits:
         self.stimulus.next_index = region << 16 | self.rng.randrange(0x10, 0x10000)
         return region
 
+    def classified(self, base, lane):
+        stimulus = self.stimulus
+        self.indices()
+        for ones in (True, False):
+            fields = dict(library=0xB7 if ones else 0x08, quality=0xDB6D if ones else 0x0102,
+                          first=1 if ones else 0)
+            hash_ = name_hash(0xF, 0xFF, 0xFFFFFFFFF) if ones else name_hash(0, 1, 2)
+            position = base + (0x3FF if ones else 0xC00)
+            # Insert spill with its registration
+            stimulus.mate(position, 0, position + 1500, 1, hash_, lane=lane, **fields)
+            stimulus.flush()
+            # Marks at classification
+            for flag in ("unmapped", "secondary", "qc_fail"):
+                stimulus.record(position + 500, ones, position + 500, immediate=True, lane=lane,
+                                name_hash=hash_, mate_position=position, **{flag: 1}, **fields)
+                stimulus.flush()
+            # Window spills, forward and reverse
+            stimulus.mate(position + 10, 0, position + 700, 1, hash_, sort=position + 395,
+                          lane=lane, **fields)
+            stimulus.flush()
+            stimulus.mate(position + 800, 1, position + 100, 0, hash_, sort=position + 410,
+                          lane=lane, **fields)
+            stimulus.flush()
+            # Unsorted record
+            stimulus.mate(position + 300, ones, position + 50, 1 - ones, hash_, unsorted=True,
+                          sort=position + 100, lane=lane, **fields)
+            stimulus.flush()
+            stimulus.wait(4)
+        return base + 4000
+
+    # Refuse a second library at K: a fragment, a pair and a registration, each in its
+    # own lane, then close K on the spot
+    def refusal(self, base, pipeline):
+        stimulus = self.stimulus
+        key, strand = self.key(base, pipeline)
+        sort = self.sort(key, strand)
+        lane = pipeline % 4
+        span = (300, 341, 170, 405)[pipeline % 4]
+        self.indices()
+        stimulus.fragment(key, strand, sort - 70, quality=0xA5A5, library=0x11)
+        stimulus.flush()
+        hash_ = stimulus.fresh_hash()
+        stimulus.mate(key - span, 1 - strand, key, strand, hash_, sort=sort - 60, library=0xEE)
+        stimulus.flush()
+        stimulus.fragment(key, strand, sort - 50, quality=0x5A5A, library=0xEE, lane=lane)
+        stimulus.mate(key, strand, key - span, 1 - strand, hash_, sort=sort - 40, quality=0xFFFF,
+                      library=0xEE, lane=(lane + 1) % 4)
+        stimulus.mate(key, strand, key + 200, 1 - strand, stimulus.fresh_hash(), sort=sort - 30,
+                      library=0xEE, lane=(lane + 2) % 4)
+        stimulus.flush()
+        stimulus.wait(12)
+        stimulus.fragment(key + 1024, strand, library=0x11, lane=(lane + 3) % 4)
+        stimulus.wait(10)
+        return base + 2000
+
     # Open a counted pair in every pipeline within a few bases, so that the drain closes
     # them all. Explicit sort positions keep the records in order across the strands.
     def drain(self, base, ones):
@@ -624,6 +679,13 @@ class CountUnits:
             stimulus.flush()
             stimulus.mate(key, strand, *mate, hash_, sort=sort, library=library, lane=lane,
                           index=first + 70_000)
+        elif kind == "signature":
+            hash_ = stimulus.fresh_hash()
+            other = (key - span + 20, 1 - strand)
+            stimulus.mate(*other, key, strand, hash_, sort=sort - 30, library=library)
+            stimulus.flush()
+            stimulus.mate(key, strand, *other, hash_, sort=sort, quality=0x7777, library=library,
+                          lane=lane)
         elif kind == "equal":
             hash_ = stimulus.fresh_hash()
             stimulus.mate(key, strand, key, strand, hash_, sort=sort, quality=3, library=library)
@@ -658,7 +720,7 @@ def directed_count():
     stimulus = Stimulus()
     units = CountUnits(stimulus, 5)
     kinds = ("park", "collision", "index", "evict", "equal", "takeoff", "insert",
-             "noncanonical")
+             "noncanonical", "signature")
 
     # Shard 1: every kind with its deciding record in every lane, then counted closes on
     # the spot and by the sweeper in every pipeline
@@ -671,6 +733,15 @@ def directed_count():
         for ones in (True, False):
             base = units.unit(base, pipeline, "park", pipeline % 4, "spot", ones)
         base = units.unit(base, pipeline, "collision", (pipeline + 1) % 4, "sweep")
+
+    # Spill and mark at classification in every lane, with fields that set many bits and
+    # then few
+    for lane in range(4):
+        base = units.classified(base, lane)
+
+    # Refuse a second library in every pipeline
+    for pipeline in range(8):
+        base = units.refusal(base, pipeline)
 
     # Leave one counted pair in every pipeline for the drain
     units.drain(base + 1000, True)
