@@ -1842,17 +1842,34 @@ bank.
      - Stimulus
      - Expected outcome
    * - count rule in every lane (``directed_group``)
-     - For each lane, eight units in which that lane carries the deciding
+     - For each lane, nine units in which that lane carries the deciding
        record: a lone mate at K that parks, one that collides, one whose pair
        leaves with reason INDEX, one that evicts a stale occupant, a pair with
        equal ends at K alone, a pair whose canonical mate parks first and is
-       completed from the other end, an INSERT spill at K, and a mate at K
-       whose other end is higher. The first, third, fifth and seventh units
-       are closed on the spot by a fragment at K + 1,024, the others by the
+       completed from the other end, an INSERT spill at K, a mate at K whose
+       other end is higher, and a pair at K with an other delta 20 bases
+       shorter than T's. The first, third, fifth, seventh and ninth units are
+       closed on the spot by a fragment at K + 1,024, the others by the
        sweeper.
      - The first four send T as an UNPAIRED word. The equal-ends pair and T
-       beside the other four close with marks, and the completed pair of the
-       sixth unit loses to T.
+       beside the other five close with marks, the completed pair of the
+       sixth unit loses to T, and the pair of the ninth leaves as a PAIR word
+       with reason SIGNATURE.
+   * - lane spills and marks (``directed_group``)
+     - In each lane, twice: an INSERT spill, an unmapped, a secondary and a
+       QC-failed record, a forward WINDOW spill at offset 385, a reverse one
+       at offset −390, and an UNSORTED record. The first time the fields set
+       many bits (library 0xB7, quality 0xDB6D, first-mate flag, a name hash
+       of all ones), the second time few.
+     - RECORD words with reasons INSERT, WINDOW and UNSORTED, and three marks
+       with duplicate bit 0, in each lane.
+   * - refusals in every group pipeline (``directed_group``)
+     - For each pipeline, a fragment of library 0x11 opens K. Then library
+       0xEE sends a fragment, a pair and a lone mate at K, each in its own
+       lane, and a fragment of library 0x11 at K + 1,024 closes K.
+     - A FRAGMENT word and a PAIR word, both with reason REFUSED, and a
+       NOTICE, in each pipeline. The fragment of library 0x11 is marked with
+       duplicate bit 0.
    * - counted closes in every group pipeline (``directed_group``)
      - For each of the eight pipelines, two lone parked mates at K closed on
        the spot, one with fields that set most bits (library 0xA5, 0x5A or
@@ -1971,6 +1988,44 @@ sweep.
    * - ``+test=models +idle_start=300 +hold_marks=600``
      - the directed tests from the protocol models
      -
+
+The mutant check of commit b5a7eeb catches 26 of the 30 mutants drawn over all
+modules (86.7%, with one proved equivalent and one set aside) and 19 of the 20
+drawn in control logic (95%). No port shows the five survivors, for the
+reasons in the table, so they stand without a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why the ports cannot show it
+   * - ``dup_merger``: round-robin order of the even group pipelines
+     - Every mark still leaves, and the order of marks on the mark port is
+       free.
+   * - ``dup_relay``: reset of ``out_valid`` in a request relay
+     - The relay loads its input valid, which comes from a register that the
+       same reset clears, so ``out_valid`` is 0 from the second edge of reset.
+       The bank ignores requests in reset, and the init sweep rewrites every
+       set afterwards.
+   * - ``dup_group_alloc``: bit 17 of a compare in the group pipelines' term
+       of R
+     - A too-high R can only make the sweeper close a group early. A close
+       waits while any operation is queued for its pipeline and is dropped
+       when an operation on its set passes it, so a group with an operation
+       queued or in the pipeline does not close early. Mates in flight are
+       bounded by the lanes' term. No case was found in which the outcome
+       changes.
+   * - ``dup_group_bank``: forwarding term of the result buffer's write pop
+     - Stuck at 1, it keeps the head write in the buffer in any cycle in
+       which another write merges, so the head is written to the macro again
+       later. Reads take the buffer first, so only the time of the macro
+       write changes.
+   * - ``dup_group_bank``: set compare in the drop rule of a sweeper close
+     - A sweeper close is dropped whenever any operation is in the read
+       stage, so the stale group waits for the next pass, the drain or an
+       operation on its set. Its marks are delayed but not changed, and their
+       time is free.
 
 The round trip must be 9 cycles for every bank. The report from the routed
 database that gives each bank's distance from the lanes and its worst slack
