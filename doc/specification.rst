@@ -2006,8 +2006,8 @@ reasons in the table, so they stand without a test.
    * - ``dup_relay``: reset of ``out_valid`` in a request relay
      - The relay loads its input valid, which comes from a register that the
        same reset clears, so ``out_valid`` is 0 from the second edge of reset.
-       The bank ignores requests in reset, and the init sweep rewrites every
-       set afterwards.
+       An access that the stale valid starts falls inside the reset, and the
+       init sweep rewrites every set afterwards.
    * - ``dup_group_alloc``: bit 17 of a compare in the group pipelines' term
        of R
      - A too-high R can only make the sweeper close a group early. A close
