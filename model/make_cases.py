@@ -504,6 +504,261 @@ def directed_group():
     return stimulus.beats
 
 
+# Count rule in every lane and every group pipeline
+#
+# Each unit sits 2,000 bases above the last, around a key K of group pipeline p, with the
+# canonical strand p // 4 and K modulo 4 equal to p modulo 4. An on-chip pair T opens K, and
+# one more record at K decides its close: a counted mate sends T to the host as a PAIR word
+# with reason UNPAIRED, and anything else leaves T's two marks. Indices, libraries, scores
+# and positions are chosen to set many bits of the words, and the first shard crosses
+# 393,216, where sort positions first differ in bit 17.
+class CountUnits:
+    def __init__(self, stimulus, seed):
+        self.stimulus = stimulus
+        self.rng = random.Random(seed)
+        self.units = 0
+        self.row = 192
+        self.tags = 0x7000
+        self.regions = set()
+
+    # Pending sets outside those of fresh_hash, for templates that must meet
+    def set_pair(self):
+        bank = self.row % 16
+        row = 192 + self.row // 16 % 64
+        self.row += 1
+        self.tags += 2
+        return name_hash(bank, row, self.tags), name_hash(bank, row, self.tags + 1)
+
+    # Give each unit its own 64k block of indices with a varied high half
+    def indices(self):
+        while True:
+            region = self.rng.randrange(1, 0xFFFE)
+            if not any(abs(region - other) < 3 for other in self.regions):
+                break
+        self.regions.add(region)
+        self.stimulus.next_index = region << 16 | self.rng.randrange(0x10, 0x10000)
+        return region
+
+    def classified(self, base, lane):
+        stimulus = self.stimulus
+        self.indices()
+        for ones in (True, False):
+            fields = dict(library=0xB7 if ones else 0x08, quality=0xDB6D if ones else 0x0102,
+                          first=1 if ones else 0)
+            hash_ = name_hash(0xF, 0xFF, 0xFFFFFFFFF) if ones else name_hash(0, 1, 2)
+            position = base + (0x3FF if ones else 0xC00)
+            # Insert spill with its registration
+            stimulus.mate(position, 0, position + 1500, 1, hash_, lane=lane, **fields)
+            stimulus.flush()
+            # Marks at classification
+            for flag in ("unmapped", "secondary", "qc_fail"):
+                stimulus.record(position + 500, ones, position + 500, immediate=True, lane=lane,
+                                name_hash=hash_, mate_position=position, **{flag: 1}, **fields)
+                stimulus.flush()
+            # Window spills, forward and reverse
+            stimulus.mate(position + 10, 0, position + 700, 1, hash_, sort=position + 395,
+                          lane=lane, **fields)
+            stimulus.flush()
+            stimulus.mate(position + 800, 1, position + 100, 0, hash_, sort=position + 410,
+                          lane=lane, **fields)
+            stimulus.flush()
+            # Unsorted record
+            stimulus.mate(position + 300, ones, position + 50, 1 - ones, hash_, unsorted=True,
+                          sort=position + 100, lane=lane, **fields)
+            stimulus.flush()
+            stimulus.wait(4)
+        return base + 4000
+
+    # Refuse a second library at K: a fragment, a pair and a registration, each in its
+    # own lane, then close K on the spot
+    def refusal(self, base, pipeline):
+        stimulus = self.stimulus
+        key, strand = self.key(base, pipeline)
+        sort = self.sort(key, strand)
+        lane = pipeline % 4
+        span = (300, 341, 170, 405)[pipeline % 4]
+        self.indices()
+        stimulus.fragment(key, strand, sort - 70, quality=0xA5A5, library=0x11)
+        stimulus.flush()
+        hash_ = stimulus.fresh_hash()
+        stimulus.mate(key - span, 1 - strand, key, strand, hash_, sort=sort - 60, library=0xEE)
+        stimulus.flush()
+        stimulus.fragment(key, strand, sort - 50, quality=0x5A5A, library=0xEE, lane=lane)
+        stimulus.mate(key, strand, key - span, 1 - strand, hash_, sort=sort - 40, quality=0xFFFF,
+                      library=0xEE, lane=(lane + 1) % 4)
+        stimulus.mate(key, strand, key + 200, 1 - strand, stimulus.fresh_hash(), sort=sort - 30,
+                      library=0xEE, lane=(lane + 2) % 4)
+        stimulus.flush()
+        stimulus.wait(12)
+        stimulus.fragment(key + 1024, strand, library=0x11, lane=(lane + 3) % 4)
+        stimulus.wait(10)
+        return base + 2000
+
+    # Open a counted pair in every pipeline within a few bases, so that the drain closes
+    # them all. Explicit sort positions keep the records in order across the strands.
+    def drain(self, base, ones):
+        stimulus = self.stimulus
+        base -= base % 4
+        keys = [base + 16 * pipeline + pipeline % 4 for pipeline in range(8)]
+        spans = [(300, 341, 170, 405)[pipeline % 4] for pipeline in range(8)]
+        hashes = [stimulus.fresh_hash() for _ in range(8)]
+        self.indices()
+        lows = []
+        for pipeline, key in enumerate(keys):
+            lows.append(stimulus.mate(key - spans[pipeline], 1 - pipeline // 4, key, pipeline // 4,
+                                      hashes[pipeline], sort=base - 100,
+                                      quality=65535 if ones else 7, library=0xC3))
+        stimulus.next_index += 0xE000 if ones else 0x100
+        for pipeline, key in enumerate(keys):
+            stimulus.mate(key, pipeline // 4, key - spans[pipeline], 1 - pipeline // 4, hashes[pipeline],
+                          sort=base, quality=65534 if ones else 9, library=0xC3)
+        for pipeline, key in enumerate(keys):
+            stimulus.mate(key, pipeline // 4, key - spans[pipeline], 1 - pipeline // 4, stimulus.fresh_hash(),
+                          sort=base + 10, library=0xC3, lane=(pipeline + 3) % 4)
+        stimulus.flush()
+
+    def key(self, base, pipeline):
+        key = base - base % 4 + pipeline % 4
+        return key, pipeline // 4
+
+    def sort(self, position, strand):
+        return self.stimulus.default_sort(position, strand)
+
+    # Open K with the on-chip pair T, the other end `span` bases lower
+    def on_chip(self, key, strand, span, library, ones):
+        stimulus = self.stimulus
+        other = key - span
+        hash_ = stimulus.fresh_hash()
+        low = stimulus.index()
+        delta = 0xF0F0 if ones else 0x0F0F
+        quality = (65535, 65000) if ones else (1, 2)
+        stimulus.mate(other, 1 - strand, key, strand, hash_, sort=self.sort(key, strand) - 60,
+                      quality=quality[0], library=library, index=low)
+        stimulus.mate(key, strand, other, 1 - strand, hash_, sort=self.sort(key, strand) - 50,
+                      quality=quality[1], library=library, index=low + delta)
+        return other
+
+    # One unit: kind names the record that decides T's close, in lane `lane`
+    def unit(self, base, pipeline, kind, lane, close, ones=True):
+        stimulus = self.stimulus
+        key, strand = self.key(base, pipeline)
+        library = (0xA5, 0x5A, 0xFF, 0x00)[self.units % 4] if ones else 0
+        self.units += 1
+        self.indices()
+        sort = self.sort(key, strand)
+
+        # Park an occupant of another template first where the unit needs one
+        if kind in ("collision", "evict"):
+            occupant, newcomer = self.set_pair()
+            if kind == "collision":
+                stimulus.mate(key - 310, 0, key + 50, 1, occupant, sort=sort - 120)
+            else:
+                stimulus.mate(key - 700, 0, key - 650, 1, occupant, sort=sort - 700)
+            stimulus.flush()
+        # Vary the span between the ends, which sets the other delta of the words. A forward
+        # key keeps the other end within W of its sort position.
+        span = (300, 341, 170, 405)[self.units % 4]
+        if kind == "takeoff" and strand == 0:
+            span = min(span, 341)
+
+        # An equal-ends pair holds K alone, because T's signature would spill it
+        if kind != "equal":
+            self.on_chip(key, strand, span, library, ones)
+            stimulus.flush()
+        mate = (key - span, 1 - strand)
+
+        # Decide T's close
+        if kind == "park":
+            stimulus.mate(key, strand, *mate, stimulus.fresh_hash(), sort=sort, library=library,
+                          lane=lane)
+        elif kind in ("collision", "evict"):
+            stimulus.mate(key, strand, *mate, newcomer, sort=sort, library=library, lane=lane)
+        elif kind == "index":
+            hash_ = stimulus.fresh_hash()
+            first = stimulus.mate(*mate, key, strand, hash_, sort=sort - 30, library=library)
+            stimulus.flush()
+            stimulus.mate(key, strand, *mate, hash_, sort=sort, library=library, lane=lane,
+                          index=first + 70_000)
+        elif kind == "signature":
+            hash_ = stimulus.fresh_hash()
+            other = (key - span + 20, 1 - strand)
+            stimulus.mate(*other, key, strand, hash_, sort=sort - 30, library=library)
+            stimulus.flush()
+            stimulus.mate(key, strand, *other, hash_, sort=sort, quality=0x7777, library=library,
+                          lane=lane)
+        elif kind == "equal":
+            hash_ = stimulus.fresh_hash()
+            stimulus.mate(key, strand, key, strand, hash_, sort=sort, quality=3, library=library)
+            stimulus.flush()
+            stimulus.mate(key, strand, key, strand, hash_, sort=sort + 2, quality=4,
+                          library=library, lane=lane)
+        elif kind == "takeoff":
+            # The canonical mate parks first and counts, the other mate completes it from
+            # the lower end and takes it off
+            hash_ = stimulus.fresh_hash()
+            stimulus.mate(key, strand, *mate, hash_, sort=sort + 1, quality=5, library=library)
+            stimulus.flush()
+            stimulus.mate(*mate, key, strand, hash_, sort=sort + 3, quality=6, library=library,
+                          lane=lane)
+        elif kind == "insert":
+            stimulus.mate(key, strand, key - 3000, 1 - strand, stimulus.fresh_hash(),
+                          sort=sort, library=library, lane=lane)
+        elif kind == "noncanonical":
+            stimulus.mate(key, strand, key + 200, 1 - strand, stimulus.fresh_hash(), sort=sort,
+                          library=library, lane=lane)
+        stimulus.flush()
+
+        # Close on the spot with a fragment in K's set, or leave K to the sweeper or drain
+        if close == "spot":
+            stimulus.wait(12)
+            stimulus.fragment(key + 1024, strand, library=library, lane=lane)
+        stimulus.wait(10)
+        return base + 2000
+
+
+def directed_count():
+    stimulus = Stimulus()
+    units = CountUnits(stimulus, 5)
+    kinds = ("park", "collision", "index", "evict", "equal", "takeoff", "insert",
+             "noncanonical", "signature")
+
+    # Shard 1: every kind with its deciding record in every lane, then counted closes on
+    # the spot and by the sweeper in every pipeline
+    base = 393_216 - 24_000
+    for lane in range(4):
+        for number, kind in enumerate(kinds):
+            pipeline = (2 * lane + number) % 8
+            base = units.unit(base, pipeline, kind, lane, ("spot", "sweep")[number % 2])
+    for pipeline in range(8):
+        for ones in (True, False):
+            base = units.unit(base, pipeline, "park", pipeline % 4, "spot", ones)
+        base = units.unit(base, pipeline, "collision", (pipeline + 1) % 4, "sweep")
+
+    # Spill and mark at classification in every lane, with fields that set many bits and
+    # then few
+    for lane in range(4):
+        base = units.classified(base, lane)
+
+    # Refuse a second library in every pipeline
+    for pipeline in range(8):
+        base = units.refusal(base, pipeline)
+
+    # Leave one counted pair in every pipeline for the drain
+    units.drain(base + 1000, True)
+    stimulus.end()
+
+    # Shard 2: high positions, counted closes of every kind
+    stimulus.wait(6)
+    base = 0x5FFF_C000
+    for pipeline in range(8):
+        for number, kind in enumerate(("park", "collision", "index", "equal")):
+            base = units.unit(base, pipeline, kind, (pipeline + number) % 4,
+                              ("spot", "sweep")[(pipeline + number) % 2], number % 2 == 0)
+    units.drain(base + 1000, False)
+    stimulus.end()
+    return stimulus.beats
+
+
 # Directed cases of retire order and the retired position
 #
 # Run with status answers held at the mark port, so that a second status request waits at
@@ -752,7 +1007,7 @@ def random_stream():
 
     records = []
     recent = []
-    cursor = 300_000
+    cursor = 392_000
     tag = 1
     for _ in range(420):
         cursor += rng.randint(0, 12)
@@ -944,7 +1199,7 @@ def models():
 
 CASES = {
     "directed_pending": directed_pending,
-    "directed_group": directed_group,
+    "directed_group": lambda: directed_group() + directed_count(),
     "directed_retire": directed_retire,
     "workload": workload,
     "random": random_stream,
