@@ -155,8 +155,8 @@ report-banks: $(FLOW_DIR)/eco.odb | $(FLOW_LOGS)
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/minette_dup.gds report-banks
 	cp $(FLOW_DIR)/reports/banks.txt $(HANDOFF_DIR)/banks.txt
 
-# Draw the small layout picture of the README from the placed design
-doc/layout.png: $(FLOW_DIR)/placed.def flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(FLOW_DIR)/layout_full.png \
+# Draw the small layout picture of the README from the routed design
+doc/layout.png: $(FLOW_DIR)/eco.def flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/eco.def PICTURE_PNG=$(FLOW_DIR)/layout_full.png \
 	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 	convert $(FLOW_DIR)/layout_full.png -resize 1200x $@

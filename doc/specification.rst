@@ -2239,7 +2239,12 @@ sweep.
 The mutant check of commit b5a7eeb catches 26 of the 30 mutants drawn over all
 modules (86.7%, with one proved equivalent and one set aside) and 19 of the 20
 drawn in control logic (95%). No port shows the five survivors, for the
-reasons in the table, so they stand without a test.
+reasons in the table, so they stand without a test. The draw follows the RTL.
+On the RTL of commit 05fbf40 with the same bench the check passes both of its
+bars again, with four survivors over all modules and one in control logic.
+Three of them are in the table (the merger's round-robin order, bit 17 of the
+group term of R, the set compare of the drop rule), and the other two are
+its last two rows.
 
 .. list-table::
    :header-rows: 1
@@ -2273,10 +2278,19 @@ reasons in the table, so they stand without a test.
        stage, so the stale group waits for the next pass, the drain or an
        operation on its set. Its marks are delayed but not changed, and their
        time is free.
+   * - ``dup_spill``: bit 3 of the relay word held at 0
+     - Bit 3 is the top bit of the kind field, which is 0 in every word that
+       the lanes form (kinds 1 to 5), so no word changes.
+   * - ``dup_group_alloc``: bit 116 of a queue half's write data held at 0
+       in queue 2 (bit 7 of the other delta)
+     - Not shown yet, and not argued unobservable. A changed other delta
+       shows only in a PAIR word or in a signature compare, so the test it
+       needs is a PAIR word from that queue whose other delta has bit 7 set,
+       written through the slot that the mutant changes.
 
-The round trip must be 9 cycles for every bank. The report from the routed
-database that gives each bank's distance from the lanes and its worst slack
-out and back does not exist yet, because the flow stops after placement.
+The round trip must be 9 cycles for every bank. ``make report-banks`` gives
+each bank's distance from the lanes and its worst slack out and back on the
+routed database.
 
 
 Open items
