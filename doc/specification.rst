@@ -589,9 +589,12 @@ beat sequence, compared modulo 256, and then the lane. Each bank is therefore
 granted at most one request per cycle, in record order. A conflict delays
 only the lanes that lose it, not the beat. A lane compares its waiting
 requests with the other candidates on the low 6 bits of the sequence alone.
-That is exact, because only non-empty beats advance the sequence, so the
-records held between acceptance and retire, at most 8 a lane, come from at
-most 32 consecutive beats.
+That is exact, because only non-empty beats advance the sequence and every
+accepted descriptor, configuration writes, status requests and ends of shard
+included, holds a place in its lane from acceptance until it retires. Retire
+is in record order, so every beat from the oldest held record on still holds
+at least one, and the records held, at most 8 a lane, come from at most 32
+consecutive beats.
 
 A grant loads the issue register with the bank, set, staleness limit and mate
 position of the candidate, which the lane forms with adders, and with a
@@ -857,8 +860,9 @@ Transport and queues
 transport slots in record order and moves them through a fixed two-stage
 pipeline. After the second stage a MARK goes to the merger and every other
 operation enters the queue of its group pipeline. Record spill words leave the
-first stage for ``dup_spill``. The lanes spill only RECORD and PAIR words, so
-the stage keeps bits 183:4 and 1:0 of the word and drives the others as 0. A slot carries the operation in the form of a
+first stage for ``dup_spill``. The lanes spill only RECORD, PARKED and PAIR
+words, whose kinds have bits 3:2 clear, so the stage keeps bits 183:4 and 1:0
+of the word and drives the others as 0. A slot carries the operation in the form of a
 queue entry, with one valid bit and its pipeline as a one-hot code of eight
 bits, so the queue stores it without any further logic on the data. The two
 operations of a head belong to one record and carry its library and sort
@@ -916,7 +920,9 @@ positions of the records that make group operations rise in record order,
 because each of them passed the order check. The lowest position among the
 done heads is therefore that of the oldest done head, which the retire logic's
 age compares select without a magnitude compare. The unit keeps that position
-for each of the last four cycles in which operations retired, and the oldest
+for each of the last four cycles, with a valid bit that is 0 for a cycle in
+which nothing retired, so that no position older than four cycles is kept,
+across an end of shard included, and the oldest
 of those, compared with the done heads of the current cycle, covers the
 operations in transport. The unit keeps and compares these positions without
 their bits 3:0 and reports its share rounded down to a multiple of 16. That
@@ -1080,7 +1086,8 @@ at the drain, leaves its spill request in the result buffer instead of a mark
 event.
 
 The count fields, the count bit of the decide stage and the control of the
-read again add 32 registers to each pipeline. Synthesis of commit fd25512
+read again add 34 registers to each pipeline (32 with the count, and 2 for
+the read again). Synthesis of commit fd25512
 with every module kept gave the eight pipelines 36,557 cells and 8,370
 registers with a register of 120 bits for the closed group, against 30,418 and
 7,154 on commit 2d03f64. Synthesis of commit 0b0cde1, which reads the closed
@@ -1536,7 +1543,7 @@ their budgets. What remains in them:
 * each lane's reorder buffer of 8 entries of 236 bits, with its head read
   (about 1,150 cells a lane) and its entry write selects (about 880). Fewer
   entries lose throughput (7 give 2.248 records per cycle), and the width
-  is set by a PARK_EVICT record, which holds its own 114 bits and the
+  is set by a PARK_EVICT record, which holds its own 110 bits and the
   126-bit occupant,
 * the group queues, 8 x 4 entries of 143 bits with two write buses each
   (one write bus gives 2.414 records per cycle), and their head reads,
@@ -1563,8 +1570,7 @@ The lane column holds no macros and spans the full height, so its area
 cell count) at about 64%, and the
 relays, allocators and configuration spread into the bands beside it, which
 placement does without a fence. The record pins need about 54 um of the
-north edge, so they start further west, over the last pending banks of the
-west half (see `Pins`_). The arrangement therefore fits without a change,
+north edge, so they start further west, over pending bank 3 (see `Pins`_). The arrangement therefore fits without a change,
 and the layouts of runs/18 route on it.
 
 Densest cut
@@ -1593,19 +1599,23 @@ the east half, the group transport and the merged spill stream all cross.
      - 4
      - 152
      - 608
-   * - Merged spill stream (with valid and ready)
+   * - Merged spill stream (184 stored bits, with valid and ready)
      - 1
-     - 194
-     - 194
+     - 186
+     - 186
    * - Total of the buses
      -
      -
-     - 2,018
+     - 2,010
 
-Placement of commit 7d3fb80 counts the global-route guides across a cut
-through the first macro east of the lane column: 2,489 nets, against 5,894
-horizontal tracks on M2 and M4 in the bands and M6 over the full height, or
-42%. The global route of that placement has no overflow. It does rate 8.2% of
+Placement of commit 7d3fb80, on the outline of cd3cdf3 (bands of 37.5 um),
+counts the global-route guides across a cut through the first macro east of
+the lane column: 2,489 nets, against 5,894 horizontal tracks on M2 and M4 in
+the bands and M6 over the full height, or 42%. On the outline of commit
+05fbf40 (bands of 29 um) the same layers give about 4,840 tracks, so the same
+nets would fill about 51%. That cut has not been counted again on a placement
+of the present outline; the global route of commit 4f91528 leaves 26 gcells
+over capacity. The global route of that placement has no overflow. It does rate 8.2% of
 the die above what detailed routing can fill, with the worst spot at 121%
 over the first pending macro east of the lane column, so this cut is still
 the tightest physical budget.
@@ -1641,7 +1651,7 @@ Relays
 ~~~~~~
 
 The channel of the farthest pending bank is about 170 um beyond the edge of
-the lane column, which is 135.8 um wide. Each lane has one request relay and
+the lane column, which is 59.4 um wide at commit 05fbf40. Each lane has one request relay and
 one return relay for both halves, so placement will put them near the lane
 column, between the issue register and the banks on either side. The wire to
 and from the farthest bank, up to about 240 um, then falls into two cycles

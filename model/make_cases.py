@@ -756,6 +756,23 @@ def directed_count():
                               ("spot", "sweep")[(pipeline + number) % 2], number % 2 == 0)
     units.drain(base + 1000, False)
     stimulus.end()
+
+    # Shard 3: a counted registration waits in a group pipeline's result buffer
+    # when an operation of the next beat finds its key stale, so the close reads
+    # the entry again before it sends the winner (review of the reduced design)
+    for number, base in enumerate((30_000, 40_000)):
+        pair_hash = stimulus.fresh_hash()
+        stimulus.mate(base - 300, 0, base, 0, pair_hash, quality=700)
+        stimulus.mate(base, 0, base - 300, 0, pair_hash, quality=700)
+        stimulus.flush()
+        stimulus.mate(base, 0, base - 100, 0, stimulus.fresh_hash(), sort=base + 384)
+        stimulus.flush()
+        stimulus.fragment(base + 1024, 0, base + 640, quality=900)
+        if number == 1:
+            stimulus.flush()
+            stimulus.fragment(base + 1024, 0, base + 641, quality=800)
+        stimulus.wait(20)
+    stimulus.end()
     return stimulus.beats
 
 
