@@ -403,3 +403,85 @@ grant rule for the purpose. That model is not part of the project.
      - low
      - The interface says "without its pair reaching a group pipeline".
      - none needed
+
+Review of the later cuts
+------------------------
+
+The third pass over the units (the group pipelines read a closed entry again
+instead of holding it, one relay per lane, returns written straight into the
+reorder buffer, 6-bit beat compares, the group term of R without magnitude
+compares) and the outline that follows the netlist were reviewed in the same
+way, on the specification and interface alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D34
+     - The cycle after the second transport stage drives 16 queue halves
+       spread over about 200 um, and the specification gave it 28 ps of
+       margin before wires.
+     - medium
+     - Checked on the routed layout instead of budgeted: no path into the
+       queues is among the failing endpoints after the ECO of commit
+       4f91528, whose worst paths end at the lanes' slot gates.
+     - layout of commit 4f91528 (runs/18)
+   * - D35
+     - The group term of R was described as keeping the positions of the
+       last four cycles in which operations retired, which would keep shard
+       1's positions through an end of shard and let R pass an operation of
+       shard 2 in transport.
+     - medium as written
+     - The RTL keeps the last four cycles with a valid bit each, so nothing
+       older than four cycles is kept. The specification now says so.
+     - ``+test=directed_group`` (three shards), ``+test=random``
+   * - D36
+     - The 6-bit beat compares rest on every beat holding a lane place until
+       it retires; the specification did not say that configuration writes
+       take one.
+     - medium as written
+     - Every accepted descriptor holds a lane place until it retires, as the
+       RTL does, and the specification states it.
+     - ``+test=directed_retire``, ``+test=backpressure``
+   * - D37
+     - No test closed a group on the spot while the counted registration of
+       its set still waited in the result buffer, the path of the read
+       again.
+     - medium
+     - Shard 3 of the directed group case drives the review's stimulus twice,
+       once with a third operation on the set. A cycle model of one group
+       pipeline is not written yet.
+     - ``+test=directed_group`` (shard 3); whether the buffered path was
+       reached is not measured
+   * - D38
+     - The Relays section gave the old lane column width.
+     - medium
+     - 59.4 um.
+     - none needed
+   * - D39
+     - The densest cut's track count belonged to the old outline, and the
+       spill stream was counted at 194 wires instead of 186.
+     - medium
+     - Both corrected; the track count is marked as that of the old outline.
+     - none needed
+   * - D40
+     - Two derived figures did not match their tables (110 bits of a
+       PARK_EVICT record, 34 registers for the count).
+     - medium
+     - Corrected.
+     - none needed
+   * - D41
+     - The spill stage's text left PARKED words out.
+     - low
+     - Named.
+     - none needed
+   * - D42
+     - The record pins lie over pending bank 3 alone.
+     - low
+     - Corrected.
+     - none needed
