@@ -2313,33 +2313,25 @@ Open items
    * - Item
      - State
    * - Size
-     - 209,893 cells at synthesis of commit cd3cdf3, against about 80,000
-       planned and the roughly 110,000 that a whole sign-off run is known to
-       handle on the build machine. The causes are given in `Cells`_.
+     - 117,476 cells at synthesis of commit 05fbf40, against at most 110,000
+       and about 80,000 planned (209,893 at commit cd3cdf3). `Cells`_ gives
+       the units and what keeps them over their budgets. The RTL is not
+       frozen again until the size is met.
    * - Timing
-     - Placement of commit cd3cdf3, with ideal clocks, gives a worst setup
-       slack of −15.3 ps at the slow corner at density 0.60 (−69.4 ps at
-       4648d77). After the detailed route and the ECO, on extracted wires,
-       setup misses by 106.7 ps (TNS −162,492 ps) in the CI run of commit
-       7af4214. Sign-off read −126.19 ps at SS with hold met at every
-       corner on the CI layout of commit 92ea79b, whose ECO ended at
-       −126.3 ps. Pending banks 5 to 7 placed beside the lane column and
-       the routed clock skew are the causes found so far.
+     - On the build of commit 4f91528, setup misses by 2.8 ps after the ECO
+       on extracted wires (TNS −11.3 ps), on four paths from the lanes'
+       input registers to their slot clock gates, and hold is met (2.1 ps).
+       No whole sign-off run has judged this layout.
    * - Taps in the channels
      - Not checked. The channel rows are narrower than 14 um.
-   * - Routing east of the lanes
-     - Global route rates the worst spot at 121% of what detailed routing
-       can fill (see `Densest cut`_).
+   * - Routing
+     - Global route of commit 4f91528 leaves 26 gcells over capacity. The
+       detailed route after it has 0 router violations.
    * - Layout
-     - The tree stage of commit 7af4214 meets insertion (684.7 ps), skew
-       (40.9 ps slow, 43.8 ps fast), port-register balance and macro
-       balance at both corners, but the routed tree spreads further. The
-       layout routes with 0 router violations from a global route that
-       leaves 413 gcells over capacity. The ECO's netlist is proved equal
-       to the RTL, and sign-off's DRC deck passes on the CI layout of
-       commit 92ea79b. No whole sign-off run has ended: at this cell count
-       one needs about ten hours on the build machine. The runs record
-       what each reported.
+     - The tree stage of commit 4f91528 meets insertion, skew, port-register
+       and macro balance at both corners. The ECO's netlist is proved equal
+       to the RTL. No whole sign-off run has been made at this size (see
+       runs/18).
    * - Spilled pair beside an on-chip pair
      - A pair of which a record without a group operation (UNSORTED, WINDOW,
        or marked at classification) holds the canonical end is not counted,

@@ -263,3 +263,36 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - \-
      - 17_signoff_length_and_clock_balance.rst
+   * - reduced design on an outline that follows the netlist
+     - 2d03f64 with the floorplan of eaf5805 (build/flow_int)
+     - GDS after the ECO
+     - 125,174 (synthesis)
+     - -34.0
+     - -799.5
+     - 1.9
+     - 83
+     - 0
+     - 25,391
+     - 18_size_reduction.rst
+   * - second unit passes
+     - f41466e with the floorplan of eaf5805 (build/flow_int2)
+     - GDS after the ECO
+     - 122,771 (synthesis)
+     - -17.0
+     - -35.3
+     - 2.2
+     - 86
+     - 0
+     - 25,392
+     - 18_size_reduction.rst
+   * - third unit passes, ECO with the scan enable free
+     - 4f91528 (build/flow_final)
+     - GDS after the ECO
+     - 117,476 (synthesis)
+     - -2.8
+     - -11.3
+     - 2.1
+     - 26
+     - 0
+     - 24,096
+     - 18_size_reduction.rst
