@@ -237,6 +237,34 @@ signoff/pending, equivalence of the layout and the gate netlist with the RTL
 constrained, sdc). The earlier layout of 800 x 163 um had ended its ECO at
 −106.7 ps with 413 gcells of overflow.
 
+Sign-off's timing and electrical checks on the last layout
+-----------------------------------------------------------
+
+``signoff run signoff/minette_dup.toml --only slack,electrical -D
+flow=build/flow_final -j 6``, about 20 minutes::
+
+    FAIL  electrical   13 of 14 items passed, 1200 s
+            pass slew/func/SS: 0 pins over; worst load_slew35244/A 0.286 ns (at most 0.32)
+            pass capacitance/func/SS: 0 pins over; worst _183848_/Y 12.32 fF (at most 23.04)
+            fail pending/*: nothing fails under the pending row minette_dup:electrical: remove the row
+    OPEN  slack        33 of 36 items passed, 1203 s
+            fail setup/func/SS: -0.001891 ns (at least 0), g_group_bank[7].u_bank.u_list.u_macro/rd_out[5]
+                 to g_group_bank[7].u_bank.u_cand_gate.u_cell/ENA; 3 of 73251 endpoints miss
+            pass output_setup/func/SS: 0.14404 ns
+            fail hold/func/FF: -0.004336 ns (at least 0), g_group_bank[7].u_bank.g_result[1].data_q[116]
+                 to g_group_bank[7].u_bank.u_groups.u_macro/wd_in[116]; 8 of 73250 endpoints miss
+            pass output_hold/func/FF: 0.026007 ns
+            fail hold/shift/FF: -0.004336 ns, the same endpoints
+
+Every slew and load item passes in both modes at every corner, so the
+minette_dup:electrical row is removed. Setup misses by 1.9 ps on three
+endpoints and hold at FF by 4.3 ps on eight, all in group bank 7; TT and FF
+setup and SS and TT hold are met. The flow's own timing had read -2.8 ps
+setup (on other paths, the lanes' slot gates) and +2.1 ps hold, so sign-off
+and the flow agree within a few ps on this layout. The hold misses run into
+the SRAM's write data, whose timing view is typical only; they are the
+closure work that comes next.
+
 Slew on the scan enable
 -----------------------
 
