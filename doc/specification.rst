@@ -1710,10 +1710,13 @@ IR drop
 
 The macros draw 24 x 2.5 mW + 8 x 1 mW = 68 mW. For the logic, the slow
 library's clock-pin energy of a scan flip-flop is about 0.8 fJ per cycle, or
-about 0.9 uW at 1.11 GHz, which is about 47 mW for the 51,854 flip-flops with
-no gating. The clock tree and the data logic are taken at about as much again,
-so the planning figure for the logic is 95 mW. The total of about 163 mW is
-about 260 mA at 0.63 V, and 3% of 0.63 V allows 18.9 mV of drop on each rail.
+about 0.9 uW at 1.11 GHz, which was about 47 mW for the 51,854 flip-flops of
+commit 7d3fb80 with no gating and is about 31 mW for the 34,375 of commit
+05fbf40. The clock tree and the data logic are taken at about as much again,
+so the planning figure for the logic was 95 mW and is now about 62 mW. The
+grid below was sized for the earlier total of about 163 mW (about 260 mA at
+0.63 V), which leaves margin at the present 130 mW or so. 3% of 0.63 V allows
+18.9 mV of drop on each rail.
 
 Outside the macros the cells draw about 1.7 uA/um2, or about 0.5 uA per um of
 rail. The M1 and M2 rails in parallel have about 28 ohm per um, so with via
