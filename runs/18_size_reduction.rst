@@ -282,6 +282,15 @@ and reports slew that way. Setting the platform's via resistances before
 extraction changed nothing at that pin. The 351 ps pin of the earlier
 layouts was not rechecked, because that layout was not kept.
 
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit a305573 with an empty HOME in
+24 minutes at eight threads: the model self-test, lock, design, bench,
+mutants (86.7% and 95%) and coverage, the flow to the ECO with the same
+figures as build/flow_final, the floorplan and chain checks, the flow gate,
+both equivalence jobs (EQUIVALENT) and the early sign-off.
+
 Not run
 -------
 
