@@ -133,7 +133,7 @@ $(VERIFY_DIR)/cells/cells_SL.v: $(KIT_MODELS)
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/minette_dup,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 
-.PHONY: handoff report-banks
+.PHONY: handoff report-banks check-views
 
 $(eval $(call inputs_stamp,handoff,$(FLOW_DIR)/eco.odb flow/handoff.tcl constraints/func.sdc $(TOOL_FILES)))
 
@@ -154,6 +154,22 @@ report-banks: $(FLOW_DIR)/eco.odb | $(FLOW_LOGS)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/minette_dup.gds report-banks
 	cp $(FLOW_DIR)/reports/banks.txt $(HANDOFF_DIR)/banks.txt
+
+# Read the views as chip integration does and time the block's ports in a
+# test top, one corner a session. VIEWS_DIR names other views.
+VIEWS_DIR ?= $(HANDOFF_DIR)
+
+check-views: | $(FLOW_LOGS)
+	@status=0; \
+	for corner in slow fast; do \
+	  log=$(FLOW_LOGS)/views_$$corner.log; \
+	  echo "flow: views at the $$corner corner (log in $$log)"; \
+	  { env VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_WORK=$(FLOW_DIR)/views \
+	      $(PLACE_ROUTE) scripts/check_views.tcl 2>&1; echo $$? > $$log.status; } \
+	    | tee $$log | grep --line-buffered '^check_views'; \
+	  [ "$$(cat $$log.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
 
 # Draw the small layout picture of the README from the routed design
 doc/layout.png: $(FLOW_DIR)/eco.def flow/picture.tcl
