@@ -66,8 +66,8 @@ Targets
    * - Pending round trip
      - 9 cycles for every bank when there are no conflicts
    * - Sustained rate
-     - 3.0 records per cycle on the workload run. At this bank count the
-       requirement is 2.4.
+     - 2.4 records per cycle on the workload run at 8 pending banks (3.0 at
+       the planned 16)
 
 
 Function
@@ -1676,8 +1676,11 @@ With one request per lane and the whole beat held on a conflict, four requests
 over 16 banks would take 1.349 cycles per beat, which is 2.97 records per
 cycle before any other loss, and over 8 banks 1.648 cycles, which is 2.43. The
 per-lane ROBs remove the hold, and the grant rule holds a request only behind
-an older request to the same bank. The bench
-check of commit 7d3fb80 measures 3.135 records per cycle on the workload run.
+an older request to the same bank. The bench check of commit 7d3fb80, with
+12 ROB entries, four-write queues of 6 entries and a 4-entry pending write
+buffer, measured 3.135 records per cycle on the workload run. The cut
+design of commit 05fbf40 measures 2.471, against the requirement of 2.4 at
+8 pending banks (runs/18 gives the steps).
 
 Pending bank port
 ~~~~~~~~~~~~~~~~~
