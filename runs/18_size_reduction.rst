@@ -263,7 +263,13 @@ setup and SS and TT hold are met. The flow's own timing had read -2.8 ps
 setup (on other paths, the lanes' slot gates) and +2.1 ps hold, so sign-off
 and the flow agree within a few ps on this layout. The hold misses run into
 the SRAM's write data, whose timing view is typical only; they are the
-closure work that comes next.
+closure work that comes next. Read with sign-off's FF SPEF, the flow's timing
+gives -4.5 ps at the worst of them (the macro's clock arrives 60 ps after the
+register's, with 34.6 ps of reconvergence credit), so the difference from
+the flow's +2.1 ps lies in the flow's own extraction, not in its timing
+setup. Setting the platform's via resistances before the flow's extraction
+did not change the scan enable's slew above; its effect on these hold paths
+was not measured.
 
 Slew on the scan enable
 -----------------------
