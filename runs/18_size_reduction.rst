@@ -267,9 +267,13 @@ closure work that comes next. Read with sign-off's FF SPEF, the flow's timing
 gives -4.5 ps at the worst of them (the macro's clock arrives 60 ps after the
 register's, with 34.6 ps of reconvergence credit), so the difference from
 the flow's +2.1 ps lies in the flow's own extraction, not in its timing
-setup. Setting the platform's via resistances before the flow's extraction
-did not change the scan enable's slew above; its effect on these hold paths
-was not measured.
+setup. With the flow's own extraction the same pin reads +3.4 ps, and it
+still does after the cut layers are given the platform's via resistances, as
+sign-off gives them before it extracts: the required time differs by 20 ps,
+because the group macro's clock pin arrives later with sign-off's parasitics.
+The flow's extraction and sign-off's therefore differ on that clock net, and
+the next step is to find why, or to extract with the open tool that sign-off
+uses where the router's extraction is seen to differ.
 
 Slew on the scan enable
 -----------------------
