@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# spill word bits that every format leaves at 0
+[[allow]]
+what = "constant_output"
+names = ["spill_data[184]", "spill_data[185]", "spill_data[186]", "spill_data[187]",
+         "spill_data[188]", "spill_data[189]", "spill_data[190]", "spill_data[191]"]
+reason = "bits 191:184 of every spill word are 0 in each of the five formats of the interface, so the spill unit stores only bits 183:0 and drives these as 0"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
