@@ -61,10 +61,12 @@ early: $(FLOW_DIR)/placed.def
 # Build the layout to GDS and run the whole sign-off and the project's own
 # checks. Every check runs, and the target fails if any of them does.
 SIGNOFF_CORES ?= 4
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-chains check-clock reset-xcheck scan-shift equiv report-banks \
 	  LAYOUT_DATABASE=$(FLOW_DIR)/eco.odb || status=1; \
 	exit $$status
