@@ -42,7 +42,9 @@ module dup_group_alloc
   output group_op_t [7:0]       bank_op,
   input  logic [7:0]            bank_op_ready,
   input  logic [7:0]            bank_oldest_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0][31:0]      bank_oldest_pos,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]            bank_refused,
   input  logic [7:0]            bank_idle,
   output logic                  bank_close_all,
@@ -647,6 +649,17 @@ module dup_group_alloc
     end
   end
 
+  // Tag the operations that pass the first stage with the current generation
+  // of the retired-position bound
+  logic       current_generation;
+  logic       t2_generation;
+  logic [7:0] head_generation;
+  logic [7:0] decide_generation;
+
+  always_ff @(posedge clk) begin
+    t2_generation <= current_generation;
+  end
+
   // per-bank operation queues
   logic [7:0][2:0]  queue_count;
   logic [7:0]       queue_pop;
@@ -659,6 +672,7 @@ module dup_group_alloc
     logic [1:0]      half_push;
     queued_t [3:0]   entry_q;
     queued_t [3:0]   entry_inverted;
+    logic [3:0]      entry_generation;
     logic [3:0]      entry_load;
     logic [7:0]      head_set;
     queued_t         head;
@@ -705,6 +719,7 @@ module dup_group_alloc
 
       always_ff @(posedge entry_clock) begin
         entry_inverted[e] <= half_inverted[e % 2];
+        entry_generation[e] <= t2_generation;
       end
 
       assign entry_q[e] = ~entry_inverted[e];
@@ -776,10 +791,19 @@ module dup_group_alloc
 
     always_comb begin
       head = '0;
+      head_generation[b] = 1'b0;
       for (int e = 0; e < 4; e++) begin
         if (read_select[e]) begin
           head = head | entry_q[e];
+          head_generation[b] = head_generation[b] | entry_generation[e];
         end
+      end
+    end
+
+    // note the generation of the operation that the decide stage takes
+    always_ff @(posedge clk) begin
+      if (queue_pop[b]) begin
+        decide_generation[b] <= head_generation[b];
       end
     end
 
@@ -918,75 +942,25 @@ module dup_group_alloc
     end
   end
 
-  // Oldest operation in flight, as a lower bound. Operations to the banks keep
-  // record order, and their sort positions rise in record order, so anything
-  // behind the bank side is younger and the oldest done head holds the lowest
-  // position among the heads, which both of its operations carry. The bank
-  // side is seen two cycles late, and an operation reaches its queue three
-  // cycles after it retires, so the heads of this cycle and of the last four
-  // cycles in which operations retired cover everything in transport. Of the
-  // last four, the oldest is the lowest.
-  // Each bank's side is registered before any compare, because the queue head
-  // reaches it through the read select and the sort step.
-  typedef struct packed {
-    logic        valid;
-    logic [27:0] pos;
-  } bound_t;
-
-  function automatic bound_t lower(input bound_t a, input bound_t b);
-    if (!a.valid || (b.valid && b.pos < a.pos)) begin
-      return b;
-    end
-    return a;
-  endfunction
-
-  // Take the lowest of four with all six compares side by side, so that only
-  // one compare lies on the path. Ties go to the lower index.
-  function automatic bound_t lowest(input bound_t [3:0] candidate);
-    logic [3:0] wins;
-    bound_t     result;
-
-    wins = 4'b1111;
-    for (int i = 0; i < 4; i++) begin
-      for (int j = i + 1; j < 4; j++) begin
-        if (candidate[j].valid && (!candidate[i].valid || candidate[j].pos < candidate[i].pos)) begin
-          wins[i] = 1'b0;
-        end else begin
-          wins[j] = 1'b0;
-        end
-      end
-    end
-    result = '0;
-    for (int i = 0; i < 4; i++) begin
-      if (wins[i]) begin
-        result = result | candidate[i];
-      end
-    end
-    return result;
-  endfunction
-
-  bound_t [7:0] bank_side;
-  bound_t       heads;
-  bound_t [7:0] stage_a;
-  bound_t [1:0] stage_b;
-  bound_t       heads_retired;
-  logic [27:0]  group_oldest_high;
-  bound_t [2:0] heads_seen;
-  bound_t       retired;
-  bound_t       result;
-  logic [3:0]   head_candidate;
+  // Oldest operation in flight, as a lower bound. The sort positions of the
+  // operations rise in record order, so the bound needs no magnitude compare.
+  // Operations are tagged with a generation as they pass the first transport
+  // stage. The older generation holds the bound until its last operation has
+  // left the decide stages, and the younger one then takes its place. Each
+  // generation keeps the lowest position of its operations, which is the
+  // oldest done head in the cycle in which its first operations retired.
+  // Positions are kept without their bits 3:0.
+  logic [27:0] heads_pos;
+  logic        heads_valid;
+  logic [3:0]  head_candidate;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       head_candidate[i] = head_valid[i] & head_done[i] & (to_bank0[i] | to_bank1[i]);
     end
 
-    for (int b = 0; b < BANKS; b++) begin
-      bank_side[b].valid = bank_oldest_valid[b] | (queue_count[b] != 3'd0);
-      bank_side[b].pos = bank_oldest_valid[b] ? bank_oldest_pos[b][31:4] : queue_head_pos[b][31:4];
-    end
-
-    heads = '0;
+    heads_valid = 1'b0;
+    heads_pos = '0;
     for (int i = 0; i < 4; i++) begin
       logic oldest;
 
@@ -997,53 +971,122 @@ module dup_group_alloc
         end
       end
       if (oldest) begin
-        heads.valid = 1'b1;
-        heads.pos = heads.pos | head_op0[i].sort_position[31:4];
+        heads_valid = 1'b1;
+        heads_pos = heads_pos | head_op0[i].sort_position[31:4];
       end
     end
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_bound_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(heads.valid && head_candidate[i])
-      || heads.pos <= head_op0[i].sort_position[31:4]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_a <= '0;
-      stage_b <= '0;
-      heads_seen <= '0;
-    end else begin
-      stage_a <= bank_side;
-      for (int k = 0; k < 2; k++) begin
-        stage_b[k] <= lowest(stage_a[4 * k +: 4]);
-      end
-      heads_seen <= {heads_seen[1:0], heads_retired};
-    end
+      !(heads_valid && head_candidate[i])
+      || heads_pos <= head_op0[i].sort_position[31:4]);
   end
 
   // Take whether operations retired from the first transport stage a cycle
   // later, which keeps the retire decision off these registers
   logic [27:0] heads_last;
+  logic        t1_any;
 
   always_ff @(posedge clk) begin
-    heads_last <= heads.pos;
+    heads_last <= heads_pos;
   end
 
-  assign heads_retired.valid = t1_bank != '0;
-  assign heads_retired.pos = heads_last;
+  assign t1_any = t1_bank != '0;
+
+  // find what the older generation still holds
+  logic       t2_any;
+  logic       older_busy;
+  logic       switch_generation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t2_any <= 1'b0;
+    end else begin
+      t2_any <= t1_any;
+    end
+  end
 
   always_comb begin
-    retired = heads_retired;
-    for (int k = 0; k < 3; k++) begin
-      if (heads_seen[k].valid) begin
-        retired = heads_seen[k];
+    older_busy = t2_any & (t2_generation != current_generation);
+    for (int b = 0; b < BANKS; b++) begin
+      older_busy = older_busy
+                 | (bank_op_valid[b] & (head_generation[b] != current_generation))
+                 | (bank_oldest_valid[b] & (decide_generation[b] != current_generation));
+    end
+  end
+
+  assign switch_generation = ~older_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_generation <= 1'b0;
+    end else if (switch_generation) begin
+      current_generation <= ~current_generation;
+    end
+  end
+
+  // Keep the lowest position of each generation. A generation that becomes the
+  // younger one starts empty.
+  logic [1:0]       generation_held;
+  logic [1:0][27:0] generation_pos;
+  logic [1:0]       generation_load;
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      generation_load[g] = t1_any & ~generation_held[g] & (current_generation == 1'(g));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      generation_held <= 2'b00;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (switch_generation && current_generation != 1'(g)) begin
+          generation_held[g] <= 1'b0;
+        end else if (generation_load[g]) begin
+          generation_held[g] <= 1'b1;
+        end
       end
     end
-    result = lower(retired, heads);
-    if (stage_b[0].valid || stage_b[1].valid) begin
-      result = lower(stage_b[0], stage_b[1]);
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : g_generation
+    logic position_clock;
+
+    dup_clock_gate u_gate (
+      .clock       (clk),
+      .enable      (generation_load[g]),
+      .scan_en     (scan_en),
+      .gated_clock (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+      generation_pos[g] <= heads_last;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !older_busy || generation_held[~current_generation]);
+
+  // Report the older generation while it is busy, then the younger one, then
+  // the operations that have just retired, then the done heads
+  logic        result_valid;
+  logic [27:0] result_pos;
+  logic [27:0] group_oldest_high;
+
+  always_comb begin
+    result_valid = 1'b1;
+    if (older_busy) begin
+      result_pos = generation_pos[~current_generation];
+    end else if (generation_held[current_generation]) begin
+      result_pos = generation_pos[current_generation];
+    end else if (t1_any) begin
+      result_pos = heads_last;
+    end else begin
+      result_valid = heads_valid;
+      result_pos = heads_pos;
     end
   end
 
@@ -1051,12 +1094,12 @@ module dup_group_alloc
     if (rst) begin
       group_oldest_valid <= 1'b0;
     end else begin
-      group_oldest_valid <= result.valid;
+      group_oldest_valid <= result_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    group_oldest_high <= result.pos;
+    group_oldest_high <= result_pos;
   end
 
   assign group_oldest_pos = {group_oldest_high, 4'd0};
