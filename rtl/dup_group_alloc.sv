@@ -171,6 +171,16 @@ module dup_group_alloc
           && head_op1[i].sort_position == head_op0[i].sort_position));
   end
 
+  for (genvar i = 0; i < 4; i++) begin : g_pair_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(head_valid[i] && head_done[i])
+      || (head_op0[i].kind == OP_PAIR
+          ? head_op0[i].other_delta == head_op1[i].other_delta
+            && head_op0[i].other_strand == head_op1[i].other_strand
+            && head_op0[i].index_delta == head_op1[i].index_delta
+          : head_op0[i].other_delta == '0 && !head_op0[i].other_strand && head_op0[i].index_delta == '0));
+  end
+
   // Find the oldest head. The heads lie within 33 beats of each other, so one
   // subtraction orders each two lanes, and ties go to the lower lane.
   logic [3:0][3:0] older;
@@ -269,6 +279,7 @@ module dup_group_alloc
   logic [3:0][3:0]      eligible_from;
   logic [3:0][3:0][3:0] op0_at;
   logic [3:0][3:0][3:0] op1_at;
+  logic [3:0][3:0][3:0] pair_at;
   logic [3:0][3:0]      spill_first_from;
 
   always_comb begin
@@ -292,6 +303,7 @@ module dup_group_alloc
         for (int t = 0; t < 4; t++) begin
           op0_at[f][i][t] = eligible_from[f][i] && has_op0[i] && slot == 3'(t);
           op1_at[f][i][t] = eligible_from[f][i] && has_op1[i] && slot + 3'd1 == 3'(t);
+          pair_at[f][i][t] = op1_at[f][i][t] || (op0_at[f][i][t] && head_op0[i].kind == OP_PAIR);
         end
         spill_first_from[f][i] = eligible_from[f][i] && head_spill_valid[i] && !spill_before;
         if (eligible_from[f][i]) begin
@@ -428,7 +440,9 @@ module dup_group_alloc
   // Place the operations of the eligible heads on the buses in record order. The
   // slots of eligible heads never overlap, so the data is chosen without the retire
   // decision, which only marks the slots valid. The library and the low sort bits
-  // are common to both operations of a head and take one select per lane.
+  // are common to both operations of a head and take one select per lane. So do
+  // the pair fields, which a head holds once and which only its pair operation
+  // carries, while its other operations carry zeros there.
   logic [3:0]            bus_valid;
   logic [3:0]            bus_filled;
   queued_t [3:0]         bus_inverted;
@@ -448,17 +462,20 @@ module dup_group_alloc
     for (int i = 0; i < 4; i++) begin
       logic [3:0] op0_here;
       logic [3:0] op1_here;
+      logic [3:0] pair_here;
       logic       spill_first;
       queued_t    first_carried;
       queued_t    second_carried;
 
       op0_here = '0;
       op1_here = '0;
+      pair_here = '0;
       spill_first = 1'b0;
       for (int f = 0; f < 4; f++) begin
         if (first[f]) begin
           op0_here = op0_here | op0_at[f][i];
           op1_here = op1_here | op1_at[f][i];
+          pair_here = pair_here | pair_at[f][i];
           spill_first = spill_first | spill_first_from[f][i];
         end
       end
@@ -466,8 +483,14 @@ module dup_group_alloc
       second_carried = carry(head_op1[i]);
       first_carried.library_id = '1;
       first_carried.sort_low = '1;
+      first_carried.other_delta = '1;
+      first_carried.other_strand = 1'b1;
+      first_carried.index_delta = '1;
       second_carried.library_id = '1;
       second_carried.sort_low = '1;
+      second_carried.other_delta = '1;
+      second_carried.other_strand = 1'b1;
+      second_carried.index_delta = '1;
       for (int t = 0; t < 4; t++) begin
         if (op0_here[t]) begin
           bus_valid[t] = bus_valid[t] | retire[i];
@@ -484,6 +507,11 @@ module dup_group_alloc
         if (op0_here[t] || op1_here[t]) begin
           bus_inverted[t].library_id = bus_inverted[t].library_id | ~head_op0[i].library_id;
           bus_inverted[t].sort_low = bus_inverted[t].sort_low | ~head_op0[i].sort_position[17:0];
+        end
+        if (pair_here[t]) begin
+          bus_inverted[t].other_delta = bus_inverted[t].other_delta | ~head_op1[i].other_delta;
+          bus_inverted[t].other_strand = bus_inverted[t].other_strand | ~head_op1[i].other_strand;
+          bus_inverted[t].index_delta = bus_inverted[t].index_delta | ~head_op1[i].index_delta;
         end
       end
       if (retire[i] && head_spill_valid[i]) begin
