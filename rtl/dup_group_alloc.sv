@@ -734,6 +734,7 @@ module dup_group_alloc
     // flip-flop outputs without inverters.
     for (genvar e = 0; e < 4; e++) begin : g_entry
       logic entry_clock;
+      logic generation_q;
 
       assign entry_load[e] = half_push[e % 2] && (write_count[0] == 1'(e % 2) ? write_count == 2'(e)
                                                                              : write_count + 2'd1 == 2'(e));
@@ -747,8 +748,10 @@ module dup_group_alloc
 
       always_ff @(posedge entry_clock) begin
         entry_inverted[e] <= half_inverted[e % 2];
-        entry_generation[e] <= t2_generation;
+        generation_q <= t2_generation;
       end
+
+      assign entry_generation[e] = generation_q;
 
       assign entry_q[e] = ~entry_inverted[e];
     end
@@ -1081,7 +1084,8 @@ module dup_group_alloc
   end
 
   for (genvar g = 0; g < 2; g++) begin : g_generation
-    logic position_clock;
+    logic        position_clock;
+    logic [27:0] position_q;
 
     dup_clock_gate u_gate (
       .clock       (clk),
@@ -1091,8 +1095,10 @@ module dup_group_alloc
     );
 
     always_ff @(posedge position_clock) begin
-      generation_pos[g] <= heads_last;
+      position_q <= heads_last;
     end
+
+    assign generation_pos[g] = position_q;
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
