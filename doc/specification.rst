@@ -866,7 +866,10 @@ of the word and drives the others as 0. A slot carries the operation in the form
 queue entry, with one valid bit and its pipeline as a one-hot code of eight
 bits, so the queue stores it without any further logic on the data. The two
 operations of a head belong to one record and carry its library and sort
-position, so those fields are selected once for each lane.
+position, so those fields are selected once for each lane. The pair fields
+(other delta, other strand and index delta) are selected once for each lane
+too, because a head holds them once and only its pair operation carries them.
+A slot that holds any other operation takes zeros there.
 
 The first stage belongs at the east edge of the lane column, after the retire
 cycle, which is the tightest cycle of the unit. The second stage belongs at
@@ -893,8 +896,9 @@ that its flip-flop outputs drive the select. A copy of that entry's set is
 held in a register, so that the pipeline's SRAM address and valid-bit select
 start from a flip-flop.
 
-An entry has 143 bits. It holds the operation without its strand and position
-bits 1:0, which the pipeline implies, and keeps the kind in two bits (MARK 1 in
+An entry has 143 bits and a generation bit for the retired position (see
+below). It holds the operation without its strand and position bits 1:0,
+which the pipeline implies, and keeps the kind in two bits (MARK 1 in
 transport, REG 2, FRAG 3, PAIR 0). The sort position is kept as its bits 17:0
 and a step of -1, 0 or +1 from position bits 31:18 to sort bits 31:18. The
 sort position lies within MAX_INSERT + W of the key position, which is below
@@ -908,26 +912,41 @@ entry that the pipeline frees in that cycle can be reserved again in cycle
 t + 4. Four entries therefore carry one operation per cycle into a pipeline.
 Trials on commit ba086c4 measured the workload run at 2.642 records per cycle
 with six entries, 2.567 with four, 2.327 with three, and 2.414 with six entries
-and one operation per pipeline and cycle. The workload run of commit a3fe838
+and one operation per pipeline and cycle. The workload run of commit 95cbf32
 measures 2.463. A trial with one transport stage (commit b6ff805) measured
-2.522 at four entries.
+2.522 at four entries. A trial on commit 3198763 that gave a pipeline at most
+one operation per cycle, which one write bus per queue needs, measured 2.332
+at four entries, below the requirement.
 
-The unit's share of the retired position R is the lowest sort position among
-the queue heads and the operations in the pipelines' decide stages, since each
-queue is in record order. That side is registered twice before it is used,
-and an operation reaches its queue three cycles after it retires. The sort
-positions of the records that make group operations rise in record order,
-because each of them passed the order check. The lowest position among the
-done heads is therefore that of the oldest done head, which the retire logic's
-age compares select without a magnitude compare. The unit keeps that position
-for each of the last four cycles, with a valid bit that is 0 for a cycle in
-which nothing retired, so that no position older than four cycles is kept,
-across an end of shard included, and the oldest
-of those, compared with the done heads of the current cycle, covers the
-operations in transport. The unit keeps and compares these positions without
-their bits 3:0 and reports its share rounded down to a multiple of 16. That
-lowers R by at most 15, which only delays closes and evictions, and saves four
-bits in each register and compare of the bound.
+The unit's share of the retired position R needs no magnitude compare. The
+sort positions of the records that make group operations rise in record
+order, because each of them passed the order check, and the transport and
+every queue keep that order. The unit tags each operation with one of two
+generations as it passes the first transport stage, and keeps for each
+generation the lowest sort position of its operations. That is the position
+of the oldest done head in the cycle in which the generation's first
+operations retired, which the retire logic's age compares select. The tag
+travels with the operation into its queue entry, and the unit notes it when
+a pipeline takes the operation into its decide stage, which counts for as
+long as the pipeline's ``oldest_valid`` is 1. The pipeline's ``oldest_pos``
+is not read.
+
+The unit reports the older generation's position while any of its
+operations is in the second stage, in a queue or in a decide stage. Once
+none is left, the younger generation becomes the older one and a new
+generation starts empty. While the older generation holds nothing, the unit
+reports the younger generation's position, or else the oldest done head of
+the last cycle if operations retired in it, or else the oldest done head of
+the current cycle. An operation is therefore covered from the cycle in which
+it retires until it leaves its decide stage. The reported value can lag the
+oldest operation in flight by up to two generations, each about as long as
+an operation takes from retire to its decide stage, which only delays closes
+and evictions. The workload run measured 2.463 records per cycle with this
+bound and 2.471 with the compares of commit 8478a57. With nothing in flight
+the generations change places every cycle and are both empty after two, so
+no position survives an end of shard.
+The unit keeps these positions without their bits 3:0 and reports its share
+rounded down to a multiple of 16, which lowers R by at most 15 more.
 
 .. list-table::
    :header-rows: 1
@@ -1437,7 +1456,7 @@ Registers
 
 The registers follow from the formats above. The table derives them for each
 unit and compares them with synthesis of commit 05fbf40 with every module
-kept.
+kept, and for the group allocator with that of commit 95cbf32.
 
 .. list-table::
    :header-rows: 1
@@ -1467,8 +1486,11 @@ kept.
    * - Group allocator
      - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 183,
        write selects 64, set copies 64, read and write counts about 100,
-       credits and counts about 80, bounds of the oldest position 433 = about 6,700
-     - 6,697
+       credits and counts about 80, generation bits of the entries and decide
+       stages 40, generation positions and last done head 3 x 28, reported
+       share 29 and flags 5 = about 6,420. Commit 05fbf40 had 6,697, with 433
+       in the bound of the oldest position.
+     - 6,421
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 139, decide stage 161, marks
        2 x 50, read again 2, sweeper, list write and control about 131)
@@ -1482,10 +1504,10 @@ kept.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - 34,375
+     - 34,099
 
-The flat synthesis of the same commit keeps the same 34,375 registers.
-Commit cd3cdf3 had 53,493.
+The flat synthesis of commit 95cbf32 keeps the same 34,099 registers. Commit
+05fbf40 had 34,375 and commit cd3cdf3 had 53,493.
 
 Cells
 ~~~~~
@@ -1546,8 +1568,17 @@ their budgets. What remains in them:
   is set by a PARK_EVICT record, which holds its own 110 bits and the
   126-bit occupant,
 * the group queues, 8 x 4 entries of 143 bits with two write buses each
-  (one write bus gives 2.414 records per cycle), and their head reads,
-* the bound of the oldest position on the group side (about 2,000 cells).
+  (at most one operation per pipeline and cycle, which one write bus needs,
+  gives 2.332 records per cycle), and their head reads. Each write bus is a
+  4-to-1 select of the slots, two cells for each of its 143 bits,
+* the bound of the oldest position on the group side, about 2,000 cells at
+  commit 05fbf40 and about 430 since commit 3198763.
+
+With every module kept and the logic regrouped, the group allocator of
+commit 95cbf32 has 16,986 cells, against 19,210 at commit 8478a57, and the
+block 115,522 against 117,603. The project's flat synthesis of commit 95cbf32
+gives 114,839 cells and 34,099 registers. The allocator is still 2,986 cells
+over its budget, and most of that is in the queues above.
 
 Every ASAP7 flip-flop in use has only an inverting output, so a register
 that only moves data costs an inverter too. Stages that only move data are
