@@ -214,6 +214,7 @@ module dup_group_bank
   logic [7:0]           list_write_set;
   logic [21:0]          list_write_anchor;
   logic [1:0]           list_write_kind;
+  logic                 list_write_open;
   logic                 list_clock;
 
   // macro ports
@@ -567,7 +568,12 @@ module dup_group_bank
     end
   end
 
-  assign list_change = entry_write & (held != entry_kind);
+  // Write the list entry closed at a sweeper close, so that the sweeper
+  // needs no valid bits to tell an open set from a closed one.
+  logic sweep_close;
+
+  assign sweep_close = d_sweep & ~d_hold & occupied;
+  assign list_change = (entry_write & (held != entry_kind)) | sweep_close;
 
   // Mark the entry's winner unless the operation itself loses. The select is
   // needed only with a mark, which keeps it short.
@@ -782,6 +788,7 @@ module dup_group_bank
     list_write_set <= d_set;
     list_write_anchor <= d_op.anchor_high;
     list_write_kind <= entry_kind;
+    list_write_open <= ~d_close;
   end
 
   // anchor list port
@@ -790,7 +797,7 @@ module dup_group_bank
     list_write = 1'b0;
     list_address = {sweep_block, sweep_first};
     list_write_word = '0;
-    list_write_word.valid = 1'b1;
+    list_write_word.valid = list_write_open;
     list_write_word.kind = list_write_kind;
     list_write_word.anchor_high = list_write_anchor;
     if (init_held) begin
@@ -816,8 +823,8 @@ module dup_group_bank
     .read_data    (list_read_data)
   );
 
-  // Walk the sets eight at a time, skipping empty ones, and stop at the block
-  // that the window has reached so that closes follow the stream.
+  // Walk the sets eight at a time and stop at the block that the window has
+  // reached, so that closes follow the stream.
   logic [4:0] frontier;
   logic [7:0] sweep_taken;
   logic [7:0] sweep_left;
@@ -825,7 +832,7 @@ module dup_group_bank
   logic [7:0] sweep_set;
   logic       cand_refused;
 
-  assign sweep_window = valid_bits[{sweep_block, 3'b000} +: 8] & ~sweep_visited;
+  assign sweep_window = ~sweep_visited;
 
   always_comb begin
     sweep_first = 3'd0;
@@ -880,9 +887,8 @@ module dup_group_bank
     end
   end
 
-  // A set is valid when the sweeper reads its list entry. Kill the read if
-  // this cycle sets or clears its valid bit, so that the valid bit itself need
-  // not be looked up again when the entry returns.
+  // Kill the read if this cycle opens or closes its set, because the entry
+  // that it returns is then out of date.
   always_ff @(posedge clk) begin
     read_set <= sweep_set;
     read_kill <= (d_real | (d_sweep & d_occupied)) & (d_set == sweep_set);
@@ -901,13 +907,13 @@ module dup_group_bank
   // reach first, so that a group closes once.
   logic listed_close;
 
-  assign listed_close = read_valid & listed_stale & ~read_kill
+  assign listed_close = read_valid & listed.valid & listed_stale & ~read_kill
                       & ~(d_real & (d_set == read_set))
                       & ~(d_sweep & d_occupied & (d_set == read_set))
                       & ~(issue_cand & (cand_set == read_set));
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(read_valid && !read_kill) || valid_bits[read_set]);
+    !(read_valid && !read_kill) || listed.valid == valid_bits[read_set]);
 
   assign cand_load = listed_close & (~cand_valid | cand_clear);
   assign cand_refused = listed_close & ~cand_load;
@@ -995,6 +1001,8 @@ module dup_group_bank
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_valid == d_real);
   assign oldest_pos = d_op.sort_position;
-  assign idle = ~d_valid & ~read_valid & ~cand_valid & ~lone_pending & ~lone_capture & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
+  // Leave list reads out of idle, because the sweeper never stops reading.
+  // Once every valid bit is 0, a read in flight finds no open set.
+  assign idle = ~d_valid & ~cand_valid & ~lone_pending & ~lone_capture & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
 
 endmodule
