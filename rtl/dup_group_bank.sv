@@ -661,36 +661,41 @@ module dup_group_bank
 
   // Update the valid bits from the decide stage alone. Every close passes
   // through it, so the bits have a single write port. Each group of 16 bits
-  // has a clock gate, so that a bit needs only a select of its own, and reset
-  // opens every gate and selects every bit.
+  // has a clock gate, and a set and a clear line per column reach the same
+  // bit of every group, so a bit needs one gate of its own.
+  //
+  // The init sweep clears the bits one set a cycle through the same lines
+  // instead of a reset. A signal that clears every bit at once becomes a
+  // reset term, and a second gate, in front of every bit. The bits are held
+  // inverted so that the flip-flop's inverting output gives the valid bit.
   logic        valid_write;
-  logic [15:0] bit_select;
-  logic        bit_value;
+  logic [7:0]  valid_set;
+  logic [15:0] column_select;
+  logic [15:0] column_set;
+  logic [15:0] column_clear;
 
-  assign valid_write = d_apply | closing;
-  assign bit_select = rst ? 16'hffff : 16'(1) << d_set[3:0];
-  assign bit_value = ~rst & d_real;
+  assign valid_write = init_held | d_apply | closing;
+  assign valid_set = init_held ? init_set_held : d_set;
+  assign column_select = 16'(1) << valid_set[3:0];
+  assign column_set = {16{~init_held & d_real}} & column_select;
+  assign column_clear = {16{init_held | ~d_real}} & column_select;
 
   for (genvar g = 0; g < 16; g++) begin : g_valid
     logic        group_clock;
-    logic [15:0] bits_q;
+    logic [15:0] empty_q;
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (rst || (valid_write && d_set[7:4] == 4'(g))),
+      .enable      (valid_write && valid_set[7:4] == 4'(g)),
       .scan_en     (scan_en),
       .gated_clock (group_clock)
     );
 
     always_ff @(posedge group_clock) begin
-      for (int b = 0; b < 16; b++) begin
-        if (bit_select[b]) begin
-          bits_q[b] <= bit_value;
-        end
-      end
+      empty_q <= ~column_set & (empty_q | column_clear);
     end
 
-    assign valid_bits[16 * g +: 16] = bits_q;
+    assign valid_bits[16 * g +: 16] = ~empty_q;
   end
 
   // Keep writes and spills in one buffer, served in order. A write merges
