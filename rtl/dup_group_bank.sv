@@ -427,9 +427,17 @@ module dup_group_bank
     end
   end
 
+  // Keep the union of the hits in a register of its own, because it selects
+  // every forwarded bit at the start of the decide path.
+  logic result_forward;
+
   always_ff @(posedge clk) begin
     result_hit <= result_hit_next;
+    result_forward <= result_hit_next != '0;
   end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !d_valid || !d_fresh || result_forward == (result_hit != '0));
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_hit_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
@@ -439,7 +447,7 @@ module dup_group_bank
   // Forward from the head of the buffer. A stage that is decided finds at most
   // one result in the buffer, because of the room rule and the hold, so a hit
   // is always on the head, whose fields the macro port already selects.
-  assign stored = (result_hit != '0) ? entry_of(result_out) : group_read_data;
+  assign stored = result_forward ? entry_of(result_out) : group_read_data;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(d_valid && !d_hold) || (result_count <= 2'd1 && (result_hit & ~head_pick) == '0));
@@ -705,7 +713,7 @@ module dup_group_bank
   logic merge;
 
   assign merge = entry_write & ~lone_close;
-  assign result_new = (entry_write & ((result_hit == '0) | lone_close)) | emit_spill;
+  assign result_new = (entry_write & (~result_forward | lone_close)) | emit_spill;
   assign head_pick = RESULT_DEPTH'(1) << result_head;
   assign free_pick = result_used[result_head] ? ~head_pick : head_pick;
   assign result_out = result_data[result_head];
