@@ -314,20 +314,22 @@ The valid bit is cleared and the entry is not written. An operation that finds
 a stale occupant closes it on the spot in the same way.
 
 Each group pipeline has its own sweeper. It takes the sets in blocks of eight,
-reads the anchor list only for sets whose valid bit is 1, and stops at the
-block that R − W has reached, so closes follow the stream. It moves to the
-next block one cycle after the last read of a block. Every close waits in a
-one-entry close register for a free cycle of the pipeline, and operations go
-first. A PRESENCE close passes through the pipeline like the others, so the
-valid bits have a single write port, but it does not read the group macro. A
-stale set whose close finds that register busy is read again while the sweeper
-stays in its block. Otherwise it waits for the next pass, for the drain, or for
-an operation on the set, which closes it on the spot. Its marks are then
-delayed but not changed. A close decided from a list read is dropped if an
-operation on the same set is in the pipeline at the list read or enters it
-before the close, so a group closes once, whichever path reaches it first. It
-is also dropped if a close of the same set is in the pipeline or issues in the
-same cycle, so the set of a waiting close is always occupied.
+reads the anchor list entry of every set of the block, which tells it whether
+the set is open, and stops at the block that R − W has reached, so closes
+follow the stream. It moves to the next block one cycle after the last read of
+a block, and at the block that R − W has reached it reads the eight entries
+again in turn. Every close waits in a one-entry close register for a free
+cycle of the pipeline, and operations go first. A PRESENCE close passes
+through the pipeline like the others, so the valid bits have a single write
+port, but it does not read the group macro. A stale set whose close finds that
+register busy is read again while the sweeper stays in its block. Otherwise it
+waits for the next pass, for the drain, or for an operation on the set, which
+closes it on the spot. Its marks are then delayed but not changed. A close
+decided from a list read is dropped if an operation on the same set is in the
+pipeline at the list read or enters it before the close, so a group closes
+once, whichever path reaches it first. It is also dropped if a close of the
+same set is in the pipeline or issues in the same cycle, so the set of a
+waiting close is always occupied.
 
 The pending sweeper visits the sets of all pending banks and evicts an
 occupant whose mate position + W < R, as a PARKED spill word with reason
@@ -984,8 +986,18 @@ A pipeline takes one operation per cycle from its queue and applies the queue
 in order. An operation issues in one cycle and is decided in the next, from
 the macro's read data. It reads the macro only when the set may be occupied,
 so an operation on an empty set is a write alone, and a close clears the valid
-bit without a write. The valid bits are written only by the decide stage, and
-each group of 16 has its own clock gate.
+bit without a write.
+
+The valid bits are written only by the decide stage. Each group of 16 has its
+own clock gate, and the decide stage drives a set line and a clear line for
+each of the 16 bit positions, which reach that bit of every group, so a bit
+needs one gate of its own. The valid bits are not reset. The init sweep
+clears them one set per cycle through the same lines, before any operation
+can reach the pipeline, because a reset that clears all 256 bits at once
+puts a second gate in front of every bit. They are held inverted, so that the
+flip-flop's inverting output gives the valid bit. Only the operation path,
+through a 256-to-1 select, and the pipeline's idle output read them. The
+sweeper reads the anchor list instead (see `Anchor list`_).
 
 The decide stage leaves at most one result in the buffer. It is an entry
 write, a refused or unmatched operation, or a PAIR group with unpaired mates
@@ -1002,7 +1014,9 @@ Reads are forwarded from the buffered writes. A stage that is decided finds at
 most one result in the buffer, because of the room rule below and the hold
 described in `Unpaired mates`_. A hit is therefore always on the head entry,
 and the forwarding takes the head through the select that already feeds the
-macro's write port.
+macro's write port. The forwarding select comes from a register of its own,
+loaded with the union of the next cycle's hits, because it drives all 128
+bits at the start of the decide path.
 
 An operation or a close issues only when the buffer has room for the result
 of the stage ahead and for its own. The stage ahead is counted whether it
@@ -1103,7 +1117,20 @@ Anchor list
 
 The anchor list is addressed by set. Its entry is rewritten at each opening
 and each change of kind, so the sweeper sees the current occupant without
-reading the group macro.
+reading the group macro. A sweeper close rewrites it with the valid bit at 0,
+so the list also tells the sweeper which sets are open, and the sweeper reads
+every set of its block without a look at the valid bits. A close on the spot
+needs no such write, because the operation that makes it opens the set again
+and rewrites the entry. A list write waits one cycle in a register and goes
+ahead of sweeper reads, and a read is dropped when the decide stage opens or
+closes its set in the cycle of the read. The listed valid bit of every read
+that is used therefore equals the set's valid bit, which the pipeline
+asserts.
+
+The sweeper reads the list in every cycle without a list write, also at the
+block that R − W has reached, where it reads the same eight sets again in
+turn. The workload run of commit 0c94a0e reads each list in about 79% of
+cycles, against about 11% when only open sets were read.
 
 .. list-table::
    :header-rows: 1
@@ -1114,7 +1141,7 @@ reading the group macro.
      - Note
    * - valid
      - 0
-     - 1 when written
+     - 1 for an open group, 0 after the init sweep and a sweeper close
    * - kind
      - 2:1
      -
@@ -1229,9 +1256,11 @@ enable, which gates ``rec_ready``, ``mark_valid`` and ``spill_valid``, and one
 edge later asserts the internal synchronous reset. The ports are therefore
 closed before any logic behind them is in reset. Only control state is reset,
 which is the valid bits, pointers, counters and state machines. Data registers
-are not. Every register that the reset clears is clocked directly, and the
-gated register groups hold data only, so no clock gate has to open for the
-reset. After release the init sweep runs, and then the port enable is set.
+are not. The valid bits of the group pipelines are the exception, because the
+init sweep clears them (see `Group pipelines`_). Every register that the reset
+clears is clocked directly, and the gated register groups hold data only, so
+no clock gate has to open for the reset. After release the init sweep runs,
+and then the port enable is set.
 
 The minimum low time of ``rst_n`` is 4 clock cycles. Two edges move the low
 level through the synchronizer, the third clears the port enable and the
@@ -1471,8 +1500,9 @@ kept.
      - 6,697
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 139, decide stage 161, marks
-       2 x 50, read again 2, sweeper, list write and control about 131)
-       = about 7,420
+       2 x 50, read again 2, sweeper, list write, forwarding select and
+       control about 133) = about 7,440. Synthesis of commit 0c94a0e keeps
+       7,442.
      - 7,426
    * - Merger, spill unit, configuration, reset
      - Merger: lane ring 16 x 32, bank ring 8 x 33, beat 137, picks,
@@ -1548,6 +1578,16 @@ their budgets. What remains in them:
 * the group queues, 8 x 4 entries of 143 bits with two write buses each
   (one write bus gives 2.414 records per cycle), and their head reads,
 * the bound of the oldest position on the group side (about 2,000 cells).
+
+Commit 0c94a0e brings the group pipelines from 27,326 cells at commit 8478a57
+to 23,852 in the same synthesis, within their budget, and the flat synthesis
+of the block from 117,476 to 114,354 cells. Most of the cut is in the valid
+bits. Each bit had a select gate and a reset gate and now has one, and the
+sweeper's select of eight valid bits out of 256 is gone, because the sweeper
+reads the anchor list instead (see `Group pipelines`_ and `Anchor list`_). The
+workload run falls from 2.471 to 2.462 records per cycle. In it nearly four
+times as many groups close on the spot (645 against 174 in the eight
+pipelines), because the sweeper reaches a newly stale set in its block later.
 
 Every ASAP7 flip-flop in use has only an inverting output, so a register
 that only moves data costs an inverter too. Stages that only move data are
@@ -1704,9 +1744,12 @@ costs four or five accesses. Four for each template would give 0.75. A
 duplicate costs two or three accesses, because its reads find the existing
 key and a losing write is skipped. A stream of fragments alone costs two
 accesses per record, or 0.75 of each port. The anchor list port takes about
-two writes per template, 0.38 of it, and the sweeper uses the rest. This is the
-tightest throughput budget. The testbench does not report the busy fraction
-of the ports yet.
+two writes per template for openings and changes of kind, 0.38 of it, and one
+more for each group that the sweeper closes. In the proportions of the
+workload run of commit 0c94a0e, which writes each list about 1.8 times as
+often as commit 8478a57 did, that is about 0.68 of the port, and the sweeper
+reads in the rest. This is the tightest throughput budget. The testbench does
+not report the busy fraction of the ports yet.
 
 IR drop
 ~~~~~~~
