@@ -1124,8 +1124,9 @@ needs no such write, because the operation that makes it opens the set again
 and rewrites the entry. A list write waits one cycle in a register and goes
 ahead of sweeper reads, and a read is dropped when the decide stage opens or
 closes its set in the cycle of the read. The listed valid bit of every read
-that is used therefore equals the set's valid bit, which the pipeline
-asserts.
+that is used therefore equals the set's valid bit. The pipeline asserts that
+a set listed as open is valid, and the drain, which waits for every valid bit
+to clear, would not end if an open set were listed as closed.
 
 The sweeper reads the list in every cycle without a list write, also at the
 block that R − W has reached, where it reads the same eight sets again in

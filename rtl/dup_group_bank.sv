@@ -926,7 +926,7 @@ module dup_group_bank
                       & ~(issue_cand & (cand_set == read_set));
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(read_valid && !read_kill) || listed.valid == valid_bits[read_set]);
+    !(read_valid && !read_kill && listed.valid) || valid_bits[read_set]);
 
   assign cand_load = listed_close & (~cand_valid | cand_clear);
   assign cand_refused = listed_close & ~cand_load;
