@@ -214,6 +214,7 @@ module dup_group_bank
   logic [7:0]           list_write_set;
   logic [21:0]          list_write_anchor;
   logic [1:0]           list_write_kind;
+  logic                 list_write_open;
   logic                 list_clock;
 
   // macro ports
@@ -426,9 +427,17 @@ module dup_group_bank
     end
   end
 
+  // Keep the union of the hits in a register of its own, because it selects
+  // every forwarded bit at the start of the decide path.
+  logic result_forward;
+
   always_ff @(posedge clk) begin
     result_hit <= result_hit_next;
+    result_forward <= result_hit_next != '0;
   end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !d_valid || !d_fresh || result_forward == (result_hit != '0));
 
   for (genvar e = 0; e < RESULT_DEPTH; e++) begin : g_hit_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
@@ -438,7 +447,7 @@ module dup_group_bank
   // Forward from the head of the buffer. A stage that is decided finds at most
   // one result in the buffer, because of the room rule and the hold, so a hit
   // is always on the head, whose fields the macro port already selects.
-  assign stored = (result_hit != '0) ? entry_of(result_out) : group_read_data;
+  assign stored = result_forward ? entry_of(result_out) : group_read_data;
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(d_valid && !d_hold) || (result_count <= 2'd1 && (result_hit & ~head_pick) == '0));
@@ -567,7 +576,12 @@ module dup_group_bank
     end
   end
 
-  assign list_change = entry_write & (held != entry_kind);
+  // Write the list entry closed at a sweeper close, so that the sweeper
+  // needs no valid bits to tell an open set from a closed one.
+  logic sweep_close;
+
+  assign sweep_close = d_sweep & ~d_hold & occupied;
+  assign list_change = (entry_write & (held != entry_kind)) | sweep_close;
 
   // Mark the entry's winner unless the operation itself loses. The select is
   // needed only with a mark, which keeps it short.
@@ -655,36 +669,41 @@ module dup_group_bank
 
   // Update the valid bits from the decide stage alone. Every close passes
   // through it, so the bits have a single write port. Each group of 16 bits
-  // has a clock gate, so that a bit needs only a select of its own, and reset
-  // opens every gate and selects every bit.
+  // has a clock gate, and a set and a clear line per column reach the same
+  // bit of every group, so a bit needs one gate of its own.
+  //
+  // The init sweep clears the bits one set a cycle through the same lines
+  // instead of a reset. A signal that clears every bit at once becomes a
+  // reset term, and a second gate, in front of every bit. The bits are held
+  // inverted so that the flip-flop's inverting output gives the valid bit.
   logic        valid_write;
-  logic [15:0] bit_select;
-  logic        bit_value;
+  logic [7:0]  valid_set;
+  logic [15:0] column_select;
+  logic [15:0] column_set;
+  logic [15:0] column_clear;
 
-  assign valid_write = d_apply | closing;
-  assign bit_select = rst ? 16'hffff : 16'(1) << d_set[3:0];
-  assign bit_value = ~rst & d_real;
+  assign valid_write = init_held | d_apply | closing;
+  assign valid_set = init_held ? init_set_held : d_set;
+  assign column_select = 16'(1) << valid_set[3:0];
+  assign column_set = {16{~init_held & d_real}} & column_select;
+  assign column_clear = {16{init_held | ~d_real}} & column_select;
 
   for (genvar g = 0; g < 16; g++) begin : g_valid
     logic        group_clock;
-    logic [15:0] bits_q;
+    logic [15:0] empty_q;
 
     dup_clock_gate u_gate (
       .clock       (clk),
-      .enable      (rst || (valid_write && d_set[7:4] == 4'(g))),
+      .enable      (valid_write && valid_set[7:4] == 4'(g)),
       .scan_en     (scan_en),
       .gated_clock (group_clock)
     );
 
     always_ff @(posedge group_clock) begin
-      for (int b = 0; b < 16; b++) begin
-        if (bit_select[b]) begin
-          bits_q[b] <= bit_value;
-        end
-      end
+      empty_q <= ~column_set & (empty_q | column_clear);
     end
 
-    assign valid_bits[16 * g +: 16] = bits_q;
+    assign valid_bits[16 * g +: 16] = ~empty_q;
   end
 
   // Keep writes and spills in one buffer, served in order. A write merges
@@ -694,7 +713,7 @@ module dup_group_bank
   logic merge;
 
   assign merge = entry_write & ~lone_close;
-  assign result_new = (entry_write & ((result_hit == '0) | lone_close)) | emit_spill;
+  assign result_new = (entry_write & (~result_forward | lone_close)) | emit_spill;
   assign head_pick = RESULT_DEPTH'(1) << result_head;
   assign free_pick = result_used[result_head] ? ~head_pick : head_pick;
   assign result_out = result_data[result_head];
@@ -782,6 +801,7 @@ module dup_group_bank
     list_write_set <= d_set;
     list_write_anchor <= d_op.anchor_high;
     list_write_kind <= entry_kind;
+    list_write_open <= ~d_close;
   end
 
   // anchor list port
@@ -790,7 +810,7 @@ module dup_group_bank
     list_write = 1'b0;
     list_address = {sweep_block, sweep_first};
     list_write_word = '0;
-    list_write_word.valid = 1'b1;
+    list_write_word.valid = list_write_open;
     list_write_word.kind = list_write_kind;
     list_write_word.anchor_high = list_write_anchor;
     if (init_held) begin
@@ -816,8 +836,8 @@ module dup_group_bank
     .read_data    (list_read_data)
   );
 
-  // Walk the sets eight at a time, skipping empty ones, and stop at the block
-  // that the window has reached so that closes follow the stream.
+  // Walk the sets eight at a time and stop at the block that the window has
+  // reached, so that closes follow the stream.
   logic [4:0] frontier;
   logic [7:0] sweep_taken;
   logic [7:0] sweep_left;
@@ -825,7 +845,7 @@ module dup_group_bank
   logic [7:0] sweep_set;
   logic       cand_refused;
 
-  assign sweep_window = valid_bits[{sweep_block, 3'b000} +: 8] & ~sweep_visited;
+  assign sweep_window = ~sweep_visited;
 
   always_comb begin
     sweep_first = 3'd0;
@@ -880,9 +900,8 @@ module dup_group_bank
     end
   end
 
-  // A set is valid when the sweeper reads its list entry. Kill the read if
-  // this cycle sets or clears its valid bit, so that the valid bit itself need
-  // not be looked up again when the entry returns.
+  // Kill the read if this cycle opens or closes its set, because the entry
+  // that it returns is then out of date.
   always_ff @(posedge clk) begin
     read_set <= sweep_set;
     read_kill <= (d_real | (d_sweep & d_occupied)) & (d_set == sweep_set);
@@ -901,13 +920,13 @@ module dup_group_bank
   // reach first, so that a group closes once.
   logic listed_close;
 
-  assign listed_close = read_valid & listed_stale & ~read_kill
+  assign listed_close = read_valid & listed.valid & listed_stale & ~read_kill
                       & ~(d_real & (d_set == read_set))
                       & ~(d_sweep & d_occupied & (d_set == read_set))
                       & ~(issue_cand & (cand_set == read_set));
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    !(read_valid && !read_kill) || valid_bits[read_set]);
+    !(read_valid && !read_kill && listed.valid) || valid_bits[read_set]);
 
   assign cand_load = listed_close & (~cand_valid | cand_clear);
   assign cand_refused = listed_close & ~cand_load;
@@ -995,6 +1014,8 @@ module dup_group_bank
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) oldest_valid == d_real);
   assign oldest_pos = d_op.sort_position;
-  assign idle = ~d_valid & ~read_valid & ~cand_valid & ~lone_pending & ~lone_capture & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
+  // Leave list reads out of idle, because the sweeper never stops reading.
+  // Once every valid bit is 0, a read in flight finds no open set.
+  assign idle = ~d_valid & ~cand_valid & ~lone_pending & ~lone_capture & (mark_count == 2'd0) & (result_used == '0) & (valid_bits == '0);
 
 endmodule
