@@ -22,10 +22,10 @@ module dup_pending_bank
   input  logic [3:0][125:0]             request_entry,
   input  logic [3:0][31:0]              request_threshold,
 
-  // result, inverted, for the return buses
+  // result for the return buses
   output logic                          result_valid,
   output logic [3:0]                    result_lane,
-  output logic [128:0]                  result_inverted
+  output logic [128:0]                  result_data
 );
 
   // Take the init sweep through registers beside the bank, because the reset
@@ -311,8 +311,9 @@ module dup_pending_bank
     end
   end
 
-  // Register the result inverted, since the flip-flops have only an inverting
-  // output and the return buses take it without an inverter
+  // Register the result as it is. The read data then reaches the flip-flops
+  // without an inverter, and the return steering takes their inverting outputs
+  // into the inverted return relays.
   logic result_clock;
 
   always_ff @(posedge clk) begin
@@ -332,7 +333,7 @@ module dup_pending_bank
 
   always_ff @(posedge result_clock) begin
     result_lane <= taken_lane;
-    result_inverted <= ~{outcome, payload};
+    result_data <= {outcome, payload};
   end
 
   // Merge a write into its buffered set, unless that entry drains at this edge.

@@ -347,7 +347,7 @@ module minette_dup
   logic [3:0][31:0]                           relay_threshold;
   logic [PENDING_BANKS-1:0]                   result_valid;
   logic [PENDING_BANKS-1:0][3:0]              result_lane;
-  logic [PENDING_BANKS-1:0][RETURN_WIDTH-1:0] result_inverted;
+  logic [PENDING_BANKS-1:0][RETURN_WIDTH-1:0] result_data;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -380,7 +380,7 @@ module minette_dup
       .request_threshold (relay_threshold),
       .result_valid      (result_valid[b]),
       .result_lane       (result_lane[b]),
-      .result_inverted   (result_inverted[b])
+      .result_data       (result_data[b])
     );
   end
 
@@ -395,7 +395,7 @@ module minette_dup
       for (int i = 0; i < 4; i++) begin
         if (result_valid[b] && result_lane[b][i]) begin
           half_return_valid[b / HALF][i] = 1'b1;
-          half_return_data[b / HALF][i] = half_return_data[b / HALF][i] | ~result_inverted[b];
+          half_return_data[b / HALF][i] = half_return_data[b / HALF][i] | result_data[b];
         end
       end
     end
