@@ -333,18 +333,20 @@ module dup_pending_alloc
     end
   end
 
-  // Step the buffer model by one edge
-  logic [BANKS-1:0]                grant_now;
-  logic [BANKS-1:0][SET_BITS-1:0]  grant_set;
+  // Step the buffer model by one edge. Each lane's grant to each bank and
+  // macro is prepared from registers, so that the lanes' late blocking terms
+  // only gate it. A bank takes at most one grant or visit, so its set is an OR
+  // of the granted sources. Without a grant the set is not used.
+  logic [3:0][BANKS-1:0][1:0]     lane_kind;
+  logic [BANKS-1:0]               grant_now;
+  logic [BANKS-1:0][SET_BITS-1:0] grant_set;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      grant_now[b] = visit_fire && offer_bank == BANK_BITS'(b);
-      grant_set[b] = offer_set;
-      for (int i = 0; i < 4; i++) begin
-        if (grant[i] && cand_bank[i] == BANK_BITS'(b)) begin
-          grant_now[b] = 1'b1;
-          grant_set[b] = cand_set[i];
+    for (int i = 0; i < 4; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          lane_kind[i][b][h] = cand_valid[i] && buffer_accepts[i] && cand_bank[i] == BANK_BITS'(b)
+                            && cand_set[i][SET_BITS-1] == 1'(h);
         end
       end
     end
@@ -357,8 +359,24 @@ module dup_pending_alloc
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      edge_kind[b][0] = grant_now[b] && !grant_set[b][SET_BITS-1];
-      edge_kind[b][1] = grant_now[b] && grant_set[b][SET_BITS-1];
+      logic visit_here;
+
+      visit_here = visit_fire && offer_bank == BANK_BITS'(b);
+      grant_set[b] = visit_here ? offer_set : '0;
+      for (int h = 0; h < 2; h++) begin
+        edge_kind[b][h] = visit_here && offer_set[SET_BITS-1] == 1'(h);
+      end
+      for (int i = 0; i < 4; i++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (lane_kind[i][b][h] && !blocked[i]) begin
+            edge_kind[b][h] = 1'b1;
+          end
+        end
+        if ((lane_kind[i][b] != 2'b00) && !blocked[i]) begin
+          grant_set[b] = grant_set[b] | cand_set[i];
+        end
+      end
+      grant_now[b] = edge_kind[b][0] || edge_kind[b][1];
       edge_kind[b][2] = !grant_now[b];
       append_now[b] = '0;
       for (int r = 0; r < 3; r++) begin
