@@ -37,11 +37,14 @@ module dup_pending_alloc
   output logic [31:0]                       visit_threshold,
 
   // retired position
+  // The bounds are compared without bits 3:0
   input  logic [3:0]                        lane_oldest_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][31:0]                  lane_oldest_pos,
   input  logic                              group_oldest_valid,
   input  logic [31:0]                       group_oldest_pos,
   input  logic [31:0]                       stream_position,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]                        window,
   output logic [31:0]                       retired_pos,
 
@@ -441,38 +444,61 @@ module dup_pending_alloc
     end
   end
 
-  // Take the retired position as the lowest bound seen over three cycles
-  logic [31:0] stream_previous;
-  logic [31:0] bound_now;
-  logic [31:0] bound_last;
-  logic [31:0] bound_older;
-
-  // Take the minimum by comparing every pair at once and choosing the one that wins
-  // all its compares. An invalid source wins none and loses none, and the stream
-  // position, which is always present, keeps the result from rising above it.
-  // Each older bound then takes one more compare.
-  function automatic logic [31:0] lesser(input logic [31:0] a, input logic [31:0] b);
+  // Take the retired position as the lowest bound seen over three cycles. The
+  // minimum is formed in two register stages, pairs of sources first, and
+  // without bits 3:0, which the group side's bound already drops. Both only
+  // lower R, which delays closes and evictions, and they keep the compares
+  // short and few.
+  function automatic logic [27:0] lesser(input logic [27:0] a, input logic [27:0] b);
     return b < a ? b : a;
   endfunction
 
-  logic [5:0][31:0] bound_source;
-  logic [5:0]       bound_present;
-  logic [5:0]       bound_wins;
+  // Pair the lanes and pair the group side with the stream position, which is
+  // always present and keeps the result from rising above it
+  logic [2:0]       pair_present;
+  logic [2:0][27:0] pair_bound;
+
+  always_ff @(posedge clk) begin
+    if (rst || answer_sent) begin
+      pair_present <= 3'b100;
+      pair_bound <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        logic [27:0] low;
+        logic [27:0] high;
+
+        low = lane_oldest_pos[2 * p][31:4];
+        high = lane_oldest_pos[2 * p + 1][31:4];
+        pair_present[p] <= lane_oldest_valid[2 * p] || lane_oldest_valid[2 * p + 1];
+        if (!lane_oldest_valid[2 * p]) begin
+          pair_bound[p] <= high;
+        end else if (!lane_oldest_valid[2 * p + 1]) begin
+          pair_bound[p] <= low;
+        end else begin
+          pair_bound[p] <= lesser(low, high);
+        end
+      end
+      pair_present[2] <= 1'b1;
+      pair_bound[2] <= group_oldest_valid ? lesser(group_oldest_pos[31:4], stream_position[31:4])
+                                          : stream_position[31:4];
+    end
+  end
+
+  // Take the lowest pair by comparing every two at once and choosing the one
+  // that wins both its compares. An absent pair wins none and loses none. Each
+  // older bound then takes one more compare.
+  logic [27:0] bound_now;
+  logic [27:0] bound_last;
+  logic [27:0] bound_older;
+  logic [27:0] retired_high;
+  logic [2:0]  bound_wins;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      bound_source[i] = lane_oldest_pos[i];
-      bound_present[i] = lane_oldest_valid[i];
-    end
-    bound_source[4] = group_oldest_pos;
-    bound_present[4] = group_oldest_valid;
-    bound_source[5] = stream_previous;
-    bound_present[5] = 1'b1;
-    bound_wins = bound_present;
-    for (int i = 0; i < 6; i++) begin
-      for (int j = i + 1; j < 6; j++) begin
-        if (bound_present[i] && bound_present[j]) begin
-          if (bound_source[j] < bound_source[i]) begin
+    bound_wins = pair_present;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = i + 1; j < 3; j++) begin
+        if (pair_present[i] && pair_present[j]) begin
+          if (pair_bound[j] < pair_bound[i]) begin
             bound_wins[i] = 1'b0;
           end else begin
             bound_wins[j] = 1'b0;
@@ -481,9 +507,9 @@ module dup_pending_alloc
       end
     end
     bound_now = '0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       if (bound_wins[i]) begin
-        bound_now = bound_now | bound_source[i];
+        bound_now = bound_now | pair_bound[i];
       end
     end
   end
@@ -491,17 +517,17 @@ module dup_pending_alloc
   // The answer to an end of shard restarts the stream at 0, so drop the old bounds at once
   always_ff @(posedge clk) begin
     if (rst || answer_sent) begin
-      stream_previous <= 32'd0;
-      bound_last <= 32'd0;
-      bound_older <= 32'd0;
-      retired_pos <= 32'd0;
+      bound_last <= '0;
+      bound_older <= '0;
+      retired_high <= '0;
     end else begin
-      stream_previous <= stream_position;
       bound_last <= bound_now;
       bound_older <= lesser(bound_now, bound_last);
-      retired_pos <= lesser(bound_now, bound_older);
+      retired_high <= lesser(bound_now, bound_older);
     end
   end
+
+  assign retired_pos = {retired_high, 4'd0};
 
   // Hold the sweeper's staleness limit in a register. Positions are never negative,
   // so a limit below zero, which borrows, is held as zero.
