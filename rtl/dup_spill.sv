@@ -238,10 +238,9 @@ module dup_spill
   // the east end takes it, and the single credit keeps the next word back
   // until then.
   logic                 west_valid;
-  logic [WORD_BITS-1:0] west_word;
+  logic [WORD_BITS-1:0] west_word_n;
   logic                 relay_valid;
   logic [WORD_BITS-1:0] relay_word;
-  logic [WORD_BITS-1:0] relay_word_n;
   logic                 relay_taken;
   logic                 west_clock;
   logic                 relay_clock;
@@ -264,7 +263,7 @@ module dup_spill
   );
 
   always_ff @(posedge west_clock) begin
-    west_word <= west_pick;
+    west_word_n <= ~west_pick;
   end
 
   dup_clock_gate u_relay_gate (
@@ -275,10 +274,8 @@ module dup_spill
   );
 
   always_ff @(posedge relay_clock) begin
-    relay_word_n <= ~west_word;
+    relay_word <= ~west_word_n;
   end
-
-  assign relay_word = ~relay_word_n;
 
   // Choose a group bank a cycle ahead, in round-robin order, so that the
   // formation below starts from a register. A chosen bank keeps its request
