@@ -389,7 +389,7 @@ module dup_pending_bank
   for (genvar k = 0; k < BUFFER_ENTRIES; k++) begin : g_buffer
     logic                kind_clock;
     logic                fields_clock;
-    logic [SET_BITS-1:0] set_q;
+    logic [SET_BITS-1:0] set_inverted;
     logic                write_q;
     logic                valid_q;
     fields_t             fields_inverted;
@@ -402,7 +402,7 @@ module dup_pending_bank
     );
 
     always_ff @(posedge kind_clock) begin
-      set_q <= taken_set;
+      set_inverted <= ~taken_set;
       write_q <= park || clear || (merge[k] && write_q);
       valid_q <= park || (merge[k] && !clear && valid_q);
     end
@@ -414,13 +414,13 @@ module dup_pending_bank
       .gated_clock (fields_clock)
     );
 
-    // Hold the fields inverted, so that they load straight from the request
-    // register's inverting output
+    // Hold the fields inverted, as the set, so that they load straight from the
+    // request register's inverting outputs
     always_ff @(posedge fields_clock) begin
       fields_inverted <= ~taken;
     end
 
-    assign buffer_set[k] = set_q;
+    assign buffer_set[k] = ~set_inverted;
     assign buffer_write[k] = write_q;
     assign buffer_valid[k] = valid_q;
     assign buffer_fields[k] = ~fields_inverted;
