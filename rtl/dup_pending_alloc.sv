@@ -66,10 +66,18 @@ module dup_pending_alloc
 
   assign accept = rec_valid && rec_ready;
 
-  // Compare the count before the late record lanes pick the outcome
+  // Compare the count before the late record lanes pick the outcome, and
+  // prepare each next count, so that accept and retire only select it
+  logic [3:0][4:0] count_up;
+  logic [3:0][4:0] count_down;
+  logic [3:0]      count_in;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       full_after[i] = (accept && rec_lanes[i]) ? lane_count[i] == 5'(ROB_DEPTH - 1) : lane_count[i] == 5'(ROB_DEPTH);
+      count_up[i] = lane_count[i] + 5'd1;
+      count_down[i] = lane_count[i] - 5'd1;
+      count_in[i] = accept && rec_lanes[i];
     end
   end
 
@@ -81,7 +89,11 @@ module dup_pending_alloc
       beat_seq <= 8'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        lane_count[i] <= lane_count[i] + 5'(accept && rec_lanes[i]) - 5'(retire[i]);
+        if (count_in[i] && !retire[i]) begin
+          lane_count[i] <= count_up[i];
+        end else if (!count_in[i] && retire[i]) begin
+          lane_count[i] <= count_down[i];
+        end
       end
       if (accept && (rec_lanes & rec_end) != 4'd0) begin
         eos_block <= 1'b1;
@@ -249,15 +261,17 @@ module dup_pending_alloc
       bank_free[b] = planned_empty[b] && !bank_targeted[b] && !(drain && bank_drained[b])
                   && !(offer_valid && offer_bank == BANK_BITS'(b));
     end
-    bank_found = 1'b0;
+    // Take the lowest free bank at or above the turn, else the lowest free bank
+    bank_found = bank_free != '0;
     bank_pick = '0;
-    for (int n = 0; n < BANKS; n++) begin
-      logic [BANK_BITS-1:0] b;
-
-      b = sweep_turn + BANK_BITS'(n);
-      if (!bank_found && bank_free[b]) begin
-        bank_found = 1'b1;
-        bank_pick = b;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bank_free[b]) begin
+        bank_pick = BANK_BITS'(b);
+      end
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bank_free[b] && BANK_BITS'(b) >= sweep_turn) begin
+        bank_pick = BANK_BITS'(b);
       end
     end
     lane_pick = lane_turn;
