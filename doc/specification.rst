@@ -344,6 +344,11 @@ Records marked at classification and RECORD spills do not, because their sort
 positions are not checked for order. A lane that holds no such record is left
 out of the minimum. Any lower bound is correct, because a lower R only delays closes and
 evictions, so R is taken as the lowest value seen over the last three cycles.
+``dup_pending_alloc`` forms it in two register stages: the lanes in two pairs
+and the group side with the stream position first, then the lowest of the
+three pairs. Every source therefore reaches R one cycle later, and R is held
+without bits 3:0, as a multiple of 16 like the group side's share. That takes
+eight 28-bit compares where one stage took seventeen of 32 bits.
 Whether a stale mate leaves by the sweeper
 (SWEEP), by a request (STALE) or by the drain (DRAIN) depends on when the
 sweeper passes. The interface therefore states that the reason of a PARKED
@@ -1437,7 +1442,7 @@ Registers
 
 The registers follow from the formats above. The table derives them for each
 unit and compares them with synthesis of commit 05fbf40 with every module
-kept.
+kept, and the pending allocator with that of commit e59cef2.
 
 .. list-table::
    :header-rows: 1
@@ -1462,8 +1467,9 @@ kept.
      - 4,768
    * - Pending allocator
      - buffer models 8 x 31, sweeper and visit limit 127, retired position
-       128, record port 31 = 534
-     - 534
+       171 (three pairs and three stages of 28 bits, three pair valid
+       bits), record port 31 = 577
+     - 577 (commit e59cef2)
    * - Group allocator
      - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 183,
        write selects 64, set copies 64, read and write counts about 100,
@@ -1482,9 +1488,10 @@ kept.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - 34,375
+     - 34,402
 
-The flat synthesis of the same commit keeps the same 34,375 registers.
+The flat synthesis of commit 05fbf40 keeps the same 34,375 registers, and that
+of commit e59cef2 keeps 34,402.
 Commit cd3cdf3 had 53,493.
 
 Cells
@@ -1680,7 +1687,9 @@ an older request to the same bank. The bench check of commit 7d3fb80, with
 12 ROB entries, four-write queues of 6 entries and a 4-entry pending write
 buffer, measured 3.135 records per cycle on the workload run. The cut
 design of commit 05fbf40 measures 2.471, against the requirement of 2.4 at
-8 pending banks (runs/18 gives the steps).
+8 pending banks (runs/18 gives the steps). Forming the retired position in two
+register stages (commit 52f5702) lowers it to 2.466. That is the cycle by
+which R comes later, because dropping bits 3:0 alone leaves 2.471.
 
 Pending bank port
 ~~~~~~~~~~~~~~~~~
