@@ -22,7 +22,7 @@ module dup_pending_bank
   input  logic [3:0][125:0]             request_entry,
   input  logic [3:0][31:0]              request_threshold,
 
-  // result for the return buses
+  // result for the return buses, bits 48:32 inverted
   output logic                          result_valid,
   output logic [3:0]                    result_lane,
   output logic [128:0]                  result_data
@@ -300,7 +300,17 @@ module dup_pending_bank
   logic [16:0]  score;
   logic [125:0] payload;
 
-  assign score = {1'b0, occupant.fields.quality} + {1'b0, taken.quality};
+  // Add the qualities in two halves. The high half is formed for both carries
+  // and the low half's carry selects it, which keeps the sum off the length of
+  // a 16-bit carry chain in the read cycle.
+  logic [8:0] score_low;
+  logic [8:0] score_high;
+  logic [8:0] score_high_carry;
+
+  assign score_low = {1'b0, occupant.fields.quality[7:0]} + {1'b0, taken.quality[7:0]};
+  assign score_high = {1'b0, occupant.fields.quality[15:8]} + {1'b0, taken.quality[15:8]};
+  assign score_high_carry = {1'b0, occupant.fields.quality[15:8]} + {1'b0, taken.quality[15:8]} + 9'd1;
+  assign score = {score_low[8] ? score_high_carry : score_high, score_low[7:0]};
 
   always_comb begin
     payload = occupant.fields;
@@ -313,7 +323,9 @@ module dup_pending_bank
 
   // Register the result as it is. The read data then reaches the flip-flops
   // without an inverter, and the return steering takes their inverting outputs
-  // into the inverted return relays.
+  // into the inverted return relays. Bits 48:32, where a hit's score lies, are
+  // held inverted, because the full adders give the sum inverted and the score
+  // ends the read cycle's longest path.
   logic result_clock;
 
   always_ff @(posedge clk) begin
@@ -333,7 +345,7 @@ module dup_pending_bank
 
   always_ff @(posedge result_clock) begin
     result_lane <= taken_lane;
-    result_data <= {outcome, payload};
+    result_data <= {outcome, payload[125:49], ~payload[48:32], payload[31:0]};
   end
 
   // Merge a write into its buffered set, unless that entry drains at this edge.

@@ -387,7 +387,7 @@ module minette_dup
   // Steer each bank's result to the return relay of the lane that it served.
   // At most one bank serves a lane in one cycle. Each half is gathered apart
   // and joined only at the relay, so that one return bus per lane, not every
-  // bank's result, crosses the lane column.
+  // bank's result, crosses the lane column. The bank holds bits 48:32 inverted.
   always_comb begin
     half_return_valid = '0;
     half_return_data = '0;
@@ -395,7 +395,7 @@ module minette_dup
       for (int i = 0; i < 4; i++) begin
         if (result_valid[b] && result_lane[b][i]) begin
           half_return_valid[b / HALF][i] = 1'b1;
-          half_return_data[b / HALF][i] = half_return_data[b / HALF][i] | result_data[b];
+          half_return_data[b / HALF][i] = half_return_data[b / HALF][i] | {result_data[b][128:49], ~result_data[b][48:32], result_data[b][31:0]};
         end
       end
     end
