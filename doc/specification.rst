@@ -1650,7 +1650,9 @@ SRAM read cycle
 
 The stale compare is made as mate position < s − W, with s − W carried on the
 request, so the read cycle holds one 32-bit compare and no adder besides the
-score sum. The address
+score sum. The score sum forms its high half for both carries and selects it
+by the low half's carry, and the result register holds the score's bits
+inverted, as the full adders give them. The address
 cycle before it has 818 ps (900 − 27 − 55 of derated setup), less the relay's
 clock-to-output, for the bus select and the wire from the relay to the bank.
 
