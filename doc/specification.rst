@@ -2271,7 +2271,11 @@ On the RTL of commit 05fbf40 with the same bench the check passes both of its
 bars again, with four survivors over all modules and one in control logic.
 Three of them are in the table (the merger's round-robin order, bit 17 of the
 group term of R, the set compare of the drop rule), and the other two are
-its last two rows.
+its last two rows. On the RTL of commit 3da1eac it catches 27 of the 30 drawn
+over all modules and 19 of the 20 in control logic. Its four survivors are
+rows of the table: the merger's round-robin order, bit 17 of the group term
+of R, the set compare of the drop rule, and bit 116 of queue 2's write data,
+this time stuck at 1.
 
 .. list-table::
    :header-rows: 1
