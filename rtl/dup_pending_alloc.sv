@@ -469,12 +469,13 @@ module dup_pending_alloc
 
   // Pair the lanes and pair the group side with the stream position, which is
   // always present and keeps the result from rising above it
+  logic [1:0]       lane_pair_present;
   logic [2:0]       pair_present;
   logic [2:0][27:0] pair_bound;
 
   always_ff @(posedge clk) begin
     if (rst || answer_sent) begin
-      pair_present <= 3'b100;
+      lane_pair_present <= 2'b00;
       pair_bound <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
@@ -483,7 +484,7 @@ module dup_pending_alloc
 
         low = lane_oldest_pos[2 * p][31:4];
         high = lane_oldest_pos[2 * p + 1][31:4];
-        pair_present[p] <= lane_oldest_valid[2 * p] || lane_oldest_valid[2 * p + 1];
+        lane_pair_present[p] <= lane_oldest_valid[2 * p] || lane_oldest_valid[2 * p + 1];
         if (!lane_oldest_valid[2 * p]) begin
           pair_bound[p] <= high;
         end else if (!lane_oldest_valid[2 * p + 1]) begin
@@ -492,11 +493,12 @@ module dup_pending_alloc
           pair_bound[p] <= lesser(low, high);
         end
       end
-      pair_present[2] <= 1'b1;
       pair_bound[2] <= group_oldest_valid ? lesser(group_oldest_pos[31:4], stream_position[31:4])
                                           : stream_position[31:4];
     end
   end
+
+  assign pair_present = {1'b1, lane_pair_present};
 
   // Take the lowest pair by comparing every two at once and choosing the one
   // that wins both its compares. An absent pair wins none and loses none. Each
