@@ -1442,7 +1442,7 @@ Registers
 
 The registers follow from the formats above. The table derives them for each
 unit and compares them with synthesis of commit 05fbf40 with every module
-kept, and the pending allocator with that of commit e59cef2.
+kept, and the pending allocator with that of commit 3fcc272.
 
 .. list-table::
    :header-rows: 1
@@ -1467,9 +1467,9 @@ kept, and the pending allocator with that of commit e59cef2.
      - 4,768
    * - Pending allocator
      - buffer models 8 x 31, sweeper and visit limit 127, retired position
-       171 (three pairs and three stages of 28 bits, three pair valid
-       bits), record port 31 = 577
-     - 577 (commit e59cef2)
+       170 (three pairs and three stages of 28 bits, two pair valid
+       bits), record port 31 = 576
+     - 576 (commit 3fcc272)
    * - Group allocator
      - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 183,
        write selects 64, set copies 64, read and write counts about 100,
@@ -1488,10 +1488,10 @@ kept, and the pending allocator with that of commit e59cef2.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - 34,402
+     - 34,401
 
 The flat synthesis of commit 05fbf40 keeps the same 34,375 registers, and that
-of commit e59cef2 keeps 34,402.
+of commit 3fcc272 keeps 34,401.
 Commit cd3cdf3 had 53,493.
 
 Cells
