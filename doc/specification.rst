@@ -346,6 +346,11 @@ Records marked at classification and RECORD spills do not, because their sort
 positions are not checked for order. A lane that holds no such record is left
 out of the minimum. Any lower bound is correct, because a lower R only delays closes and
 evictions, so R is taken as the lowest value seen over the last three cycles.
+``dup_pending_alloc`` forms it in two register stages: the lanes in two pairs
+and the group side with the stream position first, then the lowest of the
+three pairs. Every source therefore reaches R one cycle later, and R is held
+without bits 3:0, as a multiple of 16 like the group side's share. That takes
+eight 28-bit compares where one stage took seventeen of 32 bits.
 Whether a stale mate leaves by the sweeper
 (SWEEP), by a request (STALE) or by the drain (DRAIN) depends on when the
 sweeper passes. The interface therefore states that the reason of a PARKED
@@ -1486,7 +1491,8 @@ Registers
 
 The registers follow from the formats above. The table derives them for each
 unit and compares them with synthesis of commit 05fbf40 with every module
-kept, and for the group allocator with that of commit 95cbf32.
+kept, and for the group and pending allocators with that of the merged
+commit named below the table.
 
 .. list-table::
    :header-rows: 1
@@ -1511,8 +1517,9 @@ kept, and for the group allocator with that of commit 95cbf32.
      - 4,768
    * - Pending allocator
      - buffer models 8 x 31, sweeper and visit limit 127, retired position
-       128, record port 31 = 534
-     - 534
+       170 (three pairs and three stages of 28 bits, two pair valid
+       bits), record port 31 = 576
+     - 576 (commit 3fcc272)
    * - Group allocator
      - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 183,
        write selects 64, set copies 64, read and write counts about 100,
@@ -1535,10 +1542,9 @@ kept, and for the group allocator with that of commit 95cbf32.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - 34,099
+     - @TOTAL@
 
-The flat synthesis of commit 95cbf32 keeps the same 34,099 registers. Commit
-05fbf40 had 34,375 and commit cd3cdf3 had 53,493.
+@FLATREG@
 
 Cells
 ~~~~~
@@ -1715,7 +1721,9 @@ SRAM read cycle
 
 The stale compare is made as mate position < s − W, with s − W carried on the
 request, so the read cycle holds one 32-bit compare and no adder besides the
-score sum. The address
+score sum. The score sum forms its high half for both carries and selects it
+by the low half's carry, and the result register holds the score's bits
+inverted, as the full adders give them. The address
 cycle before it has 818 ps (900 − 27 − 55 of derated setup), less the relay's
 clock-to-output, for the bus select and the wire from the relay to the bank.
 
@@ -1752,7 +1760,9 @@ an older request to the same bank. The bench check of commit 7d3fb80, with
 12 ROB entries, four-write queues of 6 entries and a 4-entry pending write
 buffer, measured 3.135 records per cycle on the workload run. The cut
 design of commit 05fbf40 measures 2.471, against the requirement of 2.4 at
-8 pending banks (runs/18 gives the steps).
+8 pending banks (runs/18 gives the steps). Forming the retired position in two
+register stages (commit 52f5702) lowers it to 2.466. That is the cycle by
+which R comes later, because dropping bits 3:0 alone leaves 2.471.
 
 Pending bank port
 ~~~~~~~~~~~~~~~~~
@@ -2335,7 +2345,11 @@ On the RTL of commit 05fbf40 with the same bench the check passes both of its
 bars again, with four survivors over all modules and one in control logic.
 Three of them are in the table (the merger's round-robin order, bit 17 of the
 group term of R, the set compare of the drop rule), and the other two are
-its last two rows.
+its last two rows. On the RTL of commit 3da1eac it catches 27 of the 30 drawn
+over all modules and 19 of the 20 in control logic. Its four survivors are
+rows of the table: the merger's round-robin order, bit 17 of the group term
+of R, the set compare of the drop rule, and bit 116 of queue 2's write data,
+this time stuck at 1.
 
 .. list-table::
    :header-rows: 1

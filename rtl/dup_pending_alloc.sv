@@ -37,11 +37,14 @@ module dup_pending_alloc
   output logic [31:0]                       visit_threshold,
 
   // retired position
+  // The bounds are compared without bits 3:0
   input  logic [3:0]                        lane_oldest_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][31:0]                  lane_oldest_pos,
   input  logic                              group_oldest_valid,
   input  logic [31:0]                       group_oldest_pos,
   input  logic [31:0]                       stream_position,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]                        window,
   output logic [31:0]                       retired_pos,
 
@@ -63,10 +66,18 @@ module dup_pending_alloc
 
   assign accept = rec_valid && rec_ready;
 
-  // Compare the count before the late record lanes pick the outcome
+  // Compare the count before the late record lanes pick the outcome, and
+  // prepare each next count, so that accept and retire only select it
+  logic [3:0][4:0] count_up;
+  logic [3:0][4:0] count_down;
+  logic [3:0]      count_in;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       full_after[i] = (accept && rec_lanes[i]) ? lane_count[i] == 5'(ROB_DEPTH - 1) : lane_count[i] == 5'(ROB_DEPTH);
+      count_up[i] = lane_count[i] + 5'd1;
+      count_down[i] = lane_count[i] - 5'd1;
+      count_in[i] = accept && rec_lanes[i];
     end
   end
 
@@ -78,7 +89,11 @@ module dup_pending_alloc
       beat_seq <= 8'd0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        lane_count[i] <= lane_count[i] + 5'(accept && rec_lanes[i]) - 5'(retire[i]);
+        if (count_in[i] && !retire[i]) begin
+          lane_count[i] <= count_up[i];
+        end else if (!count_in[i] && retire[i]) begin
+          lane_count[i] <= count_down[i];
+        end
       end
       if (accept && (rec_lanes & rec_end) != 4'd0) begin
         eos_block <= 1'b1;
@@ -246,15 +261,17 @@ module dup_pending_alloc
       bank_free[b] = planned_empty[b] && !bank_targeted[b] && !(drain && bank_drained[b])
                   && !(offer_valid && offer_bank == BANK_BITS'(b));
     end
-    bank_found = 1'b0;
+    // Take the lowest free bank at or above the turn, else the lowest free bank
+    bank_found = bank_free != '0;
     bank_pick = '0;
-    for (int n = 0; n < BANKS; n++) begin
-      logic [BANK_BITS-1:0] b;
-
-      b = sweep_turn + BANK_BITS'(n);
-      if (!bank_found && bank_free[b]) begin
-        bank_found = 1'b1;
-        bank_pick = b;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bank_free[b]) begin
+        bank_pick = BANK_BITS'(b);
+      end
+    end
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (bank_free[b] && BANK_BITS'(b) >= sweep_turn) begin
+        bank_pick = BANK_BITS'(b);
       end
     end
     lane_pick = lane_turn;
@@ -333,18 +350,20 @@ module dup_pending_alloc
     end
   end
 
-  // Step the buffer model by one edge
-  logic [BANKS-1:0]                grant_now;
-  logic [BANKS-1:0][SET_BITS-1:0]  grant_set;
+  // Step the buffer model by one edge. Each lane's grant to each bank and
+  // macro is prepared from registers, so that the lanes' late blocking terms
+  // only gate it. A bank takes at most one grant or visit, so its set is an OR
+  // of the granted sources. Without a grant the set is not used.
+  logic [3:0][BANKS-1:0][1:0]     lane_kind;
+  logic [BANKS-1:0]               grant_now;
+  logic [BANKS-1:0][SET_BITS-1:0] grant_set;
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      grant_now[b] = visit_fire && offer_bank == BANK_BITS'(b);
-      grant_set[b] = offer_set;
-      for (int i = 0; i < 4; i++) begin
-        if (grant[i] && cand_bank[i] == BANK_BITS'(b)) begin
-          grant_now[b] = 1'b1;
-          grant_set[b] = cand_set[i];
+    for (int i = 0; i < 4; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          lane_kind[i][b][h] = cand_valid[i] && buffer_accepts[i] && cand_bank[i] == BANK_BITS'(b)
+                            && cand_set[i][SET_BITS-1] == 1'(h);
         end
       end
     end
@@ -357,8 +376,24 @@ module dup_pending_alloc
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      edge_kind[b][0] = grant_now[b] && !grant_set[b][SET_BITS-1];
-      edge_kind[b][1] = grant_now[b] && grant_set[b][SET_BITS-1];
+      logic visit_here;
+
+      visit_here = visit_fire && offer_bank == BANK_BITS'(b);
+      grant_set[b] = visit_here ? offer_set : '0;
+      for (int h = 0; h < 2; h++) begin
+        edge_kind[b][h] = visit_here && offer_set[SET_BITS-1] == 1'(h);
+      end
+      for (int i = 0; i < 4; i++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (lane_kind[i][b][h] && !blocked[i]) begin
+            edge_kind[b][h] = 1'b1;
+          end
+        end
+        if ((lane_kind[i][b] != 2'b00) && !blocked[i]) begin
+          grant_set[b] = grant_set[b] | cand_set[i];
+        end
+      end
+      grant_now[b] = edge_kind[b][0] || edge_kind[b][1];
       edge_kind[b][2] = !grant_now[b];
       append_now[b] = '0;
       for (int r = 0; r < 3; r++) begin
@@ -423,38 +458,63 @@ module dup_pending_alloc
     end
   end
 
-  // Take the retired position as the lowest bound seen over three cycles
-  logic [31:0] stream_previous;
-  logic [31:0] bound_now;
-  logic [31:0] bound_last;
-  logic [31:0] bound_older;
-
-  // Take the minimum by comparing every pair at once and choosing the one that wins
-  // all its compares. An invalid source wins none and loses none, and the stream
-  // position, which is always present, keeps the result from rising above it.
-  // Each older bound then takes one more compare.
-  function automatic logic [31:0] lesser(input logic [31:0] a, input logic [31:0] b);
+  // Take the retired position as the lowest bound seen over three cycles. The
+  // minimum is formed in two register stages, pairs of sources first, and
+  // without bits 3:0, which the group side's bound already drops. Both only
+  // lower R, which delays closes and evictions, and they keep the compares
+  // short and few.
+  function automatic logic [27:0] lesser(input logic [27:0] a, input logic [27:0] b);
     return b < a ? b : a;
   endfunction
 
-  logic [5:0][31:0] bound_source;
-  logic [5:0]       bound_present;
-  logic [5:0]       bound_wins;
+  // Pair the lanes and pair the group side with the stream position, which is
+  // always present and keeps the result from rising above it
+  logic [1:0]       lane_pair_present;
+  logic [2:0]       pair_present;
+  logic [2:0][27:0] pair_bound;
+
+  always_ff @(posedge clk) begin
+    if (rst || answer_sent) begin
+      lane_pair_present <= 2'b00;
+      pair_bound <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        logic [27:0] low;
+        logic [27:0] high;
+
+        low = lane_oldest_pos[2 * p][31:4];
+        high = lane_oldest_pos[2 * p + 1][31:4];
+        lane_pair_present[p] <= lane_oldest_valid[2 * p] || lane_oldest_valid[2 * p + 1];
+        if (!lane_oldest_valid[2 * p]) begin
+          pair_bound[p] <= high;
+        end else if (!lane_oldest_valid[2 * p + 1]) begin
+          pair_bound[p] <= low;
+        end else begin
+          pair_bound[p] <= lesser(low, high);
+        end
+      end
+      pair_bound[2] <= group_oldest_valid ? lesser(group_oldest_pos[31:4], stream_position[31:4])
+                                          : stream_position[31:4];
+    end
+  end
+
+  assign pair_present = {1'b1, lane_pair_present};
+
+  // Take the lowest pair by comparing every two at once and choosing the one
+  // that wins both its compares. An absent pair wins none and loses none. Each
+  // older bound then takes one more compare.
+  logic [27:0] bound_now;
+  logic [27:0] bound_last;
+  logic [27:0] bound_older;
+  logic [27:0] retired_high;
+  logic [2:0]  bound_wins;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      bound_source[i] = lane_oldest_pos[i];
-      bound_present[i] = lane_oldest_valid[i];
-    end
-    bound_source[4] = group_oldest_pos;
-    bound_present[4] = group_oldest_valid;
-    bound_source[5] = stream_previous;
-    bound_present[5] = 1'b1;
-    bound_wins = bound_present;
-    for (int i = 0; i < 6; i++) begin
-      for (int j = i + 1; j < 6; j++) begin
-        if (bound_present[i] && bound_present[j]) begin
-          if (bound_source[j] < bound_source[i]) begin
+    bound_wins = pair_present;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = i + 1; j < 3; j++) begin
+        if (pair_present[i] && pair_present[j]) begin
+          if (pair_bound[j] < pair_bound[i]) begin
             bound_wins[i] = 1'b0;
           end else begin
             bound_wins[j] = 1'b0;
@@ -463,9 +523,9 @@ module dup_pending_alloc
       end
     end
     bound_now = '0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 3; i++) begin
       if (bound_wins[i]) begin
-        bound_now = bound_now | bound_source[i];
+        bound_now = bound_now | pair_bound[i];
       end
     end
   end
@@ -473,17 +533,17 @@ module dup_pending_alloc
   // The answer to an end of shard restarts the stream at 0, so drop the old bounds at once
   always_ff @(posedge clk) begin
     if (rst || answer_sent) begin
-      stream_previous <= 32'd0;
-      bound_last <= 32'd0;
-      bound_older <= 32'd0;
-      retired_pos <= 32'd0;
+      bound_last <= '0;
+      bound_older <= '0;
+      retired_high <= '0;
     end else begin
-      stream_previous <= stream_position;
       bound_last <= bound_now;
       bound_older <= lesser(bound_now, bound_last);
-      retired_pos <= lesser(bound_now, bound_older);
+      retired_high <= lesser(bound_now, bound_older);
     end
   end
+
+  assign retired_pos = {retired_high, 4'd0};
 
   // Hold the sweeper's staleness limit in a register. Positions are never negative,
   // so a limit below zero, which borrows, is held as zero.

@@ -22,10 +22,10 @@ module dup_pending_bank
   input  logic [3:0][125:0]             request_entry,
   input  logic [3:0][31:0]              request_threshold,
 
-  // result, inverted, for the return buses
+  // result for the return buses, bits 48:32 inverted
   output logic                          result_valid,
   output logic [3:0]                    result_lane,
-  output logic [128:0]                  result_inverted
+  output logic [128:0]                  result_data
 );
 
   // Take the init sweep through registers beside the bank, because the reset
@@ -300,7 +300,17 @@ module dup_pending_bank
   logic [16:0]  score;
   logic [125:0] payload;
 
-  assign score = {1'b0, occupant.fields.quality} + {1'b0, taken.quality};
+  // Add the qualities in two halves. The high half is formed for both carries
+  // and the low half's carry selects it, which keeps the sum off the length of
+  // a 16-bit carry chain in the read cycle.
+  logic [8:0] score_low;
+  logic [8:0] score_high;
+  logic [8:0] score_high_carry;
+
+  assign score_low = {1'b0, occupant.fields.quality[7:0]} + {1'b0, taken.quality[7:0]};
+  assign score_high = {1'b0, occupant.fields.quality[15:8]} + {1'b0, taken.quality[15:8]};
+  assign score_high_carry = {1'b0, occupant.fields.quality[15:8]} + {1'b0, taken.quality[15:8]} + 9'd1;
+  assign score = {score_low[8] ? score_high_carry : score_high, score_low[7:0]};
 
   always_comb begin
     payload = occupant.fields;
@@ -311,8 +321,11 @@ module dup_pending_bank
     end
   end
 
-  // Register the result inverted, since the flip-flops have only an inverting
-  // output and the return buses take it without an inverter
+  // Register the result as it is. The read data then reaches the flip-flops
+  // without an inverter, and the return steering takes their inverting outputs
+  // into the inverted return relays. Bits 48:32, where a hit's score lies, are
+  // held inverted, because the full adders give the sum inverted and the score
+  // ends the read cycle's longest path.
   logic result_clock;
 
   always_ff @(posedge clk) begin
@@ -332,7 +345,7 @@ module dup_pending_bank
 
   always_ff @(posedge result_clock) begin
     result_lane <= taken_lane;
-    result_inverted <= ~{outcome, payload};
+    result_data <= {outcome, payload[125:49], ~payload[48:32], payload[31:0]};
   end
 
   // Merge a write into its buffered set, unless that entry drains at this edge.
@@ -388,7 +401,7 @@ module dup_pending_bank
   for (genvar k = 0; k < BUFFER_ENTRIES; k++) begin : g_buffer
     logic                kind_clock;
     logic                fields_clock;
-    logic [SET_BITS-1:0] set_q;
+    logic [SET_BITS-1:0] set_inverted;
     logic                write_q;
     logic                valid_q;
     fields_t             fields_inverted;
@@ -401,7 +414,7 @@ module dup_pending_bank
     );
 
     always_ff @(posedge kind_clock) begin
-      set_q <= taken_set;
+      set_inverted <= ~taken_set;
       write_q <= park || clear || (merge[k] && write_q);
       valid_q <= park || (merge[k] && !clear && valid_q);
     end
@@ -413,13 +426,13 @@ module dup_pending_bank
       .gated_clock (fields_clock)
     );
 
-    // Hold the fields inverted, so that they load straight from the request
-    // register's inverting output
+    // Hold the fields inverted, as the set, so that they load straight from the
+    // request register's inverting outputs
     always_ff @(posedge fields_clock) begin
       fields_inverted <= ~taken;
     end
 
-    assign buffer_set[k] = set_q;
+    assign buffer_set[k] = ~set_inverted;
     assign buffer_write[k] = write_q;
     assign buffer_valid[k] = valid_q;
     assign buffer_fields[k] = ~fields_inverted;
