@@ -133,16 +133,16 @@ module dup_lane
     logic [1:0]         kind;
   } input_t;
 
-  // Detail part of an entry, as the record writes it. A record whose mate
-  // is near (paired, mate mapped and within MAX_INSERT) keeps the mate as a
-  // difference from its own position, in the layout of near_t. The return of a
-  // request rewrites tag and quality, with hit_t on a HIT, and the whole part on a
+  // Detail part of an entry, as the record writes it. The return of a request
+  // rewrites tag and quality, with hit_t on a HIT, and the whole part on a
   // PARK_EVICT, which leaves the occupant in the layout of parked_t. The evicted
-  // bits are written by that return alone.
+  // bits are written by that return alone. The staleness limit less the position
+  // is read only at issue, so the occupant may overwrite it.
   typedef struct packed {
-    logic [35:0]        evicted;
-    logic               near;
+    logic [24:0]        evicted;
+    logic signed [10:0] limit_offset;
     logic               unsorted;
+    logic               equal;
     logic               paired;
     logic               mate_mapped;
     logic               first;
@@ -151,12 +151,6 @@ module dup_lane
     logic [15:0]        quality;
     logic [35:0]        tag;
   } detail_t;
-
-  typedef struct packed {
-    logic signed [10:0] limit_offset;
-    logic [3:0]         zero;
-    logic signed [16:0] delta;
-  } near_t;
 
   typedef struct packed {
     logic [2:0]  zero;
@@ -194,13 +188,9 @@ module dup_lane
     parked_t     entry;
   } eviction_t;
 
-  // Add a signed offset or a near mate's difference to a position
+  // Add a signed offset to a position
   function automatic logic [31:0] sort_position_of(input logic [31:0] position, input logic [13:0] offset);
     return position + {{18{offset[13]}}, offset};
-  endfunction
-
-  function automatic logic [31:0] mate_position_of(input logic [31:0] position, input logic [16:0] delta);
-    return position + {{15{delta[16]}}, delta};
   endfunction
 
   function automatic logic carries_position(input logic [2:0] category);
@@ -274,10 +264,7 @@ module dup_lane
   logic signed [32:0] insert_gap;
   logic               insert_miss;
   logic [2:0]         in_category;
-  logic               near_mate;
-  near_t              in_near;
   entry_t             in_entry;
-  entry_t             in_view;
   logic               input_request;
 
   assign marked_at_once = !marking_enable || in_descriptor.unmapped || in_descriptor.secondary
@@ -289,7 +276,7 @@ module dup_lane
   assign window_miss = offset > $signed({6'd0, window}) || offset < -$signed({6'd0, window});
   assign insert_gap = $signed({1'b0, in_descriptor.mate_position}) - $signed({1'b0, in_descriptor.position});
   // Compare the gap with both limits at once, which keeps an absolute value off the
-  // path to the near mate select
+  // category
   assign insert_miss = insert_gap > $signed({17'd0, max_insert}) || insert_gap < -$signed({17'd0, max_insert});
 
   // The staleness limit of a request is its sort position less W. Only requests read
@@ -298,16 +285,13 @@ module dup_lane
 
   assign limit_offset = 11'(offset - $signed({6'd0, window}));
 
-  assign near_mate = paired_mapped && !insert_miss;
-
   // Mark a record whose own end is its pair's canonical end: the higher of the two
-  // ends by position, then by strand
+  // ends by position, then by strand. Note also whether both ends are equal.
   logic in_canonical;
+  logic in_equal;
 
   assign in_canonical = insert_gap < 0 || (insert_gap == 0 && in_descriptor.strand >= in_descriptor.mate_strand);
-  assign in_near.limit_offset = limit_offset;
-  assign in_near.zero = '0;
-  assign in_near.delta = insert_gap[16:0];
+  assign in_equal = insert_gap == 0 && in_descriptor.strand == in_descriptor.mate_strand;
 
   always_comb begin
     case (in_descriptor.kind)
@@ -328,9 +312,7 @@ module dup_lane
     endcase
   end
 
-  // Fill every detail field, whatever the category, to keep muxes off this path. The
-  // slot takes the record straight from here in the layout of a far mate, which
-  // keeps the adder of the near mate off this path.
+  // Fill every detail field, whatever the category, to keep muxes off this path
   always_comb begin
     in_entry.common.seq = beat_seq;
     in_entry.common.category = in_category;
@@ -344,19 +326,16 @@ module dup_lane
     in_entry.common.hash_low = in_descriptor.hash_low;
     in_entry.outcome = OUT_NONE;
     in_entry.detail.evicted = '0;
-    in_entry.detail.near = near_mate;
+    in_entry.detail.limit_offset = limit_offset;
     in_entry.detail.unsorted = unsorted;
+    in_entry.detail.equal = in_equal;
     in_entry.detail.paired = in_descriptor.paired;
     in_entry.detail.mate_mapped = in_descriptor.mate_mapped;
     in_entry.detail.first = in_descriptor.first;
     in_entry.detail.mate_strand = in_descriptor.mate_strand;
-    in_entry.detail.mate = near_mate ? in_near : in_descriptor.mate_position;
+    in_entry.detail.mate = in_descriptor.mate_position;
     in_entry.detail.quality = '0;
     in_entry.detail.tag = '0;
-
-    in_view = in_entry;
-    in_view.detail.near = 1'b0;
-    in_view.detail.mate = in_descriptor.mate_position;
   end
 
   assign input_request = in_valid && in_category == CATEGORY_REQUEST;
@@ -473,36 +452,30 @@ module dup_lane
     end
   end
 
-  // Read the candidate's position and near mate through cand_at, for the two
-  // adders of the request
-  logic [31:0] cand_position;
-  near_t       cand_near;
-  logic [31:0] cand_limit;
-  logic [31:0] cand_mate_position;
+  // Form the candidate's staleness limit from its position. A limit below zero
+  // is sent as zero.
+  logic [31:0]        cand_position;
+  logic signed [10:0] cand_limit_offset;
+  logic signed [32:0] cand_limit_sum;
+  logic [31:0]        cand_limit;
 
   always_comb begin
     cand_position = '0;
-    cand_near = '0;
+    cand_limit_offset = '0;
     for (int k = 0; k < DEPTH; k++) begin
       if (cand_at[k]) begin
         cand_position = cand_position | store[k].common.position;
-        cand_near = cand_near | store[k].detail.mate;
+        cand_limit_offset = cand_limit_offset | store[k].detail.limit_offset;
       end
     end
   end
 
-  // Rebuild the mate position beside the staleness limit, since a request's mate
-  // is always near. A limit below zero is sent as zero.
-  logic signed [32:0] cand_limit_sum;
-
-  assign cand_limit_sum = $signed({1'b0, cand_position}) + $signed({{22{cand_near.limit_offset[10]}}, cand_near.limit_offset});
+  assign cand_limit_sum = $signed({1'b0, cand_position}) + $signed({{22{cand_limit_offset[10]}}, cand_limit_offset});
   assign cand_limit = cand_limit_sum[32] ? 32'd0 : cand_limit_sum[31:0];
-  assign cand_mate_position = cand_position + {{15{cand_near.delta[16]}}, cand_near.delta};
 
   // issue register
   logic issue_load;
   logic issue_clock;
-  logic entry_clock;
 
   assign issue_load = grant || visit_valid;
 
@@ -539,18 +512,10 @@ module dup_lane
     end
   end
 
-  dup_clock_gate u_entry_gate (
-    .clock       (clk),
-    .enable      (grant),
-    .scan_en     (scan_en),
-    .gated_clock (entry_clock)
-  );
-
   // Drive the rest of the request from the issued entry through a registered
   // one-hot select rather than copying it. The entry stays as it is until its
   // return, long after the relay has taken the request.
   logic [DEPTH-1:0] issue_at;
-  logic [31:0]      request_mate_position;
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t           issue_entry;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -562,10 +527,6 @@ module dup_lane
     end else if (grant) begin
       issue_at <= cand_at;
     end
-  end
-
-  always_ff @(posedge entry_clock) begin
-    request_mate_position <= cand_mate_position;
   end
 
   always_comb begin
@@ -581,7 +542,7 @@ module dup_lane
     issue_request.library_id = issue_entry.common.library_id;
     issue_request.mate_strand = issue_entry.detail.mate_strand;
     issue_request.strand = issue_entry.common.strand;
-    issue_request.mate_position = request_mate_position;
+    issue_request.mate_position = issue_entry.detail.mate;
     issue_request.quality = issue_entry.detail.quality;
     issue_request.index = issue_entry.index;
     issue_request.tag = issue_entry.detail.tag;
@@ -710,7 +671,7 @@ module dup_lane
   // A record that passes to the slot has its index, tag and quality in its entry
   // already
   always_comb begin
-    source = source_stored ? stored_source : in_view;
+    source = source_stored ? stored_source : in_entry;
     source.index = stored_source.index;
     source.detail.quality = stored_source.detail.quality;
     source.detail.tag = stored_source.detail.tag;
@@ -720,16 +681,14 @@ module dup_lane
   // the main select's buffer tree stays off the sort adder. The pair fields come
   // from storage alone, because a record that passes to the slot made no request.
   logic [9:0]         math_offset;
-  near_t              pair_near;
+  logic [31:0]        pair_mate_position;
   logic [31:0]        pair_position;
-  logic signed [16:0] pair_delta;
   logic               pair_strand;
   logic               pair_mate_strand;
 
   assign math_offset = math_stored ? stored_source.common.sort_offset : in_entry.common.sort_offset;
   assign pair_position = stored_source.common.position;
-  assign pair_near = stored_source.detail.mate;
-  assign pair_delta = pair_near.delta;
+  assign pair_mate_position = stored_source.detail.mate;
   assign pair_strand = stored_source.common.strand;
   assign pair_mate_strand = stored_source.detail.mate_strand;
 
@@ -815,8 +774,8 @@ module dup_lane
     logic [31:0]  index_q;
     logic [2:0]   outcome_q;
     logic [51:0]  low_q;
-    logic [37:0]  mid_q;
-    logic [35:0]  high_q;
+    logic [48:0]  mid_q;
+    logic [24:0]  high_q;
 
     // The entry at alloc_ptr is always free, so the input record is written there
     // even when it passes to the slot
@@ -892,14 +851,14 @@ module dup_lane
 
     always_ff @(posedge mid_clock) begin
       if (write_new) begin
-        mid_q <= in_entry.detail[89:52];
+        mid_q <= in_entry.detail[100:52];
       end else begin
-        mid_q <= return_data[89:52];
+        mid_q <= return_data[100:52];
       end
     end
 
     always_ff @(posedge high_clock) begin
-      high_q <= return_data[125:90];
+      high_q <= return_data[125:101];
     end
 
     assign store[k] = {common_q, index_q, outcome_q, high_q, mid_q, low_q};
@@ -910,7 +869,6 @@ module dup_lane
   detail_t        detail;
   parked_t        mate;
   hit_t           hit;
-  logic [31:0]    own_mate_position;
   logic           own_canonical;
   logic [31:0]    canonical_position;
   logic           canonical_strand;
@@ -929,11 +887,10 @@ module dup_lane
   assign mate = stored_source.detail;
   assign hit = stored_source.detail[51:0];
 
-  assign own_mate_position = mate_position_of(pair_position, pair_delta);
   assign own_canonical = stored_source.common.canonical;
-  assign canonical_position = own_canonical ? pair_position : own_mate_position;
+  assign canonical_position = own_canonical ? pair_position : pair_mate_position;
   assign canonical_strand = own_canonical ? pair_strand : pair_mate_strand;
-  assign other_position = own_canonical ? own_mate_position : pair_position;
+  assign other_position = own_canonical ? pair_mate_position : pair_position;
   assign other_strand = own_canonical ? pair_mate_strand : pair_strand;
 
   // Order the pair indices of a HIT. A negative span of -65,536 or beyond has
@@ -961,7 +918,7 @@ module dup_lane
   logic           next_count;
   logic           ends_equal;
 
-  assign ends_equal = pair_delta == 17'd0 && pair_strand == pair_mate_strand;
+  assign ends_equal = stored_source.detail.equal;
   logic           next_spill_valid;
   logic [183:0]   next_extra;
 
@@ -976,7 +933,7 @@ module dup_lane
     record_word.name_hash = {detail.tag, own.hash_low};
     record_word.flags = {3'b000, detail.first, detail.mate_mapped, detail.paired};
     record_word.mate_strand = detail.mate_strand;
-    record_word.mate_position = detail.near ? own_mate_position : detail.mate;
+    record_word.mate_position = detail.mate;
 
     parked_word = '0;
     parked_word.kind = SPILL_PARKED;
