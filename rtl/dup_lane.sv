@@ -113,9 +113,8 @@ module dup_lane
     logic [11:0]        hash_low;
   } common_t;
 
-  // Descriptor fields that the input register holds. Index, tag and quality are
-  // written into the entry as the beat is accepted, because nothing reads them
-  // before edge 1.
+  // Descriptor fields that the input register holds for classification. The
+  // entry takes every descriptor field that it keeps as the beat is accepted.
   typedef struct packed {
     logic signed [13:0] sort_offset;
     logic [11:0]        hash_low;
@@ -127,7 +126,6 @@ module dup_lane
     logic               qc_fail;
     logic               unmapped;
     logic               secondary;
-    logic               first;
     logic               mate_mapped;
     logic               paired;
     logic [1:0]         kind;
@@ -245,7 +243,6 @@ module dup_lane
     in_descriptor.qc_fail <= rec_descriptor.qc_fail;
     in_descriptor.unmapped <= rec_descriptor.unmapped;
     in_descriptor.secondary <= rec_descriptor.secondary;
-    in_descriptor.first <= rec_descriptor.first;
     in_descriptor.mate_mapped <= rec_descriptor.mate_mapped;
     in_descriptor.paired <= rec_descriptor.paired;
     in_descriptor.kind <= rec_descriptor.kind;
@@ -264,7 +261,9 @@ module dup_lane
   logic signed [32:0] insert_gap;
   logic               insert_miss;
   logic [2:0]         in_category;
+  /* verilator lint_off UNUSEDSIGNAL */
   entry_t             in_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               input_request;
 
   assign marked_at_once = !marking_enable || in_descriptor.unmapped || in_descriptor.secondary
@@ -312,30 +311,39 @@ module dup_lane
     endcase
   end
 
-  // Fill every detail field, whatever the category, to keep muxes off this path
+  // Form the entry's fields from the descriptor as the beat is accepted (edge 0)
+  // and from the classification one edge later (edge 1). Every field is filled,
+  // whatever the category, to keep muxes off these paths.
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_t accepted;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_comb begin
+    accepted = '0;
+    accepted.common.library_id = rec_descriptor.library_id;
+    accepted.common.strand = rec_descriptor.strand;
+    accepted.common.position = rec_descriptor.position;
+    accepted.common.sort_offset = rec_descriptor.sort_offset[9:0];
+    accepted.common.hash_low = rec_descriptor.name_hash[11:0];
+    accepted.index = rec_descriptor.index;
+    accepted.detail.paired = rec_descriptor.paired;
+    accepted.detail.mate_mapped = rec_descriptor.mate_mapped;
+    accepted.detail.first = rec_descriptor.first;
+    accepted.detail.mate_strand = rec_descriptor.mate_strand;
+    accepted.detail.mate = rec_descriptor.mate_position;
+    accepted.detail.quality = rec_descriptor.quality;
+    accepted.detail.tag = rec_descriptor.name_hash[47:12];
+  end
+
+  always_comb begin
+    in_entry = '0;
     in_entry.common.seq = beat_seq;
     in_entry.common.category = in_category;
     in_entry.common.canonical = in_canonical;
-    in_entry.common.library_id = in_descriptor.library_id;
-    in_entry.common.strand = in_descriptor.strand;
-    in_entry.common.position = in_descriptor.position;
-    // written as the beat is accepted
-    in_entry.index = '0;
-    in_entry.common.sort_offset = in_descriptor.sort_offset[9:0];
-    in_entry.common.hash_low = in_descriptor.hash_low;
     in_entry.outcome = OUT_NONE;
-    in_entry.detail.evicted = '0;
     in_entry.detail.limit_offset = limit_offset;
     in_entry.detail.unsorted = unsorted;
     in_entry.detail.equal = in_equal;
-    in_entry.detail.paired = in_descriptor.paired;
-    in_entry.detail.mate_mapped = in_descriptor.mate_mapped;
-    in_entry.detail.first = in_descriptor.first;
-    in_entry.detail.mate_strand = in_descriptor.mate_strand;
-    in_entry.detail.mate = in_descriptor.mate_position;
-    in_entry.detail.quality = '0;
-    in_entry.detail.tag = '0;
   end
 
   assign input_request = in_valid && in_category == CATEGORY_REQUEST;
@@ -352,7 +360,6 @@ module dup_lane
   // copies of move_at and !storage_empty that select only the adders' fields
   logic [DEPTH-1:0] move_at_math;
   logic             source_stored;
-  logic             math_stored;
   logic [4:0]       storage_count;
   logic             storage_empty;
   logic [4:0]       storage_count_next;
@@ -668,25 +675,26 @@ module dup_lane
     end
   end
 
-  // A record that passes to the slot has its index, tag and quality in its entry
-  // already
+  // A record that passes to the slot has the fields of its descriptor in its entry
+  // already, and takes the rest from its classification
   always_comb begin
-    source = source_stored ? stored_source : in_entry;
-    source.index = stored_source.index;
-    source.detail.quality = stored_source.detail.quality;
-    source.detail.tag = stored_source.detail.tag;
+    source = stored_source;
+    if (!source_stored) begin
+      source.common.seq = in_entry.common.seq;
+      source.common.category = in_entry.common.category;
+      source.common.canonical = in_entry.common.canonical;
+      source.outcome = OUT_NONE;
+      source.detail.unsorted = in_entry.detail.unsorted;
+    end
   end
 
-  // Take the sort fields from the input record through their own select, so that
-  // the main select's buffer tree stays off the sort adder. The pair fields come
-  // from storage alone, because a record that passes to the slot made no request.
-  logic [9:0]         math_offset;
+  // The pair fields come from storage alone, because a record that passes to the
+  // slot made no request
   logic [31:0]        pair_mate_position;
   logic [31:0]        pair_position;
   logic               pair_strand;
   logic               pair_mate_strand;
 
-  assign math_offset = math_stored ? stored_source.common.sort_offset : in_entry.common.sort_offset;
   assign pair_position = stored_source.common.position;
   assign pair_mate_position = stored_source.detail.mate;
   assign pair_strand = stored_source.common.strand;
@@ -694,7 +702,6 @@ module dup_lane
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_math == move_at);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) source_stored != storage_empty);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) math_stored != storage_empty);
 
   // storage control
   logic allocate;
@@ -723,7 +730,6 @@ module dup_lane
       move_at <= DEPTH'(1);
       move_at_math <= DEPTH'(1);
       source_stored <= 1'b0;
-      math_stored <= 1'b0;
       storage_count <= 5'd0;
       done <= '1;
       waiting <= '0;
@@ -739,7 +745,6 @@ module dup_lane
       end
       storage_count <= storage_count_next;
       source_stored <= storage_count_next != 5'd0;
-      math_stored <= storage_count_next != 5'd0;
       if (complete) begin
         done <= done | complete_at;
       end
@@ -764,17 +769,19 @@ module dup_lane
     logic         write_early;
     logic         write_new;
     logic         write_result;
-    logic         common_clock;
-    logic         index_clock;
+    logic         class_clock;
+    logic         record_clock;
     logic         low_clock;
     logic         outcome_clock;
-    logic         mid_clock;
+    logic         mate_clock;
+    logic         limit_clock;
     logic         high_clock;
-    common_t      common_q;
-    logic [31:0]  index_q;
+    logic [11:0]  class_q;
+    logic [94:0]  record_q;
     logic [2:0]   outcome_q;
     logic [51:0]  low_q;
-    logic [48:0]  mid_q;
+    logic [35:0]  mate_q;
+    logic [12:0]  limit_q;
     logic [24:0]  high_q;
 
     // The entry at alloc_ptr is always free, so the input record is written there
@@ -783,18 +790,18 @@ module dup_lane
     assign write_new = in_valid && alloc_ptr == 4'(k);
     assign write_result = arriving && arriving_at[k];
 
-    dup_clock_gate u_common_gate (
+    dup_clock_gate u_class_gate (
       .clock       (clk),
       .enable      (write_new),
       .scan_en     (scan_en),
-      .gated_clock (common_clock)
+      .gated_clock (class_clock)
     );
 
-    dup_clock_gate u_index_gate (
+    dup_clock_gate u_record_gate (
       .clock       (clk),
       .enable      (write_early),
       .scan_en     (scan_en),
-      .gated_clock (index_clock)
+      .gated_clock (record_clock)
     );
 
     dup_clock_gate u_low_gate (
@@ -811,11 +818,18 @@ module dup_lane
       .gated_clock (outcome_clock)
     );
 
-    dup_clock_gate u_mid_gate (
+    dup_clock_gate u_mate_gate (
+      .clock       (clk),
+      .enable      (write_early || (write_result && arriving_full)),
+      .scan_en     (scan_en),
+      .gated_clock (mate_clock)
+    );
+
+    dup_clock_gate u_limit_gate (
       .clock       (clk),
       .enable      (write_new || (write_result && arriving_full)),
       .scan_en     (scan_en),
-      .gated_clock (mid_clock)
+      .gated_clock (limit_clock)
     );
 
     dup_clock_gate u_high_gate (
@@ -825,17 +839,17 @@ module dup_lane
       .gated_clock (high_clock)
     );
 
-    always_ff @(posedge common_clock) begin
-      common_q <= in_entry.common;
+    always_ff @(posedge class_clock) begin
+      class_q <= in_entry[235:224];
     end
 
-    always_ff @(posedge index_clock) begin
-      index_q <= rec_descriptor.index;
+    always_ff @(posedge record_clock) begin
+      record_q <= accepted[223:129];
     end
 
     always_ff @(posedge low_clock) begin
       if (write_early) begin
-        low_q <= {rec_descriptor.quality, rec_descriptor.name_hash[47:12]};
+        low_q <= accepted[51:0];
       end else begin
         low_q <= return_data[51:0];
       end
@@ -849,11 +863,19 @@ module dup_lane
       end
     end
 
-    always_ff @(posedge mid_clock) begin
-      if (write_new) begin
-        mid_q <= in_entry.detail[100:52];
+    always_ff @(posedge mate_clock) begin
+      if (write_early) begin
+        mate_q <= accepted[87:52];
       end else begin
-        mid_q <= return_data[100:52];
+        mate_q <= return_data[87:52];
+      end
+    end
+
+    always_ff @(posedge limit_clock) begin
+      if (write_new) begin
+        limit_q <= in_entry[100:88];
+      end else begin
+        limit_q <= return_data[100:88];
       end
     end
 
@@ -861,7 +883,7 @@ module dup_lane
       high_q <= return_data[125:101];
     end
 
-    assign store[k] = {common_q, index_q, outcome_q, high_q, mid_q, low_q};
+    assign store[k] = {class_q, record_q, outcome_q, high_q, limit_q, mate_q, low_q};
   end
 
   // Pair the record with the parked mate
@@ -1088,7 +1110,7 @@ module dup_lane
     slot_count <= next_count;
     slot_bank0 <= next_bank0;
     slot_bank1 <= next_bank1;
-    slot_offset <= math_offset;
+    slot_offset <= stored_source.common.sort_offset;
     slot_spill_valid <= next_spill_valid;
     slot_status <= own.category == CATEGORY_STATUS;
     slot_end <= own.category == CATEGORY_END;
