@@ -357,8 +357,7 @@ module dup_lane
   logic [3:0]       move_ptr;
   // one-hot copy of move_ptr
   logic [DEPTH-1:0] move_at;
-  // copies of move_at and !storage_empty that select only the adders' fields
-  logic [DEPTH-1:0] move_at_math;
+  // copy of !storage_empty
   logic             source_stored;
   logic [4:0]       storage_count;
   logic             storage_empty;
@@ -651,9 +650,7 @@ module dup_lane
   assign bypass = !slot_valid && storage_empty && in_valid && in_category != CATEGORY_REQUEST;
   assign slot_load = move || bypass;
 
-  // Read the oldest stored record through a one-hot copy of move_ptr. The fields
-  // that feed the adders have their own copy, so that the buffer tree of the
-  // main select stays off the adders.
+  // Read the oldest stored record through a one-hot copy of move_ptr
   entry_t stored_source;
 
   always_comb begin
@@ -661,16 +658,6 @@ module dup_lane
     for (int k = 0; k < DEPTH; k++) begin
       if (move_at[k]) begin
         stored_source = stored_source | store[k];
-      end
-    end
-    stored_source.common.position = '0;
-    stored_source.common.sort_offset = '0;
-    stored_source.detail.mate = '0;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (move_at_math[k]) begin
-        stored_source.common.position = stored_source.common.position | store[k].common.position;
-        stored_source.common.sort_offset = stored_source.common.sort_offset | store[k].common.sort_offset;
-        stored_source.detail.mate = stored_source.detail.mate | store[k].detail.mate;
       end
     end
   end
@@ -700,7 +687,6 @@ module dup_lane
   assign pair_strand = stored_source.common.strand;
   assign pair_mate_strand = stored_source.detail.mate_strand;
 
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) move_at_math == move_at);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) source_stored != storage_empty);
 
   // storage control
@@ -728,7 +714,6 @@ module dup_lane
       alloc_ptr <= 4'd0;
       move_ptr <= 4'd0;
       move_at <= DEPTH'(1);
-      move_at_math <= DEPTH'(1);
       source_stored <= 1'b0;
       storage_count <= 5'd0;
       done <= '1;
@@ -741,7 +726,6 @@ module dup_lane
       if (move || bypass) begin
         move_ptr <= after_move_ptr;
         move_at <= {move_at[DEPTH-2:0], move_at[DEPTH-1]};
-        move_at_math <= {move_at_math[DEPTH-2:0], move_at_math[DEPTH-1]};
       end
       storage_count <= storage_count_next;
       source_stored <= storage_count_next != 5'd0;
