@@ -114,7 +114,8 @@ module dup_lane
   } common_t;
 
   // Descriptor fields that the input register holds for classification. The
-  // entry takes every descriptor field that it keeps as the beat is accepted.
+  // entry takes its index, tag, quality and common fields straight from the
+  // record port as the beat is accepted, and the mate fields from here.
   typedef struct packed {
     logic signed [13:0] sort_offset;
     logic [11:0]        hash_low;
@@ -126,6 +127,7 @@ module dup_lane
     logic               qc_fail;
     logic               unmapped;
     logic               secondary;
+    logic               first;
     logic               mate_mapped;
     logic               paired;
     logic [1:0]         kind;
@@ -243,6 +245,7 @@ module dup_lane
     in_descriptor.qc_fail <= rec_descriptor.qc_fail;
     in_descriptor.unmapped <= rec_descriptor.unmapped;
     in_descriptor.secondary <= rec_descriptor.secondary;
+    in_descriptor.first <= rec_descriptor.first;
     in_descriptor.mate_mapped <= rec_descriptor.mate_mapped;
     in_descriptor.paired <= rec_descriptor.paired;
     in_descriptor.kind <= rec_descriptor.kind;
@@ -312,8 +315,8 @@ module dup_lane
   end
 
   // Form the entry's fields from the descriptor as the beat is accepted (edge 0)
-  // and from the classification one edge later (edge 1). Every field is filled,
-  // whatever the category, to keep muxes off these paths.
+  // and from the input register and the classification one edge later (edge 1).
+  // Every field is filled, whatever the category, to keep muxes off these paths.
   /* verilator lint_off UNUSEDSIGNAL */
   entry_t accepted;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -326,11 +329,6 @@ module dup_lane
     accepted.common.sort_offset = rec_descriptor.sort_offset[9:0];
     accepted.common.hash_low = rec_descriptor.name_hash[11:0];
     accepted.index = rec_descriptor.index;
-    accepted.detail.paired = rec_descriptor.paired;
-    accepted.detail.mate_mapped = rec_descriptor.mate_mapped;
-    accepted.detail.first = rec_descriptor.first;
-    accepted.detail.mate_strand = rec_descriptor.mate_strand;
-    accepted.detail.mate = rec_descriptor.mate_position;
     accepted.detail.quality = rec_descriptor.quality;
     accepted.detail.tag = rec_descriptor.name_hash[47:12];
   end
@@ -344,6 +342,11 @@ module dup_lane
     in_entry.detail.limit_offset = limit_offset;
     in_entry.detail.unsorted = unsorted;
     in_entry.detail.equal = in_equal;
+    in_entry.detail.paired = in_descriptor.paired;
+    in_entry.detail.mate_mapped = in_descriptor.mate_mapped;
+    in_entry.detail.first = in_descriptor.first;
+    in_entry.detail.mate_strand = in_descriptor.mate_strand;
+    in_entry.detail.mate = in_descriptor.mate_position;
   end
 
   assign input_request = in_valid && in_category == CATEGORY_REQUEST;
@@ -662,8 +665,9 @@ module dup_lane
     end
   end
 
-  // A record that passes to the slot has the fields of its descriptor in its entry
-  // already, and takes the rest from its classification
+  // A record that passes to the slot finds its index, tag, quality and common
+  // fields in its entry already, and takes the rest from the input register and
+  // its classification
   always_comb begin
     source = stored_source;
     if (!source_stored) begin
@@ -672,6 +676,11 @@ module dup_lane
       source.common.canonical = in_entry.common.canonical;
       source.outcome = OUT_NONE;
       source.detail.unsorted = in_entry.detail.unsorted;
+      source.detail.paired = in_entry.detail.paired;
+      source.detail.mate_mapped = in_entry.detail.mate_mapped;
+      source.detail.first = in_entry.detail.first;
+      source.detail.mate_strand = in_entry.detail.mate_strand;
+      source.detail.mate = in_entry.detail.mate;
     end
   end
 
@@ -757,15 +766,13 @@ module dup_lane
     logic         record_clock;
     logic         low_clock;
     logic         outcome_clock;
-    logic         mate_clock;
-    logic         limit_clock;
+    logic         mid_clock;
     logic         high_clock;
     logic [11:0]  class_q;
     logic [94:0]  record_q;
     logic [2:0]   outcome_q;
     logic [51:0]  low_q;
-    logic [35:0]  mate_q;
-    logic [12:0]  limit_q;
+    logic [48:0]  mid_q;
     logic [24:0]  high_q;
 
     // The entry at alloc_ptr is always free, so the input record is written there
@@ -802,18 +809,11 @@ module dup_lane
       .gated_clock (outcome_clock)
     );
 
-    dup_clock_gate u_mate_gate (
-      .clock       (clk),
-      .enable      (write_early || (write_result && arriving_full)),
-      .scan_en     (scan_en),
-      .gated_clock (mate_clock)
-    );
-
-    dup_clock_gate u_limit_gate (
+    dup_clock_gate u_mid_gate (
       .clock       (clk),
       .enable      (write_new || (write_result && arriving_full)),
       .scan_en     (scan_en),
-      .gated_clock (limit_clock)
+      .gated_clock (mid_clock)
     );
 
     dup_clock_gate u_high_gate (
@@ -847,19 +847,11 @@ module dup_lane
       end
     end
 
-    always_ff @(posedge mate_clock) begin
-      if (write_early) begin
-        mate_q <= accepted[87:52];
-      end else begin
-        mate_q <= return_data[87:52];
-      end
-    end
-
-    always_ff @(posedge limit_clock) begin
+    always_ff @(posedge mid_clock) begin
       if (write_new) begin
-        limit_q <= in_entry[100:88];
+        mid_q <= in_entry[100:52];
       end else begin
-        limit_q <= return_data[100:88];
+        mid_q <= return_data[100:52];
       end
     end
 
@@ -867,7 +859,7 @@ module dup_lane
       high_q <= return_data[125:101];
     end
 
-    assign store[k] = {class_q, record_q, outcome_q, high_q, limit_q, mate_q, low_q};
+    assign store[k] = {class_q, record_q, outcome_q, high_q, mid_q, low_q};
   end
 
   // Pair the record with the parked mate
