@@ -500,13 +500,14 @@ descriptors, entries, operations and spill words.
 Lanes and reorder buffer
 ------------------------
 
-Each lane holds at most 8 records between acceptance and retire. A record
-enters the lane's input register when the beat is accepted (edge 0), except
-its index, tag and quality, which nothing reads before edge 1 and which go
-straight into its reorder buffer (ROB) entry. At edge 1 the rest is written
-into the entry, and if the record needs no pending request and the ROB is
-empty and the head slot free, it also moves into the head slot, which frees
-the entry at once. A record without a request is complete at once. A record
+Each lane holds at most 8 records between acceptance and retire. When the
+beat is accepted (edge 0), a record's index, tag, quality, library, strand,
+position, sort offset and ``name_hash[11:0]`` go straight from the record port
+into its reorder buffer (ROB) entry, and the fields that classification reads
+go into the lane's input register. At edge 1 the classification, the mate
+position and flags and the staleness limit are written into the entry, and if
+the record needs no pending request and the ROB is empty and the head slot
+free, the record also moves into the head slot, which frees the entry at once. A record without a request is complete at once. A record
 with a request completes when its return arrives. The return is written into
 the entry straight from the return relay at edge 7, and the entry counts as
 complete from edge 8, so the record can reach the head slot at edge 9 and no
@@ -515,7 +516,7 @@ moves into the head slot, which holds its operations and spill word ready for
 retire. Because requests issue in record order and return after a fixed
 latency, a return completes the oldest issued request of the lane.
 
-An ROB entry has 236 bits. The accepted beat and the input register write all
+An ROB entry has 236 bits. The record port and the input register write all
 of it except the evicted bits. A return writes the outcome code, tag and
 quality, and a PARK_EVICT return writes the whole detail part with the
 occupant. The bank returns only what the lane does not hold already, so every
@@ -541,40 +542,44 @@ result fits the space that the request fields leave.
        the summed 17-bit score. A COLLISION returns the same tag and quality.
    * - mate
      - 32
-     - the mate position, or for a near mate (paired, mate mapped and within
-       MAX_INSERT) the mate position less the position in 17 bits and the
-       staleness limit less the position in 11 bits
+     - the mate position as it arrived
    * - flags
      - 6
-     - near, unsorted, paired, mate mapped, first, mate strand
+     - unsorted, equal ends, paired, mate mapped, first, mate strand
+   * - limit
+     - 11
+     - the staleness limit less the position, read only at issue
    * - evicted
-     - 36
+     - 25
      - written only by a PARK_EVICT return, which fills the detail part (tag
-       and quality, mate, flags and evicted, 126 bits) with the occupant
+       and quality, mate, flags, limit and evicted, 126 bits) with the
+       occupant
 
 The sort offset keeps its low 10 bits. Only records with a REG, FRAG or PAIR
 operation read it, and they passed step 4, so the offset lies within W, which
-is at most 384.
+is at most 384. The limit is the sort offset less W, in 11 bits for the same
+reason. Equal ends (the same position and strand as the mate) are noted at
+classification for the count of unpaired mates.
 
-Every request has a near mate, so its mate position and staleness limit are
-formed at issue from the position. A record that passes straight to the head
-slot takes the mate position from the input register. The pair indices of a
-HIT are ordered when the record moves into the head slot, where its own index
-is read with the entry. The slot then holds the PAIR word, and the pair
-operation's other delta and index delta are formed after the slot, because the
-group allocator takes the operation's data late in the cycle. The slot holds
-the sort offset, and the sort position of the operations and of the lane's
-lower bound is also formed after the slot, which keeps the adder off the
-read of the entry.
+A record that passes straight to the head slot finds its index, tag, quality
+and common fields in its entry already, and takes its classification, mate
+position and flags from the input register. The pair indices of a HIT are
+ordered when the record moves into the head slot, where its own index is read
+with the entry. The slot then holds the PAIR word, and the pair operation's
+other delta and index delta are formed after the slot, because the group
+allocator takes the operation's data late in the cycle. The slot holds the
+sort offset, and the sort position of the operations and of the lane's lower
+bound is also formed after the slot, which keeps the adder off the read of
+the entry.
 
 A PARK_EVICT occupant stays in its record's entry. Sending it to the eviction
-queue instead would take 36 bits off each entry, but every request in flight
+queue instead would take 25 bits off each entry, but every request in flight
 would then need an eviction credit, because the outcome is not known at
 issue. A credit is held for about six cycles, from the grant to the return. A trial
 on commit 20637c1 that gated issue in that way measured 2.508 records per cycle
 on the workload run with four credits per lane and 2.625 with five, against
 2.642 without. Five queue entries of 139 bits hold more flip-flops than the
-8 x 36 bits that they would save. Holding issue only while both eviction slots
+8 x 25 bits that they would save. Holding issue only while both eviction slots
 are full is not enough, because the requests already in flight can all return
 PARK_EVICT. On commit c6d4523 the workload run has up to five requests in
 flight in a lane.
@@ -596,12 +601,13 @@ is in record order, so every beat from the oldest held record on still holds
 at least one, and the records held, at most 8 a lane, come from at most 32
 consecutive beats.
 
-A grant loads the issue register with the bank, set, staleness limit and mate
-position of the candidate, which the lane forms with adders, and with a
-one-hot pointer to its entry. The tag, index, quality, strands and library go
-onto the request bus straight from that entry through the pointer. The entry
-does not change between the grant and the return, so the request relay takes
-them at edge 3 as a copy would have given them.
+A grant loads the issue register with the bank, set and staleness limit of
+the candidate, which the lane forms from the position and the stored limit
+with one adder, and with a one-hot pointer to its entry. The tag, index,
+quality, mate position, strands and library go onto the request bus straight
+from that entry through the pointer. The entry does not change between the
+grant and the return, so the request relay takes them at edge 3 as a copy
+would have given them.
 
 Each lane reports to ``dup_pending_alloc`` a lower bound of the sort positions
 of the records that it holds and that make a pending request or a REG, FRAG or
@@ -1436,8 +1442,8 @@ Registers
 ~~~~~~~~~
 
 The registers follow from the formats above. The table derives them for each
-unit and compares them with synthesis of commit 05fbf40 with every module
-kept.
+unit and compares them with synthesis of commit 447d40c with every module
+kept. Only the lanes changed there since commit 05fbf40.
 
 .. list-table::
    :header-rows: 1
@@ -1447,12 +1453,12 @@ kept.
      - Derivation
      - Registers (synthesis)
    * - Lanes
-     - 4 x (ROB 8 x 236, head slot 300, input 109, issue 87, return 13,
+     - 4 x (ROB 8 x 236, head slot 300, input 109, issue 55, return 13,
        eviction slots 2 x 139, candidate 29, pointers, flags and lower
-       bound 104) = 11,232. Synthesis of commit c6d4523 keeps 11,220, because
+       bound 95) = 11,068. Synthesis of commit 447d40c keeps 11,056, because
        nothing reads the top two bits of the candidate's beat or the strand
        of the head's first operation.
-     - 11,220
+     - 11,056
    * - Relays
      - 4 lanes x (178 + 130) = 1,232
      - 1,232
@@ -1482,9 +1488,9 @@ kept.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - 34,375
+     - 34,211
 
-The flat synthesis of the same commit keeps the same 34,375 registers.
+The flat synthesis of the same commit keeps the same 34,211 registers.
 Commit cd3cdf3 had 53,493.
 
 Cells
@@ -1537,14 +1543,33 @@ commit 05fbf40 come from the same synthesis.
 
 The project's flat synthesis gives 117,476 cells and 34,375 registers for
 commit 05fbf40, 7,476 cells above the limit. The cell area is 22,053 um2
-after the scan swap. The lanes and the group allocator are the furthest over
-their budgets. What remains in them:
+after the scan swap.
+
+Commit 447d40c cuts the lanes to 25,968 cells in the same synthesis (28,439
+at commit 8478a57), with the rest of the block as it was, and the design to
+115,173. The entry holds the mate position as it arrived, which takes two
+32-bit adders and two 32-bit multiplexers out of each lane, and the entry
+takes most descriptor fields at acceptance, so the head slot's source select
+covers the classification and the mate fields alone. The request relays grow
+by 534 cells, because the select of the mate position from the issued entry,
+which replaced a 32-bit register in each lane, is grouped with them. Results
+of this synthesis move with its seed: over seeds 0 to 4 the lanes average 26,172
+cells (28,228 at commit 8478a57) and the design 115,568 (117,157). The flat
+synthesis of commit 447d40c gives 116,651 cells, and 115,103 and 115,673 with
+seeds 1 and 2 (117,476, 118,150 and 117,587 at commit 8478a57).
+
+The group allocator remains the furthest over its budget, and the lanes are
+at theirs. What remains in them:
 
 * each lane's reorder buffer of 8 entries of 236 bits, with its head read
-  (about 1,150 cells a lane) and its entry write selects (about 880). Fewer
-  entries lose throughput (7 give 2.248 records per cycle), and the width
-  is set by a PARK_EVICT record, which holds its own 110 bits and the
-  126-bit occupant,
+  and its entry write selects, which cover the 104 bits of each entry that
+  both the record and a return write. Fewer entries lose throughput (7 give
+  2.248 records per cycle), and the width is set by a PARK_EVICT record,
+  which holds its own 110 bits and the 126-bit occupant. Returns held apart
+  from the entries would need a credit per request from the grant until the
+  record reaches the head slot, and such credits measured 2.415 records per
+  cycle at five a lane and 2.468 at six, where the separate buffer costs as
+  much as the write selects that it saves,
 * the group queues, 8 x 4 entries of 143 bits with two write buses each
   (one write bus gives 2.414 records per cycle), and their head reads,
 * the bound of the oldest position on the group side (about 2,000 cells).
