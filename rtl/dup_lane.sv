@@ -278,7 +278,7 @@ module dup_lane
   assign window_miss = offset > $signed({6'd0, window}) || offset < -$signed({6'd0, window});
   assign insert_gap = $signed({1'b0, in_descriptor.mate_position}) - $signed({1'b0, in_descriptor.position});
   // Compare the gap with both limits at once, which keeps an absolute value off the
-  // category
+  // path to the category
   assign insert_miss = insert_gap > $signed({17'd0, max_insert}) || insert_gap < -$signed({17'd0, max_insert});
 
   // The staleness limit of a request is its sort position less W. Only requests read
