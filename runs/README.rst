@@ -296,3 +296,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 24,096
      - 18_size_reduction.rst
+   * - whole sign-off run, 116 minutes 52 seconds
+     - 8478a57 (clean clone)
+     - sign-off: FAIL, 26 checks passed, slack open, clocks failed on its pending row alone
+     - 117,444 (synthesis)
+     - -1.9 (sign-off)
+     - -3.2 (sign-off)
+     - -4.3 (sign-off, FF)
+     - 30
+     - 0
+     - 25,850
+     - 19_whole_signoff_run.rst
