@@ -485,3 +485,79 @@ way, on the specification and interface alone.
      - low
      - Corrected.
      - none needed
+
+Review of the last cuts
+-----------------------
+
+The cuts that brought the flat synthesis to 108,604 cells (the R bound by
+generations, R in two stages, the sweeper that reads the anchor list and the
+valid bits cleared by the init sweep, polarity and grant changes on the
+pending side) were reviewed on the specification and interface of commit
+438e725, with cases confirmed on its RTL in a copy of the testbench with a
+monitor of R.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D43
+     - A FRAG or REG operation in the transport carried all ones in the pair
+       fields, where the specification said zeros (1,972 such operations in
+       the workload run). No output changed.
+     - medium
+     - The specification states the ones and that no unit reads them, and
+       that the lanes drive the pair fields of both operations of a head.
+     - the allocator's assertion that both operations of a head carry the
+       same pair fields, in every bench run
+   * - D44
+     - The Registers table and the line under it held unfilled figures after
+       the merge of the cuts.
+     - medium
+     - Filled in from the synthesis of commit 14aa975.
+     - none needed
+   * - D45
+     - The anchor list was said to be read in 79% of cycles and written in
+       0.68 of them, which cannot both hold. While records flow the lists
+       are written in 0.39 of the cycles and read in 0.58.
+     - medium
+     - Both sections give the figures while records flow.
+     - figures from a monitor outside the bench; the bench does not report
+       the port's busy fraction
+   * - D46
+     - At the workload's rate R advances about 12 positions a cycle, and a
+       sweeper covers about 2.3, so it never reaches the block that R − W
+       has reached. A stale group waits up to a pass of about 470 cycles.
+     - medium
+     - The specification states the pass and that marks come later but do
+       not change. A bit for each block that holds an open set would let
+       empty blocks take one cycle; it is not built.
+     - every bench run compares all marks with the reference model
+   * - D47
+     - The message model's sweeper still read the valid bits, so the state
+       of a close at cycle c, its list write at c + 1 and a reopening at
+       c + 1 was never explored.
+     - medium
+     - The model reads the list with its write register and the read kill.
+     - ``make model``
+   * - D48
+     - The specification said that every source reaches R one cycle later.
+       The stream position is taken by the first stage directly and is no
+       later.
+     - low
+     - Corrected.
+     - none needed
+   * - D49
+     - The argument that a pair operation at the mate's end has a sort
+       position at least its key position less W takes the second mate's
+       mate position as the parked mate's own. Where two templates share a
+       name hash, a pair operation in the directed group case has a
+       difference of 800. Whether a library can then refuse itself is not
+       shown.
+     - medium
+     - None yet; listed as an open item.
+     - ``+test=directed_group`` passes with the case in it

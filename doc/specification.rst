@@ -315,8 +315,7 @@ a stale occupant closes it on the spot in the same way.
 
 Each group pipeline has its own sweeper. It takes the sets in blocks of eight,
 reads the anchor list entry of every set of the block, which tells it whether
-the set is open, and stops at the block that R − W has reached, so closes
-follow the stream. It moves to the next block one cycle after the last read of
+the set is open, and stops at the block that R − W has reached. It moves to the next block one cycle after the last read of
 a block, and at the block that R − W has reached it reads the eight entries
 again in turn. Every close waits in a one-entry close register for a free
 cycle of the pipeline, and operations go first. A PRESENCE close passes
@@ -330,6 +329,15 @@ pipeline at the list read or enters it before the close, so a group closes
 once, whichever path reaches it first. It is also dropped if a close of the
 same set is in the pipeline or issues in the same cycle, so the set of a
 waiting close is always occupied.
+
+At the workload's rate R advances about 12 positions per cycle. A sweeper
+covers a block of eight sets of four positions in nine cycles, or about 2.3
+positions per cycle beside the list writes, so it falls behind the block
+that R − W has reached. A stale group then waits for the next pass, up to
+about 470 cycles, or for an operation on its set. The workload run of commit
+438e725 closes 666 groups on the spot, against 174 at commit 8478a57. Marks
+come later but do not change, because the interface leaves the time of a
+close free.
 
 The pending sweeper visits the sets of all pending banks and evicts an
 occupant whose mate position + W < R, as a PARKED spill word with reason
@@ -348,7 +356,9 @@ out of the minimum. Any lower bound is correct, because a lower R only delays cl
 evictions, so R is taken as the lowest value seen over the last three cycles.
 ``dup_pending_alloc`` forms it in two register stages: the lanes in two pairs
 and the group side with the stream position first, then the lowest of the
-three pairs. Every source therefore reaches R one cycle later, and R is held
+three pairs. The lanes and the group side reach R one cycle later than with
+one stage, the stream position, which the first stage takes directly, no
+later, and all sources are sampled at the same edge. R is held
 without bits 3:0, as a multiple of 16 like the group side's share. That takes
 eight 28-bit compares where one stage took seventeen of 32 bits.
 Whether a stale mate leaves by the sweeper
@@ -882,7 +892,12 @@ operations of a head belong to one record and carry its library and sort
 position, so those fields are selected once for each lane. The pair fields
 (other delta, other strand and index delta) are selected once for each lane
 too, because a head holds them once and only its pair operation carries them.
-A slot that holds any other operation takes zeros there.
+A slot that holds any other operation carries all ones there, which no unit
+reads, since the merger takes the delta only from pair events and the spill
+unit forms FRAGMENT and NOTICE words without these fields. The lanes drive the
+pair fields of the second operation of a head also where the pair operation
+is the first and the second is empty, and the allocator asserts that both
+operations of a head carry the same pair fields.
 
 The first stage belongs at the east edge of the lane column, after the retire
 cycle, which is the tightest cycle of the unit. The second stage belongs at
@@ -1160,8 +1175,11 @@ to clear, would not end if an open set were listed as closed.
 
 The sweeper reads the list in every cycle without a list write, also at the
 block that R − W has reached, where it reads the same eight sets again in
-turn. The workload run of commit 0c94a0e reads each list in about 79% of
-cycles, against about 11% when only open sets were read.
+turn. While records flow, the workload run of commit 438e725 writes each
+list in about 0.39 of the cycles and reads it in about 0.58, so the list port
+is about 97% busy. Over the whole run, most of which is the end-of-shard
+drain, the reads take about 79% of the cycles. At commit 8478a57, which read
+only open sets, the figures while records flowed were 0.24 and 0.37.
 
 .. list-table::
    :header-rows: 1
@@ -1496,7 +1514,7 @@ Registers
 ~~~~~~~~~
 
 The registers follow from the formats above. The table derives them for each
-unit and compares them with synthesis of commit @MERGED@ with every module
+unit and compares them with synthesis of commit 14aa975 with every module
 kept.
 
 .. list-table::
@@ -1509,10 +1527,10 @@ kept.
    * - Lanes
      - 4 x (ROB 8 x 236, head slot 300, input 109, issue 55, return 13,
        eviction slots 2 x 139, candidate 29, pointers, flags and lower
-       bound 95) = 11,068. Synthesis of commit 447d40c keeps 11,056, because
-       nothing reads the top two bits of the candidate's beat or the strand
-       of the head's first operation.
-     - 11,056
+       bound 95) = 11,068. Synthesis keeps 11,040, because nothing reads
+       the top two bits of the candidate's beat, the strand of the head's
+       first operation or bits 3:0 of the lower bound.
+     - 11,040
    * - Relays
      - 4 lanes x (178 + 130) = 1,232
      - 1,232
@@ -1524,7 +1542,7 @@ kept.
      - buffer models 8 x 31, sweeper and visit limit 127, retired position
        170 (three pairs and three stages of 28 bits, two pair valid
        bits), record port 31 = 576
-     - 576 (commit 3fcc272)
+     - 576
    * - Group allocator
      - queues 8 x 4 x 143, transport 4 x 152 + 4 x 144, spill stage 183,
        write selects 64, set copies 64, read and write counts about 100,
@@ -1536,9 +1554,8 @@ kept.
    * - Group pipelines
      - 8 x (256 valid bits, result buffer 2 x 139, decide stage 161, marks
        2 x 50, read again 2, sweeper, list write, forwarding select and
-       control about 133) = about 7,440. Synthesis of commit 0c94a0e keeps
-       7,442.
-     - 7,426
+       control about 133) = about 7,440
+     - 7,442
    * - Merger, spill unit, configuration, reset
      - Merger: lane ring 16 x 32, bank ring 8 x 33, beat 137, picks,
        pointers and read rows about 40. Spill unit: record entries 2 x 184,
@@ -1547,9 +1564,10 @@ kept.
      - 953 + 944 + 601 = 2,498
    * - Total
      -
-     - @TOTAL@
+     - 33,977
 
-@FLATREG@
+Synthesis of commit 14aa975 keeps 33,977 registers, flat and with every
+module kept.
 Commit cd3cdf3 had 53,493.
 
 Cells
@@ -1565,92 +1583,90 @@ commit 05fbf40 come from the same synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Unit
      - Budget
      - cd3cdf3
      - 05fbf40
+     - 14aa975
    * - Lanes (4)
      - 26,000
      - 50,989
      - 28,784
+     - 25,832
    * - Group allocator
      - 14,000
      - 45,334
      - 19,273
+     - 17,149
    * - Group pipelines (8)
      - 28,000
      - 50,655
      - 29,160
+     - 24,923
    * - Merger and spill unit
      - 7,000
      - 11,967
      - 7,151
+     - 7,083
    * - Pending banks, relays and allocator
      - 22,000
      - 31,151
      - 22,049
+     - 21,440
    * - Configuration, reset, logic left at the top
      - 13,000
      - 19,550
      - 11,186
+     - 12,383
    * - Total
      - 110,000
      - 209,646
      - 117,603
+     - 108,810
 
-The project's flat synthesis gives 117,476 cells and 34,375 registers for
-commit 05fbf40, 7,476 cells above the limit. The cell area is 22,053 um2
-after the scan swap.
+The project's flat synthesis gives 108,604 cells and 33,977 registers for
+commit 14aa975, 1,396 cells below the limit, against 117,476 cells and 34,375
+registers for commit 05fbf40. Results of the regrouped synthesis move with its
+seed by a few hundred cells in a unit, and flat counts of logically equal RTL
+written differently by up to about 1,500.
 
-Commit 447d40c cuts the lanes to 25,968 cells in the same synthesis (28,439
-at commit 8478a57), with the rest of the block as it was, and the design to
-115,173. The entry holds the mate position as it arrived, which takes two
-32-bit adders and two 32-bit multiplexers out of each lane, and the entry
-takes most descriptor fields at acceptance, so the head slot's source select
-covers the classification and the mate fields alone. The request relays grow
-by 534 cells, because the select of the mate position from the issued entry,
-which replaced a 32-bit register in each lane, is grouped with them. Results
-of this synthesis move with its seed: over seeds 0 to 4 the lanes average 26,172
-cells (28,228 at commit 8478a57) and the design 115,568 (117,157). The flat
-synthesis of commit 447d40c gives 116,651 cells, and 115,103 and 115,673 with
-seeds 1 and 2 (117,476, 118,150 and 117,587 at commit 8478a57).
+The cut from commit 05fbf40 came in four parts, each measured alone on commit
+8478a57 and then merged:
 
-The group allocator remains the furthest over its budget, and the lanes are
-at theirs. What remains in them:
+* The lanes hold the mate position as it arrived, which takes two 32-bit
+  adders and two 32-bit multiplexers out of each lane, and take most
+  descriptor fields into the entry at acceptance, so the head slot's source
+  select covers only the classification and mate fields (commit 447d40c).
+  The request relays grow by about 500 cells, because the select of the mate
+  position from the issued entry, which replaced a 32-bit register in each
+  lane, is grouped with them.
+* The group allocator bounds its share of R by generations instead of
+  compares (about 430 cells against about 2,000) and selects the pair fields
+  once for each lane (commit 95cbf32).
+* The group pipelines' sweeper reads the anchor list instead of the valid
+  bits, and each valid bit has one gate, cleared by the init sweep (commit
+  0c94a0e, see `Group pipelines`_ and `Anchor list`_).
+* The pending allocator forms R in two register stages without bits 3:0,
+  and the pending banks and the spill unit hold some stages in the other
+  polarity (commit 3fcc272).
+
+The group allocator remains the furthest over its budget. What remains in
+the largest units:
 
 * each lane's reorder buffer of 8 entries of 236 bits, with its head read
-  and its entry write selects, which cover the 104 bits of each entry that
-  both the record and a return write. Fewer entries lose throughput (7 give
-  2.248 records per cycle), and the width is set by a PARK_EVICT record,
-  which holds its own 110 bits and the 126-bit occupant. Returns held apart
-  from the entries would need a credit per request from the grant until the
+  and its entry write selects. Fewer entries lose throughput (7 give 2.248
+  records per cycle), and the width is set by a PARK_EVICT record, which
+  holds its own 110 bits and the 126-bit occupant. Returns held apart from
+  the entries would need a credit per request from the grant until the
   record reaches the head slot, and such credits measured 2.415 records per
   cycle at five a lane and 2.468 at six, where the separate buffer costs as
   much as the write selects that it saves,
 * the group queues, 8 x 4 entries of 143 bits with two write buses each
   (at most one operation per pipeline and cycle, which one write bus needs,
   gives 2.332 records per cycle), and their head reads. Each write bus is a
-  4-to-1 select of the slots, two cells for each of its 143 bits,
-* the bound of the oldest position on the group side, about 2,000 cells at
-  commit 05fbf40 and about 430 since commit 3198763.
-
-With every module kept and the logic regrouped, the group allocator of
-commit 95cbf32 has 16,986 cells, against 19,210 at commit 8478a57, and the
-block 115,522 against 117,603. The project's flat synthesis of commit 95cbf32
-gives 114,839 cells and 34,099 registers. The allocator is still 2,986 cells
-over its budget, and most of that is in the queues above.
-
-Commit 0c94a0e brings the group pipelines from 27,326 cells at commit 8478a57
-to 23,852 in the same synthesis, within their budget, and the flat synthesis
-of the block from 117,476 to 114,354 cells. Most of the cut is in the valid
-bits. Each bit had a select gate and a reset gate and now has one, and the
-sweeper's select of eight valid bits out of 256 is gone, because the sweeper
-reads the anchor list instead (see `Group pipelines`_ and `Anchor list`_). The
-workload run falls from 2.471 to 2.462 records per cycle. In it nearly four
-times as many groups close on the spot (645 against 174 in the eight
-pipelines), because the sweeper reaches a newly stale set in its block later.
+  4-to-1 select of the slots, two cells for each of its 143 bits.
 
 Every ASAP7 flip-flop in use has only an inverting output, so a register
 that only moves data costs an inverter too. Stages that only move data are
@@ -1786,8 +1802,9 @@ an older request to the same bank. The bench check of commit 7d3fb80, with
 buffer, measured 3.135 records per cycle on the workload run. The cut
 design of commit 05fbf40 measures 2.471, against the requirement of 2.4 at
 8 pending banks (runs/18 gives the steps). Forming the retired position in two
-register stages (commit 52f5702) lowers it to 2.466. That is the cycle by
-which R comes later, because dropping bits 3:0 alone leaves 2.471.
+register stages (commit 52f5702) lowers it to 2.466, because dropping bits
+3:0 alone leaves 2.471. With the cuts of the lanes, the allocators and the
+group pipelines merged, commit 14aa975 measures 2.472.
 
 Pending bank port
 ~~~~~~~~~~~~~~~~~
@@ -1812,10 +1829,9 @@ duplicate costs two or three accesses, because its reads find the existing
 key and a losing write is skipped. A stream of fragments alone costs two
 accesses per record, or 0.75 of each port. The anchor list port takes about
 two writes per template for openings and changes of kind, 0.38 of it, and one
-more for each group that the sweeper closes. In the proportions of the
-workload run of commit 0c94a0e, which writes each list about 1.8 times as
-often as commit 8478a57 did, that is about 0.68 of the port, and the sweeper
-reads in the rest. This is the tightest throughput budget. The testbench does
+more for each group that the sweeper closes. While records flow, the
+workload run of commit 438e725 writes each list in about 0.39 of the cycles,
+and the sweeper reads it in about 0.58 (`Anchor list`_). This is the tightest throughput budget. The testbench does
 not report the busy fraction of the ports yet.
 
 IR drop
