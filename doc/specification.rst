@@ -2324,11 +2324,12 @@ sweep.
      - sustained paired-end stream at full rate, outcomes, activity for power
      - ``FIGURE records_per_cycle`` 2.471
    * - ``+test=rtt``
-     - round trip to every bank and macro in an idle block, and the
-       completion edges of requests that meet at each bank (see `Directed
-       tests`_)
+     - round trip to every bank and macro in an idle block, the completion
+       edges of requests that meet at each bank (see `Directed tests`_), and
+       the close bounds of `Group close bounds`_
      - ``FIGURE pending_rtt_max_cycles`` 9, ``FIGURE pending_rtt_min_cycles``
-       9
+       9, ``FIGURE close_after_stream_cycles`` 75, ``FIGURE
+       walk_close_cycles`` 63, ``FIGURE sweep_close_cycles`` 118
    * - ``+test=reset``
      - reset in mid-traffic at every cycle of the round trip, in the drain and
        in the init sweep, at the minimum length, from a random start state,
@@ -2362,6 +2363,52 @@ sweep.
      - the directed tests from the protocol models
      -
 
+Group close bounds
+~~~~~~~~~~~~~~~~~~
+
+The interface leaves the time of a close free, so the outcomes alone cannot
+show a close that comes late. The rtt run therefore checks three bounds on the
+mark of a group close, after its other steps and before its end of shard.
+All three use fragments with the same quality, so the first record of a key wins
+and leaves with duplicate bit 0 when its group closes, and every later one is
+marked at once.
+
+The first bound covers a close that the sweeper decides while operations fill
+its pipeline. The run opens one fragment group in every pipeline, then sends
+400 fragments of one key of pipeline 4 in back-to-back beats, which moves
+R − W past the lone group of pipeline 4 while that pipeline takes an operation
+in most cycles. The close waits in the close register until the pipeline has a
+free cycle, and must not be dropped for an operation on another set. Its mark
+must leave within 120 cycles of the last beat, which covers the operations
+still in the lanes, the transport and the queue (75 cycles measured on commit
+8071fa5). A close that is dropped instead waits for the next pass, which this
+stream never brings.
+
+The other two bounds cover R and the sweepers after traffic stops. Two
+WINDOW spills far ahead raise the stream position without a group operation
+or a pending request, so nothing holds R back. With nothing in flight both
+generations of the group side are empty two cycles after the last operation,
+and R follows the stream position through its two register stages.
+
+The first spill passes every open group by W. Four groups that were opened
+just before it in neighbouring sets of block 26 of pipeline 4 are not stale
+until then, and the sweeper walks into their block from block 14, where
+R − W stood. They are read in four cycles in a row while the pipeline is free,
+so the close of the third reaches the drop rule while the first is decided.
+All four must close within 250 cycles of the first spill, which covers 13
+blocks of nine cycles (eight reads and the move) and the close path below.
+The last of them closed 63 cycles after the spill on commit 8071fa5. A close
+that is dropped instead waits for the next pass.
+
+The second spill, 400 cycles after the first, moves R − W on by 992
+positions, which are 31 blocks of eight sets, so every sweeper walks all its other blocks after
+its groups became stale, and has read its frontier block again meanwhile.
+Every open group must then close within 400 cycles of the second spill. A
+walk of 31 blocks takes 279 cycles, and a close adds its close register, its
+issue and decide stages, the mark queue and the merger. The last close came
+118 cycles after the first spill on commit 8071fa5, before the second was
+sent.
+
 The mutant check of commit b5a7eeb catches 26 of the 30 mutants drawn over all
 modules (86.7%, with one proved equivalent and one set aside) and 19 of the 20
 drawn in control logic (95%). No port shows the five survivors, for the
@@ -2374,7 +2421,14 @@ its last two rows. On the RTL of commit 3da1eac it catches 27 of the 30 drawn
 over all modules and 19 of the 20 in control logic. Its four survivors are
 rows of the table: the merger's round-robin order, bit 17 of the group term
 of R, the set compare of the drop rule, and bit 116 of queue 2's write data,
-this time stuck at 1.
+this time stuck at 1. On the RTL of commit 8071fa5, with the bounds of
+`Group close bounds`_ in the bench, it catches 27 of the 30 drawn over all
+modules (90%, one set aside) and all 20 drawn in control logic. The rtt run
+catches the group side's generation register stuck at 1, which holds R at
+the first operation's position, and the set compare of the close term of the
+drop rule. The three survivors are rows of the table: the merger's
+round-robin order, bit 116 of queue 2's write data stuck at 1, and the
+sweeper term of the read kill in pipeline 5.
 
 .. list-table::
    :header-rows: 1
@@ -2384,7 +2438,12 @@ this time stuck at 1.
      - Why the ports cannot show it
    * - ``dup_merger``: round-robin order of the even group pipelines
      - Every mark still leaves, and the order of marks on the mark port is
-       free.
+       free. With bit 1 of the step constant inverted, the order becomes the
+       last pipeline less one, then the last again. A check that an event of
+       pipeline 6 leaves ahead of the later events of a busy pipeline 4 (mark
+       port taking one beat in 16 cycles) passes with that change, because
+       the busy pipeline leaves gaps in its requests in which pipeline 6 is
+       served, so that check is not kept.
    * - ``dup_relay``: reset of ``out_valid`` in a request relay
      - The relay loads its input valid, which comes from a register that the
        same reset clears, so ``out_valid`` is 0 from the second edge of reset.
@@ -2404,19 +2463,34 @@ this time stuck at 1.
        later. Reads take the buffer first, so only the time of the macro
        write changes.
    * - ``dup_group_bank``: set compare in the drop rule of a sweeper close
-     - A sweeper close is dropped whenever any operation is in the read
-       stage, so the stale group waits for the next pass, the drain or an
-       operation on its set. Its marks are delayed but not changed, and their
-       time is free.
+     - A sweeper close is dropped whenever any operation (or, for the
+       compare of the close term, any sweeper close) is in the decide stage,
+       so the stale group waits for the next pass, the drain or an operation
+       on its set. Its marks are delayed but not changed, and their time is
+       free. The bounds of `Group close bounds`_ now show both compares: the
+       lone group of pipeline 4 for the operation term and the four
+       neighbouring groups for the close term.
    * - ``dup_spill``: bit 3 of the relay word held at 0
      - Bit 3 is the top bit of the kind field, which is 0 in every word that
        the lanes form (kinds 1 to 5), so no word changes.
    * - ``dup_group_alloc``: bit 116 of a queue half's write data held at 0
-       in queue 2 (bit 7 of the other delta)
-     - Not shown yet, and not argued unobservable. A changed other delta
-       shows only in a PAIR word or in a signature compare, so the test it
-       needs is a PAIR word from that queue whose other delta has bit 7 set,
-       written through the slot that the mutant changes.
+       or 1 in queue 2 (bit 7 of the other delta)
+     - Not shown yet, and not argued unobservable. The entries hold the
+       operation inverted, so the change stuck at 1 clears bit 7 of the other
+       delta. A changed other delta shows only in a PAIR word or in a
+       signature compare, so the test it needs is a PAIR word from that queue
+       whose other delta has bit 7 set (a refused pair at a key of pipeline 2,
+       other delta 128 to 255), written through the slot that the mutant
+       changes.
+   * - ``dup_group_bank``: sweeper term of the read kill inverted in
+       pipeline 5
+     - Not shown yet, and not argued unobservable. The read of a set is then
+       kept while a sweeper close of that set is in the decide stage, before
+       the list write that clears its valid bit, so a second close of the
+       set could be decided. That needs a close that waits in the close
+       register until the sweeper reads its set again at the frontier, and
+       no run reaches it. Whether a close that finds its set already cleared
+       changes any output was not checked.
 
 The round trip must be 9 cycles for every bank. ``make report-banks`` gives
 each bank's distance from the lanes and its worst slack out and back on the

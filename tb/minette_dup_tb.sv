@@ -121,6 +121,7 @@ module minette_dup_tb;
   bit           left_as_spill [logic [31:0]];
   longint       accept_cycle [logic [31:0]];
   longint       spill_cycle [logic [31:0]];
+  longint       mark_cycle [logic [31:0]];
 
   // port counters since the last reset
   longint records_total = 0;
@@ -433,6 +434,7 @@ module minette_dup_tb;
       mismatch($sformatf("record %0d: expected %s, seen %s", word[31:0],
                          expected_for(word[31:0]), describe_mark(word)));
     end
+    mark_cycle[word[31:0]] = cycle;
     record_left(word[31:0], {159'b0, word}, 1'b0);
   endfunction
 
@@ -1355,6 +1357,136 @@ module minette_dup_tb;
     end
   endtask
 
+  // Group side bounds
+  localparam int CLOSE_AFTER_STREAM_MAX = 120;
+  localparam int SWEEP_CLOSE_MAX = 400;
+  localparam int WALK_CLOSE_MAX = 250;
+
+  int bound_marks = 0;
+  int bound_duplicates = 0;
+
+  function automatic logic [191:0] fragment_at(logic [31:0] index, logic [31:0] position, int offset);
+    return record_descriptor(index, position, offset, 1'b0, 0, 1'b1, 1'b0, 16'd30, 48'(index));
+  endfunction
+
+  task automatic wait_mark_of(logic [31:0] index, int limit, string what);
+    int waited = 0;
+    while (!mark_cycle.exists(index) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (!mark_cycle.exists(index))
+      mismatch($sformatf("%s: no mark for record %0d within %0d cycles", what, index, limit));
+  endtask
+
+  task automatic run_group_bounds();
+    logic [31:0] base = (meet_position + 32'd4096) & ~32'd1023;
+    logic [31:0] index = 32'd3000;
+    logic [31:0] winners [$];
+    logic [31:0] lone;
+    logic [31:0] neighbours [$];
+    logic [191:0] word;
+    logic [191:0] far;
+    longint start;
+    longint latest;
+    longint first_far;
+
+    // open single fragments in every pipeline, one of them in pipeline 4
+    for (int k = 0; k < 16; k++) begin
+      word = fragment_at(index, base - 900 + 53 * k, 0);
+      word[16] = 1'(k % 2);
+      if (k == 0) begin
+        word[49:18] = base - 900;
+        word[16] = 1'b1;
+        lone = index;
+      end
+      expect_mark({1'b0, index});
+      bound_marks++;
+      winners.push_back(index);
+      index++;
+      send_record(k % 4, word);
+    end
+    repeat (20) tick();
+
+    // keep pipeline 4 busy while the sweeper passes its lone group
+    for (int beat = 0; beat < 100; beat++) begin
+      logic [767:0] data = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        word = fragment_at(index, base + 4, 8);
+        if (index == 32'd3016) begin
+          expect_mark({1'b0, index});
+          winners.push_back(index);
+        end else begin
+          expect_mark({1'b1, index});
+          bound_duplicates++;
+        end
+        bound_marks++;
+        data[192*lane +: 192] = word;
+        index++;
+      end
+      queue_beat(4'b1111, data);
+    end
+    while (beats_accepted < beats_built)
+      tick();
+    start = cycle;
+
+    // a group that the sweeper passed while its pipeline was busy closes once it is free
+    wait_mark_of(lone, CLOSE_AFTER_STREAM_MAX, "close after the stream");
+    if (mark_cycle.exists(lone)) begin
+      $display("  lone group of pipeline 4 closed %0d cycles after the stream", mark_cycle[lone] - start);
+      $display("FIGURE close_after_stream_cycles %0d", mark_cycle[lone] - start);
+    end
+    repeat (40) tick();
+
+    // open groups in four neighbouring sets of one block of pipeline 4, which the sweeper
+    // walks into after the first spill below
+    begin
+      logic [767:0] data = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        word = fragment_at(index, base + 832 + 4 * lane, 0);
+        expect_mark({1'b0, index});
+        bound_marks++;
+        neighbours.push_back(index);
+        winners.push_back(index);
+        data[192*lane +: 192] = word;
+        index++;
+      end
+      queue_beat(4'b1111, data);
+      while (beats_accepted < beats_built)
+        tick();
+    end
+    repeat (40) tick();
+
+    // WINDOW spills raise the stream position alone, so R follows it. The first passes every
+    // open group by W, and the second moves R - W on by 31 blocks of eight sets, so that
+    // every sweeper walks all its other blocks once its groups are stale.
+    far = record_descriptor(index, base + 4096, -400, 1'b0, 0, 1'b0, 1'b0, 16'd7, 48'h0);
+    expect_spill(record_spill(far, REASON_WINDOW));
+    send_record(0, far);
+    first_far = accept_cycle[index];
+    index++;
+    foreach (neighbours[k])
+      wait_mark_of(neighbours[k], WALK_CLOSE_MAX - int'(cycle - first_far), "sweeper walk");
+    if (mark_cycle.exists(neighbours[3]))
+      $display("FIGURE walk_close_cycles %0d", mark_cycle[neighbours[3]] - first_far);
+    while (cycle - first_far < 400)
+      tick();
+    far = record_descriptor(index, base + 4096 + 992, -400, 1'b0, 0, 1'b0, 1'b0, 16'd7, 48'h0);
+    expect_spill(record_spill(far, REASON_WINDOW));
+    send_record(0, far);
+    start = accept_cycle[index];
+    latest = first_far;
+    foreach (winners[k]) begin
+      wait_mark_of(winners[k], SWEEP_CLOSE_MAX - int'(cycle - start), "sweep after the stream");
+      if (mark_cycle.exists(winners[k]) && mark_cycle[winners[k]] > latest)
+        latest = mark_cycle[winners[k]];
+    end
+    $display("  every open group closed %0d cycles after the first spill, %0d after the second",
+             latest - first_far, latest - start);
+    $display("FIGURE sweep_close_cycles %0d", latest - first_far);
+    repeat (20) tick();
+  endtask
+
   task automatic run_rtt();
     longint lane_latency [0:3];
     longint lane_latency_end [0:3];
@@ -1428,12 +1560,15 @@ module minette_dup_tb;
       repeat (30) tick();
     end
 
+    // group side bounds
+    run_group_bounds();
+
     // drain: every mate leaves, then the answer
     status_want[0] = {1'b1, 32'(records_total)};
-    status_want[1] = {1'b1, 32'(meet_marks)};
-    status_want[2] = {1'b1, 32'd0};
-    status_want[3] = {1'b1, 32'(40 + meet_collisions + meet_parked)};
-    status_want[4] = {1'b1, 32'(24 + meet_collisions)};
+    status_want[1] = {1'b1, 32'(meet_marks + bound_marks)};
+    status_want[2] = {1'b1, 32'(bound_duplicates)};
+    status_want[3] = {1'b1, 32'(42 + meet_collisions + meet_parked)};
+    status_want[4] = {1'b1, 32'(26 + meet_collisions)};
     status_want[5] = {1'b1, 32'(16 + meet_parked)};
     status_want[6] = {1'b1, 32'd0};
     status_want[7] = {1'b1, 32'(16 + meet_collisions)};
