@@ -25,10 +25,11 @@ counted as four group banks of two halves. `Bank count`_ gives the reasons.
 Figures that come from a run name the commit and the run that made them.
 Items that are not closed yet are listed in `Open items`_.
 
-The RTL freeze of commit cd3cdf3 is lifted while the block is cut towards
-its planned size, because a whole sign-off run does not end within a working
-session at 209,893 cells. Until the RTL is frozen again, the outline follows
-the netlist (`Strip and macro row`_).
+The RTL is frozen at commit 14aa975, at 108,604 synthesized cells, and with
+it the outline: a die of 709.02 x 145.26 um around a core of 704.70 x
+140.94 um (`Strip and macro row`_). The freeze of commit cd3cdf3 was lifted
+for the cut to that size, because a whole sign-off run did not end within a
+working session at its 209,893 cells.
 
 
 Targets
@@ -1364,31 +1365,36 @@ Floorplan
 Strip and macro row
 ~~~~~~~~~~~~~~~~~~~
 
-Until the RTL is frozen again, the floorplan script sizes the outline from
-the netlist: the cell area after the scan swap and the macro area at 58%
-starting utilization, five times as long as it is high, in whole rows and
-sites, with a margin of 8 rows on each side for pins and the end of the
-power mesh. The floorplan check holds the outline to that shape and
+The outline was sized from the netlist of commit 14aa975, the cell area
+after the scan swap and the macro area at 58% starting utilization, five
+times as long as it is high, in whole rows and sites, with a margin of 8 rows
+on each side for pins and the end of the power mesh. It is fixed at that
+size with the RTL freeze: the core is 522 rows of 13,050 sites. The floorplan check holds the outline to that shape and
 utilization. The 32 macros stand in one row along the middle of the strip,
 upright (R0 or MY) so that their M4 pins are reached horizontally.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Item
+     - Commit 14aa975 (frozen)
      - Commit 05fbf40
      - Commit cd3cdf3 (frozen then)
    * - Die
+     - 709.02 x 145.26 um
      - 714.42 x 146.34 um
      - 800.17 x 163.35 um
    * - Core
+     - 704.70 x 140.94 um
      - 710.10 x 142.02 um
      - 795.85 x 159.03 um
    * - Starting utilization
+     - 58.0% (21,123 um2 of cells and 36,516 um2 of macros)
      - 58.1% (22,053 um2 of cells and 36,516 um2 of macros)
      - 58.0% (36,897 um2 of cells)
    * - Lane column
+     - x 204.9 to 274.9 um
      - x 209.9 to 269.3 um
      - x 209.9 to 355.1 um
 
@@ -1417,7 +1423,9 @@ Channels
 The two macros of a pending bank form a mirrored pair. The west macro is MY
 and the east one R0, so that both pin sides face a shared channel 12 um wide,
 and each channel carries the pipeline of one bank. Neighbouring pairs stand
-back to back, 2 um apart, which is the two 1 um keep-outs around the macros.
+back to back, 1 um apart, so their 1 um keep-outs overlap. No pin faces a
+back and no cell would fit between two backs, so the rest of the 2 um that
+the two keep-outs would leave goes to the lane column.
 The group side repeats one pattern for each four pipelines: group macro 0
 facing a column of the lists of pipelines 0 and 1, group macros 1 and 2 facing
 each other, and a column of the lists of pipelines 2 and 3 facing group macro
@@ -1450,7 +1458,7 @@ Pins
      - north
      - up to the end of the west third, from the west edge of the lane
        column or from 54 um before the end if that lies further west
-       (x 184.1 to 238.1 um for commit 05fbf40), on M5 and M7
+       (x 182.3 to 236.3 um), on M5 and M7
    * - ``mark_*`` (139), ``spill_*`` (194)
      - south
      - east third, on M5 and M7
@@ -1676,21 +1684,33 @@ Core area
 ~~~~~~~~~
 
 At 58% utilization the core area is (cell area + macro area) / 0.58 =
-(22,053 + 36,516) / 0.58, about 101,000 um2 for commit 05fbf40. A 5:1 strip
-of that area in whole rows and sites is 710.10 x 142.02 um, which leaves
-bands of about 29 um beside the 84 um macro row.
+(21,123 + 36,516) / 0.58, about 99,400 um2 for commit 14aa975, where the
+cell area is that of the synthesized netlist after the scan swap. A 5:1
+strip of that area in whole rows and sites is 704.70 x 140.94 um, and with
+a margin of 8 rows the die is 709.02 x 145.26 um. That leaves bands of about
+28.5 um beside the 84 um macro row.
 
 The macro row needs the 16 um west zone, 8 pending pairs of 45.44 um (two
-macros and a 12 um channel), a group side of 239.2 um (eight group macros,
-four list columns and six channels), and 16 gaps of 2 um, which is 650.7 um.
-That leaves 59.4 um for the lane column, against 145.1 um at commit cd3cdf3.
-The lane column holds no macros and spans the full height, so its area
-(8,400 um2) holds the lanes' cells (about 5,400 um2, their share of the
-cell count) at about 64%, and the
-relays, allocators and configuration spread into the bands beside it, which
-placement does without a fence. The record pins need about 54 um of the
-north edge, so they start further west, over pending bank 3 (see `Pins`_). The arrangement therefore fits without a change,
-and the layouts of runs/18 route on it.
+macros and a 12 um channel) and a group side of 239.2 um (eight group
+macros, four list columns and six channels) and 16 gaps of 1 um, which is
+634.7 um. That leaves 70.0 um for the lane column. The lane column holds no
+macros and spans the full height, so its area (9,870 um2) holds the lanes'
+cells (about 5,000 um2, their share of the cell count) at about 51%, and the
+relays, allocators
+and configuration spread into it and into the bands beside it, which
+placement does without a fence. The column lies at x 204.9 to 274.9 um. The
+record pins need about 54 um of the north edge up to the end of the west
+third, so they lie at x 182.3 to 236.3 um, over the west half of the column
+and the last pending macro west of it (see `Pins`_).
+
+With the 2 um gaps between the backs of neighbouring pairs that the keep-outs
+left before, the same outline gave a lane column of 54.0 um. Its global route
+left 908 gcells over capacity, most of them on M2 in the south band and
+the channel of pending bank 4, just east of the column, and the detailed
+route ended with shorts. Gaps of 1 um give the column 16 um more on the
+same outline, and runs/20 gives the global route on it. Backs that touched gave 86.0 um and 80 gcells over capacity, but
+the detailed route did not converge (about 540 violations after nine
+iterations).
 
 Densest cut
 ~~~~~~~~~~~
@@ -1772,7 +1792,7 @@ Relays
 ~~~~~~
 
 The channel of the farthest pending bank is about 170 um beyond the edge of
-the lane column, which is 59.4 um wide at commit 05fbf40. Each lane has one request relay and
+the lane column, which is 70.0 um wide. Each lane has one request relay and
 one return relay for both halves, so placement will put them near the lane
 column, between the issue register and the banks on either side. The wire to
 and from the farthest bank, up to about 240 um, then falls into two cycles
@@ -2523,10 +2543,10 @@ Open items
    * - Item
      - State
    * - Size
-     - 117,476 cells at synthesis of commit 05fbf40, against at most 110,000
-       and about 80,000 planned (209,893 at commit cd3cdf3). `Cells`_ gives
-       the units and what keeps them over their budgets. The RTL is not
-       frozen again until the size is met.
+     - 108,604 cells at synthesis of commit 14aa975, within the 110,000 that
+       a whole sign-off run fits and above the 80,000 planned (209,893 at
+       commit cd3cdf3). `Cells`_ gives the units and what keeps the group
+       allocator over its budget.
    * - Timing
      - On the build of commit 4f91528, setup misses by 2.8 ps after the ECO
        on extracted wires (TNS −11.3 ps), on four paths from the lanes'

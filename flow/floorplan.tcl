@@ -59,14 +59,14 @@ set group_rams [by_key $group_rams]
 set list_rams [by_key $list_rams]
 
 # size the core
-# Until the RTL is frozen again, the outline follows the netlist: 58%
-# starting utilization with the macros counted, five times as long as it is
-# high, in whole rows and sites.
+# The outline is fixed with the RTL freeze of commit 14aa975. It was sized
+# then from that netlist: 58% starting utilization with the macros counted,
+# five times as long as it is high, in whole rows and sites.
 set row_height 0.270
 set site_width 0.054
-set core_rows [expr {round(sqrt(($cell_area + $macro_area) / 0.58 / 5.0) / $row_height)}]
+set core_rows 522
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {round(5.0 * $core_height / $site_width) * $site_width}]
+set core_width [expr {13050 * $site_width}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100.0 * $utilization}]]
@@ -88,7 +88,10 @@ source $platform/openRoad/make_tracks.tcl
 # Macros stand upright in mirrored pairs, the west one turned MY, so that
 # the M4 pins of both face the channel between them. Where a pending bank
 # holds two macros, the pair is that bank's. Backs of neighbouring
-# pairs abut, leaving only their keep-outs between them. The group side
+# pairs stand 1 um apart, so their keep-outs overlap, since no cell fits
+# between two backs and no pin faces one. The 1 um that each gap gives up
+# goes to the lane column, whose east edge overflowed the global route when
+# the column was the 54 um that the cut netlist left it. The group side
 # pairs its eight group macros and four list columns as G0 L01, G1 G2,
 # L23 G3 and so on, which puts every list within 30 um of its bank's pins.
 set macro_width 16.720
@@ -96,7 +99,7 @@ set list_width 8.360
 set macro_height 84.000
 set channel 12.0
 set halo 1.0
-set back [expr {2 * $halo}]
+set back $halo
 set west_zone 16.0
 set pair_width [expr {2 * $macro_width + $channel}]
 set group_width [expr {8 * $macro_width + 4 * $list_width + 6 * $channel}]
