@@ -114,10 +114,26 @@ type
     entry: GroupEntry;
   end;
 
-  Sweeper: record
+  -- The list holds its own valid bit, and the sweeper reads nothing else
+  ListEntry: record
+    valid: boolean;
+    anchor: Position;
+  end;
+
+  ListWrite: record
+    pending: boolean;
+    set: GroupSet;
+    entry: ListEntry;
+  end;
+
+  ListRead: record
     busy: boolean;
     set: GroupSet;
-    dropped: boolean;
+  end;
+
+  Candidate: record
+    valid: boolean;
+    set: GroupSet;
   end;
 
   -- UNPAIRED_MATE is a record that left apart from its mate (collision,
@@ -172,7 +188,10 @@ var
   stage: Stage;
   group_valid: array [GroupSet] of boolean;
   group: array [GroupSet] of GroupEntry;
-  sweeper: Sweeper;
+  list: array [GroupSet] of ListEntry;
+  list_write: ListWrite;
+  list_read: ListRead;
+  candidate: Candidate;
 
   -- end of shard
   drain: boolean;
@@ -353,11 +372,14 @@ end;
 -- Group operation at one set
 
 procedure ApplyOperation(reference: boolean; var valid: boolean;
-                         var entry: GroupEntry; op: Operation);
+                         var entry: GroupEntry; op: Operation;
+                         var rewritten: boolean);
 var
   taken: boolean;
+  kind: GroupKind;
 begin
   taken := true;
+  rewritten := false;
 
   -- close a stale occupant on the spot
   if valid & entry.anchor + WINDOW < op.sort then
@@ -385,6 +407,7 @@ begin
 
   -- open an empty set
   elsif !valid then
+    rewritten := true;
     valid := true;
     entry.library := op.library;
     entry.anchor := op.position;
@@ -404,6 +427,7 @@ begin
 
   -- update the same key
   else
+    kind := entry.kind;
     switch op.kind
     case REGISTER:
       if entry.kind = FRAGMENT_GROUP then
@@ -448,6 +472,7 @@ begin
         entry.other := op.other;
       end;
     end;
+    rewritten := entry.kind != kind;
   end;
 
   -- count an unpaired mate or take one off
@@ -481,10 +506,12 @@ end;
 -- Group operations of a finished record
 
 procedure Operate(reference: boolean; op: Operation);
+var
+  rewritten: boolean;
 begin
   if reference then
     ApplyOperation(true, reference_valid[SetOf(op.position)],
-                   reference_group[SetOf(op.position)], op);
+                   reference_group[SetOf(op.position)], op, rewritten);
   else
     assert queue_count < OPERATION_DEPTH "operation queue overflow";
     queue[queue_count] := op;
@@ -796,12 +823,18 @@ begin
   for g: GroupSet do
     group_valid[g] := false;
     undefine group[g];
+    list[g].valid := false;
+    undefine list[g].anchor;
     reference_valid[g] := false;
     undefine reference_group[g];
   end;
-  sweeper.busy := false;
-  undefine sweeper.set;
-  undefine sweeper.dropped;
+  list_write.pending := false;
+  undefine list_write.set;
+  undefine list_write.entry;
+  list_read.busy := false;
+  undefine list_read.set;
+  candidate.valid := false;
+  undefine candidate.set;
   drain := false;
   answer_sent := false;
   for r: RecordId do
@@ -1204,67 +1237,134 @@ begin
     undefine stage.entry;
   end;
 
-  -- drop a pending sweeper close of this set
-  if sweeper.busy & sweeper.set = g then
-    sweeper.dropped := true;
+  cover "an operation takes a set whose sweeper close waits for its list write"
+    list_write.pending & list_write.set = g & !list_write.entry.valid;
+
+  -- drop a sweeper read or close of this set
+  if list_read.busy & list_read.set = g then
+    list_read.busy := false;
+    undefine list_read.set;
+  end;
+  if candidate.valid & candidate.set = g then
+    candidate.valid := false;
+    undefine candidate.set;
   end;
 end;
 
+-- The list write of the cycle before lands with the next decide at the
+-- latest, so a decide waits for it.
 rule "operation writes its set"
-  !decode.busy & stage.full
+  !decode.busy & stage.full & !list_write.pending
 ==>
 var
   g: GroupSet;
   valid: boolean;
   entry: GroupEntry;
+  rewritten: boolean;
 begin
   g := SetOf(stage.operation.position);
   valid := stage.valid;
   entry := stage.entry;
-  ApplyOperation(false, valid, entry, stage.operation);
+  ApplyOperation(false, valid, entry, stage.operation, rewritten);
   group_valid[g] := valid;
   group[g] := entry;
   stage.full := false;
   undefine stage.operation;
   undefine stage.valid;
   undefine stage.entry;
+
+  -- rewrite the list entry at an opening or a change of kind
+  if rewritten then
+    list_write.pending := true;
+    list_write.set := g;
+    list_write.entry.valid := true;
+    list_write.entry.anchor := entry.anchor;
+  end;
 end;
 
 
 -- Group sweeper
 
+rule "list write"
+  !decode.busy & list_write.pending
+==>
+begin
+  list[list_write.set] := list_write.entry;
+  list_write.pending := false;
+  undefine list_write.set;
+  undefine list_write.entry;
+end;
+
+function ClosingAll(): boolean;
+begin
+  return drain & queue_count = 0 & !stage.full;
+end;
+
+-- A read that finds its set closed or not yet stale changes nothing, so
+-- only the others are taken. The retired position never falls, and the
+-- drain never ends, so a listed close stays stale until it is judged. A
+-- read is killed while an operation on its set is in the pipeline, which
+-- leaves it out here.
 ruleset g: GroupSet do
   rule "sweeper reads anchor list"
-    !decode.busy & !sweeper.busy & group_valid[g]
-    & group[g].anchor + WINDOW < RetiredNow()
+    !decode.busy & !list_read.busy & !list_write.pending & list[g].valid
+    & (ClosingAll() | list[g].anchor + WINDOW < RetiredNow())
     & !(DROP_CLOSE_FOR_PIPELINE_OP & stage.full
         & SetOf(stage.operation.position) = g)
   ==>
   begin
-    sweeper.busy := true;
-    sweeper.set := g;
-    sweeper.dropped := false;
+    list_read.busy := true;
+    list_read.set := g;
   end;
 end;
 
-rule "sweeper closes group"
-  !decode.busy & sweeper.busy
+-- A close that finds the close register busy is read again later
+rule "sweeper judges list entry"
+  !decode.busy & list_read.busy
 ==>
 begin
-  alias g: sweeper.set do
-    if !sweeper.dropped & group_valid[g] then
-      assert !GroupNeeded(group[g])
-        "sweeper closes a group that an operation in flight still needs";
+  if !candidate.valid then
+    candidate.valid := true;
+    candidate.set := list_read.set;
+  end;
+  list_read.busy := false;
+  undefine list_read.set;
+end;
+
+rule "sweeper closes group"
+  !decode.busy & candidate.valid & !list_write.pending
+==>
+begin
+  alias g: candidate.set do
+    assert group_valid[g] "sweeper closes a set that is not open";
+    assert !GroupNeeded(group[g])
+      "sweeper closes a group that an operation in flight still needs";
+    if drain then
+      cover "the drain sends a winner to the host"
+        group[g].kind = PAIR_GROUP & group[g].unpaired > 0;
+    else
       cover "the sweeper sends a winner to the host"
         group[g].kind = PAIR_GROUP & group[g].unpaired > 0;
-      Close(false, group[g]);
-      group_valid[g] := false;
-      undefine group[g];
+    end;
+    Close(false, group[g]);
+    group_valid[g] := false;
+    undefine group[g];
+
+    -- write the list entry closed
+    list_write.pending := true;
+    list_write.set := g;
+    list_write.entry.valid := false;
+    undefine list_write.entry.anchor;
+
+    -- kill a list read of this set
+    if list_read.busy & list_read.set = g then
+      cover "a sweeper close kills a list read of its set" true;
+      list_read.busy := false;
+      undefine list_read.set;
     end;
   end;
-  sweeper.busy := false;
-  undefine sweeper.set;
-  undefine sweeper.dropped;
+  candidate.valid := false;
+  undefine candidate.set;
 end;
 
 
@@ -1277,27 +1377,13 @@ begin
   drain := true;
 end;
 
-rule "drain closes groups"
-  !decode.busy & drain & queue_count = 0 & !stage.full & !sweeper.busy
-  & (exists g: GroupSet do group_valid[g] end)
-==>
-begin
-  for g: GroupSet do
-    if group_valid[g] then
-      cover "the drain sends a winner to the host"
-        group[g].kind = PAIR_GROUP & group[g].unpaired > 0;
-      Close(false, group[g]);
-      group_valid[g] := false;
-      undefine group[g];
-    end;
-  end;
-end;
-
+-- The sweeper closes every open set once no operation is left. The list
+-- read is left out, because the sweeper never stops reading.
 rule "send end of shard answer"
   drain & !answer_sent
   & (forall b: Bank do drain_visited[b] end)
   & pipe_count = 0
-  & queue_count = 0 & !stage.full & !sweeper.busy
+  & queue_count = 0 & !stage.full & !candidate.valid
   & (forall g: GroupSet do !group_valid[g] end)
 ==>
 begin
@@ -1328,6 +1414,13 @@ invariant "outcome matches the sequential reference"
 
 invariant "retired position never passes the stream"
   RetiredNow() <= stream;
+
+invariant "the anchor list agrees with the valid bits while no list write waits"
+  list_write.pending
+  | forall g: GroupSet do
+      list[g].valid = group_valid[g]
+      & (group_valid[g] -> list[g].anchor = group[g].anchor)
+    end;
 
 invariant "answer only after every record has left"
   answer_sent ->
