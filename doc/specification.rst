@@ -1858,11 +1858,23 @@ separate event, so the model covers every order in which the units can act:
 * the bank access, which returns the outcome to the lane,
 * retirement in record order, which queues the group operations,
 * the group bank's read and, as a later event, its write,
-* the group sweeper's list read and, as a later event, its close,
+* the group sweeper's list read, its judgment into the close register and,
+  as later events, the close and the list write,
 * the drain of both sides at the end of shard and the answer.
 
 Requests reach the banks in grant order, because the latency of the pending
-path is fixed. Alongside the design, the model runs a sequential reference
+path is fixed. The anchor list is a table of its own, with the valid bit in
+each entry, and the sweeper reads nothing else. An opening, a change of kind
+and a sweeper close load the list write register. Its write lands before the
+next decide and ahead of every sweeper read, as it does one cycle later in
+the pipeline, so a set can close, have its list entry written and open again
+in consecutive cycles. A list read is killed while an operation on its set is
+in the pipeline or when one enters it, and when a sweeper close of its set is
+decided before the read is judged. A listed close that finds the close
+register busy is dropped and can be read again. The group side drains
+through the sweeper, which takes every listed set as stale once no operation
+is left, so the answer waits for the list as well as for the valid bits.
+Alongside the design, the model runs a sequential reference
 that applies each record completely, in record order, as it is accepted, with
 stale occupants closed or evicted only on the spot and everything closed at
 the end of shard.
@@ -1909,12 +1921,19 @@ against the flag.
      - assertion at every eviction and close
    * - The retired position never passes the stream position
      - invariant
+   * - The valid bit and anchor of every list entry equal those of its set
+       while no list write waits
+     - invariant
+   * - A sweeper close finds its set open
+     - assertion at every close
    * - Results return to a lane in issue order, and no request reaches a bank
        during the drain
      - assertion
    * - Every state reaches the end of shard answer
-     - deadlock check; every rule except the final one makes progress, so a
-       state without an enabled rule is the only way to stop short
+     - deadlock check; every rule except the final one makes progress, but
+       for a list read that the busy close register refuses, and the close
+       in that register is then enabled. A state without an enabled rule is
+       therefore the only way to stop short
    * - No PAIR group closes with marks while a template of its key and
        signature leaves unpaired. Templates with both mates in the shard and
        a lone mate at its canonical end are checked
@@ -1933,6 +1952,9 @@ against the flag.
        in an UNPAIRED word. A pair takes off at a count of zero, leaves for
        its signature, loses, and replaces a winner
      - cover; a cover that is never reached fails the run
+   * - A sweeper close kills a list read of its set, and an operation takes
+       a set whose sweeper close waits for its list write
+     - cover
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1983,7 +2005,7 @@ write finds room and every read finds the port free. Both are checked.
 Results
 ~~~~~~~
 
-.. list-table:: Model runs of commit 84b01e5 (four threads)
+.. list-table:: Model runs of commit bfdaede (two threads)
    :header-rows: 1
 
    * - Model
@@ -1995,18 +2017,24 @@ Results
      - 2 lanes, 4 records (the fourth at position 2 after the others
        retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
        positions 0 to 2
-     - 12,281,004
-     - 181 s
+     - 22,489,151
+     - 676 s
      - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 51 s
+     - 95 s
      - no error
 
-Other jobs shared the machine during this run (load average 11 to 16 on 15
-cores), so the times are on the high side. Before the count and the fourth
-record were added, the message model had 7,888,341 states.
+Other jobs shared the machine during this run (load average 8 to 11 on 15
+cores). The message model of commit 84b01e5, whose sweeper read only sets
+with the valid bit at 1, had 12,281,004 states and took 181 s with four
+threads, and with two threads it passed 300 s on the same machine. The list
+table, its write register and the separate judgment of a list read nearly
+double the states. With four threads the message model is therefore expected
+to take about six minutes, which exceeds the limit of ``make model``, and that
+run has not been measured. Before the count and the fourth record were added,
+the message model had 7,888,341 states.
 
 The count checks were tried against five changes to the rule: registrations
 that never count, a take-off by every pair, no count after an INDEX spill, a
@@ -2268,7 +2296,13 @@ meets another. It leaves out the following:
   the mark and spill ports. Evicted mates leave at once.
 * The register delay of the retired position. A delayed value is never
   larger than the current one, so it can only hold a sweeper back.
-* Normal sweeper visits to a mate that is not yet stale, which change nothing.
+* Normal sweeper visits to a mate that is not yet stale, and list reads of a
+  set that is listed as closed or not yet stale, which change nothing.
+* The order in which the group sweeper walks its blocks and stops at the
+  block that R − W has reached. Any set that is listed as open and stale can
+  be read at any time, which covers the reads again at that block.
+* The kind in a list entry. A change of kind writes the list as in the
+  design, but the entry holds only the valid bit and the anchor.
 * More than one operation in the group bank pipeline at a time, so the group
   bank's own forwarding is not checked.
 
