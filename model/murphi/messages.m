@@ -376,7 +376,6 @@ procedure ApplyOperation(reference: boolean; var valid: boolean;
                          var rewritten: boolean);
 var
   taken: boolean;
-  kind: GroupKind;
 begin
   taken := true;
   rewritten := false;
@@ -427,7 +426,6 @@ begin
 
   -- update the same key
   else
-    kind := entry.kind;
     switch op.kind
     case REGISTER:
       if entry.kind = FRAGMENT_GROUP then
@@ -472,7 +470,6 @@ begin
         entry.other := op.other;
       end;
     end;
-    rewritten := entry.kind != kind;
   end;
 
   -- count an unpaired mate or take one off
@@ -620,6 +617,17 @@ begin
   case COLLISION:
     undefine occupant;
   end;
+end;
+
+
+-- Group work in flight
+
+-- The lanes, the pending side and retirement wait while the group bank holds
+-- an operation or the sweeper a list write, a list read or a close. This
+-- saves states, and their events in those cycles are left out.
+function GroupBusy(): boolean;
+begin
+  return list_write.pending | list_read.busy | candidate.valid | stage.full;
 end;
 
 
@@ -925,7 +933,7 @@ end;
 -- pair meet a key, at a fraction of the states of a free fourth record.
 ruleset l: Lane; class: Class; sort: Position do
   rule "accept record"
-    !decode.busy & accepted < RECORD_COUNT
+    !decode.busy & !GroupBusy() & accepted < RECORD_COUNT
     & (forall m: Lane do rob[m].count < ROB_DEPTH end)
     & (class = UNCHECKED | sort >= stream)
     & (accepted + 1 < RECORD_COUNT
@@ -1069,7 +1077,7 @@ end;
 
 ruleset l: Lane do
   rule "grant request"
-    !decode.busy & Grantable(l)
+    !decode.busy & !GroupBusy() & Grantable(l)
   ==>
   var
     slot: RobSlot;
@@ -1089,7 +1097,7 @@ end;
 
 ruleset b: Bank do
   rule "grant sweeper visit"
-    !decode.busy & pipe_count < PIPE_DEPTH
+    !decode.busy & !GroupBusy() & pipe_count < PIPE_DEPTH
     & (drain -> !drain_visited[b])
     & (!drain -> parked[b].valid
        & parked[b].mate + WINDOW < RetiredNow()
@@ -1113,7 +1121,7 @@ end;
 -- Apply the oldest granted message at its bank and return the result
 
 rule "bank access"
-  !decode.busy & pipe_count > 0
+  !decode.busy & !GroupBusy() & pipe_count > 0
 ==>
 var
   m: Message;
@@ -1186,7 +1194,7 @@ end;
 
 ruleset l: Lane do
   rule "retire record"
-    !decode.busy
+    !decode.busy & !GroupBusy()
     & rob[l].count > 0 & rob[l].entry[0].id = retire_next
     & rob[l].entry[0].progress != WAITING & rob[l].entry[0].progress != ISSUED
     & queue_count + OperationCountFor(rob[l].entry[0].progress,
@@ -1273,7 +1281,9 @@ begin
   undefine stage.valid;
   undefine stage.entry;
 
-  -- rewrite the list entry at an opening or a change of kind
+  -- write the list entry at an opening
+  -- The design writes it at a change of kind as well. That write leaves the
+  -- valid bit and the anchor as they are, and is left out here.
   if rewritten then
     list_write.pending := true;
     list_write.set := g;
@@ -1371,7 +1381,8 @@ end;
 -- End of shard
 
 rule "start drain"
-  !decode.busy & end_accepted & !drain & retire_next = RECORD_COUNT
+  !decode.busy & !GroupBusy() & end_accepted & !drain
+  & retire_next = RECORD_COUNT
 ==>
 begin
   drain := true;

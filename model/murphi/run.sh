@@ -21,7 +21,9 @@ mkdir -p "$out"
 
 for name in messages pipeline; do
   echo "model: $name: generating verifier"
+  # Size the state set for the message model up front, to avoid rehashing
   if ! rumur --quiet --threads "$threads" --deadlock-detection stuck \
+      --set-capacity 1073741824 \
       --output "$out/$name.c" "$here/$name.m"; then
     echo "model: $name: FAIL (rumur)"
     status=1
