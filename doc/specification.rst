@@ -1851,7 +1851,8 @@ fragment or as a paired record that completes a pair. It moves the stream past
 key 0, so that the sweeper or an operation can close a PAIR group whose count
 of unpaired mates is above zero before the end of shard, and it lets a second
 pair meet a key. Neither is possible with three records. Every step is a
-separate event, so the model covers every order in which the units can act:
+separate event, so the model covers every order in which the units can act,
+except where `What the models leave out`_ says otherwise:
 
 * acceptance and decode at a lane,
 * a grant, which places the request or sweeper visit in the bank's queue,
@@ -1864,14 +1865,16 @@ separate event, so the model covers every order in which the units can act:
 
 Requests reach the banks in grant order, because the latency of the pending
 path is fixed. The anchor list is a table of its own, with the valid bit in
-each entry, and the sweeper reads nothing else. An opening, a change of kind
-and a sweeper close load the list write register. Its write lands before the
+each entry, and the sweeper reads nothing else. An opening and a sweeper
+close load the list write register. Its write lands before the
 next decide and ahead of every sweeper read, as it does one cycle later in
 the pipeline, so a set can close, have its list entry written and open again
 in consecutive cycles. A list read is killed while an operation on its set is
 in the pipeline or when one enters it, and when a sweeper close of its set is
 decided before the read is judged. A listed close that finds the close
-register busy is dropped and can be read again. The group side drains
+register busy is dropped and can be read again. While the group bank holds
+an operation or the sweeper holds a list write, a list read or a close, the
+lanes, the pending side and retirement wait. The group side drains
 through the sweeper, which takes every listed set as stale once no operation
 is left, so the answer waits for the list as well as for the valid bits.
 Alongside the design, the model runs a sequential reference
@@ -2005,7 +2008,7 @@ write finds room and every read finds the port free. Both are checked.
 Results
 ~~~~~~~
 
-.. list-table:: Model runs of commit bfdaede (two threads)
+.. list-table:: Model runs of commit f21936d (four threads)
    :header-rows: 1
 
    * - Model
@@ -2017,24 +2020,80 @@ Results
      - 2 lanes, 4 records (the fourth at position 2 after the others
        retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
        positions 0 to 2
-     - 22,489,151
-     - 676 s
+     - 18,175,459
+     - 238 s
      - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 95 s
+     - 50 s
      - no error
 
-Other jobs shared the machine during this run (load average 8 to 11 on 15
-cores). The message model of commit 84b01e5, whose sweeper read only sets
-with the valid bit at 1, had 12,281,004 states and took 181 s with four
-threads, and with two threads it passed 300 s on the same machine. The list
-table, its write register and the separate judgment of a list read nearly
-double the states. With four threads the message model is therefore expected
-to take about six minutes, which exceeds the limit of ``make model``, and that
-run has not been measured. Before the count and the fourth record were added,
-the message model had 7,888,341 states.
+``make model`` runs both models with four threads, and ``MODEL_THREADS``
+changes that. Other jobs shared the machine (load average 5 to 9 on 15
+cores), so the message model's margin to the limit of five minutes is about
+a fifth and can vanish on a busier machine. Commit bfdaede had 22,489,151
+states and took 676 s with two threads. Without the hold on the lanes while
+the group bank holds an operation or the sweeper holds a close, it had
+21,106,905 states and took 279 s with four threads. The cuts were weighed by
+their states, as listed below. Runs marked with a lower bound were stopped
+before the end, but each of these cuts saves too little to pay.
+
+.. list-table:: Cuts of the message model weighed (commit bfdaede as the base)
+   :header-rows: 1
+
+   * - Cut
+     - States
+   * - none
+     - 22,489,151
+   * - no list write at a change of kind
+     - above 16,190,000
+   * - the lanes, the pending side and retirement wait during a list write or
+       a list read, and no list write at a change of kind
+     - 21,106,905
+   * - as above, with fragments in library 0 and lanes of two records
+     - 20,800,343
+   * - the lanes, the pending side and retirement wait also while the group
+       bank holds an operation or the sweeper a close, and no list write at a
+       change of kind (commit f21936d)
+     - 18,175,459
+   * - no list write at a change of kind, fragments in library 0, lanes of
+       two records and one message in the pending path
+     - above 14,210,000
+
+Exhaustive symmetry reduction was slower for each state and was stopped as
+well. Merging the list read with its judgment was not tried, because it leaves
+no cycle in which a close can meet a read of its set, and the read kill is
+then never exercised.
+
+Four faults in the sweeper's list handling were seeded in copies of commit
+f21936d and run with one thread each, four at a time. The checker catches
+every one:
+
+.. list-table:: Seeded faults in the message model
+   :header-rows: 1
+
+   * - Fault
+     - Check that fails
+     - States
+     - Time
+   * - No kill of a list read when a close of its set is decided
+     - a sweeper close finds its set open
+     - 5,097,658
+     - 252 s
+   * - Sweeper reads ahead of the list write
+     - a sweeper close finds its set open
+     - 5,097,729
+     - 253 s
+   * - A sweeper close leaves its list entry open
+     - the list agrees with the valid bits
+     - 3,777,104
+     - 183 s
+   * - A close is not dropped for an operation in the pipeline at the list
+       read (``DROP_CLOSE_FOR_PIPELINE_OP`` false)
+     - a record leaves once
+     - 5,101,966
+     - 253 s
 
 The count checks were tried against five changes to the rule: registrations
 that never count, a take-off by every pair, no count after an INDEX spill, a
@@ -2301,8 +2360,14 @@ meets another. It leaves out the following:
 * The order in which the group sweeper walks its blocks and stops at the
   block that R − W has reached. Any set that is listed as open and stale can
   be read at any time, which covers the reads again at that block.
-* The kind in a list entry. A change of kind writes the list as in the
-  design, but the entry holds only the valid bit and the anchor.
+* The kind in a list entry and the list write at a change of kind. The
+  entry holds only the valid bit and the anchor, which that write leaves as
+  they are, so it could only delay a decide or a list read by one cycle.
+* Lane, pending and retirement events in a cycle in which the group bank
+  holds an operation or the sweeper holds a list write, a list read or a
+  close. Those events reach the group side only through the operation queue
+  and the retired position, and the steps of the group side still meet in
+  every order.
 * More than one operation in the group bank pipeline at a time, so the group
   bank's own forwarding is not checked.
 
