@@ -2021,18 +2021,19 @@ Results
        retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
        positions 0 to 2
      - 18,175,459
-     - 238 s
+     - 224 s
      - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 50 s
+     - 48 s
      - no error
 
 ``make model`` runs both models with four threads, and ``MODEL_THREADS``
 changes that. Other jobs shared the machine (load average 5 to 9 on 15
-cores), so the message model's margin to the limit of five minutes is about
-a fifth and can vanish on a busier machine. Commit bfdaede had 22,489,151
+cores). A run of the message model alone took 238 s at the top of that
+range, so its margin to the limit of five minutes is about a fifth and can
+vanish on a busier machine. Commit bfdaede had 22,489,151
 states and took 676 s with two threads. Without the hold on the lanes while
 the group bank holds an operation or the sweeper holds a close, it had
 21,106,905 states and took 279 s with four threads. The cuts were weighed by
