@@ -1912,18 +1912,33 @@ fragment or as a paired record that completes a pair. It moves the stream past
 key 0, so that the sweeper or an operation can close a PAIR group whose count
 of unpaired mates is above zero before the end of shard, and it lets a second
 pair meet a key. Neither is possible with three records. Every step is a
-separate event, so the model covers every order in which the units can act:
+separate event, so the model covers every order in which the units can act,
+except where `What the models leave out`_ says otherwise:
 
 * acceptance and decode at a lane,
 * a grant, which places the request or sweeper visit in the bank's queue,
 * the bank access, which returns the outcome to the lane,
 * retirement in record order, which queues the group operations,
 * the group bank's read and, as a later event, its write,
-* the group sweeper's list read and, as a later event, its close,
+* the group sweeper's list read, its judgment into the close register and,
+  as later events, the close and the list write,
 * the drain of both sides at the end of shard and the answer.
 
 Requests reach the banks in grant order, because the latency of the pending
-path is fixed. Alongside the design, the model runs a sequential reference
+path is fixed. The anchor list is a table of its own, with the valid bit in
+each entry, and the sweeper reads nothing else. An opening and a sweeper
+close load the list write register. Its write lands before the
+next decide and ahead of every sweeper read, as it does one cycle later in
+the pipeline, so a set can close, have its list entry written and open again
+in consecutive cycles. A list read is killed while an operation on its set is
+in the pipeline or when one enters it, and when a sweeper close of its set is
+decided before the read is judged. A listed close that finds the close
+register busy is dropped and can be read again. While the group bank holds
+an operation or the sweeper holds a list write, a list read or a close, the
+lanes, the pending side and retirement wait. The group side drains
+through the sweeper, which takes every listed set as stale once no operation
+is left, so the answer waits for the list as well as for the valid bits.
+Alongside the design, the model runs a sequential reference
 that applies each record completely, in record order, as it is accepted, with
 stale occupants closed or evicted only on the spot and everything closed at
 the end of shard.
@@ -1970,12 +1985,19 @@ against the flag.
      - assertion at every eviction and close
    * - The retired position never passes the stream position
      - invariant
+   * - The valid bit and anchor of every list entry equal those of its set
+       while no list write waits
+     - invariant
+   * - A sweeper close finds its set open
+     - assertion at every close
    * - Results return to a lane in issue order, and no request reaches a bank
        during the drain
      - assertion
    * - Every state reaches the end of shard answer
-     - deadlock check; every rule except the final one makes progress, so a
-       state without an enabled rule is the only way to stop short
+     - deadlock check; every rule except the final one makes progress, but
+       for a list read that the busy close register refuses, and the close
+       in that register is then enabled. A state without an enabled rule is
+       therefore the only way to stop short
    * - No PAIR group closes with marks while a template of its key and
        signature leaves unpaired. Templates with both mates in the shard and
        a lone mate at its canonical end are checked
@@ -1994,6 +2016,9 @@ against the flag.
        in an UNPAIRED word. A pair takes off at a count of zero, leaves for
        its signature, loses, and replaces a winner
      - cover; a cover that is never reached fails the run
+   * - A sweeper close kills a list read of its set, and an operation takes
+       a set whose sweeper close waits for its list write
+     - cover
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -2044,7 +2069,7 @@ write finds room and every read finds the port free. Both are checked.
 Results
 ~~~~~~~
 
-.. list-table:: Model runs of commit 84b01e5 (four threads)
+.. list-table:: Model runs of commit f21936d (four threads)
    :header-rows: 1
 
    * - Model
@@ -2056,18 +2081,81 @@ Results
      - 2 lanes, 4 records (the fourth at position 2 after the others
        retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
        positions 0 to 2
-     - 12,281,004
-     - 181 s
+     - 18,175,459
+     - 224 s
      - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 51 s
+     - 48 s
      - no error
 
-Other jobs shared the machine during this run (load average 11 to 16 on 15
-cores), so the times are on the high side. Before the count and the fourth
-record were added, the message model had 7,888,341 states.
+``make model`` runs both models with four threads, and ``MODEL_THREADS``
+changes that. Other jobs shared the machine (load average 5 to 9 on 15
+cores). A run of the message model alone took 238 s at the top of that
+range, so its margin to the limit of five minutes is about a fifth and can
+vanish on a busier machine. Commit bfdaede had 22,489,151
+states and took 676 s with two threads. Without the hold on the lanes while
+the group bank holds an operation or the sweeper holds a close, it had
+21,106,905 states and took 279 s with four threads. The cuts were weighed by
+their states, as listed below. Runs marked with a lower bound were stopped
+before the end, but each of these cuts saves too little to pay.
+
+.. list-table:: Cuts of the message model weighed (commit bfdaede as the base)
+   :header-rows: 1
+
+   * - Cut
+     - States
+   * - none
+     - 22,489,151
+   * - no list write at a change of kind
+     - above 16,190,000
+   * - the lanes, the pending side and retirement wait during a list write or
+       a list read, and no list write at a change of kind
+     - 21,106,905
+   * - as above, with fragments in library 0 and lanes of two records
+     - 20,800,343
+   * - the lanes, the pending side and retirement wait also while the group
+       bank holds an operation or the sweeper a close, and no list write at a
+       change of kind (commit f21936d)
+     - 18,175,459
+   * - no list write at a change of kind, fragments in library 0, lanes of
+       two records and one message in the pending path
+     - above 14,210,000
+
+Exhaustive symmetry reduction was slower for each state and was stopped as
+well. Merging the list read with its judgment was not tried, because it leaves
+no cycle in which a close can meet a read of its set, and the read kill is
+then never exercised.
+
+Four faults in the sweeper's list handling were seeded in copies of commit
+f21936d and run with one thread each, four at a time. The checker catches
+every one:
+
+.. list-table:: Seeded faults in the message model
+   :header-rows: 1
+
+   * - Fault
+     - Check that fails
+     - States
+     - Time
+   * - No kill of a list read when a close of its set is decided
+     - a sweeper close finds its set open
+     - 5,097,658
+     - 252 s
+   * - Sweeper reads ahead of the list write
+     - a sweeper close finds its set open
+     - 5,097,729
+     - 253 s
+   * - A sweeper close leaves its list entry open
+     - the list agrees with the valid bits
+     - 3,777,104
+     - 183 s
+   * - A close is not dropped for an operation in the pipeline at the list
+       read (``DROP_CLOSE_FOR_PIPELINE_OP`` false)
+     - a record leaves once
+     - 5,101,966
+     - 253 s
 
 The count checks were tried against five changes to the rule: registrations
 that never count, a take-off by every pair, no count after an INDEX spill, a
@@ -2329,7 +2417,19 @@ meets another. It leaves out the following:
   the mark and spill ports. Evicted mates leave at once.
 * The register delay of the retired position. A delayed value is never
   larger than the current one, so it can only hold a sweeper back.
-* Normal sweeper visits to a mate that is not yet stale, which change nothing.
+* Normal sweeper visits to a mate that is not yet stale, and list reads of a
+  set that is listed as closed or not yet stale, which change nothing.
+* The order in which the group sweeper walks its blocks and stops at the
+  block that R − W has reached. Any set that is listed as open and stale can
+  be read at any time, which covers the reads again at that block.
+* The kind in a list entry and the list write at a change of kind. The
+  entry holds only the valid bit and the anchor, which that write leaves as
+  they are, so it could only delay a decide or a list read by one cycle.
+* Lane, pending and retirement events in a cycle in which the group bank
+  holds an operation or the sweeper holds a list write, a list read or a
+  close. Those events reach the group side only through the operation queue
+  and the retired position, and the steps of the group side still meet in
+  every order.
 * More than one operation in the group bank pipeline at a time, so the group
   bank's own forwarding is not checked.
 
