@@ -303,7 +303,7 @@ no placement ran. A dash marks a figure that the stage does not give.
      - -1.9 (sign-off)
      - -3.2 (sign-off)
      - -4.3 (sign-off, FF)
-     - 30
+     - 26
      - 0
      - 25,850
      - 19_whole_signoff_run.rst
