@@ -42,11 +42,11 @@ checks = [
     ("routed setup slack", read_figure("detail_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
     ("routed hold slack", read_figure("detail_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
     ("global route overflow", -read_figure("route_overflow.txt", r"overflow\s+([0-9]+)"), "global_route_overflow"),
-    ("router DRC violations", -read_figure("detail_violations.txt", r"violations\s+([0-9]+)"), "minette_dup:routing"),
+    ("router DRC violations", -read_figure("detail_violations.txt", r"violations\s+([0-9]+)"), "router_violations"),
     ("setup slack after the ECO", read_figure("eco_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
     ("hold slack after the ECO", read_figure("eco_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
     ("router DRC violations after the ECO", -read_figure("eco_violations.txt", r"violations\s+([0-9]+)"),
-     "minette_dup:routing"),
+     "router_violations"),
 ]
 for label, value, key in checks:
     if value >= 0:
