@@ -2648,20 +2648,32 @@ Open items
        commit cd3cdf3). `Cells`_ gives the units and what keeps the group
        allocator over its budget.
    * - Timing
-     - On the build of commit 4f91528, setup misses by 2.8 ps after the ECO
-       on extracted wires (TNS −11.3 ps), on four paths from the lanes'
-       input registers to their slot clock gates, and hold is met (2.1 ps).
-       No whole sign-off run has judged this layout.
+     - Sign-off's slack check on the frozen build of commit b04223b (runs/20)
+       misses setup by 14.0 ps at SS on 9 endpoints, from ``rec_valid`` to
+       the record clock gates of the reorder buffer entries, and hold in
+       shift mode by 4.8 ps at FF, from ``scan_en`` to scan enable pins of a
+       pending write buffer. Hold in functional mode is met at every corner.
+       The flow's timing loads both corners in one session, so its port
+       budgets count from one reference register for both, which reads the
+       record inputs' hold at FF about 65 ps worse and their setup at SS
+       better than sign-off does, one corner a session.
    * - Taps in the channels
      - Not checked. The channel rows are narrower than 14 um.
    * - Routing
-     - Global route of commit 4f91528 leaves 26 gcells over capacity. The
-       detailed route after it has 0 router violations.
+     - The global route of the frozen build leaves 19 gcells over capacity,
+       and the router leaves 4 M4 spacing markers where wires meet the seam
+       of two stacked anchor-list macros.
    * - Layout
-     - The tree stage of commit 4f91528 meets insertion, skew, port-register
-       and macro balance at both corners. The ECO's netlist is proved equal
-       to the RTL. No whole sign-off run has been made at this size (see
-       runs/18).
+     - The ECO's netlist is proved equal to the RTL, and the clock check of
+       sign-off passed every figure on the build of commit 8478a57
+       (runs/19).
+   * - Closes at the workload's rate
+     - A sweeper covers about 2.3 positions a cycle against the 12 by which
+       R advances, so stale groups wait up to a pass of about 470 cycles
+       (`Closing groups and sweeping mates`_).
+   * - Group keys with shared name hashes
+     - Whether a library can refuse itself where two templates share a name
+       hash is not shown (design review D49).
    * - Spilled pair beside an on-chip pair
      - A pair of which a record without a group operation (UNSORTED, WINDOW,
        or marked at classification) holds the canonical end is not counted,
