@@ -12,16 +12,20 @@ chip top. What is seen at the ports, cycle by cycle, is given in the
 Minette-DUP interface specification, which this guide calls the interface,
 and the design itself in the Minette-DUP specification.
 
-Unless a figure names another run, it comes from the routed build of commit
-4f91528 (runs/18), whose RTL and flow are kept by the later commits, and from
-the hand-off views that ``make handoff`` wrote from that build.
+Unless a figure names another run, it comes from the build of commit
+b04223b (runs/20), which the whole sign-off run runs/20 made with
+``make signoff``, and from the hand-off views that ``make handoff`` wrote
+from that build. The RTL of that build is frozen at commit 14aa975
+(108,604 synthesized cells), and the outline is frozen with it.
 
-The block is **not signed off**. No whole sign-off run has been made at its
-present size, and the items that are still open are listed in `Open items`_.
-The RTL is not frozen again after the size reduction, so the outline still
-follows the netlist. The outline, the pin positions and the timing models
-will change with the next RTL change, and you should not fix the chip
-floorplan on the present figures.
+The block is **not signed off**. The whole sign-off run runs/20 is still
+going (TODO-RUN2: its verdict once it ends). Its slack check is open on
+setup at SS and on hold in scan shift, and its electrical check passed all
+13 items. The items that are still open are
+listed in `Open items`_. The outline will not change. The pin positions and
+the timing models are those of this build, and a build that closes the open
+items can move pins within the ranges given here, so take them from the
+views that come with that build.
 
 
 Outline and placement
@@ -36,7 +40,7 @@ Outline and placement
    * - Macro name
      - ``minette_dup``, class BLOCK
    * - Outline
-     - 714.42 x 146.34 um (core 710.10 x 142.02 um)
+     - 709.02 x 145.26 um (core 704.70 x 140.94 um)
    * - Orientation
      - R0, with the long side east to west
    * - Neighbours
@@ -54,8 +58,8 @@ Pins
 
 Signal pins sit on the edges as the table shows. Positions are the pin
 centres in the block's own coordinates, with the origin at the south-west
-corner. The west third of the north edge ends at x 238.14 um and the east
-third of the south edge starts at x 476.28 um.
+corner. The west third of the north edge ends at x 236.34 um and the east
+third of the south edge starts at x 472.68 um.
 
 .. list-table::
    :header-rows: 1
@@ -69,46 +73,47 @@ third of the south edge starts at x 476.28 um.
    * - ``rec_valid``, ``rec_ready``, ``rec_lanes``, ``rec_data``
      - 774
      - north
-     - x 184.21 to 238.10
+     - x 182.41 to 236.30
      - M5 and M7
    * - ``mark_valid``, ``mark_ready``, ``mark_lanes``, ``mark_status``,
        ``mark_data``
      - 139
      - south
-     - x 476.30 to 493.84
+     - x 472.72 to 481.42
      - M5 and M7
    * - ``spill_valid``, ``spill_ready``, ``spill_data``
      - 194
      - south
-     - x 479.15 to 603.15
+     - x 480.14 to 577.07
      - M5 and M7
    * - ``scan_en``
      - 1
      - west
-     - y 71.72
+     - y 70.48
      - M4
    * - ``clk``
      - 1
      - west
-     - y 74.12
+     - y 77.20
      - M4
    * - ``rst_n``
      - 1
      - west
-     - y 78.16
+     - y 77.58
      - M4
    * - ``scan_in``
      - 32
      - west
-     - y 2.21 to 3.84 (18 pins) and y 142.85 to 144.10 (14 pins)
+     - y 2.22 to 2.51 (4 pins), y 137.77 to 138.06 (4 pins) and
+       y 140.84 to 143.05 (24 pins)
      - M4
    * - ``scan_out``
      - 32
      - west
-     - y 83.04 to 86.88
+     - y 81.80 to 85.45
      - M4
    * - ``VDD``, ``VSS``
-     - 33 stripes each
+     - 32 of ``VDD``, 33 of ``VSS``
      - top
      - see `Power`_
      - M9
@@ -119,16 +124,18 @@ pin's position from the abstract and route the sort engine's and
 the DMA's ports to match. Pin shapes are 0.024 x 0.084 um on M5,
 0.032 x 0.069 um on M7 and 0.084 x 0.024 um on M4.
 
-The record pins start 54 um before the end of the west third, over pending
-bank 3, because the lane column below them is narrower than the pins need.
+The record pins take the last 54 um of the west third, over the west part
+of the lane column (x 204.9 to 274.9 um) and the east macro of pending
+bank 3, because the west third ends before the column does.
 The mark and spill pins take the west part of the east third, along the group
-banks, and the constant ``spill_data[191:184]`` lie at their east end.
+banks, and the constant ``spill_data[191:184]`` lie at their east end
+(x 575.92 to 577.07 um).
 
 
 Clock
 -----
 
-The block has one clock, ``clk``, which enters on the west edge at mid-height.
+The block has one clock, ``clk``, which enters on the west edge near mid-height.
 It runs at 900 ps in functional mode and at 10 ns in scan shift. A buffered
 tree inside the block reaches every register and the clock pins of the
 macros, which hang on the register tree of their bank.
@@ -140,18 +147,23 @@ macros, which hang on the register tree of their bank.
    * - Clock figure
      - SS
      - FF
-   * - Mean insertion delay at the tree stage (runs/18)
-     - 607.9 ps
-     - 397.0 ps
-   * - Skew at the tree stage (runs/18)
-     - 38.8 ps
-     - 24.2 ps
+   * - Mean register arrival at the tree stage
+     - 601.2 ps
+     - TODO-RUN2
+   * - Register spread at the tree stage
+     - 38 ps (584 to 622 ps)
+     - TODO-RUN2
    * - Earliest and latest register in the timing model, clock slew 0
-     - 602.4 to 698.8 ps
-     - 403.4 to 472.1 ps
+     - 586.9 to 685.5 ps
+     - 387.1 to 459.2 ps
    * - Minimum period in the timing model
-     - 902.8 ps
-     - 657.2 ps
+     - 899.8 ps
+     - 640.8 ps
+
+TODO-RUN2: the slow figures of the tree stage are that stage's own
+estimate on placement wires, and the fast ones are not printed by it. Both
+columns are to be replaced by the insertion delay and skew of the clock
+check (``report_clock``) of runs/20 once its log holds them.
 
 The timing models carry the tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. They are the earliest and the latest
@@ -163,13 +175,16 @@ pin and do not add the latency again. When you balance the chip's tree, note
 that the sort engine's and the DMA's registers must be clocked about one mean
 insertion delay after the block's ``clk`` pin for the port budgets to hold as
 stated. On the routed build at SS, with extracted wires, the register that
-the constraints name as the mean sees 597.6 ps early and 683.4 ps late, or
-640.5 ps midway, against the 607.9 ps of the tree stage.
+the views' constraints name as the mean (``record_q[0]`` of lane 3's entry 1)
+sees 602.9 ps early and 691.3 ps late, or 647.1 ps midway, against the
+601.2 ps of the tree stage.
 ``report_clock_latency -include_internal_latency`` shows the model's figures
 at your clock slew.
 
-The slow model's minimum period of 902.8 ps is the block's own setup miss of
-2.8 ps on extracted wires after the ECO (see `Open items`_).
+The slow model's minimum period of 899.8 ps is the router's own setup slack
+of +0.2 ps after the ECO, on lane 3's candidate clock gate. The setup misses
+that sign-off finds (see `Open items`_) all start at input ports, which the
+minimum period does not cover.
 
 
 Port budgets and timing
@@ -209,9 +224,11 @@ the fast model some of the slow corner's figures. Each session reads the
 functional constraints without their ``set_driving_cell`` lines, extracts the
 wires with the platform's rules and writes the timing model. A model would
 count the input drivers of its constraints into every arc, so the views carry
-none, and you must time the block with the drivers of your own top. The kit's extraction rules hold one
-model, so both SPEF files hold the same values. Outputs are timed into a load
-of 4 fF.
+none, and you must time the block with the drivers of your own top. The
+kit's extraction rules hold one model, so both SPEF files hold nearly the
+same values. Of their 11.5 million lines, 2,152 differ, in the last digit of
+a capacitance or in the wire segment that a coupling capacitance attaches
+to. Outputs are timed into a load of 4 fF.
 
 The port delays in ``minette_dup.sdc`` are referred, through
 ``-reference_pin``, to the register whose clock arrival is nearest the mean.
@@ -222,8 +239,8 @@ clock that arrives one mean insertion delay after the block's ``clk`` pin.
 ``make check-views`` reads the abstract, the model of one corner and the
 netlist's ports in the router, places the block in a small test top, applies
 the views' SDC there against such a clock (at the midpoint of the model's
-earliest and latest register), and times every port. On the views of commit
-4f91528 it passed at both corners:
+earliest and latest register), and times every port. On the views of the
+build of commit b04223b (runs/20) it passed at both corners:
 
 .. list-table::
    :header-rows: 1
@@ -235,51 +252,63 @@ earliest and latest register), and times every port. On the views of commit
      - Setup, FF
      - Hold, FF
    * - Record inputs
-     - +43.7 ps
-     - +70.4 ps
-     - +238.3 ps
-     - +38.0 ps
+     - +25.3 ps
+     - +85.4 ps
+     - +226.3 ps
+     - +34.0 ps
    * - ``rec_ready``
-     - +330.4 ps
-     - +135.3 ps
-     - +423.1 ps
-     - +63.6 ps
+     - +306.1 ps
+     - +169.1 ps
+     - +403.3 ps
+     - +85.4 ps
    * - ``mark_ready``
-     - +63.8 ps
-     - +78.9 ps
-     - +210.8 ps
-     - +37.7 ps
+     - +38.2 ps
+     - +109.1 ps
+     - +191.5 ps
+     - +59.2 ps
    * - Mark outputs
-     - +204.7 ps
-     - +76.2 ps
-     - +316.9 ps
-     - +31.2 ps
+     - +196.8 ps
+     - +83.3 ps
+     - +311.3 ps
+     - +35.3 ps
    * - ``spill_ready``
-     - +43.6 ps
-     - +73.3 ps
-     - +182.3 ps
-     - +37.8 ps
+     - +40.3 ps
+     - +100.9 ps
+     - +181.2 ps
+     - +60.7 ps
    * - Spill outputs
-     - +143.4 ps
-     - +52.3 ps
-     - +280.1 ps
-     - +19.5 ps
+     - +152.8 ps
+     - +61.3 ps
+     - +279.4 ps
+     - +27.2 ps
    * - ``scan_in``
-     - +124.8 ps
-     - +82.5 ps
-     - +259.5 ps
-     - +37.1 ps
+     - +76.4 ps
+     - +113.0 ps
+     - +242.4 ps
+     - +53.9 ps
    * - ``scan_out``
-     - +146.0 ps
-     - +113.5 ps
-     - +273.6 ps
-     - +53.1 ps
+     - +153.5 ps
+     - +83.7 ps
+     - +265.2 ps
+     - +36.9 ps
 
-Sign-off's slack check of runs/18 read +144.0 ps output setup at SS and
-+26.0 ps output hold at FF on the block itself. The top reads +143.4 and
-+19.5 ps, because the midpoint of the model stands in for the mean register
-(650.6 ps against 640.5 ps at SS). Treat the top's figures as accurate to
-about 10 ps.
+On the outputs the top agrees with sign-off. Sign-off's slack check of
+runs/20 reads +152.3 ps output setup at SS and +28.4 ps output hold at FF
+on the block itself, and every output group lies within 7 ps of the top's
+figure. On the inputs the top reads 39 to 51 ps more setup slack at SS and
+29 to 33 ps more hold slack at FF than sign-off. Sign-off reads −14.0 ps on
+``rec_valid``, −12.5 ps on ``mark_ready`` and −10.1 ps on ``spill_ready``
+at SS, and +1.0 ps hold on ``rec_data`` at FF. It launches the inputs at the
+late or early clock arrival of the register that it takes as the mean
+(714.9 ps late on the ``rec_valid`` path) and drives them with the
+constraints' buffer, while the top launches them at the midpoint of the
+model (636.2 ps at SS) without a driver. The session that wrote the slow
+model, which has no drivers either, reads −20.2 ps on the same ``rec_valid``
+path, launched at 691.3 ps. Most of the gap therefore comes from where the
+top check puts its clock. You should take the input figures from sign-off,
+not from the table, and the record inputs, ``mark_ready`` and
+``spill_ready`` have no setup margin at SS until the misses in
+`Open items`_ are closed.
 
 The models time the functional mode only. ``scan_en`` is held at 0 there, so
 it has no arcs, and scan shift is not modelled. ``spill_data[191:184]`` are
@@ -332,8 +361,8 @@ Scan
 ----
 
 Every flip-flop except the two synchronizer flip-flops is on one of 32 scan
-chains. The hand-off netlist holds 34,373 scan cells in 27 chains of 1,074
-cells and 5 chains of 1,075 cells. Both ends of every chain are on the west
+chains. The hand-off netlist holds 33,975 scan cells in 23 chains of 1,062
+cells and 9 chains of 1,061 cells. Both ends of every chain are on the west
 edge. The chain that starts at the k-th ``scan_in`` pin from the bottom ends
 at the k-th ``scan_out`` pin from the bottom, which gives these pairs for
 the hand-off build:
@@ -350,78 +379,79 @@ the hand-off build:
      - ``scan_in``
      - ``scan_out``
    * - 0
-     - 10
-     - 8
-     - 1
-     - 16
      - 0
-     - 24
-     - 22
-   * - 1
-     - 30
-     - 9
-     - 14
+     - 8
      - 17
-     - 26
-     - 25
-     - 2
-   * - 2
+     - 16
+     - 9
+     - 24
+     - 4
+   * - 1
+     - 27
+     - 9
      - 6
+     - 17
+     - 11
+     - 25
+     - 21
+   * - 2
+     - 12
      - 10
      - 5
      - 18
-     - 29
+     - 1
      - 26
-     - 3
+     - 26
    * - 3
-     - 23
-     - 11
-     - 24
-     - 19
-     - 27
-     - 27
-     - 7
-   * - 4
-     - 15
-     - 12
      - 13
-     - 20
      - 11
-     - 28
-     - 12
-   * - 5
-     - 18
-     - 13
-     - 25
-     - 21
-     - 9
-     - 29
-     - 17
-   * - 6
-     - 19
-     - 14
-     - 4
-     - 22
-     - 16
-     - 30
-     - 31
-   * - 7
-     - 21
-     - 15
      - 8
-     - 23
-     - 28
-     - 31
+     - 19
+     - 29
+     - 27
+     - 18
+   * - 4
+     - 3
+     - 12
+     - 22
      - 20
+     - 7
+     - 28
+     - 23
+   * - 5
+     - 14
+     - 13
+     - 24
+     - 21
+     - 10
+     - 29
+     - 20
+   * - 6
+     - 31
+     - 14
+     - 19
+     - 22
+     - 25
+     - 30
+     - 2
+   * - 7
+     - 28
+     - 15
+     - 15
+     - 23
+     - 16
+     - 31
+     - 30
 
 The scan cell has only an inverting output, so every link inverts the shifted
 bit, and the buffers and inverter pairs that repair added to the chains do
 not change that. A chain of an odd number of cells therefore delivers its
-bits inverted at ``scan_out``. In the hand-off build these are the five
-chains of 1,075 cells, which end at ``scan_out`` 6, 13, 19, 22 and 29. The
-other 27 deliver their bits true. The pairs and the cell counts were traced
-through the hand-off netlist, and ``make scan-shift`` shifted a pattern
-through every chain of the same netlist (SCAN SHIFT PASS, runs/18).
+bits inverted at ``scan_out``. In the hand-off build these are the nine
+chains of 1,061 cells, which end at ``scan_out`` 2, 3, 5, 7, 11, 16, 17, 18
+and 19. The other 23 deliver their bits true. The pairs and the cell counts
+were traced through the hand-off netlist. TODO-RUN2: the shift of a pattern
+through every chain of the layout netlist (``make scan-shift``) runs after
+sign-off in runs/20 and has not reported yet.
 
 ``scan_en`` drives the scan cells and the test enable of every clock gate.
 You must hold it at 0 in functional mode, where the constraints set it to 0
@@ -444,12 +474,13 @@ the stripes of its M9 mesh:
    * - Item
      - Value
    * - Stripes
-     - 33 of ``VDD`` and 33 of ``VSS`` on M9, running north to south from
-       y 2.15 to 144.19 um
+     - 32 of ``VDD`` and 33 of ``VSS`` on M9, running north to south from
+       y 2.15 to 143.11 um
    * - Width and pitch
      - 1.6 um wide, 21.6 um apart for each net, alternating every 10.8 um
    * - First stripes
-     - ``VSS`` at x 5.36 um, ``VDD`` at x 16.16 um
+     - ``VSS`` at x 6.16 um, ``VDD`` at x 16.96 um (the last stripe is
+       ``VSS`` at x 697.36 um)
    * - Grid inside the block
      - M1 and M2 followpin rails, M5 stripes at 10.8 um, M8 and M9 mesh at
        21.6 um, M5 straps at 4 um over each macro
@@ -460,11 +491,12 @@ connect to the stripes where they lie.
 The static IR drop limit is 3% per rail, which is 18.9 mV at 0.63 V. The
 specification measures the block's drop from its M9 pins. The chip grid that
 feeds those pins is outside the block, and its drop adds to the block's, so
-the 3% must be shared between the chip grid and the block. **The block's own
-drop has not been measured yet**, because no whole sign-off run has reached
-the IR drop check at any size. No share can be given to the chip grid until
-it is. The specification's planning estimate puts the drop along the block's
-rails under 0.2 mV.
+the 3% must be shared between the chip grid and the block. The IR drop
+check of runs/20 passed, statically and with ideal supplies on the M9 pin
+shapes. Its logs, at 0.7 V and the workload's activity, give a worst drop of
+14.8 mV (2.11%) on ``VDD`` and 15.1 mV (2.16%) on ``VSS``, at a total of
+198 mW. TODO-RUN2: confirm these figures against the run's report once it
+ends, and give the chip grid its share from them.
 
 The power figures are estimates from the specification, section IR drop:
 
@@ -489,8 +521,10 @@ The power figures are estimates from the specification, section IR drop:
      -
 
 The block's grid was sized for an earlier total of about 163 mW (260 mA).
-The workload run's activity has not replaced the planning figure for the
-logic yet.
+The power check of runs/20 passed, and the 198 mW of its IR drop logs, at the
+workload's activity, lies above both that total and the table's.
+TODO-RUN2: take the block's power and its macro share from the run's report
+once it ends.
 
 
 Estimates
@@ -501,11 +535,11 @@ These figures rest on estimates and will change once better models exist:
 * The kit gives the SRAM macros a typical Liberty view only. The block's
   timing, and therefore both timing models, use that view at both corners
   under a 10% derate each way (clock-to-output 218 ps, taken as 240 ps, and
-  setup 50 ps, taken as 55 ps). The hold misses into the macros' write data
-  at FF (`Open items`_) rest on the same view.
+  setup 50 ps, taken as 55 ps). Sign-off marks every path that touches
+  the macros as an estimate for that reason.
 * The macro power figures of 2.5 mW and 1 mW are estimates, and the logic
   power is a planning figure.
-* The IR drop budget in `Power`_ has no measurement behind it.
+* The IR drop in `Power`_ is static, with ideal supplies at the M9 pins.
 
 
 Bank report
@@ -514,8 +548,7 @@ Bank report
 ``make report-banks`` times the routed database at the slow corner and gives
 each pending and group bank's distance from the lanes and its worst setup
 slack out and back. ``make handoff`` copies it as ``banks.txt``. The report
-of the build of commit 4f91528 (runs/18), which the hand-off build gives
-again unchanged:
+of the build of commit b04223b (runs/20):
 
 .. list-table::
    :header-rows: 1
@@ -527,45 +560,51 @@ again unchanged:
      - Slack back (ps)
    * - Pending bank 0
      - 40.9
-     - 190.4
-     - 72.5
-     - 70.8
+     - 186.3
+     - 73.0
+     - 71.1
    * - Pending bank 3
-     - 183.2
-     - 48.1
-     - 102.0
-     - 70.8
+     - 180.2
+     - 46.9
+     - 98.8
+     - 71.1
    * - Pending bank 4
-     - 294.0
-     - 62.7
-     - 68.9
-     - 70.8
+     - 298.6
+     - 71.5
+     - 72.8
+     - 71.1
    * - Pending bank 7
-     - 436.3
-     - 205.0
-     - 29.9
-     - 70.8
+     - 437.9
+     - 210.8
+     - 18.2
+     - 71.1
    * - Group bank 0
-     - 481.7
-     - 250.4
-     - 72.5 (in)
-     - 40.4
+     - 482.3
+     - 255.1
+     - 92.3 (in)
+     - 28.7
+   * - Group bank 6
+     - 666.2
+     - 439.0
+     - 11.3 (in)
+     - 71.4
    * - Group bank 7
-     - 689.6
-     - 458.3
-     - 23.5 (in)
-     - 34.0
+     - 685.2
+     - 458.1
+     - 78.6 (in)
+     - 60.1
 
-The lane column lies at x 231.3 um. The farthest pending bank (7) closes its
-path out with 29.9 ps and its path back with 70.8 ps, so the 9-cycle round
-trip holds for every bank. ``banks.txt`` holds all 16 rows.
+The report puts the lanes at x 227.1 um. The farthest pending bank (7)
+closes its path out with 18.2 ps and its path back with 71.1 ps, so the
+9-cycle round trip holds for every bank. The tightest path of the group
+side runs into group bank 6, with 11.3 ps. ``banks.txt`` holds all 16 rows.
 
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views into ``handoff/`` of the flow folder. From
-the routed build of commit 4f91528 it built every file in about a minute,
+the build of commit b04223b (runs/20) it built every file in about a minute,
 and ``make check-views`` passed on them.
 
 .. list-table::
@@ -586,7 +625,7 @@ and ``make check-views`` passed on them.
    * - ``minette_dup_fast.lib``
      - timing model of the functional mode at FF (0.77 V, 0 C)
    * - ``minette_dup_slow.spef``, ``minette_dup_fast.spef``
-     - extracted parasitics, equal in value
+     - extracted parasitics, nearly equal in value
    * - ``minette_dup.sdc``
      - functional constraints as the views were timed, without input drivers
    * - ``banks.txt``
@@ -599,8 +638,9 @@ repository at the same commit.
 Open items
 ----------
 
-The block is not signed off. These items are open at commit 4f91528 and
-stand in ``signoff/pending``:
+The block is not signed off. These items are open on the build of commit
+b04223b (runs/20). The timing items come from sign-off's slack check of
+runs/20, and the routing and function items stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -609,23 +649,37 @@ stand in ``signoff/pending``:
    * - Item
      - State
    * - Setup at SS
-     - sign-off reads −1.891 ps on 3 of 73,251 endpoints (group bank 7's list
-       macro to its candidate clock gate). The flow read −2.8 ps after the
-       ECO, which the slow model shows as a minimum period of 902.8 ps.
-   * - Hold at FF
-     - sign-off reads −4.336 ps on 8 endpoints (group bank 7's result buffer
-       into its macro's write data)
+     - sign-off reads −14.0 ps at func SS on 9 of 72,431 endpoints, all on
+       paths from input ports. The worst runs from ``rec_valid`` to the
+       enable of the record clock gate of lane 2's reorder-buffer entry 1.
+       The others start at ``rec_valid`` (one more), ``mark_ready`` (three,
+       into the merger and the group allocator) and ``spill_ready`` (four,
+       into group bank 7 and the spill unit). The router read +0.2 ps after
+       the ECO. Setup is met at TT and FF.
+   * - Hold in scan shift
+     - sign-off reads −3.0 ps at TT on 15 endpoints and −4.8 ps at FF on 29
+       of 107,314, from ``scan_en`` to the SE pins of pending bank 2's write
+       buffer. The constraints let ``scan_en`` change at the mean clock
+       arrival with nothing outside the block, so the delay of the chip's
+       own ``scan_en`` network adds to this slack. Hold in functional mode
+       is met at FF.
    * - Clock check
-     - the project's own clock check passes at the tree stage, and sign-off's
-       clock check has not reported in any whole run
-   * - Global route
-     - 26 gcells over capacity. The detailed route has 0 router violations.
-   * - Size
-     - 117,476 synthesized cells against at most 110,000. The RTL is not
-       frozen again, so the outline follows the netlist.
+     - TODO-RUN2: sign-off's clock check and the project's clock report of
+       runs/20 have not reported yet.
+   * - Routing
+     - the global route leaves 19 gcells over capacity. The detailed route
+       leaves 4 metal spacing violations on M4, each between a net and the
+       list macro of group bank 1, 3, 5 or 7, and no unrouted net.
+       TODO-RUN2: sign-off's routing and DRC checks of runs/20 have not
+       reported yet.
    * - Whole sign-off run
-     - none at the present size, so static IR drop, DRC and LVS have not been
-       judged on this layout
+     - runs/20 is still going. Every check that has reported passes apart
+       from slack, among them LVS, equivalence, gate simulation, electrical,
+       power, IR drop and mutants, and three checks do not apply.
+       TODO-RUN2: the checks still to report are drc, routing,
+       exceptions, clocks, constrained and sdc, and after them the
+       project's floorplan, chain, clock, reset, scan shift and equivalence
+       targets.
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an
