@@ -18,8 +18,9 @@ b04223b (runs/20), which the whole sign-off run runs/20 made with
 from that build. The RTL of that build is frozen at commit 14aa975
 (108,604 synthesized cells), and the outline is frozen with it.
 
-The block is **not signed off**. The whole sign-off run runs/20 is still
-going (TODO-RUN2: its verdict once it ends). Its slack check is open on
+The block is **not signed off**. The whole sign-off run runs/20 ended with
+SIGNOFF FAIL: 26 checks pass, routing fails on 4 markers and slack is
+open. Its slack check is open on
 setup at SS and on hold in scan shift, and its electrical check passed all
 13 items. The items that are still open are
 listed in `Open items`_. The outline will not change. The pin positions and
@@ -148,11 +149,14 @@ macros, which hang on the register tree of their bank.
      - SS
      - FF
    * - Mean register arrival at the tree stage
-     - 601.2 ps
-     - TODO-RUN2
-   * - Register spread at the tree stage
-     - 38 ps (584 to 622 ps)
-     - TODO-RUN2
+     - 601.9 ps
+     - 392.4 ps
+   * - Skew at the registers at the tree stage
+     - 39.1 ps
+     - 26.9 ps
+   * - Mean register arrival in sign-off, routed and extracted
+     - 668.2 ps
+     - 449.2 ps
    * - Earliest and latest register in the timing model, clock slew 0
      - 586.9 to 685.5 ps
      - 387.1 to 459.2 ps
@@ -160,10 +164,11 @@ macros, which hang on the register tree of their bank.
      - 899.8 ps
      - 640.8 ps
 
-TODO-RUN2: the slow figures of the tree stage are that stage's own
-estimate on placement wires, and the fast ones are not printed by it. Both
-columns are to be replaced by the insertion delay and skew of the clock
-check (``report_clock``) of runs/20 once its log holds them.
+The tree-stage figures come from the project's clock check
+(``make check-clock``) on the tree stage's placement wires, and the mean
+arrival in sign-off from its clock check on the routed layout. Port
+registers lie within 15.6 ps (SS) and 12.0 ps (FF) of the mean at the tree
+stage and within 27.2 ps and 24.0 ps in sign-off.
 
 The timing models carry the tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. They are the earliest and the latest
@@ -449,9 +454,9 @@ not change that. A chain of an odd number of cells therefore delivers its
 bits inverted at ``scan_out``. In the hand-off build these are the nine
 chains of 1,061 cells, which end at ``scan_out`` 2, 3, 5, 7, 11, 16, 17, 18
 and 19. The other 23 deliver their bits true. The pairs and the cell counts
-were traced through the hand-off netlist. TODO-RUN2: the shift of a pattern
-through every chain of the layout netlist (``make scan-shift``) runs after
-sign-off in runs/20 and has not reported yet.
+were traced through the hand-off netlist. The shift of a pattern through
+every chain of the layout netlist (``make scan-shift``) passed in runs/20,
+with chains of 1,061 to 1,062 cells and 33,975 in all.
 
 ``scan_en`` drives the scan cells and the test enable of every clock gate.
 You must hold it at 0 in functional mode, where the constraints set it to 0
@@ -495,8 +500,9 @@ the 3% must be shared between the chip grid and the block. The IR drop
 check of runs/20 passed, statically and with ideal supplies on the M9 pin
 shapes. Its logs, at 0.7 V and the workload's activity, give a worst drop of
 14.8 mV (2.11%) on ``VDD`` and 15.1 mV (2.16%) on ``VSS``, at a total of
-198 mW. TODO-RUN2: confirm these figures against the run's report once it
-ends, and give the chip grid its share from them.
+197.6 mW, and the run's report gives the worst as 2.16%. That leaves 0.84%
+of the supply, about 5.3 mV, for the chip grid up to the block's M9 pins.
+The chip grid's share of the 3% is not set yet.
 
 The power figures are estimates from the specification, section IR drop:
 
@@ -523,8 +529,8 @@ The power figures are estimates from the specification, section IR drop:
 The block's grid was sized for an earlier total of about 163 mW (260 mA).
 The power check of runs/20 passed, and the 198 mW of its IR drop logs, at the
 workload's activity, lies above both that total and the table's.
-TODO-RUN2: take the block's power and its macro share from the run's report
-once it ends.
+The run's report gives 197.6 mW, of which 168.3 mW is the macros at the
+power that their Liberty and the estimates state.
 
 
 Estimates
@@ -664,22 +670,19 @@ runs/20, and the routing and function items stand in ``signoff/pending``:
        own ``scan_en`` network adds to this slack. Hold in functional mode
        is met at FF.
    * - Clock check
-     - TODO-RUN2: sign-off's clock check and the project's clock report of
-       runs/20 have not reported yet.
+     - passed: sign-off's clock check (10 of 10 items) and the project's
+       clock check at the tree stage (runs/20).
    * - Routing
      - the global route leaves 19 gcells over capacity. The detailed route
        leaves 4 metal spacing violations on M4, each between a net and the
        list macro of group bank 1, 3, 5 or 7, and no unrouted net.
-       TODO-RUN2: sign-off's routing and DRC checks of runs/20 have not
-       reported yet.
+       Sign-off's routing check fails on the same 4, and its DRC check
+       passes.
    * - Whole sign-off run
-     - runs/20 is still going. Every check that has reported passes apart
-       from slack, among them LVS, equivalence, gate simulation, electrical,
-       power, IR drop and mutants, and three checks do not apply.
-       TODO-RUN2: the checks still to report are drc, routing,
-       exceptions, clocks, constrained and sdc, and after them the
-       project's floorplan, chain, clock, reset, scan shift and equivalence
-       targets.
+     - runs/20 ended after 121 minutes with SIGNOFF FAIL: 26 checks pass,
+       slack is open and routing fails, and six do not apply. The
+       project's floorplan, chain, clock, reset, scan shift, equivalence and
+       bank checks passed after it.
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an

@@ -2664,9 +2664,9 @@ Open items
        and the router leaves 4 M4 spacing markers where wires meet the seam
        of two stacked anchor-list macros.
    * - Layout
-     - The ECO's netlist is proved equal to the RTL, and the clock check of
-       sign-off passed every figure on the build of commit 8478a57
-       (runs/19).
+     - The ECO's netlist is proved equal to the RTL, and sign-off's clock
+       check passed every item on the frozen build (runs/20). The whole
+       sign-off run of that build ended after 121 minutes.
    * - Closes at the workload's rate
      - A sweeper covers about 2.3 positions a cycle against the 12 by which
        R advances, so stale groups wait up to a pass of about 470 cycles

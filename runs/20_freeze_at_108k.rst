@@ -147,6 +147,94 @@ holds the outline at 522 rows of 13,050 sites.
 Whole sign-off run
 ------------------
 
-``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` was
-started at 08:51 from a clean clone of commit b04223b. Its results are
-added here when it ends.
+``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_ARGS=--record`` ran from
+a clean clone of commit b04223b and ended after 120 minutes 57 seconds: the
+flow to the ECO's GDS took about 30 minutes beside other jobs, and the
+sign-off command 5,280 s with up to eight jobs at once. The constraint
+audits of the two modes again set its length.
+
+::
+
+    SIGNOFF FAIL minette_dup (not signed off): 26 passed; failed: routing;
+      open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Check
+     - Result
+     - Figure or report line
+   * - size, bench, design
+     - pass
+     - 108,572 cells in sign-off's count, 33,977 registers; 2.472 records per
+       cycle, round trip 9 to 9 cycles
+   * - coverage, mutants
+     - pass
+     - 99.85% of lines, 99.54% of branches; mutants 90% over all modules,
+       100% in control logic (survivors 0, 27 and 30)
+   * - equiv, rtl, structure, crossings, gatesim
+     - pass
+     -
+   * - placement, macros, grid, lvs, drc
+     - pass
+     - 0 DRC violations outside the rules that stock blocks break
+   * - routing
+     - fail, 5 of 6
+     - ``rules/Metal_Spacing/M4: 4``, where wires meet the seam of the two
+       stacked list macros of group banks 1, 3, 5 and 7 at y 72.55 um, the
+       same 4 markers that the router reports
+   * - power, ir
+     - pass
+     - 197.6 mW, 168.3 mW of it in the macros; static drop 2.16% (15.1 mV)
+   * - electrical, parasitics, corners
+     - pass
+     - 13 of 13 electrical items
+   * - slack
+     - open, 33 of 36
+     - setup -14.0 ps at func SS on 9 of 72,431 endpoints, all from input
+       ports (``rec_valid`` to the record clock gates of the reorder buffer
+       entries, ``mark_ready``, ``spill_ready``); hold in shift mode -3.0 ps
+       at TT and -4.8 ps at FF on 15 and 29 endpoints (``scan_en`` to SE pins
+       of pending bank 2's write buffer). Functional hold is met at every
+       corner (+0.9 ps at FF), setup at TT +93.1 ps and at FF +144.1 ps
+   * - clocks
+     - pass, 10 of 10
+     - port registers 27.2 ps from the mean at SS (at most 45), 24.8 at TT,
+       24.0 at FF; clock slew 29.6 ps at TT (at most 60); mean arrival
+       668.2 ps at SS
+   * - sdc, constrained, exceptions, goals
+     - pass
+     - 180,458 timed endpoints, 5 exceptions
+   * - record
+     - not applicable
+     - 21 figures written to runs/signoff.csv by ``--record``
+
+The project's own checks after it passed: the floorplan and scan targets
+(starting utilization 58.0%, SLVT share 12.6% after placement, 32 chains of
+1,061 to 1,062 cells), the clock tree against its limits, the four-state
+reset check on the RTL and the synthesized netlist, a shift through every
+chain, the equivalence of the layout and gate netlists to the RTL (both
+EQUIVALENT) and the bank report, where every bank has positive slack out and
+back (worst 18.2 ps out of pending bank 7 and 11.3 ps into group bank 6).
+The hand-off views built from this layout passed ``make check-views`` at
+both corners.
+
+The flow's timing read +0.2 ps setup and -11.0 ps hold after the ECO, and
+448 endpoints under 0 ps of hold at FF, all record inputs into the lanes'
+input registers and reorder buffer entries, which now take descriptor fields
+at acceptance. Sign-off passes functional hold at FF. The flow loads both
+corners in one session, so the port budgets count from one reference
+register for both: the one that the budget script chooses arrives at 384.0
+ps at FF, against a mean of 449.2 ps. Sign-off times one corner a session
+and counts from that corner's mean register. The flow therefore reads the
+record inputs' hold about 65 ps worse at FF than sign-off does, and spent
+the ECO's hold repair on them (up to seven buffers on one input), while the
+input setup misses at SS that sign-off finds stayed unseen. A mend that gave
+168 record inputs chains of buffers was tried on a copy of the routed
+database and dropped once sign-off's slack check showed that functional
+hold was met.
+
+What follows for closure: time and repair port paths one corner a session,
+as sign-off does; repair the scan enable's hold in shift mode; and part the
+stacked list macros so that no wire meets their seam.

@@ -307,3 +307,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 25,850
      - 19_whole_signoff_run.rst
+   * - whole sign-off run of the frozen design, 120 minutes 57 seconds
+     - b04223b (clean clone)
+     - sign-off: FAIL, 26 checks passed, slack open, routing failed on 4 markers
+     - 108,572 (synthesis)
+     - -14.0 (sign-off)
+     - -63.7 (sign-off)
+     - -4.8 (sign-off, shift FF)
+     - 19
+     - 4
+     - 25,044
+     - 20_freeze_at_108k.rst
