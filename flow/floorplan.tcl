@@ -109,7 +109,14 @@ if {$lane_width < 30.0} {
   error "floorplan: the lane column is only $lane_width um wide"
 }
 set macro_y [expr {$core_y0 + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
-set list_y [expr {$macro_y + $macro_height / 2.0}]
+# The upper list of a column stands 0.144 um (three M4 tracks) above the
+# lower one. Abutting, the upper list's lowest pin (0.048 um above its
+# edge) left a wire to it 0.048 um from the lower list's obstruction, which
+# as wide metal asks 0.072 um on M4: the router could not clear that
+# spacing at any of the four columns. The gap gives 0.192 um and keeps
+# every pin on an M4 track.
+set list_gap 0.144
+set list_y [expr {$macro_y + $macro_height / 2.0 + $list_gap}]
 
 proc place_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
