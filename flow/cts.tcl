@@ -367,10 +367,11 @@ detailed_placement
 
 # time with the built tree
 # Source the constraints again so that the port budgets count from the mean
-# arrival of the built tree.
+# arrival of the built tree. The wires are estimated first, since the
+# constraints pick the port reference register from the arrivals at hand.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 estimate_parasitics -placement
+read_sdc constraints/func.sdc
 
 # Return the slow corner's clock latency of every register and macro, by
 # instance, midway between the early and the late arrival.

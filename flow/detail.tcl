@@ -3,7 +3,6 @@
 source flow/libraries.tcl
 read_db $flow_dir/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 read_wire_values
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -22,6 +21,7 @@ foreach line [split [read [open signoff/pending]] \n] {
 }
 set overflow [lindex [read [open $report_dir/route_overflow.txt]] 1]
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 set setup_slack [worst_slack -max]
 if {$overflow != 0} {
   if {"global_route_overflow" ni $listed} {
@@ -62,7 +62,10 @@ lassign [count_open_nets $report_dir/detail_checks.txt] unrouted open_supply
 puts "detail: $unrouted unrouted nets, $open_supply open supply pins"
 
 # report timing on extracted wires
+# Source the constraints again, so that the port reference register is
+# picked on the extracted wires.
 time_extracted $flow_dir/detail.spef
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1 > $report_dir/detail_wns.txt
 report_tns -max -digits 1 > $report_dir/detail_tns.txt
 report_worst_slack -min -digits 1 > $report_dir/detail_hold.txt

@@ -3,7 +3,6 @@
 source flow/libraries.tcl
 read_db $flow_dir/detail.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 read_wire_values
 set_routing_layers -signal M2-M7
 set report_dir $flow_dir/reports
@@ -11,7 +10,10 @@ file mkdir $report_dir
 set extraction_rules $platform/rcx_patterns.rules
 
 # time the routed wires
+# The constraints are read after the extracted wires, since their port
+# budgets count from a reference register picked by its clock arrival.
 time_extracted $flow_dir/eco_before.spef
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1 > $report_dir/eco_wns_before.txt
 report_tns -max -digits 1 > $report_dir/eco_tns_before.txt
 report_worst_slack -min -digits 1 > $report_dir/eco_hold_before.txt
@@ -26,17 +28,35 @@ puts "eco: before, [read [open $report_dir/eco_wns_before.txt]] [read [open $rep
 # it read 305 ps at a clock gate's SE pin, where timing under the case
 # analysis took the net as constant and read 150 ps, the wire's share alone.
 set eco_drc $report_dir/eco_drc.rpt
-file delete -force $eco_drc
+file delete -force $eco_drc $report_dir/eco_drc_shift.rpt
 unset_case_analysis [get_ports scan_en]
 if {![run_hook eco_repair]} {
   error "eco: the tool set gives no repair of a routed design"
 }
-set_case_analysis 0 [get_ports scan_en]
+
+# repair hold in scan shift
+# The functional mode holds scan_en at 0, so only the shift mode times it
+# into the scan cells' SE pins, and its hold there went unrepaired (sign-off
+# read -4.8 ps at the fast corner). The shift constraints replace the
+# functional ones for this pass, and the functional ones are read again
+# after it.
+read_sdc constraints/shift.sdc
+report_worst_slack -min -digits 1 > $report_dir/eco_shift_hold_before.txt
+puts "eco: shift mode, [read [open $report_dir/eco_shift_hold_before.txt]]"
+set eco_drc $report_dir/eco_drc_shift.rpt
+run_hook eco_repair
+report_worst_slack -min -digits 1 > $report_dir/eco_shift_hold.txt
+puts "eco: shift mode after repair, [read [open $report_dir/eco_shift_hold.txt]]"
+read_sdc constraints/func.sdc
 
 # count the router's markers
+# The last pass that routed wrote the markers that stand.
 set violations 0
-if {[file exists $eco_drc]} {
-  set violations [regexp -all {violation type} [read [open $eco_drc]]]
+foreach drc_file [list $report_dir/eco_drc_shift.rpt $report_dir/eco_drc.rpt] {
+  if {[file exists $drc_file]} {
+    set violations [regexp -all {violation type} [read [open $drc_file]]]
+    break
+  }
 }
 set report [open $report_dir/eco_violations.txt w]
 puts $report "violations $violations"

@@ -44,7 +44,7 @@ $(eval $(call inputs_stamp,place,$(FLOW_DIR)/pdn.odb flow/place.tcl flow/stitch.
 $(eval $(call inputs_stamp,cts,$(FLOW_DIR)/place.odb flow/cts.tcl flow/stitch.tcl constraints/func.sdc $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,route,$(FLOW_DIR)/cts.odb flow/route.tcl constraints/func.sdc $(LIBRARY_FILES)))
 $(eval $(call inputs_stamp,detail,$(FLOW_DIR)/route.odb flow/detail.tcl constraints/func.sdc $(LIBRARY_FILES)))
-$(eval $(call inputs_stamp,eco,$(FLOW_DIR)/detail.odb flow/eco.tcl constraints/func.sdc $(LIBRARY_FILES) $(call stage_hooks,eco)))
+$(eval $(call inputs_stamp,eco,$(FLOW_DIR)/detail.odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(LIBRARY_FILES) $(call stage_hooks,eco)))
 $(eval $(call inputs_stamp,picture,$(FLOW_DIR)/placed.def flow/picture.tcl))
 
 # Run one layout stage with its log; show the log's end if it fails.

@@ -53,8 +53,6 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-set ::clock_tree_built 1
-read_sdc $model_sdc
 source $platform/setRC.tcl
 
 # extract the wires
@@ -78,6 +76,12 @@ if {$routed} {
   puts "handoff: no detailed wires, global-route estimate in $spef"
 }
 read_spef -corner $corner $spef
+
+# read the constraints on the wires
+# Their port budgets count from a reference register picked by its clock
+# arrival at this corner, so they follow the parasitics.
+set ::clock_tree_built 1
+read_sdc $model_sdc
 
 # report slack at this corner
 report_worst_slack -max -digits 1

@@ -3,7 +3,6 @@
 source flow/libraries.tcl
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 read_wire_values
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,7 +32,13 @@ global_route -allow_congestion -verbose -congestion_report_file $congestion_file
 # Cells that repair adds or resizes are legalized and their nets routed
 # again at the end of the incremental session. The scan enable tree is
 # repaired for slew too, with its case analysis lifted.
+# The constraints are read only now, because their port budgets count
+# from a reference register that they pick by its clock arrival. Read
+# before any wire was estimated, they picked one that sits near the mean
+# only without wires, and the ECO then read input hold 17 ps pessimistic at
+# the fast corner and input setup 25 ps optimistic at the slow one.
 estimate_parasitics -global_routing
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1 > $report_dir/route_wns_before_repair.txt
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]

@@ -11,7 +11,6 @@ if {![file readable $database]} {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 read_wire_values
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +37,11 @@ if {$routed} {
   estimate_parasitics -global_routing
 }
 puts "report_banks: $database, $parasitics parasitics, slow corner"
+
+# read the constraints on the wires
+# Their port budgets count from a reference register picked by its clock
+# arrival, so they follow the parasitics.
+read_sdc constraints/func.sdc
 
 # Return the flip-flops and SRAMs among the given cells.
 proc storage {cells} {

@@ -7,9 +7,9 @@ if {[info exists ::env(CLOCK_DB)]} {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 read_wire_values
 estimate_parasitics -placement
+read_sdc constraints/func.sdc
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
