@@ -776,6 +776,67 @@ def directed_count():
     return stimulus.beats
 
 
+# Refused pairs through every transport slot and both halves of every group queue
+#
+# Library 0x11 holds key K of pipeline p and key K + 1 of the next pipeline q of the same
+# strand. Four library 0xEE templates park their first mates, and their second mates come
+# in one beat to four pending banks, so that all four complete at edge 9 and retire in one
+# cycle, on transport slots 0 to 3 in lane order. Lanes 0 and 1 pair at K + 1 and lanes 2
+# and 3 at K, so each pipeline takes two operations, one in each queue half. A refused
+# fragment at K then moves p's queue on by one entry and the beat repeats, so that slot 3
+# meets both halves of p. Every other delta lies between 128 and 255, which sets bit 7.
+def directed_slots():
+    stimulus = Stimulus()
+    stimulus.next_index = 0xFFFF_0000
+    deltas = ((0xBA, 0xFF, 0x80, 0xC9), (0x9D, 0xE6, 0xF1, 0x83))
+    base = 50_000
+    for pipeline in range(8):
+        strand = pipeline // 4
+        key = base + pipeline % 4
+        keys = (key + 1, key + 1, key, key)
+        stimulus.fragment(key, strand, key - 120, quality=0xA5A5, library=0x11)
+        stimulus.fragment(key + 1, strand, key - 119, quality=0x5A5A, library=0x11)
+        stimulus.wait(10)
+        for number, spans in enumerate(deltas):
+            sort = key - 100 + 40 * number
+            hashes = [stimulus.fresh_hash() for _ in range(4)]
+            for lane in range(4):
+                stimulus.mate(keys[lane] - spans[lane], 1 - strand, keys[lane], strand,
+                              hashes[lane], sort=sort + lane, quality=0x3C00 + lane,
+                              library=0xEE)
+            stimulus.wait(20)
+            for lane in range(4):
+                stimulus.mate(keys[lane], strand, keys[lane] - spans[lane], 1 - strand,
+                              hashes[lane], sort=sort + 10 + lane, quality=0xC3FF - lane,
+                              library=0xEE)
+            stimulus.wait(20)
+            if number == 0:
+                stimulus.fragment(key, strand, sort + 20, quality=0x0FF0, library=0xEE)
+                stimulus.wait(10)
+        base += 2000
+    stimulus.end()
+    return stimulus.beats
+
+
+# A drain after a join in every pipeline
+#
+# Each pipeline holds one group, and the last operation that it decides before the end of
+# shard is a second fragment that joins that group, so the drain must close the one set that
+# the decide stage still names.
+def directed_joins():
+    stimulus = Stimulus()
+    stimulus.next_index = 0xFFFF_8000
+    base = 70_000
+    for pipeline in range(8):
+        strand = pipeline // 4
+        key = base + 16 * pipeline + pipeline % 4
+        stimulus.fragment(key, strand, base + 2 * pipeline, quality=0x1234)
+        stimulus.fragment(key, strand, base + 2 * pipeline + 1, quality=0x1233)
+    stimulus.wait(10)
+    stimulus.end()
+    return stimulus.beats
+
+
 # Directed cases of retire order and the retired position
 #
 # Run with status answers held at the mark port, so that a second status request waits at
@@ -1216,7 +1277,7 @@ def models():
 
 CASES = {
     "directed_pending": directed_pending,
-    "directed_group": lambda: directed_group() + directed_count(),
+    "directed_group": lambda: directed_group() + directed_count() + directed_slots() + directed_joins(),
     "directed_retire": directed_retire,
     "workload": workload,
     "random": random_stream,
