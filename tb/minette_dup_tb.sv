@@ -1487,6 +1487,59 @@ module minette_dup_tb;
     repeat (20) tick();
   endtask
 
+  // Marks that a group operation decides, in every pipeline of an idle block. Each pipeline
+  // opens a fragment group, and a second fragment of lower quality at the same key is marked
+  // duplicate at once, one pipeline after another in order, so that each mark follows one
+  // from the pipeline before it at the merger.
+  localparam int GROUP_MARK_EDGES = 10;
+
+  int latency_marks = 0;
+  int latency_duplicates = 0;
+
+  task automatic run_group_latency();
+    logic [31:0]  base = ((meet_position + 32'd4096) & ~32'd1023) + 32'd8192;
+    logic [31:0]  index = 32'd4000;
+    logic [31:0]  keys [8];
+    logic [191:0] word;
+    int           latency;
+    int           worst = 0;
+
+    // open one group in every pipeline
+    for (int pipeline = 0; pipeline < 8; pipeline++) begin
+      keys[pipeline] = base + 16 * pipeline + pipeline % 4;
+      word = record_descriptor(index + pipeline, keys[pipeline], 0, 1'b0, 0, 1'(pipeline / 4),
+                               1'b0, 16'd40, 48'(index + pipeline));
+      expect_mark({1'b0, index + 32'(pipeline)});
+      send_record(pipeline % 4, word);
+    end
+    latency_marks += 8;
+    repeat (40) tick();
+
+    // lose one fragment at each key
+    for (int pipeline = 0; pipeline < 8; pipeline++) begin
+      logic [31:0] loser = index + 8 + pipeline;
+      int offset = int'(keys[7] - keys[pipeline]) + pipeline;
+      word = record_descriptor(loser, keys[pipeline], offset, 1'b0, 0, 1'(pipeline / 4), 1'b0,
+                               16'd20, 48'(loser));
+      expect_mark({1'b1, loser});
+      send_record((pipeline + 1) % 4, word);
+      wait_mark_of(loser, 60, $sformatf("group mark of pipeline %0d", pipeline));
+      if (mark_cycle.exists(loser)) begin
+        latency = int'(mark_cycle[loser] - accept_cycle[loser]);
+        $display("  pipeline %0d: duplicate mark %0d cycles after acceptance", pipeline, latency);
+        if (latency != GROUP_MARK_EDGES)
+          mismatch($sformatf("pipeline %0d: duplicate mark %0d cycles after acceptance, specified %0d",
+                             pipeline, latency, GROUP_MARK_EDGES));
+        if (latency > worst)
+          worst = latency;
+      end
+      repeat (30) tick();
+    end
+    latency_marks += 8;
+    latency_duplicates += 8;
+    $display("FIGURE group_mark_max_cycles %0d", worst);
+  endtask
+
   task automatic run_rtt();
     longint lane_latency [0:3];
     longint lane_latency_end [0:3];
@@ -1563,10 +1616,13 @@ module minette_dup_tb;
     // group side bounds
     run_group_bounds();
 
+    // marks decided by group operations
+    run_group_latency();
+
     // drain: every mate leaves, then the answer
     status_want[0] = {1'b1, 32'(records_total)};
-    status_want[1] = {1'b1, 32'(meet_marks + bound_marks)};
-    status_want[2] = {1'b1, 32'(bound_duplicates)};
+    status_want[1] = {1'b1, 32'(meet_marks + bound_marks + latency_marks)};
+    status_want[2] = {1'b1, 32'(bound_duplicates + latency_duplicates)};
     status_want[3] = {1'b1, 32'(42 + meet_collisions + meet_parked)};
     status_want[4] = {1'b1, 32'(26 + meet_collisions)};
     status_want[5] = {1'b1, 32'(16 + meet_parked)};
