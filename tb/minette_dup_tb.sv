@@ -152,6 +152,12 @@ module minette_dup_tb;
   longint last_record_edge = 0;
   longint records_timed = 0;
 
+  // macro accesses at the first and the last record beat
+  longint unsigned flow_reads_first [$];
+  longint unsigned flow_writes_first [$];
+  longint unsigned flow_reads_last [$];
+  longint unsigned flow_writes_last [$];
+
   // edge counting and the reset guard
   longint cycle = 0;
   int     low_run = 0;
@@ -609,9 +615,14 @@ module minette_dup_tb;
       end
     end
     if (has_record) begin
-      if (first_record_edge < 0)
+      if (first_record_edge < 0) begin
         first_record_edge = cycle;
+        flow_reads_first = macro_access::reads;
+        flow_writes_first = macro_access::writes;
+      end
       last_record_edge = cycle;
+      flow_reads_last = macro_access::reads;
+      flow_writes_last = macro_access::writes;
     end
 
     // queue status answers in lane order
@@ -1028,6 +1039,52 @@ module minette_dup_tb;
     repeat (64) tick();
   endtask
 
+  // Group port load
+
+  function automatic bit has_text(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Report the share of cycles in which each group macro and anchor list is enabled
+  // while records flow, from the first record beat to the last
+  function automatic void report_group_ports();
+    string kinds [2] = '{"u_groups", "u_list"};
+    real   busiest [2] = '{0.0, 0.0};
+    real   span = real'(last_record_edge - first_record_edge + 1);
+    int    found = 0;
+    for (int pipeline = 0; pipeline < 8; pipeline++) begin
+      real reads [2];
+      real writes [2];
+      foreach (macro_access::names[port]) begin
+        string name = macro_access::names[port];
+        if (!has_text(name, $sformatf("g_group_bank[%0d]", pipeline)))
+          continue;
+        for (int kind = 0; kind < 2; kind++) begin
+          if (!has_text(name, kinds[kind]))
+            continue;
+          reads[kind] = real'(flow_reads_last[port] - flow_reads_first[port]) / span;
+          writes[kind] = real'(flow_writes_last[port] - flow_writes_first[port]) / span;
+          if (reads[kind] + writes[kind] > busiest[kind])
+            busiest[kind] = reads[kind] + writes[kind];
+          found++;
+        end
+      end
+      if (found == 2 * (pipeline + 1))
+        $display("  group pipeline %0d: group macro busy %0.3f (reads %0.3f, writes %0.3f), anchor list busy %0.3f (reads %0.3f, writes %0.3f)",
+                 pipeline, reads[0] + writes[0], reads[0], writes[0], reads[1] + writes[1], reads[1],
+                 writes[1]);
+    end
+    if (found != 16) begin
+      mismatch($sformatf("group port load: %0d of the 16 group macros and anchor lists found by name", found));
+      return;
+    end
+    $display("FIGURE group_macro_busy_max %0.3f", busiest[0]);
+    $display("FIGURE anchor_list_busy_max %0.3f", busiest[1]);
+  endfunction
+
   // Case runs: workload, backpressure and the model's cases
 
   task automatic run_case();
@@ -1038,9 +1095,11 @@ module minette_dup_tb;
     wait_port_ready();
     wait_case_done();
     check_case_end();
-    if (test_name == "workload" && records_timed > 0)
+    if (test_name == "workload" && records_timed > 0) begin
       $display("FIGURE records_per_cycle %0.3f",
                real'(records_timed) / real'(last_record_edge - first_record_edge + 1));
+      report_group_ports();
+    end
   endtask
 
   // Pending round trip to every bank

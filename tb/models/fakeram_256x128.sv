@@ -1,5 +1,24 @@
 // 256x128 SRAM model
 
+// Access counts by instance name, which a bench reads for the port load
+// without reaching into the design. Both models carry the package behind one
+// guard, because either can come first.
+`ifndef MACRO_ACCESS_PACKAGE
+`define MACRO_ACCESS_PACKAGE
+package macro_access;
+  string           names [$];
+  longint unsigned reads [$];
+  longint unsigned writes [$];
+
+  function automatic int enroll(string name);
+    names.push_back(name);
+    reads.push_back(0);
+    writes.push_back(0);
+    return names.size() - 1;
+  endfunction
+endpackage
+`endif
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -24,6 +43,20 @@ module fakeram_256x128 (
       rd_out <= memory[addr_in];
     end else begin
       rd_out <= 'x;
+    end
+  end
+
+  // count accesses
+  int port;
+
+  initial port = macro_access::enroll($sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if (we_in === 1'b1)
+        macro_access::writes[port]++;
+      else
+        macro_access::reads[port]++;
     end
   end
 
