@@ -1851,8 +1851,45 @@ accesses per record, or 0.75 of each port. The anchor list port takes about
 two writes per template for openings and changes of kind, 0.38 of it, and one
 more for each group that the sweeper closes. While records flow, the
 workload run of commit 438e725 writes each list in about 0.39 of the cycles,
-and the sweeper reads it in about 0.58 (`Anchor list`_). This is the tightest throughput budget. The testbench does
-not report the busy fraction of the ports yet.
+and the sweeper reads it in about 0.58 (`Anchor list`_). This is the tightest
+throughput budget.
+
+The workload run counts the enabled cycles of every group macro and anchor
+list from its first record beat to its last, and prints them for each
+pipeline. On commit 431e07f, at 2.472 records per cycle, it gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Port (pipelines)
+     - Reads
+     - Writes
+     - Busy
+   * - group macro (0 to 3, forward)
+     - 0.093 to 0.109
+     - 0.237 to 0.252
+     - 0.330 to 0.353
+   * - group macro (4 to 7, reverse)
+     - 0.234 to 0.246
+     - 0.245 to 0.260
+     - 0.481 to 0.499
+   * - anchor list (0 to 7)
+     - 0.568 to 0.598
+     - 0.369 to 0.402
+     - 0.960 to 0.975
+
+The highest figures are printed as ``FIGURE group_macro_busy_max`` 0.499 and
+``FIGURE anchor_list_busy_max`` 0.975. The estimate above, 0.56 of each group
+macro at 3 records per cycle, scales to about 0.46 at this rate. The forward
+pipelines lie below it and the reverse ones above, because the canonical end
+of most pairs is the reverse mate's 5' end. The reverse pipelines therefore
+read their PAIR groups when these close, more than twice as often as the
+forward pipelines, which hold the first mates' registrations, whose PRESENCE
+keys close without a read. The anchor lists are written in about 0.39 of the
+cycles, and the sweeper reads them in nearly all the other cycles, because it
+reads whenever no list write is waiting. Their busy fraction therefore shows
+the list writes and a sweeper that never idles, not a shortage of the port.
 
 IR drop
 ~~~~~~~
@@ -2679,5 +2716,6 @@ Open items
        or marked at classification) holds the canonical end is not counted,
        as `Spilled pairs beside an on-chip pair`_ states.
    * - Group port load
-     - The workload run does not report the busy fraction of the group
-       ports yet.
+     - Measured by the workload run of commit 431e07f while records flow:
+       each group macro at most 0.499 busy and each anchor list at most
+       0.975, of which 0.369 to 0.402 are list writes (`Group bank port`_).
