@@ -2603,6 +2603,12 @@ drop rule. The three survivors are rows of the table: the merger's
 round-robin order, bit 116 of queue 2's write data stuck at 1, and the
 sweeper term of the read kill in pipeline 5.
 
+On the frozen RTL with the bench of commit 431e07f, the same draw is caught
+in full: 30 of the 30 mutants over all modules (100%, one set aside) and all
+20 in control logic. The rtt run catches the merger's round-robin order and
+the read kill of pipeline 5, and the directed_group run catches bit 116 of
+queue 2's write data. The table gives each test.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -2611,12 +2617,16 @@ sweeper term of the read kill in pipeline 5.
      - Why the ports cannot show it
    * - ``dup_merger``: round-robin order of the even group pipelines
      - Every mark still leaves, and the order of marks on the mark port is
-       free. With bit 1 of the step constant inverted, the order becomes the
-       last pipeline less one, then the last again. A check that an event of
-       pipeline 6 leaves ahead of the later events of a busy pipeline 4 (mark
-       port taking one beat in 16 cycles) passes with that change, because
-       the busy pipeline leaves gaps in its requests in which pipeline 6 is
-       served, so that check is not kept.
+       free. With bit 1 of the step constant in ``even_last + 2`` inverted,
+       a request two places after ``even_last`` moves the pick to
+       ``even_last`` itself, so that pick takes one cycle more. A check that
+       an event of pipeline 6 leaves ahead of the later events of a busy
+       pipeline 4 passes with that change, because the busy pipeline leaves
+       gaps in its requests. The rtt run now shows it through the latency of
+       a mark decided by a group operation, which the interface gives as 10
+       cycles in an idle block. It checks that latency in every pipeline in
+       turn, and with the mutant the mark of pipeline 2, which follows one of
+       pipeline 0, leaves after 11 cycles.
    * - ``dup_relay``: reset of ``out_valid`` in a request relay
      - The relay loads its input valid, which comes from a register that the
        same reset clears, so ``out_valid`` is 0 from the second edge of reset.
@@ -2648,22 +2658,29 @@ sweeper term of the read kill in pipeline 5.
        the lanes form (kinds 1 to 5), so no word changes.
    * - ``dup_group_alloc``: bit 116 of a queue half's write data held at 0
        or 1 in queue 2 (bit 7 of the other delta)
-     - Not shown yet, and not argued unobservable. The entries hold the
-       operation inverted, so the change stuck at 1 clears bit 7 of the other
-       delta. A changed other delta shows only in a PAIR word or in a
-       signature compare, so the test it needs is a PAIR word from that queue
-       whose other delta has bit 7 set (a refused pair at a key of pipeline 2,
-       other delta 128 to 255), written through the slot that the mutant
-       changes.
+     - The entries hold the operation inverted, so the change stuck at 1
+       clears bit 7 of the other delta, and only for an operation on
+       transport slot 3 that is written to the second half of queue 2. A
+       changed other delta shows only in a PAIR word or in a signature
+       compare. The directed_group run now refuses library 0xEE pairs with
+       other deltas of 128 to 255 at keys of every pipeline, four in one
+       retire cycle with two to each of two pipelines, and repeats the beat
+       after one more operation, so that slot 3 meets both halves of every
+       queue. With the mutant, the REFUSED PAIR word at position 54,002 of
+       pipeline 2 gives the other position 53,999 instead of 53,871.
    * - ``dup_group_bank``: sweeper term of the read kill inverted in
        pipeline 5
-     - Not shown yet, and not argued unobservable. The read of a set is then
-       kept while a sweeper close of that set is in the decide stage, before
-       the list write that clears its valid bit, so a second close of the
-       set could be decided. That needs a close that waits in the close
-       register until the sweeper reads its set again at the frontier, and
-       no run reaches it. Whether a close that finds its set already cleared
-       changes any output was not checked.
+     - The kill term becomes ``d_real | (~d_valid & d_occupied)``. A read is
+       then kept while a sweeper close of its set is decided, and a read is
+       killed while the pipeline is idle and its decide stage still holds an
+       occupied set. The second effect shows. When the last operation of
+       pipeline 5 before an end of shard joins its only open group, the drain
+       never closes that group and the run stops on its watchdog. The
+       directed_group run leaves such a join in every pipeline before its
+       last drain, and the losing fragments of the rtt run's mark latency
+       check do the same. The first effect, a second close of a set whose
+       close waits until the sweeper reads it again, is not shown on its
+       own.
 
 The round trip must be 9 cycles for every bank. ``make report-banks`` gives
 each bank's distance from the lanes and its worst slack out and back on the
