@@ -2614,7 +2614,7 @@ queue 2's write data. The table gives each test.
    :widths: 40 60
 
    * - Survivor
-     - Why the ports cannot show it
+     - How it is caught, or why the ports cannot show it
    * - ``dup_merger``: round-robin order of the even group pipelines
      - Every mark still leaves, and the order of marks on the mark port is
        free. With bit 1 of the step constant in ``even_last + 2`` inverted,
