@@ -2420,6 +2420,21 @@ bank.
        The interface states these for an empty buffer and no sweeper visit
        just before, except the last pair, which follows from the rules in
        `Write buffer`_.
+   * - mark latency in every group pipeline (``rtt``)
+     - In an idle block, for each pipeline in turn, a fragment whose mark is
+       decided by a group operation, after one decided in pipeline 0.
+     - Each mark leaves 10 cycles after its record is accepted, as the
+       interface gives for an idle block.
+   * - refused pairs through every transport slot (``directed_group``)
+     - Library 0xEE pairs with other deltas of 128 to 255 at keys of every
+       pipeline, four retiring in one cycle, the beat repeated after one more
+       operation so that transport slot 3 meets both halves of every queue.
+     - PAIR words with reason REFUSED whose other positions carry bit 7 of
+       the other delta.
+   * - drain after a join (``directed_group``)
+     - A last shard in which each pipeline holds one group and its last
+       operation joins that group before the drain.
+     - Every group closes in the drain, with its marks.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2494,15 +2509,19 @@ sweep.
      - Checks
      - Figures (bench check of commit b0cd51e)
    * - ``+test=workload``
-     - sustained paired-end stream at full rate, outcomes, activity for power
-     - ``FIGURE records_per_cycle`` 2.471
+     - sustained paired-end stream at full rate, outcomes, activity for power,
+       busy fraction of every group macro and anchor list
+     - ``FIGURE records_per_cycle`` 2.471, ``FIGURE group_macro_busy_max``
+       0.499 and ``FIGURE anchor_list_busy_max`` 0.975 (commit 431e07f)
    * - ``+test=rtt``
      - round trip to every bank and macro in an idle block, the completion
        edges of requests that meet at each bank (see `Directed tests`_), and
-       the close bounds of `Group close bounds`_
+       the close bounds of `Group close bounds`_, and the mark latency of
+       every group pipeline
      - ``FIGURE pending_rtt_max_cycles`` 9, ``FIGURE pending_rtt_min_cycles``
        9, ``FIGURE close_after_stream_cycles`` 75, ``FIGURE
-       walk_close_cycles`` 63, ``FIGURE sweep_close_cycles`` 118
+       walk_close_cycles`` 63, ``FIGURE sweep_close_cycles`` 118, ``FIGURE
+       group_mark_max_cycles`` 10 (commit 215b83f)
    * - ``+test=reset``
      - reset in mid-traffic at every cycle of the round trip, in the drain and
        in the init sweep, at the minimum length, from a random start state,
