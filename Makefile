@@ -133,7 +133,8 @@ $(VERIFY_DIR)/cells/cells_SL.v: $(KIT_MODELS)
 
 # hand-off views
 HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/minette_dup,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/minette_dup,.lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef \
+  _slow_clock.txt _fast_clock.txt)
 
 .PHONY: handoff report-banks check-views
 

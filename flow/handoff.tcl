@@ -87,6 +87,36 @@ read_sdc $model_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# write the reference register's clock arrivals
+# The port budgets count from the register that the constraints picked at
+# this corner, from its late arrival on setup paths and its early one on
+# hold paths, at inputs and outputs alike. The top needs both figures to
+# time the ports as sign-off times the block.
+set read_sdc_file $flow_dir/handoff_${corner}_read.sdc
+write_sdc -no_timestamp $read_sdc_file
+set source [open $read_sdc_file]
+set sdc_text [read $source]
+close $source
+if {![regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $sdc_text -> reference]} {
+  error "handoff: the constraints name no reference register"
+}
+with_output_to_variable arrival_text {report_arrival -digits 3 [get_pins $reference]}
+if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $arrival_text -> early late]} {
+  error "handoff: no rising clock arrival at $reference"
+}
+set mean [mean_clock_arrival clk]
+set clock_file $handoff_dir/minette_dup_${corner}_clock.txt
+set clock_out [open $clock_file w]
+puts $clock_out "# clock arrivals at the $corner corner in ps, from the clk pin, with the 5% derates"
+puts $clock_out "corner $corner"
+puts $clock_out "clock clk"
+puts $clock_out "reference_pin $reference"
+puts $clock_out [format "reference_early %.2f" $early]
+puts $clock_out [format "reference_late %.2f" $late]
+puts $clock_out [format "register_mean %.2f" $mean]
+close $clock_out
+puts [format "handoff: reference %s at %.1f ps early, %.1f ps late, register mean %.1f ps" $reference $early $late $mean]
+
 # timing model
 write_timing_model -corner $corner -library_name minette_dup_$corner -cell_name minette_dup \
   $handoff_dir/minette_dup_$corner.lib
