@@ -31,10 +31,31 @@ set lef_file $views_dir/minette_dup.lef
 set lib_file $views_dir/minette_dup_$corner.lib
 set netlist $views_dir/minette_dup.v
 set sdc_file $views_dir/minette_dup.sdc
-foreach file [list $lef_file $lib_file $netlist $sdc_file] {
+set clock_file $views_dir/minette_dup_${corner}_clock.txt
+foreach file [list $lef_file $lib_file $netlist $sdc_file $clock_file] {
   if {![file readable $file]} {
     give_up "$file is missing"
   }
+}
+
+# read the reference register's clock arrivals
+set arrivals [dict create]
+set source [open $clock_file]
+foreach line [split [read $source] \n] {
+  if {[regexp {^(\w+)\s+(\S+)$} [string trim $line] -> key value]} {
+    dict set arrivals $key $value
+  }
+}
+close $source
+foreach key {corner clock reference_pin reference_early reference_late} {
+  if {![dict exists $arrivals $key]} {
+    give_up "$clock_file has no $key"
+  }
+}
+set reference_early [dict get $arrivals reference_early]
+set reference_late [dict get $arrivals reference_late]
+if {![string is double -strict $reference_early] || ![string is double -strict $reference_late]} {
+  give_up "$clock_file gives no arrival in ps: $reference_early, $reference_late"
 }
 
 # read the netlist's ports
@@ -256,51 +277,85 @@ verdict {[$instance isPlaced] && [$box getDX] == $outline_x && [$box getDY] == $
 
 # constraints of the views at the top
 # The views' port delays name a register clock pin inside the block as their
-# reference, which the top cannot see. They are applied here against a
-# virtual clock whose source latency is the midpoint of the model's earliest
-# and latest clock tree path, which stands in for the mean latency of the
-# block's registers. Derates and the SRAM lines are left out, because the
-# model already holds them. The data inputs get the driver of the block's
-# constraints and the clock pin none, so that its latency is the model's.
+# reference, which the top cannot see. The block's own timing reads that
+# register's clock on the side of the path: a setup path counts from its late
+# arrival and a hold path from its early one, for outputs as well as inputs.
+# At the top the -max delays are therefore given against a virtual clock at
+# the late arrival and the -min delays against one at the early arrival.
+# The model's checks already hold the derates, but its clock-to-output and
+# clock tree arcs are written without them, so the constraints' own early and
+# late factors are kept for cell delays alone and the SRAM lines dropped. The
+# data inputs get the driver of the block's constraints and the clock pin
+# none, so that its latency is the model's.
 set source [open $sdc_file]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
 if {![regexp {create_clock -name (\w+) -period ([\d.]+)} $text -> clock_name period]} {
   give_up "$sdc_file has no clock"
 }
-set outside ${clock_name}_outside
+set late_clock ${clock_name}_late
+set early_clock ${clock_name}_early
 set top_sdc $work_dir/views_top_$corner.sdc
 set copy [open $top_sdc w]
 set delays 0
+set derates {}
 foreach line [split $text \n] {
+  if {[regexp {^set_timing_derate(?: -cell_delay)? (-early|-late) ([\d.]+)$} $line -> side factor]} {
+    puts $copy "set_timing_derate -cell_delay $side $factor"
+    lappend derates "$side $factor"
+    continue
+  }
   if {[string match "set_timing_derate*" $line] || [string match "*get_lib_cells*" $line]} {
     continue
   }
+  if {[string match "* -max *" $line]} {
+    set outside $late_clock
+  } elseif {[string match "* -min *" $line]} {
+    set outside $early_clock
+  } else {
+    set outside ""
+  }
   if {[regsub {\-clock \[get_clocks \{(\w+)\}\](.*) -reference_pin \[get_pins \{[^\}]*\}\]} $line \
       "-clock $outside\\2" line]} {
+    if {$outside eq ""} {
+      give_up "a port delay of $sdc_file gives neither -max nor -min: $line"
+    }
     incr delays
   }
   puts $copy $line
-  if {[string match "create_clock*" $line]} {
-    puts $copy "create_clock -name $outside -period $period"
-  }
-  if {[regexp {^set_clock_uncertainty (.*) (\w+)$} $line -> amount]} {
-    puts $copy "set_clock_uncertainty $amount $outside"
+  foreach outside [list $late_clock $early_clock] {
+    if {[string match "create_clock*" $line]} {
+      puts $copy "create_clock -name $outside -period $period"
+    }
+    if {[regexp {^set_clock_uncertainty (.*) (\w+)$} $line -> amount]} {
+      puts $copy "set_clock_uncertainty $amount $outside"
+    }
   }
 }
 puts $copy "set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \[delete_from_list \[all_inputs\] \[get_ports $clock_name\]\]"
 close $copy
 read_sdc $top_sdc
-verdict {$delays > 0} "constraints of the views applied at the top: $delays port delays, clock $clock_name at [format %g $period] ps"
+verdict {$delays > 0 && [lsort [lmap derate $derates {lindex $derate 0}]] eq {-early -late}} \
+  "constraints of the views applied at the top: $delays port delays, clock $clock_name at [format %g $period] ps, cell delays derated [join $derates {, }]"
 
 # clock latency of the model
 with_output_to_variable latency_text {report_clock_latency -clock $clock_name -include_internal_latency -digits 1}
 if {![regexp -line {^\s*([\d.]+)\s+([\d.]+) latency} $latency_text -> tree_min tree_max]} {
   give_up "no clock latency through the model's clock pin"
 }
-set mean_latency [expr {($tree_min + $tree_max) / 2.0}]
-set_clock_latency -source $mean_latency [get_clocks $outside]
-puts "check_views: clock tree inside the block $tree_min ps (earliest) to $tree_max ps (latest), outside clock at [format %.1f $mean_latency] ps"
+puts "check_views: clock tree arcs of the model $tree_min ps (min) to $tree_max ps (max)"
+
+# set the outside clocks at the reference register
+# The reference is the register nearest the mean, so its midpoint must lie
+# between the model's clock tree arcs, or the file belongs to another build.
+verdict {[dict get $arrivals corner] eq $corner && [dict get $arrivals clock] eq $clock_name} \
+  "clock file for clock [dict get $arrivals clock] at the [dict get $arrivals corner] corner"
+set reference_middle [expr {($reference_early + $reference_late) / 2.0}]
+verdict {$reference_early <= $reference_late && $tree_min <= $reference_middle && $reference_middle <= $tree_max} \
+  "reference register [dict get $arrivals reference_pin] at $reference_early ps (early) to $reference_late ps (late), midway [format %.1f $reference_middle] ps, between the model's clock tree arcs"
+set_clock_latency -source $reference_late [get_clocks $late_clock]
+set_clock_latency -source $reference_early [get_clocks $early_clock]
+puts "check_views: port delays against $reference_late ps for setup and $reference_early ps for hold"
 
 # time the ports
 set groups {
