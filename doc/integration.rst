@@ -157,7 +157,7 @@ macros, which hang on the register tree of their bank.
    * - Mean register arrival in sign-off, routed and extracted
      - 668.2 ps
      - 449.2 ps
-   * - Earliest and latest register in the timing model, clock slew 0
+   * - Clock tree arcs of the timing model, clock slew 0
      - 586.9 to 685.5 ps
      - 387.1 to 459.2 ps
    * - Minimum period in the timing model
@@ -171,20 +171,71 @@ registers lie within 15.6 ps (SS) and 12.0 ps (FF) of the mean at the tree
 stage and within 27.2 ps and 24.0 ps in sign-off.
 
 The timing models carry the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``. They are the earliest and the latest
-register clock arrival on the routed and extracted wires, with the 5% OCV
-derates applied, so their spread is wider than the skew. The setup and hold
-arcs of the ports already hold the latency from ``clk`` to the registers
-behind them, so you time the block with the clock as it reaches its ``clk``
-pin and do not add the latency again. When you balance the chip's tree, note
-that the sort engine's and the DMA's registers must be clocked about one mean
-insertion delay after the block's ``clk`` pin for the port budgets to hold as
-stated. On the routed build at SS, with extracted wires, the register that
-the views' constraints name as the mean (``record_q[0]`` of lane 3's entry 1)
-sees 602.9 ps early and 691.3 ps late, or 647.1 ps midway, against the
-601.2 ps of the tree stage.
-``report_clock_latency -include_internal_latency`` shows the model's figures
-at your clock slew.
+``max_clock_tree_path`` arcs of ``clk``. They are the earliest clock pin in
+the block (an SRAM's) and the latest register, without the OCV derates. On
+the build of commit 26ac0f8 at SS they read 574.7 and 664.6 ps, which are
+the derated 545.9 and 697.8 ps of the hand-off session divided by 0.95 and
+1.05. The setup and hold arcs of the ports already hold the latency from
+``clk`` to the registers behind them, and their derates, so you time the
+block with the clock as it reaches its ``clk`` pin and do not add the
+latency again. The clock-to-output arcs hold the latency but not the
+derates. You must therefore derate the block's cell delays by 5% early and
+late at the top (``set_timing_derate -cell_delay``), as for any other cell,
+and leave its checks as they are.
+``report_clock_latency -include_internal_latency`` shows the arcs at your
+clock slew.
+
+Reference register
+~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the clock arrival of one register inside the
+block, the one nearest the mean arrival at that corner. A setup path counts
+from its late arrival and a hold path from its early one, at inputs and
+outputs alike, without reconvergence credit. This is how sign-off reads the
+constraints. Note that it is the lenient side for outputs, since capturing
+them at the early arrival would take the spread between early and late
+(83.8 ps at SS) off their setup margin.
+
+``make handoff`` writes the figures of each corner beside the models, in
+``minette_dup_slow_clock.txt`` and ``minette_dup_fast_clock.txt``, from the
+session that writes the model. You give the neighbours' ``-max`` delays
+against a virtual clock whose source latency is the late arrival, and their
+``-min`` delays against one at the early arrival. The figures of the build
+of commit 26ac0f8, in ps from the block's ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - SS
+     - FF
+   * - Reference register
+     - ``g_lane[0].u_lane.slot_extra_high[74]$_DFF_P_``
+     - ``g_lane[2].u_lane.g_entry[4].high_q[23]$_DFF_P_``
+   * - Early arrival
+     - 582.0
+     - 383.4
+   * - Late arrival
+     - 665.8
+     - 437.1
+   * - Mean register arrival (midway between early and late)
+     - 623.9
+     - 410.3
+
+When you balance the chip's tree, clock the sort engine's and the DMA's
+registers at about the mean register arrival after the block's ``clk`` pin,
+so that the budgets hold as stated.
+
+Use the figures with the models of the same build and corner, since both
+come from the same session. Sign-off extracts the wires itself and drives
+``clk`` with the constraints' buffer, so on the same layout it reads the
+registers about 40 ps later and picks its own reference register. At SS that
+is ``u_group_alloc.g_transport[2].t2_q[49]$_DFF_P_`` at 623.7 ps early and
+711.6 ps late (667.6 ps midway), and at FF
+``g_pending_bank[4].u_bank.result_data[28]$_DFF_P_`` at 417.0 and 475.3 ps
+(446.1 ps midway). The shift is common to the registers, so the ports'
+slack moves far less (see `Port budgets and timing`_).
 
 The slow model's minimum period of 899.8 ps is the router's own setup slack
 of +0.2 ps after the ECO, on lane 3's candidate clock gate. The setup misses
@@ -196,8 +247,8 @@ Port budgets and timing
 -----------------------
 
 Every output comes from a register, and no path runs from an input to an
-output. The budgets give the time outside the block, measured from the mean
-clock arrival at the block's registers.
+output. The budgets give the time outside the block, measured from the clock
+arrival at the block's reference register (see `Reference register`_).
 
 .. list-table::
    :header-rows: 1
@@ -236,84 +287,81 @@ a capacitance or in the wire segment that a coupling capacitance attaches
 to. Outputs are timed into a load of 4 fF.
 
 The port delays in ``minette_dup.sdc`` are referred, through
-``-reference_pin``, to the register whose clock arrival is nearest the mean.
-That SDC therefore serves to time the block's own netlist with its SPEF. At
-the top you use the models, and you give the neighbours' delays against a
-clock that arrives one mean insertion delay after the block's ``clk`` pin.
+``-reference_pin``, to the reference register of the slow corner. That SDC
+therefore serves to time the block's own netlist with its SPEF. At the top
+you use the models, and you give the neighbours' delays against the
+reference register's arrivals in the clock file of the corner.
 
-``make check-views`` reads the abstract, the model of one corner and the
-netlist's ports in the router, places the block in a small test top, applies
-the views' SDC there against such a clock (at the midpoint of the model's
-earliest and latest register), and times every port. On the views of the
-build of commit b04223b (runs/20) it passed at both corners:
+``make check-views`` reads the abstract, the model of one corner, its clock
+file and the netlist's ports in the router, and places the block in a small
+test top. There it applies the views' SDC with the ``-max`` delays against a
+virtual clock at the late arrival and the ``-min`` delays against one at the
+early arrival, derates the block's cell delays by 5%, and times every port.
+It fails on a missing clock file, one of another corner, or an early
+arrival after the late one. On the views of the build of commit 26ac0f8 it
+passed at both corners. The table sets its worst slack of each port group
+beside that of sign-off's slack check on the same layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 24 19 19 19 19
 
    * - Ports
-     - Setup, SS
-     - Hold, SS
-     - Setup, FF
-     - Hold, FF
+     - Setup, SS, views
+     - Setup, SS, sign-off
+     - Hold, FF, views
+     - Hold, FF, sign-off
    * - Record inputs
-     - +25.3 ps
-     - +85.4 ps
-     - +226.3 ps
-     - +34.0 ps
+     - +21.7 ps
+     - +25.9 ps
+     - +4.0 ps
+     - −4.8 ps
    * - ``rec_ready``
-     - +306.1 ps
-     - +169.1 ps
-     - +403.3 ps
-     - +85.4 ps
+     - +282.1 ps
+     - +289.3 ps
+     - +91.8 ps
+     - +89.9 ps
    * - ``mark_ready``
-     - +38.2 ps
-     - +109.1 ps
-     - +191.5 ps
-     - +59.2 ps
+     - +22.5 ps
+     - +12.2 ps
+     - +12.7 ps
+     - +10.9 ps
    * - Mark outputs
-     - +196.8 ps
-     - +83.3 ps
-     - +311.3 ps
-     - +35.3 ps
+     - +119.0 ps
+     - +126.1 ps
+     - +66.7 ps
+     - +61.5 ps
    * - ``spill_ready``
-     - +40.3 ps
-     - +100.9 ps
-     - +181.2 ps
-     - +60.7 ps
+     - +12.1 ps
+     - +12.1 ps
+     - +19.7 ps
+     - +14.6 ps
    * - Spill outputs
-     - +152.8 ps
-     - +61.3 ps
-     - +279.4 ps
-     - +27.2 ps
+     - +131.7 ps
+     - +143.4 ps
+     - +46.4 ps
+     - +44.2 ps
    * - ``scan_in``
-     - +76.4 ps
-     - +113.0 ps
-     - +242.4 ps
-     - +53.9 ps
+     - +71.2 ps
+     - +69.4 ps
+     - +13.9 ps
+     - +7.9 ps
    * - ``scan_out``
-     - +153.5 ps
-     - +83.7 ps
-     - +265.2 ps
-     - +36.9 ps
+     - +143.3 ps
+     - +147.2 ps
+     - +50.3 ps
+     - +52.6 ps
 
-On the outputs the top agrees with sign-off. Sign-off's slack check of
-runs/20 reads +152.3 ps output setup at SS and +28.4 ps output hold at FF
-on the block itself, and every output group lies within 7 ps of the top's
-figure. On the inputs the top reads 39 to 51 ps more setup slack at SS and
-29 to 33 ps more hold slack at FF than sign-off. Sign-off reads −14.0 ps on
-``rec_valid``, −12.5 ps on ``mark_ready`` and −10.1 ps on ``spill_ready``
-at SS, and +1.0 ps hold on ``rec_data`` at FF. It launches the inputs at the
-late or early clock arrival of the register that it takes as the mean
-(714.9 ps late on the ``rec_valid`` path) and drives them with the
-constraints' buffer, while the top launches them at the midpoint of the
-model (636.2 ps at SS) without a driver. The session that wrote the slow
-model, which has no drivers either, reads −20.2 ps on the same ``rec_valid``
-path, launched at 691.3 ps. Most of the gap therefore comes from where the
-top check puts its clock. You should take the input figures from sign-off,
-not from the table, and the record inputs, ``mark_ready`` and
-``spill_ready`` have no setup margin at SS until the misses in
-`Open items`_ are closed.
+Every group lies within 12 ps of sign-off. The rest of the difference comes
+from the views, not from the top. The views are written from the router's
+own extraction and delay calculation, whose path delays differ from
+sign-off's by about 2% (292.7 against 298.5 ps from ``mark_ready`` to the
+merger at SS). Sign-off also picks its own reference register, whose clock
+relation to the port registers differs by a few ps from that of the views'
+reference (5.4 ps on the ``rec_data[723]`` hold path at FF). Sign-off remains the judge.
+It reads −4.8 ps of hold at FF on ``rec_data[723]`` where the views read
++4.0 ps on the worst record input, and the record inputs, ``mark_ready``
+and ``spill_ready`` have little setup margin at SS.
 
 The models time the functional mode only. ``scan_en`` is held at 0 there, so
 it has no arcs, and scan shift is not modelled. ``spill_data[191:184]`` are
@@ -611,7 +659,8 @@ Hand-off files
 
 ``make handoff`` writes the views into ``handoff/`` of the flow folder. From
 the build of commit b04223b (runs/20) it built every file in about a minute,
-and ``make check-views`` passed on them.
+and ``make check-views`` passed on them. From the build of commit 26ac0f8 it
+built them in 25 s a corner, and ``make check-views`` passed on them.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +683,9 @@ and ``make check-views`` passed on them.
      - extracted parasitics, nearly equal in value
    * - ``minette_dup.sdc``
      - functional constraints as the views were timed, without input drivers
+   * - ``minette_dup_slow_clock.txt``, ``minette_dup_fast_clock.txt``
+     - reference register of each corner with its early and late clock
+       arrival and the mean register arrival, in ps
    * - ``banks.txt``
      - bank report
 
