@@ -199,11 +199,12 @@ foreach inst [$block getInsts] {
 puts "floorplan: [llength [$members getInsts]] cells of $prefix in the west region"
 
 # pins
-# Records enter on the north edge from the lane column's west end to the
-# end of the west third, on M5 and M7 to fit 774 pins there. Where that span
-# is under 54 um, it starts further west, over the last pending banks of the
-# west half, because 774 pins routed on 54 um before. Marks and
-# spill words leave on the south edge in the east third. Clock, reset and
+# Records enter on the north edge over the last 100 um of the west third,
+# on M5 and M7, which reaches over the last pending banks of the west half.
+# Packed into 54 um, their 774 input buffers crowded the north band above
+# the lane column, which overflowed the global route there and left the
+# ECO's routes no room. Marks and spill words leave on the south edge in the
+# east third. Clock, reset and
 # scan enter on the west edge, with the clock in the middle, where its trunk
 # starts.
 proc port_names {patterns} {
@@ -221,7 +222,7 @@ proc port_names {patterns} {
 
 set third [expr {($core_x1 + $margin) / 3.0}]
 set record_x1 [expr {min($third, $lane_x1)}]
-set record_x0 [expr {min($lane_x0, $record_x1 - 54.0)}]
+set record_x0 [expr {min($lane_x0, $record_x1 - 100.0)}]
 set_io_pin_constraint -pin_names [port_names {rec_*}] -region top:$record_x0-$record_x1
 set_io_pin_constraint -pin_names [port_names {mark_* spill_*}] -region bottom:[expr {2.0 * $third}]-$core_x1
 set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en}] \
