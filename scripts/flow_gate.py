@@ -2,7 +2,8 @@
 """Flow gate for CI"""
 
 # Fails on negative slack or a layout fault of the flow's last stage unless
-# signoff/pending lists the matching item.
+# signoff/pending lists the matching item. Slack of the earlier stages is
+# printed only, since the ECO repairs the last misses on the routed design.
 
 import pathlib
 import re
@@ -35,12 +36,17 @@ def read_figure(name, pattern):
 keys = pending_keys()
 failures = 0
 
+# print the slack of the earlier stages
+for label, name, pattern in [
+    ("placed setup slack", "place_wns.txt", r"worst slack max\s+(-?[0-9.]+)"),
+    ("placed hold slack", "place_hold.txt", r"worst slack min\s+(-?[0-9.]+)"),
+    ("routed setup slack before the ECO", "detail_wns.txt", r"worst slack max\s+(-?[0-9.]+)"),
+    ("routed hold slack before the ECO", "detail_hold.txt", r"worst slack min\s+(-?[0-9.]+)"),
+]:
+    print(f"flow_gate: info: {label} {read_figure(name, pattern)}")
+
 # check each figure against its pending row
 checks = [
-    ("placed setup slack", read_figure("place_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
-    ("placed hold slack", read_figure("place_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
-    ("routed setup slack", read_figure("detail_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
-    ("routed hold slack", read_figure("detail_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
     ("global route overflow", -read_figure("route_overflow.txt", r"overflow\s+([0-9]+)"), "global_route_overflow"),
     ("router DRC violations", -read_figure("detail_violations.txt", r"violations\s+([0-9]+)"), "router_violations"),
     ("setup slack after the ECO", read_figure("eco_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
