@@ -204,9 +204,8 @@ puts "floorplan: [llength [$members getInsts]] cells of $prefix in the west regi
 # Packed into 54 um, their 774 input buffers crowded the north band above
 # the lane column, which overflowed the global route there and left the
 # ECO's routes no room. Marks and spill words leave on the south edge in the
-# east third. Clock, reset and
-# scan enter on the west edge, with the clock in the middle, where its trunk
-# starts.
+# east third. Clock, reset and scan enter on the west edge, with the clock in
+# the middle, where its trunk starts.
 proc port_names {patterns} {
   set names {}
   foreach term [[ord::get_db_block] getBTerms] {
