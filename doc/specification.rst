@@ -1456,9 +1456,8 @@ Pins
      - Placement
    * - ``rec_*`` (774)
      - north
-     - up to the end of the west third, from the west edge of the lane
-       column or from 54 um before the end if that lies further west
-       (x 182.3 to 236.3 um), on M5 and M7
+     - the last 100 um of the west third (x 136.4 to 236.3 um), on M5 and
+       M7
    * - ``mark_*`` (139), ``spill_*`` (194)
      - south
      - east third, on M5 and M7
@@ -1693,15 +1692,20 @@ a margin of 8 rows the die is 709.02 x 145.26 um. That leaves bands of about
 The macro row needs the 16 um west zone, 8 pending pairs of 45.44 um (two
 macros and a 12 um channel) and a group side of 239.2 um (eight group
 macros, four list columns and six channels) and 16 gaps of 1 um, which is
-634.7 um. That leaves 70.0 um for the lane column. The lane column holds no
+634.7 um. That leaves 70.0 um for the lane column. Each list column holds
+two anchor lists, the upper one 0.144 um (three M4 tracks) above the lower,
+so that the wire to the upper list's lowest pin keeps the 0.072 um that M4
+asks of the lower list's obstruction. The lane column holds no
 macros and spans the full height, so its area (9,870 um2) holds the lanes'
 cells (about 5,000 um2, their share of the cell count) at about 51%, and the
 relays, allocators
 and configuration spread into it and into the bands beside it, which
 placement does without a fence. The column lies at x 204.9 to 274.9 um. The
-record pins need about 54 um of the north edge up to the end of the west
-third, so they lie at x 182.3 to 236.3 um, over the west half of the column
-and the last pending macro west of it (see `Pins`_).
+record pins take the last 100 um of the west third, x 136.4 to 236.3 um,
+over the west half of the column and the last pending banks west of it
+(see `Pins`_). On 54 um their input and hold buffers crowded the north band
+above the column, the global route overflowed there and the ECO could not
+route its repairs (runs/21).
 
 With the 2 um gaps between the backs of neighbouring pairs that the keep-outs
 left before, the same outline gave a lane column of 54.0 um. Its global route
@@ -2721,25 +2725,18 @@ Open items
        commit cd3cdf3). `Cells`_ gives the units and what keeps the group
        allocator over its budget.
    * - Timing
-     - Sign-off's slack check on the frozen build of commit b04223b (runs/20)
-       misses setup by 14.0 ps at SS on 9 endpoints, from ``rec_valid`` to
-       the record clock gates of the reorder buffer entries, and hold in
-       shift mode by 4.8 ps at FF, from ``scan_en`` to scan enable pins of a
-       pending write buffer. Hold in functional mode is met at every corner.
-       The flow's timing loads both corners in one session, so its port
-       budgets count from one reference register for both, which reads the
-       record inputs' hold at FF about 65 ps worse and their setup at SS
-       better than sign-off does, one corner a session.
+     - Met. The whole sign-off run of commit cfc0f86 (runs/21) reads setup
+       +18.8 ps at SS and hold +4.6 ps at FF, in both modes.
    * - Taps in the channels
      - Not checked. The channel rows are narrower than 14 um.
    * - Routing
-     - The global route of the frozen build leaves 19 gcells over capacity,
-       and the router leaves 4 M4 spacing markers where wires meet the seam
-       of two stacked anchor-list macros.
+     - The global route leaves 63 gcells over capacity, mostly on M2 in the
+       south band at the lane column's east edge. The detailed route after it
+       closes with no marker, and sign-off's routing check passes (runs/21).
    * - Layout
-     - The ECO's netlist is proved equal to the RTL, and sign-off's clock
-       check passed every item on the frozen build (runs/20). The whole
-       sign-off run of that build ended after 121 minutes.
+     - Signed off: ``make signoff`` from a clean clone of commit cfc0f86
+       ended with SIGNOFF PASS after 111 minutes, and the project's own
+       checks passed on the same build (runs/21).
    * - Closes at the workload's rate
      - A sweeper covers about 2.3 positions a cycle against the 12 by which
        R advances, so stale groups wait up to a pass of about 470 cycles

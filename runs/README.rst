@@ -318,3 +318,25 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 4
      - 25,044
      - 20_freeze_at_108k.rst
+   * - closure layouts: constraints after the wires, shift repair, list gap
+     - 26ac0f8
+     - sign-off slack, electrical, routing: setup met, hold -4.8 at FF on record inputs, routing passed
+     - \-
+     - +9.0 (sign-off)
+     - \-
+     - -4.8 (sign-off, FF)
+     - 134
+     - 0
+     - \-
+     - 21_closure_ports_seams_pins.rst
+   * - whole sign-off run, record pins over 100 um, 121 minutes 49 seconds
+     - cfc0f86 (clean clone)
+     - sign-off: PASS, 28 checks passed
+     - 108,572 (synthesis)
+     - +18.8 (sign-off)
+     - 0 (sign-off)
+     - +4.6 (sign-off, FF)
+     - 63
+     - 0
+     - 24,970
+     - 21_closure_ports_seams_pins.rst
