@@ -188,6 +188,42 @@ changed. The cause was not found. The rebuilt layout's 336,130 components
 were compared with the copy that sign-off had read and are identical in
 master and place, so the own checks judged the signed-off layout.
 
+Bank report
+-----------
+
+``make report-banks`` on the signed-off database (extracted wires, slow
+corner, setup slack in ps), as the own checks of the run wrote it:
+
+::
+
+    database build/flow/eco.odb
+    parasitics extracted, slow corner, setup slack in ps
+    lane column at x = 217.4 um
+
+    relay             x_um   lane_to_relay   relay_to_lane
+    request          214.6           470.9               -
+    return           222.1               -           106.4
+
+    bank                    x_um distance_um      out     back
+    g_pending_bank[0]       40.9       176.5     47.6    106.4
+    g_pending_bank[1]       87.3       130.1     86.9    106.4
+    g_pending_bank[2]      133.8        83.6     76.9    106.4
+    g_pending_bank[3]      180.2        37.2     83.0    106.4
+    g_pending_bank[4]      298.6        81.2     66.6    106.4
+    g_pending_bank[5]      345.1       127.7     45.5     98.6
+    g_pending_bank[6]      391.5       174.1     56.3    106.4
+    g_pending_bank[7]      437.9       220.6     79.5    106.4
+
+    bank                    x_um distance_um       in      out
+    g_group_bank[0]        482.3       264.9     37.8     47.2
+    g_group_bank[1]        501.3       284.0     32.3     53.9
+    g_group_bank[2]        543.6       326.2     49.1     51.2
+    g_group_bank[3]        562.6       345.3     51.0     54.0
+    g_group_bank[4]        604.9       387.5     48.0     46.1
+    g_group_bank[5]        623.9       406.6     41.2     50.7
+    g_group_bank[6]        666.2       448.8     52.7     59.8
+    g_group_bank[7]        685.2       467.9     49.8     52.2
+
 Unchecked and open
 ------------------
 
