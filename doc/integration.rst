@@ -12,21 +12,20 @@ chip top. What is seen at the ports, cycle by cycle, is given in the
 Minette-DUP interface specification, which this guide calls the interface,
 and the design itself in the Minette-DUP specification.
 
-Unless a figure names another run, it comes from the build of commit
-b04223b (runs/20), which the whole sign-off run runs/20 made with
-``make signoff``, and from the hand-off views that ``make handoff`` wrote
-from that build. The RTL of that build is frozen at commit 14aa975
-(108,604 synthesized cells), and the outline is frozen with it.
+Unless a figure is marked as an estimate or a planning figure, it comes
+from the build of commit cfc0f86, which
+the whole sign-off run runs/21 made with ``make signoff`` from a clean
+clone, and from the hand-off views that ``make handoff`` wrote from that
+build. The RTL of that build is frozen at commit 14aa975 (108,604
+synthesized cells), and the outline is frozen with it.
 
-The block is **not signed off**. The whole sign-off run runs/20 ended with
-SIGNOFF FAIL: 26 checks pass, routing fails on 4 markers and slack is
-open. Its slack check is open on
-setup at SS and on hold in scan shift, and its electrical check passed all
-13 items. The items that are still open are
-listed in `Open items`_. The outline will not change. The pin positions and
-the timing models are those of this build, and a build that closes the open
-items can move pins within the ranges given here, so take them from the
-views that come with that build.
+The block is **signed off**, and commit cfc0f86 is release 1.0. The whole
+sign-off run runs/21 ended with SIGNOFF PASS after 111 minutes. All 28 checks that apply pass, and six do not
+apply (frozen, antenna, rebuilt, levels, faults and record). The project's
+own floorplan, chain, clock, reset, scan shift, equivalence and bank checks
+passed on the same build. What remains open is listed in `Open items`_.
+The pin positions and the timing models are those of this build, so take
+them from the views that come with it.
 
 
 Outline and placement
@@ -74,23 +73,23 @@ third of the south edge starts at x 472.68 um.
    * - ``rec_valid``, ``rec_ready``, ``rec_lanes``, ``rec_data``
      - 774
      - north
-     - x 182.41 to 236.30
+     - x 136.43 to 236.30
      - M5 and M7
    * - ``mark_valid``, ``mark_ready``, ``mark_lanes``, ``mark_status``,
        ``mark_data``
      - 139
      - south
-     - x 472.72 to 481.42
+     - x 472.72 to 481.93
      - M5 and M7
    * - ``spill_valid``, ``spill_ready``, ``spill_data``
      - 194
      - south
-     - x 480.14 to 577.07
+     - x 479.25 to 577.81
      - M5 and M7
    * - ``scan_en``
      - 1
      - west
-     - y 70.48
+     - y 69.71
      - M4
    * - ``clk``
      - 1
@@ -111,7 +110,7 @@ third of the south edge starts at x 472.68 um.
    * - ``scan_out``
      - 32
      - west
-     - y 81.80 to 85.45
+     - y 82.09 to 85.84
      - M4
    * - ``VDD``, ``VSS``
      - 32 of ``VDD``, 33 of ``VSS``
@@ -125,12 +124,12 @@ pin's position from the abstract and route the sort engine's and
 the DMA's ports to match. Pin shapes are 0.024 x 0.084 um on M5,
 0.032 x 0.069 um on M7 and 0.084 x 0.024 um on M4.
 
-The record pins take the last 54 um of the west third, over the west part
-of the lane column (x 204.9 to 274.9 um) and the east macro of pending
-bank 3, because the west third ends before the column does.
-The mark and spill pins take the west part of the east third, along the group
-banks, and the constant ``spill_data[191:184]`` lie at their east end
-(x 575.92 to 577.07 um).
+The record pins take the last 100 um of the west third. They lie over the
+east macro of pending bank 2, both macros of pending bank 3 and the west
+part of the lane column, because the west third ends before the column
+does. The mark and spill pins take the west part of the east third, along
+the group banks, and the constant ``spill_data[191:184]`` lie at their east
+end (x 576.53 to 577.81 um).
 
 
 Clock
@@ -149,33 +148,31 @@ macros, which hang on the register tree of their bank.
      - SS
      - FF
    * - Mean register arrival at the tree stage
-     - 601.9 ps
-     - 392.4 ps
+     - 606.6 ps
+     - 395.7 ps
    * - Skew at the registers at the tree stage
-     - 39.1 ps
-     - 26.9 ps
+     - 40.3 ps
+     - 26.6 ps
    * - Mean register arrival in sign-off, routed and extracted
-     - 668.2 ps
-     - 449.2 ps
+     - 660.8 ps
+     - 441.8 ps
    * - Clock tree arcs of the timing model, clock slew 0
-     - 586.9 to 685.5 ps
-     - 387.1 to 459.2 ps
+     - 601.3 to 673.7 ps
+     - 398.6 to 450.8 ps
    * - Minimum period in the timing model
-     - 899.8 ps
-     - 640.8 ps
+     - 890.0 ps
+     - 630.3 ps
 
 The tree-stage figures come from the project's clock check
 (``make check-clock``) on the tree stage's placement wires, and the mean
 arrival in sign-off from its clock check on the routed layout. Port
-registers lie within 15.6 ps (SS) and 12.0 ps (FF) of the mean at the tree
-stage and within 27.2 ps and 24.0 ps in sign-off.
+registers lie within 16.8 ps (SS) and 12.3 ps (FF) of the mean at the tree
+stage and within 21.5 ps and 16.2 ps in sign-off in functional mode.
 
 The timing models carry the tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. They are the earliest clock pin in
-the block (an SRAM's) and the latest register, without the OCV derates. On
-the build of commit 26ac0f8 at SS they read 574.7 and 664.6 ps, which are
-the derated 545.9 and 697.8 ps of the hand-off session divided by 0.95 and
-1.05. The setup and hold arcs of the ports already hold the latency from
+the block (an SRAM's) and the latest register, without the OCV derates. The
+setup and hold arcs of the ports already hold the latency from
 ``clk`` to the registers behind them, and their derates, so you time the
 block with the clock as it reaches its ``clk`` pin and do not add the
 latency again. The clock-to-output arcs hold the latency but not the
@@ -194,14 +191,14 @@ from its late arrival and a hold path from its early one, at inputs and
 outputs alike, without reconvergence credit. This is how sign-off reads the
 constraints. Note that it is the lenient side for outputs, since capturing
 them at the early arrival would take the spread between early and late
-(83.8 ps at SS) off their setup margin.
+(87.2 ps at SS) off their setup margin.
 
 ``make handoff`` writes the figures of each corner beside the models, in
 ``minette_dup_slow_clock.txt`` and ``minette_dup_fast_clock.txt``, from the
 session that writes the model. You give the neighbours' ``-max`` delays
 against a virtual clock whose source latency is the late arrival, and their
 ``-min`` delays against one at the early arrival. The figures of the build
-of commit 26ac0f8, in ps from the block's ``clk`` pin:
+of commit cfc0f86 (runs/21), in ps from the block's ``clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -211,17 +208,17 @@ of commit 26ac0f8, in ps from the block's ``clk`` pin:
      - SS
      - FF
    * - Reference register
-     - ``g_lane[0].u_lane.slot_extra_high[74]$_DFF_P_``
-     - ``g_lane[2].u_lane.g_entry[4].high_q[23]$_DFF_P_``
+     - ``g_group_bank[3].u_bank.g_result[0].data_q[106]$_DFF_P_``
+     - ``g_pending_bank[2].u_bank.g_buffer[1].fields_inverted[95]$_DFF_P_``
    * - Early arrival
-     - 582.0
-     - 383.4
+     - 596.7
+     - 399.1
    * - Late arrival
-     - 665.8
-     - 437.1
+     - 683.9
+     - 454.2
    * - Mean register arrival (midway between early and late)
-     - 623.9
-     - 410.3
+     - 640.3
+     - 426.6
 
 When you balance the chip's tree, clock the sort engine's and the DMA's
 registers at about the mean register arrival after the block's ``clk`` pin,
@@ -230,17 +227,18 @@ so that the budgets hold as stated.
 Use the figures with the models of the same build and corner, since both
 come from the same session. Sign-off extracts the wires itself and drives
 ``clk`` with the constraints' buffer, so on the same layout it reads the
-registers about 40 ps later and picks its own reference register. At SS that
-is ``u_group_alloc.g_transport[2].t2_q[49]$_DFF_P_`` at 623.7 ps early and
-711.6 ps late (667.6 ps midway), and at FF
-``g_pending_bank[4].u_bank.result_data[28]$_DFF_P_`` at 417.0 and 475.3 ps
-(446.1 ps midway). The shift is common to the registers, so the ports'
-slack moves far less (see `Port budgets and timing`_).
+registers about 20 ps later at SS and 15 ps later at FF, and it picks its
+own reference register. At SS that is
+``g_group_bank[3].u_bank.g_result[1].data_q[138]$_DFF_P_`` at 615.4 ps
+early and 706.2 ps late (660.8 ps midway), and at FF
+``g_group_bank[7].u_bank.g_valid[6].empty_q[12]$_DFF_P_`` at 412.8 and
+470.7 ps (441.8 ps midway). The shift is common to the registers, so the
+ports' slack moves far less (see `Port budgets and timing`_).
 
-The slow model's minimum period of 899.8 ps is the router's own setup slack
-of +0.2 ps after the ECO, on lane 3's candidate clock gate. The setup misses
-that sign-off finds (see `Open items`_) all start at input ports, which the
-minimum period does not cover.
+The slow model's minimum period of 890.0 ps is the 900 ps period less the
+router's own setup slack of +10.0 ps after the ECO, on a path inside lane 1 (``in_descriptor[18]`` to
+``slot_bank0[1]``). Sign-off's worst setup path at SS (+18.8 ps) starts at
+``rec_valid``, and input paths are not covered by the minimum period.
 
 
 Port budgets and timing
@@ -276,15 +274,16 @@ arrival at the block's reference register (see `Reference register`_).
 
 The hand-off views were written by the router in one session per corner
 from the routed database, because a session that holds both corners gives
-the fast model some of the slow corner's figures. Each session reads the
-functional constraints without their ``set_driving_cell`` lines, extracts the
-wires with the platform's rules and writes the timing model. A model would
+the fast model some of the slow corner's figures. Each session extracts the
+wires with the platform's rules, reads them back, then reads the functional
+constraints without their ``set_driving_cell`` lines and writes the timing
+model. The constraints are read after the parasitics, so that the reference
+register is picked on the extracted wires. A model would
 count the input drivers of its constraints into every arc, so the views carry
 none, and you must time the block with the drivers of your own top. The
 kit's extraction rules hold one model, so both SPEF files hold nearly the
-same values. Of their 11.5 million lines, 2,152 differ, in the last digit of
-a capacitance or in the wire segment that a coupling capacitance attaches
-to. Outputs are timed into a load of 4 fF.
+same values. Of their 11.5 million lines, 1,103 differ, all by small
+amounts in a capacitance value. Outputs are timed into a load of 4 fF.
 
 The port delays in ``minette_dup.sdc`` are referred, through
 ``-reference_pin``, to the reference register of the slow corner. That SDC
@@ -298,9 +297,9 @@ test top. There it applies the views' SDC with the ``-max`` delays against a
 virtual clock at the late arrival and the ``-min`` delays against one at the
 early arrival, derates the block's cell delays by 5%, and times every port.
 It fails on a missing clock file, one of another corner, or an early
-arrival after the late one. On the views of the build of commit 26ac0f8 it
-passed at both corners. The table sets its worst slack of each port group
-beside that of sign-off's slack check on the same layout:
+arrival after the late one. On the views of the build of commit cfc0f86
+(runs/21) it passed at both corners. The table sets its worst slack of each
+port group beside that of sign-off's slack check on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -312,56 +311,59 @@ beside that of sign-off's slack check on the same layout:
      - Hold, FF, views
      - Hold, FF, sign-off
    * - Record inputs
-     - +21.7 ps
-     - +25.9 ps
-     - +4.0 ps
-     - −4.8 ps
+     - +18.9 ps
+     - +18.8 ps
+     - +10.3 ps
+     - +7.8 ps
    * - ``rec_ready``
-     - +282.1 ps
-     - +289.3 ps
-     - +91.8 ps
-     - +89.9 ps
+     - +363.0 ps
+     - +369.6 ps
+     - +56.0 ps
+     - +53.2 ps
    * - ``mark_ready``
-     - +22.5 ps
-     - +12.2 ps
-     - +12.7 ps
-     - +10.9 ps
+     - +33.3 ps
+     - +35.7 ps
+     - +24.0 ps
+     - +19.6 ps
    * - Mark outputs
-     - +119.0 ps
-     - +126.1 ps
-     - +66.7 ps
-     - +61.5 ps
+     - +181.1 ps
+     - +188.9 ps
+     - +59.3 ps
+     - +60.5 ps
    * - ``spill_ready``
-     - +12.1 ps
-     - +12.1 ps
-     - +19.7 ps
-     - +14.6 ps
+     - +32.3 ps
+     - +29.6 ps
+     - +10.8 ps
+     - +4.6 ps
    * - Spill outputs
-     - +131.7 ps
-     - +143.4 ps
-     - +46.4 ps
-     - +44.2 ps
+     - +140.4 ps
+     - +142.5 ps
+     - +48.5 ps
+     - +50.5 ps
    * - ``scan_in``
-     - +71.2 ps
-     - +69.4 ps
-     - +13.9 ps
-     - +7.9 ps
+     - +61.3 ps
+     - +66.9 ps
+     - +12.7 ps
+     - +8.5 ps
    * - ``scan_out``
-     - +143.3 ps
-     - +147.2 ps
-     - +50.3 ps
-     - +52.6 ps
+     - +131.3 ps
+     - +134.7 ps
+     - +58.3 ps
+     - +57.8 ps
 
-Every group lies within 12 ps of sign-off. The rest of the difference comes
-from the views, not from the top. The views are written from the router's
-own extraction and delay calculation, whose path delays differ from
-sign-off's by about 2% (292.7 against 298.5 ps from ``mark_ready`` to the
-merger at SS). Sign-off also picks its own reference register, whose clock
-relation to the port registers differs by a few ps from that of the views'
-reference (5.4 ps on the ``rec_data[723]`` hold path at FF). Sign-off remains the judge.
-It reads −4.8 ps of hold at FF on ``rec_data[723]`` where the views read
-+4.0 ps on the worst record input, and the record inputs, ``mark_ready``
-and ``spill_ready`` have little setup margin at SS.
+Every group lies within 8 ps of sign-off. Sign-off's figure for an output
+group is the worst of its ports. For an input group it is the worst
+endpoint whose worst path starts at one of the group's ports, from
+sign-off's table of endpoint slacks. The difference comes from the views,
+not from the top. The views are written from the router's own extraction
+and delay calculation, and sign-off picks its own reference register, whose
+clock relation to the port registers differs by a few ps from that of the
+views' reference. How much of the difference each cause takes was not
+measured on this build. Sign-off remains the judge. Note that the views
+read hold at FF 6.2 ps better than sign-off on ``spill_ready`` (+10.8
+against +4.6 ps) and 2.5 ps better on the record inputs, and that the record
+inputs, ``mark_ready`` and ``spill_ready`` have the least setup margin
+at SS.
 
 The models time the functional mode only. ``scan_en`` is held at 0 there, so
 it has no arcs, and scan shift is not modelled. ``spill_data[191:184]`` are
@@ -444,7 +446,7 @@ the hand-off build:
      - 9
      - 6
      - 17
-     - 11
+     - 1
      - 25
      - 21
    * - 2
@@ -452,7 +454,7 @@ the hand-off build:
      - 10
      - 5
      - 18
-     - 1
+     - 11
      - 26
      - 26
    * - 3
@@ -472,7 +474,7 @@ the hand-off build:
      - 28
      - 23
    * - 5
-     - 14
+     - 31
      - 13
      - 24
      - 21
@@ -480,7 +482,7 @@ the hand-off build:
      - 29
      - 20
    * - 6
-     - 31
+     - 14
      - 14
      - 19
      - 22
@@ -500,10 +502,10 @@ The scan cell has only an inverting output, so every link inverts the shifted
 bit, and the buffers and inverter pairs that repair added to the chains do
 not change that. A chain of an odd number of cells therefore delivers its
 bits inverted at ``scan_out``. In the hand-off build these are the nine
-chains of 1,061 cells, which end at ``scan_out`` 2, 3, 5, 7, 11, 16, 17, 18
+chains of 1,061 cells, which end at ``scan_out`` 1, 2, 3, 5, 7, 16, 17, 18
 and 19. The other 23 deliver their bits true. The pairs and the cell counts
 were traced through the hand-off netlist. The shift of a pattern through
-every chain of the layout netlist (``make scan-shift``) passed in runs/20,
+every chain of the layout netlist (``make scan-shift``) passed in runs/21,
 with chains of 1,061 to 1,062 cells and 33,975 in all.
 
 ``scan_en`` drives the scan cells and the test enable of every clock gate.
@@ -545,12 +547,13 @@ The static IR drop limit is 3% per rail, which is 18.9 mV at 0.63 V. The
 specification measures the block's drop from its M9 pins. The chip grid that
 feeds those pins is outside the block, and its drop adds to the block's, so
 the 3% must be shared between the chip grid and the block. The IR drop
-check of runs/20 passed, statically and with ideal supplies on the M9 pin
-shapes. Its logs, at 0.7 V and the workload's activity, give a worst drop of
-14.8 mV (2.11%) on ``VDD`` and 15.1 mV (2.16%) on ``VSS``, at a total of
-197.6 mW, and the run's report gives the worst as 2.16%. That leaves 0.84%
-of the supply, about 5.3 mV, for the chip grid up to the block's M9 pins.
-The chip grid's share of the 3% is not set yet.
+check of runs/21 passed, statically and with ideal supplies on the M9 pin
+shapes. At the typical corner's 0.7 V and the workload's activity it gives
+a worst drop of 15.7 mV (2.24%) on ``VDD``, at a clock buffer near the north
+edge (x 179.3 um), and 14.9 mV (2.13%) on ``VSS``, at the list macro of group bank 0,
+at a total of 196.8 mW. That leaves 0.76% of the supply, about 4.8 mV at
+0.63 V, for the chip grid up to the block's M9 pins. The chip grid's share
+of the 3% is not set yet.
 
 The power figures are estimates from the specification, section IR drop:
 
@@ -575,10 +578,11 @@ The power figures are estimates from the specification, section IR drop:
      -
 
 The block's grid was sized for an earlier total of about 163 mW (260 mA).
-The power check of runs/20 passed, and the 198 mW of its IR drop logs, at the
-workload's activity, lies above both that total and the table's.
-The run's report gives 197.6 mW, of which 168.3 mW is the macros at the
-power that their Liberty and the estimates state.
+The power check of runs/21 passed. It gives 196.8 mW at the typical corner
+on the workload run, which lies above both that total and the table's. Of
+that, 168.3 mW is the macros at the power that their Liberty and the
+estimates state, 11.4 mW the clock network, 8.3 mW the registers and
+8.8 mW the combinational logic.
 
 
 Estimates
@@ -599,10 +603,13 @@ These figures rest on estimates and will change once better models exist:
 Bank report
 -----------
 
-``make report-banks`` times the routed database at the slow corner and gives
-each pending and group bank's distance from the lanes and its worst setup
-slack out and back. ``make handoff`` copies it as ``banks.txt``. The report
-of the build of commit b04223b (runs/20):
+``make report-banks`` times the routed database with extracted wires at the
+slow corner and gives each pending and group bank's distance from the lanes
+and its worst setup slack on the paths to the bank and back. ``make
+handoff`` copies it as ``banks.txt``. For a pending bank these are the
+report's ``out`` and ``back`` columns, and for a group bank its ``in`` and
+``out`` columns. An excerpt of the report of the build of commit cfc0f86
+(runs/21):
 
 .. list-table::
    :header-rows: 1
@@ -610,57 +617,64 @@ of the build of commit b04223b (runs/20):
    * - Bank
      - x (um)
      - Distance from the lanes (um)
-     - Slack out (ps)
+     - Slack to the bank (ps)
      - Slack back (ps)
    * - Pending bank 0
      - 40.9
-     - 186.3
-     - 73.0
-     - 71.1
+     - 176.5
+     - 47.6
+     - 106.4
    * - Pending bank 3
      - 180.2
-     - 46.9
-     - 98.8
-     - 71.1
+     - 37.2
+     - 83.0
+     - 106.4
    * - Pending bank 4
      - 298.6
-     - 71.5
-     - 72.8
-     - 71.1
+     - 81.2
+     - 66.6
+     - 106.4
+   * - Pending bank 5
+     - 345.1
+     - 127.7
+     - 45.5
+     - 98.6
    * - Pending bank 7
      - 437.9
-     - 210.8
-     - 18.2
-     - 71.1
+     - 220.6
+     - 79.5
+     - 106.4
    * - Group bank 0
      - 482.3
-     - 255.1
-     - 92.3 (in)
-     - 28.7
-   * - Group bank 6
-     - 666.2
-     - 439.0
-     - 11.3 (in)
-     - 71.4
+     - 264.9
+     - 37.8
+     - 47.2
+   * - Group bank 1
+     - 501.3
+     - 284.0
+     - 32.3
+     - 53.9
    * - Group bank 7
      - 685.2
-     - 458.1
-     - 78.6 (in)
-     - 60.1
+     - 467.9
+     - 49.8
+     - 52.2
 
-The report puts the lanes at x 227.1 um. The farthest pending bank (7)
-closes its path out with 18.2 ps and its path back with 71.1 ps, so the
-9-cycle round trip holds for every bank. The tightest path of the group
-side runs into group bank 6, with 11.3 ps. ``banks.txt`` holds all 16 rows.
+The report puts the lane column at x 217.4 um, the request relay at
+x 214.6 um with +470.9 ps from the lanes, and the return relay at x 222.1 um
+with +106.4 ps back to the lanes. The farthest pending bank (7) closes its
+path out with 79.5 ps and its path back with 106.4 ps, so the 9-cycle round
+trip holds for every bank. The tightest pending path runs out to pending
+bank 5, with 45.5 ps, and the tightest of the whole report runs into group
+bank 1, with 32.3 ps. ``banks.txt`` holds all 16 banks and both relays.
 
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views into ``handoff/`` of the flow folder. From
-the build of commit b04223b (runs/20) it built every file in about a minute,
-and ``make check-views`` passed on them. From the build of commit 26ac0f8 it
-built them in 25 s a corner, and ``make check-views`` passed on them.
+the build of commit cfc0f86 (runs/21) its two sessions took 17 s (slow) and
+15 s (fast), and ``make check-views`` passed on the views at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -696,9 +710,10 @@ repository at the same commit.
 Open items
 ----------
 
-The block is not signed off. These items are open on the build of commit
-b04223b (runs/20). The timing items come from sign-off's slack check of
-runs/20, and the routing and function items stand in ``signoff/pending``:
+The block is signed off, and these items remain open on the build of commit
+cfc0f86 (runs/21). The routing and function items stand in
+``signoff/pending`` as the project's own rows, so sign-off was run without
+``--release``.
 
 .. list-table::
    :header-rows: 1
@@ -706,36 +721,27 @@ runs/20, and the routing and function items stand in ``signoff/pending``:
 
    * - Item
      - State
-   * - Setup at SS
-     - sign-off reads −14.0 ps at func SS on 9 of 72,431 endpoints, all on
-       paths from input ports. The worst runs from ``rec_valid`` to the
-       enable of the record clock gate of lane 2's reorder-buffer entry 1.
-       The others start at ``rec_valid`` (one more), ``mark_ready`` (three,
-       into the merger and the group allocator) and ``spill_ready`` (four,
-       into group bank 7 and the spill unit). The router read +0.2 ps after
-       the ECO. Setup is met at TT and FF.
-   * - Hold in scan shift
-     - sign-off reads −3.0 ps at TT on 15 endpoints and −4.8 ps at FF on 29
-       of 107,314, from ``scan_en`` to the SE pins of pending bank 2's write
-       buffer. The constraints let ``scan_en`` change at the mean clock
-       arrival with nothing outside the block, so the delay of the chip's
-       own ``scan_en`` network adds to this slack. Hold in functional mode
-       is met at FF.
-   * - Clock check
-     - passed: sign-off's clock check (10 of 10 items) and the project's
-       clock check at the tree stage (runs/20).
-   * - Routing
-     - the global route leaves 19 gcells over capacity. The detailed route
-       leaves 4 metal spacing violations on M4, each between a net and the
-       list macro of group bank 1, 3, 5 or 7, and no unrouted net.
-       Sign-off's routing check fails on the same 4, and its DRC check
-       passes.
-   * - Whole sign-off run
-     - runs/20 ended after 121 minutes with SIGNOFF FAIL: 26 checks pass,
-       slack is open and routing fails, and six do not apply. The
-       project's floorplan, chain, clock, reset, scan shift, equivalence and
-       bank checks passed after it.
+   * - Global route
+     - the global route leaves 63 gcells over capacity
+       (``global_route_overflow``), most in the south band at the lane
+       column's east edge. The detailed route and the ECO end with no router
+       marker and no unrouted net, and sign-off's routing and DRC checks
+       pass.
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an
-       on-chip pair)
+       on-chip pair). The row ``review_pair_signature`` keeps it listed.
+   * - Shared name hash
+     - where two templates share a name hash, a pair operation in the
+       directed group case has a difference of 800, and whether a library can
+       then refuse itself is not shown (design review, row D49).
+   * - Estimates
+     - the block's timing rests on the typical-only SRAM Liberty, and its
+       power and IR drop on the estimated macro power (see `Estimates`_).
+   * - Power pins
+     - the M9 mesh starts and ends with ``VSS``, so the block has 32 stripes
+       of ``VDD`` against 33 of ``VSS`` (see `Power`_).
+   * - Port hold in the views
+     - the view check reads port hold at FF about 6 ps better than sign-off
+       (``spill_ready``: +10.8 ps against +4.6 ps), so keep that margin when
+       you time hold at the top with the views.
