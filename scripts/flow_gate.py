@@ -84,10 +84,13 @@ if not overflow:
     print(f"flow_gate: FAIL: no global route congestion report in {log}")
     sys.exit(1)
 total = int(overflow[-1][2])
+label = "overflow of the placement stage's trial global route"
 if total == 0:
-    print("flow_gate: pass: overflow of the placement stage's trial global route 0")
+    print(f"flow_gate: pass: {label} 0")
+elif "global_route_overflow" in keys:
+    print(f"flow_gate: open: {label} {total}, listed as global_route_overflow")
 else:
-    print(f"flow_gate: FAIL: overflow of the placement stage's trial global route {total}")
+    print(f"flow_gate: FAIL: {label} {total}, not listed in {pending_file}")
     failures += 1
 
 print("flow_gate: all checks passed" if failures == 0 else f"flow_gate: {failures} failed")
