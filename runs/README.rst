@@ -340,3 +340,36 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 24,970
      - 21_closure_ports_seams_pins.rst
+   * - overflow trial: the route stage's layer shares given to the placer
+     - cfc0f86 with the change
+     - global route
+     - \-
+     - -46.2
+     - -1,992.1
+     - +1.5
+     - 137
+     - \-
+     - \-
+     - 22_overflow_hot_spot.rst
+   * - overflow trial: 100 congestion rounds of the router
+     - cfc0f86 with the change
+     - global route
+     - \-
+     - -29.6
+     - -884.0
+     - -8.0
+     - 53
+     - \-
+     - \-
+     - 22_overflow_hot_spot.rst
+   * - overflow trial: core straps on M3
+     - cfc0f86 with the change
+     - global route
+     - \-
+     - -5.6
+     - -19.2
+     - +0.5
+     - 43
+     - \-
+     - \-
+     - 22_overflow_hot_spot.rst
