@@ -1441,8 +1441,9 @@ fenced.
 
 Tap cells are placed every 25 um. Between the keep-outs, the channel rows are
 10 um wide, and the placer may leave rows narrower than 14 um beside a macro
-without a tap. Whether every channel row holds a tap is not checked yet (see
-`Open items`_).
+without a tap. Sign-off's placement check measures every cell's distance to a
+tap along its wells, and on the signed-off layout the farthest is 12.42 um,
+against the kit's 30 um (see `Open items`_).
 
 Pins
 ~~~~
@@ -2728,11 +2729,15 @@ Open items
      - Met. The whole sign-off run of commit cfc0f86 (runs/21) reads setup
        +18.8 ps at SS and hold +4.6 ps at FF, in both modes.
    * - Taps in the channels
-     - Not checked. The channel rows are narrower than 14 um.
+     - Met. The channel rows are narrower than 14 um, and sign-off's
+       placement check finds every cell of the signed-off layout, those in
+       the channels too, within 12.42 um of a tap along its wells, against
+       30 um (runs/21).
    * - Routing
      - The global route leaves 63 gcells over capacity, mostly on M2 in the
-       south band at the lane column's east edge. The detailed route after it
-       closes with no marker, and sign-off's routing check passes (runs/21).
+       south band where the lane column meets pending bank 4. The detailed
+       route after it closes with no marker, and sign-off's routing check
+       passes (runs/21). Three more trials did not reach zero (runs/22).
    * - Layout
      - Signed off: ``make signoff`` from a clean clone of commit cfc0f86
        ended with SIGNOFF PASS after 111 minutes, and the project's own
