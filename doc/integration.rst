@@ -352,17 +352,22 @@ port group beside that of sign-off's slack check on the same layout:
      - +57.8 ps
 
 Every group lies within 8 ps of sign-off. Sign-off's figure for an output
-group is the worst of its ports. For an input group it is the worst
-endpoint whose worst path starts at one of the group's ports, from
-sign-off's table of endpoint slacks. The difference comes from the views,
-not from the top. The views are written from the router's own extraction
-and delay calculation, and sign-off picks its own reference register, whose
-clock relation to the port registers differs by a few ps from that of the
-views' reference. How much of the difference each cause takes was not
-measured on this build. Sign-off remains the judge. Note that the views
-read hold at FF 6.2 ps better than sign-off on ``spill_ready`` (+10.8
-against +4.6 ps) and 2.5 ps better on the record inputs, and that the record
-inputs, ``mark_ready`` and ``spill_ready`` have the least setup margin
+group is the worst of its ports. For an input group it is the worst endpoint
+whose worst path starts at one of the group's ports, from sign-off's table of
+endpoint slacks. The difference comes from the views, not from the top. The
+views are written from the router's own extraction and delay calculation, and
+sign-off picks its own reference register, whose clock relation to the port
+registers differs by a few ps from that of the views' reference. On
+``spill_ready`` at FF the two causes were taken apart from the reports. The
+views' reference register is read 13.7 ps earlier than sign-off's (399.1
+against 412.8 ps), which makes the views pessimistic, while the model's hold
+arc from ``clk`` to the pin is 381.8 to 385.9 ps at small slews, against the
+400.1 ps that sign-off's path gives (capture clock 477.9 ps plus 4.7 ps of
+library hold less 82.5 ps of data path), which makes them optimistic by more.
+The other groups were not taken apart. Sign-off remains the judge. Note that
+the views read hold at FF 6.2 ps better than sign-off on ``spill_ready``
+(+10.8 against +4.6 ps) and 2.5 ps better on the record inputs, and that the
+record inputs, ``mark_ready`` and ``spill_ready`` have the least setup margin
 at SS.
 
 The models time the functional mode only. ``scan_en`` is held at 0 there, so
