@@ -161,7 +161,7 @@ puts [format "place: %d cells, SLVT %.1f%%" $total $slvt_share]
 # estimate congestion
 # The trial route holds back the shares of M2 to M7 that the global route
 # stage holds back, so that its overflow foretells that stage's. Given to
-# the placer as well, the same shares made placement slower by 33 ps and
+# the placer as well, the same shares made placed setup 33 ps worse and
 # the route stage's overflow larger (137 gcells against 63), so they are
 # set only after the placed design is saved.
 set_global_routing_layer_adjustment M2-M3 0.25
