@@ -5,9 +5,10 @@ Global-route overflow at the lane column's south-east
 The signed-off layout of commit cfc0f86 (runs/21) leaves 63 gcells over the
 global router's adjusted capacity, each by one or two tracks, and the
 detailed route over them closes with no marker. Three more attempts at the
-cause were judged at placement and global route on copies of that layout's
-synthesis, floorplan and grid, at eight threads. None reached zero, and
-none was kept. The row ``global_route_overflow`` stays open.
+cause, one of them in two widths, were judged at placement and global route
+on copies of that layout's synthesis and floorplan, at eight threads. None
+reached zero, and none was kept. The row ``global_route_overflow`` stays
+open.
 
 Where and why
 -------------
@@ -61,8 +62,13 @@ width that the layer takes) joined to the rails by V2 alone, the band lost
 no M4 track to the stacks. The south-east hot spot fell to 4 gcells, but
 the lane column's north part, where the record inputs and their hold
 buffers are densest, overflowed instead, 43 gcells in all, and setup after
-the route stage's repair fell to -5.6 ps. The grid's drop and its design
-rules were not checked, because the overflow did not reach zero.
+the route stage's repair fell to -5.6 ps. With 0.090 um straps, the next
+width down, which leave more M3 tracks to the cells, the trial route at
+placement was 22 tracks over and placed setup +22.3 ps, but the clock tree
+and the global route took setup in pending bank 4 (``buffer_hit`` to
+``result_data``) to -90.8 ps after the route stage's repair, with 29 gcells
+over. The grid's drop and its design rules were checked for neither width,
+because the overflow did not reach zero.
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +97,17 @@ rules were not checked, because the overflow did not reach zero.
      - 53
      - -29.6, -8.0
      - no
-   * - core straps on M3
+   * - core straps on M3, 0.162 um
      - 39
      - +15.4
      - 43
      - -5.6, +0.5
+     - no
+   * - core straps on M3, 0.090 um
+     - 22
+     - +22.3
+     - 29
+     - -90.8, +3.7
      - no
 
 What limits it

@@ -362,7 +362,7 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 22_overflow_hot_spot.rst
-   * - overflow trial: core straps on M3
+   * - overflow trial: core straps on M3, 0.162 um
      - cfc0f86 with the change
      - global route
      - \-
@@ -370,6 +370,17 @@ no placement ran. A dash marks a figure that the stage does not give.
      - -19.2
      - +0.5
      - 43
+     - \-
+     - \-
+     - 22_overflow_hot_spot.rst
+   * - overflow trial: core straps on M3, 0.090 um
+     - cfc0f86 with the change
+     - global route
+     - \-
+     - -90.8
+     - -5,021.9
+     - +3.7
+     - 29
      - \-
      - \-
      - 22_overflow_hot_spot.rst
