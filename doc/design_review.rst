@@ -456,8 +456,12 @@ way, on the specification and interface alone.
      - Shard 3 of the directed group case drives the review's stimulus twice,
        once with a third operation on the set. A cycle model of one group
        pipeline is not written yet.
-     - ``+test=directed_group`` (shard 3); whether the buffered path was
-       reached is not measured
+     - ``+test=directed_group`` (shard 3). A probe that watched the group
+       pipelines from the testbench counted two closes on the spot with a
+       write of the same set in the result buffer in that run, and none in
+       the other runs of ``tb/runs.txt``, and the run's marks and spills
+       matched the reference model. The probe is not kept, because the
+       sign-off bench rules do not let the testbench reach inside the design
    * - D38
      - The Relays section gave the old lane column width.
      - medium
