@@ -717,8 +717,9 @@ Open items
 
 The block is signed off, and these items remain open on the build of commit
 cfc0f86 (runs/21). The routing and function items stand in
-``signoff/pending`` as the project's own rows, so sign-off was run without
-``--release``.
+``signoff/pending`` as the project's own rows, which name no check of the
+sign-off command, and ``signoff run --release`` on the same build passed
+(runs/23).
 
 .. list-table::
    :header-rows: 1
@@ -728,10 +729,10 @@ cfc0f86 (runs/21). The routing and function items stand in
      - State
    * - Global route
      - the global route leaves 63 gcells over capacity
-       (``global_route_overflow``), most in the south band at the lane
-       column's east edge. The detailed route and the ECO end with no router
-       marker and no unrouted net, and sign-off's routing and DRC checks
-       pass.
+       (``global_route_overflow``), most in the south band where the lane
+       column meets pending bank 4. The detailed route and the ECO end with
+       no router marker and no unrouted net, and sign-off's routing and DRC
+       checks pass. Three more trials did not reach zero (runs/22).
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an

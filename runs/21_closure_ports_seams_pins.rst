@@ -228,8 +228,8 @@ Unchecked and open
 ------------------
 
 * The global route still overflows 63 gcells (``global_route_overflow``).
-* ``signoff run --release`` was not run, since signoff/pending still holds
-  the project's own rows for the overflow and the pair signature.
+* ``signoff run --release`` was not run with this record. It ran later on
+  the same build and passed (runs/23).
 * The view check, which passed at both corners on the views of this
   build, reads hold at FF on ``spill_ready`` 6.2 ps better than sign-off
   (+10.8 against +4.6 ps). At SS it reads setup on ``rec_valid`` at

@@ -384,3 +384,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 22_overflow_hot_spot.rst
+   * - release bars on the signed-off build, 97 minutes
+     - cfc0f86 (clean clone of runs/21)
+     - sign-off --release: PASS, 29 checks passed
+     - 108,572 (synthesis)
+     - +18.8 (sign-off)
+     - 0 (sign-off)
+     - +4.6 (sign-off, FF)
+     - 63
+     - 0
+     - 24,970
+     - 23_release_bars.rst
