@@ -563,5 +563,11 @@ monitor of R.
        difference of 800. Whether a library can then refuse itself is not
        shown.
      - medium
-     - None yet; listed as an open item.
-     - ``+test=directed_group`` passes with the case in it
+     - It can. A pair operation at key c with a live key of its own library
+       at c − 1,024 is refused and leaves as a PAIR word with reason
+       REFUSED, as for a second library. The RTL and the reference model
+       follow the same rule, and the specification states it (Group keys).
+       That a key opened this way can refuse a later operation 1,024 lower
+       is shown by reasoning only.
+     - ``+test=directed_group`` (the cases at positions 198,000 and
+       230,000)

@@ -738,9 +738,9 @@ sign-off command, and ``signoff run --release`` on the same build passed
        operation is not counted (specification, Spilled pairs beside an
        on-chip pair). The row ``review_pair_signature`` keeps it listed.
    * - Shared name hash
-     - where two templates share a name hash, a pair operation in the
-       directed group case has a difference of 800, and whether a library can
-       then refuse itself is not shown (design review, row D49).
+     - where two templates share a name hash, a library can refuse its own
+       pair operation, which then leaves as a spill word with reason REFUSED
+       (specification, Group keys, and design review, row D49).
    * - Estimates
      - the block's timing rests on the typical-only SRAM Liberty, and its
        power and IR drop on the estimated macro power (see `Estimates`_).

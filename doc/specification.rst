@@ -212,6 +212,18 @@ most 384. The earlier key is then already stale and closes on the spot, so a
 library never refuses itself. Only a second library at one position and strand
 is refused.
 
+The argument takes the parked mate's position as the second mate's mate
+position. Where two templates share a name hash, the parked record can belong
+to the other template, and the pair operation then goes to the second mate's
+own mate position. That key can lie up to MAX_INSERT above the record's end, so
+the operation's s can lie up to MAX_INSERT + W below it. The operation can
+then find a live key of its own library 1,024 lower in the set and be refused,
+and a key that it opens can refuse a later operation 1,024 lower, of any
+template, until R passes it by W. Such operations leave as spill words with
+reason REFUSED, as for a second library, and the reference model does the
+same. The directed group case drives the first (the case at position
+230,000). The second follows from the same rules and no test drives it.
+
 Group operations
 ~~~~~~~~~~~~~~~~
 
@@ -2747,8 +2759,9 @@ Open items
        R advances, so stale groups wait up to a pass of about 470 cycles
        (`Closing groups and sweeping mates`_).
    * - Group keys with shared name hashes
-     - Whether a library can refuse itself where two templates share a name
-       hash is not shown (design review D49).
+     - A library can refuse itself where two templates share a name hash, as
+       `Group keys`_ states. The directed group case drives one such refusal,
+       and its outcome matches the reference model (design review D49).
    * - Spilled pair beside an on-chip pair
      - A pair of which a record without a group operation (UNSORTED, WINDOW,
        or marked at classification) holds the canonical end is not counted,

@@ -488,6 +488,15 @@ def directed_group():
                           quality=qualities[number][1])
     stimulus.fragment(base + 1000, 0, quality=65534)
     stimulus.fragment(base + 1000, 0, quality=65535)
+
+    # Two templates with one name hash pair up, and the pair operation at the second
+    # mate's own mate position, 800 above its sort position, finds a live key of its own
+    # library 1,024 lower in the set and is refused
+    base = 230_000
+    shared = stimulus.fresh_hash()
+    stimulus.fragment(base + 900 - 1024, 0)
+    stimulus.mate(base, 0, base - 200, 0, shared, quality=700)
+    stimulus.mate(base + 100, 0, base + 900, 0, shared, quality=800)
     stimulus.end()
 
     # Start a second shard at low positions
