@@ -44,8 +44,8 @@ Tests after the release
 After the release, the directed group case gained a pair of two templates
 with one name hash whose pair operation is refused by a live key of its own
 library (design review D49). The reference model's case files were written
-again by ``model/make_cases.py``, and the RTL of the release passes the case.
-``make test`` then passed at commit 0000000: the model's self-test (24 of 24),
-and sign-off's lock, design, bench (14 of 14), coverage (99.85% of lines,
-99.54% of branches) and mutant checks (30 of 30 over all modules, 20 of 20
-in control logic).
+again by ``model/make_cases.py``, and the RTL of the release passes the
+case. ``make test`` then passed on the tree of commit 4515a88: the model's
+self-test (24 of 24), and sign-off's lock, design, bench (14 of 14),
+coverage (99.85% of lines, 99.54% of branches) and mutant checks (30 of 30
+over all modules, 20 of 20 in control logic).
