@@ -446,7 +446,10 @@ treating equal name hashes as one template, as the reference model does.
 Records that make no group operation are not counted: UNSORTED and WINDOW
 spills, and records marked at classification. A pair of which such a record
 holds the canonical end can still leave beside an on-chip pair of the same
-signature unnoticed. The RECORD word's reason tells you that the record was
+signature unnoticed. The block cannot count these records, because a WINDOW
+record's end lies more than W from the stream, where the set lifetime
+argument of `Group keys`_ no longer holds, and an UNSORTED record's key may
+have closed already. The RECORD word's reason tells you that the record was
 not taken into account on chip.
 
 
