@@ -395,3 +395,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 24,970
      - 23_release_bars.rst
+   * - whole sign-off run after the release, 110 minutes 24 seconds
+     - 1feb7c9 (clean clone)
+     - sign-off: PASS, 28 checks passed
+     - 108,572 (synthesis)
+     - +18.8 (sign-off)
+     - 0 (sign-off)
+     - +4.6 (sign-off, FF)
+     - 63
+     - 0
+     - 24,970
+     - 24_whole_run_after_release.rst
