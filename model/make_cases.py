@@ -497,6 +497,20 @@ def directed_group():
     stimulus.fragment(base + 900 - 1024, 0)
     stimulus.mate(base, 0, base - 200, 0, shared, quality=700)
     stimulus.mate(base + 100, 0, base + 900, 0, shared, quality=800)
+    stimulus.wait(10)
+
+    # Such a pair operation finds its set empty and opens a key 800 above its sort position.
+    # Two later operations 1,024 lower are refused by it: a fragment in the next lane of its
+    # beat, and after a gap a registration, which spills a notice. Fixed indices and name
+    # hashes keep the indices and hashes of the records that follow as they were.
+    base = 240_000
+    shared = name_hash(7, 243, 0x701)
+    stimulus.mate(base, 0, base - 200, 0, shared, quality=700, index=150)
+    stimulus.mate(base + 100, 0, base + 900, 0, shared, quality=800, index=151)
+    stimulus.fragment(base + 900 - 1024, 0, base + 150, index=152)
+    stimulus.wait(10)
+    stimulus.mate(base + 900 - 1024, 0, base + 700 - 1024, 0, name_hash(7, 244, 0x702),
+                  sort=base + 200, index=153)
     stimulus.end()
 
     # Start a second shard at low positions
