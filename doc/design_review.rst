@@ -567,7 +567,8 @@ monitor of R.
        at c − 1,024 is refused and leaves as a PAIR word with reason
        REFUSED, as for a second library. The RTL and the reference model
        follow the same rule, and the specification states it (Group keys).
-       That a key opened this way can refuse a later operation 1,024 lower
-       is shown by reasoning only.
-     - ``+test=directed_group`` (the cases at positions 198,000 and
-       230,000)
+       A key that such a pair operation opens refuses later operations
+       1,024 lower in the same way.
+     - ``+test=directed_group`` (the cases at positions 198,000, 230,000
+       and 240,000, where key 240,900 refuses a fragment and a
+       registration at 239,876)

@@ -739,8 +739,10 @@ sign-off command, and ``signoff run --release`` on the same build passed
        on-chip pair). The row ``review_pair_signature`` keeps it listed.
    * - Shared name hash
      - where two templates share a name hash, a library can refuse its own
-       pair operation, which then leaves as a spill word with reason REFUSED
-       (specification, Group keys, and design review, row D49).
+       pair operation, and a key that such an operation opens can refuse
+       later operations of its library 1,024 lower. These leave as spill
+       words with reason REFUSED (specification, Group keys, and design
+       review, row D49).
    * - Estimates
      - the block's timing rests on the typical-only SRAM Liberty, and its
        power and IR drop on the estimated macro power (see `Estimates`_).

@@ -221,8 +221,12 @@ then find a live key of its own library 1,024 lower in the set and be refused,
 and a key that it opens can refuse a later operation 1,024 lower, of any
 template, until R passes it by W. Such operations leave as spill words with
 reason REFUSED, as for a second library, and the reference model does the
-same. The directed group case drives the first (the case at position
-230,000). The second follows from the same rules and no test drives it.
+same. The directed group case drives both. At position 230,000 a fragment's
+key refuses a pair operation at 230,900 with s = 230,100. At position 240,000
+such a pair operation finds its set empty and opens key 240,900 from s =
+240,100, and a fragment and a registration at 239,876 that follow are refused
+by it. The fragment leaves as a FRAGMENT word and the registration as a NOTICE,
+both with reason REFUSED, and the pair is marked when its key closes.
 
 Group operations
 ~~~~~~~~~~~~~~~~
@@ -2763,8 +2767,10 @@ Open items
        (`Closing groups and sweeping mates`_).
    * - Group keys with shared name hashes
      - A library can refuse itself where two templates share a name hash, as
-       `Group keys`_ states. The directed group case drives one such refusal,
-       and its outcome matches the reference model (design review D49).
+       `Group keys`_ states. The directed group case drives a pair operation
+       that is refused and a key opened by such an operation that refuses two
+       later ones, and the outcomes match the reference model (design review
+       D49).
    * - Spilled pair beside an on-chip pair
      - A pair of which a record without a group operation (UNSORTED, WINDOW,
        or marked at classification) holds the canonical end is not counted,
