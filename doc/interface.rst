@@ -353,7 +353,8 @@ that the tables below do not name are 0.
      - the two indices of a pair differ by more than 65,535
    * - 9
      - REFUSED
-     - the group set is held by a live key of another library
+     - the group set is held by a live key of another library, or of the
+       same library at another position
    * - 10
      - SIGNATURE
      - the key holds a pair with another signature
@@ -700,6 +701,14 @@ resource, or states that the order is free.
        closes. The other library's fragments leave as FRAGMENT words, its pairs
        as PAIR words (both reason REFUSED), and its registrations as NOTICE
        words.
+   * - One library at two positions 1,024 apart, where two templates share a
+       name hash
+     - A pair operation of two templates with one name hash goes to the
+       second mate's own mate position, which can lie up to MAX_INSERT + W
+       above its sort position. The key that holds the set refuses
+       operations at the other position as it would a second library's, so
+       such a pair can be refused, and the key that it opens can refuse later
+       operations 1,024 lower until it closes.
    * - A close on the spot against the group sweeper
      - The group closes once and its marks leave once. Which of the two closes
        it is free. A stale group whose sweeper close is held up can wait for
