@@ -1935,8 +1935,14 @@ stacks to the M5 stripes every 10.8 um the drop along a rail stays under
 mesh. Each 256x128 macro draws about 4 mA through its M4 supply pins and M5
 straps. The block is one level, so its 3% is measured from its M9 pins. The
 chip grid that feeds those pins is outside this budget and its drop adds to
-it. These figures are estimates. No static IR analysis has run yet, and the
-workload run's activity will replace the planning figure for the logic.
+it. These figures are estimates. Sign-off's static analysis of the
+signed-off layout, at the workload's power of 196.8 mW, takes the kit's
+nominal 0.7 V and reads 2.24% (15.7 mV) on VDD at a clock leaf buffer by the
+north edge and 2.13% on VSS at a list macro (runs/21). Doubling the pitch of the M5 stripes nearly
+doubled the drop in a trial on the placed design (runs/25), far more than
+the rails' own share above. Most of the drop therefore lies in the via
+stacks between the rails and the stripes, and the pitch cannot grow beyond
+about 14 um within the 3%.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

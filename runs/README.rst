@@ -406,3 +406,25 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 24,970
      - 24_whole_run_after_release.rst
+   * - overflow trial: core straps at 21.6 um
+     - 6ee68c0 with the change
+     - global route
+     - \-
+     - -3.6
+     - -7.6
+     - +2.1
+     - 22
+     - \-
+     - \-
+     - 25_core_strap_pitch.rst
+   * - overflow trial: core straps at 21.6 um, macro straps at 8 um
+     - 6ee68c0 with the change
+     - global route
+     - \-
+     - -24.1
+     - -660.5
+     - +1.9
+     - 45
+     - \-
+     - \-
+     - 25_core_strap_pitch.rst
