@@ -29,6 +29,14 @@ gcells and -24.1 ps after the route stage's repair. This trial ran at four
 threads. The unchanged design at four threads gives the same placement and
 the same 63 gcells as at eight, so the two are comparable.
 
+*Wider core straps at 21.6 um.* Straps 0.216 um wide, the next width that
+M5 takes, at 21.6 um bring back the cuts that each stack loses with the
+pitch. The global route then ended at 64 gcells, 35 of them in one column
+just west of the strap at the lane column's east edge (x = 274.2 um), where
+the wider pads leave 18 to 23 tracks against 26 to 29 beside the narrow
+ones. Placed setup was +15.2 ps and setup after the route stage's repair
++1.6 ps (hold +2.3 ps). This trial ran at four threads too.
+
 Static drop
 -----------
 
@@ -39,15 +47,17 @@ sign-off's, so only the ratio between the two designs is used.
 
 ::
 
-    core straps     VDD average / worst    VSS average / worst
-    10.8 um         16.2 / 64.7 mV         13.3 / 69.6 mV
-    21.6 um         29.7 / 122 mV          25.4 / 114 mV
+    core straps            VDD average / worst    VSS average / worst
+    0.12 um at 10.8 um     16.2 / 64.7 mV         13.3 / 69.6 mV
+    0.12 um at 21.6 um     29.7 / 122 mV          25.4 / 114 mV
+    0.216 um at 21.6 um    14.2 / 74.3 mV         12.5 / 69.7 mV
 
-The drop nearly doubles with the pitch. The rails' own drop is below 1 mV
+The drop nearly doubles with the pitch, and wider straps at the wider pitch
+bring the average back, though not the worst VDD figure. The rails' own drop is below 1 mV
 at either pitch (specification, IR drop), so most of it lies in the stacks
 between the rails and the straps, whose current doubles. Sign-off read
 2.24% on the signed-off layout (runs/21), and twice that passes the 3%
-limit. The pitch stays at 10.8 um, and neither trial was kept. A pitch
+limit. The pitch stays at 10.8 um, and no trial was kept. A pitch
 between the two was not tried, because the drop would exceed 3% beyond
 about 14 um and that leaves at most a quarter of the straps' pads to
 gain.
@@ -76,6 +86,13 @@ gain.
      - -3.6, +2.1
      - about 1.8 (average), 1.9 (worst)
      - no
+   * - core straps 0.216 um wide at 21.6 um (four threads)
+     - 68
+     - +15.2
+     - 64
+     - +1.6, +2.3
+     - 0.88 (average), 1.15 (worst)
+     - no
    * - core straps at 21.6 um, macro straps at 8 um (four threads)
      - 18
      - +24.8
@@ -84,5 +101,5 @@ gain.
      - not read
      - no
 
-Neither trial went past global route, and sign-off's drop analysis was not
-run on either. The row ``global_route_overflow`` stays open.
+No trial went past global route, and sign-off's drop analysis and design
+rule check were run on none of them. The row ``global_route_overflow`` stays open.

@@ -428,3 +428,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 25_core_strap_pitch.rst
+   * - overflow trial: core straps 0.216 um wide at 21.6 um
+     - 6ee68c0 with the change
+     - global route
+     - \-
+     - +1.6
+     - 0.0
+     - +2.3
+     - 64
+     - \-
+     - \-
+     - 25_core_strap_pitch.rst
