@@ -439,3 +439,47 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 25_core_strap_pitch.rst
+   * - overflow trial: macro row 2 rows north
+     - 6ee68c0 with the change
+     - global route
+     - \-
+     - -88.7
+     - -3,637.9
+     - +3.7
+     - 25
+     - \-
+     - \-
+     - 26_macro_row_shift.rst
+   * - overflow trial: macro row 4 rows north, kept
+     - 6ee68c0 with the change
+     - ECO
+     - \-
+     - +7.8
+     - 0.0
+     - +8.0
+     - 27
+     - 0 (router)
+     - \-
+     - 26_macro_row_shift.rst
+   * - overflow trial: macro row 6 rows north
+     - 6ee68c0 with the change
+     - ECO
+     - \-
+     - +10.3
+     - 0.0
+     - +8.1
+     - 32
+     - 0 (router)
+     - \-
+     - 26_macro_row_shift.rst
+   * - overflow trial: macro row 8 rows north
+     - 6ee68c0 with the change
+     - global route
+     - \-
+     - -57.4
+     - -2,759.7
+     - +2.0
+     - 61
+     - \-
+     - \-
+     - 26_macro_row_shift.rst
