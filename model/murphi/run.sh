@@ -19,7 +19,7 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$out"
 
-for name in messages pipeline; do
+for name in messages pipeline group; do
   echo "model: $name: generating verifier"
   # Size the state set for the message model up front, to avoid rehashing
   if ! rumur --quiet --threads "$threads" --deadlock-detection stuck \
