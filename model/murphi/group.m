@@ -1214,8 +1214,5 @@ invariant "every record has left at the end, as the sequential model says"
       i >= generated | outcome[i] = reference_outcome[i]
     end;
 
--- A state from which the drain can start is as good as the end, because
--- every state of the drain must reach the end by itself. Aiming there keeps
--- the final proof short.
 liveness "every state reaches the end of the shard"
-  done | !close_all & !head_valid;
+  done;
