@@ -1170,8 +1170,10 @@ group again and forwards from the head of the buffer, gives them 31,643 cells
 and 7,426 registers with every module kept, and the block 118,398 cells flat.
 The workload run has one close on the spot with unpaired mates and holds an
 operation for four cycles. The directed group case has two such closes, one
-of them with a full buffer. No run of the testbench closes a group whose
-entry is still in the result buffer.
+of them with a full buffer. Shard 3 of that case closes a group on the spot
+twice while the counted registration of its set still waits in the result
+buffer, as a probe of the pipelines counted (design review D37). The group
+pipeline model checks these paths at its size (`Group pipeline model`_).
 
 Anchor list
 ~~~~~~~~~~~
@@ -1945,10 +1947,11 @@ limit.
 Protocol models
 ---------------
 
-Two Murphi models check the rules by which requests meet on one set: the
+Three Murphi models check the rules by which requests meet on one set: the
 messages between the lanes, the pending banks, the group bank and the two
-sweepers, and the pending bank's read-modify-write pipeline, cycle by cycle.
-``make model`` runs both outside CI. It generates each verifier with rumur
+sweepers, the pending bank's read-modify-write pipeline, cycle by cycle, and
+one group pipeline with its result buffer, cycle by cycle. ``make model``
+runs all three outside CI. It generates each verifier with rumur
 (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it
 with four threads and a limit of five minutes. A counterexample, a deadlock
 or a time-out fails the target.
@@ -2123,10 +2126,101 @@ flight.
 The pipeline has no stall, so the fixed latency holds exactly when every
 write finds room and every read finds the port free. Both are checked.
 
+Group pipeline model
+~~~~~~~~~~~~~~~~~~~~
+
+The group pipeline model is one ``dup_group_bank`` as the RTL builds it: the
+issue from the queue head or the close register, the decide stage with its
+hold, the macro and its read data, the valid bits, the two-entry result
+buffer with its merging, forwarding from the head and draining, the
+two-event mark queue, the close on the spot of a PAIR group with unpaired
+mates and its read again, the anchor list with its write register, and the
+list read with its kill. One rule is one clock cycle, and the macro and the
+list return their data in the cycle after the address. In each cycle the
+mark port and the spill port are ready or not, and the sweeper reads one set
+or none.
+
+Up to four operations reach the queue head in record order, each in one of
+20 forms, and the head may stay empty in any cycle. With W = 1 three keys
+share two sets: positions 0 and 3 in set 0, which differ in the anchor bits
+as keys 1,024 apart do, and position 1 in set 1. An operation at position 3
+has a sort position past the window of position 0, and so has one at
+position 1 that follows it, so an operation at position 3 closes a group at
+position 0 on the spot. A pair operation at position 3 may also come early,
+as the pair of a shared name hash can, and a live group at position 0 of the
+same library then refuses it. Later operations at position 0 are refused by
+a group that it opens, so every kind of refusal is met with one library. R
+passes the window of position 0 once no earlier operation waits at the head
+or in the decide stage. The drain starts once the head is empty, while the
+decide stage and the buffer may still hold work, as ``close_all`` does in
+the RTL.
+
+Beside the pipeline, a sequential model applies each operation completely,
+by the table in `Group operations`_, in the cycle in which the decide stage
+applies it. It closes a group on the spot by its own judgment, and where the
+sweeper closes one, it checks that the group is open and stale against R, or
+that the drain has started, and closes it too. The outcome of every record,
+which is a mark with its duplicate bit or a spill word with its kind and
+reason, must be the same in both.
+
+.. list-table:: Group pipeline model checks
+   :header-rows: 1
+
+   * - Check
+     - Form
+   * - Every entry that the decide stage uses, after forwarding, equals the
+       sequential model's entry of its set, count included, and comes from a
+       read of the last cycle
+     - assertion
+   * - The newest entry of every set (the valid bit, then the youngest
+       buffered write of the set, then the macro) equals the sequential
+       model's
+     - invariant
+   * - A pair read again after a close on the spot equals the pair that
+       closed, count included
+     - assertion
+   * - A record leaves once, and its outcome equals the sequential model's
+     - assertion at every mark and spill, invariant, and at the end
+   * - A sweeper close finds its group open and stale, and the kind in the
+       list equals the entry's
+     - assertion
+   * - The assertions of the RTL. A decided stage finds at most one result,
+       and only on the head. The forwarding hits of a stage with current
+       data are those of its set. A set listed as open is valid. A close on
+       the spot finds no other one waiting and puts its write into an entry
+       of its own. A closed pair waits only beside its write and is captured
+       beside it alone
+     - assertion
+   * - No issue overwrites a held stage, and the result buffer and the mark
+       queue never overflow
+     - assertion
+   * - Every state reaches the end of shard, with every set closed and the
+       pipeline idle
+     - liveness
+   * - A close on the spot finds its pair's count in a buffered write, and
+       finds a spill at the head. A sweeper close finds its pair's count in
+       a buffered write. A write merges into a buffered write. An operation,
+       also one on the set of the closed pair, is held while the pair is
+       read again, and a held operation reads its set again
+     - cover; a cover that is never reached fails the run
+
+When a close on the spot finds the count of its pair in a buffered write,
+that write is at the head and drains to the macro in the same cycle, because
+the room rule lets nothing issue then and no stage is held. A probe assertion
+held over the whole state space and is not kept. The read again therefore
+waits only behind a spill at the head. Merging the closing operation's write
+into that buffered write would lose nothing at this size, since the drain
+writes the closed pair in the same cycle, and only the RTL's assertion that
+the write takes an entry of its own notices the change. The RTL gives it an
+entry of its own, as `Unpaired mates`_ states.
+
+The liveness check was seen to fail on a probe that reads the closed pair
+again only from an empty buffer, which never comes, with a trace of 14 rules.
+
 Results
 ~~~~~~~
 
-.. list-table:: Model runs of commit f21936d (four threads)
+.. list-table:: Model runs of ``make model`` on commit 1ae5e55 (four threads)
    :header-rows: 1
 
    * - Model
@@ -2139,24 +2233,32 @@ Results
        retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
        positions 0 to 2
      - 18,175,459
-     - 224 s
+     - 215 s
      - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 48 s
+     - 49 s
      - no error
+   * - group
+     - 1 group pipeline, 2-entry result buffer, 2-event mark queue, 2 sets,
+       3 keys, 4 operations of 20 forms, W = 1
+     - 3,522,981
+     - 145 s
+     - no error, every cover reached
 
-``make model`` runs both models with four threads, and ``MODEL_THREADS``
-changes that. Other jobs shared the machine (load average 5 to 9 on 15
-cores). A run of the message model alone took 238 s at the top of that
-range, so its margin to the limit of five minutes is about a fifth and can
-vanish on a busier machine. Commit bfdaede had 22,489,151
-states and took 676 s with two threads. Without the hold on the lanes while
-the group bank holds an operation or the sweeper holds a close, it had
-21,106,905 states and took 279 s with four threads. The cuts were weighed by
-their states, as listed below. Runs marked with a lower bound were stopped
-before the end, but each of these cuts saves too little to pay.
+``make model`` runs the models with four threads, and ``MODEL_THREADS``
+changes that. The three runs of the table took 7 min 11 s together while
+other jobs shared the machine (load average 2 to 4 on 15 cores). The message
+model's earlier runs on commit f21936d took 224 s and 48 s for the pipeline
+model, at a load average of 5 to 9, and a run of the message model alone took
+238 s at the top of that range. Its margin to the limit of five minutes is
+therefore about a fifth and can vanish on a busier machine. Commit bfdaede
+had 22,489,151 states and took 676 s with two threads. Without the hold on
+the lanes while the group bank holds an operation or the sweeper holds a
+close, it had 21,106,905 states and took 279 s with four threads. The cuts
+were weighed by their states, as listed below. Runs marked with a lower bound
+were stopped before the end, but each of these cuts saves too little to pay.
 
 .. list-table:: Cuts of the message model weighed (commit bfdaede as the base)
    :header-rows: 1
@@ -2221,6 +2323,59 @@ whatever its count. With the assertion on take-offs at zero left out, because
 it catches the first two by itself, each change failed a count invariant
 within 71 s. With shared name hashes included, the first and the third count
 invariant fail with the traces given in `Decisions`_.
+
+The group pipeline model with every field of an operation free had passed
+41,860,000 states when it was stopped at 600 s. Trials before commit 096ef87
+brought it down in steps: 20 forms of operation and list reads only of sets
+that are listed as open and stale gave 7,591,251 states, one event for the
+end of the stream and the start of the drain gave 6,484,288, and replacing
+every outcome on which both sides agree with one value gave 3,522,981. Most
+of the run is the final liveness proof, which rumur runs on one thread.
+
+Three rules of the group pipeline have a constant at the top of the model.
+Each was set to false in a copy of commit 1ae5e55 and run with four threads,
+and the checker fails within 3 s. The threads reach states in a different
+order in each run, so a trace can differ from run to run, and the lengths
+below are those of one run. A trace counts the rules fired, the arrival of
+each operation at the queue head included, and the clock cycles among them.
+
+.. list-table:: Seeded faults in the group pipeline model
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Constant set to false
+     - Check that fails, and the trace
+     - Trace
+   * - ``FORWARD_TO_CLOSE``: a close on the spot judges the occupant from
+       the macro alone
+     - read misses the newest entry of its set. An operation opens position
+       0, and a registration at position 3 closes the group on the spot while
+       the opening write still waits in the buffer.
+     - 5 rules, 3 cycles
+   * - ``HOLD_BEHIND_CLOSE``: the operation that issued in the cycle of a
+       close on the spot goes on
+     - result buffer overflows. A pair and a counted registration at
+       position 0, and a registration at position 3 that closes the pair on
+       the spot. An operation at position 1, issued in the same cycle, takes
+       the entry that the pair's spill needs.
+     - 12 rules, 8 cycles
+   * - ``READ_AGAIN_AFTER_DRAIN``: the closed pair is read again at once
+     - result buffer overflows. A counted registration and a pair at
+       position 0, a pair of the other signature whose spill waits at the
+       head, and a registration at position 3 that closes the pair on the
+       spot. The read again takes the set of the spill, and the capture
+       finds no free entry.
+     - 13 rules, 9 cycles
+
+With the check that fails first left out of a copy, each fault fails a check
+of the outcome or of the newest entry. Without forwarding to the close, the
+trace is the case of design review D37: a pair opens position
+0, a counted registration joins it, and while the registration's write waits
+in the buffer, a registration at position 3 closes the pair on the spot from
+the macro. The pair is marked, where the sequential model sends it to the
+host as an UNPAIRED word (outcome invariant, 8 rules, 5 cycles). The other
+two faults fail the invariant on the newest entry (12 rules and 8 cycles,
+and 13 rules and 9 cycles, where another run gave 15 rules).
 
 Rules that the models fixed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2504,6 +2659,30 @@ meets another. It leaves out the following:
   every order.
 * More than one operation in the group bank pipeline at a time, so the group
   bank's own forwarding is not checked.
+
+The group pipeline model leaves out the following:
+
+* The queue and the transport. One head register stands for them, and it can
+  take an operation in any cycle after the last one left it.
+* More than four operations. An operation that opens a set whose closed
+  group still has a write in the buffer needs five and is not reached, so
+  the merge of the new entry into that write is not checked.
+* Libraries, reverse strands and the other pipelines. One library at two
+  positions of a set meets every refusal, and keys 1,024 apart differ only
+  in the anchor bits, which the model keeps as one bit.
+* Most scores and index orders. Fragments take two scores at position 0
+  only, a better pair keeps the signature, and an operation's index is its
+  place in the stream, so an equal score always goes to the older one. Other
+  scores are left to the testbench, which compares every outcome with the
+  reference model.
+* The count's limit of 16,383, and the widths of the entry fields.
+* The sweeper's walk over blocks of eight sets. A set that is listed as open
+  and stale can be read in any cycle, and reads that change nothing are left
+  out.
+* How R is formed. It passes position 0 in any cycle once it may, and the
+  list judgment takes it a cycle late through the pipeline's own register.
+* The merger and the spill unit beyond their ready signals, the init sweep
+  and reset.
 
 The pipeline model leaves out the data of the entry (two values stand for it),
 the outcome logic, the return path after the result register, the order of the
