@@ -454,14 +454,21 @@ way, on the specification and interface alone.
        again.
      - medium
      - Shard 3 of the directed group case drives the review's stimulus twice,
-       once with a third operation on the set. A cycle model of one group
-       pipeline is not written yet.
+       once with a third operation on the set. The group pipeline model runs
+       one pipeline cycle by cycle, with its result buffer, forwarding, holds
+       and the read again, against a sequential model of the group table, and
+       checks every entry that a stage uses, every set's newest entry and
+       every outcome (specification, Protocol models).
      - ``+test=directed_group`` (shard 3). A probe that watched the group
        pipelines from the testbench counted two closes on the spot with a
        write of the same set in the result buffer in that run, and none in
        the other runs of ``tb/runs.txt``, and the run's marks and spills
        matched the reference model. The probe is not kept, because the
-       sign-off bench rules do not let the testbench reach inside the design
+       sign-off bench rules do not let the testbench reach inside the design.
+       ``make model`` on commit 1ae5e55 (group: 3,522,981 states in 145 s,
+       no error, every cover reached). Without forwarding to the close, the
+       model marks the pair of the review's case where the sequential model
+       sends it to the host (8 rules, 5 cycles)
    * - D38
      - The Relays section gave the old lane column width.
      - medium
