@@ -1135,8 +1135,8 @@ is written to the macro, also when nothing else in the entry changes. Such a
 write keeps the occupant's fields, as for a counting registration at a PAIR
 key or a counting pair operation that loses to the held pair of its
 signature. A group that opens starts from zero, and a write for any other
-reason carries the stored count. The pipeline asserts that no pair operation
-takes one off a count of zero.
+reason carries the stored count. A pair operation that finds a count of
+zero leaves it at zero, and a count of 16,383 neither grows nor falls.
 
 A PAIR group with a count above zero that closes on the spot leaves two
 results, its PAIR word with reason UNPAIRED and the operation's own write. No
