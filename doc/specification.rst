@@ -1708,11 +1708,12 @@ At 58% utilization the core area is (cell area + macro area) / 0.58 =
 (21,123 + 36,516) / 0.58, about 99,400 um2 for commit 14aa975, where the
 cell area is that of the synthesized netlist after the scan swap. A 5:1
 strip of that area in whole rows and sites is 704.70 x 140.94 um, and with
-a margin of 8 rows the die is 709.02 x 145.26 um. The 84 um macro row stands
-4 rows north of the centre, which leaves a south band of 29.43 um and a
-north band of 27.51 um. The south band also carries the clock spine, and
-with equal bands the global route overflowed there while the north band
-had room (runs/26).
+a margin of 8 rows the die is 709.02 x 145.26 um. That leaves bands of
+28.35 um (south) and 28.59 um (north) beside the 84 um macro row. The south
+band also carries the clock spine, and the global route overflows there
+while the north band has room. A row moved 4 rows north halved that
+overflow but moved the pins and cost sign-off margin, so the row stays
+centred (runs/26, runs/27).
 
 The macro row needs the 16 um west zone, 8 pending pairs of 45.44 um (two
 macros and a 12 um channel) and a group side of 239.2 um (eight group

@@ -108,10 +108,7 @@ puts [format "floorplan: lane column %.1f um wide" $lane_width]
 if {$lane_width < 30.0} {
   error "floorplan: the lane column is only $lane_width um wide"
 }
-# The row stands 4 rows north of the centre. The south band carries the
-# clock spine besides the bank traffic, and the global route overflowed
-# there while the north band had room (runs/26).
-set macro_y [expr {$core_y0 + (round(($core_height - $macro_height) / 2.0 / $row_height) + 4) * $row_height}]
+set macro_y [expr {$core_y0 + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
 # The upper list of a column stands 0.144 um (three M4 tracks) above the
 # lower one. Abutting, the upper list's lowest pin (0.048 um above its
 # edge) left a wire to it 0.048 um from the lower list's obstruction, which

@@ -72,7 +72,9 @@ violation.
 With 4 rows the overflow stays in the south band, at x = 288 to 340 um,
 and again just west of the core straps. With 6 rows the north band gives
 out first: 11 of its 32 gcells lie in the lane column's north part, where
-the record inputs enter, and the south band keeps 17. The row therefore
-moves by 4 rows, which keeps the north band clear. The overflow does not
-reach zero, and the row ``global_route_overflow`` stays open with the new
-best figure.
+the record inputs enter, and the south band keeps 17. The layout with 4
+rows, which keeps the north band clear, was then signed off as a whole
+(runs/27). It passed, but the pin placement that follows the macros moved
+1,072 of the 1,176 pins, and sign-off's setup slack, static drop and clock
+skew all came out worse than on the signed-off layout. The row therefore
+stays centred, and ``global_route_overflow`` stays open at 63 gcells.

@@ -450,7 +450,7 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 26_macro_row_shift.rst
-   * - overflow trial: macro row 4 rows north, kept
+   * - overflow trial: macro row 4 rows north
      - 6ee68c0 with the change
      - ECO
      - \-
@@ -483,3 +483,25 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 26_macro_row_shift.rst
+   * - whole sign-off run with the D49 case at 240,000, 104 minutes
+     - 8ad85e3 (clean clone)
+     - sign-off: PASS, 28 checks passed
+     - 108,572 (synthesis)
+     - +18.8 (sign-off)
+     - 0 (sign-off)
+     - +4.6 (sign-off, FF)
+     - 63
+     - 0
+     - 24,970
+     - 27_whole_runs_row_shift.rst
+   * - whole sign-off run, macro row 4 rows north (not kept), 97 minutes
+     - 86f8293 (clean clone)
+     - sign-off: PASS, 28 checks passed
+     - 108,572 (synthesis)
+     - +6.2 (sign-off)
+     - 0 (sign-off)
+     - +4.4 (sign-off, FF)
+     - 27
+     - 0
+     - 24,764
+     - 27_whole_runs_row_shift.rst
