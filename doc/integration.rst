@@ -732,7 +732,10 @@ sign-off command, and ``signoff run --release`` on the same build passed
        (``global_route_overflow``), most in the south band where the lane
        column meets pending bank 4. The detailed route and the ECO end with
        no router marker and no unrouted net, and sign-off's routing and DRC
-       checks pass. Three more trials did not reach zero (runs/22).
+       checks pass. Later trials did not reach zero (runs/22, runs/25 and
+       runs/26). A macro row moved 4 rows north halved the overflow and was
+       signed off, but it moved 1,072 pins and cost setup margin, so these
+       views keep the centred row (runs/27).
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an

@@ -2945,7 +2945,8 @@ Open items
      - The global route leaves 63 gcells over capacity, mostly on M2 in the
        south band where the lane column meets pending bank 4. The detailed
        route after it closes with no marker, and sign-off's routing check
-       passes (runs/21). Three more trials did not reach zero (runs/22).
+       passes (runs/21). Later trials did not reach zero (runs/22, runs/25 to
+       runs/27).
    * - Layout
      - Signed off: ``make signoff`` from a clean clone of commit cfc0f86
        ended with SIGNOFF PASS after 111 minutes, and the project's own
