@@ -60,7 +60,7 @@ against those of the release layout:
    * - Clock latency and skew at SS
      - 660.8 ps, 44.6 ps
      - 644.4 ps, 52.0 ps
-   * - Port registers from the mean at SS
+   * - Port registers from the mean, functional mode at SS
      - 21.5 ps
      - 16.4 ps
    * - Static drop, VDD and VSS
