@@ -74,3 +74,9 @@ max = 9
 figure = "pending_rtt_spread_cycles"
 value = "bench_max_pending_rtt_max_cycles - bench_min_pending_rtt_min_cycles"
 max = 0
+
+# outline frozen with the RTL at commit 14aa975: die 709.02 x 145.26 um
+[[goal]]
+figure = "die_area_um2"
+min = 102991
+max = 102993
