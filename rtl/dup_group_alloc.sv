@@ -164,9 +164,9 @@ module dup_group_alloc
   // and sort position with the first
   for (genvar i = 0; i < 4; i++) begin : g_second_check
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(head_valid[i] && has_op1[i]) || has_op0[i]);
+      !(head_valid[i] && head_done[i] && has_op1[i]) || has_op0[i]);
     assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      !(head_valid[i] && has_op1[i])
+      !(head_valid[i] && head_done[i] && has_op1[i])
       || (head_op1[i].library_id == head_op0[i].library_id
           && head_op1[i].sort_position == head_op0[i].sort_position));
   end

@@ -190,6 +190,7 @@ module dup_group_bank
   logic                 mark_pop;
 
   // sweeper
+  logic [27:0]          sweep_position;
   logic [4:0]           sweep_block;
   logic                 sweep_done;
   logic [7:0]           sweep_visited;
@@ -836,14 +837,19 @@ module dup_group_bank
     .read_data    (list_read_data)
   );
 
-  // Walk the sets eight at a time and stop at the block that the window has
-  // reached, so that closes follow the stream.
-  logic [4:0] frontier;
-  logic [7:0] sweep_taken;
-  logic [7:0] sweep_left;
-  logic [7:0] sweep_return;
-  logic [7:0] sweep_set;
-  logic       cand_refused;
+  // Walk the sets eight at a time and stop at the block that R − W has
+  // reached, so that closes follow the stream. The sweeper keeps its whole
+  // block position, because R − W can lap it in the ring of 32 blocks.
+  logic [27:0] frontier;
+  logic [27:0] sweep_next;
+  logic [27:0] sweep_gap;
+  logic [22:0] lap_high;
+  logic [27:0] sweep_step;
+  logic [7:0]  sweep_taken;
+  logic [7:0]  sweep_left;
+  logic [7:0]  sweep_return;
+  logic [7:0]  sweep_set;
+  logic        cand_refused;
 
   assign sweep_window = ~sweep_visited;
 
@@ -856,29 +862,39 @@ module dup_group_bank
     end
   end
 
+  assign sweep_block = sweep_position[4:0];
   assign sweep_set = {sweep_block, sweep_first};
   assign cand_clear = issue_cand | (cand_valid & cand_hit);
   assign sweep_read = ~init_held & ~list_write_valid & (sweep_window != 8'd0);
-  assign frontier = sweep_threshold[9:5];
+  assign frontier = sweep_threshold[32:5];
   assign sweep_taken = sweep_read ? 8'(1) << sweep_first : 8'd0;
   assign sweep_left = sweep_window & ~sweep_taken;
+
+  // Give a lapped sweeper the whole position of the lap behind the frontier,
+  // with its place in the ring kept. It then walks between one and two rings
+  // before it stops, so it reads every block that R − W has passed.
+  assign sweep_next = sweep_position + 28'd1;
+  assign sweep_gap = frontier - sweep_next;
+  assign lap_high = frontier[27:5] - (sweep_next[4:0] > frontier[4:0] ? 23'd2 : 23'd1);
+  assign sweep_step = sweep_gap[27:6] != '0 ? {lap_high, sweep_next[4:0]} : sweep_next;
 
   // revisit a stale set whose close found the candidate register busy
   assign sweep_return = (cand_refused && read_set[7:3] == sweep_block) ? 8'(1) << read_set[2:0] : 8'd0;
 
   // Move to the next block a cycle after the last read of a block, which keeps
-  // the block number's decoder out of its own update. A read in that cycle
-  // still goes to the old block.
+  // the block number's decoder out of its own update. The refusal of that last
+  // read arrives in the same cycle and keeps the sweeper in its block, so no
+  // refused set is left behind.
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweep_block <= 5'd0;
+      sweep_position <= 28'd0;
       sweep_done <= 1'b0;
       sweep_visited <= 8'd0;
     end else begin
-      sweep_done <= (sweep_left == 8'd0) & ~sweep_done;
-      if (sweep_done) begin
-        if (close_all || sweep_block != frontier) begin
-          sweep_block <= sweep_block + 5'd1;
+      sweep_done <= ((sweep_left | sweep_return) == 8'd0) & ~sweep_done;
+      if (sweep_done && sweep_return == 8'd0) begin
+        if (close_all || sweep_position != frontier) begin
+          sweep_position <= sweep_step;
         end
         sweep_visited <= 8'd0;
       end else begin
@@ -930,6 +946,9 @@ module dup_group_bank
 
   assign cand_load = listed_close & (~cand_valid | cand_clear);
   assign cand_refused = listed_close & ~cand_load;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !cand_refused || read_set[7:3] == sweep_block);
 
   always_ff @(posedge clk) begin
     if (rst) begin
