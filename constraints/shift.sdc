@@ -22,6 +22,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
+# Raise the SRAMs' setup and hold times by 10% as well. A timing check takes
+# the derate of its own side, the late one for setup and the early one for
+# hold, so both are set above 1 here. The delay derates above do not reach
+# the checks.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
