@@ -45,8 +45,8 @@ report_worst_slack -min -digits 1 > $report_dir/eco_shift_hold_before.txt
 puts "eco: shift mode, [read [open $report_dir/eco_shift_hold_before.txt]]"
 set eco_drc $report_dir/eco_drc_shift.rpt
 run_hook eco_repair
-report_worst_slack -min -digits 1 > $report_dir/eco_shift_hold.txt
-puts "eco: shift mode after repair, [read [open $report_dir/eco_shift_hold.txt]]"
+report_worst_slack -min -digits 1 > $report_dir/eco_shift_hold_repair.txt
+puts "eco: shift mode after repair, [read [open $report_dir/eco_shift_hold_repair.txt]]"
 read_sdc constraints/func.sdc
 
 # count the router's markers
@@ -90,6 +90,18 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $report_dir/eco_setup_paths.txt
 puts "eco: after, [read [open $report_dir/eco_wns.txt]] [read [open $report_dir/eco_hold.txt]]"
+
+# report scan shift on the patched design
+# The flow gate judges these as it judges the functional figures.
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/shift.sdc
+report_worst_slack -max -digits 1 > $report_dir/eco_shift_wns.txt
+report_worst_slack -min -digits 1 > $report_dir/eco_shift_hold.txt
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -digits 1 > $report_dir/eco_shift_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -format end -digits 1 > $report_dir/eco_shift_hold_$corner.txt
+}
+puts "eco: shift mode after, [read [open $report_dir/eco_shift_wns.txt]] [read [open $report_dir/eco_shift_hold.txt]]"
 
 # merge the layout
 merge_gds $flow_dir/eco.def $flow_dir/eco.gds

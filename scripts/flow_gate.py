@@ -51,6 +51,10 @@ checks = [
     ("router DRC violations", -read_figure("detail_violations.txt", r"violations\s+([0-9]+)"), "router_violations"),
     ("setup slack after the ECO", read_figure("eco_wns.txt", r"worst slack max\s+(-?[0-9.]+)"), "minette_dup:slack"),
     ("hold slack after the ECO", read_figure("eco_hold.txt", r"worst slack min\s+(-?[0-9.]+)"), "minette_dup:slack"),
+    ("shift-mode setup slack after the ECO", read_figure("eco_shift_wns.txt", r"worst slack max\s+(-?[0-9.]+)"),
+     "minette_dup:slack"),
+    ("shift-mode hold slack after the ECO", read_figure("eco_shift_hold.txt", r"worst slack min\s+(-?[0-9.]+)"),
+     "minette_dup:slack"),
     ("router DRC violations after the ECO", -read_figure("eco_violations.txt", r"violations\s+([0-9]+)"),
      "router_violations"),
 ]
