@@ -25,7 +25,7 @@ ci:
 
 # An equivalence job that fails or ends without an answer fails CI unless
 # signoff/pending lists it as equivalence_routed.
-ci-layout: eco check-floorplan check-chains
+ci-layout: eco check-floorplan check-chains check-eco
 	python3 scripts/flow_gate.py $(FLOW_DIR)/reports
 	$(MAKE) equiv EQUIVALENCE_BUDGET=600 || { grep -q '^equivalence_routed ' signoff/pending \
 	  && echo "equivalence: open, listed as equivalence_routed in signoff/pending"; }
@@ -67,7 +67,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan check-chains check-clock reset-xcheck scan-shift equiv report-banks \
+	$(MAKE) -k check-floorplan check-chains check-eco check-clock reset-xcheck scan-shift equiv report-banks \
 	  LAYOUT_DATABASE=$(FLOW_DIR)/eco.odb || status=1; \
 	exit $$status
 

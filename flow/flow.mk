@@ -9,7 +9,7 @@ STAGE_TIMER = $(if $(wildcard /usr/bin/time),/usr/bin/time -v)
 
 export FLOW_DIR FLOW_THREADS CTS_ARGS
 
-.PHONY: synth scan floorplan pdn place cts route detail eco picture check-floorplan check-chains check-clock flow-clean FORCE
+.PHONY: synth scan floorplan pdn place cts route detail eco picture check-floorplan check-chains check-eco check-clock flow-clean FORCE
 
 synth: $(FLOW_DIR)/synth.v
 scan: $(FLOW_DIR)/scan.odb
@@ -99,6 +99,13 @@ check-floorplan: $(FLOW_DIR)/placed.def
 # Hold the chains that the tree stage stitched again to the same targets.
 check-chains: $(FLOW_DIR)/cts.def
 	env QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/cts.def CHECK_NETLIST=$(FLOW_DIR)/synth.v CHECK_STITCHED=1 \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Hold the ECO's layout, which is handed off, to the same targets. The route
+# and ECO repairs size and buffer cells after the tree, so the SLVT share is
+# counted again here.
+check-eco: $(FLOW_DIR)/eco.def
+	env QT_QPA_PLATFORM=offscreen CHECK_DEF=$(FLOW_DIR)/eco.def CHECK_NETLIST=$(FLOW_DIR)/synth.v CHECK_STITCHED=1 \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Measure the clock tree against its limits.
