@@ -308,10 +308,13 @@ is 1 in an end-of-shard answer and 0 in the answer to a status request. Bits
      - pending COLLISION outcomes and group refusals
 
 The counters are 32 bits wide, wrap, and are cleared by reset only. The answer
-to a status request is a snapshot taken when the request retires, and its
-values depend on timing. The end-of-shard answer is sent after all marks and
-spill words of the shard have left the ports, so its values, counted from the
-last reset, are exact.
+to a status request is a snapshot taken one edge after the request retires,
+and its values depend on timing. In ``collisions`` it leaves out the
+COLLISIONs of records that retire with the request or one edge before it,
+and the refusals that a group pipeline applies less than three edges before
+the request retires or later. The end-of-shard answer is sent after all marks
+and spill words of the shard have left the ports, so its values, counted from
+the last reset, are exact.
 
 
 Spill stream
@@ -723,9 +726,9 @@ resource, or states that the order is free.
        registers`_. Writes of WINDOW and MAX_INSERT with records in the block
        are outside the specification.
    * - Status request in mid-stream
-     - The snapshot is taken when the request retires, and which outputs of
-       earlier records have left by then is free. The two status beats take
-       a free place among the mark beats. A second request waits at retire,
+     - Which outputs of earlier records have left by the snapshot (see
+       `Status answer`_) is free. The two status beats take a free place
+       among the mark beats. A second request waits at retire,
        and holds back the records behind it, until the first answer has been
        sent.
    * - Marks and spill words of different records
