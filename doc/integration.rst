@@ -398,8 +398,8 @@ and after the release the first edge that samples it high.
    * - Edges
      - Ports
    * - 1 to 3 of the assertion
-     - ``rec_ready``, ``mark_valid`` and ``spill_valid`` keep their values,
-       and transfers at these edges are valid
+     - the ports work as before the reset, and transfers at these edges are
+       valid
    * - after edge 3 of the assertion
      - ``rec_ready``, ``mark_valid`` and ``spill_valid`` are 0, and the
        internal reset is asserted after edge 4

@@ -537,9 +537,9 @@ running. Count as edge 1 the first rising edge of ``clk`` that samples
    * - Edge
      - Ports
    * - 1 to 3
-     - ``rec_ready``, ``mark_valid`` and ``spill_valid`` keep their values
-       from before the reset, and transfers at these edges are valid. A beat
-       accepted at them is lost with the rest of the block's state.
+     - The ports work as before the reset, and transfers at these edges are
+       valid. A beat accepted at them is lost with the rest of the block's
+       state.
    * - after edge 3, until the init sweep ends
      - ``rec_ready``, ``mark_valid`` and ``spill_valid`` are 0.
 
