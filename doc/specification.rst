@@ -222,11 +222,12 @@ and a key that it opens can refuse a later operation 1,024 lower, of any
 template, until R passes it by W. Such operations leave as spill words with
 reason REFUSED, as for a second library, and the reference model does the
 same. The directed group case drives both. At position 230,000 a fragment's
-key refuses a pair operation at 230,900 with s = 230,100. At position 240,000
-such a pair operation finds its set empty and opens key 240,900 from s =
-240,100, and a fragment and a registration at 239,876 that follow are refused
-by it. The fragment leaves as a FRAGMENT word and the registration as a NOTICE,
-both with reason REFUSED, and the pair is marked when its key closes.
+key at 229,876 refuses a pair operation at 230,900 with s = 230,100. At
+position 240,000 such a pair operation finds its set empty and opens key
+240,900 from s = 240,100, and a fragment and a registration at 239,876 that
+follow are refused by it. The fragment leaves as a FRAGMENT word and the
+registration as a NOTICE, both with reason REFUSED, and the pair is marked
+when its key closes.
 
 Group operations
 ~~~~~~~~~~~~~~~~
