@@ -67,8 +67,8 @@ Targets
    * - Pending round trip
      - 9 cycles for every bank when there are no conflicts
    * - Sustained rate
-     - 2.4 records per cycle on the workload run at 8 pending banks (3.0 at
-       the planned 16)
+     - 2.4 records per cycle on the workload run (see `Verification`_) at 8
+       pending banks (3.0 at the planned 16)
 
 
 Function
@@ -2714,6 +2714,14 @@ the outcome of each record with the reference model. Marks and spill words are
 compared as sets, and PARKED words without their reason field. Each run
 checks that no port offers or accepts a transfer in reset or in the init
 sweep.
+
+The workload run sends 4,000 records of 150-base paired reads at 30x coverage
+(one record every 5 bases) with W at its reset value of 384, in which 15% of
+templates are duplicates of an earlier one, 4% have one mate unmapped, 1% are
+QC fail, 1% have their mate on another chromosome, about 3% of records are
+secondary or supplementary, 10% of templates are in a second library, and 0.5%
+of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 to
+−424, while ``mark_ready`` and ``spill_ready`` are held at 1.
 
 .. list-table::
    :header-rows: 1
