@@ -421,11 +421,35 @@ Scan
 ----
 
 Every flip-flop except the two synchronizer flip-flops is on one of 32 scan
-chains. The hand-off netlist holds 33,975 scan cells in 23 chains of 1,062
-cells and 9 chains of 1,061 cells. Both ends of every chain are on the west
-edge. The chain that starts at the k-th ``scan_in`` pin from the bottom ends
-at the k-th ``scan_out`` pin from the bottom, which gives these pairs for
-the hand-off build:
+chains, and both ends of every chain are on the west edge. The chain that
+starts at the k-th ``scan_in`` pin from the bottom ends at the k-th
+``scan_out`` pin from the bottom. The scan cell has only an inverting output,
+so every link inverts the shifted bit, and the buffers and inverter pairs that
+repair added to the chains do not change that. A chain of an odd number of
+cells therefore delivers its bits inverted at ``scan_out``.
+
+The chains of the signed-off netlist, that of the build of commit cfc0f86
+(runs/21), were traced through it, and ``make scan-shift`` shifted a pattern
+through every one of them in that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Chains
+     - Cells
+     - Bits at ``scan_out``
+   * - 23
+     - 1,062 in each
+     - true
+   * - 9, ending at ``scan_out`` 1, 2, 3, 5, 7, 16, 17, 18 and 19
+     - 1,061 in each
+     - inverted
+   * - all 32
+     - 33,975
+     -
+
+They pair ``scan_in`` and ``scan_out`` as follows:
 
 .. list-table::
    :header-rows: 1
@@ -502,16 +526,6 @@ the hand-off build:
      - 16
      - 31
      - 30
-
-The scan cell has only an inverting output, so every link inverts the shifted
-bit, and the buffers and inverter pairs that repair added to the chains do
-not change that. A chain of an odd number of cells therefore delivers its
-bits inverted at ``scan_out``. In the hand-off build these are the nine
-chains of 1,061 cells, which end at ``scan_out`` 1, 2, 3, 5, 7, 16, 17, 18
-and 19. The other 23 deliver their bits true. The pairs and the cell counts
-were traced through the hand-off netlist. The shift of a pattern through
-every chain of the layout netlist (``make scan-shift``) passed in runs/21,
-with chains of 1,061 to 1,062 cells and 33,975 in all.
 
 ``scan_en`` drives the scan cells and the test enable of every clock gate.
 You must hold it at 0 in functional mode, where the constraints set it to 0

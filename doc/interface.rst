@@ -46,7 +46,8 @@ Ports
      - 32
      - west
      - scan chain outputs, 0 in the RTL and connected once the chains are
-       stitched. The specification gives the chains' order and inversion.
+       stitched. The Minette-DUP integration guide, section Scan, gives the
+       chains' order and inversion in the signed-off netlist.
    * - ``rec_valid``
      - in
      - 1

@@ -1347,15 +1347,14 @@ edge counts at the ports are given in the interface.
 Clocking, clock gating and scan
 -------------------------------
 
-There is one clock, ``clk``, with no asynchronous domains. The clock will
-enter at the west edge and run east on a buffered trunk, with a tap in each
-channel and in the lane column. The macros' clock pins hang on the register
-tree of their bank rather than on a tree of their own, so the SRAM read path
-and the registers that capture it share a branch. The registers on port paths
-(the lane input registers, ``rec_ready``, and the mark and spill output
-registers) are balanced to the mean arrival of the tree, so that the port
-budgets hold as the constraints state them. The flow stops after placement
-for now, so the tree is not built yet.
+There is one clock, ``clk``, with no asynchronous domains. The clock enters at
+the west edge and runs east on a buffered trunk to a spine in the south band,
+which feeds a tap in each channel and two in the lane column. The macros'
+clock pins hang on the register tree of their bank rather than on a tree of
+their own, so the SRAM read path and the registers that capture it share a
+branch. The registers on port paths (the lane input registers, ``rec_ready``,
+and the mark and spill output registers) are balanced to the mean arrival of
+the tree, so that the port budgets hold as the constraints state them.
 
 Each register group with a common enable sits behind ``dup_clock_gate``: the
 lane registers and ROB entries, the relay stages, the bank request and result
@@ -1375,10 +1374,10 @@ that starts at the k-th ``scan_in`` pin from the bottom ends at the k-th
 follows the pins' heights, and the layout netlist gives it. The scan cell has
 only an inverting output, so each link inverts the shifted data, and a chain
 of an odd number of cells delivers its bits inverted at ``scan_out``. The
-tree stage of commit cd3cdf3 stitches 53,491 scan cells into chains of 1,671
-or 1,672 cells. In the RTL ``scan_out`` is tied to 0. In
-``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift`` mode it
-is free, so shift and capture are both timed at 10 ns.
+Minette-DUP integration guide, section Scan, gives the length, pins and
+inversion of each chain in the signed-off netlist. In the RTL ``scan_out`` is
+tied to 0. In ``func`` mode ``scan_en`` is held at 0 by case analysis. In
+``shift`` mode it is free, so shift and capture are both timed at 10 ns.
 
 
 Floorplan
