@@ -46,7 +46,8 @@ Ports
      - 32
      - west
      - scan chain outputs, 0 in the RTL and connected once the chains are
-       stitched. The specification gives the chains' order and inversion.
+       stitched. The Minette-DUP integration guide, section Scan, gives the
+       chains' order and inversion in the signed-off netlist.
    * - ``rec_valid``
      - in
      - 1
@@ -308,10 +309,13 @@ is 1 in an end-of-shard answer and 0 in the answer to a status request. Bits
      - pending COLLISION outcomes and group refusals
 
 The counters are 32 bits wide, wrap, and are cleared by reset only. The answer
-to a status request is a snapshot taken when the request retires, and its
-values depend on timing. The end-of-shard answer is sent after all marks and
-spill words of the shard have left the ports, so its values, counted from the
-last reset, are exact.
+to a status request is a snapshot taken one edge after the request retires,
+and its values depend on timing. In ``collisions`` it leaves out the
+COLLISIONs of records that retire with the request or one edge before it,
+and the refusals that a group pipeline applies less than three edges before
+the request retires or later. The end-of-shard answer is sent after all marks
+and spill words of the shard have left the ports, so its values, counted from
+the last reset, are exact.
 
 
 Spill stream
@@ -534,9 +538,9 @@ running. Count as edge 1 the first rising edge of ``clk`` that samples
    * - Edge
      - Ports
    * - 1 to 3
-     - ``rec_ready``, ``mark_valid`` and ``spill_valid`` keep their values
-       from before the reset, and transfers at these edges are valid. A beat
-       accepted at them is lost with the rest of the block's state.
+     - The ports work as before the reset, and transfers at these edges are
+       valid. A beat accepted at them is lost with the rest of the block's
+       state.
    * - after edge 3, until the init sweep ends
      - ``rec_ready``, ``mark_valid`` and ``spill_valid`` are 0.
 
@@ -723,9 +727,9 @@ resource, or states that the order is free.
        registers`_. Writes of WINDOW and MAX_INSERT with records in the block
        are outside the specification.
    * - Status request in mid-stream
-     - The snapshot is taken when the request retires, and which outputs of
-       earlier records have left by then is free. The two status beats take
-       a free place among the mark beats. A second request waits at retire,
+     - Which outputs of earlier records have left by the snapshot (see
+       `Status answer`_) is free. The two status beats take a free place
+       among the mark beats. A second request waits at retire,
        and holds back the records behind it, until the first answer has been
        sent.
    * - Marks and spill words of different records

@@ -67,8 +67,8 @@ Targets
    * - Pending round trip
      - 9 cycles for every bank when there are no conflicts
    * - Sustained rate
-     - 2.4 records per cycle on the workload run at 8 pending banks (3.0 at
-       the planned 16)
+     - 2.4 records per cycle on the workload run (see `Verification`_) at 8
+       pending banks (3.0 at the planned 16)
 
 
 Function
@@ -222,11 +222,12 @@ and a key that it opens can refuse a later operation 1,024 lower, of any
 template, until R passes it by W. Such operations leave as spill words with
 reason REFUSED, as for a second library, and the reference model does the
 same. The directed group case drives both. At position 230,000 a fragment's
-key refuses a pair operation at 230,900 with s = 230,100. At position 240,000
-such a pair operation finds its set empty and opens key 240,900 from s =
-240,100, and a fragment and a registration at 239,876 that follow are refused
-by it. The fragment leaves as a FRAGMENT word and the registration as a NOTICE,
-both with reason REFUSED, and the pair is marked when its key closes.
+key at 229,876 refuses a pair operation at 230,900 with s = 230,100. At
+position 240,000 such a pair operation finds its set empty and opens key
+240,900 from s = 240,100, and a fragment and a registration at 239,876 that
+follow are refused by it. The fragment leaves as a FRAGMENT word and the
+registration as a NOTICE, both with reason REFUSED, and the pair is marked
+when its key closes.
 
 Group operations
 ~~~~~~~~~~~~~~~~
@@ -1346,15 +1347,14 @@ edge counts at the ports are given in the interface.
 Clocking, clock gating and scan
 -------------------------------
 
-There is one clock, ``clk``, with no asynchronous domains. The clock will
-enter at the west edge and run east on a buffered trunk, with a tap in each
-channel and in the lane column. The macros' clock pins hang on the register
-tree of their bank rather than on a tree of their own, so the SRAM read path
-and the registers that capture it share a branch. The registers on port paths
-(the lane input registers, ``rec_ready``, and the mark and spill output
-registers) are balanced to the mean arrival of the tree, so that the port
-budgets hold as the constraints state them. The flow stops after placement
-for now, so the tree is not built yet.
+There is one clock, ``clk``, with no asynchronous domains. The clock enters at
+the west edge and runs east on a buffered trunk to a spine in the south band,
+which feeds a tap in each channel and two in the lane column. The macros'
+clock pins hang on the register tree of their bank rather than on a tree of
+their own, so the SRAM read path and the registers that capture it share a
+branch. The registers on port paths (the lane input registers, ``rec_ready``,
+and the mark and spill output registers) are balanced to the mean arrival of
+the tree, so that the port budgets hold as the constraints state them.
 
 Each register group with a common enable sits behind ``dup_clock_gate``: the
 lane registers and ROB entries, the relay stages, the bank request and result
@@ -1374,10 +1374,10 @@ that starts at the k-th ``scan_in`` pin from the bottom ends at the k-th
 follows the pins' heights, and the layout netlist gives it. The scan cell has
 only an inverting output, so each link inverts the shifted data, and a chain
 of an odd number of cells delivers its bits inverted at ``scan_out``. The
-tree stage of commit cd3cdf3 stitches 53,491 scan cells into chains of 1,671
-or 1,672 cells. In the RTL ``scan_out`` is tied to 0. In
-``func`` mode ``scan_en`` is held at 0 by case analysis. In ``shift`` mode it
-is free, so shift and capture are both timed at 10 ns.
+Minette-DUP integration guide, section Scan, gives the length, pins and
+inversion of each chain in the signed-off netlist. In the RTL ``scan_out`` is
+tied to 0. In ``func`` mode ``scan_en`` is held at 0 by case analysis. In
+``shift`` mode it is free, so shift and capture are both timed at 10 ns.
 
 
 Floorplan
@@ -2713,6 +2713,14 @@ the outcome of each record with the reference model. Marks and spill words are
 compared as sets, and PARKED words without their reason field. Each run
 checks that no port offers or accepts a transfer in reset or in the init
 sweep.
+
+The workload run sends 4,000 records of 150-base paired reads at 30x coverage
+(one record every 5 bases) with W at its reset value of 384, in which 15% of
+templates are duplicates of an earlier one, 4% have one mate unmapped, 1% are
+QC fail, 1% have their mate on another chromosome, about 3% of records are
+secondary or supplementary, 10% of templates are in a second library, and 0.5%
+of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 to
+−424, while ``mark_ready`` and ``spill_ready`` are held at 1.
 
 .. list-table::
    :header-rows: 1
