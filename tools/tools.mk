@@ -15,6 +15,12 @@ export LAYOUT_HOOKS
 SIMULATE = poppy sim
 SIMULATE_NETLIST = poppy sim -nospecify --threads 4
 
+# random start state: registers and memories under module $(1) start from
+# values drawn with seed $(2), and that part runs in two states. -initreg is
+# no substitute, because it sets only primitive tables and leaves RTL
+# registers unknown.
+SIMULATE_RANDOM_START = --two-state=random:$(2) --two-state-module $(1)
+
 # equivalence: a job file
 EQUIVALENCE = eqcheck --config
 
