@@ -51,7 +51,8 @@
    "+test=random +seed=2 +ready=stalls",
    "+test=smoke",
    "+test=directed_retire +hold_status=400",
-   "+test=models +idle_start=300 +hold_marks=600"
+   "+test=models +idle_start=300 +hold_marks=600",
+   "+test=sweeper"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1116,6 +1116,12 @@ module minette_dup_tb;
     beat_stop = beats_built;
   endtask
 
+  task automatic queue_end_of_shard();
+    logic [767:0] data = '0;
+    data[1:0] = 2'd3;
+    queue_beat(4'b0001, data);
+  endtask
+
   task automatic send_record(int lane, logic [191:0] descriptor);
     stim[beats_built] = '0;
     stim[beats_built][771:768] = 4'(1 << lane);
@@ -1704,6 +1710,177 @@ module minette_dup_tb;
     $display("FIGURE pending_rtt_min_cycles %0d", rtt_min);
   endtask
 
+  // Sweeper closes after the stream stops
+
+  localparam int LAP_CLOSE_MAX = 640;
+
+  int sweeper_records = 0;
+  int sweeper_marks = 0;
+  int sweeper_duplicates = 0;
+  int sweeper_spills = 0;
+
+  // End the shard, with the answer's counters taken from all that the run has sent
+  task automatic end_sweeper_shard();
+    int slot = end_answers_seen * 8;
+    status_want[slot + 0] = {1'b1, 32'(sweeper_records)};
+    status_want[slot + 1] = {1'b1, 32'(sweeper_marks)};
+    status_want[slot + 2] = {1'b1, 32'(sweeper_duplicates)};
+    status_want[slot + 3] = {1'b1, 32'(sweeper_spills)};
+    status_want[slot + 4] = {1'b1, 32'(sweeper_spills)};
+    status_want[slot + 5] = {1'b1, 32'd0};
+    status_want[slot + 6] = {1'b1, 32'd0};
+    status_want[slot + 7] = {1'b1, 32'd0};
+    queue_end_of_shard();
+    while (end_answers_seen * 8 <= slot)
+      tick();
+  endtask
+
+  // Wait up to limit cycles after start for the marks of the given groups, and name each
+  // group whose mark has not left by then
+  task automatic wait_group_marks(input logic [31:0] records [$], input logic [31:0] positions [$],
+                                  input longint start, input int limit, input string what,
+                                  output int closed, output longint latest);
+    bit missing = 1'b1;
+    while (missing && cycle - start < limit) begin
+      tick();
+      missing = 1'b0;
+      foreach (records[k])
+        if (!mark_cycle.exists(records[k]))
+          missing = 1'b1;
+    end
+    closed = 0;
+    latest = start;
+    foreach (records[k]) begin
+      if (!mark_cycle.exists(records[k])) begin
+        mismatch($sformatf("%s: no mark for record %0d (position %0d) within %0d cycles of the last beat",
+                           what, records[k], positions[k], limit));
+      end else begin
+        closed++;
+        if (mark_cycle[records[k]] > latest)
+          latest = mark_cycle[records[k]];
+      end
+    end
+  endtask
+
+  // One fragment group in each of the 32 blocks of pipeline 0, then a WINDOW spill that
+  // moves R - W past all of them and more than a ring of blocks beyond the sweeper
+  task automatic run_lap_close();
+    logic [31:0]  index = 32'd1;
+    logic [31:0]  groups [$];
+    logic [31:0]  positions [$];
+    logic [191:0] word;
+    longint       start;
+    longint       latest;
+    int           closed;
+
+    // open a group in every block
+    for (int k = 0; k < 32; k++) begin
+      word = fragment_at(index, 32'd1_000_000 + 32'(32 * k), 0);
+      word[16] = 1'b0;
+      expect_mark({1'b0, index});
+      groups.push_back(index);
+      positions.push_back(word[49:18]);
+      queue_beat(4'b0001, {576'b0, word});
+      index++;
+    end
+
+    // raise the stream position without a group operation
+    word = fragment_at(index, 32'd1_002_207, 385);
+    word[16] = 1'b0;
+    expect_spill(record_spill(word, REASON_WINDOW));
+    queue_beat(4'b0001, {576'b0, word});
+    while (beats_accepted < beats_built)
+      tick();
+    start = accept_cycle[index];
+    $display("  lapped sweeper: 33 beats taken over %0d cycles", start - accept_cycle[groups[0]] + 1);
+    sweeper_records += 33;
+    sweeper_marks += 32;
+    sweeper_spills += 1;
+
+    // every group closes once the sweeper has walked round to the frontier
+    wait_group_marks(groups, positions, start, LAP_CLOSE_MAX, "lapped sweeper", closed, latest);
+    $display("  lapped sweeper: %0d of 32 groups closed within %0d cycles of the last beat", closed,
+             LAP_CLOSE_MAX);
+    if (closed == 32)
+      $display("FIGURE lap_close_cycles %0d", latest - start);
+  endtask
+
+  // Groups in the first and the last set of block 2 of pipeline 4 go stale while the stream
+  // of the first close bound fills that pipeline, so the close of the last set finds the
+  // close register still busy with the first
+  task automatic run_block_end_close();
+    logic [31:0]  base = 32'd409_600;
+    logic [31:0]  index = 32'd101;
+    logic [31:0]  ends [$];
+    logic [31:0]  positions [$];
+    logic [191:0] word;
+    logic [767:0] data = '0;
+    longint       start;
+    longint       latest;
+    int           closed;
+
+    // open sets 16 and 23, both from s = B + 64
+    for (int lane = 0; lane < 2; lane++) begin
+      word = fragment_at(index, base + (lane == 0 ? 32'd64 : 32'd92), lane == 0 ? 0 : -28);
+      expect_mark({1'b0, index});
+      ends.push_back(index);
+      positions.push_back(word[49:18]);
+      data[192*lane +: 192] = word;
+      index++;
+    end
+    queue_beat(4'b0011, data);
+
+    // 400 fragments of key B + 456, with sort positions rising evenly from B + 72 to B + 840
+    for (int beat = 0; beat < 100; beat++) begin
+      data = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        int record = 4 * beat + lane;
+        word = fragment_at(index, base + 32'd456, 72 + 768 * record / 399 - 456);
+        expect_mark({record != 0, index});
+        data[192*lane +: 192] = word;
+        index++;
+      end
+      queue_beat(4'b1111, data);
+    end
+    while (beats_accepted < beats_built)
+      tick();
+    start = accept_cycle[index - 1];
+    $display("  block end: 101 beats taken over %0d cycles", start - accept_cycle[ends[0]] + 1);
+    sweeper_records += 402;
+    sweeper_marks += 402;
+    sweeper_duplicates += 399;
+
+    // both groups close within the first close bound
+    wait_group_marks(ends, positions, start, CLOSE_AFTER_STREAM_MAX, "set refused at the end of a block",
+                     closed, latest);
+    foreach (ends[k])
+      if (mark_cycle.exists(ends[k]))
+        $display("  block end: group at position %0d closed %0d cycles after the stream", positions[k],
+                 mark_cycle[ends[k]] - start);
+    if (closed == 2)
+      $display("FIGURE block_end_close_cycles %0d", latest - start);
+  endtask
+
+  task automatic run_sweeper();
+    num_beats = 0;
+    num_marks = 0;
+    num_spills = 0;
+    num_status = 16;
+    beats_built = 0;
+    if (max_cycles == 0)
+      max_cycles = 20000;
+    power_on_reset();
+    beat_stop = 0;
+    wait_port_ready();
+
+    run_lap_close();
+    end_sweeper_shard();
+    run_block_end_close();
+    end_sweeper_shard();
+    wait_case_done();
+    check_case_end();
+  endtask
+
   // Resets in mid-traffic, in the drain and in the init sweep
 
   task automatic wait_beats(int count);
@@ -1804,7 +1981,7 @@ module minette_dup_tb;
 
     case_name = test_name == "reset" ? "smoke" : test_name;
     void'($value$plusargs("case=%s", case_name));
-    ready_mode = test_name == "workload" || test_name == "rtt" ? READY_ALWAYS :
+    ready_mode = test_name == "workload" || test_name == "rtt" || test_name == "sweeper" ? READY_ALWAYS :
                  test_name == "backpressure" ? READY_STALLS : READY_RANDOM;
     if ($value$plusargs("ready=%s", ready_name))
       ready_mode = ready_name == "always" ? READY_ALWAYS :
@@ -1822,6 +1999,7 @@ module minette_dup_tb;
     case (test_name)
       "rtt":   run_rtt();
       "reset": run_reset();
+      "sweeper": run_sweeper();
       default: run_case();
     endcase
     finish_run();
