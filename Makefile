@@ -9,12 +9,12 @@ SIM_DIR = build/sim
 SIM_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/icg_cell.sv \
   $(RTL_FILES) tb/minette_dup_tb.sv
 
-.PHONY: all test ci ci-layout bench cases model-test model early signoff signoff-only
+.PHONY: all test ci ci-layout bench powerup cases model-test model early signoff signoff-only
 
 all: place
 
 # Run the checks that every landing must pass
-test: model-test
+test: model-test powerup
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/test
 
 # Run the checks and the layout side by side, then gate the layout against
@@ -49,6 +49,28 @@ bench:
 	    || { tail -n 20 "$(SIM_DIR)/$$(echo $$run | tr ' +=' '_..').log"; exit 1; }; \
 	  tail -n 1 "$(SIM_DIR)/$$(echo $$run | tr ' +=' '_..').log"; \
 	done < tb/runs.txt
+
+# Run the power-up test from random start states of the block, one seed a run
+POWERUP_STARTS ?= 60
+
+powerup:
+	@mkdir -p $(SIM_DIR)/powerup
+	@printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/files.f
+	@failed=0; \
+	for start in $$(seq 1 $(POWERUP_STARTS)); do \
+	  log=$(SIM_DIR)/powerup/start_$$start.log; \
+	  if $(SIMULATE) -f $(SIM_DIR)/files.f --top minette_dup_tb +test=powerup +period_ns=0.9 \
+	       $(call SIMULATE_RANDOM_START,minette_dup,$$start) > $$log 2>&1 \
+	     && grep -qx 'BENCH PASS' $$log; then \
+	    echo "powerup: start $$start of $(POWERUP_STARTS) passes"; \
+	  else \
+	    echo "powerup: start $$start of $(POWERUP_STARTS) FAILS (log in $$log)"; \
+	    head -n 12 $$log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "powerup: $$failed of $(POWERUP_STARTS) random starts failed"; \
+	[ $$failed -eq 0 ]
 
 # Check the protocol models (outside CI)
 model:

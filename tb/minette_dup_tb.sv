@@ -1017,11 +1017,11 @@ module minette_dup_tb;
     beat_stop = 0;
   endtask
 
-  task automatic power_on_reset();
+  task automatic power_on_reset(int edges = RESET_CYCLES + 2);
     rst_n = 1'b0;
     checking = 1'b0;
     beat_stop = 0;
-    repeat (RESET_CYCLES + 2) @(posedge clk);
+    repeat (edges) @(posedge clk);
     #(0.3 * period_ns);
     end_reset(0);
   endtask
@@ -1961,6 +1961,70 @@ module minette_dup_tb;
     check_first_access(11);
   endtask
 
+  // Power-up from the start state that the simulator gives the block: a reset of the
+  // minimum length, then pending requests from the first accepting edge
+  localparam int FIRST_ACCEPT_EDGE = 263;
+
+  task automatic run_powerup();
+    logic [191:0] word;
+    logic [191:0] first;
+    logic [767:0] data = '0;
+    longint       release_cycle;
+
+    num_beats = 0;
+    num_marks = 0;
+    num_spills = 0;
+    num_status = 8;
+    beats_built = 0;
+    if (max_cycles == 0)
+      max_cycles = 12000;
+
+    // Hold the block's assertions off until the reset has been sampled, because a random
+    // start state need not meet their invariants before it
+    $assertoff(0, dut);
+    power_on_reset(RESET_CYCLES);
+    $asserton(0, dut);
+    release_cycle = cycle;
+    beat_stop = 0;
+
+    // park four first mates, one in each lane and bank
+    for (int lane = 0; lane < 4; lane++) begin
+      word = record_descriptor(1 + lane, 5000 + lane, 0, 1'b1, 5300 + lane, 1'b0, 1'b1,
+                               16'(100 + lane), {36'(12'h100 + lane), 4'(lane), 8'(16 * lane)});
+      if (lane == 0)
+        first = word;
+      else
+        expect_spill(parked_spill(word, REASON_DRAIN));
+      data[192*lane +: 192] = word;
+    end
+    queue_beat(4'b1111, data);
+
+    // complete the pair of lane 0 with one more request
+    word = record_descriptor(5, 5300, 0, 1'b1, 5000, 1'b1, 1'b0, 16'd120, first[177:130]);
+    expect_mark({1'b0, 32'd1});
+    expect_mark({1'b0, 32'd5});
+    queue_beat(4'b0001, {576'b0, word});
+
+    // end the shard
+    status_want[0] = {1'b1, 32'd5};
+    status_want[1] = {1'b1, 32'd2};
+    status_want[2] = {1'b1, 32'd0};
+    status_want[3] = {1'b1, 32'd3};
+    status_want[4] = {1'b1, 32'd0};
+    status_want[5] = {1'b1, 32'd3};
+    status_want[6] = {1'b1, 32'd0};
+    status_want[7] = {1'b1, 32'd0};
+    queue_end_of_shard();
+
+    wait_case_done();
+    check_case_end();
+    check_first_access(0);
+    $display("  first beat taken at edge %0d after release", first_accept_edge - release_cycle);
+    if (first_accept_edge - release_cycle != FIRST_ACCEPT_EDGE)
+      mismatch($sformatf("first beat taken at edge %0d after release, specified %0d",
+                         first_accept_edge - release_cycle, FIRST_ACCEPT_EDGE));
+  endtask
+
   // Main
 
   initial begin
@@ -1981,7 +2045,8 @@ module minette_dup_tb;
 
     case_name = test_name == "reset" ? "smoke" : test_name;
     void'($value$plusargs("case=%s", case_name));
-    ready_mode = test_name == "workload" || test_name == "rtt" || test_name == "sweeper" ? READY_ALWAYS :
+    ready_mode = test_name == "workload" || test_name == "rtt" || test_name == "sweeper" ||
+                 test_name == "powerup" ? READY_ALWAYS :
                  test_name == "backpressure" ? READY_STALLS : READY_RANDOM;
     if ($value$plusargs("ready=%s", ready_name))
       ready_mode = ready_name == "always" ? READY_ALWAYS :
@@ -2000,6 +2065,7 @@ module minette_dup_tb;
       "rtt":   run_rtt();
       "reset": run_reset();
       "sweeper": run_sweeper();
+      "powerup": run_powerup();
       default: run_case();
     endcase
     finish_run();
