@@ -2737,7 +2737,7 @@ sweep.
        group_mark_max_cycles`` 10 (commit 215b83f)
    * - ``+test=reset``
      - reset in mid-traffic at every cycle of the round trip, in the drain and
-       in the init sweep, at the minimum length, from a random start state,
+       in the init sweep, at the minimum length, from an unknown start state,
        and an access in the first cycle after release
      -
    * - ``+test=backpressure``
@@ -2767,6 +2767,20 @@ sweep.
    * - ``+test=models +idle_start=300 +hold_marks=600``
      - the directed tests from the protocol models
      -
+   * - ``+test=sweeper``
+     - the two sweeper bounds of `Group close bounds`_: groups that R − W
+       laps, and a stale set refused at the end of a sweeper block
+     - ``FIGURE lap_close_cycles`` 343 and ``FIGURE
+       block_end_close_cycles`` 79 (RTL of commit c80893f)
+
+``make powerup``, which ``make test`` also runs, starts the block from 60
+random states of its registers and memories, one seed a run
+(``+test=powerup``). Each run holds ``rst_n`` low for the minimum of 4
+cycles, offers four pending requests at edge 263 after release, the first
+accepting edge, and one more request after them, and ends the shard. The
+block's assertions are held off until the reset has been sampled, and every
+one must hold from then on. All 60 runs pass on the RTL of commit c80893f,
+in 39 s.
 
 Group close bounds
 ~~~~~~~~~~~~~~~~~~
@@ -2813,6 +2827,34 @@ walk of 31 blocks takes 279 cycles, and a close adds its close register, its
 issue and decide stages, the mark queue and the merger. The last close came
 118 cycles after the first spill on commit 8071fa5, before the second was
 sent.
+
+The sweeper run checks two more bounds, each in a shard of its own, with W
+at its reset value and both output ports ready.
+
+The first covers a sweeper that R − W laps in the ring of 32 blocks. One
+fragment group is opened in each block of pipeline 0, at positions
+1,000,000 + 32k for k = 0 to 31, one record a beat. A WINDOW spill at position
+1,002,207 with sort offset +385 then moves R − W to 1,002,208, past every
+group and more than a ring beyond the sweeper. The sweeper walks on in ring
+order and stops at the block that R − W has reached after at least one full
+ring and at most 63 blocks. Every group must close within 640 cycles of the
+spill, which covers 63 blocks of nine cycles and the close path. The last
+closed 343 cycles after the spill on the RTL of commit c80893f. A sweeper
+that compares only block numbers within the ring stops early and leaves 12
+of the groups open until the end of shard.
+
+The second covers a stale set that is refused at the end of a sweeper
+block. With B = 409,600, one beat opens sets 16 and 23 of pipeline 4, the
+first and the last set of block 2, with fragments at B + 64 and B + 92, both
+at s = B + 64. The stream of the first bound follows: 400 fragments of key
+B + 456 in back-to-back beats, here with sort positions rising evenly from
+B + 72 to B + 840. Both groups go stale while that pipeline is busy, so the
+close of set 23 finds the close register still holding set 16, and the
+sweeper must stay in block 2 until it has read set 23 again. Both marks must
+leave within 120 cycles of the last beat, the first bound. The later left
+79 cycles after it on the RTL of commit c80893f. If the sweeper moves on in
+the cycle of that refusal, set 23 waits for the next pass, which this
+stream never brings.
 
 The mutant check of commit b5a7eeb catches 26 of the 30 mutants drawn over all
 modules (86.7%, with one proved equivalent and one set aside) and 19 of the 20
