@@ -193,6 +193,7 @@ module dup_group_bank
   logic [27:0]          sweep_position;
   logic [4:0]           sweep_block;
   logic                 sweep_done;
+  logic                 sweep_behind;
   logic [7:0]           sweep_visited;
   logic [7:0]           sweep_window;
   logic [2:0]           sweep_first;
@@ -885,20 +886,33 @@ module dup_group_bank
   // the block number's decoder out of its own update. The refusal of that last
   // read arrives in the same cycle and keeps the sweeper in its block, so no
   // refused set is left behind.
+  // Leave a block only after a pass that began with R − W beyond it. A pass
+  // that began at the frontier can read a set before R − W passes it, so the
+  // block is read once more when the frontier moves on.
+  logic sweep_leave;
+
+  assign sweep_leave = close_all | (sweep_behind & (sweep_position != frontier));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_position <= 28'd0;
       sweep_done <= 1'b0;
       sweep_visited <= 8'd0;
+      sweep_behind <= 1'b0;
     end else begin
       sweep_done <= ((sweep_left | sweep_return) == 8'd0) & ~sweep_done;
       if (sweep_done && sweep_return == 8'd0) begin
-        if (close_all || sweep_position != frontier) begin
+        if (sweep_leave) begin
           sweep_position <= sweep_step;
         end
         sweep_visited <= 8'd0;
       end else begin
         sweep_visited <= (sweep_visited | sweep_taken) & ~sweep_return;
+      end
+
+      // note at the first read of a pass whether R − W is beyond the block
+      if (sweep_visited == 8'd0) begin
+        sweep_behind <= sweep_position != frontier;
       end
     end
   end
