@@ -715,9 +715,12 @@ resource, or states that the order is free.
        operations 1,024 lower until it closes.
    * - A close on the spot against the group sweeper
      - The group closes once and its marks leave once. Which of the two closes
-       it is free. A stale group whose sweeper close is held up can wait for
-       the sweeper's next pass, the drain or an operation on its set, so its
-       marks may leave late, but they do not change.
+       it is free. A sweeper close that finds the close register busy waits
+       for its sweeper, which stays in the group's block until the close is
+       taken, or for the drain or an operation on its set. A group that goes
+       stale after its sweeper has read it can wait for the sweeper's next
+       visit, the drain or an operation on its set. Its marks may leave late,
+       but they do not change.
    * - End of shard against traffic
      - Records of earlier beats and of lower lanes of its beat are resolved
        before the answer. ``rec_ready`` is 0 until the answer has been sent,

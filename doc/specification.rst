@@ -331,31 +331,88 @@ for the fragment, and a PRESENCE key closes without output.
 The valid bit is cleared and the entry is not written. An operation that finds
 a stale occupant closes it on the spot in the same way.
 
-Each group pipeline has its own sweeper. It takes the sets in blocks of eight,
-reads the anchor list entry of every set of the block, which tells it whether
-the set is open, and stops at the block that R − W has reached. It moves to the next block one cycle after the last read of
-a block, and at the block that R − W has reached it reads the eight entries
-again in turn. Every close waits in a one-entry close register for a free
-cycle of the pipeline, and operations go first. A PRESENCE close passes
-through the pipeline like the others, so the valid bits have a single write
-port, but it does not read the group macro. A stale set whose close finds that
-register busy is read again while the sweeper stays in its block. Otherwise it
-waits for the next pass, for the drain, or for an operation on the set, which
-closes it on the spot. Its marks are then delayed but not changed. A close
-decided from a list read is dropped if an operation on the same set is in the
-pipeline at the list read or enters it before the close, so a group closes
-once, whichever path reaches it first. It is also dropped if a close of the
-same set is in the pipeline or issues in the same cycle, so the set of a
-waiting close is always occupied.
+Each group pipeline has its own sweeper. It takes the sets in blocks of eight
+and walks the ring of 32 blocks in order. In each block it reads the anchor
+list entry of every set, which tells it whether the set is open, and it moves
+to the next block one cycle after the last read. A block therefore takes nine
+cycles, and one more for each list write that comes between. The sweeper
+keeps its whole block position (28 bits, bits 32:5 of R − W), not only the
+block number in the ring, and compares it whole with the block that R − W
+has reached. It stops at that block and reads its eight entries again in
+turn until R − W moves on. When R − W is 64 or more blocks ahead of the next
+block, the sweeper has been lapped. It then takes the position 32 to 63
+blocks behind R − W that keeps its place in the ring, and walks on in ring
+order for at least one full ring and at most 63 blocks before it stops, so
+it reads every set that R − W has passed.
 
-At the workload's rate R advances about 12 positions per cycle. A sweeper
-covers a block of eight sets of four positions in nine cycles, or about 2.3
-positions per cycle beside the list writes, so it falls behind the block
-that R − W has reached. A stale group then waits for the next pass, up to
-about 470 cycles, or for an operation on its set. The workload run of commit
-438e725 closes 666 groups on the spot, against 174 at commit 8478a57. Marks
-come later but do not change, because the interface leaves the time of a
-close free.
+Every close waits in a one-entry close register for a free cycle of the
+pipeline, and operations go first. A PRESENCE close passes through the
+pipeline like the others, so the valid bits have a single write port, but it
+does not read the group macro. A stale set whose close finds that register
+busy is refused and read again, and the sweeper stays in its block until
+every refused set of the block has been read again and its close taken, or
+the set has been closed on the spot. This holds also for the refusal of a
+block's last read, which arrives in the cycle in which the sweeper would
+move on. The pipeline asserts that every refusal falls in the current block.
+A close decided from a list read is dropped if an operation on the same set
+is in the pipeline at the list read or enters it before the close, so a
+group closes once, whichever path reaches it first. It is also dropped if a
+close of the same set is in the pipeline or issues in the same cycle, so the
+set of a waiting close is always occupied.
+
+Once the input stops, R − W stops as well. A lapped sweeper then walks one
+to two rings and any other fewer than 64 blocks, so every group that is
+then stale closes within 63 blocks of nine cycles, about 570 cycles, plus the list
+writes of the closes, the refused reads and the close path (the close
+register, the issue and decide stages, the mark queue and the merger). The
+one exception is given below. While records flow there is no fixed bound,
+because list writes and operations go first and refused closes are read
+again. At the workload's rate R advances about 12 positions per cycle, a
+ring of 1,024 positions in about 85 cycles, so R − W laps the sweepers, and
+a group that goes stale just after its sweeper has left its block waits for
+about a whole pass. Marks come later but do not change, because the
+interface leaves the time of a close free.
+
+A group can also go stale after its sweeper has read it in the block that
+R − W has reached, when R − W moves past it in the same round. The sweeper
+then moves on without reading that block again, and the group waits until
+the sweeper comes round to it, which takes R − W another ring, or for the
+drain or an operation on its set. This happens when the input is slow
+enough for the sweepers to catch up with R − W, and such a group stays open
+while the input pauses (see `Open items`_).
+
+The close delay probe (``tests/probes/close_delay.py``, outside CI) times
+every close from the first cycle in which R − W has passed the group. On the
+RTL of commit c80893f it gives these waits (runs/28):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Longest wait (cycles)
+     - 99th percentile (cycles)
+     - Sweeper pass (cycles)
+   * - ``+test=workload``
+     - 640
+     - 552
+     - median 493, longest 662
+   * - three sustained streams of 6,000 paired-end templates
+     - 781 to 847
+     - 626 to 632
+     - median 528 to 554, longest 825
+   * - three cases of 300 templates at the full rate, then a pause
+     - 363 to 385
+     - 351 to 366
+     - median 356 to 375, longest 382
+   * - six trial streams of one beat every 10, 20 or 40 cycles, then a pause
+     - 7,242 to 8,591, at the drain
+     - 7,175 to 8,094
+     - median 379 to 2,154, longest 2,310
+
+In the sustained streams the list writes take 37% to 40% of each anchor list
+port. After the pause at the full rate no stale group was left open, and
+after the trial streams 9 to 22 were left for the drain.
 
 The pending sweeper visits the sets of all pending banks and evicts an
 occupant whose mate position + W < R, as a PARKED spill word with reason
@@ -2960,9 +3017,20 @@ Open items
        ended with SIGNOFF PASS after 111 minutes, and the project's own
        checks passed on the same build (runs/21).
    * - Closes at the workload's rate
-     - A sweeper covers about 2.3 positions a cycle against the 12 by which
-       R advances, so stale groups wait up to a pass of about 470 cycles
-       (`Closing groups and sweeping mates`_).
+     - No fixed bound while records flow, because list writes and operations
+       go first. On the RTL of commit c80893f the close delay probe measures
+       waits of at most 640 cycles in the workload run (99th percentile 552)
+       and 781 to 847 cycles in sustained streams (99th percentile 626 to
+       632), with sweeper passes of up to 825 cycles. Once the input stops,
+       stale groups close within about 570 cycles plus the close path
+       (`Closing groups and sweeping mates`_, runs/28).
+   * - Groups that go stale at the sweeper's block
+     - Open. A group that R − W passes after its sweeper has read it in the
+       block that R − W has reached waits until R − W has moved on by a
+       ring, for the drain or for an operation on its set, and stays open
+       while the input pauses. Six trial streams of one beat every 10 to 40
+       cycles left 9 to 22 such groups open through the pause until the
+       drain (runs/28). Their marks are late but not changed.
    * - Group keys with shared name hashes
      - A library can refuse itself where two templates share a name hash, as
        `Group keys`_ states. The directed group case drives a pair operation
