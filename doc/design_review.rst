@@ -540,14 +540,28 @@ monitor of R.
      - figures from a monitor outside the bench; the bench does not report
        the port's busy fraction
    * - D46
-     - At the workload's rate R advances about 12 positions a cycle, and a
-       sweeper covers about 2.3, so it never reaches the block that R − W
-       has reached. A stale group waits up to a pass of about 470 cycles.
+     - The sweeper compared only its block number in the ring of 32 blocks
+       with the block that R − W had reached. Once R − W lapped it, which
+       at the workload's rate of about 12 positions a cycle takes about 85
+       cycles, it stopped at that block number without reading the blocks
+       between. After 300 templates and a pause, 227 to 252 stale groups
+       stayed open until the drain. The refusal of a block's last read
+       arrived as the sweeper moved on, so that set waited for the next
+       pass. A pass was estimated at about 470 cycles, and takes a median
+       of 493 to 554 cycles and up to 825 while records flow.
      - medium
-     - The specification states the pass and that marks come later but do
-       not change. A bit for each block that holds an open set would let
-       empty blocks take one cycle; it is not built.
-     - every bench run compares all marks with the reference model
+     - The sweeper keeps a 28-bit block position and compares it whole with
+       R − W. A lapped sweeper takes the position one to two rings behind
+       with its place in the ring kept, and walks on in ring order. It stays
+       in its block until every refused set has been read again and taken,
+       and the pipeline asserts that every refusal falls in the current
+       block. The specification gives the bound once the input stops and the
+       measured waits while records flow (Closing groups and sweeping
+       mates). A group that goes stale in the sweeper's block after its read
+       there still waits for the next visit (Open items).
+     - ``+test=workload``, ``+test=sweeper`` (a lapped sweeper, and a
+       refusal at the end of a block), the close delay probe outside CI
+       (runs/28)
    * - D47
      - The message model's sweeper still read the valid bits, so the state
        of a close at cycle c, its list write at c + 1 and a reopening at
