@@ -505,3 +505,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 24,764
      - 27_whole_runs_row_shift.rst
+   * - group sweeper repair, close delay probe against 2e60310
+     - c80893f
+     - bench/probe
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28_group_sweeper_repair.rst
