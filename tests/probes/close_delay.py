@@ -23,6 +23,9 @@ RUNS = [
     (f"stream_{seed}", f"+test=workload +case=close_probe_stream_{seed}") for seed in (1, 2, 3)
 ] + [
     (f"pause_{seed}", f"+test=workload +case=close_probe_pause_{seed}") for seed in (1, 2, 3)
+] + [
+    (f"trickle{gap}_{seed}", f"+test=workload +case=close_probe_trickle{gap}_{seed}")
+    for gap in (10, 20, 40) for seed in (1, 2)
 ]
 
 
@@ -60,8 +63,15 @@ def prepare_work(work):
                if not os.path.isdir(os.path.join(cases, f"close_probe_stream_{seed}"))
                or not os.path.isdir(os.path.join(cases, f"close_probe_pause_{seed}"))]
     if missing:
-        subprocess.run([sys.executable, GENERATOR, "--out", cases, "--seeds"]
-                       + [str(seed) for seed in missing], check=True)
+        subprocess.run([sys.executable, GENERATOR, "--out", cases, "close_probe_stream",
+                        "close_probe_pause", "--seeds"] + [str(seed) for seed in missing], check=True)
+
+    # write the trickle cases, which are small, in the build folder alone
+    trickles = [f"close_probe_trickle{gap}" for gap in (10, 20, 40)
+                if not os.path.isdir(os.path.join(cases, f"close_probe_trickle{gap}_2"))]
+    if trickles:
+        subprocess.run([sys.executable, GENERATOR, "--out", cases] + trickles + ["--seeds", "1", "2"],
+                       check=True)
 
 
 def simulate(simulator, listing, work, label, name, plusargs):

@@ -1,6 +1,7 @@
 # Cases of the group close delay probe, outside CI
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -76,7 +77,21 @@ def pause(seed, count=300, idle=6400):
     return stimulus.beats
 
 
+# 400 templates at one beat every GAP cycles, a pause of 6,400 cycles, then the end of the shard
+def trickle(seed, gap, count=400, idle=6400):
+    rng = random.Random(2000 + seed)
+    stimulus = Stimulus()
+    records = templates(rng, count, 40_000_000)
+    for start in range(0, len(records), 4):
+        put_records(stimulus, records[start:start + 4], 9_000_000 + start)
+        stimulus.wait(gap)
+    stimulus.wait(idle)
+    stimulus.end()
+    return stimulus.beats
+
+
 CASES = {"close_probe_stream": stream, "close_probe_pause": pause}
+CASES.update({f"close_probe_trickle{gap}": functools.partial(trickle, gap=gap) for gap in (10, 20, 40)})
 
 
 def main():
