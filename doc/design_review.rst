@@ -547,7 +547,10 @@ monitor of R.
        between. After 300 templates and a pause, 227 to 252 stale groups
        stayed open until the drain. The refusal of a block's last read
        arrived as the sweeper moved on, so that set waited for the next
-       pass. A pass was estimated at about 470 cycles, and takes a median
+       pass. A sweeper that stood at the block R − W had reached left it
+       when R − W moved on, without reading again the sets that R − W had
+       just passed, and 9 to 22 groups of a slow stream stayed open through
+       a pause. A pass was estimated at about 470 cycles, and takes a median
        of 493 to 554 cycles and up to 825 while records flow.
      - medium
      - The sweeper keeps a 28-bit block position and compares it whole with
@@ -555,12 +558,13 @@ monitor of R.
        with its place in the ring kept, and walks on in ring order. It stays
        in its block until every refused set has been read again and taken,
        and the pipeline asserts that every refusal falls in the current
-       block. The specification gives the bound once the input stops and the
-       measured waits while records flow (Closing groups and sweeping
-       mates). A group that goes stale in the sweeper's block after its read
-       there still waits for the next visit (Open items).
-     - ``+test=workload``, ``+test=sweeper`` (a lapped sweeper, and a
-       refusal at the end of a block), the close delay probe outside CI
+       block. It leaves a block only after a pass that began with R − W
+       beyond it. The specification gives the bound once the input stops and
+       the measured waits while records flow (Closing groups and sweeping
+       mates).
+     - ``+test=workload``, ``+test=sweeper`` (a lapped sweeper, a refusal
+       at the end of a block, and R − W moving on from the sweeper's block),
+       the close delay probe outside CI
        (runs/28)
    * - D47
      - The message model's sweeper still read the valid bits, so the state

@@ -718,9 +718,9 @@ resource, or states that the order is free.
        it is free. A sweeper close that finds the close register busy waits
        for its sweeper, which stays in the group's block until the close is
        taken, or for the drain or an operation on its set. A group that goes
-       stale after its sweeper has read it can wait for the sweeper's next
-       visit, the drain or an operation on its set. Its marks may leave late,
-       but they do not change.
+       stale after its sweeper has read it waits for the sweeper's next
+       visit to its block, the drain or an operation on its set. Its marks
+       may leave late, but they do not change.
    * - End of shard against traffic
      - Records of earlier beats and of lower lanes of its beat are resolved
        before the answer. ``rec_ready`` is 0 until the answer has been sent,

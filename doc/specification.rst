@@ -339,11 +339,14 @@ cycles, and one more for each list write that comes between. The sweeper
 keeps its whole block position (28 bits, bits 32:5 of R − W), not only the
 block number in the ring, and compares it whole with the block that R − W
 has reached. It stops at that block and reads its eight entries again in
-turn until R − W moves on. When R − W is 64 or more blocks ahead of the next
-block, the sweeper has been lapped. It then takes the position 32 to 63
-blocks behind R − W that keeps its place in the ring, and walks on in ring
-order for at least one full ring and at most 63 blocks before it stops, so
-it reads every set that R − W has passed.
+turn until R − W moves on. A pass over a block can read a set before R − W
+passes it, so the sweeper leaves a block only after a pass that began with
+R − W beyond the block. When R − W moves on from the block where the sweeper
+stands, the block is therefore read once more. When R − W is 64 or more
+blocks ahead of the next block, the sweeper has been lapped. It then takes
+the position 32 to 63 blocks behind R − W that keeps its place in the ring,
+and walks on in ring order for at least one full ring and at most 63 blocks
+before it stops, so it reads every set that R − W has passed.
 
 Every close waits in a one-entry close register for a free cycle of the
 pipeline, and operations go first. A PRESENCE close passes through the
@@ -361,29 +364,20 @@ close of the same set is in the pipeline or issues in the same cycle, so the
 set of a waiting close is always occupied.
 
 Once the input stops, R − W stops as well. A lapped sweeper then walks one
-to two rings and any other fewer than 64 blocks, so every group that is
-then stale closes within 63 blocks of nine cycles, about 570 cycles, plus the list
-writes of the closes, the refused reads and the close path (the close
-register, the issue and decide stages, the mark queue and the merger). The
-one exception is given below. While records flow there is no fixed bound,
-because list writes and operations go first and refused closes are read
-again. At the workload's rate R advances about 12 positions per cycle, a
-ring of 1,024 positions in about 85 cycles, so R − W laps the sweepers, and
-a group that goes stale just after its sweeper has left its block waits for
-about a whole pass. Marks come later but do not change, because the
-interface leaves the time of a close free.
-
-A group can also go stale after its sweeper has read it in the block that
-R − W has reached, when R − W moves past it in the same round. The sweeper
-then moves on without reading that block again, and the group waits until
-the sweeper comes round to it, which takes R − W another ring, or for the
-drain or an operation on its set. This happens when the input is slow
-enough for the sweepers to catch up with R − W, and such a group stays open
-while the input pauses (see `Open items`_).
+to two rings, and any other sweeper fewer than 64 blocks, so every group that
+is then stale closes within 64 blocks of nine cycles, about 580 cycles, plus
+the list writes of the closes, the refused reads and the close path (the close
+register, the issue and decide stages, the mark queue and the merger). While
+records flow there is no fixed bound, because list writes and operations go
+first and refused closes are read again. At the workload's rate R advances
+about 12 positions per cycle, a ring of 1,024 positions in about 85 cycles,
+so R − W laps the sweepers, and a group that goes stale just after its
+sweeper has left its block waits for about a whole pass. Marks come later
+but do not change, because the interface leaves the time of a close free.
 
 The close delay probe (``tests/probes/close_delay.py``, outside CI) times
 every close from the first cycle in which R − W has passed the group. On the
-RTL of commit c80893f it gives these waits (runs/28):
+RTL of commit 250e4f4 it gives these waits (runs/28):
 
 .. list-table::
    :header-rows: 1
@@ -405,14 +399,14 @@ RTL of commit c80893f it gives these waits (runs/28):
      - 363 to 385
      - 351 to 366
      - median 356 to 375, longest 382
-   * - six trial streams of one beat every 10, 20 or 40 cycles, then a pause
-     - 7,242 to 8,591, at the drain
-     - 7,175 to 8,094
-     - median 379 to 2,154, longest 2,310
+   * - six streams of 400 templates at one beat every 10, 20 or 40 cycles,
+       then a pause
+     - 31 to 279
+     - 24 to 274
+     - \-
 
 In the sustained streams the list writes take 37% to 40% of each anchor list
-port. After the pause at the full rate no stale group was left open, and
-after the trial streams 9 to 22 were left for the drain.
+port. After every pause no stale group was left open.
 
 The pending sweeper visits the sets of all pending banks and evicts an
 occupant whose mate position + W < R, as a PARKED spill word with reason
@@ -3060,19 +3054,12 @@ Open items
        checks passed on the same build (runs/21).
    * - Closes at the workload's rate
      - No fixed bound while records flow, because list writes and operations
-       go first. On the RTL of commit c80893f the close delay probe measures
+       go first. On the RTL of commit 250e4f4 the close delay probe measures
        waits of at most 640 cycles in the workload run (99th percentile 552)
        and 781 to 847 cycles in sustained streams (99th percentile 626 to
        632), with sweeper passes of up to 825 cycles. Once the input stops,
-       stale groups close within about 570 cycles plus the close path
+       stale groups close within about 580 cycles plus the close path
        (`Closing groups and sweeping mates`_, runs/28).
-   * - Groups that go stale at the sweeper's block
-     - Open. A group that R − W passes after its sweeper has read it in the
-       block that R − W has reached waits until R − W has moved on by a
-       ring, for the drain or for an operation on its set, and stays open
-       while the input pauses. Six trial streams of one beat every 10 to 40
-       cycles left 9 to 22 such groups open through the pause until the
-       drain (runs/28). Their marks are late but not changed.
    * - Group keys with shared name hashes
      - A library can refuse itself where two templates share a name hash, as
        `Group keys`_ states. The directed group case drives a pair operation

@@ -1,6 +1,6 @@
-=====================================
-Group sweeper: lap and refusal repair
-=====================================
+===============================================
+Group sweeper: lap, refusal and frontier repair
+===============================================
 
 The specification said that a stale group waits for the sweeper's next pass,
 up to about 470 cycles, or for an operation on its set. The close delay
@@ -180,15 +180,15 @@ old one. The cause of the drop was not traced.
 Groups that go stale at the sweeper's block
 -------------------------------------------
 
-A further weakness remains on the repaired RTL. A sweeper that has caught up
+A third fault remained at commit c80893f. A sweeper that has caught up
 with R − W reads the block that R − W has reached again and again, and moves
 on when R − W leaves it. A set of that block that it read before R − W
 passed it is left behind, and waits until R − W has moved on by a ring, for
 the drain or for an operation on its set. While the input pauses it stays
 open.
 
-Six trial streams show it, made with the probe's templates on the repaired
-RTL: 400 templates in beats of four records, one beat every 10, 20 or 40
+Six trial streams show it, made with the probe's templates on the RTL of
+commit c80893f: 400 templates in beats of four records, one beat every 10, 20 or 40
 idle cycles, seeds 1 and 2, then 6,400 idle cycles and the end of shard.
 The cases were written in a build folder and are not kept. All six give
 BENCH PASS and no probe error.
@@ -228,8 +228,39 @@ moves to 40,003,088 two cycles later, and the sweeper moves to block 16::
   TRACE c=2083 pos=1250095 blk=15 front=1250096 thr=40003088 read=0 set=120 rv=1 rset=127 close=0 v125=1
   TRACE c=2084 pos=1250096 blk=16 front=1250096 thr=40003088 read=1 set=128 rv=0 rset=120 close=0 v125=1
 
-The group closed at the drain at cycle 9,325. This is listed in the
-specification's open items and is not repaired here.
+The group closed at the drain at cycle 9,325.
+
+Commit 250e4f4 repairs it. The sweeper notes at the first read of each pass
+whether R − W is beyond its block, and leaves the block only after such a
+pass, so the block is read once more when R − W moves on from it. The
+probe now writes the six streams itself (``close_probe_trickle10_1`` to
+``close_probe_trickle40_2``, in its build folder) and runs them as
+``trickle10_1`` to ``trickle40_2``. On that RTL they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat every
+     - Longest wait, c80893f
+     - Longest wait, 250e4f4
+     - Stale and open after 6,000 idle cycles, 250e4f4
+   * - 10 cycles
+     - 7,242 and 7,254
+     - 269 and 279
+     - 0 and 0
+   * - 20 cycles
+     - 7,605 and 7,674
+     - 96 and 117
+     - 0 and 0
+   * - 40 cycles
+     - 8,426 and 8,591
+     - 31 and 31
+     - 0 and 0
+
+On commit 250e4f4 the workload, the three streams and the three pause cases
+give the same waits as on commit c80893f (longest 640, 781 to 847 and 363 to
+385 cycles), because at those rates the sweepers never stand at R − W. The
+run with output stalls falls from 1,999 to 938 cycles.
 
 Not checked
 -----------
@@ -241,8 +272,7 @@ Not checked
   after its input.
 * A sweeper that closes groups 64 positions before R − W passes them
   (``listed_stale`` against ``sweep_threshold`` + 64) passes all 11 bench
-  runs of ``tb/runs.txt``. Only the probe flags it. No bench run checks that
-  a close waits for R − W.
+  runs of ``tb/runs.txt`` at commit c80893f. Only the probe flags it.
 
 Layout and sign-off
 -------------------
