@@ -2833,10 +2833,12 @@ of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 t
      - the directed tests from the protocol models
      -
    * - ``+test=sweeper``
-     - the two sweeper bounds of `Group close bounds`_: groups that R − W
-       laps, and a stale set refused at the end of a sweeper block
+     - the three sweeper bounds of `Group close bounds`_: groups that R − W
+       laps, a stale set refused at the end of a sweeper block, and groups
+       that R − W passes in the block where their sweeper stops
      - ``FIGURE lap_close_cycles`` 343 and ``FIGURE
-       block_end_close_cycles`` 79 (RTL of commit c80893f)
+       block_end_close_cycles`` 79 (RTL of commit c80893f), ``FIGURE
+       frontier_close_cycles`` 44 (RTL of commit 250e4f4)
 
 ``make powerup``, which ``make test`` also runs, starts the block from 60
 random states of its registers and memories, one seed a run
@@ -2893,8 +2895,8 @@ issue and decide stages, the mark queue and the merger. The last close came
 118 cycles after the first spill on commit 8071fa5, before the second was
 sent.
 
-The sweeper run checks two more bounds, each in a shard of its own, with W
-at its reset value and both output ports ready.
+The sweeper run checks three more bounds, each in a shard of its own, with
+W at its reset value and both output ports ready.
 
 The first covers a sweeper that R − W laps in the ring of 32 blocks. One
 fragment group is opened in each block of pipeline 0, at positions
@@ -2920,6 +2922,25 @@ leave within 120 cycles of the last beat, the first bound. The later left
 79 cycles after it on the RTL of commit c80893f. If the sweeper moves on in
 the cycle of that refusal, set 23 waits for the next pass, which this
 stream never brings.
+
+The third covers groups that R − W passes in the block where their sweeper
+stops. With B = 1,500,000, 16 beats open sets 0 to 7 of the block at B in
+all eight pipelines, with a fragment at each of B to B + 31 on each strand,
+all at s = B + 384. R − W is then B, so no group is stale, and after 720
+cycles every sweeper has reached that block and reads its eight sets again
+and again. A WINDOW spill at position B + 31 with sort offset +385 then
+moves R − W to B + 32, past all 64 groups and into the next block. Every
+mark must leave within 640 cycles of the spill, the bound of the first of
+these cases, and the shard ends with an exact end-of-shard answer. A sweeper
+that leaves the block after the pass in which R − W moved misses the sets
+that it read earlier in that pass, and in two of the nine phases of the pass
+there are none. The case therefore runs three times with the spill delayed
+by 0, 3 and 6 cycles, each time after a reset, so that the sweepers start
+from the same state and at least two of the runs fall outside those phases.
+On the RTL of commit 250e4f4 the last mark left 44 cycles after the spill in
+each run. On the RTL of commit 57fb06d the three runs left 8, 32 and 56
+groups open until the end of shard (sets 0, 0 to 3 and 0 to 6 of every
+pipeline), and of the delays 0 to 8 only 7 and 8 left none open.
 
 The mutant check of commit b5a7eeb catches 26 of the 30 mutants drawn over all
 modules (86.7%, with one proved equivalent and one set aside) and 19 of the 20

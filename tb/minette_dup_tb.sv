@@ -1861,14 +1861,75 @@ module minette_dup_tb;
       $display("FIGURE block_end_close_cycles %0d", latest - start);
   endtask
 
+  // Groups in all eight sets of the block that R - W has reached, in every pipeline, which
+  // the idle sweepers read again and again, then a WINDOW spill that moves R - W one block on.
+  // A sweeper that leaves the block as soon as R - W moves misses the sets that it read
+  // earlier in that pass.
+  localparam int FRONTIER_SETTLE = 720;
+
+  task automatic run_frontier_close(input int trial, input int delay, output longint close_time);
+    logic [31:0]  base = 32'd1_500_000;
+    logic [31:0]  index = 32'd20_000 * 32'(trial + 1);
+    logic [31:0]  groups [$];
+    logic [31:0]  positions [$];
+    logic [191:0] word;
+    logic [767:0] data;
+    longint       start;
+    longint       latest;
+    int           closed;
+    string        what = $sformatf("frontier block, trial %0d", trial + 1);
+
+    // open sets 0 to 7 of the block at B in every pipeline, all at s = B + 384
+    for (int set = 0; set < 8; set++) begin
+      for (int strand = 0; strand < 2; strand++) begin
+        data = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          word = fragment_at(index, base + 32'(4 * set + lane), 384 - 4 * set - lane);
+          word[16] = 1'(strand);
+          expect_mark({1'b0, index});
+          groups.push_back(index);
+          positions.push_back(word[49:18]);
+          data[192*lane +: 192] = word;
+          index++;
+        end
+        queue_beat(4'b1111, data);
+      end
+    end
+    while (beats_accepted < beats_built)
+      tick();
+
+    // Wait for every sweeper to reach block B. A lapped sweeper walks at most 63 blocks of
+    // nine cycles, and the list writes of the opens add a few more.
+    repeat (FRONTIER_SETTLE + delay)
+      tick();
+
+    // move R - W to B + 32 without a group operation
+    word = fragment_at(index, base + 32'd31, 385);
+    expect_spill(record_spill(word, REASON_WINDOW));
+    queue_beat(4'b0001, {576'b0, word});
+    while (beats_accepted < beats_built)
+      tick();
+    start = accept_cycle[index];
+    sweeper_records += 65;
+    sweeper_marks += 64;
+    sweeper_spills += 1;
+
+    // wait for every mark, within the bound after the input stops
+    wait_group_marks(groups, positions, start, LAP_CLOSE_MAX, what, closed, latest);
+    $display("  %s (spill delayed by %0d cycles): %0d of 64 groups closed within %0d cycles of the spill, the last after %0d",
+             what, delay, closed, LAP_CLOSE_MAX, latest - start);
+    close_time = closed == 64 ? latest - start : -1;
+  endtask
+
   task automatic run_sweeper();
+    longint frontier_close = 0;
     num_beats = 0;
     num_marks = 0;
     num_spills = 0;
     num_status = 16;
     beats_built = 0;
     if (max_cycles == 0)
-      max_cycles = 20000;
+      max_cycles = 40000;
     power_on_reset();
     beat_stop = 0;
     wait_port_ready();
@@ -1879,6 +1940,33 @@ module minette_dup_tb;
     end_sweeper_shard();
     wait_case_done();
     check_case_end();
+
+    // Reset before each frontier trial, so that the sweepers enter every trial in the same
+    // state and the spill's delay alone sets where it falls in their pass of nine cycles.
+    // Two phases of that pass read no set before R - W moves, and delays three cycles apart
+    // cannot both hit them.
+    for (int trial = 0; trial < 3; trial++) begin
+      longint close_time;
+      num_beats = 0;
+      beats_built = 0;
+      num_status = 8;
+      power_on_reset();
+      wait_port_ready();
+      sweeper_records = 0;
+      sweeper_marks = 0;
+      sweeper_duplicates = 0;
+      sweeper_spills = 0;
+      run_frontier_close(trial, 3 * trial, close_time);
+      end_sweeper_shard();
+      wait_case_done();
+      check_case_end();
+      if (close_time < 0 || frontier_close < 0)
+        frontier_close = -1;
+      else if (close_time > frontier_close)
+        frontier_close = close_time;
+    end
+    if (frontier_close >= 0)
+      $display("FIGURE frontier_close_cycles %0d", frontier_close);
   endtask
 
   // Resets in mid-traffic, in the drain and in the init sweep
