@@ -2899,7 +2899,7 @@ fragment group is opened in each block of pipeline 0, at positions
 group and more than a ring beyond the sweeper. The sweeper walks on in ring
 order and stops at the block that R − W has reached after at least one full
 ring and at most 63 blocks. Every group must close within 640 cycles of the
-spill, which covers 63 blocks of nine cycles and the close path. The last
+spill, which covers 64 blocks of nine cycles and the close path. The last
 closed 343 cycles after the spill on the RTL of commit c80893f. A sweeper
 that compares only block numbers within the ring stops early and leaves 12
 of the groups open until the end of shard.
@@ -2922,7 +2922,7 @@ stops. With B = 1,500,000, 16 beats open sets 0 to 7 of the block at B in
 all eight pipelines, with a fragment at each of B to B + 31 on each strand,
 all at s = B + 384. R − W is then B, so no group is stale, and after 720
 cycles every sweeper has reached that block and reads its eight sets again
-and again. A WINDOW spill at position B + 31 with sort offset +385 then
+and again. No mark may have left by then, because no group is stale. A WINDOW spill at position B + 31 with sort offset +385 then
 moves R − W to B + 32, past all 64 groups and into the next block. Every
 mark must leave within 640 cycles of the spill, the bound of the first of
 these cases, and the shard ends with an exact end-of-shard answer. A sweeper

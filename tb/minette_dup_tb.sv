@@ -1903,6 +1903,12 @@ module minette_dup_tb;
     repeat (FRONTIER_SETTLE + delay)
       tick();
 
+    // check that no group closed while R - W stood at B
+    foreach (groups[k])
+      if (mark_cycle.exists(groups[k]))
+        mismatch($sformatf("%s: record %0d (position %0d) left before R - W passed it", what, groups[k],
+                           positions[k]));
+
     // move R - W to B + 32 without a group operation
     word = fragment_at(index, base + 32'd31, 385);
     expect_spill(record_spill(word, REASON_WINDOW));
