@@ -271,8 +271,11 @@ Not checked
   the trial streams, because every other case sends the end of shard right
   after its input.
 * A sweeper that closes groups 64 positions before R − W passes them
-  (``listed_stale`` against ``sweep_threshold`` + 64) passes all 11 bench
-  runs of ``tb/runs.txt`` at commit c80893f. Only the probe flags it.
+  (``listed_stale`` against ``sweep_threshold`` + 64) passed all 11 bench
+  runs of ``tb/runs.txt`` at commit c80893f, and only the probe flagged it.
+  Since commit c146afd the frontier case of ``+test=sweeper`` checks that
+  none of its groups closes before R − W passes it, and that mutant fails
+  the run with 100 such lines.
 
 Layout and sign-off
 -------------------
