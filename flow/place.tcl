@@ -20,11 +20,14 @@ global_connect
 set_routing_layers -signal M2-M7
 
 # global placement
-# Routability-driven placement at a density of 0.85 keeps the lanes in the
+# Routability-driven placement at a density of 0.80 keeps the lanes in the
 # lane column. At 0.60 a third of the lanes' registers spread west over the
 # pending banks, and their wires crossed bank 3's macros on M4 and M6 four
-# thousand times, which overflowed the global route there.
-global_placement -timing_driven -routability_driven -density 0.85
+# thousand times, which overflowed the global route there. At 0.85 the
+# south band beside the lane column overflowed by 122 gcells after the
+# clock tree, and the pending banks' forwarding paths lost up to 100 ps to
+# detours (runs/29).
+global_placement -timing_driven -routability_driven -density 0.80
 
 # scan chains by location
 source flow/stitch.tcl
