@@ -516,3 +516,47 @@ no placement ran. A dash marks a figure that the stage does not give.
      - \-
      - \-
      - 28_group_sweeper_repair.rst
+   * - repaired sweeper without the frontier flag, density 0.85
+     - c80893f to 087d492
+     - ECO, stopped in its shift pass
+     - 111,354 (synthesis)
+     - -1.2
+     - -1.7
+     - +1.4
+     - 38
+     - 0 (router)
+     - \-
+     - 29_repaired_design_layout.rst
+   * - repaired sweeper, density 0.85
+     - 250e4f4
+     - global route, stopped by the gate
+     - 112,100 (synthesis)
+     - -90.4
+     - -3,660.1
+     - +2.0
+     - 122
+     - \-
+     - \-
+     - 29_repaired_design_layout.rst
+   * - repaired sweeper, density 0.85, net weight 3
+     - 250e4f4 with the change
+     - clock tree, stopped
+     - 112,100 (synthesis)
+     - -17.3
+     - -243.2
+     - -91.4
+     - \-
+     - \-
+     - \-
+     - 29_repaired_design_layout.rst
+   * - repaired sweeper, density 0.80
+     - c711b1a
+     - ECO
+     - 112,100 (synthesis)
+     - +2.1
+     - 0.0
+     - +8.2
+     - 11
+     - 0 (router)
+     - \-
+     - 29_repaired_design_layout.rst
