@@ -2833,12 +2833,14 @@ of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 t
      - the directed tests from the protocol models
      -
    * - ``+test=sweeper``
-     - the three sweeper bounds of `Group close bounds`_: groups that R − W
-       laps, a stale set refused at the end of a sweeper block, and groups
-       that R − W passes in the block where their sweeper stops
+     - the four sweeper bounds of `Group close bounds`_: groups that R − W
+       laps, a stale set refused at the end of a sweeper block, groups
+       that R − W passes in the block where their sweeper stops, and steps
+       of R − W inside that block
      - ``FIGURE lap_close_cycles`` 343 and ``FIGURE
        block_end_close_cycles`` 79 (RTL of commit c80893f), ``FIGURE
-       frontier_close_cycles`` 44 (RTL of commit 250e4f4)
+       frontier_close_cycles`` 44 and ``FIGURE frontier_step_close_cycles``
+       23 (RTL of commit 250e4f4)
 
 ``make powerup``, which ``make test`` also runs, starts the block from 60
 random states of its registers and memories, one seed a run
@@ -2895,7 +2897,7 @@ issue and decide stages, the mark queue and the merger. The last close came
 118 cycles after the first spill on commit 8071fa5, before the second was
 sent.
 
-The sweeper run checks three more bounds, each in a shard of its own, with
+The sweeper run checks four more bounds, each in a shard of its own, with
 W at its reset value and both output ports ready.
 
 The first covers a sweeper that R − W laps in the ring of 32 blocks. One
@@ -2941,6 +2943,23 @@ On the RTL of commit 250e4f4 the last mark left 44 cycles after the spill in
 each run. On the RTL of commit 57fb06d the three runs left 8, 32 and 56
 groups open until the end of shard (sets 0, 0 to 3 and 0 to 6 of every
 pipeline), and of the delays 0 to 8 only 7 and 8 left none open.
+
+The fourth checks that a sweeper stops at the block that R − W has reached.
+With B = 1,600,000, each of eight steps opens set 0 of the block at
+B + 32k in all eight pipelines, with fragments at B + 32k to B + 32k + 3 on
+each strand, all at s = B + 32k + 384, so that R − W stands at the groups.
+After 720 cycles before the first step and 103 before the others, none of
+them may have left. A WINDOW spill then moves R − W 16 positions on, inside
+the same block, and all eight marks must leave within 60 cycles of it. A
+sweeper that stands in the block reads the set again within two passes, and
+the last mark left 23 cycles after the spill on the RTL of commit 250e4f4. A
+sweeper that walks on instead comes back only after a ring, so the steps
+cannot all meet it. The mutant check of the sign-off run of commit c711b1a
+left two such sweepers alive, one that leaves every block (a stuck
+``sweep_leave`` in pipeline 0) and one that takes a position 64 blocks off
+when lapped (bit 1 of ``lap_high`` stuck at 1 in pipeline 7). The bench
+of that commit had no such case, and with it each of the two fails all
+eight steps.
 
 The mutant check of commit b5a7eeb catches 26 of the 30 mutants drawn over all
 modules (86.7%, with one proved equivalent and one set aside) and 19 of the 20

@@ -1927,6 +1927,80 @@ module minette_dup_tb;
     close_time = closed == 64 ? latest - start : -1;
   endtask
 
+  // A sweeper that has reached R - W reads that block again and again, so a group that goes
+  // stale while R - W moves on inside the block closes within a few passes. Each step opens
+  // set 0 of the next block in every pipeline with R - W at the group, then moves R - W 16
+  // positions on inside that block. A sweeper that walks on instead of stopping comes back
+  // only after a ring, and the steps, 8 blocks apart in time, cannot all meet it.
+  localparam int STEP_CLOSE_MAX = 60;
+  localparam int STEP_SETTLE = 103;
+
+  task automatic run_frontier_steps(output longint step_close);
+    logic [31:0]  base = 32'd1_600_000;
+    logic [31:0]  index = 32'd90_000;
+    logic [31:0]  groups [$];
+    logic [31:0]  positions [$];
+    logic [191:0] word;
+    logic [767:0] data;
+    longint       start;
+    longint       latest;
+    int           closed;
+
+    step_close = 0;
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] at = base + 32'(32 * step);
+      string       what = $sformatf("frontier step %0d", step + 1);
+
+      // open set 0 of the block at AT in every pipeline, all at s = AT + 384
+      groups.delete();
+      positions.delete();
+      for (int strand = 0; strand < 2; strand++) begin
+        data = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          word = fragment_at(index, at + 32'(lane), 384 - lane);
+          word[16] = 1'(strand);
+          expect_mark({1'b0, index});
+          groups.push_back(index);
+          positions.push_back(word[49:18]);
+          data[192*lane +: 192] = word;
+          index++;
+        end
+        queue_beat(4'b1111, data);
+      end
+      while (beats_accepted < beats_built)
+        tick();
+
+      // Let the sweepers reach the new block, where no group is stale yet. Before the first
+      // step they come from the lap that the reset left, which takes up to 64 blocks.
+      repeat (step == 0 ? FRONTIER_SETTLE : STEP_SETTLE)
+        tick();
+      foreach (groups[k])
+        if (mark_cycle.exists(groups[k]))
+          mismatch($sformatf("%s: record %0d (position %0d) left before R - W passed it", what, groups[k],
+                             positions[k]));
+
+      // move R - W to AT + 16, inside the same block, without a group operation
+      word = fragment_at(index, at + 32'd15, 385);
+      expect_spill(record_spill(word, REASON_WINDOW));
+      queue_beat(4'b0001, {576'b0, word});
+      while (beats_accepted < beats_built)
+        tick();
+      start = accept_cycle[index];
+      index++;
+      sweeper_records += 9;
+      sweeper_marks += 8;
+      sweeper_spills += 1;
+
+      wait_group_marks(groups, positions, start, STEP_CLOSE_MAX, what, closed, latest);
+      $display("  %s: %0d of 8 groups closed within %0d cycles of the spill, the last after %0d", what, closed,
+               STEP_CLOSE_MAX, latest - start);
+      if (closed != 8 || step_close < 0)
+        step_close = -1;
+      else if (latest - start > step_close)
+        step_close = latest - start;
+    end
+  endtask
+
   task automatic run_sweeper();
     longint frontier_close = 0;
     num_beats = 0;
@@ -1973,6 +2047,26 @@ module minette_dup_tb;
     end
     if (frontier_close >= 0)
       $display("FIGURE frontier_close_cycles %0d", frontier_close);
+
+    // steps of R - W inside the block where the sweepers stand
+    begin
+      longint step_close;
+      num_beats = 0;
+      beats_built = 0;
+      num_status = 8;
+      power_on_reset();
+      wait_port_ready();
+      sweeper_records = 0;
+      sweeper_marks = 0;
+      sweeper_duplicates = 0;
+      sweeper_spills = 0;
+      run_frontier_steps(step_close);
+      end_sweeper_shard();
+      wait_case_done();
+      check_case_end();
+      if (step_close >= 0)
+        $display("FIGURE frontier_step_close_cycles %0d", step_close);
+    end
   endtask
 
   // Resets in mid-traffic, in the drain and in the init sweep
