@@ -1999,9 +1999,10 @@ mesh. Each 256x128 macro draws about 4 mA through its M4 supply pins and M5
 straps. The block is one level, so its 3% is measured from its M9 pins. The
 chip grid that feeds those pins is outside this budget and its drop adds to
 it. These figures are estimates. Sign-off's static analysis of the
-signed-off layout, at the workload's power of 196.8 mW, takes the kit's
-nominal 0.7 V and reads 2.24% (15.7 mV) on VDD at a clock leaf buffer by the
-north edge and 2.13% on VSS at a list macro (runs/21). Doubling the pitch of the M5 stripes nearly
+signed-off layout, at the workload's power of 197.5 mW, takes the kit's
+nominal 0.7 V and reads 2.13% (14.9 mV) on VDD at a clock leaf buffer by the
+north edge and 2.13% on VSS at a list macro (runs/30). Doubling the pitch of
+the M5 stripes nearly
 doubled the drop in a trial on the placed design (runs/25), far more than
 the rails' own share above. Most of the drop therefore lies in the via
 stacks between the rails and the stripes, and the pitch cannot grow beyond
@@ -2011,8 +2012,11 @@ Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 All flip-flops are LVT. Synthesis uses SLVT logic cells only where a path
-needs them. Placement of commit 7d3fb80 has 17.7% SLVT cells, within the 25%
-limit.
+needs them. The route and ECO repairs size and buffer cells after the clock
+tree, so the share is counted on the ECO's layout too, which is handed off.
+The signed-off build of commit c711b1a has 12.9% SLVT cells after placement,
+14.8% after the clock tree and 14.1% of 150,988 cells on the ECO's layout,
+within the 25% limit (runs/30).
 
 
 Protocol models
@@ -3076,28 +3080,32 @@ Open items
    * - Item
      - State
    * - Size
-     - 108,604 cells at synthesis of commit 14aa975, within the 110,000 that
-       a whole sign-off run fits and above the 80,000 planned (209,893 at
-       commit cd3cdf3). `Cells`_ gives the units and what keeps the group
-       allocator over its budget.
+     - 112,100 cells at synthesis of commit 250e4f4, 2,100 above the 110,000
+       that a whole sign-off run was taken to fit and above the 80,000
+       planned (108,604 at the freeze of commit 14aa975). The whole sign-off
+       run of commit c711b1a still ended in 121 minutes (runs/30). `Cells`_
+       gives the units and what keeps the group allocator over its budget.
    * - Timing
-     - Met. The whole sign-off run of commit cfc0f86 (runs/21) reads setup
-       +18.8 ps at SS and hold +4.6 ps at FF, in both modes.
+     - Met. The whole sign-off run of commit c711b1a (runs/30) reads setup
+       +8.5 ps at SS and hold +0.3 ps at FF, in both modes, with the SRAMs'
+       setup and hold checks derated to 55 ps.
    * - Taps in the channels
      - Met. The channel rows are narrower than 14 um, and sign-off's
        placement check finds every cell of the signed-off layout, those in
        the channels too, within 12.42 um of a tap along its wells, against
-       30 um (runs/21).
+       30 um (runs/30).
    * - Routing
-     - The global route leaves 63 gcells over capacity, mostly on M2 in the
-       south band where the lane column meets pending bank 4. The detailed
-       route after it closes with no marker, and sign-off's routing check
-       passes (runs/21). Later trials did not reach zero (runs/22, runs/25 to
-       runs/27).
+     - The global route leaves 11 gcells over capacity, one track each, in
+       the south band where the lane column meets pending bank 4. The
+       detailed route after it closes with no marker, and sign-off's routing
+       check passes (runs/29, runs/30). Placement at density 0.80 brought it
+       down from 63 on the release layout. It has not reached zero.
    * - Layout
-     - Signed off: ``make signoff`` from a clean clone of commit cfc0f86
-       ended with SIGNOFF PASS after 111 minutes, and the project's own
-       checks passed on the same build (runs/21).
+     - Signed off: ``make signoff`` from a clean clone of commit c711b1a
+       ended with SIGNOFF PASS after 107 minutes of the sign-off command,
+       and the project's own checks passed on the same build (runs/30). The
+       mutant check left two sweeper mutants alive, which the sweeper run of
+       commit 4d4b7cb catches; sign-off has not judged that bench.
    * - Closes at the workload's rate
      - No fixed bound while records flow, because list writes and operations
        go first. On the RTL of commit 250e4f4 the close delay probe measures

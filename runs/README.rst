@@ -560,3 +560,14 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0 (router)
      - \-
      - 29_repaired_design_layout.rst
+   * - whole sign-off run of the repaired design, 121 minutes
+     - c711b1a (clean clone)
+     - sign-off: PASS, 28 checks passed
+     - 112,068 (synthesis)
+     - +8.5 (sign-off)
+     - 0 (sign-off)
+     - +0.3 (sign-off, FF)
+     - 11
+     - 0
+     - 25,624
+     - 30_whole_signoff_repaired_design.rst
