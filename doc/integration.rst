@@ -13,19 +13,27 @@ Minette-DUP interface specification, which this guide calls the interface,
 and the design itself in the Minette-DUP specification.
 
 Unless a figure is marked as an estimate or a planning figure, it comes
-from the build of commit cfc0f86, which
-the whole sign-off run runs/21 made with ``make signoff`` from a clean
-clone, and from the hand-off views that ``make handoff`` wrote from that
-build. The RTL of that build is frozen at commit 14aa975 (108,604
-synthesized cells), and the outline is frozen with it.
+from the build of commit c711b1a, which the whole sign-off run runs/30 made
+with ``make signoff`` from a clean clone. Its RTL is that of commit
+250e4f4 (112,100 synthesized cells), the RTL frozen at commit 14aa975 with
+the group sweeper repaired, and the outline stays as frozen.
 
-The block is **signed off**, and commit cfc0f86 is release 1.0. The whole
-sign-off run runs/21 ended with SIGNOFF PASS after 111 minutes. All 28 checks that apply pass, and six do not
-apply (frozen, antenna, rebuilt, levels, faults and record). The project's
-own floorplan, chain, clock, reset, scan shift, equivalence and bank checks
-passed on the same build. What remains open is listed in `Open items`_.
-The pin positions and the timing models are those of this build, so take
-them from the views that come with it.
+The hand-off views do not come from that clean clone. ``make handoff`` and
+``make check-views`` ran in a worktree of commit c711b1a whose ECO DEF has
+the same checksum as the one that runs/30 signed off, so the views and the
+figures of their check are those of the same layout. This guide calls them
+the views of commit c711b1a.
+
+The block is **signed off** at commit c711b1a. In the whole sign-off run
+runs/30 the sign-off command ended with SIGNOFF PASS after 107.3 minutes
+(6,438 s), and ``make signoff`` exited 0 after 121 minutes with the flow.
+All 28 checks that apply pass, and six do not apply (frozen, antenna,
+rebuilt, levels, faults and record). The project's own floorplan, chain,
+clock, reset, scan shift, equivalence and bank checks passed on the same
+build. Release 1.0 (commit cfc0f86, runs/21) was the earlier signed-off
+build, of the RTL before the sweeper repair. What remains open is listed in
+`Open items`_. The pin positions and the timing models are those of this
+layout, so take them from the views that come with it.
 
 
 Outline and placement
@@ -58,8 +66,9 @@ Pins
 
 Signal pins sit on the edges as the table shows. Positions are the pin
 centres in the block's own coordinates, with the origin at the south-west
-corner. The west third of the north edge ends at x 236.34 um and the east
-third of the south edge starts at x 472.68 um.
+corner, as the abstract of the views of commit c711b1a gives them. The west
+third of the north edge ends at x 236.34 um and the east third of the south
+edge starts at x 472.68 um.
 
 .. list-table::
    :header-rows: 1
@@ -79,17 +88,17 @@ third of the south edge starts at x 472.68 um.
        ``mark_data``
      - 139
      - south
-     - x 472.72 to 481.93
+     - x 472.72 to 480.27
      - M5 and M7
    * - ``spill_valid``, ``spill_ready``, ``spill_data``
      - 194
      - south
-     - x 479.25 to 577.81
+     - x 480.30 to 569.49
      - M5 and M7
    * - ``scan_en``
      - 1
      - west
-     - y 69.71
+     - y 70.28
      - M4
    * - ``clk``
      - 1
@@ -110,7 +119,7 @@ third of the south edge starts at x 472.68 um.
    * - ``scan_out``
      - 32
      - west
-     - y 82.09 to 85.84
+     - y 81.42 to 85.26
      - M4
    * - ``VDD``, ``VSS``
      - 32 of ``VDD``, 33 of ``VSS``
@@ -129,7 +138,7 @@ east macro of pending bank 2, both macros of pending bank 3 and the west
 part of the lane column, because the west third ends before the column
 does. The mark and spill pins take the west part of the east third, along
 the group banks, and the constant ``spill_data[191:184]`` lie at their east
-end (x 576.53 to 577.81 um).
+end (x 568.14 to 569.49 um).
 
 
 Clock
@@ -148,26 +157,27 @@ macros, which hang on the register tree of their bank.
      - SS
      - FF
    * - Mean register arrival at the tree stage
-     - 606.6 ps
-     - 395.7 ps
+     - 587.4 ps
+     - 383.5 ps
    * - Skew at the registers at the tree stage
-     - 40.3 ps
-     - 26.6 ps
+     - 39.5 ps
+     - 29.7 ps
    * - Mean register arrival in sign-off, routed and extracted
-     - 660.8 ps
-     - 441.8 ps
+     - 630.6 ps
+     - 420.4 ps
    * - Clock tree arcs of the timing model, clock slew 0
-     - 601.3 to 673.7 ps
-     - 398.6 to 450.8 ps
+     - 570.0 to 645.7 ps
+     - 377.9 to 428.7 ps
    * - Minimum period in the timing model
-     - 890.0 ps
-     - 630.3 ps
+     - 897.9 ps
+     - 646.4 ps
 
 The tree-stage figures come from the project's clock check
 (``make check-clock``) on the tree stage's placement wires, and the mean
-arrival in sign-off from its clock check on the routed layout. Port
-registers lie within 16.8 ps (SS) and 12.3 ps (FF) of the mean at the tree
-stage and within 21.5 ps and 16.2 ps in sign-off in functional mode.
+arrival in sign-off from its clock check on the routed layout, both in
+runs/30. The timing model figures are those of the views of commit c711b1a.
+Port registers lie within 20.3 ps (SS) and 16.1 ps (FF) of the mean at the
+tree stage and within 23.9 ps and 16.1 ps in sign-off in functional mode.
 
 The timing models carry the tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. They are the earliest clock pin in
@@ -191,14 +201,14 @@ from its late arrival and a hold path from its early one, at inputs and
 outputs alike, without reconvergence credit. This is how sign-off reads the
 constraints. Note that it is the lenient side for outputs, since capturing
 them at the early arrival would take the spread between early and late
-(87.2 ps at SS) off their setup margin.
+(83.1 ps at SS) off their setup margin.
 
 ``make handoff`` writes the figures of each corner beside the models, in
 ``minette_dup_slow_clock.txt`` and ``minette_dup_fast_clock.txt``, from the
 session that writes the model. You give the neighbours' ``-max`` delays
 against a virtual clock whose source latency is the late arrival, and their
-``-min`` delays against one at the early arrival. The figures of the build
-of commit cfc0f86 (runs/21), in ps from the block's ``clk`` pin:
+``-min`` delays against one at the early arrival. The figures of the views
+of commit c711b1a, in ps from the block's ``clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -208,17 +218,17 @@ of commit cfc0f86 (runs/21), in ps from the block's ``clk`` pin:
      - SS
      - FF
    * - Reference register
-     - ``g_group_bank[3].u_bank.g_result[0].data_q[106]$_DFF_P_``
-     - ``g_pending_bank[2].u_bank.g_buffer[1].fields_inverted[95]$_DFF_P_``
+     - ``u_config.max_insert[1]$_DFFE_PP_``
+     - ``u_group_alloc.g_queue[4].entry_inverted[429]$_DFF_P_``
    * - Early arrival
-     - 596.7
-     - 399.1
+     - 566.9
+     - 376.8
    * - Late arrival
-     - 683.9
-     - 454.2
+     - 649.9
+     - 431.8
    * - Mean register arrival (midway between early and late)
-     - 640.3
-     - 426.6
+     - 608.4
+     - 404.3
 
 When you balance the chip's tree, clock the sort engine's and the DMA's
 registers at about the mean register arrival after the block's ``clk`` pin,
@@ -227,18 +237,20 @@ so that the budgets hold as stated.
 Use the figures with the models of the same build and corner, since both
 come from the same session. Sign-off extracts the wires itself and drives
 ``clk`` with the constraints' buffer, so on the same layout it reads the
-registers about 20 ps later at SS and 15 ps later at FF, and it picks its
-own reference register. At SS that is
-``g_group_bank[3].u_bank.g_result[1].data_q[138]$_DFF_P_`` at 615.4 ps
-early and 706.2 ps late (660.8 ps midway), and at FF
-``g_group_bank[7].u_bank.g_valid[6].empty_q[12]$_DFF_P_`` at 412.8 and
-470.7 ps (441.8 ps midway). The shift is common to the registers, so the
-ports' slack moves far less (see `Port budgets and timing`_).
+registers about 22 ps later at SS and 16 ps later at FF, and it picks its
+own reference register. In runs/30 that is
+``g_pending_bank[3].u_bank.taken_threshold[27]$_DFF_P_`` at SS, at 586.9 ps
+early and 674.4 ps late (630.6 ps midway), and
+``g_relay[3].u_return.out_data[69]$_DFF_P_`` at FF, at 392.3 and 448.6 ps
+(420.4 ps midway). The shift is common to the registers, so the ports'
+slack moves far less (see `Port budgets and timing`_).
 
-The slow model's minimum period of 890.0 ps is the 900 ps period less the
-router's own setup slack of +10.0 ps after the ECO, on a path inside lane 1 (``in_descriptor[18]`` to
-``slot_bank0[1]``). Sign-off's worst setup path at SS (+18.8 ps) starts at
-``rec_valid``, and input paths are not covered by the minimum period.
+The slow model's minimum period of 897.9 ps is the 900 ps period less the
+router's own setup slack of +2.1 ps after the ECO, on a path from lane 3
+into the group allocator (``g_lane[3].u_lane.move_ptr[1]`` to
+``u_group_alloc.g_beat[3].g_pair[1].g_same.same_q``). Sign-off's worst setup
+path at SS (+8.5 ps in runs/30) starts at ``spill_ready``, and input paths
+are not covered by the minimum period.
 
 
 Port budgets and timing
@@ -282,8 +294,10 @@ register is picked on the extracted wires. A model would
 count the input drivers of its constraints into every arc, so the views carry
 none, and you must time the block with the drivers of your own top. The
 kit's extraction rules hold one model, so both SPEF files hold nearly the
-same values. Of their 11.5 million lines, 1,103 differ, all by small
-amounts in a capacitance value. Outputs are timed into a load of 4 fF.
+same values. Of their 11.5 million lines, 530 differ, on 63 nets. Most of
+these differ by less than 1% in a capacitance or resistance value, and one
+net lists its nodes in another order. Outputs are timed into a load of
+4 fF.
 
 The port delays in ``minette_dup.sdc`` are referred, through
 ``-reference_pin``, to the reference register of the slow corner. That SDC
@@ -297,9 +311,9 @@ test top. There it applies the views' SDC with the ``-max`` delays against a
 virtual clock at the late arrival and the ``-min`` delays against one at the
 early arrival, derates the block's cell delays by 5%, and times every port.
 It fails on a missing clock file, one of another corner, or an early
-arrival after the late one. On the views of the build of commit cfc0f86
-(runs/21) it passed at both corners. The table sets its worst slack of each
-port group beside that of sign-off's slack check on the same layout:
+arrival after the late one. On the views of commit c711b1a it passed at
+both corners. The table sets its worst slack of each port group beside that
+of sign-off's slack check on the same layout (runs/30):
 
 .. list-table::
    :header-rows: 1
@@ -311,64 +325,71 @@ port group beside that of sign-off's slack check on the same layout:
      - Hold, FF, views
      - Hold, FF, sign-off
    * - Record inputs
-     - +18.9 ps
-     - +18.8 ps
-     - +10.3 ps
-     - +7.8 ps
+     - +10.7 ps
+     - +16.0 ps
+     - +7.9 ps
+     - +4.0 ps
    * - ``rec_ready``
-     - +363.0 ps
-     - +369.6 ps
-     - +56.0 ps
-     - +53.2 ps
+     - +371.9 ps
+     - +373.8 ps
+     - +54.6 ps
+     - +54.6 ps
    * - ``mark_ready``
-     - +33.3 ps
-     - +35.7 ps
-     - +24.0 ps
-     - +19.6 ps
+     - +15.2 ps
+     - +11.0 ps
+     - +29.7 ps
+     - +29.0 ps
    * - Mark outputs
-     - +181.1 ps
-     - +188.9 ps
-     - +59.3 ps
-     - +60.5 ps
+     - +166.7 ps
+     - +167.1 ps
+     - +53.8 ps
+     - +51.1 ps
    * - ``spill_ready``
-     - +32.3 ps
-     - +29.6 ps
-     - +10.8 ps
-     - +4.6 ps
-   * - Spill outputs
-     - +140.4 ps
-     - +142.5 ps
-     - +48.5 ps
-     - +50.5 ps
-   * - ``scan_in``
-     - +61.3 ps
-     - +66.9 ps
-     - +12.7 ps
+     - +11.1 ps
      - +8.5 ps
+     - +39.3 ps
+     - +35.1 ps
+   * - Spill outputs
+     - +121.4 ps
+     - +128.6 ps
+     - +46.2 ps
+     - +44.9 ps
+   * - ``scan_in``
+     - +99.0 ps
+     - +100.8 ps
+     - +9.1 ps
+     - +0.3 ps
    * - ``scan_out``
-     - +131.3 ps
-     - +134.7 ps
-     - +58.3 ps
+     - +111.5 ps
+     - +111.8 ps
      - +57.8 ps
+     - +57.5 ps
 
-Every group lies within 8 ps of sign-off. Sign-off's figure for an output
+Every group lies within 9 ps of sign-off. Sign-off's figure for an output
 group is the worst of its ports. For an input group it is the worst endpoint
 whose worst path starts at one of the group's ports, from sign-off's table of
 endpoint slacks. The difference comes from the views, not from the top. The
 views are written from the router's own extraction and delay calculation, and
 sign-off picks its own reference register, whose clock relation to the port
 registers differs by a few ps from that of the views' reference. On
-``spill_ready`` at FF the two causes were taken apart from the reports. The
-views' reference register is read 13.7 ps earlier than sign-off's (399.1
-against 412.8 ps), which makes the views pessimistic, while the model's hold
-arc from ``clk`` to the pin is 381.8 to 385.9 ps at small slews, against the
-400.1 ps that sign-off's path gives (capture clock 477.9 ps plus 4.7 ps of
-library hold less 82.5 ps of data path), which makes them optimistic by more.
-The other groups were not taken apart. Sign-off remains the judge. Note that
-the views read hold at FF 6.2 ps better than sign-off on ``spill_ready``
-(+10.8 against +4.6 ps) and 2.5 ps better on the record inputs, and that the
-record inputs, ``mark_ready`` and ``spill_ready`` have the least setup margin
-at SS.
+``scan_in[24]``, where sign-off's worst hold path at FF starts, the two
+causes were read from the reports. The views' reference register is read 15.5 ps earlier
+than sign-off's (376.8 against 392.3 ps), which makes the views pessimistic,
+while the model's hold arc from ``clk`` to the pin for a falling bit is
+360.9 to 365.8 ps at slews of up to 10 ps, against the 384.0 ps that
+sign-off's path gives (capture clock 454.9 ps plus 3.7 ps of library hold
+less 74.6 ps of data path), which makes them optimistic by more. The other
+groups were not taken apart. Sign-off remains the judge. Note that the views
+read hold at FF 8.8 ps better than sign-off on ``scan_in`` (+9.1 against
++0.3 ps), 4.2 ps better on ``spill_ready`` and 3.9 ps better on the record
+inputs. They read setup at SS 4.2 ps better on ``mark_ready`` and 2.6 ps
+better on ``spill_ready``, and these two ports and the record inputs have
+the least setup margin at SS.
+
+Sign-off's worst setup slack in runs/30 is +8.5 ps at SS, from
+``spill_ready`` to the ``spill_valid`` register of group bank 1. Its worst
+hold slack is +0.3 ps at FF, from ``scan_in[24]`` to the SI pin of a
+pending bank 3 register, in both modes.
 
 The models time the functional mode only. ``scan_en`` is held at 0 there, so
 it has no arcs, and scan shift is not modelled. ``spill_data[191:184]`` are
@@ -428,8 +449,8 @@ so every link inverts the shifted bit, and the buffers and inverter pairs that
 repair added to the chains do not change that. A chain of an odd number of
 cells therefore delivers its bits inverted at ``scan_out``.
 
-The chains of the signed-off netlist, that of the build of commit cfc0f86
-(runs/21), were traced through it, and ``make scan-shift`` shifted a pattern
+The chains of the signed-off netlist, that of the build of commit c711b1a
+(runs/30), were traced through it, and ``make scan-shift`` shifted a pattern
 through every one of them in that run:
 
 .. list-table::
@@ -440,13 +461,13 @@ through every one of them in that run:
      - Cells
      - Bits at ``scan_out``
    * - 23
-     - 1,062 in each
+     - 1,068 in each
      - true
-   * - 9, ending at ``scan_out`` 1, 2, 3, 5, 7, 16, 17, 18 and 19
-     - 1,061 in each
+   * - 9, ending at ``scan_out`` 5, 6, 7, 8, 10, 16, 24, 28 and 29
+     - 1,067 in each
      - inverted
    * - all 32
-     - 33,975
+     - 34,167
      -
 
 They pair ``scan_in`` and ``scan_out`` as follows:
@@ -463,69 +484,69 @@ They pair ``scan_in`` and ``scan_out`` as follows:
      - ``scan_in``
      - ``scan_out``
    * - 0
-     - 0
+     - 11
      - 8
-     - 17
+     - 7
      - 16
-     - 9
+     - 23
      - 24
-     - 4
+     - 0
    * - 1
      - 27
      - 9
-     - 6
      - 17
-     - 1
+     - 17
+     - 29
      - 25
-     - 21
+     - 20
    * - 2
-     - 12
-     - 10
-     - 5
-     - 18
-     - 11
-     - 26
-     - 26
-   * - 3
-     - 13
-     - 11
-     - 8
-     - 19
-     - 29
-     - 27
-     - 18
-   * - 4
-     - 3
-     - 12
-     - 22
-     - 20
-     - 7
-     - 28
-     - 23
-   * - 5
-     - 31
-     - 13
-     - 24
-     - 21
-     - 10
-     - 29
-     - 20
-   * - 6
-     - 14
-     - 14
-     - 19
-     - 22
-     - 25
-     - 30
      - 2
-   * - 7
-     - 28
-     - 15
-     - 15
-     - 23
-     - 16
+     - 10
+     - 10
+     - 18
+     - 12
+     - 26
+     - 1
+   * - 3
      - 31
+     - 11
+     - 15
+     - 19
+     - 4
+     - 27
+     - 28
+   * - 4
+     - 24
+     - 12
+     - 22
+     - 20
+     - 6
+     - 28
+     - 14
+   * - 5
+     - 3
+     - 13
      - 30
+     - 21
+     - 13
+     - 29
+     - 25
+   * - 6
+     - 21
+     - 14
+     - 5
+     - 22
+     - 26
+     - 30
+     - 16
+   * - 7
+     - 18
+     - 15
+     - 19
+     - 23
+     - 8
+     - 31
+     - 9
 
 ``scan_en`` drives the scan cells and the test enable of every clock gate.
 You must hold it at 0 in functional mode, where the constraints set it to 0
@@ -566,13 +587,13 @@ The static IR drop limit is 3% per rail, which is 18.9 mV at 0.63 V. The
 specification measures the block's drop from its M9 pins. The chip grid that
 feeds those pins is outside the block, and its drop adds to the block's, so
 the 3% must be shared between the chip grid and the block. The IR drop
-check of runs/21 passed, statically and with ideal supplies on the M9 pin
+check of runs/30 passed, statically and with ideal supplies on the M9 pin
 shapes. At the typical corner's 0.7 V and the workload's activity it gives
-a worst drop of 15.7 mV (2.24%) on ``VDD``, at a clock buffer near the north
-edge (x 179.3 um), and 14.9 mV (2.13%) on ``VSS``, at the list macro of group bank 0,
-at a total of 196.8 mW. That leaves 0.76% of the supply, about 4.8 mV at
-0.63 V, for the chip grid up to the block's M9 pins. The chip grid's share
-of the 3% is not set yet.
+a drop of 14.9 mV (2.13%) on each rail, on ``VDD`` at a clock buffer near
+the north edge (x 211.2 um) and on ``VSS`` at the list macro of group
+bank 0, at a total of 197.5 mW. That leaves 0.87% of the supply, about
+5.5 mV at 0.63 V, for the chip grid up to the block's M9 pins. The chip
+grid's share of the 3% is not set yet.
 
 The power figures are estimates from the specification, section IR drop:
 
@@ -597,11 +618,11 @@ The power figures are estimates from the specification, section IR drop:
      -
 
 The block's grid was sized for an earlier total of about 163 mW (260 mA).
-The power check of runs/21 passed. It gives 196.8 mW at the typical corner
+The power check of runs/30 passed. It gives 197.5 mW at the typical corner
 on the workload run, which lies above both that total and the table's. Of
 that, 168.3 mW is the macros at the power that their Liberty and the
-estimates state, 11.4 mW the clock network, 8.3 mW the registers and
-8.8 mW the combinational logic.
+estimates state, 11.7 mW the clock network, 8.6 mW the registers and
+9.0 mW the combinational logic.
 
 
 Estimates
@@ -611,9 +632,10 @@ These figures rest on estimates and will change once better models exist:
 
 * The kit gives the SRAM macros a typical Liberty view only. The block's
   timing, and therefore both timing models, use that view at both corners
-  under a 10% derate each way (clock-to-output 218 ps, taken as 240 ps, and
-  setup 50 ps, taken as 55 ps). Sign-off marks every path that touches
-  the macros as an estimate for that reason.
+  under a 10% derate each way. The clock-to-output delay of 218 ps is taken
+  as 196 ps early and 240 ps late, and the setup and hold times of 50 ps
+  are both taken as 55 ps, in both modes. Sign-off marks every path that
+  touches the macros as an estimate for that reason.
 * The macro power figures of 2.5 mW and 1 mW are estimates, and the logic
   power is a planning figure.
 * The IR drop in `Power`_ is static, with ideal supplies at the M9 pins.
@@ -627,8 +649,8 @@ slow corner and gives each pending and group bank's distance from the lanes
 and its worst setup slack on the paths to the bank and back. ``make
 handoff`` copies it as ``banks.txt``. For a pending bank these are the
 report's ``out`` and ``back`` columns, and for a group bank its ``in`` and
-``out`` columns. An excerpt of the report of the build of commit cfc0f86
-(runs/21):
+``out`` columns. An excerpt of the report of the build of commit c711b1a
+(runs/30):
 
 .. list-table::
    :header-rows: 1
@@ -640,60 +662,65 @@ report's ``out`` and ``back`` columns, and for a group bank its ``in`` and
      - Slack back (ps)
    * - Pending bank 0
      - 40.9
-     - 176.5
-     - 47.6
-     - 106.4
+     - 186.6
+     - 72.2
+     - 64.8
    * - Pending bank 3
      - 180.2
-     - 37.2
-     - 83.0
-     - 106.4
+     - 47.3
+     - 135.5
+     - 64.8
    * - Pending bank 4
      - 298.6
-     - 81.2
-     - 66.6
-     - 106.4
+     - 71.1
+     - 86.2
+     - 64.8
    * - Pending bank 5
      - 345.1
-     - 127.7
-     - 45.5
-     - 98.6
+     - 117.6
+     - 34.4
+     - 64.8
    * - Pending bank 7
      - 437.9
-     - 220.6
-     - 79.5
-     - 106.4
+     - 210.4
+     - 55.8
+     - 64.8
    * - Group bank 0
      - 482.3
-     - 264.9
-     - 37.8
-     - 47.2
+     - 254.8
+     - 33.6
+     - 23.7
    * - Group bank 1
      - 501.3
-     - 284.0
-     - 32.3
-     - 53.9
+     - 273.8
+     - 27.7
+     - 23.0
+   * - Group bank 4
+     - 604.9
+     - 377.4
+     - 9.9
+     - 21.9
    * - Group bank 7
      - 685.2
-     - 467.9
-     - 49.8
-     - 52.2
+     - 457.7
+     - 17.6
+     - 33.0
 
-The report puts the lane column at x 217.4 um, the request relay at
-x 214.6 um with +470.9 ps from the lanes, and the return relay at x 222.1 um
-with +106.4 ps back to the lanes. The farthest pending bank (7) closes its
-path out with 79.5 ps and its path back with 106.4 ps, so the 9-cycle round
+The report puts the lane column at x 227.5 um, the request relay at
+x 217.8 um with +461.6 ps from the lanes, and the return relay at x 228.0 um
+with +64.8 ps back to the lanes. The farthest pending bank (7) closes its
+path out with 55.8 ps and its path back with 64.8 ps, so the 9-cycle round
 trip holds for every bank. The tightest pending path runs out to pending
-bank 5, with 45.5 ps, and the tightest of the whole report runs into group
-bank 1, with 32.3 ps. ``banks.txt`` holds all 16 banks and both relays.
+bank 5, with 34.4 ps, and the tightest of the whole report runs into group
+bank 4, with 9.9 ps. ``banks.txt`` holds all 16 banks and both relays.
 
 
 Hand-off files
 --------------
 
-``make handoff`` writes the views into ``handoff/`` of the flow folder. From
-the build of commit cfc0f86 (runs/21) its two sessions took 17 s (slow) and
-15 s (fast), and ``make check-views`` passed on the views at both corners.
+``make handoff`` writes the views into ``handoff/`` of the flow folder. For
+the views of commit c711b1a its two sessions took 29 s (slow) and 25 s
+(fast), and ``make check-views`` passed on the views at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -730,10 +757,9 @@ Open items
 ----------
 
 The block is signed off, and these items remain open on the build of commit
-cfc0f86 (runs/21). The routing and function items stand in
+c711b1a (runs/30). The routing and function items stand in
 ``signoff/pending`` as the project's own rows, which name no check of the
-sign-off command, and ``signoff run --release`` on the same build passed
-(runs/23).
+sign-off command. ``signoff run --release`` has not been run on this build.
 
 .. list-table::
    :header-rows: 1
@@ -742,14 +768,14 @@ sign-off command, and ``signoff run --release`` on the same build passed
    * - Item
      - State
    * - Global route
-     - the global route leaves 63 gcells over capacity
-       (``global_route_overflow``), most in the south band where the lane
-       column meets pending bank 4. The detailed route and the ECO end with
-       no router marker and no unrouted net, and sign-off's routing and DRC
-       checks pass. Later trials did not reach zero (runs/22, runs/25 and
-       runs/26). A macro row moved 4 rows north halved the overflow and was
-       signed off, but it moved 1,072 pins and cost setup margin, so these
-       views keep the centred row (runs/27).
+     - the global route leaves 11 gcells over capacity
+       (``global_route_overflow``), each one track over the router's
+       reserve, in the south band where the lane column meets pending
+       bank 4 (runs/29). The detailed route and the ECO end with no router
+       marker and no unrouted net, and sign-off's routing and DRC checks
+       pass (runs/30). Placement at density 0.80 brought the overflow down
+       from 122 gcells at 0.85 (runs/29), and earlier trials on the
+       release design did not reach zero (runs/22, runs/25 to runs/27).
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an
@@ -767,6 +793,6 @@ sign-off command, and ``signoff run --release`` on the same build passed
      - the M9 mesh starts and ends with ``VSS``, so the block has 32 stripes
        of ``VDD`` against 33 of ``VSS`` (see `Power`_).
    * - Port hold in the views
-     - the view check reads port hold at FF about 6 ps better than sign-off
-       (``spill_ready``: +10.8 ps against +4.6 ps), so keep that margin when
-       you time hold at the top with the views.
+     - the view check reads port hold at FF up to 8.8 ps better than
+       sign-off (``scan_in``: +9.1 ps against +0.3 ps), so keep that margin
+       when you time hold at the top with the views.
