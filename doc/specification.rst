@@ -3104,8 +3104,9 @@ Open items
      - Signed off: ``make signoff`` from a clean clone of commit c711b1a
        ended with SIGNOFF PASS after 107 minutes of the sign-off command,
        and the project's own checks passed on the same build (runs/30). The
-       mutant check left two sweeper mutants alive, which the sweeper run of
-       commit 4d4b7cb catches; sign-off has not judged that bench.
+       mutant check left two sweeper mutants alive. The sweeper run of
+       commit 4d4b7cb catches both, and sign-off's mutant check on that
+       bench caught 30 of 30 and 20 of 20 (runs/30).
    * - Closes at the workload's rate
      - No fixed bound while records flow, because list writes and operations
        go first. On the RTL of commit 250e4f4 the close delay probe measures

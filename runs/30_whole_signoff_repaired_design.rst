@@ -95,7 +95,16 @@ steps of 16 positions inside the block where the sweepers stand, and each
 step's groups must close within 60 cycles. Each mutant, written by hand into
 a copy of the RTL for its pipeline alone, fails all eight steps, and the RTL
 closes them in at most 23 cycles. The sign-off run above used the bench of
-commit c711b1a, without that shard.
+commit c711b1a, without that shard. In the CI run of commit 4d4b7cb, in a
+fresh clone with an empty HOME (11 minutes 7 seconds), sign-off's mutant
+check caught both, with the same draw::
+
+  14,all,caught,test=sweeper,"rtl/dup_group_bank.sv:894: 'sweep_behind & (sweep_position != frontier)' stuck at 1, ..."
+  91,control,caught,test=sweeper,"rtl/dup_group_bank.sv:880: g_group_bank[7].u_bank.lap_high[1] stuck at 1 ..."
+  100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+  100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Gate simulation of that bench on the netlists was not run.
 
 Not run
 -------
