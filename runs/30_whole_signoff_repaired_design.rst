@@ -104,7 +104,11 @@ check caught both, with the same draw::
   100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
-Gate simulation of that bench on the netlists was not run.
+``signoff run --only gatesim`` on the bench of commit aeeea47 (the same
+as that of commit 4d4b7cb), with the synthesized and final netlists of the
+clean clone above, passed 24 of 24 items in 530 s: every run, the sweeper
+run with its new shard too, passes from three random starts and from all
+ones on both netlists.
 
 Not run
 -------
