@@ -19,7 +19,7 @@ of runs/29, built at 7 and 12 threads.
   report_clock: all figures within their limits
   scan shift: chains of 1067 to 1068 cells, 34167 in all
   SCAN SHIFT PASS
-  [eqcheck] Verdict: EQUIVALENT (exit 0)
+  equivalence: layout and gate netlists EQUIVALENT
   report_banks: every bank has paths out and back
   make exit 0 after 121 min
 
