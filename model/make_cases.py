@@ -996,7 +996,10 @@ def directed_retire():
 
 # Sustained paired-end workload
 #
-# 30x coverage of 150-base reads over one shard, about one record every 5 bases. Insert size
+# 16,000 records over 88,000 bases of one shard, long enough that the testbench times the
+# rate after its first 500 beats, with the block full. Other seeds and spans (scale times
+# 22,000 bases and 4,000 records) serve the rate probe. 30x coverage of 150-base reads,
+# about one record every 5 bases. Insert size
 # normal(350, 60), clipped to 50..1000. 15% of templates copy the 5' ends of an earlier
 # template (duplicates, clips drawn anew). 4% of templates have one mate unmapped (about 2% of
 # records unmapped and 2% with the mate unmapped), 1% are QC fail, 1% have the mate on another
@@ -1007,11 +1010,11 @@ def directed_retire():
 # offset within 40 of W, and 0.1% one past W. Name hashes are uniform. Records beyond both ends
 # of the shard are dropped, as a region shard would, so mates that straddle the boundary stay
 # parked.
-def workload():
-    rng = random.Random(1)
+def workload(seed=1, scale=4):
+    rng = random.Random(seed)
     window = 384
     start = 10_000_000
-    span = 22_000
+    span = 22_000 * scale
     records = []
     originals = []
 
@@ -1079,7 +1082,7 @@ def workload():
                 mate_position=forward_end, quality=quality(), **common)
 
     records.sort(key=lambda item: item[:2])
-    records = [item for item in records if item[0] >= start][:4000]
+    records = [item for item in records if item[0] >= start][:4000 * scale]
 
     stimulus = Stimulus()
     first_index = 2_500_000

@@ -5,8 +5,8 @@ module minette_dup_tb;
   timeprecision 1ps;
 
   // case table sizes
-  localparam int MAX_BEATS  = 8192;
-  localparam int MAX_MARKS  = 32768;
+  localparam int MAX_BEATS  = 16384;
+  localparam int MAX_MARKS  = 65536;
   localparam int MAX_SPILLS = 8192;
   localparam int MAX_STATUS = 512;
 
@@ -147,7 +147,9 @@ module minette_dup_tb;
   logic [131:0] status_first = '0;
   bit           eos_pending = 0;
 
-  // throughput
+  // throughput, timed after the first beats fill the block
+  localparam int WORKLOAD_WARMUP_BEATS = 500;
+  int     warmup_beats = 0;
   longint first_record_edge = 0;
   longint last_record_edge = 0;
   longint records_timed = 0;
@@ -610,11 +612,12 @@ module minette_dup_tb;
         accepted_count[index] = accepted_count.exists(index) ? accepted_count[index] + 1 : 1;
         accept_cycle[index] = cycle;
         records_total++;
-        records_timed++;
+        if (beats_accepted > warmup_beats)
+          records_timed++;
         has_record = 1'b1;
       end
     end
-    if (has_record) begin
+    if (has_record && beats_accepted > warmup_beats) begin
       if (first_record_edge < 0) begin
         first_record_edge = cycle;
         flow_reads_first = macro_access::reads;
@@ -1096,6 +1099,8 @@ module minette_dup_tb;
     wait_case_done();
     check_case_end();
     if (test_name == "workload" && records_timed > 0) begin
+      $display("  rate timed after beat %0d of %0d: %0d records in %0d cycles", warmup_beats, num_beats,
+               records_timed, last_record_edge - first_record_edge + 1);
       $display("FIGURE records_per_cycle %0.3f",
                real'(records_timed) / real'(last_record_edge - first_record_edge + 1));
       report_group_ports();
@@ -2242,6 +2247,9 @@ module minette_dup_tb;
                    ready_name == "low" ? READY_LOW : READY_RANDOM;
 
     first_record_edge = -1;
+    if (test_name == "workload")
+      warmup_beats = WORKLOAD_WARMUP_BEATS;
+    void'($value$plusargs("warmup_beats=%d", warmup_beats));
     clear_port_counters();
     $display("test %s, case %s, seed %0d, clock %0.3f ns", test_name, case_name, seed, period_ns);
 
