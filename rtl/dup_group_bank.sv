@@ -64,7 +64,7 @@ module dup_group_bank
   end
 
   localparam int RESULT_DEPTH = 2;
-  localparam int MARK_DEPTH = 2;
+  localparam int MARK_DEPTH = 3;
 
   // The second mark of a pair is rebuilt from the first and the index delta by
   // the merger, which keeps the adder off the SRAM read path and shares it.
@@ -181,12 +181,13 @@ module dup_group_bank
   logic                    result_full;
 
   // mark queue
-  logic                 mark_head;
+  logic [1:0]           mark_head;
   logic [1:0]           mark_count;
   mark_event_t          mark_queue [MARK_DEPTH];
   logic [MARK_DEPTH-1:0] mark_load;
   logic [MARK_DEPTH-1:0] mark_clock;
-  logic                 mark_tail;
+  logic [1:0]           mark_tail;
+  logic [2:0]           mark_end;
   logic                 mark_pop;
 
   // sweeper
@@ -986,20 +987,24 @@ module dup_group_bank
 
   // mark queue
   assign mark_pop = mark_valid & mark_ready;
-  assign mark_tail = mark_head ^ mark_count[0];
+  // Wrap the ring of three places by hand
+  assign mark_end = {1'b0, mark_head} + {1'b0, mark_count};
+  assign mark_tail = mark_end >= 3'(MARK_DEPTH) ? 2'(mark_end - 3'(MARK_DEPTH)) : mark_end[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      mark_head <= 1'b0;
+      mark_head <= 2'd0;
       mark_count <= 2'd0;
     end else begin
-      mark_head <= mark_head ^ mark_pop;
+      if (mark_pop) begin
+        mark_head <= mark_head == 2'(MARK_DEPTH - 1) ? 2'd0 : mark_head + 2'd1;
+      end
       mark_count <= mark_count - {1'b0, mark_pop} + {1'b0, emit_mark};
     end
   end
 
   for (genvar e = 0; e < MARK_DEPTH; e++) begin : g_mark
-    assign mark_load[e] = emit_mark & (mark_tail == 1'(e));
+    assign mark_load[e] = emit_mark & (mark_tail == 2'(e));
 
     dup_clock_gate u_gate (
       .clock       (clk),
@@ -1018,6 +1023,9 @@ module dup_group_bank
   end
 
   assign mark_valid = mark_count != 2'd0;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    mark_head < 2'(MARK_DEPTH) && !(emit_mark && !mark_pop && mark_count == 2'(MARK_DEPTH)));
 
   mark_event_t mark_out;
 

@@ -3,7 +3,7 @@
 const
   OP_COUNT: 4;
   RESULT_DEPTH: 2;
-  MARK_DEPTH: 2;
+  MARK_DEPTH: 3;
   SET_COUNT: 2;
 
   -- Each constant below keeps one rule of the pipeline. Set one to false
