@@ -174,9 +174,7 @@ module dup_group_bank
   logic                    result_head;
   result_t                 result_out;
   logic                    result_new;
-  logic                    result_pop;
   logic                    write_pop;
-  logic                    spill_pop;
   logic                    write_waiting;
   logic                    result_full;
 
@@ -722,19 +720,34 @@ module dup_group_bank
   assign result_out = result_data[result_head];
   assign write_waiting = result_used[result_head] & ~result_spill[result_head];
   assign write_pop = drain_write & ~(merge & ((result_hit & head_pick) != '0));
-  assign spill_pop = spill_valid & spill_ready;
-  assign result_pop = write_pop | spill_pop;
   assign result_load = ({RESULT_DEPTH{merge}} & result_hit) | ({RESULT_DEPTH{result_new}} & free_pick);
 
   // Offer a spill from a register of its own, formed from the next state, so
   // that the spill unit's arbiter starts from a flip-flop.
-  logic [RESULT_DEPTH-1:0] used_next;
   logic [RESULT_DEPTH-1:0] spill_next;
-  logic                    head_next;
 
-  assign used_next = (result_used & ~({RESULT_DEPTH{result_pop}} & head_pick)) | ({RESULT_DEPTH{result_new}} & free_pick);
   assign spill_next = (result_spill & ~result_load) | ({RESULT_DEPTH{emit_spill}} & result_load);
-  assign head_next = result_head ^ result_pop;
+
+  // Form the next buffer state for both answers of the spill port, and let
+  // spill_ready only choose. It is a late input that crosses the spill unit
+  // to reach here, and the count's adder behind it missed setup. A write and
+  // a spill never pop together, because the head is one or the other.
+  logic [1:0][RESULT_DEPTH-1:0] used_after;
+  logic [1:0]                   head_after;
+  logic [1:0][1:0]              count_after;
+  logic [1:0]                   spill_after;
+
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      logic pop;
+
+      pop = write_pop | (spill_valid & taken[0]);
+      used_after[taken] = (result_used & ~({RESULT_DEPTH{pop}} & head_pick)) | ({RESULT_DEPTH{result_new}} & free_pick);
+      head_after[taken] = result_head ^ pop;
+      count_after[taken] = result_count - {1'b0, pop} + {1'b0, result_new};
+      spill_after[taken] = used_after[taken][head_after[taken]] & spill_next[head_after[taken]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -743,15 +756,16 @@ module dup_group_bank
       result_used <= '0;
       spill_valid <= 1'b0;
     end else begin
-      result_head <= head_next;
-      result_count <= result_count - {1'b0, result_pop} + {1'b0, result_new};
-      result_used <= used_next;
-      spill_valid <= used_next[head_next] & spill_next[head_next];
+      result_head <= head_after[spill_ready];
+      result_count <= count_after[spill_ready];
+      result_used <= used_after[spill_ready];
+      spill_valid <= spill_after[spill_ready];
     end
   end
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     spill_valid == (result_used[result_head] & result_spill[result_head]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(write_pop && spill_valid));
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
     result_count == 2'(result_used[0]) + 2'(result_used[1]));
 
