@@ -19,6 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+
+# Add a VDD strap on M8 in the north band. The pitch leaves VDD's last M8
+# strap at y 124.96 um, 18 um below the core's top edge, where the record
+# inputs' registers and buffers sit. Their M5 straps alone fed that band,
+# and sign-off read a static drop of 3.41% there on the sustained workload.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 137.84 -number_of_straps 1 -nets VDD
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
