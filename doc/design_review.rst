@@ -597,3 +597,48 @@ monitor of R.
      - ``+test=directed_group`` (the cases at positions 198,000, 230,000
        and 240,000, where key 240,900 refuses a fragment and a
        registration at 239,876)
+
+Review of the mark queue of three events
+----------------------------------------
+
+The mark queue of three events (commit 764500e) was reviewed on its RTL,
+the specification and the interface, with cases worked cycle by cycle (a
+full queue with and without a pop, an emit and a pop together at every
+count, the wrap of head and tail, reset, the idle output, the room rule
+against every path that emits a mark, and the merger's grant a cycle
+ahead) and with simulations of every bench run and further random seeds
+in a copy with a shadow queue. No functional fault was found. The change
+of commit 32ac2ce, which lets the spill grant only choose the result
+buffer's next state, was not part of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D50
+     - The head of three places is decoded from two bits before the 3-to-1
+       select, and one inverter drives 66 loads. The synthesis estimate
+       with ideal clocks, before any repair, reads the path from
+       ``mark_head`` to the merger's bank ring at -33.1 ps, against +37.2 ps
+       with two places, and the ring's endpoints with negative estimated
+       slack rise from 4 to 76.
+     - medium
+     - None in the RTL. The routed design of commit 32ac2ce meets setup
+       after the ECO, with the worst paths in the lanes and the pending
+       allocator. A one-hot copy of the head would bring the estimate back
+       to +12.4 ps if a later layout misses on this path.
+     - the flow's timing after the ECO and sign-off's slack check
+       (runs/31)
+   * - D51
+     - ``mark_queue[mark_head]`` can index past the three places as the
+       code is written, which synthesis reports as a read out of range.
+       Head 3 never occurs after reset.
+     - low
+     - None. An assertion holds the head below 3 and an emit without a pop
+       below a full queue.
+     - every bench run

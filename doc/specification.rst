@@ -30,8 +30,12 @@ it the outline: a die of 709.02 x 145.26 um around a core of 704.70 x
 140.94 um (`Strip and macro row`_). The freeze of commit cd3cdf3 was lifted
 for the cut to that size, because a whole sign-off run did not end within a
 working session at its 209,893 cells. Commits c80893f and 250e4f4 repair the
-group sweeper and one assertion after the freeze, at 112,100 synthesized
-cells, and the outline stays as frozen (runs/28, runs/29).
+group sweeper and one assertion after the freeze (runs/28, runs/29).
+Commit 764500e gives each group pipeline a mark queue of three events, which
+lifts the sustained rate above 2.4 records per cycle, and commit 32ac2ce
+lets the spill port's answer only choose the result buffer's next state, for
+timing. The RTL of commit 32ac2ce synthesizes to 112,415 cells, and the
+outline stays as frozen (runs/31).
 
 
 Targets
@@ -378,8 +382,8 @@ sweeper has left its block waits for about a whole pass. Marks come later
 but do not change, because the interface leaves the time of a close free.
 
 The close delay probe (``tests/probes/close_delay.py``, outside CI) times
-every close from the first cycle in which R − W has passed the group. On the
-RTL of commit 250e4f4 it gives these waits (runs/28):
+every close from the first cycle in which R − W has passed the group. On
+commit 32ac2ce it gives these waits (runs/31):
 
 .. list-table::
    :header-rows: 1
@@ -390,24 +394,24 @@ RTL of commit 250e4f4 it gives these waits (runs/28):
      - 99th percentile (cycles)
      - Sweeper pass (cycles)
    * - ``+test=workload``
-     - 640
-     - 552
-     - median 493, longest 662
+     - 658
+     - 556
+     - median 526, longest 646
    * - three sustained streams of 6,000 paired-end templates
-     - 781 to 847
-     - 626 to 632
-     - median 528 to 554, longest 825
+     - 637 to 710
+     - 564 to 571
+     - median 534 to 544, longest 691
    * - three cases of 300 templates at the full rate, then a pause
-     - 363 to 385
-     - 351 to 366
-     - median 356 to 375, longest 382
+     - 361 to 382
+     - 351 to 365
+     - median 361 to 377, longest 390
    * - six streams of 400 templates at one beat every 10, 20 or 40 cycles,
        then a pause
      - 31 to 279
      - 24 to 274
      - \-
 
-In the sustained streams the list writes take 37% to 40% of each anchor list
+In the sustained streams the list writes take about 41% of each anchor list
 port. After every pause no stale group was left open.
 
 The pending sweeper visits the sets of all pending banks and evicts an
@@ -1099,7 +1103,7 @@ The group side has eight pipelines (``dup_group_bank``), one per value of
 four group banks, {strand, position[0]}, each of two independent halves that
 position bit 1 selects. Each pipeline owns a 256x128 macro of entries, a
 256x32 anchor list, 256 valid flip-flops, a result buffer of two entries and
-a mark queue of two events.
+a mark queue of three events.
 
 A pipeline takes one operation per cycle from its queue and applies the queue
 in order. An operation issues in one cycle and is decided in the next, from
@@ -1142,8 +1146,16 @@ of the stage ahead and for its own. The stage ahead is counted whether it
 holds an operation or a sweeper close, because both can leave a result. With
 two entries operations issue back to back. With one, no operation could issue
 while another is being decided, which halves the issue rate. The mark queue
-has the same rule and size. A pair's event holds its first mark and the index
-delta, and the merger forms the second mark.
+has the same rule with three events. The merger takes one event from an even
+and one from an odd pipeline per cycle, so with two events a reverse
+pipeline, which closes most PAIR groups, often had no room while one event
+waited, and its operations queued behind it. A pair's event holds its first
+mark and the index delta, and the merger forms the second mark.
+
+The spill port's grant reaches the result buffer late, because
+``spill_ready`` is an input that crosses the spill unit first. The pipeline
+forms the buffer's next head, count, used bits and spill offer for both
+answers of the grant, and the grant only chooses between them.
 
 .. list-table::
    :header-rows: 1
@@ -1551,7 +1563,10 @@ Power grid
 
 The cells take followpin rails on M1 and M2. Stripes on M5 run across the core
 at a 10.8 um pitch, and a mesh on M8 and M9 at a 21.6 um pitch is fed at the
-block's M9 pins. Over each macro, M5 straps at a 4 um pitch connect its M4
+block's M9 pins. That pitch leaves VDD's last M8 strap 18 um below the
+core's top edge, so one more VDD strap on M8 at y 140.0 um feeds the north
+band, where the record inputs' registers and buffers draw the most current
+outside the macros. Over each macro, M5 straps at a 4 um pitch connect its M4
 supply stripes and join the mesh. M4, M6 and M7 carry no supply stripes, so
 they stay free for the buses apart from the pads of the via stacks. Signals
 stay on M1 to M7.
@@ -1650,7 +1665,9 @@ kept.
 
 Synthesis of commit 14aa975 keeps 33,977 registers, flat and with every
 module kept.
-Commit cd3cdf3 had 53,493.
+Commit cd3cdf3 had 53,493. The third event of each mark queue (commit
+764500e) adds 50 bits and a pointer bit to each group pipeline, and flat
+synthesis of commit 32ac2ce keeps 34,577 registers.
 
 Cells
 ~~~~~
@@ -1713,7 +1730,9 @@ commit 14aa975, 1,396 cells below the limit, against 117,476 cells and 34,375
 registers for commit 05fbf40. The sweeper repair of commit 250e4f4 adds a
 28-bit block position with its adder and compares to each group pipeline,
 and the flat synthesis then gives 112,100 cells and 34,169 registers
-(runs/29). Results of the regrouped synthesis move with its
+(runs/29). The mark queues of commit 764500e and the result buffer's
+choice by the spill grant of commit 32ac2ce bring it to 112,415 cells and
+34,577 registers (runs/31). Results of the regrouped synthesis move with its
 seed by a few hundred cells in a unit, and flat counts of logically equal RTL
 written differently by up to about 1,500.
 
@@ -1905,13 +1924,75 @@ cycle before any other loss, and over 8 banks 1.648 cycles, which is 2.43. The
 per-lane ROBs remove the hold, and the grant rule holds a request only behind
 an older request to the same bank. The bench check of commit 7d3fb80, with
 12 ROB entries, four-write queues of 6 entries and a 4-entry pending write
-buffer, measured 3.135 records per cycle on the workload run. The cut
-design of commit 05fbf40 measures 2.471, against the requirement of 2.4 at
-8 pending banks (runs/18 gives the steps). Forming the retired position in two
-register stages (commit 52f5702) lowers it to 2.466, because dropping bits
-3:0 alone leaves 2.471. With the cuts of the lanes, the allocators and the
-group pipelines merged, commit 14aa975 measures 2.472. The sweeper repair
-of commits c80893f and 250e4f4 lowers it to 2.466 (runs/28).
+buffer, measured 3.135 records per cycle on a 4,000-record workload timed
+from an idle block, and the cut to 8 pending banks (runs/18) brought that
+figure to about 2.47.
+
+An idle block runs faster than a full one, because its group sets are empty
+and no stale occupant needs a close. The workload run therefore times the
+rate after its first 500 beats (see `Verification`_). On commit 32ac2ce it
+measures 2.430 records per cycle. The rate probe
+(``tests/probes/sustained_rate.py``, outside CI) runs the same mix at other
+seeds and spans, each timed after 500 beats (runs/31):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Streams
+     - Commit 32ac2ce
+     - Commit c711b1a
+   * - seeds 1 to 8, 16,000 records each
+     - 2.415 to 2.466, mean 2.438
+     - 2.377 to 2.417, mean 2.392, 5 below 2.4
+   * - seeds 1 to 8, 64,000 records each
+     - 2.430 to 2.450, mean 2.442
+     - 2.389 to 2.409, mean 2.398, 6 below 2.4
+
+With ``--stalls`` the probe binds ``tests/probes/rate_stall_probe.sv``,
+which counts, in the timed cycles, where the retire of the oldest heads
+stops and why each group pipeline refuses the operation at its queue head.
+Over the eight 16,000-record streams it gives (runs/31):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Share of the timed cycles
+     - Commit 32ac2ce
+     - Commit c711b1a
+   * - input held (``rec_ready`` low)
+     - 0.391
+     - 0.402
+   * - retire stops on a pending return
+     - 0.371
+     - 0.333
+   * - retire stops on room in a group queue
+     - 0.260
+     - 0.301
+   * - reverse pipeline refuses, result buffer full
+     - 0.085
+     - 0.081
+   * - reverse pipeline refuses, mark queue full
+     - 0.003
+     - 0.068
+   * - forward pipeline refuses, result buffer full
+     - 0.068
+     - 0.067
+
+A group queue fills when its pipeline cannot take the operation at its head,
+and retire then stops on the queue's credits. The third event of each mark
+queue removes most of the refusals of the reverse pipelines for mark room
+(`Group pipelines`_), and the remaining limits are the pending round trips
+and the result buffers.
+
+A stream in which every record makes a group operation is harder than the
+workload's mix. The three sustained streams of the close delay probe hold
+only ordinary paired-end templates, with no unmapped, secondary, QC-fail or
+distant mates, and timed after beat 500 they run at 2.357 to 2.395 records
+per cycle on commit 32ac2ce, against 2.305 to 2.357 on commit c711b1a
+(runs/31). The 2.4 of the targets is met on the workload's mix, and not on
+such a stream.
 
 Pending bank port
 ~~~~~~~~~~~~~~~~~
@@ -1942,8 +2023,9 @@ and the sweeper reads it in about 0.58 (`Anchor list`_). This is the tightest
 throughput budget.
 
 The workload run counts the enabled cycles of every group macro and anchor
-list from its first record beat to its last, and prints them for each
-pipeline. On commit 431e07f, at 2.472 records per cycle, it gives:
+list over its timed part, from beat 500 to the last record beat, and prints
+them for each pipeline. On commit 32ac2ce, at 2.430 records per cycle, it
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -1954,26 +2036,26 @@ pipeline. On commit 431e07f, at 2.472 records per cycle, it gives:
      - Writes
      - Busy
    * - group macro (0 to 3, forward)
-     - 0.093 to 0.109
-     - 0.237 to 0.252
-     - 0.330 to 0.353
+     - 0.102 to 0.110
+     - 0.232 to 0.245
+     - 0.334 to 0.355
    * - group macro (4 to 7, reverse)
-     - 0.234 to 0.246
-     - 0.245 to 0.260
-     - 0.481 to 0.499
+     - 0.275 to 0.294
+     - 0.248 to 0.263
+     - 0.523 to 0.557
    * - anchor list (0 to 7)
-     - 0.568 to 0.598
-     - 0.369 to 0.402
-     - 0.960 to 0.975
+     - 0.529 to 0.552
+     - 0.410 to 0.436
+     - 0.961 to 0.967
 
-The highest figures are printed as ``FIGURE group_macro_busy_max`` 0.499 and
-``FIGURE anchor_list_busy_max`` 0.975. The estimate above, 0.56 of each group
-macro at 3 records per cycle, scales to about 0.46 at this rate. The forward
+The highest figures are printed as ``FIGURE group_macro_busy_max`` 0.557 and
+``FIGURE anchor_list_busy_max`` 0.967. The estimate above, 0.56 of each group
+macro at 3 records per cycle, scales to about 0.45 at this rate. The forward
 pipelines lie below it and the reverse ones above, because the canonical end
 of most pairs is the reverse mate's 5' end. The reverse pipelines therefore
 read their PAIR groups when these close, more than twice as often as the
 forward pipelines, which hold the first mates' registrations, whose PRESENCE
-keys close without a read. The anchor lists are written in about 0.39 of the
+keys close without a read. The anchor lists are written in about 0.42 of the
 cycles, and the sweeper reads them in nearly all the other cycles, because it
 reads whenever no list write is waiting. Their busy fraction therefore shows
 the list writes and a sweeper that never idles, not a shortage of the port.
@@ -1999,9 +2081,12 @@ mesh. Each 256x128 macro draws about 4 mA through its M4 supply pins and M5
 straps. The block is one level, so its 3% is measured from its M9 pins. The
 chip grid that feeds those pins is outside this budget and its drop adds to
 it. These figures are estimates. Sign-off's static analysis of the
-signed-off layout, at the workload's power of 197.5 mW, takes the kit's
-nominal 0.7 V and reads 2.13% (14.9 mV) on VDD at a clock leaf buffer by the
-north edge and 2.13% on VSS at a list macro (runs/30). Doubling the pitch of
+signed-off layout, at the workload's power of 213.1 mW, takes the kit's
+nominal 0.7 V and reads 1.99% (14.0 mV) on VDD at a clock buffer of a
+macro and 2.36% (16.5 mV) on VSS at a clock leaf pad (runs/31). Without the
+north band's VDD strap on M8 the same design read 3.41% (23.9 mV) on VDD in
+the rows beside the record pins, where the drop rose smoothly from 5 mV at
+y 125 um to 24 mV at y 140 um, above the last M8 strap. Doubling the pitch of
 the M5 stripes nearly
 doubled the drop in a trial on the placed design (runs/25), far more than
 the rails' own share above. Most of the drop therefore lies in the via
@@ -2014,9 +2099,11 @@ Threshold voltage
 All flip-flops are LVT. Synthesis uses SLVT logic cells only where a path
 needs them. The route and ECO repairs size and buffer cells after the clock
 tree, so the share is counted on the ECO's layout too, which is handed off.
-The signed-off build of commit c711b1a has 12.9% SLVT cells after placement,
-14.8% after the clock tree and 14.1% of 150,988 cells on the ECO's layout,
-within the 25% limit (runs/30).
+The signed-off build of commit 78ccc15 has 12.7% SLVT cells after placement,
+16.9% after the clock tree and 19.5% of 149,189 cells on the ECO's layout,
+within the 25% limit (runs/31). The ECO repairs setup to a margin of 13 ps,
+which sign-off's extraction needs on clock gate paths, and that raises the
+share on its layout.
 
 
 Protocol models
@@ -2208,7 +2295,7 @@ The group pipeline model is one ``dup_group_bank`` as the RTL builds it: the
 issue from the queue head or the close register, the decide stage with its
 hold, the macro and its read data, the valid bits, the two-entry result
 buffer with its merging, forwarding from the head and draining, the
-two-event mark queue, the close on the spot of a PAIR group with unpaired
+three-event mark queue, the close on the spot of a PAIR group with unpaired
 mates and its read again, the anchor list with its write register, and the
 list read with its kill. One rule is one clock cycle, and the macro and the
 list return their data in the cycle after the address. In each cycle the
@@ -2295,7 +2382,7 @@ again only from an empty buffer, which never comes, with a trace of 14 rules.
 Results
 ~~~~~~~
 
-.. list-table:: Model runs of ``make model`` on commit 1ae5e55 (four threads)
+.. list-table:: Model runs of ``make model`` on commit 32ac2ce (four threads)
    :header-rows: 1
 
    * - Model
@@ -2308,18 +2395,18 @@ Results
        retire), 2 pending banks of 1 set, 1 group bank of 2 sets, W = 1,
        positions 0 to 2
      - 18,175,459
-     - 215 s
+     - 205 s
      - no error, every cover reached
    * - pipeline
      - 1 bank, 2-entry buffer, 2 macros, 3 sets
      - 649,316
-     - 49 s
+     - 46 s
      - no error
    * - group
-     - 1 group pipeline, 2-entry result buffer, 2-event mark queue, 2 sets,
+     - 1 group pipeline, 2-entry result buffer, 3-event mark queue, 2 sets,
        3 keys, 4 operations of 20 forms, W = 1
-     - 3,522,981
-     - 145 s
+     - 3,736,896
+     - 147 s
      - no error, every cover reached
 
 ``make model`` runs the models with four threads, and ``MODEL_THREADS``
@@ -2775,13 +2862,18 @@ compared as sets, and PARKED words without their reason field. Each run
 checks that no port offers or accepts a transfer in reset or in the init
 sweep.
 
-The workload run sends 4,000 records of 150-base paired reads at 30x coverage
-(one record every 5 bases) with W at its reset value of 384, in which 15% of
+The workload run sends 16,000 records of 150-base paired reads at 30x
+coverage (one record every 5 bases, over 88,000 bases) with W at its reset
+value of 384, in which 15% of
 templates are duplicates of an earlier one, 4% have one mate unmapped, 1% are
 QC fail, 1% have their mate on another chromosome, about 3% of records are
 secondary or supplementary, 10% of templates are in a second library, and 0.5%
 of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 to
-−424, while ``mark_ready`` and ``spill_ready`` are held at 1.
+−424, while ``mark_ready`` and ``spill_ready`` are held at 1. Beats go back to
+back from the first accepting edge. The rate and the group port loads are
+timed from the first accepting edge after beat 500, when the block is full,
+to the last record beat, so they give the sustained rate and not that of an
+idle block.
 
 .. list-table::
    :header-rows: 1
@@ -2789,21 +2881,21 @@ of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 t
 
    * - Run
      - Checks
-     - Figures (bench check of commit b0cd51e)
+     - Figures (bench check of commit 32ac2ce)
    * - ``+test=workload``
      - sustained paired-end stream at full rate, outcomes, activity for power,
        busy fraction of every group macro and anchor list
-     - ``FIGURE records_per_cycle`` 2.471, ``FIGURE group_macro_busy_max``
-       0.499 and ``FIGURE anchor_list_busy_max`` 0.975 (commit 431e07f)
+     - ``FIGURE records_per_cycle`` 2.430, ``FIGURE group_macro_busy_max``
+       0.557 and ``FIGURE anchor_list_busy_max`` 0.967 (commit 32ac2ce)
    * - ``+test=rtt``
      - round trip to every bank and macro in an idle block, the completion
        edges of requests that meet at each bank (see `Directed tests`_), and
        the close bounds of `Group close bounds`_, and the mark latency of
        every group pipeline
      - ``FIGURE pending_rtt_max_cycles`` 9, ``FIGURE pending_rtt_min_cycles``
-       9, ``FIGURE close_after_stream_cycles`` 75, ``FIGURE
-       walk_close_cycles`` 63, ``FIGURE sweep_close_cycles`` 118, ``FIGURE
-       group_mark_max_cycles`` 10 (commit 215b83f)
+       9, ``FIGURE close_after_stream_cycles`` 38, ``FIGURE
+       walk_close_cycles`` 61, ``FIGURE sweep_close_cycles`` 117, ``FIGURE
+       group_mark_max_cycles`` 10
    * - ``+test=reset``
      - reset in mid-traffic at every cycle of the round trip, in the drain and
        in the init sweep, at the minimum length, from an unknown start state,
@@ -2841,10 +2933,9 @@ of reverse reads have a sort offset of −344 to −384 and 0.1% one of −385 t
        laps, a stale set refused at the end of a sweeper block, groups
        that R − W passes in the block where their sweeper stops, and steps
        of R − W inside that block
-     - ``FIGURE lap_close_cycles`` 343 and ``FIGURE
-       block_end_close_cycles`` 79 (RTL of commit c80893f), ``FIGURE
-       frontier_close_cycles`` 44 and ``FIGURE frontier_step_close_cycles``
-       23 (RTL of commit 250e4f4)
+     - ``FIGURE lap_close_cycles`` 343, ``FIGURE
+       block_end_close_cycles`` 57, ``FIGURE frontier_close_cycles`` 44 and
+       ``FIGURE frontier_step_close_cycles`` 23
 
 ``make powerup``, which ``make test`` also runs, starts the block from 60
 random states of its registers and memories, one seed a run
@@ -2852,8 +2943,8 @@ random states of its registers and memories, one seed a run
 cycles, offers four pending requests at edge 263 after release, the first
 accepting edge, and one more request after them, and ends the shard. The
 block's assertions are held off until the reset has been sampled, and every
-one must hold from then on. All 60 runs pass on the RTL of commit c80893f,
-in 39 s.
+one must hold from then on. All 60 runs pass on the RTL of commit 32ac2ce
+(runs/31).
 
 Group close bounds
 ~~~~~~~~~~~~~~~~~~
@@ -2872,8 +2963,8 @@ R − W past the lone group of pipeline 4 while that pipeline takes an operation
 in most cycles. The close waits in the close register until the pipeline has a
 free cycle, and must not be dropped for an operation on another set. Its mark
 must leave within 120 cycles of the last beat, which covers the operations
-still in the lanes, the transport and the queue (75 cycles measured on commit
-8071fa5). A close that is dropped instead waits for the next pass, which this
+still in the lanes, the transport and the queue (38 cycles on commit
+32ac2ce). A close that is dropped instead waits for the next pass, which this
 stream never brings.
 
 The other two bounds cover R and the sweepers after traffic stops. Two
@@ -2889,7 +2980,7 @@ R − W stood. They are read in four cycles in a row while the pipeline is free,
 so the close of the third reaches the drop rule while the first is decided.
 All four must close within 250 cycles of the first spill, which covers 13
 blocks of nine cycles (eight reads and the move) and the close path below.
-The last of them closed 63 cycles after the spill on commit 8071fa5. A close
+The last of them closed 61 cycles after the spill on commit 32ac2ce. A close
 that is dropped instead waits for the next pass.
 
 The second spill, 400 cycles after the first, moves R − W on by 992
@@ -2898,7 +2989,7 @@ its groups became stale, and has read its frontier block again meanwhile.
 Every open group must then close within 400 cycles of the second spill. A
 walk of 31 blocks takes 279 cycles, and a close adds its close register, its
 issue and decide stages, the mark queue and the merger. The last close came
-118 cycles after the first spill on commit 8071fa5, before the second was
+117 cycles after the first spill on commit 32ac2ce, before the second was
 sent.
 
 The sweeper run checks four more bounds, each in a shard of its own, with
@@ -2912,7 +3003,7 @@ group and more than a ring beyond the sweeper. The sweeper walks on in ring
 order and stops at the block that R − W has reached after at least one full
 ring and at most 63 blocks. Every group must close within 640 cycles of the
 spill, which covers 64 blocks of nine cycles and the close path. The last
-closed 343 cycles after the spill on the RTL of commit c80893f. A sweeper
+closed 343 cycles after the spill on commit 32ac2ce. A sweeper
 that compares only block numbers within the ring stops early and leaves 12
 of the groups open until the end of shard.
 
@@ -2925,7 +3016,7 @@ B + 72 to B + 840. Both groups go stale while that pipeline is busy, so the
 close of set 23 finds the close register still holding set 16, and the
 sweeper must stay in block 2 until it has read set 23 again. Both marks must
 leave within 120 cycles of the last beat, the first bound. The later left
-79 cycles after it on the RTL of commit c80893f. If the sweeper moves on in
+57 cycles after it on commit 32ac2ce. If the sweeper moves on in
 the cycle of that refusal, set 23 waits for the next pass, which this
 stream never brings.
 
@@ -2943,7 +3034,7 @@ that it read earlier in that pass, and in two of the nine phases of the pass
 there are none. The case therefore runs three times with the spill delayed
 by 0, 3 and 6 cycles, each time after a reset, so that the sweepers start
 from the same state and at least two of the runs fall outside those phases.
-On the RTL of commit 250e4f4 the last mark left 44 cycles after the spill in
+On commit 32ac2ce the last mark left 44 cycles after the spill in
 each run. On the RTL of commit 57fb06d the three runs left 8, 32 and 56
 groups open until the end of shard (sets 0, 0 to 3 and 0 to 6 of every
 pipeline), and of the delays 0 to 8 only 7 and 8 left none open.
@@ -2956,7 +3047,7 @@ After 720 cycles before the first step and 103 before the others, none of
 them may have left. A WINDOW spill then moves R − W 16 positions on, inside
 the same block, and all eight marks must leave within 60 cycles of it. A
 sweeper that stands in the block reads the set again within two passes, and
-the last mark left 23 cycles after the spill on the RTL of commit 250e4f4. A
+the last mark left 23 cycles after the spill on commit 32ac2ce. A
 sweeper that walks on instead comes back only after a ring, so the steps
 cannot all meet it. The mutant check of the sign-off run of commit c711b1a
 left two such sweepers alive, one that leaves every block (a stuck
@@ -3080,41 +3171,48 @@ Open items
    * - Item
      - State
    * - Size
-     - 112,100 cells at synthesis of commit 250e4f4, 2,100 above the 110,000
+     - 112,415 cells at synthesis of commit 32ac2ce, 2,415 above the 110,000
        that a whole sign-off run was taken to fit and above the 80,000
        planned (108,604 at the freeze of commit 14aa975). The whole sign-off
-       run of commit c711b1a still ended in 121 minutes (runs/30). `Cells`_
-       gives the units and what keeps the group allocator over its budget.
+       run of commit 78ccc15 still ended in 81 minutes at eight sign-off
+       cores (runs/31). `Cells`_ gives the units and what keeps the group
+       allocator over its budget.
    * - Timing
-     - Met. The whole sign-off run of commit c711b1a (runs/30) reads setup
-       +8.5 ps at SS and hold +0.3 ps at FF, in both modes, with the SRAMs'
-       setup and hold checks derated to 55 ps.
+     - Met, with thin margins. The whole sign-off run of commit 78ccc15
+       (runs/31) reads setup +3.3 ps at SS, from ``spill_ready`` to a clock
+       gate of the spill unit, and hold +1.0 ps at FF on a record input, in
+       both modes, with the SRAMs' setup and hold checks derated to 55 ps.
    * - Taps in the channels
      - Met. The channel rows are narrower than 14 um, and sign-off's
        placement check finds every cell of the signed-off layout, those in
        the channels too, within 12.42 um of a tap along its wells, against
-       30 um (runs/30).
+       30 um (runs/31).
    * - Routing
-     - The global route leaves 11 gcells over capacity, one track each, in
-       the south band where the lane column meets pending bank 4. The
-       detailed route after it closes with no marker, and sign-off's routing
-       check passes (runs/29, runs/30). Placement at density 0.80 brought it
-       down from 63 on the release layout. It has not reached zero.
+     - The global route leaves 35 gcells over capacity, mostly one track
+       each, in the south band where the lane column meets pending bank 4
+       and further east. The detailed route after it closes with no marker,
+       and sign-off's routing check passes (runs/31). The best figure was 11
+       gcells, on the layout of commit c711b1a with the RTL before the mark
+       queue change (runs/29). It has not reached zero.
    * - Layout
-     - Signed off: ``make signoff`` from a clean clone of commit c711b1a
-       ended with SIGNOFF PASS after 107 minutes of the sign-off command,
-       and the project's own checks passed on the same build (runs/30). The
-       mutant check left two sweeper mutants alive. The sweeper run of
-       commit 4d4b7cb catches both, and sign-off's mutant check on that
-       bench caught 30 of 30 and 20 of 20 (runs/30).
+     - Signed off: ``make signoff`` from a clean clone of commit 78ccc15
+       ended with SIGNOFF PASS after 74 minutes of the sign-off command,
+       and the project's own checks passed on the same build (runs/31). Its
+       mutant check caught 30 of 30 and 20 of 20. ``signoff run --release``
+       was not run on this build.
+   * - Sustained rate
+     - Met on the workload's mix: 2.430 records per cycle on the workload
+       run, timed after beat 500, and 2.415 to 2.466 over seeds 1 to 8 in
+       the rate probe (runs/31). Streams in which every record makes a group
+       operation run at 2.357 to 2.395 (`Input rate`_).
    * - Closes at the workload's rate
      - No fixed bound while records flow, because list writes and operations
-       go first. On the RTL of commit 250e4f4 the close delay probe measures
-       waits of at most 640 cycles in the workload run (99th percentile 552)
-       and 781 to 847 cycles in sustained streams (99th percentile 626 to
-       632), with sweeper passes of up to 825 cycles. Once the input stops,
-       stale groups close within about 580 cycles plus the close path
-       (`Closing groups and sweeping mates`_, runs/28).
+       go first. On commit 32ac2ce the close delay probe measures waits of
+       at most 658 cycles in the workload run (99th percentile 556) and 637
+       to 710 cycles in sustained streams (99th percentile 564 to 571), with
+       sweeper passes of up to 691 cycles. Once the input stops, stale
+       groups close within about 580 cycles plus the close path
+       (`Closing groups and sweeping mates`_, runs/31).
    * - Group keys with shared name hashes
      - A library can refuse itself where two templates share a name hash, as
        `Group keys`_ states. The directed group case drives a pair operation
@@ -3126,6 +3224,6 @@ Open items
        or marked at classification) holds the canonical end is not counted,
        as `Spilled pairs beside an on-chip pair`_ states.
    * - Group port load
-     - Measured by the workload run of commit 431e07f while records flow:
-       each group macro at most 0.499 busy and each anchor list at most
-       0.975, of which 0.369 to 0.402 are list writes (`Group bank port`_).
+     - Measured by the workload run of commit 32ac2ce over its timed part:
+       each group macro at most 0.557 busy and each anchor list at most
+       0.967, of which 0.410 to 0.436 are list writes (`Group bank port`_).

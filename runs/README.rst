@@ -571,3 +571,58 @@ no placement ran. A dash marks a figure that the stage does not give.
      - 0
      - 25,624
      - 30_whole_signoff_repaired_design.rst
+   * - three-event mark queue, density 0.80
+     - 764500e
+     - ECO
+     - 112,426 (synthesis)
+     - -8.4
+     - -44.0
+     - +8.1
+     - 17
+     - 0 (router)
+     - \-
+     - 31_sustained_rate.rst
+   * - and the spill grant's choice of the result buffer's state
+     - 32ac2ce
+     - ECO
+     - 112,415 (synthesis)
+     - +6.7
+     - 0.0
+     - +8.1
+     - 31
+     - 0 (router)
+     - \-
+     - 31_sustained_rate.rst
+   * - whole sign-off run of that design
+     - 32ac2ce (clean clone)
+     - sign-off: FAIL, 26 checks passed; IR drop 3.41% on VDD, setup -3.2 ps
+     - 112,383 (synthesis)
+     - -3.2 (sign-off)
+     - \-
+     - +2.2 (sign-off, FF)
+     - 31
+     - 0
+     - 25,618
+     - 31_sustained_rate.rst
+   * - and a VDD strap on M8 in the north band, ECO setup margin 13 ps
+     - e3d7f8f
+     - ECO
+     - 112,415 (synthesis)
+     - +4.3
+     - 0.0
+     - +8.0
+     - 35
+     - 0 (router)
+     - \-
+     - 31_sustained_rate.rst
+   * - whole sign-off run of that design, 81 minutes
+     - 78ccc15 (clean clone)
+     - sign-off: PASS, 28 checks passed
+     - 112,383 (synthesis)
+     - +3.3 (sign-off)
+     - 0 (sign-off)
+     - +1.0 (sign-off, FF)
+     - 35
+     - 0
+     - 25,762
+     - 31_sustained_rate.rst
