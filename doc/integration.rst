@@ -13,20 +13,20 @@ Minette-DUP interface specification, which this guide calls the interface,
 and the design itself in the Minette-DUP specification.
 
 Unless a figure is marked as an estimate or a planning figure, it comes
-from the build of commit c711b1a, which the whole sign-off run runs/30 made
-with ``make signoff`` from a clean clone. Its RTL is that of commit
-250e4f4 (112,100 synthesized cells), the RTL frozen at commit 14aa975 with
-the group sweeper repaired, and the outline stays as frozen.
+from the build of commit 78ccc15, which the whole sign-off run runs/31 made
+with ``make signoff`` from a clean clone. Its RTL is that of commit 32ac2ce
+(112,415 synthesized cells, of which 34,577 are registers). That is the RTL
+frozen at commit 14aa975 with the group sweeper repaired, a mark queue of
+three events in each group pipeline and the result buffer's next state
+chosen by the spill grant. The outline stays as frozen.
 
-The hand-off views do not come from that clean clone. ``make handoff`` and
-``make check-views`` ran in a worktree of commit c711b1a whose ECO DEF has
-the same checksum as the one that runs/30 signed off, so the views and the
-figures of their check are those of the same layout. This guide calls them
-the views of commit c711b1a.
+``make handoff`` and ``make check-views`` ran in the same clean clone, on
+the ECO's layout that runs/31 signed off. This guide calls the result the
+views of commit 78ccc15.
 
-The block is **signed off** at commit c711b1a. In the whole sign-off run
-runs/30 the sign-off command ended with SIGNOFF PASS after 107.3 minutes
-(6,438 s), and ``make signoff`` exited 0 after 121 minutes with the flow.
+The block is **signed off** at commit 78ccc15. In the whole sign-off run
+runs/31 the sign-off command ended with SIGNOFF PASS after 74.0 minutes
+(4,440 s), and ``make signoff`` exited 0 after 81 minutes with the flow.
 All 28 checks that apply pass, and six do not apply (frozen, antenna,
 rebuilt, levels, faults and record). The project's own floorplan, chain,
 clock, reset, scan shift, equivalence and bank checks passed on the same
@@ -66,7 +66,7 @@ Pins
 
 Signal pins sit on the edges as the table shows. Positions are the pin
 centres in the block's own coordinates, with the origin at the south-west
-corner, as the abstract of the views of commit c711b1a gives them. The west
+corner, as the abstract of the views of commit 78ccc15 gives them. The west
 third of the north edge ends at x 236.34 um and the east third of the south
 edge starts at x 472.68 um.
 
@@ -93,22 +93,22 @@ edge starts at x 472.68 um.
    * - ``spill_valid``, ``spill_ready``, ``spill_data``
      - 194
      - south
-     - x 480.30 to 569.49
+     - x 480.30 to 595.60
      - M5 and M7
    * - ``scan_en``
      - 1
      - west
-     - y 70.28
+     - y 69.80
      - M4
    * - ``clk``
      - 1
      - west
-     - y 77.20
+     - y 77.10
      - M4
    * - ``rst_n``
      - 1
      - west
-     - y 77.58
+     - y 77.20
      - M4
    * - ``scan_in``
      - 32
@@ -119,7 +119,7 @@ edge starts at x 472.68 um.
    * - ``scan_out``
      - 32
      - west
-     - y 81.42 to 85.26
+     - y 81.71 to 85.55
      - M4
    * - ``VDD``, ``VSS``
      - 32 of ``VDD``, 33 of ``VSS``
@@ -138,7 +138,7 @@ east macro of pending bank 2, both macros of pending bank 3 and the west
 part of the lane column, because the west third ends before the column
 does. The mark and spill pins take the west part of the east third, along
 the group banks, and the constant ``spill_data[191:184]`` lie at their east
-end (x 568.14 to 569.49 um).
+end (x 592.91 to 595.60 um).
 
 
 Clock
@@ -157,27 +157,27 @@ macros, which hang on the register tree of their bank.
      - SS
      - FF
    * - Mean register arrival at the tree stage
-     - 587.4 ps
-     - 383.5 ps
+     - 596.6 ps
+     - 389.6 ps
    * - Skew at the registers at the tree stage
-     - 39.5 ps
-     - 29.7 ps
+     - 38.9 ps
+     - 25.5 ps
    * - Mean register arrival in sign-off, routed and extracted
-     - 630.6 ps
-     - 420.4 ps
+     - 644.4 ps
+     - 431.0 ps
    * - Clock tree arcs of the timing model, clock slew 0
-     - 570.0 to 645.7 ps
-     - 377.9 to 428.7 ps
+     - 570.7 to 646.5 ps
+     - 375.1 to 427.6 ps
    * - Minimum period in the timing model
-     - 897.9 ps
-     - 646.4 ps
+     - 895.7 ps
+     - 642.9 ps
 
 The tree-stage figures come from the project's clock check
 (``make check-clock``) on the tree stage's placement wires, and the mean
 arrival in sign-off from its clock check on the routed layout, both in
-runs/30. The timing model figures are those of the views of commit c711b1a.
-Port registers lie within 20.3 ps (SS) and 16.1 ps (FF) of the mean at the
-tree stage and within 23.9 ps and 16.1 ps in sign-off in functional mode.
+runs/31. The timing model figures are those of the views of commit 78ccc15.
+Port registers lie within 19.8 ps (SS) and 12.2 ps (FF) of the mean at the
+tree stage and within 24.0 ps and 14.7 ps in sign-off in functional mode.
 
 The timing models carry the tree as the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of ``clk``. They are the earliest clock pin in
@@ -201,14 +201,14 @@ from its late arrival and a hold path from its early one, at inputs and
 outputs alike, without reconvergence credit. This is how sign-off reads the
 constraints. Note that it is the lenient side for outputs, since capturing
 them at the early arrival would take the spread between early and late
-(83.1 ps at SS) off their setup margin.
+(85.2 ps at SS) off their setup margin.
 
 ``make handoff`` writes the figures of each corner beside the models, in
 ``minette_dup_slow_clock.txt`` and ``minette_dup_fast_clock.txt``, from the
 session that writes the model. You give the neighbours' ``-max`` delays
 against a virtual clock whose source latency is the late arrival, and their
 ``-min`` delays against one at the early arrival. The figures of the views
-of commit c711b1a, in ps from the block's ``clk`` pin:
+of commit 78ccc15, in ps from the block's ``clk`` pin:
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +218,17 @@ of commit c711b1a, in ps from the block's ``clk`` pin:
      - SS
      - FF
    * - Reference register
-     - ``u_config.max_insert[1]$_DFFE_PP_``
-     - ``u_group_alloc.g_queue[4].entry_inverted[429]$_DFF_P_``
+     - ``g_group_bank[1].u_bank.g_mark[0].event_q[6]$_DFF_P_``
+     - ``g_lane[1].u_lane.g_entry[5].mid_q[28]$_DFF_P_``
    * - Early arrival
-     - 566.9
-     - 376.8
+     - 566.2
+     - 375.5
    * - Late arrival
-     - 649.9
-     - 431.8
+     - 651.3
+     - 428.5
    * - Mean register arrival (midway between early and late)
-     - 608.4
-     - 404.3
+     - 608.7
+     - 402.0
 
 When you balance the chip's tree, clock the sort engine's and the DMA's
 registers at about the mean register arrival after the block's ``clk`` pin,
@@ -237,20 +237,21 @@ so that the budgets hold as stated.
 Use the figures with the models of the same build and corner, since both
 come from the same session. Sign-off extracts the wires itself and drives
 ``clk`` with the constraints' buffer, so on the same layout it reads the
-registers about 22 ps later at SS and 16 ps later at FF, and it picks its
-own reference register. In runs/30 that is
-``g_pending_bank[3].u_bank.taken_threshold[27]$_DFF_P_`` at SS, at 586.9 ps
-early and 674.4 ps late (630.6 ps midway), and
-``g_relay[3].u_return.out_data[69]$_DFF_P_`` at FF, at 392.3 and 448.6 ps
-(420.4 ps midway). The shift is common to the registers, so the ports'
-slack moves far less (see `Port budgets and timing`_).
+registers about 36 ps later at SS and 29 ps later at FF, and it picks its
+own reference register. In runs/31 that is
+``g_lane[2].u_lane.g_entry[5].mid_q[3]$_DFF_P_`` at SS, at 687.3 ps late
+and 644.4 ps midway (601.4 ps early, taken as twice the midway less the
+late arrival, since the report prints only those two), and
+``g_group_bank[1].u_bank.g_valid[0].empty_q[14]$_DFF_P_`` at FF, at 402.8
+and 459.2 ps (431.0 ps midway). The shift is common to the registers, so
+the ports' slack moves far less (see `Port budgets and timing`_).
 
-The slow model's minimum period of 897.9 ps is the 900 ps period less the
-router's own setup slack of +2.1 ps after the ECO, on a path from lane 3
-into the group allocator (``g_lane[3].u_lane.move_ptr[1]`` to
-``u_group_alloc.g_beat[3].g_pair[1].g_same.same_q``). Sign-off's worst setup
-path at SS (+8.5 ps in runs/30) starts at ``spill_ready``, and input paths
-are not covered by the minimum period.
+The slow model's minimum period of 895.7 ps is the 900 ps period less the
+router's own setup slack of +4.3 ps after the ECO, on a path inside group
+bank 6 (``g_group_bank[6].u_bank.d_op[33]`` to the enable of the clock gate
+``g_group_bank[6].u_bank.u_list_gate``). Sign-off's worst setup path at SS
+(+3.3 ps in runs/31) starts at ``spill_ready``, and input paths are not
+covered by the minimum period.
 
 
 Port budgets and timing
@@ -294,9 +295,9 @@ register is picked on the extracted wires. A model would
 count the input drivers of its constraints into every arc, so the views carry
 none, and you must time the block with the drivers of your own top. The
 kit's extraction rules hold one model, so both SPEF files hold nearly the
-same values. Of their 11.5 million lines, 530 differ, on 63 nets. Most of
-these differ by less than 1% in a capacitance or resistance value, and one
-net lists its nodes in another order. Outputs are timed into a load of
+same values. Of their 11.6 million lines, 306 differ, on 37 nets. Most of
+these differ by less than 1% in a capacitance or resistance value, and two
+nets list their nodes in another order. Outputs are timed into a load of
 4 fF.
 
 The port delays in ``minette_dup.sdc`` are referred, through
@@ -311,9 +312,9 @@ test top. There it applies the views' SDC with the ``-max`` delays against a
 virtual clock at the late arrival and the ``-min`` delays against one at the
 early arrival, derates the block's cell delays by 5%, and times every port.
 It fails on a missing clock file, one of another corner, or an early
-arrival after the late one. On the views of commit c711b1a it passed at
+arrival after the late one. On the views of commit 78ccc15 it passed at
 both corners. The table sets its worst slack of each port group beside that
-of sign-off's slack check on the same layout (runs/30):
+of sign-off's slack check on the same layout (runs/31):
 
 .. list-table::
    :header-rows: 1
@@ -325,71 +326,72 @@ of sign-off's slack check on the same layout (runs/30):
      - Hold, FF, views
      - Hold, FF, sign-off
    * - Record inputs
-     - +10.7 ps
-     - +16.0 ps
-     - +7.9 ps
-     - +4.0 ps
-   * - ``rec_ready``
-     - +371.9 ps
-     - +373.8 ps
-     - +54.6 ps
-     - +54.6 ps
-   * - ``mark_ready``
-     - +15.2 ps
-     - +11.0 ps
-     - +29.7 ps
-     - +29.0 ps
-   * - Mark outputs
-     - +166.7 ps
-     - +167.1 ps
-     - +53.8 ps
-     - +51.1 ps
-   * - ``spill_ready``
-     - +11.1 ps
-     - +8.5 ps
-     - +39.3 ps
-     - +35.1 ps
-   * - Spill outputs
-     - +121.4 ps
-     - +128.6 ps
-     - +46.2 ps
-     - +44.9 ps
-   * - ``scan_in``
-     - +99.0 ps
-     - +100.8 ps
+     - +23.6 ps
+     - +26.2 ps
      - +9.1 ps
-     - +0.3 ps
+     - +1.0 ps
+   * - ``rec_ready``
+     - +375.3 ps
+     - +373.6 ps
+     - +51.3 ps
+     - +53.5 ps
+   * - ``mark_ready``
+     - +24.9 ps
+     - +26.1 ps
+     - +18.6 ps
+     - +17.9 ps
+   * - Mark outputs
+     - +145.3 ps
+     - +160.2 ps
+     - +59.7 ps
+     - +56.3 ps
+   * - ``spill_ready``
+     - +9.1 ps
+     - +3.3 ps
+     - +26.3 ps
+     - +24.7 ps
+   * - Spill outputs
+     - +125.6 ps
+     - +130.9 ps
+     - +43.9 ps
+     - +40.6 ps
+   * - ``scan_in``
+     - +120.0 ps
+     - +125.9 ps
+     - +14.1 ps
+     - +3.7 ps
    * - ``scan_out``
-     - +111.5 ps
-     - +111.8 ps
-     - +57.8 ps
-     - +57.5 ps
+     - +113.6 ps
+     - +118.2 ps
+     - +55.2 ps
+     - +56.0 ps
 
-Every group lies within 9 ps of sign-off. Sign-off's figure for an output
+Every group lies within 15 ps of sign-off. Sign-off's figure for an output
 group is the worst of its ports. For an input group it is the worst endpoint
 whose worst path starts at one of the group's ports, from sign-off's table of
 endpoint slacks. The difference comes from the views, not from the top. The
 views are written from the router's own extraction and delay calculation, and
 sign-off picks its own reference register, whose clock relation to the port
-registers differs by a few ps from that of the views' reference. On
-``scan_in[24]``, where sign-off's worst hold path at FF starts, the two
-causes were read from the reports. The views' reference register is read 15.5 ps earlier
-than sign-off's (376.8 against 392.3 ps), which makes the views pessimistic,
-while the model's hold arc from ``clk`` to the pin for a falling bit is
-360.9 to 365.8 ps at slews of up to 10 ps, against the 384.0 ps that
-sign-off's path gives (capture clock 454.9 ps plus 3.7 ps of library hold
-less 74.6 ps of data path), which makes them optimistic by more. The other
-groups were not taken apart. Sign-off remains the judge. Note that the views
-read hold at FF 8.8 ps better than sign-off on ``scan_in`` (+9.1 against
-+0.3 ps), 4.2 ps better on ``spill_ready`` and 3.9 ps better on the record
-inputs. They read setup at SS 4.2 ps better on ``mark_ready`` and 2.6 ps
-better on ``spill_ready``, and these two ports and the record inputs have
-the least setup margin at SS.
+registers differs from that of the views' reference. On
+``rec_data[491]``, where sign-off's worst hold path at FF starts, the two
+causes were read from the reports. The views' reference register is read
+27.3 ps earlier than sign-off's (375.5 against 402.8 ps), which makes the
+views pessimistic, while the model's hold arc from ``clk`` to the pin for a
+falling bit is 357.9 to 362.9 ps at slews of up to 10 ps, against the
+393.9 ps that sign-off's path gives (capture clock 463.8 ps plus 1.1 ps of
+library hold less 71.0 ps of data path), which makes them optimistic by
+more. The other groups were not taken apart. Sign-off remains the judge.
+Note that the views read hold at FF 10.4 ps better than sign-off on
+``scan_in`` (+14.1 against +3.7 ps) and 8.1 ps better on the record inputs
+(+9.1 against +1.0 ps). At SS they read setup 5.8 ps better on
+``spill_ready`` (+9.1 against +3.3 ps), which has the least setup margin of
+all ports, and 14.9 ps worse on the mark outputs. After ``spill_ready``, the
+record inputs and ``mark_ready`` have the least setup margin at SS.
 
-Sign-off's worst setup slack in runs/30 is +8.5 ps at SS, from
-``spill_ready`` to the ``spill_valid`` register of group bank 1. Its worst
-hold slack is +0.3 ps at FF, from ``scan_in[24]`` to the SI pin of a
-pending bank 3 register, in both modes.
+Sign-off's worst setup slack in runs/31 is +3.3 ps at SS, from
+``spill_ready`` to the enable of the spill unit's output clock gate
+(``u_spill.u_out_gate``). Its worst hold slack is +1.0 ps at FF, from
+``rec_data[491]`` to a record register of lane 2, in both modes.
 
 The models time the functional mode only. ``scan_en`` is held at 0 there, so
 it has no arcs, and scan shift is not modelled. ``spill_data[191:184]`` are
@@ -449,8 +451,8 @@ so every link inverts the shifted bit, and the buffers and inverter pairs that
 repair added to the chains do not change that. A chain of an odd number of
 cells therefore delivers its bits inverted at ``scan_out``.
 
-The chains of the signed-off netlist, that of the build of commit c711b1a
-(runs/30), were traced through it, and ``make scan-shift`` shifted a pattern
+The chains of the signed-off netlist, that of the build of commit 78ccc15
+(runs/31), were traced through it, and ``make scan-shift`` shifted a pattern
 through every one of them in that run:
 
 .. list-table::
@@ -460,14 +462,15 @@ through every one of them in that run:
    * - Chains
      - Cells
      - Bits at ``scan_out``
-   * - 23
-     - 1,068 in each
+   * - 17
+     - 1,080 in each
      - true
-   * - 9, ending at ``scan_out`` 5, 6, 7, 8, 10, 16, 24, 28 and 29
-     - 1,067 in each
+   * - 15, ending at ``scan_out`` 0, 1, 2, 5, 6, 7, 10, 11, 13, 15, 16, 17,
+       18, 28 and 30
+     - 1,081 in each
      - inverted
    * - all 32
-     - 34,167
+     - 34,575
      -
 
 They pair ``scan_in`` and ``scan_out`` as follows:
@@ -484,69 +487,69 @@ They pair ``scan_in`` and ``scan_out`` as follows:
      - ``scan_in``
      - ``scan_out``
    * - 0
-     - 11
-     - 8
-     - 7
-     - 16
      - 23
+     - 8
+     - 13
+     - 16
+     - 18
      - 24
-     - 0
+     - 6
    * - 1
-     - 27
+     - 15
      - 9
+     - 22
      - 17
-     - 17
-     - 29
+     - 19
      - 25
      - 20
    * - 2
-     - 2
-     - 10
-     - 10
-     - 18
-     - 12
-     - 26
      - 1
-   * - 3
-     - 31
-     - 11
-     - 15
-     - 19
-     - 4
-     - 27
-     - 28
-   * - 4
-     - 24
-     - 12
-     - 22
-     - 20
-     - 6
-     - 28
-     - 14
-   * - 5
-     - 3
-     - 13
-     - 30
-     - 21
-     - 13
-     - 29
-     - 25
-   * - 6
-     - 21
-     - 14
-     - 5
-     - 22
-     - 26
-     - 30
-     - 16
-   * - 7
+     - 10
+     - 17
      - 18
-     - 15
-     - 19
-     - 23
-     - 8
-     - 31
+     - 30
+     - 26
+     - 11
+   * - 3
+     - 24
+     - 11
      - 9
+     - 19
+     - 14
+     - 27
+     - 12
+   * - 4
+     - 10
+     - 12
+     - 16
+     - 20
+     - 4
+     - 28
+     - 28
+   * - 5
+     - 21
+     - 13
+     - 26
+     - 21
+     - 5
+     - 29
+     - 29
+   * - 6
+     - 2
+     - 14
+     - 7
+     - 22
+     - 31
+     - 30
+     - 25
+   * - 7
+     - 27
+     - 15
+     - 8
+     - 23
+     - 3
+     - 31
+     - 0
 
 ``scan_en`` drives the scan cells and the test enable of every clock gate.
 You must hold it at 0 in functional mode, where the constraints set it to 0
@@ -578,7 +581,8 @@ the stripes of its M9 mesh:
        ``VSS`` at x 697.36 um)
    * - Grid inside the block
      - M1 and M2 followpin rails, M5 stripes at 10.8 um, M8 and M9 mesh at
-       21.6 um, M5 straps at 4 um over each macro
+       21.6 um, one more ``VDD`` strap on M8 at y 140.0 um in the north
+       band, M5 straps at 4 um over each macro
 
 Because the abstract blocks M9 outside these stripes, the chip grid must
 connect to the stripes where they lie.
@@ -587,13 +591,14 @@ The static IR drop limit is 3% per rail, which is 18.9 mV at 0.63 V. The
 specification measures the block's drop from its M9 pins. The chip grid that
 feeds those pins is outside the block, and its drop adds to the block's, so
 the 3% must be shared between the chip grid and the block. The IR drop
-check of runs/30 passed, statically and with ideal supplies on the M9 pin
+check of runs/31 passed, statically and with ideal supplies on the M9 pin
 shapes. At the typical corner's 0.7 V and the workload's activity it gives
-a drop of 14.9 mV (2.13%) on each rail, on ``VDD`` at a clock buffer near
-the north edge (x 211.2 um) and on ``VSS`` at the list macro of group
-bank 0, at a total of 197.5 mW. That leaves 0.87% of the supply, about
-5.5 mV at 0.63 V, for the chip grid up to the block's M9 pins. The chip
-grid's share of the 3% is not set yet.
+a drop of 14.0 mV (1.99%) on ``VDD``, at a clock buffer at x 433.4 um,
+y 113.7 um, and of 16.5 mV (2.36%) on ``VSS``, at a clock buffer at
+x 574.7 um, y 119.3 um, at a total of 213.1 mW. That leaves 1.01% of the
+supply on ``VDD`` and 0.64% on ``VSS``, about 6.3 mV and 4.0 mV at 0.63 V,
+for the chip grid up to the block's M9 pins. The chip grid's share of the
+3% is not set yet.
 
 The power figures are estimates from the specification, section IR drop:
 
@@ -618,11 +623,11 @@ The power figures are estimates from the specification, section IR drop:
      -
 
 The block's grid was sized for an earlier total of about 163 mW (260 mA).
-The power check of runs/30 passed. It gives 197.5 mW at the typical corner
-on the workload run, which lies above both that total and the table's. Of
-that, 168.3 mW is the macros at the power that their Liberty and the
-estimates state, 11.7 mW the clock network, 8.6 mW the registers and
-9.0 mW the combinational logic.
+The power check of runs/31 passed. It gives 213.1 mW at the typical corner
+on the workload run, a stream of 16,000 records, which lies above both that
+total and the table's. Of that, 168.6 mW is the macros at the power that
+their Liberty and the estimates state, 15.5 mW the clock network, 12.7 mW
+the registers and 16.3 mW the combinational logic.
 
 
 Estimates
@@ -649,8 +654,8 @@ slow corner and gives each pending and group bank's distance from the lanes
 and its worst setup slack on the paths to the bank and back. ``make
 handoff`` copies it as ``banks.txt``. For a pending bank these are the
 report's ``out`` and ``back`` columns, and for a group bank its ``in`` and
-``out`` columns. An excerpt of the report of the build of commit c711b1a
-(runs/30):
+``out`` columns. An excerpt of the report of the build of commit 78ccc15
+(runs/31):
 
 .. list-table::
    :header-rows: 1
@@ -662,64 +667,64 @@ report's ``out`` and ``back`` columns, and for a group bank its ``in`` and
      - Slack back (ps)
    * - Pending bank 0
      - 40.9
-     - 186.6
-     - 72.2
-     - 64.8
+     - 179.6
+     - 71.3
+     - 79.2
    * - Pending bank 3
      - 180.2
-     - 47.3
-     - 135.5
-     - 64.8
+     - 40.3
+     - 90.8
+     - 79.2
    * - Pending bank 4
      - 298.6
-     - 71.1
-     - 86.2
-     - 64.8
-   * - Pending bank 5
-     - 345.1
-     - 117.6
-     - 34.4
-     - 64.8
+     - 78.1
+     - 86.1
+     - 79.2
+   * - Pending bank 6
+     - 391.5
+     - 171.0
+     - 68.9
+     - 79.2
    * - Pending bank 7
      - 437.9
-     - 210.4
-     - 55.8
-     - 64.8
+     - 217.5
+     - 61.1
+     - 79.2
    * - Group bank 0
      - 482.3
-     - 254.8
-     - 33.6
-     - 23.7
+     - 261.8
+     - 31.5
+     - 40.4
    * - Group bank 1
      - 501.3
-     - 273.8
-     - 27.7
-     - 23.0
-   * - Group bank 4
-     - 604.9
-     - 377.4
-     - 9.9
-     - 21.9
+     - 280.9
+     - 27.2
+     - 39.4
+   * - Group bank 5
+     - 623.9
+     - 403.5
+     - 18.7
+     - 46.6
    * - Group bank 7
      - 685.2
-     - 457.7
-     - 17.6
-     - 33.0
+     - 464.8
+     - 23.5
+     - 52.6
 
-The report puts the lane column at x 227.5 um, the request relay at
-x 217.8 um with +461.6 ps from the lanes, and the return relay at x 228.0 um
-with +64.8 ps back to the lanes. The farthest pending bank (7) closes its
-path out with 55.8 ps and its path back with 64.8 ps, so the 9-cycle round
-trip holds for every bank. The tightest pending path runs out to pending
-bank 5, with 34.4 ps, and the tightest of the whole report runs into group
-bank 4, with 9.9 ps. ``banks.txt`` holds all 16 banks and both relays.
+The report puts the lane column at x 220.5 um, the request relay at
+x 209.4 um with +454.5 ps from the lanes, and the return relay at x 224.4 um
+with +79.2 ps back to the lanes. The farthest pending bank (7) closes its
+path out with 61.1 ps and its path back with 79.2 ps, so the 9-cycle round
+trip holds for every bank. Its path out is also the tightest pending path,
+and the tightest of the whole report runs into group bank 5, with 18.7 ps.
+``banks.txt`` holds all 16 banks and both relays.
 
 
 Hand-off files
 --------------
 
 ``make handoff`` writes the views into ``handoff/`` of the flow folder. For
-the views of commit c711b1a its two sessions took 29 s (slow) and 25 s
+the views of commit 78ccc15 its two sessions took 17 s (slow) and 16 s
 (fast), and ``make check-views`` passed on the views at both corners.
 
 .. list-table::
@@ -757,7 +762,7 @@ Open items
 ----------
 
 The block is signed off, and these items remain open on the build of commit
-c711b1a (runs/30). The routing and function items stand in
+78ccc15 (runs/31). The routing and function items stand in
 ``signoff/pending`` as the project's own rows, which name no check of the
 sign-off command. ``signoff run --release`` has not been run on this build.
 
@@ -768,14 +773,15 @@ sign-off command. ``signoff run --release`` has not been run on this build.
    * - Item
      - State
    * - Global route
-     - the global route leaves 11 gcells over capacity
-       (``global_route_overflow``), each one track over the router's
-       reserve, in the south band where the lane column meets pending
-       bank 4 (runs/29). The detailed route and the ECO end with no router
-       marker and no unrouted net, and sign-off's routing and DRC checks
-       pass (runs/30). Placement at density 0.80 brought the overflow down
-       from 122 gcells at 0.85 (runs/29), and earlier trials on the
-       release design did not reach zero (runs/22, runs/25 to runs/27).
+     - the global route leaves 35 gcells over capacity
+       (``global_route_overflow``), mostly one track over the router's
+       reserve on M2 and M4, in the south band at x 274 to 334 um, where
+       the lane column meets pending bank 4, and at x 451 to 528 um. The
+       detailed route and the ECO end with no router marker and no
+       unrouted net, and sign-off's routing and DRC checks pass (runs/31).
+       The lowest overflow reached, 11 gcells, was on the RTL before the
+       mark queue of three events (runs/29), and earlier trials did not
+       reach zero (runs/20 to runs/22, runs/25 to runs/27).
    * - Function
      - a pair whose canonical end is held by a record without a group
        operation is not counted (specification, Spilled pairs beside an
@@ -792,7 +798,9 @@ sign-off command. ``signoff run --release`` has not been run on this build.
    * - Power pins
      - the M9 mesh starts and ends with ``VSS``, so the block has 32 stripes
        of ``VDD`` against 33 of ``VSS`` (see `Power`_).
-   * - Port hold in the views
-     - the view check reads port hold at FF up to 8.8 ps better than
-       sign-off (``scan_in``: +9.1 ps against +0.3 ps), so keep that margin
-       when you time hold at the top with the views.
+   * - Port timing in the views
+     - the view check reads port hold at FF up to 10.4 ps better than
+       sign-off (``scan_in``: +14.1 ps against +3.7 ps, record inputs:
+       +9.1 ps against +1.0 ps), and setup at SS 5.8 ps better on
+       ``spill_ready`` (+9.1 ps against +3.3 ps), so keep those margins
+       when you time the ports at the top with the views.
