@@ -367,7 +367,10 @@ Other checks at commit 32ac2ce
 * ``make model``: messages 18,175,459 states in 205 s, pipeline 649,316 in
   46 s, group 3,736,896 in 147 s with the mark queue of three events, no
   error and every cover reached.
-* CI (``.ci/run`` in a fresh clone with an empty HOME) passed in 717 s.
+* CI (``.ci/run`` in a fresh clone with an empty HOME) passed in 717 s,
+  and again at commit 78ccc15 in 691 s, with 0 of 60 power-up starts
+  failed, the flow gate at +4.3 ps setup and +8.0 ps hold after the ECO,
+  and both netlists proved equivalent to the RTL.
 
 Not run and open
 ----------------
